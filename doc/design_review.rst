@@ -1,0 +1,147 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work. Each fault below
+was shown with a concrete case worked through the plan, and the plan was
+changed. Rows DR-1 to DR-10 are from the first reading. Rows DR-11 to DR-13
+came from a second reading and are fixed in ``doc/specification.rst``.
+
+The last column names the test or run that covers each row. None of them has
+been written yet. Later changes to the architecture get the same review and add
+rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A CRC error in input row k. Clearing every word not yet sent cuts
+       output row k-12 part way, at a word that moves with clock phase and
+       drift, so neither the words nor the counters can match the model.
+     - high
+     - Rows are invalidated whole, at their launch. Every row launched after
+       the slot of detection leaves as all-zero words (rows k-12 onward at
+       DL = 13), which is never later than the rows that depend on bad input.
+     - top_crc_error (not yet written)
+   * - DR-2
+     - The receive clock stops mid-row. An activity toggle in the rx domain is
+       held in reset by the loss and never shows the return, and an unblanked
+       detector is retriggered by the start-up sequence that stops rx_sclk.
+     - high
+     - Activity comes from a free-running divider that no reset reaches. The
+       detector is blanked during start-up and settling, a return counts only
+       after a window within tolerance, and the rx reset is held until one
+       start-up sequence has finished.
+     - top_clock_loss_mid_row (not yet written)
+   * - DR-3
+     - A bad CRC on row 0 never opens the frame, so nothing is sent. A lost
+       sync on row 719 leaves the frame without an end. A good frame start
+       while an invalid tail is owed needs two packets in one line.
+     - high
+     - A good frame-start header opens the frame whatever row 0's CRC, and a
+       bad row 0 invalidates the whole frame. Rows run on a grid of observed
+       and predicted starts, and a row not begun by its prediction plus P/8 is
+       a framing error. A frame start ends the owed rows at the next packet
+       boundary. The minimum vertical blanking is 12 lines (13 at reach 9).
+     - top_row0_bad, top_framing_missing_row (not yet written)
+   * - DR-4
+     - A reset of one domain half-resets its crossings. An rx reset drops the
+       FIFO write pointer while the core reads stale markers, a core reset
+       lets the FIFO replay old entries, and a tx reset with the launch toggle
+       high fires a spurious launch.
+     - high
+     - Each crossing has one reset seen by both ends. The pixel FIFO is cleared
+       on both sides, its writer waits for the reader and drops input up to the
+       next frame start, and the core treats the clear as an input error. The
+       launch is a four-phase handshake that resets to idle, and tx then
+       accepts only from the next row 0.
+     - top_reset_rx, top_reset_core, top_reset_tx, cdc_path_report (not yet
+       written)
+   * - DR-5
+     - PLL_CORE loses lock for 1 ms. reg_clk glitches, the registers return to
+       their defaults, and the unit resumes with settings the host never chose.
+       Cascading PLL_CORE from PLL_TX would do the same on a transmit unlock.
+     - medium
+     - PLL_CORE takes the oscillator directly. Registers are reset only by
+       RESET_N, both PLL_CORE clocks are gated by DCCA, a sticky unlock status
+       raises IRQ_N, and the core re-applies the committed configuration after
+       every core reset.
+     - top_pll_core_unlock (not yet written)
+   * - DR-6
+     - Medians that carry their samples through every register level need
+       1,100 to 1,700 FFs a level over 36 to 48 levels, so the design reaches
+       56,000 to 96,000 FFs against 83,640.
+     - high
+     - The window slides one column a cycle with no stall, so every stage reads
+       one shared tapped delay line of window columns. Only weights and
+       candidate flags ride the pipeline, for an estimated 30,000 to 41,000 FFs
+       in the two medians.
+     - ooc_wmedian, synth_utilisation (not yet written)
+   * - DR-7
+     - A fault planted in the LPF (a frequency, or a pad moved within its bank)
+       is read only by nextpnr pack, which accepts any legal value, so CI
+       cannot catch it.
+     - medium
+     - A constraint audit compares every LOCATE, IO_TYPE and FREQUENCY line,
+       and the clocks reported at pack, with the pin and bank plan and the
+       clock table. Planted constraint faults are drawn only from files that CI
+       reads.
+     - audit_constraints and its planted-fault self-test (not yet written)
+   * - DR-8
+     - The core runs 11 line times past the input frame end. A table copy in
+       the input's vertical blanking has no free port or changes weights
+       mid-frame, and a counter snapshot at the input frame end moves about
+       24,000 checks and medians into the next frame's counts.
+     - medium
+     - The core frame end and the transmit frame end are defined. Frame
+       statistics are taken at the transmit frame end, and the apply step runs
+       only between the core frame end and the next frame's first row step.
+     - top_commit_pending (not yet written)
+   * - DR-9
+     - The host commits range table A and starts writing B before the copy
+       runs, so the core copies a mix. A commit landing after the copy but
+       before the frame start applies T and ws one frame before wr.
+     - medium
+     - A commit freezes the staging copies, and writes are refused with a busy
+       status until the apply is done. The table copy and the shadow-register
+       load are one apply step.
+     - top_commit_pending (not yet written)
+   * - DR-10
+     - 4:2:2 pairs reach past the 7x7 window. With the centre at x = 100,
+       column 97 needs Cb from column 96, and at x = 101 column 104 needs Cr
+       from column 105, so 7 of the 49 weights use a wrong distance.
+     - low
+     - The chroma window spans nine columns (x-4 to x+4) and the store is read
+       four columns ahead. The 41-bit store is unchanged.
+     - model_chroma_edges (not yet written)
+   * - DR-11
+     - PLL_CORE unlocks during an SPI access. When reg_clk returns during the
+       host's next access, the slave's bit count joins the two into one access
+       at a wrong address, which can be a write.
+     - high
+     - The unlock resets the SPI transaction state asynchronously, never the
+       registers. After relock the slave ignores SCK until CS_N has been
+       sampled high, and a sticky status bit reports the aborted access.
+     - top_spi_unlock_abort (not yet written)
+   * - DR-12
+     - The host has written half of a new range table without a commit when a
+       core reset or a PLL_CORE unlock comes. The re-apply takes the staging
+       values, so the datapath runs with a setting that was never committed.
+     - medium
+     - The committed registers and the committed table (the second bank of the
+       staging block) are kept apart from the staging values. A core reset
+       re-applies only the last commit.
+     - top_core_reset_uncommitted (not yet written)
+   * - DR-13
+     - The receive clock is lost in vertical blanking after all 720 rows
+       arrived good. A rule by dependency alone sends every row valid, although
+       the link failed before the frame's last rows left.
+     - medium
+     - Every row launched after an input error is detected leaves invalid, so
+       a loss detected in slot 725 invalidates rows 713 to 719.
+     - top_clock_loss_blank (not yet written)

@@ -1,0 +1,709 @@
+Specification
+=============
+
+The FPGA refines the raw forward optical flow that the SoC computes for every
+pixel. Each pixel's forward flow is checked against the backward flow found
+where it lands, and a pixel that fails this round trip is marked occluded. Each
+output pixel then carries the weighted median of the unoccluded forward flows
+in its 7x7 window, weighted by position and by colour distance from the centre.
+The device is an LFE5U-85F-8BG554 (grade 8, CABGA554) and the frame is
+1280x720 at 60 frames per second.
+
+The C++ model in ``model/`` implements the function in this note, and every
+output bit and every frame statistic must equal it. Link bit layouts and the
+register map are in ``doc/interface.rst``. Pins and banks are in
+``doc/pin_plan.rst``, and clocks, resets and the supervision timers in
+``doc/clocks_resets.rst``.
+
+Configuration
+-------------
+
+The host sets the values below through the register port, except the reach,
+which is a build parameter. None of them changes inside a frame (see
+`Configuration changes`_).
+
+=====================  ==========================================  ===========================
+value                  range                                       default
+=====================  ==========================================  ===========================
+frame width W          even, 16 to 1280                            1280
+frame height H         even, 16 to 720                             720
+reach R                build parameter, 8 (9 in the next release)  8
+line period P          core_clk cycles                             2000
+launch lines DL        13 to 15 (14 to 15 at reach 9)              13 (14 at reach 9)
+threshold T            26 bits, squared eighths                    256
+position weight ws     7x7 entries of 8 bits                       255 for every entry
+range weight wr        512 entries of 8 bits                       ``max(0, 255 - (d >> 1))``
+=====================  ==========================================  ===========================
+
+A write of LAUNCH_LINES outside its range is refused with an error status. The
+default threshold of 256 squared eighths is a round-trip error of 2 pixels.
+
+Function
+--------
+
+Pixel (x, y) has 0 <= x < W and 0 <= y < H. The flows fu, fv (forward) and bu,
+bv (backward) are signed 12-bit two's complement numbers in eighths of a pixel.
+Y is the luma byte and C the chroma byte of the pixel.
+
+Round-trip check
+~~~~~~~~~~~~~~~~
+
+A pixel is occluded when any of these holds:
+
+1. ``|fv| > 8R`` (64 at reach 8). The landing row would be more than R rows
+   away.
+2. The landing point ``qx = 8x + fu``, ``qy = 8y + fv`` lies outside the frame,
+   that is ``qx < 0``, ``qx > 8(W-1)``, ``qy < 0`` or ``qy > 8(H-1)``.
+3. The squared round-trip error E exceeds T.
+
+For rule 3 the landing point is inside the frame, so qx and qy are not
+negative and split into an integer and a fractional part::
+
+    x0 = qx >> 3    ax = qx & 7
+    y0 = qy >> 3    ay = qy & 7
+
+The backward flow at q is the bilinear blend of four neighbours:
+
+============  ==============  ==================
+neighbour     weight          read only when
+============  ==============  ==================
+(x0, y0)      (8-ax)(8-ay)    always
+(x0+1, y0)    ax(8-ay)        ax > 0
+(x0, y0+1)    (8-ax)ay        ay > 0
+(x0+1, y0+1)  ax ay           ax > 0 and ay > 0
+============  ==============  ==================
+
+A neighbour with zero weight contributes nothing and is never read. The four
+weights add up to 64, and the blend is rounded to eighths by an arithmetic
+shift, which is a floor::
+
+    bu_q = (w00 bu00 + w10 bu10 + w01 bu01 + w11 bu11 + 32) >> 6
+    bv_q = (w00 bv00 + w10 bv10 + w01 bv01 + w11 bv11 + 32) >> 6
+    eu = fu + bu_q
+    ev = fv + bv_q
+    E  = eu eu + ev ev
+
+The weighted sum needs 18 bits signed and bu_q stays within 12 bits. eu and ev
+need 13 bits signed, and E reaches ``2 x 4096^2 = 2^25``, so it needs 26 bits
+unsigned. The comparison is ``E > T``, so E = T is not occluded. Rounding is
+half up, toward positive infinity:
+
+==========  ====================================  ======  ======
+ax, ay      bu at (x0,y0), (x0+1,y0), ...         sum     bu_q
+==========  ====================================  ======  ======
+4, 0        1, 2                                  96      2
+4, 0        -1, -2                                -96     -1
+2, 6        10, 20, 30, 40                        1760    28
+0, 0        -5                                    -320    -5
+==========  ====================================  ======  ======
+
+Colour distance
+~~~~~~~~~~~~~~~
+
+Chroma is 4:2:2. The C byte of a pixel is Cb on even columns and Cr on odd
+columns, and both members of a pair are used::
+
+    Cb(x) = C(x & ~1)
+    Cr(x) = C(x | 1)
+
+Both columns lie in the same row as the pixel, and both lie inside the frame
+because W is even. The distance of a sample from the window centre (xc, yc) is::
+
+    d = min(511, |Y - Yc| + |Cb - Cbc| + |Cr - Crc|)
+
+The pair of an edge column can lie one column outside the window.
+With the centre at x = 100, column 97 takes its Cb from column 96, and with the
+centre at x = 101, column 104 takes its Cr from column 105. The chroma window
+therefore spans the nine columns xc-4 to xc+4.
+
+Weights
+~~~~~~~
+
+The sample at window row r and column j (both 0 to 6, r = 0 at the top) sits at
+(xc-3+j, yc-3+r). Its weight is::
+
+    w = 0                                  outside the frame, or occluded
+    w = 1 + ((ws[r][j] wr[d]) >> 8)        otherwise
+
+so every in-frame, unoccluded sample has a weight from 1 to 255. The +1 keeps
+every such sample in the median, even where ws or wr is zero, so the window
+total ``Wsum`` is zero exactly when the window holds no unoccluded pixel.
+Wsum is at most ``49 x 255 = 12,495`` and fits in 14 bits.
+
+Weighted median
+~~~~~~~~~~~~~~~
+
+Each output component is the lower weighted median of that component (u from
+fu, v from fv) over the 49 samples: the smallest 12-bit signed value m with::
+
+    2 x (sum of w over samples with value <= m) >= Wsum
+
+The order is the signed order. The result is always the value of a sample with
+non-zero weight, so the value carried by a zero-weight sample never matters.
+When Wsum = 0 both components are 0. The hardware finds m one bit per stage,
+MSB first, over the value with its sign bit inverted, and this gives the same
+result.
+
+======================================  =======
+values (weights)                        median
+======================================  =======
+5 (1), 9 (1)                            5
+5 (1), 9 (2)                            9
+-3 (1), 2 (1)                           -3
+7 (0), 4 (0)                            0
+======================================  =======
+
+Output word
+~~~~~~~~~~~
+
+==========  =========================================================
+bits        content
+==========  =========================================================
+[11:0]      median u
+[23:12]     median v
+[24]        occluded, the centre pixel's own round-trip result
+[25]        valid: Wsum > 0 and the row is not invalidated
+[31:26]     zero
+==========  =========================================================
+
+A row invalidated by the error rule is sent as all-zero words, so its valid,
+occluded and flow fields are all zero. A centre pixel that is itself occluded
+still gets the median of its unoccluded neighbours.
+
+Frame edges
+~~~~~~~~~~~
+
+The check of row y only reads backward-flow rows y-R to y+R. At ``fv = 8R`` the
+landing row is y+R with ay = 0, so row y+R+1 is not read. At ``fv = -8R`` the
+landing row is y-R.
+
+======================================  ==================================================
+case                                    result
+======================================  ==================================================
+qx = 0 or qy = 0                        inside, ax or ay is 0
+qx = 8(W-1)                             inside, ax = 0, column W is never read
+qx = 8(W-1) + 1                         occluded (outside)
+qy = 8(H-1)                             inside, ay = 0, row H is never read
+qx = -1 or qy = -1                      occluded (outside)
+fv = 64                                 reads row y+8 only
+fv = 63                                 reads rows y+7 and y+8
+fv = -63                                reads rows y-8 and y-7
+fv = -64                                reads row y-8 only
+fv = 65 or fv = -65                     occluded by reach, nothing read
+fv = 72, 73 (reach 9)                   reads row y+9 only, occluded
+window centre xc < 3 or xc > W-4        columns outside the frame have weight 0
+window centre yc < 3 or yc > H-4        rows outside the frame have weight 0
+centre at a corner                      16 of the 49 samples are in the frame
+every sample occluded or outside        u = v = 0, valid 0, occluded is the centre's flag
+======================================  ==================================================
+
+Row schedule
+------------
+
+Rows and stores
+~~~~~~~~~~~~~~~
+
+The core is paced by input rows. Each row is written, as it arrives, into the
+backward-flow store (bu, bv) at slot ``n mod 20`` and into the forward-flow and
+image delay (Y, C, fu, fv) at slot ``n mod 9``, where n is the row number in
+its frame.
+
+When input row n has been completely received (its row-end entry read from the
+pixel FIFO), the core runs row step n. The step checks row ``c = n - 8`` and
+writes the checked samples of row c into the window store at slot ``c mod 6``.
+In lockstep it computes the weights and medians of row ``m = n - 11``, whose
+bottom window row is the row-c sample stream itself. A step whose c or m lies
+outside 0 to H-1 skips that part. After row H-1 the sequencer issues the tail
+steps n = H to H+10, one line period apart, so that the last rows come out on
+the same cadence. Tail step n starts n-H+1 line periods after row step H-1
+started.
+
+At reach 9 the step checks ``c = n - 9`` and computes ``m = n - 12``, and the
+tail steps run to H+11. In general c = n-R, m = n-R-3 and the tail has R+3
+steps.
+
+========================  =======================  ==========  ==========
+store                     rows held                reach 8     reach 9
+========================  =======================  ==========  ==========
+backward flow             c-R to c+R, and n+1      20 slots    22 slots
+forward flow and image    c to n                   9 slots     10 slots
+window                    m-3 to m+2               6 slots     6 slots
+========================  =======================  ==========  ==========
+
+The check of row c reads 2R+1 backward rows (17 at reach 8) and row n+1 is
+written meanwhile, so 18 slots are strictly needed. We keep 20. The two spare
+slots (6 blocks) are margin, and they would let the ingest run two more rows
+ahead of the check without a hazard in that store. The delay store holds rows c to n (9). Row n+1
+is written into the slot of row c, which step n is reading, so the ingest of
+row n+1 must not write column x before the check has read column x of row c.
+Holding the pixels of row n+1 until step n has issued its first read is enough,
+because the check reads one column every cycle and the ingest writes at most
+one. The window store holds rows m-3 to m+2, and row c is written into the slot
+of row m-3 behind the window's read of that row.
+
+Row-step length
+~~~~~~~~~~~~~~~
+
+A step streams W samples of row c at one a cycle, and the window path sends
+W+4 columns (four flush columns at the end of the row). The pipeline latencies
+below are estimates and will be replaced by the figures of the first
+out-of-context runs.
+
+=======================================  ===============
+part                                     core cycles
+=======================================  ===============
+check, step start to first sample        about 16
+window columns                           W + 4 = 1,284
+window registers and weights             about 16
+median pair                              36 to 48
+step length Ls                           about 1,364
+=======================================  ===============
+
+At W = 1280 the step takes about 68% of the 2,000-cycle line period. The input
+packet of a row takes ``2W + 5 = 2,565`` rx_sclk cycles (17.1 us, 1,539 core
+cycles), and row step n starts about ``Tr = 1,540`` core cycles after the start
+of row n, at the row end.
+
+Frame timebase
+~~~~~~~~~~~~~~
+
+The sequencer keeps one slot grid per frame. Slot k of a frame is the interval
+[S(k), S(k+1)) in core cycles, where S(k) is:
+
+* the observed start of input row k, when its header is seen in the core
+  domain, for rows that arrive,
+* ``S(k-1) + P`` for a row that is missing, and for every slot after row H-1
+  (the tail and the vertical blanking).
+
+S(k) must follow the header on the wire by a fixed delay, the same for every
+row to within one core cycle of synchronizer uncertainty. It therefore must not
+wait behind a stalled read of the pixel FIFO. Row k (1 <= k < H) is missing
+when no header has been seen by ``S(k-1) + P + M``, where the framing margin M
+is P/8 (250 core cycles). A missing row is a framing error. The frame period is
+not predicted, and a frame opens only on a header that carries the frame-start
+flag, row 0, and a pixel count equal to W.
+
+The input is expected to keep its line period within 0.1% of P, with row
+starts jittering by at most 2 core cycles. Over the 13 line periods from a row's
+start to its launch this moves the launch by at most about 30 core cycles (0.015
+line time) from the start of its slot. A row whose start deviates further but
+still inside the framing margin is accepted. If such a row is not complete in
+the line buffer when it is due, it leaves on time as an invalid row. This case
+is outside the model.
+
+Launch and latency
+~~~~~~~~~~~~~~~~~~
+
+Output row m is launched to the transmitter at::
+
+    L(m) = S(m) + DL P
+
+In nominal timing this is the start of slot m+DL. Row m is complete in the line
+buffer when step m+R+3 ends::
+
+    S(m) + (R+3) P + Tr + Ls  =  S(m) + 11 P + 1,540 + 1,364  =  S(m) + 12.45 P
+
+so DL = 12 is too short and DL = 13 leaves 1,096 core cycles (0.55 line time).
+At reach 9 the row is complete at 13.45 P and DL = 14 leaves the same margin.
+
+The requirement gives the latency limit as 16 line times and as 0.36 ms.
+``16 x 22.222 us = 355.6 us`` is the tighter of the two, so we design to 16
+line times. Input pixel x is words 4+2x and 5+2x of its packet, and output
+word x is sent in tx_sclk cycles 2(3+x) and 2(3+x)+1 of its packet. Both links
+advance one pixel every 13.33 ns, so every pixel of a row has the same latency.
+That latency is ``DL P`` plus a constant c of about 0.2 us (deframing, FIFO and
+handshake synchronizers, framer and output gearing), the same for every frame.
+
+=====  ================  =====================
+DL     latency           against 355.6 us
+=====  ================  =====================
+13     289.1 us          met, 66.5 us to spare
+14     311.3 us          met (reach 9 default)
+15     333.5 us          met
+16     355.8 us          exceeds the limit
+=====  ================  =====================
+
+The transmit line buffer holds two rows, one per row parity. Row m+1 is written
+from about S(m) + 12.8 P to 13.45 P while row m is being sent from 13 P to
+13.77 P, so one row is not enough. Row m+2 then writes column x at least about
+1,350 core cycles after row m's packet has read it, because the core writes one
+word every cycle and the transmitter reads one every 1.2 core cycles.
+
+Frame ends and statistics
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core frame end is the end of row step H+R+2 (H+10, or H+11 at reach 9),
+when the last output word of row H-1 has been written to the line buffer. It
+lies about ``(R+3) P + Tr + Ls = 12.45 P`` after S(H-1). The configuration apply
+step is keyed to it.
+
+The transmit frame end is the end of the packet of row H-1, or the point where
+the frame is cut by a frame start or a reset. The frame statistics are taken
+there and count the words actually sent for that frame:
+
+==========  ==================================================
+statistic   counts
+==========  ==================================================
+occluded    words sent with bit 24 set
+invalid     words sent with bit 25 clear
+rows        row packets sent
+==========  ==================================================
+
+A frame cut by a core reset or a tx reset publishes no statistics.
+
+Minimum vertical blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the next frame's row 0 start B line times after the end of row H-1's line,
+so that ``S'(0) = S(H-1) + (B+1) P``. Two conditions bound B:
+
+* The last row of the frame is launched at ``S(H-1) + DL P``. A frame start
+  ends the rows still owed by the frame before it (see `Errors`_), so the next
+  row 0 must not start before that launch. This needs ``B >= DL - 1``.
+* The last tail step and one apply step must end before the next frame's first
+  row step at ``S'(0) + Tr``. The apply takes at most A = 600 core cycles (512
+  table writes and the handshakes), so this needs
+  ``(B+1) P >= (R+3) P + Ls + A``, that is B >= 10.98 at reach 8.
+
+The minimum vertical blanking is therefore 12 line times at reach 8 with DL =
+13, and 13 line times at reach 9 with DL = 14. Each line of DL above its
+default adds one line of blanking. The nominal frame has 30 lines of blanking.
+
+Line period for short frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Test frames may use a smaller W, H and P. The register file does not check P,
+so the host must meet these conditions (core cycles, W in pixels):
+
+* the longer packet fits in a line with room for training,
+  ``P >= 1.2 (W + 4) + 64``,
+* a step fits in a line, ``P > Ls = W + 84``,
+* the row is ready before its launch, ``2 P >= Tr + Ls``, with
+  ``Tr = 1.2 W + 4``,
+* the minimum blanking becomes
+  ``max(DL - 1, R + 2 + ceil((Ls + A) / P))`` line times, which is larger than 12
+  when P is small.
+
+Errors
+------
+
+Input errors
+~~~~~~~~~~~~
+
+Each input error is attributed to the slot of the frame's grid in which the
+core detects it. The detection point is fixed for each kind so that the
+testbench can place it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - detected at
+     - slot
+   * - CRC error in row k
+     - the row-end entry, about S(k) + Tr
+     - k
+   * - header or length error in row k
+     - held until S(k) + Tr
+     - k
+   * - missing row k (framing)
+     - S(k-1) + P + M
+     - k
+   * - receive clock loss
+     - at most 2 us after the last rx_sclk edge
+     - the slot of detection
+   * - rx reset, pixel FIFO reset or overflow
+     - when the FIFO reset reaches the core
+     - the slot of detection
+
+A header error is a row number other than the next row, a frame number other
+than row 0's, a frame-start flag on any row but 0, or a pixel count other than
+W. A header or length error is held until the row would have ended because it is
+found within a few cycles of its slot start, where the launch of row k-DL may
+fall on either side of it. A stalled FIFO read (see `Pixel FIFO`_) can delay a
+row-end entry only in the first rows of a frame, where any k below DL
+invalidates the whole frame anyway. Errors detected while no frame is open, or
+after the frame's last launch, have no effect on the output.
+
+Error rule
+~~~~~~~~~~
+
+Let k be the first slot of frame f in which an input error is detected. Every
+output row m of frame f that is launched after the detection is sent invalid,
+as all-zero words. Launches fall on slot starts, so these are the rows with::
+
+    m + DL >= k + 1
+
+that is rows k-12 and later at DL = 13. k may be H or more, in the tail and the
+vertical blanking. k = 0 invalidates the whole frame. Rows launched before the
+detection leave as computed.
+
+Output row m depends on input rows up to m+R+3 (m+11 at reach 8), so rows
+k-11 and later may depend on input that went bad in slot k. This dependency rule
+(rows k-11 onward, k-12 at reach 9) is the latest point at which invalidity may
+start. The slot rule starts it one row earlier, at k-12 with DL = 13 (k-13 with
+DL = 14 at reach 9). The rows that leave valid (m <= k-13) depend only on input
+rows up to k-2. Every error kind above is detected no later than the slot after
+its first bad row b (k <= b+1), so those rows were received good.
+
+The rule also covers an error after the last row has arrived. A receive clock
+loss detected in slot 725 of a 720-row frame invalidates rows 713 to 719 (launched
+in slots 726 to 732), although all 720 rows arrived good. This keeps the output
+to one rule, and the requirement asks for the rest of the frame to be marked
+invalid.
+
+What the datapath computes after a detection is never visible, and the core may
+stop its row steps for the rest of the frame.
+
+Frame start and resumption
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame opens on a good frame-start header (flag set, row 0, pixel count W)
+while the link is trained. A bad CRC in row 0 does not stop it opening, and the
+frame is then wholly invalid (k = 0). A frame whose row-0 header is lost is not
+opened and nothing is sent for it. The unit resumes at the next frame start
+with a good header and CRC, with no host action.
+
+A frame start seen at time t ends the previous frame f. Rows of frame f whose
+launch is due more than g = 64 core cycles after t are not sent. The guard g
+makes the outcome fixed when the frame start and the last launch fall together,
+at exactly the minimum blanking. In slot terms, let s be one more than the slot
+of frame f that contains t + g. Rows of frame f with ``m + DL >= s`` are not
+sent, and the packet in flight finishes. Any s at or above H + DL has no
+effect, so the model may take the nominal frame of 750 line times as s = 750.
+
+Placement in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above are exact when every detection, frame start and reset lies at
+least 0.1 line time (200 core cycles at the default P) from every slot start.
+The testbench places its errors so, with the detection window of a clock loss
+(2 us) inside that space. Closer than that, an event may land on either side of
+a launch. This window is not tested.
+
+Resets and clocks
+-----------------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. A reset of one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - domain
+     - sources
+     - effect
+   * - reg_clk
+     - RESET_N only
+     - Registers, staging and committed configuration go to their defaults,
+       and counters and sticky status are cleared. The SPI slave then waits
+       for CS_N high.
+   * - core_clk
+     - RESET_N, PLL_CORE unlock, soft reset
+     - Sequencer, stores, window and medians are cleared, and the pixel FIFO
+       is cleared on both sides. The launch handshake goes idle and the packet
+       in flight is cut. After release the core re-applies the last committed
+       configuration and waits for the next good frame start.
+   * - rx_sclk
+     - RESET_N, receive clock loss, soft reset
+     - The lanes retrain and the pixel FIFO is cleared on both sides. The core
+       sees an input error, and the frame's later rows leave invalid on its
+       predicted grid.
+   * - tx_sclk
+     - RESET_N, PLL_TX unlock, soft reset
+     - The packet in flight is cut and the lanes send training. The rest of
+       the output frame is not sent.
+
+RESET_N resets every domain. A PLL_CORE unlock leaves the registers and the
+committed configuration untouched.
+
+After a core reset or a tx reset the rest of the output frame in progress is
+not sent, and the transmitter accepts launches only from the next row 0.
+Launches of other rows are acknowledged and dropped, so the handshake never
+hangs. A cut packet reaches the SoC short and without a valid CRC. For the
+model, with the reset in slot r, rows with ``m + DL >= r + 1`` are not sent and
+the row launched at the start of slot r may arrive cut.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* The pixel FIFO writer drops input while either side is in reset. After both
+  sides are released it waits for a synchronized reader-ready level and then
+  drops input up to the next frame-start packet.
+* The transmitter does not acknowledge a launch while tx is in reset, and the
+  core does not request one while it is in reset.
+* A register access to a domain that is in reset is refused with an error
+  status (``doc/interface.rst`` lists the registers of each domain).
+* The SPI slave ignores SCK while reg_clk is in reset and, after the reset,
+  until CS_N has been sampled high.
+
+Every port works normally from the first cycle after its reset ends. The
+testbench makes an access in that cycle for every reset.
+
+Receive clock loss and return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Receive clock activity is seen in reg_clk through a free-running divider on
+rx_sclk that no reset reaches, so a returning clock shows while the rx domain is
+still held. The core must see a loss within 2 us of the last rx_sclk edge. The
+loss asserts the rx reset, which is held until the clock has returned and one
+full start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset, restart,
+word alignment) has finished. The detector is blanked while the supervisor runs
+that sequence and for a settling time after it, so the sequence cannot
+retrigger a loss. A return is accepted only after the divided clock has counted
+within tolerance of its expected rate over a whole window. The divider ratio,
+window, tolerance and settling time are in ``doc/clocks_resets.rst``.
+
+After the return the lanes retrain, and the unit resumes at the next good frame
+start. The register port stays up throughout.
+
+PLL_CORE unlock and the SPI port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk and reg_clk are gated glitch-free (DCCA) while PLL_CORE is unlocked,
+and the unlock holds the core in reset. A sticky unlock status raises IRQ_N.
+
+The gated reg_clk must not let one SPI access run into the next. If the clock
+stopped in the middle of an access and came back in the middle of the host's
+following access, the slave's bit count would join the two into one access to
+a wrong address. The unlock therefore resets the SPI transaction state (bit
+count, shift register, command and address) asynchronously, and never the
+registers. After relock the slave ignores SCK until it has sampled CS_N high.
+The aborted access sets a sticky status bit, and the host must repeat it. A
+register write takes effect in one reg_clk cycle, so an aborted write has
+either been done completely or not at all.
+
+PLL_TX unlock
+~~~~~~~~~~~~~
+
+A PLL_TX unlock holds the tx domain in reset. PLL_CORE takes the oscillator
+through the clock network, never from a PLL_TX output, so the register port and
+the core keep running.
+
+Configuration changes
+---------------------
+
+The host writes staging copies of every configuration value and of the range
+table. A commit freezes the staging copies, and from then on writes to them and
+a second commit are refused with a busy status. The core takes the frozen
+values in one apply step between its core frame end and the first row step of
+the next frame. The step loads every shadow register the core uses and copies
+the 512 entries of wr into the 28 range-table blocks of the weight generators.
+When the apply is done the busy status clears. The apply takes at most 600 core
+cycles (6.7 us). If no frame is in progress the apply runs at once.
+
+The committed registers and the committed range table are kept apart from the
+staging values. The staging block holds two 512-entry banks, the host's staging
+table in the first and the committed table in the second. A core reset
+re-applies only the last committed configuration. That is the frozen staging
+copy while a commit is pending, and the committed copy otherwise. A half-written
+change that the host has not committed never reaches the datapath, even after a
+core reset or a PLL_CORE unlock. A core re-apply also sets the busy status
+while it runs.
+
+After RESET_N the control logic writes the default range table into both banks
+(about 1,030 reg_clk cycles, 20.6 us) with the busy status set, and then the
+core applies the defaults.
+
+Sizes and margins
+-----------------
+
+The figures in this section are engineering estimates. They will be replaced by
+the figures of the synthesis and out-of-context runs.
+
+Block RAM
+~~~~~~~~~
+
+Every row slot of a store has its own blocks (2048 entries of 9 bits each), so
+the two ports of a block can read two adjacent columns of one row.
+
+=======================================================  =========  =========
+unit                                                     reach 8    reach 9
+=======================================================  =========  =========
+pixel FIFO, 1,024 entries of 66 bits                     4          4
+backward store, 3 blocks (27 bits, 24 used) a slot       60         66
+forward flow and image delay, 5 blocks (40 bits) a slot  45         50
+window store, 5 blocks (41 bits) a slot                  30         30
+range tables, 4 copies for each of 7 weight generators   28         28
+range-table staging, two banks of 512                    1          1
+transmit line buffer, two rows                           6          6
+total, of 208                                            174 (84%)  185 (89%)
+=======================================================  =========  =========
+
+Each weight generator makes seven lookups of wr a cycle, and a block has two
+ports, so it needs four copies. The line buffer keeps each row parity in 3
+blocks (2048 words of 27 bits for at most 1280 words of 26 bits).
+
+Pixel FIFO
+~~~~~~~~~~
+
+An entry is 66 bits (2 kind bits and 64 data bits), and 4 blocks at 1024x18
+give 1,024 entries of 72 bits. The link delivers at most one entry every 2
+rx_sclk cycles (75 M entries/s, one every 1.2 core cycles), and the core reads
+one a cycle (90 M/s), so any backlog drains at 15 M entries/s. The fill comes
+from the stalls of the read side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall
+     - core cycles
+     - entries
+   * - pixels held until the step of the row before has issued its first read
+     - about 16
+     - 14
+   * - apply step at a frame start (after an error or a core reset)
+     - 600
+     - 500
+   * - pointer synchronizers
+     - 4
+     - 4
+   * - total
+     -
+     - about 520
+
+The largest fill is about half the depth. A backlog of 500 entries drains in
+33 us (1.5 line times), well before row step 8, which runs the frame's first
+check. The apply stall delays only the ingest, because S(k) does not wait for
+the FIFO. An overflow would lose data and is treated as an input error.
+
+Multipliers
+~~~~~~~~~~~
+
+======================================================  ==========
+use                                                     MULT18X18D
+======================================================  ==========
+bilinear blend, 4 neighbours x 2 components             8
+round-trip squares, eu and ev                           2
+weights, ws x wr, 7 per weight generator                49
+total, of 156                                           59 (38%)
+======================================================  ==========
+
+Flip-flops of the medians
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The medians carry no samples through their register levels. The window slides
+one column every cycle with no stall inside a row step, so every stage takes its
+samples from one shared tapped delay line of window columns. Only the weights
+and the per-sample candidate flags ride the pipeline, and the two components
+share the weights because they run in lockstep.
+
+=====================================================  =====================
+part                                                   FFs
+=====================================================  =====================
+weights, 49 x 8                                        392 a level
+candidate flags, 2 x 49                                98 a level
+known-below sums 2 x 14, window total 14               42 a level
+result bits 2 x 12, tag about 16                       40 a level
+pipeline, 572 a level over 36 to 48 levels             20,600 to 27,500
+adder-tree registers inside the 12 stages, 2 medians   1,800 to 4,300
+tapped delay line, 7 rows x 24 bits x (7 + 36 to 48)   7,200 to 9,200
+two medians                                            about 30,000 to 41,000
+=====================================================  =====================
+
+With about 10,000 FFs for the rest of the design the total is about 40,000 to
+51,000 of 83,640 (48% to 61%). Carrying the samples through every level instead
+would cost 1,100 to 1,700 FFs a level and would not fit.
