@@ -1,0 +1,606 @@
+Interface
+=========
+
+The FPGA talks to the SoC over two source-synchronous LVDS links, eight data
+lanes in and four out, each with its clock. The host sets the configuration and
+reads status and counters through an SPI slave, and the FPGA signals events on
+an open-drain interrupt line. A 25 MHz oscillator and a board reset complete the
+pin list. The function behind the links is in ``doc/specification.rst``, the
+balls in ``doc/pin_plan.rst`` and the clocks and resets in
+``doc/clocks_resets.rst``.
+
+Top-level ports
+---------------
+
+Differential ports are named by their true side. The complement ball is in the
+pin plan.
+
+============  ================  ========  ====  ============================================
+port          direction         standard  bank  meaning
+============  ================  ========  ====  ============================================
+clk25         in                LVCMOS25  3     25 MHz oscillator, reference of both PLLs
+reset_n       in                LVCMOS33  1     board reset, active low, resets every domain
+rx_clk        in                LVDS      6     forwarded receive clock, 300 MHz
+rx_data[7:0]  in                LVDS      6     receive lanes 0 to 7, 600 Mb/s each
+tx_clk        out               LVDS      3     transmit clock lane, 300 MHz
+tx_data[3:0]  out               LVDS      3     transmit lanes 0 to 3, 600 Mb/s each
+spi_sck       in                LVCMOS33  1     SPI clock from the host
+spi_cs_n      in                LVCMOS33  1     SPI chip select, active low
+spi_mosi      in                LVCMOS33  1     SPI data from the host
+spi_miso      out, tri-state    LVCMOS33  1     SPI data to the host, driven while CS_N is low
+irq_n         out, open drain   LVCMOS33  1     interrupt, active low, pulled up on the board
+============  ================  ========  ====  ============================================
+
+Banks 3 and 6 run at 2.5 V and bank 1 at 3.3 V.
+
+Receive link
+------------
+
+Lanes and bit order
+~~~~~~~~~~~~~~~~~~~
+
+Each lane runs at 600 Mb/s, a bit time of 1.667 ns. The forwarded clock runs at
+300 MHz with one bit on each of its edges. We take it as edge-aligned with the
+data, which is an assumed figure of the SoC, and the receiver centres each lane
+on its own with a DELAYF during training.
+
+The link moves one 32-bit link word per rx_sclk cycle (150 MHz, 6.667 ns). Lane
+L carries bits [4L+3:4L] of that word, most significant bit first. In the cycle
+of word w, lane 0 sends bits 3, 2, 1 and 0 of w in that order, lane 1 sends bits
+7, 6, 5 and 4, and so on up to lane 7 with bits 31 to 28.
+
+Training
+~~~~~~~~
+
+Whenever no packet is being sent, every lane sends the nibble 4'b1100 in every
+word, which is the bit sequence 1, 1, 0, 0 repeated. The receiver uses it to
+centre its DELAYF settings and to find the word boundary. The SoC sends training
+from power-up, between packets and after the link clock returns. A packet is
+accepted only while the link is trained (STATUS.LINK_TRAINED).
+
+Receive packet
+~~~~~~~~~~~~~~
+
+One packet carries one image row. The rows of a frame are sent in order, 0 to
+H-1, one packet a line time, and the frame is followed by vertical blanking of
+at least the specification's minimum (12 line times at reach 8). A packet of N
+pixels is 2N+5 words long (2,565 words, 17.1 us at N = 1280).
+
+============  ============================================================
+word          content
+============  ============================================================
+0             sync 0x55555555, the nibble 0101 on every lane
+1             sync 0xAAAAAAAA, the nibble 1010 on every lane
+2             header 0
+3             header 1
+4 to 3+2N     pixels, two words each, P[31:0] first, then P[63:32]
+4+2N          CRC-32
+============  ============================================================
+
+Every lane finds its own first sync nibble. The receiver aligns the lanes to
+the latest one and accepts a skew of up to 3 words between lanes.
+
+=========  =======  ================================================================
+word       bits     field
+=========  =======  ================================================================
+header 0   [15:0]   frame number
+header 0   [26:16]  row number
+header 0   [27]     frame start, set on row 0 only
+header 0   [31:28]  zero
+header 1   [10:0]   pixel count N, equal to the applied FRAME_WIDTH
+header 1   [31:11]  zero
+=========  =======  ================================================================
+
+Pixel x of the row is words 4+2x and 5+2x. The pixel P is 64 bits:
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+[7:0]      Y
+[15:8]     C, which is Cb for even x and Cr for odd x
+[27:16]    forward flow fu, signed 12 bits, eighths of a pixel
+[39:28]    forward flow fv, signed 12 bits, eighths of a pixel
+[51:40]    backward flow bu, signed 12 bits, eighths of a pixel
+[63:52]    backward flow bv, signed 12 bits, eighths of a pixel
+=========  ==========================================================
+
+CRC
+~~~
+
+Both links use the CRC-32 of IEEE 802.3, as zlib computes it:
+
+==================  ====================================================
+property            value
+==================  ====================================================
+polynomial          0x04C11DB7
+reflection          input bytes and result reflected
+initial value       0xFFFFFFFF
+final XOR           0xFFFFFFFF
+coverage            header and payload words, sync words excluded
+byte order          each word fed as 4 bytes, least significant first
+==================  ====================================================
+
+On the receive link the CRC covers words 2 to 3+2N, so it equals zlib's
+``crc32()`` over the little-endian byte image of those words. The CRC word is
+sent as the 32-bit value of that result, with the lane mapping of any other
+word.
+
+Transmit link
+-------------
+
+Lanes, bit order and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four data lanes run at 600 Mb/s. The link moves a 16-bit half-word per
+tx_sclk cycle (150 MHz). Lane L carries bits [4L+3:4L] of the half-word, most
+significant bit first, as on the receive link. A 32-bit word takes two tx_sclk
+cycles and goes out low half first.
+
+The clock lane sends the nibble 4'b1010 in every tx_sclk cycle, a 300 MHz clock
+whose edges coincide with the data bit boundaries. The transmit clock is
+therefore edge-aligned with the data, and the SoC receiver must place its own
+sampling point. The clock lane runs whenever tx_sclk runs, also between
+packets. It stops for about 0.5 us during a transmit start-up sequence (after
+RESET_N, a PLL_TX relock or a soft tx reset).
+
+Between packets every data lane sends the training nibble 4'b1100.
+
+Transmit packet
+~~~~~~~~~~~~~~~
+
+One packet carries one output row of N words, N being the applied FRAME_WIDTH. It is N+4 words
+long, which is 2N+8 tx_sclk cycles (2,568 cycles, 17.1 us at N = 1280).
+
+============  =================================================================
+word          content
+============  =================================================================
+0             sync 0xAAAA5555, the nibble 0101 then 1010 on every lane
+1             header 0, the frame and row number of the output row
+2             header 1, pixel count N
+3 to 2+N      output words, x = 0 first
+3+N           CRC-32 over words 1 to 2+N
+============  =================================================================
+
+The headers have the receive layout, with the frame-start flag on row 0. The
+output word is:
+
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+[11:0]     refined forward flow u, signed 12 bits, eighths of a pixel
+[23:12]    refined forward flow v, signed 12 bits, eighths of a pixel
+[24]       occluded
+[25]       valid
+[31:26]    zero
+=========  ===============================================================
+
+Output row m is launched DL line periods after the core saw the start of input
+row m, so every row leaves at the same offset from its input. A row made
+invalid by an input error is sent as all-zero words. After a reset or a frame
+start some rows of the frame in progress are not sent at all, and a packet cut
+by a core or tx reset arrives short without a valid CRC. The specification
+gives these rules.
+
+Host port
+---------
+
+Transaction
+~~~~~~~~~~~
+
+The SPI slave works in mode 0 (SCK idles low, both sides sample on the rising
+edge and change on the falling edge), most significant bit first. Every
+transaction is 64 SCK cycles framed by CS_N low:
+
+===========  ========  ==========================================================
+bits         line      content
+===========  ========  ==========================================================
+0 to 7       MOSI      command
+8 to 23      MOSI      register address
+24 to 55     MOSI      write data (a write), ignored (a read)
+24 to 55     MISO      read data (a read), zero (a write)
+56 to 63     MISO      status of this access
+===========  ========  ==========================================================
+
+MISO is zero during bits 0 to 23. MOSI is ignored during bits 56 to 63. Bit
+positions count the rising edges of SCK after CS_N falls.
+
+========  =================
+command   access
+========  =================
+0x02      write
+0x03      read
+========  =================
+
+Every register is 32 bits and has its own 16-bit address. A read takes its
+value one reg_clk cycle after the slave has sampled the last address bit (bit
+23). A write takes effect in a single reg_clk cycle, one cycle after the slave
+has sampled the last data bit (bit 55), so it is done either completely or not
+at all. A transaction that ends before bit 55 has no effect.
+SCK edges after bit 63 are ignored, and MISO stays zero, so there are no burst
+accesses.
+
+Status codes
+~~~~~~~~~~~~
+
+The status byte always has 0xA in its high nibble, so a MISO line stuck at 0
+or 1 never reads as a valid status. A refused access has no effect, and a
+refused read returns zero data.
+
+=======  ================  ========================================================
+code     name              meaning
+=======  ================  ========================================================
+0xA0     OK                the access was done
+0xA1     BUSY              a write to the configuration or a commit while
+                           COMMIT_PENDING is set, or a read of a weight table
+                           (0x0040 to 0x0070, 0x0140 to 0x0170, 0x1000 to 0x13FF)
+                           during the table initialisation after reset
+0xA2     DOMAIN_IN_RESET   the counter read belongs to a clock domain in reset
+0xA3     BAD_ADDRESS       no register at this address, or a write to a read-only
+                           register
+0xA4     ABORTED           the previous access was cut by a PLL_CORE unlock and
+                           was not done. This access is refused as well.
+0xA5     BAD_VALUE         a write outside the register's legal range
+0xA6     BAD_COMMAND       the command is neither read nor write
+=======  ================  ========================================================
+
+When several apply, the first in this order is reported: ABORTED,
+BAD_COMMAND, BAD_ADDRESS, DOMAIN_IN_RESET, BUSY, BAD_VALUE. The ABORTED report
+is given once, to the first access whose command and address arrive after the
+cut (for a write, the first one that reaches bit 55).
+
+An access that the slave ignores (see `After a reset or an unlock`_) returns a
+status byte of 0x00.
+
+Timing
+~~~~~~
+
+The slave samples SCK, CS_N and MOSI with reg_clk (50 MHz, T = 20 ns) through
+two-flop synchronizers. The first flop takes a new SCK level at the first
+reg_clk edge after the SCK edge, 0 to T later, and the slave acts on it two
+edges after that. It therefore acts 2T to 3T (40 to 60 ns) after each SCK edge.
+MOSI passes the same synchronizer, so it is captured at the reg_clk edge that
+first sees SCK high, within T of the rising edge.
+
+Two paths set the SCK rate:
+
+* Read path. The slave acts on the rising edge of bit 23 and has the read data
+  ready two reg_clk cycles later (one cycle for the address decode or the table
+  read, one for the data register). It loads the first data bit when it acts on
+  the next falling edge, which must come at least three cycles after it acted on
+  the rising edge. The two acting edges lie more than tHIGH - T apart, so
+  tHIGH > 3T = 60 ns is enough.
+* MISO launch. MISO changes at most 3T after a falling edge and must meet the
+  host's setup before the next rising edge:
+
+  ===========================================  ==========
+  part                                         time
+  ===========================================  ==========
+  falling edge to the slave acting, at most    60 ns
+  reg_clk to spi_miso pad (assumed figure)     10 ns
+  board flight (assumed figure)                1 ns
+  host setup (assumed figure)                  5 ns
+  tLOW at least                                76 ns
+  ===========================================  ==========
+
+With a 50% duty cycle the MISO path sets the limit, a half period of 76 ns or
+6.5 MHz. We specify 5 MHz, which leaves 24 ns on tLOW and 40 ns on tHIGH for
+duty-cycle error and the assumed figures.
+
+================================================  ============================
+host timing                                       value
+================================================  ============================
+SCK frequency                                     at most 5 MHz
+SCK high time tHIGH                               at least 90 ns
+SCK low time tLOW                                 at least 90 ns
+CS_N falling to the first SCK rising edge         at least 40 ns
+CS_N high between transactions                    at least 60 ns
+MOSI valid                                        falling edge to falling edge
+================================================  ============================
+
+The host samples MISO on its rising edges, and MISO keeps its value until at
+least 40 ns after the following falling edge. MISO is driven whenever CS_N is
+low and is high-impedance while CS_N is high, directly from the pin with no
+reg_clk delay. CS_N may rise at any time after the last SCK edge that the host
+needs. One transaction at 5 MHz takes about 13 us.
+
+After a reset or an unlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave frames a transaction only after it has sampled CS_N high. Its pin
+synchronizers keep sampling through a register reset, so a transaction whose
+CS_N falls one reg_clk period or more after the register domain leaves reset is
+served normally. A transaction already open when the reset ends is ignored.
+
+A PLL_CORE unlock stops reg_clk. The unlock clears the transaction state (bit
+count, shift registers, command and address) at once, never the registers.
+After relock the slave ignores SCK until it has sampled CS_N high, so the end of
+a cut transaction can never be joined to the start of the next one. An access
+is cut when the unlock comes after the slave has seen CS_N fall and before the
+point where a write takes effect. A cut access has no effect. It sets
+STATUS.ACCESS_ABORTED and IRQ_STATUS.ACCESS_ABORTED, and the next access is
+refused with ABORTED. An unlock after that point leaves the access done, but its
+status byte may be lost, in which case the host reads it as 0x00.
+
+Register map
+------------
+
+=================  ==================  ======  =================================
+address            register            access  reset value
+=================  ==================  ======  =================================
+0x0000             IDENTIFICATION      R       0x4D460108 (reach 8)
+0x0001             CONTROL             R/W     0x00000000
+0x0002             STATUS              R/W1C   see below
+0x0003             IRQ_STATUS          R/W1C   0x00000000
+0x0004             IRQ_ENABLE          R/W     0x00000004
+0x0010             FRAME_WIDTH         R/W     1280
+0x0011             FRAME_HEIGHT        R/W     720
+0x0012             LINE_PERIOD         R/W     2000
+0x0013             LAUNCH_LINES        R/W     13 (14 at reach 9)
+0x0014             THRESHOLD           R/W     256
+0x0040 to 0x0070   POSITION_WEIGHT     R/W     255
+0x0110 to 0x0114   committed scalars   R       as 0x0010 to 0x0014
+0x0140 to 0x0170   committed weights   R       255
+0x0200 to 0x020B   counters            R       0
+0x1000 to 0x11FF   RANGE_WEIGHT        R/W     255 - (d >> 1)
+0x1200 to 0x13FF   committed range     R       255 - (d >> 1)
+=================  ==================  ======  =================================
+
+Every other address answers BAD_ADDRESS. Unused bits read as zero. W1C bits
+are cleared by writing 1 and are not changed by writing 0.
+
+IDENTIFICATION
+~~~~~~~~~~~~~~
+
+=========  ====================================
+bits       content
+=========  ====================================
+[31:16]    0x4D46
+[15:8]     release, 0x01
+[7:0]      vertical reach R of this image
+=========  ====================================
+
+CONTROL
+~~~~~~~
+
+======  ==========  ======  =============================================================
+bit     field       access  meaning
+======  ==========  ======  =============================================================
+0       COMMIT      W       1 commits the staging configuration, reads 0
+1       SNAPSHOT    W       1 publishes a counter snapshot, reads 0
+4       CORE_RESET  R/W     the core domain is held in reset while 1
+5       RX_RESET    R/W     the rx domain is held in reset while 1 (and retrains after)
+6       TX_RESET    R/W     the tx domain is held in reset while 1 (and restarts after)
+======  ==========  ======  =============================================================
+
+Every accepted CONTROL write sets the three reset bits from its data. A write
+with COMMIT set while a commit is pending is refused with BUSY as a whole, so
+its reset bits do not change either. A write with COMMIT clear is accepted at
+any time.
+
+STATUS
+~~~~~~
+
+======  ================  ======  ==============================================================
+bit     field             access  meaning
+======  ================  ======  ==============================================================
+0       PLL_CORE_LOCKED   R       PLL_CORE locked (reads 1, the port stops otherwise)
+1       PLL_TX_LOCKED     R       PLL_TX locked
+2       RX_CLOCK_PRESENT  R       the supervisor accepts the receive clock
+3       LINK_TRAINED      R       every receive lane is trained
+4       COMMIT_PENDING    R       a commit or the table initialisation is not finished
+5       CORE_IN_RESET     R       the core domain is in reset
+6       RX_IN_RESET       R       the rx domain is in reset
+7       TX_IN_RESET       R       the tx domain is in reset
+8       PLL_CORE_UNLOCK   R/W1C   sticky, PLL_CORE has lost lock since the bit was cleared
+9       ACCESS_ABORTED    R/W1C   sticky, an SPI access was cut by a PLL_CORE unlock
+======  ================  ======  ==============================================================
+
+Bits 0 to 7 follow their sources through synchronizers and lag them by up to
+3 reg_clk cycles. After RESET_N bits 8 and 9 are 0 and bit 4 is 1 until the
+table initialisation ends.
+
+Interrupt
+~~~~~~~~~
+
+IRQ_STATUS holds one sticky bit per event and IRQ_ENABLE one enable per bit.
+IRQ_N is low while any bit is set in both, from at most two reg_clk cycles
+after the event or the enabling write. An event in the same cycle as a clearing write
+leaves its bit set.
+
+======  ================  ========================================================
+bit     event             set when
+======  ================  ========================================================
+0       SNAPSHOT          a counter snapshot has been published
+1       COMMIT_APPLIED    COMMIT_PENDING has fallen after a commit
+2       PLL_CORE_UNLOCK   PLL_CORE lost lock (enabled after reset)
+3       ACCESS_ABORTED    an SPI access was cut by a PLL_CORE unlock
+4       LINK_ERROR        a CRC or framing error has been counted
+5       CLOCK_LOSS        a receive clock loss has been counted
+6       PLL_TX_UNLOCK     PLL_TX lost lock
+======  ================  ========================================================
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the staging copies. The core sees them only after a commit. A write
+while COMMIT_PENDING is set is refused with BUSY. The value checked is the whole
+32-bit data word, so a write with bits set above the field is refused with
+BAD_VALUE.
+
+=================  ========  =====================================  =====================
+register           field     legal values                           unit
+=================  ========  =====================================  =====================
+FRAME_WIDTH        [10:0]    even, 16 to 1280                       pixels
+FRAME_HEIGHT       [10:0]    even, 16 to 720                        rows
+LINE_PERIOD        [15:0]    1 to 65535                             core_clk cycles
+LAUNCH_LINES       [3:0]     13 to 15 (14 to 15 at reach 9)         line periods
+THRESHOLD          [25:0]    0 to 2^26 - 1                          squared eighths
+POSITION_WEIGHT    [7:0]     0 to 255                               ws[r][j]
+RANGE_WEIGHT       [7:0]     0 to 255                               wr[d]
+=================  ========  =====================================  =====================
+
+LINE_PERIOD is the nominal input line time (2000 cycles is 22.222 us at
+90 MHz). The register does not check it against the frame width, and the host
+must meet the conditions of the specification for short frames.
+POSITION_WEIGHT ws[r][j] of window row r and column j (both 0 to 6, r = 0 at the
+top, j = 0 at the left) is at 0x0040 + 7r + j. RANGE_WEIGHT wr[d] is at
+0x1000 + d for d = 0 to 511.
+
+The committed copies at 0x0110 to 0x0114, 0x0140 to 0x0170 and 0x1200 to 0x13FF
+hold the last commit, in the same layout. While COMMIT_PENDING is set a read of
+them may return the previous or the new commit, entry by entry.
+
+Counters
+~~~~~~~~
+
+=======  ====================  ======  ==========================================================
+address  counter               domain  counts
+=======  ====================  ======  ==========================================================
+0x0200   SNAPSHOT_SEQUENCE     reg     snapshots published since reset
+0x0201   INPUT_FRAMES          rx      row-0 packets received with a good CRC
+0x0202   CRC_ERRORS            rx      packets received with a bad CRC
+0x0203   FRAMING_ERRORS        rx      framing errors (sync, deskew, length)
+0x0204   CLOCK_LOSSES          reg     receive clock losses seen by the supervisor
+0x0205   OUTPUT_FRAMES         tx      row-0 packets sent
+0x0206   OUTPUT_ROWS           tx      row packets sent
+0x0207   LAST_FRAME_NUMBER     core    [15:0] frame number of the last finished output frame
+0x0208   LAST_FRAME_OCCLUDED   core    words of that frame sent with bit 24 set
+0x0209   LAST_FRAME_INVALID    core    words of that frame sent with bit 25 clear
+0x020A   LAST_FRAME_ROWS       core    [15:0] row packets of that frame
+0x020B   LAST_FRAME_DROPPED    core    [15:0] rows of that frame due for launch but not sent
+=======  ====================  ======  ==========================================================
+
+The cumulative counters are 32 bits and wrap. The last-frame statistics are
+those of the specification (Frame ends and statistics), and a frame cut by a
+reset publishes none. Events are counted in their own domain and handed to the
+register domain in increments, so an event counted less than about 0.5 us
+before a reset of its domain may be lost.
+
+The register domain keeps the live counts and publishes all of them at once,
+in one reg_clk cycle, into the set that the host reads. A snapshot is published
+when the statistics of an output frame arrive and when the host writes
+CONTROL.SNAPSHOT. SNAPSHOT_SEQUENCE counts the snapshots. Each read returns one
+value of one snapshot. To read a consistent set the host reads
+SNAPSHOT_SEQUENCE, then the counters, then SNAPSHOT_SEQUENCE again, and the set
+is whole if both sequence values are equal. At 5 MHz the 13 reads take about
+170 us, far less than a frame time.
+
+A read of a counter of the rx, tx or core domain is refused with
+DOMAIN_IN_RESET while that domain is in reset. SNAPSHOT_SEQUENCE and
+CLOCK_LOSSES can always be read.
+
+Configuration commit
+--------------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The host writes the configuration registers and tables, then writes 1 to
+CONTROL.COMMIT. The commit sets COMMIT_PENDING and freezes the staging copies.
+The control logic copies the staging registers into the committed shadow in one
+reg_clk cycle and the staging tables into the committed banks (561 entries in
+1,122 reg_clk cycles, 22.4 us, plus 2 cycles for each host read of a table in
+that time).
+
+The core applies the commit at its next core frame end, between the end of the
+frame and the first row step of the next frame. One apply step loads every
+configuration value that the core uses and writes the 512 range weights into
+the 28 range tables of the weight generators, and the sequencer starts no row
+step until it is done. A frame is therefore always processed with one setting.
+COMMIT_PENDING falls when both the copy and the apply are done, and
+IRQ_STATUS.COMMIT_APPLIED is set.
+
+A core frame end comes only while frames are arriving. With the link idle a
+commit stays pending until frames flow or the host resets the core
+(CONTROL.CORE_RESET written 1 and then 0), whose apply takes the commit.
+
+Apply time
+~~~~~~~~~~
+
+An apply runs as a request and grant handshake with the register domain. The
+grant freezes the committed shadow and banks for the duration of the apply.
+
+==================================================  ==================
+part                                                core_clk cycles
+==================================================  ==================
+request into reg_clk, grant back into core_clk      at most 13
+decision                                            1
+512 range weights and 49 position weights read      561
+pipeline drain and load of the configuration        2
+completion flag ahead of the request's release      5
+release into reg_clk and back                       at most 11
+total                                               at most 593
+==================================================  ==================
+
+We therefore give the apply as at most 600 core cycles (6.7 us). The apply
+after a core reset waits 12 more core cycles before its request. An apply at a
+frame end with no commit pending only runs the handshake (about 20 core cycles)
+and changes nothing. The smoke test (``tests/unit/ctrl/run.sh``) measures 584
+cycles for a full apply and 21 for an empty one.
+
+Core reset
+~~~~~~~~~~
+
+After every core reset the core applies the last committed configuration
+before it opens a frame. That is the committed shadow and the committed banks,
+or the frozen staging copy while a commit is pending (the apply then also
+completes that commit). Values that the host has written but not committed
+never reach the core, even after a core reset or a PLL_CORE unlock.
+
+Register reset
+~~~~~~~~~~~~~~
+
+After RESET_N every register and both copies of the configuration take their
+reset values at once. The control logic then writes the default tables into
+the staging and committed banks (1,122 reg_clk cycles, 22.4 us). During that
+time COMMIT_PENDING is set, reads of the weight tables are refused with BUSY,
+and the first apply of the core waits.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - configuration write while COMMIT_PENDING is set
+     - Refused with BUSY, no effect.
+   * - COMMIT while COMMIT_PENDING is set
+     - Refused with BUSY. The whole CONTROL write has no effect.
+   * - CONTROL write without COMMIT while COMMIT_PENDING is set
+     - Accepted (reset bits and SNAPSHOT).
+   * - COMMIT while an apply runs that has no commit to apply (a frame end or
+       the apply after a core reset)
+     - Accepted. The running apply finishes with the previous commit. The new
+       commit is copied when that apply ends and applied at the next one.
+   * - COMMIT while the core is in reset
+     - Accepted, and applied by the apply after the reset.
+   * - core reset during an apply
+     - The apply is abandoned. Its commit stays pending and the apply after the
+       reset does it in full.
+   * - host read of a table during the commit copy
+     - The host read goes first and returns the staging value. The copy waits.
+   * - read of a committed copy while COMMIT_PENDING is set
+     - Previous or new commit, entry by entry.
+   * - counter read and snapshot in the same cycle
+     - The read returns its value wholly from the old or wholly from the new
+       snapshot.
+   * - counter event and snapshot in the same cycle
+     - The event is in the next snapshot.
+   * - SNAPSHOT write and frame statistics arriving in the same cycle
+     - One snapshot. SNAPSHOT_SEQUENCE rises by one.
+   * - event and clearing write of the same sticky bit in the same cycle
+     - The bit stays set.
+   * - counter read while its domain enters or leaves reset
+     - The domain state is taken when bit 23 is sampled. Within 3 reg_clk
+       cycles of the reset edge either outcome can occur.
+   * - reset bit written during an access
+     - It takes effect with its own write at bit 55. Later accesses see the
+       domain in reset once the reset unit and the status synchronizer have
+       passed it on.
+   * - PLL_CORE unlock during an access
+     - The access is cut as in `After a reset or an unlock`_.
+   * - RESET_N during an access
+     - The access is lost without a status and the registers reset.

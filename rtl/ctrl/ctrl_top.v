@@ -1,0 +1,687 @@
+// Host register port with configuration commit, counters and interrupt.
+`default_nettype none
+
+module ctrl_top #(
+    parameter REACH = 8
+) (
+    // CLOCKS AND RESETS
+    input  wire         reg_clk,
+    input  wire         reg_reset,
+    input  wire         pll_core_unlocked,     // asynchronous, resets the SPI transaction only
+    input  wire         core_clk,
+    input  wire         core_reset,
+    input  wire         rx_sclk,
+    input  wire         rx_reset,
+    input  wire         tx_sclk,
+    input  wire         tx_reset,
+
+    // SPI PINS
+    input  wire         spi_sck,
+    input  wire         spi_cs_n,
+    input  wire         spi_mosi,
+    output wire         spi_miso,
+    output wire         spi_miso_enable,
+    output reg          irq_active,
+
+    // SOFT RESET REQUESTS
+    output reg          core_soft_reset,
+    output reg          rx_soft_reset,
+    output reg          tx_soft_reset,
+
+    // STATUS LEVELS
+    input  wire         pll_tx_locked,
+    input  wire         rx_clock_present,
+    input  wire         link_trained,
+
+    // COUNTED EVENTS
+    input  wire         rx_clock_loss_event,   // reg_clk
+    input  wire         rx_frame_event,        // rx_sclk
+    input  wire         rx_crc_error_event,    // rx_sclk
+    input  wire         rx_framing_error_event,// rx_sclk
+    input  wire         tx_frame_event,        // tx_sclk
+    input  wire         tx_row_event,          // tx_sclk
+
+    // CORE FRAME STATISTICS (core_clk)
+    input  wire         stat_event,
+    input  wire [15:0]  stat_frame,
+    input  wire [31:0]  stat_occluded,
+    input  wire [31:0]  stat_invalid,
+    input  wire [15:0]  stat_rows,
+    input  wire [15:0]  stat_dropped,
+
+    // APPLY HANDSHAKE
+    input  wire         apply_handshake_request,   // core_clk
+    input  wire         apply_handshake_complete,  // core_clk
+    output reg          apply_grant,
+    output reg          apply_new,
+
+    // COMMITTED SHADOW, STABLE WHILE GRANTED
+    output reg  [10:0]  committed_width,
+    output reg  [10:0]  committed_height,
+    output reg  [15:0]  committed_line_period,
+    output reg  [3:0]   committed_launch_lines,
+    output reg  [25:0]  committed_threshold,
+
+    // TABLE MEMORY PORT B (core_clk)
+    input  wire [10:0]  table_read_address,
+    output wire [7:0]   table_read_data
+);
+
+    localparam [7:0] COMMAND_WRITE = 8'h02;
+    localparam [7:0] COMMAND_READ  = 8'h03;
+
+    localparam [7:0] STATUS_OK              = 8'hA0;
+    localparam [7:0] STATUS_BUSY            = 8'hA1;
+    localparam [7:0] STATUS_DOMAIN_IN_RESET = 8'hA2;
+    localparam [7:0] STATUS_BAD_ADDRESS     = 8'hA3;
+    localparam [7:0] STATUS_ABORTED         = 8'hA4;
+    localparam [7:0] STATUS_BAD_VALUE       = 8'hA5;
+    localparam [7:0] STATUS_BAD_COMMAND     = 8'hA6;
+
+    localparam [31:0] IDENTIFICATION = {16'h4D46, 8'h01, REACH[7:0]};
+    localparam [31:0] LAUNCH_MIN     = REACH + 5;
+    localparam [3:0]  LAUNCH_DEFAULT = LAUNCH_MIN[3:0];
+
+    localparam [1:0] APPLY_INIT    = 2'd0;
+    localparam [1:0] APPLY_IDLE    = 2'd1;
+    localparam [1:0] APPLY_GRANTED = 2'd2;
+
+    localparam [31:0] IRQ_ENABLE_DEFAULT = 32'h0000_0004;
+
+    // SPI RESET
+    // A PLL_CORE unlock clears the transaction state at once and never the
+    // registers. The release is synchronous to reg_clk.
+    wire      spi_reset_request = pll_core_unlocked | reg_reset;
+    reg [1:0] spi_reset_pipe;
+
+    always @(posedge reg_clk or posedge spi_reset_request) begin
+        if (spi_reset_request)
+            spi_reset_pipe <= 2'b11;
+        else
+            spi_reset_pipe <= {spi_reset_pipe[0], 1'b0};
+    end
+
+    wire spi_reset = spi_reset_pipe[1];
+
+    // PLL_CORE UNLOCK CAPTURE
+    // reg_clk stops while PLL_CORE is unlocked, so the unlock is caught by an
+    // asynchronous set and read back once the clock runs again.
+    reg  register_running;
+    reg  unlock_capture;
+    wire unlock_seen;
+
+    always @(posedge reg_clk or posedge pll_core_unlocked) begin
+        if (pll_core_unlocked)
+            unlock_capture <= 1'b1;
+        else if (!register_running || unlock_seen)
+            unlock_capture <= 1'b0;
+    end
+
+    sync_bit unlock_sync (.clk(reg_clk), .reset(reg_reset), .in(unlock_capture), .out(unlock_seen));
+
+    // DOMAIN RUNNING FLAGS
+    reg core_running;
+    reg rx_running;
+    reg tx_running;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) core_running <= 1'b0;
+        else            core_running <= 1'b1;
+
+    always @(posedge rx_sclk or posedge rx_reset)
+        if (rx_reset) rx_running <= 1'b0;
+        else          rx_running <= 1'b1;
+
+    always @(posedge tx_sclk or posedge tx_reset)
+        if (tx_reset) tx_running <= 1'b0;
+        else          tx_running <= 1'b1;
+
+    // STATUS SYNCHRONIZERS
+    wire pll_core_locked_sync;
+    wire pll_tx_locked_sync;
+    wire rx_clock_present_sync;
+    wire link_trained_sync;
+    wire core_in_reset;
+    wire rx_in_reset;
+    wire tx_in_reset;
+    wire apply_request_sync;
+    wire apply_complete_sync;
+
+    sync_bit pll_core_sync     (.clk(reg_clk), .reset(reg_reset), .in(!pll_core_unlocked),       .out(pll_core_locked_sync));
+    sync_bit pll_tx_sync       (.clk(reg_clk), .reset(reg_reset), .in(pll_tx_locked),            .out(pll_tx_locked_sync));
+    sync_bit rx_clock_sync     (.clk(reg_clk), .reset(reg_reset), .in(rx_clock_present),         .out(rx_clock_present_sync));
+    sync_bit link_trained_sync_bit (.clk(reg_clk), .reset(reg_reset), .in(link_trained),         .out(link_trained_sync));
+    sync_bit core_reset_sync   (.clk(reg_clk), .reset(reg_reset), .in(!core_running),            .out(core_in_reset));
+    sync_bit rx_reset_sync     (.clk(reg_clk), .reset(reg_reset), .in(!rx_running),              .out(rx_in_reset));
+    sync_bit tx_reset_sync     (.clk(reg_clk), .reset(reg_reset), .in(!tx_running),              .out(tx_in_reset));
+    sync_bit apply_request_sync_bit  (.clk(reg_clk), .reset(reg_reset), .in(apply_handshake_request),  .out(apply_request_sync));
+    sync_bit apply_complete_sync_bit (.clk(reg_clk), .reset(reg_reset), .in(apply_handshake_complete), .out(apply_complete_sync));
+
+    // SPI SLAVE
+    wire        access_begin;
+    wire        access_end;
+    wire        address_event;
+    wire        data_event;
+    wire [7:0]  command;
+    wire [15:0] address;
+    wire [31:0] write_data;
+    reg  [31:0] response_data;
+    reg  [7:0]  response_status;
+
+    spi_slave slave (
+        .clk             (reg_clk),
+        .reset           (spi_reset),
+        .spi_sck         (spi_sck),
+        .spi_cs_n        (spi_cs_n),
+        .spi_mosi        (spi_mosi),
+        .spi_miso        (spi_miso),
+        .access_begin    (access_begin),
+        .access_end      (access_end),
+        .address_event   (address_event),
+        .data_event      (data_event),
+        .command         (command),
+        .address         (address),
+        .write_data      (write_data),
+        .response_data   (response_data),
+        .response_status (response_status)
+    );
+
+    // MISO is enabled straight from the pin so that it releases the line as
+    // soon as CS_N rises.
+    assign spi_miso_enable = !spi_cs_n;
+
+    // COUNTER CROSSINGS
+    wire        rx_increment_valid;
+    wire [23:0] rx_increment;
+    wire        tx_increment_valid;
+    wire [15:0] tx_increment;
+    wire        stat_arrived;
+    wire [111:0] stat_word;
+
+    event_cross #(.COUNT(3)) rx_counts (
+        .source_clk       (rx_sclk),
+        .source_reset     (rx_reset),
+        .source_event     ({rx_framing_error_event, rx_crc_error_event, rx_frame_event}),
+        .target_clk       (reg_clk),
+        .target_reset     (reg_reset),
+        .target_valid     (rx_increment_valid),
+        .target_increment (rx_increment)
+    );
+
+    event_cross #(.COUNT(2)) tx_counts (
+        .source_clk       (tx_sclk),
+        .source_reset     (tx_reset),
+        .source_event     ({tx_row_event, tx_frame_event}),
+        .target_clk       (reg_clk),
+        .target_reset     (reg_reset),
+        .target_valid     (tx_increment_valid),
+        .target_increment (tx_increment)
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    hold_cross #(.WIDTH(112)) core_stats (
+        .source_clk   (core_clk),
+        .source_reset (core_reset),
+        .source_load  (stat_event),
+        .source_data  ({stat_frame, stat_occluded, stat_invalid, stat_rows, stat_dropped}),
+        .source_idle  (),
+        .target_clk   (reg_clk),
+        .target_reset (reg_reset),
+        .target_valid (stat_arrived),
+        .target_data  (stat_word)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // TABLE MEMORY
+    // Banks: 0 staging range table, 1 committed range table, 2 staging
+    // position weights, 3 committed position weights.
+    reg        port_a_enable;
+    reg        port_a_write;
+    reg [10:0] port_a_address;
+    reg [7:0]  port_a_write_data;
+    wire [7:0] port_a_read_data;
+
+    staging_memory table_block (
+        .clock_a      (reg_clk),
+        .enable_a     (port_a_enable),
+        .write_a      (port_a_write),
+        .address_a    (port_a_address),
+        .write_data_a (port_a_write_data),
+        .read_data_a  (port_a_read_data),
+        .clock_b      (core_clk),
+        .address_b    (table_read_address),
+        .read_data_b  (table_read_data)
+    );
+
+    // STAGING REGISTERS
+    reg [10:0]  staging_width;
+    reg [10:0]  staging_height;
+    reg [15:0]  staging_line_period;
+    reg [3:0]   staging_launch_lines;
+    reg [25:0]  staging_threshold;
+
+    // CONTROL, STATUS AND INTERRUPT STATE
+    reg [31:0] irq_status;
+    reg [31:0] irq_enable;
+    reg        unlock_sticky;
+    reg        aborted_sticky;
+    reg        abort_report;              // next access answers ABORTED
+    reg        access_marker;             // an access is open and not past its last data bit
+    reg        pll_tx_locked_last;
+
+    // COMMIT STATE
+    reg [1:0]  apply_state;
+    reg        apply_outstanding;         // committed, not yet applied by the core
+    reg        commit_start_due;          // shadow and bank copy wait for an idle handshake
+    reg        copy_running;
+    reg        copy_read_issued;
+    reg [9:0]  copy_index;                // [9] selects the weight banks
+    reg [10:0] init_index;
+
+    wire commit_pending = apply_state == APPLY_INIT || apply_outstanding ||
+                          commit_start_due || copy_running;
+    reg  progress_last;               // commit in progress, one cycle back
+
+    // COUNTERS
+    reg [31:0] live_input_frames;
+    reg [31:0] live_crc_errors;
+    reg [31:0] live_framing_errors;
+    reg [31:0] live_clock_losses;
+    reg [31:0] live_output_frames;
+    reg [31:0] live_output_rows;
+    reg [31:0] snapshot [0:11];
+    reg        stat_publish;
+    reg        snapshot_request;
+
+    // ADDRESS DECODE
+    wire        is_identification   = address == 16'h0000;
+    wire        is_control          = address == 16'h0001;
+    wire        is_status           = address == 16'h0002;
+    wire        is_irq_status       = address == 16'h0003;
+    wire        is_irq_enable       = address == 16'h0004;
+    wire        is_staging_scalar   = address >= 16'h0010 && address <= 16'h0014;
+    wire        is_weight           = address >= 16'h0040 && address <= 16'h0070;
+    wire        is_committed_scalar = address >= 16'h0110 && address <= 16'h0114;
+    wire        is_committed_weight = address >= 16'h0140 && address <= 16'h0170;
+    wire        is_counter          = address >= 16'h0200 && address <= 16'h020B;
+    wire        is_table            = address[15:10] == 6'b000100;
+    wire        is_memory           = is_table || is_weight || is_committed_weight;
+    wire        is_staging_memory   = (is_table && !address[9]) || is_weight;
+    wire [10:0] memory_address      = is_table ? {1'b0, address[9:0]}
+                                               : {1'b1, address[8], 3'b000, address[5:0]};
+    wire [3:0]  counter_index       = address[3:0];
+
+    wire readable = is_identification || is_control || is_status || is_irq_status ||
+                    is_irq_enable || is_staging_scalar || is_committed_scalar ||
+                    is_counter || is_memory;
+    wire writable = is_control || is_status || is_irq_status || is_irq_enable ||
+                    is_staging_scalar || is_staging_memory;
+    wire staging_target = is_staging_scalar || is_staging_memory;
+
+    wire counter_in_reset =
+        is_counter && ((counter_index >= 4'd1 && counter_index <= 4'd3 && rx_in_reset) ||
+                       (counter_index >= 4'd5 && counter_index <= 4'd6 && tx_in_reset) ||
+                       (counter_index >= 4'd7 && core_in_reset));
+
+    // READ MULTIPLEXER
+    reg [31:0] register_value;
+    always @(*) begin
+        register_value = 32'd0;
+        if (is_identification)
+            register_value = IDENTIFICATION;
+        if (is_control)
+            register_value = {25'd0, tx_soft_reset, rx_soft_reset, core_soft_reset, 4'd0};
+        if (is_status)
+            register_value = {22'd0, aborted_sticky, unlock_sticky, tx_in_reset, rx_in_reset,
+                              core_in_reset, commit_pending, link_trained_sync,
+                              rx_clock_present_sync, pll_tx_locked_sync, pll_core_locked_sync};
+        if (is_irq_status)
+            register_value = irq_status;
+        if (is_irq_enable)
+            register_value = irq_enable;
+        if (is_staging_scalar) begin
+            case (address[2:0])
+                3'd0:    register_value = {21'd0, staging_width};
+                3'd1:    register_value = {21'd0, staging_height};
+                3'd2:    register_value = {16'd0, staging_line_period};
+                3'd3:    register_value = {28'd0, staging_launch_lines};
+                default: register_value = {6'd0, staging_threshold};
+            endcase
+        end
+        if (is_committed_scalar) begin
+            case (address[2:0])
+                3'd0:    register_value = {21'd0, committed_width};
+                3'd1:    register_value = {21'd0, committed_height};
+                3'd2:    register_value = {16'd0, committed_line_period};
+                3'd3:    register_value = {28'd0, committed_launch_lines};
+                default: register_value = {6'd0, committed_threshold};
+            endcase
+        end
+        if (is_counter)
+            register_value = snapshot[counter_index];
+    end
+
+    // ACCESS DECISIONS
+    wire command_read  = command == COMMAND_READ;
+    wire command_write = command == COMMAND_WRITE;
+
+    reg [7:0] read_status;
+    always @(*) begin
+        if (abort_report)
+            read_status = STATUS_ABORTED;
+        else if (!command_read)
+            read_status = STATUS_BAD_COMMAND;
+        else if (!readable)
+            read_status = STATUS_BAD_ADDRESS;
+        else if (counter_in_reset)
+            read_status = STATUS_DOMAIN_IN_RESET;
+        else if (is_memory && apply_state == APPLY_INIT)
+            read_status = STATUS_BUSY;
+        else
+            read_status = STATUS_OK;
+    end
+
+    reg value_bad;
+    always @(*) begin
+        value_bad = 1'b0;
+        if (is_staging_scalar) begin
+            case (address[2:0])
+                3'd0:    value_bad = write_data > 32'd1280 || write_data < 32'd16 || write_data[0];
+                3'd1:    value_bad = write_data > 32'd720 || write_data < 32'd16 || write_data[0];
+                3'd2:    value_bad = write_data > 32'd65535 || write_data == 32'd0;
+                3'd3:    value_bad = write_data > 32'd15 || write_data < LAUNCH_MIN;
+                default: value_bad = write_data > 32'h03FF_FFFF;
+            endcase
+        end
+        if (is_staging_memory)
+            value_bad = write_data > 32'd255;
+    end
+
+    reg [7:0] write_status;
+    always @(*) begin
+        if (abort_report)
+            write_status = STATUS_ABORTED;
+        else if (!writable)
+            write_status = STATUS_BAD_ADDRESS;
+        else if (commit_pending && (staging_target || (is_control && write_data[0])))
+            write_status = STATUS_BUSY;
+        else if (value_bad)
+            write_status = STATUS_BAD_VALUE;
+        else
+            write_status = STATUS_OK;
+    end
+
+    wire write_now = data_event && command_write && write_status == STATUS_OK;
+
+    // TABLE PORT A ARBITRATION
+    // A host access takes the port in its own cycle and the engines wait.
+    wire host_table_read  = address_event && command_read && is_memory;
+    wire host_table_write = write_now && is_staging_memory;
+    wire port_free        = !host_table_read && !host_table_write;
+
+    always @(*) begin
+        port_a_enable     = 1'b0;
+        port_a_write      = 1'b0;
+        port_a_address    = memory_address;
+        port_a_write_data = write_data[7:0];
+        if (host_table_read) begin
+            port_a_enable = 1'b1;
+        end else if (host_table_write) begin
+            port_a_enable = 1'b1;
+            port_a_write  = 1'b1;
+        end else if (apply_state == APPLY_INIT) begin
+            port_a_enable     = 1'b1;
+            port_a_write      = 1'b1;
+            port_a_address    = init_index;
+            port_a_write_data = init_index[10] ? 8'hFF : ~init_index[8:1];
+        end else if (copy_running) begin
+            port_a_enable     = 1'b1;
+            port_a_write      = copy_read_issued;
+            port_a_address    = {copy_index[9], copy_read_issued, copy_index[8:0]};
+            port_a_write_data = port_a_read_data;
+        end
+    end
+
+    // REGISTER DOMAIN STATE
+    reg        read_stage;
+    reg        read_from_memory;
+    reg [7:0]  read_status_hold;
+    reg [31:0] read_value_hold;
+
+    wire commit_in_progress = apply_outstanding || commit_start_due || copy_running;
+    wire publish            = stat_publish || snapshot_request;
+    wire abort_now          = spi_reset && access_marker && register_running;
+
+    wire [31:0] irq_events = {25'd0,
+                              pll_tx_locked_last && !pll_tx_locked_sync,
+                              rx_clock_loss_event,
+                              rx_increment_valid && (rx_increment[23:8] != 16'd0),
+                              abort_now,
+                              unlock_seen && register_running,
+                              progress_last && !commit_in_progress,
+                              publish};
+
+    integer slot;
+    always @(posedge reg_clk or posedge reg_reset) begin
+        if (reg_reset) begin
+            register_running     <= 1'b0;
+            irq_active           <= 1'b0;
+            core_soft_reset      <= 1'b0;
+            rx_soft_reset        <= 1'b0;
+            tx_soft_reset        <= 1'b0;
+            apply_grant          <= 1'b0;
+            apply_new            <= 1'b0;
+            committed_width      <= 11'd1280;
+            committed_height     <= 11'd720;
+            committed_line_period <= 16'd2000;
+            committed_launch_lines <= LAUNCH_DEFAULT;
+            committed_threshold  <= 26'd256;
+            staging_width        <= 11'd1280;
+            staging_height       <= 11'd720;
+            staging_line_period  <= 16'd2000;
+            staging_launch_lines <= LAUNCH_DEFAULT;
+            staging_threshold    <= 26'd256;
+            irq_status           <= 32'd0;
+            irq_enable           <= IRQ_ENABLE_DEFAULT;
+            unlock_sticky        <= 1'b0;
+            aborted_sticky       <= 1'b0;
+            abort_report         <= 1'b0;
+            access_marker        <= 1'b0;
+            pll_tx_locked_last   <= 1'b0;
+            apply_state          <= APPLY_INIT;
+            apply_outstanding    <= 1'b0;
+            commit_start_due     <= 1'b0;
+            copy_running         <= 1'b0;
+            copy_read_issued     <= 1'b0;
+            copy_index           <= 10'd0;
+            init_index           <= 11'd0;
+            progress_last        <= 1'b0;
+            live_input_frames    <= 32'd0;
+            live_crc_errors      <= 32'd0;
+            live_framing_errors  <= 32'd0;
+            live_clock_losses    <= 32'd0;
+            live_output_frames   <= 32'd0;
+            live_output_rows     <= 32'd0;
+            for (slot = 0; slot < 12; slot = slot + 1)
+                snapshot[slot] <= 32'd0;
+            stat_publish         <= 1'b0;
+            snapshot_request     <= 1'b0;
+            read_stage           <= 1'b0;
+            read_from_memory     <= 1'b0;
+            read_status_hold     <= 8'd0;
+            read_value_hold      <= 32'd0;
+            response_data        <= 32'd0;
+            response_status      <= 8'd0;
+        end else begin
+            register_running    <= 1'b1;
+            pll_tx_locked_last  <= pll_tx_locked_sync;
+            progress_last <= commit_in_progress;
+            irq_active          <= |(irq_status & irq_enable);
+
+            // ACCESS MARKER AND ABORT
+            if (access_begin)
+                access_marker <= 1'b1;
+            if (data_event || access_end)
+                access_marker <= 1'b0;
+            if (abort_now) begin
+                access_marker  <= 1'b0;
+                aborted_sticky <= 1'b1;
+                abort_report   <= 1'b1;
+            end
+            if (address_event && !command_write)
+                abort_report <= 1'b0;
+            if (data_event && command_write)
+                abort_report <= 1'b0;
+
+            // READ PIPELINE
+            if (address_event) begin
+                read_stage       <= 1'b1;
+                read_from_memory <= is_memory;
+                read_value_hold  <= register_value;
+                read_status_hold <= command_write ? 8'h00 : read_status;
+            end
+            if (read_stage) begin
+                read_stage      <= 1'b0;
+                response_status <= read_status_hold;
+                if (read_status_hold != STATUS_OK)
+                    response_data <= 32'd0;
+                else if (read_from_memory)
+                    response_data <= {24'd0, port_a_read_data};
+                else
+                    response_data <= read_value_hold;
+            end
+
+            // WRITES
+            if (data_event && command_write)
+                response_status <= write_status;
+
+            if (write_now) begin
+                if (is_control) begin
+                    core_soft_reset <= write_data[4];
+                    rx_soft_reset   <= write_data[5];
+                    tx_soft_reset   <= write_data[6];
+                    if (write_data[0]) begin
+                        apply_outstanding <= 1'b1;
+                        commit_start_due  <= 1'b1;
+                    end
+                    if (write_data[1])
+                        snapshot_request <= 1'b1;
+                end
+                if (is_status) begin
+                    if (write_data[8])
+                        unlock_sticky <= 1'b0;
+                    if (write_data[9])
+                        aborted_sticky <= 1'b0;
+                end
+                if (is_irq_enable)
+                    irq_enable <= {25'd0, write_data[6:0]};
+                if (is_staging_scalar) begin
+                    case (address[2:0])
+                        3'd0:    staging_width        <= write_data[10:0];
+                        3'd1:    staging_height       <= write_data[10:0];
+                        3'd2:    staging_line_period  <= write_data[15:0];
+                        3'd3:    staging_launch_lines <= write_data[3:0];
+                        default: staging_threshold    <= write_data[25:0];
+                    endcase
+                end
+            end
+
+            // INTERRUPT STATUS
+            // An event in the same cycle as a clearing write stays set.
+            if (write_now && is_irq_status)
+                irq_status <= (irq_status & ~write_data) | irq_events;
+            else
+                irq_status <= irq_status | irq_events;
+
+            if (unlock_seen && register_running)
+                unlock_sticky <= 1'b1;
+
+            // APPLY HANDSHAKE AND BANK ENGINES
+            case (apply_state)
+                APPLY_INIT: begin
+                    // Both range banks in full, then entries 0 to 48 of the
+                    // two weight banks.
+                    if (port_free) begin
+                        init_index <= init_index + 11'd1;
+                        if (init_index == {2'b10, 9'd48})
+                            init_index <= {2'b11, 9'd0};
+                        if (init_index == {2'b11, 9'd48})
+                            apply_state <= APPLY_IDLE;
+                    end
+                end
+                APPLY_IDLE: begin
+                    if (commit_start_due) begin
+                        commit_start_due           <= 1'b0;
+                        committed_width            <= staging_width;
+                        committed_height           <= staging_height;
+                        committed_line_period      <= staging_line_period;
+                        committed_launch_lines     <= staging_launch_lines;
+                        committed_threshold        <= staging_threshold;
+                        copy_running               <= 1'b1;
+                        copy_read_issued           <= 1'b0;
+                        copy_index                 <= 10'd0;
+                    end else if (apply_request_sync) begin
+                        apply_grant <= 1'b1;
+                        apply_new   <= apply_outstanding || copy_running;
+                        apply_state <= APPLY_GRANTED;
+                    end
+                end
+                default: begin
+                    if (!apply_request_sync) begin
+                        apply_grant <= 1'b0;
+                        apply_state <= APPLY_IDLE;
+                        if (apply_complete_sync && apply_new)
+                            apply_outstanding <= 1'b0;
+                    end
+                end
+            endcase
+
+            if (copy_running && apply_state != APPLY_INIT) begin
+                if (!port_free) begin
+                    copy_read_issued <= 1'b0;
+                end else if (!copy_read_issued) begin
+                    copy_read_issued <= 1'b1;
+                end else begin
+                    copy_read_issued <= 1'b0;
+                    copy_index       <= copy_index + 10'd1;
+                    if (copy_index == {1'b1, 9'd48})
+                        copy_running <= 1'b0;
+                end
+            end
+
+            // COUNTERS AND SNAPSHOT
+            if (rx_increment_valid) begin
+                live_input_frames   <= live_input_frames   + {24'd0, rx_increment[7:0]};
+                live_crc_errors     <= live_crc_errors     + {24'd0, rx_increment[15:8]};
+                live_framing_errors <= live_framing_errors + {24'd0, rx_increment[23:16]};
+            end
+            if (tx_increment_valid) begin
+                live_output_frames <= live_output_frames + {24'd0, tx_increment[7:0]};
+                live_output_rows   <= live_output_rows   + {24'd0, tx_increment[15:8]};
+            end
+            if (rx_clock_loss_event)
+                live_clock_losses <= live_clock_losses + 32'd1;
+            stat_publish <= stat_arrived;
+
+            // Every counter of a snapshot is taken in the same cycle.
+            if (publish) begin
+                snapshot_request <= 1'b0;
+                snapshot[0]  <= snapshot[0] + 32'd1;
+                snapshot[1]  <= live_input_frames;
+                snapshot[2]  <= live_crc_errors;
+                snapshot[3]  <= live_framing_errors;
+                snapshot[4]  <= live_clock_losses;
+                snapshot[5]  <= live_output_frames;
+                snapshot[6]  <= live_output_rows;
+                snapshot[7]  <= {16'd0, stat_word[111:96]};
+                snapshot[8]  <= stat_word[95:64];
+                snapshot[9]  <= stat_word[63:32];
+                snapshot[10] <= {16'd0, stat_word[31:16]};
+                snapshot[11] <= {16'd0, stat_word[15:0]};
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,461 @@
+// Smoke test of the register port, commit and apply, and an access cut by a PLL_CORE unlock.
+`timescale 1ns/1ps
+`default_nettype none
+
+module ctrl_smoke_tb;
+
+    localparam real SCK_HALF = 100.0;     // 5 MHz
+
+    localparam [7:0] WRITE = 8'h02;
+    localparam [7:0] READ  = 8'h03;
+
+    localparam [7:0] OK              = 8'hA0;
+    localparam [7:0] BUSY            = 8'hA1;
+    localparam [7:0] DOMAIN_IN_RESET = 8'hA2;
+    localparam [7:0] BAD_ADDRESS     = 8'hA3;
+    localparam [7:0] ABORTED         = 8'hA4;
+    localparam [7:0] BAD_VALUE       = 8'hA5;
+    localparam [7:0] BAD_COMMAND     = 8'hA6;
+
+    // CLOCKS
+    // reg_clk and core_clk stop while PLL_CORE is unlocked, as behind the
+    // DCCA gates of the real clock tree.
+    reg reg_oscillator  = 1'b0;
+    reg core_oscillator = 1'b0;
+    reg rx_sclk         = 1'b0;
+    reg tx_sclk         = 1'b0;
+    reg pll_core_unlocked = 1'b1;
+    reg reg_gate  = 1'b0;
+    reg core_gate = 1'b0;
+
+    always #10.0    reg_oscillator  = !reg_oscillator;
+    always #5.5556  core_oscillator = !core_oscillator;
+    always #3.3333  rx_sclk         = !rx_sclk;
+    always #3.3334  tx_sclk         = !tx_sclk;
+
+    reg [2:0] lock_count_reg  = 3'd0;
+    reg [2:0] lock_count_core = 3'd0;
+    always @(negedge reg_oscillator) begin
+        lock_count_reg <= pll_core_unlocked ? 3'd0 : (lock_count_reg == 3'd4 ? 3'd4 : lock_count_reg + 3'd1);
+        reg_gate       <= !pll_core_unlocked && lock_count_reg == 3'd4;
+    end
+    always @(negedge core_oscillator) begin
+        lock_count_core <= pll_core_unlocked ? 3'd0 : (lock_count_core == 3'd4 ? 3'd4 : lock_count_core + 3'd1);
+        core_gate       <= !pll_core_unlocked && lock_count_core == 3'd4;
+    end
+
+    wire reg_clk  = reg_oscillator & reg_gate;
+    wire core_clk = core_oscillator & core_gate;
+
+    // RESETS
+    reg reg_reset  = 1'b1;
+    reg core_reset = 1'b1;
+    reg rx_reset   = 1'b1;
+    reg tx_reset   = 1'b1;
+
+    // SPI
+    reg  spi_sck  = 1'b0;
+    reg  spi_cs_n = 1'b1;
+    reg  spi_mosi = 1'b0;
+    wire spi_miso;
+    wire spi_miso_enable;
+    wire miso_line = spi_miso_enable ? spi_miso : 1'bz;
+    wire irq_active;
+
+    // EVENTS AND STATISTICS
+    reg        rx_frame_event = 1'b0;
+    reg        rx_crc_error_event = 1'b0;
+    reg        rx_framing_error_event = 1'b0;
+    reg        tx_frame_event = 1'b0;
+    reg        tx_row_event = 1'b0;
+    reg        rx_clock_loss_event = 1'b0;
+    reg        stat_event = 1'b0;
+    reg [15:0] stat_frame = 16'd0;
+    reg [31:0] stat_occluded = 32'd0;
+    reg [31:0] stat_invalid = 32'd0;
+    reg [15:0] stat_rows = 16'd0;
+    reg [15:0] stat_dropped = 16'd0;
+
+    // DUT
+    wire         core_soft_reset;
+    wire         rx_soft_reset;
+    wire         tx_soft_reset;
+    wire         apply_handshake_request;
+    wire         apply_handshake_complete;
+    wire         apply_grant;
+    wire         apply_new;
+    wire [10:0]  committed_width;
+    wire [10:0]  committed_height;
+    wire [15:0]  committed_line_period;
+    wire [3:0]   committed_launch_lines;
+    wire [25:0]  committed_threshold;
+    wire [10:0]  table_read_address;
+    wire [7:0]   table_read_data;
+
+    ctrl_top dut (
+        .reg_clk                  (reg_clk),
+        .reg_reset                (reg_reset),
+        .pll_core_unlocked        (pll_core_unlocked),
+        .core_clk                 (core_clk),
+        .core_reset               (core_reset),
+        .rx_sclk                  (rx_sclk),
+        .rx_reset                 (rx_reset),
+        .tx_sclk                  (tx_sclk),
+        .tx_reset                 (tx_reset),
+        .spi_sck                  (spi_sck),
+        .spi_cs_n                 (spi_cs_n),
+        .spi_mosi                 (spi_mosi),
+        .spi_miso                 (spi_miso),
+        .spi_miso_enable          (spi_miso_enable),
+        .irq_active               (irq_active),
+        .core_soft_reset          (core_soft_reset),
+        .rx_soft_reset            (rx_soft_reset),
+        .tx_soft_reset            (tx_soft_reset),
+        .pll_tx_locked            (1'b1),
+        .rx_clock_present         (1'b1),
+        .link_trained             (1'b1),
+        .rx_clock_loss_event      (rx_clock_loss_event),
+        .rx_frame_event           (rx_frame_event),
+        .rx_crc_error_event       (rx_crc_error_event),
+        .rx_framing_error_event   (rx_framing_error_event),
+        .tx_frame_event           (tx_frame_event),
+        .tx_row_event             (tx_row_event),
+        .stat_event               (stat_event),
+        .stat_frame               (stat_frame),
+        .stat_occluded            (stat_occluded),
+        .stat_invalid             (stat_invalid),
+        .stat_rows                (stat_rows),
+        .stat_dropped             (stat_dropped),
+        .apply_handshake_request  (apply_handshake_request),
+        .apply_handshake_complete (apply_handshake_complete),
+        .apply_grant              (apply_grant),
+        .apply_new                (apply_new),
+        .committed_width          (committed_width),
+        .committed_height         (committed_height),
+        .committed_line_period    (committed_line_period),
+        .committed_launch_lines   (committed_launch_lines),
+        .committed_threshold      (committed_threshold),
+        .table_read_address       (table_read_address),
+        .table_read_data          (table_read_data)
+    );
+
+    reg          apply_request = 1'b0;
+    wire         apply_busy;
+    wire         apply_done;
+    wire         table_we;
+    wire [8:0]   table_address;
+    wire [7:0]   table_data;
+    wire [10:0]  cfg_width;
+    wire [10:0]  cfg_height;
+    wire [15:0]  cfg_line_period;
+    wire [3:0]   cfg_launch_lines;
+    wire [25:0]  cfg_threshold;
+    wire [391:0] cfg_position_weights;
+
+    cfg_apply apply (
+        .clk                      (core_clk),
+        .reset                    (core_reset),
+        .apply_request            (apply_request),
+        .apply_busy               (apply_busy),
+        .apply_done               (apply_done),
+        .apply_handshake_request  (apply_handshake_request),
+        .apply_handshake_complete (apply_handshake_complete),
+        .apply_grant              (apply_grant),
+        .apply_new                (apply_new),
+        .committed_width          (committed_width),
+        .committed_height         (committed_height),
+        .committed_line_period    (committed_line_period),
+        .committed_launch_lines   (committed_launch_lines),
+        .committed_threshold      (committed_threshold),
+        .table_read_address       (table_read_address),
+        .table_read_data          (table_read_data),
+        .table_we                 (table_we),
+        .table_address            (table_address),
+        .table_data               (table_data),
+        .cfg_width                (cfg_width),
+        .cfg_height               (cfg_height),
+        .cfg_line_period          (cfg_line_period),
+        .cfg_launch_lines         (cfg_launch_lines),
+        .cfg_threshold            (cfg_threshold),
+        .cfg_position_weights     (cfg_position_weights)
+    );
+
+    // WEIGHT GENERATOR TABLE COPY
+    reg [7:0] range_copy [0:511];
+    integer   broadcast_writes = 0;
+    always @(posedge core_clk) begin
+        if (table_we) begin
+            range_copy[table_address] <= table_data;
+            broadcast_writes = broadcast_writes + 1;
+        end
+    end
+
+    // CHECKING
+    integer failures = 0;
+
+    task expect_value(input [255:0] what, input [31:0] got, input [31:0] wanted);
+        begin
+            if (got !== wanted) begin
+                $display("FAIL %0s: got 0x%08h, expected 0x%08h at %0t ns", what, got, wanted, $realtime);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // SPI MASTER
+    // Mode 0, MSB first. cut_bit < 64 cuts the access with a PLL_CORE unlock
+    // just before that bit's rising edge and then clocks the rest out.
+    task spi_access(input [7:0] command, input [15:0] address, input [31:0] data,
+                    input integer cut_bit, output [31:0] read_data, output [7:0] status);
+        reg [63:0] sent;
+        reg [63:0] received;
+        integer    position;
+        begin
+            sent = {command, address, data, 8'h00};
+            spi_cs_n = 1'b0;
+            #(SCK_HALF);
+            for (position = 0; position < 64; position = position + 1) begin
+                spi_mosi = sent[63 - position];
+                #(SCK_HALF);
+                if (position == cut_bit) begin
+                    pll_core_unlocked = 1'b1;
+                    #2000;
+                    pll_core_unlocked = 1'b0;
+                    #1000;
+                end
+                spi_sck = 1'b1;
+                received[63 - position] = miso_line;
+                #(SCK_HALF);
+                spi_sck = 1'b0;
+            end
+            #(SCK_HALF);
+            spi_cs_n = 1'b1;
+            #(2 * SCK_HALF);
+            read_data = received[39:8];
+            status    = received[7:0];
+        end
+    endtask
+
+    reg [31:0] read_data;
+    reg [7:0]  status;
+
+    task write_register(input [15:0] address, input [31:0] data, input [7:0] wanted_status);
+        begin
+            spi_access(WRITE, address, data, 64, read_data, status);
+            expect_value("write status", {24'd0, status}, {24'd0, wanted_status});
+        end
+    endtask
+
+    task read_register(input [15:0] address, input [31:0] wanted, input [7:0] wanted_status);
+        begin
+            spi_access(READ, address, 32'd0, 64, read_data, status);
+            expect_value("read status", {24'd0, status}, {24'd0, wanted_status});
+            expect_value("read data", read_data, wanted);
+        end
+    endtask
+
+    integer apply_cycles;
+
+    task pulse_apply;
+        begin
+            @(posedge core_clk);
+            apply_request <= 1'b1;
+            apply_cycles = 0;
+            @(posedge core_clk);
+            apply_request <= 1'b0;
+            while (apply_done !== 1'b1) begin
+                @(posedge core_clk);
+                apply_cycles = apply_cycles + 1;
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
+    task release_core_reset;
+        begin
+            @(posedge core_clk);
+            @(posedge core_clk);
+            core_reset <= 1'b0;
+        end
+    endtask
+
+    // WATCHDOG
+    initial begin
+        #3_000_000;
+        $display("FAIL watchdog expired");
+        $fatal(1);
+    end
+
+    integer entry;
+    integer writes_before;
+
+    initial begin
+        // START-UP
+        #200;
+        pll_core_unlocked = 1'b0;
+        #400;
+        fork
+            begin
+                release_core_reset;
+                @(posedge rx_sclk) rx_reset <= 1'b0;
+                @(posedge tx_sclk) tx_reset <= 1'b0;
+            end
+        join_none
+        @(posedge reg_clk);
+        reg_reset <= 1'b0;
+        @(posedge reg_clk);
+        #1;
+
+        if (miso_line !== 1'bz) begin
+            $display("FAIL MISO driven while CS_N is high");
+            failures = failures + 1;
+        end
+
+        // first cycle after the register reset
+        read_register(16'h1000, 32'd0, BUSY);              // table initialisation runs
+        read_register(16'h0002, 32'h0000_001F, OK);        // locks, link and commit pending
+        read_register(16'h0000, 32'h4D46_0108, OK);
+
+        // FIRST APPLY AFTER RESET
+        pulse_apply;
+        $display("apply after reset: %0d core cycles", apply_cycles);
+        expect_value("writes after reset apply", broadcast_writes, 512);
+        for (entry = 0; entry < 512; entry = entry + 1)
+            expect_value("default range weight", {24'd0, range_copy[entry]}, 255 - (entry >> 1));
+        expect_value("default threshold", {6'd0, cfg_threshold}, 256);
+        expect_value("default launch lines", {28'd0, cfg_launch_lines}, 13);
+        expect_value("default weights", {24'd0, cfg_position_weights[391:384]}, 255);
+        read_register(16'h0002, 32'h0000_000F, OK);
+
+        // STAGING WRITES AND CHECKS
+        write_register(16'h0010, 640, OK);
+        read_register(16'h0010, 640, OK);
+        write_register(16'h0010, 641, BAD_VALUE);
+        write_register(16'h0013, 12, BAD_VALUE);
+        write_register(16'h0011, 17, BAD_VALUE);
+        write_register(16'h0014, 1000, OK);
+        write_register(16'h004A, 7, OK);
+        read_register(16'h004A, 7, OK);
+        write_register(16'h1005, 8'h12, OK);
+        read_register(16'h1005, 8'h12, OK);
+        read_register(16'h1205, 253, OK);
+        read_register(16'h0005, 0, BAD_ADDRESS);
+        write_register(16'h0000, 1, BAD_ADDRESS);
+        spi_access(8'h07, 16'h0000, 32'd0, 64, read_data, status);
+        expect_value("bad command", {24'd0, status}, {24'd0, BAD_COMMAND});
+
+        // COMMIT, REFUSED WRITES WHILE PENDING
+        write_register(16'h0001, 32'h1, OK);
+        read_register(16'h0002, 32'h0000_001F, OK);
+        write_register(16'h0014, 5, BUSY);
+        write_register(16'h1006, 5, BUSY);
+        write_register(16'h0001, 32'h1, BUSY);
+        read_register(16'h0014, 1000, OK);
+        #25_000;
+        read_register(16'h1205, 8'h12, OK);
+        read_register(16'h0114, 1000, OK);
+        read_register(16'h014A, 7, OK);
+        read_register(16'h0002, 32'h0000_001F, OK);
+        expect_value("threshold before apply", {6'd0, cfg_threshold}, 256);
+
+        // APPLY AT A FRAME END
+        writes_before = broadcast_writes;
+        pulse_apply;
+        $display("apply of a commit: %0d core cycles", apply_cycles);
+        if (apply_cycles > 600) begin
+            $display("FAIL apply took %0d core cycles", apply_cycles);
+            failures = failures + 1;
+        end
+        expect_value("writes of a commit apply", broadcast_writes - writes_before, 512);
+        expect_value("applied threshold", {6'd0, cfg_threshold}, 1000);
+        expect_value("applied width", {21'd0, cfg_width}, 640);
+        expect_value("applied weight", {24'd0, cfg_position_weights[87:80]}, 7);
+        expect_value("applied range 5", {24'd0, range_copy[5]}, 8'h12);
+        expect_value("applied range 6", {24'd0, range_copy[6]}, 252);
+        read_register(16'h0002, 32'h0000_000F, OK);
+        read_register(16'h0003, 32'h0000_0002, OK);
+        write_register(16'h0003, 32'h0000_0002, OK);
+
+        // FRAME END WITH NOTHING PENDING
+        writes_before = broadcast_writes;
+        pulse_apply;
+        $display("apply with nothing pending: %0d core cycles", apply_cycles);
+        expect_value("writes of an idle apply", broadcast_writes - writes_before, 0);
+
+        // CORE RESET RE-APPLIES THE COMMITTED SETTING, NOT STAGING
+        write_register(16'h0014, 77, OK);
+        write_register(16'h1005, 8'h55, OK);
+        @(posedge core_clk) core_reset <= 1'b1;
+        #300;
+        read_register(16'h0208, 0, DOMAIN_IN_RESET);
+        release_core_reset;
+        writes_before = broadcast_writes;
+        pulse_apply;
+        expect_value("writes after core reset", broadcast_writes - writes_before, 512);
+        expect_value("re-applied threshold", {6'd0, cfg_threshold}, 1000);
+        expect_value("re-applied range 5", {24'd0, range_copy[5]}, 8'h12);
+
+        // COUNTERS
+        @(posedge rx_sclk) rx_crc_error_event <= 1'b1;
+        @(posedge rx_sclk) rx_crc_error_event <= 1'b0;
+        repeat (5) @(posedge rx_sclk);
+        @(posedge rx_sclk) rx_crc_error_event <= 1'b1;
+        @(posedge rx_sclk) rx_crc_error_event <= 1'b0;
+        @(posedge tx_sclk) tx_row_event <= 1'b1;
+        @(posedge tx_sclk) tx_row_event <= 1'b0;
+        #2000;
+        @(posedge core_clk) begin
+            stat_event    <= 1'b1;
+            stat_frame    <= 16'd9;
+            stat_occluded <= 32'd1234;
+            stat_invalid  <= 32'd56;
+            stat_rows     <= 16'd16;
+        end
+        @(posedge core_clk) stat_event <= 1'b0;
+        #2000;
+        read_register(16'h0200, 1, OK);
+        read_register(16'h0202, 2, OK);
+        read_register(16'h0206, 1, OK);
+        read_register(16'h0207, 9, OK);
+        read_register(16'h0208, 1234, OK);
+        read_register(16'h0209, 56, OK);
+        read_register(16'h020A, 16, OK);
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0200, 2, OK);
+
+        // ACCESS CUT BY A PLL_CORE UNLOCK
+        write_register(16'h0003, 32'hFFFF_FFFF, OK);
+        spi_access(WRITE, 16'h0014, 4242, 40, read_data, status);
+        if (status == OK || status == BUSY || status == DOMAIN_IN_RESET || status == BAD_ADDRESS ||
+            status == ABORTED || status == BAD_VALUE || status == BAD_COMMAND) begin
+            $display("FAIL cut access returned a status code 0x%02h", status);
+            failures = failures + 1;
+        end
+        read_register(16'h0014, 0, ABORTED);
+        read_register(16'h0014, 77, OK);
+        read_register(16'h0002, 32'h0000_030F, OK);
+        read_register(16'h0003, 32'h0000_000C, OK);
+        if (irq_active !== 1'b1) begin
+            $display("FAIL IRQ not asserted after the unlock");
+            failures = failures + 1;
+        end
+        write_register(16'h0002, 32'h0000_0300, OK);
+        write_register(16'h0003, 32'h0000_000C, OK);
+        read_register(16'h0002, 32'h0000_000F, OK);
+        #100;
+        if (irq_active !== 1'b0) begin
+            $display("FAIL IRQ still asserted after clearing");
+            failures = failures + 1;
+        end
+
+        if (failures == 0) begin
+            $display("PASS ctrl smoke test");
+            $finish;
+        end
+        $display("FAIL %0d check(s)", failures);
+        $fatal(1);
+    end
+
+endmodule
+
+`default_nettype wire
