@@ -1,0 +1,283 @@
+Clocks and resets
+=================
+
+The device has three clock sources. The 25 MHz board oscillator feeds two
+PLLs, PLL_TX for the transmit link and PLL_CORE for the datapath and the
+register port. The SoC's forwarded receive clock drives the receive link and is
+unrelated to the oscillator, so it may drift, stop and return at any time.
+``rtl/top/clock_reset.v`` holds the PLLs, the clock gates, the transmit edge
+clock, every reset synchronizer and the receive clock supervisor.
+``rtl/top/rx_phy.v`` holds the receive edge clock and divider.
+
+PLLs
+----
+
+90 MHz and 300 MHz share no VCO frequency inside the 400 to 800 MHz range of
+the ECP5 PLL, so each link rate and the datapath get their own PLL. Both PLLs
+use CLKOP as feedback, so CLKOP = 25 MHz x CLKFB_DIV / CLKI_DIV and every output
+is VCO / its own divider.
+
+==============  ========  =========  ==========  ========  =================  ============
+PLL             CLKI_DIV  CLKFB_DIV  PFD         VCO       outputs            CPHASE
+==============  ========  =========  ==========  ========  =================  ============
+PLL_TX          1         12         25 MHz      600 MHz   CLKOP /2 300 MHz   CLKOP 1
+PLL_CORE        5         18         5 MHz       450 MHz   CLKOP /5 90 MHz    CLKOP 2
+                                                           CLKOS /9 50 MHz    CLKOS 2
+==============  ========  =========  ==========  ========  =================  ============
+
+All FPHASE values are 0. Equal CPHASE values give CLKOP and CLKOS of PLL_CORE
+the same phase. That relation is not relied on, because every crossing between
+core_clk and reg_clk is synchronized. The loop filter settings (ICP_CURRENT 12,
+LPF_RESISTOR 8) are the ones ecppll gives for these dividers.
+
+nextpnr places PLL_TX at the lower-right site (EHXPLL_LR), which the
+oscillator ball W25 feeds directly. PLL_CORE takes the oscillator from a
+primary clock through an always-enabled DCCA (``clk25_gate``), never from a
+PLL_TX output, so a transmit PLL fault cannot stop reg_clk. nextpnr places it
+at the upper-left site. Without the DCCA nextpnr fed PLL_CORE through general
+routing (``runs/io_proof.md``).
+
+Edge clocks
+-----------
+
+The receive edge clock comes from the forwarded clock on PCLKT6_1 (H3) through
+the ECLKSYNCB of bank 6 (rx_eclk, 300 MHz). CLKDIVF divides it by two into
+rx_sclk (150 MHz), which clocks the IDDRX2F cells and the receive fabric. The
+transmit edge clock is PLL_TX CLKOP through the ECLKSYNCB of bank 3 (tx_eclk,
+300 MHz), and CLKDIVF gives tx_sclk (150 MHz) for the ODDRX2F cells and the
+transmit fabric. nextpnr promotes both edge clocks to ECLK0 of their banks and
+both divided clocks to primary clocks.
+
+Clock gates
+-----------
+
+core_clk and reg_clk reach the fabric through DCCA gates (``core_gate`` and
+``reg_gate``) that are open only while PLL_CORE is locked. Each gate enable
+is synchronized to its own ungated PLL output by two flops and then taken by a
+flop on the falling edge, so the gate opens while the clock is low. A falling
+LOCK clears the enable asynchronously, because the PLL output is then no longer
+trusted. We assume that the DCCA closes without a runt pulse when CE falls
+during a high phase. We could not check this in the ECP5 sysCLOCK
+documentation. While the gates are closed reg_clk
+and core_clk stop, the core is held in reset and the register logic keeps its
+state.
+
+Clock table
+-----------
+
+This table is frozen. The constraint column gives the FREQUENCY line of
+``constraints/mansard.lpf`` for each clock, or ``derived`` where nextpnr
+derives the frequency from a PLL or an edge clock and no LPF line exists. The
+net column is the net name nextpnr reports.
+
+==========  ===========================  =========  ==========  ===========================================
+clock       net                          frequency  constraint  source
+==========  ===========================  =========  ==========  ===========================================
+clk25       clk25                        25 MHz     PORT        oscillator on W25, LVCMOS25
+clk25_pll   u_clock_reset.clk25_global   25 MHz     derived     clk25 through clk25_gate (DCCA) to PLL_CORE
+rx_clk      rx_clk                       300 MHz    PORT        forwarded clock on H3 (PCLKT6_1)
+rx_eclk     rx_eclk                      300 MHz    derived     rx_clk through ECLKSYNCB, bank 6
+rx_sclk     rx_sclk                      150 MHz    NET         CLKDIVF /2 of rx_eclk
+tx_pll      u_clock_reset.tx_pll_out     300 MHz    derived     PLL_TX CLKOP
+tx_eclk     tx_eclk                      300 MHz    NET         tx_pll through ECLKSYNCB, bank 3
+tx_sclk     tx_sclk                      150 MHz    NET         CLKDIVF /2 of tx_eclk
+core_pll    u_clock_reset.core_pll_out   90 MHz     derived     PLL_CORE CLKOP
+core_clk    core_clk                     90 MHz     NET         core_pll through core_gate (DCCA)
+reg_pll     u_clock_reset.reg_pll_out    50 MHz     derived     PLL_CORE CLKOS
+reg_clk     reg_clk                      50 MHz     NET         reg_pll through reg_gate (DCCA)
+==========  ===========================  =========  ==========  ===========================================
+
+One line time (22.222 us) is exactly 2000 core_clk cycles and 3333.3 cycles of
+rx_sclk or tx_sclk.
+
+Resets
+------
+
+Every domain reset is active high, asserted asynchronously and released by a
+three-flop synchronizer (``reset_sync``) clocked in its own domain. The
+receiving logic may use it as a synchronous or an asynchronous reset.
+
+============  ========  =============================================================
+reset         clock     asserted by
+============  ========  =============================================================
+reg_reset     reg_clk   RESET_N
+core_reset    core_clk  RESET_N, PLL_CORE unlock, soft core reset
+rx_reset      rx_sclk   RESET_N, receive supervisor (clock absent, loss, soft rx reset,
+                        start-up sequence not finished)
+tx_reset      tx_sclk   RESET_N, PLL_TX unlock, soft tx reset, transmit start-up
+                        sequence not finished
+============  ========  =============================================================
+
+The soft resets are reg_clk levels from the register block, each straight from
+a flop because they assert resets asynchronously. A domain is held while its
+level is high and released through its own synchronizer after the level falls.
+A soft rx or tx reset also reruns that link's start-up sequence.
+
+At power-up the resets are released in this order:
+
+#. Both PLLs lock. The reg_clk and core_clk gates open on the third falling
+   edge of their ungated clocks after PLL_CORE LOCK rises.
+#. reg_reset and core_reset are released on the third edge of their clocks
+   after RESET_N rises, or after the clock starts if RESET_N rose first.
+#. Once reg_reset is released and PLL_TX LOCK is seen in reg_clk, the transmit
+   start-up sequence runs (32 reg_clk cycles) and tx_reset is released three
+   tx_sclk edges after it ends.
+#. The receive supervisor waits for a full acceptance window with the receive
+   clock in tolerance, runs the receive start-up sequence (88 reg_clk cycles)
+   and releases rx_reset three rx_sclk edges after it ends.
+
+In the testbench run of ``runs/io_proof.md`` every domain was out of reset
+13.7 us after RESET_N rose, with the PLL model locking after 64 reference
+cycles.
+
+Resets of one domain
+--------------------
+
+The datapath side of each reset is in the specification. In the clocking logic
+a reset or fault of one domain alone does this:
+
+==================  =====================================================================
+event               effect in the clocking logic
+==================  =====================================================================
+RESET_N             All four resets assert. The supervisor and the transmit sequencer
+                    return to idle and start again as at power-up.
+soft core reset     core_reset only. No clock stops.
+soft rx reset       rx_reset, then a full receive start-up sequence after the level falls.
+                    The loss detector is blanked throughout, so no loss is reported.
+soft tx reset       tx_reset, then a full transmit start-up sequence. tx_clk and the
+                    data pairs stop for about 0.5 us while the edge clock is stopped.
+PLL_CORE unlock     core_reset asserts at once. core_clk and reg_clk stop. The sticky
+                    unlock flag is set asynchronously, and ``pll_core_unlocked`` (not
+                    synchronized) resets the SPI transaction state. Registers keep
+                    their values.
+PLL_TX unlock       tx_reset asserts at once. After relock the transmit start-up
+                    sequence runs again.
+receive clock loss  rx_reset asserts within 0.72 us. The rest is below.
+==================  =====================================================================
+
+Gearing start-up sequence
+-------------------------
+
+Every ECLKSYNCB, its CLKDIVF and the DDR cells behind it start through the same
+sequence (``gear_startup``), run from reg_clk. The divider and the DDR cells
+leave reset while the edge clock is stopped, so they all start on the same edge
+when it runs again and the word boundary of every lane is fixed relative to
+sclk.
+
+=========  ===============  ===========================  ==================  ==================
+step       ECLKSYNCB STOP   CLKDIVF, IDDRX2F, ODDRX2F    reg_clk cycles, rx  reg_clk cycles, tx
+                            RST
+=========  ===============  ===========================  ==================  ==================
+idle       0                0                            while held          while held
+reset      0                1                            8                   8
+stop       1                1                            8                   8
+release    1                0                            8                   8
+settle     0                0                            64                  8
+ready      0                0                            until held again    until held again
+=========  ===============  ===========================  ==================  ==================
+
+The receive sequencer idles with the edge clock running and the divider out of
+reset, because the activity detector counts a divider on rx_sclk. Word
+alignment with ALIGNWD follows in the receive fabric after rx_reset is
+released.
+
+Receive clock supervision
+-------------------------
+
+A six-bit counter on rx_sclk runs free, and no reset reaches it. Its top bit
+toggles every 32 rx_sclk cycles (213.3 ns at 150 MHz), so it keeps showing a
+returning clock while the rx domain is held. The bit is synchronized into
+reg_clk by two flops and each of its edges is counted there.
+
+=============================  ===========================  ======================================
+parameter                      value                        meaning
+=============================  ===========================  ======================================
+divider                        2^6 rx_sclk cycles           one edge every 10.7 reg_clk cycles
+loss timeout                   32 reg_clk cycles (640 ns)   no edge for this long is a loss
+acceptance window              512 reg_clk cycles           10.24 us
+edges accepted in a window     45 to 51 (48 expected)       rx_sclk from 140.6 to 159.4 MHz
+settling time                  64 reg_clk cycles (1.28 us)  after the sequence, detector blanked
+=============================  ===========================  ======================================
+
+The supervisor starts with the clock taken as absent. It counts edges over
+consecutive windows, and the first window with a count inside the accepted
+range marks the clock present and starts the receive start-up sequence.
+rx_reset is held from the start of the absence until the sequence has settled.
+The loss detector runs only once the sequence has settled and no soft rx reset
+is held, so the sequence that stops rx_sclk on purpose cannot report a loss.
+
+A loss is detected when no divider edge arrives for 32 reg_clk cycles. The last
+divider edge is at most 1 to 2 reg_clk cycles older in reg_clk than in rx_sclk,
+and the loss flag and the end of the ready state each take one more cycle, so
+rx_reset asserts at most 2 + 32 + 2 cycles (0.72 us) after the last divider
+edge, which cannot come after the last rx_sclk edge. The specification allows
+2 us. The testbench stopped the clock at eight phases across the divider
+period and measured at most 0.686 us to the loss report and 0.706 us to
+rx_reset (``runs/io_proof.md``).
+
+A returning clock is released after one to two windows plus the sequence,
+12.0 to 22.2 us. The testbench measured 19.96 us.
+
+Clock-domain crossings
+----------------------
+
+nextpnr cannot take false paths, so every crossing is timed as a normal path
+and reported in its cross-domain summary (``Max delay <from> -> <to>``). The
+routed delay of each crossing must be under the bound below, which is the
+receiving clock's period. A synchronizer then resolves within its own cycle
+and a Gray-coded pointer cannot be seen with two bits from different source
+cycles. The audit script checks every such line of a routed log against this
+table. A pair of domains that the table does not list is a failure.
+
+========  ========  =================================================  ============================================  ========
+from      to        what                                               method                                        bound ns
+========  ========  =================================================  ============================================  ========
+rx_sclk   core_clk  pixel FIFO write pointer, reader-ready handshake   Gray pointer, two-flop synchronizers          11.11
+core_clk  rx_sclk   pixel FIFO read pointer, reader ready              Gray pointer, two-flop synchronizers          6.67
+rx_sclk   reg_clk   activity divider, rx_reset seen, lane status       two-flop level synchronizers                  20.00
+reg_clk   rx_sclk   rx_reset release, gearing controls, soft reset     reset synchronizer, STOP and RST change       6.67
+                                                                       only while the edge clock is stopped
+core_clk  tx_sclk   line buffer, launch request with held row data     dual-clock RAM read after the handshake,      6.67
+                                                                       four-phase req/ack
+tx_sclk   core_clk  launch acknowledge                                 two-flop synchronizer                         11.11
+reg_clk   core_clk  configuration apply request, soft core reset       req/ack with frozen data, reset synchronizer  11.11
+core_clk  reg_clk   apply acknowledge, counter snapshots, core status  req/ack with held data, level synchronizer    20.00
+tx_sclk   reg_clk   transmit counters, tx_reset seen                   req/ack with held data, level synchronizer    20.00
+reg_clk   tx_sclk   tx_reset release, gearing controls, soft reset     reset synchronizer, as for rx                 6.67
+async     reg_clk   SPI SCK, CS_N, MOSI pins, PLL locks                two-flop synchronizers                        20.00
+async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
+async     rx_sclk   RESET_N to the reset synchronizer                  asynchronous assertion only                   6.67
+async     tx_sclk   RESET_N, PLL_TX LOCK to the reset synchronizer     asynchronous assertion only                   6.67
+reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timing, see the timing budgets            10.00
+async     async     CS_N to the SPI_MISO output enable                 pin timing, see the timing budgets            10.00
+========  ========  =================================================  ============================================  ========
+
+The gate enables of core_clk and reg_clk are synchronized inside the ungated
+PLL clock domains (``core_pll``, ``reg_pll``), which carry nothing else.
+
+Primitive models
+----------------
+
+Simulation uses our own small models of the ECP5 cells in ``sim/ecp5``. They
+run in Icarus and in Verilator, with or without ``--timing``.
+
+==========  ==================================================================================
+cell        model and its limits
+==========  ==================================================================================
+EHXPLLL     Measures the CLKI period and drives each enabled output at its divider ratio from
+            the VCO with ``#`` delays. Output phases, the phase-shift ports and STDBY are
+            ignored. LOCK rises after 64 CLKI edges. ``force_unlock`` drops LOCK and stops the
+            outputs. Without ``--timing`` in Verilator the outputs come from registers that the
+            C++ harness toggles.
+DCCA        An AND gate of CLKI and CE.
+ECLKSYNCB   Takes STOP on the falling edge of ECLKI and gates the clock with it. The device
+            needs a few more edges than the model.
+CLKDIVF     Divide by two only, output low while RST is high. ALIGNWD is ignored.
+DELAYF      Passes the data undelayed and keeps a tap count (0 to 127) for the testbench,
+            which applies its own eye model. LOADN reloads DEL_VALUE, MOVE steps one tap.
+IDDRX2F     Samples D on both ECLK edges and presents four bits on SCLK, Q0 earliest. Each
+            SCLK cycle with ALIGNWD high moves the word boundary by one bit, wrapping after
+            four. The device's internal latency is not modelled.
+ODDRX2F     Registers D0 to D3 on SCLK and sends them in the next SCLK cycle, D0 first, on
+            both ECLK edges. The word starts on the ECLK edge on which SCLK rises.
+==========  ==================================================================================

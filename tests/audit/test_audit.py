@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+AUDIT = os.path.join(REPO, "scripts", "audit_constraints.py")
+FILES = {
+    "lpf": os.path.join("constraints", "mansard.lpf"),
+    "pins": os.path.join("doc", "pin_plan.rst"),
+    "clocks": os.path.join("doc", "clocks_resets.rst"),
+}
+
+# Lines as nextpnr 0.11 prints them at pack and after routing.
+PACK_LOG = """\
+Info: constraining clock net 'clk25' to 25.00 MHz
+Info: constraining clock net 'core_clk' to 90.00 MHz
+Info: constraining clock net 'reg_clk' to 50.00 MHz
+Info: constraining clock net 'rx_clk' to 300.00 MHz
+Info: constraining clock net 'rx_sclk' to 150.00 MHz
+Info: constraining clock net 'tx_eclk' to 300.00 MHz
+Info: constraining clock net 'tx_sclk' to 150.00 MHz
+Info: Max delay <async>                 -> posedge $glbnet$rx_sclk: 8.47 ns
+"""
+
+ROUTED_LOG = """\
+Info: Routing complete.
+Info: Max delay <async>                 -> <async>                : 2.15 ns
+Info: Max delay <async>                 -> posedge $glbnet$rx_sclk: 5.55 ns
+Info: Max delay <async>                 -> posedge $glbnet$tx_sclk: 5.74 ns
+Info: Max delay <async>                 -> posedge core_clk       : 7.36 ns
+Info: Max delay <async>                 -> posedge reg_clk        : 3.95 ns
+Info: Max delay posedge $glbnet$rx_sclk -> posedge core_clk       : 1.35 ns
+Info: Max delay posedge $glbnet$rx_sclk -> posedge reg_clk        : 0.92 ns
+Info: Max delay posedge $glbnet$tx_sclk -> posedge reg_clk        : 0.92 ns
+Info: Max delay posedge core_clk        -> posedge $glbnet$tx_sclk: 1.71 ns
+Info: Max delay posedge core_clk        -> posedge reg_clk        : 1.68 ns
+Info: Max delay posedge reg_clk         -> <async>                : 4.32 ns
+Info: Max delay posedge reg_clk         -> posedge $glbnet$rx_sclk: 3.14 ns
+Info: Max delay posedge reg_clk         -> posedge $glbnet$tx_sclk: 3.35 ns
+Info: Max delay posedge reg_clk         -> posedge core_clk       : 3.93 ns
+"""
+
+
+def replace_once(path, old, new):
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        raise RuntimeError(f"test setup: '{old.strip()}' occurs {text.count(old)} times in {path}")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(text.replace(old, new))
+
+
+def edit(key, old, new):
+    def apply(work):
+        replace_once(os.path.join(work, FILES[key]), old, new)
+    return apply
+
+
+def remove(key):
+    def apply(work):
+        os.remove(os.path.join(work, FILES[key]))
+    return apply
+
+
+def both(*edits):
+    def apply(work):
+        for step in edits:
+            step(work)
+    return apply
+
+
+def no_change(work):
+    pass
+
+
+# name, change to the copies, log text or None, extra arguments, expected exit codes
+CASES = [
+    ("committed files", no_change, None, [], {0}),
+    ("committed files with a routed log", no_change, PACK_LOG + ROUTED_LOG, ["--require-routed"], {0}),
+    ("ball moved within its bank",
+     edit("lpf", 'LOCATE COMP "rx_data[3]" SITE "P4";', 'LOCATE COMP "rx_data[3]" SITE "R6";'), None, [], {1}),
+    ("IO_TYPE changed",
+     edit("lpf", 'IOBUF PORT "clk25" IO_TYPE=LVCMOS25', 'IOBUF PORT "clk25" IO_TYPE=LVCMOS33'), None, [], {1}),
+    ("FREQUENCY changed",
+     edit("lpf", 'FREQUENCY NET "core_clk" 90 MHZ;', 'FREQUENCY NET "core_clk" 95 MHZ;'), None, [], {1}),
+    ("termination dropped",
+     edit("lpf", 'IOBUF PORT "rx_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100 PULLMODE=NONE;',
+          'IOBUF PORT "rx_data[0]" IO_TYPE=LVDS PULLMODE=NONE;'), None, [], {1}),
+    ("FREQUENCY line removed",
+     edit("lpf", 'FREQUENCY NET "tx_eclk" 300 MHZ;\n', ''), None, [], {1}),
+    ("unparsed LPF line",
+     edit("lpf", 'LOCATE COMP "rx_clk" SITE "H3";', 'LOCATE COMP rx_clk SITE H3;'), None, [], {2}),
+    ("LPF missing", remove("lpf"), None, [], {2}),
+    ("port table section missing",
+     edit("pins", "Port table\n----------\n", "Ports\n-----\n"), None, [], {2}),
+    ("crossing table section missing",
+     edit("clocks", "Clock-domain crossings\n----------------------\n", "Crossings\n---------\n"), None, [], {2}),
+    ("clock table frequency differs from the LPF",
+     edit("clocks", "reg_clk     reg_clk                      50 MHz ", "reg_clk     reg_clk                      55 MHz "),
+     None, [], {1}),
+    ("ball in the wrong bank in both plan and LPF",
+     both(edit("pins", "rx_data[7]    in   T3    U3          6", "rx_data[7]    in   A23   U3          6"),
+          edit("lpf", 'LOCATE COMP "rx_data[7]" SITE "T3";', 'LOCATE COMP "rx_data[7]" SITE "A23";')),
+     None, [], {1}),
+    ("Trellis database missing", no_change, None, ["--iodb", "/nonexistent/iodb.json"], {2}),
+    ("nextpnr clock differs from the table", no_change,
+     PACK_LOG.replace("'core_clk' to 90.00", "'core_clk' to 95.00"), [], {1}),
+    ("nextpnr log without pack lines", no_change, ROUTED_LOG, [], {2}),
+    ("crossing not in the table", no_change,
+     PACK_LOG + ROUTED_LOG + "Info: Max delay posedge $glbnet$rx_sclk -> posedge $glbnet$tx_sclk: 1.00 ns\n",
+     [], {1}),
+    ("crossing over its bound", no_change,
+     PACK_LOG + ROUTED_LOG.replace("posedge $glbnet$tx_sclk: 1.71 ns", "posedge $glbnet$tx_sclk: 7.10 ns"), [], {1}),
+    ("routed log required but not routed", no_change, PACK_LOG, ["--require-routed"], {2}),
+]
+
+
+def run_case(name, change, log, extra, expected):
+    with tempfile.TemporaryDirectory(prefix="audit_") as work:
+        for relative in FILES.values():
+            os.makedirs(os.path.dirname(os.path.join(work, relative)), exist_ok=True)
+            shutil.copy(os.path.join(REPO, relative), os.path.join(work, relative))
+        change(work)
+        command = [sys.executable, AUDIT,
+                   "--lpf", os.path.join(work, FILES["lpf"]),
+                   "--pins", os.path.join(work, FILES["pins"]),
+                   "--clocks", os.path.join(work, FILES["clocks"])] + extra
+        if log is not None:
+            log_path = os.path.join(work, "nextpnr.log")
+            with open(log_path, "w", encoding="utf-8") as handle:
+                handle.write(log)
+            command += ["--nextpnr-log", log_path]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    good = result.returncode in expected
+    print(f"{'ok  ' if good else 'BAD '} {name}: exit {result.returncode}, expected {sorted(expected)}")
+    if not good:
+        print(result.stdout + result.stderr)
+    return good
+
+
+def main():
+    results = []
+    for case in CASES:
+        try:
+            results.append(run_case(*case))
+        except Exception as error:
+            print(f"BAD  {case[0]}: {type(error).__name__}: {error}")
+            results.append(False)
+    failed = results.count(False)
+    print(f"audit self-test: {len(results)} cases, {failed} unexpected")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
