@@ -1,0 +1,150 @@
+// Dual-clock FIFO in block RAM with Gray pointers and first-word-fall-through reads.
+`default_nettype none
+
+module async_fifo #(
+    parameter integer WIDTH     = 66,
+    parameter integer ADDR_BITS = 10
+) (
+    input  wire             wr_clk,
+    input  wire             wr_reset,
+    input  wire             wr_en,
+    input  wire [WIDTH-1:0] wr_data,
+    output wire             wr_ready,      // reader out of reset, seen in wr_clk
+    output wire             wr_full,
+
+    input  wire             rd_clk,
+    input  wire             rd_reset,
+    output reg              rd_valid,
+    output wire [WIDTH-1:0] rd_data,
+    input  wire             rd_en,
+    output wire             rd_in_reset
+);
+
+    localparam integer DEPTH = 1 << ADDR_BITS;
+
+    // RESET RULE
+    // Either reset input clears both sides. The two inputs are ORed and the
+    // result asserts a reset synchronizer in each domain asynchronously, so
+    // both pointers are cleared together even when the other clock is stopped.
+    // Each side is released by its own synchronizer two edges after both
+    // inputs are low. The reader then raises a ready level, and the writer
+    // accepts no entry until that level has crossed into wr_clk. A short reset
+    // on one side can therefore never leave one pointer cleared and the other
+    // one stale.
+    wire reset_any = wr_reset | rd_reset;
+
+    reg [1:0] wr_reset_sync;
+    always @(posedge wr_clk or posedge reset_any)
+        if (reset_any)
+            wr_reset_sync <= 2'b11;
+        else
+            wr_reset_sync <= {wr_reset_sync[0], 1'b0};
+    wire wr_side_reset = wr_reset_sync[1];
+
+    reg [1:0] rd_reset_sync;
+    always @(posedge rd_clk or posedge reset_any)
+        if (reset_any)
+            rd_reset_sync <= 2'b11;
+        else
+            rd_reset_sync <= {rd_reset_sync[0], 1'b0};
+    wire rd_side_reset = rd_reset_sync[1];
+
+    assign rd_in_reset = rd_side_reset;
+
+    function [ADDR_BITS:0] to_gray;
+        input [ADDR_BITS:0] binary;
+        to_gray = binary ^ (binary >> 1);
+    endfunction
+
+    // STORAGE
+    reg [WIDTH-1:0] memory [0:DEPTH-1];
+    reg [WIDTH-1:0] memory_q;
+
+    // POINTERS
+    reg [ADDR_BITS:0] wr_binary;
+    reg [ADDR_BITS:0] wr_gray;
+    reg [ADDR_BITS:0] rd_gray_meta;
+    reg [ADDR_BITS:0] rd_gray_sync;
+    reg [1:0]         reader_ready_sync;
+    reg               reader_ready;
+    reg [ADDR_BITS:0] rd_binary;
+    reg [ADDR_BITS:0] rd_gray;
+    reg [ADDR_BITS:0] wr_gray_meta;
+    reg [ADDR_BITS:0] wr_gray_sync;
+
+    // WRITE SIDE
+
+    always @(posedge wr_clk or posedge wr_side_reset)
+        if (wr_side_reset) begin
+            rd_gray_meta      <= {(ADDR_BITS+1){1'b0}};
+            rd_gray_sync      <= {(ADDR_BITS+1){1'b0}};
+            reader_ready_sync <= 2'b00;
+        end else begin
+            rd_gray_meta      <= rd_gray;
+            rd_gray_sync      <= rd_gray_meta;
+            reader_ready_sync <= {reader_ready_sync[0], reader_ready};
+        end
+
+    assign wr_ready = reader_ready_sync[1];
+    assign wr_full  = wr_gray == {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1], rd_gray_sync[ADDR_BITS-2:0]};
+
+    wire write = wr_en && wr_ready && !wr_full;
+    wire [ADDR_BITS:0] wr_binary_next = wr_binary + 1'b1;
+
+    always @(posedge wr_clk or posedge wr_side_reset)
+        if (wr_side_reset) begin
+            wr_binary <= {(ADDR_BITS+1){1'b0}};
+            wr_gray   <= {(ADDR_BITS+1){1'b0}};
+        end else if (write) begin
+            wr_binary <= wr_binary_next;
+            wr_gray   <= to_gray(wr_binary_next);
+        end
+
+    always @(posedge wr_clk)
+        if (write)
+            memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+
+    // READ SIDE
+
+    always @(posedge rd_clk or posedge rd_side_reset)
+        if (rd_side_reset) begin
+            reader_ready <= 1'b0;
+            wr_gray_meta <= {(ADDR_BITS+1){1'b0}};
+            wr_gray_sync <= {(ADDR_BITS+1){1'b0}};
+        end else begin
+            reader_ready <= 1'b1;
+            wr_gray_meta <= wr_gray;
+            wr_gray_sync <= wr_gray_meta;
+        end
+
+    wire not_empty = rd_gray != wr_gray_sync;
+    wire ram_read  = not_empty && (!rd_valid || rd_en);
+    wire [ADDR_BITS:0] rd_binary_next = rd_binary + 1'b1;
+
+    always @(posedge rd_clk or posedge rd_side_reset)
+        if (rd_side_reset) begin
+            rd_binary <= {(ADDR_BITS+1){1'b0}};
+            rd_gray   <= {(ADDR_BITS+1){1'b0}};
+            rd_valid  <= 1'b0;
+        end else begin
+            if (ram_read) begin
+                rd_binary <= rd_binary_next;
+                rd_gray   <= to_gray(rd_binary_next);
+            end
+            if (ram_read)
+                rd_valid <= 1'b1;
+            else if (rd_en)
+                rd_valid <= 1'b0;
+        end
+
+    // The RAM output register doubles as the fall-through stage, so it is
+    // enabled only when the entry it holds has been taken.
+    always @(posedge rd_clk)
+        if (ram_read)
+            memory_q <= memory[rd_binary[ADDR_BITS-1:0]];
+
+    assign rd_data = memory_q;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,51 @@
+// Pipelined IEEE 802.3 CRC-32 accumulator over 32-bit words, each fed least significant byte first.
+`default_nettype none
+
+module crc32 (
+    input  wire        clk,
+    input  wire        clear,     // start a new CRC
+    input  wire        enable,    // take data
+    input  wire [31:0] data,
+    output reg  [31:0] crc        // raw state, the CRC is its complement
+);
+
+    // Bit 0 of the word is the first bit on a reflected CRC, so feeding the
+    // bits 0..31 in order equals feeding the four bytes low byte first.
+    function [31:0] crc32_step;
+        input [31:0] state_in;
+        input [31:0] word;
+        integer bit_index;
+        reg [31:0] state;
+        begin
+            state = state_in;
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                state = (state >> 1) ^ ((state[0] ^ word[bit_index]) ? 32'hEDB88320 : 32'h00000000);
+            crc32_step = state;
+        end
+    endfunction
+
+    // The step is linear in state and data together, so the data term of a
+    // word is formed two cycles ahead in halves and only the state term sits
+    // in the feedback loop. A word given at cycle t is in crc from t+3.
+    reg [31:0] low_term;
+    reg [31:0] high_term;
+    reg [31:0] data_term;
+    reg [1:0]  clear_pipe;
+    reg [1:0]  enable_pipe;
+
+    always @(posedge clk) begin
+        low_term    <= crc32_step(32'd0, {16'd0, data[15:0]});
+        high_term   <= crc32_step(32'd0, {data[31:16], 16'd0});
+        data_term   <= low_term ^ high_term;
+        clear_pipe  <= {clear_pipe[0], clear};
+        enable_pipe <= {enable_pipe[0], enable};
+
+        if (clear_pipe[1])
+            crc <= 32'hFFFFFFFF;
+        else if (enable_pipe[1])
+            crc <= crc32_step(crc, 32'd0) ^ data_term;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,177 @@
+// Transmit framer: training between packets, then sync, header, row words and CRC as 16-bit halves.
+`default_nettype none
+
+module tx_framer (
+    input  wire        clk,
+    input  wire        reset,
+
+    input  wire        start,
+    input  wire [10:0] start_row,
+    input  wire [15:0] start_frame,
+    input  wire        start_valid,
+    input  wire [10:0] start_width,
+    output wire        ready,
+
+    output wire        lb_read,
+    output wire [11:0] lb_address,
+    input  wire [25:0] lb_data,
+
+    output reg  [15:0] tx_half,
+    output reg         packet_end,
+    output reg  [10:0] packet_row
+);
+
+    localparam [31:0] TRAINING_WORD = 32'hCCCCCCCC;
+    localparam [31:0] SYNC_WORD     = 32'hAAAA5555;
+
+    localparam [2:0] K_TRAIN = 3'd0;
+    localparam [2:0] K_SYNC  = 3'd1;
+    localparam [2:0] K_HEAD0 = 3'd2;
+    localparam [2:0] K_HEAD1 = 3'd3;
+    localparam [2:0] K_PIXEL = 3'd4;
+    localparam [2:0] K_CRC   = 3'd5;
+
+    // Each word takes two cycles. In the first cycle of a slot the next word
+    // is staged and the high half of the word on the wire goes out. In the
+    // second the low half of the word staged one slot earlier goes out.
+    // Output lags staging by a slot so that the CRC, three cycles behind its
+    // data, is complete when its own word leaves. A pixel is read from the
+    // line buffer a slot ahead of staging, because its data arrives through
+    // two registers.
+    reg         first_half;
+    reg  [2:0]  next_kind;
+    reg  [2:0]  staged_kind;
+    reg  [2:0]  delayed_kind;
+    reg  [2:0]  output_kind;
+    reg  [31:0] staged;
+    reg  [31:0] delayed;
+    reg  [15:0] high_half;
+    reg  [10:0] next_x;
+    reg  [10:0] output_row;
+
+    // launch waiting for the training gap
+    reg         pending;
+    reg  [10:0] pending_row;
+    reg  [15:0] pending_frame;
+    reg         pending_valid;
+    reg  [10:0] pending_width;
+
+    // packet being staged
+    reg  [10:0] row;
+    reg  [15:0] frame;
+    reg         row_valid;
+    reg  [10:0] width;
+
+    wire [31:0] crc;
+
+    crc32 crc_accumulator (
+        .clk    (clk),
+        .clear  (!first_half && staged_kind == K_SYNC),
+        .enable (!first_half && (staged_kind == K_HEAD0 || staged_kind == K_HEAD1 || staged_kind == K_PIXEL)),
+        .data   (staged),
+        .crc    (crc)
+    );
+
+    wire [31:0] output_word = delayed_kind == K_CRC ? ~crc : delayed;
+
+    assign ready      = !pending && next_kind == K_TRAIN;
+    assign lb_read    = first_half && (next_kind == K_HEAD1 ? width != 11'd0 :
+                                       next_kind == K_PIXEL && next_x != width);
+    assign lb_address = {row[0], next_x};
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            first_half    <= 1'b1;
+            next_kind     <= K_TRAIN;
+            staged_kind   <= K_TRAIN;
+            delayed_kind  <= K_TRAIN;
+            output_kind   <= K_TRAIN;
+            staged        <= TRAINING_WORD;
+            delayed       <= TRAINING_WORD;
+            high_half     <= TRAINING_WORD[31:16];
+            tx_half       <= TRAINING_WORD[15:0];
+            next_x        <= 11'd0;
+            output_row    <= 11'd0;
+            pending       <= 1'b0;
+            pending_row   <= 11'd0;
+            pending_frame <= 16'd0;
+            pending_valid <= 1'b0;
+            pending_width <= 11'd0;
+            row           <= 11'd0;
+            frame         <= 16'd0;
+            row_valid     <= 1'b0;
+            width         <= 11'd0;
+            packet_end    <= 1'b0;
+            packet_row    <= 11'd0;
+        end else begin
+            first_half <= !first_half;
+            packet_end <= 1'b0;
+
+            if (start) begin
+                pending       <= 1'b1;
+                pending_row   <= start_row;
+                pending_frame <= start_frame;
+                pending_valid <= start_valid;
+                pending_width <= start_width;
+            end
+
+            if (first_half) begin
+                // STAGE
+                tx_half      <= high_half;
+                delayed      <= staged;
+                delayed_kind <= staged_kind;
+                staged_kind  <= next_kind;
+                case (next_kind)
+                    K_SYNC:  staged <= SYNC_WORD;
+                    K_HEAD0: staged <= {4'd0, row == 11'd0, row, frame};
+                    K_HEAD1: staged <= {21'd0, width};
+                    K_PIXEL: staged <= row_valid ? {6'd0, lb_data} : 32'd0;
+                    K_CRC:   staged <= 32'd0;
+                    default: staged <= TRAINING_WORD;
+                endcase
+                if (output_kind == K_CRC) begin
+                    packet_end <= 1'b1;
+                    packet_row <= output_row;
+                end
+
+                // choose the following word
+                case (next_kind)
+                    K_TRAIN:
+                        if (pending) begin
+                            pending   <= 1'b0;
+                            row       <= pending_row;
+                            frame     <= pending_frame;
+                            row_valid <= pending_valid;
+                            width     <= pending_width;
+                            next_x    <= 11'd0;
+                            next_kind <= K_SYNC;
+                        end
+                    K_SYNC:
+                        next_kind <= K_HEAD0;
+                    K_HEAD0:
+                        next_kind <= K_HEAD1;
+                    K_HEAD1: begin
+                        next_x    <= 11'd1;
+                        next_kind <= width == 11'd0 ? K_CRC : K_PIXEL;
+                    end
+                    K_PIXEL:
+                        if (next_x == width)
+                            next_kind <= K_CRC;
+                        else
+                            next_x <= next_x + 1'b1;
+                    default:
+                        next_kind <= K_TRAIN;
+                endcase
+            end else begin
+                // SEND
+                tx_half     <= output_word[15:0];
+                high_half   <= output_word[31:16];
+                output_kind <= delayed_kind;
+                if (delayed_kind == K_SYNC)
+                    output_row <= row;
+            end
+        end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,56 @@
+ROOT      := $(abspath ../../..)
+BUILD     ?= $(ROOT)/build/link
+RTL       := $(ROOT)/rtl/link
+VERILATOR ?= verilator
+YOSYS     ?= yosys
+IVERILOG  ?= iverilog
+VVP       ?= vvp
+TIMEOUT   ?= timeout 900
+
+RX_SOURCES := $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/rx_lane_train.v $(RTL)/rx_deframe.v $(RTL)/link_rx.v
+TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v
+VFLAGS     := --cc --exe --build -Wall -CFLAGS "-O2 -std=c++17" -I$(CURDIR)
+
+.PHONY: all lint rx tx planted fourstate synth clean
+
+all: lint rx tx planted fourstate synth
+
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module link_rx $(RX_SOURCES)
+	$(VERILATOR) --lint-only -Wall --top-module link_tx $(TX_SOURCES)
+
+$(BUILD)/rx/Vlink_rx: $(RX_SOURCES) tb_link_rx.cpp link_test_common.h
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/rx --top-module link_rx $(RX_SOURCES) $(CURDIR)/tb_link_rx.cpp
+
+$(BUILD)/tx/Vlink_tx: $(TX_SOURCES) tb_link_tx.cpp link_test_common.h
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/tx --top-module link_tx $(TX_SOURCES) $(CURDIR)/tb_link_tx.cpp
+
+rx: $(BUILD)/rx/Vlink_rx
+	$(TIMEOUT) $(BUILD)/rx/Vlink_rx
+
+tx: $(BUILD)/tx/Vlink_tx
+	$(TIMEOUT) $(BUILD)/tx/Vlink_tx
+
+# Each bench must fail when its reference CRC is planted wrong.
+planted: $(BUILD)/rx/Vlink_rx $(BUILD)/tx/Vlink_tx
+	! $(TIMEOUT) $(BUILD)/rx/Vlink_rx --plant-crc > $(BUILD)/planted_rx.txt
+	grep -q "^FAILED" $(BUILD)/planted_rx.txt
+	! $(TIMEOUT) $(BUILD)/tx/Vlink_tx --plant-crc > $(BUILD)/planted_tx.txt
+	grep -q "^FAILED" $(BUILD)/planted_tx.txt
+
+# Icarus prints PASSED only when no control output is unknown after reset.
+fourstate:
+	mkdir -p $(BUILD)
+	$(IVERILOG) -g2005 -Wall -Wno-timescale -o $(BUILD)/four_state.vvp -s tb_four_state tb_four_state.v $(RX_SOURCES) $(TX_SOURCES:$(RTL)/crc32.v=)
+	$(TIMEOUT) $(VVP) -n $(BUILD)/four_state.vvp > $(BUILD)/four_state.txt
+	cat $(BUILD)/four_state.txt
+	grep -q "^PASSED" $(BUILD)/four_state.txt
+
+synth:
+	mkdir -p $(BUILD)
+	$(YOSYS) -q -l $(BUILD)/link_rx_synth.txt -p "read_verilog $(RX_SOURCES); hierarchy -check -top link_rx; proc; check -assert; synth_ecp5 -top link_rx; tee -o $(BUILD)/link_rx_stat.txt stat"
+	$(YOSYS) -q -l $(BUILD)/link_tx_synth.txt -p "read_verilog $(TX_SOURCES); hierarchy -check -top link_tx; proc; check -assert; synth_ecp5 -top link_tx; tee -o $(BUILD)/link_tx_stat.txt stat"
+	python3 check_blocks.py $(BUILD)/link_rx_stat.txt 4 $(BUILD)/link_tx_stat.txt 6
+
+clean:
+	rm -rf $(BUILD)/rx $(BUILD)/tx

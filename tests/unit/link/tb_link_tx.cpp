@@ -1,0 +1,355 @@
+#include <cstdlib>
+#include <memory>
+#include <string>
+
+#include "Vlink_tx.h"
+#include "link_test_common.h"
+#include "verilated.h"
+
+using linktest::Failures;
+
+namespace {
+
+enum class Fate { sent, cut, dropped };
+
+struct Expected {
+    int frame = 0;
+    int row = 0;
+    bool valid = true;
+    Fate fate = Fate::sent;
+    std::vector<uint32_t> words;   // output words as they should leave
+};
+
+struct Step {
+    enum Op { write_row, launch, wait, core_reset, tx_reset, width } op;
+    int row = 0;
+    int frame = 0;
+    bool valid = true;
+    Fate fate = Fate::sent;
+    int count = 0;
+};
+
+class TxBench {
+public:
+    explicit TxBench(bool plant_crc) : plant_crc_(plant_crc), rng_(777) {}
+
+    void write_row(int row) { steps_.push_back({Step::write_row, row, 0, true, Fate::sent, 0}); }
+    void launch(int row, int frame, bool valid, Fate fate) {
+        steps_.push_back({Step::launch, row, frame, valid, fate, 0});
+    }
+    void wait(int cycles) { steps_.push_back({Step::wait, 0, 0, true, Fate::sent, cycles}); }
+    void core_reset(int cycles) { steps_.push_back({Step::core_reset, 0, 0, true, Fate::sent, cycles}); }
+    void tx_reset() { steps_.push_back({Step::tx_reset, 0, 0, true, Fate::sent, 0}); }
+    void width(int count) { steps_.push_back({Step::width, 0, 0, true, Fate::sent, count}); }
+
+    // RUN
+    void run() {
+        top_.reset(new Vlink_tx);
+        top_->core_clk = 0;
+        top_->tx_clk = 0;
+        top_->core_reset = 1;
+        top_->tx_reset = 1;
+        top_->eval();
+
+        const uint64_t tx_period = 6666, core_period = 11111;
+        uint64_t tx_next = tx_period, core_next = 2345;
+        bool tx_high = false, core_high = false;
+        long tx_cycle = 0, core_cycle = 0;
+        while (step_ < steps_.size() || tail_ < 3000) {
+            if (step_ >= steps_.size())
+                ++tail_;
+            if (tx_cycle > 2000000) {
+                failures_.fail("bench did not finish");
+                break;
+            }
+            uint64_t now = std::min(tx_next, core_next);
+            if (tx_next == now) {
+                if (!tx_high)
+                    tx_rise(tx_cycle++);
+                else
+                    top_->tx_clk = 0;
+                tx_high = !tx_high;
+                tx_next += tx_period / 2;
+                top_->eval();
+            }
+            if (core_next == now) {
+                if (!core_high)
+                    core_rise(core_cycle++);
+                else
+                    top_->core_clk = 0;
+                core_high = !core_high;
+                core_next += core_period / 2;
+                top_->eval();
+            }
+        }
+        top_->final();
+    }
+
+    void tx_rise(long cycle) {
+        top_->tx_reset = cycle < 3 || tx_reset_left_ > 0;
+        if (tx_reset_left_ > 0)
+            --tx_reset_left_;
+        top_->cfg_width = width_;
+        top_->tx_clk = 1;
+        top_->eval();
+        halves_.push_back(top_->tx_half);
+        if (top_->tx_packet_end)
+            ended_rows_.push_back(top_->tx_packet_row);
+    }
+
+    void core_rise(long cycle) {
+        top_->lb_we = 0;
+        top_->core_reset = cycle < 3 || core_reset_left_ > 0;
+        if (core_reset_left_ > 0) {
+            --core_reset_left_;
+            top_->launch_req = 0;
+        } else if (cycle >= 3 && step_ < steps_.size()) {
+            advance();
+        }
+        top_->core_clk = 1;
+        top_->eval();
+    }
+
+    void advance() {
+        Step& step = steps_[step_];
+        switch (step.op) {
+        case Step::write_row: {
+            int bank = step.row & 1;
+            if (phase_ == 0)
+                mirror_[bank].assign(1280, 0);
+            uint32_t word = rng_() & 0x3FFFFFFu;
+            mirror_[bank][phase_] = word;
+            top_->lb_we = 1;
+            top_->lb_bank = bank;
+            top_->lb_x = phase_;
+            top_->lb_word = word;
+            if (++phase_ == width_)
+                next();
+            break;
+        }
+        case Step::launch:
+            if (++timer_ > 20000) {
+                failures_.fail("launch handshake timed out");
+                top_->launch_req = 0;
+                next();
+            } else if (phase_ == 0 && !top_->launch_ack) {
+                top_->launch_req = 1;
+                top_->launch_row = step.row;
+                top_->launch_frame = step.frame;
+                top_->launch_valid = step.valid;
+                Expected expected;
+                expected.frame = step.frame;
+                expected.row = step.row;
+                expected.valid = step.valid;
+                expected.fate = step.fate;
+                for (int x = 0; x < width_; ++x)
+                    expected.words.push_back(step.valid ? mirror_[step.row & 1][x] : 0u);
+                expected_.push_back(expected);
+                phase_ = 1;
+            } else if (phase_ == 1 && top_->launch_ack) {
+                top_->launch_req = 0;
+                phase_ = 2;
+            } else if (phase_ == 2 && !top_->launch_ack) {
+                next();
+            }
+            break;
+        case Step::wait:
+            if (++phase_ >= step.count)
+                next();
+            break;
+        case Step::core_reset:
+            core_reset_left_ = step.count;
+            top_->core_reset = 1;
+            top_->launch_req = 0;
+            next();
+            break;
+        case Step::tx_reset:
+            tx_reset_left_ = 4;
+            next();
+            break;
+        case Step::width:
+            width_ = step.count;
+            next();
+            break;
+        }
+    }
+
+    void next() {
+        ++step_;
+        phase_ = 0;
+        timer_ = 0;
+    }
+
+    // CHECK
+    std::vector<uint16_t> packet_halves(const Expected& expected) const {
+        std::vector<uint32_t> words;
+        words.push_back(0xAAAA5555u);
+        words.push_back(static_cast<uint32_t>(expected.frame) | (static_cast<uint32_t>(expected.row) << 16) |
+                        (expected.row == 0 ? 1u << 27 : 0u));
+        words.push_back(static_cast<uint32_t>(expected.words.size()));
+        words.insert(words.end(), expected.words.begin(), expected.words.end());
+        words.push_back(linktest::crc32_words(words, 1, words.size() - 1, plant_crc_ ? 0u : 0xFFFFFFFFu));
+        std::vector<uint16_t> halves;
+        for (uint32_t word : words) {
+            halves.push_back(word & 0xFFFF);
+            halves.push_back(word >> 16);
+        }
+        return halves;
+    }
+
+    int check() {
+        char text[200];
+        size_t position = 0;
+        int sent = 0;
+        std::vector<int> sent_rows;
+        for (const Expected& expected : expected_) {
+            if (expected.fate == Fate::dropped)
+                continue;
+            // training up to the sync
+            while (position + 1 < halves_.size() && !(halves_[position] == 0x5555 && halves_[position + 1] == 0xAAAA)) {
+                if (halves_[position] != 0xCCCC) {
+                    std::snprintf(text, sizeof text, "half %zu is %04x between packets", position, halves_[position]);
+                    failures_.fail(text);
+                    return failures_.count;
+                }
+                ++position;
+            }
+            if (position + 1 >= halves_.size()) {
+                std::snprintf(text, sizeof text, "frame %d row %d never sent", expected.frame, expected.row);
+                failures_.fail(text);
+                return failures_.count;
+            }
+            std::vector<uint16_t> want = packet_halves(expected);
+            size_t matched = 0;
+            while (matched < want.size() && position + matched < halves_.size() &&
+                   halves_[position + matched] == want[matched])
+                ++matched;
+            if (expected.fate == Fate::sent) {
+                if (matched != want.size()) {
+                    std::snprintf(text, sizeof text, "frame %d row %d differs at half %zu of %zu (%04x, want %04x)",
+                                  expected.frame, expected.row, matched, want.size(),
+                                  position + matched < halves_.size() ? halves_[position + matched] : 0,
+                                  want[matched]);
+                    failures_.fail(text);
+                    return failures_.count;
+                }
+                ++sent;
+                sent_rows.push_back(expected.row);
+                std::printf("frame %d row %d sent, %zu words, %s\n", expected.frame, expected.row,
+                            expected.words.size(), expected.valid ? "valid" : "invalid");
+            } else {
+                if (matched == want.size() || matched < 2) {
+                    std::snprintf(text, sizeof text, "frame %d row %d should have been cut, matched %zu of %zu",
+                                  expected.frame, expected.row, matched, want.size());
+                    failures_.fail(text);
+                }
+                std::printf("frame %d row %d cut after %zu of %zu halves\n", expected.frame, expected.row, matched,
+                            want.size());
+            }
+            position += matched;
+        }
+        for (; position < halves_.size(); ++position)
+            if (halves_[position] != 0xCCCC) {
+                std::snprintf(text, sizeof text, "half %zu is %04x after the last packet", position,
+                              halves_[position]);
+                failures_.fail(text);
+                break;
+            }
+        if (sent_rows != ended_rows_) {
+            std::snprintf(text, sizeof text, "%zu packet end pulses for %zu packets sent", ended_rows_.size(),
+                          sent_rows.size());
+            failures_.fail(text);
+        }
+        std::printf("%d packets sent, %zu launches, %zu halves captured\n", sent, expected_.size(), halves_.size());
+        return failures_.count;
+    }
+
+    Failures failures_;
+
+private:
+    bool plant_crc_;
+    std::mt19937 rng_;
+    std::unique_ptr<Vlink_tx> top_;
+    std::vector<Step> steps_;
+    size_t step_ = 0;
+    int phase_ = 0;
+    int timer_ = 0;
+    long tail_ = 0;
+    int width_ = 32;
+    int core_reset_left_ = 0;
+    int tx_reset_left_ = 0;
+    std::vector<uint32_t> mirror_[2];
+    std::vector<Expected> expected_;
+    std::vector<uint16_t> halves_;
+    std::vector<int> ended_rows_;
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    bool plant_crc = false;
+    for (int i = 1; i < argc; ++i)
+        if (std::string(argv[i]) == "--plant-crc")
+            plant_crc = true;
+
+    TxBench bench(plant_crc);
+    if (!linktest::crc32_self_check())
+        bench.failures_.fail("reference CRC-32 check value");
+
+    // AFTER POWER-UP ONLY ROW 0 STARTS A FRAME
+    bench.wait(20);
+    bench.write_row(1);
+    bench.launch(1, 4, true, Fate::dropped);
+    bench.write_row(0);
+    bench.launch(0, 5, true, Fate::sent);
+    bench.write_row(1);
+    bench.launch(1, 5, true, Fate::sent);
+
+    // INVALID ROW, THEN A LAUNCH WHILE A PACKET IS IN FLIGHT
+    bench.write_row(2);
+    bench.launch(2, 5, false, Fate::sent);
+    bench.write_row(3);
+    bench.launch(3, 5, true, Fate::sent);
+    bench.launch(4, 5, true, Fate::sent);
+
+    // FULL WIDTH
+    bench.wait(400);
+    bench.width(1280);
+    bench.write_row(5);
+    bench.launch(5, 5, true, Fate::sent);
+    bench.write_row(6);
+    bench.launch(6, 5, true, Fate::sent);
+
+    // TX RESET MID-PACKET
+    bench.write_row(7);
+    bench.wait(1600);
+    bench.launch(7, 5, true, Fate::cut);
+    bench.wait(700);
+    bench.tx_reset();
+    bench.wait(50);
+    bench.launch(8, 5, true, Fate::dropped);
+    bench.width(40);
+    bench.write_row(0);
+    bench.launch(0, 6, true, Fate::sent);
+    bench.write_row(1);
+    bench.launch(1, 6, true, Fate::sent);
+
+    // CORE RESET MID-PACKET
+    bench.wait(200);
+    bench.write_row(2);
+    bench.launch(2, 6, true, Fate::cut);
+    bench.wait(20);
+    bench.core_reset(5);
+    bench.wait(50);
+    bench.write_row(3);
+    bench.launch(3, 6, true, Fate::dropped);
+    bench.write_row(0);
+    bench.launch(0, 7, true, Fate::sent);
+    bench.launch(1, 7, false, Fate::sent);
+
+    bench.run();
+    int count = bench.check();
+    std::printf("%s: %d failure(s)\n", count ? "FAILED" : "PASSED", count);
+    return count ? 1 : 0;
+}
