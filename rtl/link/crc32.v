@@ -33,6 +33,32 @@ module crc32 (
     reg [1:0]  clear_pipe;
     reg [1:0]  enable_pipe;
 
+    // STATE TERM
+    // Each state bit is the parity of a fixed set of state bits. Writing it as
+    // a masked reduction lets synthesis build a balanced tree, where the
+    // unrolled step came out as a chain of eight LUTs.
+    function [31:0] state_mask;
+        input [4:0] out_bit;
+        integer in_bit;
+        reg [31:0] column;
+        begin
+            for (in_bit = 0; in_bit < 32; in_bit = in_bit + 1) begin
+                column = crc32_step(32'd1 << in_bit, 32'd0);
+                state_mask[in_bit] = column[out_bit];
+            end
+        end
+    endfunction
+
+    wire [31:0] state_term;
+
+    genvar out_index;
+    generate
+        for (out_index = 0; out_index < 32; out_index = out_index + 1) begin : state_bit
+            localparam [31:0] MASK = state_mask(out_index);
+            assign state_term[out_index] = ^(crc & MASK);
+        end
+    endgenerate
+
     always @(posedge clk) begin
         low_term    <= crc32_step(32'd0, {16'd0, data[15:0]});
         high_term   <= crc32_step(32'd0, {data[31:16], 16'd0});
@@ -43,7 +69,7 @@ module crc32 (
         if (clear_pipe[1])
             crc <= 32'hFFFFFFFF;
         else if (enable_pipe[1])
-            crc <= crc32_step(crc, 32'd0) ^ data_term;
+            crc <= state_term ^ data_term;
     end
 
 endmodule

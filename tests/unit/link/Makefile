@@ -20,9 +20,11 @@ lint:
 	$(VERILATOR) --lint-only -Wall --top-module link_tx $(TX_SOURCES)
 
 $(BUILD)/rx/Vlink_rx: $(RX_SOURCES) tb_link_rx.cpp link_test_common.h
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/rx --top-module link_rx $(RX_SOURCES) $(CURDIR)/tb_link_rx.cpp
 
 $(BUILD)/tx/Vlink_tx: $(TX_SOURCES) tb_link_tx.cpp link_test_common.h
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/tx --top-module link_tx $(TX_SOURCES) $(CURDIR)/tb_link_tx.cpp
 
 rx: $(BUILD)/rx/Vlink_rx

@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD      ?= build
+TOP        := mansard_top
+RTL        := $(sort $(wildcard rtl/*/*.v))
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
+LPF        := constraints/mansard.lpf
+DEVICE     := --85k --package CABGA554 --speed 8
+SEED       ?= 1
+SEEDS      ?= 1 2 3 4
+JOBS       ?= 4
+
+.PHONY: test lint model model-test unit top-sim synth pack audit faults \
+        ooc pnr release full-frame coverage netlist-sim fourstate bitstream clean FORCE
+
+# CI ENTRY
+test:
+	BUILD=$(abspath $(BUILD)) scripts/run_checks.sh
+
+# LINT
+lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) $(RTL) $(SIM_MODELS)
+
+# MODEL
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+model-test: model
+	$(MAKE) -C tests/model BUILD=$(abspath $(BUILD))/model-test MODEL_BUILD=$(abspath $(BUILD))/model
+
+# TOP-LEVEL SIMULATION
+top-sim: model
+	tests/top/run_scenarios.sh
+
+# SYNTHESIS
+# Stages depend on content stamps, so a fresh checkout with new file dates
+# reuses a build folder whose inputs are unchanged.
+$(BUILD)/synth/inputs.stamp: FORCE
+	@scripts/content_stamp.py $@ $(RTL) scripts/synth.ys
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.stamp
+	mkdir -p $(BUILD)/synth
+	yosys -q -l $(BUILD)/synth/yosys.log -s scripts/synth.ys \
+	    -p "tee -q -o $(BUILD)/synth/stat.json stat -json" \
+	    -p "write_json $@"
+
+synth: $(BUILD)/synth/$(TOP).json
+	python3 scripts/utilisation.py $(BUILD)/synth/stat.json
+
+# PACK AND CONSTRAINT AUDIT
+$(BUILD)/pack/pack.log: $(BUILD)/synth/$(TOP).json $(LPF)
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $@ -q
+
+pack: $(BUILD)/pack/pack.log
+
+audit: $(BUILD)/pack/pack.log
+	python3 scripts/audit_constraints.py --nextpnr-log $<
+
+# PLANTED FAULTS
+faults:
+	python3 scripts/faults.py run
+
+# OUT-OF-CONTEXT TIMING
+ooc:
+	scripts/ooc.sh -o $(BUILD)/ooc/wmedian -s "1 2" wmedian_pair clk 120 $(wildcard rtl/median/*.v)
+
+# PLACE AND ROUTE
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh
+	scripts/pnr.sh $< $(LPF) $* $(BUILD)/pnr/seed$*
+
+pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+
+bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+# RELEASE RUNS
+release: lint synth audit
+	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
+	python3 scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
+	$(MAKE) bitstream
+	$(MAKE) full-frame coverage netlist-sim fourstate
+
+full-frame: model
+	tests/top/run_scenarios.sh --full
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,96 @@
+// Pixel FIFO reader that writes rows into the stores and reports packet events.
+`default_nettype none
+
+module frame_ingest (
+    input  wire        clk,
+    input  wire        reset,
+
+    // PIXEL FIFO READ SIDE
+    input  wire        fifo_valid,
+    input  wire [65:0] fifo_data,
+    output wire        fifo_read,
+
+    input  wire        hold,              // previous row's step not started yet
+
+    // STORE WRITES
+    output reg         ingest_valid,
+    output reg  [10:0] ingest_x,
+    output reg  [10:0] ingest_row,
+    output reg  [63:0] ingest_pixel,
+
+    // PACKET EVENTS
+    output reg         header_event,
+    output reg  [15:0] header_frame,
+    output reg  [10:0] header_row,
+    output reg         header_frame_start,
+    output reg  [10:0] header_count,
+    output reg         row_end_event,
+    output reg         row_end_good,      // CRC good and pixel count as announced
+    output reg         link_error_event
+);
+
+    localparam [1:0] KIND_PIXEL  = 2'b00;
+    localparam [1:0] KIND_HEADER = 2'b01;
+    localparam [1:0] KIND_END    = 2'b10;
+
+    wire [1:0] kind = fifo_data[65:64];
+
+    reg        in_row;
+    reg [10:0] row;
+    reg [10:0] announced;
+    reg [11:0] received;
+
+    // Pixels wait while the step of the row before has not started, because
+    // their delay slot is the one that step reads. Other entries never wait.
+    wire blocked = hold && kind == KIND_PIXEL;
+    assign fifo_read = fifo_valid && !blocked;
+
+    always @(posedge clk) begin
+        ingest_valid     <= 1'b0;
+        header_event     <= 1'b0;
+        row_end_event    <= 1'b0;
+        link_error_event <= 1'b0;
+
+        if (reset) begin
+            in_row   <= 1'b0;
+            row      <= 11'd0;
+            announced <= 11'd0;
+            received <= 12'd0;
+        end else if (fifo_read) begin
+            case (kind)
+                KIND_HEADER: begin
+                    header_event       <= 1'b1;
+                    header_frame       <= fifo_data[15:0];
+                    header_row         <= fifo_data[26:16];
+                    header_frame_start <= fifo_data[27];
+                    header_count       <= fifo_data[38:28];
+                    in_row    <= 1'b1;
+                    row       <= fifo_data[26:16];
+                    announced <= fifo_data[38:28];
+                    received  <= 12'd0;
+                end
+                KIND_PIXEL: begin
+                    if (in_row && received < {1'b0, announced}) begin
+                        ingest_valid <= 1'b1;
+                        ingest_x     <= received[10:0];
+                        ingest_row   <= row;
+                        ingest_pixel <= fifo_data[63:0];
+                    end
+                    received <= received + 12'd1;
+                end
+                KIND_END: begin
+                    row_end_event <= in_row;
+                    row_end_good  <= in_row && fifo_data[0] && received == {1'b0, announced};
+                    in_row <= 1'b0;
+                end
+                default: begin
+                    link_error_event <= 1'b1;
+                    in_row <= 1'b0;
+                end
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,419 @@
+// Frame timebase, row steps, output launches and the input error rule.
+`default_nettype none
+
+module line_sequencer #(
+    parameter REACH = 8
+) (
+    input  wire        clk,
+    input  wire        reset,
+
+    // CONFIGURATION
+    input  wire [10:0] cfg_width,
+    input  wire [10:0] cfg_height,
+    input  wire [15:0] cfg_line_period,
+    input  wire [3:0]  cfg_launch_lines,
+
+    // PACKET EVENTS
+    input  wire        header_event,
+    input  wire [15:0] header_frame,
+    input  wire [10:0] header_row,
+    input  wire        header_frame_start,
+    input  wire [10:0] header_count,
+    input  wire        row_end_event,
+    input  wire        row_end_good,
+    input  wire        link_error_event,
+    input  wire        link_fault,        // rx clock lost or pixel FIFO in reset
+    output wire        ingest_hold,
+    output wire        ingest_enable,     // pixels of an accepted row in a good frame
+
+    // ROW STEPS
+    output reg         step_start,
+    output reg  [10:0] step_check_row,
+    output reg         step_check_active,
+    output reg  [10:0] step_median_row,
+    output reg         step_median_active,
+    input  wire        steps_busy,
+
+    // FINISHED ROWS
+    input  wire        row_done_event,
+    input  wire [10:0] row_done_row,
+    input  wire [10:0] row_done_occluded,
+    input  wire [10:0] row_done_empty,
+
+    // LAUNCH HANDSHAKE
+    output reg         launch_req,
+    input  wire        launch_ack,        // already synchronized into clk
+    output reg  [10:0] launch_row,
+    output reg  [15:0] launch_frame,
+    output reg         launch_valid,
+
+    // CONFIGURATION APPLY
+    output reg         apply_request,
+    input  wire        apply_busy,
+
+    // FRAME STATISTICS
+    output reg         stat_event,
+    output reg  [15:0] stat_frame,
+    output reg  [31:0] stat_occluded,
+    output reg  [31:0] stat_invalid,
+    output reg  [15:0] stat_rows,
+    output reg  [15:0] stat_dropped,
+
+    output reg         frame_error
+);
+
+    localparam TAIL_STEPS = REACH + 3;
+
+    // FREE-RUNNING TIME
+    reg [31:0] now;
+    always @(posedge clk) begin
+        if (reset)
+            now <= 32'd0;
+        else
+            now <= now + 32'd1;
+    end
+
+    reg [19:0] launch_delay;
+    always @(posedge clk)
+        launch_delay <= cfg_launch_lines * cfg_line_period;
+
+    wire [15:0] margin = {3'd0, cfg_line_period[15:3]};
+
+    // LAUNCH QUEUE
+    reg [10:0] queue_row   [0:15];
+    reg [31:0] queue_time  [0:15];
+    reg [15:0] queue_frame [0:15];
+    reg        queue_old   [0:15];    // kept from the frame before a cut
+    reg        queue_bad   [0:15];    // error state of that frame at the cut
+    reg [4:0]  queue_head;
+    reg [4:0]  queue_tail;
+    wire       queue_empty = queue_head == queue_tail;
+    wire [31:0] head_age = now - queue_time[queue_head[3:0]];
+    wire       launch_due = !queue_empty && head_age >= {12'd0, launch_delay};
+    wire [3:0]  head_index = queue_head[3:0];
+
+    // A launch due within CUT_GUARD cycles of a new frame start still goes out,
+    // so that at the minimum blanking the last row never races the cut.
+    localparam [31:0] CUT_GUARD = 32'd64;
+    wire       keep_head = !queue_empty && head_age + CUT_GUARD >= {12'd0, launch_delay};
+
+    // FRAME STATE
+    reg        frame_open;
+    reg [15:0] frame_number;
+    reg [10:0] expected_row;
+    reg [31:0] last_start;
+    reg        row_in_frame;          // the last accepted header belongs to this frame
+    reg [10:0] current_row;
+    wire       frame_active = frame_open || !queue_empty;
+
+    wire [31:0] since_start = now - last_start;
+    wire        row_overdue = frame_open && expected_row < cfg_height &&
+                              since_start >= {16'd0, cfg_line_period} + {16'd0, margin};
+
+    wire new_frame    = header_event && header_frame_start && header_row == 11'd0;
+    wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
+                         !row_overdue && header_row == expected_row &&
+                         header_frame == frame_number && header_count == cfg_width;
+
+    reg link_fault_seen;
+    wire fault_rise = link_fault && !link_fault_seen;
+
+    // A wrong header is not taken as a row start, so the row goes overdue and
+    // fails at its predicted start plus the margin. Acting at the header itself
+    // would race the launch that falls on the same slot boundary.
+    wire input_error = (header_event && new_frame && header_count != cfg_width) ||
+                       (row_end_event && !row_end_good && row_in_frame) ||
+                       link_error_event || fault_rise || row_overdue;
+
+    // ROW STEP BOOKKEEPING
+    reg        apply_busy_seen;
+    reg [11:0] step_next;             // n of the next step
+    reg [3:0]  steps_owed;
+    reg [3:0]  tail_remaining;
+    reg [15:0] tail_timer;
+    reg [3:0]  step_guard;
+    reg [3:0]  hold_timer;
+    reg [3:0]  row_steps_owed;
+
+    // Rows of a frame in error are dropped at the stores, because their steps
+    // no longer run and an unchecked row must never stay behind in a slot.
+    assign ingest_enable = row_in_frame && !frame_error;
+
+    assign ingest_hold = row_end_event || row_steps_owed != 4'd0 || hold_timer != 4'd0;
+
+    wire row_step_added  = row_end_event && row_end_good && row_in_frame;
+    wire tail_step_added = tail_remaining != 4'd0 && tail_timer == 16'd1;
+
+    wire step_go = steps_owed != 4'd0 && !steps_busy && step_guard == 4'd0 &&
+                   !apply_busy && !apply_busy_seen && !apply_request && !step_start;
+
+    wire [11:0] check_row_signed  = step_next - REACH;
+    wire [11:0] median_row_signed = step_next - (REACH + 3);
+
+    // FINISHED ROWS PER LINE-BUFFER BANK
+    reg        bank_valid [0:1];
+    reg [10:0] bank_row [0:1];
+    reg [10:0] bank_occluded [0:1];
+    reg [10:0] bank_empty [0:1];
+
+    reg        frame_generation;
+    reg        bank_generation [0:1];
+    wire       head_bank = queue_row[head_index][0];
+    wire       head_ready = bank_valid[head_bank] && bank_row[head_bank] == queue_row[head_index] &&
+                            (queue_old[head_index] || bank_generation[head_bank] == frame_generation);
+    reg        handshake_busy;
+    wire       head_sent = !handshake_busy;
+    wire       head_good = head_ready && (queue_old[head_index] ? !queue_bad[head_index] : !frame_error);
+
+    // FRAME COUNTERS
+    reg [31:0] count_occluded;
+    reg [31:0] count_invalid;
+    reg [15:0] count_rows;
+    reg [15:0] count_dropped;
+    wire [31:0] occluded_sum = count_occluded +
+                               (head_sent && head_good ? {21'd0, bank_occluded[head_bank]} : 32'd0);
+    wire [31:0] invalid_sum  = count_invalid +
+                               (!head_sent ? 32'd0 :
+                                head_good  ? {21'd0, bank_empty[head_bank]} : {21'd0, cfg_width});
+    wire [15:0] rows_sum     = count_rows + {15'd0, head_sent};
+    wire [15:0] dropped_sum  = count_dropped + {15'd0, !head_sent};
+
+    reg        apply_wanted;
+    reg [9:0]  idle_timer;
+    reg        error_apply_done;
+
+    always @(posedge clk) begin
+        step_start    <= 1'b0;
+        apply_request <= 1'b0;
+        stat_event    <= 1'b0;
+
+        if (reset) begin
+            frame_open      <= 1'b0;
+            frame_error     <= 1'b0;
+            frame_number    <= 16'd0;
+            expected_row    <= 11'd0;
+            last_start      <= 32'd0;
+            row_in_frame    <= 1'b0;
+            current_row     <= 11'd0;
+            queue_head      <= 5'd0;
+            queue_tail      <= 5'd0;
+            step_next       <= 12'd0;
+            steps_owed      <= 4'd0;
+            row_steps_owed  <= 4'd0;
+            tail_remaining  <= 4'd0;
+            tail_timer      <= 16'd0;
+            step_guard      <= 4'd0;
+            hold_timer      <= 4'd0;
+            bank_valid[0]   <= 1'b0;
+            bank_valid[1]   <= 1'b0;
+            frame_generation <= 1'b0;
+            launch_req      <= 1'b0;
+            launch_row      <= 11'd0;
+            launch_frame    <= 16'd0;
+            launch_valid    <= 1'b0;
+            handshake_busy  <= 1'b0;
+            count_occluded  <= 32'd0;
+            count_invalid   <= 32'd0;
+            count_rows      <= 16'd0;
+            count_dropped   <= 16'd0;
+            apply_busy_seen <= 1'b0;
+            idle_timer      <= 10'd0;
+            apply_wanted    <= 1'b1;      // re-apply the committed setting after every reset
+            error_apply_done <= 1'b0;
+            link_fault_seen <= 1'b0;
+            stat_frame      <= 16'd0;
+            stat_occluded   <= 32'd0;
+            stat_invalid    <= 32'd0;
+            stat_rows       <= 16'd0;
+            stat_dropped    <= 16'd0;
+        end else begin
+            link_fault_seen <= link_fault;
+            // The range-table copies take their last write a few cycles
+            // after the apply ends, so a step waits before reading them.
+            apply_busy_seen <= apply_busy;
+            if (apply_busy_seen && !apply_busy)
+                step_guard <= 4'd8;
+            else if (step_guard != 4'd0)
+                step_guard <= step_guard - 4'd1;
+            if (hold_timer != 4'd0)
+                hold_timer <= hold_timer - 4'd1;
+
+            // ERRORS
+            if (input_error && frame_active)
+                frame_error <= 1'b1;
+
+            if (frame_error || (input_error && frame_active)) begin
+                steps_owed     <= 4'd0;
+                row_steps_owed <= 4'd0;
+                tail_remaining <= 4'd0;
+                if (!error_apply_done && frame_error) begin
+                    apply_wanted     <= 1'b1;
+                    error_apply_done <= 1'b1;
+                end
+            end
+
+            // HEADERS AND TIMEBASE
+            if (new_frame) begin
+                frame_open   <= 1'b1;
+                frame_error  <= header_count != cfg_width;
+                error_apply_done <= 1'b0;
+                frame_number <= header_frame;
+                expected_row <= 11'd1;
+                last_start   <= now;
+                row_in_frame <= 1'b1;
+                current_row  <= 11'd0;
+                step_next    <= 12'd0;
+                steps_owed   <= 4'd0;
+                row_steps_owed <= 4'd0;
+                tail_remaining <= 4'd0;
+                frame_generation <= !frame_generation;
+                // rows still owed by the previous frame are cut here
+                if (keep_head) begin
+                    queue_old[head_index] <= 1'b1;
+                    queue_bad[head_index] <= frame_error;
+                    queue_row[queue_head[3:0] + 4'd1]   <= 11'd0;
+                    queue_time[queue_head[3:0] + 4'd1]  <= now;
+                    queue_frame[queue_head[3:0] + 4'd1] <= header_frame;
+                    queue_old[queue_head[3:0] + 4'd1]   <= 1'b0;
+                    queue_tail <= queue_head + 5'd2;
+                end else begin
+                    queue_row[head_index]   <= 11'd0;
+                    queue_time[head_index]  <= now;
+                    queue_frame[head_index] <= header_frame;
+                    queue_old[head_index]   <= 1'b0;
+                    queue_tail <= queue_head + 5'd1;
+                end
+            end else if (header_inline) begin
+                queue_row[queue_tail[3:0]]   <= header_row;
+                queue_time[queue_tail[3:0]]  <= now;
+                queue_frame[queue_tail[3:0]] <= frame_number;
+                queue_old[queue_tail[3:0]]   <= 1'b0;
+                queue_tail   <= queue_tail + 5'd1;
+                last_start   <= now;
+                expected_row <= expected_row + 11'd1;
+                row_in_frame <= 1'b1;
+                current_row  <= header_row;
+                if (expected_row + 11'd1 == cfg_height)
+                    frame_open <= 1'b0;
+            end else begin
+                if (header_event)
+                    row_in_frame <= 1'b0;
+                if (row_overdue) begin
+                    // missing row: launch on the predicted start, invalid
+                    queue_row[queue_tail[3:0]]   <= expected_row;
+                    queue_time[queue_tail[3:0]]  <= last_start + {16'd0, cfg_line_period};
+                    queue_frame[queue_tail[3:0]] <= frame_number;
+                    queue_old[queue_tail[3:0]]   <= 1'b0;
+                    queue_tail   <= queue_tail + 5'd1;
+                    last_start   <= last_start + {16'd0, cfg_line_period};
+                    expected_row <= expected_row + 11'd1;
+                    if (expected_row + 11'd1 == cfg_height)
+                        frame_open <= 1'b0;
+                end
+            end
+
+            // ROW STEPS
+            if (!new_frame && !frame_error && !(input_error && frame_active)) begin
+                steps_owed     <= steps_owed + {3'd0, row_step_added} + {3'd0, tail_step_added}
+                                  - {3'd0, step_go};
+                row_steps_owed <= row_steps_owed + {3'd0, row_step_added}
+                                  - {3'd0, step_go && row_steps_owed != 4'd0};
+                if (row_step_added && current_row + 11'd1 == cfg_height) begin
+                    tail_remaining <= TAIL_STEPS;
+                    tail_timer     <= cfg_line_period;
+                end else if (tail_step_added) begin
+                    tail_remaining <= tail_remaining - 4'd1;
+                    tail_timer     <= cfg_line_period;
+                end else if (tail_remaining != 4'd0) begin
+                    tail_timer <= tail_timer - 16'd1;
+                end
+            end
+
+            if (step_go && !new_frame && !frame_error && !(input_error && frame_active)) begin
+                step_start         <= 1'b1;
+                step_check_row     <= check_row_signed[10:0];
+                step_check_active  <= !check_row_signed[11] && check_row_signed[10:0] < cfg_height;
+                step_median_row    <= median_row_signed[10:0];
+                step_median_active <= !median_row_signed[11] && median_row_signed[10:0] < cfg_height;
+                step_next  <= step_next + 12'd1;
+                step_guard <= 4'd4;
+                hold_timer <= 4'd8;
+            end
+
+            // FINISHED ROWS
+            if (row_done_event && !new_frame) begin
+                bank_valid[row_done_row[0]]    <= 1'b1;
+                bank_row[row_done_row[0]]      <= row_done_row;
+                bank_generation[row_done_row[0]] <= frame_generation;
+                bank_occluded[row_done_row[0]] <= row_done_occluded;
+                bank_empty[row_done_row[0]]    <= row_done_empty;
+                if (row_done_row + 11'd1 == cfg_height && !frame_error)
+                    apply_wanted <= 1'b1;
+            end
+
+            // CONFIGURATION APPLY
+            // While no frame is in progress a pending commit is picked up
+            // about every 1024 cycles, so the first frame after a commit in
+            // idle time already runs with it.
+            if (frame_active || steps_owed != 4'd0 || steps_busy)
+                idle_timer <= 10'd0;
+            else
+                idle_timer <= idle_timer + 10'd1;
+            if (idle_timer == 10'd1023)
+                apply_wanted <= 1'b1;
+
+            if (apply_wanted && !steps_busy && !step_start && step_guard == 4'd0 && !apply_busy) begin
+                apply_request <= 1'b1;
+                apply_wanted  <= 1'b0;
+            end
+
+            // LAUNCHES
+            if (launch_req && launch_ack)
+                launch_req <= 1'b0;
+            if (!launch_req && !launch_ack && handshake_busy)
+                handshake_busy <= 1'b0;
+
+            if (launch_due && !(new_frame && !keep_head)) begin
+                queue_head <= queue_head + 5'd1;
+                if (!handshake_busy) begin
+                    launch_req     <= 1'b1;
+                    handshake_busy <= 1'b1;
+                    launch_row     <= queue_row[queue_head[3:0]];
+                    launch_frame   <= queue_frame[head_index];
+                    launch_valid   <= head_good;
+                end
+                if (queue_row[head_index] + 11'd1 == cfg_height || queue_old[head_index]) begin
+                    stat_event    <= 1'b1;
+                    stat_frame    <= queue_frame[head_index];
+                    stat_occluded <= occluded_sum;
+                    stat_invalid  <= invalid_sum;
+                    stat_rows     <= rows_sum;
+                    stat_dropped  <= dropped_sum;
+                    count_occluded <= 32'd0;
+                    count_invalid  <= 32'd0;
+                    count_rows     <= 16'd0;
+                    count_dropped  <= 16'd0;
+                end else begin
+                    count_occluded <= occluded_sum;
+                    count_invalid  <= invalid_sum;
+                    count_rows     <= rows_sum;
+                    count_dropped  <= dropped_sum;
+                end
+            end else if (new_frame && !keep_head && count_rows != 16'd0) begin
+                stat_event    <= 1'b1;
+                stat_frame    <= frame_number;
+                stat_occluded <= count_occluded;
+                stat_invalid  <= count_invalid;
+                stat_rows     <= count_rows;
+                stat_dropped  <= count_dropped;
+                count_occluded <= 32'd0;
+                count_invalid  <= 32'd0;
+                count_rows     <= 16'd0;
+                count_dropped  <= 16'd0;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,133 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage() {
+    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] top clock mhz source..." >&2
+    exit 2
+}
+
+out=
+seeds=1
+synth_options=
+placer=heap
+while getopts "o:s:y:p:" opt; do
+    case $opt in
+        o) out=$OPTARG ;;
+        s) seeds=$OPTARG ;;
+        y) synth_options=$OPTARG ;;
+        p) placer=$OPTARG ;;
+        *) usage ;;
+    esac
+done
+shift $((OPTIND - 1))
+[ $# -ge 4 ] || usage
+top=$1
+clock=$2
+mhz=$3
+shift 3
+
+for tool in yosys nextpnr-ecp5 python3; do
+    command -v "$tool" >/dev/null || { echo "ooc: $tool not found" >&2; exit 2; }
+done
+for source in "$@"; do
+    [ -f "$source" ] || { echo "ooc: no source file $source" >&2; exit 2; }
+done
+
+out=${out:-build/ooc/$top}
+rm -rf "$out"
+mkdir -p "$out"
+
+# SYNTHESIS
+start=$(date +%s)
+yosys -q -l "$out/yosys.log" \
+    -p "read_verilog $*" \
+    -p "synth_ecp5 -top $top $synth_options -json $out/netlist.json" \
+    -p "tee -q -o $out/cells.json stat -json"
+echo "ooc: synthesis of $top with synth_ecp5 $synth_options took $(( $(date +%s) - start )) s"
+
+# PLACE AND ROUTE
+# One nextpnr per seed, all side by side.
+echo "ctx.addClock(\"$clock\", $mhz)" > "$out/clock.py"
+for seed in $seeds; do
+    run=$out/seed$seed
+    mkdir -p "$run"
+    (
+        start=$(date +%s)
+        status=0
+        nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+            --json "$out/netlist.json" --pre-pack "$out/clock.py" --freq "$mhz" \
+            --placer "$placer" --seed "$seed" \
+            --report "$run/report.json" -q -l "$run/nextpnr.log" 2> "$run/stderr" || status=$?
+        echo "$status" > "$run/status"
+        echo $(( $(date +%s) - start )) > "$run/seconds"
+    ) &
+done
+wait
+
+# RESULTS
+python3 - "$out" "$top" "$clock" "$mhz" "$placer" $seeds <<'EOF'
+import json
+import re
+import sys
+
+out, top, clock, target, placer = sys.argv[1:6]
+target = float(target)
+seeds = sys.argv[6:]
+verdict = 0
+
+
+def fail(level, message):
+    global verdict
+    print("ooc: " + message)
+    verdict = max(verdict, level)
+
+
+cells = json.load(open(out + "/cells.json"))["modules"]["\\" + top]["num_cells_by_type"]
+print("synthesis cells: " + ", ".join(
+    "%s %d" % (name, cells.get(name, 0))
+    for name in ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")))
+
+print("%-6s %9s %9s %12s %12s %8s  %s" % ("seed", "LUT+CARRY", "FF", "fmax MHz", "target MHz", "seconds", "placer"))
+for seed in seeds:
+    run = "%s/seed%s" % (out, seed)
+    try:
+        status = int(open(run + "/status").read())
+        seconds = int(open(run + "/seconds").read())
+        log = open(run + "/nextpnr.log").read()
+        report = json.load(open(run + "/report.json"))
+    except (OSError, ValueError) as error:
+        fail(2, "seed %s: no usable result (%s)" % (seed, error))
+        continue
+
+    # A timing miss is the only error that still leaves a valid report.
+    errors = [line for line in log.splitlines() if line.startswith("ERROR:")]
+    if status != 0 and not all("Max frequency for clock" in line for line in errors):
+        fail(2, "seed %s: nextpnr failed: %s" % (seed, errors[:1] or "status %d" % status))
+        continue
+
+    use = report["utilization"]
+    if clock not in report.get("fmax", {}):
+        fail(2, "seed %s: clock %s missing from the report" % (seed, clock))
+        continue
+    fmax = report["fmax"][clock]["achieved"]
+    print("%-6s %9d %9d %12.2f %12.2f %8d  %s" % (
+        seed, use["TRELLIS_COMB"]["used"], use["TRELLIS_FF"]["used"], fmax, target, seconds, placer))
+
+    blocks = re.findall(r"Info: Critical path report for clock '%s'.*?\n(.*? ns logic, .*? ns routing)\n"
+                        % re.escape(clock), log, re.S)
+    if not blocks:
+        fail(2, "seed %s: no critical path report for %s" % (seed, clock))
+        continue
+    with open(run + "/critical_path.txt", "w") as excerpt:
+        excerpt.write(blocks[-1] + "\n")
+    hops = [line for line in blocks[-1].splitlines()
+            if re.match(r"Info:\s+(clk-to-q|routing|logic|setup)\s", line)]
+    logic = sum(1 for line in hops if " logic " in line)
+    print("  critical path: %d logic steps, %s" % (logic, blocks[-1].splitlines()[-1][len("Info: "):]))
+    for line in hops[:2] + ["  ..."] + hops[-3:]:
+        print("  " + line[len("Info: "):] if line.startswith("Info:") else line)
+    if fmax < target:
+        fail(1, "seed %s: %.2f MHz is below the %.2f MHz target" % (seed, fmax, target))
+
+sys.exit(verdict)
+EOF
