@@ -9,6 +9,7 @@ shift 4
 mkdir -p "$out"
 
 # PLACE AND ROUTE
+echo "$*" > "$out/extra_options"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
