@@ -433,7 +433,7 @@ register           field     legal values                           unit
 FRAME_WIDTH        [10:0]    even, 16 to 1280                       pixels
 FRAME_HEIGHT       [10:0]    even, 16 to 720                        rows
 LINE_PERIOD        [15:0]    1 to 65535                             core_clk cycles
-LAUNCH_LINES       [3:0]     13 to 15 (14 to 15 at reach 9)         line periods
+LAUNCH_LINES       [3:0]     13 only (14 only at reach 9)           line periods
 THRESHOLD          [25:0]    0 to 2^26 - 1                          squared eighths
 POSITION_WEIGHT    [7:0]     0 to 255                               ws[r][j]
 RANGE_WEIGHT       [7:0]     0 to 255                               wr[d]

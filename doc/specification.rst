@@ -29,13 +29,15 @@ frame width W          even, 16 to 1280                            1280
 frame height H         even, 16 to 720                             720
 reach R                build parameter, 8 (9 in the next release)  8
 line period P          core_clk cycles                             2000
-launch lines DL        13 to 15 (14 to 15 at reach 9)              13 (14 at reach 9)
+launch lines DL        R + 5 only (13, or 14 at reach 9)           13 (14 at reach 9)
 threshold T            26 bits, squared eighths                    256
 position weight ws     7x7 entries of 8 bits                       255 for every entry
 range weight wr        512 entries of 8 bits                       ``max(0, 255 - (d >> 1))``
 =====================  ==========================================  ===========================
 
-A write of LAUNCH_LINES outside its range is refused with an error status. The
+A write of LAUNCH_LINES other than R + 5 is refused with an error status,
+because the two-row transmit line buffer holds a row only until R + 5 line
+periods after its start. The
 default threshold of 256 squared eighths is a round-trip error of 2 pixels.
 
 Function
@@ -318,16 +320,18 @@ handshake synchronizers, framer and output gearing), the same for every frame.
 DL     latency           against 355.6 us
 =====  ================  =====================
 13     289.1 us          met, 66.5 us to spare
-14     311.3 us          met (reach 9 default)
-15     333.5 us          met
-16     355.8 us          exceeds the limit
+14     311.3 us          met (reach 9)
 =====  ================  =====================
 
 The transmit line buffer holds two rows, one per row parity. Row m+1 is written
 from about S(m) + 12.8 P to 13.45 P while row m is being sent from 13 P to
 13.77 P, so one row is not enough. Row m+2 then writes column x at least about
 1,350 core cycles after row m's packet has read it, because the core writes one
-word every cycle and the transmitter reads one every 1.2 core cycles.
+word every cycle and the transmitter reads one every 1.2 core cycles. Row m+2
+is written during step m+R+5, which starts about 0.77 line time after
+S(m) + (R+5) P. A launch later than R+5 line periods would send row m after
+row m+2 has overwritten it, so DL is fixed at R+5. A larger DL would need a
+third bank.
 
 Frame ends and statistics
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,8 +370,7 @@ so that ``S'(0) = S(H-1) + (B+1) P``. Two conditions bound B:
   ``(B+1) P >= (R+3) P + Ls + A``, that is B >= 10.98 at reach 8.
 
 The minimum vertical blanking is therefore 12 line times at reach 8 with DL =
-13, and 13 line times at reach 9 with DL = 14. Each line of DL above its
-default adds one line of blanking. The nominal frame has 30 lines of blanking.
+13, and 13 line times at reach 9 with DL = 14. The nominal frame has 30 lines of blanking.
 
 Line period for short frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,7 +95,7 @@ const char* config_error(const Config& cfg) {
   if (cfg.width < 16 || cfg.width > 1280 || (cfg.width & 1)) return "width must be even and in 16..1280";
   if (cfg.height < 16 || cfg.height > 720 || (cfg.height & 1)) return "height must be even and in 16..720";
   if (cfg.reach != 8 && cfg.reach != 9) return "reach must be 8 or 9";
-  if (cfg.launch_lines < cfg.reach + 5 || cfg.launch_lines > 15) return "launch_lines must be in reach+5..15";
+  if (cfg.launch_lines != cfg.reach + 5) return "launch_lines must be reach+5";
   if (cfg.threshold > threshold_mask) return "threshold must fit in 26 bits";
   return nullptr;
 }

@@ -77,25 +77,34 @@ module line_sequencer #(
     always @(posedge clk)
         launch_delay <= cfg_launch_lines * cfg_line_period;
 
-    wire [15:0] margin = {3'd0, cfg_line_period[15:3]};
+    // FRAME SETTINGS
+    // A frame keeps the setting it opened with until its last row has left,
+    // because an apply at its core frame end or after an error comes while
+    // rows of it are still owed.
+    reg [10:0] frame_width;
+    reg [10:0] frame_height;
+    reg [15:0] frame_period;
+    reg [19:0] frame_delay;
+
+    wire [15:0] margin = {3'd0, frame_period[15:3]};
 
     // LAUNCH QUEUE
     reg [10:0] queue_row   [0:15];
-    reg [31:0] queue_time  [0:15];
+    reg [31:0] queue_due   [0:15];
     reg [15:0] queue_frame [0:15];
     reg        queue_old   [0:15];    // kept from the frame before a cut
     reg        queue_bad   [0:15];    // error state of that frame at the cut
     reg [4:0]  queue_head;
     reg [4:0]  queue_tail;
     wire       queue_empty = queue_head == queue_tail;
-    wire [31:0] head_age = now - queue_time[queue_head[3:0]];
-    wire       launch_due = !queue_empty && head_age >= {12'd0, launch_delay};
+    wire [31:0] head_wait = queue_due[queue_head[3:0]] - now;
+    wire       launch_due = !queue_empty && (head_wait == 32'd0 || head_wait[31]);
     wire [3:0]  head_index = queue_head[3:0];
 
     // A launch due within CUT_GUARD cycles of a new frame start still goes out,
     // so that at the minimum blanking the last row never races the cut.
     localparam [31:0] CUT_GUARD = 32'd64;
-    wire       keep_head = !queue_empty && head_age + CUT_GUARD >= {12'd0, launch_delay};
+    wire       keep_head = !queue_empty && (head_wait[31] || head_wait <= CUT_GUARD);
 
     // FRAME STATE
     reg        frame_open;
@@ -107,10 +116,11 @@ module line_sequencer #(
     wire       frame_active = frame_open || !queue_empty;
 
     wire [31:0] since_start = now - last_start;
-    wire        row_overdue = frame_open && expected_row < cfg_height &&
-                              since_start >= {16'd0, cfg_line_period} + {16'd0, margin};
+    wire        row_overdue = frame_open && expected_row < frame_height &&
+                              since_start >= {16'd0, frame_period} + {16'd0, margin};
 
-    wire new_frame    = header_event && header_frame_start && header_row == 11'd0;
+    wire new_frame    = header_event && header_frame_start && header_row == 11'd0 &&
+                        header_count == cfg_width;
     wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
                          !row_overdue && header_row == expected_row &&
                          header_frame == frame_number && header_count == cfg_width;
@@ -121,8 +131,7 @@ module line_sequencer #(
     // A wrong header is not taken as a row start, so the row goes overdue and
     // fails at its predicted start plus the margin. Acting at the header itself
     // would race the launch that falls on the same slot boundary.
-    wire input_error = (header_event && new_frame && header_count != cfg_width) ||
-                       (row_end_event && !row_end_good && row_in_frame) ||
+    wire input_error =                        (row_end_event && !row_end_good && row_in_frame) ||
                        link_error_event || fault_rise || row_overdue;
 
     // ROW STEP BOOKKEEPING
@@ -144,11 +153,17 @@ module line_sequencer #(
     wire row_step_added  = row_end_event && row_end_good && row_in_frame;
     wire tail_step_added = tail_remaining != 4'd0 && tail_timer == 16'd1;
 
-    wire step_go = steps_owed != 4'd0 && !steps_busy && step_guard == 4'd0 &&
-                   !apply_busy && !apply_busy_seen && !apply_request && !step_start;
-
     wire [11:0] check_row_signed  = step_next - REACH;
     wire [11:0] median_row_signed = step_next - (REACH + 3);
+
+    // Steps before row 8 neither check nor filter, so they may run during an
+    // apply. Holding them would hold the pixels behind them and with those the
+    // next row headers, which must be taken when they arrive.
+    wire step_idle = (check_row_signed[11] || check_row_signed[10:0] >= frame_height) &&
+                     (median_row_signed[11] || median_row_signed[10:0] >= frame_height);
+    wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
+                   (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
+
 
     // FINISHED ROWS PER LINE-BUFFER BANK
     reg        bank_valid [0:1];
@@ -174,7 +189,7 @@ module line_sequencer #(
                                (head_sent && head_good ? {21'd0, bank_occluded[head_bank]} : 32'd0);
     wire [31:0] invalid_sum  = count_invalid +
                                (!head_sent ? 32'd0 :
-                                head_good  ? {21'd0, bank_empty[head_bank]} : {21'd0, cfg_width});
+                                head_good  ? {21'd0, bank_empty[head_bank]} : {21'd0, frame_width});
     wire [15:0] rows_sum     = count_rows + {15'd0, head_sent};
     wire [15:0] dropped_sum  = count_dropped + {15'd0, !head_sent};
 
@@ -190,6 +205,10 @@ module line_sequencer #(
         if (reset) begin
             frame_open      <= 1'b0;
             frame_error     <= 1'b0;
+            frame_width     <= cfg_width;
+            frame_height    <= cfg_height;
+            frame_period    <= cfg_line_period;
+            frame_delay     <= 20'd0;
             frame_number    <= 16'd0;
             expected_row    <= 11'd0;
             last_start      <= 32'd0;
@@ -254,8 +273,12 @@ module line_sequencer #(
 
             // HEADERS AND TIMEBASE
             if (new_frame) begin
+                frame_width  <= cfg_width;
+                frame_height <= cfg_height;
+                frame_period <= cfg_line_period;
+                frame_delay  <= launch_delay;
                 frame_open   <= 1'b1;
-                frame_error  <= header_count != cfg_width;
+                frame_error  <= 1'b0;
                 error_apply_done <= 1'b0;
                 frame_number <= header_frame;
                 expected_row <= 11'd1;
@@ -272,20 +295,20 @@ module line_sequencer #(
                     queue_old[head_index] <= 1'b1;
                     queue_bad[head_index] <= frame_error;
                     queue_row[queue_head[3:0] + 4'd1]   <= 11'd0;
-                    queue_time[queue_head[3:0] + 4'd1]  <= now;
+                    queue_due[queue_head[3:0] + 4'd1]   <= now + {12'd0, launch_delay};
                     queue_frame[queue_head[3:0] + 4'd1] <= header_frame;
                     queue_old[queue_head[3:0] + 4'd1]   <= 1'b0;
                     queue_tail <= queue_head + 5'd2;
                 end else begin
                     queue_row[head_index]   <= 11'd0;
-                    queue_time[head_index]  <= now;
+                    queue_due[head_index]   <= now + {12'd0, launch_delay};
                     queue_frame[head_index] <= header_frame;
                     queue_old[head_index]   <= 1'b0;
                     queue_tail <= queue_head + 5'd1;
                 end
             end else if (header_inline) begin
                 queue_row[queue_tail[3:0]]   <= header_row;
-                queue_time[queue_tail[3:0]]  <= now;
+                queue_due[queue_tail[3:0]]   <= now + {12'd0, frame_delay};
                 queue_frame[queue_tail[3:0]] <= frame_number;
                 queue_old[queue_tail[3:0]]   <= 1'b0;
                 queue_tail   <= queue_tail + 5'd1;
@@ -293,7 +316,7 @@ module line_sequencer #(
                 expected_row <= expected_row + 11'd1;
                 row_in_frame <= 1'b1;
                 current_row  <= header_row;
-                if (expected_row + 11'd1 == cfg_height)
+                if (expected_row + 11'd1 == frame_height)
                     frame_open <= 1'b0;
             end else begin
                 if (header_event)
@@ -301,13 +324,13 @@ module line_sequencer #(
                 if (row_overdue) begin
                     // missing row: launch on the predicted start, invalid
                     queue_row[queue_tail[3:0]]   <= expected_row;
-                    queue_time[queue_tail[3:0]]  <= last_start + {16'd0, cfg_line_period};
+                    queue_due[queue_tail[3:0]]   <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
                     queue_frame[queue_tail[3:0]] <= frame_number;
                     queue_old[queue_tail[3:0]]   <= 1'b0;
                     queue_tail   <= queue_tail + 5'd1;
-                    last_start   <= last_start + {16'd0, cfg_line_period};
+                    last_start   <= last_start + {16'd0, frame_period};
                     expected_row <= expected_row + 11'd1;
-                    if (expected_row + 11'd1 == cfg_height)
+                    if (expected_row + 11'd1 == frame_height)
                         frame_open <= 1'b0;
                 end
             end
@@ -318,12 +341,12 @@ module line_sequencer #(
                                   - {3'd0, step_go};
                 row_steps_owed <= row_steps_owed + {3'd0, row_step_added}
                                   - {3'd0, step_go && row_steps_owed != 4'd0};
-                if (row_step_added && current_row + 11'd1 == cfg_height) begin
+                if (row_step_added && current_row + 11'd1 == frame_height) begin
                     tail_remaining <= TAIL_STEPS;
-                    tail_timer     <= cfg_line_period;
+                    tail_timer     <= frame_period;
                 end else if (tail_step_added) begin
                     tail_remaining <= tail_remaining - 4'd1;
-                    tail_timer     <= cfg_line_period;
+                    tail_timer     <= frame_period;
                 end else if (tail_remaining != 4'd0) begin
                     tail_timer <= tail_timer - 16'd1;
                 end
@@ -332,9 +355,9 @@ module line_sequencer #(
             if (step_go && !new_frame && !frame_error && !(input_error && frame_active)) begin
                 step_start         <= 1'b1;
                 step_check_row     <= check_row_signed[10:0];
-                step_check_active  <= !check_row_signed[11] && check_row_signed[10:0] < cfg_height;
+                step_check_active  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
                 step_median_row    <= median_row_signed[10:0];
-                step_median_active <= !median_row_signed[11] && median_row_signed[10:0] < cfg_height;
+                step_median_active <= !median_row_signed[11] && median_row_signed[10:0] < frame_height;
                 step_next  <= step_next + 12'd1;
                 step_guard <= 4'd4;
                 hold_timer <= 4'd8;
@@ -347,7 +370,7 @@ module line_sequencer #(
                 bank_generation[row_done_row[0]] <= frame_generation;
                 bank_occluded[row_done_row[0]] <= row_done_occluded;
                 bank_empty[row_done_row[0]]    <= row_done_empty;
-                if (row_done_row + 11'd1 == cfg_height && !frame_error)
+                if (row_done_row + 11'd1 == frame_height && !frame_error)
                     apply_wanted <= 1'b1;
             end
 
@@ -382,7 +405,7 @@ module line_sequencer #(
                     launch_frame   <= queue_frame[head_index];
                     launch_valid   <= head_good;
                 end
-                if (queue_row[head_index] + 11'd1 == cfg_height || queue_old[head_index]) begin
+                if (queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index]) begin
                     stat_event    <= 1'b1;
                     stat_frame    <= queue_frame[head_index];
                     stat_occluded <= occluded_sum;

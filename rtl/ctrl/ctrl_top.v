@@ -389,7 +389,7 @@ module ctrl_top #(
                 3'd0:    value_bad = write_data > 32'd1280 || write_data < 32'd16 || write_data[0];
                 3'd1:    value_bad = write_data > 32'd720 || write_data < 32'd16 || write_data[0];
                 3'd2:    value_bad = write_data > 32'd65535 || write_data == 32'd0;
-                3'd3:    value_bad = write_data > 32'd15 || write_data < LAUNCH_MIN;
+                3'd3:    value_bad = write_data != LAUNCH_MIN;
                 default: value_bad = write_data > 32'h03FF_FFFF;
             endcase
         end

@@ -1,0 +1,176 @@
+// Sequencer fed either by frame_ingest from a pixel FIFO or by direct packet events.
+`default_nettype none
+
+// The reach comes in as a macro, because a -G override of an untyped
+// parameter makes it 32 bits wide and raises width warnings in the unit.
+`ifndef SEQ_REACH
+`define SEQ_REACH 8
+`endif
+
+module seq_harness #(
+    parameter REACH = `SEQ_REACH
+) (
+    input  wire        clk,
+    input  wire        reset,
+
+    // CONFIGURATION
+    input  wire [10:0] cfg_width,
+    input  wire [10:0] cfg_height,
+    input  wire [15:0] cfg_line_period,
+    input  wire [3:0]  cfg_launch_lines,
+
+    // EVENT SOURCE
+    input  wire        direct,            // events from the pins below, not from the FIFO
+    input  wire        event_header,
+    input  wire [15:0] event_frame,
+    input  wire [10:0] event_row,
+    input  wire        event_frame_start,
+    input  wire [10:0] event_count,
+    input  wire        event_row_end,
+    input  wire        event_row_good,
+    input  wire        event_link_error,
+
+    // PIXEL FIFO
+    input  wire        fifo_valid,
+    input  wire [65:0] fifo_data,
+    output wire        fifo_read,
+    output wire        ingest_valid,
+    output wire [10:0] ingest_x,
+    output wire [10:0] ingest_row,
+    output wire [63:0] ingest_pixel,
+    input  wire        link_fault,
+
+    // EVENTS AS THE SEQUENCER SEES THEM
+    output wire        seen_header,
+    output wire [15:0] seen_frame,
+    output wire [10:0] seen_row,
+    output wire        seen_frame_start,
+    output wire [10:0] seen_count,
+    output wire        seen_row_end,
+    output wire        seen_row_good,
+    output wire        seen_link_error,
+    output wire        ingest_hold,
+    output wire        ingest_enable,
+
+    // ROW STEPS
+    output wire        step_start,
+    output wire [10:0] step_check_row,
+    output wire        step_check_active,
+    output wire [10:0] step_median_row,
+    output wire        step_median_active,
+    input  wire        steps_busy,
+    input  wire        row_done_event,
+    input  wire [10:0] row_done_row,
+    input  wire [10:0] row_done_occluded,
+    input  wire [10:0] row_done_empty,
+
+    // LAUNCH AND APPLY
+    output wire        launch_req,
+    input  wire        launch_ack,
+    output wire [10:0] launch_row,
+    output wire [15:0] launch_frame,
+    output wire        launch_valid,
+    output wire        apply_request,
+    input  wire        apply_busy,
+
+    // FRAME STATISTICS
+    output wire        stat_event,
+    output wire [15:0] stat_frame,
+    output wire [31:0] stat_occluded,
+    output wire [31:0] stat_invalid,
+    output wire [15:0] stat_rows,
+    output wire [15:0] stat_dropped,
+    output wire        frame_error
+);
+
+    // INGEST
+    wire        fifo_header;
+    wire [15:0] fifo_frame;
+    wire [10:0] fifo_row;
+    wire        fifo_frame_start;
+    wire [10:0] fifo_count;
+    wire        fifo_row_end;
+    wire        fifo_row_good;
+    wire        fifo_link_error;
+
+    frame_ingest u_ingest (
+        .clk                (clk),
+        .reset              (reset),
+        .fifo_valid         (fifo_valid && !direct),
+        .fifo_data          (fifo_data),
+        .fifo_read          (fifo_read),
+        .hold               (ingest_hold),
+        .ingest_valid       (ingest_valid),
+        .ingest_x           (ingest_x),
+        .ingest_row         (ingest_row),
+        .ingest_pixel       (ingest_pixel),
+        .header_event       (fifo_header),
+        .header_frame       (fifo_frame),
+        .header_row         (fifo_row),
+        .header_frame_start (fifo_frame_start),
+        .header_count       (fifo_count),
+        .row_end_event      (fifo_row_end),
+        .row_end_good       (fifo_row_good),
+        .link_error_event   (fifo_link_error)
+    );
+
+    // EVENT SELECT
+    assign seen_header      = direct ? event_header      : fifo_header;
+    assign seen_frame       = direct ? event_frame       : fifo_frame;
+    assign seen_row         = direct ? event_row         : fifo_row;
+    assign seen_frame_start = direct ? event_frame_start : fifo_frame_start;
+    assign seen_count       = direct ? event_count       : fifo_count;
+    assign seen_row_end     = direct ? event_row_end     : fifo_row_end;
+    assign seen_row_good    = direct ? event_row_good    : fifo_row_good;
+    assign seen_link_error  = direct ? event_link_error  : fifo_link_error;
+
+    // SEQUENCER
+    line_sequencer #(
+        .REACH (REACH)
+    ) u_sequencer (
+        .clk                (clk),
+        .reset              (reset),
+        .cfg_width          (cfg_width),
+        .cfg_height         (cfg_height),
+        .cfg_line_period    (cfg_line_period),
+        .cfg_launch_lines   (cfg_launch_lines),
+        .header_event       (seen_header),
+        .header_frame       (seen_frame),
+        .header_row         (seen_row),
+        .header_frame_start (seen_frame_start),
+        .header_count       (seen_count),
+        .row_end_event      (seen_row_end),
+        .row_end_good       (seen_row_good),
+        .link_error_event   (seen_link_error),
+        .link_fault         (link_fault),
+        .ingest_hold        (ingest_hold),
+        .ingest_enable      (ingest_enable),
+        .step_start         (step_start),
+        .step_check_row     (step_check_row),
+        .step_check_active  (step_check_active),
+        .step_median_row    (step_median_row),
+        .step_median_active (step_median_active),
+        .steps_busy         (steps_busy),
+        .row_done_event     (row_done_event),
+        .row_done_row       (row_done_row),
+        .row_done_occluded  (row_done_occluded),
+        .row_done_empty     (row_done_empty),
+        .launch_req         (launch_req),
+        .launch_ack         (launch_ack),
+        .launch_row         (launch_row),
+        .launch_frame       (launch_frame),
+        .launch_valid       (launch_valid),
+        .apply_request      (apply_request),
+        .apply_busy         (apply_busy),
+        .stat_event         (stat_event),
+        .stat_frame         (stat_frame),
+        .stat_occluded      (stat_occluded),
+        .stat_invalid       (stat_invalid),
+        .stat_rows          (stat_rows),
+        .stat_dropped       (stat_dropped),
+        .frame_error        (frame_error)
+    );
+
+endmodule
+
+`default_nettype wire
