@@ -510,9 +510,10 @@ step until it is done. A frame is therefore always processed with one setting.
 COMMIT_PENDING falls when both the copy and the apply are done, and
 IRQ_STATUS.COMMIT_APPLIED is set.
 
-A core frame end comes only while frames are arriving. With the link idle a
-commit stays pending until frames flow or the host resets the core
-(CONTROL.CORE_RESET written 1 and then 0), whose apply takes the commit.
+While no frame is in progress (no frame open and no row still owed) the core
+asks for an apply every 1,024 core cycles, so a commit made with the link idle
+is applied within about 18 us. A core reset (CONTROL.CORE_RESET written 1 and
+then 0) also applies it.
 
 Apply time
 ~~~~~~~~~~

@@ -596,7 +596,8 @@ values in one apply step between its core frame end and the first row step of
 the next frame. The step loads every shadow register the core uses and copies
 the 512 entries of wr into the 28 range-table blocks of the weight generators.
 When the apply is done the busy status clears. The apply takes at most 600 core
-cycles (6.7 us). If no frame is in progress the apply runs at once.
+cycles (6.7 us). If no frame is in progress the apply runs within 1,024 core cycles, because
+the core asks for one at that interval while it is idle.
 
 The committed registers and the committed range table are kept apart from the
 staging values. The staging block holds two 512-entry banks, the host's staging

@@ -1,0 +1,321 @@
+#ifndef TOP_BENCH_H
+#define TOP_BENCH_H
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <list>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "mansard_model.h"
+
+class Vmansard_top;
+class VerilatedContext;
+
+namespace top_bench {
+
+// TIME
+// Simulated time is counted in picoseconds.
+constexpr int64_t kNs = 1000;
+constexpr int64_t kUs = 1000 * kNs;
+constexpr int64_t kNever = INT64_MAX;
+
+// REGISTER MAP
+enum Register : uint16_t {
+  kIdentification = 0x0000,
+  kControl = 0x0001,
+  kStatus = 0x0002,
+  kIrqStatus = 0x0003,
+  kIrqEnable = 0x0004,
+  kWidth = 0x0010,
+  kHeight = 0x0011,
+  kLinePeriod = 0x0012,
+  kLaunchLines = 0x0013,
+  kThreshold = 0x0014,
+  kPositionWeights = 0x0040,   // 49 entries, 7r+j
+  kCommittedWidth = 0x0110,
+  kCommittedThreshold = 0x0114,
+  kCounters = 0x0200,
+  kRangeTable = 0x1000,        // 512 staging entries
+};
+
+enum CounterIndex {
+  kSnapshotCount = 0,
+  kInputFrames = 1,
+  kCrcErrors = 2,
+  kFramingErrors = 3,
+  kClockLosses = 4,
+  kOutputFrames = 5,
+  kOutputRows = 6,
+  kStatFrame = 7,
+  kStatOccluded = 8,
+  kStatInvalid = 9,
+  kStatRows = 10,
+  kStatDropped = 11,
+};
+
+constexpr uint32_t kControlCommit = 1u << 0;
+constexpr uint32_t kControlSnapshot = 1u << 1;
+constexpr uint32_t kControlCoreReset = 1u << 4;
+constexpr uint32_t kControlRxReset = 1u << 5;
+constexpr uint32_t kControlTxReset = 1u << 6;
+
+constexpr uint32_t kStatusCoreLocked = 1u << 0;
+constexpr uint32_t kStatusTxLocked = 1u << 1;
+constexpr uint32_t kStatusRxClock = 1u << 2;
+constexpr uint32_t kStatusTrained = 1u << 3;
+constexpr uint32_t kStatusCommitPending = 1u << 4;
+constexpr uint32_t kStatusCoreInReset = 1u << 5;
+constexpr uint32_t kStatusRxInReset = 1u << 6;
+constexpr uint32_t kStatusTxInReset = 1u << 7;
+constexpr uint32_t kStatusUnlockSticky = 1u << 8;
+constexpr uint32_t kStatusAbortSticky = 1u << 9;
+
+constexpr uint32_t kIrqPllCoreUnlock = 1u << 2;
+constexpr uint32_t kIrqAccessAborted = 1u << 3;
+
+constexpr uint8_t kSpiOk = 0xA0;
+constexpr uint8_t kSpiBusy = 0xA1;
+constexpr uint8_t kSpiInReset = 0xA2;
+constexpr uint8_t kSpiAborted = 0xA4;
+
+constexpr uint32_t kTrainingWord = 0xCCCCCCCCu;
+
+// OPTIONS
+struct Options {
+  uint64_t seed = 1;
+  bool random_init = false;   // registers without an initial value start random instead of zero
+  bool verbose = false;       // prints every output packet
+  std::string plant;          // a wrong expectation that the checks must catch (word, stats, offset)
+  std::string coverage_file;  // line coverage written here when the model is built with it
+  bool probes = true;         // false for a netlist, which has no reset probes
+
+  // clock offsets, the SoC clock swinging around its own
+  double oscillator_ppm = 35.0;
+  double rx_ppm = -60.0;
+  double rx_swing_ppm = 0.0;
+  double rx_swing_period_us = 0.0;
+
+  // lane skew against the forwarded clock, DELAYF step, and the window
+  // around a bit boundary in which a sample is random
+  std::array<int, 8> lane_skew_ps{{120, 340, 80, 560, 260, 700, 20, 450}};
+  int tap_ps = 25;
+  int jitter_ps = 200;
+
+  int sck_half_ns = 100;
+  int64_t time_limit = 4000 * kUs;
+};
+
+// RECEIVED OUTPUT
+struct OutputPacket {
+  int64_t start = 0;          // first sync bit on the wire
+  std::vector<uint32_t> words;  // header 0 onward
+  bool complete = false;      // full length reached
+  bool crc_ok = false;
+  uint16_t frame = 0;
+  int row = -1;
+  bool frame_start = false;
+  int count = 0;
+};
+
+// FRAMES SENT AND THEIR EXPECTED OUTPUT
+enum class RowFault { kNone, kCrc, kMissing };
+
+struct FramePlan {
+  uint16_t number = 0;
+  int64_t first_line = 0;      // SoC line index of row 0
+  int blank_lines = 0;
+  mansard::Config config;      // active in the core for this frame
+  std::vector<mansard::Config> alternatives;  // other settings the frame may use, one of them whole
+  std::vector<mansard::Pixel> pixels;
+  std::map<int, RowFault> faults;
+
+  mansard::FrameErrors errors;
+  bool publishes = true;       // the frame statistics are published
+  std::set<int> may_be_cut;    // rows that may arrive cut by a reset
+  std::set<int> offset_exempt; // rows that may leave off the fixed offset
+};
+
+struct SpiResult {
+  uint32_t data = 0;
+  uint8_t status = 0;
+  int64_t address_time = 0;    // rising SCK edge of the last address bit
+};
+
+struct SpiTransfer {
+  uint8_t command = 0;
+  uint16_t address = 0;
+  uint32_t data = 0;
+  int bits = 64;                          // fewer cuts the transfer with CS_N high
+  int gate_bit = -1;                      // SCK stays low before this bit until gate() holds
+  std::function<bool()> gate;
+};
+
+// Thrown when a scenario cannot go on, for example after a time-out.
+struct Abort {
+  std::string reason;
+};
+
+class Bench {
+ public:
+  explicit Bench(const Options& options);
+  ~Bench();
+
+  // SIMULATION CONTROL
+  int64_t now() const { return now_; }
+  bool run_until(const std::function<bool()>& done, int64_t deadline, const char* what);
+  void run_for(int64_t duration);
+  void at(int64_t time, std::function<void()> action);
+  void at_line(int64_t line, int64_t offset, std::function<void()> action);
+  void wait_line(int64_t line, int64_t offset = 0);
+  void fail(const std::string& message);
+  void note(const std::string& message);
+
+  // BOARD
+  void power_up();
+  void set_reset_pin(bool asserted);
+  void set_pll_core_unlock(bool unlock);
+  void stop_rx_clock();
+  void start_rx_clock();
+  void watch(std::function<bool()> condition);
+  bool irq_asserted() const;
+  int lane_taps(int lane) const;
+  bool reset_probe(const char* domain) const;
+
+  // HOST PORT
+  SpiResult spi(const SpiTransfer& transfer, int64_t start = -1);
+  SpiResult spi_read(uint16_t address);
+  SpiResult spi_read_after(uint16_t address, int64_t delay);
+  SpiResult spi_write(uint16_t address, uint32_t value);
+  SpiResult spi_write_at(uint16_t address, uint32_t value, int64_t data_time);
+  uint32_t read_ok(uint16_t address);
+  void write_ok(uint16_t address, uint32_t value);
+  void wait_status(uint32_t mask, uint32_t value, int64_t timeout, const char* what);
+  void configure(const mansard::Config& config, int line_period);
+
+  // SOC SOURCE
+  void start_line_grid(int line_period, int64_t delay);
+  int64_t line_time_ps() const;
+  int64_t current_line() const;
+  int64_t line_time(int64_t line) const;
+  FramePlan& queue_frame(uint16_t number, const mansard::Config& config, std::vector<mansard::Pixel> pixels,
+                         int blank_lines, std::map<int, RowFault> faults = {});
+  FramePlan& frame(size_t index) { return frames_[index]; }
+  size_t frame_count() const { return frames_.size(); }
+  void inject_packet_now(const std::vector<uint32_t>& words);
+  int64_t injected_start() const { return injected_start_; }
+
+  // TRANSMIT RECEIVER
+  const OutputPacket* find_packet(uint16_t frame, int row) const;
+
+  // CHECKS
+  void check_frame_stats(size_t frame_index);
+  void check_counters(const std::map<int, uint32_t>& expected);
+  void check_outputs();
+  bool finish();
+
+  const Options& options() const { return options_; }
+
+ private:
+  struct Clock {
+    double half_ps = 0;
+    double next = 0;
+    bool level = false;
+  };
+
+  void build_probes();
+  int64_t next_event() const;
+  void step();
+  void rx_edge();
+  void tx_observe();
+  void tx_column(unsigned column, int64_t start);
+  void finish_packet(bool complete);
+  bool matches_model(const FramePlan& plan, const std::vector<mansard::SentRow>& rows,
+                     const std::map<std::pair<uint16_t, int>, const OutputPacket*>& received) const;
+  void spi_event();
+  uint32_t soc_word(int64_t index);
+  void soc_generate(int64_t until_word);
+  double rx_half_ps(int64_t time) const;
+  int64_t line_offset(int64_t line) const;
+
+  Options options_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vmansard_top> top_;
+  std::mt19937_64 random_;
+  int64_t now_ = 0;
+  int failures_ = 0;
+
+  // clocks and probes
+  Clock clk25_, pll_tx_, pll_core_op_, pll_core_os_, rx_clk_;
+  uint8_t* pll_tx_drive_ = nullptr;
+  uint8_t* pll_core_op_drive_ = nullptr;
+  uint8_t* pll_core_os_drive_ = nullptr;
+  uint8_t* pll_core_unlock_ = nullptr;
+  std::array<const uint8_t*, 8> taps_{};
+  std::map<std::string, const uint8_t*> reset_probes_;
+  const uint8_t* irq_probe_ = nullptr;
+  std::multimap<int64_t, std::function<void()>> actions_;
+  std::list<std::function<bool()>> watchers_;
+
+  // receive clock and SoC bit stream
+  bool rx_enabled_ = true;
+  bool rx_stop_pending_ = false;
+  bool rx_start_pending_ = false;
+  int64_t rx_edges_ = 0;              // edge e launches bit e
+  std::array<int64_t, 64> rx_edge_times_{};
+  std::deque<uint32_t> soc_words_;
+  int64_t soc_base_ = 0;              // word index of soc_words_.front()
+  int64_t grid_word_ = -1;            // word index of line 0, -1 before the grid starts
+  double words_per_line_ = 0;
+  int64_t next_line_ = 0;             // next line to generate
+  int64_t stamp_line_ = 0;            // next line whose start time is recorded
+  std::vector<int64_t> line_times_;
+  int64_t injected_word_ = -1;
+  int64_t injected_start_ = -1;
+
+  std::deque<FramePlan> frames_;
+  std::map<int64_t, std::pair<size_t, int>> line_rows_;  // line -> frame index, row
+  int64_t next_free_line_ = 0;
+
+  // transmit receiver
+  uint8_t tx_clk_last_ = 0;
+  uint8_t tx_data_last_ = 0;
+  int64_t tx_toggle_time_ = 0;
+  std::array<uint16_t, 4> tx_shift_{};
+  std::array<int64_t, 16> tx_bit_times_{};
+  int64_t tx_bits_ = 0;
+  bool tx_in_packet_ = false;
+  int tx_nibble_bits_ = 0;
+  bool tx_high_half_ = false;
+  uint32_t tx_word_ = 0;
+  OutputPacket tx_packet_;
+  std::vector<OutputPacket> packets_;
+  int tx_expected_words_ = 0;
+
+  // host port
+  int64_t spi_next_ = kNever;
+  SpiTransfer spi_transfer_;
+  SpiResult spi_result_;
+  bool spi_busy_ = false;
+  bool spi_waiting_gate_ = false;
+  int spi_phase_ = 0;
+  int spi_bit_ = 0;
+  uint64_t spi_out_ = 0;
+  uint64_t spi_in_ = 0;
+  int64_t spi_idle_from_ = 0;
+  mansard::Config staged_;
+  uint32_t snapshots_seen_ = 0;
+};
+
+// Model rows for one frame plan, as the transmitter must send them.
+std::vector<mansard::SentRow> expected_rows(const FramePlan& plan, mansard::FrameStats* stats);
+
+}  // namespace top_bench
+
+#endif

@@ -1,0 +1,153 @@
+#!/usr/bin/env bash
+# Usage: run_scenarios.sh [--full] [--planted] [--coverage] [--jobs N] [--seed N] [scenario ...]
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+if [ -n "${BUILD:-}" ]; then
+    build=$(realpath -m "$BUILD")/top
+else
+    build=$root/build/top
+fi
+
+full=0
+planted=0
+coverage=0
+jobs=2
+seed=1
+names=()
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --full) full=1 ;;
+        --planted) planted=1 ;;
+        --coverage) coverage=1 ;;
+        --jobs) jobs=$2; shift ;;
+        --seed) seed=$2; shift ;;
+        -*) echo "unknown option $1" >&2; exit 2 ;;
+        *) names+=("$1") ;;
+    esac
+    shift
+done
+
+# BUILD
+# A bench that does not build counts as one failed run.
+mkdir -p "$build"
+variant=(BUILD="$build" COVERAGE=$coverage NETLIST="${NETLIST:-}" NETLIST_MODELS="${NETLIST_MODELS:-}")
+if ! make -s -C "$here" "${variant[@]}" bench >"$build/build.log" 2>&1; then
+    tail -n 30 "$build/build.log"
+    echo "bench build failed, see $build/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+bench=$(make -s -C "$here" "${variant[@]}" bench-path)
+extra=()
+# A netlist keeps no hierarchy, so the reset probes are not there.
+[ -n "${NETLIST:-}" ] && extra+=(--no-probes)
+if [ $coverage -eq 1 ]; then
+    rm -rf "$build/coverage"
+    mkdir -p "$build/coverage"
+    extra+=(--coverage-dir "$build/coverage")
+fi
+
+if [ ${#names[@]} -eq 0 ]; then
+    if [ $full -eq 1 ]; then
+        names=(top_full)
+    else
+        mapfile -t names < <("$bench" --list | grep -v "full size")
+    fi
+fi
+if [ ${#names[@]} -eq 0 ]; then
+    echo "no scenarios found"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# PLANTED EXPECTATIONS
+# Each run checks top_smoke against a deliberately wrong expectation. The bench
+# must fail with the error that belongs to the plant, and only with that one.
+if [ $planted -eq 1 ]; then
+    logs=$build/logs
+    mkdir -p "$logs"
+    passed=0
+    failed=0
+    declare -A allowed=(
+        [word]="row 0 x 0: |rows differ from the model"
+        [stats]="statistics: frame|reads [0-9]+, expected"
+        [offset]="output offset|from the median offset"
+    )
+    for plant in word stats offset; do
+        log=$logs/planted_$plant.log
+        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" top_smoke >"$log" 2>&1
+        errors=$(grep "^  error" "$log")
+        if grep -q "^FAIL top_smoke " "$log" && [ -n "$errors" ] &&
+           ! grep -v -E "${allowed[$plant]}" <<<"$errors" | grep -q .; then
+            echo "PASS planted $plant: the bench reports it"
+            passed=$((passed + 1))
+        else
+            echo "FAIL planted $plant: not reported as planted, see $log"
+            failed=$((failed + 1))
+        fi
+    done
+    echo "$passed passed, $failed failed"
+    [ $failed -eq 0 ]
+    exit
+fi
+
+# RUNS
+# Each scenario runs in its own process. A crash, a time-out or a missing
+# PASS line is a failure.
+logs=$build/logs
+mkdir -p "$logs"
+limit=900
+[ $full -eq 1 ] && limit=14400
+
+run_one() {
+    local name=$1
+    timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name" >"$logs/$name.log" 2>&1
+    echo "exit $?" >>"$logs/$name.log"
+}
+
+running=0
+for name in "${names[@]}"; do
+    run_one "$name" &
+    running=$((running + 1))
+    if [ $running -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+    log=$logs/$name.log
+    grep -v "^exit " "$log"
+    if grep -q "^PASS $name " "$log" && grep -q "^exit 0$" "$log"; then
+        passed=$((passed + 1))
+    else
+        grep -q "^\(PASS\|FAIL\) $name " "$log" || echo "FAIL $name: no result line ($(tail -n 1 "$log"))"
+        failed=$((failed + 1))
+    fi
+done
+
+# Line coverage of the RTL, merged over the scenarios that ran.
+if [ $coverage -eq 1 ]; then
+    if ls "$build"/coverage/*.dat >/dev/null 2>&1; then
+        verilator_coverage --write "$build/coverage/merged.dat" "$build"/coverage/top_*.dat
+        verilator_coverage --annotate-min 1 --annotate "$build/coverage/annotated" "$build/coverage/merged.dat" \
+            >/dev/null
+        verilator_coverage --write-info "$build/coverage/merged.info" "$build/coverage/merged.dat"
+        awk -F'[:,]' '/^SF:/ { rtl = ($2 ~ /\/rtl\//) }
+                      /^DA:/ && rtl { total++; if ($3 > 0) hit++ }
+                      END { if (total) printf "RTL line coverage %d of %d lines (%.1f%%)\n", hit, total, 100 * hit / total
+                            else print "FAIL coverage: no RTL lines in the data" }' \
+            "$build/coverage/merged.info"
+    else
+        echo "FAIL coverage: no coverage data written"
+        failed=$((failed + 1))
+    fi
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,34 @@
+#ifndef TOP_SCENARIOS_H
+#define TOP_SCENARIOS_H
+
+#include <string>
+#include <vector>
+
+#include "bench.h"
+
+namespace top_bench {
+
+struct Settings {
+  std::string cases;     // folder of the scene files
+  uint64_t seed = 1;
+  bool random_init = false;
+  bool verbose = false;
+  std::string plant;
+  std::string coverage_dir;
+  bool probes = true;
+};
+
+struct Scenario {
+  const char* name;
+  bool short_run;        // part of the default list
+  void (*run)(const Settings&, Options&, Bench*&);
+};
+
+const std::vector<Scenario>& scenarios();
+
+// Runs one scenario and prints its PASS or FAIL line.
+bool run_scenario(const Scenario& scenario, const Settings& settings);
+
+}  // namespace top_bench
+
+#endif
