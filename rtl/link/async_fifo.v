@@ -61,16 +61,23 @@ module async_fifo #(
     reg [WIDTH-1:0] memory_q;
 
     // POINTERS
-    reg [ADDR_BITS:0] wr_binary;
-    reg [ADDR_BITS:0] wr_gray;
-    reg [ADDR_BITS:0] rd_gray_meta;
-    reg [ADDR_BITS:0] rd_gray_sync;
-    reg [1:0]         reader_ready_sync;
-    reg               reader_ready;
-    reg [ADDR_BITS:0] rd_binary;
-    reg [ADDR_BITS:0] rd_gray;
-    reg [ADDR_BITS:0] wr_gray_meta;
-    reg [ADDR_BITS:0] wr_gray_sync;
+    reg [ADDR_BITS-1:0] wr_address;
+    reg [ADDR_BITS:0]   wr_ahead;         // write pointer + 1
+    reg [ADDR_BITS:0]   wr_gray;
+    reg [ADDR_BITS:0]   wr_gray_ahead;    // Gray code of wr_ahead
+    reg [ADDR_BITS:0]   wr_gray_shown;    // wr_gray once its entry is in the RAM
+    reg                 wr_full_q;
+    reg                 ram_we;
+    reg [ADDR_BITS-1:0] ram_address;
+    reg [WIDTH-1:0]     ram_data;
+    reg [ADDR_BITS:0]   rd_gray_meta;
+    reg [ADDR_BITS:0]   rd_gray_sync;
+    reg [1:0]           reader_ready_sync;
+    reg                 reader_ready;
+    reg [ADDR_BITS:0]   rd_binary;
+    reg [ADDR_BITS:0]   rd_gray;
+    reg [ADDR_BITS:0]   wr_gray_meta;
+    reg [ADDR_BITS:0]   wr_gray_sync;
 
     // WRITE SIDE
 
@@ -86,23 +93,53 @@ module async_fifo #(
         end
 
     assign wr_ready = reader_ready_sync[1];
-    assign wr_full  = wr_gray == {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1], rd_gray_sync[ADDR_BITS-2:0]};
+    assign wr_full  = wr_full_q;
 
-    wire write = wr_en && wr_ready && !wr_full;
-    wire [ADDR_BITS:0] wr_binary_next = wr_binary + 1'b1;
+    // The full flag is a register. It compares both candidates for the next
+    // write pointer with rd_gray_sync, and the write of this cycle picks one.
+    // The read pointer it sees is therefore one cycle older than a two-flop
+    // synchronizer gives, which can only hold the FIFO full a cycle longer.
+    wire [ADDR_BITS:0] full_gray = {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1], rd_gray_sync[ADDR_BITS-2:0]};
+    wire               full_stay = wr_gray == full_gray;
+    wire               full_step = wr_gray_ahead == full_gray;
+
+    wire write = wr_en && wr_ready && !wr_full_q;
 
     always @(posedge wr_clk or posedge wr_side_reset)
         if (wr_side_reset) begin
-            wr_binary <= {(ADDR_BITS+1){1'b0}};
-            wr_gray   <= {(ADDR_BITS+1){1'b0}};
-        end else if (write) begin
-            wr_binary <= wr_binary_next;
-            wr_gray   <= to_gray(wr_binary_next);
+            wr_address    <= {ADDR_BITS{1'b0}};
+            wr_ahead      <= {{ADDR_BITS{1'b0}}, 1'b1};
+            wr_gray       <= {(ADDR_BITS+1){1'b0}};
+            wr_gray_ahead <= {{ADDR_BITS{1'b0}}, 1'b1};
+            wr_full_q     <= 1'b0;
+        end else begin
+            wr_full_q <= write ? full_step : full_stay;
+            if (write) begin
+                wr_address    <= wr_ahead[ADDR_BITS-1:0];
+                wr_ahead      <= wr_ahead + 1'b1;
+                wr_gray       <= wr_gray_ahead;
+                wr_gray_ahead <= to_gray(wr_ahead + 1'b1);
+            end
         end
 
-    always @(posedge wr_clk)
-        if (write)
-            memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+    // The RAM is written from registers one cycle after the decision, and the
+    // reader is shown the new pointer in the same cycle, so it never sees an
+    // entry before the entry is in the RAM.
+    always @(posedge wr_clk or posedge wr_side_reset)
+        if (wr_side_reset) begin
+            ram_we        <= 1'b0;
+            wr_gray_shown <= {(ADDR_BITS+1){1'b0}};
+        end else begin
+            ram_we        <= write;
+            wr_gray_shown <= wr_gray;
+        end
+
+    always @(posedge wr_clk) begin
+        ram_address <= wr_address;
+        ram_data    <= wr_data;
+        if (ram_we)
+            memory[ram_address] <= ram_data;
+    end
 
     // READ SIDE
 
@@ -113,7 +150,7 @@ module async_fifo #(
             wr_gray_sync <= {(ADDR_BITS+1){1'b0}};
         end else begin
             reader_ready <= 1'b1;
-            wr_gray_meta <= wr_gray;
+            wr_gray_meta <= wr_gray_shown;
             wr_gray_sync <= wr_gray_meta;
         end
 

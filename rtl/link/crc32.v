@@ -24,19 +24,11 @@ module crc32 (
         end
     endfunction
 
-    // The step is linear in state and data together, so the data term of a
-    // word is formed two cycles ahead in halves and only the state term sits
-    // in the feedback loop. A word given at cycle t is in crc from t+3.
-    reg [31:0] low_term;
-    reg [31:0] high_term;
-    reg [31:0] data_term;
-    reg [1:0]  clear_pipe;
-    reg [1:0]  enable_pipe;
-
-    // STATE TERM
-    // Each state bit is the parity of a fixed set of state bits. Writing it as
-    // a masked reduction lets synthesis build a balanced tree, where the
-    // unrolled step came out as a chain of eight LUTs.
+    // PARITY MASKS
+    // The step is linear, so every output bit is the parity of a fixed set of
+    // state bits and a fixed set of data bits. Written as masked reductions
+    // they synthesise as balanced trees, where the unrolled step came out as
+    // a chain of up to eight LUTs.
     function [31:0] state_mask;
         input [4:0] out_bit;
         integer in_bit;
@@ -49,19 +41,45 @@ module crc32 (
         end
     endfunction
 
+    function [31:0] data_mask;
+        input [4:0] out_bit;
+        integer in_bit;
+        reg [31:0] column;
+        begin
+            for (in_bit = 0; in_bit < 32; in_bit = in_bit + 1) begin
+                column = crc32_step(32'd0, 32'd1 << in_bit);
+                data_mask[in_bit] = column[out_bit];
+            end
+        end
+    endfunction
+
+    // The data term of a word is formed two cycles ahead in halves, so only
+    // the state term sits in the feedback loop. A word given at cycle t is in
+    // crc from t+3.
+    reg  [31:0] low_term;
+    reg  [31:0] high_term;
+    reg  [31:0] data_term;
+    reg  [1:0]  clear_pipe;
+    reg  [1:0]  enable_pipe;
+
+    wire [31:0] low_next;
+    wire [31:0] high_next;
     wire [31:0] state_term;
 
     genvar out_index;
     generate
-        for (out_index = 0; out_index < 32; out_index = out_index + 1) begin : state_bit
-            localparam [31:0] MASK = state_mask(out_index);
-            assign state_term[out_index] = ^(crc & MASK);
+        for (out_index = 0; out_index < 32; out_index = out_index + 1) begin : parity
+            localparam [31:0] STATE_MASK = state_mask(out_index);
+            localparam [31:0] DATA_MASK  = data_mask(out_index);
+            assign low_next[out_index]   = ^(data[15:0] & DATA_MASK[15:0]);
+            assign high_next[out_index]  = ^(data[31:16] & DATA_MASK[31:16]);
+            assign state_term[out_index] = ^(crc & STATE_MASK);
         end
     endgenerate
 
     always @(posedge clk) begin
-        low_term    <= crc32_step(32'd0, {16'd0, data[15:0]});
-        high_term   <= crc32_step(32'd0, {data[31:16], 16'd0});
+        low_term    <= low_next;
+        high_term   <= high_next;
         data_term   <= low_term ^ high_term;
         clear_pipe  <= {clear_pipe[0], clear};
         enable_pipe <= {enable_pipe[0], enable};

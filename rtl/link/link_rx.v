@@ -37,6 +37,8 @@ module link_rx (
         nibbles <= rx_nibble;
 
     // LANES
+    // Each lane takes its nibble straight from the PHY register and keeps
+    // its own copy, so nibbles only feeds the deframer.
     wire [7:0] sync_found;
     wire       packet_active;
     wire       packet_done;
@@ -47,7 +49,7 @@ module link_rx (
             rx_lane_train train (
                 .clk           (rx_clk),
                 .reset         (rx_reset),
-                .nibble        (nibbles[4*lane +: 4]),
+                .nibble_in     (rx_nibble[4*lane +: 4]),
                 .packet_active (packet_active),
                 .packet_done   (packet_done),
                 .dly_loadn     (dly_loadn[lane]),

@@ -33,67 +33,109 @@ module rx_deframe #(
     localparam [1:0] KIND_END    = 2'b10;
     localparam [1:0] KIND_ERROR  = 2'b11;
 
-    localparam [1:0] CAUSE_FRAMING = 2'd0;
-    localparam [1:0] CAUSE_RESTART = 2'd1;
+    // LANE FLAGS
+    // The sync flags come from lanes spread over the fabric, so they are
+    // taken into local flops with no more than their AND and OR on the way.
+    // link_trained and the restart follow them by the same cycle.
+    reg  [LANES-1:0] sync_seen;
+    reg              any_seen;
+    reg              all_seen;
+    reg              link_ready;
+    reg              restart;
 
-    localparam [3:0] S_HUNT   = 4'd0;
-    localparam [3:0] S_DESKEW = 4'd1;
-    localparam [3:0] S_START  = 4'd2;
-    localparam [3:0] S_HEAD0  = 4'd3;
-    localparam [3:0] S_HEAD1  = 4'd4;
-    localparam [3:0] S_PIXELS = 4'd5;
-    localparam [3:0] S_CRC    = 4'd6;
-    localparam [3:0] S_TRAIL  = 4'd7;
-    localparam [3:0] S_CHECK  = 4'd8;
-    localparam [3:0] S_END    = 4'd9;
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            sync_seen  <= {LANES{1'b0}};
+            any_seen   <= 1'b0;
+            all_seen   <= 1'b0;
+            link_ready <= 1'b0;
+            restart    <= 1'b0;
+        end else begin
+            sync_seen  <= sync_found;
+            any_seen   <= sync_found != {LANES{1'b0}};
+            all_seen   <= sync_found == {LANES{1'b1}};
+            link_ready <= link_trained;
+            restart    <= link_ready && !link_trained;
+        end
 
-    reg  [3:0]           state;
-    reg                  link_was_trained;
+    // STATES, ONE FLOP EACH
+    reg in_hunt;
+    reg in_deskew;
+    reg in_start;
+    reg in_delay;     // the new lane delays reach the word register
+    reg in_head0;
+    reg in_head1;
+    reg in_pixels;
+    reg in_crc;
+    reg in_trail;
+    reg in_check;
+    reg in_end;
+
+    assign packet_active = !in_hunt;
 
     // DESKEW
     // A lane that found its sync k cycles before the last lane is read k
-    // words further back in its history. sync_found arrives one cycle after
-    // the sync nibble, so delay 0 is already one word old.
-    reg  [31:0] history1;
-    reg  [31:0] history2;
-    reg  [31:0] history3;
-    reg  [31:0] history4;
-    reg  [7:0]  found;
-    reg  [15:0] age;
-    reg  [15:0] delay;
-    reg  [31:0] aligned;
-    reg         aligned_is_training;
-    reg         aligned_top_zero;    // [31:28] clear, as header 0 needs
-    reg         aligned_count_ok;    // a legal header 1
-    reg  [7:0]  too_old;
-    reg  [31:0] aligned_next;
+    // words further back in its history. sync_seen comes two cycles after the
+    // sync nibble, so delay 0 reads history2.
+    reg  [31:0]        history1;
+    reg  [31:0]        history2;
+    reg  [31:0]        history3;
+    reg  [31:0]        history4;
+    reg  [31:0]        history5;
+    reg  [LANES-1:0]   found;
+    reg  [2*LANES-1:0] age;
+    reg  [2*LANES-1:0] delay;
+    reg                too_old;      // a found lane has waited two cycles
+    reg  [31:0]        aligned;
+    reg  [31:0]        aligned_next;
+    reg  [LANES-1:0]   ageing;
 
-    wire [7:0]  found_now = found | sync_found;
+    wire [LANES-1:0] found_now = found | sync_seen;
 
     integer lane;
     integer i;
-    always @(*) begin
+    always @(*)
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            too_old[lane] = found[lane] && age[2*lane +: 2] == 2'd2;
+            ageing[lane] = found[lane] && age[2*lane +: 2] == 2'd1;
             case (delay[2*lane +: 2])
-                2'd0:    aligned_next[4*lane +: 4] = history1[4*lane +: 4];
-                2'd1:    aligned_next[4*lane +: 4] = history2[4*lane +: 4];
-                2'd2:    aligned_next[4*lane +: 4] = history3[4*lane +: 4];
-                default: aligned_next[4*lane +: 4] = history4[4*lane +: 4];
+                2'd0:    aligned_next[4*lane +: 4] = history2[4*lane +: 4];
+                2'd1:    aligned_next[4*lane +: 4] = history3[4*lane +: 4];
+                2'd2:    aligned_next[4*lane +: 4] = history4[4*lane +: 4];
+                default: aligned_next[4*lane +: 4] = history5[4*lane +: 4];
             endcase
         end
-    end
+
+    // WORD
+    // The word the states work on, one register after the lane mux, so new
+    // lane delays need a cycle in DELAY before the header. Its tests are
+    // taken from the mux register in parts of at most 16 bits.
+    reg  [31:0] word;
+    reg         word_training_low;
+    reg         word_training_high;
+    reg         word_top_zero;       // [31:28] clear, as header 0 needs
+    reg         word_high_zero;      // [31:16] clear
+    reg         word_middle_zero;    // [15:11] clear
+    reg         word_count_nonzero;
+    reg         word_count_small;    // [10:0] at most MAX_PIXELS
+
+    wire word_is_training = word_training_low && word_training_high;
+    wire word_count_ok    = word_high_zero && word_middle_zero && word_count_nonzero && word_count_small;
 
     always @(posedge clk) begin
-        history1 <= nibbles;
-        history2 <= history1;
-        history3 <= history2;
-        history4 <= history3;
-        aligned  <= aligned_next;
-        aligned_is_training <= aligned_next == TRAINING_WORD;
-        aligned_top_zero    <= aligned_next[31:28] == 4'd0;
-        aligned_count_ok    <= aligned_next[31:11] == 21'd0 && aligned_next[10:0] != 11'd0 &&
-                               aligned_next[10:0] <= MAX_PIXELS;
+        history1           <= nibbles;
+        history2           <= history1;
+        history3           <= history2;
+        history4           <= history3;
+        history5           <= history4;
+        aligned            <= aligned_next;
+        word               <= aligned;
+        word_training_low  <= aligned[15:0] == TRAINING_WORD[15:0];
+        word_training_high <= aligned[31:16] == TRAINING_WORD[31:16];
+        word_top_zero      <= aligned[31:28] == 4'd0;
+        word_high_zero     <= aligned[31:16] == 16'd0;
+        word_middle_zero   <= aligned[15:11] == 5'd0;
+        word_count_nonzero <= aligned[10:0] != 11'd0;
+        word_count_small   <= aligned[10:0] <= MAX_PIXELS;
     end
 
     // CRC
@@ -101,15 +143,17 @@ module rx_deframe #(
 
     crc32 crc_accumulator (
         .clk    (clk),
-        .clear  (state == S_START),
-        .enable (state == S_HEAD0 || state == S_HEAD1 || state == S_PIXELS),
-        .data   (aligned),
+        .clear  (in_start),
+        .enable (in_head0 || in_head1 || in_pixels),
+        .data   (word),
         .crc    (crc)
     );
 
     // PACKET
     reg  [27:0] header0;
+    reg         header0_reserved_zero;
     reg  [11:0] words_left;
+    reg         last_word;           // words_left == 1
     reg         low_half;
     reg  [31:0] pixel_low;
     reg  [6:0]  training_words;
@@ -118,22 +162,98 @@ module rx_deframe #(
     reg         crc_was_training;
     reg         trail_is_training;
 
-    wire [10:0] pixel_count = aligned[10:0];
-    reg         header0_reserved_zero;
-    wire        header_ok = header0_reserved_zero && aligned_count_ok;
+    // DECISIONS
+    // Each cycle decides the state, and which entry is due. The entry itself
+    // is built one cycle later from registered parts, which keeps the
+    // decision logic off the 66 entry bits.
+    wire all_found  = found_now == {LANES{1'b1}};
+    wire hunt_hit   = in_hunt && link_ready && any_seen;
+    wire header_ok  = header0_reserved_zero && word_count_ok;
+    wire early_end  = in_pixels && word_is_training && (training_words & EARLY_END) == EARLY_END;
+    wire end_ok     = trail_is_training && !crc_was_training;
 
-    assign packet_active = state != S_HUNT;
+    // A long run of training words inside the pixels means the sender has
+    // already ended the packet. The word after the CRC must be training, and
+    // a training word in the CRC position means the packet was short.
+    wire deskew_error = in_deskew && !all_found && too_old;
+    wire framing      = deskew_error || (in_head1 && !header_ok) || early_end || (in_end && !end_ok);
+    wire emit_header  = in_head1 && header_ok;
+    wire emit_pixel   = in_pixels && !low_half && !early_end;
+    wire emit_end     = in_end && end_ok;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            state                 <= S_HUNT;
-            link_was_trained      <= 1'b0;
-            found                 <= {LANES{1'b0}};
-            age                   <= {2*LANES{1'b0}};
-            delay                 <= {2*LANES{1'b0}};
+            in_hunt   <= 1'b1;
+            in_deskew <= 1'b0;
+            in_start  <= 1'b0;
+            in_delay  <= 1'b0;
+            in_head0  <= 1'b0;
+            in_head1  <= 1'b0;
+            in_pixels <= 1'b0;
+            in_crc    <= 1'b0;
+            in_trail  <= 1'b0;
+            in_check  <= 1'b0;
+            in_end    <= 1'b0;
+        end else if (restart) begin
+            in_hunt   <= 1'b1;
+            in_deskew <= 1'b0;
+            in_start  <= 1'b0;
+            in_delay  <= 1'b0;
+            in_head0  <= 1'b0;
+            in_head1  <= 1'b0;
+            in_pixels <= 1'b0;
+            in_crc    <= 1'b0;
+            in_trail  <= 1'b0;
+            in_check  <= 1'b0;
+            in_end    <= 1'b0;
+        end else begin
+            in_hunt   <= (in_hunt && !hunt_hit) || framing || in_end;
+            in_deskew <= (hunt_hit && !all_seen) || (in_deskew && !all_found && !too_old);
+            in_start  <= (hunt_hit && all_seen) || (in_deskew && all_found);
+            in_delay  <= in_start;
+            in_head0  <= in_delay;
+            in_head1  <= in_head0;
+            in_pixels <= emit_header || (in_pixels && !early_end && !last_word);
+            in_crc    <= in_pixels && !early_end && last_word;
+            in_trail  <= in_crc;
+            in_check  <= in_trail;
+            in_end    <= in_check;
+        end
+
+    // LANE ALIGNMENT
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            found   <= {LANES{1'b0}};
+            age     <= {2*LANES{1'b0}};
+            delay   <= {2*LANES{1'b0}};
+            too_old <= 1'b0;
+        end else begin
+            too_old <= ageing != {LANES{1'b0}};
+
+            for (i = 0; i < LANES; i = i + 1)
+                age[2*i +: 2] <= found[i] ? age[2*i +: 2] + 1'b1 : 2'd0;
+
+            if (restart || in_start || (in_deskew && (all_found || too_old)))
+                found <= {LANES{1'b0}};
+            else if (hunt_hit)
+                found <= sync_seen;
+            else if (in_deskew)
+                found <= found_now;
+
+            if (!restart && hunt_hit && all_seen)
+                delay <= {2*LANES{1'b0}};
+            else if (!restart && in_deskew && all_found)
+                for (i = 0; i < LANES; i = i + 1)
+                    delay[2*i +: 2] <= found[i] ? age[2*i +: 2] + 1'b1 : 2'd0;
+        end
+
+    // PACKET FIELDS
+    always @(posedge clk or posedge reset)
+        if (reset) begin
             header0               <= 28'd0;
             header0_reserved_zero <= 1'b0;
             words_left            <= 12'd0;
+            last_word             <= 1'b0;
             low_half              <= 1'b1;
             pixel_low             <= 32'd0;
             training_words        <= 7'd0;
@@ -141,150 +261,97 @@ module rx_deframe #(
             crc_match             <= 1'b0;
             crc_was_training      <= 1'b0;
             trail_is_training     <= 1'b0;
-            packet_done           <= 1'b0;
-            entry_valid           <= 1'b0;
-            entry                 <= 66'd0;
-            stat_row_good         <= 1'b0;
-            stat_crc_error        <= 1'b0;
-            stat_framing_error    <= 1'b0;
-            stat_restart          <= 1'b0;
         end else begin
-            link_was_trained   <= link_trained;
-            packet_done        <= 1'b0;
+            last_word <= in_pixels && words_left == 12'd2;
+
+            if (in_head0) begin
+                header0               <= word[27:0];
+                header0_reserved_zero <= word_top_zero;
+            end
+
+            if (in_head1) begin
+                words_left     <= {word[10:0], 1'b0};
+                low_half       <= 1'b1;
+                training_words <= 7'd0;
+            end else if (in_pixels) begin
+                words_left     <= words_left - 1'b1;
+                low_half       <= !low_half;
+                training_words <= word_is_training ? training_words + 1'b1 : 7'd0;
+            end
+
+            if (in_pixels && low_half)
+                pixel_low <= word;
+
+            if (in_crc) begin
+                received_crc     <= word;
+                crc_was_training <= word_is_training;
+            end
+
+            if (in_trail)
+                trail_is_training <= word_is_training;
+
+            // the last pixel word reaches the CRC three cycles after it was seen
+            if (in_check)
+                crc_match <= received_crc == ~crc;
+        end
+
+    // ENTRY
+    // First the kind and the value of the word are registered, then the
+    // entry. pixel_low, header0 and crc_match do not change in between.
+    reg        due_valid;
+    reg  [1:0] due_kind;
+    reg        due_restart;
+    reg        due_row_good;
+    reg        due_crc_error;
+    reg        due_framing_error;
+    reg [31:0] due_word;
+
+    always @(posedge clk)
+        due_word <= word;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            due_valid          <= 1'b0;
+            due_kind           <= KIND_PIXEL;
+            due_restart        <= 1'b0;
+            due_row_good       <= 1'b0;
+            due_crc_error      <= 1'b0;
+            due_framing_error  <= 1'b0;
             entry_valid        <= 1'b0;
+            entry              <= 66'd0;
+            packet_done        <= 1'b0;
             stat_row_good      <= 1'b0;
             stat_crc_error     <= 1'b0;
             stat_framing_error <= 1'b0;
             stat_restart       <= 1'b0;
+        end else begin
+            due_valid         <= restart || framing || emit_header || emit_pixel || emit_end;
+            due_restart       <= restart;
+            due_row_good      <= !restart && emit_end && crc_match;
+            due_crc_error     <= !restart && emit_end && !crc_match;
+            due_framing_error <= !restart && framing;
+            if (restart || framing)
+                due_kind <= KIND_ERROR;
+            else if (emit_header)
+                due_kind <= KIND_HEADER;
+            else if (emit_end)
+                due_kind <= KIND_END;
+            else
+                due_kind <= KIND_PIXEL;
 
-            for (i = 0; i < LANES; i = i + 1)
-                age[2*i +: 2] <= found[i] ? age[2*i +: 2] + 1'b1 : 2'd0;
+            entry_valid        <= due_valid;
+            packet_done        <= due_row_good || due_crc_error;
+            stat_row_good      <= due_row_good;
+            stat_crc_error     <= due_crc_error;
+            stat_framing_error <= due_framing_error;
+            stat_restart       <= due_restart;
 
-            if (link_was_trained && !link_trained) begin
-                // RESTART
-                entry_valid  <= 1'b1;
-                entry        <= {KIND_ERROR, 62'd0, CAUSE_RESTART};
-                stat_restart <= 1'b1;
-                found        <= {LANES{1'b0}};
-                state        <= S_HUNT;
-            end else begin
-                case (state)
-
-                S_HUNT:
-                    if (link_trained && sync_found != {LANES{1'b0}}) begin
-                        found <= sync_found;
-                        if (sync_found == {LANES{1'b1}}) begin
-                            delay <= {2*LANES{1'b0}};
-                            state <= S_START;
-                        end else begin
-                            state <= S_DESKEW;
-                        end
-                    end
-
-                S_DESKEW:
-                    if (found_now == {LANES{1'b1}}) begin
-                        for (i = 0; i < LANES; i = i + 1)
-                            delay[2*i +: 2] <= found[i] ? age[2*i +: 2] + 1'b1 : 2'd0;
-                        found <= {LANES{1'b0}};
-                        state <= S_START;
-                    end else if (too_old != {LANES{1'b0}}) begin
-                        entry_valid        <= 1'b1;
-                        entry              <= {KIND_ERROR, 62'd0, CAUSE_FRAMING};
-                        stat_framing_error <= 1'b1;
-                        found              <= {LANES{1'b0}};
-                        state              <= S_HUNT;
-                    end else begin
-                        found <= found_now;
-                    end
-
-                S_START: begin
-                    found <= {LANES{1'b0}};
-                    state <= S_HEAD0;
-                end
-
-                S_HEAD0: begin
-                    header0               <= aligned[27:0];
-                    header0_reserved_zero <= aligned_top_zero;
-                    state                 <= S_HEAD1;
-                end
-
-                S_HEAD1: begin
-                    words_left     <= {pixel_count, 1'b0};
-                    low_half       <= 1'b1;
-                    training_words <= 7'd0;
-                    if (header_ok) begin
-                        entry_valid <= 1'b1;
-                        entry       <= {KIND_HEADER, 25'd0, pixel_count, header0};
-                        state       <= S_PIXELS;
-                    end else begin
-                        entry_valid        <= 1'b1;
-                        entry              <= {KIND_ERROR, 62'd0, CAUSE_FRAMING};
-                        stat_framing_error <= 1'b1;
-                        state              <= S_HUNT;
-                    end
-                end
-
-                // A long run of training words inside the pixels means the
-                // sender has already ended the packet.
-                S_PIXELS: begin
-                    words_left <= words_left - 1'b1;
-                    low_half   <= !low_half;
-                    if (low_half)
-                        pixel_low <= aligned;
-                    else begin
-                        entry_valid <= 1'b1;
-                        entry       <= {KIND_PIXEL, aligned, pixel_low};
-                    end
-                    training_words <= aligned_is_training ? training_words + 1'b1 : 7'd0;
-
-                    if (aligned_is_training && training_words == EARLY_END) begin
-                        entry_valid        <= 1'b1;
-                        entry              <= {KIND_ERROR, 62'd0, CAUSE_FRAMING};
-                        stat_framing_error <= 1'b1;
-                        state              <= S_HUNT;
-                    end else if (words_left == 12'd1) begin
-                        state <= S_CRC;
-                    end
-                end
-
-                S_CRC: begin
-                    received_crc     <= aligned;
-                    crc_was_training <= aligned_is_training;
-                    state            <= S_TRAIL;
-                end
-
-                S_TRAIL: begin
-                    trail_is_training <= aligned_is_training;
-                    state             <= S_CHECK;
-                end
-
-                // the last pixel word reaches the CRC three cycles after it was seen
-                S_CHECK: begin
-                    crc_match <= received_crc == ~crc;
-                    state     <= S_END;
-                end
-
-                // The word after the CRC must be training. A training word in
-                // the CRC position means the packet was short.
-                S_END: begin
-                    state       <= S_HUNT;
-                    entry_valid <= 1'b1;
-                    if (trail_is_training && !crc_was_training) begin
-                        entry          <= {KIND_END, 63'd0, crc_match};
-                        packet_done    <= 1'b1;
-                        stat_row_good  <= crc_match;
-                        stat_crc_error <= !crc_match;
-                    end else begin
-                        entry              <= {KIND_ERROR, 62'd0, CAUSE_FRAMING};
-                        stat_framing_error <= 1'b1;
-                    end
-                end
-
-                default:
-                    state <= S_HUNT;
-
-                endcase
-            end
+            case (due_kind)
+                KIND_PIXEL:  entry <= {KIND_PIXEL, due_word, pixel_low};
+                KIND_HEADER: entry <= {KIND_HEADER, 25'd0, due_word[10:0], header0};
+                KIND_END:    entry <= {KIND_END, 63'd0, crc_match};
+                default:     entry <= {KIND_ERROR, 63'd0, due_restart};
+            endcase
         end
 
 endmodule

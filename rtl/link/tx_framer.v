@@ -62,6 +62,11 @@ module tx_framer (
     reg         row_valid;
     reg  [10:0] width;
 
+    // next_x and width change only in the first cycle of a slot, so their
+    // tests are registered in the second, ready for the next first cycle.
+    reg         at_width;      // next_x == width
+    reg         width_zero;
+
     wire [31:0] crc;
 
     crc32 crc_accumulator (
@@ -75,8 +80,8 @@ module tx_framer (
     wire [31:0] output_word = delayed_kind == K_CRC ? ~crc : delayed;
 
     assign ready      = !pending && next_kind == K_TRAIN;
-    assign lb_read    = first_half && (next_kind == K_HEAD1 ? width != 11'd0 :
-                                       next_kind == K_PIXEL && next_x != width);
+    assign lb_read    = first_half && (next_kind == K_HEAD1 ? !width_zero :
+                                       next_kind == K_PIXEL && !at_width);
     assign lb_address = {row[0], next_x};
 
     always @(posedge clk or posedge reset)
@@ -101,6 +106,8 @@ module tx_framer (
             frame         <= 16'd0;
             row_valid     <= 1'b0;
             width         <= 11'd0;
+            at_width      <= 1'b1;
+            width_zero    <= 1'b1;
             packet_end    <= 1'b0;
             packet_row    <= 11'd0;
         end else begin
@@ -152,10 +159,10 @@ module tx_framer (
                         next_kind <= K_HEAD1;
                     K_HEAD1: begin
                         next_x    <= 11'd1;
-                        next_kind <= width == 11'd0 ? K_CRC : K_PIXEL;
+                        next_kind <= width_zero ? K_CRC : K_PIXEL;
                     end
                     K_PIXEL:
-                        if (next_x == width)
+                        if (at_width)
                             next_kind <= K_CRC;
                         else
                             next_x <= next_x + 1'b1;
@@ -164,6 +171,8 @@ module tx_framer (
                 endcase
             end else begin
                 // SEND
+                at_width    <= next_x == width;
+                width_zero  <= width == 11'd0;
                 tx_half     <= output_word[15:0];
                 high_half   <= output_word[31:16];
                 output_kind <= delayed_kind;

@@ -11,13 +11,14 @@ RX_SOURCES := $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/rx_lane_train.v $(RTL)/r
 TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v
 VFLAGS     := --cc --exe --build -Wall -CFLAGS "-O2 -std=c++17" -I$(CURDIR)
 
-.PHONY: all lint rx tx planted fourstate synth clean
+.PHONY: all lint rx tx txram planted fourstate synth clean
 
-all: lint rx tx planted fourstate synth
+all: lint rx tx txram planted fourstate synth
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module link_rx $(RX_SOURCES)
 	$(VERILATOR) --lint-only -Wall --top-module link_tx $(TX_SOURCES)
+	$(VERILATOR) --lint-only -Wall -DSYNTHESIS --top-module link_tx $(TX_SOURCES) DP16KD.v
 
 $(BUILD)/rx/Vlink_rx: $(RX_SOURCES) tb_link_rx.cpp link_test_common.h
 	mkdir -p $(BUILD)
@@ -27,11 +28,20 @@ $(BUILD)/tx/Vlink_tx: $(TX_SOURCES) tb_link_tx.cpp link_test_common.h
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/tx --top-module link_tx $(TX_SOURCES) $(CURDIR)/tb_link_tx.cpp
 
+# The synthesis branch of the line buffer, with its blocks modelled.
+$(BUILD)/txram/Vlink_tx: $(TX_SOURCES) DP16KD.v tb_link_tx.cpp link_test_common.h
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) -DSYNTHESIS --Mdir $(BUILD)/txram --top-module link_tx $(TX_SOURCES) \
+	    $(CURDIR)/DP16KD.v $(CURDIR)/tb_link_tx.cpp
+
 rx: $(BUILD)/rx/Vlink_rx
 	$(TIMEOUT) $(BUILD)/rx/Vlink_rx
 
 tx: $(BUILD)/tx/Vlink_tx
 	$(TIMEOUT) $(BUILD)/tx/Vlink_tx
+
+txram: $(BUILD)/txram/Vlink_tx
+	$(TIMEOUT) $(BUILD)/txram/Vlink_tx
 
 # Each bench must fail when its reference CRC is planted wrong.
 planted: $(BUILD)/rx/Vlink_rx $(BUILD)/tx/Vlink_tx
@@ -48,11 +58,13 @@ fourstate:
 	cat $(BUILD)/four_state.txt
 	grep -q "^PASSED" $(BUILD)/four_state.txt
 
+# The line buffer blocks are instantiated, so the cell library is read
+# before the hierarchy check, and their output registers are checked.
 synth:
 	mkdir -p $(BUILD)
 	$(YOSYS) -q -l $(BUILD)/link_rx_synth.txt -p "read_verilog $(RX_SOURCES); hierarchy -check -top link_rx; proc; check -assert; synth_ecp5 -top link_rx; tee -o $(BUILD)/link_rx_stat.txt stat"
-	$(YOSYS) -q -l $(BUILD)/link_tx_synth.txt -p "read_verilog $(TX_SOURCES); hierarchy -check -top link_tx; proc; check -assert; synth_ecp5 -top link_tx; tee -o $(BUILD)/link_tx_stat.txt stat"
+	$(YOSYS) -q -l $(BUILD)/link_tx_synth.txt -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog $(TX_SOURCES); hierarchy -check -top link_tx; proc; check -assert; synth_ecp5 -top link_tx; select -assert-count 6 t:DP16KD r:REGMODE_B=OUTREG %i; tee -o $(BUILD)/link_tx_stat.txt stat"
 	python3 check_blocks.py $(BUILD)/link_rx_stat.txt 4 $(BUILD)/link_tx_stat.txt 6
 
 clean:
-	rm -rf $(BUILD)/rx $(BUILD)/tx
+	rm -rf $(BUILD)/rx $(BUILD)/tx $(BUILD)/txram

@@ -606,6 +606,14 @@ int main(int argc, char** argv) {
     for (int row = 0; row < 4; ++row)
         bench.add_packet(18, row, 64, Expect::good);
 
+    // LANE DELAYS CHANGE: the first packet with new delays is good
+    change = Change(); change.late_lane = 0; change.late_words = 2;
+    bench.add_packet(19, 0, 64, Expect::good, change);
+    bench.add_packet(19, 1, 64, Expect::good);
+    change = Change(); change.late_lane = 5; change.late_words = 1;
+    bench.add_packet(19, 2, 64, Expect::good, change);
+    bench.add_packet(19, 3, 64, Expect::good);
+
     bench.run(bench.slot_start(bench.slot() + 1));
     int count = bench.check(failures);
     std::printf("%s: %d failure(s)\n", count ? "FAILED" : "PASSED", count);
