@@ -20,7 +20,7 @@ test:
 
 # LINT
 lint:
-	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) $(RTL) $(SIM_MODELS)
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) scripts/lint.vlt $(RTL) $(SIM_MODELS)
 
 # MODEL
 model:

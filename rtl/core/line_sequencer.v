@@ -43,6 +43,7 @@ module line_sequencer #(
     // LAUNCH HANDSHAKE
     output reg         launch_req,
     input  wire        launch_ack,        // already synchronized into clk
+    input  wire        launch_blocked,    // transmitter in reset, synchronized
     output reg  [10:0] launch_row,
     output reg  [15:0] launch_frame,
     output reg         launch_valid,
@@ -177,7 +178,7 @@ module line_sequencer #(
     wire       head_ready = bank_valid[head_bank] && bank_row[head_bank] == queue_row[head_index] &&
                             (queue_old[head_index] || bank_generation[head_bank] == frame_generation);
     reg        handshake_busy;
-    wire       head_sent = !handshake_busy;
+    wire       head_sent = !handshake_busy || launch_blocked;
     wire       head_good = head_ready && (queue_old[head_index] ? !queue_bad[head_index] : !frame_error);
 
     // FRAME COUNTERS
@@ -185,6 +186,7 @@ module line_sequencer #(
     reg [31:0] count_invalid;
     reg [15:0] count_rows;
     reg [15:0] count_dropped;
+    reg        count_blocked;             // a launch of this frame met a transmitter reset
     wire [31:0] occluded_sum = count_occluded +
                                (head_sent && head_good ? {21'd0, bank_occluded[head_bank]} : 32'd0);
     wire [31:0] invalid_sum  = count_invalid +
@@ -235,6 +237,7 @@ module line_sequencer #(
             count_invalid   <= 32'd0;
             count_rows      <= 16'd0;
             count_dropped   <= 16'd0;
+            count_blocked   <= 1'b0;
             apply_busy_seen <= 1'b0;
             idle_timer      <= 10'd0;
             apply_wanted    <= 1'b1;      // re-apply the committed setting after every reset
@@ -398,15 +401,22 @@ module line_sequencer #(
 
             if (launch_due && !(new_frame && !keep_head)) begin
                 queue_head <= queue_head + 5'd1;
-                if (!handshake_busy) begin
+                // A transmitter in reset takes nothing, so the held request is
+                // replaced by the newest one and the row 0 after the reset is
+                // never stuck behind an older row.
+                if (!handshake_busy || launch_blocked) begin
                     launch_req     <= 1'b1;
                     handshake_busy <= 1'b1;
                     launch_row     <= queue_row[queue_head[3:0]];
                     launch_frame   <= queue_frame[head_index];
                     launch_valid   <= head_good;
                 end
+                if (launch_blocked)
+                    count_blocked <= 1'b1;
                 if (queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index]) begin
-                    stat_event    <= 1'b1;
+                    // a frame cut by a transmitter reset publishes nothing
+                    stat_event    <= !(count_blocked || launch_blocked);
+                    count_blocked <= 1'b0;
                     stat_frame    <= queue_frame[head_index];
                     stat_occluded <= occluded_sum;
                     stat_invalid  <= invalid_sum;
@@ -423,7 +433,8 @@ module line_sequencer #(
                     count_dropped  <= dropped_sum;
                 end
             end else if (new_frame && !keep_head && count_rows != 16'd0) begin
-                stat_event    <= 1'b1;
+                stat_event    <= !count_blocked;
+                count_blocked <= 1'b0;
                 stat_frame    <= frame_number;
                 stat_occluded <= count_occluded;
                 stat_invalid  <= count_invalid;

@@ -11,6 +11,7 @@ module link_tx (
     input  wire [25:0] lb_word,
     input  wire        launch_req,
     output wire        launch_ack,
+    output wire        launch_blocked,     // tx side in reset, seen in core_clk
     input  wire [10:0] launch_row,
     input  wire [15:0] launch_frame,
     input  wire        launch_valid,
@@ -165,17 +166,24 @@ module link_tx (
 
     wire request      = request_sync[1];
     wire framer_ready;
-    wire accept       = request && !acknowledge && framer_ready;
+    // The core may replace a held request while this side is in reset, and it
+    // sees the reset end two or three core cycles late, so a request is taken
+    // only from eight tx cycles after the reset.
+    reg  [3:0] settle;
+    wire accept       = request && !acknowledge && framer_ready && settle == 4'd8;
     wire start        = accept && request_fresh && (!wait_row0 || launch_row == 11'd0);
 
     always @(posedge tx_clk or posedge tx_side_reset)
         if (tx_side_reset) begin
             request_sync  <= 2'b00;
+            settle        <= 4'd0;
             acknowledge   <= 1'b0;
             request_fresh <= 1'b0;
             wait_row0     <= 1'b1;
         end else begin
             request_sync <= {request_sync[0], launch_req};
+            if (settle != 4'd8)
+                settle <= settle + 4'd1;
             if (!request)
                 request_fresh <= 1'b1;
             if (accept)
@@ -194,6 +202,15 @@ module link_tx (
             acknowledge_sync <= {acknowledge_sync[0], acknowledge};
 
     assign launch_ack = acknowledge_sync[1];
+
+    reg [1:0] blocked_sync;
+    always @(posedge core_clk or posedge tx_side_reset)
+        if (tx_side_reset)
+            blocked_sync <= 2'b11;
+        else
+            blocked_sync <= {blocked_sync[0], 1'b0};
+
+    assign launch_blocked = blocked_sync[1];
 
     // FRAMER
     tx_framer framer (

@@ -24,10 +24,7 @@ module mansard_top #(
     wire core_reset, reg_reset, rx_reset, tx_reset;
     wire rx_eclk_stop, rx_gear_reset, tx_gear_reset;
     wire core_soft_reset, rx_soft_reset, tx_soft_reset;
-    wire pll_core_locked, pll_tx_locked;
-    wire rx_clock_present, rx_gear_done, tx_gear_done, rx_clock_lost;
-    wire core_in_reset, rx_in_reset, tx_in_reset;
-    wire pll_core_unlock_sticky, pll_core_unlocked;
+    wire pll_tx_locked, rx_clock_present, rx_clock_lost, pll_core_unlocked;
 
     clock_reset u_clock_reset (
         .clk25                  (clk25),
@@ -48,21 +45,21 @@ module mansard_top #(
         .reg_reset              (reg_reset),
         .rx_reset               (rx_reset),
         .tx_reset               (tx_reset),
-        .pll_core_locked        (pll_core_locked),
+        .pll_core_locked        (),
         .pll_tx_locked          (pll_tx_locked),
         .rx_clock_present       (rx_clock_present),
-        .rx_gear_done           (rx_gear_done),
-        .tx_gear_done           (tx_gear_done),
+        .rx_gear_done           (),
+        .tx_gear_done           (),
         .rx_clock_lost          (rx_clock_lost),
-        .core_in_reset          (core_in_reset),
-        .rx_in_reset            (rx_in_reset),
-        .tx_in_reset            (tx_in_reset),
-        .pll_core_unlock_sticky (pll_core_unlock_sticky),
+        .core_in_reset          (),
+        .rx_in_reset            (),
+        .tx_in_reset            (),
+        .pll_core_unlock_sticky (),
         .pll_core_unlocked      (pll_core_unlocked)
     );
 
     // RECEIVE
-    wire [7:0]  dly_loadn, dly_move, dly_direction, dly_cflag, align_word;
+    wire [7:0]  dly_loadn, dly_move, dly_direction, align_word;
     wire [31:0] rx_nibble;
 
     rx_phy u_rx_phy (
@@ -75,17 +72,15 @@ module mansard_top #(
         .dly_loadn     (dly_loadn),
         .dly_move      (dly_move),
         .dly_direction (dly_direction),
-        .dly_cflag     (dly_cflag),
+        .dly_cflag     (),
         .align_word    (align_word),
         .rx_nibble     (rx_nibble)
     );
 
     wire        fifo_valid, fifo_read, fifo_in_reset;
     wire [65:0] fifo_data;
-    wire [7:0]  lane_trained;
-    wire [55:0] lane_tap;
     wire        link_trained;
-    wire        rx_row_good, rx_frame_good, rx_crc_error, rx_framing_error, rx_restart, rx_overflow;
+    wire        rx_frame_good, rx_crc_error, rx_framing_error;
 
     link_rx u_link_rx (
         .rx_clk             (rx_sclk),
@@ -95,15 +90,15 @@ module mansard_top #(
         .dly_move           (dly_move),
         .dly_direction      (dly_direction),
         .align_word         (align_word),
-        .lane_trained       (lane_trained),
-        .lane_tap           (lane_tap),
+        .lane_trained       (),
+        .lane_tap           (),
         .link_trained       (link_trained),
-        .stat_row_good      (rx_row_good),
+        .stat_row_good      (),
         .stat_frame_good    (rx_frame_good),
         .stat_crc_error     (rx_crc_error),
         .stat_framing_error (rx_framing_error),
-        .stat_restart       (rx_restart),
-        .stat_overflow      (rx_overflow),
+        .stat_restart       (),
+        .stat_overflow      (),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
         .fifo_valid         (fifo_valid),
@@ -113,7 +108,7 @@ module mansard_top #(
     );
 
     // CONFIGURATION
-    wire         apply_request, apply_busy, apply_done;
+    wire         apply_request, apply_busy;
     wire         apply_handshake_request, apply_handshake_complete, apply_grant, apply_new;
     wire [10:0]  committed_width, committed_height;
     wire [15:0]  committed_line_period;
@@ -137,7 +132,7 @@ module mansard_top #(
         .reset                    (core_reset),
         .apply_request            (apply_request),
         .apply_busy               (apply_busy),
-        .apply_done               (apply_done),
+        .apply_done               (),
         .apply_handshake_request  (apply_handshake_request),
         .apply_handshake_complete (apply_handshake_complete),
         .apply_grant              (apply_grant),
@@ -164,10 +159,10 @@ module mansard_top #(
     wire        lb_we, lb_bank;
     wire [10:0] lb_x;
     wire [25:0] lb_word;
-    wire        launch_req, launch_ack, launch_valid;
+    wire        launch_req, launch_ack, launch_blocked, launch_valid;
     wire [10:0] launch_row;
     wire [15:0] launch_frame;
-    wire        stat_event, frame_error;
+    wire        stat_event;
     wire [15:0] stat_frame, stat_rows, stat_dropped;
     wire [31:0] stat_occluded, stat_invalid;
 
@@ -197,6 +192,7 @@ module mansard_top #(
         .lb_word              (lb_word),
         .launch_req           (launch_req),
         .launch_ack           (launch_ack),
+        .launch_blocked       (launch_blocked),
         .launch_row           (launch_row),
         .launch_frame         (launch_frame),
         .launch_valid         (launch_valid),
@@ -206,7 +202,7 @@ module mansard_top #(
         .stat_invalid         (stat_invalid),
         .stat_rows            (stat_rows),
         .stat_dropped         (stat_dropped),
-        .frame_error          (frame_error)
+        .frame_error          ()
     );
 
     // TRANSMIT
@@ -223,6 +219,7 @@ module mansard_top #(
         .lb_word       (lb_word),
         .launch_req    (launch_req),
         .launch_ack    (launch_ack),
+        .launch_blocked (launch_blocked),
         .launch_row    (launch_row),
         .launch_frame  (launch_frame),
         .launch_valid  (launch_valid),

@@ -157,6 +157,7 @@ module seq_harness #(
         .row_done_empty     (row_done_empty),
         .launch_req         (launch_req),
         .launch_ack         (launch_ack),
+        .launch_blocked     (1'b0),
         .launch_row         (launch_row),
         .launch_frame       (launch_frame),
         .launch_valid       (launch_valid),
