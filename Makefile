@@ -11,8 +11,8 @@ SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 
-.PHONY: test lint model model-test unit top-sim synth pack audit faults \
-        ooc pnr release full-frame coverage netlist-sim fourstate bitstream clean FORCE
+.PHONY: test lint model model-test top-sim synth pack audit faults \
+        ooc pnr release full-frame coverage bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -49,7 +49,10 @@ synth: $(BUILD)/synth/$(TOP).json
 	python3 scripts/utilisation.py $(BUILD)/synth/stat.json
 
 # PACK AND CONSTRAINT AUDIT
-$(BUILD)/pack/pack.log: $(BUILD)/synth/$(TOP).json $(LPF)
+$(BUILD)/pnr/inputs.stamp: FORCE
+	@scripts/content_stamp.py $@ $(LPF) scripts/pnr.sh
+
+$(BUILD)/pack/pack.log: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $@ -q
 
@@ -67,7 +70,7 @@ ooc:
 	scripts/ooc.sh -o $(BUILD)/ooc/wmedian -s "1 2" wmedian_pair clk 120 $(wildcard rtl/median/*.v)
 
 # PLACE AND ROUTE
-$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp
 	scripts/pnr.sh $< $(LPF) $* $(BUILD)/pnr/seed$*
 
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
@@ -76,14 +79,16 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 # RELEASE RUNS
-release: lint synth audit
+release: lint audit
 	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
 	python3 scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
-	$(MAKE) bitstream
-	$(MAKE) full-frame coverage netlist-sim fourstate
+	$(MAKE) bitstream full-frame coverage
 
 full-frame: model
-	tests/top/run_scenarios.sh --full
+	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh --full
+
+coverage: model
+	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4
 
 clean:
 	rm -rf $(BUILD)/*

@@ -33,7 +33,13 @@ module frame_ingest (
     localparam [1:0] KIND_HEADER = 2'b01;
     localparam [1:0] KIND_END    = 2'b10;
 
-    wire [1:0] kind = fifo_data[65:64];
+    // ENTRY REGISTER
+    // The FIFO block RAM has no output register, so its data goes straight
+    // into this one before any decoding.
+    reg        entry_valid;
+    reg [65:0] entry;
+
+    wire [1:0] kind = entry[65:64];
 
     reg        in_row;
     reg [10:0] row;
@@ -42,8 +48,19 @@ module frame_ingest (
 
     // Pixels wait while the step of the row before has not started, because
     // their delay slot is the one that step reads. Other entries never wait.
-    wire blocked = hold && kind == KIND_PIXEL;
-    assign fifo_read = fifo_valid && !blocked;
+    wire take = entry_valid && !(hold && kind == KIND_PIXEL);
+    assign fifo_read = fifo_valid && (!entry_valid || take);
+
+    always @(posedge clk) begin
+        if (reset)
+            entry_valid <= 1'b0;
+        else if (fifo_read)
+            entry_valid <= 1'b1;
+        else if (take)
+            entry_valid <= 1'b0;
+        if (fifo_read)
+            entry <= fifo_data;
+    end
 
     always @(posedge clk) begin
         ingest_valid     <= 1'b0;
@@ -56,17 +73,17 @@ module frame_ingest (
             row      <= 11'd0;
             announced <= 11'd0;
             received <= 12'd0;
-        end else if (fifo_read) begin
+        end else if (take) begin
             case (kind)
                 KIND_HEADER: begin
                     header_event       <= 1'b1;
-                    header_frame       <= fifo_data[15:0];
-                    header_row         <= fifo_data[26:16];
-                    header_frame_start <= fifo_data[27];
-                    header_count       <= fifo_data[38:28];
+                    header_frame       <= entry[15:0];
+                    header_row         <= entry[26:16];
+                    header_frame_start <= entry[27];
+                    header_count       <= entry[38:28];
                     in_row    <= 1'b1;
-                    row       <= fifo_data[26:16];
-                    announced <= fifo_data[38:28];
+                    row       <= entry[26:16];
+                    announced <= entry[38:28];
                     received  <= 12'd0;
                 end
                 KIND_PIXEL: begin
@@ -74,13 +91,13 @@ module frame_ingest (
                         ingest_valid <= 1'b1;
                         ingest_x     <= received[10:0];
                         ingest_row   <= row;
-                        ingest_pixel <= fifo_data[63:0];
+                        ingest_pixel <= entry[63:0];
                     end
                     received <= received + 12'd1;
                 end
                 KIND_END: begin
                     row_end_event <= in_row;
-                    row_end_good  <= in_row && fifo_data[0] && received == {1'b0, announced};
+                    row_end_good  <= in_row && entry[0] && received == {1'b0, announced};
                     in_row <= 1'b0;
                 end
                 default: begin
