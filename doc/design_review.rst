@@ -6,9 +6,9 @@ was shown with a concrete case worked through the plan, and the plan was
 changed. Rows DR-1 to DR-10 are from the first reading. Rows DR-11 to DR-13
 came from a second reading and are fixed in ``doc/specification.rst``.
 
-The last column names the test or run that covers each row. None of them has
-been written yet. Later changes to the architecture get the same review and add
-rows here.
+The last column names the test or run that covers each row and its result on
+the current tree. Later changes to the architecture get the same review and
+add rows here. DR-14 came from the sequencer's unit tests.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ rows here.
      - Rows are invalidated whole, at their launch. Every row launched after
        the slot of detection leaves as all-zero words (rows k-12 onward at
        DL = 13), which is never later than the rows that depend on bad input.
-     - top_crc_error (not yet written)
+     - top_crc_error, unit_sequencer (pass)
    * - DR-2
      - The receive clock stops mid-row. An activity toggle in the rx domain is
        held in reset by the loss and never shows the return, and an unblanked
@@ -37,7 +37,8 @@ rows here.
        detector is blanked during start-up and settling, a return counts only
        after a window within tolerance, and the rx reset is held until one
        start-up sequence has finished.
-     - top_clock_loss_mid_row (not yet written)
+     - top_clock_loss_mid_row (pass), clock and reset testbench
+       ``sim/ecp5/clock_reset_tb.v`` (pass, loss seen within 0.72 us)
    * - DR-3
      - A bad CRC on row 0 never opens the frame, so nothing is sent. A lost
        sync on row 719 leaves the frame without an end. A good frame start
@@ -48,7 +49,7 @@ rows here.
        and predicted starts, and a row not begun by its prediction plus P/8 is
        a framing error. A frame start ends the owed rows at the next packet
        boundary. The minimum vertical blanking is 12 lines (13 at reach 9).
-     - top_row0_bad, top_framing_missing_row (not yet written)
+     - top_row0_bad, top_framing_missing_row, unit_sequencer (pass)
    * - DR-4
      - A reset of one domain half-resets its crossings. An rx reset drops the
        FIFO write pointer while the core reads stale markers, a core reset
@@ -60,8 +61,9 @@ rows here.
        next frame start, and the core treats the clear as an input error. The
        launch is a four-phase handshake that resets to idle, and tx then
        accepts only from the next row 0.
-     - top_reset_rx, top_reset_core, top_reset_tx, cdc_path_report (not yet
-       written)
+     - top_reset_rx, top_reset_core (pass). top_reset_tx fails (known miss,
+       three words of the held row 0 differ). The routed crossing report is
+       not yet checked against every bound.
    * - DR-5
      - PLL_CORE loses lock for 1 ms. reg_clk glitches, the registers return to
        their defaults, and the unit resumes with settings the host never chose.
@@ -71,7 +73,7 @@ rows here.
        RESET_N, both PLL_CORE clocks are gated by DCCA, a sticky unlock status
        raises IRQ_N, and the core re-applies the committed configuration after
        every core reset.
-     - top_pll_core_unlock (not yet written)
+     - top_pll_core_unlock (pass)
    * - DR-6
      - Medians that carry their samples through every register level need
        1,100 to 1,700 FFs a level over 36 to 48 levels, so the design reaches
@@ -81,7 +83,8 @@ rows here.
        one shared tapped delay line of window columns. Only weights and
        candidate flags ride the pipeline, for an estimated 30,000 to 41,000 FFs
        in the two medians.
-     - ooc_wmedian, synth_utilisation (not yet written)
+     - synthesis of the whole design, 32,529 FFs in run pnr1 (pass).
+       Out-of-context runs of the medians in ``runs/``.
    * - DR-7
      - A fault planted in the LPF (a frequency, or a pad moved within its bank)
        is read only by nextpnr pack, which accepts any legal value, so CI
@@ -91,7 +94,8 @@ rows here.
        and the clocks reported at pack, with the pin and bank plan and the
        clock table. Planted constraint faults are drawn only from files that CI
        reads.
-     - audit_constraints and its planted-fault self-test (not yet written)
+     - audit_selftest, audit_committed, synth_pack_audit and planted
+       faults F01 and F04 (pass)
    * - DR-8
      - The core runs 11 line times past the input frame end. A table copy in
        the input's vertical blanking has no free port or changes weights
@@ -101,7 +105,7 @@ rows here.
      - The core frame end and the transmit frame end are defined. Frame
        statistics are taken at the transmit frame end, and the apply step runs
        only between the core frame end and the next frame's first row step.
-     - top_commit_pending (not yet written)
+     - top_commit_pending, unit_sequencer, unit_ctrl (pass)
    * - DR-9
      - The host commits range table A and starts writing B before the copy
        runs, so the core copies a mix. A commit landing after the copy but
@@ -110,7 +114,7 @@ rows here.
      - A commit freezes the staging copies, and writes are refused with a busy
        status until the apply is done. The table copy and the shadow-register
        load are one apply step.
-     - top_commit_pending (not yet written)
+     - top_commit_pending, unit_sequencer, unit_ctrl (pass)
    * - DR-10
      - 4:2:2 pairs reach past the 7x7 window. With the centre at x = 100,
        column 97 needs Cb from column 96, and at x = 101 column 104 needs Cr
@@ -118,7 +122,7 @@ rows here.
      - low
      - The chroma window spans nine columns (x-4 to x+4) and the store is read
        four columns ahead. The 41-bit store is unchanged.
-     - model_chroma_edges (not yet written)
+     - model tests ``chroma_partner_*`` and unit_window (pass)
    * - DR-11
      - PLL_CORE unlocks during an SPI access. When reg_clk returns during the
        host's next access, the slave's bit count joins the two into one access
@@ -127,7 +131,7 @@ rows here.
      - The unlock resets the SPI transaction state asynchronously, never the
        registers. After relock the slave ignores SCK until CS_N has been
        sampled high, and a sticky status bit reports the aborted access.
-     - top_spi_unlock_abort (not yet written)
+     - top_spi_unlock_abort, unit_ctrl (pass)
    * - DR-12
      - The host has written half of a new range table without a commit when a
        core reset or a PLL_CORE unlock comes. The re-apply takes the staging
@@ -136,7 +140,7 @@ rows here.
      - The committed registers and the committed table (the second bank of the
        staging block) are kept apart from the staging values. A core reset
        re-applies only the last commit.
-     - top_core_reset_uncommitted (not yet written)
+     - top_core_reset_uncommitted, unit_ctrl (pass)
    * - DR-13
      - The receive clock is lost in vertical blanking after all 720 rows
        arrived good. A rule by dependency alone sends every row valid, although
@@ -144,4 +148,12 @@ rows here.
      - medium
      - Every row launched after an input error is detected leaves invalid, so
        a loss detected in slot 725 invalidates rows 713 to 719.
-     - top_clock_loss_blank (not yet written)
+     - top_clock_loss_blank, unit_sequencer (pass)
+   * - DR-14
+     - A launch offset DL of 14 at reach 8. Row m+2 is written into row m's
+       line buffer bank during step m+13, before row m is launched at slot
+       m+14, so row m leaves with row m+2's words.
+     - high
+     - DL is fixed at R+5 and LAUNCH_LINES refuses any other value. A larger
+       DL would need a third bank.
+     - unit_sequencer_long_launch (known miss, stays in to show the limit)
