@@ -34,15 +34,16 @@ for source in "$@"; do
 done
 
 out=${out:-build/ooc/$top}
-rm -rf "$out"
 mkdir -p "$out"
+rm -f "$out/netlist.json" "$out/cells.json" "$out/clock.py" "$out/yosys.log"
 
 # SYNTHESIS
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" \
     -p "read_verilog $*" \
     -p "synth_ecp5 -top $top $synth_options -json $out/netlist.json" \
-    -p "tee -q -o $out/cells.json stat -json"
+    -p "tee -q -o $out/cells.json stat -json" \
+    || { echo "ooc: synthesis failed, see $out/yosys.log" >&2; exit 2; }
 echo "ooc: synthesis of $top with synth_ecp5 $synth_options took $(( $(date +%s) - start )) s"
 
 # PLACE AND ROUTE
@@ -51,6 +52,7 @@ echo "ctx.addClock(\"$clock\", $mhz)" > "$out/clock.py"
 for seed in $seeds; do
     run=$out/seed$seed
     mkdir -p "$run"
+    rm -f "$run/report.json" "$run/nextpnr.log" "$run/stderr" "$run/status" "$run/seconds" "$run/critical_path.txt"
     (
         start=$(date +%s)
         status=0
@@ -82,10 +84,13 @@ def fail(level, message):
     verdict = max(verdict, level)
 
 
-cells = json.load(open(out + "/cells.json"))["modules"]["\\" + top]["num_cells_by_type"]
-print("synthesis cells: " + ", ".join(
-    "%s %d" % (name, cells.get(name, 0))
-    for name in ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")))
+try:
+    cells = json.load(open(out + "/cells.json"))["modules"]["\\" + top]["num_cells_by_type"]
+    print("synthesis cells: " + ", ".join(
+        "%s %d" % (name, cells.get(name, 0))
+        for name in ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")))
+except (OSError, ValueError, KeyError) as error:
+    fail(2, "no cell counts from synthesis (%s)" % error)
 
 print("%-6s %9s %9s %12s %12s %8s  %s" % ("seed", "LUT+CARRY", "FF", "fmax MHz", "target MHz", "seconds", "placer"))
 for seed in seeds:
@@ -95,7 +100,10 @@ for seed in seeds:
         seconds = int(open(run + "/seconds").read())
         log = open(run + "/nextpnr.log").read()
         report = json.load(open(run + "/report.json"))
-    except (OSError, ValueError) as error:
+        use = report["utilization"]
+        comb = use["TRELLIS_COMB"]["used"]
+        ffs = use["TRELLIS_FF"]["used"]
+    except (OSError, ValueError, KeyError) as error:
         fail(2, "seed %s: no usable result (%s)" % (seed, error))
         continue
 
@@ -105,13 +113,12 @@ for seed in seeds:
         fail(2, "seed %s: nextpnr failed: %s" % (seed, errors[:1] or "status %d" % status))
         continue
 
-    use = report["utilization"]
     if clock not in report.get("fmax", {}):
         fail(2, "seed %s: clock %s missing from the report" % (seed, clock))
         continue
     fmax = report["fmax"][clock]["achieved"]
     print("%-6s %9d %9d %12.2f %12.2f %8d  %s" % (
-        seed, use["TRELLIS_COMB"]["used"], use["TRELLIS_FF"]["used"], fmax, target, seconds, placer))
+        seed, comb, ffs, fmax, target, seconds, placer))
 
     blocks = re.findall(r"Info: Critical path report for clock '%s'.*?\n(.*? ns logic, .*? ns routing)\n"
                         % re.escape(clock), log, re.S)
