@@ -61,9 +61,8 @@ add rows here. DR-14 came from the sequencer's unit tests.
        next frame start, and the core treats the clear as an input error. The
        launch is a four-phase handshake that resets to idle, and tx then
        accepts only from the next row 0.
-     - top_reset_rx, top_reset_core (pass). top_reset_tx fails (known miss,
-       three words of the held row 0 differ). The routed crossing report is
-       not yet checked against every bound.
+     - top_reset_rx, top_reset_core, top_reset_tx (pass). The routed
+       crossing report is not yet checked against every bound.
    * - DR-5
      - PLL_CORE loses lock for 1 ms. reg_clk glitches, the registers return to
        their defaults, and the unit resumes with settings the host never chose.
@@ -154,6 +153,7 @@ add rows here. DR-14 came from the sequencer's unit tests.
        line buffer bank during step m+13, before row m is launched at slot
        m+14, so row m leaves with row m+2's words.
      - high
-     - DL is fixed at R+5 and LAUNCH_LINES refuses any other value. A larger
-       DL would need a third bank.
+     - DL is fixed at R+5 and LAUNCH_LINES refuses any other value. The core
+       marks ready rows by parity, so a larger DL would need more than two
+       marks.
      - unit_sequencer_long_launch (known miss, stays in to show the limit)

@@ -36,8 +36,8 @@ range weight wr        512 entries of 8 bits                       ``max(0, 255 
 =====================  ==========================================  ===========================
 
 A write of LAUNCH_LINES other than R + 5 is refused with an error status,
-because the two-row transmit line buffer holds a row only until R + 5 line
-periods after its start. The
+because the core's row bookkeeping and the transmit line buffer are sized for
+that launch offset. The
 default threshold of 256 squared eighths is a round-trip error of 2 pixels.
 
 Function
@@ -323,15 +323,19 @@ DL     latency           against 355.6 us
 14     311.3 us          met (reach 9)
 =====  ================  =====================
 
-The transmit line buffer holds two rows, one per row parity. Row m+1 is written
-from about S(m) + 12.8 P to 13.45 P while row m is being sent from 13 P to
-13.77 P, so one row is not enough. Row m+2 then writes column x at least about
-1,350 core cycles after row m's packet has read it, because the core writes one
-word every cycle and the transmitter reads one every 1.2 core cycles. Row m+2
-is written during step m+R+5, which starts about 0.77 line time after
-S(m) + (R+5) P. A launch later than R+5 line periods would send row m after
-row m+2 has overwritten it, so DL is fixed at R+5. A larger DL would need a
-third bank.
+The transmit line buffer holds three rows in the 4,096 words of its two
+2,048-word memories, and each new row takes the next of the three slots. Row
+m+1 is written from about S(m) + 12.8 P to 13.45 P while row m is being sent
+from 13 P to 13.77 P, so one row is not enough. Row m+2 writes column x at
+least about 1,350 core cycles after row m's packet has read it, because the
+core writes one word every cycle and the transmitter reads one every 1.2 core
+cycles. The third slot keeps row m until row m+3 starts, which covers a launch
+held across a transmitter reset and sent up to one line period late.
+
+The core marks a row ready for launch by the parity of its row number, which
+distinguishes only two rows, so DL is fixed at R+5. Row m+2 is finished during
+step m+R+5, after the launch of row m at S(m) + (R+5) P, and a later launch
+would find row m+2 marked instead of row m.
 
 Frame ends and statistics
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,13 +637,14 @@ forward flow and image delay, 5 blocks (40 bits) a slot  45         50
 window store, 5 blocks (41 bits) a slot                  30         30
 range tables, 4 copies for each of 7 weight generators   28         28
 range-table staging, two banks of 512                    1          1
-transmit line buffer, two rows                           6          6
+transmit line buffer, three rows                         6          6
 total, of 208                                            174 (84%)  185 (89%)
 =======================================================  =========  =========
 
 Each weight generator makes seven lookups of wr a cycle, and a block has two
-ports, so it needs four copies. The line buffer keeps each row parity in 3
-blocks (2048 words of 27 bits for at most 1280 words of 26 bits).
+ports, so it needs four copies. The line buffer keeps two memories of 3
+blocks each (2048 words of 27 bits), which hold three rows of at most 1280
+words of 26 bits.
 
 Pixel FIFO
 ~~~~~~~~~~

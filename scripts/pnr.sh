@@ -10,10 +10,11 @@ mkdir -p "$out"
 
 # PLACE AND ROUTE
 echo "$*" > "$out/extra_options"
+echo "${PLACER:-static}" > "$out/placer"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-    --json "$netlist" --lpf "$lpf" --seed "$seed" --placer static \
+    --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "${PLACER:-static}" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/mansard_top.config.partial" \
     -l "$out/nextpnr.log" -q "$@" || status=$?

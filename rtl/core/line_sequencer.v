@@ -411,7 +411,10 @@ module line_sequencer #(
                     launch_frame   <= queue_frame[head_index];
                     launch_valid   <= head_good;
                 end
-                if (launch_blocked)
+                // A row other than row 0 launched into a transmitter in reset is
+                // lost, because the transmitter restarts at the next row 0. A held
+                // row 0 leaves after the reset unless a later row replaces it.
+                if (launch_blocked && queue_row[head_index] != 11'd0)
                     count_blocked <= 1'b1;
                 if (queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index]) begin
                     // a frame cut by a transmitter reset publishes nothing

@@ -38,13 +38,65 @@ module link_tx (
             tx_reset_sync <= {tx_reset_sync[0], 1'b0};
     wire tx_side_reset = tx_reset_sync[1];
 
+    // LINE BUFFER SLOTS
+    // The two banks hold 4096 words, enough for three rows of up to 1280, so
+    // each row takes the next of three slots rather than the bank of its
+    // parity. A row then stays until the third row after it starts, which is
+    // after the core has replaced its launch, so a launch held across a
+    // transmitter reset still finds its row. A slot is words 0 to 1023 in one
+    // quarter of the address range and words 1024 to 1279 in the fourth.
+    function [11:0] slot_address;
+        input [1:0]  slot;
+        input [10:0] x;
+        begin
+            slot_address = x[10] ? {2'b11, slot, x[7:0]} : {slot, x[9:0]};
+        end
+    endfunction
+
+    reg  [1:0] last_slot;      // slot of the row being written
+    reg  [1:0] newest_even;    // slot of the newest row of each parity
+    reg  [1:0] newest_odd;
+    wire       row_start  = lb_we && lb_x == 11'd0;
+    wire [1:0] next_slot  = last_slot == 2'd2 ? 2'd0 : last_slot + 2'd1;
+    wire [1:0] write_slot = row_start ? next_slot : last_slot;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            last_slot   <= 2'd1;
+            newest_even <= 2'd0;
+            newest_odd  <= 2'd1;
+        end else if (row_start) begin
+            last_slot <= next_slot;
+            if (lb_bank)
+                newest_odd <= next_slot;
+            else
+                newest_even <= next_slot;
+        end
+
+    // WRITE PORT
+    reg        write_enable;
+    reg [11:0] write_address;
+    reg [25:0] write_word;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            write_enable <= 1'b0;
+        else
+            write_enable <= lb_we;
+
+    always @(posedge core_clk) begin
+        write_address <= slot_address(write_slot, lb_x);
+        write_word    <= lb_word;
+    end
+
     // LINE BUFFER
-    // One memory per bank (row parity), 2048 x 26 bits in three blocks each.
-    // Both banks are read together and their outputs registered before the
-    // bank select, because the block output alone takes most of a tx_clk
-    // cycle.
+    // One memory per half of the address range, 2048 x 26 bits in three
+    // blocks each. Both halves are read together and their outputs registered
+    // before the half select, because the block output alone takes most of a
+    // tx_clk cycle.
     wire        lb_read;
-    wire [11:0] lb_address;
+    wire [12:0] lb_slot_address;  // slot and column from the framer
+    wire [11:0] lb_address = slot_address(lb_slot_address[12:11], lb_slot_address[10:0]);
     wire [25:0] bank0_data;
     wire [25:0] bank1_data;
     reg         bank_select_q;
@@ -61,7 +113,7 @@ module link_tx (
     // instantiated with REGMODE_B = OUTREG. It takes the place of the hold
     // register below and gives the data 0.7 ns after the clock instead of
     // 4.3 ns. Both ports are 2048 x 9 with the address on AD[13:3].
-    wire [26:0] padded_word = {1'b0, lb_word};
+    wire [26:0] padded_word = {1'b0, write_word};
 
     // bits 26 and 53 are padding
     /* verilator lint_off UNUSEDSIGNAL */
@@ -76,7 +128,7 @@ module link_tx (
 
             wire [8:0] data_in = padded_word[FIRST +: 9];
             wire [8:0] data_out;
-            wire       write   = lb_we && lb_bank == BANK[0];
+            wire       write   = write_enable && write_address[11] == BANK[0];
 
             /* verilator lint_off PINMISSING */
             DP16KD #(
@@ -93,9 +145,10 @@ module link_tx (
             ) ram (
                 .CLKA  (core_clk), .CEA (1'b1), .OCEA (1'b1), .WEA (write), .RSTA (1'b0),
                 .CSA2  (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
-                .ADA13 (lb_x[10]), .ADA12 (lb_x[9]), .ADA11 (lb_x[8]), .ADA10 (lb_x[7]),
-                .ADA9  (lb_x[6]), .ADA8 (lb_x[5]), .ADA7 (lb_x[4]), .ADA6 (lb_x[3]),
-                .ADA5  (lb_x[2]), .ADA4 (lb_x[1]), .ADA3 (lb_x[0]),
+                .ADA13 (write_address[10]), .ADA12 (write_address[9]), .ADA11 (write_address[8]),
+                .ADA10 (write_address[7]), .ADA9 (write_address[6]), .ADA8 (write_address[5]),
+                .ADA7  (write_address[4]), .ADA6 (write_address[3]), .ADA5 (write_address[2]),
+                .ADA4  (write_address[1]), .ADA3 (write_address[0]),
                 .ADA2  (1'b0), .ADA1 (1'b0), .ADA0 (1'b0),
                 .DIA17 (1'b0), .DIA16 (1'b0), .DIA15 (1'b0), .DIA14 (1'b0), .DIA13 (1'b0),
                 .DIA12 (1'b0), .DIA11 (1'b0), .DIA10 (1'b0), .DIA9 (1'b0),
@@ -135,10 +188,10 @@ module link_tx (
     reg [25:0] bank1_hold;
 
     always @(posedge core_clk) begin
-        if (lb_we && !lb_bank)
-            bank0[lb_x] <= lb_word;
-        if (lb_we && lb_bank)
-            bank1[lb_x] <= lb_word;
+        if (write_enable && !write_address[11])
+            bank0[write_address[10:0]] <= write_word;
+        if (write_enable && write_address[11])
+            bank1[write_address[10:0]] <= write_word;
     end
 
     always @(posedge tx_clk) begin
@@ -156,9 +209,35 @@ module link_tx (
 
     wire [25:0] lb_data = bank_select_hold ? bank1_data : bank0_data;
 
+    // LAUNCH SLOT
+    // The slot of the launched row is taken when the core raises or replaces
+    // its request, so a later row of the same parity cannot move it. The
+    // request goes to the tx side a core cycle later, together with its slot.
+    reg        launch_delayed;
+    reg [10:0] delayed_row;
+    reg [15:0] delayed_frame;
+    reg [1:0]  launch_slot;
+
+    wire launch_new = launch_req &&
+                      (!launch_delayed || launch_row != delayed_row || launch_frame != delayed_frame);
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            launch_delayed <= 1'b0;
+            delayed_row    <= 11'd0;
+            delayed_frame  <= 16'd0;
+            launch_slot    <= 2'd0;
+        end else begin
+            launch_delayed <= launch_req;
+            delayed_row    <= launch_row;
+            delayed_frame  <= launch_frame;
+            if (launch_new)
+                launch_slot <= launch_row[0] ? newest_odd : newest_even;
+        end
+
     // LAUNCH HANDSHAKE
-    // Row, frame and valid are held by the core while launch_req is high and
-    // are sampled here only after the request has passed two flops.
+    // Row, frame, valid and slot are held while the request is high and are
+    // sampled here only after the request has passed two flops.
     reg  [1:0] request_sync;
     reg        acknowledge;
     reg        request_fresh;   // request seen low since reset
@@ -166,9 +245,10 @@ module link_tx (
 
     wire request      = request_sync[1];
     wire framer_ready;
-    // The core may replace a held request while this side is in reset, and it
-    // sees the reset end two or three core cycles late, so a request is taken
-    // only from eight tx cycles after the reset.
+    // The core may replace a held request while this side is in reset. It
+    // sees the reset end two or three core cycles late and the slot follows a
+    // cycle later still, so a request is taken only from eight tx cycles
+    // after the reset.
     reg  [3:0] settle;
     wire accept       = request && !acknowledge && framer_ready && settle == 4'd8;
     wire start        = accept && request_fresh && (!wait_row0 || launch_row == 11'd0);
@@ -181,7 +261,7 @@ module link_tx (
             request_fresh <= 1'b0;
             wait_row0     <= 1'b1;
         end else begin
-            request_sync <= {request_sync[0], launch_req};
+            request_sync <= {request_sync[0], launch_delayed};
             if (settle != 4'd8)
                 settle <= settle + 4'd1;
             if (!request)
@@ -220,10 +300,11 @@ module link_tx (
         .start_row   (launch_row),
         .start_frame (launch_frame),
         .start_valid (launch_valid),
+        .start_buffer_slot (launch_slot),
         .start_width (cfg_width),
         .ready       (framer_ready),
         .lb_read     (lb_read),
-        .lb_address  (lb_address),
+        .lb_address  (lb_slot_address),
         .lb_data     (lb_data),
         .tx_half     (tx_half),
         .packet_end  (tx_packet_end),

@@ -9,11 +9,12 @@ module tx_framer (
     input  wire [10:0] start_row,
     input  wire [15:0] start_frame,
     input  wire        start_valid,
+    input  wire [1:0]  start_buffer_slot, // line buffer slot of the row
     input  wire [10:0] start_width,
     output wire        ready,
 
     output wire        lb_read,
-    output wire [11:0] lb_address,
+    output wire [12:0] lb_address,        // buffer slot and column
     input  wire [25:0] lb_data,
 
     output reg  [15:0] tx_half,
@@ -54,12 +55,14 @@ module tx_framer (
     reg  [10:0] pending_row;
     reg  [15:0] pending_frame;
     reg         pending_valid;
+    reg  [1:0]  pending_buffer_slot;
     reg  [10:0] pending_width;
 
     // packet being staged
     reg  [10:0] row;
     reg  [15:0] frame;
     reg         row_valid;
+    reg  [1:0]  buffer_slot;
     reg  [10:0] width;
 
     // next_x and width change only in the first cycle of a slot, so their
@@ -82,7 +85,7 @@ module tx_framer (
     assign ready      = !pending && next_kind == K_TRAIN;
     assign lb_read    = first_half && (next_kind == K_HEAD1 ? !width_zero :
                                        next_kind == K_PIXEL && !at_width);
-    assign lb_address = {row[0], next_x};
+    assign lb_address = {buffer_slot, next_x};
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -101,10 +104,12 @@ module tx_framer (
             pending_row   <= 11'd0;
             pending_frame <= 16'd0;
             pending_valid <= 1'b0;
+            pending_buffer_slot <= 2'd0;
             pending_width <= 11'd0;
             row           <= 11'd0;
             frame         <= 16'd0;
             row_valid     <= 1'b0;
+            buffer_slot   <= 2'd0;
             width         <= 11'd0;
             at_width      <= 1'b1;
             width_zero    <= 1'b1;
@@ -119,6 +124,7 @@ module tx_framer (
                 pending_row   <= start_row;
                 pending_frame <= start_frame;
                 pending_valid <= start_valid;
+                pending_buffer_slot <= start_buffer_slot;
                 pending_width <= start_width;
             end
 
@@ -145,13 +151,14 @@ module tx_framer (
                 case (next_kind)
                     K_TRAIN:
                         if (pending) begin
-                            pending   <= 1'b0;
-                            row       <= pending_row;
-                            frame     <= pending_frame;
-                            row_valid <= pending_valid;
-                            width     <= pending_width;
-                            next_x    <= 11'd0;
-                            next_kind <= K_SYNC;
+                            pending     <= 1'b0;
+                            row         <= pending_row;
+                            frame       <= pending_frame;
+                            row_valid   <= pending_valid;
+                            buffer_slot <= pending_buffer_slot;
+                            width       <= pending_width;
+                            next_x      <= 11'd0;
+                            next_kind   <= K_SYNC;
                         end
                     K_SYNC:
                         next_kind <= K_HEAD0;
