@@ -68,49 +68,68 @@ Met:
 * The whole function is built at full size: receive PHY and link with eye
   training, deskew, deframing and CRC, the 20-row backward store with bilinear
   fetch, the delay and round-trip check, the window store with 4:2:2 window
-  registers, seven weight generators, two weighted medians, the line buffer and
-  transmit link, and the SPI register block with commit and apply.
+  registers, seven weight generators, two weighted medians, the three-row line
+  buffer and transmit link, and the SPI register block with commit and apply.
+* All fourteen short-frame scenarios of the top-level testbench pass, with CRC
+  and framing errors, a bad row 0, clock loss in a row and in blanking, each
+  domain's reset in mid-traffic, a PLL_CORE unlock, an SPI access cut by the
+  unlock, a write during a pending commit, a core reset with an uncommitted
+  change, and drifting clocks (commit 2323d82).
 * A full 1280x720 frame runs through the real top level in Verilator and every
   output word equals the model. The output offset is 289.12 us (13.01 line
-  times, spread 22.1 ns), under the specification's 355.6 us. Wall time 347 s
+  times, spread 22.1 ns) against the specification's 355.6 us. Wall time 347 s
   for 16.97 ms of simulated time (tree of commit 287a0f2, `make full-frame`).
-* Thirteen short-frame scenarios pass, with errors, clock loss, each domain's
-  reset in mid-traffic and drifting clocks (commit 544df25).
-* The model tests (45), the model's own checks, the unit testbenches and the
-  constraint audit pass; each was seen to fail on planted faults.
-* The design synthesizes to 174 DP16KD and 60 MULT18X18D, packs on the real
-  pins, and a routed configuration packs into a bitstream with ecppack
-  (run pnr1, `runs/pnr1_first_route.md`).
+* The model tests (45), the model's own checks, every unit testbench and the
+  constraint audit pass, and each was seen to fail on planted faults. The four
+  planted faults of `tests/faults/faults.tsv` are caught.
+* Out of context the medians reach 127.9 and 132.9 MHz against 120 MHz
+  (`runs/ooc_wmedian.md`), the check path 140.9 MHz, the window path 157 and
+  160 MHz, the receive fabric 228.7 and 238.8 MHz and the transmit fabric
+  269.9 and 241.7 MHz against 200 MHz.
+* In the third place and route (commit 90304f8, `runs/pnr3_ingest_registered.md`)
+  seed 1 met every clock: core_clk 94.0 MHz, rx_sclk 161.6 MHz, tx_sclk
+  174.2 MHz, reg_clk 127.6 MHz, with no hold violation reported. That run used
+  `--timing-allow-fail` to keep the report of a failing seed, so it is a record,
+  not the release result.
+* Utilisation (same run): 39,661 logic cells and 34,022 FFs of 83,640, 174 of
+  208 DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. A routed configuration packs
+  into a bitstream with ecppack (`runs/pnr1_first_route.md`).
 
-Open: see the known issues below. The main one is timing closure.
+CI (`.ci/run`) took 7 min 36 s on this machine for the tree before commit
+c527f14.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Timing is not met. In the first place and route (run pnr1) core_clk reached
-   80.67 MHz against 90 MHz, rx_sclk 132.84 MHz and tx_sclk 145.41 MHz against
-   150 MHz. The link fabrics have since been retimed to above 200 MHz out of
-   context; the medians' high-fanout broadcast registers set the core_clk path.
-2. top_reset_tx fails and is listed as a known miss. Row 0 held across a
-   transmitter reset now leaves 140 ns after the reset, but three of its words
-   differ from the model by one LSB of the median. The cause is not yet found.
-3. The tests of a launch offset above R+5 line periods fail and are listed as a
-   known miss (`unit_sequencer_long_launch`). The two-row line buffer holds a
-   row only until then, so LAUNCH_LINES accepts only R+5.
-4. The routed reg_clk to rx_sclk crossing measured 7.13 ns (run pnr1), above
+1. Timing is not yet shown on the committed seed and a second seed without a
+   relaxing option. In the third place and route, seed 2 missed core_clk
+   (88.75 MHz) in the sequencer's launch logic, since registered, and rx_sclk
+   (142.94 MHz) on a path from the rx reset into the lane trainers.
+2. The tests of a launch offset above R+5 line periods fail and are listed as a
+   known miss (`unit_sequencer_long_launch`). The core marks ready rows by
+   parity, so LAUNCH_LINES accepts only R+5.
+3. The routed reg_clk to rx_sclk crossing measured 7.13 ns (run pnr1), above
    the audit's bound of one rx_sclk period. The path is the gearing reset of the
    IDDRX2F, released only while the edge clock is stopped, so the crossing table
-   must bound it separately.
-5. nextpnr 0.11 reports hold only as violations. No hold slack figure exists.
-6. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
+   must bound it separately. The routed crossings are not checked in CI.
+4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
+5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-7. Release runs not yet made: four seeds, line coverage of the final tree (93.2%
-   was measured on an earlier tree), the gate-level smoke test on the
-   synthesized netlist, the four-state Icarus run of the top level.
-8. After a core reset the active configuration holds its defaults until the
+6. Release runs not yet made: line coverage of the final tree (93.2% was
+   measured on an earlier tree), the gate-level smoke test on the synthesized
+   netlist, and a four-state Icarus run of the whole top level (the units' own
+   four-state runs pass).
+7. After a core reset the active configuration holds its defaults until the
    re-apply ends, about 7 us. A frame start in that window is checked against
    the default width and is not opened.
-9. The nine-row reach of the next release is parameterized and the check path
-   builds at reach 9, but no run of the whole design was made at reach 9.
+8. The nine-row reach of the next release is parameterized and the check path
+   builds and passes its tests at reach 9, but no run of the whole design was
+   made at reach 9.
+9. The link unit testbench does not write a same-parity row while a launch is
+   held across a transmitter reset. Only the top-level scenario top_reset_tx
+   covers that case.
+10. The logic is about 39,700 cells against the requirement's estimate of
+    50,300 LUTs. The estimate is not a target, and nothing was added or removed
+    to meet it.
