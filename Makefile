@@ -82,6 +82,7 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 release: lint audit
 	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
 	python3 scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
+	python3 scripts/audit_constraints.py --nextpnr-log $(BUILD)/pnr/seed$(SEED)/nextpnr.log --require-routed
 	$(MAKE) bitstream full-frame coverage
 
 full-frame: model

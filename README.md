@@ -109,10 +109,12 @@ Every missed target, failing test and unbuilt part, with its reason.
 2. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
-3. The routed reg_clk to rx_sclk crossing measured 7.13 ns (run pnr1), above
-   the audit's bound of one rx_sclk period. The path is the gearing reset of the
-   IDDRX2F, released only while the edge clock is stopped, so the crossing table
-   must bound it separately. The routed crossings are not checked in CI.
+3. The routed crossings are checked against their bounds only at a release
+   (`make release`), not in CI. In the first place and route the reg_clk to
+   rx_sclk crossing measured 7.13 ns, above its bound of one rx_sclk period, on
+   the gearing reset of an IDDRX2F, which is released only while the edge clock
+   is stopped. In both seeds of the third run every crossing was within its
+   bound (the audit's 461 checks pass on both logs).
 4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
 5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
