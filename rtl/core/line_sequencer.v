@@ -181,35 +181,6 @@ module line_sequencer #(
     wire       head_sent = !handshake_busy || launch_blocked;
     wire       head_good = head_ready && (queue_old[head_index] ? !queue_bad[head_index] : !frame_error);
 
-    // REGISTERED HEAD
-    // The head entry is read through a 16-way select and a 32-bit compare, so
-    // the launch acts on a registered copy one cycle later. The copy is not
-    // used for two cycles after the head changes.
-    reg        due_q;
-    reg        keep_q;
-    reg        good_q;
-    reg        last_q;
-    reg [10:0] row_q;
-    reg [15:0] frame_q;
-    reg [10:0] occluded_q;
-    reg [10:0] empty_q;
-    reg [1:0]  head_settle;
-    wire       head_fresh = head_settle == 2'd0;
-
-    always @(posedge clk) begin
-        due_q      <= launch_due;
-        keep_q     <= keep_head;
-        good_q     <= head_good;
-        last_q     <= queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index];
-        row_q      <= queue_row[head_index];
-        frame_q    <= queue_frame[head_index];
-        occluded_q <= bank_occluded[head_bank];
-        empty_q    <= bank_empty[head_bank];
-    end
-
-    wire keep_now    = keep_q && head_fresh;
-    wire launch_fire = due_q && head_fresh && !(new_frame && !keep_now);
-
     // FRAME COUNTERS
     reg [31:0] count_occluded;
     reg [31:0] count_invalid;
@@ -217,10 +188,10 @@ module line_sequencer #(
     reg [15:0] count_dropped;
     reg        count_blocked;             // a launch of this frame met a transmitter reset
     wire [31:0] occluded_sum = count_occluded +
-                               (head_sent && good_q ? {21'd0, occluded_q} : 32'd0);
+                               (head_sent && head_good ? {21'd0, bank_occluded[head_bank]} : 32'd0);
     wire [31:0] invalid_sum  = count_invalid +
                                (!head_sent ? 32'd0 :
-                                good_q     ? {21'd0, empty_q} : {21'd0, frame_width});
+                                head_good  ? {21'd0, bank_empty[head_bank]} : {21'd0, frame_width});
     wire [15:0] rows_sum     = count_rows + {15'd0, head_sent};
     wire [15:0] dropped_sum  = count_dropped + {15'd0, !head_sent};
 
@@ -267,7 +238,6 @@ module line_sequencer #(
             count_rows      <= 16'd0;
             count_dropped   <= 16'd0;
             count_blocked   <= 1'b0;
-            head_settle     <= 2'd2;
             apply_busy_seen <= 1'b0;
             idle_timer      <= 10'd0;
             apply_wanted    <= 1'b1;      // re-apply the committed setting after every reset
@@ -324,7 +294,7 @@ module line_sequencer #(
                 tail_remaining <= 4'd0;
                 frame_generation <= !frame_generation;
                 // rows still owed by the previous frame are cut here
-                if (keep_now) begin
+                if (keep_head) begin
                     queue_old[head_index] <= 1'b1;
                     queue_bad[head_index] <= frame_error;
                     queue_row[queue_head[3:0] + 4'd1]   <= 11'd0;
@@ -424,17 +394,12 @@ module line_sequencer #(
             end
 
             // LAUNCHES
-            if (launch_fire || (new_frame && !keep_now) || (queue_empty && (header_inline || row_overdue)))
-                head_settle <= 2'd2;
-            else if (!head_fresh)
-                head_settle <= head_settle - 2'd1;
-
             if (launch_req && launch_ack)
                 launch_req <= 1'b0;
             if (!launch_req && !launch_ack && handshake_busy)
                 handshake_busy <= 1'b0;
 
-            if (launch_fire) begin
+            if (launch_due && !(new_frame && !keep_head)) begin
                 queue_head <= queue_head + 5'd1;
                 // A transmitter in reset takes nothing, so the held request is
                 // replaced by the newest one and the row 0 after the reset is
@@ -442,20 +407,20 @@ module line_sequencer #(
                 if (!handshake_busy || launch_blocked) begin
                     launch_req     <= 1'b1;
                     handshake_busy <= 1'b1;
-                    launch_row     <= row_q;
-                    launch_frame   <= frame_q;
-                    launch_valid   <= good_q;
+                    launch_row     <= queue_row[queue_head[3:0]];
+                    launch_frame   <= queue_frame[head_index];
+                    launch_valid   <= head_good;
                 end
                 // A row other than row 0 launched into a transmitter in reset is
                 // lost, because the transmitter restarts at the next row 0. A held
                 // row 0 leaves after the reset unless a later row replaces it.
-                if (launch_blocked && row_q != 11'd0)
+                if (launch_blocked && queue_row[head_index] != 11'd0)
                     count_blocked <= 1'b1;
-                if (last_q) begin
+                if (queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index]) begin
                     // a frame cut by a transmitter reset publishes nothing
                     stat_event    <= !(count_blocked || launch_blocked);
                     count_blocked <= 1'b0;
-                    stat_frame    <= frame_q;
+                    stat_frame    <= queue_frame[head_index];
                     stat_occluded <= occluded_sum;
                     stat_invalid  <= invalid_sum;
                     stat_rows     <= rows_sum;
@@ -470,7 +435,7 @@ module line_sequencer #(
                     count_rows     <= rows_sum;
                     count_dropped  <= dropped_sum;
                 end
-            end else if (new_frame && !keep_now && count_rows != 16'd0) begin
+            end else if (new_frame && !keep_head && count_rows != 16'd0) begin
                 stat_event    <= !count_blocked;
                 count_blocked <= 1'b0;
                 stat_frame    <= frame_number;
