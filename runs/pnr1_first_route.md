@@ -27,7 +27,7 @@ Synthesis took 260 s and place and route 1,398 s (23 minutes).
 
 nextpnr reported no hold violation (it prints them only when there are some).
 
-![placement](pnr1_placement.png)
+Its placement picture is not kept; `runs/placement.png` shows the release run.
 
 Red is the medians, yellow the window path, blue the check path, green the
 receive link, dark green the transmit link, grey the register block.
