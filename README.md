@@ -74,7 +74,7 @@ Met:
   and framing errors, a bad row 0, clock loss in a row and in blanking, each
   domain's reset in mid-traffic, a PLL_CORE unlock, an SPI access cut by the
   unlock, a write during a pending commit, a core reset with an uncommitted
-  change, and drifting clocks (commit 2323d82).
+  change, and drifting clocks (`make test` on the tree of commit c527f14).
 * A full 1280x720 frame runs through the real top level in Verilator and every
   output word equals the model. The output offset is 289.12 us (13.01 line
   times, spread 22.1 ns) against the specification's 355.6 us. Wall time 347 s
@@ -86,14 +86,18 @@ Met:
   (`runs/ooc_wmedian.md`), the check path 140.9 MHz, the window path 157 and
   160 MHz, the receive fabric 228.7 and 238.8 MHz and the transmit fabric
   269.9 and 241.7 MHz against 200 MHz.
-* In the third place and route (commit 90304f8, `runs/pnr3_ingest_registered.md`)
-  seed 1 met every clock: core_clk 94.0 MHz, rx_sclk 161.6 MHz, tx_sclk
-  174.2 MHz, reg_clk 127.6 MHz, with no hold violation reported. That run used
-  `--timing-allow-fail` to keep the report of a failing seed, so it is a record,
-  not the release result.
-* Utilisation (same run): 39,661 logic cells and 34,022 FFs of 83,640, 174 of
-  208 DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. A routed configuration packs
-  into a bitstream with ecppack (`runs/pnr1_first_route.md`).
+* Every clock is met, hold too, on the committed seed (1) and on all three
+  other seeds, with no relaxing option: core_clk 95.1, 92.2, 97.2 and 92.0 MHz
+  against 90 MHz, rx_sclk 162.8 to 201.6 MHz and tx_sclk 176.3 to 211.9 MHz
+  against 150 MHz, reg_clk above 120 MHz against 50 MHz. nextpnr printed no
+  hold violation, and the routed audit (every pin, I/O standard, frequency
+  and crossing bound) passed on all four logs. Release run of commit c527f14,
+  whose RTL the final tree keeps (`runs/release1_four_seeds.md`).
+* The fourteen scenarios cover 94.6% of the RTL's lines (1,865 of 1,972,
+  `make coverage` on commit 049c455, RTL as in c527f14).
+* Utilisation (same run, seed 1): 39,726 logic cells and 34,101 FFs of 83,640,
+  174 of 208 DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. ecppack packs the
+  routed configuration into a bitstream.
 
 CI (`.ci/run`) took 7 min 36 s on this machine for the tree before commit
 c527f14.
@@ -102,10 +106,10 @@ c527f14.
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Timing is not yet shown on the committed seed and a second seed without a
-   relaxing option. In the third place and route, seed 2 missed core_clk
-   (88.75 MHz) in the sequencer's launch logic, since registered, and rx_sclk
-   (142.94 MHz) on a path from the rx reset into the lane trainers.
+1. The core_clk margin is small: 2.2 to 8 percent over the four release seeds.
+   A change that registered the launch queue head failed two seeds (89.5 and
+   87.9 MHz, `runs/release1_four_seeds.md`) and was taken back, so any later
+   change to the core needs a new four-seed run.
 2. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
@@ -119,8 +123,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-6. Release runs not yet made: line coverage of the final tree (93.2% was
-   measured on an earlier tree), the gate-level smoke test on the synthesized
+6. Release runs not yet made: the gate-level smoke test on the synthesized
    netlist, and a four-state Icarus run of the whole top level (the units' own
    four-state runs pass).
 7. After a core reset the active configuration holds its defaults until the
