@@ -76,9 +76,10 @@ Met:
   unlock, a write during a pending commit, a core reset with an uncommitted
   change, and drifting clocks (`make test` on the tree of commit c527f14).
 * A full 1280x720 frame runs through the real top level in Verilator and every
-  output word equals the model. The output offset is 289.12 us (13.01 line
-  times, spread 22.1 ns) against the specification's 355.6 us. Wall time 347 s
-  for 16.97 ms of simulated time (tree of commit 287a0f2, `make full-frame`).
+  output word equals the model. The output offset is 289.14 to 289.16 us (13.01
+  line times, spread 22.1 ns) for all 720 rows, against the specification's
+  355.6 us. Wall time 304 s for 16.97 ms of simulated time (`make full-frame`
+  on commit 049c455, RTL as in c527f14).
 * The model tests (45), the model's own checks, every unit testbench and the
   constraint audit pass, and each was seen to fail on planted faults. The four
   planted faults of `tests/faults/faults.tsv` are caught.
@@ -99,8 +100,8 @@ Met:
   174 of 208 DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. ecppack packs the
   routed configuration into a bitstream.
 
-CI (`.ci/run`) took 7 min 36 s on this machine for the tree before commit
-c527f14.
+CI (`.ci/run` in a fresh clone of commit b2e753f, with an empty HOME) took
+5 min 42 s on this machine: 15 passed, 0 failed, and the one known miss below.
 
 ## Known issues
 
