@@ -39,6 +39,7 @@ reported as such. The checks are:
 | docs | every document renders without warnings, and no file uses words the repository avoids |
 | model_self, model_tests | the model's own checks on every scene case, and the independent model tests |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
+| clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
 | top_scenarios | thirteen short-frame scenarios of the top-level testbench and its planted expectations |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
@@ -118,8 +119,8 @@ Every missed target, failing test and unbuilt part, with its reason.
    (`make release`), not in CI. In the first place and route the reg_clk to
    rx_sclk crossing measured 7.13 ns, above its bound of one rx_sclk period, on
    the gearing reset of an IDDRX2F, which is released only while the edge clock
-   is stopped. In both seeds of the third run every crossing was within its
-   bound (the audit's 461 checks pass on both logs).
+   is stopped. In both seeds of the third run and all four release seeds every
+   crossing was within its bound (the audit's 461 checks pass on each log).
 4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
 5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
@@ -136,6 +137,9 @@ Every missed target, failing test and unbuilt part, with its reason.
 9. The link unit testbench does not write a same-parity row while a launch is
    held across a transmitter reset. Only the top-level scenario top_reset_tx
    covers that case.
-10. The logic is about 39,700 cells against the requirement's estimate of
+10. Once, while a receive fault that has since been fixed was present, the
+    frames after a commit differed from the model in median values only. It
+    did not recur, and its cause was not established.
+11. The logic is about 39,700 cells against the requirement's estimate of
     50,300 LUTs. The estimate is not a target, and nothing was added or removed
     to meet it.
