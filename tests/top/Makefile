@@ -5,12 +5,9 @@ JOBS      ?= 4
 
 # SOURCES
 # NETLIST replaces the RTL with a synthesized netlist. The primitive models
-# stay, and NETLIST_MODELS adds the cell models that the netlist needs. The
-# median adders instantiate CCU2C, whose model sits beside the median tests
-# until the primitive models carry one.
+# stay, and NETLIST_MODELS adds the cell models that the netlist needs.
 RTL_SOURCES    ?= $(sort $(wildcard $(ROOT)/rtl/*/*.v))
-SIM_MODELS     ?= $(sort $(filter-out %_tb.v,$(wildcard $(ROOT)/sim/ecp5/*.v))) \
-                  $(if $(wildcard $(ROOT)/sim/ecp5/CCU2C.v),,$(ROOT)/tests/unit/median/CCU2C.v)
+SIM_MODELS     ?= $(sort $(filter-out %_tb.v,$(wildcard $(ROOT)/sim/ecp5/*.v)))
 NETLIST        ?=
 NETLIST_MODELS ?=
 
