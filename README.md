@@ -40,6 +40,7 @@ reported as such. The checks are:
 | model_self, model_tests | the model's own checks on every scene case, and the independent model tests |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
+| fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
 | top_scenarios | thirteen short-frame scenarios of the top-level testbench and its planted expectations |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
@@ -125,9 +126,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-6. Release runs not yet made: the gate-level smoke test on the synthesized
-   netlist, and a four-state Icarus run of the whole top level (the units' own
-   four-state runs pass).
+6. The gate-level smoke test on the synthesized netlist has not been run. The
+   testbench can take a netlist in place of the RTL, but that path was never
+   built. The four-state run of the top level keeps the link idle (training
+   only), so it shows the state after reset, not under traffic.
 7. After a core reset the active configuration holds its defaults until the
    re-apply ends, about 7 us. A frame start in that window is checked against
    the default width and is not opened.
