@@ -81,7 +81,7 @@ Met:
   output word equals the model. The output offset is 289.14 to 289.16 us (13.01
   line times, spread 22.1 ns) for all 720 rows, against the specification's
   355.6 us. Wall time 304 s for 16.97 ms of simulated time (`make full-frame`
-  on commit 049c455, RTL as in c527f14).
+  on commit 049c455, RTL as in c527f14, `runs/full_frame.md`).
 * The model tests (45), the model's own checks, every unit testbench and the
   constraint audit pass, and each was seen to fail on planted faults. The four
   planted faults of `tests/faults/faults.tsv` are caught.
@@ -102,8 +102,8 @@ Met:
   174 of 208 DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. ecppack packs the
   routed configuration into a bitstream.
 
-CI (`.ci/run` in a fresh clone of commit b2e753f, with an empty HOME) took
-5 min 42 s on this machine: 15 passed, 0 failed, and the one known miss below.
+CI (`.ci/run` in a fresh clone of commit 6ec17aa, with an empty HOME) took
+6 min 36 s on this machine: 17 passed, 0 failed, and the one known miss below.
 
 ## Known issues
 
