@@ -42,7 +42,7 @@ reported as such. The checks are:
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | thirteen short-frame scenarios of the top-level testbench and its planted expectations |
+| top_scenarios | the fourteen short-frame scenarios of the top-level testbench and its planted expectations |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
