@@ -31,8 +31,8 @@ MODEL_LIB   := $(MODEL_BUILD)/libmansard_model.a
 OBJ_DIR     := $(BUILD)/$(VARIANT)
 BENCH       := $(OBJ_DIR)/Vmansard_top
 
-BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(CURDIR)/bench.cpp $(CURDIR)/scenarios.cpp
-BENCH_HEADERS := bench.h scenarios.h
+BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(CURDIR)/bench.cpp $(sort $(wildcard $(CURDIR)/scenarios*.cpp))
+BENCH_HEADERS := bench.h scenarios.h scenario_util.h
 
 # Verilator is two-state. A register without an initial value starts at zero,
 # as the ECP5 configuration leaves it, or at random under the bench option

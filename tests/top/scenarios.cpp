@@ -1,4 +1,5 @@
 #include "scenarios.h"
+#include "scenario_util.h"
 
 #include <chrono>
 #include <cstdio>
@@ -6,28 +7,6 @@
 #include "scene.h"
 
 namespace top_bench {
-
-namespace {
-
-// SHORT FRAMES
-// A 96-pixel row needs P >= 1.2 (W + 4) + 64 = 184 and P > W + 84 = 180. We
-// use 400 core cycles so that a clock loss, whose detection may take 2 us,
-// fits inside one slot with 0.1 line time to spare on either side. The
-// minimum blanking is then max(12, 10 + ceil((W + 84 + 600) / 400)) = 12
-// lines, and we send 16.
-constexpr int kShortLinePeriod = 400;
-constexpr int kShortBlankLines = 16;
-constexpr int kFullLinePeriod = 2000;
-constexpr int kFullBlankLines = 30;
-
-// Errors and rx resets are placed this far into their slot. Core and tx
-// resets come while the packet launched at the slot start is on the wire.
-constexpr double kMidSlot = 0.5;
-constexpr double kInPacket = 0.15;
-
-// Core, tx and PLL_CORE resets come in this slot of the middle frame, after the
-// statistics of the first frame have been read.
-constexpr int kResetSlot = 22;
 
 std::string case_path(const Settings& settings, const char* name) { return settings.cases + "/" + name; }
 
@@ -251,12 +230,6 @@ void top_clock_loss_blank(const Settings& settings, Options& options, Bench*& be
 
 // A soft reset of one domain in the reset slot of the middle frame, while the
 // row launched at the slot start is on the wire.
-struct ResetPlan {
-  uint32_t control;
-  uint16_t counter;       // a counter of the domain, refused while it is in reset
-  const char* domain;
-};
-
 Bench* reset_frames(const Settings& settings, Options& options, Bench*& bench_out,
                     const mansard::Config* committed) {
   options.time_limit = 1800 * kUs;
@@ -629,10 +602,9 @@ void top_full(const Settings& settings, Options& options, Bench*& bench_out) {
   drain(b);
 }
 
-}  // namespace
-
 const std::vector<Scenario>& scenarios() {
-  static const std::vector<Scenario> list = {
+  static const std::vector<Scenario> list = [] {
+    std::vector<Scenario> all = {
       {"top_smoke", true, top_smoke},
       {"top_crc_error", true, top_crc_error},
       {"top_framing_missing_row", true, top_framing_missing_row},
@@ -648,7 +620,12 @@ const std::vector<Scenario>& scenarios() {
       {"top_core_reset_uncommitted", true, top_core_reset_uncommitted},
       {"top_drift", true, top_drift},
       {"top_full", false, top_full},
-  };
+    };
+    add_event_scenarios(all);
+    add_soak_scenarios(all);
+    add_full_size_scenarios(all);
+    return all;
+  }();
   return list;
 }
 

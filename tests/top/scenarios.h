@@ -26,6 +26,11 @@ struct Scenario {
 
 const std::vector<Scenario>& scenarios();
 
+// Scenario groups kept in files of their own.
+void add_event_scenarios(std::vector<Scenario>& list);
+void add_soak_scenarios(std::vector<Scenario>& list);
+void add_full_size_scenarios(std::vector<Scenario>& list);
+
 // Runs one scenario and prints its PASS or FAIL line.
 bool run_scenario(const Scenario& scenario, const Settings& settings);
 

@@ -1,0 +1,65 @@
+#ifndef TOP_SCENARIO_UTIL_H
+#define TOP_SCENARIO_UTIL_H
+
+#include <cstdint>
+#include <map>
+#include <string>
+
+#include "bench.h"
+#include "scenarios.h"
+#include "scene.h"
+
+namespace top_bench {
+
+// SHORT FRAMES
+// A 96-pixel row needs P >= 1.2 (W + 4) + 64 = 184 and P > W + 84 = 180. We
+// use 400 core cycles so that a clock loss, whose detection may take 2 us,
+// fits inside one slot with 0.1 line time to spare on either side. The
+// minimum blanking is then max(12, 10 + ceil((W + 84 + 600) / 400)) = 12
+// lines, and we send 16.
+constexpr int kShortLinePeriod = 400;
+constexpr int kShortBlankLines = 16;
+constexpr int kFullLinePeriod = 2000;
+constexpr int kFullBlankLines = 30;
+
+// Errors and rx resets are placed this far into their slot. Core and tx
+// resets come while the packet launched at the slot start is on the wire.
+constexpr double kMidSlot = 0.5;
+constexpr double kInPacket = 0.15;
+
+// Core, tx and PLL_CORE resets come in this slot of the middle frame, after the
+// statistics of the first frame have been read.
+constexpr int kResetSlot = 22;
+
+// SCENES AND BRING-UP
+mansard::Scene load(const Settings& settings, const char* name);
+mansard::Config frame_config(const mansard::Scene& scene);
+int64_t at_fraction(Bench& bench, double fraction);
+void bring_up(Bench& bench, const mansard::Config& config, int line_period);
+
+// FRAME ENDS AND CHECKS
+void report_cut(Bench& bench, size_t index);
+void finish_frame(Bench& bench, size_t index);
+void drain(Bench& bench);
+void expect_status(Bench& bench, const SpiResult& result, uint8_t status, const char* what);
+void check_scene_coverage(Bench& bench, const mansard::Scene& scene, const FramePlan& plan);
+void require_difference(Bench& bench, const FramePlan& plan, const mansard::Config& other);
+
+// ERRORS AND RESETS IN THE MIDDLE FRAME OF THREE
+Bench* faulted_frames(const Settings& settings, Options& options, Bench*& bench_out, std::map<int, RowFault> faults,
+                      int first_error_slot);
+void run_faulted(Bench& bench);
+
+struct ResetPlan {
+  uint32_t control;
+  uint16_t counter;       // a counter of the domain, refused while it is in reset
+  const char* domain;
+};
+
+Bench* reset_frames(const Settings& settings, Options& options, Bench*& bench_out, const mansard::Config* committed);
+void truncate_frame(Bench& bench, size_t index, int slot);
+int64_t soft_reset(Bench& bench, const ResetPlan& reset, int slot, int64_t release_time);
+
+}  // namespace top_bench
+
+#endif
