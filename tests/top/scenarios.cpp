@@ -621,6 +621,7 @@ const std::vector<Scenario>& scenarios() {
       {"top_drift", true, top_drift},
       {"top_full", false, top_full},
     };
+    add_apply_scenarios(all);
     add_event_scenarios(all);
     add_soak_scenarios(all);
     add_full_size_scenarios(all);

@@ -27,6 +27,7 @@ struct Scenario {
 const std::vector<Scenario>& scenarios();
 
 // Scenario groups kept in files of their own.
+void add_apply_scenarios(std::vector<Scenario>& list);
 void add_event_scenarios(std::vector<Scenario>& list);
 void add_soak_scenarios(std::vector<Scenario>& list);
 void add_full_size_scenarios(std::vector<Scenario>& list);
