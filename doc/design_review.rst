@@ -8,7 +8,8 @@ came from a second reading and are fixed in ``doc/specification.rst``.
 
 The last column names the test or run that covers each row and its result on
 the current tree. Later changes to the architecture get the same review and
-add rows here. DR-14 came from the sequencer's unit tests.
+add rows here. DR-14 came from the sequencer's unit tests, DR-15 from a
+top-level case of a frame start soon after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,15 @@ add rows here. DR-14 came from the sequencer's unit tests.
        marks ready rows by parity, so a larger DL would need more than two
        marks.
      - unit_sequencer_long_launch (known miss, stays in to show the limit)
+   * - DR-15
+     - PLL_CORE relocks 1 us before the SoC sends a frame start, with a
+       committed width of 64 and T = 400. The re-apply loads the scalars only
+       after copying the tables (about 7 us), so the header is checked
+       against the default width of 1280 and the frame is dropped.
+     - high
+     - The apply loads the scalars as soon as it is granted, and the core takes
+       no header until that first load after a reset. A header that arrives
+       earlier waits in the FIFO and keeps its arrival time, so the frame opens
+       with the committed setting on its own slot grid.
+     - top_relock_before_frame_start, top_relock_frame_start_first_cycle,
+       top_relock_default_width (pass; the first fails on the earlier RTL)

@@ -548,6 +548,11 @@ or the frozen staging copy while a commit is pending (the apply then also
 completes that commit). Values that the host has written but not committed
 never reach the core, even after a core reset or a PLL_CORE unlock.
 
+A frame start that arrives before this apply has loaded the scalars waits for
+them and is then judged against the committed width. Its rows keep the slot
+grid of their arrival, so the output offset is the same as for any other frame
+(``doc/specification.rst``, Configuration changes).
+
 Register reset
 ~~~~~~~~~~~~~~
 

@@ -511,7 +511,8 @@ its own domain. A reset of one domain alone does the following:
      - Sequencer, stores, window and medians are cleared, and the pixel FIFO
        is cleared on both sides. The launch handshake goes idle and the packet
        in flight is cut. After release the core re-applies the last committed
-       configuration and waits for the next good frame start.
+       configuration and waits for the next good frame start, which is
+       judged against the committed configuration.
    * - rx_sclk
      - RESET_N, receive clock loss, soft reset
      - The lanes retrain and the pixel FIFO is cleared on both sides. The core
@@ -611,6 +612,23 @@ copy while a commit is pending, and the committed copy otherwise. A half-written
 change that the host has not committed never reaches the datapath, even after a
 core reset or a PLL_CORE unlock. A core re-apply also sets the busy status
 while it runs.
+
+The apply loads the scalars (W, H, P, DL and T) as soon as the grant arrives,
+before it copies the tables. Until that first load after a reset the core
+takes no packet header. A header that arrives earlier waits at the head of the
+pixel FIFO and keeps the time at which it reached the core, so a frame start
+in that window opens with the committed width and with the slot grid of its
+arrival. The row steps that use T, ws and wr wait for the whole apply as
+usual. After a core reset alone the wait is at most about 32 core cycles (12
+of quiet after the reset, at most 13 for the request and grant, and a few to
+load the scalars and form the launch delay). After
+RESET_N the first apply waits for the default tables, until about 22.4 us
+after RESET_N, while the receive link trains in about 18 us in the testbench.
+A frame start in between waits up to about 5 us, and its pixels queue in the
+FIFO (at most about 450 entries). At P = 2,000 this backlog has drained before
+row 1 arrives. Near the smallest line period for the width it may not have, and
+row 1 then reaches the core late and fails the framing check, so the SoC should
+start its first frame at least 25 us after RESET_N.
 
 After RESET_N the control logic writes the default range table into both banks
 (about 1,030 reg_clk cycles, 20.6 us) with the busy status set, and then the

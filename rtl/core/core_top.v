@@ -21,6 +21,7 @@ module core_top #(
     input  wire [3:0]   cfg_launch_lines,
     input  wire [25:0]  cfg_threshold,
     input  wire [391:0] cfg_position_weights,
+    input  wire         cfg_ready,
     input  wire         table_we,
     input  wire [8:0]   table_address,
     input  wire [7:0]   table_data,
@@ -57,6 +58,8 @@ module core_top #(
     wire [10:0] ingest_row;
     wire [63:0] ingest_pixel;
     wire        header_event;
+    wire [31:0] header_time;
+    wire [31:0] time_now;
     wire [15:0] header_frame;
     wire [10:0] header_row;
     wire        header_frame_start;
@@ -72,11 +75,14 @@ module core_top #(
         .fifo_data          (fifo_data),
         .fifo_read          (fifo_read),
         .hold               (ingest_hold),
+        .config_ready       (cfg_ready),
+        .now                (time_now),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
         .ingest_pixel       (ingest_pixel),
         .header_event       (header_event),
+        .header_time        (header_time),
         .header_frame       (header_frame),
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
@@ -110,6 +116,7 @@ module core_top #(
         .cfg_line_period    (cfg_line_period),
         .cfg_launch_lines   (cfg_launch_lines),
         .header_event       (header_event),
+        .header_time        (header_time),
         .header_frame       (header_frame),
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
@@ -118,6 +125,7 @@ module core_top #(
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event),
         .link_fault         (link_fault),
+        .time_now           (time_now),
         .ingest_hold        (ingest_hold),
         .ingest_enable      (ingest_enable),
         .step_start         (step_start),

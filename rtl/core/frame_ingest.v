@@ -11,6 +11,8 @@ module frame_ingest (
     output wire        fifo_read,
 
     input  wire        hold,              // previous row's step not started yet
+    input  wire        config_ready,      // configuration loaded since reset
+    input  wire [31:0] now,
 
     // STORE WRITES
     output reg         ingest_valid,
@@ -20,6 +22,7 @@ module frame_ingest (
 
     // PACKET EVENTS
     output reg         header_event,
+    output reg  [31:0] header_time,       // arrival, as the sequencer's time
     output reg  [15:0] header_frame,
     output reg  [10:0] header_row,
     output reg         header_frame_start,
@@ -38,6 +41,7 @@ module frame_ingest (
     // into this one before any decoding.
     reg        entry_valid;
     reg [65:0] entry;
+    reg [31:0] entry_time;
 
     wire [1:0] kind = entry[65:64];
 
@@ -47,8 +51,10 @@ module frame_ingest (
     reg [11:0] received;
 
     // Pixels wait while the step of the row before has not started, because
-    // their delay slot is the one that step reads. Other entries never wait.
-    wire take = entry_valid && !(hold && kind == KIND_PIXEL);
+    // their delay slot is the one that step reads. A header waits only after
+    // a reset, until the committed configuration is loaded, and keeps its
+    // arrival time so that the frame's slot grid does not move.
+    wire take = entry_valid && !(hold && kind == KIND_PIXEL) && !(!config_ready && kind == KIND_HEADER);
     assign fifo_read = fifo_valid && (!entry_valid || take);
 
     always @(posedge clk) begin
@@ -58,8 +64,10 @@ module frame_ingest (
             entry_valid <= 1'b1;
         else if (take)
             entry_valid <= 1'b0;
-        if (fifo_read)
-            entry <= fifo_data;
+        if (fifo_read) begin
+            entry      <= fifo_data;
+            entry_time <= now + 32'd2;
+        end
     end
 
     always @(posedge clk) begin
@@ -77,6 +85,7 @@ module frame_ingest (
             case (kind)
                 KIND_HEADER: begin
                     header_event       <= 1'b1;
+                    header_time        <= entry_time;
                     header_frame       <= entry[15:0];
                     header_row         <= entry[26:16];
                     header_frame_start <= entry[27];

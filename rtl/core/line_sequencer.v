@@ -15,6 +15,7 @@ module line_sequencer #(
 
     // PACKET EVENTS
     input  wire        header_event,
+    input  wire [31:0] header_time,
     input  wire [15:0] header_frame,
     input  wire [10:0] header_row,
     input  wire        header_frame_start,
@@ -23,6 +24,7 @@ module line_sequencer #(
     input  wire        row_end_good,
     input  wire        link_error_event,
     input  wire        link_fault,        // rx clock lost or pixel FIFO in reset
+    output wire [31:0] time_now,
     output wire        ingest_hold,
     output wire        ingest_enable,     // pixels of an accepted row in a good frame
 
@@ -74,6 +76,8 @@ module line_sequencer #(
             now <= now + 32'd1;
     end
 
+    assign time_now = now;
+
     reg [19:0] launch_delay;
     always @(posedge clk)
         launch_delay <= cfg_launch_lines * cfg_line_period;
@@ -98,9 +102,9 @@ module line_sequencer #(
     reg [4:0]  queue_head;
     reg [4:0]  queue_tail;
     wire       queue_empty = queue_head == queue_tail;
-    wire [31:0] head_wait = queue_due[queue_head[3:0]] - now;
-    wire       launch_due = !queue_empty && (head_wait == 32'd0 || head_wait[31]);
     wire [3:0]  head_index = queue_head[3:0];
+    wire [31:0] head_wait = queue_due[head_index] - now;
+    wire       launch_due = !queue_empty && (head_wait == 32'd0 || head_wait[31]);
 
     // A launch due within CUT_GUARD cycles of a new frame start still goes out,
     // so that at the minimum blanking the last row never races the cut.
@@ -132,7 +136,7 @@ module line_sequencer #(
     // A wrong header is not taken as a row start, so the row goes overdue and
     // fails at its predicted start plus the margin. Acting at the header itself
     // would race the launch that falls on the same slot boundary.
-    wire input_error =                        (row_end_event && !row_end_good && row_in_frame) ||
+    wire input_error = (row_end_event && !row_end_good && row_in_frame) ||
                        link_error_event || fault_rise || row_overdue;
 
     // ROW STEP BOOKKEEPING
@@ -165,6 +169,8 @@ module line_sequencer #(
     wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
                    (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
 
+    // steps are counted and started only in a running, error-free frame
+    wire steps_enabled = !new_frame && !frame_error && !(input_error && frame_active);
 
     // FINISHED ROWS PER LINE-BUFFER BANK
     reg        bank_valid [0:1];
@@ -285,7 +291,7 @@ module line_sequencer #(
                 error_apply_done <= 1'b0;
                 frame_number <= header_frame;
                 expected_row <= 11'd1;
-                last_start   <= now;
+                last_start   <= header_time;
                 row_in_frame <= 1'b1;
                 current_row  <= 11'd0;
                 step_next    <= 12'd0;
@@ -297,25 +303,25 @@ module line_sequencer #(
                 if (keep_head) begin
                     queue_old[head_index] <= 1'b1;
                     queue_bad[head_index] <= frame_error;
-                    queue_row[queue_head[3:0] + 4'd1]   <= 11'd0;
-                    queue_due[queue_head[3:0] + 4'd1]   <= now + {12'd0, launch_delay};
-                    queue_frame[queue_head[3:0] + 4'd1] <= header_frame;
-                    queue_old[queue_head[3:0] + 4'd1]   <= 1'b0;
+                    queue_row[head_index + 4'd1]   <= 11'd0;
+                    queue_due[head_index + 4'd1]   <= header_time + {12'd0, launch_delay};
+                    queue_frame[head_index + 4'd1] <= header_frame;
+                    queue_old[head_index + 4'd1]   <= 1'b0;
                     queue_tail <= queue_head + 5'd2;
                 end else begin
                     queue_row[head_index]   <= 11'd0;
-                    queue_due[head_index]   <= now + {12'd0, launch_delay};
+                    queue_due[head_index]   <= header_time + {12'd0, launch_delay};
                     queue_frame[head_index] <= header_frame;
                     queue_old[head_index]   <= 1'b0;
                     queue_tail <= queue_head + 5'd1;
                 end
             end else if (header_inline) begin
                 queue_row[queue_tail[3:0]]   <= header_row;
-                queue_due[queue_tail[3:0]]   <= now + {12'd0, frame_delay};
+                queue_due[queue_tail[3:0]]   <= header_time + {12'd0, frame_delay};
                 queue_frame[queue_tail[3:0]] <= frame_number;
                 queue_old[queue_tail[3:0]]   <= 1'b0;
                 queue_tail   <= queue_tail + 5'd1;
-                last_start   <= now;
+                last_start   <= header_time;
                 expected_row <= expected_row + 11'd1;
                 row_in_frame <= 1'b1;
                 current_row  <= header_row;
@@ -339,7 +345,7 @@ module line_sequencer #(
             end
 
             // ROW STEPS
-            if (!new_frame && !frame_error && !(input_error && frame_active)) begin
+            if (steps_enabled) begin
                 steps_owed     <= steps_owed + {3'd0, row_step_added} + {3'd0, tail_step_added}
                                   - {3'd0, step_go};
                 row_steps_owed <= row_steps_owed + {3'd0, row_step_added}
@@ -355,7 +361,7 @@ module line_sequencer #(
                 end
             end
 
-            if (step_go && !new_frame && !frame_error && !(input_error && frame_active)) begin
+            if (step_go && steps_enabled) begin
                 step_start         <= 1'b1;
                 step_check_row     <= check_row_signed[10:0];
                 step_check_active  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
@@ -407,7 +413,7 @@ module line_sequencer #(
                 if (!handshake_busy || launch_blocked) begin
                     launch_req     <= 1'b1;
                     handshake_busy <= 1'b1;
-                    launch_row     <= queue_row[queue_head[3:0]];
+                    launch_row     <= queue_row[head_index];
                     launch_frame   <= queue_frame[head_index];
                     launch_valid   <= head_good;
                 end

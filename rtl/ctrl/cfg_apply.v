@@ -40,7 +40,8 @@ module cfg_apply #(
     output reg  [15:0]  cfg_line_period,
     output reg  [3:0]   cfg_launch_lines,
     output reg  [25:0]  cfg_threshold,
-    output reg  [391:0] cfg_position_weights
+    output reg  [391:0] cfg_position_weights,
+    output wire         cfg_ready             // scalars loaded since reset
 );
 
     localparam [31:0] LAUNCH_DEFAULT = REACH + 5;
@@ -68,6 +69,7 @@ module cfg_apply #(
     reg [5:0] quiet;                      // wait after reset before a new request
     reg [2:0] complete_wait;
     reg       loaded;                     // a full apply has finished since reset
+    reg [2:0] ready_delay;
     reg       from_staging;
     reg [9:0] read_index;
     reg       read_valid;
@@ -77,12 +79,15 @@ module cfg_apply #(
 
     wire [9:0] next_index = read_index + 10'd1;
 
+    assign cfg_ready = ready_delay[2];
+
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             state                    <= STATE_IDLE;
             quiet                    <= 6'd12;
             complete_wait            <= 3'd0;
             loaded                   <= 1'b0;
+            ready_delay              <= 3'd0;
             from_staging             <= 1'b0;
             read_index               <= 10'd0;
             read_valid               <= 1'b0;
@@ -123,6 +128,10 @@ module cfg_apply #(
             if (read_valid && read_weight)
                 weight_collect <= {table_read_data, weight_collect[391:8]};
 
+            // The sequencer's launch delay is a registered product of two
+            // scalars, so ready follows the load by two more cycles.
+            ready_delay[2:1] <= ready_delay[1:0];
+
             case (state)
                 STATE_IDLE: begin
                     if ((apply_busy || apply_request) && quiet == 6'd0 && !grant_sync) begin
@@ -136,6 +145,15 @@ module cfg_apply #(
                         state <= STATE_DECIDE;
                 end
                 STATE_DECIDE: begin
+                    // The scalars go first, because a frame start held since
+                    // a core reset is judged against them. The grant keeps
+                    // the shadow still, and no row step runs during an apply.
+                    cfg_width          <= committed_width;
+                    cfg_height         <= committed_height;
+                    cfg_line_period    <= committed_line_period;
+                    cfg_launch_lines   <= committed_launch_lines;
+                    cfg_threshold      <= committed_threshold;
+                    ready_delay[0]     <= 1'b1;
                     from_staging       <= apply_new;
                     read_index         <= 10'd0;
                     table_read_address <= {1'b0, !apply_new, 9'd0};
@@ -152,11 +170,6 @@ module cfg_apply #(
                 end
                 STATE_DRAIN: begin
                     if (!read_valid && !table_we) begin
-                        cfg_width            <= committed_width;
-                        cfg_height           <= committed_height;
-                        cfg_line_period      <= committed_line_period;
-                        cfg_launch_lines     <= committed_launch_lines;
-                        cfg_threshold        <= committed_threshold;
                         cfg_position_weights <= weight_collect;
                         loaded               <= 1'b1;
                         state                <= STATE_COMPLETE;

@@ -124,6 +124,7 @@ module mansard_top #(
     wire [3:0]   cfg_launch_lines;
     wire [25:0]  cfg_threshold;
     wire [391:0] cfg_position_weights;
+    wire         cfg_ready;
 
     cfg_apply #(
         .REACH (REACH)
@@ -152,7 +153,8 @@ module mansard_top #(
         .cfg_line_period          (cfg_line_period),
         .cfg_launch_lines         (cfg_launch_lines),
         .cfg_threshold            (cfg_threshold),
-        .cfg_position_weights     (cfg_position_weights)
+        .cfg_position_weights     (cfg_position_weights),
+        .cfg_ready                (cfg_ready)
     );
 
     // CORE
@@ -181,6 +183,7 @@ module mansard_top #(
         .cfg_launch_lines     (cfg_launch_lines),
         .cfg_threshold        (cfg_threshold),
         .cfg_position_weights (cfg_position_weights),
+        .cfg_ready            (cfg_ready),
         .table_we             (table_we),
         .table_address        (table_address),
         .table_data           (table_data),

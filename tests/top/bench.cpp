@@ -352,7 +352,19 @@ void Bench::rx_edge() {
 
 // Line starts fall on whole words, so a line period of a fractional word count
 // alternates between its two neighbours.
-int64_t Bench::line_offset(int64_t line) const { return int64_t(std::llround(double(line) * words_per_line_)); }
+int64_t Bench::line_offset(int64_t line) const {
+  return int64_t(std::llround(double(line) * words_per_line_)) + (line >= delay_line_ ? delay_words_ : 0);
+}
+
+void Bench::delay_lines_from(int64_t line, int64_t words) {
+  if (grid_word_ < 0 || line < next_line_ || grid_word_ + line_offset(line) <= soc_base_ + int64_t(soc_words_.size()) ||
+      delay_line_ != INT64_MAX || words < 0)
+    throw Abort{format("line %lld cannot be moved any more", (long long)line)};
+  delay_line_ = line;
+  delay_words_ = words;
+}
+
+int64_t Bench::rx_word_ps() const { return picoseconds(8 * rx_half_ps(now_)); }
 
 uint32_t Bench::soc_word(int64_t index) {
   if (index < soc_base_) return kTrainingWord;

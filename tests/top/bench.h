@@ -209,6 +209,13 @@ class Bench {
   FramePlan& frame(size_t index) { return frames_[index]; }
   size_t frame_count() const { return frames_.size(); }
   void inject_packet_now(const std::vector<uint32_t>& words);
+  // Moves line `line` and every later line `words` rx words later, as a SoC
+  // that starts its frame a little late. The line must not be generated yet.
+  void delay_lines_from(int64_t line, int64_t words);
+  int64_t rx_word_ps() const;
+  // Every bench clock derived from the oscillator repeats its phase after
+  // this period (5 oscillator cycles, 200 ns at the nominal rate).
+  double clock_phase_period_ps() const { return 10 * clk25_.half_ps; }
   int64_t injected_start() const { return injected_start_; }
 
   // TRANSMIT RECEIVER
@@ -277,6 +284,8 @@ class Bench {
   int64_t stamp_line_ = 0;            // next line whose start time is recorded
   std::vector<int64_t> line_times_;
   int64_t injected_word_ = -1;
+  int64_t delay_line_ = INT64_MAX;
+  int64_t delay_words_ = 0;
   int64_t injected_start_ = -1;
 
   std::deque<FramePlan> frames_;

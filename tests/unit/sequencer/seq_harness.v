@@ -85,6 +85,8 @@ module seq_harness #(
 
     // INGEST
     wire        fifo_header;
+    wire [31:0] fifo_time;
+    wire [31:0] time_now;
     wire [15:0] fifo_frame;
     wire [10:0] fifo_row;
     wire        fifo_frame_start;
@@ -100,11 +102,14 @@ module seq_harness #(
         .fifo_data          (fifo_data),
         .fifo_read          (fifo_read),
         .hold               (ingest_hold),
+        .config_ready       (1'b1),
+        .now                (time_now),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
         .ingest_pixel       (ingest_pixel),
         .header_event       (fifo_header),
+        .header_time        (fifo_time),
         .header_frame       (fifo_frame),
         .header_row         (fifo_row),
         .header_frame_start (fifo_frame_start),
@@ -135,6 +140,7 @@ module seq_harness #(
         .cfg_line_period    (cfg_line_period),
         .cfg_launch_lines   (cfg_launch_lines),
         .header_event       (seen_header),
+        .header_time        (direct ? time_now : fifo_time),
         .header_frame       (seen_frame),
         .header_row         (seen_row),
         .header_frame_start (seen_frame_start),
@@ -143,6 +149,7 @@ module seq_harness #(
         .row_end_good       (seen_row_good),
         .link_error_event   (seen_link_error),
         .link_fault         (link_fault),
+        .time_now           (time_now),
         .ingest_hold        (ingest_hold),
         .ingest_enable      (ingest_enable),
         .step_start         (step_start),

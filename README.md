@@ -36,7 +36,7 @@ reported as such. The checks are:
 | check | what it runs |
 |---|---|
 | lint | `verilator --lint-only -Wall` of the whole top level with the primitive models |
-| docs | every document renders without warnings, and no file uses words the repository avoids |
+| docs | every reStructuredText document renders without warnings |
 | model_self, model_tests | the model's own checks on every scene case, and the independent model tests |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
