@@ -12,7 +12,7 @@ SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 
 .PHONY: test lint model model-test top-sim synth pack audit faults \
-        ooc pnr release full-frame coverage bitstream clean FORCE
+        ooc pnr release full-frame coverage fourstate bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -79,17 +79,23 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 # RELEASE RUNS
-release: lint audit
-	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
-	python3 scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
-	python3 scripts/audit_constraints.py --nextpnr-log $(BUILD)/pnr/seed$(SEED)/nextpnr.log --require-routed
-	$(MAKE) bitstream full-frame coverage
+# One run of everything a release needs, from an empty build folder. Its
+# stage table and logs are in $(BUILD)/release.
+release:
+	scripts/release.sh $(BUILD)
 
 full-frame: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh --full
 
 coverage: model
 	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4
+
+# FOUR-STATE RUN
+fourstate:
+	mkdir -p $(BUILD)/fourstate
+	iverilog -g2005 -o $(BUILD)/fourstate/tb.vvp tests/fourstate/tb_fourstate.v $(filter-out %_tb.v,$(SIM_MODELS)) $(RTL)
+	set -o pipefail; vvp -n $(BUILD)/fourstate/tb.vvp | tee $(BUILD)/fourstate/run.log
+	grep -qx PASS $(BUILD)/fourstate/run.log
 
 clean:
 	rm -rf $(BUILD)/*
