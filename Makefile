@@ -12,7 +12,7 @@ SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 
 .PHONY: test lint model model-test top-sim synth pack audit faults \
-        ooc pnr release full-frame coverage bitstream clean FORCE
+        ooc pnr release full-frame full-frames coverage bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -83,10 +83,14 @@ release: lint audit
 	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
 	python3 scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
 	python3 scripts/audit_constraints.py --nextpnr-log $(BUILD)/pnr/seed$(SEED)/nextpnr.log --require-routed
-	$(MAKE) bitstream full-frame coverage
+	$(MAKE) bitstream full-frames coverage
 
 full-frame: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh --full
+
+# Three 1280x720 frames with a commit in the first, offsets and link rates.
+full-frames: model
+	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
 
 coverage: model
 	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4

@@ -92,7 +92,7 @@ struct Options {
   uint64_t seed = 1;
   bool random_init = false;   // registers without an initial value start random instead of zero
   bool verbose = false;       // prints every output packet
-  std::string plant;          // a wrong expectation that the checks must catch (word, stats, offset)
+  std::string plant;          // a wrong expectation that the checks must catch (word, stats, offset, rate)
   std::string coverage_file;  // line coverage written here when the model is built with it
   bool probes = true;         // false for a netlist, which has no reset probes
 
@@ -214,6 +214,21 @@ class Bench {
   // TRANSMIT RECEIVER
   const OutputPacket* find_packet(uint16_t frame, int row) const;
 
+  // LINK TALLIES
+  // Words of the packets that the SoC source put on the receive link and of
+  // the packets that the transmit receiver collected, by frame number. An
+  // injected packet is not counted.
+  struct LinkTally {
+    int64_t packets = 0;
+    int64_t words = 0;          // every packet word on the wire: sync, header, payload, CRC
+    int64_t payload_words = 0;  // pixel words only: two a pixel in, one a pixel out
+    int64_t pixels = 0;         // pixels of whole packets (rx) or of whole packets with a good CRC (tx)
+    int64_t first_start = -1;   // time of the first packet start
+    int64_t last_start = -1;    // time of the last packet start
+  };
+  const std::map<uint16_t, LinkTally>& rx_tally() const { return rx_tally_; }
+  const std::map<uint16_t, LinkTally>& tx_tally() const { return tx_tally_; }
+
   // CHECKS
   void check_frame_stats(size_t frame_index);
   void check_counters(const std::map<int, uint32_t>& expected);
@@ -243,6 +258,8 @@ class Bench {
   void soc_generate(int64_t until_word);
   double rx_half_ps(int64_t time) const;
   int64_t line_offset(int64_t line) const;
+  void tally_rx_word(int64_t word);
+  void tally_tx_packet(const OutputPacket& packet);
 
   Options options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -311,6 +328,17 @@ class Bench {
   int64_t spi_idle_from_ = 0;
   mansard::Config staged_;
   uint32_t snapshots_seen_ = 0;
+
+  // link tallies
+  struct RxLaunch {
+    int64_t word;     // SoC word index of the first sync word
+    int words;        // packet length in words
+    int pixels;
+    LinkTally* tally;
+  };
+  std::deque<RxLaunch> rx_launches_;
+  std::map<uint16_t, LinkTally> rx_tally_;
+  std::map<uint16_t, LinkTally> tx_tally_;
 };
 
 // Model rows for one frame plan, as the transmitter must send them.

@@ -63,8 +63,9 @@ if [ ${#names[@]} -eq 0 ]; then
 fi
 
 # PLANTED EXPECTATIONS
-# Each run checks top_smoke against a deliberately wrong expectation. The bench
-# must fail with the error that belongs to the plant, and only with that one.
+# Each run checks a short scenario against a deliberately wrong expectation.
+# The bench must fail with the error that belongs to the plant, and only with
+# that one.
 if [ $planted -eq 1 ]; then
     logs=$build/logs
     mkdir -p "$logs"
@@ -74,12 +75,15 @@ if [ $planted -eq 1 ]; then
         [word]="row 0 x 0: |rows differ from the model"
         [stats]="statistics: frame|reads [0-9]+, expected"
         [offset]="output offset|from the median offset"
+        [rate]="(input link|output link|pixel rate in|pixel rate out) .* expected"
     )
-    for plant in word stats offset; do
+    declare -A scenario=([word]=top_smoke [stats]=top_smoke [offset]=top_smoke [rate]=top_frames_short)
+    for plant in word stats offset rate; do
         log=$logs/planted_$plant.log
-        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" top_smoke >"$log" 2>&1
+        name=${scenario[$plant]}
+        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "$name" >"$log" 2>&1
         errors=$(grep "^  error" "$log")
-        if grep -q "^FAIL top_smoke " "$log" && [ -n "$errors" ] &&
+        if grep -q "^FAIL $name " "$log" && [ -n "$errors" ] &&
            ! grep -v -E "${allowed[$plant]}" <<<"$errors" | grep -q .; then
             echo "PASS planted $plant: the bench reports it"
             passed=$((passed + 1))
@@ -95,14 +99,18 @@ fi
 
 # RUNS
 # Each scenario runs in its own process. A crash, a time-out or a missing
-# PASS line is a failure.
+# PASS line is a failure. A full-size scenario (marked so by the bench's
+# --list) may run for hours, a short one for 15 minutes.
 logs=$build/logs
 mkdir -p "$logs"
-limit=900
-[ $full -eq 1 ] && limit=14400
+mapfile -t full_size < <("$bench" --list | sed -n 's/ (full size)$//p')
 
 run_one() {
     local name=$1
+    local limit=900 long
+    for long in "${full_size[@]}"; do
+        [ "$name" = "$long" ] && limit=14400
+    done
     timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name" >"$logs/$name.log" 2>&1
     echo "exit $?" >>"$logs/$name.log"
 }
