@@ -56,8 +56,9 @@ Other targets:
 |---|---|
 | `make synth` | yosys synth_ecp5 of `mansard_top`, with the utilisation |
 | `make pnr SEED=n` | nextpnr-ecp5 on the real pins, seed n, with no relaxing option |
-| `make release` | lint, synthesis, audit, four seeds side by side, the timing summary, the bitstream and the full-frame simulation |
+| `make release` | lint, synthesis, audit, four seeds side by side, the timing summary, the bitstream, the three-frame full-size simulation and coverage |
 | `make full-frame` | one 1280x720 frame through the top-level testbench |
+| `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
 | `make ooc` | out-of-context timing of the weighted medians at 120 MHz |
 | `make model` | the model library and its tools |
 

@@ -52,6 +52,10 @@ time of the first sync bit.
   the core, two tx_sclk cycles for the launch crossing and the framer's word
   phase, and 1 ns for rounding. It must stay below the specification's limit of
   16 line times.
+- top_full_frames and top_frames_short also print the minimum and maximum
+  output offset of each frame and over all rows, in us and in line times,
+  beside the 16-line limit, and the rates of both links per frame period
+  (see Link rates below).
 - After every frame that publishes statistics, the snapshot sequence rises by
   one and the frame number, occluded, invalid and row counts equal the model's.
   A frame cut by a reset must not publish.
@@ -65,11 +69,11 @@ registers at random instead.
 
 ## Scenarios
 
-Frames are 64 x 24 (`occluded_region_short`) or 96 x 32 for the smoke test
-(`moving_objects_short`), with a line period of 400 core cycles and 16 blank
-lines. The period lets a clock loss, detected within 2 us, fall inside one slot
-with 0.1 line time to spare on both sides. Errors and resets are placed in the
-middle frame of three.
+Short frames are 64 x 24 (`occluded_region_short`) or 96 x 32 for the smoke
+test and top_frames_short (`moving_objects_short`), with a line period of 400
+core cycles and 16 blank lines. The period lets a clock loss, detected within
+2 us, fall inside one slot with 0.1 line time to spare on both sides. Errors and
+resets are placed in the middle frame of three.
 
 | scenario | event | expected |
 |---|---|---|
@@ -88,21 +92,45 @@ middle frame of three.
 | top_core_reset_uncommitted | core reset with an uncommitted change staged | next frame uses the last commit |
 | top_drift | lane skews up to 3.1 ns, SoC clock swinging 250 ppm | four good frames |
 | top_full | one 1280 x 720 frame at a line period of 2000 | every row as the model |
+| top_frames_short | three frames, threshold, 3 position weights and 4 range entries staged and committed in the first | frames 2 and 3 on the new setting, each part of the change seen in the output, committed copies read back, counters, offsets and rates within 0.1% of the nominal figures |
+| top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
 
 Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
+
+top_full and top_full_frames are full size: they are left out of the default
+list and run with a time limit of 4 hours instead of 15 minutes.
+
+### Link rates
+
+The bench counts the words of every packet it puts on the receive wire, as
+each word's first bit leaves, and of every packet the transmit receiver
+collects, by frame number. The rates are payload only (no sync, header or CRC
+words): 64 bits a pixel in, 32 bits a pixel out, and the pixels of whole
+packets. Each is divided by the frame period measured on the SoC's line grid,
+from row 0 of the frame to row 0 of the next (750 line times, 16.667 ms at
+full size), so it is an average over one frame period with the blanking, and
+again over the whole run. top_full_frames fails when a figure is off the
+stated one by more than half a unit of its last digit (3.54 +- 0.005 Gb/s,
+1.77 +- 0.005 Gb/s, 55.3 +- 0.05 Mpix/s), top_frames_short when it is off the
+nominal figure of its geometry by more than 0.1%.
 
 ## Running
 
 ```
 tests/top/run_scenarios.sh                   # the short scenarios, two at a time
 tests/top/run_scenarios.sh top_smoke         # named scenarios
-tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time
+tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time (make full-frame)
+tests/top/run_scenarios.sh top_full_frames   # three full frames, offsets and rates (make full-frames)
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 NETLIST=netlist.v NETLIST_MODELS="cells.v" tests/top/run_scenarios.sh top_smoke
 ```
+
+`--planted` runs top_smoke with a wrong model word, wrong statistics and a
+wrong offset, and top_frames_short with expected rates 10% too high (bench
+option `--plant rate`).
 
 The last line of the script is `N passed, N failed`, and it exits nonzero if
 any run failed. The bench builds into `$BUILD/top` (default `build/top`).
