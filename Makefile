@@ -12,7 +12,7 @@ SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 
 .PHONY: test lint model model-test top-sim synth pack audit faults \
-        ooc pnr release full-frame coverage fourstate bitstream clean FORCE
+        ooc pnr release full-frame full-frames coverage fourstate bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -86,6 +86,14 @@ release:
 
 full-frame: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh --full
+
+# Three 1280x720 frames with a commit in the first, offsets and link rates.
+full-frames: model
+	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
+
+# Three 1280x720 frames with a commit in the first, offsets and link rates.
+full-frames: model
+	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
 
 coverage: model
 	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4
