@@ -91,10 +91,6 @@ full-frame: model
 full-frames: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
 
-# Three 1280x720 frames with a commit in the first, offsets and link rates.
-full-frames: model
-	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
-
 coverage: model
 	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4
 
