@@ -59,7 +59,6 @@ module core_top #(
     wire [63:0] ingest_pixel;
     wire        header_event;
     wire [31:0] header_time;
-    wire [31:0] time_now;
     wire [15:0] header_frame;
     wire [10:0] header_row;
     wire        header_frame_start;
@@ -76,7 +75,6 @@ module core_top #(
         .fifo_read          (fifo_read),
         .hold               (ingest_hold),
         .config_ready       (cfg_ready),
-        .now                (time_now),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
@@ -125,7 +123,6 @@ module core_top #(
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event),
         .link_fault         (link_fault),
-        .time_now           (time_now),
         .ingest_hold        (ingest_hold),
         .ingest_enable      (ingest_enable),
         .step_start         (step_start),

@@ -12,7 +12,6 @@ module frame_ingest (
 
     input  wire        hold,              // previous row's step not started yet
     input  wire        config_ready,      // configuration loaded since reset
-    input  wire [31:0] now,
 
     // STORE WRITES
     output reg         ingest_valid,
@@ -35,6 +34,18 @@ module frame_ingest (
     localparam [1:0] KIND_PIXEL  = 2'b00;
     localparam [1:0] KIND_HEADER = 2'b01;
     localparam [1:0] KIND_END    = 2'b10;
+
+    // TIME
+    // A copy of the sequencer's time, counted here so that the time does not
+    // have to travel from the launch logic to the FIFO side of the core. Both
+    // counters leave the same reset and count every cycle, so they agree.
+    reg [31:0] now;
+    always @(posedge clk) begin
+        if (reset)
+            now <= 32'd0;
+        else
+            now <= now + 32'd1;
+    end
 
     // ENTRY REGISTER
     // The FIFO block RAM has no output register, so its data goes straight

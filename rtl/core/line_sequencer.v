@@ -24,7 +24,6 @@ module line_sequencer #(
     input  wire        row_end_good,
     input  wire        link_error_event,
     input  wire        link_fault,        // rx clock lost or pixel FIFO in reset
-    output wire [31:0] time_now,
     output wire        ingest_hold,
     output wire        ingest_enable,     // pixels of an accepted row in a good frame
 
@@ -76,7 +75,6 @@ module line_sequencer #(
             now <= now + 32'd1;
     end
 
-    assign time_now = now;
 
     reg [19:0] launch_delay;
     always @(posedge clk)
@@ -104,12 +102,19 @@ module line_sequencer #(
     wire       queue_empty = queue_head == queue_tail;
     wire [3:0]  head_index = queue_head[3:0];
     wire [31:0] head_wait = queue_due[head_index] - now;
-    wire       launch_due = !queue_empty && (head_wait == 32'd0 || head_wait[31]);
 
     // A launch due within CUT_GUARD cycles of a new frame start still goes out,
     // so that at the minimum blanking the last row never races the cut.
     localparam [31:0] CUT_GUARD = 32'd64;
-    wire       keep_head = !queue_empty && (head_wait[31] || head_wait <= CUT_GUARD);
+
+    // The head entry is read and compared one cycle ahead, so that a launch
+    // starts from registers. Both flags are cleared by a launch, because the
+    // next head is read only after the head has moved, and queued launches
+    // are at least a line period apart.
+    reg        launch_due;                // the head is due in this cycle
+    reg        keep_head;                 // the head is due within CUT_GUARD cycles
+    wire       due_ahead  = !queue_empty && (head_wait[31] || head_wait <= 32'd1);
+    wire       keep_ahead = !queue_empty && (head_wait[31] || head_wait <= CUT_GUARD + 32'd1);
 
     // FRAME STATE
     reg        frame_open;
@@ -181,11 +186,39 @@ module line_sequencer #(
     reg        frame_generation;
     reg        bank_generation [0:1];
     wire       head_bank = queue_row[head_index][0];
-    wire       head_ready = bank_valid[head_bank] && bank_row[head_bank] == queue_row[head_index] &&
-                            (queue_old[head_index] || bank_generation[head_bank] == frame_generation);
+
+    // HEAD ENTRY, ONE CYCLE AHEAD
+    // A frame start in the cycle before the launch marks the head as kept, so
+    // its marks are taken here as well. A row finished in that same cycle
+    // leaves invalid, one cycle earlier than its launch would allow.
+    wire       head_marked = new_frame && keep_head;
+    reg        head_ready;
+    reg        head_old;
+    reg        head_bad;
+    reg        head_last;
+    reg [10:0] head_row;
+    reg [15:0] head_frame;
+    reg [10:0] head_occluded;
+    reg [10:0] head_empty;
+    reg [10:0] head_width;
+
+    always @(posedge clk) begin
+        head_ready    <= bank_valid[head_bank] && bank_row[head_bank] == queue_row[head_index] &&
+                         (queue_old[head_index] || head_marked ||
+                          bank_generation[head_bank] == frame_generation);
+        head_old      <= queue_old[head_index] || head_marked;
+        head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
+        head_last     <= queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index] || head_marked;
+        head_row      <= queue_row[head_index];
+        head_frame    <= queue_frame[head_index];
+        head_occluded <= bank_occluded[head_bank];
+        head_empty    <= bank_empty[head_bank];
+        head_width    <= frame_width;
+    end
+
     reg        handshake_busy;
     wire       head_sent = !handshake_busy || launch_blocked;
-    wire       head_good = head_ready && (queue_old[head_index] ? !queue_bad[head_index] : !frame_error);
+    wire       head_good = head_ready && (head_old ? !head_bad : !frame_error);
 
     // FRAME COUNTERS
     reg [31:0] count_occluded;
@@ -194,10 +227,10 @@ module line_sequencer #(
     reg [15:0] count_dropped;
     reg        count_blocked;             // a launch of this frame met a transmitter reset
     wire [31:0] occluded_sum = count_occluded +
-                               (head_sent && head_good ? {21'd0, bank_occluded[head_bank]} : 32'd0);
+                               (head_sent && head_good ? {21'd0, head_occluded} : 32'd0);
     wire [31:0] invalid_sum  = count_invalid +
                                (!head_sent ? 32'd0 :
-                                head_good  ? {21'd0, bank_empty[head_bank]} : {21'd0, frame_width});
+                                head_good  ? {21'd0, head_empty} : {21'd0, head_width});
     wire [15:0] rows_sum     = count_rows + {15'd0, head_sent};
     wire [15:0] dropped_sum  = count_dropped + {15'd0, !head_sent};
 
@@ -235,6 +268,8 @@ module line_sequencer #(
             bank_valid[1]   <= 1'b0;
             frame_generation <= 1'b0;
             launch_req      <= 1'b0;
+            launch_due      <= 1'b0;
+            keep_head       <= 1'b0;
             launch_row      <= 11'd0;
             launch_frame    <= 16'd0;
             launch_valid    <= 1'b0;
@@ -405,7 +440,12 @@ module line_sequencer #(
             if (!launch_req && !launch_ack && handshake_busy)
                 handshake_busy <= 1'b0;
 
-            if (launch_due && !(new_frame && !keep_head)) begin
+            launch_due <= due_ahead && !launch_due;
+            keep_head  <= keep_ahead && !launch_due;
+
+            // A due launch implies keep_head, so a frame start never moves
+            // the entry that is launched in the same cycle.
+            if (launch_due) begin
                 queue_head <= queue_head + 5'd1;
                 // A transmitter in reset takes nothing, so the held request is
                 // replaced by the newest one and the row 0 after the reset is
@@ -413,20 +453,20 @@ module line_sequencer #(
                 if (!handshake_busy || launch_blocked) begin
                     launch_req     <= 1'b1;
                     handshake_busy <= 1'b1;
-                    launch_row     <= queue_row[head_index];
-                    launch_frame   <= queue_frame[head_index];
+                    launch_row     <= head_row;
+                    launch_frame   <= head_frame;
                     launch_valid   <= head_good;
                 end
                 // A row other than row 0 launched into a transmitter in reset is
                 // lost, because the transmitter restarts at the next row 0. A held
                 // row 0 leaves after the reset unless a later row replaces it.
-                if (launch_blocked && queue_row[head_index] != 11'd0)
+                if (launch_blocked && head_row != 11'd0)
                     count_blocked <= 1'b1;
-                if (queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index]) begin
+                if (head_last) begin
                     // a frame cut by a transmitter reset publishes nothing
                     stat_event    <= !(count_blocked || launch_blocked);
                     count_blocked <= 1'b0;
-                    stat_frame    <= queue_frame[head_index];
+                    stat_frame    <= head_frame;
                     stat_occluded <= occluded_sum;
                     stat_invalid  <= invalid_sum;
                     stat_rows     <= rows_sum;

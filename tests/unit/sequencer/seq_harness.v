@@ -86,7 +86,14 @@ module seq_harness #(
     // INGEST
     wire        fifo_header;
     wire [31:0] fifo_time;
-    wire [31:0] time_now;
+    reg  [31:0] time_now;                 // the sequencer's time, for direct events
+
+    always @(posedge clk) begin
+        if (reset)
+            time_now <= 32'd0;
+        else
+            time_now <= time_now + 32'd1;
+    end
     wire [15:0] fifo_frame;
     wire [10:0] fifo_row;
     wire        fifo_frame_start;
@@ -103,7 +110,6 @@ module seq_harness #(
         .fifo_read          (fifo_read),
         .hold               (ingest_hold),
         .config_ready       (1'b1),
-        .now                (time_now),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
@@ -149,7 +155,6 @@ module seq_harness #(
         .row_end_good       (seen_row_good),
         .link_error_event   (seen_link_error),
         .link_fault         (link_fault),
-        .time_now           (time_now),
         .ingest_hold        (ingest_hold),
         .ingest_enable      (ingest_enable),
         .step_start         (step_start),
