@@ -8,7 +8,8 @@ came from a second reading and are fixed in ``doc/specification.rst``.
 
 The last column names the test or run that covers each row and its result on
 the current tree. Later changes to the architecture get the same review and
-add rows here. DR-14 came from the sequencer's unit tests.
+add rows here. DR-14 came from the sequencer's unit tests. DR-15 and DR-16 came
+from register accesses made in the first cycle after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,22 @@ add rows here. DR-14 came from the sequencer's unit tests.
        marks ready rows by parity, so a larger DL would need more than two
        marks.
      - unit_sequencer_long_launch (known miss, stays in to show the limit)
+   * - DR-15
+     - RESET_N ends and the host lets CS_N fall in the first reg_clk cycle
+       after it. The SPI slave left reset two reg_clk edges after the register
+       domain and then took CS_N as sampled one edge after the reset ended,
+       already low, so it ignored the access as one open across the reset.
+     - low
+     - The slave leaves reset one edge after the register domain, and two
+       edges after a PLL_CORE relock as before. Its first look at CS_N is then
+       the sample of the edge that ended the register reset.
+     - top_reset_pin (pass)
+   * - DR-16
+     - A counter read reaches its domain in the domain's first cycle after a
+       reset. The register block saw the domain running only from a flop that
+       the domain sets on its first edge after the reset, one cycle late, so
+       the read was refused with DOMAIN_IN_RESET.
+     - low
+     - The status synchronizer takes the domain reset itself, the output flop
+       of its reset synchronizer, which falls on the edge that ends the reset.
+     - top_pll_tx_unlock, unit_ctrl (pass)

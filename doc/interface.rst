@@ -307,9 +307,12 @@ After a reset or an unlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slave frames a transaction only after it has sampled CS_N high. Its pin
-synchronizers keep sampling through a register reset, so a transaction whose
-CS_N falls one reg_clk period or more after the register domain leaves reset is
-served normally. A transaction already open when the reset ends is ignored.
+synchronizers keep sampling through a register reset, and the slave leaves
+reset one reg_clk cycle after the register domain, when the CS_N sample of the
+edge that ended the register reset has passed the synchronizer. A transaction
+whose CS_N falls after the register domain leaves reset, from its first
+reg_clk cycle on, is therefore served normally. A transaction already open when
+the reset ends is ignored.
 
 A PLL_CORE unlock stops reg_clk. The unlock clears the transaction state (bit
 count, shift registers, command and address) at once, never the registers.

@@ -484,9 +484,45 @@ Placement in the testbench
 
 The rules above are exact when every detection, frame start and reset lies at
 least 0.1 line time (200 core cycles at the default P) from every slot start.
-The testbench places its errors so, with the detection window of a clock loss
-(2 us) inside that space. Closer than that, an event may land on either side of
-a launch. This window is not tested.
+The testbench places most of its errors so, with the detection window of a
+clock loss (2 us) inside that space.
+
+An input error detected closer than that to a slot start races the launch
+there. Let the detection lie within 0.1 line time of the launch of row m of its
+frame, at ``L(m) = S(m) + DL P``, which is the start of slot k = m + DL in
+nominal timing. Then exactly one row may go either way:
+
+* row m may leave valid, as computed, or invalid, as all-zero words,
+* every row launched after L(m), that is m + 1 and later, is invalid,
+* every row launched before L(m) leaves as computed.
+
+This is the error rule with first slot k, except that row m may also leave
+invalid (or the rule with first slot k - 1, except that row m may also leave
+valid). The frame statistics count row m as it left. No other row is in
+doubt, because the launches before and after L(m) lie a line period away.
+
+Row m is the one in doubt because the core decides it by the order of two
+core_clk events that come from the wire through different synchronizers. The
+launch follows the header of row m, which crossed into core_clk DL line periods
+earlier. The detection follows the bad packet or the missing header through the
+pixel FIFO, or a lost clock through the receive supervisor in reg_clk. Each
+crossing adds up to one core cycle of synchronizer uncertainty, so events that
+lie within a cycle or two of each other on the wire may reach the core in
+either order. The core sends row m invalid when it has detected the error
+before the edge of the launch, and valid otherwise.
+
+The testbench places a CRC error, a missing row and a receive clock loss 1 to
+6 core cycles before and after the launch of row k - DL, six placements of
+each. It measures each placement in core cycles. A CRC error and a missing row
+are detected at fixed points inside their slot (the row end, and S(k-1) + P +
+M), so the testbench sends rows away from their line starts by whole words and
+by less than the framing margin. It sends the bad row, or the row before a
+missing row, early, and row k - DL late. Row k - DL is then launched late by
+its own shift, which is why the rule above is stated at the launch and not at
+the slot start.
+
+Frame starts and resets closer than 0.1 line time to a slot start are not
+tested.
 
 Resets and clocks
 -----------------

@@ -8,12 +8,16 @@ module ctrl_top #(
     input  wire         reg_clk,
     input  wire         reg_reset,
     input  wire         pll_core_unlocked,     // asynchronous, resets the SPI transaction only
+    // Each domain reset also feeds the status synchronizer as a level (see
+    // STATUS SYNCHRONIZERS).
     input  wire         core_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         core_reset,
     input  wire         rx_sclk,
     input  wire         rx_reset,
     input  wire         tx_sclk,
     input  wire         tx_reset,
+    /* verilator lint_on SYNCASYNCNET */
 
     // SPI PINS
     input  wire         spi_sck,
@@ -91,17 +95,31 @@ module ctrl_top #(
     // SPI RESET
     // A PLL_CORE unlock clears the transaction state at once and never the
     // registers. The release is synchronous to reg_clk.
-    wire      spi_reset_request = pll_core_unlocked | reg_reset;
-    reg [1:0] spi_reset_pipe;
+    //
+    // After an unlock the slave stays in reset for two reg_clk edges once the
+    // clock runs again, so that its pin synchronizers hold samples taken after
+    // the relock before it looks at CS_N. After a register reset it stays in
+    // reset for one edge only: the pin synchronizers kept sampling through the
+    // reset, so on its first edge the slave sees CS_N as it was on the edge
+    // that ended the reset, and an access whose CS_N falls in the first
+    // reg_clk cycle after the reset is served.
+    wire spi_reset_request = pll_core_unlocked | reg_reset;
+    reg  spi_unlock_stage;
+    reg  spi_reset;
+
+    always @(posedge reg_clk or posedge pll_core_unlocked) begin
+        if (pll_core_unlocked)
+            spi_unlock_stage <= 1'b1;
+        else
+            spi_unlock_stage <= 1'b0;
+    end
 
     always @(posedge reg_clk or posedge spi_reset_request) begin
         if (spi_reset_request)
-            spi_reset_pipe <= 2'b11;
+            spi_reset <= 1'b1;
         else
-            spi_reset_pipe <= {spi_reset_pipe[0], 1'b0};
+            spi_reset <= spi_unlock_stage;
     end
-
-    wire spi_reset = spi_reset_pipe[1];
 
     // PLL_CORE UNLOCK CAPTURE
     // reg_clk stops while PLL_CORE is unlocked, so the unlock is caught by an
@@ -119,23 +137,6 @@ module ctrl_top #(
 
     sync_bit unlock_sync (.clk(reg_clk), .reset(reg_reset), .in(unlock_capture), .out(unlock_seen));
 
-    // DOMAIN RUNNING FLAGS
-    reg core_running;
-    reg rx_running;
-    reg tx_running;
-
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) core_running <= 1'b0;
-        else            core_running <= 1'b1;
-
-    always @(posedge rx_sclk or posedge rx_reset)
-        if (rx_reset) rx_running <= 1'b0;
-        else          rx_running <= 1'b1;
-
-    always @(posedge tx_sclk or posedge tx_reset)
-        if (tx_reset) tx_running <= 1'b0;
-        else          tx_running <= 1'b1;
-
     // STATUS SYNCHRONIZERS
     wire pll_core_locked_sync;
     wire pll_tx_locked_sync;
@@ -151,9 +152,13 @@ module ctrl_top #(
     sync_bit pll_tx_sync       (.clk(reg_clk), .reset(reg_reset), .in(pll_tx_locked),            .out(pll_tx_locked_sync));
     sync_bit rx_clock_sync     (.clk(reg_clk), .reset(reg_reset), .in(rx_clock_present),         .out(rx_clock_present_sync));
     sync_bit link_trained_sync_bit (.clk(reg_clk), .reset(reg_reset), .in(link_trained),         .out(link_trained_sync));
-    sync_bit core_reset_sync   (.clk(reg_clk), .reset(reg_reset), .in(!core_running),            .out(core_in_reset));
-    sync_bit rx_reset_sync     (.clk(reg_clk), .reset(reg_reset), .in(!rx_running),              .out(rx_in_reset));
-    sync_bit tx_reset_sync     (.clk(reg_clk), .reset(reg_reset), .in(!tx_running),              .out(tx_in_reset));
+    // Each domain reset is the output flop of its reset synchronizer (in
+    // rtl/top), so it crosses like any other level. It falls on the edge that
+    // ends the reset, so a sample taken in the domain's first cycle after the
+    // reset already reads it released.
+    sync_bit core_reset_sync   (.clk(reg_clk), .reset(reg_reset), .in(core_reset),               .out(core_in_reset));
+    sync_bit rx_reset_sync     (.clk(reg_clk), .reset(reg_reset), .in(rx_reset),                 .out(rx_in_reset));
+    sync_bit tx_reset_sync     (.clk(reg_clk), .reset(reg_reset), .in(tx_reset),                 .out(tx_in_reset));
     sync_bit apply_request_sync_bit  (.clk(reg_clk), .reset(reg_reset), .in(apply_handshake_request),  .out(apply_request_sync));
     sync_bit apply_complete_sync_bit (.clk(reg_clk), .reset(reg_reset), .in(apply_handshake_complete), .out(apply_complete_sync));
 

@@ -90,6 +90,7 @@ void Bench::build_probes() {
     for (const auto& variable : *variables) {
       const std::string name = variable.first;
       uint8_t* data = static_cast<uint8_t*>(variable.second.datap());
+      signals_.push_back({scope + "." + name, Signal{data, int(variable.second.vltype())}});
       if (variable.second.vltype() != VLVT_UINT8) continue;
       const bool tx_pll = scope.size() >= 6 && scope.compare(scope.size() - 6, 6, "pll_tx") == 0;
       const bool core_pll = scope.size() >= 8 && scope.compare(scope.size() - 8, 8, "pll_core") == 0;
@@ -98,6 +99,7 @@ void Bench::build_probes() {
       if (core_pll && name == "clkop_drive") pll_core_op_drive_ = data;
       if (core_pll && name == "clkos_drive") pll_core_os_drive_ = data;
       if (core_pll && name == "force_unlock") pll_core_unlock_ = data;
+      if (tx_pll && name == "force_unlock") pll_tx_unlock_ = data;
       if (name == "irq_active") irq_probe_ = data;
       if (name == "taps" && std::regex_search(scope, lane, lane_pattern)) taps_[std::stoi(lane[1])] = data;
       if (name == "core_reset" || name == "rx_reset" || name == "tx_reset" || name == "reg_reset") {
@@ -113,6 +115,7 @@ void Bench::build_probes() {
   if (!pll_core_op_drive_) missing += " pll_core.clkop_drive";
   if (!pll_core_os_drive_) missing += " pll_core.clkos_drive";
   if (!pll_core_unlock_) missing += " pll_core.force_unlock";
+  if (!pll_tx_unlock_) missing += " pll_tx.force_unlock";
   for (int lane = 0; lane < 8; ++lane)
     if (!taps_[lane]) missing += format(" lanes[%d].taps", lane);
   if (!missing.empty()) throw Abort{"public model signals not found:" + missing};
@@ -231,6 +234,8 @@ void Bench::set_reset_pin(bool asserted) { top_->reset_n = asserted ? 0 : 1; }
 
 void Bench::set_pll_core_unlock(bool unlock) { *pll_core_unlock_ = unlock; }
 
+void Bench::set_pll_tx_unlock(bool unlock) { *pll_tx_unlock_ = unlock; }
+
 void Bench::stop_rx_clock() { rx_stop_pending_ = true; }
 
 void Bench::start_rx_clock() { rx_start_pending_ = true; }
@@ -248,6 +253,63 @@ bool Bench::reset_probe(const char* domain) const {
   if (probe == reset_probes_.end()) throw Abort{format("reset probe %s not found", domain)};
   return *probe->second != 0;
 }
+
+uint64_t Signal::value() const {
+  switch (type) {
+    case VLVT_UINT8: return *static_cast<const uint8_t*>(data);
+    case VLVT_UINT16: return *static_cast<const uint16_t*>(data);
+    case VLVT_UINT32: return *static_cast<const uint32_t*>(data);
+    case VLVT_UINT64: return *static_cast<const uint64_t*>(data);
+    default: throw Abort{"signal of an unsupported width"};
+  }
+}
+
+Signal Bench::signal(const std::string& path) const {
+  if (!options_.probes) throw Abort{"this scenario needs the public signals of probes.vlt"};
+  const Signal* found = nullptr;
+  for (const auto& entry : signals_) {
+    const std::string& name = entry.first;
+    if (name.size() < path.size() || name.compare(name.size() - path.size(), path.size(), path) != 0) continue;
+    if (name.size() > path.size() && name[name.size() - path.size() - 1] != '.') continue;
+    if (found) throw Abort{"signal " + path + " is not unique"};
+    found = &entry.second;
+  }
+  if (!found) throw Abort{"signal " + path + " not found, see probes.vlt"};
+  if (found->type != VLVT_UINT8 && found->type != VLVT_UINT16 && found->type != VLVT_UINT32 &&
+      found->type != VLVT_UINT64)
+    throw Abort{"signal " + path + " is wider than 64 bits"};
+  return *found;
+}
+
+// CLOCK PREDICTION
+
+int64_t Bench::rising_edge_after(const std::string& clock, int64_t time) const {
+  const Clock* source = clock == "reg" ? &pll_core_os_ : clock == "core" ? &pll_core_op_
+                        : clock == "tx_pll" ? &pll_tx_ : nullptr;
+  if (!source) throw Abort{"no clock " + clock + " to predict"};
+  if (time < now_) throw Abort{"clock edges can only be predicted from now on"};
+  // The next toggle rises when the level is low now.
+  const double period = 2 * source->half_ps;
+  double edge = source->level ? source->next + source->half_ps : source->next;
+  if (picoseconds(edge) <= time) edge += std::floor((double(time) - edge) / period) * period;
+  while (picoseconds(edge) <= time) edge += period;
+  return picoseconds(edge);
+}
+
+int64_t Bench::clock_period(const std::string& clock) const {
+  if (clock == "reg") return picoseconds(2 * pll_core_os_.half_ps);
+  if (clock == "core") return picoseconds(2 * pll_core_op_.half_ps);
+  if (clock == "tx_pll") return picoseconds(2 * pll_tx_.half_ps);
+  throw Abort{"no clock " + clock};
+}
+
+int64_t Bench::rx_edge_time(int64_t edge) const {
+  if (edge < rx_edges_ - 63) throw Abort{"receive clock edge too old to look up"};
+  if (edge < rx_edges_) return rx_edge_times_[edge & 63];
+  return picoseconds(rx_clk_.next + double(edge - rx_edges_) * rx_half_ps(now_));
+}
+
+int64_t Bench::word_time() const { return picoseconds(4 * rx_half_ps(now_)); }
 
 void Bench::power_up() {
   set_reset_pin(true);
@@ -371,7 +433,8 @@ void Bench::soc_generate(int64_t until_word) {
       soc_words_.push_back(kTrainingWord);
       continue;
     }
-    const int64_t line_start = grid_word_ + line_offset(next_line_);
+    // A row may be sent off its line start (FramePlan::row_shift).
+    const int64_t line_start = grid_word_ + line_offset(next_line_) + shift_of_line(next_line_);
     if (word < line_start) {
       soc_words_.push_back(kTrainingWord);
       continue;
@@ -422,6 +485,38 @@ int64_t Bench::line_time(int64_t line) const {
   const double half = rx_half_ps(now_);
   const int64_t start_bit = 4 * (grid_word_ + line_offset(line));
   return now_ + picoseconds(double(start_bit - rx_edges_) * half);
+}
+
+int Bench::shift_of_line(int64_t line) const {
+  auto row = line_rows_.find(line);
+  if (row == line_rows_.end()) return 0;
+  const FramePlan& plan = frames_[row->second.first];
+  auto shift = plan.row_shift.find(row->second.second);
+  return shift == plan.row_shift.end() ? 0 : shift->second;
+}
+
+void Bench::set_row_shift(size_t index, int row, int words) {
+  FramePlan& plan = frames_[index];
+  const int64_t line = plan.first_line + row;
+  const int64_t start = grid_word_ + line_offset(line) + std::min(words, shift_of_line(line));
+  if (grid_word_ < 0 || line < next_line_ || start < soc_base_ + int64_t(soc_words_.size()) + 8)
+    throw Abort{format("row %d of frame %u is sent already, too late to move it", row, plan.number)};
+  if (std::abs(words) > int(words_per_line_ / 4)) throw Abort{"row shift larger than a quarter line"};
+  plan.row_shift[row] = words;
+}
+
+int64_t Bench::row_send_time(const FramePlan& plan, int row) const {
+  // A missing row starts one line period after the row before, as the core
+  // predicts it, so it takes that row's shift.
+  int shifted = row;
+  while (shifted > 0) {
+    auto fault = plan.faults.find(shifted);
+    if (fault == plan.faults.end() || fault->second != RowFault::kMissing) break;
+    --shifted;
+  }
+  auto shift = plan.row_shift.find(shifted);
+  const int64_t words = shift == plan.row_shift.end() ? 0 : shift->second;
+  return line_time(plan.first_line + row) + words * word_time();
 }
 
 FramePlan& Bench::queue_frame(uint16_t number, const mansard::Config& config, std::vector<mansard::Pixel> pixels,
@@ -685,6 +780,11 @@ void Bench::configure(const mansard::Config& config, int line_period) {
   snapshots_seen_ = read_ok(kCounters + kSnapshotCount);
 }
 
+void Bench::registers_reset() {
+  staged_ = mansard::Config();
+  snapshots_seen_ = 0;
+}
+
 // CHECKS
 
 std::vector<mansard::SentRow> expected_rows(const FramePlan& plan, mansard::FrameStats* stats) {
@@ -693,10 +793,35 @@ std::vector<mansard::SentRow> expected_rows(const FramePlan& plan, mansard::Fram
   return mansard::output_rows(plan.config, plan.number, refined.data(), plan.errors, stats);
 }
 
+// Model rows with the rows of FramePlan::either_valid taken as they arrived:
+// an arrived row in its invalid form replaces the computed one. The
+// comparison then fails on any other difference.
+std::vector<mansard::SentRow> Bench::resolved_rows(const FramePlan& plan, mansard::FrameStats* stats) const {
+  std::vector<mansard::SentRow> rows = expected_rows(plan, stats);
+  if (plan.either_valid.empty()) return rows;
+  mansard::FrameStats counts;
+  for (mansard::SentRow& row : rows) {
+    if (plan.either_valid.count(row.row)) {
+      const OutputPacket* packet = find_packet(plan.number, row.row);
+      const std::vector<uint32_t> zeros(row.words.size(), 0u);
+      const std::vector<uint32_t> invalid = mansard::encode_tx_packet(plan.config, plan.number, row.row, zeros.data());
+      if (packet && std::equal(invalid.begin() + 1, invalid.end(), packet->words.begin(), packet->words.end()))
+        row.words = zeros;
+    }
+    for (uint32_t word : row.words) {
+      counts.occluded += (word >> 24) & 1;
+      counts.invalid += ((word >> 25) & 1) ^ 1;
+    }
+    counts.rows_sent += 1;
+  }
+  if (stats) *stats = counts;
+  return rows;
+}
+
 void Bench::check_frame_stats(size_t frame_index) {
   FramePlan plan = frames_[frame_index];
   mansard::FrameStats stats;
-  expected_rows(plan, &stats);
+  resolved_rows(plan, &stats);
 
   if (options_.plant == "stats") stats.occluded += 1;
 
@@ -716,7 +841,7 @@ void Bench::check_frame_stats(size_t frame_index) {
   for (const mansard::Config& alternative : plan.alternatives) {
     if (occluded == stats.occluded && invalid == stats.invalid) break;
     plan.config = alternative;
-    expected_rows(plan, &stats);
+    resolved_rows(plan, &stats);
   }
   if (frame != plan.number || occluded != stats.occluded || invalid != stats.invalid || rows != stats.rows_sent ||
       dropped != 0)
@@ -782,18 +907,18 @@ void Bench::check_outputs() {
   for (const FramePlan& listed : frames_) {
     FramePlan plan = listed;
     mansard::FrameStats stats;
-    std::vector<mansard::SentRow> rows = expected_rows(plan, &stats);
+    std::vector<mansard::SentRow> rows = resolved_rows(plan, &stats);
 
     // With alternative settings the frame must match one of them in every row.
     for (const mansard::Config& alternative : listed.alternatives) {
       if (matches_model(plan, rows, received)) break;
       plan.config = alternative;
-      rows = expected_rows(plan, &stats);
+      rows = resolved_rows(plan, &stats);
     }
     if (!listed.alternatives.empty() && !matches_model(plan, rows, received)) {
       fail(format("frame %u matches none of its possible settings", plan.number));
       plan = listed;
-      rows = expected_rows(plan, &stats);
+      rows = resolved_rows(plan, &stats);
     }
     std::set<int> expected_set;
     for (const mansard::SentRow& row : rows) expected_set.insert(row.row);
@@ -844,7 +969,7 @@ void Bench::check_outputs() {
         }
       }
       if (!plan.offset_exempt.count(row.row)) {
-        offsets.push_back(double(packet.start - line_time(plan.first_line + row.row)));
+        offsets.push_back(double(packet.start - row_send_time(plan, row.row)));
         if (options_.plant == "offset" && offsets.size() == 1) offsets.back() += 3.0 * double(line_time_ps());
         offset_rows.push_back(format("frame %u row %d", plan.number, row.row));
       }

@@ -140,6 +140,13 @@ struct FramePlan {
   bool publishes = true;       // the frame statistics are published
   std::set<int> may_be_cut;    // rows that may arrive cut by a reset
   std::set<int> offset_exempt; // rows that may leave off the fixed offset
+
+  // Rows that may leave either as the model computes them with the errors
+  // above or invalid (all-zero words): the row whose launch races a detection.
+  std::set<int> either_valid;
+  // Rows sent off their line start by this many SoC words (negative: early).
+  // The output offset of such a row is measured from where it was sent.
+  std::map<int, int> row_shift;
 };
 
 struct SpiResult {
@@ -155,6 +162,13 @@ struct SpiTransfer {
   int bits = 64;                          // fewer cuts the transfer with CS_N high
   int gate_bit = -1;                      // SCK stays low before this bit until gate() holds
   std::function<bool()> gate;
+};
+
+// A public signal of the design, read while the bench runs.
+struct Signal {
+  const void* data = nullptr;
+  int type = 0;
+  uint64_t value() const;
 };
 
 // Thrown when a scenario cannot go on, for example after a time-out.
@@ -181,12 +195,28 @@ class Bench {
   void power_up();
   void set_reset_pin(bool asserted);
   void set_pll_core_unlock(bool unlock);
+  void set_pll_tx_unlock(bool unlock);
   void stop_rx_clock();
   void start_rx_clock();
   void watch(std::function<bool()> condition);
   bool irq_asserted() const;
   int lane_taps(int lane) const;
   bool reset_probe(const char* domain) const;
+  // A public signal (probes.vlt) by the end of its hierarchical name, for
+  // example "u_sequencer.frame_error". Exactly one signal must match.
+  Signal signal(const std::string& path) const;
+
+  // CLOCK PREDICTION
+  // The PLL outputs run at a fixed rate from the oscillator, so their future
+  // edges are known to the picosecond (gating by the PLL lock aside).
+  // clock is "reg", "core" or "tx_pll".
+  int64_t rising_edge_after(const std::string& clock, int64_t time) const;
+  int64_t clock_period(const std::string& clock) const;
+  // The forwarded receive clock: edge index e launches bit e. Future edges
+  // assume the present rate (no swing).
+  int64_t rx_edges() const { return rx_edges_; }
+  int64_t rx_edge_time(int64_t edge) const;
+  int64_t word_time() const;  // one SoC word, four bits a lane
 
   // HOST PORT
   SpiResult spi(const SpiTransfer& transfer, int64_t start = -1);
@@ -198,6 +228,8 @@ class Bench {
   void write_ok(uint16_t address, uint32_t value);
   void wait_status(uint32_t mask, uint32_t value, int64_t timeout, const char* what);
   void configure(const mansard::Config& config, int line_period);
+  // After RESET_N: the staged copy and the snapshot sequence are back at their defaults.
+  void registers_reset();
 
   // SOC SOURCE
   void start_line_grid(int line_period, int64_t delay);
@@ -207,6 +239,10 @@ class Bench {
   FramePlan& queue_frame(uint16_t number, const mansard::Config& config, std::vector<mansard::Pixel> pixels,
                          int blank_lines, std::map<int, RowFault> faults = {});
   FramePlan& frame(size_t index) { return frames_[index]; }
+  // Moves the packet of a row off its line start; fails if it is generated already.
+  void set_row_shift(size_t index, int row, int words);
+  // Time at which the packet of a row was or will be sent.
+  int64_t row_send_time(const FramePlan& plan, int row) const;
   size_t frame_count() const { return frames_.size(); }
   void inject_packet_now(const std::vector<uint32_t>& words);
   int64_t injected_start() const { return injected_start_; }
@@ -236,6 +272,7 @@ class Bench {
   void tx_observe();
   void tx_column(unsigned column, int64_t start);
   void finish_packet(bool complete);
+  std::vector<mansard::SentRow> resolved_rows(const FramePlan& plan, mansard::FrameStats* stats) const;
   bool matches_model(const FramePlan& plan, const std::vector<mansard::SentRow>& rows,
                      const std::map<std::pair<uint16_t, int>, const OutputPacket*>& received) const;
   void spi_event();
@@ -243,6 +280,7 @@ class Bench {
   void soc_generate(int64_t until_word);
   double rx_half_ps(int64_t time) const;
   int64_t line_offset(int64_t line) const;
+  int shift_of_line(int64_t line) const;
 
   Options options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -257,6 +295,8 @@ class Bench {
   uint8_t* pll_core_op_drive_ = nullptr;
   uint8_t* pll_core_os_drive_ = nullptr;
   uint8_t* pll_core_unlock_ = nullptr;
+  uint8_t* pll_tx_unlock_ = nullptr;
+  std::vector<std::pair<std::string, Signal>> signals_;
   std::array<const uint8_t*, 8> taps_{};
   std::map<std::string, const uint8_t*> reset_probes_;
   const uint8_t* irq_probe_ = nullptr;

@@ -8,3 +8,26 @@ public_flat_rd -module "clock_reset" -var "reg_reset"
 
 // IRQ_N is open drain, and a released pin reads 0 in a two-state model
 public_flat_rd -module "ctrl_top" -var "irq_active"
+
+// EVENT TIMING (scenarios_events.cpp)
+// Launches, the first input error of a frame and the packet events, in core
+// cycles of the sequencer's free-running count.
+public_flat_rd -module "line_sequencer" -var "now"
+public_flat_rd -module "line_sequencer" -var "frame_error"
+public_flat_rd -module "line_sequencer" -var "launch_req"
+public_flat_rd -module "line_sequencer" -var "launch_row"
+public_flat_rd -module "line_sequencer" -var "launch_frame"
+public_flat_rd -module "line_sequencer" -var "launch_valid"
+public_flat_rd -module "frame_ingest" -var "header_event"
+public_flat_rd -module "frame_ingest" -var "header_row"
+public_flat_rd -module "frame_ingest" -var "header_frame"
+public_flat_rd -module "frame_ingest" -var "row_end_event"
+// The receive activity divider, whose edges the loss watchdog counts.
+public_flat_rd -module "rx_clock_monitor" -var "divider"
+// The gearing start-up sequence, whose end releases the tx or rx reset.
+public_flat_rd -module "gear_startup" -var "state"
+public_flat_rd -module "gear_startup" -var "count"
+// The register port decodes an address in the cycle after this pulse.
+public_flat_rd -module "spi_slave" -var "address_event"
+// Every receive lane trained, to time the retraining after RESET_N.
+public_flat_rd -module "link_rx" -var "link_trained"

@@ -279,6 +279,97 @@ module ctrl_smoke_tb;
         end
     endtask
 
+    // FIRST-CYCLE COUNTER READS
+    // A counter read of a domain must be served when it reaches the domain in
+    // the domain's first cycle after its reset ends. The read reaches the domain
+    // where the first flop of the register block's status synchronizer samples
+    // the domain reset: the slave acts on a rising SCK edge three reg_clk edges
+    // after the edge A that follows it (two synchronizer flops and the edge
+    // detect), raising address_event on A+2, and the decode on A+3 takes the
+    // status flop, which took the first flop's sample of A+1. SCK rises just
+    // after a reg_clk edge A-1, the sample falls on A+1, and the domain reset is
+    // released on the last edge of the domain clock before it.
+    //
+    // From the pins of the top level this cycle can only be reached for the tx
+    // domain (tests/top, top_pll_tx_unlock): a core reset ends a few cycles
+    // after the write or the PLL_CORE relock that releases it, and a following
+    // access needs 24 SCK bits (4.9 us) to reach its address.
+    real anchor_time;
+    real release_time;
+
+    task release_domain(input integer domain, input real sample);
+        reg done;
+        real period;
+        begin
+            period = domain == 0 ? 11.1112 : domain == 1 ? 6.6666 : 6.6668;
+            done = 1'b0;
+            while (!done) begin
+                case (domain)
+                    0:       @(posedge core_clk);
+                    1:       @(posedge rx_sclk);
+                    default: @(posedge tx_sclk);
+                endcase
+                if ($realtime + period > sample - 0.5) begin
+                    case (domain)
+                        0:       core_reset <= 1'b0;
+                        1:       rx_reset   <= 1'b0;
+                        default: tx_reset   <= 1'b0;
+                    endcase
+                    release_time = $realtime;
+                    done = 1'b1;
+                end
+            end
+        end
+    endtask
+
+    task first_cycle_read(input integer domain, input [15:0] address, input [31:0] wanted);
+        reg [63:0] sent;
+        reg [63:0] received;
+        integer    position;
+        real       period;
+        real       sample;
+        begin
+            period = domain == 0 ? 11.1112 : domain == 1 ? 6.6666 : 6.6668;
+            case (domain)
+                0:       @(posedge core_clk) core_reset <= 1'b1;
+                1:       @(posedge rx_sclk)  rx_reset   <= 1'b1;
+                default: @(posedge tx_sclk)  tx_reset   <= 1'b1;
+            endcase
+            #500;
+            sent = {READ, address, 32'd0, 8'h00};
+            spi_cs_n = 1'b0;
+            #(SCK_HALF);
+            for (position = 0; position < 64; position = position + 1) begin
+                spi_mosi = sent[63 - position];
+                #(SCK_HALF);
+                if (position == 23) begin
+                    @(posedge reg_clk);
+                    anchor_time = $realtime;
+                    sample = anchor_time + 40.0;
+                    fork
+                        release_domain(domain, sample);
+                    join_none
+                    #1;
+                end
+                spi_sck = 1'b1;
+                received[63 - position] = miso_line;
+                #(SCK_HALF);
+                spi_sck = 1'b0;
+            end
+            #(SCK_HALF);
+            spi_cs_n = 1'b1;
+            #(2 * SCK_HALF);
+            $display("%0s counter read: the status synchronizer took the domain %0.2f ns after its reset ended (cycle %0.2f ns), status 0x%02h",
+                     domain == 0 ? "core" : domain == 1 ? "rx" : "tx", sample - release_time, period, received[7:0]);
+            if (!(sample - release_time > 0.0 && sample - release_time < period)) begin
+                $display("FAIL first-cycle read missed the first cycle of the domain");
+                failures = failures + 1;
+            end
+            expect_value("first-cycle counter read status", {24'd0, received[7:0]}, {24'd0, OK});
+            expect_value("first-cycle counter read data", received[39:8], wanted);
+        end
+    endtask
+
     // WATCHDOG
     initial begin
         #3_000_000;
@@ -447,6 +538,11 @@ module ctrl_smoke_tb;
             $display("FAIL IRQ still asserted after clearing");
             failures = failures + 1;
         end
+
+        // FIRST CYCLE AFTER EACH DOMAIN RESET
+        first_cycle_read(0, 16'h0207, 9);
+        first_cycle_read(1, 16'h0202, 2);
+        first_cycle_read(2, 16'h0206, 1);
 
         if (failures == 0) begin
             $display("PASS ctrl smoke test");

@@ -46,6 +46,15 @@ time of the first sync bit.
   must not be sent, packets of unknown frames and repeated rows fail.
 - The row on the wire at a core or tx reset may arrive cut. It is the only row
   allowed to be short or to carry a bad CRC.
+- Where an input error is detected within a few core cycles of a launch, the
+  row of that launch may leave valid as computed or invalid, as the
+  specification allows (Placement in the testbench); every row launched after
+  it must be invalid and every other row as computed. The frame statistics are
+  checked against the row as it left. A scenario names that row in
+  `FramePlan::either_valid`.
+- A row that a scenario sends off its line start (`FramePlan::row_shift`, in
+  SoC words) has its output offset measured from where it was sent, and a
+  missing row from one line period after the row before it.
 - The output offset, from the first sync bit of an input row to the first sync
   bit of the output row of the same row and frame, must stay within 25.4 ns
   over every row and frame of a run: one core_clk cycle for the crossing into
@@ -69,7 +78,8 @@ Frames are 64 x 24 (`occluded_region_short`) or 96 x 32 for the smoke test
 (`moving_objects_short`), with a line period of 400 core cycles and 16 blank
 lines. The period lets a clock loss, detected within 2 us, fall inside one slot
 with 0.1 line time to spare on both sides. Errors and resets are placed in the
-middle frame of three.
+middle frame of three, except in the scenarios near a launch, which run one good
+frame and then six frames with one placement each.
 
 | scenario | event | expected |
 |---|---|---|
@@ -87,6 +97,12 @@ middle frame of three.
 | top_commit_pending | commit during a frame, then a second one 5 us before a core frame end | writes and a second commit refused BUSY, the next frame uses the commit, the frame after the late commit uses one setting whole |
 | top_core_reset_uncommitted | core reset with an uncommitted change staged | next frame uses the last commit |
 | top_drift | lane skews up to 3.1 ns, SoC clock swinging 250 ppm | four good frames |
+| top_reset_pin | RESET_N low for 3 us in slot 20, frames before it far from the default configuration; the host then writes width, height and line period only and commits | rows 8 and later not sent, row 7 cut, no statistics; an identification read with CS_N 10 ns into the first reg_clk cycle after the register reset; every register read at its default; the link retrains; the next frame uses the default threshold and weights |
+| top_pll_tx_unlock | PLL_TX unlocked in slot 22 for 58 us, four accesses during it | as a tx reset; a tx counter read refused, a status read, a core counter read and a write served; after the relock a tx counter read that reaches the tx domain in its first tx_sclk cycle is served; PLL_TX unlock interrupt status |
+| top_pll_core_relock_access | PLL_CORE unlocked for 1.5 us in slot 22 | as a core reset; a core counter read as early as the pins allow after the relock (4.8 us) is served |
+| top_crc_near_launch | bad CRC in row 18, detected 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 5, in six frames | row 5 valid or invalid, rows 6 and later invalid |
+| top_missing_row_near_launch | row 17 not sent, detected as above around the launch of row 4 | row 4 valid or invalid, rows 5 and later invalid |
+| top_clock_loss_near_launch | rx_clk stops in slot 18, the loss detected as above around the launch of row 6 | row 6 valid or invalid, rows 7 and later invalid, six losses counted |
 | top_full | one 1280 x 720 frame at a line period of 2000 | every row as the model |
 
 Every scenario also checks the register port around the register reset: a
@@ -107,15 +123,46 @@ NETLIST=netlist.v NETLIST_MODELS="cells.v" tests/top/run_scenarios.sh top_smoke
 The last line of the script is `N passed, N failed`, and it exits nonzero if
 any run failed. The bench builds into `$BUILD/top` (default `build/top`).
 
+### Placing events near a launch and in a first cycle
+
+The scenarios near a launch plan each placement from a trace of the core
+(public signals in `probes.vlt`: headers, row ends, launches and the first
+error of each frame, in cycles of the sequencer's count) and log the distance
+they reached. A CRC error is detected at its row end and a missing row at
+S(k-1) + P + P/8, so the bench moves rows by whole SoC words (0.6 core cycle),
+each by less than the framing margin: the bad row or the row before the missing
+one early, and the racing row late by a fixed 40 or 25 core cycles. A clock
+loss is declared 35 reg_clk edges after the edge that took the last edge of
+the activity divider, so the bench stops rx_clk just after a chosen divider
+edge and moves the racing row to match. A placement that lands on the wrong
+side of the launch, or more than one cycle from its plan, fails. The prediction
+misses by one cycle where a header crossing into core_clk lands on the other
+side of an edge, so the two placements next to the launch are planned at 2
+cycles before and 1 after it.
+
+A register access reaches a domain where the first flop of the register
+block's status synchronizer samples that domain's reset, one reg_clk edge
+before the slave raises `address_event`. top_pll_tx_unlock holds SCK low
+before the last address bit until the transmit start-up sequence is one
+reg_clk cycle from its end, so that sample falls in the first tx_sclk cycle
+after the tx reset, and logs how far into it.
+
 ## Not covered
 
-- Events closer than 0.1 line time to a slot start, where the outcome may fall
-  on either side of a launch.
-- A register access in the first cycle after a core or tx soft reset. The
-  release is itself an SPI write, so the earliest following access decodes its
-  address about 5 us later. The first cycle is tested on the data ports instead
-  (the held launch after a tx reset, a packet right after an rx reset), and an
-  rx counter read follows the rx reset after a clock loss by four reg_clk cycles.
+- Frame starts and resets closer than 0.1 line time to a slot start. The row
+  launched there may or may not be sent or cut, and the bench has no
+  expectation with that freedom.
+- A register access in the first core cycle after a core reset, from the
+  pins. A soft reset is released by an SPI write and a PLL_CORE relock clears
+  the SPI transaction, so the earliest following access reaches its address
+  24 SCK bits (4.8 us) later; top_pll_core_relock_access makes that access.
+  The unit testbench (`tests/unit/ctrl`) drives the register block so that a
+  counter read of each of the core, rx and tx domains reaches the domain in
+  its first cycle after the reset. At the top level the first cycle is reached
+  for the tx reset after a PLL_TX relock (top_pll_tx_unlock) and for the
+  register reset (top_reset_pin), and on the data ports (the held launch after
+  a tx reset, a packet right after an rx reset). An rx counter read follows the
+  rx reset after a clock loss by four reg_clk cycles.
 - The released level of IRQ_N. A high-impedance output reads 0 in a two-state
   model, so the bench reads the interrupt request inside the register block.
 - A netlist has no reset probes, so only top_smoke runs on it, with the reset
