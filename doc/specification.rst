@@ -511,15 +511,16 @@ lie within a cycle or two of each other on the wire may reach the core in
 either order. The core sends row m invalid when it has detected the error
 before the edge of the launch, and valid otherwise.
 
-The testbench places a CRC error, a missing row and a receive clock loss 1 to
-6 core cycles before and after the launch of row k - DL, six placements of
-each. It measures each placement in core cycles. A CRC error and a missing row
-are detected at fixed points inside their slot (the row end, and S(k-1) + P +
-M), so the testbench sends rows away from their line starts by whole words and
-by less than the framing margin. It sends the bad row, or the row before a
-missing row, early, and row k - DL late. Row k - DL is then launched late by
-its own shift, which is why the rule above is stated at the launch and not at
-the slot start.
+The testbench places a CRC error, a missing row and a receive clock loss 2 to
+6 core cycles before and 1 to 6 core cycles after the launch of row k - DL, six
+placements of each, and measures each placement in core cycles. A CRC error and
+a missing row are detected at fixed points inside their slot (the row end, and
+S(k-1) + P + M), and a clock loss at a point set by the receive clock's
+activity divider. The testbench therefore sends rows off their line starts, by
+whole words and by less than the framing margin: the bad row, or the row
+before a missing row, early, and row k - DL late, or either way for a clock
+loss. Row k - DL is then launched off the slot start by its own shift, which is
+why the rule above is stated at the launch and not at the slot start.
 
 Frame starts and resets closer than 0.1 line time to a slot start are not
 tested.

@@ -434,9 +434,9 @@ void top_pll_core_relock_access(const Settings& settings, Options& options, Benc
 // the bench moves rows on the wire by whole SoC words (0.6 core cycle), and
 // never by more than the framing margin of P/8 = 50 core cycles:
 //   - CRC error in row 18, detected at its row end about 81 core cycles after
-//     its header: row 5 is sent 40 cycles late and row 18 about 41 early.
+//     its header: row 5 is sent 40 cycles late and row 18 32 to 45 early.
 //   - row 17 missing, detected at S(16) + P + P/8: row 4 is sent 25 cycles
-//     late and row 16 about 25 early.
+//     late and row 16 18 to 30 early.
 //   - receive clock loss in slot 19: the loss is declared 32 reg_clk cycles
 //     after the last edge of the activity divider that reg_clk saw, so the
 //     bench stops the clock after a chosen divider edge and moves row 6 by
@@ -483,7 +483,7 @@ void plan_crc(Bench& b, const CoreTrace& trace, Placement& placement, uint32_t l
   const int64_t row_length = int64_t(before_end->cycle) - int64_t(before->cycle);
   int best = 0;
   int64_t best_error = INT64_MAX;
-  for (int words = -80; words <= 0; ++words) {
+  for (int words = 0; words >= -80; --words) {
     // frame_error rises on the edge after the row-end entry
     const int64_t detection = predicted_header(b, plan, *before, kCrcRow, words) + row_length + 1;
     const int64_t miss = std::llabs(launch - detection - placement.target);
@@ -508,7 +508,7 @@ void plan_missing(Bench& b, const CoreTrace& trace, Placement& placement, uint32
   const int period = kShortLinePeriod;
   int best = 0;
   int64_t best_error = INT64_MAX;
-  for (int words = -80; words <= 0; ++words) {
+  for (int words = 0; words >= -80; --words) {
     // overdue at the header cycle of the row before plus P + P/8, one edge later
     const int64_t detection = predicted_header(b, plan, *before, early, words) + period + period / 8 + 1;
     const int64_t miss = std::llabs(launch - detection - placement.target);
@@ -652,10 +652,11 @@ void near_launch(const Settings& settings, Options& options, Bench*& bench_out, 
     bool any_valid = false;
     if (packet)
       for (size_t word = 2; word + 1 < packet->words.size(); ++word) any_valid |= (packet->words[word] >> 25) & 1;
-    b.note(text("frame %u: detection %d core cycles %s the launch of row %d (planned %d, row %+d words), "
-                "row %d left %s",
+    b.note(text("frame %u: detection %d core cycles %s the launch of row %d (planned %d, predicted %d, row moved "
+                "%+d words), row %d left %s",
                 plan.number, std::abs(distance), distance > 0 ? "before" : distance < 0 ? "after" : "in the cycle of",
-                racing, placement.target, placement.shift, racing, !packet ? "not at all" : any_valid ? "valid" : "invalid"));
+                racing, placement.target, placement.predicted, placement.shift, racing,
+                !packet ? "not at all" : any_valid ? "valid" : "invalid"));
     if ((distance > 0) != (placement.target > 0) || std::abs(distance - placement.target) > 1)
       b.fail(text("frame %u: detection placed %d cycles from the launch, planned %d", plan.number, distance,
                   placement.target));

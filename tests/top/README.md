@@ -100,7 +100,7 @@ frame and then six frames with one placement each.
 | top_reset_pin | RESET_N low for 3 us in slot 20, frames before it far from the default configuration; the host then writes width, height and line period only and commits | rows 8 and later not sent, row 7 cut, no statistics; an identification read with CS_N 10 ns into the first reg_clk cycle after the register reset; every register read at its default; the link retrains; the next frame uses the default threshold and weights |
 | top_pll_tx_unlock | PLL_TX unlocked in slot 22 for 58 us, four accesses during it | as a tx reset; a tx counter read refused, a status read, a core counter read and a write served; after the relock a tx counter read that reaches the tx domain in its first tx_sclk cycle is served; PLL_TX unlock interrupt status |
 | top_pll_core_relock_access | PLL_CORE unlocked for 1.5 us in slot 22 | as a core reset; a core counter read as early as the pins allow after the relock (4.8 us) is served |
-| top_crc_near_launch | bad CRC in row 18, detected 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 5, in six frames | row 5 valid or invalid, rows 6 and later invalid |
+| top_crc_near_launch | bad CRC in row 18, its detection planned 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 5, in six frames | row 5 valid or invalid, rows 6 and later invalid |
 | top_missing_row_near_launch | row 17 not sent, detected as above around the launch of row 4 | row 4 valid or invalid, rows 5 and later invalid |
 | top_clock_loss_near_launch | rx_clk stops in slot 18, the loss detected as above around the launch of row 6 | row 6 valid or invalid, rows 7 and later invalid, six losses counted |
 | top_full | one 1280 x 720 frame at a line period of 2000 | every row as the model |
