@@ -107,6 +107,9 @@ launch, which run one good frame and then six frames with one placement each.
 | top_crc_near_launch | bad CRC in row 18, its detection planned 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 5, in six frames | row 5 valid or invalid, rows 6 and later invalid |
 | top_missing_row_near_launch | row 17 not sent, detected as above around the launch of row 4 | row 4 valid or invalid, rows 5 and later invalid |
 | top_clock_loss_near_launch | rx_clk stops in slot 18, the loss detected as above around the launch of row 6 | row 6 valid or invalid, rows 7 and later invalid, six losses counted |
+| top_relock_before_frame_start | committed 64 x 24 and T = 400, PLL_CORE unlocked from slot 22 until the core reset ends 1 us before the next frame start | the frame opens with the committed setting, every row as the model, same output offset |
+| top_relock_frame_start_first_cycle | as above, the frame start moved by whole rx words so that its first sync bit falls between the core reset release and the first core_clk edge after it | as above |
+| top_relock_default_width | 1280 x 16 frames at a line period of 2000, committed width the default, T and tables not, relock 1 us before a frame start | every row with the committed T, weights and height |
 | top_full | one 1280 x 720 frame at a line period of 2000 | every row as the model |
 | top_frames_short | three frames, threshold, 3 position weights and 4 range entries staged and committed in the first | frames 2 and 3 on the new setting, each part of the change seen in the output, committed copies read back, counters, offsets and rates within 0.1% of the nominal figures |
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
