@@ -178,6 +178,14 @@ before the last address bit until the transmit start-up sequence is one
 reg_clk cycle from its end, so that sample falls in the first tx_sclk cycle
 after the tx reset, and logs how far into it.
 
+The relock scenarios first unlock PLL_CORE briefly and measure when the core
+reset ends. Every bench clock derived from the oscillator repeats its phase
+every 5 oscillator cycles, so a second relock a whole number of those periods
+later ends the core reset at a predicted picosecond (the logs show the miss,
+0 ps). With no lead the frame start is then moved later by whole rx words
+(6.67 ns) so that its first sync bit falls within the first core_clk cycle
+after the release.
+
 ## Not covered
 
 - Frame starts and resets closer than 0.1 line time to a slot start. The row
