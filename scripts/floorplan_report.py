@@ -1,0 +1,684 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+CORE_CLOCK = "core_clk"
+CLOCK_ALIASES = {"$glbnet$rx_sclk": "rx_sclk", "$glbnet$tx_sclk": "tx_sclk",
+                 "u_clock_reset.core_pll_out": "core_pll_out", "u_clock_reset.reg_pll_out": "reg_pll_out"}
+FIXED_TYPES = ("EHXPLLL", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF", "DCCA")
+LUT_RULE = ("LUTs are placed TRELLIS_COMB cells, as nextpnr counts them against the 83,640 of the device: "
+            "a LUT4 is one, a CCU2C two (one per half), a TRELLIS_DPR16X4 six (four DPRAM LUTs and "
+            "two write-port LUTs). PFUMX and L6MUX21 take no LUT.")
+OWNER_RULE = ("Cells belong to the instance their name starts with. nextpnr's own carry cells "
+              "($nextpnr_CCU2C) go to the unit of the chain they extend, I/O logic to its PHY.")
+
+
+class ReportError(Exception):
+    pass
+
+
+def fail(message):
+    raise ReportError(message)
+
+
+# UNITS
+# Leaf units in table order, with the pattern that claims a cell name. First match wins.
+WEIGHT_ROWS = 7
+LEAVES = [
+    ("u_clock_reset", r"u_clock_reset\."),
+    ("u_rx_phy", r"u_rx_phy\."),
+    ("u_link_rx", r"u_link_rx\."),
+    ("u_cfg_apply", r"u_cfg_apply\."),
+    ("u_core.u_ingest", r"u_core\.u_ingest\."),
+    ("u_core.u_sequencer", r"u_core\.u_sequencer\."),
+    ("u_core.u_check.back", r"u_core\.u_check\.back\."),
+    ("u_core.u_check.delay", r"u_core\.u_check\.delay\."),
+    ("u_core.u_check.check", r"u_core\.u_check\.check\."),
+    ("u_core.u_check (rest)", r"u_core\.u_check\."),
+    ("u_core.u_window.store", r"u_core\.u_window\.store\."),
+    ("u_core.u_window row registers", r"u_core\.u_window\.window_rows\[\d+\]\.row_registers\."),
+] + [
+    ("u_core.u_window weights[%d]" % row, r"u_core\.u_window\.window_rows\[%d\]\.weights\." % row)
+    for row in range(WEIGHT_ROWS)
+] + [
+    ("u_core.u_window (rest)", r"u_core\.u_window\."),
+    ("u_core.u_median u", r"u_core\.u_median\.(first_u\.|stage\[\d+\]\.u\.|plane\[\d+\]\.u_line)"),
+    ("u_core.u_median v", r"u_core\.u_median\.(first_v\.|stage\[\d+\]\.v\.|plane\[\d+\]\.v_line)"),
+    ("u_core.u_median (shared)", r"u_core\.u_median\."),
+    ("u_core (rest)", r"u_core\."),
+    ("u_link_tx", r"u_link_tx\."),
+    ("u_tx_phy", r"u_tx_phy\."),
+    ("u_ctrl", r"u_ctrl\."),
+    ("top level", r""),
+]
+LEAF_NAMES = [name for name, _ in LEAVES]
+LEAF_PATTERNS = [(name, re.compile(pattern)) for name, pattern in LEAVES]
+
+# Groups printed besides the leaves: every leaf that starts with the prefix.
+GROUPS = [
+    ("u_core", "u_core"),
+    ("u_core.u_check", "u_core.u_check"),
+    ("u_core.u_window", "u_core.u_window"),
+    ("u_core.u_window weights[0..6]", "u_core.u_window weights"),
+    ("u_core.u_median", "u_core.u_median"),
+]
+
+# Requirement rows: label, instances, LUTs, RAMs and multipliers per instance, and the leaves that make it.
+ESTIMATES = [
+    ("LVDS receive, deskew, deframe, CRC", 1, 1800, 4, 0, ["u_rx_phy", "u_link_rx"]),
+    ("backward-flow row store and bilinear fetch", 1, 3500, 60, 8, ["u_core.u_check.back"]),
+    ("flow and image delay, round-trip check", 1, 900, 45, 2,
+     ["u_core.u_ingest", "u_core.u_check.delay", "u_core.u_check.check", "u_core.u_check (rest)"]),
+    ("median window store", 1, 1500, 30, 0,
+     ["u_core.u_window.store", "u_core.u_window row registers", "u_core.u_window (rest)"]),
+    ("weight generator, one per window row", WEIGHT_ROWS, 1400, 1, 11,
+     ["u_core.u_window weights[%d]" % row for row in range(WEIGHT_ROWS)]),
+    ("weighted-median unit, one per flow component", 2, 15000, 0, 0,
+     ["u_core.u_median u", "u_core.u_median v", "u_core.u_median (shared)"]),
+    ("output framing and LVDS transmit", 1, 1200, 6, 0, ["u_link_tx", "u_tx_phy"]),
+    ("register port, frame timing, counters, clock and reset supervision", 1, 1600, 0, 0,
+     ["u_ctrl", "u_cfg_apply", "u_clock_reset", "u_core.u_sequencer", "u_core (rest)", "top level"]),
+]
+ESTIMATE_TOTALS = (50300, 152, 87)
+DEVICE = {"LUT": 83640, "FF": 83640, "DP16KD": 208, "MULT18X18D": 156}
+
+
+def leaf_of(name):
+    for leaf, pattern in LEAF_PATTERNS:
+        if pattern.match(name):
+            return leaf
+    fail("no unit for cell " + name)
+
+
+def short_path(leaves):
+    names = []
+    for leaf in leaves:
+        names.append(leaf.replace("u_core.u_window weights[0]", "u_core.u_window weights[0..6]"))
+    return ", ".join(name for name in names if not re.search(r"weights\[[1-9]\]", name))
+
+
+# INPUT FILES
+def read_text(path, what):
+    if not path.is_file():
+        fail("%s missing: %s" % (what, path))
+    return path.read_text(errors="replace")
+
+
+def read_json(path, what):
+    text = read_text(path, what)
+    try:
+        return json.loads(text)
+    except json.JSONDecodeError as error:
+        fail("%s is not valid JSON (%s): %s" % (what, error, path))
+
+
+# NETLIST
+BEL = re.compile(r"X(\d+)/Y(\d+)/(\S+)$")
+
+
+def kind_of(cell):
+    kind = cell["type"]
+    if kind == "TRELLIS_COMB":
+        mode = cell.get("parameters", {}).get("MODE", "LOGIC")
+        if mode == "CCU2":
+            return "CCU2C"
+        if mode in ("DPRAM", "RAMW_BLOCK"):
+            return "RAM16"
+        if mode == "LOGIC":
+            return "LUT4"
+        fail("TRELLIS_COMB of unknown mode %s" % mode)
+    if kind == "TRELLIS_FF":
+        return "FF"
+    if kind in ("DP16KD", "MULT18X18D"):
+        return kind
+    return "other"
+
+
+def bit_list(connections):
+    for bits in connections.values():
+        for bit in bits:
+            if isinstance(bit, int):
+                yield bit
+
+
+def attribute_inserted(cells, owner, inserted):
+    # Carry neighbours decide first, so a feed-out CCU2C lands with its adder and not with a wide fan-in.
+    wanted = set()
+    for name in inserted:
+        wanted.update(bit_list(cells[name]["connections"]))
+    users = defaultdict(list)
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, int) and bit in wanted:
+                    users[bit].append((name, port))
+
+    def vote(name, ports):
+        votes = Counter()
+        for port, bits in cells[name]["connections"].items():
+            if ports and port not in ports:
+                continue
+            for bit in bits:
+                if isinstance(bit, int):
+                    for other, _ in users[bit]:
+                        if other != name and other in owner:
+                            votes[owner[other]] += 1.0 / len(users[bit])
+        return max(sorted(votes), key=votes.get) if votes else None
+
+    pending = set(inserted)
+    while pending:
+        for ports in (("FCI", "FCO"), None):
+            settled = {name: vote(name, ports) for name in pending}
+            settled = {name: unit for name, unit in settled.items() if unit}
+            if settled:
+                break
+        if not settled:
+            break
+        owner.update(settled)
+        pending -= set(settled)
+    return pending
+
+
+def read_placement(path):
+    design = read_json(path, "routed netlist")
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        fail("routed netlist %s holds %d modules, expected one" % (path, len(modules)))
+    cells = next(iter(modules.values()))["cells"]
+    if not cells:
+        fail("routed netlist %s has no cells" % path)
+
+    owner = {}
+    inserted = []
+    io_units = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            hdlname = cell.get("attributes", {}).get("hdlname", "")
+            io_units[name] = leaf_of(hdlname.split(" ")[0] + ".") if hdlname else "top level"
+    for name, cell in cells.items():
+        if name.startswith("$PACKER_"):
+            owner[name] = "top level"
+        elif name.startswith("$nextpnr_"):
+            inserted.append(name)
+        elif name in io_units:
+            owner[name] = io_units[name]
+        elif name.endswith("$IOL") and name[:-4] in io_units:
+            owner[name] = io_units[name[:-4]]
+        else:
+            owner[name] = leaf_of(name)
+    left = attribute_inserted(cells, owner, inserted)
+    for name in left:
+        owner[name] = "top level"
+
+    placed = []
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not bel:
+            fail("cell %s is not placed in %s" % (name, path))
+        match = BEL.match(bel)
+        if not match:
+            fail("cannot parse BEL %s of cell %s" % (bel, name))
+        placed.append({"name": name, "type": cell["type"], "kind": kind_of(cell), "unit": owner[name],
+                       "inserted": name.startswith("$nextpnr_"),
+                       "x": int(match.group(1)), "y": int(match.group(2)), "bel": bel,
+                       "cell": cell if cell["type"] in FIXED_TYPES + ("TRELLIS_IO", "IOLOGIC") else None})
+    return {"cells": placed, "unattributed": len(left)}
+
+
+# LOG
+MAX_FREQUENCY = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz "
+                           r"\((PASS|FAIL) at ([\d.]+) MHz\)")
+PATH_ROW = re.compile(r"^Info:\s+(clk-to-q|clk-skew|source|logic|routing|setup)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+"
+                      r"(Source|Net)\s+(\S+)")
+SINK_ROW = re.compile(r"^Info:\s+Sink\s+(\S+)")
+PATH_SUMMARY = re.compile(r"^Info: (-?[\d.]+) ns logic, (-?[\d.]+) ns routing")
+
+
+def cell_of_pin(pin):
+    return pin.rsplit(".", 1)[0]
+
+
+def read_log(path):
+    lines = read_text(path, "nextpnr log").splitlines()
+    done = [index for index, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
+    if not done:
+        fail("no 'Routing complete' in %s, the run did not finish routing" % path)
+    routed = lines[done[-1]:]
+
+    clocks = {}
+    for line in routed:
+        match = MAX_FREQUENCY.match(line)
+        if match:
+            clocks[CLOCK_ALIASES.get(match.group(1), match.group(1))] = (
+                float(match.group(2)), float(match.group(4)), match.group(3))
+        elif "Max frequency for clock" in line:
+            fail("cannot parse line of %s: %s" % (path, line))
+    if not clocks:
+        fail("no routed 'Max frequency for clock' lines in %s" % path)
+    if CORE_CLOCK not in clocks:
+        fail("no routed maximum frequency for %s in %s" % (CORE_CLOCK, path))
+
+    title = "Info: Critical path report for clock '%s' " % CORE_CLOCK
+    starts = [index for index, line in enumerate(routed) if line.startswith(title)]
+    if not starts:
+        fail("no section \"Critical path report for clock '%s'\" after routing in %s" % (CORE_CLOCK, path))
+    rows, sinks, summary = [], [], None
+    for line in routed[starts[-1] + 2:]:
+        match = PATH_ROW.match(line)
+        if match:
+            rows.append((match.group(1), float(match.group(2)), float(match.group(3)), match.group(4),
+                         match.group(5)))
+            continue
+        match = SINK_ROW.match(line)
+        if match:
+            sinks.append(match.group(1))
+            continue
+        match = PATH_SUMMARY.match(line)
+        if match:
+            summary = (float(match.group(1)), float(match.group(2)))
+            break
+        if re.match(r"^Info:\s+(Defined in:|\S+\.v:|\S+:\d)", line) or re.match(r"^Info:\s+/", line):
+            continue
+        fail("cannot parse line of the %s critical path in %s: %s" % (CORE_CLOCK, path, line))
+    if summary is None:
+        fail("the %s critical path in %s has no 'ns logic, ns routing' line" % (CORE_CLOCK, path))
+    sources = [row for row in rows if row[3] == "Source"]
+    if not sources or not sinks or rows[-1][0] != "setup":
+        fail("the %s critical path in %s lacks its source, sink or setup row" % (CORE_CLOCK, path))
+    path_data = {
+        "start": cell_of_pin(sources[0][4]),
+        "end": cell_of_pin(rows[-1][4]),
+        "total": rows[-1][2],
+        "logic": summary[0],
+        "routing": summary[1],
+        "levels": sum(1 for row in rows if row[0] == "logic"),
+    }
+    return {"clocks": clocks, "path": path_data, "finished": any("Program finished normally" in line
+                                                                  for line in lines)}
+
+
+def read_seed(folder):
+    folder = Path(folder)
+    if not folder.is_dir():
+        fail("seed folder missing: %s" % folder)
+    log = read_log(folder / "nextpnr.log")
+    report = read_json(folder / "report.json", "nextpnr report")
+    for key in ("fmax", "utilization"):
+        if key not in report:
+            fail("no '%s' in %s" % (key, folder / "report.json"))
+    for name, figures in report["fmax"].items():
+        label = CLOCK_ALIASES.get(name, name)
+        if label not in log["clocks"]:
+            fail("clock %s of report.json has no routed line in the log of %s" % (label, folder))
+        if abs(figures["achieved"] - log["clocks"][label][0]) > 0.01:
+            fail("%s: log gives %s %.2f MHz, report.json %.2f MHz" % (folder, label, log["clocks"][label][0],
+                                                                    figures["achieved"]))
+    placement = read_placement(folder / "routed.json")
+
+    totals = Counter()
+    for cell in placement["cells"]:
+        totals[cell["type"]] += 1
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
+        used = report["utilization"].get(kind, {}).get("used")
+        if used is None:
+            fail("no %s in the utilization of %s" % (kind, folder / "report.json"))
+        if used != totals[kind]:
+            fail("%s: %d %s cells in routed.json, report.json says %d" % (folder, totals[kind], kind, used))
+
+    status = folder / "status"
+    seconds = folder / "seconds"
+    return {"name": folder.name, "folder": folder, "log": log, "placement": placement,
+            "status": status.read_text().strip() if status.is_file() else None,
+            "seconds": seconds.read_text().strip() if seconds.is_file() else None}
+
+
+# TABLES
+def table(header, rows, rst):
+    rows = [[str(value) for value in row] for row in rows]
+    if rst:
+        for row in rows:
+            if not row[0]:
+                row[0] = ".."
+        widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+        rule = "  ".join("=" * width for width in widths)
+        lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+        lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+        lines.append(rule)
+    else:
+        lines = ["| " + " | ".join(header) + " |", "|" + "|".join("---" for _ in header) + "|"]
+        lines += ["| " + " | ".join(row) + " |" for row in rows]
+    return "\n".join(lines)
+
+
+def caption(text):
+    return "**%s**" % text
+
+
+def thousands(value):
+    return "{:,}".format(value)
+
+
+def selected(cells, names):
+    return [cell for cell in cells if cell["unit"] in names]
+
+
+def unit_rows():
+    rows = []
+    for leaf in LEAF_NAMES:
+        for group, prefix in GROUPS:
+            members = [name for name in LEAF_NAMES if name.startswith(prefix)]
+            if members and members[0] == leaf:
+                rows.append((group + " (all)", members))
+        rows.append((leaf, [leaf]))
+    return rows
+
+
+def lut_count(cells):
+    counts = Counter(cell["kind"] for cell in cells)
+    return counts["LUT4"] + counts["CCU2C"] + counts["RAM16"], counts
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(fraction * (len(ordered) - 1) + 0.5))]
+
+
+def kind_row(label, cells):
+    luts, counts = lut_count(cells)
+    inserted = sum(1 for cell in cells if cell["inserted"] and cell["kind"] == "CCU2C")
+    return [label, thousands(luts), thousands(counts["LUT4"]), thousands(counts["CCU2C"] // 2),
+            thousands(inserted // 2), counts["RAM16"], thousands(counts["FF"]), counts["DP16KD"],
+            counts["MULT18X18D"], counts["other"]]
+
+
+def kinds_table(seed, rst):
+    rows = []
+    for label, leaves in unit_rows():
+        cells = selected(seed["placement"]["cells"], leaves)
+        if not cells:
+            fail("%s: no placed cells for %s" % (seed["name"], label))
+        rows.append(kind_row(label, cells))
+    rows.append(kind_row("total", seed["placement"]["cells"]))
+    header = ["unit", "LUTs", "LUT4", "CCU2C", "of which nextpnr's", "RAM LUTs", "FFs", "DP16KD", "MULT18X18D",
+              "other"]
+    return table(header, rows, rst)
+
+
+def region_table(seed, rst):
+    rows = []
+    for label, leaves in unit_rows():
+        cells = selected(seed["placement"]["cells"], leaves)
+        xs = [cell["x"] for cell in cells]
+        ys = [cell["y"] for cell in cells]
+        rows.append([label, "%d-%d" % (min(xs), max(xs)), "%d-%d" % (min(ys), max(ys)),
+                     "%d-%d" % (percentile(xs, 0.05), percentile(xs, 0.95)),
+                     "%d-%d" % (percentile(ys, 0.05), percentile(ys, 0.95)),
+                     "%.0f, %.0f" % (sum(xs) / len(xs), sum(ys) / len(ys))])
+    header = ["unit", "X", "Y", "X 90%", "Y 90%", "centroid X, Y"]
+    return table(header, rows, rst)
+
+
+def hard_block_sites(cells, kind):
+    rows = defaultdict(list)
+    for cell in cells:
+        if cell["kind"] == kind:
+            rows[cell["y"]].append(cell["x"])
+    parts = []
+    for y in sorted(rows):
+        span = "X%d" % min(rows[y]) if min(rows[y]) == max(rows[y]) else "X%d-%d" % (min(rows[y]), max(rows[y]))
+        parts.append("Y%d %d (%s)" % (y, len(rows[y]), span))
+    return ", ".join(parts) if parts else "-"
+
+
+def blocks_table(seed, rst):
+    rows = []
+    for label, leaves in unit_rows():
+        cells = selected(seed["placement"]["cells"], leaves)
+        if any(cell["kind"] in ("DP16KD", "MULT18X18D") for cell in cells):
+            rows.append([label, hard_block_sites(cells, "DP16KD"), hard_block_sites(cells, "MULT18X18D")])
+    return table(["unit", "DP16KD rows and columns", "MULT18X18D rows and columns"], rows, rst)
+
+
+def centroid_table(seeds, rst):
+    rows = []
+    for label, leaves in unit_rows():
+        row = [label]
+        for seed in seeds:
+            cells = selected(seed["placement"]["cells"], leaves)
+            row.append("%.0f, %.0f" % (sum(cell["x"] for cell in cells) / len(cells),
+                                       sum(cell["y"] for cell in cells) / len(cells)))
+        rows.append(row)
+    return table(["unit"] + [seed["name"] for seed in seeds], rows, rst)
+
+
+def iodb_banks(path):
+    database = read_json(Path(path), "Trellis I/O database")
+    banks = {}
+    for pio in database.get("pio_metadata", []):
+        banks[(pio["col"], pio["row"], pio["pio"])] = pio["bank"]
+    if not banks:
+        fail("no pio_metadata in " + str(path))
+    return banks
+
+
+def io_logic_mode(cell):
+    parameters = cell["parameters"]
+    mode = parameters.get("MODE")
+    if mode == "IDDRXN":
+        name = parameters.get("IDDRXN.MODE", "?").replace("IDDRX2", "IDDRX2F")
+    elif mode == "ODDRXN":
+        name = parameters.get("ODDRXN.MODE", "?").replace("ODDRX2", "ODDRX2F")
+    else:
+        name = mode or "?"
+    delay_ports = [cell["connections"].get(port, []) for port in ("LOADN", "MOVE", "DIRECTION")]
+    if any(isinstance(bit, int) for bits in delay_ports for bit in bits):
+        name += " + DELAYF"
+    return name
+
+
+def fixed_rows(seed, banks):
+    clocking, pins = [], []
+    cells = seed["placement"]["cells"]
+    logic = {cell["name"][:-4]: cell for cell in cells if cell["type"] == "IOLOGIC"}
+    for cell in cells:
+        if cell["type"] in FIXED_TYPES:
+            clocking.append((cell["type"], cell["name"], cell["bel"]))
+        elif cell["type"] == "TRELLIS_IO":
+            match = re.match(r"X(\d+)/Y(\d+)/PIO([A-D])$", cell["bel"])
+            if not match:
+                fail("cannot parse I/O BEL %s of %s" % (cell["bel"], cell["name"]))
+            bank = banks.get((int(match.group(1)), int(match.group(2)), match.group(3)))
+            if bank is None:
+                fail("I/O BEL %s of %s is not in the Trellis database" % (cell["bel"], cell["name"]))
+            attributes = cell["cell"]["attributes"]
+            direction = cell["cell"]["parameters"].get("DIR", "?").lower()
+            port = cell["name"].split("$")[0]
+            gear = logic.get(cell["name"])
+            pins.append((bank, port, attributes.get("LOC", "?"), attributes.get("IO_TYPE", "?"), direction,
+                         cell["bel"], gear["bel"] if gear else "-", io_logic_mode(gear["cell"]) if gear else "-"))
+    order = {kind: index for index, kind in enumerate(FIXED_TYPES)}
+    clocking.sort(key=lambda row: (order[row[0]], row[1]))
+    pins.sort(key=lambda row: (row[0], re.sub(r"\d+", lambda m: m.group(0).zfill(3), row[1])))
+    return clocking, pins
+
+
+def fixed_tables(seeds, banks, rst):
+    per_seed = [fixed_rows(seed, banks) for seed in seeds]
+    clocking = []
+    for index, (kind, name, bel) in enumerate(per_seed[0][0]):
+        others = []
+        for seed, (rows, _) in zip(seeds[1:], per_seed[1:]):
+            match = [row for row in rows if row[1] == name]
+            if not match:
+                fail("%s has no %s %s" % (seed["name"], kind, name))
+            others.append("same" if match[0][2] == bel else match[0][2])
+        clocking.append([kind, name, bel] + others)
+    header = ["primitive", "instance", "BEL " + seeds[0]["name"]] + [seed["name"] for seed in seeds[1:]]
+    first = table(header, clocking, rst)
+
+    pins = []
+    for row in per_seed[0][1]:
+        for seed, (_, rows) in zip(seeds[1:], per_seed[1:]):
+            if row not in rows:
+                fail("%s places port %s differently from %s" % (seed["name"], row[1], seeds[0]["name"]))
+        pins.append([row[0], row[1], row[2], row[3], row[4], row[5], row[6], row[7]])
+    second = table(["bank", "port", "ball", "standard", "dir", "PIO BEL", "IOLOGIC BEL", "I/O logic"], pins, rst)
+    return first, second
+
+
+def clock_table(seeds, rst):
+    names = sorted({name for seed in seeds for name in seed["log"]["clocks"]},
+                   key=lambda name: (name != CORE_CLOCK, name))
+    rows = []
+    for name in names:
+        constraints = {seed["log"]["clocks"][name][1] for seed in seeds if name in seed["log"]["clocks"]}
+        row = [name, "/".join("%.2f" % value for value in sorted(constraints))]
+        for seed in seeds:
+            if name not in seed["log"]["clocks"]:
+                fail("%s has no routed figure for clock %s" % (seed["name"], name))
+            achieved, _, verdict = seed["log"]["clocks"][name]
+            row.append("%.2f%s" % (achieved, "" if verdict == "PASS" else " FAIL"))
+        rows.append(row)
+    return table(["clock", "target MHz"] + [seed["name"] + " MHz" for seed in seeds], rows, rst)
+
+
+def path_table(seeds, rst):
+    rows = []
+    for seed in seeds:
+        path = seed["log"]["path"]
+        target = seed["log"]["clocks"][CORE_CLOCK][1]
+        owners = {cell["name"]: cell["unit"] for cell in seed["placement"]["cells"]}
+        for end in ("start", "end"):
+            if path[end] not in owners:
+                fail("%s: %s cell %s of the %s path is not in routed.json" % (seed["name"], end, path[end],
+                                                                             CORE_CLOCK))
+        rows.append([seed["name"], "%.2f" % path["total"], "%.2f" % (1000.0 / target - path["total"]),
+                     "%.2f" % path["logic"], "%.2f" % path["routing"], path["levels"],
+                     owners[path["start"]], owners[path["end"]]])
+    first = table(["run", "total ns", "slack ns", "logic ns", "routing ns", "LUT levels", "start unit",
+                   "end unit"], rows, rst)
+    cells = [[seed["name"], "``%s``" % seed["log"]["path"]["start"] if rst else seed["log"]["path"]["start"],
+              "``%s``" % seed["log"]["path"]["end"] if rst else seed["log"]["path"]["end"]] for seed in seeds]
+    second = table(["run", "start cell", "end cell"], cells, rst)
+    return first, second
+
+
+def utilisation_table(seed, rst):
+    cells = seed["placement"]["cells"]
+    claimed = [leaf for row in ESTIMATES for leaf in row[5]]
+    missing = set(LEAF_NAMES) - set(claimed)
+    if missing or len(claimed) != len(set(claimed)):
+        fail("estimate rows do not cover every unit exactly once: " + ", ".join(sorted(missing)))
+    rows = []
+    sums = Counter()
+    for label, count, luts, rams, multipliers, leaves in ESTIMATES:
+        chosen = selected(cells, leaves)
+        used, counts = lut_count(chosen)
+        rows.append([label, count, thousands(count * luts), thousands(used),
+                     "%.2f" % (used / float(count * luts)), thousands(counts["FF"]),
+                     count * rams, counts["DP16KD"], count * multipliers, counts["MULT18X18D"]])
+        sums.update({"estimate": count * luts, "luts": used, "ff": counts["FF"], "ram_estimate": count * rams,
+                     "ram": counts["DP16KD"], "mult_estimate": count * multipliers,
+                     "mult": counts["MULT18X18D"]})
+    if (sums["estimate"], sums["ram_estimate"], sums["mult_estimate"]) != ESTIMATE_TOTALS:
+        fail("estimate rows add up to %d LUTs, %d RAMs, %d multipliers, not %d, %d, %d" % (
+            (sums["estimate"], sums["ram_estimate"], sums["mult_estimate"]) + ESTIMATE_TOTALS))
+    rows.append(["total", "", thousands(sums["estimate"]), thousands(sums["luts"]),
+                 "%.2f" % (sums["luts"] / float(sums["estimate"])), thousands(sums["ff"]),
+                 sums["ram_estimate"], sums["ram"], sums["mult_estimate"], sums["mult"]])
+    rows.append(["device", "", "", thousands(DEVICE["LUT"]), "", thousands(DEVICE["FF"]), "", DEVICE["DP16KD"], "",
+                 DEVICE["MULT18X18D"]])
+    header = ["requirement row", "count", "LUTs est.", "LUTs used", "used/est.", "FFs", "RAMs est.",
+              "DP16KD", "mult. est.", "MULT18X18D"]
+    first = table(header, rows, rst)
+
+    per_instance = []
+    for label, count, luts, rams, multipliers, leaves in ESTIMATES:
+        if count == 1:
+            continue
+        figures = []
+        for leaf in leaves:
+            used, counts = lut_count(selected(cells, [leaf]))
+            figures.append((leaf, used, counts["FF"], counts["DP16KD"], counts["MULT18X18D"]))
+        for leaf, used, flops, blocks, products in figures:
+            per_instance.append([leaf, thousands(luts) if "shared" not in leaf else "-", thousands(used),
+                                 thousands(flops), rams if "shared" not in leaf else "-", blocks,
+                                 multipliers if "shared" not in leaf else "-", products])
+    second = table(["instance", "LUTs est.", "LUTs used", "FFs", "RAMs est.", "DP16KD", "mult. est.",
+                    "MULT18X18D"], per_instance, rst)
+
+    mapping = table(["requirement row", "instances"], [[row[0], short_path(row[5])] for row in ESTIMATES], rst)
+    return first, second, mapping
+
+
+# MAIN
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan, utilisation and core_clk paths of routed seeds.")
+    parser.add_argument("folders", nargs="+", help="seed folders with routed.json, report.json, nextpnr.log")
+    parser.add_argument("--rst", action="store_true", help="reStructuredText tables instead of Markdown")
+    parser.add_argument("--placement", help="seed folder name for the per-unit tables (default: the first)")
+    parser.add_argument("--iodb", default=IODB)
+    parser.add_argument("--table", action="append",
+                        choices=["rule", "utilisation", "kinds", "regions", "blocks", "centroids", "fixed",
+                                 "clocks", "paths", "runs"],
+                        help="print only these tables (repeatable)")
+    arguments = parser.parse_args()
+
+    try:
+        banks = iodb_banks(arguments.iodb)
+        seeds = [read_seed(folder) for folder in arguments.folders]
+        names = [seed["name"] for seed in seeds]
+        if len(set(names)) != len(names):
+            fail("two seed folders share a name: " + ", ".join(names))
+        chosen = arguments.placement or names[0]
+        if chosen not in names:
+            fail("placement seed %s is not among %s" % (chosen, ", ".join(names)))
+        main_seed = seeds[names.index(chosen)]
+        wanted = set(arguments.table or ["rule", "runs", "utilisation", "kinds", "regions", "blocks", "centroids",
+                                         "fixed", "clocks", "paths"])
+        rst = arguments.rst
+        out = []
+
+        if "rule" in wanted:
+            out += [LUT_RULE, "", OWNER_RULE, ""]
+        if "runs" in wanted:
+            rows = [[seed["name"], str(seed["folder"]), seed["status"] or "?", seed["seconds"] or "?",
+                     "yes" if seed["log"]["finished"] else "no", seed["placement"]["unattributed"]]
+                    for seed in seeds]
+            out += [caption("Runs"), "",
+                    table(["run", "folder", "exit", "seconds", "finished", "unattributed cells"], rows, rst), ""]
+        if "utilisation" in wanted:
+            first, second, mapping = utilisation_table(main_seed, rst)
+            out += [caption("Utilisation against the estimates, %s" % chosen), "", first, "",
+                    caption("Replicated units per instance, %s" % chosen), "", second, "",
+                    caption("Instances in each requirement row"), "", mapping, ""]
+        if "kinds" in wanted:
+            out += [caption("Placed cells by kind, %s" % chosen), "", kinds_table(main_seed, rst), ""]
+        if "regions" in wanted:
+            out += [caption("Bounding box, central 90%% and centroid in tiles, %s" % chosen), "",
+                    region_table(main_seed, rst), ""]
+        if "blocks" in wanted:
+            out += [caption("Block RAM and multiplier sites, %s" % chosen), "", blocks_table(main_seed, rst), ""]
+        if "centroids" in wanted:
+            out += [caption("Centroid X, Y per seed"), "", centroid_table(seeds, rst), ""]
+        if "fixed" in wanted:
+            clocking, pins = fixed_tables(seeds, banks, rst)
+            out += [caption("Clocking sites"), "", clocking, "",
+                    caption("I/O sites by bank (same in every seed)"), "", pins, ""]
+        if "clocks" in wanted:
+            out += [caption("Maximum frequency after routing"), "", clock_table(seeds, rst), ""]
+        if "paths" in wanted:
+            first, second = path_table(seeds, rst)
+            out += [caption("Worst %s path per seed" % CORE_CLOCK), "", first, "", second, ""]
+        print("\n".join(out).rstrip())
+    except ReportError as error:
+        sys.exit("floorplan_report: " + str(error))
+
+
+if __name__ == "__main__":
+    main()
