@@ -296,7 +296,8 @@ def read_log(path):
         "total": rows[-1][2],
         "logic": summary[0],
         "routing": summary[1],
-        "levels": sum(1 for row in rows if row[0] == "logic"),
+        "steps": sum(1 for row in rows if row[0] == "logic"),
+        "longest": max([row[1] for row in rows if row[0] == "routing"] or [0.0]),
     }
     return {"clocks": clocks, "path": path_data, "finished": any("Program finished normally" in line
                                                                   for line in lines)}
@@ -341,9 +342,8 @@ def read_seed(folder):
 def table(header, rows, rst):
     rows = [[str(value) for value in row] for row in rows]
     if rst:
-        for row in rows:
-            if not row[0]:
-                row[0] = ".."
+        # A lone dash in a simple-table cell would start a bullet list.
+        rows = [[row[0]] + ["" if text == "-" else text for text in row[1:]] for row in rows]
         widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
         rule = "  ".join("=" * width for width in widths)
         lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -355,8 +355,11 @@ def table(header, rows, rst):
     return "\n".join(lines)
 
 
+RUN_LABEL = []
+
+
 def caption(text):
-    return "**%s**" % text
+    return "**%s**" % ": ".join(RUN_LABEL + [text])
 
 
 def thousands(value):
@@ -450,8 +453,11 @@ def centroid_table(seeds, rst):
         row = [label]
         for seed in seeds:
             cells = selected(seed["placement"]["cells"], leaves)
-            row.append("%.0f, %.0f" % (sum(cell["x"] for cell in cells) / len(cells),
-                                       sum(cell["y"] for cell in cells) / len(cells)))
+            xs = [cell["x"] for cell in cells]
+            ys = [cell["y"] for cell in cells]
+            row.append("%.0f, %.0f (%dx%d)" % (sum(xs) / len(xs), sum(ys) / len(ys),
+                                              percentile(xs, 0.95) - percentile(xs, 0.05) + 1,
+                                              percentile(ys, 0.95) - percentile(ys, 0.05) + 1))
         rows.append(row)
     return table(["unit"] + [seed["name"] for seed in seeds], rows, rst)
 
@@ -558,10 +564,10 @@ def path_table(seeds, rst):
                 fail("%s: %s cell %s of the %s path is not in routed.json" % (seed["name"], end, path[end],
                                                                              CORE_CLOCK))
         rows.append([seed["name"], "%.2f" % path["total"], "%.2f" % (1000.0 / target - path["total"]),
-                     "%.2f" % path["logic"], "%.2f" % path["routing"], path["levels"],
+                     "%.2f" % path["logic"], "%.2f" % path["routing"], "%.2f" % path["longest"], path["steps"],
                      owners[path["start"]], owners[path["end"]]])
-    first = table(["run", "total ns", "slack ns", "logic ns", "routing ns", "LUT levels", "start unit",
-                   "end unit"], rows, rst)
+    first = table(["run", "total ns", "slack ns", "logic ns", "routing ns", "longest net ns", "cells",
+                   "start unit", "end unit"], rows, rst)
     cells = [[seed["name"], "``%s``" % seed["log"]["path"]["start"] if rst else seed["log"]["path"]["start"],
               "``%s``" % seed["log"]["path"]["end"] if rst else seed["log"]["path"]["end"]] for seed in seeds]
     second = table(["run", "start cell", "end cell"], cells, rst)
@@ -622,6 +628,7 @@ def main():
     parser.add_argument("folders", nargs="+", help="seed folders with routed.json, report.json, nextpnr.log")
     parser.add_argument("--rst", action="store_true", help="reStructuredText tables instead of Markdown")
     parser.add_argument("--placement", help="seed folder name for the per-unit tables (default: the first)")
+    parser.add_argument("--run", help="run name put in front of every table title, e.g. a commit")
     parser.add_argument("--iodb", default=IODB)
     parser.add_argument("--table", action="append",
                         choices=["rule", "utilisation", "kinds", "regions", "blocks", "centroids", "fixed",
@@ -629,6 +636,8 @@ def main():
                         help="print only these tables (repeatable)")
     arguments = parser.parse_args()
 
+    if arguments.run:
+        RUN_LABEL.append(arguments.run)
     try:
         banks = iodb_banks(arguments.iodb)
         seeds = [read_seed(folder) for folder in arguments.folders]
@@ -647,11 +656,11 @@ def main():
         if "rule" in wanted:
             out += [LUT_RULE, "", OWNER_RULE, ""]
         if "runs" in wanted:
-            rows = [[seed["name"], str(seed["folder"]), seed["status"] or "?", seed["seconds"] or "?",
+            rows = [[seed["name"], seed["status"] or "?", seed["seconds"] or "?",
                      "yes" if seed["log"]["finished"] else "no", seed["placement"]["unattributed"]]
                     for seed in seeds]
             out += [caption("Runs"), "",
-                    table(["run", "folder", "exit", "seconds", "finished", "unattributed cells"], rows, rst), ""]
+                    table(["run", "nextpnr exit", "seconds", "log complete", "unattributed cells"], rows, rst), ""]
         if "utilisation" in wanted:
             first, second, mapping = utilisation_table(main_seed, rst)
             out += [caption("Utilisation against the estimates, %s" % chosen), "", first, "",
@@ -665,7 +674,7 @@ def main():
         if "blocks" in wanted:
             out += [caption("Block RAM and multiplier sites, %s" % chosen), "", blocks_table(main_seed, rst), ""]
         if "centroids" in wanted:
-            out += [caption("Centroid X, Y per seed"), "", centroid_table(seeds, rst), ""]
+            out += [caption("Centroid X, Y and central 90% box in tiles per seed"), "", centroid_table(seeds, rst), ""]
         if "fixed" in wanted:
             clocking, pins = fixed_tables(seeds, banks, rst)
             out += [caption("Clocking sites"), "", clocking, "",
