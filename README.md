@@ -15,6 +15,7 @@ CABGA554), with a 90 MHz datapath.
 | doc/pin_plan.rst | every port with its ball, bank, VCCIO and I/O standard |
 | doc/clocks_resets.rst | PLLs, edge clocks, resets, start-up, clock-domain crossings |
 | doc/timing_budgets.rst | receive, transmit and SPI budgets |
+| doc/floorplan.rst | unit placement, block RAM and multiplier sites, fixed sites, per-unit utilisation, core_clk paths |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | model/README.rst | bit-exact C++ model, scene generator and file formats |
 | tests/top/README.md | top-level testbench and its scenarios |
