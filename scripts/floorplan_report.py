@@ -284,6 +284,8 @@ def read_log(path):
             break
         if re.match(r"^Info:\s+(Defined in:|\S+\.v:|\S+:\d)", line) or re.match(r"^Info:\s+/", line):
             continue
+        if not line.strip():
+            break
         fail("cannot parse line of the %s critical path in %s: %s" % (CORE_CLOCK, path, line))
     if summary is None:
         fail("the %s critical path in %s has no 'ns logic, ns routing' line" % (CORE_CLOCK, path))
