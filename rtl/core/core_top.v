@@ -63,6 +63,7 @@ module core_top #(
     wire [10:0] header_row;
     wire        header_frame_start;
     wire [10:0] header_count;
+    wire        header_width_ok;
     wire        row_end_event;
     wire        row_end_good;
     wire        link_error_event;
@@ -75,6 +76,7 @@ module core_top #(
         .fifo_read          (fifo_read),
         .hold               (ingest_hold),
         .config_ready       (cfg_ready),
+        .cfg_width          (cfg_width),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
@@ -85,6 +87,7 @@ module core_top #(
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
         .header_count       (header_count),
+        .header_width_ok    (header_width_ok),
         .row_end_event      (row_end_event),
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event)
@@ -118,7 +121,7 @@ module core_top #(
         .header_frame       (header_frame),
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
-        .header_count       (header_count),
+        .header_width_ok    (header_width_ok),
         .row_end_event      (row_end_event),
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event),

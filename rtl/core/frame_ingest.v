@@ -12,6 +12,7 @@ module frame_ingest (
 
     input  wire        hold,              // previous row's step not started yet
     input  wire        config_ready,      // configuration loaded since reset
+    input  wire [10:0] cfg_width,
 
     // STORE WRITES
     output reg         ingest_valid,
@@ -26,6 +27,7 @@ module frame_ingest (
     output reg  [10:0] header_row,
     output reg         header_frame_start,
     output reg  [10:0] header_count,
+    output reg         header_width_ok,   // pixel count equal to the frame width
     output reg         row_end_event,
     output reg         row_end_good,      // CRC good and pixel count as announced
     output reg         link_error_event
@@ -101,6 +103,7 @@ module frame_ingest (
                     header_row         <= entry[26:16];
                     header_frame_start <= entry[27];
                     header_count       <= entry[38:28];
+                    header_width_ok    <= entry[38:28] == cfg_width;
                     in_row    <= 1'b1;
                     row       <= entry[26:16];
                     announced <= entry[38:28];

@@ -19,7 +19,7 @@ module line_sequencer #(
     input  wire [15:0] header_frame,
     input  wire [10:0] header_row,
     input  wire        header_frame_start,
-    input  wire [10:0] header_count,
+    input  wire        header_width_ok,
     input  wire        row_end_event,
     input  wire        row_end_good,
     input  wire        link_error_event,
@@ -130,10 +130,10 @@ module line_sequencer #(
                               since_start >= {16'd0, frame_period} + {16'd0, margin};
 
     wire new_frame    = header_event && header_frame_start && header_row == 11'd0 &&
-                        header_count == cfg_width;
+                        header_width_ok;
     wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
                          !row_overdue && header_row == expected_row &&
-                         header_frame == frame_number && header_count == cfg_width;
+                         header_frame == frame_number && header_width_ok;
 
     reg link_fault_seen;
     wire fault_rise = link_fault && !link_fault_seen;

@@ -98,6 +98,7 @@ module seq_harness #(
     wire [10:0] fifo_row;
     wire        fifo_frame_start;
     wire [10:0] fifo_count;
+    wire        fifo_width_ok;
     wire        fifo_row_end;
     wire        fifo_row_good;
     wire        fifo_link_error;
@@ -110,6 +111,7 @@ module seq_harness #(
         .fifo_read          (fifo_read),
         .hold               (ingest_hold),
         .config_ready       (1'b1),
+        .cfg_width          (cfg_width),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
@@ -120,6 +122,7 @@ module seq_harness #(
         .header_row         (fifo_row),
         .header_frame_start (fifo_frame_start),
         .header_count       (fifo_count),
+        .header_width_ok    (fifo_width_ok),
         .row_end_event      (fifo_row_end),
         .row_end_good       (fifo_row_good),
         .link_error_event   (fifo_link_error)
@@ -150,7 +153,7 @@ module seq_harness #(
         .header_frame       (seen_frame),
         .header_row         (seen_row),
         .header_frame_start (seen_frame_start),
-        .header_count       (seen_count),
+        .header_width_ok    (direct ? event_count == cfg_width : fifo_width_ok),
         .row_end_event      (seen_row_end),
         .row_end_good       (seen_row_good),
         .link_error_event   (seen_link_error),
