@@ -10,8 +10,9 @@ DEVICE     := --85k --package CABGA554 --speed 8
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
+SOAK_JOBS  ?= 3
 
-.PHONY: test lint model model-test top-sim synth pack audit faults \
+.PHONY: test lint model model-test top-sim soak synth pack audit faults \
         ooc pnr release full-frame coverage bitstream clean FORCE
 
 # CI ENTRY
@@ -32,6 +33,11 @@ model-test: model
 # TOP-LEVEL SIMULATION
 top-sim: model
 	tests/top/run_scenarios.sh
+
+# The long configuration-commit soak, 100 short frames for each seed of SEEDS,
+# SOAK_JOBS seeds side by side. It fails if any seed fails.
+soak: model
+	BUILD=$(abspath $(BUILD)) tests/top/run_soak.sh --jobs $(SOAK_JOBS) $(SEEDS)
 
 # SYNTHESIS
 # Stages depend on content stamps, so a fresh checkout with new file dates

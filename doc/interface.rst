@@ -502,8 +502,10 @@ reg_clk cycle and the staging tables into the committed banks (561 entries in
 1,122 reg_clk cycles, 22.4 us, plus 2 cycles for each host read of a table in
 that time).
 
-The core applies the commit at its next core frame end, between the end of the
-frame and the first row step of the next frame. One apply step loads every
+The core applies the commit at the next apply it asks for, which is its next
+core frame end or an idle apply in the vertical blanking after it, always
+between the end of a frame and the first row step of the next frame (see
+`Which frame a commit reaches`_). One apply step loads every
 configuration value that the core uses and writes the 512 range weights into
 the 28 range tables of the weight generators, and the sequencer starts no row
 step until it is done. A frame is therefore always processed with one setting.
@@ -538,6 +540,63 @@ after a core reset waits 12 more core cycles before its request. An apply at a
 frame end with no commit pending only runs the handshake (about 20 core cycles)
 and changes nothing. The smoke test (``tests/unit/ctrl/run.sh``) measures 584
 cycles for a full apply and 21 for an empty one.
+
+Which frame a commit reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register domain decides at the grant of each apply whether the apply
+carries a commit. Below, s is the rising SCK edge of bit 55 (the last data bit)
+of the CONTROL write with COMMIT set, T is the reg_clk period (20 ns) and c the
+core_clk period (11.1 ns). Times in core cycles are counted from core_clk edges.
+
+The core asks for an apply at these points, and its handshake request rises at
+Q:
+
+* At the core frame end E, the core_clk edge at which the last output word of
+  row H-1 is written (specification, Frame ends and statistics):
+  ``Q = E + 3c``.
+* While no frame is in progress, counted from L, the edge at which the launch of
+  row H-1 empties the launch queue (``L = S(H-1) + DL P + 1`` cycle): idle apply
+  j (j = 1, 2, ...) at ``Q = L + (1024 j + 2) c``, for every j with
+  ``L + 1024 j`` no later than two cycles after S'(0), the arrival of the next
+  frame's row 0 in the core. With ``S'(0) = S(H-1) + (B+1) P`` there is no idle
+  apply when ``(B+1-DL) P`` is below about 1,024 cycles.
+* After a core reset and after an input error (not used to aim a commit).
+
+The grant comes at the third reg_clk edge after Q, and a COMMIT write takes
+effect at the fourth reg_clk edge from the first edge at or after s, so 3T to
+4T after s. An apply carries the commit only if the commit took effect at an
+earlier edge than the grant. Therefore:
+
+* ``s <= Q - 2T``: the apply carries the commit.
+* ``s > Q - T``: it does not. The commit is copied and waits for the next apply.
+* Between the two the phase of reg_clk decides, and the apply either carries
+  the commit whole or not at all.
+
+A frame uses the setting of the last apply that the core asks for before the
+frame opens. With Qlast the Q of that apply, X = Qlast - 2T and Y = Qlast - T:
+
+* A commit with s at or before X is used by the next frame.
+* A commit with s after Y is used by the frame after. It stays pending through
+  the next frame and is applied at that frame's core frame end, or at its error
+  apply if that frame has an input error.
+* A commit between X and Y is used by the next frame or by the one after, whole
+  in either case. COMMIT_PENDING tells which: it is clear again once the copy
+  is done (about 22.4 us after the commit) if the next frame uses the commit,
+  and it stays set until the next core frame end otherwise.
+
+A commit that misses the frame-end apply therefore still reaches the next frame
+when an idle apply follows before that frame opens. When there is none (which
+includes the minimum blanking) Qlast is ``E + 3c``, and X and Y lie 6.7 ns
+before and 13.3 ns after the core frame end. At W = 64 and P = 400 the
+top-level testbench sees E at S(H-1) + 11 P + 190 to 191 core cycles, and
+``L = S(H-1) + 13 P + 1``. At the nominal timing (P = 2,000, B = 30) the core
+asks for 35 idle applies, the last at S'(0) - 157 cycles, so a commit with s up
+to about 1.8 us before the next frame's row 0 reaches the core is used by that
+frame. A synchronizer flop that samples inside its aperture may resolve either
+way, which moves X and Y by at most that aperture, well under 1 ns. The soak
+``top_commit_soak`` of ``tests/top`` tests commits just before X, just after Y
+and between, at the frame-end apply and at idle applies.
 
 Core reset
 ~~~~~~~~~~

@@ -540,6 +540,28 @@ const OutputPacket* Bench::find_packet(uint16_t frame, int row) const {
   return nullptr;
 }
 
+// DESIGN PROBES AND STAGING BACKDOOR
+
+void* Bench::design_variable(const std::string& scope_end, const std::string& name) const {
+  for (const auto& entry : *context_->scopeNameMap()) {
+    const std::string scope = entry.first;
+    if (scope.size() < scope_end.size() || scope.compare(scope.size() - scope_end.size(), scope_end.size(), scope_end))
+      continue;
+    const VerilatedVarNameMap* variables = entry.second->varsp();
+    if (!variables) continue;
+    auto variable = variables->find(name.c_str());
+    if (variable != variables->end()) return variable->second.datap();
+  }
+  throw Abort{"public design variable " + scope_end + "." + name + " not found"};
+}
+
+void Bench::stage_backdoor(int memory_address, uint8_t value) {
+  if (!staging_memory_) staging_memory_ = static_cast<uint8_t*>(design_variable("table_block", "memory"));
+  const bool staging_bank = (memory_address >= 0 && memory_address < 512) || (memory_address >= 1024 && memory_address < 1024 + 49);
+  if (!staging_bank) throw Abort{format("backdoor write outside the staging banks (0x%03x)", memory_address)};
+  staging_memory_[memory_address] = value;
+}
+
 // HOST PORT
 
 SpiResult Bench::spi(const SpiTransfer& transfer, int64_t start) {

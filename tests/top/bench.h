@@ -92,7 +92,7 @@ struct Options {
   uint64_t seed = 1;
   bool random_init = false;   // registers without an initial value start random instead of zero
   bool verbose = false;       // prints every output packet
-  std::string plant;          // a wrong expectation that the checks must catch (word, stats, offset)
+  std::string plant;          // a wrong expectation that the checks must catch (word, stats, offset, commit)
   std::string coverage_file;  // line coverage written here when the model is built with it
   bool probes = true;         // false for a netlist, which has no reset probes
 
@@ -214,6 +214,14 @@ class Bench {
   // TRANSMIT RECEIVER
   const OutputPacket* find_packet(uint16_t frame, int row) const;
 
+  // DESIGN PROBES AND STAGING BACKDOOR (probes.vlt)
+  // A public variable of the design, by the end of its scope name and its
+  // name. Throws Abort when it is not there.
+  void* design_variable(const std::string& scope_end, const std::string& name) const;
+  // Writes one entry of the staging table memory directly, as a host write
+  // would: 0 to 511 the staging range table, 1024 + k position weight k.
+  void stage_backdoor(int memory_address, uint8_t value);
+
   // CHECKS
   void check_frame_stats(size_t frame_index);
   void check_counters(const std::map<int, uint32_t>& expected);
@@ -260,6 +268,7 @@ class Bench {
   std::array<const uint8_t*, 8> taps_{};
   std::map<std::string, const uint8_t*> reset_probes_;
   const uint8_t* irq_probe_ = nullptr;
+  uint8_t* staging_memory_ = nullptr;
   std::multimap<int64_t, std::function<void()>> actions_;
   std::list<std::function<bool()>> watchers_;
 

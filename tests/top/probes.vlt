@@ -8,3 +8,28 @@ public_flat_rd -module "clock_reset" -var "reg_reset"
 
 // IRQ_N is open drain, and a released pin reads 0 in a two-state model
 public_flat_rd -module "ctrl_top" -var "irq_active"
+
+// CONFIGURATION APPLY (commit soak)
+// The core frame end, the idle start, the apply handshakes and grants and the
+// moment a commit takes effect. The soak sets each frame's expected setting by
+// the commit rule of doc/interface.rst from these times, checks them against
+// the rule, and reports where each commit fell.
+public_flat_rd -module "core_top" -var "row_done_event"
+public_flat_rd -module "core_top" -var "row_done_row"
+public_flat_rd -module "core_top" -var "header_event"
+public_flat_rd -module "line_sequencer" -var "apply_request"
+public_flat_rd -module "cfg_apply" -var "apply_handshake_request"
+public_flat_rd -module "line_sequencer" -var "frame_open"
+public_flat_rd -module "line_sequencer" -var "queue_head"
+public_flat_rd -module "line_sequencer" -var "queue_tail"
+public_flat_rd -module "ctrl_top" -var "apply_grant"
+public_flat_rd -module "ctrl_top" -var "apply_new"
+public_flat_rd -module "ctrl_top" -var "apply_outstanding"
+public_flat_rd -module "ctrl_top" -var "copy_running"
+public_flat_rd -module "ctrl_top" -var "commit_start_due"
+
+// STAGING BACKDOOR (commit soak)
+// The soak writes the bulk of the staging range table and position weights
+// (banks 0 and 2) here, as host writes would, and only while no commit is
+// pending. The commit copy, the apply and the committed banks stay real.
+public_flat_rw -module "staging_memory" -var "memory"

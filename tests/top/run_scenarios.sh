@@ -63,8 +63,10 @@ if [ ${#names[@]} -eq 0 ]; then
 fi
 
 # PLANTED EXPECTATIONS
-# Each run checks top_smoke against a deliberately wrong expectation. The bench
+# Each run checks a scenario against a deliberately wrong expectation. The bench
 # must fail with the error that belongs to the plant, and only with that one.
+# The commit plant expects the previous setting in the first frame that must
+# use a new one, in the first eight frames of the commit soak.
 if [ $planted -eq 1 ]; then
     logs=$build/logs
     mkdir -p "$logs"
@@ -74,12 +76,15 @@ if [ $planted -eq 1 ]; then
         [word]="row 0 x 0: |rows differ from the model"
         [stats]="statistics: frame|reads [0-9]+, expected"
         [offset]="output offset|from the median offset"
+        [commit]="row [0-9]+ x [0-9]+: |rows differ from the model|statistics: frame"
     )
-    for plant in word stats offset; do
+    declare -A planted_in=([word]=top_smoke [stats]=top_smoke [offset]=top_smoke [commit]=top_commit_soak_short)
+    for plant in word stats offset commit; do
         log=$logs/planted_$plant.log
-        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" top_smoke >"$log" 2>&1
+        scenario=${planted_in[$plant]}
+        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "$scenario" >"$log" 2>&1
         errors=$(grep "^  error" "$log")
-        if grep -q "^FAIL top_smoke " "$log" && [ -n "$errors" ] &&
+        if grep -q "^FAIL $scenario " "$log" && [ -n "$errors" ] &&
            ! grep -v -E "${allowed[$plant]}" <<<"$errors" | grep -q .; then
             echo "PASS planted $plant: the bench reports it"
             passed=$((passed + 1))

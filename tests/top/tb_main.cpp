@@ -12,7 +12,7 @@ namespace {
 void usage() {
   std::printf(
       "usage: Vmansard_top --cases DIR [--seed N] [--coverage-dir DIR] [--random-init] [--no-probes]\n"
-      "                    [--verbose] [--plant word|stats|offset] [--list] [--short] [--full] [scenario ...]\n");
+      "                    [--verbose] [--plant word|stats|offset|commit] [--list] [--short] [--full] [scenario ...]\n");
 }
 
 }  // namespace
@@ -33,7 +33,8 @@ int main(int argc, char** argv) {
       settings.seed = std::strtoull(argv[++index], nullptr, 0);
     } else if (argument == "--plant" && index + 1 < argc) {
       settings.plant = argv[++index];
-      if (settings.plant != "word" && settings.plant != "stats" && settings.plant != "offset") {
+      if (settings.plant != "word" && settings.plant != "stats" && settings.plant != "offset" &&
+          settings.plant != "commit") {
         usage();
         return 2;
       }

@@ -88,10 +88,68 @@ middle frame of three.
 | top_core_reset_uncommitted | core reset with an uncommitted change staged | next frame uses the last commit |
 | top_drift | lane skews up to 3.1 ns, SoC clock swinging 250 ppm | four good frames |
 | top_full | one 1280 x 720 frame at a line period of 2000 | every row as the model |
+| top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
+| top_commit_soak | as above with 100 frames, one run per seed (`make soak`), not in the default list | as above |
 
 Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
+
+## Commit soak
+
+`top_commit_soak` and `top_commit_soak_short` hunt faults of the configuration
+commit, such as frames after a commit that differ from the model (README,
+known issues, item 10). Every frame is 64 x 24 at P = 400, drawn from the six
+short scene files of `tests/cases` cut to that size, with a random frame
+index and texture seed, and a blanking of 12 to 20 lines drawn for each frame,
+so that the core asks for no idle apply or for up to three of them before the
+next frame. About one frame in eight has a row with a bad CRC, whose error
+apply then takes the place of the frame-end apply, and before half of these a
+commit may still be pending when the error comes. In nearly every blanking the
+host commits a new random setting: the threshold T, all 49 position weights and
+all 512 range weights. The seed is the bench's `--seed`.
+
+Each commit is aimed, from the start of row H-1 on the wire, at one of the
+boundaries of the rule in `doc/interface.rst` (Configuration commit, Which
+frame a commit reaches): just before X (at most 15 ns), between X and Y, just
+after Y (at most 15 ns), of the last apply before the next frame or of an
+earlier one, between two applies, early in the frame, or after the next frame
+has opened. The expectation of the next frame is then set by the rule from the
+core frame end, the idle start and the apply handshakes that the probes of
+`probes.vlt` saw: the new setting if the SCK edge of bit 55 came at or before
+X, the old one if it came after Y. Between the two, COMMIT_PENDING read back
+after the commit copy tells which, and the frame must then use that one (when
+the next frame's error apply has already taken the commit, either is allowed). The
+soak also fails if COMMIT_PENDING disagrees with the rule, if the handshakes
+seen differ from the ones the rule gives, if an apply before the next frame
+took a commit that the rule gives to the frame after or none took one that it
+gives to the next frame, or if the core frame end drifts away from where the
+host aims. At the end it lists every commit with where it fell (SCK edge
+against E and against X), the rule's outcome and the apply that took it.
+
+The backdoor. One SPI transaction takes about 13 us, so a whole setting over
+SPI (1 + 49 + 512 writes) would take 7.3 ms, 40 frame times, and the soak
+could make a commit only every 40 frames. The soak therefore writes most of
+the staging range table and position weights directly into banks 0 and 2 of
+the staging memory (`staging_memory.memory`, made public in `probes.vlt`),
+where a host write would put them, and only while no commit is pending (it
+checks the commit state through probes first). It writes there every entry of
+the new setting except a random subset of the 561, which goes over SPI: as
+many entries as fit before the aimed commit (0 to 4, about 2.7 a commit on
+average, each with a value that differs from the staged one). Every scalar
+goes over SPI: the threshold before each commit, and frame width, height, line
+period and launch lines, which the soak never changes, at bring-up. Then the
+COMMIT itself goes over SPI, and the bench reads STATUS and the frame
+statistics over SPI. The
+commit, the copy into the committed banks, the apply with its handshake, the
+range-table broadcast and the load of the active setting are all the real RTL.
+What the backdoor leaves untested is only the SPI write path of the table
+entries it writes, which every other scenario and the ctrl unit test use.
+
+`--planted` also runs the first eight frames of `top_commit_soak_short` with
+`--plant commit`, which expects the previous setting in the first frame that
+must use a new one. The bench must report that frame's rows or statistics, and
+nothing else.
 
 ## Running
 
@@ -101,6 +159,8 @@ tests/top/run_scenarios.sh top_smoke         # named scenarios
 tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
+make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
+tests/top/run_soak.sh --jobs 3 5 6 7          # the same for seeds 5, 6 and 7
 NETLIST=netlist.v NETLIST_MODELS="cells.v" tests/top/run_scenarios.sh top_smoke
 ```
 
