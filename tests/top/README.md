@@ -135,7 +135,7 @@ the staging memory (`staging_memory.memory`, made public in `probes.vlt`),
 where a host write would put them, and only while no commit is pending (it
 checks the commit state through probes first). It writes there every entry of
 the new setting except a random subset of the 561, which goes over SPI: as
-many entries as fit before the aimed commit (0 to 4, about 2.7 a commit on
+many entries as fit before the aimed commit (0 to 4, about 2.8 a commit on
 average, each with a value that differs from the staged one). Every scalar
 goes over SPI: the threshold before each commit, and frame width, height, line
 period and launch lines, which the soak never changes, at bring-up. Then the

@@ -1,0 +1,123 @@
+# Configuration-commit soak
+
+`make soak SEEDS="1 2 3 4 5 6"` (tests/top/run_soak.sh, scenario
+top_commit_soak, three seeds side by side) on commit b730864, whose RTL is that
+of the release run c527f14. It hunts the fault of the README's known issues,
+item 10: frames after a commit that differed from the model in median values
+only.
+
+## What ran
+
+Each seed runs 100 frames of 64 x 24 at P = 400 through the real top level,
+each drawn from one of the six short scene files cut to that size, with a
+random frame index and texture seed and a blanking of 12 to 20 lines. In every
+blanking where the rule allows one, the host commits a new random setting:
+threshold T, all 49 position weights, all 512 range weights. The threshold, 0
+to 4 random table entries and the COMMIT go over SPI, the rest of the staging
+tables through the backdoor of `tests/top/README.md` (Commit soak). About one
+frame in eight has a row with a bad CRC. Every output word and every frame's
+statistics are compared with the model, and every frame must use the setting
+that the commit rule of `doc/interface.rst` (Configuration commit, Which frame
+a commit reaches) gives, or either of two where the rule allows both.
+
+| figure | value |
+|---|---|
+| seeds | 1 to 6 |
+| frames | 600, 74 of them with a bad CRC |
+| commits | 426, of which 397 change the next frame's words |
+| blankings without a commit | 168 (a commit still pending by the rule, or no time left) |
+| table entries over SPI | 1,193 (2.8 a commit), the rest (237,793) through the backdoor |
+| result | 6 passed, 0 failed |
+| wall time | 780 s for the six seeds, three at a time (366 to 392 s a seed, 17.9 to 18.0 ms simulated each) |
+
+## Where the commits fell
+
+The soak aims each commit from the start of row H-1 on the wire and lists,
+after the run, its SCK edge s (bit 55 of the COMMIT write) against the core
+frame end E that the probes saw, and against X = Qlast - 2T of the last apply
+before the next frame (Y = X + 20 ns).
+
+| place of s | commits | outcome |
+|---|---|---|
+| more than 1 us before E (early in the frame) | 35 | next frame |
+| 50 ns to 1 us before E | 1 | next frame |
+| within 50 ns of E, frame-end apply the last one (B up to 14) | 119 | 47 before X: next frame. 23 between X and Y: 14 next frame, 9 the frame after. 49 after Y: the frame after |
+| within 50 ns of E, idle applies follow (B 15 and more) | 42 | all next frame: 26 taken by the frame-end apply, 16 by idle apply 1 |
+| more than 1 us after E: at idle applies, between them, after the next frame opened | 229 | by the rule, see below |
+
+Blanking after a frame with a bad CRC (67 commits, counted in the rows above):
+26 reached the next frame through an idle apply, 35 the frame after, 6 lay
+between X and Y. 14 commits that were pending when the next frame's CRC error
+came were taken by that frame's error apply, and the frame still used the old
+setting in its valid rows, as the rule says.
+
+Around the last apply before the next frame, over all 426:
+
+| s against X of the last apply | commits | outcome |
+|---|---|---|
+| up to 20 ns before X | 99 | all next frame (closest 0.1 ns before X) |
+| between X and Y | 53 | 26 next frame, 27 the frame after, each confirmed by COMMIT_PENDING |
+| up to 20 ns after Y | 99 | all the frame after (closest 0.1 ns after Y) |
+
+The commits were taken by the frame-end apply 123 times, by idle applies 127
+times (1st 83, 2nd 26, 3rd 18), and 176 by a later apply, as the rule gave.
+
+The parts of the rule held on every apply and commit: the apply handshake rose
+exactly at E + 3 core cycles and at L + 1024 j + 2; the grant came 42.2 to
+60.0 ns after the handshake (2T to 3T), or up to 80.0 ns when a commit's copy
+start took that cycle first; a COMMIT took effect 60.0 to 79.9 ns after its SCK
+edge (3T to 4T). The core frame end lay 51,148.4 to 51,159.4 ns after the start
+of row H-1 on the wire, and the idle start 57,935.4 to 57,946.4 ns.
+
+## Result
+
+No mismatch in 600 frames and 426 commits: every output word, every frame's
+statistics, every COMMIT_PENDING read and every apply handshake agreed with the
+model and the rule. The fault of item 10 did not recur, and the soak gives no
+lead to its cause. It was seen while a receive fault was present; the soak
+adds CRC errors, but not the receive fault itself, which has been fixed.
+
+The short version, top_commit_soak_short (40 frames, seed 1), is part of the
+top_scenarios check: 29 commits, PASS, 165 s wall while the other scenarios ran
+beside it.
+
+## The commit rule
+
+The documents said that the core applies a commit at its next core frame end,
+that a commit during an apply without one is applied at the next apply, and
+that an idle core asks for an apply every 1,024 cycles. They did not say where
+the boundary lies, nor that these idle applies also run in the vertical
+blanking of a running stream. From ctrl_top.v, cfg_apply.v and
+line_sequencer.v (apply_wanted, idle_timer, apply_request) the rule is now in
+`doc/interface.rst`: an apply carries a commit whose SCK edge comes at or
+before Q - 2T, where Q is its handshake request, and never one after Q - T. A
+frame uses the last apply asked for before it opens: the frame-end apply at E
++ 3 cycles, or the last idle apply at L + 1024 j + 2. At the soak's timing that
+is the frame-end apply for a blanking of 12 to 14 lines and an idle apply for
+15 to 20; at the nominal timing it is the 35th idle apply, 157 cycles before
+the next row 0.
+
+## Planted expectation
+
+`tests/top/run_scenarios.sh --planted` runs the first eight frames of
+top_commit_soak_short with `--plant commit`, which tells the bench that the
+first frame that must use a new setting uses the previous one:
+
+    490.417 us: planted: frame 257 is expected with setting 0 instead of 1
+    error at 658.513 us: frame 257 statistics: frame 257 occluded 1260 invalid 0 rows 24 dropped 0, model frame 257 occluded 1246 invalid 0 rows 24 dropped 0
+    error at 1699.587 us: frame 257 row 0 x 0: 0x03ffdfe8, model 0x03ffdff0
+    ...
+    error at 1699.587 us: frame 257: 24 rows differ from the model
+    FAIL top_commit_soak_short (simulated 1699.6 us, wall 32.6 s)
+    PASS planted commit: the bench reports it
+
+## Planted RTL fault (scratch copy, not committed)
+
+In a copy of the tree, ctrl_top.v's idle state gave the grant before a due
+commit copy start instead of after it, so that a commit landing one reg_clk
+cycle before a grant is applied with the new tables and the old scalars. The
+short soak failed on all three seeds tried (1, 2, 3), with 6, 3 and 4 frames
+that matched no setting whole, for example:
+
+    error at 646.323 us: frame 257 statistics: frame 257 occluded 240 invalid 0 rows 24 dropped 0, model frame 257 occluded 364 invalid 0 rows 24 dropped 0
+    error at 646.323 us: frame 257 matches no setting whole; 528 words differ from setting 1, flags too
