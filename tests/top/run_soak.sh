@@ -74,7 +74,7 @@ for seed in "${seeds[@]}"; do
         echo "PASS $scenario seed $seed: $(grep "^PASS $scenario " "$log" | sed 's/^PASS [^ ]* //')"
         passed=$((passed + 1))
     else
-        result=$(grep "^FAIL $scenario " "$log" || echo "no result line ($(tail -n 1 "$log"))")
+        result=$(grep -E "^FAIL $scenario[ :]" "$log" || echo "no result line ($(tail -n 1 "$log"))")
         echo "FAIL $scenario seed $seed: $result, see $log"
         failed=$((failed + 1))
     fi
