@@ -65,7 +65,8 @@ fi
 # PLANTED EXPECTATIONS
 # Each run checks a short scenario against a deliberately wrong expectation.
 # The bench must fail with the error that belongs to the plant, and only with
-# that one.
+# that one. The commit plant expects the previous setting in the first frame
+# that must use a new one, in the first eight frames of the commit soak.
 if [ $planted -eq 1 ]; then
     logs=$build/logs
     mkdir -p "$logs"
@@ -76,12 +77,18 @@ if [ $planted -eq 1 ]; then
         [stats]="statistics: frame|reads [0-9]+, expected"
         [offset]="output offset|from the median offset"
         [rate]="(input link|output link|pixel rate in|pixel rate out) .* expected"
+        [commit]="row [0-9]+ x [0-9]+: |rows differ from the model|statistics: frame"
     )
-    declare -A scenario=([word]=top_smoke [stats]=top_smoke [offset]=top_smoke [rate]=top_frames_short)
-    for plant in word stats offset rate; do
+    declare -A scenario=([word]=top_smoke [stats]=top_smoke [offset]=top_smoke [rate]=top_frames_short
+                         [commit]=top_commit_soak_short)
+    for plant in word stats offset rate commit; do
+        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "${scenario[$plant]}" \
+            >"$logs/planted_$plant.log" 2>&1 &
+    done
+    wait
+    for plant in word stats offset rate commit; do
         log=$logs/planted_$plant.log
         name=${scenario[$plant]}
-        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "$name" >"$log" 2>&1
         errors=$(grep "^  error" "$log")
         if grep -q "^FAIL $name " "$log" && [ -n "$errors" ] &&
            ! grep -v -E "${allowed[$plant]}" <<<"$errors" | grep -q .; then
