@@ -481,7 +481,8 @@ before a reset of its domain may be lost.
 
 The register domain keeps the live counts and publishes all of them at once,
 in one reg_clk cycle, into the set that the host reads. A snapshot is published
-when the statistics of an output frame arrive and when the host writes
+at the transmit frame end, when the packet of the frame's last row has left
+(so OUTPUT_ROWS includes that row), and when the host writes
 CONTROL.SNAPSHOT. SNAPSHOT_SEQUENCE counts the snapshots. Each read returns one
 value of one snapshot. To read a consistent set the host reads
 SNAPSHOT_SEQUENCE, then the counters, then SNAPSHOT_SEQUENCE again, and the set

@@ -359,6 +359,13 @@ rows        row packets sent
 
 A frame cut by a core reset or a tx reset publishes no statistics.
 
+The core counts the statistics as it launches each row and hands them to the
+register domain with the launch of the last row. The register domain publishes
+them when the next packet end arrives from the transmitter, which is the end of
+that row's packet, and drops them if a core or tx reset comes first. A frame
+cut by a frame start publishes at the end of the packet then in flight, or of
+the next row 0 if none is in flight.
+
 Minimum vertical blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -260,6 +260,10 @@ module line_sequencer #(
             step_next       <= 12'd0;
             steps_owed      <= 4'd0;
             row_steps_owed  <= 4'd0;
+            step_check_row  <= 11'd0;
+            step_check_active <= 1'b0;
+            step_median_row <= 11'd0;
+            step_median_active <= 1'b0;
             tail_remaining  <= 4'd0;
             tail_timer      <= 16'd0;
             step_guard      <= 4'd0;

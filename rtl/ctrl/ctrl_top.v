@@ -296,6 +296,7 @@ module ctrl_top #(
     reg [31:0] live_output_rows;
     reg [31:0] snapshot [0:11];
     reg        stat_publish;
+    reg        stat_waiting;              // statistics held until the last row's packet has left
     reg        snapshot_request;
 
     // ADDRESS DECODE
@@ -455,6 +456,7 @@ module ctrl_top #(
 
     wire commit_in_progress = apply_outstanding || commit_start_due || copy_running;
     wire publish            = stat_publish || snapshot_request;
+    wire tx_row_ended       = tx_increment_valid && tx_increment[15:8] != 8'd0;
     wire abort_now          = spi_reset && access_marker && register_running;
 
     wire [31:0] irq_events = {25'd0,
@@ -510,6 +512,7 @@ module ctrl_top #(
             for (slot = 0; slot < 12; slot = slot + 1)
                 snapshot[slot] <= 32'd0;
             stat_publish         <= 1'b0;
+            stat_waiting         <= 1'b0;
             snapshot_request     <= 1'b0;
             read_stage           <= 1'b0;
             read_from_memory     <= 1'b0;
@@ -666,7 +669,15 @@ module ctrl_top #(
             end
             if (rx_clock_loss_event)
                 live_clock_losses <= live_clock_losses + 32'd1;
-            stat_publish <= stat_arrived;
+            // The core sends a frame's statistics when it launches the last
+            // row, and they are published when that row's packet has ended
+            // on the wire. A core or tx reset cuts the packet, so the frame
+            // publishes nothing.
+            stat_publish <= stat_waiting && tx_row_ended;
+            if (stat_arrived)
+                stat_waiting <= 1'b1;
+            else if (tx_row_ended || tx_in_reset || core_in_reset)
+                stat_waiting <= 1'b0;
 
             // Every counter of a snapshot is taken in the same cycle.
             if (publish) begin

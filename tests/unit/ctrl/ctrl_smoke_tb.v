@@ -492,8 +492,6 @@ module ctrl_smoke_tb;
         repeat (5) @(posedge rx_sclk);
         @(posedge rx_sclk) rx_crc_error_event <= 1'b1;
         @(posedge rx_sclk) rx_crc_error_event <= 1'b0;
-        @(posedge tx_sclk) tx_row_event <= 1'b1;
-        @(posedge tx_sclk) tx_row_event <= 1'b0;
         #2000;
         @(posedge core_clk) begin
             stat_event    <= 1'b1;
@@ -503,6 +501,12 @@ module ctrl_smoke_tb;
             stat_rows     <= 16'd16;
         end
         @(posedge core_clk) stat_event <= 1'b0;
+
+        // statistics wait for the end of the last row's packet
+        #2000;
+        read_register(16'h0200, 0, OK);
+        @(posedge tx_sclk) tx_row_event <= 1'b1;
+        @(posedge tx_sclk) tx_row_event <= 1'b0;
         #2000;
         read_register(16'h0200, 1, OK);
         read_register(16'h0202, 2, OK);
