@@ -91,5 +91,10 @@ full-frame: model
 coverage: model
 	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4
 
+# FOUR-STATE RUN WITH ONE FRAME OF TRAFFIC (Icarus, tests/fourstate/README.md)
+.PHONY: fourstate-traffic
+fourstate-traffic:
+	BUILD=$(abspath $(BUILD)) tests/fourstate/run_traffic.sh
+
 clean:
 	rm -rf $(BUILD)/*

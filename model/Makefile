@@ -6,7 +6,7 @@ CXXFLAGS = -O2 -std=c++17 -Wall -Wextra -Werror
 HEADERS = mansard_model.h scene.h frame_io.h
 OBJECTS = $(BUILD)/mansard_model.o $(BUILD)/scene.o $(BUILD)/frame_io.o
 LIBRARY = $(BUILD)/libmansard_model.a
-TOOLS = $(BUILD)/mansard_scenegen $(BUILD)/mansard_refine $(BUILD)/mansard_selftest
+TOOLS = $(BUILD)/mansard_scenegen $(BUILD)/mansard_refine $(BUILD)/mansard_selftest $(BUILD)/mansard_lanes
 
 SHORT_CASES = $(sort $(wildcard $(CASES)/*_short.scene))
 FULL_CASES = $(sort $(wildcard $(CASES)/*_full.scene))
