@@ -107,5 +107,10 @@ fourstate:
 	set -o pipefail; vvp -n $(BUILD)/fourstate/tb.vvp | tee $(BUILD)/fourstate/run.log
 	grep -qx PASS $(BUILD)/fourstate/run.log
 
+# FOUR-STATE RUN WITH ONE FRAME OF TRAFFIC (Icarus, tests/fourstate/README.md)
+.PHONY: fourstate-traffic
+fourstate-traffic:
+	BUILD=$(abspath $(BUILD)) tests/fourstate/run_traffic.sh
+
 clean:
 	rm -rf $(BUILD)/*
