@@ -11,7 +11,7 @@ SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 
-.PHONY: test lint model model-test top-sim synth pack audit faults \
+.PHONY: test lint model model-test top-sim netlist-smoke synth pack audit faults \
         ooc pnr release full-frame coverage bitstream clean FORCE
 
 # CI ENTRY
@@ -32,6 +32,21 @@ model-test: model
 # TOP-LEVEL SIMULATION
 top-sim: model
 	tests/top/run_scenarios.sh
+
+# NETLIST SIMULATION
+# top_smoke on the synth_ecp5 netlist, with the yosys cell models and the
+# primitive models (tests/top/README.md). The Verilog is written from the JSON
+# of the synth stage, which stays as it is; the open-drain $_TBUF_ cells
+# become assigns, so their tri-state warning is expected. The bench builds
+# into $(BUILD)/netlist/top, apart from the RTL bench. Not in CI: the bench
+# build alone takes about 20 minutes (tests/top/README.md, "Cost").
+$(BUILD)/netlist/$(TOP).v: $(BUILD)/synth/$(TOP).json
+	mkdir -p $(BUILD)/netlist
+	yosys -q -w "tri-state" -l $(BUILD)/netlist/write_verilog.log \
+	    -p 'read_json $<; techmap -map +/simcells.v t:$$_TBUF_; select $(TOP); write_verilog -noattr -selected $@'
+
+netlist-smoke: $(BUILD)/netlist/$(TOP).v
+	BUILD=$(abspath $(BUILD))/netlist NETLIST=$(abspath $<) JOBS=$(JOBS) tests/top/run_scenarios.sh top_smoke
 
 # SYNTHESIS
 # Stages depend on content stamps, so a fresh checkout with new file dates

@@ -12,7 +12,26 @@ NETLIST        ?=
 NETLIST_MODELS ?=
 
 ifneq ($(NETLIST),)
-DESIGN_SOURCES := $(NETLIST) $(NETLIST_MODELS) $(SIM_MODELS)
+# Without NETLIST_MODELS the cell models come from the installed yosys, found
+# at run time, plus the models of scripts/netlist/ for the cells that yosys
+# only declares as blackboxes. cells_sim.v itself is not read: it holds an
+# empty DP16KD blackbox besides including these two files. NO_INCLUDES keeps
+# out the Diamond flip-flop and I/O wrappers, which synth_ecp5 does not emit.
+ifeq ($(strip $(NETLIST_MODELS)),)
+NETLIST_FLAGS := -DNO_INCLUDES
+YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
+ifeq ($(YOSYS_DATDIR),)
+$(error yosys-config --datdir failed, the netlist cell models cannot be found)
+endif
+override NETLIST_MODELS := $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh \
+                           $(sort $(wildcard $(ROOT)/scripts/netlist/*.v))
+endif
+# A cell that both sets define takes the NETLIST_MODELS model, the one that
+# synthesis mapped to: sim/ecp5/X.v is left out when a netlist model file
+# declares module X (today CCU2C only).
+NETLIST_CELLS  := $(shell sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $(NETLIST_MODELS))
+NETLIST_SIM    := $(filter-out $(addprefix %/,$(addsuffix .v,$(NETLIST_CELLS))),$(SIM_MODELS))
+DESIGN_SOURCES := $(NETLIST) $(NETLIST_MODELS) $(NETLIST_SIM)
 VARIANT        := netlist
 else
 DESIGN_SOURCES := $(RTL_SOURCES) $(SIM_MODELS)
@@ -42,7 +61,7 @@ VFLAGS := --cc --exe --build -j $(JOBS) --top-module mansard_top \
           --x-assign unique --x-initial unique \
           -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model" \
           -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-          $(COVERAGE_FLAGS)
+          $(COVERAGE_FLAGS) $(NETLIST_FLAGS)
 
 .PHONY: all model bench bench-path clean
 

@@ -33,16 +33,41 @@ done
 # A bench that does not build counts as one failed run.
 mkdir -p "$build"
 variant=(BUILD="$build" COVERAGE=$coverage NETLIST="${NETLIST:-}" NETLIST_MODELS="${NETLIST_MODELS:-}")
-if ! make -s -C "$here" "${variant[@]}" bench >"$build/build.log" 2>&1; then
-    tail -n 30 "$build/build.log"
-    echo "bench build failed, see $build/build.log"
+# A netlist run keeps its build log and scenario logs apart from the RTL ones.
+suffix=
+if [ -n "${NETLIST:-}" ]; then
+    if [ ! -f "$NETLIST" ]; then
+        echo "netlist $NETLIST not found"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+    suffix=-netlist
+fi
+build_log=$build/build$suffix.log
+if ! make -s -C "$here" "${variant[@]}" bench >"$build_log" 2>&1; then
+    tail -n 30 "$build_log"
+    echo "bench build failed, see $build_log"
     echo "0 passed, 1 failed"
     exit 1
 fi
 bench=$(make -s -C "$here" "${variant[@]}" bench-path)
 extra=()
 # A netlist keeps no hierarchy, so the reset probes are not there.
-[ -n "${NETLIST:-}" ] && extra+=(--no-probes)
+netlist_option=()
+[ -n "${NETLIST:-}" ] && netlist_option=(--no-probes)
+extra+=("${netlist_option[@]}")
+# Checks that a netlist run leaves out, written at the head of each of its
+# logs. The bench adds its own note for the register reset edge checks.
+left_out=()
+if [ -n "${NETLIST:-}" ]; then
+    left_out=("not checked on a netlist: the register reset edge checks of the register port (no reset probes)"
+              "not checked on a netlist: the simulation-only order checks of win_store and check_path (\`ifndef SYNTHESIS)")
+fi
+netlist_head() {
+    [ -n "${NETLIST:-}" ] || return 0
+    echo "netlist run: $NETLIST"
+    printf '  %s\n' "${left_out[@]}"
+}
 if [ $coverage -eq 1 ]; then
     rm -rf "$build/coverage"
     mkdir -p "$build/coverage"
@@ -66,7 +91,7 @@ fi
 # Each run checks top_smoke against a deliberately wrong expectation. The bench
 # must fail with the error that belongs to the plant, and only with that one.
 if [ $planted -eq 1 ]; then
-    logs=$build/logs
+    logs=$build/logs$suffix
     mkdir -p "$logs"
     passed=0
     failed=0
@@ -77,7 +102,8 @@ if [ $planted -eq 1 ]; then
     )
     for plant in word stats offset; do
         log=$logs/planted_$plant.log
-        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" top_smoke >"$log" 2>&1
+        { netlist_head
+          timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "${netlist_option[@]}" top_smoke; } >"$log" 2>&1
         errors=$(grep "^  error" "$log")
         if grep -q "^FAIL top_smoke " "$log" && [ -n "$errors" ] &&
            ! grep -v -E "${allowed[$plant]}" <<<"$errors" | grep -q .; then
@@ -96,14 +122,15 @@ fi
 # RUNS
 # Each scenario runs in its own process. A crash, a time-out or a missing
 # PASS line is a failure.
-logs=$build/logs
+logs=$build/logs$suffix
 mkdir -p "$logs"
 limit=900
 [ $full -eq 1 ] && limit=14400
 
 run_one() {
     local name=$1
-    timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name" >"$logs/$name.log" 2>&1
+    { netlist_head
+      timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name"; } >"$logs/$name.log" 2>&1
     echo "exit $?" >>"$logs/$name.log"
 }
 

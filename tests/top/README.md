@@ -101,22 +101,100 @@ tests/top/run_scenarios.sh top_smoke         # named scenarios
 tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
-NETLIST=netlist.v NETLIST_MODELS="cells.v" tests/top/run_scenarios.sh top_smoke
+make netlist-smoke                           # top_smoke on the synth_ecp5 netlist, see below
+NETLIST=netlist.v tests/top/run_scenarios.sh top_smoke        # a netlist of your own
+NETLIST=netlist.v tests/top/run_scenarios.sh --planted        # the plants on a netlist
 ```
 
 The last line of the script is `N passed, N failed`, and it exits nonzero if
 any run failed. The bench builds into `$BUILD/top` (default `build/top`).
+A netlist run adds `--no-probes`, writes `build-netlist.log` and its scenario
+logs into `logs-netlist/`, and fails when the netlist file is missing.
+`make netlist-smoke` puts everything under `$BUILD/netlist/`, apart from the
+RTL bench.
 
-## Not covered
+## Netlist run
 
-- Events closer than 0.1 line time to a slot start, where the outcome may fall
-  on either side of a launch.
-- A register access in the first cycle after a core or tx soft reset. The
-  release is itself an SPI write, so the earliest following access decodes its
-  address about 5 us later. The first cycle is tested on the data ports instead
-  (the held launch after a tx reset, a packet right after an rx reset), and an
-  rx counter read follows the rx reset after a clock loss by four reg_clk cycles.
-- The released level of IRQ_N. A high-impedance output reads 0 in a two-state
-  model, so the bench reads the interrupt request inside the register block.
-- A netlist has no reset probes, so only top_smoke runs on it, with the reset
-  edge checks of the register port left out and named in its log.
+`make netlist-smoke` depends on the synth stage through make, writes the
+synth_ecp5 netlist as Verilog to `$BUILD/netlist/mansard_top.v` and runs
+top_smoke on it. The Verilog comes from the JSON of the synth stage in a yosys
+call of its own (`read_json`, `write_verilog -noattr`), so the synth stage and
+its outputs are unchanged. The two `$_TBUF_` cells of the open-drain pins
+(SPI_MISO, IRQ_N) become `assign pin = enable ? value : 1'bz` through the yosys
+`simcells.v` map, the same construct as in the RTL.
+
+### Cell models
+
+| cells | model for the netlist run | why |
+|---|---|---|
+| LUT4, PFUMX, L6MUX21, TRELLIS_FF, TRELLIS_DPR16X4, CCU2C | yosys `ecp5/common_sim.vh` and `ecp5/ccu2c_sim.vh`, from `yosys-config --datdir` at build time | these are the cells synth_ecp5 mapped to, and the yosys models define them |
+| EHXPLLL, DCCA, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX2F | `sim/ecp5/` | yosys has only blackboxes for them (`cells_bb.v`), and the bench drives and reads their public signals |
+| DP16KD, MULT18X18D | `scripts/netlist/` | yosys has only blackboxes for them: `cells_sim.v` declares DP16KD empty, MULT18X18D is in `cells_bb.v` only |
+
+Overlaps: a cell that both sets define takes the yosys model, since that is
+the model of the cell that synthesis mapped to. `tests/top/Makefile` leaves
+`sim/ecp5/X.v` out of a netlist build when a netlist model file declares module
+`X`. Today this is CCU2C only: the netlist run uses `ccu2c_sim.vh`, the RTL run
+keeps `sim/ecp5/CCU2C.v` for the adders that `wmedian_add` instantiates. The two
+compute the same sum and carry (LUT4 for propagate, the LUT2 half of INIT for
+generate, INJECT1 cutting the carry in).
+
+`cells_sim.v` itself is not read, because its empty DP16KD would leave every
+block RAM output at zero; the build reads the two files it includes, with
+`NO_INCLUDES` to leave out the Diamond flip-flop and I/O wrappers, which
+synth_ecp5 does not emit. Nothing from the yosys installation is copied into
+the repository. `NETLIST_MODELS` set by hand replaces this default set.
+
+The DP16KD model covers what synth_ecp5 writes: x9 and x18 ports, the three
+write modes (NORMAL keeps the port output during a write, WRITETHROUGH shows
+the new data, READBEFOREWRITE the old), NOREG and OUTREG, SYNC and ASYNC reset,
+the chip-select decode, INITVAL, and the x18 byte enables on AD[1:0]. The
+MULT18X18D model is the unregistered multiplier with SIGNEDA and SIGNEDB. Any
+other width or a registered multiplier stops the run at time zero. A x9 and a
+x18 port on one array share it as the yosys mapping assumes, the even x9 word
+on DO[8:0]; the seven mixed-width blocks of mansard_top use port A only, so
+the smoke run does not depend on that layout.
+`scripts/netlist_check_models.sh [DIR]` synthesizes memories and multipliers
+of the shapes that mansard_top uses (byte-enabled x18 on two clocks, x9 single
+port with old and new data, x9 simple dual port, unsigned 18 x 18 and signed
+16 x 16 products), simulates the netlist with these models in Icarus and
+compares it with the RTL for 50,000 random cycles.
+
+### Primitive models
+
+The `sim/ecp5/` models behave the same in both runs and are not changed: the
+same cycle mode, the same public signals (`clkop_drive`, `clkos_drive`,
+`force_unlock`, `taps`). Only the scope names differ. The netlist is flat, so
+the instances are escaped names such as `\u_clock_reset.pll_tx` and
+`\u_rx_phy.lanes[0].delay`, which the loose matching of `build_probes` finds.
+Registers start as their cell model says: a TRELLIS_FF at its REGSET value, a
+DP16KD at its INITVAL (all zero here), so `--random-init` has no effect on
+them.
+
+### Checks left out
+
+Every check of top_smoke runs on the netlist (every word of every row against
+the model, header, length and CRC, statistics, counters, the output offset, the
+identification read after reset) except these two, which are named at the
+head of each netlist log:
+
+- the register reset edge checks of the register port (a transfer open across
+  the end of the register reset is ignored, a read one reg_clk period after it
+  is served, IRQ enable unchanged by the ignored write). They need the reset
+  probes; the bench also notes them as not run.
+- the simulation-only order checks in `win_store` and `check_path`, which sit
+  under `` `ifndef SYNTHESIS `` and are not in a netlist.
+
+### Cost
+
+Measured with Verilator 5.046 and Yosys 0.69 on a 15-core host that other jobs
+shared (load 8 to 15), two builds: writing the Verilog 9 s (50 MB, 950,000
+lines), verilating 262 s and 267 s, compiling the C++ 1,150 s and 1,085 s at
+`-O2` with 4 jobs (`JOBS=N` changes that), the run 77 s and 81 s for 1,013 us
+simulated (the RTL bench takes about 20 s). `make netlist-smoke` took 25.6
+minutes on top of the synth stage (4.1 minutes). Verilating alone is over
+four minutes, so the run is not part of `tests/checks.list`.
+
+The RTL bench run with `--no-probes` prints the same log as the netlist run,
+line for line apart from the wall time: the same statistics and the same
+output offsets to the picosecond.
