@@ -12,8 +12,8 @@ SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 SOAK_JOBS  ?= 3
 
-.PHONY: test lint model model-test top-sim soak synth pack audit faults \
-        ooc pnr release full-frame full-frames coverage fourstate bitstream clean FORCE
+.PHONY: test lint model model-test top-sim soak netlist-smoke synth pack audit faults \
+        ooc pnr release full-frame full-frames coverage fourstate fourstate-traffic bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -38,6 +38,21 @@ top-sim: model
 # SOAK_JOBS seeds side by side. It fails if any seed fails.
 soak: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_soak.sh --jobs $(SOAK_JOBS) $(SEEDS)
+
+# NETLIST SIMULATION
+# top_smoke on the synth_ecp5 netlist, with the yosys cell models and the
+# primitive models (tests/top/README.md). The Verilog is written from the JSON
+# of the synth stage, which stays as it is; the open-drain $_TBUF_ cells
+# become assigns, so their tri-state warning is expected. The bench builds
+# into $(BUILD)/netlist/top, apart from the RTL bench. Not in CI: the bench
+# build alone takes about 20 minutes (tests/top/README.md, "Cost").
+$(BUILD)/netlist/$(TOP).v: $(BUILD)/synth/$(TOP).json
+	mkdir -p $(BUILD)/netlist
+	yosys -q -w "tri-state" -l $(BUILD)/netlist/write_verilog.log \
+	    -p 'read_json $<; techmap -map +/simcells.v t:$$_TBUF_; select $(TOP); write_verilog -noattr -selected $@'
+
+netlist-smoke: $(BUILD)/netlist/$(TOP).v
+	BUILD=$(abspath $(BUILD))/netlist NETLIST=$(abspath $<) JOBS=$(JOBS) tests/top/run_scenarios.sh top_smoke
 
 # SYNTHESIS
 # Stages depend on content stamps, so a fresh checkout with new file dates
@@ -108,7 +123,6 @@ fourstate:
 	grep -qx PASS $(BUILD)/fourstate/run.log
 
 # FOUR-STATE RUN WITH ONE FRAME OF TRAFFIC (Icarus, tests/fourstate/README.md)
-.PHONY: fourstate-traffic
 fourstate-traffic:
 	BUILD=$(abspath $(BUILD)) tests/fourstate/run_traffic.sh
 

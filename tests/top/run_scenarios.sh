@@ -33,16 +33,41 @@ done
 # A bench that does not build counts as one failed run.
 mkdir -p "$build"
 variant=(BUILD="$build" COVERAGE=$coverage NETLIST="${NETLIST:-}" NETLIST_MODELS="${NETLIST_MODELS:-}")
-if ! make -s -C "$here" "${variant[@]}" bench >"$build/build.log" 2>&1; then
-    tail -n 30 "$build/build.log"
-    echo "bench build failed, see $build/build.log"
+# A netlist run keeps its build log and scenario logs apart from the RTL ones.
+suffix=
+if [ -n "${NETLIST:-}" ]; then
+    if [ ! -f "$NETLIST" ]; then
+        echo "netlist $NETLIST not found"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+    suffix=-netlist
+fi
+build_log=$build/build$suffix.log
+if ! make -s -C "$here" "${variant[@]}" bench >"$build_log" 2>&1; then
+    tail -n 30 "$build_log"
+    echo "bench build failed, see $build_log"
     echo "0 passed, 1 failed"
     exit 1
 fi
 bench=$(make -s -C "$here" "${variant[@]}" bench-path)
 extra=()
 # A netlist keeps no hierarchy, so the reset probes are not there.
-[ -n "${NETLIST:-}" ] && extra+=(--no-probes)
+netlist_option=()
+[ -n "${NETLIST:-}" ] && netlist_option=(--no-probes)
+extra+=("${netlist_option[@]}")
+# Checks that a netlist run leaves out, written at the head of each of its
+# logs. The bench adds its own note for the register reset edge checks.
+left_out=()
+if [ -n "${NETLIST:-}" ]; then
+    left_out=("not checked on a netlist: the register reset edge checks of the register port (no reset probes)"
+              "not checked on a netlist: the simulation-only order checks of win_store and check_path (\`ifndef SYNTHESIS)")
+fi
+netlist_head() {
+    [ -n "${NETLIST:-}" ] || return 0
+    echo "netlist run: $NETLIST"
+    printf '  %s\n' "${left_out[@]}"
+}
 if [ $coverage -eq 1 ]; then
     rm -rf "$build/coverage"
     mkdir -p "$build/coverage"
@@ -68,7 +93,7 @@ fi
 # that one. The commit plant expects the previous setting in the first frame
 # that must use a new one, in the first eight frames of the commit soak.
 if [ $planted -eq 1 ]; then
-    logs=$build/logs
+    logs=$build/logs$suffix
     mkdir -p "$logs"
     passed=0
     failed=0
@@ -81,12 +106,16 @@ if [ $planted -eq 1 ]; then
     )
     declare -A scenario=([word]=top_smoke [stats]=top_smoke [offset]=top_smoke [rate]=top_frames_short
                          [commit]=top_commit_soak_short)
-    for plant in word stats offset rate commit; do
-        timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "${scenario[$plant]}" \
-            >"$logs/planted_$plant.log" 2>&1 &
+    # A netlist has no probes, so only the plants of top_smoke run on it.
+    plants=(word stats offset rate commit)
+    [ -n "${NETLIST:-}" ] && plants=(word stats offset)
+    for plant in "${plants[@]}"; do
+        { netlist_head
+          timeout 900 "$bench" --cases "$root/tests/cases" --plant "$plant" "${netlist_option[@]}" \
+              "${scenario[$plant]}"; } >"$logs/planted_$plant.log" 2>&1 &
     done
     wait
-    for plant in word stats offset rate commit; do
+    for plant in "${plants[@]}"; do
         log=$logs/planted_$plant.log
         name=${scenario[$plant]}
         errors=$(grep "^  error" "$log")
@@ -108,7 +137,7 @@ fi
 # Each scenario runs in its own process. A crash, a time-out or a missing
 # PASS line is a failure. A full-size scenario (marked so by the bench's
 # --list) may run for hours, a short one for 15 minutes.
-logs=$build/logs
+logs=$build/logs$suffix
 mkdir -p "$logs"
 mapfile -t full_size < <("$bench" --list | sed -n 's/ (full size)$//p')
 
@@ -118,7 +147,8 @@ run_one() {
     for long in "${full_size[@]}"; do
         [ "$name" = "$long" ] && limit=14400
     done
-    timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name" >"$logs/$name.log" 2>&1
+    { netlist_head
+      timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name"; } >"$logs/$name.log" 2>&1
     echo "exit $?" >>"$logs/$name.log"
 }
 
