@@ -125,9 +125,17 @@ module line_sequencer #(
     reg [10:0] current_row;
     wire       frame_active = frame_open || !queue_empty;
 
+    // A row is overdue at S(k-1) + P + M. The test is made one cycle ahead
+    // and registered, and a cycle that moves the row start clears it, because
+    // the next deadline is then at least a line period away.
+    reg  [16:0] overdue_limit;            // P + M - 1
+    reg         row_overdue;
     wire [31:0] since_start = now - last_start;
-    wire        row_overdue = frame_open && expected_row < frame_height &&
-                              since_start >= {16'd0, frame_period} + {16'd0, margin};
+    wire        overdue_ahead = frame_open && expected_row < frame_height &&
+                                since_start >= {15'd0, overdue_limit};
+
+    always @(posedge clk)
+        overdue_limit <= {1'b0, frame_period} + {1'b0, margin} - 17'd1;
 
     wire new_frame    = header_event && header_frame_start && header_row == 11'd0 &&
                         header_width_ok;
@@ -288,6 +296,7 @@ module line_sequencer #(
             apply_wanted    <= 1'b1;      // re-apply the committed setting after every reset
             error_apply_done <= 1'b0;
             link_fault_seen <= 1'b0;
+            row_overdue     <= 1'b0;
             stat_frame      <= 16'd0;
             stat_occluded   <= 32'd0;
             stat_invalid    <= 32'd0;
@@ -295,6 +304,7 @@ module line_sequencer #(
             stat_dropped    <= 16'd0;
         end else begin
             link_fault_seen <= link_fault;
+            row_overdue     <= overdue_ahead && !new_frame && !header_inline && !row_overdue;
             // The range-table copies take their last write a few cycles
             // after the apply ends, so a step waits before reading them.
             apply_busy_seen <= apply_busy;

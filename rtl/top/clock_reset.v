@@ -7,7 +7,7 @@ module clock_reset (
 
     input  wire rx_sclk,
     output wire rx_eclk_stop,
-    output wire rx_gear_reset,
+    output reg  rx_gear_reset,
 
     input  wire soft_reset_core,        // reg_clk levels, each straight from a flop
     input  wire soft_reset_rx,
@@ -18,7 +18,7 @@ module clock_reset (
     output wire reg_clk,
     output wire tx_eclk,
     output wire tx_sclk,
-    output wire tx_gear_reset,
+    output reg  tx_gear_reset,
 
     output wire core_reset,
     output wire reg_reset,
@@ -245,6 +245,7 @@ module clock_reset (
 
     // RECEIVE SUPERVISION
     wire rx_hold;
+    wire rx_gear_startup_reset;
 
     rx_clock_monitor rx_monitor (
         .rx_sclk       (rx_sclk),
@@ -252,7 +253,7 @@ module clock_reset (
         .reg_reset     (reg_reset),
         .soft_reset_rx (soft_reset_rx),
         .eclk_stop     (rx_eclk_stop),
-        .gear_reset    (rx_gear_reset),
+        .gear_reset    (rx_gear_startup_reset),
         .rx_hold       (rx_hold),
         .gear_done     (rx_gear_done),
         .clock_present (rx_clock_present),
@@ -260,6 +261,8 @@ module clock_reset (
     );
 
     // TRANSMIT START-UP
+    wire tx_gear_startup_reset;
+
     gear_startup #(
         .STEP_CYCLES   (8),
         .SETTLE_CYCLES (8)
@@ -268,9 +271,25 @@ module clock_reset (
         .reset      (reg_reset),
         .hold       (!pll_tx_locked || soft_reset_tx),
         .eclk_stop  (tx_eclk_stop),
-        .gear_reset (tx_gear_reset),
+        .gear_reset (tx_gear_startup_reset),
         .done       (tx_gear_done)
     );
+
+    // GEARING RESETS AT THE PINS
+    // One more flop whose only loads are the I/O cells and the divider, so
+    // that the placer puts it beside them. The reset changes only while the
+    // edge clock is stopped, but its routed delay is held to one sclk period
+    // like every other reg_clk to sclk crossing. The sequence steps are eight
+    // reg_clk cycles, so the extra cycle does not change their order.
+    initial begin
+        rx_gear_reset = 1'b0;
+        tx_gear_reset = 1'b0;
+    end
+
+    always @(posedge reg_clk) begin
+        rx_gear_reset <= rx_gear_startup_reset;
+        tx_gear_reset <= tx_gear_startup_reset;
+    end
 
     // DOMAIN RESETS
     reset_sync core_reset_sync (
