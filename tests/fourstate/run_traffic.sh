@@ -1,15 +1,6 @@
 #!/usr/bin/env bash
-# Four-state run of mansard_top with one short frame through it (Icarus).
-# Builds the model tool, writes the lane stream of the frame into the build
-# folder, compiles and runs tests/fourstate/tb_fourstate_traffic.v and passes
-# when its last line is PASS. Extra arguments go to vvp (e.g. +plant_x).
-# The model is built in a folder of its own, so that the run can go side by
-# side with the model checks of tests/checks.list.
-#   BUILD        build folder (default build), output in $BUILD/fourstate-traffic
-#   SCENE        scene file (default tests/cases/occluded_region_short.scene)
-#   ROWS         rows of the frame kept (default 16)
-#   LINE_PERIOD  core_clk cycles (default 400)
-#   BLANK_LINES  vertical blanking after the frame (default 12)
+# Usage: run_traffic.sh [vvp plusargs such as +plant_x]
+# SCENE, ROWS, LINE_PERIOD and BLANK_LINES change the frame (tests/fourstate/README.md).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 BUILD=$(realpath -m "${BUILD:-build}")
