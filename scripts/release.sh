@@ -58,9 +58,8 @@ stage full_frames make -s BUILD="$build" full-frames &
 frames_job=$!
 stage netlist_smoke make -s BUILD="$build" netlist-smoke &
 netlist_job=$!
-stage fourstate make -s BUILD="$build" fourstate &
-fourstate_job=$!
-wait $fourstate_job
+stage fourstate make -s BUILD="$build" fourstate
+stage fourstate_traffic make -s BUILD="$build" fourstate-traffic
 stage coverage make -s BUILD="$build" coverage
 wait $netlist_job $frames_job $pnr_job
 
@@ -78,7 +77,9 @@ stage bitstream make -s BUILD="$build" bitstream SEED=1
 if [ -f "$build/pnr/seed1/mansard_top.bit" ]; then
     echo "bitstream $(stat -c %s "$build/pnr/seed1/mansard_top.bit") bytes" >> "$out/bitstream.log"
 fi
-stage floorplan python3 scripts/floorplan_report.py $folders
+commit=$(git rev-parse --short HEAD)
+stage floorplan python3 scripts/floorplan_report.py --run "$commit" $folders
+stage floorplan_rst python3 scripts/floorplan_report.py --rst --run "$commit" $folders
 
 # COVERAGE TARGET
 coverage_line=$(grep -E "^RTL line coverage" "$out/coverage.log" | tail -n 1)
