@@ -18,7 +18,8 @@ CABGA554), with a 90 MHz datapath.
 | doc/floorplan.rst | unit placement, block RAM and multiplier sites, fixed sites, per-unit utilisation, core_clk paths |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | model/README.rst | bit-exact C++ model, scene generator and file formats |
-| tests/top/README.md | top-level testbench and its scenarios |
+| tests/top/README.md | top-level testbench, its scenarios, the commit soak and the netlist run |
+| tests/fourstate/README.md | four-state runs of the top level, idle and with one frame |
 | runs/ | records of the runs that decided something |
 
 ## Build and test
@@ -42,8 +43,9 @@ reported as such. The checks are:
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
+| fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the fourteen short-frame scenarios of the top-level testbench and its planted expectations |
+| top_scenarios | the 25 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak, and its planted expectations |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
@@ -57,9 +59,12 @@ Other targets:
 |---|---|
 | `make synth` | yosys synth_ecp5 of `mansard_top`, with the utilisation |
 | `make pnr SEED=n` | nextpnr-ecp5 on the real pins, seed n, with no relaxing option |
-| `make release` | lint, synthesis, audit, four seeds side by side, the timing summary, the bitstream, the three-frame full-size simulation and coverage |
+| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side with the timing table, the routed crossing audit of every seed, the bitstream, the three-frame full-size run, the netlist smoke test, both four-state runs, coverage and the floorplan tables (`scripts/release.sh`, stage table in `$BUILD/release`) |
 | `make full-frame` | one 1280x720 frame through the top-level testbench |
 | `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
+| `make netlist-smoke` | top_smoke on the synth_ecp5 netlist with the yosys cell models (about 25 minutes) |
+| `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
+| `make fourstate-traffic` | the four-state run with one frame |
 | `make ooc` | out-of-context timing of the weighted medians at 120 MHz |
 | `make model` | the model library and its tools |
 
