@@ -71,7 +71,7 @@ synth: $(BUILD)/synth/$(TOP).json
 
 # PACK AND CONSTRAINT AUDIT
 $(BUILD)/pnr/inputs.stamp: FORCE
-	@scripts/content_stamp.py $@ $(LPF) scripts/pnr.sh
+	@scripts/content_stamp.py $@ $(LPF) scripts/pnr.sh scripts/pnr_pre_place.py
 
 $(BUILD)/pack/pack.log: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp
 	mkdir -p $(BUILD)/pack

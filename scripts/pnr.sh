@@ -15,6 +15,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "${PLACER:-static}" \
+    --pre-place "$(dirname "$0")/pnr_pre_place.py" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/mansard_top.config.partial" \
     -l "$out/nextpnr.log" -q "$@" || status=$?

@@ -116,30 +116,36 @@ CI (`.ci/run` in a fresh clone of commit 6ec17aa, with an empty HOME) took
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The core_clk margin is small: 2.2 to 8 percent over the four release seeds.
-   A change that registered the launch queue head failed two seeds (89.5 and
-   87.9 MHz, `runs/release1_four_seeds.md`) and was taken back, so any later
-   change to the core needs a new four-seed run.
+1. The core_clk margin depends on the seed. The release seeds reach @@CORE@@
+   MHz against 90 MHz. The worst paths are in the sequencer's frame-start and
+   overdue logic (`doc/floorplan.rst`, `runs/pnr4_sequencer_launch.md`), and no
+   placement constraint is applied, so a later change to the core needs a new
+   four-seed run.
 2. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
 3. The routed crossings are checked against their bounds only at a release
-   (`make release`), not in CI. In the first place and route the reg_clk to
-   rx_sclk crossing measured 7.13 ns, above its bound of one rx_sclk period, on
-   the gearing reset of an IDDRX2F, which is released only while the edge clock
-   is stopped. In both seeds of the third run and all four release seeds every
-   crossing was within its bound (the audit's 461 checks pass on each log).
+   (`make release`), not in CI. The reg_clk to rx_sclk crossing, on the
+   IDDRX2F gearing reset, has twice come within 10 ps of its bound or over it
+   (7.13 ns in the first run, 6.68 ns on one seed of b964d37, bound 6.67 ns).
+   A flop beside the I/O cells now drives that reset.
 4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
 5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-6. The gate-level smoke test on the synthesized netlist has not been run. The
-   testbench can take a netlist in place of the RTL, but that path was never
-   built. The four-state run of the top level keeps the link idle (training
-   only), so it shows the state after reset, not under traffic.
-7. After a core reset the active configuration holds its defaults until the
-   re-apply ends, about 7 us. A frame start in that window is checked against
-   the default width and is not opened.
+6. The gate-level smoke test takes about 25 minutes and runs only at a release,
+   not in CI. Only top_smoke runs on the netlist, without the register reset
+   edge checks (no reset probes) and the simulation-only order checks of the
+   window store and the check path. The project's DP16KD and MULT18X18D models
+   stand in for the cells that yosys installs as blackboxes, and were compared
+   with the RTL on synthesized test blocks only (`scripts/netlist_check_models.sh`,
+   not in CI).
+7. After RESET_N the first configuration apply waits for the default tables
+   (22.4 us), so a frame start in the first 25 us after RESET_N waits with its
+   pixels in the FIFO. Near the smallest line period for the width, row 1 may
+   then arrive late and fail the framing check. The specification asks the SoC
+   to start its first frame at least 25 us after RESET_N. No scenario sends a
+   frame that early.
 8. The nine-row reach of the next release is parameterized and the check path
    builds and passes its tests at reach 9, but no run of the whole design was
    made at reach 9.
@@ -147,8 +153,27 @@ Every missed target, failing test and unbuilt part, with its reason.
    held across a transmitter reset. Only the top-level scenario top_reset_tx
    covers that case.
 10. Once, while a receive fault that has since been fixed was present, the
-    frames after a commit differed from the model in median values only. It
-    did not recur, and its cause was not established.
-11. The logic is about 39,700 cells against the requirement's estimate of
-    50,300 LUTs. The estimate is not a target, and nothing was added or removed
-    to meet it.
+    frames after a commit differed from the model in median values only. Its
+    cause was not established. The commit soak ran 600 frames with 426 commits
+    of random thresholds, position weights and range tables over six seeds, with
+    commits placed at the last moment a commit reaches the next frame and just
+    after it, and every word matched the model (`runs/commit_soak.md`). The soak
+    writes the bulk of each table through a testbench backdoor into the staging
+    memory, with the scalars, a few table entries and the commit over SPI.
+11. Frame starts and resets within 0.1 line time of a slot start are not
+    tested: the row launched there may or may not be sent or cut, and the bench
+    has no expectation with that freedom. Errors near a slot start are tested.
+12. A register access in the first core cycle after a core reset cannot be made
+    from the pins (the release is itself an SPI write, and a PLL_CORE relock
+    clears the SPI transaction). The unit testbench of the register block makes
+    it for the core, rx and tx domains. From the pins it is made for the tx
+    domain and the register reset.
+13. A row whose last word reaches the line buffer in the cycle before its launch
+    leaves invalid, because the launch reads the head entry one cycle ahead.
+    Rows are complete about 0.55 line time before their launch.
+14. The statistics of a frame cut by a frame start are published at the end of
+    the packet then in flight, or of the next row 0 if none is in flight. No
+    scenario cuts a frame by a frame start.
+15. The logic is about @@LUTS@@ LUTs against the requirement's estimate of
+    50,300. The estimate is not a target, and nothing was added or removed to
+    meet it. `doc/floorplan.rst` compares every unit with its estimate.
