@@ -1,6 +1,6 @@
 # Fourth place and route: the sequencer's launch and frame-start paths
 
-Four runs of `scripts/pnr.sh` with `--placer static`, seeds 1 to 4 side by
+Five runs of `scripts/pnr.sh` with `--placer static`, seeds 1 to 4 side by
 side, no extra nextpnr option. Each followed an RTL change made for the reset
 and configuration cases: a frame start that arrives right after a core reset
 waits for the committed scalars and keeps its arrival time, and the frame
@@ -12,6 +12,7 @@ statistics are published at the end of the last packet.
 | ed5516e, header held after reset, time passed to the ingest | 59.0 | 87.1 | 99.9 | 93.6 |
 | 3c9dc47, launch from registers | 107.8 | 100.6 | 105.6 | 87.9 |
 | b964d37, width compare in the ingest | 100.3 | 93.2 | 99.8 | 103.9 |
+| 2a03599, overdue test registered, gearing reset flops | 114.7 | 105.3 | 114.5 | 106.1 |
 
 The constraint is 90 MHz. The other clocks passed in every run, rx_sclk 156.5
 to 203.6 MHz and tx_sclk 159.8 to 229.4 MHz against 150 MHz, reg_clk above 119
@@ -64,5 +65,26 @@ one cycle ahead, cleared in a cycle that moves the row start, which gives the
 same cycle as before (unit_sequencer and the near-launch scenarios, which place
 a missing-row detection to the cycle, pass). Each gearing reset leaves from one
 more flop whose only loads are the I/O cells and the divider, so that the placer
-puts it beside them. The release run of the final RTL is the run of 2a03599's
-successors and is recorded in `runs/release_1_0.md`.
+puts it beside them.
+
+## 2a03599
+
+Every clock was met on every seed, core_clk with 17 to 27 percent to spare.
+The worst core paths moved into the medians (seeds 1 and 3, 8.7 ns) and to the
+FIFO read and the sequencer's hold timer (seeds 2 and 4, 9.4 to 9.5 ns). The
+static placer did not put the new gearing flops beside their I/O cells,
+though, and the routed audit failed seed 1:
+
+| routed reg_clk -> sclk (ns) | seed 1 | seed 2 | seed 3 | seed 4 | bound |
+|---|---|---|---|---|---|
+| to rx_sclk | 3.44 | 5.75 | 2.47 | 6.65 | 6.67 |
+| to tx_sclk | 7.62 | 2.57 | 6.36 | 2.57 | 6.67 |
+
+    seed 1: u_clock_reset.tx_gear_reset (43,5) -> tx_data[3] IOL.LSR (126,89), 7.13 ns routing
+    seed 4: u_clock_reset.rx_gear_reset (107,41) -> rx_data[7] IOL.LSR (0,83), 6.16 ns routing
+
+Every value near the bound is the gearing reset, so the flow now fixes the two
+flops before placement (`scripts/pnr_pre_place.py`: X2/Y65 beside bank 6 and
+X124/Y84 beside bank 3, commit 07fe39f). The script stops nextpnr if a cell or
+a site is missing. The release run of the final tree is recorded in
+`runs/release_1_0.md`.
