@@ -9,8 +9,10 @@ came from a second reading and are fixed in ``doc/specification.rst``.
 The last column names the test or run that covers each row and its result on
 the current tree. Later changes to the architecture get the same review and
 add rows here. DR-14 came from the sequencer's unit tests. DR-15 came from a
-top-level case of a frame start soon after a core reset, and DR-16 and DR-17
-from register accesses made in the first cycle after a reset.
+top-level case of a frame start soon after a core reset, DR-16 and DR-17
+from register accesses made in the first cycle after a reset, DR-18 from a
+mismatch seen once after a commit, and DR-19 from errors placed close to a
+slot start.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,25 @@ from register accesses made in the first cycle after a reset.
      - The status synchronizer takes the domain reset itself, the output flop
        of its reset synchronizer, which falls on the edge that ends the reset.
      - top_pll_tx_unlock, unit_ctrl (pass)
+   * - DR-18
+     - Once, while a receive fault since fixed was present, the frames after a
+       commit differed from the model in median values only. No rule said
+       which frame a commit that lands close to a core frame end reaches, so
+       a frame could not be checked against one setting.
+     - medium
+     - The rule is stated in ``doc/interface.rst`` (Which frame a commit
+       reaches) from the apply handshake, with a 20 ns window in which either
+       setting is used whole. No cause of the mismatch was found.
+     - top_commit_soak_short in CI, ``make soak`` (600 frames, 426 commits,
+       six seeds, every word as the model, ``runs/commit_soak.md``)
+   * - DR-19
+     - A CRC error, a missing row or a clock loss detected a few core cycles
+       before or after a slot start. The detection and the launch at that slot
+       reach core_clk through different synchronizers, so the row launched
+       there may leave either way, and a rule that fixes one outcome cannot be
+       met.
+     - low
+     - The specification allows that one row to leave valid or invalid and
+       requires every later row to leave invalid (Placement in the testbench).
+     - top_crc_near_launch, top_missing_row_near_launch,
+       top_clock_loss_near_launch (pass)
