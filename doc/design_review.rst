@@ -172,7 +172,7 @@ slot start.
        earlier waits in the FIFO and keeps its arrival time, so the frame opens
        with the committed setting on its own slot grid.
      - top_relock_before_frame_start, top_relock_frame_start_first_cycle,
-       top_relock_default_width (pass; the first fails on the earlier RTL)
+       top_relock_default_width (pass; all three fail on the earlier RTL)
    * - DR-16
      - RESET_N ends and the host lets CS_N fall in the first reg_clk cycle
        after it. The SPI slave left reset two reg_clk edges after the register
