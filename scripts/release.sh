@@ -37,7 +37,7 @@ stage() {
     git status --porcelain | grep -q . && echo "working tree has changes" || echo "working tree clean"
     yosys -V
     nextpnr-ecp5 --version 2>&1 | head -n 1
-    ecppack --help 2>&1 | head -n 1
+    ecppack --version 2>&1 | head -n 1
     verilator --version
     iverilog -V 2>&1 | head -n 1
     g++ --version | head -n 1
