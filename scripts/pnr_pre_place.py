@@ -1,18 +1,35 @@
+def fix_sites(sites):
+    for name, bel in sites.items():
+        if name not in ctx.cells:
+            raise RuntimeError("pre-place: no cell %s in the netlist" % name)
+        cell = ctx.cells[name]
+        if str(ctx.getBelType(bel)) != str(cell.type):
+            raise RuntimeError("pre-place: %s is not a %s site" % (bel, cell.type))
+        cell.setAttr("BEL", bel)
+        print("pre-place: %s fixed at %s" % (name, bel))
+
+
 # GEARING RESETS BESIDE THEIR I/O CELLS
 # The reg_clk to sclk crossing of each gearing reset must stay within one sclk
 # period, and the placer does not time it, so the flop that drives the reset
 # is fixed next to the DDR cells of its bank. In one seed the transmit flop was
 # placed 80 tiles away (7.62 ns against 6.67 ns).
-SITES = {
+fix_sites({
     "u_clock_reset.rx_gear_reset_TRELLIS_FF_Q": "X2/Y65/SLICEA.FF0",     # bank 6, lanes at Y50 to Y83
     "u_clock_reset.tx_gear_reset_TRELLIS_FF_Q": "X124/Y84/SLICEA.FF0",   # bank 3, lanes at Y77 to Y89
-}
+})
 
-for name, bel in SITES.items():
-    if name not in ctx.cells:
-        raise RuntimeError("pre-place: no cell %s in the netlist" % name)
-    cell = ctx.cells[name]
-    if str(ctx.getBelType(bel)) != str(cell.type):
-        raise RuntimeError("pre-place: %s is not a %s site" % (bel, cell.type))
-    cell.setAttr("BEL", bel)
-    print("pre-place: %s fixed at %s" % (name, bel))
+# TRANSMIT LINE BUFFER BESIDE BANK 3
+# The framer reads the line buffer and drives the transmit pins, and the core
+# writes it across a clock crossing that the placer does not time. Left free,
+# the six blocks and the framer with them were placed 60 tiles from bank 3 in
+# one seed, and tx_sclk failed on the route to the output register (145.7 MHz
+# against 150 MHz). The blocks are fixed in the block-RAM row next to the pins.
+fix_sites({
+    "u_link_tx.blocks[0].ram": "X107/Y82/EBR1",
+    "u_link_tx.blocks[1].ram": "X109/Y82/EBR2",
+    "u_link_tx.blocks[2].ram": "X111/Y82/EBR3",
+    "u_link_tx.blocks[3].ram": "X114/Y82/EBR0",
+    "u_link_tx.blocks[4].ram": "X116/Y82/EBR1",
+    "u_link_tx.blocks[5].ram": "X118/Y82/EBR2",
+})
