@@ -68,78 +68,113 @@ Other targets:
 | `make ooc` | out-of-context timing of the weighted medians at 120 MHz |
 | `make model` | the model library and its tools |
 
+## Release 1.0
+
+Release 1.0 is commit fb06772. One `make release` from a clean checkout of
+that commit, with an empty build folder, made every figure in Status below;
+`runs/release_1_0.md` is its record (stages, tool versions, the four-seed
+table, report lines, utilisation per unit, bitstream size, wall times). Every
+stage passed except the routed crossing audit of the committed seed, which
+missed one bound by 50 ps (known issue 3), so the run ended `FAILED`. Commits
+after it change documents, run records and the version line of the release
+script only.
+
+The hand-off documents are the pin and bank plan (`doc/pin_plan.rst` with
+`constraints/mansard.lpf`), the clock and reset plan (`doc/clocks_resets.rst`),
+the floorplan (`doc/floorplan.rst`), the interface (`doc/interface.rst`), the
+timing budgets (`doc/timing_budgets.rst`) and the specification
+(`doc/specification.rst`).
+
 ## Status
 
-The figures below name the commit and the run that made them.
-
-Met:
+Met, in the release run unless a figure names another run:
 
 * The whole function is built at full size: receive PHY and link with eye
   training, deskew, deframing and CRC, the 20-row backward store with bilinear
   fetch, the delay and round-trip check, the window store with 4:2:2 window
   registers, seven weight generators, two weighted medians, the three-row line
   buffer and transmit link, and the SPI register block with commit and apply.
-* All fourteen short-frame scenarios of the top-level testbench pass, with CRC
-  and framing errors, a bad row 0, clock loss in a row and in blanking, each
-  domain's reset in mid-traffic, a PLL_CORE unlock, an SPI access cut by the
-  unlock, a write during a pending commit, a core reset with an uncommitted
-  change, and drifting clocks (`make test` on the tree of commit c527f14).
-* A full 1280x720 frame runs through the real top level in Verilator and every
-  output word equals the model. The output offset is 289.14 to 289.16 us (13.01
-  line times, spread 22.1 ns) for all 720 rows, against the specification's
-  355.6 us. Wall time 304 s for 16.97 ms of simulated time (`make full-frame`
-  on commit 049c455, RTL as in c527f14, `runs/full_frame.md`).
+* Every clock is met on the committed seed (1) and on all three other seeds,
+  with no relaxing option: core_clk 111.6, 99.8, 103.1 and 109.1 MHz against
+  90 MHz, rx_sclk 166.3 to 188.9 MHz and tx_sclk 168.4 to 211.1 MHz against
+  150 MHz, reg_clk 102.2 to 139.3 MHz against 50 MHz. nextpnr printed no hold
+  violation on any seed. The flow fixes eight cells before placement (two
+  gearing reset flops and the six transmit line-buffer blocks,
+  `doc/floorplan.rst`).
+* The routed crossing audit (every pin, I/O standard, frequency and crossing
+  bound, 461 checks) passes on seeds 2, 3 and 4. On seed 1 one crossing misses
+  its bound (known issue 3).
+* Three consecutive 1280x720 frames at 60 frame/s, with a commit of a new
+  threshold, position weights and range table in the first, run through the
+  real top level in Verilator, and every word and every frame's statistics
+  equal the model. The output offset of all 2,160 rows is 289.140 to 289.162 us
+  (13.01 line times, spread 22.1 ns) against the specification's 355.6 us.
+  Measured over the run: 3.5392 Gb/s in, 1.7696 Gb/s out and 55.2993 Mpix/s,
+  against the stated 3.54 Gb/s, 1.77 Gb/s and 55.3 Mpix/s (`runs/full_frames.md`
+  describes the scenario).
+* The smoke test passes on the synth_ecp5 netlist, every word equal to the
+  model (two checks that need the RTL hierarchy left out, known issue 6).
+* The four-state runs (Icarus) show no unknown control output, handshake,
+  valid flag or lane output after reset, with the link idle and with one frame
+  through both links, and IRQ_N released high with its pull-up.
+* The 25 short-frame scenarios of the top-level testbench pass, among them
+  each domain's reset in mid-traffic (RESET_N, core, rx, tx, PLL_CORE and
+  PLL_TX unlocks), register accesses in the first cycle after the resets, a
+  frame start in the first core cycle after a core reset, CRC errors, missing
+  rows and clock loss within a few core cycles of a launch, a 40-frame commit
+  soak and drifting clocks. They cover 95.2% of the RTL's lines (1,914 of
+  2,010).
+* The bitstream packs (1,373,244 bytes, compressed).
+* Utilisation (seed 1): 39,743 LUTs and 34,274 FFs of 83,640, 174 of 208
+  DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. `runs/release_1_0.md` and
+  `doc/floorplan.rst` give every unit beside the requirement's estimate.
+* The commit soak ran 600 frames with 426 commits over six seeds, every word as
+  the model, on the release RTL (`make soak` on commit ddd796a) and before on
+  the RTL of c527f14 (`runs/commit_soak.md`).
 * The model tests (45), the model's own checks, every unit testbench and the
   constraint audit pass, and each was seen to fail on planted faults. The four
   planted faults of `tests/faults/faults.tsv` are caught.
 * Out of context the medians reach 127.9 and 132.9 MHz against 120 MHz
   (`runs/ooc_wmedian.md`), the check path 140.9 MHz, the window path 157 and
   160 MHz, the receive fabric 228.7 and 238.8 MHz and the transmit fabric
-  269.9 and 241.7 MHz against 200 MHz.
-* Every clock is met, hold too, on the committed seed (1) and on all three
-  other seeds, with no relaxing option: core_clk 95.1, 92.2, 97.2 and 92.0 MHz
-  against 90 MHz, rx_sclk 162.8 to 201.6 MHz and tx_sclk 176.3 to 211.9 MHz
-  against 150 MHz, reg_clk above 120 MHz against 50 MHz. nextpnr printed no
-  hold violation, and the routed audit (every pin, I/O standard, frequency
-  and crossing bound) passed on all four logs. Release run of commit c527f14,
-  whose RTL the final tree keeps (`runs/release1_four_seeds.md`).
-* The fourteen scenarios cover 94.6% of the RTL's lines (1,865 of 1,972,
-  `make coverage` on commit 049c455, RTL as in c527f14).
-* Utilisation (same run, seed 1): 39,726 logic cells and 34,101 FFs of 83,640,
-  174 of 208 DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. ecppack packs the
-  routed configuration into a bitstream.
+  269.9 and 241.7 MHz against 200 MHz (runs of earlier commits whose RTL of
+  these units is unchanged).
 
-CI (`.ci/run` in a fresh clone of commit 6ec17aa, with an empty HOME) took
-6 min 36 s on this machine: 17 passed, 0 failed, and the one known miss below.
+CI (`.ci/run` in a fresh clone of commit ddd796a, with an empty HOME) took
+8 min 8 s on this machine: 18 passed, 0 failed, and the one known miss below.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The core_clk margin depends on the seed. The release seeds reach @@CORE@@
-   MHz against 90 MHz. The worst paths are in the sequencer's frame-start and
-   overdue logic (`doc/floorplan.rst`, `runs/pnr4_sequencer_launch.md`), and no
-   placement constraint is applied, so a later change to the core needs a new
-   four-seed run.
+1. The transmit margin depends on the seed. The line-buffer blocks are fixed
+   beside bank 3, but on seed 1 the framer still lies 60 rows from its pins,
+   and tx_sclk reaches 168.4 MHz there against 150 MHz. In the first release
+   attempt the same placement failed at 145.7 MHz (`runs/release_1_0.md`).
+   core_clk has 11 to 24 percent to spare on the release seeds.
 2. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
-3. The routed crossings are checked against their bounds only at a release
-   (`make release`), not in CI. The reg_clk to rx_sclk crossing, on the
-   IDDRX2F gearing reset, has twice come within 10 ps of its bound or over it
-   (7.13 ns in the first run, 6.68 ns on one seed of b964d37, bound 6.67 ns).
-   A flop beside the I/O cells now drives that reset.
+3. The routed audit of the committed seed misses one crossing bound: RESET_N
+   to the receive reset synchronizer (asynchronous assertion) routes in
+   6.72 ns against one rx_sclk period, 6.67 ns. The RESET_N pin is in bank 1 at
+   the top of the array and the receive logic on the left, and this path has
+   measured 3.6 to 6.7 ns over all runs. The reset is released through the
+   synchronizer, so the function is not affected, but the bound is not met.
+   The planned fix is to assert the receive synchronizer from a reg_clk flop
+   fixed beside it. The routed crossings are checked only at a release, not
+   in CI.
 4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
 5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-6. The gate-level smoke test takes about 25 minutes and runs only at a release,
-   not in CI. Only top_smoke runs on the netlist, without the register reset
-   edge checks (no reset probes) and the simulation-only order checks of the
-   window store and the check path. The project's DP16KD and MULT18X18D models
-   stand in for the cells that yosys installs as blackboxes, and were compared
-   with the RTL on synthesized test blocks only (`scripts/netlist_check_models.sh`,
-   not in CI).
+6. The gate-level smoke test takes 25 to 40 minutes and runs only at a
+   release, not in CI. Only top_smoke runs on the netlist, without the register
+   reset edge checks (no reset probes) and the simulation-only order checks of
+   the window store and the check path. The project's DP16KD and MULT18X18D
+   models stand in for the cells that yosys installs as blackboxes, and were
+   compared with the RTL on synthesized test blocks only
+   (`scripts/netlist_check_models.sh`, not in CI).
 7. After RESET_N the first configuration apply waits for the default tables
    (22.4 us), so a frame start in the first 25 us after RESET_N waits with its
    pixels in the FIFO. Near the smallest line period for the width, row 1 may
@@ -157,9 +192,10 @@ Every missed target, failing test and unbuilt part, with its reason.
     cause was not established. The commit soak ran 600 frames with 426 commits
     of random thresholds, position weights and range tables over six seeds, with
     commits placed at the last moment a commit reaches the next frame and just
-    after it, and every word matched the model (`runs/commit_soak.md`). The soak
-    writes the bulk of each table through a testbench backdoor into the staging
-    memory, with the scalars, a few table entries and the commit over SPI.
+    after it, and every word matched the model, on the release RTL and on the
+    RTL before it (`runs/commit_soak.md`). The soak writes the bulk of each
+    table through a testbench backdoor into the staging memory, with the
+    scalars, a few table entries and the commit over SPI.
 11. Frame starts and resets within 0.1 line time of a slot start are not
     tested: the row launched there may or may not be sent or cut, and the bench
     has no expectation with that freedom. Errors near a slot start are tested.
@@ -173,7 +209,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     Rows are complete about 0.55 line time before their launch.
 14. The statistics of a frame cut by a frame start are published at the end of
     the packet then in flight, or of the next row 0 if none is in flight. No
-    scenario cuts a frame by a frame start.
-15. The logic is about @@LUTS@@ LUTs against the requirement's estimate of
+    top-level scenario cuts a frame by a frame start.
+15. The logic is 39,743 LUTs against the requirement's estimate of
     50,300. The estimate is not a target, and nothing was added or removed to
     meet it. `doc/floorplan.rst` compares every unit with its estimate.

@@ -81,6 +81,22 @@ The short version, top_commit_soak_short (40 frames, seed 1), is part of the
 top_scenarios check: 29 commits, PASS, 165 s wall while the other scenarios ran
 beside it.
 
+## Again on the release RTL
+
+`make soak SEEDS="1 2 3 4 5 6" SOAK_JOBS=6` on commit ddd796a, whose RTL is
+that of release 1.0 (fb06772: frame start held for the committed scalars,
+launch from registers, statistics at the packet end). The six seeds passed
+again with the same frames and commits, 426 commits (397 that change the next
+frame's words), 74 frames with a bad CRC, 6 min 8 s to 6 min 23 s wall a
+seed, all six side by side:
+
+    PASS top_commit_soak (simulated 17903.1 us, wall 373.1 s)     seed 1, 70 commits
+    PASS top_commit_soak (simulated 17974.2 us, wall 372.0 s)     seed 2, 70 commits
+    PASS top_commit_soak (simulated 17925.3 us, wall 383.0 s)     seed 3, 71 commits
+    PASS top_commit_soak (simulated 17867.5 us, wall 368.1 s)     seed 4, 70 commits
+    PASS top_commit_soak (simulated 17934.2 us, wall 376.6 s)     seed 5, 73 commits
+    PASS top_commit_soak (simulated 17983.1 us, wall 371.3 s)     seed 6, 72 commits
+
 ## The commit rule
 
 The documents said that the core applies a commit at its next core frame end,
