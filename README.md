@@ -87,7 +87,7 @@ timing budgets (`doc/timing_budgets.rst`) and the specification
 
 ## Status
 
-Met, in the release run unless a figure names another run:
+Met in the release run:
 
 * The whole function is built at full size: receive PHY and link with eye
   training, deskew, deframing and CRC, the 20-row backward store with bilinear
@@ -128,12 +128,15 @@ Met, in the release run unless a figure names another run:
 * Utilisation (seed 1): 39,743 LUTs and 34,274 FFs of 83,640, 174 of 208
   DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. `runs/release_1_0.md` and
   `doc/floorplan.rst` give every unit beside the requirement's estimate.
+
+Outside the release run, each naming its own run:
+
 * The commit soak ran 600 frames with 426 commits over six seeds, every word as
   the model, on the release RTL (`make soak` on commit ddd796a) and before on
   the RTL of c527f14 (`runs/commit_soak.md`).
 * The model tests (45), the model's own checks, every unit testbench and the
-  constraint audit pass, and each was seen to fail on planted faults. The four
-  planted faults of `tests/faults/faults.tsv` are caught.
+  constraint audit pass in CI, and each was seen to fail on planted faults. The
+  four planted faults of `tests/faults/faults.tsv` are caught.
 * Out of context the medians reach 127.9 and 132.9 MHz against 120 MHz
   (`runs/ooc_wmedian.md`), the check path 140.9 MHz, the window path 157 and
   160 MHz, the receive fabric 228.7 and 238.8 MHz and the transmit fabric
