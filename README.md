@@ -71,13 +71,12 @@ Other targets:
 ## Release 1.0
 
 Release 1.0 is commit fb06772. One `make release` from a clean checkout of
-that commit, with an empty build folder, made every figure in Status below;
+that commit, with an empty build folder, made the figures of Status below;
 `runs/release_1_0.md` is its record (stages, tool versions, the four-seed
 table, report lines, utilisation per unit, bitstream size, wall times). Every
 stage passed except the routed crossing audit of the committed seed, which
 missed one bound by 50 ps (known issue 3), so the run ended `FAILED`. Commits
-after it change documents, run records and the version line of the release
-script only.
+after it change documents, run records and the placement picture only.
 
 The hand-off documents are the pin and bank plan (`doc/pin_plan.rst` with
 `constraints/mansard.lpf`), the clock and reset plan (`doc/clocks_resets.rst`),
