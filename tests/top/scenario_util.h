@@ -58,6 +58,9 @@ struct ResetPlan {
 
 Bench* reset_frames(const Settings& settings, Options& options, Bench*& bench_out, const mansard::Config* committed);
 void truncate_frame(Bench& bench, size_t index, int slot);
+// Sets *release to the time at which the domain's reset next rises and falls
+// again, and to -1 until then.
+void watch_reset_end(Bench& bench, const char* domain, int64_t* release);
 int64_t soft_reset(Bench& bench, const ResetPlan& reset, int slot, int64_t release_time);
 
 }  // namespace top_bench

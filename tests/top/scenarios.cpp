@@ -190,15 +190,7 @@ void clock_loss(const Settings& settings, Options& options, Bench*& bench, int s
   // An rx counter read whose address completes four reg_clk cycles after the
   // rx reset ends, when the status synchronizer has passed the release on.
   int64_t release = -1;
-  b.watch([&b, &release] {
-    if (!b.reset_probe("rx")) return false;
-    b.watch([&b, &release] {
-      if (b.reset_probe("rx")) return false;
-      release = b.now();
-      return true;
-    });
-    return true;
-  });
+  watch_reset_end(b, "rx", &release);
   SpiTransfer read;
   read.command = 0x03;
   read.address = kCounters + kInputFrames;
@@ -240,6 +232,19 @@ Bench* reset_frames(const Settings& settings, Options& options, Bench*& bench_ou
   for (int index = 0; index < 3; ++index)
     bench->queue_frame(uint16_t(1 + index), config, mansard::render_frame(scene, index), kShortBlankLines);
   return bench;
+}
+
+void watch_reset_end(Bench& bench, const char* domain, int64_t* release) {
+  *release = -1;
+  bench.watch([&bench, domain, release] {
+    if (!bench.reset_probe(domain)) return false;
+    bench.watch([&bench, domain, release] {
+      if (bench.reset_probe(domain)) return false;
+      *release = bench.now();
+      return true;
+    });
+    return true;
+  });
 }
 
 void truncate_frame(Bench& bench, size_t index, int slot) {

@@ -21,21 +21,6 @@ mansard::Config committed_setting(mansard::Config config) {
   return config;
 }
 
-// Waits for the core reset to rise and fall, and returns the time of its end.
-int64_t watch_core_release(Bench& bench, int64_t* release) {
-  *release = -1;
-  bench.watch([&bench, release] {
-    if (!bench.reset_probe("core")) return false;
-    bench.watch([&bench, release] {
-      if (bench.reset_probe("core")) return false;
-      *release = bench.now();
-      return true;
-    });
-    return true;
-  });
-  return 0;
-}
-
 // The middle frame of three is cut by a PLL_CORE unlock in `cut_slot`, with a
 // quick relock that measures how long the core reset outlasts the unlock. A
 // second unlock in the blanking then ends so that the core reset is released
@@ -49,7 +34,7 @@ void relock_before_frame_start(Bench& b, int cut_slot, int64_t lead) {
   int64_t first_relock = -1;
 
   b.wait_line(cut_line - 1);
-  watch_core_release(b, &first_release);
+  watch_reset_end(b, "core", &first_release);
   b.at_line(cut_line, at_fraction(b, kInPacket), [&b] {
     b.note("PLL_CORE unlocked");
     b.set_pll_core_unlock(true);
@@ -93,7 +78,7 @@ void relock_before_frame_start(Bench& b, int cut_slot, int64_t lead) {
 
   int64_t release = -1;
   b.run_until([&] { return b.now() >= relock - 10 * kUs; }, relock, "the second unlock");
-  watch_core_release(b, &release);
+  watch_reset_end(b, "core", &release);
   b.run_until([&] { return release >= 0; }, relock + 20 * kUs, "the second core reset to end");
   b.wait_line(next.first_line + 1);
   const int64_t start = b.line_time(next.first_line);
