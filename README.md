@@ -76,7 +76,8 @@ that commit, with an empty build folder, made the figures of Status below;
 table, report lines, utilisation per unit, bitstream size, wall times). Every
 stage passed except the routed crossing audit of the committed seed, which
 missed one bound by 50 ps (known issue 3), so the run ended `FAILED`. Commits
-after it change documents, run records and the placement picture only.
+after it change documents, run records, the placement picture and one
+testbench helper shared between scenarios, with every check kept.
 
 The hand-off documents are the pin and bank plan (`doc/pin_plan.rst` with
 `constraints/mansard.lpf`), the clock and reset plan (`doc/clocks_resets.rst`),
