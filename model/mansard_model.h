@@ -19,7 +19,7 @@ uint64_t pack_pixel(const Pixel&);
 Pixel unpack_pixel(uint64_t);
 
 struct Config {
-  int width = 1280, height = 720, reach = 8, launch_lines = 13;
+  int width = 1280, height = 720, reach = 9, launch_lines = 14;
   uint32_t threshold = 256;   // only bits [25:0] are used
   uint8_t ws[7][7];
   uint8_t wr[512];

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module mansard_top #(
-    parameter REACH = 8
+    parameter REACH = 9
 ) (
     input  wire       clk25,
     input  wire       reset_n,
