@@ -27,18 +27,22 @@ value                  range                                       default
 =====================  ==========================================  ===========================
 frame width W          even, 16 to 1280                            1280
 frame height H         even, 16 to 720                             720
-reach R                build parameter, 8 (9 in the next release)  8
+reach R                build parameter, 9 or 8                     9
 line period P          core_clk cycles                             2000
-launch lines DL        R + 5 only (13, or 14 at reach 9)           13 (14 at reach 9)
+launch lines DL        R + 5 only                                  14
 threshold T            26 bits, squared eighths                    256
 position weight ws     7x7 entries of 8 bits                       255 for every entry
 range weight wr        512 entries of 8 bits                       ``max(0, 255 - (d >> 1))``
 =====================  ==========================================  ===========================
 
+The image is built at a reach of 9 rows. Reach 8 was the reach of release 1.0
+and remains a build option. Figures below that depend on R are given for
+R = 9, and where a rule depends on R it is also written in terms of R.
+
 A write of LAUNCH_LINES other than R + 5 is refused with an error status,
 because the core's row bookkeeping and the transmit line buffer are sized for
-that launch offset. The
-default threshold of 256 squared eighths is a round-trip error of 2 pixels.
+that launch offset. The default threshold of 256 squared eighths is a
+round-trip error of 2 pixels.
 
 Function
 --------
@@ -52,7 +56,7 @@ Round-trip check
 
 A pixel is occluded when any of these holds:
 
-1. ``|fv| > 8R`` (64 at reach 8). The landing row would be more than R rows
+1. ``|fv| > 8R`` (72 at R = 9). The landing row would be more than R rows
    away.
 2. The landing point ``qx = 8x + fu``, ``qy = 8y + fv`` lies outside the frame,
    that is ``qx < 0``, ``qx > 8(W-1)``, ``qy < 0`` or ``qy > 8(H-1)``.
@@ -175,29 +179,34 @@ still gets the median of its unoccluded neighbours.
 Frame edges
 ~~~~~~~~~~~
 
-The check of row y only reads backward-flow rows y-R to y+R. At ``fv = 8R`` the
-landing row is y+R with ay = 0, so row y+R+1 is not read. At ``fv = -8R`` the
-landing row is y-R.
+The check of row y only reads backward-flow rows y-R to y+R. A landing exactly
+R rows away (``fv = 8R`` or ``-8R``) has ay = 0, so it reads that one row and
+is not occluded by reach. One eighth further is beyond the reach, and nothing
+is read. A landing outside the frame is occluded whatever its distance. The
+last column gives the cases at R = 9.
 
-======================================  ==================================================
-case                                    result
-======================================  ==================================================
-qx = 0 or qy = 0                        inside, ax or ay is 0
-qx = 8(W-1)                             inside, ax = 0, column W is never read
-qx = 8(W-1) + 1                         occluded (outside)
-qy = 8(H-1)                             inside, ay = 0, row H is never read
-qx = -1 or qy = -1                      occluded (outside)
-fv = 64                                 reads row y+8 only
-fv = 63                                 reads rows y+7 and y+8
-fv = -63                                reads rows y-8 and y-7
-fv = -64                                reads row y-8 only
-fv = 65 or fv = -65                     occluded by reach, nothing read
-fv = 72, 73 (reach 9)                   reads row y+9 only, occluded
-window centre xc < 3 or xc > W-4        columns outside the frame have weight 0
-window centre yc < 3 or yc > H-4        rows outside the frame have weight 0
-centre at a corner                      16 of the 49 samples are in the frame
-every sample occluded or outside        u = v = 0, valid 0, occluded is the centre's flag
-======================================  ==================================================
+================================  =================================================  ==========================
+case                              result                                             at R = 9
+================================  =================================================  ==========================
+qx = 0 or qy = 0                  inside, ax or ay is 0
+qx = 8(W-1)                       inside, ax = 0, column W is never read
+qx = 8(W-1) + 1                   occluded (outside)
+qy = 8(H-1)                       inside, ay = 0, row H is never read
+qx = -1 or qy = -1                occluded (outside)
+fv = 8R                           reads row y+R only, not occluded by reach          fv = 72, row y+9
+fv = 8R - 1                       reads rows y+R-1 and y+R                           fv = 71, rows y+8 and y+9
+fv = -(8R - 1)                    reads rows y-R and y-R+1                           fv = -71, rows y-9 and y-8
+fv = -8R                          reads row y-R only, not occluded by reach          fv = -72, row y-9
+fv = 8R + 1 or -(8R + 1)          occluded by reach, nothing read                    fv = 73 or -73
+y = R, fv = -8R                   reads row 0 only                                   row 9, fv = -72
+y = R - 1, fv = -8R               occluded (outside, qy = -8)                        row 8, fv = -72
+y = H-1-R, fv = 8R                reads row H-1 only (qy = 8(H-1))                   row H-10, fv = 72
+y = H-R, fv = 8R                  occluded (outside, qy = 8H)                        row H-9, fv = 72
+window centre xc < 3 or xc > W-4  columns outside the frame have weight 0
+window centre yc < 3 or yc > H-4  rows outside the frame have weight 0
+centre at a corner                16 of the 49 samples are in the frame
+every sample occluded or outside  u = v = 0, valid 0, occluded is the centre's flag
+================================  =================================================  ==========================
 
 Row schedule
 ------------
@@ -206,42 +215,47 @@ Rows and stores
 ~~~~~~~~~~~~~~~
 
 The core is paced by input rows. Each row is written, as it arrives, into the
-backward-flow store (bu, bv) at slot ``n mod 20`` and into the forward-flow and
-image delay (Y, C, fu, fv) at slot ``n mod 9``, where n is the row number in
+backward-flow store (bu, bv) at slot ``n mod 22`` and into the forward-flow and
+image delay (Y, C, fu, fv) at slot ``n mod 10``, where n is the row number in
 its frame.
 
 When input row n has been completely received (its row-end entry read from the
-pixel FIFO), the core runs row step n. The step checks row ``c = n - 8`` and
+pixel FIFO), the core runs row step n. The step checks row ``c = n - 9`` and
 writes the checked samples of row c into the window store at slot ``c mod 6``.
-In lockstep it computes the weights and medians of row ``m = n - 11``, whose
+In lockstep it computes the weights and medians of row ``m = n - 12``, whose
 bottom window row is the row-c sample stream itself. A step whose c or m lies
 outside 0 to H-1 skips that part. After row H-1 the sequencer issues the tail
-steps n = H to H+10, one line period apart, so that the last rows come out on
+steps n = H to H+11, one line period apart, so that the last rows come out on
 the same cadence. Tail step n starts n-H+1 line periods after row step H-1
 started.
 
-At reach 9 the step checks ``c = n - 9`` and computes ``m = n - 12``, and the
-tail steps run to H+11. In general c = n-R, m = n-R-3 and the tail has R+3
-steps.
+In terms of R the step checks row ``c = n - R`` and computes row
+``m = n - R - 3``, and the tail has R+3 steps:
 
 ========================  =======================  ==========  ==========
-store                     rows held                reach 8     reach 9
+store                     rows held                slots       at R = 9
 ========================  =======================  ==========  ==========
-backward flow             c-R to c+R, and n+1      20 slots    22 slots
-forward flow and image    c to n                   9 slots     10 slots
-window                    m-3 to m+2               6 slots     6 slots
+backward flow             c-R to c+R, and n+1      2R + 4      22
+forward flow and image    c to n                   R + 1       10
+window                    m-3 to m+2               6           6
 ========================  =======================  ==========  ==========
 
-The check of row c reads 2R+1 backward rows (17 at reach 8) and row n+1 is
-written meanwhile, so 18 slots are strictly needed. We keep 20. The two spare
+The check of row c reads 2R+1 backward rows (19) and row n+1 is written
+meanwhile, so 2R+2 slots (20) are strictly needed. We keep 22. The two spare
 slots (6 blocks) are margin, and they would let the ingest run two more rows
-ahead of the check without a hazard in that store. The delay store holds rows c to n (9). Row n+1
-is written into the slot of row c, which step n is reading, so the ingest of
-row n+1 must not write column x before the check has read column x of row c.
-Holding the pixels of row n+1 until step n has issued its first read is enough,
-because the check reads one column every cycle and the ingest writes at most
-one. The window store holds rows m-3 to m+2, and row c is written into the slot
-of row m-3 behind the window's read of that row.
+ahead of the check without a hazard in that store. The slot count is even, so
+the two rows of a bilinear fetch always lie one in an even and one in an odd
+slot. Each of the two row selects therefore picks one of 11 slots, in a
+registered 4:1 level followed by a 3:1 level, the same depth as with the 10
+slots of each parity at R = 8.
+
+The delay store holds rows c to n (10). Row n+1 is written into the slot of
+row c, which step n is reading, so the ingest of row n+1 must not write column
+x before the check has read column x of row c. Holding the pixels of row n+1
+until step n has issued its first read is enough, because the check reads one
+column every cycle and the ingest writes at most one. The window store holds
+rows m-3 to m+2, and row c is written into the slot of row m-3 behind the
+window's read of that row.
 
 Row-step length
 ~~~~~~~~~~~~~~~
@@ -286,7 +300,7 @@ not predicted, and a frame opens only on a header that carries the frame-start
 flag, row 0, and a pixel count equal to W.
 
 The input is expected to keep its line period within 0.1% of P, with row
-starts jittering by at most 2 core cycles. Over the 13 line periods from a row's
+starts jittering by at most 2 core cycles. Over the 14 line periods from a row's
 start to its launch this moves the launch by at most about 30 core cycles (0.015
 line time) from the start of its slot. A row whose start deviates further but
 still inside the framing margin is accepted. If such a row is not complete in
@@ -303,30 +317,32 @@ Output row m is launched to the transmitter at::
 In nominal timing this is the start of slot m+DL. Row m is complete in the line
 buffer when step m+R+3 ends::
 
-    S(m) + (R+3) P + Tr + Ls  =  S(m) + 11 P + 1,540 + 1,364  =  S(m) + 12.45 P
+    S(m) + (R+3) P + Tr + Ls  =  S(m) + 12 P + 1,540 + 1,364  =  S(m) + 13.45 P
 
-so DL = 12 is too short and DL = 13 leaves 1,096 core cycles (0.55 line time).
-At reach 9 the row is complete at 13.45 P and DL = 14 leaves the same margin.
+so DL = 13 is too short and DL = 14 leaves 1,096 core cycles (0.55 line time).
+At R = 8 the row is complete one line earlier, at 12.45 P, and DL = 13 leaves
+the same margin.
 
 The requirement gives the latency limit as 16 line times and as 0.36 ms.
 ``16 x 22.222 us = 355.6 us`` is the tighter of the two, so we design to 16
 line times. Input pixel x is words 4+2x and 5+2x of its packet, and output
 word x is sent in tx_sclk cycles 2(3+x) and 2(3+x)+1 of its packet. Both links
 advance one pixel every 13.33 ns, so every pixel of a row has the same latency.
-That latency is ``DL P`` plus a constant c of about 0.2 us (deframing, FIFO and
-handshake synchronizers, framer and output gearing), the same for every frame.
+That latency is ``DL P`` plus a constant c of about 0.25 us (deframing, FIFO
+and handshake synchronizers, framer and output gearing), the same for every
+frame. The top-level testbench measures c between 0.24 and 0.27 us.
 
-=====  ================  =====================
-DL     latency           against 355.6 us
-=====  ================  =====================
-13     289.1 us          met, 66.5 us to spare
-14     311.3 us          met (reach 9)
-=====  ================  =====================
+==============  ================  =====================
+DL              latency           against 355.6 us
+==============  ================  =====================
+14              311.4 us          met, 44.2 us to spare
+13 (R = 8)      289.1 us          met, 66.4 us to spare
+==============  ================  =====================
 
 The transmit line buffer holds three rows in the 4,096 words of its two
 2,048-word memories, and each new row takes the next of the three slots. Row
-m+1 is written from about S(m) + 12.8 P to 13.45 P while row m is being sent
-from 13 P to 13.77 P, so one row is not enough. Row m+2 writes column x at
+m+1 is written from about S(m) + 13.8 P to 14.45 P while row m is being sent
+from 14 P to 14.77 P, so one row is not enough. Row m+2 writes column x at
 least about 1,350 core cycles after row m's packet has read it, because the
 core writes one word every cycle and the transmitter reads one every 1.2 core
 cycles. The third slot keeps row m until row m+3 starts, which covers a launch
@@ -340,9 +356,9 @@ would find row m+2 marked instead of row m.
 Frame ends and statistics
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core frame end is the end of row step H+R+2 (H+10, or H+11 at reach 9),
-when the last output word of row H-1 has been written to the line buffer. It
-lies about ``(R+3) P + Tr + Ls = 12.45 P`` after S(H-1). The configuration apply
+The core frame end is the end of row step H+R+2 (H+11), when the last output
+word of row H-1 has been written to the line buffer. It lies about
+``(R+3) P + Tr + Ls = 13.45 P`` after S(H-1). The configuration apply
 step is keyed to it.
 
 The transmit frame end is the end of the packet of row H-1, or the point where
@@ -378,10 +394,10 @@ so that ``S'(0) = S(H-1) + (B+1) P``. Two conditions bound B:
 * The last tail step and one apply step must end before the next frame's first
   row step at ``S'(0) + Tr``. The apply takes at most A = 600 core cycles (512
   table writes and the handshakes), so this needs
-  ``(B+1) P >= (R+3) P + Ls + A``, that is B >= 10.98 at reach 8.
+  ``(B+1) P >= (R+3) P + Ls + A``, that is B >= 11.98.
 
-The minimum vertical blanking is therefore 12 line times at reach 8 with DL =
-13, and 13 line times at reach 9 with DL = 14. The nominal frame has 30 lines of blanking.
+The minimum vertical blanking is therefore DL - 1 = 13 line times, against 30
+in the nominal frame. At R = 8 it is 12 line times.
 
 Line period for short frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,8 +411,9 @@ so the host must meet these conditions (core cycles, W in pixels):
 * the row is ready before its launch, ``2 P >= Tr + Ls``, with
   ``Tr = 1.2 W + 4``,
 * the minimum blanking becomes
-  ``max(DL - 1, R + 2 + ceil((Ls + A) / P))`` line times, which is larger than 12
-  when P is small.
+  ``max(DL - 1, R + 2 + ceil((Ls + A) / P))`` line times, which is larger than
+  DL - 1 when P is below (Ls + A) / 2. At W = 64 and P = 400 it is 13 line
+  times, and at P = 300 it is 14.
 
 Errors
 ------
@@ -448,23 +465,24 @@ as all-zero words. Launches fall on slot starts, so these are the rows with::
 
     m + DL >= k + 1
 
-that is rows k-12 and later at DL = 13. k may be H or more, in the tail and the
-vertical blanking. k = 0 invalidates the whole frame. Rows launched before the
-detection leave as computed.
+that is rows k-13 and later (k-R-4 in terms of R, k-12 at R = 8). k may be H
+or more, in the tail and the vertical blanking. Any k below DL, and k = 0 in
+particular, invalidates the whole frame. Rows launched before the detection
+leave as computed. A CRC error in input row 13 invalidates the whole frame, and
+one in row 719 invalidates rows 706 to 719.
 
-Output row m depends on input rows up to m+R+3 (m+11 at reach 8), so rows
-k-11 and later may depend on input that went bad in slot k. This dependency rule
-(rows k-11 onward, k-12 at reach 9) is the latest point at which invalidity may
-start. The slot rule starts it one row earlier, at k-12 with DL = 13 (k-13 with
-DL = 14 at reach 9). The rows that leave valid (m <= k-13) depend only on input
+Output row m depends only on input rows up to m+R+3 (m+12), so rows k-12 and
+later may depend on input that went bad in slot k. This dependency bound is the
+latest point at which invalidity may start, and the slot rule starts it one row
+earlier, at k-13. The rows that leave valid (m <= k-14) depend only on input
 rows up to k-2. Every error kind above is detected no later than the slot after
 its first bad row b (k <= b+1), so those rows were received good.
 
 The rule also covers an error after the last row has arrived. A receive clock
-loss detected in slot 725 of a 720-row frame invalidates rows 713 to 719 (launched
-in slots 726 to 732), although all 720 rows arrived good. This keeps the output
-to one rule, and the requirement asks for the rest of the frame to be marked
-invalid.
+loss detected in slot 725 of a 720-row frame invalidates rows 712 to 719
+(launched in slots 726 to 733), although all 720 rows arrived good. This keeps
+the output to one rule, and the requirement asks for the rest of the frame to
+be marked invalid.
 
 What the datapath computes after a detection is never visible, and the core may
 stop its row steps for the rest of the frame.
@@ -690,18 +708,21 @@ Block RAM
 Every row slot of a store has its own blocks (2048 entries of 9 bits each), so
 the two ports of a block can read two adjacent columns of one row.
 
-=======================================================  =========  =========
-unit                                                     reach 8    reach 9
-=======================================================  =========  =========
-pixel FIFO, 1,024 entries of 66 bits                     4          4
-backward store, 3 blocks (27 bits, 24 used) a slot       60         66
-forward flow and image delay, 5 blocks (40 bits) a slot  45         50
-window store, 5 blocks (41 bits) a slot                  30         30
-range tables, 4 copies for each of 7 weight generators   28         28
-range-table staging, two banks of 512                    1          1
-transmit line buffer, three rows                         6          6
-total, of 208                                            174 (84%)  185 (89%)
-=======================================================  =========  =========
+=======================================================  ======
+unit                                                     blocks
+=======================================================  ======
+pixel FIFO, 1,024 entries of 66 bits                     4
+backward store, 22 slots of 3 blocks (27 bits, 24 used)  66
+forward flow and image delay, 10 slots of 5 (40 bits)    50
+window store, 6 slots of 5 (41 bits)                     30
+range tables, 4 copies for each of 7 weight generators   28
+range-table staging, two banks of 512                    1
+transmit line buffer, three rows                         6
+total, of 208                                            185 (89%)
+=======================================================  ======
+
+At R = 8 the backward store has 20 slots (60 blocks) and the delay 9 (45), so
+the design needs 174 blocks (84%).
 
 Each weight generator makes seven lookups of wr a cycle, and a block has two
 ports, so it needs four copies. The line buffer keeps two memories of 3
@@ -737,7 +758,7 @@ from the stalls of the read side:
      - about 520
 
 The largest fill is about half the depth. A backlog of 500 entries drains in
-33 us (1.5 line times), well before row step 8, which runs the frame's first
+33 us (1.5 line times), well before row step 9, which runs the frame's first
 check. The apply stall delays only the ingest, because S(k) does not wait for
 the FIFO. An overflow would lose data and is treated as an input error.
 
