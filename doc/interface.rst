@@ -63,7 +63,7 @@ Receive packet
 
 One packet carries one image row. The rows of a frame are sent in order, 0 to
 H-1, one packet a line time, and the frame is followed by vertical blanking of
-at least the specification's minimum (12 line times at reach 8). A packet of N
+at least the specification's minimum (13 line times at P = 2,000). A packet of N
 pixels is 2N+5 words long (2,565 words, 17.1 us at N = 1280).
 
 ============  ============================================================
@@ -330,7 +330,7 @@ Register map
 =================  ==================  ======  =================================
 address            register            access  reset value
 =================  ==================  ======  =================================
-0x0000             IDENTIFICATION      R       0x4D460108 (reach 8)
+0x0000             IDENTIFICATION      R       0x4D460109
 0x0001             CONTROL             R/W     0x00000000
 0x0002             STATUS              R/W1C   see below
 0x0003             IRQ_STATUS          R/W1C   0x00000000
@@ -338,7 +338,7 @@ address            register            access  reset value
 0x0010             FRAME_WIDTH         R/W     1280
 0x0011             FRAME_HEIGHT        R/W     720
 0x0012             LINE_PERIOD         R/W     2000
-0x0013             LAUNCH_LINES        R/W     13 (14 at reach 9)
+0x0013             LAUNCH_LINES        R/W     14
 0x0014             THRESHOLD           R/W     256
 0x0040 to 0x0070   POSITION_WEIGHT     R/W     255
 0x0110 to 0x0114   committed scalars   R       as 0x0010 to 0x0014
@@ -361,6 +361,8 @@ bits       content
 [15:8]     release, 0x01
 [7:0]      vertical reach R of this image
 =========  ====================================
+
+The image reads 0x4D460109. A build at reach 8 reads 0x4D460108.
 
 CONTROL
 ~~~~~~~
@@ -436,7 +438,7 @@ register           field     legal values                           unit
 FRAME_WIDTH        [10:0]    even, 16 to 1280                       pixels
 FRAME_HEIGHT       [10:0]    even, 16 to 720                        rows
 LINE_PERIOD        [15:0]    1 to 65535                             core_clk cycles
-LAUNCH_LINES       [3:0]     13 only (14 only at reach 9)           line periods
+LAUNCH_LINES       [3:0]     14 only (R + 5)                        line periods
 THRESHOLD          [25:0]    0 to 2^26 - 1                          squared eighths
 POSITION_WEIGHT    [7:0]     0 to 255                               ws[r][j]
 RANGE_WEIGHT       [7:0]     0 to 255                               wr[d]
@@ -593,12 +595,13 @@ A commit that misses the frame-end apply therefore still reaches the next frame
 when an idle apply follows before that frame opens. When there is none (which
 includes the minimum blanking) Qlast is ``E + 3c``, and X and Y lie 6.7 ns
 before and 13.3 ns after the core frame end. At W = 64 and P = 400 the
-top-level testbench sees E at S(H-1) + 11 P + 190 to 191 core cycles, and
-``L = S(H-1) + 13 P + 1``. At the nominal timing (P = 2,000, B = 30) the core
-asks for 35 idle applies, the last at S'(0) - 157 cycles, so a commit with s up
-to about 1.8 us before the next frame's row 0 reaches the core is used by that
-frame. A synchronizer flop that samples inside its aperture may resolve either
-way, which moves X and Y by at most that aperture, well under 1 ns. The soak
+top-level testbench sees E at S(H-1) + 12 P + 190 to 191 core cycles, and
+``L = S(H-1) + 14 P + 1``. The count of idle applies is the largest j with
+``1024 j <= (B+1-DL) P + 1``. At the nominal timing (P = 2,000, B = 30) the core
+asks for 33, the last at S'(0) - 205 cycles, so a commit with s up to about
+2.3 us before the next frame's row 0 reaches the core is used by that frame.
+A synchronizer flop that samples inside its aperture may resolve either way,
+which moves X and Y by at most that aperture, well under 1 ns. The soak
 ``top_commit_soak`` of ``tests/top`` tests commits just before X, just after Y
 and between, at the frame-end apply and at idle applies.
 
