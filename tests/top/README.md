@@ -88,25 +88,25 @@ launch, which run one good frame and then six frames with one placement each.
 | scenario | event | expected |
 |---|---|---|
 | top_smoke | three good frames, frame numbers through 0xFFFF | every row as the model, counters |
-| top_crc_error | bad CRC in row 18 | rows 0 to 5 as computed, rows 6 and later invalid |
-| top_framing_missing_row | row 17 not sent | rows 5 and later invalid |
+| top_crc_error | bad CRC in row 18 | rows 0 to 4 as computed, rows 5 and later invalid |
+| top_framing_missing_row | row 17 not sent | rows 4 and later invalid |
 | top_row0_bad | bad CRC in row 0 | whole frame invalid |
-| top_clock_loss_mid_row | rx_clk stops for 4 us inside row 19's packet | rows 7 and later invalid, an rx counter read right after the rx reset |
-| top_clock_loss_blank | rx_clk stops in slot 26, all rows good | rows 14 and later invalid |
-| top_reset_rx | rx soft reset in slot 20 | rows 8 and later invalid, a packet started right after the reset is dropped |
-| top_reset_core | core soft reset in slot 22 | rows 10 and later not sent, row 9 cut, no statistics |
+| top_clock_loss_mid_row | rx_clk stops for 4 us inside row 19's packet | rows 6 and later invalid, an rx counter read right after the rx reset |
+| top_clock_loss_blank | rx_clk stops in slot 26, all rows good | rows 13 and later invalid |
+| top_reset_rx | rx soft reset in slot 20 | rows 7 and later invalid, a packet started right after the reset is dropped |
+| top_reset_core | core soft reset in slot 22 | rows 9 and later not sent, row 8 cut, no statistics |
 | top_reset_tx | tx soft reset in slot 22, released after the next row 0 launch | as above, the held row 0 leaves at once |
 | top_pll_core_unlock | PLL_CORE unlocked for 1.5 us in slot 22 | as a core reset, registers kept, sticky status and IRQ |
 | top_spi_unlock_abort | unlock cuts one write and returns inside the next | neither write done, abort status |
 | top_commit_pending | commit during a frame, then a second one 5 us before a core frame end | writes and a second commit refused BUSY, the next frame uses the commit, the frame after the late commit uses one setting whole |
 | top_core_reset_uncommitted | core reset with an uncommitted change staged | next frame uses the last commit |
 | top_drift | lane skews up to 3.1 ns, SoC clock swinging 250 ppm | four good frames |
-| top_reset_pin | RESET_N low for 3 us in slot 20, frames before it far from the default configuration; the host then writes width, height and line period only and commits | rows 8 and later not sent, row 7 cut, no statistics; an identification read with CS_N 10 ns into the first reg_clk cycle after the register reset; every register read at its default; the link retrains; the next frame uses the default threshold and weights |
+| top_reset_pin | RESET_N low for 3 us in slot 20, frames before it far from the default configuration; the host then writes width, height and line period only and commits | rows 7 and later not sent, row 6 cut, no statistics; an identification read with CS_N 10 ns into the first reg_clk cycle after the register reset; every register read at its default; the link retrains; the next frame uses the default threshold and weights |
 | top_pll_tx_unlock | PLL_TX unlocked in slot 22 for 58 us, four accesses during it | as a tx reset; a tx counter read refused, a status read, a core counter read and a write served; after the relock a tx counter read that reaches the tx domain in its first tx_sclk cycle is served; PLL_TX unlock interrupt status |
 | top_pll_core_relock_access | PLL_CORE unlocked for 1.5 us in slot 22 | as a core reset; a core counter read as early as the pins allow after the relock (4.8 us) is served |
-| top_crc_near_launch | bad CRC in row 18, its detection planned 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 5, in six frames | row 5 valid or invalid, rows 6 and later invalid |
-| top_missing_row_near_launch | row 17 not sent, detected as above around the launch of row 4 | row 4 valid or invalid, rows 5 and later invalid |
-| top_clock_loss_near_launch | rx_clk stops in slot 18, the loss detected as above around the launch of row 6 | row 6 valid or invalid, rows 7 and later invalid, six losses counted |
+| top_crc_near_launch | bad CRC in row 18, its detection planned 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 4, in six frames | row 4 valid or invalid, rows 5 and later invalid |
+| top_missing_row_near_launch | row 17 not sent, detected as above around the launch of row 3 | row 3 valid or invalid, rows 4 and later invalid |
+| top_clock_loss_near_launch | rx_clk stops in slot 18, the loss detected as above around the launch of row 5 | row 5 valid or invalid, rows 6 and later invalid, six losses counted |
 | top_relock_before_frame_start | committed 64 x 24 and T = 400, PLL_CORE unlocked from slot 22 until the core reset ends 1 us before the next frame start | the frame opens with the committed setting, every row as the model, same output offset |
 | top_relock_frame_start_first_cycle | as above, the frame start moved by whole rx words so that its first sync bit falls between the core reset release and the first core_clk edge after it | as above |
 | top_relock_default_width | 1280 x 16 frames at a line period of 2000, committed width the default, T and tables not, relock 1 us before a frame start | every row with the committed T, weights and height |
