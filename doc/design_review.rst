@@ -12,7 +12,8 @@ add rows here. DR-14 came from the sequencer's unit tests. DR-15 came from a
 top-level case of a frame start soon after a core reset, DR-16 and DR-17
 from register accesses made in the first cycle after a reset, DR-18 from a
 mismatch seen once after a commit, and DR-19 from errors placed close to a
-slot start.
+slot start. The rows from DR-20 on came from the review of the change to a
+reach of 9 rows.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,34 @@ slot start.
        requires every later row to leave invalid (Placement in the testbench).
      - top_crc_near_launch, top_missing_row_near_launch,
        top_clock_loss_near_launch (pass)
+   * - DR-20
+     - At reach 9 the frame-edge table said that fv = 72 and 73 read row y+9
+       and are occluded. A pixel (x, 0) with fv = 72 and a backward flow of
+       (0, -72) at (x, 9) is not beyond the reach (``|fv| = 8R``), lands at
+       qy = 72 with ay = 0 and gives E = 0, so the model leaves it unoccluded
+       and weighted. fv = 73 is occluded and reads nothing. The reach-8 rows
+       of the table (fv = 65 occluded) were wrong at reach 9 as well, so tests
+       written from the table fail against the model.
+     - high
+     - The table is written in terms of R. fv = 8R reads row y+R only and is
+       not occluded by reach, fv = -8R reads row y-R only, ``|fv| = 8R+1`` is
+       occluded and reads nothing, fv = 8R-1 reads rows y+R-1 and y+R, and a
+       landing outside the frame is occluded. The values at R = 9 (72, 73 and
+       71) and the landings from rows 8, 9, H-10 and H-9 are the examples.
+     - model test ``reach_limits`` (pass, fv = 72, -72, 73 and -73 away from
+       the edges). Model tests of directed edge pixels at rows 0, 8, 9, H-10
+       and H-9 with fv = 72, -72, 73 and -73, and scene categories with
+       landings exactly R rows away near both edges.
+   * - DR-22
+     - The error paragraph of the plan said that at reach 9 output rows k-12
+       and later leave invalid after input row k fails, while the slot rule
+       gives k-13. After a CRC error on row 719, row 706 is launched at
+       S(720), after the detection, so it leaves invalid and a test written
+       from the paragraph fails against the model.
+     - low
+     - The specification states the rule by launch slot, rows k-13 and later
+       at reach 9 (k-R-4), and gives the dependency bound m+R+3 as the latest
+       point at which invalidity may start. A CRC error on row 13 invalidates
+       the whole frame, and one on row 719 invalidates rows 706 to 719.
+     - unit_sequencer ``reach9_crc_row_13`` and ``reach9_crc_row_23`` on
+       24-row frames (pass). Top-level CRC errors on rows 13 and 719.
