@@ -224,9 +224,9 @@ pixel FIFO), the core runs row step n. The step checks row ``c = n - 9`` and
 writes the checked samples of row c into the window store at slot ``c mod 6``.
 In lockstep it computes the weights and medians of row ``m = n - 12``, whose
 bottom window row is the row-c sample stream itself. A step whose c or m lies
-outside 0 to H-1 skips that part. After row H-1 the sequencer issues the tail
-steps n = H to H+11, one line period apart, so that the last rows come out on
-the same cadence. Tail step n starts n-H+1 line periods after row step H-1
+outside 0 to H-1 skips that part. After row H-1 the sequencer issues the 12
+tail steps n = H to H+11, one line period apart, so that the last rows come out
+on the same cadence. Tail step n starts n-H+1 line periods after row step H-1
 started.
 
 In terms of R the step checks row ``c = n - R`` and computes row
