@@ -151,7 +151,8 @@ reach of 9 rows.
        the link failed before the frame's last rows left.
      - medium
      - Every row launched after an input error is detected leaves invalid, so
-       a loss detected in slot 725 invalidates rows 713 to 719.
+       a loss detected in slot 725 invalidates rows 712 to 719 at reach 9
+       (713 to 719 at reach 8).
      - top_clock_loss_blank, unit_sequencer (pass)
    * - DR-14
      - A launch offset DL of 14 at reach 8. Row m+2 is written into row m's
