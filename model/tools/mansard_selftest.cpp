@@ -145,7 +145,7 @@ void check_defaults() {
   check(cfg.wr[0] == 255 && cfg.wr[1] == 255 && cfg.wr[2] == 254 && cfg.wr[510] == 0 && cfg.wr[511] == 0,
         "default range weights");
   check(cfg.ws[0][0] == 255 && cfg.ws[6][6] == 255 && cfg.ws[3][3] == 255, "default position weights");
-  check(cfg.threshold == 256 && cfg.reach == 8 && cfg.launch_lines == 13, "default registers");
+  check(cfg.threshold == 256 && cfg.reach == 9 && cfg.launch_lines == 14, "default registers");
   check(config_error(cfg) == nullptr, "default config accepted");
   Config odd = cfg;
   odd.width = 17;
@@ -193,7 +193,8 @@ void check_round_trip() {
   check(!occluded(cfg, frame.data(), 5, 5), "threshold register");
   cfg.threshold = 256;
 
-  // vertical reach
+  // vertical reach 8
+  cfg.reach = 8;
   p.fu = 0;
   p.fv = 64;
   at(frame, cfg, 5, 13).bv = -64;
@@ -206,9 +207,24 @@ void check_round_trip() {
   check(occluded(cfg, frame.data(), 5, 5), "|fv| = 65 is out of reach 8");
   cfg.reach = 9;
   check(!occluded(cfg, frame.data(), 5, 5), "|fv| = 65 is within reach 9");
-  cfg.reach = 8;
   at(frame, cfg, 5, 13).bv = 0;
   at(frame, cfg, 5, 14).bv = 0;
+
+  // vertical reach 9
+  p.fv = 72;
+  at(frame, cfg, 5, 14).bv = -72;
+  check(!occluded(cfg, frame.data(), 5, 5), "|fv| = 72 reaches row y + 9 alone");
+  p.fv = 71;
+  at(frame, cfg, 5, 13).bv = -71;
+  at(frame, cfg, 5, 14).bv = -71;
+  check(!occluded(cfg, frame.data(), 5, 5), "|fv| = 71 blends rows y + 8 and y + 9");
+  p.fv = 73;
+  at(frame, cfg, 5, 14).bv = -73;
+  at(frame, cfg, 5, 15).bv = -73;
+  check(occluded(cfg, frame.data(), 5, 5), "|fv| = 73 is out of reach 9");
+  p.fv = -72;
+  check(occluded(cfg, frame.data(), 5, 5), "|fv| = 72 upwards leaves the frame");
+  for (int row = 13; row <= 15; ++row) at(frame, cfg, 5, row).bv = 0;
 
   // landings on the frame edges
   p.fv = 0;
@@ -384,7 +400,9 @@ void check_packets() {
 }
 
 void check_error_rule() {
-  const Config cfg;
+  Config cfg;
+  cfg.reach = 8;
+  cfg.launch_lines = 13;
   std::vector<uint32_t> refined(size_t(cfg.width) * cfg.height);
   for (size_t k = 0; k < refined.size(); ++k) refined[k] = (k % 3 == 0) ? 0x01000000u : 0x02000123u;
   const uint32_t flagged = 307200;  // words with k % 3 == 0
@@ -413,8 +431,7 @@ void check_error_rule() {
   rows = run(errors, cfg, &stats);
   check(first_invalid(rows) == 88 && rows[87].words[1] == refined[87 * 1280 + 1] && stats.rows_sent == 720,
         "error in slot 100 invalidates rows from 88");
-  Config later = cfg;
-  later.launch_lines = 14;
+  const Config later;
   rows = run(errors, later, &stats);
   check(first_invalid(rows) == 87, "launch lines move the invalid rows");
 
@@ -424,6 +441,9 @@ void check_error_rule() {
   errors.first_error_slot = 731;
   rows = run(errors, cfg, &stats);
   check(first_invalid(rows) == 719, "error in the last launch slot");
+  errors.first_error_slot = 732;
+  rows = run(errors, later, &stats);
+  check(first_invalid(rows) == 719, "error in the last launch slot at reach 9");
 
   errors = FrameErrors();
   errors.first_error_slot = 300;
