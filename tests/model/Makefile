@@ -7,7 +7,7 @@ CXXFLAGS = -O2 -std=c++17 -Wall -Wextra -Werror
 CPPFLAGS = -I$(ROOT)/model
 
 SOURCES = harness.cpp reference.cpp frames.cpp test_median.cpp test_round_trip.cpp test_window.cpp \
-          test_frame.cpp test_link.cpp test_error_rule.cpp
+          test_frame.cpp test_link.cpp test_error_rule.cpp test_reach_edges.cpp
 HEADERS = harness.h reference.h frames.h $(ROOT)/model/mansard_model.h
 OBJECTS = $(SOURCES:%.cpp=$(BUILD)/%.o)
 LIBRARY = $(MODEL_BUILD)/libmansard_model.a

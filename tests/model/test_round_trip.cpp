@@ -45,8 +45,8 @@ MODEL_TEST(config_defaults) {
   const Config config;
   CHECK_EQ(config.width, 1280);
   CHECK_EQ(config.height, 720);
-  CHECK_EQ(config.reach, 8);
-  CHECK_EQ(config.launch_lines, 13);
+  CHECK_EQ(config.reach, 9);
+  CHECK_EQ(config.launch_lines, 14);
   CHECK_EQ(config.threshold, 256u);
   for (int r = 0; r < 7; ++r)
     for (int j = 0; j < 7; ++j) CHECK_EQ_AT(int(config.ws[r][j]), 255, "ws " + at(j, r));
