@@ -89,13 +89,26 @@ const Directive directives[] = {
 
 }  // namespace
 
-const std::vector<std::string>& expectation_names() {
+const std::vector<std::string>& reach_edge_names() {
   static const std::vector<std::string> names = {
-      "occluded",         "clear",           "invalid",          "valid",
-      "reach-limit-clear", "reach-exceeded", "edge-left-clear",  "edge-right-clear",
-      "edge-top-clear",   "edge-bottom-clear", "forward-extremes", "backward-extremes",
-      "chroma-partner-left", "chroma-partner-right",
+      "reach-row-top-up",     "reach-row-top-down",     "reach-row-bottom-up",     "reach-row-bottom-down",
+      "reach-blend-top-up",   "reach-blend-top-down",   "reach-blend-bottom-up",   "reach-blend-bottom-down",
+      "reach-outside-top",    "reach-outside-bottom",   "reach-exceeded-top",      "reach-exceeded-bottom",
   };
+  return names;
+}
+
+const std::vector<std::string>& expectation_names() {
+  static const std::vector<std::string> names = [] {
+    std::vector<std::string> list = {
+        "occluded",         "clear",           "invalid",          "valid",
+        "reach-limit-clear", "reach-exceeded", "edge-left-clear",  "edge-right-clear",
+        "edge-top-clear",   "edge-bottom-clear", "forward-extremes", "backward-extremes",
+        "chroma-partner-left", "chroma-partner-right",
+    };
+    list.insert(list.end(), reach_edge_names().begin(), reach_edge_names().end());
+    return list;
+  }();
   return names;
 }
 
@@ -330,6 +343,7 @@ std::vector<Pixel> render_frame(const Scene& scene, int frame) {
 
   // base of flows at the limits
   if (scene.limits) {
+    const int reach_flows[12] = {72, -72, 73, -73, 71, -71, 64, -64, 65, -65, 63, -63};  // reach 9, then reach 8
     Random jitter(stream_seed(seed, frame, 3));
     for (int y = 0; y < height; ++y) {
       for (int x = 0; x < width; ++x) {
@@ -337,16 +351,15 @@ std::vector<Pixel> render_frame(const Scene& scene, int frame) {
         const int j = jitter.range(-3, 3);
         const int left = -8 * x, right = 8 * (width - 1 - x), top = -8 * y, bottom = 8 * (height - 1 - y);
         int u = j, v = j;
-        switch (((x >> 1) + y) % 10) {
-          case 0: v = 64; break;
-          case 1: v = -64; break;
-          case 2: v = 65; break;
-          case 3: v = -65; break;
-          case 4: u = left; break;
-          case 5: u = right; break;
-          case 6: v = top; break;
-          case 7: v = bottom; break;
-          case 8:
+        // Cases come in 2x2 blocks. A pixel at fv = +-71 blends two rows, and the other pixel of its
+        // column in the block lands on the second one, so that the round trip there can pass.
+        const int kind = ((x >> 1) + (y >> 1)) % 18;
+        switch (kind) {
+          case 12: u = left; break;
+          case 13: u = right; break;
+          case 14: v = top; break;
+          case 15: v = bottom; break;
+          case 16:
             switch (y & 3) {
               case 0: u = left - 1; break;
               case 1: u = right + 1; break;
@@ -354,7 +367,7 @@ std::vector<Pixel> render_frame(const Scene& scene, int frame) {
               default: v = bottom + 1; break;
             }
             break;
-          default:
+          case 17:
             switch ((x + y) & 3) {
               case 0: u = -2048; break;
               case 1: u = 2047; break;
@@ -362,6 +375,7 @@ std::vector<Pixel> render_frame(const Scene& scene, int frame) {
               default: v = 2047; break;
             }
             break;
+          default: v = reach_flows[kind]; break;
         }
         base_u[k] = clamp12(u);
         base_v[k] = clamp12(v);
@@ -477,6 +491,51 @@ std::vector<Pixel> render_frame(const Scene& scene, int frame) {
 
 // COVERAGE
 
+std::map<std::string, long> reach_edge_counts(const Config& cfg, const Pixel* frame, const uint8_t* occ) {
+  std::map<std::string, long> counts;
+  for (const std::string& name : reach_edge_names()) counts[name] = 0;
+  const int width = cfg.width, height = cfg.height, limit = 8 * cfg.reach;
+
+  for (int y = 0; y < height; ++y) {
+    const bool top = y < cfg.reach + 3, bottom = y >= height - cfg.reach - 3;
+    if (!top && !bottom) continue;
+    for (int x = 0; x < width; ++x) {
+      const size_t k = size_t(y) * width + x;
+      const int fv = sign_extend12(frame[k].fv), size = std::abs(fv);
+      if (size < limit - 1 || size > limit + 1) continue;
+      const int qy = 8 * y + fv;
+      const bool outside = qy < 0 || qy > 8 * (height - 1);
+      const bool clear = occ ? !occ[k] : !occluded(cfg, frame, x, y);
+
+      std::string kind, direction;
+      if (size == limit + 1) {
+        kind = "reach-exceeded-";
+      } else if (outside) {
+        kind = "reach-outside-";
+      } else if (clear) {
+        kind = size == limit ? "reach-row-" : "reach-blend-";
+        direction = fv < 0 ? "-up" : "-down";
+      } else {
+        continue;
+      }
+
+      // A frame of fewer than 2R + 6 rows counts a pixel at both edges.
+      if (top) counts[kind + "top" + direction] += 1;
+      if (bottom) counts[kind + "bottom" + direction] += 1;
+    }
+  }
+  return counts;
+}
+
+std::string format_counts(const std::map<std::string, long>& counts) {
+  std::string text;
+  for (const auto& entry : counts) {
+    if (!text.empty()) text += ", ";
+    text += entry.first + " " + std::to_string(entry.second);
+  }
+  return text;
+}
+
 std::map<std::string, long> coverage(const Config& cfg, const Pixel* frame, const uint32_t* refined,
                                      const uint8_t* occ) {
   std::map<std::string, long> counts;
@@ -518,6 +577,7 @@ std::map<std::string, long> coverage(const Config& cfg, const Pixel* frame, cons
   }
   counts["forward-extremes"] = std::min(forward_low, forward_high);
   counts["backward-extremes"] = std::min(backward_low, backward_high);
+  for (const auto& entry : reach_edge_counts(cfg, frame, occ)) counts[entry.first] = entry.second;
   return counts;
 }
 

@@ -54,6 +54,14 @@ const std::vector<std::string>& expectation_names();
 // Pixels of one refined frame that show each expectation (occ as from refine_frame).
 std::map<std::string, long> coverage(const Config&, const Pixel* frame, const uint32_t* refined, const uint8_t* occ);
 
+// The expectations of the reach limit near the top and bottom edges, counted for one frame.
+// A null occ runs the round-trip check here.
+const std::vector<std::string>& reach_edge_names();
+std::map<std::string, long> reach_edge_counts(const Config&, const Pixel* frame, const uint8_t* occ = nullptr);
+
+// "name count" pairs separated by commas, for a log line.
+std::string format_counts(const std::map<std::string, long>&);
+
 }  // namespace mansard
 
 #endif

@@ -461,6 +461,36 @@ void check_error_rule() {
 
 // SCENE CASES
 
+// One pixel of every reach case near the edges, one with a failing round trip and one mid-frame.
+void check_reach_edge_counts() {
+  Config cfg;
+  cfg.width = 16;
+  cfg.height = 32;
+  auto frame = blank_frame(cfg);
+  struct Directed {
+    int x, y, fv, landing_rows;
+  };
+  const Directed pixels[] = {
+      {2, 10, -72, 1},  {4, 0, 72, 1},   {6, 25, -72, 1}, {8, 21, 72, 1},  {10, 11, -71, 2}, {12, 1, 71, 2},
+      {1, 30, -71, 2},  {14, 22, 71, 2}, {3, 5, -72, 0},  {5, 28, 72, 0},  {7, 2, 73, 0},    {9, 29, -73, 0},
+      {11, 10, -72, 0}, {13, 15, 72, 1},
+  };
+  for (const Directed& d : pixels) {
+    at(frame, cfg, d.x, d.y).fv = int16_t(d.fv);
+    const int first = (8 * d.y + d.fv) >> 3;
+    for (int row = first; row < first + d.landing_rows; ++row) at(frame, cfg, d.x, row).bv = int16_t(-d.fv);
+  }
+
+  std::vector<uint32_t> refined(frame.size());
+  std::vector<uint8_t> occ(frame.size());
+  refine_frame(cfg, frame.data(), refined.data(), occ.data());
+  const auto counts = reach_edge_counts(cfg, frame.data(), occ.data());
+  bool one_each = counts.size() == reach_edge_names().size();
+  for (const std::string& name : reach_edge_names()) one_each = one_each && counts.count(name) && counts.at(name) == 1;
+  check(one_each, "reach edge counts: " + format_counts(counts));
+  check(reach_edge_counts(cfg, frame.data()) == counts, "reach edge counts run their own round-trip check");
+}
+
 bool check_scene(const std::string& path) {
   Scene scene;
   std::string error;
@@ -484,6 +514,7 @@ bool check_scene(const std::string& path) {
     FrameStats stats;
     output_rows(cfg, uint16_t(f), refined.data(), FrameErrors(), &stats);
     std::printf("%s frame %d: occluded %u invalid %u\n", path.c_str(), f, stats.occluded, stats.invalid);
+    std::printf("  %s\n", format_counts(reach_edge_counts(cfg, frame.data(), occ.data())).c_str());
   }
   check(same, path + ": refine_frame against per-pixel functions");
   for (const std::string& name : scene.expect) check(seen[name] > 0, path + ": expect " + name);
@@ -586,6 +617,7 @@ int main(int argc, char** argv) {
     check_frames();
     check_packets();
     check_error_rule();
+    check_reach_edge_counts();
   }
   for (const auto& path : scenes) check_scene(path);
   for (const auto& set : files) check_files(set[0], set[1], set[2]);
