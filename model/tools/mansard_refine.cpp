@@ -39,7 +39,7 @@ bool parse_pair(const std::string& text, std::map<int, int>* table) {
 int main(int argc, char** argv) {
   mansard::Config cfg;
   std::map<int, int> error_slot, next_frame_slot, reset_slot;
-  bool verbose = false;
+  bool verbose = false, launch_given = false;
   std::string input, output;
 
   // options
@@ -57,6 +57,7 @@ int main(int argc, char** argv) {
       ++i;
     } else if (option == "-d" && has_value && parse_number(argv[i + 1], 1, 63, &value)) {
       cfg.launch_lines = int(value);
+      launch_given = true;
       ++i;
     } else if (option == "-e" && has_value && parse_pair(argv[i + 1], &error_slot)) {
       ++i;
@@ -77,6 +78,7 @@ int main(int argc, char** argv) {
     usage();
     return 2;
   }
+  if (!launch_given) cfg.launch_lines = cfg.reach + 5;
 
   mansard::InputFile in;
   std::string error;
