@@ -8,6 +8,7 @@
 #include <regex>
 
 #include "Vmansard_top.h"
+#include "scene.h"
 #include "verilated.h"
 #include "verilated_cov.h"
 #include "verilated_syms.h"
@@ -545,6 +546,11 @@ FramePlan& Bench::queue_frame(uint16_t number, const mansard::Config& config, st
   plan.errors.next_frame_slot = config.height + blank_lines + 1;
   for (int y = 0; y < config.height; ++y) line_rows_[plan.first_line + y] = {frames_.size(), y};
   next_free_line_ = plan.first_line + config.height + blank_lines;
+
+  // reach cases near the frame edges
+  note("frame " + std::to_string(number) + " reach edges: " +
+       mansard::format_counts(mansard::reach_edge_counts(config, plan.pixels.data())));
+
   frames_.push_back(std::move(plan));
   return frames_.back();
 }
