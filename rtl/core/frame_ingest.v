@@ -66,8 +66,19 @@ module frame_ingest (
     // Pixels wait while the step of the row before has not started, because
     // their delay slot is the one that step reads. A header waits only after
     // a reset, until the committed configuration is loaded, and keeps its
-    // arrival time so that the frame's slot grid does not move.
-    wire take = entry_valid && !(hold && kind == KIND_PIXEL) && !(!config_ready && kind == KIND_HEADER);
+    // arrival time so that the frame's slot grid does not move. The ready
+    // level is registered here because it comes from the register side of the
+    // array and feeds the FIFO read enable; the header then waits one cycle
+    // more, once after each reset.
+    reg config_loaded;
+    always @(posedge clk) begin
+        if (reset)
+            config_loaded <= 1'b0;
+        else
+            config_loaded <= config_ready;
+    end
+
+    wire take = entry_valid && !(hold && kind == KIND_PIXEL) && !(!config_loaded && kind == KIND_HEADER);
     assign fifo_read = fifo_valid && (!entry_valid || take);
 
     always @(posedge clk) begin
