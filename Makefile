@@ -13,7 +13,7 @@ JOBS       ?= 4
 SOAK_JOBS  ?= 3
 
 .PHONY: test lint model model-test top-sim soak netlist-smoke synth pack audit faults \
-        ooc pnr release full-frame full-frames coverage fourstate fourstate-traffic bitstream clean FORCE
+        ooc pnr release full-frame full-frames flow-limits-full coverage fourstate fourstate-traffic bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -111,6 +111,11 @@ full-frame: model
 # Three 1280x720 frames with a commit in the first, offsets and link rates.
 full-frames: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
+
+# Two 1280x720 frames of the flow-limits scene, flows at and past the reach
+# near both frame edges.
+flow-limits-full: model
+	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_flow_limits_full
 
 coverage: model
 	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4

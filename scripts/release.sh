@@ -58,10 +58,12 @@ stage full_frames make -s BUILD="$build" full-frames &
 frames_job=$!
 stage netlist_smoke make -s BUILD="$build" netlist-smoke &
 netlist_job=$!
+stage flow_limits_full make -s BUILD="$build" flow-limits-full &
+limits_job=$!
 stage fourstate make -s BUILD="$build" fourstate
 stage fourstate_traffic make -s BUILD="$build" fourstate-traffic
 stage coverage make -s BUILD="$build" coverage
-wait $netlist_job $frames_job $pnr_job
+wait $netlist_job $frames_job $limits_job $pnr_job
 
 # Statuses of the background stages come from the stage table.
 awk -F'\t' 'NR > 1 && $2 != 0 { bad = 1 } END { exit bad }' "$stages" || failed=1
