@@ -39,6 +39,8 @@ module core_top #(
     output wire [10:0]  launch_row,
     output wire [15:0]  launch_frame,
     output wire         launch_valid,
+    output wire [10:0]  launch_width,
+    output wire         launch_last,
 
     // FRAME STATISTICS
     output wire         stat_event,
@@ -144,6 +146,8 @@ module core_top #(
         .launch_row         (launch_row),
         .launch_frame       (launch_frame),
         .launch_valid       (launch_valid),
+        .launch_width       (launch_width),
+        .launch_last        (launch_last),
         .apply_request      (apply_request),
         .apply_busy         (apply_busy),
         .stat_event         (stat_event),

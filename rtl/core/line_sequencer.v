@@ -48,6 +48,8 @@ module line_sequencer #(
     output reg  [10:0] launch_row,
     output reg  [15:0] launch_frame,
     output reg         launch_valid,
+    output reg  [10:0] launch_width,      // 0 for the end marker of a cut frame
+    output reg         launch_last,
 
     // CONFIGURATION APPLY
     output reg         apply_request,
@@ -88,6 +90,7 @@ module line_sequencer #(
     reg [10:0] frame_height;
     reg [15:0] frame_period;
     reg [19:0] frame_delay;
+    reg [10:0] cut_width;                 // width of the frame before the last frame start
 
     wire [15:0] margin = {3'd0, frame_period[15:3]};
 
@@ -97,6 +100,7 @@ module line_sequencer #(
     reg [15:0] queue_frame [0:15];
     reg        queue_old   [0:15];    // kept from the frame before a cut
     reg        queue_bad   [0:15];    // error state of that frame at the cut
+    reg        queue_end   [0:15];    // end marker of a cut frame, no row
     reg [4:0]  queue_head;
     reg [4:0]  queue_tail;
     wire       queue_empty = queue_head == queue_tail;
@@ -204,6 +208,7 @@ module line_sequencer #(
     reg        head_old;
     reg        head_bad;
     reg        head_last;
+    reg        head_end;
     reg [10:0] head_row;
     reg [15:0] head_frame;
     reg [10:0] head_occluded;
@@ -217,16 +222,24 @@ module line_sequencer #(
         head_old      <= queue_old[head_index] || head_marked;
         head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
         head_last     <= queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index] || head_marked;
+        head_end      <= queue_end[head_index];
         head_row      <= queue_row[head_index];
         head_frame    <= queue_frame[head_index];
         head_occluded <= bank_occluded[head_bank];
         head_empty    <= bank_empty[head_bank];
-        head_width    <= frame_width;
+        head_width    <= queue_end[head_index] ? 11'd0 :
+                         queue_old[head_index] ? cut_width : frame_width;
     end
 
     reg        handshake_busy;
     wire       head_sent = !handshake_busy || launch_blocked;
     wire       head_good = head_ready && (head_old ? !head_bad : !frame_error);
+
+    // An end marker is never dropped. It waits for a busy handshake, which
+    // frees within a packet time, because the register block publishes the
+    // statistics of its frame only when the transmitter reports it.
+    wire       head_waits = head_end && !head_sent;
+    wire       launch_now = launch_due && !head_waits;
 
     // FRAME COUNTERS
     reg [31:0] count_occluded;
@@ -234,13 +247,19 @@ module line_sequencer #(
     reg [15:0] count_rows;
     reg [15:0] count_dropped;
     reg        count_blocked;             // a launch of this frame met a transmitter reset
+    wire        head_row_launch = launch_now && !head_end;
     wire [31:0] occluded_sum = count_occluded +
-                               (head_sent && head_good ? {21'd0, head_occluded} : 32'd0);
+                               (head_row_launch && head_sent && head_good ? {21'd0, head_occluded} : 32'd0);
     wire [31:0] invalid_sum  = count_invalid +
-                               (!head_sent ? 32'd0 :
-                                head_good  ? {21'd0, head_empty} : {21'd0, head_width});
-    wire [15:0] rows_sum     = count_rows + {15'd0, head_sent};
-    wire [15:0] dropped_sum  = count_dropped + {15'd0, !head_sent};
+                               (!head_row_launch || !head_sent ? 32'd0 :
+                                head_good ? {21'd0, head_empty} : {21'd0, head_width});
+    wire [15:0] rows_sum     = count_rows + {15'd0, head_row_launch && head_sent};
+    wire [15:0] dropped_sum  = count_dropped + {15'd0, head_row_launch && !head_sent};
+
+    // A frame closes with the launch of its last row, or at a cut with no
+    // row due, where an end marker is queued and the counts are final.
+    wire        cut_closes  = new_frame && !keep_head && count_rows != 16'd0;
+    wire        frame_closes = (head_row_launch && head_last) || cut_closes;
 
     reg        apply_wanted;
     reg [9:0]  idle_timer;
@@ -258,6 +277,7 @@ module line_sequencer #(
             frame_height    <= cfg_height;
             frame_period    <= cfg_line_period;
             frame_delay     <= 20'd0;
+            cut_width       <= 11'd0;
             frame_number    <= 16'd0;
             expected_row    <= 11'd0;
             last_start      <= 32'd0;
@@ -285,6 +305,8 @@ module line_sequencer #(
             launch_row      <= 11'd0;
             launch_frame    <= 16'd0;
             launch_valid    <= 1'b0;
+            launch_width    <= 11'd0;
+            launch_last     <= 1'b0;
             handshake_busy  <= 1'b0;
             count_occluded  <= 32'd0;
             count_invalid   <= 32'd0;
@@ -331,6 +353,7 @@ module line_sequencer #(
 
             // HEADERS AND TIMEBASE
             if (new_frame) begin
+                cut_width    <= frame_width;
                 frame_width  <= cfg_width;
                 frame_height <= cfg_height;
                 frame_period <= cfg_line_period;
@@ -348,20 +371,31 @@ module line_sequencer #(
                 row_steps_owed <= 4'd0;
                 tail_remaining <= 4'd0;
                 frame_generation <= !frame_generation;
-                // rows still owed by the previous frame are cut here
-                if (keep_head) begin
+                // Rows still owed by the previous frame are cut here. The
+                // row due at the cut is kept as that frame's last row. With
+                // none due, a frame that has sent rows ends with a marker
+                // that leaves no packet, so its statistics still follow the
+                // packet on the wire.
+                if (keep_head || count_rows != 16'd0) begin
                     queue_old[head_index] <= 1'b1;
                     queue_bad[head_index] <= frame_error;
+                    if (!keep_head) begin
+                        queue_end[head_index]   <= 1'b1;
+                        queue_due[head_index]   <= now;
+                        queue_frame[head_index] <= frame_number;
+                    end
                     queue_row[head_index + 4'd1]   <= 11'd0;
                     queue_due[head_index + 4'd1]   <= header_time + {12'd0, launch_delay};
                     queue_frame[head_index + 4'd1] <= header_frame;
                     queue_old[head_index + 4'd1]   <= 1'b0;
+                    queue_end[head_index + 4'd1]   <= 1'b0;
                     queue_tail <= queue_head + 5'd2;
                 end else begin
                     queue_row[head_index]   <= 11'd0;
                     queue_due[head_index]   <= header_time + {12'd0, launch_delay};
                     queue_frame[head_index] <= header_frame;
                     queue_old[head_index]   <= 1'b0;
+                    queue_end[head_index]   <= 1'b0;
                     queue_tail <= queue_head + 5'd1;
                 end
             end else if (header_inline) begin
@@ -369,6 +403,7 @@ module line_sequencer #(
                 queue_due[queue_tail[3:0]]   <= header_time + {12'd0, frame_delay};
                 queue_frame[queue_tail[3:0]] <= frame_number;
                 queue_old[queue_tail[3:0]]   <= 1'b0;
+                queue_end[queue_tail[3:0]]   <= 1'b0;
                 queue_tail   <= queue_tail + 5'd1;
                 last_start   <= header_time;
                 expected_row <= expected_row + 11'd1;
@@ -385,6 +420,7 @@ module line_sequencer #(
                     queue_due[queue_tail[3:0]]   <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
                     queue_frame[queue_tail[3:0]] <= frame_number;
                     queue_old[queue_tail[3:0]]   <= 1'b0;
+                    queue_end[queue_tail[3:0]]   <= 1'b0;
                     queue_tail   <= queue_tail + 5'd1;
                     last_start   <= last_start + {16'd0, frame_period};
                     expected_row <= expected_row + 11'd1;
@@ -454,12 +490,12 @@ module line_sequencer #(
             if (!launch_req && !launch_ack && handshake_busy)
                 handshake_busy <= 1'b0;
 
-            launch_due <= due_ahead && !launch_due;
-            keep_head  <= keep_ahead && !launch_due;
+            launch_due <= due_ahead && !launch_now;
+            keep_head  <= keep_ahead && !launch_now;
 
             // A due launch implies keep_head, so a frame start never moves
             // the entry that is launched in the same cycle.
-            if (launch_due) begin
+            if (launch_now) begin
                 queue_head <= queue_head + 5'd1;
                 // A transmitter in reset takes nothing, so the held request is
                 // replaced by the newest one and the row 0 after the reset is
@@ -470,43 +506,36 @@ module line_sequencer #(
                     launch_row     <= head_row;
                     launch_frame   <= head_frame;
                     launch_valid   <= head_good;
+                    launch_width   <= head_width;
+                    launch_last    <= head_last;
                 end
                 // A row other than row 0 launched into a transmitter in reset is
                 // lost, because the transmitter restarts at the next row 0. A held
                 // row 0 leaves after the reset unless a later row replaces it.
-                if (launch_blocked && head_row != 11'd0)
+                if (head_row_launch && launch_blocked && head_row != 11'd0)
                     count_blocked <= 1'b1;
-                if (head_last) begin
-                    // a frame cut by a transmitter reset publishes nothing
-                    stat_event    <= !(count_blocked || launch_blocked);
-                    count_blocked <= 1'b0;
-                    stat_frame    <= head_frame;
-                    stat_occluded <= occluded_sum;
-                    stat_invalid  <= invalid_sum;
-                    stat_rows     <= rows_sum;
-                    stat_dropped  <= dropped_sum;
-                    count_occluded <= 32'd0;
-                    count_invalid  <= 32'd0;
-                    count_rows     <= 16'd0;
-                    count_dropped  <= 16'd0;
-                end else begin
-                    count_occluded <= occluded_sum;
-                    count_invalid  <= invalid_sum;
-                    count_rows     <= rows_sum;
-                    count_dropped  <= dropped_sum;
-                end
-            end else if (new_frame && !keep_head && count_rows != 16'd0) begin
-                stat_event    <= !count_blocked;
+            end
+
+            // The statistics leave ahead of the marker, which only carries the
+            // last-row flag to the transmitter.
+            if (frame_closes) begin
+                // a frame cut by a transmitter reset publishes nothing
+                stat_event    <= !(count_blocked || launch_blocked);
                 count_blocked <= 1'b0;
-                stat_frame    <= frame_number;
-                stat_occluded <= count_occluded;
-                stat_invalid  <= count_invalid;
-                stat_rows     <= count_rows;
-                stat_dropped  <= count_dropped;
+                stat_frame    <= cut_closes ? frame_number : head_frame;
+                stat_occluded <= occluded_sum;
+                stat_invalid  <= invalid_sum;
+                stat_rows     <= rows_sum;
+                stat_dropped  <= dropped_sum;
                 count_occluded <= 32'd0;
                 count_invalid  <= 32'd0;
                 count_rows     <= 16'd0;
                 count_dropped  <= 16'd0;
+            end else if (head_row_launch) begin
+                count_occluded <= occluded_sum;
+                count_invalid  <= invalid_sum;
+                count_rows     <= rows_sum;
+                count_dropped  <= dropped_sum;
             end
         end
     end

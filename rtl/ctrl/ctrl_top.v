@@ -44,6 +44,7 @@ module ctrl_top #(
     input  wire         rx_framing_error_event,// rx_sclk
     input  wire         tx_frame_event,        // tx_sclk
     input  wire         tx_row_event,          // tx_sclk
+    input  wire         tx_frame_end_event,    // tx_sclk, last launch of a frame left
 
     // CORE FRAME STATISTICS (core_clk)
     input  wire         stat_event,
@@ -199,7 +200,7 @@ module ctrl_top #(
     wire        rx_increment_valid;
     wire [23:0] rx_increment;
     wire        tx_increment_valid;
-    wire [15:0] tx_increment;
+    wire [23:0] tx_increment;
     wire        stat_arrived;
     wire [111:0] stat_word;
 
@@ -213,10 +214,10 @@ module ctrl_top #(
         .target_increment (rx_increment)
     );
 
-    event_cross #(.COUNT(2)) tx_counts (
+    event_cross #(.COUNT(3)) tx_counts (
         .source_clk       (tx_sclk),
         .source_reset     (tx_reset),
-        .source_event     ({tx_row_event, tx_frame_event}),
+        .source_event     ({tx_frame_end_event, tx_row_event, tx_frame_event}),
         .target_clk       (reg_clk),
         .target_reset     (reg_reset),
         .target_valid     (tx_increment_valid),
@@ -296,7 +297,7 @@ module ctrl_top #(
     reg [31:0] live_output_rows;
     reg [31:0] snapshot [0:11];
     reg        stat_publish;
-    reg        stat_waiting;              // statistics held until the last row's packet has left
+    reg        stat_waiting;              // statistics held until the frame's last launch has left
     reg        snapshot_request;
 
     // ADDRESS DECODE
@@ -456,7 +457,7 @@ module ctrl_top #(
 
     wire commit_in_progress = apply_outstanding || commit_start_due || copy_running;
     wire publish            = stat_publish || snapshot_request;
-    wire tx_row_ended       = tx_increment_valid && tx_increment[15:8] != 8'd0;
+    wire tx_frame_ended     = tx_increment_valid && tx_increment[23:16] != 8'd0;
     wire abort_now          = spi_reset && access_marker && register_running;
 
     wire [31:0] irq_events = {25'd0,
@@ -669,14 +670,16 @@ module ctrl_top #(
             end
             if (rx_clock_loss_event)
                 live_clock_losses <= live_clock_losses + 32'd1;
-            // The core sends a frame's statistics when it launches the last
-            // row, and they are published when that row's packet has ended
-            // on the wire. A core or tx reset cuts the packet, so the frame
-            // publishes nothing.
-            stat_publish <= stat_waiting && tx_row_ended;
-            if (stat_arrived)
+            // The core sends a frame's statistics when the frame closes, and
+            // they are published when the transmitter reports the launch with
+            // the last-row flag done. They arrive here at least two reg_clk
+            // cycles ahead of that report, which crosses two more handshakes.
+            // A core or tx reset cuts the packet, so the frame publishes
+            // nothing.
+            stat_publish <= (stat_waiting || stat_arrived) && tx_frame_ended;
+            if (stat_arrived && !tx_frame_ended)
                 stat_waiting <= 1'b1;
-            else if (tx_row_ended || tx_in_reset || core_in_reset)
+            else if (tx_frame_ended || tx_in_reset || core_in_reset)
                 stat_waiting <= 1'b0;
 
             // Every counter of a snapshot is taken in the same cycle.

@@ -15,14 +15,16 @@ module link_tx (
     input  wire [10:0] launch_row,
     input  wire [15:0] launch_frame,
     input  wire        launch_valid,
+    input  wire [10:0] launch_width,       // 0 for an end marker, which sends no packet
+    input  wire        launch_last,
 
     // TX_SCLK DOMAIN
     input  wire        tx_clk,
     input  wire        tx_reset,
-    input  wire [10:0] cfg_width,
     output wire [15:0] tx_half,
     output wire        tx_packet_end,
-    output wire [10:0] tx_packet_row
+    output wire [10:0] tx_packet_row,
+    output wire        tx_frame_end        // the last launch of a frame has left
 );
 
     // RESETS
@@ -236,8 +238,9 @@ module link_tx (
         end
 
     // LAUNCH HANDSHAKE
-    // Row, frame, valid and slot are held while the request is high and are
-    // sampled here only after the request has passed two flops.
+    // Row, frame, valid, width, last-row flag and slot are held while the
+    // request is high and are sampled here only after the request has passed
+    // two flops.
     reg  [1:0] request_sync;
     reg        acknowledge;
     reg        request_fresh;   // request seen low since reset
@@ -251,7 +254,8 @@ module link_tx (
     // after the reset.
     reg  [3:0] settle;
     wire accept       = request && !acknowledge && framer_ready && settle == 4'd8;
-    wire start        = accept && request_fresh && (!wait_row0 || launch_row == 11'd0);
+    wire start        = accept && request_fresh &&
+                        (!wait_row0 || (launch_row == 11'd0 && launch_width != 11'd0));
 
     always @(posedge tx_clk or posedge tx_side_reset)
         if (tx_side_reset) begin
@@ -301,14 +305,16 @@ module link_tx (
         .start_frame (launch_frame),
         .start_valid (launch_valid),
         .start_buffer_slot (launch_slot),
-        .start_width (cfg_width),
+        .start_width (launch_width),
+        .start_last  (launch_last),
         .ready       (framer_ready),
         .lb_read     (lb_read),
         .lb_address  (lb_slot_address),
         .lb_data     (lb_data),
         .tx_half     (tx_half),
         .packet_end  (tx_packet_end),
-        .packet_row  (tx_packet_row)
+        .packet_row  (tx_packet_row),
+        .frame_end   (tx_frame_end)
     );
 
 endmodule

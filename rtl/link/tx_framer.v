@@ -10,7 +10,8 @@ module tx_framer (
     input  wire [15:0] start_frame,
     input  wire        start_valid,
     input  wire [1:0]  start_buffer_slot, // line buffer slot of the row
-    input  wire [10:0] start_width,
+    input  wire [10:0] start_width,       // 0 ends the frame with no packet
+    input  wire        start_last,
     output wire        ready,
 
     output wire        lb_read,
@@ -19,7 +20,8 @@ module tx_framer (
 
     output reg  [15:0] tx_half,
     output reg         packet_end,
-    output reg  [10:0] packet_row
+    output reg  [10:0] packet_row,
+    output reg         frame_end          // end of a last-row packet, or an end marker
 );
 
     localparam [31:0] TRAINING_WORD = 32'hCCCCCCCC;
@@ -49,6 +51,7 @@ module tx_framer (
     reg  [15:0] high_half;
     reg  [10:0] next_x;
     reg  [10:0] output_row;
+    reg         output_last;
 
     // launch waiting for the training gap
     reg         pending;
@@ -57,6 +60,7 @@ module tx_framer (
     reg         pending_valid;
     reg  [1:0]  pending_buffer_slot;
     reg  [10:0] pending_width;
+    reg         pending_last;
 
     // packet being staged
     reg  [10:0] row;
@@ -64,11 +68,15 @@ module tx_framer (
     reg         row_valid;
     reg  [1:0]  buffer_slot;
     reg  [10:0] width;
+    reg         last;
 
-    // next_x and width change only in the first cycle of a slot, so their
-    // tests are registered in the second, ready for the next first cycle.
+    // An end marker waits until the packet in flight has left the framer.
+    reg         end_marker;
+    wire        framer_idle = staged_kind == K_TRAIN && delayed_kind == K_TRAIN && output_kind == K_TRAIN;
+
+    // next_x and width change only in the first cycle of a slot, so the test
+    // is registered in the second, ready for the next first cycle.
     reg         at_width;      // next_x == width
-    reg         width_zero;
 
     wire [31:0] crc;
 
@@ -82,9 +90,8 @@ module tx_framer (
 
     wire [31:0] output_word = delayed_kind == K_CRC ? ~crc : delayed;
 
-    assign ready      = !pending && next_kind == K_TRAIN;
-    assign lb_read    = first_half && (next_kind == K_HEAD1 ? !width_zero :
-                                       next_kind == K_PIXEL && !at_width);
+    assign ready      = !pending && !end_marker && next_kind == K_TRAIN;
+    assign lb_read    = first_half && (next_kind == K_HEAD1 || (next_kind == K_PIXEL && !at_width));
     assign lb_address = {buffer_slot, next_x};
 
     always @(posedge clk or posedge reset)
@@ -100,24 +107,29 @@ module tx_framer (
             tx_half       <= TRAINING_WORD[15:0];
             next_x        <= 11'd0;
             output_row    <= 11'd0;
+            output_last   <= 1'b0;
             pending       <= 1'b0;
             pending_row   <= 11'd0;
             pending_frame <= 16'd0;
             pending_valid <= 1'b0;
             pending_buffer_slot <= 2'd0;
             pending_width <= 11'd0;
+            pending_last  <= 1'b0;
             row           <= 11'd0;
             frame         <= 16'd0;
             row_valid     <= 1'b0;
             buffer_slot   <= 2'd0;
             width         <= 11'd0;
+            last          <= 1'b0;
+            end_marker    <= 1'b0;
             at_width      <= 1'b1;
-            width_zero    <= 1'b1;
             packet_end    <= 1'b0;
             packet_row    <= 11'd0;
+            frame_end     <= 1'b0;
         end else begin
             first_half <= !first_half;
             packet_end <= 1'b0;
+            frame_end  <= 1'b0;
 
             if (start) begin
                 pending       <= 1'b1;
@@ -126,6 +138,7 @@ module tx_framer (
                 pending_valid <= start_valid;
                 pending_buffer_slot <= start_buffer_slot;
                 pending_width <= start_width;
+                pending_last  <= start_last;
             end
 
             if (first_half) begin
@@ -145,18 +158,27 @@ module tx_framer (
                 if (output_kind == K_CRC) begin
                     packet_end <= 1'b1;
                     packet_row <= output_row;
+                    frame_end  <= output_last;
+                end
+                if (end_marker && framer_idle) begin
+                    end_marker <= 1'b0;
+                    frame_end  <= 1'b1;
                 end
 
                 // choose the following word
                 case (next_kind)
                     K_TRAIN:
-                        if (pending) begin
+                        if (pending && pending_width == 11'd0) begin
+                            pending    <= 1'b0;
+                            end_marker <= 1'b1;
+                        end else if (pending) begin
                             pending     <= 1'b0;
                             row         <= pending_row;
                             frame       <= pending_frame;
                             row_valid   <= pending_valid;
                             buffer_slot <= pending_buffer_slot;
                             width       <= pending_width;
+                            last        <= pending_last;
                             next_x      <= 11'd0;
                             next_kind   <= K_SYNC;
                         end
@@ -166,7 +188,7 @@ module tx_framer (
                         next_kind <= K_HEAD1;
                     K_HEAD1: begin
                         next_x    <= 11'd1;
-                        next_kind <= width_zero ? K_CRC : K_PIXEL;
+                        next_kind <= K_PIXEL;
                     end
                     K_PIXEL:
                         if (at_width)
@@ -179,12 +201,13 @@ module tx_framer (
             end else begin
                 // SEND
                 at_width    <= next_x == width;
-                width_zero  <= width == 11'd0;
                 tx_half     <= output_word[15:0];
                 high_half   <= output_word[31:16];
                 output_kind <= delayed_kind;
-                if (delayed_kind == K_SYNC)
-                    output_row <= row;
+                if (delayed_kind == K_SYNC) begin
+                    output_row  <= row;
+                    output_last <= last;
+                end
             end
         end
 

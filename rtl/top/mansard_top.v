@@ -161,8 +161,8 @@ module mansard_top #(
     wire        lb_we, lb_bank;
     wire [10:0] lb_x;
     wire [25:0] lb_word;
-    wire        launch_req, launch_ack, launch_blocked, launch_valid;
-    wire [10:0] launch_row;
+    wire        launch_req, launch_ack, launch_blocked, launch_valid, launch_last;
+    wire [10:0] launch_row, launch_width;
     wire [15:0] launch_frame;
     wire        stat_event;
     wire [15:0] stat_frame, stat_rows, stat_dropped;
@@ -199,6 +199,8 @@ module mansard_top #(
         .launch_row           (launch_row),
         .launch_frame         (launch_frame),
         .launch_valid         (launch_valid),
+        .launch_width         (launch_width),
+        .launch_last          (launch_last),
         .stat_event           (stat_event),
         .stat_frame           (stat_frame),
         .stat_occluded        (stat_occluded),
@@ -210,7 +212,7 @@ module mansard_top #(
 
     // TRANSMIT
     wire [15:0] tx_half;
-    wire        tx_packet_end;
+    wire        tx_packet_end, tx_frame_end;
     wire [10:0] tx_packet_row;
 
     link_tx u_link_tx (
@@ -226,12 +228,14 @@ module mansard_top #(
         .launch_row    (launch_row),
         .launch_frame  (launch_frame),
         .launch_valid  (launch_valid),
+        .launch_width  (launch_width),
+        .launch_last   (launch_last),
         .tx_clk        (tx_sclk),
         .tx_reset      (tx_reset),
-        .cfg_width     (cfg_width),
         .tx_half       (tx_half),
         .tx_packet_end (tx_packet_end),
-        .tx_packet_row (tx_packet_row)
+        .tx_packet_row (tx_packet_row),
+        .tx_frame_end  (tx_frame_end)
     );
 
     tx_phy u_tx_phy (
@@ -276,6 +280,7 @@ module mansard_top #(
         .rx_framing_error_event   (rx_framing_error),
         .tx_frame_event           (tx_packet_end && tx_packet_row == 11'd0),
         .tx_row_event             (tx_packet_end),
+        .tx_frame_end_event       (tx_frame_end),
         .stat_event               (stat_event),
         .stat_frame               (stat_frame),
         .stat_occluded            (stat_occluded),

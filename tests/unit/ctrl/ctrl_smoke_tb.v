@@ -68,6 +68,7 @@ module ctrl_smoke_tb;
     reg        rx_framing_error_event = 1'b0;
     reg        tx_frame_event = 1'b0;
     reg        tx_row_event = 1'b0;
+    reg        tx_frame_end_event = 1'b0;
     reg        rx_clock_loss_event = 1'b0;
     reg        stat_event = 1'b0;
     reg [15:0] stat_frame = 16'd0;
@@ -120,6 +121,7 @@ module ctrl_smoke_tb;
         .rx_framing_error_event   (rx_framing_error_event),
         .tx_frame_event           (tx_frame_event),
         .tx_row_event             (tx_row_event),
+        .tx_frame_end_event       (tx_frame_end_event),
         .stat_event               (stat_event),
         .stat_frame               (stat_frame),
         .stat_occluded            (stat_occluded),
@@ -309,7 +311,7 @@ module ctrl_smoke_tb;
                     1:       @(posedge rx_sclk);
                     default: @(posedge tx_sclk);
                 endcase
-                if ($realtime + period > sample - 0.5) begin
+                if ($realtime + period > sample) begin
                     case (domain)
                         0:       core_reset <= 1'b0;
                         1:       rx_reset   <= 1'b0;
@@ -502,15 +504,25 @@ module ctrl_smoke_tb;
         end
         @(posedge core_clk) stat_event <= 1'b0;
 
-        // statistics wait for the end of the last row's packet
+        // statistics wait for the frame end, not for any row end
         #2000;
         read_register(16'h0200, 0, OK);
         @(posedge tx_sclk) tx_row_event <= 1'b1;
         @(posedge tx_sclk) tx_row_event <= 1'b0;
         #2000;
+        read_register(16'h0200, 0, OK);
+        @(posedge tx_sclk) begin
+            tx_row_event       <= 1'b1;
+            tx_frame_end_event <= 1'b1;
+        end
+        @(posedge tx_sclk) begin
+            tx_row_event       <= 1'b0;
+            tx_frame_end_event <= 1'b0;
+        end
+        #2000;
         read_register(16'h0200, 1, OK);
         read_register(16'h0202, 2, OK);
-        read_register(16'h0206, 1, OK);
+        read_register(16'h0206, 2, OK);
         read_register(16'h0207, 9, OK);
         read_register(16'h0208, 1234, OK);
         read_register(16'h0209, 56, OK);
@@ -546,7 +558,7 @@ module ctrl_smoke_tb;
         // FIRST CYCLE AFTER EACH DOMAIN RESET
         first_cycle_read(0, 16'h0207, 9);
         first_cycle_read(1, 16'h0202, 2);
-        first_cycle_read(2, 16'h0206, 1);
+        first_cycle_read(2, 16'h0206, 2);
 
         if (failures == 0) begin
             $display("PASS ctrl smoke test");

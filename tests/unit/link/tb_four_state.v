@@ -60,6 +60,7 @@ module tb_four_state;
     wire        launch_ack;
     wire [15:0] tx_half;
     wire        tx_packet_end;
+    wire        tx_frame_end;
     wire [10:0] tx_packet_row;
 
     link_tx transmitter (
@@ -74,17 +75,19 @@ module tb_four_state;
         .launch_row    (11'd0),
         .launch_frame  (16'd1),
         .launch_valid  (1'b0),
+        .launch_width  (11'd16),
+        .launch_last   (1'b1),
         .tx_clk        (tx_clk),
         .tx_reset      (tx_reset),
-        .cfg_width     (11'd16),
         .tx_half       (tx_half),
         .tx_packet_end (tx_packet_end),
-        .tx_packet_row (tx_packet_row)
+        .tx_packet_row (tx_packet_row),
+        .tx_frame_end  (tx_frame_end)
     );
 
-    wire [63:0] controls = {dly_loadn, dly_move, dly_direction, align_word, lane_trained, link_trained,
+    wire [66:0] controls = {dly_loadn, dly_move, dly_direction, align_word, lane_trained, link_trained,
                             stat_row_good, stat_crc_error, stat_framing_error, stat_restart, stat_overflow,
-                            fifo_valid, fifo_in_reset, launch_ack, tx_packet_end, tx_half};
+                            fifo_valid, fifo_in_reset, launch_ack, tx_packet_end, tx_frame_end, tx_half};
 
     integer cycle;
     integer unknown = 0;

@@ -16,17 +16,20 @@ struct Expected {
     int frame = 0;
     int row = 0;
     bool valid = true;
+    bool last = false;
+    bool marker = false;            // end marker, width 0, no packet
     Fate fate = Fate::sent;
     std::vector<uint32_t> words;   // output words as they should leave
 };
 
 struct Step {
-    enum Op { write_row, launch, wait, core_reset, tx_reset, width } op;
+    enum Op { write_row, launch, end_marker, wait, core_reset, tx_reset, width } op;
     int row = 0;
     int frame = 0;
     bool valid = true;
     Fate fate = Fate::sent;
     int count = 0;
+    bool last = false;
 };
 
 class TxBench {
@@ -34,9 +37,10 @@ public:
     explicit TxBench(bool plant_crc) : plant_crc_(plant_crc), rng_(777) {}
 
     void write_row(int row) { steps_.push_back({Step::write_row, row, 0, true, Fate::sent, 0}); }
-    void launch(int row, int frame, bool valid, Fate fate) {
-        steps_.push_back({Step::launch, row, frame, valid, fate, 0});
+    void launch(int row, int frame, bool valid, Fate fate, bool last = false) {
+        steps_.push_back({Step::launch, row, frame, valid, fate, 0, last});
     }
+    void end_marker(int frame, Fate fate) { steps_.push_back({Step::end_marker, 0, frame, false, fate, 0, true}); }
     void wait(int cycles) { steps_.push_back({Step::wait, 0, 0, true, Fate::sent, cycles}); }
     void core_reset(int cycles) { steps_.push_back({Step::core_reset, 0, 0, true, Fate::sent, cycles}); }
     void tx_reset() { steps_.push_back({Step::tx_reset, 0, 0, true, Fate::sent, 0}); }
@@ -89,12 +93,15 @@ public:
         top_->tx_reset = cycle < 3 || tx_reset_left_ > 0;
         if (tx_reset_left_ > 0)
             --tx_reset_left_;
-        top_->cfg_width = width_;
         top_->tx_clk = 1;
         top_->eval();
         halves_.push_back(top_->tx_half);
-        if (top_->tx_packet_end)
+        if (top_->tx_packet_end) {
             ended_rows_.push_back(top_->tx_packet_row);
+            ends_ += "P" + std::to_string(top_->tx_packet_row);
+        }
+        if (top_->tx_frame_end)
+            ends_ += "E";
     }
 
     void core_rise(long cycle) {
@@ -128,26 +135,36 @@ public:
             break;
         }
         case Step::launch:
+        case Step::end_marker:
             if (++timer_ > 20000) {
                 failures_.fail("launch handshake timed out");
                 top_->launch_req = 0;
                 next();
             } else if (phase_ == 0 && !top_->launch_ack) {
+                const bool marker = step.op == Step::end_marker;
                 top_->launch_req = 1;
                 top_->launch_row = step.row;
                 top_->launch_frame = step.frame;
                 top_->launch_valid = step.valid;
+                top_->launch_width = marker ? 0 : width_;
+                top_->launch_last = step.last;
                 Expected expected;
                 expected.frame = step.frame;
                 expected.row = step.row;
                 expected.valid = step.valid;
+                expected.last = step.last;
+                expected.marker = marker;
                 expected.fate = step.fate;
-                for (int x = 0; x < width_; ++x)
+                for (int x = 0; x < width_ && !marker; ++x)
                     expected.words.push_back(step.valid ? mirror_[step.row & 1][x] : 0u);
                 expected_.push_back(expected);
                 phase_ = 1;
             } else if (phase_ == 1 && top_->launch_ack) {
+                // Width and last-row flag are held only while the request is
+                // high, so they change here to catch a late sample.
                 top_->launch_req = 0;
+                top_->launch_width = 3;
+                top_->launch_last = !step.last;
                 phase_ = 2;
             } else if (phase_ == 2 && !top_->launch_ack) {
                 next();
@@ -202,8 +219,11 @@ public:
         size_t position = 0;
         int sent = 0;
         std::vector<int> sent_rows;
+        std::string ends;
         for (const Expected& expected : expected_) {
-            if (expected.fate == Fate::dropped)
+            if (expected.fate == Fate::sent && expected.marker)
+                ends += "E";
+            if (expected.fate == Fate::dropped || expected.marker)
                 continue;
             // training up to the sync
             while (position + 1 < halves_.size() && !(halves_[position] == 0x5555 && halves_[position + 1] == 0xAAAA)) {
@@ -235,6 +255,7 @@ public:
                 }
                 ++sent;
                 sent_rows.push_back(expected.row);
+                ends += "P" + std::to_string(expected.row) + (expected.last ? "E" : "");
                 std::printf("frame %d row %d sent, %zu words, %s\n", expected.frame, expected.row,
                             expected.words.size(), expected.valid ? "valid" : "invalid");
             } else {
@@ -260,7 +281,12 @@ public:
                           sent_rows.size());
             failures_.fail(text);
         }
-        std::printf("%d packets sent, %zu launches, %zu halves captured\n", sent, expected_.size(), halves_.size());
+        if (ends != ends_) {
+            std::snprintf(text, sizeof text, "packet and frame ends %s, expected %s", ends_.c_str(), ends.c_str());
+            failures_.fail(text);
+        }
+        std::printf("%d packets sent, %zu launches, %zu halves captured, ends %s\n", sent, expected_.size(),
+                    halves_.size(), ends_.c_str());
         return failures_.count;
     }
 
@@ -282,6 +308,7 @@ private:
     std::vector<Expected> expected_;
     std::vector<uint16_t> halves_;
     std::vector<int> ended_rows_;
+    std::string ends_;              // P<row> at each packet end, E at each frame end
 };
 
 }  // namespace
@@ -344,9 +371,21 @@ int main(int argc, char** argv) {
     bench.wait(50);
     bench.write_row(3);
     bench.launch(3, 6, true, Fate::dropped);
+    bench.end_marker(6, Fate::dropped);
     bench.write_row(0);
     bench.launch(0, 7, true, Fate::sent);
-    bench.launch(1, 7, false, Fate::sent);
+    bench.launch(1, 7, false, Fate::sent, true);
+
+    // END MARKERS, WITH A PACKET IN FLIGHT AND WITH THE FRAMER IDLE
+    bench.width(24);
+    bench.write_row(0);
+    bench.launch(0, 8, true, Fate::sent);
+    bench.end_marker(8, Fate::sent);
+    bench.wait(200);
+    bench.write_row(0);
+    bench.launch(0, 9, true, Fate::sent);
+    bench.wait(200);
+    bench.end_marker(9, Fate::sent);
 
     bench.run();
     int count = bench.check();

@@ -70,6 +70,8 @@ module seq_harness #(
     output wire [10:0] launch_row,
     output wire [15:0] launch_frame,
     output wire        launch_valid,
+    output wire [10:0] launch_width,
+    output wire        launch_last,
     output wire        apply_request,
     input  wire        apply_busy,
 
@@ -176,6 +178,8 @@ module seq_harness #(
         .launch_row         (launch_row),
         .launch_frame       (launch_frame),
         .launch_valid       (launch_valid),
+        .launch_width       (launch_width),
+        .launch_last        (launch_last),
         .apply_request      (apply_request),
         .apply_busy         (apply_busy),
         .stat_event         (stat_event),

@@ -30,6 +30,7 @@ constexpr int TAIL_STEPS = REACH + 3;
 constexpr int CUT_GUARD = 64;
 constexpr int LAUNCH_OFFSET = 2;        // a request rises 0 to 2 cycles after S(m) + DL P
 constexpr int LAUNCH_SPREAD = 1;        // and at the same offset for every row, give or take 1
+constexpr int MARKER_DELAY = 16;        // an end marker waits at most for one handshake
 constexpr int TAIL_TOLERANCE = 2;       // cycles either side of the line grid of step H-1
 constexpr int STEP_SLACK = 16;          // a row step starts this soon once nothing blocks it
 constexpr int HOLD_RELEASE = 32;        // ingest_hold falls this soon after the step starts
@@ -118,6 +119,14 @@ struct LaunchRecord {
     int row;
     int frame;
     bool valid;
+    int width;                          // 0 for the end marker of a cut frame
+    bool last;
+
+    bool same_fields(const LaunchRecord& other) const
+    {
+        return row == other.row && frame == other.frame && valid == other.valid && width == other.width &&
+               last == other.last;
+    }
 };
 
 struct StatRecord {
@@ -276,6 +285,7 @@ private:
     std::vector<uint8_t> levels_;
     std::vector<StepRecord> steps_;
     std::vector<LaunchRecord> launches_;
+    std::vector<LaunchRecord> markers_;
     std::vector<StatRecord> stats_;
     std::vector<int64_t> apply_requests_;
     std::vector<ApplyWindow> apply_windows_;
@@ -655,15 +665,16 @@ void Bench::observe(int64_t t)
     }
 
     // LAUNCH HANDSHAKE
+    const LaunchRecord fields{t,           top.launch_row,        top.launch_frame, bool(top.launch_valid),
+                              top.launch_width, bool(top.launch_last)};
     if (top.launch_req && !last_request_) {
-        held_ = {t, top.launch_row, top.launch_frame, bool(top.launch_valid)};
+        held_ = fields;
         if (ack_)
             fail("launch request raised at edge %lld while the acknowledge is still high", (long long)t);
-        launches_.push_back(held_);
-    } else if (top.launch_req && (top.launch_row != held_.row || top.launch_frame != held_.frame ||
-                                  bool(top.launch_valid) != held_.valid)) {
+        (fields.width == 0 ? markers_ : launches_).push_back(held_);
+    } else if (top.launch_req && !fields.same_fields(held_)) {
         fail("launch fields changed at edge %lld while the request is high", (long long)t);
-        held_ = {held_.time, top.launch_row, top.launch_frame, bool(top.launch_valid)};
+        held_ = {held_.time, fields.row, fields.frame, fields.valid, fields.width, fields.last};
     }
     last_request_ = top.launch_req;
     if (ack_change_ == NEVER) {
@@ -835,10 +846,13 @@ bool Bench::complete(const ExpectedFrame& frame, int row, int64_t due) const
 void Bench::check_launches(const std::vector<ExpectedFrame>& frames)
 {
     std::map<std::pair<int, int>, const ExpectedRow*> wanted;
-    for (const ExpectedFrame& frame : frames)
+    std::map<int, const ExpectedFrame*> frame_of;
+    for (const ExpectedFrame& frame : frames) {
+        frame_of[frame.number] = &frame;
         for (const ExpectedRow& row : frame.rows)
             if (row.sent)
                 wanted[{frame.number, row.row}] = &row;
+    }
 
     std::set<std::pair<int, int>> seen;
     int64_t lowest = NEVER;
@@ -856,6 +870,11 @@ void Bench::check_launches(const std::vector<ExpectedFrame>& frames)
             continue;
         }
         const ExpectedRow& row = *found->second;
+        const ExpectedFrame& frame = *frame_of[launch.frame];
+        const bool last = row.row == frame.settings.height - 1 || launch.time > frame.cut;
+        if (launch.width != frame.settings.width || launch.last != last)
+            fail("frame %d row %d launched with width %d last %d, expected width %d last %d", launch.frame, launch.row,
+                 launch.width, launch.last, frame.settings.width, last);
         const int64_t offset = launch.time - row.due;
         lowest = std::min(lowest, offset);
         highest = std::max(highest, offset);
@@ -882,6 +901,34 @@ void Bench::check_launches(const std::vector<ExpectedFrame>& frames)
         if (!seen.count(entry.first) && entry.second->due < now_ - LAUNCH_OFFSET)
             fail("frame %d row %d never launched, due at edge %lld", entry.first.first, entry.first.second,
                  (long long)entry.second->due);
+
+    // A frame cut before its last row, with no row launched after the cut,
+    // ends with one marker.
+    for (const ExpectedFrame& frame : frames) {
+        if (frame.cut == NEVER || frame.reset != NEVER)
+            continue;
+        int before = 0;
+        int after = 0;
+        for (const LaunchRecord& launch : launches_)
+            if (launch.frame == frame.number)
+                ++(launch.time > frame.cut || launch.row == frame.settings.height - 1 ? after : before);
+        int markers = 0;
+        for (const LaunchRecord& marker : markers_) {
+            if (marker.frame != frame.number)
+                continue;
+            ++markers;
+            if (!marker.last || marker.time <= frame.cut || marker.time > frame.cut + MARKER_DELAY)
+                fail("frame %d end marker at edge %lld with last %d, cut at %lld", frame.number,
+                     (long long)marker.time, marker.last, (long long)frame.cut);
+        }
+        const int wanted_markers = before > 0 && after == 0 ? 1 : 0;
+        if (markers != wanted_markers)
+            fail("frame %d cut at edge %lld after %d launches and %d closing it: %d end markers, expected %d",
+                 frame.number, (long long)frame.cut, before, after, markers, wanted_markers);
+    }
+    for (const LaunchRecord& marker : markers_)
+        if (!frame_of.count(marker.frame) || frame_of[marker.frame]->cut == NEVER)
+            fail("end marker for frame %d at edge %lld, which was not cut", marker.frame, (long long)marker.time);
 }
 
 void Bench::check_steps(const std::vector<ExpectedFrame>& frames)
@@ -1199,8 +1246,10 @@ void Bench::trace() const
         std::printf("  %8lld step check %d/%d median %d/%d\n", (long long)step.time, step.check_row, step.check_active,
                     step.median_row, step.median_active);
     for (const LaunchRecord& launch : launches_)
-        std::printf("  %8lld launch frame %d row %d valid %d\n", (long long)launch.time, launch.frame, launch.row,
-                    launch.valid);
+        std::printf("  %8lld launch frame %d row %d valid %d width %d last %d\n", (long long)launch.time, launch.frame,
+                    launch.row, launch.valid, launch.width, launch.last);
+    for (const LaunchRecord& marker : markers_)
+        std::printf("  %8lld end marker frame %d\n", (long long)marker.time, marker.frame);
     for (const ApplyWindow& window : apply_windows_)
         std::printf("  %8lld apply to %lld\n", (long long)window.request, (long long)window.last);
     for (const StatRecord& stat : stats_)
@@ -1308,6 +1357,28 @@ void frame_start_cut(Bench& bench, int64_t offset_from_last_launch, int mid_slot
     bench.frame(plan);
     bench.frame(next);
     bench.run(settle(bench, next.begin));
+    bench.check_all();
+}
+
+// A commit during a frame, taken by its frame-end apply, and a second frame
+// with the new setting. Its start follows the blanking of the new setting
+// when `next_blanking` is set, else that of the old one.
+void frame_end_commit(Bench& bench, const Settings& next, int number, bool next_blanking)
+{
+    bench.fixed_apply(40);
+    FramePlan plan;
+    plan.begin = 1000;
+    plan.number = number;
+    plan.jitter = 0;
+    bench.frame(plan);
+    bench.run(plan.begin + 2000);
+    bench.commit(next);
+    FramePlan after;
+    after.begin = plan.begin + frame_length(next_blanking ? next : bench.settings(), 20);
+    after.number = number + 1;
+    bench.run(after.begin - 100);
+    bench.frame(after);
+    bench.run(after.begin + int64_t(next.height + next.launch_lines + 4) * next.period);
     bench.check_all();
 }
 
@@ -1566,41 +1637,19 @@ std::vector<Test> tests()
     add("frame_end_commit_line_period", [](Bench& bench) {
         Settings next = bench.settings();
         next.period = 420;
-        bench.fixed_apply(40);
-        FramePlan plan;
-        plan.begin = 1000;
-        plan.number = 810;
-        plan.jitter = 0;
-        bench.frame(plan);
-        bench.run(plan.begin + 2000);
-        bench.commit(next);
-        FramePlan after;
-        after.begin = plan.begin + frame_length(next, 20);
-        after.number = 811;
-        bench.run(after.begin - 100);
-        bench.frame(after);
-        bench.run(after.begin + int64_t(next.height + next.launch_lines + 4) * next.period);
-        bench.check_all();
+        frame_end_commit(bench, next, 810, true);
+    });
+
+    add("frame_end_commit_width", [](Bench& bench) {
+        Settings next = bench.settings();
+        next.width = 48;
+        frame_end_commit(bench, next, 812, false);
     });
 
     add("frame_end_commit_height", [](Bench& bench) {
         Settings next = bench.settings();
         next.height = 16;
-        bench.fixed_apply(40);
-        FramePlan plan;
-        plan.begin = 1000;
-        plan.number = 815;
-        plan.jitter = 0;
-        bench.frame(plan);
-        bench.run(plan.begin + 2000);
-        bench.commit(next);
-        FramePlan after;
-        after.begin = plan.begin + frame_length(bench.settings(), 20);
-        after.number = 816;
-        bench.run(after.begin - 100);
-        bench.frame(after);
-        bench.run(after.begin + int64_t(next.height + next.launch_lines + 4) * next.period);
-        bench.check_all();
+        frame_end_commit(bench, next, 815, false);
     });
 
     add("error_commit_line_period", [](Bench& bench) {
