@@ -237,12 +237,12 @@ core_clk  rx_sclk   pixel FIFO read pointer, reader ready              Gray poin
 rx_sclk   reg_clk   activity divider, rx_reset seen, lane status       two-flop level synchronizers                  20.00
 reg_clk   rx_sclk   rx_reset release, gearing controls, soft reset     reset synchronizer, STOP and RST change       6.67
                                                                        only while the edge clock is stopped
-core_clk  tx_sclk   line buffer, launch request with held row data     dual-clock RAM read after the handshake,      6.67
-                                                                       four-phase req/ack
+core_clk  tx_sclk   line buffer, launch request with held row, frame,  dual-clock RAM read after the handshake,      6.67
+                    valid flag, width and last-row flag                four-phase req/ack
 tx_sclk   core_clk  launch acknowledge                                 two-flop synchronizer                         11.11
 reg_clk   core_clk  configuration apply request, soft core reset       req/ack with frozen data, reset synchronizer  11.11
-core_clk  reg_clk   apply acknowledge, counter snapshots, core status  req/ack with held data, level synchronizer    20.00
-tx_sclk   reg_clk   transmit counters, tx_reset seen                   req/ack with held data, level synchronizer    20.00
+core_clk  reg_clk   apply acknowledge, frame statistics, core status   req/ack with held data, level synchronizer    20.00
+tx_sclk   reg_clk   transmit counters, frame-end event, tx_reset seen  req/ack with held data, level synchronizer    20.00
 reg_clk   tx_sclk   tx_reset release, gearing controls, soft reset     reset synchronizer, as for rx                 6.67
 async     reg_clk   SPI SCK, CS_N, MOSI pins, PLL locks                two-flop synchronizers                        20.00
 async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
@@ -251,6 +251,19 @@ async     tx_sclk   RESET_N, PLL_TX LOCK to the reset synchronizer     asynchron
 reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timing, see the timing budgets            10.00
 async     async     CS_N to the SPI_MISO output enable                 pin timing, see the timing budgets            10.00
 ========  ========  =================================================  ============================================  ========
+
+The transmitter takes no configuration value from the core. The width and the
+last-row flag of each row travel with the launch request, are held while it
+is high and are sampled in tx_sclk only after the request has passed its two
+flops, like the row, frame and valid flag.
+
+A frame's statistics and its frame-end event reach reg_clk by separate
+crossings, and the register block publishes on the event only when the
+statistics have arrived. The statistics leave core_clk when the frame closes,
+at or before the launch with the last-row flag. The event follows that
+launch through the launch handshake, the framer and the transmit event
+crossing, at least 40 ns (two reg_clk cycles) later than the statistics for
+an end marker, and a whole packet later for a row.
 
 The gate enables of core_clk and reg_clk are synchronized inside the ungated
 PLL clock domains (``core_pll``, ``reg_pll``), which carry nothing else.

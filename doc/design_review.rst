@@ -11,8 +11,8 @@ the current tree. Later changes to the architecture get the same review and
 add rows here. DR-14 came from the sequencer's unit tests. DR-15 came from a
 top-level case of a frame start soon after a core reset, DR-16 and DR-17
 from register accesses made in the first cycle after a reset, DR-18 from a
-mismatch seen once after a commit, and DR-19 from errors placed close to a
-slot start.
+mismatch seen once after a commit, DR-19 from errors placed close to a slot
+start, and DR-21 from the review of the nine-row reach.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +214,22 @@ slot start.
        requires every later row to leave invalid (Placement in the testbench).
      - top_crc_near_launch, top_missing_row_near_launch,
        top_clock_loss_near_launch (pass)
+   * - DR-21
+     - A 1280-wide frame, and the host commits W = 640 just before its core
+       frame end. The apply loads the new width at about S(H-1) + 13.45 P,
+       before row H-1 is launched at S(H-1) + 14 P, and the transmitter took
+       the live width at each launch, so it sent that row as 640 words with a
+       CRC over 640 while the model has 1280. The live width also crossed into
+       tx_sclk unsynchronized as it changed. The same holds for every owed row
+       after an error apply, and a frame cut with no row launched at the cut
+       published its statistics at the next row 0, 14 lines later.
+     - high
+     - The sequencer keeps W, H and P from a frame's opening. Each launch
+       carries the row's width and a last-row flag as held data of the
+       handshake, and the transmitter uses no other setting. A cut with no row
+       due ends the frame with an end marker (width 0, no packet), and the
+       statistics are published when the transmitter reports the launch with
+       the flag.
+     - top_settings_width, top_settings_height, top_settings_line_period,
+       top_settings_error_tail, top_frame_cut, unit_sequencer, unit_link,
+       unit_ctrl (pass)

@@ -481,9 +481,12 @@ before a reset of its domain may be lost.
 
 The register domain keeps the live counts and publishes all of them at once,
 in one reg_clk cycle, into the set that the host reads. A snapshot is published
-at the transmit frame end, when the packet of the frame's last row has left
-(so OUTPUT_ROWS includes that row), and when the host writes
-CONTROL.SNAPSHOT. SNAPSHOT_SEQUENCE counts the snapshots. Each read returns one
+at the transmit frame end and when the host writes CONTROL.SNAPSHOT. The
+transmit frame end is the report of the launch that carries the frame's
+last-row flag: the end of the packet of row H-1 or of the row launched at a
+cut, or an end marker after a cut with no row due (specification, Frame ends
+and statistics). OUTPUT_ROWS in that snapshot includes every row the frame
+sent. SNAPSHOT_SEQUENCE counts the snapshots. Each read returns one
 value of one snapshot. To read a consistent set the host reads
 SNAPSHOT_SEQUENCE, then the counters, then SNAPSHOT_SEQUENCE again, and the set
 is whole if both sequence values are equal. At 5 MHz the 13 reads take about
@@ -578,7 +581,9 @@ earlier edge than the grant. Therefore:
   the commit whole or not at all.
 
 A frame uses the setting of the last apply that the core asks for before the
-frame opens. With Qlast the Q of that apply, X = Qlast - 2T and Y = Qlast - T:
+frame opens, and keeps its W, H and P until its last row has been launched,
+even when the apply at its own core frame end changes them. With Qlast the Q
+of that apply, X = Qlast - 2T and Y = Qlast - T:
 
 * A commit with s at or before X is used by the next frame.
 * A commit with s after Y is used by the frame after. It stays pending through

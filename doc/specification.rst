@@ -345,9 +345,9 @@ when the last output word of row H-1 has been written to the line buffer. It
 lies about ``(R+3) P + Tr + Ls = 12.45 P`` after S(H-1). The configuration apply
 step is keyed to it.
 
-The transmit frame end is the end of the packet of row H-1, or the point where
-the frame is cut by a frame start or a reset. The frame statistics are taken
-there and count the words actually sent for that frame:
+The transmit frame end is the point where the transmitter has finished the
+last launch of the frame. The frame statistics are taken there and count the
+words actually sent for that frame:
 
 ==========  ==================================================
 statistic   counts
@@ -359,12 +359,28 @@ rows        row packets sent
 
 A frame cut by a core reset or a tx reset publishes no statistics.
 
-The core counts the statistics as it launches each row and hands them to the
-register domain with the launch of the last row. The register domain publishes
-them when the next packet end arrives from the transmitter, which is the end of
-that row's packet, and drops them if a core or tx reset comes first. A frame
-cut by a frame start publishes at the end of the packet then in flight, or of
-the next row 0 if none is in flight.
+Every launch command carries the row's width and a last-row flag, and the
+transmitter takes no other setting. The width is the one the frame opened
+with, like H and P, so an apply at the core frame end changes nothing in the
+rows of that frame still to be launched. The core counts the statistics as it
+launches each row and hands them to the register domain when the frame closes.
+The register domain publishes them when the transmitter reports the launch
+with the last-row flag done, and drops them if a core or tx reset comes first.
+A frame closes in one of three ways:
+
+* Normally, row H-1 carries the flag, and the statistics are published at the
+  end of its packet.
+* A frame cut by a frame start (see `Frame start and resumption`_) with a row
+  due within the guard g after it launches that row with the flag. The
+  statistics are published at the end of its packet.
+* A frame cut by a frame start with no row due within g closes at the frame
+  start. If it has sent rows, the core then launches an end marker, a launch
+  of width 0 with the flag that sends no packet. The transmitter reports the
+  marker once the packet in flight has left, so the statistics are published
+  at the end of that packet, or about 0.2 us after the frame start reaches the
+  core when no packet is in flight.
+
+A frame that has sent no row publishes nothing.
 
 Minimum vertical blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,7 +546,8 @@ loss. Row k - DL is then launched off the slot start by its own shift, which is
 why the rule above is stated at the launch and not at the slot start.
 
 Frame starts and resets closer than 0.1 line time to a slot start are not
-tested.
+tested, except frame starts half a guard (about 30 core cycles) before and
+after a launch, where the outcome is fixed.
 
 Resets and clocks
 -----------------
@@ -647,6 +664,12 @@ the 512 entries of wr into the 28 range-table blocks of the weight generators.
 When the apply is done the busy status clears. The apply takes at most 600 core
 cycles (6.7 us). If no frame is in progress the apply runs within 1,024 core cycles, because
 the core asks for one at that interval while it is idle.
+
+An apply may come while rows of the frame before it are still owed. The core
+frame end comes 0.55 line before the launch of row H-1 at W = 1280, and before
+the launch of row H-2 as well at W = 640, and an error apply follows the
+detection at once. The core therefore keeps the W, H and P of a frame from
+its opening to its last launch (see `Frame ends and statistics`_).
 
 The committed registers and the committed range table are kept apart from the
 staging values. The staging block holds two 512-entry banks, the host's staging

@@ -45,7 +45,7 @@ reported as such. The checks are:
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the 25 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak, and its planted expectations |
+| top_scenarios | the 30 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak, and its planted expectations |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
@@ -201,7 +201,9 @@ Every missed target, failing test and unbuilt part, with its reason.
     scalars, a few table entries and the commit over SPI.
 11. Frame starts and resets within 0.1 line time of a slot start are not
     tested: the row launched there may or may not be sent or cut, and the bench
-    has no expectation with that freedom. Errors near a slot start are tested.
+    has no expectation with that freedom. Errors near a slot start are tested,
+    and so are frame starts 30 core cycles before and after a launch, where
+    the cut guard fixes the outcome (top_frame_cut).
 12. A register access in the first core cycle after a core reset cannot be made
     from the pins (the release is itself an SPI write, and a PLL_CORE relock
     clears the SPI transaction). The unit testbench of the register block makes
@@ -210,9 +212,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 13. A row whose last word reaches the line buffer in the cycle before its launch
     leaves invalid, because the launch reads the head entry one cycle ahead.
     Rows are complete about 0.55 line time before their launch.
-14. The statistics of a frame cut by a frame start are published at the end of
-    the packet then in flight, or of the next row 0 if none is in flight. No
-    top-level scenario cuts a frame by a frame start.
-15. The logic is 39,743 LUTs against the requirement's estimate of
+14. The logic is 39,743 LUTs against the requirement's estimate of
     50,300. The estimate is not a target, and nothing was added or removed to
     meet it. `doc/floorplan.rst` compares every unit with its estimate.

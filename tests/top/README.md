@@ -67,7 +67,8 @@ time of the first sync bit.
   (see Link rates below).
 - After every frame that publishes statistics, the snapshot sequence rises by
   one and the frame number, occluded, invalid and row counts equal the model's.
-  A frame cut by a reset must not publish.
+  A frame cut by a reset must not publish. The scenarios of
+  `scenarios_settings.cpp` also time the publish by the snapshot interrupt.
 - Every wait has a deadline, and each scenario has a limit on simulated time.
   A time-out, a `$stop` in the design, a missing model signal or a scene file
   that does not load ends the scenario as a failure.
@@ -113,6 +114,11 @@ launch, which run one good frame and then six frames with one placement each.
 | top_full | one 1280 x 720 frame at a line period of 2000 | every row as the model |
 | top_frames_short | three frames, threshold, 3 position weights and 4 range entries staged and committed in the first | frames 2 and 3 on the new setting, each part of the change seen in the output, committed copies read back, counters, offsets and rates within 0.1% of the nominal figures |
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
+| top_settings_width | 1280 x 16 frames at P = 2000 and the minimum blanking, W committed to 640 and back to 1280, each commit's bit 55 a few ns before X of the frame-end apply | rows H-2 and H-1 of each frame at their own width and as the model, the statistics published at the end of row H-1's packet, every word of the next frame |
+| top_settings_height | 64-pixel frames of 16, 24 and 16 rows, H committed as above | as above |
+| top_settings_line_period | 64 x 24 frames, P committed to 380 and back to 400 as above, the SoC line staying at 400 core cycles inside the framing margin | as above, and the middle frame's rows leave 14 x 20 core cycles earlier than the others |
+| top_settings_error_tail | bad CRC in row 18, W committed to 48 after that row has been sent and before its error is found | the error apply takes the commit, rows 5 to 23 leave invalid at W = 64, the next frame at 48 |
+| top_frame_cut | three frames cut by a frame start 8 blank lines after row 23: 30 core cycles before the launch of row 18, 30 cycles after it with that row on the wire, and half a line after it | rows 0 to 18 sent whole, the statistics published at the end of row 18's packet, or within 0.5 us of the frame start in the core when no packet is in flight, every word of the next frame |
 | top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
 | top_commit_soak | as above with 100 frames, one run per seed (`make soak`), not in the default list | as above |
 
@@ -256,7 +262,9 @@ after the release.
 
 - Frame starts and resets closer than 0.1 line time to a slot start. The row
   launched there may or may not be sent or cut, and the bench has no
-  expectation with that freedom.
+  expectation with that freedom. top_frame_cut places two frame starts 30
+  core cycles before and after a launch, halfway between the guard edge and
+  the launch, where the outcome is fixed, and checks the distance it reached.
 - A register access in the first core cycle after a core reset, from the
   pins. A soft reset is released by an SPI write and a PLL_CORE relock clears
   the SPI transaction, so the earliest following access reaches its address
