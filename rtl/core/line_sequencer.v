@@ -256,9 +256,19 @@ module line_sequencer #(
     wire [15:0] rows_sum     = count_rows + {15'd0, head_row_launch && head_sent};
     wire [15:0] dropped_sum  = count_dropped + {15'd0, head_row_launch && !head_sent};
 
-    // A frame closes with the launch of its last row, or at a cut with no
-    // row due, where an end marker is queued and the counts are final.
-    wire        cut_closes  = new_frame && !keep_head && count_rows != 16'd0;
+    // CUT BY A FRAME START
+    // A row due within the guard is kept as the frame's last row. Otherwise a
+    // frame with rows sent and not closed ends with an end marker, queued
+    // behind a row that leaves in the cycle of the frame start.
+    wire        cut_keeps   = keep_head && !launch_now;
+    wire        cut_open    = launch_now ? head_row_launch && !head_last : count_rows != 16'd0;
+    wire        cut_marks   = !cut_keeps && cut_open;
+    wire [4:0]  cut_first   = queue_head + {4'd0, launch_now};
+    wire [4:0]  row0_entry  = cut_first + {4'd0, cut_keeps || cut_marks};
+
+    // A frame closes with the launch of its last row, or at a cut that ends it
+    // with a marker, where the counts are final.
+    wire        cut_closes   = new_frame && cut_marks;
     wire        frame_closes = (head_row_launch && head_last) || cut_closes;
 
     reg        apply_wanted;
@@ -372,32 +382,23 @@ module line_sequencer #(
                 tail_remaining <= 4'd0;
                 frame_generation <= !frame_generation;
                 // Rows still owed by the previous frame are cut here. The
-                // row due at the cut is kept as that frame's last row. With
-                // none due, a frame that has sent rows ends with a marker
-                // that leaves no packet, so its statistics still follow the
-                // packet on the wire.
-                if (keep_head || count_rows != 16'd0) begin
-                    queue_old[head_index] <= 1'b1;
-                    queue_bad[head_index] <= frame_error;
-                    if (!keep_head) begin
-                        queue_end[head_index]   <= 1'b1;
-                        queue_due[head_index]   <= now;
-                        queue_frame[head_index] <= frame_number;
-                    end
-                    queue_row[head_index + 4'd1]   <= 11'd0;
-                    queue_due[head_index + 4'd1]   <= header_time + {12'd0, launch_delay};
-                    queue_frame[head_index + 4'd1] <= header_frame;
-                    queue_old[head_index + 4'd1]   <= 1'b0;
-                    queue_end[head_index + 4'd1]   <= 1'b0;
-                    queue_tail <= queue_head + 5'd2;
-                end else begin
-                    queue_row[head_index]   <= 11'd0;
-                    queue_due[head_index]   <= header_time + {12'd0, launch_delay};
-                    queue_frame[head_index] <= header_frame;
-                    queue_old[head_index]   <= 1'b0;
-                    queue_end[head_index]   <= 1'b0;
-                    queue_tail <= queue_head + 5'd1;
+                // marker leaves no packet, and the transmitter reports it
+                // after the packet on the wire, so the statistics follow it.
+                if (cut_keeps || cut_marks) begin
+                    queue_old[cut_first[3:0]] <= 1'b1;
+                    queue_bad[cut_first[3:0]] <= frame_error;
                 end
+                if (cut_marks) begin
+                    queue_end[cut_first[3:0]]   <= 1'b1;
+                    queue_due[cut_first[3:0]]   <= now;
+                    queue_frame[cut_first[3:0]] <= frame_number;
+                end
+                queue_row[row0_entry[3:0]]   <= 11'd0;
+                queue_due[row0_entry[3:0]]   <= header_time + {12'd0, launch_delay};
+                queue_frame[row0_entry[3:0]] <= header_frame;
+                queue_old[row0_entry[3:0]]   <= 1'b0;
+                queue_end[row0_entry[3:0]]   <= 1'b0;
+                queue_tail <= row0_entry + 5'd1;
             end else if (header_inline) begin
                 queue_row[queue_tail[3:0]]   <= header_row;
                 queue_due[queue_tail[3:0]]   <= header_time + {12'd0, frame_delay};

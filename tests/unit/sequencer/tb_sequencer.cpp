@@ -1515,6 +1515,11 @@ std::vector<Test> tests()
     add("frame_start_cut_mid", [](Bench& bench) { frame_start_cut(bench, 0, 17); });
     add("frame_start_cut_guard", [](Bench& bench) { frame_start_cut(bench, -30, -1); });
     add("frame_start_cut_outside_guard", [](Bench& bench) { frame_start_cut(bench, -120, -1); });
+    // Around the launch of row H-2: in the cycle before it, in its cycle, and
+    // after it with the handshake still busy when the end marker is due.
+    for (int offset = -1; offset <= 4; ++offset)
+        add("frame_start_cut_at_launch_" + std::to_string(offset + 1),
+            [offset](Bench& bench) { frame_start_cut(bench, offset - bench.settings().period, -1); });
 
     add("lost_row0_header", [](Bench& bench) {
         FramePlan lost;
