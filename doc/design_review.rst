@@ -231,5 +231,6 @@ start, and DR-21 from the review of the nine-row reach.
        statistics are published when the transmitter reports the launch with
        the flag.
      - top_settings_width, top_settings_height, top_settings_line_period,
-       top_settings_error_tail, top_frame_cut, unit_sequencer, unit_link,
-       unit_ctrl (pass)
+       top_settings_error_tail, top_frame_cut, unit_sequencer (among them
+       frame start cuts from one cycle before to four after a launch),
+       unit_link, unit_ctrl (pass)

@@ -371,10 +371,9 @@ A frame closes in one of three ways:
 * Normally, row H-1 carries the flag, and the statistics are published at the
   end of its packet.
 * A frame cut by a frame start (see `Frame start and resumption`_) with a row
-  due within the guard g after it launches that row with the flag. The
-  statistics are published at the end of its packet.
-* A frame cut by a frame start with no row due within g closes at the frame
-  start. If it has sent rows, the core then launches an end marker, a launch
+  not yet launched and due within the guard g after it launches that row with
+  the flag. The statistics are published at the end of its packet.
+* A frame cut by a frame start with no such row closes at the frame start. If it has sent rows, the core then launches an end marker, a launch
   of width 0 with the flag that sends no packet. The transmitter reports the
   marker once the packet in flight has left, so the statistics are published
   at the end of that packet, or about 0.2 us after the frame start reaches the
