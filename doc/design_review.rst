@@ -234,6 +234,26 @@ reach of 9 rows.
        the edges). Model tests of directed edge pixels at rows 0, 8, 9, H-10
        and H-9 with fv = 72, -72, 73 and -73, and scene categories with
        landings exactly R rows away near both edges.
+   * - DR-21
+     - A 1280-wide frame, and the host commits W = 640 just before its core
+       frame end. The apply loads the new width at about S(H-1) + 13.45 P,
+       before row H-1 is launched at S(H-1) + 14 P, and the transmitter took
+       the live width at each launch, so it sent that row as 640 words with a
+       CRC over 640 while the model has 1280. The live width also crossed into
+       tx_sclk unsynchronized as it changed. The same holds for every owed row
+       after an error apply, and a frame cut with no row launched at the cut
+       published its statistics at the next row 0, 14 lines later.
+     - high
+     - The sequencer keeps W, H and P from a frame's opening. Each launch
+       carries the row's width and a last-row flag as held data of the
+       handshake, and the transmitter uses no other setting. A cut with no row
+       due ends the frame with an end marker (width 0, no packet), and the
+       statistics are published when the transmitter reports the launch with
+       the flag.
+     - top_settings_width, top_settings_height, top_settings_line_period,
+       top_settings_error_tail, top_frame_cut, unit_sequencer (among them
+       frame start cuts from one cycle before to four after a launch),
+       unit_link, unit_ctrl (pass)
    * - DR-22
      - The error paragraph of the plan said that at reach 9 output rows k-12
        and later leave invalid after input row k fails, while the slot rule
