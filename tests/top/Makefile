@@ -2,6 +2,7 @@ ROOT      := $(abspath ../..)
 BUILD     ?= $(ROOT)/build/top
 VERILATOR ?= verilator
 JOBS      ?= 4
+REACH     ?= 9
 
 # SOURCES
 # NETLIST replaces the RTL with a synthesized netlist. The primitive models
@@ -32,22 +33,27 @@ endif
 NETLIST_CELLS  := $(shell sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $(NETLIST_MODELS))
 NETLIST_SIM    := $(filter-out $(addprefix %/,$(addsuffix .v,$(NETLIST_CELLS))),$(SIM_MODELS))
 DESIGN_SOURCES := $(NETLIST) $(NETLIST_MODELS) $(NETLIST_SIM)
-VARIANT        := netlist
+VARIANT        := netlist-reach$(REACH)
 else
 DESIGN_SOURCES := $(RTL_SOURCES) $(SIM_MODELS)
-VARIANT        := rtl
+VARIANT        := rtl-reach$(REACH)
+REACH_FLAGS    := -GREACH=$(REACH)
 endif
 
-# Line coverage goes into its own folder, so both builds can coexist.
+# Each reach and line coverage build into folders of their own, so the builds
+# can coexist. A netlist has its reach built in, and the bench checks it
+# against IDENTIFICATION at power-up.
 COVERAGE ?= 0
 ifeq ($(COVERAGE),1)
 VARIANT        := $(VARIANT)-coverage
 COVERAGE_FLAGS := --coverage-line
 endif
 
-MODEL_BUILD := $(BUILD)/model
-MODEL_LIB   := $(MODEL_BUILD)/libmansard_model.a
+# Every variant has its own model library, so two bench builds can run side
+# by side.
 OBJ_DIR     := $(BUILD)/$(VARIANT)
+MODEL_BUILD := $(BUILD)/model-$(VARIANT)
+MODEL_LIB   := $(MODEL_BUILD)/libmansard_model.a
 BENCH       := $(OBJ_DIR)/Vmansard_top
 
 BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(CURDIR)/bench.cpp $(sort $(wildcard $(CURDIR)/scenarios*.cpp))
@@ -59,9 +65,9 @@ BENCH_HEADERS := bench.h scenarios.h scenario_util.h
 VFLAGS := --cc --exe --build -j $(JOBS) --top-module mansard_top \
           --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
           --x-assign unique --x-initial unique \
-          -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model" \
+          -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -DREACH=$(REACH)" \
           -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-          $(COVERAGE_FLAGS) $(NETLIST_FLAGS)
+          $(REACH_FLAGS) $(COVERAGE_FLAGS) $(NETLIST_FLAGS)
 
 .PHONY: all model bench bench-path clean
 

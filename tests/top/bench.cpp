@@ -50,6 +50,7 @@ Bench::Bench(const Options& options) : options_(options), random_(options.seed) 
   context_->randSeed(int(options.seed & 0x7fffffff));
   context_->fatalOnError(false);
   top_ = std::make_unique<Vmansard_top>(context_.get(), "mansard_top");
+  staged_ = design_config();
 
   top_->clk25 = 0;
   top_->reset_n = 0;
@@ -318,9 +319,7 @@ void Bench::power_up() {
     note("register reset edge checks not run, no reset probes");
     set_reset_pin(false);
     run_for(10 * kUs);
-    const SpiResult identification = spi_read(kIdentification);
-    if (identification.status != kSpiOk || (identification.data >> 16) != 0x4D46)
-      fail(format("identification read 0x%08x status 0x%02x", identification.data, identification.status));
+    check_identification(spi_read(kIdentification), "after power-up");
     return;
   }
 
@@ -341,13 +340,31 @@ void Bench::power_up() {
   run_for(2 * kUs);
   set_reset_pin(false);
   run_until([&] { return !reset_probe("reg"); }, now_ + 20 * kUs, "the register reset to end");
-  const SpiResult identification = spi_read_after(kIdentification, picoseconds(2 * pll_core_os_.half_ps) + 100);
-  if (identification.status != kSpiOk || (identification.data >> 16) != 0x4D46)
-    fail(format("identification read one reg_clk period after the register reset: 0x%08x status 0x%02x",
-                identification.data, identification.status));
+  check_identification(spi_read_after(kIdentification, picoseconds(2 * pll_core_os_.half_ps) + 100),
+                       "one reg_clk period after the register reset");
   const SpiResult irq_enable = spi_read(kIrqEnable);
   if (irq_enable.status != kSpiOk || irq_enable.data != 0x4)
     fail(format("IRQ enable reads 0x%x after the ignored write", irq_enable.data));
+}
+
+// A design of another reach than the bench's would be checked against the
+// wrong model rows, so the run stops at once.
+void Bench::check_identification(const SpiResult& identification, const char* when) {
+  if (identification.status != kSpiOk || (identification.data >> 16) != 0x4D46) {
+    fail(format("identification read %s: 0x%08x status 0x%02x", when, identification.data, identification.status));
+    return;
+  }
+  if (identification.data != kIdentificationValue)
+    throw Abort{format("identification reads 0x%08x, reach %u, but the bench is built for reach %d",
+                       identification.data, identification.data & 0xFF, kReach)};
+  note(format("identification 0x%08x, reach %d", identification.data, kReach));
+}
+
+mansard::Config design_config() {
+  mansard::Config config;
+  config.reach = kReach;
+  config.launch_lines = kReach + 5;
+  return config;
 }
 
 // RECEIVE CLOCK AND WIRE
@@ -857,7 +874,7 @@ void Bench::configure(const mansard::Config& config, int line_period) {
 }
 
 void Bench::registers_reset() {
-  staged_ = mansard::Config();
+  staged_ = design_config();
   snapshots_seen_ = 0;
 }
 

@@ -20,6 +20,18 @@ class VerilatedContext;
 
 namespace top_bench {
 
+// REACH
+// The bench is built for one reach of the design (-GREACH on mansard_top,
+// -DREACH here), and checks it against IDENTIFICATION at power-up.
+#ifndef REACH
+#error "REACH must be defined to the reach that mansard_top is built with"
+#endif
+constexpr int kReach = REACH;
+constexpr uint32_t kIdentificationValue = 0x4D460100u | uint32_t(kReach);
+
+// Default configuration of the design at this reach
+mansard::Config design_config();
+
 // TIME
 // Simulated time is counted in picoseconds.
 constexpr int64_t kNs = 1000;
@@ -193,6 +205,7 @@ class Bench {
 
   // BOARD
   void power_up();
+  void check_identification(const SpiResult& identification, const char* when);
   void set_reset_pin(bool asserted);
   void set_pll_core_unlock(bool unlock);
   void set_pll_tx_unlock(bool unlock);

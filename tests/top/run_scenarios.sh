@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: run_scenarios.sh [--full] [--planted] [--coverage] [--jobs N] [--seed N] [scenario ...]
+# Usage: [REACH=8] run_scenarios.sh [--full] [--planted] [--coverage] [--jobs N] [--seed N] [scenario ...]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -32,16 +32,19 @@ done
 # BUILD
 # A bench that does not build counts as one failed run.
 mkdir -p "$build"
-variant=(BUILD="$build" COVERAGE=$coverage NETLIST="${NETLIST:-}" NETLIST_MODELS="${NETLIST_MODELS:-}")
-# A netlist run keeps its build log and scenario logs apart from the RTL ones.
+reach=${REACH:-9}
+variant=(BUILD="$build" REACH="$reach" COVERAGE=$coverage NETLIST="${NETLIST:-}" NETLIST_MODELS="${NETLIST_MODELS:-}")
+# A netlist run and a run at another reach than 9 keep their build log and
+# scenario logs apart from the others.
 suffix=
+[ "$reach" != 9 ] && suffix=-reach$reach
 if [ -n "${NETLIST:-}" ]; then
     if [ ! -f "$NETLIST" ]; then
         echo "netlist $NETLIST not found"
         echo "0 passed, 1 failed"
         exit 1
     fi
-    suffix=-netlist
+    suffix=-netlist$suffix
 fi
 build_log=$build/build$suffix.log
 if ! make -s -C "$here" "${variant[@]}" bench >"$build_log" 2>&1; then

@@ -19,7 +19,7 @@ mansard::Scene load(const Settings& settings, const char* name) {
 }
 
 mansard::Config frame_config(const mansard::Scene& scene) {
-  mansard::Config config;
+  mansard::Config config = design_config();
   config.width = scene.width;
   config.height = scene.height;
   return config;
@@ -536,7 +536,7 @@ void top_commit_pending(const Settings& settings, Options& options, Bench*& benc
 
 void top_core_reset_uncommitted(const Settings& settings, Options& options, Bench*& bench_out) {
   // committed configuration differs from the defaults
-  mansard::Config committed;
+  mansard::Config committed = design_config();
   committed.width = 64;
   committed.height = 24;
   committed.threshold = 3;
@@ -558,7 +558,7 @@ void top_core_reset_uncommitted(const Settings& settings, Options& options, Benc
   b.write_ok(kPositionWeights + 0, staged.ws[0][0]);
   b.write_ok(kRangeTable + 1, staged.wr[1]);
   require_difference(b, b.frame(2), staged);
-  mansard::Config defaults;
+  mansard::Config defaults = design_config();
   defaults.width = committed.width;
   defaults.height = committed.height;
   require_difference(b, b.frame(2), defaults);

@@ -102,7 +102,7 @@ void relock_scenario(const Settings& settings, Options& options, Bench*& bench_o
   Bench* bench = reset_frames(settings, options, bench_out, &committed);
   Bench& b = *bench;
   truncate_frame(b, 1, kResetSlot);
-  mansard::Config defaults;
+  mansard::Config defaults = design_config();
   defaults.width = committed.width;
   defaults.height = committed.height;
   require_difference(b, b.frame(2), defaults);
@@ -142,7 +142,7 @@ void top_relock_default_width(const Settings& settings, Options& options, Bench*
   }
   const int cut_slot = 20;
   truncate_frame(b, 1, cut_slot);
-  mansard::Config defaults;
+  mansard::Config defaults = design_config();
   defaults.height = committed.height;
   require_difference(b, b.frame(2), defaults);
   finish_frame(b, 0);

@@ -233,7 +233,7 @@ void top_reset_pin(const Settings& settings, Options& options, Bench*& bench_out
   b.note(text("identification read: CS_N fell %.1f ns after the register reset ended (reg_clk period %.1f ns)",
               (reg_period / 2) / 1e3, reg_period / 1e3));
   expect_status(b, first, kSpiOk, "identification read in the first reg_clk cycle after RESET_N");
-  if (first.data != 0x4D460108u) b.fail(text("identification reads 0x%08x", first.data));
+  if (first.data != kIdentificationValue) b.fail(text("identification reads 0x%08x", first.data));
 
   // registers at their defaults
   struct Expected {
@@ -248,7 +248,7 @@ void top_reset_pin(const Settings& settings, Options& options, Bench*& bench_out
       {kWidth, 1280, "FRAME_WIDTH"},
       {kHeight, 720, "FRAME_HEIGHT"},
       {kLinePeriod, 2000, "LINE_PERIOD"},
-      {kLaunchLines, 13, "LAUNCH_LINES"},
+      {kLaunchLines, uint32_t(kReach + 5), "LAUNCH_LINES"},
       {kThreshold, 256, "THRESHOLD"},
       {kCommittedWidth, 1280, "committed FRAME_WIDTH"},
       {kCommittedThreshold, 256, "committed THRESHOLD"},
