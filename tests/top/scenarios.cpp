@@ -2,6 +2,7 @@
 #include "scenario_util.h"
 
 #include <chrono>
+#include <cmath>
 #include <cstdio>
 
 #include "scene.h"
@@ -282,10 +283,14 @@ int64_t soft_reset(Bench& bench, const ResetPlan& reset, int slot, int64_t relea
   return release;
 }
 
+// The first frame's statistics are read until about slot DL + 4 of the middle
+// frame, and the timed write starts 2.5 line times before mid-slot, so the rx
+// reset comes in slot DL + 7. Rows 8 and later then leave invalid at any reach.
 void top_reset_rx(const Settings& settings, Options& options, Bench*& bench_out) {
   Bench* bench = reset_frames(settings, options, bench_out, nullptr);
   Bench& b = *bench;
-  b.frame(1).errors.first_error_slot = 20;
+  const int slot = b.frame(1).config.launch_lines + 7;
+  b.frame(1).errors.first_error_slot = slot;
   finish_frame(b, 0);
 
   // A packet starts on the wire as soon as the rx reset ends. The link is not
@@ -295,7 +300,7 @@ void top_reset_rx(const Settings& settings, Options& options, Bench*& bench_out)
   const std::vector<uint32_t> injected = mansard::encode_rx_packet(config, 0x7777, 0, b.frame(0).pixels.data());
   int64_t release = -1;
   const ResetPlan reset{kControlRxReset, uint16_t(kCounters + kInputFrames), "rx"};
-  const int64_t line = b.frame(1).first_line + 20;
+  const int64_t line = b.frame(1).first_line + slot;
   b.wait_line(line - 4);
   b.spi_write_at(kControl, reset.control, b.line_time(line) + at_fraction(b, kMidSlot));
   if (!b.reset_probe("rx")) b.fail("rx reset not asserted by the write");
@@ -523,13 +528,15 @@ void top_commit_pending(const Settings& settings, Options& options, Bench*& benc
   expect_status(b, b.spi_write(kThreshold, late.threshold), kSpiOk, "threshold write after the apply");
   finish_frame(b, 1);
 
-  // The core frame end comes R + 3 line periods plus a row step after the
-  // start of the last row, about 11.6 lines at W = 64 and P = 400.
+  // The core frame end comes R + 3 line periods plus a row step (Tr + Ls,
+  // 2.2 W + 88 core cycles) after the start of the last row.
   b.write_ok(kPositionWeights + 18, late.ws[2][4]);
   b.write_ok(kRangeTable + 3, late.wr[3]);
-  const int64_t frame_end = b.frame(2).first_line + late.height - 1 + 11;
-  b.wait_line(frame_end - 4);
-  b.spi_write_at(kControl, kControlCommit, b.line_time(frame_end) + at_fraction(b, 0.57) - 5 * kUs);
+  const mansard::Config& config = b.frame(2).config;
+  const int64_t frame_end_line = b.frame(2).first_line + config.height - 1 + config.reach + 3;
+  const int64_t row_step = std::llround(2.2 * config.width + 88) * b.clock_period("core");
+  b.wait_line(frame_end_line - 4);
+  b.spi_write_at(kControl, kControlCommit, b.line_time(frame_end_line) + row_step - 5 * kUs);
   for (size_t index = 2; index < 5; ++index) finish_frame(b, index);
   drain(b);
 }

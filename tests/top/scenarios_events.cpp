@@ -166,15 +166,15 @@ std::shared_ptr<int64_t> watch_release(Bench& b, const char* domain) {
 }
 
 // RESET_N IN MID-TRAFFIC
-// RESET_N falls for 3 us in slot 20 of the middle frame, while the row
-// launched at the slot start is on the wire. The frames before it run with a
-// configuration far from the defaults. After the reset the registers read
-// their defaults and the host re-configures only what the short frames need:
-// width, height and line period (the default width of 1280 and line period of
-// 2000 do not fit the 64 x 24 frames at P = 400). The threshold and both
-// weight tables stay at their defaults, so the next frame runs with the
-// default configuration except for its size and line period, and must equal
-// the model with that configuration.
+// RESET_N falls for 3 us in slot DL + 7 of the middle frame, while row 7 is on
+// the wire at any reach. The frames before it run with a configuration far
+// from the defaults. After the reset the registers read their defaults and
+// the host re-configures only what the short frames need: width, height and
+// line period (the default width of 1280 and line period of 2000 do not fit
+// the 64 x 24 frames at P = 400). The threshold and both weight tables stay at
+// their defaults, so the next frame runs with the default configuration except
+// for its size and line period, and must equal the model with that
+// configuration.
 void top_reset_pin(const Settings& settings, Options& options, Bench*& bench_out) {
   options.time_limit = 2000 * kUs;
   Bench* bench = bench_out = new Bench(options);
@@ -194,7 +194,7 @@ void top_reset_pin(const Settings& settings, Options& options, Bench*& bench_out
 
   // The middle frame has 100 blank lines (444 us) for the reads, the new
   // configuration and the retraining of the link before the next row 0.
-  const int reset_slot = 20;
+  const int reset_slot = before.launch_lines + 7;
   b.queue_frame(1, before, mansard::render_frame(scene, 0), kShortBlankLines);
   b.queue_frame(2, before, mansard::render_frame(scene, 1), 100);
   b.queue_frame(3, defaults, mansard::render_frame(scene, 2), kShortBlankLines);
@@ -295,9 +295,9 @@ void top_reset_pin(const Settings& settings, Options& options, Bench*& bench_out
 }
 
 // PLL_TX UNLOCK IN MID-TRAFFIC
-// PLL_TX unlocks in slot 22 of the middle frame, while row 9 is on the wire,
-// and stays unlocked through four register accesses. The tx domain is held
-// in reset, so the rest of that output frame is not sent; the next frame
+// PLL_TX unlocks in slot 22 of the middle frame, while row 22 - DL is on the
+// wire, and stays unlocked through four register accesses. The tx domain is
+// held in reset, so the rest of that output frame is not sent; the next frame
 // leaves whole from its row 0.
 //
 // After the relock a tx counter read reaches the tx domain in its first
@@ -434,13 +434,13 @@ void top_pll_core_relock_access(const Settings& settings, Options& options, Benc
 // the bench moves rows on the wire by whole SoC words (0.6 core cycle), and
 // never by more than the framing margin of P/8 = 50 core cycles:
 //   - CRC error in row 18, detected at its row end about 81 core cycles after
-//     its header: row 5 is sent 40 cycles late and row 18 32 to 45 early.
-//   - row 17 missing, detected at S(16) + P + P/8: row 4 is sent 25 cycles
-//     late and row 16 18 to 30 early.
+//     its header: row 18 - DL is sent 40 cycles late and row 18 32 to 45 early.
+//   - row 17 missing, detected at S(16) + P + P/8: row 17 - DL is sent 25
+//     cycles late and row 16 18 to 30 early.
 //   - receive clock loss in slot 19: the loss is declared 32 reg_clk cycles
 //     after the last edge of the activity divider that reg_clk saw, so the
-//     bench stops the clock after a chosen divider edge and moves row 6 by
-//     up to 29 core cycles to bring its launch to the planned distance.
+//     bench stops the clock after a chosen divider edge and moves row 19 - DL
+//     by up to 29 core cycles to bring its launch to the planned distance.
 // The placement is planned from the trace of the frame so far and measured
 // afterwards in core cycles of the sequencer; a placement that misses its
 // side or its distance by more than one cycle fails.
