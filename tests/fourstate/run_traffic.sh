@@ -8,7 +8,7 @@ out=$BUILD/fourstate-traffic
 mkdir -p "$out"
 
 make -s -C model BUILD="$out/model" "$out/model/mansard_lanes"
-"$out/model/mansard_lanes" -r "${ROWS:-16}" -p "${LINE_PERIOD:-400}" -b "${BLANK_LINES:-12}" -n 0x2A51 \
+"$out/model/mansard_lanes" -r "${ROWS:-16}" -p "${LINE_PERIOD:-400}" -b "${BLANK_LINES:-13}" -n 0x2A51 \
     "${SCENE:-tests/cases/occluded_region_short.scene}" "$out/lanes.hex"
 
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb.vvp" -s tb_fourstate_traffic \

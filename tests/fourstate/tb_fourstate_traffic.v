@@ -237,7 +237,7 @@ module tb_fourstate_traffic;
                 end
             end
             // The output offset from the input row's first sync bit lies
-            // between DL = 13 line times and the specification's 16.
+            // between DL = R + 5 line times and the specification's 16.
             offset = (packet_start_time - frame_start_time -
                       $rtoi(row * line_period * 150.0 / 90.0 + 0.5) * 4 * 1.667) / line_time;
             if (good) begin
@@ -245,8 +245,8 @@ module tb_fourstate_traffic;
                     fail("transmit row repeated");
                 row_seen[row] = 1'b1;
                 rows_good = rows_good + 1;
-                if (offset < 13.0 || offset >= 16.0)
-                    fail("output offset outside 13 to 16 line times");
+                if (offset < dut.REACH + 5 || offset >= 16.0)
+                    fail("output offset outside DL to 16 line times");
             end
             $display("  tx packet %0d: frame %0d row %0d, %0d words, %0s, sync at %0t ps, offset %0.4f lines",
                      packets_seen, packet[1][15:0], row, packet_length, good ? "as the model" : "WRONG",
@@ -680,7 +680,7 @@ module tb_fourstate_traffic;
         irq_expect = plant_irq;
 
         // ONE FRAME
-        // The host's accesses fit in the 13 line times before the first
+        // The host's accesses fit in the DL line times before the first
         // output row.
         soc_go = 1'b1;
         wait (soc_playing);
@@ -712,7 +712,7 @@ module tb_fourstate_traffic;
                 end
             join
 
-        // The last row is due 13 line times after its input row, and the
+        // The last row is due DL line times after its input row, and the
         // specification allows 16.
         fork : frame_wait
             begin

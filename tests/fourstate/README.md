@@ -20,9 +20,9 @@ its blanking on the SoC's line grid (one packet at the start of each line
 period, training in between, as `tests/top/bench.cpp` sends them), followed by
 the transmit packets that the model expects. The default frame is the top 16
 rows of frame 0 of `occluded_region_short` (64 x 16, with occluded and invalid
-words), at a line period of 400 core cycles with 12 blank lines. The variables
-`SCENE`, `ROWS`, `LINE_PERIOD` and `BLANK_LINES` change it. The file is made at
-test time and is not committed.
+words), at a line period of 400 core cycles with 13 blank lines, the minimum
+at reach 9. The variables `SCENE`, `ROWS`, `LINE_PERIOD` and `BLANK_LINES`
+change it. The file is made at test time and is not committed.
 
 What the testbench does:
 
@@ -33,7 +33,7 @@ What the testbench does:
 - The host (SPI mode 0 at 5 MHz) enables the COMMIT_APPLIED interrupt, writes
   FRAME_WIDTH, FRAME_HEIGHT and LINE_PERIOD, commits, and waits for IRQ_N to
   fall.
-- The SoC then sends the frame. During its first 13 line times the host reads
+- The SoC then sends the frame. During its first DL line times the host reads
   STATUS (locked, trained, no pending commit), reads and clears IRQ_STATUS, and
   enables the SNAPSHOT, LINK_ERROR, CLOCK_LOSS and PLL_CORE_UNLOCK interrupts.
 - After the frame the host waits for the SNAPSHOT interrupt of the frame's
@@ -68,7 +68,8 @@ What it checks:
 - The transmit lanes are sampled in the middle of each bit, packets are found
   by training and sync on all four lanes, and every packet must equal the
   model's, words and CRC. Rows 0 to H-1 must each arrive once, each between
-  13 and 16 line times after its input packet started (13.06 in the run).
+  DL (R + 5) and 16 line times after its input packet started (14.06 in a
+  run at reach 9).
 - STATUS, IRQ_STATUS and LAST_FRAME_INVALID read as expected, and the frame's
   snapshot holds OUTPUT_ROWS = H.
 
