@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 BUILD      ?= build
 TOP        := mansard_top
+REACH      ?= 9
 RTL        := $(sort $(wildcard rtl/*/*.v))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 LPF        := constraints/mansard.lpf
@@ -21,7 +22,8 @@ test:
 
 # LINT
 lint:
-	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) scripts/lint.vlt $(RTL) $(SIM_MODELS)
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) -GREACH=$(REACH) \
+	    scripts/lint.vlt $(RTL) $(SIM_MODELS)
 
 # MODEL
 model:
@@ -32,12 +34,12 @@ model-test: model
 
 # TOP-LEVEL SIMULATION
 top-sim: model
-	tests/top/run_scenarios.sh
+	REACH=$(REACH) tests/top/run_scenarios.sh
 
 # The long configuration-commit soak, 100 short frames for each seed of SEEDS,
 # SOAK_JOBS seeds side by side. It fails if any seed fails.
 soak: model
-	BUILD=$(abspath $(BUILD)) tests/top/run_soak.sh --jobs $(SOAK_JOBS) $(SEEDS)
+	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_soak.sh --jobs $(SOAK_JOBS) $(SEEDS)
 
 # NETLIST SIMULATION
 # top_smoke on the synth_ecp5 netlist, with the yosys cell models and the
@@ -52,17 +54,22 @@ $(BUILD)/netlist/$(TOP).v: $(BUILD)/synth/$(TOP).json
 	    -p 'read_json $<; techmap -map +/simcells.v t:$$_TBUF_; select $(TOP); write_verilog -noattr -selected $@'
 
 netlist-smoke: $(BUILD)/netlist/$(TOP).v
-	BUILD=$(abspath $(BUILD))/netlist NETLIST=$(abspath $<) JOBS=$(JOBS) tests/top/run_scenarios.sh top_smoke
+	BUILD=$(abspath $(BUILD))/netlist NETLIST=$(abspath $<) JOBS=$(JOBS) REACH=$(REACH) \
+	    tests/top/run_scenarios.sh top_smoke
 
 # SYNTHESIS
 # Stages depend on content stamps, so a fresh checkout with new file dates
-# reuses a build folder whose inputs are unchanged.
+# reuses a build folder whose inputs are unchanged. The reach is kept in a
+# file of its own, rewritten only when it changes, so that a new REACH redoes
+# synthesis and everything after it.
 $(BUILD)/synth/inputs.stamp: FORCE
-	@scripts/content_stamp.py $@ $(RTL) scripts/synth.ys
+	@mkdir -p $(BUILD)/synth
+	@echo $(REACH) | cmp -s - $(BUILD)/synth/reach || echo $(REACH) > $(BUILD)/synth/reach
+	@scripts/content_stamp.py $@ $(RTL) scripts/synth.ys $(abspath $(BUILD))/synth/reach
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.stamp
-	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -s scripts/synth.ys \
+	yosys -q -l $(BUILD)/synth/yosys.log \
+	    -p "script scripts/synth.ys read; chparam -set REACH $(REACH) $(TOP); script scripts/synth.ys synth" \
 	    -p "tee -q -o $(BUILD)/synth/stat.json stat -json" \
 	    -p "write_json $@"
 
@@ -106,14 +113,14 @@ release:
 	scripts/release.sh $(BUILD)
 
 full-frame: model
-	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh --full
+	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_scenarios.sh --full
 
 # Three 1280x720 frames with a commit in the first, offsets and link rates.
 full-frames: model
-	BUILD=$(abspath $(BUILD)) tests/top/run_scenarios.sh top_full_frames
+	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_scenarios.sh top_full_frames
 
 coverage: model
-	BUILD=$(abspath $(BUILD))/coverage tests/top/run_scenarios.sh --coverage --jobs 4
+	BUILD=$(abspath $(BUILD))/coverage REACH=$(REACH) tests/top/run_scenarios.sh --coverage --jobs 4
 
 # FOUR-STATE RUN
 fourstate:

@@ -37,21 +37,28 @@ reported as such. The checks are:
 
 | check | what it runs |
 |---|---|
-| lint | `verilator --lint-only -Wall` of the whole top level with the primitive models |
+| lint, lint_reach8 | `verilator --lint-only -Wall` of the whole top level with the primitive models, at reach 9 and at reach 8 |
 | docs | every reStructuredText document renders without warnings |
-| model_self, model_tests | the model's own checks on every scene case, and the independent model tests |
+| model_self, model_tests | the model's own checks on every scene case, and the independent model tests (they take no reach, and one run covers their reach 8 and reach 9 cases) |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
 | top_scenarios | the 25 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak, and its planted expectations |
+| top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
 `make test` builds into `build/` (CI uses `build-ci/`). `build/` may be a link
 to a cache folder. The synthesis stage redoes itself when the content of its
-inputs changes, not their dates.
+inputs or the reach changes, not their dates.
+
+The vertical reach is a build option, `REACH=9` (the default) or `REACH=8`. It
+reaches lint, synthesis (`chparam` on `mansard_top`) and the top-level
+testbench, which builds each reach into a folder of its own and stops at
+power-up when IDENTIFICATION gives another reach, for example
+`make synth REACH=8` or `REACH=8 tests/top/run_scenarios.sh top_smoke`.
 
 Other targets:
 

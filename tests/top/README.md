@@ -93,7 +93,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_row0_bad | bad CRC in row 0 | whole frame invalid |
 | top_clock_loss_mid_row | rx_clk stops for 4 us inside row 19's packet | rows 7 and later invalid, an rx counter read right after the rx reset |
 | top_clock_loss_blank | rx_clk stops in slot 26, all rows good | rows 14 and later invalid |
-| top_reset_rx | rx soft reset in slot 20 | rows 8 and later invalid, a packet started right after the reset is dropped |
+| top_reset_rx | rx soft reset in slot DL + 7 (21 at reach 9) | rows 8 and later invalid, a packet started right after the reset is dropped |
 | top_reset_core | core soft reset in slot 22 | rows 10 and later not sent, row 9 cut, no statistics |
 | top_reset_tx | tx soft reset in slot 22, released after the next row 0 launch | as above, the held row 0 leaves at once |
 | top_pll_core_unlock | PLL_CORE unlocked for 1.5 us in slot 22 | as a core reset, registers kept, sticky status and IRQ |
@@ -101,7 +101,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_commit_pending | commit during a frame, then a second one 5 us before a core frame end | writes and a second commit refused BUSY, the next frame uses the commit, the frame after the late commit uses one setting whole |
 | top_core_reset_uncommitted | core reset with an uncommitted change staged | next frame uses the last commit |
 | top_drift | lane skews up to 3.1 ns, SoC clock swinging 250 ppm | four good frames |
-| top_reset_pin | RESET_N low for 3 us in slot 20, frames before it far from the default configuration; the host then writes width, height and line period only and commits | rows 8 and later not sent, row 7 cut, no statistics; an identification read with CS_N 10 ns into the first reg_clk cycle after the register reset; every register read at its default; the link retrains; the next frame uses the default threshold and weights |
+| top_reset_pin | RESET_N low for 3 us in slot DL + 7, frames before it far from the default configuration; the host then writes width, height and line period only and commits | rows 8 and later not sent, row 7 cut, no statistics; an identification read with CS_N 10 ns into the first reg_clk cycle after the register reset; every register read at its default; the link retrains; the next frame uses the default threshold and weights |
 | top_pll_tx_unlock | PLL_TX unlocked in slot 22 for 58 us, four accesses during it | as a tx reset; a tx counter read refused, a status read, a core counter read and a write served; after the relock a tx counter read that reaches the tx domain in its first tx_sclk cycle is served; PLL_TX unlock interrupt status |
 | top_pll_core_relock_access | PLL_CORE unlocked for 1.5 us in slot 22 | as a core reset; a core counter read as early as the pins allow after the relock (4.8 us) is served |
 | top_crc_near_launch | bad CRC in row 18, its detection planned 6, 3 and 2 core cycles before and 1, 3 and 6 after the launch of row 5, in six frames | row 5 valid or invalid, rows 6 and later invalid |
@@ -193,11 +193,26 @@ entries it writes, which every other scenario and the ctrl unit test use.
 must use a new one. The bench must report that frame's rows or statistics, and
 nothing else.
 
+## Reach
+
+The bench is built for one reach, `REACH` (9 unless set). mansard_top gets
+`-GREACH` and the C++ `-DREACH`, and each reach builds into a folder of its own
+(`$BUILD/top/rtl-reach9`, `rtl-reach8`). Every frame's model configuration
+takes that reach with DL = R + 5. At power-up the bench reads IDENTIFICATION
+and stops when its low byte is another reach. A run at reach 8 writes
+`build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
+the default list at reach 9.
+
+The expected rows in the scenario table are those of reach 8. At reach 9 an
+error or reset in slot k reaches from row k - 13 on instead of k - 12, except
+in top_reset_rx and top_reset_pin, whose slot DL + 7 follows the reach.
+
 ## Running
 
 ```
 tests/top/run_scenarios.sh                   # the short scenarios, two at a time
 tests/top/run_scenarios.sh top_smoke         # named scenarios
+REACH=8 tests/top/run_scenarios.sh top_smoke # the design and the bench at reach 8
 tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time (make full-frame)
 tests/top/run_scenarios.sh top_full_frames   # three full frames, offsets and rates (make full-frames)
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
