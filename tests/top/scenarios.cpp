@@ -637,6 +637,7 @@ const std::vector<Scenario>& scenarios() {
     add_event_scenarios(all);
     add_soak_scenarios(all);
     add_full_size_scenarios(all);
+    add_reach_scenarios(all);
     return all;
   }();
   return list;

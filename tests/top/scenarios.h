@@ -31,6 +31,7 @@ void add_apply_scenarios(std::vector<Scenario>& list);
 void add_event_scenarios(std::vector<Scenario>& list);
 void add_soak_scenarios(std::vector<Scenario>& list);
 void add_full_size_scenarios(std::vector<Scenario>& list);
+void add_reach_scenarios(std::vector<Scenario>& list);
 
 // Runs one scenario and prints its PASS or FAIL line.
 bool run_scenario(const Scenario& scenario, const Settings& settings);

@@ -45,7 +45,7 @@ reported as such. The checks are:
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the 25 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak, and its planted expectations |
+| top_scenarios | the 27 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak and a 16 x 720 frame, and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |

@@ -115,6 +115,16 @@ launch, which run one good frame and then six frames with one placement each.
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
 | top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
 | top_commit_soak | as above with 100 frames, one run per seed (`make soak`), not in the default list | as above |
+| top_crc_row13_whole_frame | bad CRC in row 13, injected as in top_crc_error | at reach 9 the whole frame invalid, because row 0 is launched in slot 14 after the detection |
+| top_crc_row719_tall_frame | a 16 x 720 frame at P = 101 with a bad CRC in row 719, then a good frame | rows 706 to 719 invalid, rows 705 and before as computed, counters |
+
+The two scenarios of `scenarios_reach.cpp` also check the output itself:
+every row from the first row that the slot rule invalidates must arrive with
+no valid word, and the row before it with some. The tall frame runs at the
+smallest line period that the short-frame conditions of the specification
+allow for its width, P = 101 core cycles (a step must fit, P > W + 84), with
+the minimum blanking of 18 lines at reach 9. Its two frames take about 2 ms
+of simulated time and 40 s of wall time, so it runs in CI with the others.
 
 Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
@@ -203,9 +213,11 @@ and stops when its low byte is another reach. A run at reach 8 writes
 `build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
 the default list at reach 9.
 
-The expected rows in the scenario table are those of reach 8. At reach 9 an
-error or reset in slot k reaches from row k - 13 on instead of k - 12, except
-in top_reset_rx and top_reset_pin, whose slot DL + 7 follows the reach.
+Apart from the two scenarios of `scenarios_reach.cpp`, which are given at
+reach 9, the expected rows in the scenario table are those of reach 8. At
+reach 9 an error or reset in slot k reaches from row k - 13 on instead of
+k - 12, except in top_reset_rx and top_reset_pin, whose slot DL + 7 follows
+the reach.
 
 ## Running
 
