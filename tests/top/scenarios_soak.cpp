@@ -34,21 +34,24 @@ std::string text(const char* pattern, ...) {
 }
 
 // TIMING OF THE SOAK FRAMES
-// Frames of 64 x 24 at P = 400. The blanking after each frame is drawn from
-// these values, so that the core asks for 0 to 3 idle applies between the
-// frame-end apply and the next frame (see the rule). At P = 400 the next row 0
+// Frames of 64 x 24 at P = 400. The blanking after each frame is the minimum
+// plus one of these, so that the core asks for 0 to 3 idle applies between
+// the frame-end apply and the next frame (see the rule). The next row 0 then
 // comes at least 49 core cycles away from any idle request.
-constexpr int kBlankChoices[] = {12, 13, 14, 15, 16, 17, 18, 20};
+constexpr int kExtraBlankChoices[] = {0, 1, 2, 3, 4, 5, 6, 8};
 
-// Host-side aim. The bench sees the start of row H-1 on the wire (h). It aims
-// at the core frame end E and at the launch of the last row L by these
-// offsets, measured on this bench at W = 64, P = 400 (E - h 51,151 to 51,159
-// ns, L - h 57,937 to 57,944 ns). They only steer the aim. The expectation
-// uses the E and L that the probes saw, and the run fails if they leave the
-// windows below, because the aim would no longer cover the boundaries.
-constexpr double kAimFrameEnd = 51155.0;  // ns after h
-constexpr double kAimIdleStart = 57940.5;
-constexpr double kFrameEndWindow = 25.0;   // allowed distance of the seen E from the aim, ns
+// Host-side aim. The bench sees the start of row H-1 on the wire (h). The core
+// frame end E is the end of tail step H+R+2, which starts (R+3) P core cycles
+// after step H-1, and the idle start L is the launch of row H-1, DL P cycles
+// after its header reached the core. The rest of each offset is fixed by the
+// W = 64 pipeline and was measured on this bench: E - h is (R+3) P + 203.7
+// cycles and L - h is DL P + 14.5 cycles, each to within half a cycle (the
+// header crossing). They only steer the aim. The expectation uses the E and L
+// that the probes saw, and the run fails if they leave the windows below,
+// because the aim would no longer cover the boundaries.
+constexpr double kFrameEndAfterSteps = 203.7;  // core cycles
+constexpr double kIdleStartAfterDelay = 14.5;
+constexpr double kFrameEndWindow = 25.0;        // allowed distance of the seen E from the aim, ns
 constexpr double kIdleStartWindow = 25.0;
 
 constexpr int kEntries = 512 + 49;          // range table, then position weights
@@ -170,6 +173,7 @@ struct Soak {
   bool planted = false;
 
   double core_ps = 0, reg_ps = 0, half_ps = 0, transaction_ps = 0;
+  double aim_frame_end = 0, aim_idle_start = 0;  // ns after h
   std::vector<mansard::Scene> scenes;
   std::vector<std::string> scene_names;
   std::vector<mansard::Config> configs;        // every setting, [0] the one at bring-up
@@ -345,22 +349,24 @@ struct Soak {
     const size_t k = commit.frame;
     const double h = double(last_row(k));
     const bool error = error_row[k] >= 0;
-    const int64_t e = ApplyRecorder::first_in(recorder.frame_ends, ps(h + 50e6), ps(h + 53e6));
-    const int64_t l = ApplyRecorder::first_in(recorder.idle_starts, ps(h + 56e6), ps(h + 60e6));
+    const int64_t e = ApplyRecorder::first_in(recorder.frame_ends, ps(h + aim_frame_end * 1e3 - 1.5e6),
+                                              ps(h + aim_frame_end * 1e3 + 1.5e6));
+    const int64_t l = ApplyRecorder::first_in(recorder.idle_starts, ps(h + aim_idle_start * 1e3 - 1.5e6),
+                                              ps(h + aim_idle_start * 1e3 + 2.5e6));
     const int64_t start0 = row_start(k + 1, 0);
     const int64_t n0 = ApplyRecorder::first_in(recorder.headers, start0, start0 + 400 * kNs);
     // At the minimum blanking the next frame opens as the last row leaves, so
     // the core never goes idle and there is no idle start. A frame with an
     // input error runs no step after the error, so it has no core frame end.
-    if ((e < 0 && !error) || (l < 0 && n0 > ps(h + kAimIdleStart * 1e3 + 1e6)) || n0 < 0)
+    if ((e < 0 && !error) || (l < 0 && n0 > ps(h + aim_idle_start * 1e3 + 1e6)) || n0 < 0)
       throw Abort{text("frame %u: core frame end (%s), idle start (%s) or next header (%s) not seen, now h%+.1f us",
                        bench.frame(k).number, e < 0 ? "missing" : "seen", l < 0 ? "missing" : "seen",
                        n0 < 0 ? "missing" : "seen", (double(bench.now()) - h) / 1e6)};
     if (error && e >= 0) bench.fail(text("frame %u has an input error but reached its core frame end", bench.frame(k).number));
     if (l >= 0) idle_offsets.push_back((l - h) / 1e3);
     if (!error) frame_end_offsets.push_back((e - h) / 1e3);
-    if ((!error && std::fabs((e - h) / 1e3 - kAimFrameEnd) > kFrameEndWindow) ||
-        (l >= 0 && std::fabs((l - h) / 1e3 - kAimIdleStart) > kIdleStartWindow))
+    if ((!error && std::fabs((e - h) / 1e3 - aim_frame_end) > kFrameEndWindow) ||
+        (l >= 0 && std::fabs((l - h) / 1e3 - aim_idle_start) > kIdleStartWindow))
       bench.fail(text("frame %u: core frame end at h%+.1f ns, last launch at h%+.1f ns, outside the soak's aim",
                       bench.frame(k).number, (e - h) / 1e3, (l - h) / 1e3));
 
@@ -484,8 +490,8 @@ struct Soak {
   // One commit in the blanking after frame k, or none if there is no time.
   void commit_after(size_t k) {
     const double h = double(last_row(k));
-    const double frame_end = h + kAimFrameEnd * 1e3;
-    const double idle_start = h + kAimIdleStart * 1e3;
+    const double frame_end = h + aim_frame_end * 1e3;
+    const double idle_start = h + aim_idle_start * 1e3;
     const int64_t next_start = row_start(k + 1, 0);
     const double next_header = double(next_start) + 150e3;
     const int idle = idle_applies(ps(idle_start), ps(next_header));
@@ -663,6 +669,12 @@ struct Soak {
     mansard::Config initial = frame_config(scenes[0]);
     configs.push_back(initial);
     staged = initial;
+    const double period = kShortLinePeriod;
+    aim_frame_end = ((initial.reach + 3) * period + kFrameEndAfterSteps) * core_ps / 1e3;
+    aim_idle_start = (initial.launch_lines * period + kIdleStartAfterDelay) * core_ps / 1e3;
+    const int step_and_apply = initial.width + 84 + 600;
+    const int minimum_blank = std::max(initial.launch_lines - 1,
+                                       initial.reach + 2 + (step_and_apply + kShortLinePeriod - 1) / kShortLinePeriod);
     bring_up(bench, initial, kShortLinePeriod);
     recorder.attach(bench, initial.height);
     bench.watch([this] {
@@ -677,7 +689,8 @@ struct Soak {
     for (int index = 0; index < frames; ++index) {
       std::string what;
       std::vector<mansard::Pixel> pixels = scene_frame(&what);
-      const int blank = kBlankChoices[uniform(0, sizeof kBlankChoices / sizeof kBlankChoices[0] - 1)];
+      const int blank = minimum_blank +
+                        kExtraBlankChoices[uniform(0, sizeof kExtraBlankChoices / sizeof kExtraBlankChoices[0] - 1)];
       // About one frame in eight has a row with a bad CRC, so that its error
       // apply takes the place of the frame-end apply.
       std::map<int, RowFault> faults;
@@ -701,7 +714,7 @@ struct Soak {
                                 "the commit copy to end");
       const bool pending = (bench.read_ok(kStatus) & kStatusCommitPending) != 0;
       if (open) {
-        const double e_next = double(last_row(k)) + (kAimFrameEnd - kFrameEndWindow) * 1e3;
+        const double e_next = double(last_row(k)) + (aim_frame_end - kFrameEndWindow) * 1e3;
         if (double(bench.now()) > e_next - 1e6)
           throw Abort{text("status read after frame %u's frame end, too late to tell the commit", bench.frame(k).number)};
         resolve(*open, pending);
