@@ -529,8 +529,54 @@ before a missing row, early, and row k - DL late, or either way for a clock
 loss. Row k - DL is then launched off the slot start by its own shift, which is
 why the rule above is stated at the launch and not at the slot start.
 
-Frame starts and resets closer than 0.1 line time to a slot start are not
-tested.
+Frame starts and resets near a launch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A good frame start or a domain reset that lies within 0.1 line time of the
+launch of row m, at L(m), also leaves only row m in doubt. Rows launched
+before L(m) leave as they would without the event, and rows launched after it
+follow the rule of the event (not sent after a frame start or a core, tx or
+register reset, invalid after an rx reset). Row m leaves in one of these ways
+and no other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event near L(m)
+     - row m
+   * - good frame start, taken by the core at cycle t
+     - Sent whole, as its frame has it (as computed, or invalid after an input
+       error), when L(m) is due at most g = 64 core cycles after t, and not
+       sent at all when it is due later. It is never cut. The statistics of
+       the frame count it as it left.
+   * - core reset (soft reset, PLL_CORE unlock), tx reset (soft reset,
+       PLL_TX unlock) or RESET_N
+     - Not sent when the reset is asserted at or before the core_clk edge of
+       the launch. Otherwise not sent, or cut (short and without a valid CRC),
+       or sent whole if the reset comes only after its packet has ended. The
+       frame publishes no statistics.
+   * - rx reset (soft reset, receive clock loss)
+     - Invalid when the core has detected the input error before the edge of
+       the launch, and valid as computed otherwise (see above).
+
+The frame-start outcome is decided in core cycles. The launch of row m is due
+DL P cycles after the cycle that took its header, and the new frame's header
+reaches the core with one cycle of synchronizer uncertainty, so a frame start
+within a cycle of the guard on the wire may go either way. When 0.1 P is less
+than g (P below 640) the whole window lies inside the guard and row m is
+always sent.
+
+A reset is asserted asynchronously. At or before the launch edge it holds the
+sequencer or the transmitter in reset, so row m is either not requested or
+its request reaches a transmitter in reset, which acknowledges it and drops
+it. After the edge the transmitter may have started the packet, and the reset
+then cuts it.
+
+For the model, a reset near the start of slot r is taken as a reset in slot
+r, and an rx reset as an input error with first slot r and row m in doubt.
+Every row other than row m then follows exactly. The frame-start rule above
+needs no such allowance, because the guard makes it exact in core cycles.
 
 Resets and clocks
 -----------------

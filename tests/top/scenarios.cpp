@@ -629,6 +629,7 @@ const std::vector<Scenario>& scenarios() {
     add_apply_scenarios(all);
     add_event_scenarios(all);
     add_soak_scenarios(all);
+    add_edge_scenarios(all);
     add_full_size_scenarios(all);
     return all;
   }();

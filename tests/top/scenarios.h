@@ -30,6 +30,7 @@ const std::vector<Scenario>& scenarios();
 void add_apply_scenarios(std::vector<Scenario>& list);
 void add_event_scenarios(std::vector<Scenario>& list);
 void add_soak_scenarios(std::vector<Scenario>& list);
+void add_edge_scenarios(std::vector<Scenario>& list);
 void add_full_size_scenarios(std::vector<Scenario>& list);
 
 // Runs one scenario and prints its PASS or FAIL line.

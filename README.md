@@ -45,7 +45,7 @@ reported as such. The checks are:
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the 25 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak, and its planted expectations |
+| top_scenarios | the 30 short-frame scenarios of the top-level testbench, among them a 40-frame commit soak and frame starts and resets near a launch, and its planted expectations |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
@@ -199,9 +199,13 @@ Every missed target, failing test and unbuilt part, with its reason.
     RTL before it (`runs/commit_soak.md`). The soak writes the bulk of each
     table through a testbench backdoor into the staging memory, with the
     scalars, a few table entries and the commit over SPI.
-11. Frame starts and resets within 0.1 line time of a slot start are not
-    tested: the row launched there may or may not be sent or cut, and the bench
-    has no expectation with that freedom. Errors near a slot start are tested.
+11. A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch is not
+    tested. The unlock resets its domain as the soft reset does, and good
+    frame starts and the core, tx, rx and register resets are placed on both
+    sides of a launch by the scenarios of `tests/top/scenarios_edges.cpp`,
+    with the outcomes of the specification (Frame starts and resets near a
+    launch). The frame start is placed only against the last launch of a
+    frame, at the minimum blanking.
 12. A register access in the first core cycle after a core reset cannot be made
     from the pins (the release is itself an SPI write, and a PLL_CORE relock
     clears the SPI transaction). The unit testbench of the register block makes

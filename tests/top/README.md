@@ -115,6 +115,11 @@ launch, which run one good frame and then six frames with one placement each.
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
 | top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
 | top_commit_soak | as above with 100 frames, one run per seed (`make soak`), not in the default list | as above |
+| top_frame_start_near_launch | frames at P = 800 and the minimum blanking, each next frame moved so that its row 0 reaches the core 75 cycles before to 75 after the launch of row 23 | row 23 whole as computed when due at most 64 cycles after the frame start, otherwise not sent; every other row as the model |
+| top_core_reset_near_launch | core soft reset 36, 12 and 2 core cycles before and after the launch of row 9, in six frames | row 9 not sent when the reset comes first, otherwise not sent or cut; rows 10 and later not sent, no statistics |
+| top_tx_reset_near_launch | tx soft reset, placed as above | as above |
+| top_reset_pin_near_launch | RESET_N 30 and 2 core cycles before and after the launch of row 9, four frames, each followed by a new configuration | as above |
+| top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
 
 Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
@@ -237,6 +242,32 @@ misses by one cycle where a header crossing into core_clk lands on the other
 side of an edge, so the two placements next to the launch are planned at 2
 cycles before and 1 after it.
 
+The frame starts and resets near a launch (`scenarios_edges.cpp`) use the
+same trace and place each event within 0.1 line time of the launch of one
+row, on both sides of it. They measure the distance in core cycles (frame
+starts and the rx detection) or from the bench time of the reset probe and of
+the launch edge (resets), check it against the plan and the window, and then
+check the outcome against that distance, as the specification states it:
+
+- A frame start is placed by moving every row of the next frame by whole SoC
+  words. The distance is the cycle at which the launch of row H-1 is due
+  (its header plus DL P) less the cycle at which the core takes the new
+  header. Row H-1 must leave whole as computed at 64 cycles or less, and not
+  at all above. P is 800 here, so that the tenth of a line (80 cycles)
+  contains that guard. The frame's statistics are read once the next row 0
+  has left and must count row H-1 as it left.
+- A soft reset takes effect on the third (core) or fourth (tx, rx) reg_clk
+  edge after the first edge that meets bit 55 of its CONTROL write. The bench
+  measures that number once before the frames and times each write 1 ns
+  before its edge, so the reset rises on the reg_clk edge nearest its plan.
+  RESET_N is set to the picosecond. A core, tx or RESET_N reset at or before
+  the launch edge must leave row 9 unsent, and one after it unsent or cut. An
+  rx reset is detected by the core about one cycle after it rises. Row 9 must
+  leave invalid if the detection came before the launch cycle and valid
+  otherwise.
+- After each RESET_N the host configures the frame size and line period
+  again and the next frame starts 60 lines after the reset slot.
+
 A register access reaches a domain where the first flop of the register
 block's status synchronizer samples that domain's reset, one reg_clk edge
 before the slave raises `address_event`. top_pll_tx_unlock holds SCK low
@@ -254,9 +285,9 @@ after the release.
 
 ## Not covered
 
-- Frame starts and resets closer than 0.1 line time to a slot start. The row
-  launched there may or may not be sent or cut, and the bench has no
-  expectation with that freedom.
+- A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch. Each resets
+  its domain as the soft reset does, which is placed there, but the unlocks
+  themselves are not.
 - A register access in the first core cycle after a core reset, from the
   pins. A soft reset is released by an SPI write and a PLL_CORE relock clears
   the SPI transaction, so the earliest following access reaches its address
