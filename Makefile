@@ -12,7 +12,7 @@ SEEDS      ?= 1 2 3 4
 JOBS       ?= 4
 SOAK_JOBS  ?= 3
 
-.PHONY: test lint model model-test top-sim soak netlist-smoke synth pack audit faults \
+.PHONY: test lint model model-test top-sim soak soak-spi netlist-smoke synth pack audit faults \
         ooc pnr release full-frame full-frames coverage fourstate fourstate-traffic bitstream clean FORCE
 
 # CI ENTRY
@@ -38,6 +38,11 @@ top-sim: model
 # SOAK_JOBS seeds side by side. It fails if any seed fails.
 soak: model
 	BUILD=$(abspath $(BUILD)) tests/top/run_soak.sh --jobs $(SOAK_JOBS) $(SEEDS)
+
+# The same with every table entry of every setting written over SPI at 5 MHz,
+# 400 frames a seed, about four whole settings each.
+soak-spi: model
+	BUILD=$(abspath $(BUILD)) tests/top/run_soak.sh --jobs $(SOAK_JOBS) --scenario top_commit_soak_spi $(SEEDS)
 
 # NETLIST SIMULATION
 # top_smoke on the synth_ecp5 netlist, with the yosys cell models and the

@@ -50,7 +50,7 @@ start=$(date +%s)
 run_one() {
     local seed=$1
     local log=$logs/$scenario.seed$seed.log
-    timeout 3600 "$bench" --cases "$root/tests/cases" --seed "$seed" "$scenario" >"$log" 2>&1
+    timeout 7200 stdbuf -oL "$bench" --cases "$root/tests/cases" --seed "$seed" "$scenario" >"$log" 2>&1
     echo "exit $?" >>"$log"
 }
 

@@ -169,6 +169,7 @@ struct Soak {
   Options& options;
   std::mt19937_64 random;
   int frames;
+  bool all_spi;              // every table entry over SPI, no backdoor
   bool plant;
   bool planted = false;
 
@@ -184,12 +185,15 @@ struct Soak {
   ApplyRecorder recorder;
   mansard::Config staged;
   int skipped_cycles = 0;
+  int staging_setting = -1;  // all-SPI mode: setting being written, and its next entry
+  int staging_next = 0;
+  int staging_cycles = 0;
   int spi_entries = 0, backdoor_entries = 0;
   std::vector<double> frame_end_offsets, idle_offsets, grant_lags, delayed_grant_lags, effect_lags;
 
-  Soak(Bench& b, const Settings& s, Options& o, int frame_count)
+  Soak(Bench& b, const Settings& s, Options& o, int frame_count, bool spi_only)
       : bench(b), settings(s), options(o), random(o.seed * 0x9E3779B97F4A7C15ull + 0x50A4),
-        frames(frame_count), plant(o.plant == "commit") {}
+        frames(frame_count), all_spi(spi_only), plant(o.plant == "commit") {}
 
   uint64_t uniform(uint64_t low, uint64_t high) { return low + random() % (high - low + 1); }
   double uniform_real(double low, double high) {
@@ -487,6 +491,36 @@ struct Soak {
     }
   }
 
+  // ALL-SPI STAGING
+  // Each write leaves CS_N high for 100 ns before the next, the shortest gap
+  // of the host port's timing, at the 5 MHz SCK of the bench.
+  void write_spaced(uint16_t address, uint32_t value) {
+    SpiTransfer transfer;
+    transfer.command = 0x02;
+    transfer.address = address;
+    transfer.data = value;
+    expect_status(bench, bench.spi(transfer, bench.now() + 100 * kNs), kSpiOk, "soak staging write");
+    ++spi_entries;
+  }
+
+  // Writes entries of the next setting until the launch of frame k's last
+  // row, so that its statistics are read before the next frame publishes.
+  // Returns true once every entry is written.
+  bool stage_over_spi(size_t k) {
+    if (staging_setting < 0) {
+      configs.push_back(random_setting());
+      staging_setting = int(configs.size()) - 1;
+      staging_next = 0;
+    }
+    const mansard::Config& config = configs[size_t(staging_setting)];
+    const double deadline = double(last_row(k)) + aim_idle_start * 1e3;
+    while (staging_next < kEntries && double(bench.now()) + transaction_ps + 100e3 < deadline) {
+      write_spaced(entry_register(staging_next), entry_value(config, staging_next));
+      if (++staging_next == kEntries) bench.note(text("setting %d written whole over SPI", staging_setting));
+    }
+    return staging_next == kEntries;
+  }
+
   // One commit in the blanking after frame k, or none if there is no time.
   void commit_after(size_t k) {
     const double h = double(last_row(k));
@@ -587,17 +621,21 @@ struct Soak {
     // staging: the threshold and a few entries over SPI, the rest by the backdoor
     Commit commit;
     commit.previous = expect[k + 1];
-    configs.push_back(random_setting());
-    commit.setting = int(configs.size()) - 1;
+    if (all_spi) {
+      commit.setting = staging_setting;
+    } else {
+      configs.push_back(random_setting());
+      commit.setting = int(configs.size()) - 1;
+    }
     commit.frame = k;
     commit.zone = chosen.zone;
     commit.aimed_apply = chosen.apply;
     commit.error_frame = error_row[k] >= 0;
     commit.sck = sck;
-    mansard::Config& config = configs.back();
+    mansard::Config& config = configs[size_t(commit.setting)];
     const int64_t room = spi_start(sck) - bench.now() - 200 * kNs;
     const int fit = int(room / ps(transaction_ps)) - 1;
-    const int count = std::min(kMaxSpiEntries, std::max(0, fit));
+    const int count = all_spi ? 0 : std::min(kMaxSpiEntries, std::max(0, fit));
     std::vector<int> spi_set;
     while (int(spi_set.size()) < count) {
       const int entry = int(uniform(0, kEntries - 1));
@@ -613,18 +651,22 @@ struct Soak {
       else
         config.ws[(entry - 512) / 7][(entry - 512) % 7] = value;
     }
-    if (recorder.commit_pending()) throw Abort{"staging backdoor write while a commit is pending"};
-    for (int entry = 0; entry < kEntries; ++entry) {
+    if (!all_spi && recorder.commit_pending()) throw Abort{"staging backdoor write while a commit is pending"};
+    for (int entry = 0; entry < kEntries && !all_spi; ++entry) {
       if (std::find(spi_set.begin(), spi_set.end(), entry) != spi_set.end()) continue;
       bench.stage_backdoor(entry_memory(entry), entry_value(config, entry));
       ++backdoor_entries;
     }
-    bench.write_ok(kThreshold, config.threshold);
+    if (all_spi)
+      write_spaced(kThreshold, config.threshold);
+    else
+      bench.write_ok(kThreshold, config.threshold);
     for (int entry : spi_set) {
       bench.write_ok(entry_register(entry), entry_value(config, entry));
       ++spi_entries;
     }
-    commit.spi_entries = int(spi_set.size());
+    commit.spi_entries = all_spi ? kEntries : int(spi_set.size());
+    staging_setting = -1;
     expect_status(bench, bench.spi_write_at(kControl, kControlCommit, sck), kSpiOk, "soak commit");
     staged = config;
 
@@ -726,6 +768,10 @@ struct Soak {
         ++skipped_cycles;  // the commit waits for frame k's end, so none can be aimed at it
         continue;
       }
+      if (all_spi && !stage_over_spi(k)) {
+        ++staging_cycles;
+        continue;
+      }
       commit_after(k);
     }
     finish(size_t(frames) - 1);
@@ -791,15 +837,18 @@ struct Soak {
                 range(grant_lags).c_str(), grant_lags.size(), range(delayed_grant_lags).c_str(),
                 delayed_grant_lags.size());
     std::printf("  soak: table entries written over SPI %d, by the backdoor %d\n", spi_entries, backdoor_entries);
+    if (all_spi)
+      std::printf("  soak: %zu whole settings written over SPI and committed, %d frames spent writing them\n",
+                  commits.size(), staging_cycles);
     if (plant && !planted) bench.fail("the planted expectation found no frame to plant on");
   }
 };
 
-void run_soak(const Settings& settings, Options& options, Bench*& bench_out, int frames) {
+void run_soak(const Settings& settings, Options& options, Bench*& bench_out, int frames, bool all_spi = false) {
   if (options.plant == "commit") frames = std::min(frames, 8);
   options.time_limit = (1200 + int64_t(frames) * 250) * kUs;
   Bench* bench = bench_out = new Bench(options);
-  Soak soak(*bench, settings, options, frames);
+  Soak soak(*bench, settings, options, frames, all_spi);
   soak.run();
 }
 
@@ -811,11 +860,18 @@ void top_commit_soak_short(const Settings& settings, Options& options, Bench*& b
   run_soak(settings, options, bench, 40);
 }
 
+// About 95 frames a commit, because each frame leaves time for about six
+// writes beside the reads of its statistics.
+void top_commit_soak_spi(const Settings& settings, Options& options, Bench*& bench) {
+  run_soak(settings, options, bench, 400, true);
+}
+
 }  // namespace
 
 void add_soak_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_commit_soak_short", true, top_commit_soak_short});
   list.push_back({"top_commit_soak", false, top_commit_soak});
+  list.push_back({"top_commit_soak_spi", false, top_commit_soak_spi});
 }
 
 }  // namespace top_bench

@@ -115,6 +115,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
 | top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
 | top_commit_soak | as above with 100 frames, one run per seed (`make soak`), not in the default list | as above |
+| top_commit_soak_spi | 400 frames, each setting written whole over SPI (`make soak-spi`), not in the default list | as above |
 | top_frame_start_near_launch | frames at P = 800 and the minimum blanking, each next frame moved so that its row 0 reaches the core 75 cycles before to 75 after the launch of row 23 | row 23 whole as computed when due at most 64 cycles after the frame start, otherwise not sent; every other row as the model |
 | top_core_reset_near_launch | core soft reset 36, 12 and 2 core cycles before and after the launch of row 9, in six frames | row 9 not sent when the reset comes first, otherwise not sent or cut; rows 10 and later not sent, no statistics |
 | top_tx_reset_near_launch | tx soft reset, placed as above | as above |
@@ -126,7 +127,8 @@ transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
 
 top_full and top_full_frames are full size: they are left out of the default
-list and run with a time limit of 4 hours instead of 15 minutes.
+list and run with a time limit of 4 hours instead of 15 minutes. The soak
+scenarios are also left out, and `run_soak.sh` gives each seed two hours.
 
 ### Link rates
 
@@ -148,13 +150,20 @@ nominal figure of its geometry by more than 0.1%.
 commit, such as frames after a commit that differ from the model (README,
 known issues, item 10). Every frame is 64 x 24 at P = 400, drawn from the six
 short scene files of `tests/cases` cut to that size, with a random frame
-index and texture seed, and a blanking of 12 to 20 lines drawn for each frame,
-so that the core asks for no idle apply or for up to three of them before the
+index and texture seed, and a blanking drawn for each frame (see below), so
+that the core asks for no idle apply or for up to three of them before the
 next frame. About one frame in eight has a row with a bad CRC, whose error
 apply then takes the place of the frame-end apply, and before half of these a
 commit may still be pending when the error comes. In nearly every blanking the
 host commits a new random setting: the threshold T, all 49 position weights and
 all 512 range weights. The seed is the bench's `--seed`.
+
+The blanking is the minimum of the configuration (13 lines at reach 9 for
+64 x 24 at P = 400) plus 0 to 8 lines. The host aims from the start of row
+H-1 on the wire (h). The core frame end lies (R+3) P + 203.7 core cycles after
+h, and the idle start DL P + 14.5 cycles, the constants being the W = 64 row
+step and the header crossing. At reach 9 the soak saw E - h from 55,593.0 to
+55,604.0 ns and L - h from 62,380.0 to 62,391.0 ns.
 
 Each commit is aimed, from the start of row H-1 on the wire, at one of the
 boundaries of the rule in `doc/interface.rst` (Configuration commit, Which
@@ -193,6 +202,18 @@ range-table broadcast and the load of the active setting are all the real RTL.
 What the backdoor leaves untested is only the SPI write path of the table
 entries it writes, which every other scenario and the ctrl unit test use.
 
+### All-SPI mode
+
+`top_commit_soak_spi` (`make soak-spi SEEDS="1 2 3"`) leaves the backdoor out.
+Before each commit the host writes every one of the 512 range entries and 49
+position weights over SPI, then the threshold, then the aimed COMMIT, at
+5 MHz with CS_N high for 100 ns between accesses, the shortest timing that the
+host port allows. The writes go between the statistics reads, as many as fit
+before the launch of each frame's last row (about six a frame), so a setting
+takes about 95 frames. A new setting is started only once the last commit has
+been applied. Everything else is as in the backdoor mode, and the summary adds
+the whole settings written and the frames spent writing them.
+
 `--planted` also runs the first eight frames of `top_commit_soak_short` with
 `--plant commit`, which expects the previous setting in the first frame that
 must use a new one. The bench must report that frame's rows or statistics, and
@@ -208,6 +229,7 @@ tests/top/run_scenarios.sh top_full_frames   # three full frames, offsets and ra
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
+make soak-spi SEEDS="1 2 3"                   # the same with every table entry over SPI
 tests/top/run_soak.sh --jobs 3 5 6 7          # the same for seeds 5, 6 and 7
 make netlist-smoke                           # top_smoke on the synth_ecp5 netlist, see below
 NETLIST=netlist.v tests/top/run_scenarios.sh top_smoke        # a netlist of your own
