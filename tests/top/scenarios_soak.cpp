@@ -821,9 +821,10 @@ struct Soak {
     std::printf("  soak: %d frames, %zu commits (%d cycles without one), %d frames changed setting\n", frames,
                 commits.size(), skipped_cycles, changed);
     std::printf("  soak: aimed%s\n", zone_list.c_str());
-    std::printf("  soak: rule next frame %d (closest %.1f ns before X), frame after %d (closest %.1f ns after Y), "
-                "either %d (%d reached the next frame)\n", rule_next, closest_before, rule_after, closest_after,
-                rule_either, either_next);
+    auto closest = [](double value) { return value > 1e17 ? std::string("none") : text("%.1f ns", value); };
+    std::printf("  soak: rule next frame %d (closest %s before X), frame after %d (closest %s after Y), "
+                "either %d (%d reached the next frame)\n", rule_next, closest(closest_before).c_str(), rule_after,
+                closest(closest_after).c_str(), rule_either, either_next);
     int visible = 0;
     for (const Commit& commit : commits) visible += commit.resolved && commit.visible;
     int errors = 0;
