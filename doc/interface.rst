@@ -623,7 +623,9 @@ After RESET_N every register and both copies of the configuration take their
 reset values at once. The control logic then writes the default tables into
 the staging and committed banks (1,122 reg_clk cycles, 22.4 us). During that
 time COMMIT_PENDING is set, reads of the weight tables are refused with BUSY,
-and the first apply of the core waits.
+and the first apply of the core waits. A frame that starts then is judged
+against the defaults, and a default frame waits for that apply and is then
+processed as usual (``doc/specification.rst``, First frame after RESET_N).
 
 Requests that meet
 ------------------

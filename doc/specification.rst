@@ -712,17 +712,40 @@ arrival. The row steps that use T, ws and wr wait for the whole apply as
 usual. After a core reset alone the wait is at most about 32 core cycles (12
 of quiet after the reset, at most 13 for the request and grant, and a few to
 load the scalars and form the launch delay). After
-RESET_N the first apply waits for the default tables, until about 22.4 us
-after RESET_N, while the receive link trains in about 18 us in the testbench.
-A frame start in between waits up to about 5 us, and its pixels queue in the
-FIFO (at most about 450 entries). At P = 2,000 this backlog has drained before
-row 1 arrives. Near the smallest line period for the width it may not have, and
-row 1 then reaches the core late and fails the framing check, so the SoC should
-start its first frame at least 25 us after RESET_N.
+RESET_N the first apply waits for the default tables (see `First frame after
+RESET_N`_).
 
 After RESET_N the control logic writes the default range table into both banks
 (about 1,030 reg_clk cycles, 20.6 us) with the busy status set, and then the
 core applies the defaults.
+
+First frame after RESET_N
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+COMMIT_PENDING stays set after RESET_N until the default tables are written,
+so the host cannot commit anything before the core's first apply, which loads
+the scalars about 22.6 us after RESET_N rises. A frame that starts before then
+is judged against the defaults (1280 x 720 at P = 2,000, DL = R + 5). The
+receive link trains again in about 15.8 us in the testbench. Without any host
+action the unit then does the following:
+
+* A frame start before the link has trained is not accepted, and the pixel
+  FIFO writer drops the rest of that frame up to the next frame-start packet.
+  Nothing is sent for the frame.
+* A frame start whose pixel count is not 1280 opens no frame, and nothing is
+  sent for it.
+* A default frame start after training waits at the head of the pixel FIFO
+  until the scalars are loaded, up to about 7 us, and keeps its arrival time,
+  so the frame opens on the slot grid of its arrival. Its pixels queue behind
+  it (at most about 520 entries) and drain at 15 M entries/s, at least about
+  1 us before row 1 arrives at P = 2,000. The frame leaves whole, as the model
+  computes it, at the usual output offset.
+
+In every case the next good frame start is taken as usual. A row 1 that
+reaches the core late and fails the framing check would need a committed line
+period near the smallest one for the width, and none can be committed before
+the first apply. A first frame that starts less than 25 us after RESET_N but
+after the link has trained is therefore processed like any other.
 
 Sizes and margins
 -----------------

@@ -179,11 +179,16 @@ Every missed target, failing test and unbuilt part, with its reason.
    compared with the RTL on synthesized test blocks only
    (`scripts/netlist_check_models.sh`, not in CI).
 7. After RESET_N the first configuration apply waits for the default tables
-   (22.4 us), so a frame start in the first 25 us after RESET_N waits with its
-   pixels in the FIFO. Near the smallest line period for the width, row 1 may
-   then arrive late and fail the framing check. The specification asks the SoC
-   to start its first frame at least 25 us after RESET_N. No scenario sends a
-   frame that early.
+   (about 22.6 us), and nothing else can be committed before it, so a frame
+   that starts earlier is judged against the defaults (1280 x 720 at
+   P = 2,000). top_reset_pin_early_frame starts such a frame 0.5 us after the
+   link has trained (16.3 us after RESET_N): its header waits 6.3 us for the
+   apply, and both it and the next frame equal the model at the usual output
+   offset, with no host write. A late row 1 at the smallest line period cannot
+   occur, because that line period cannot be committed yet. The scenario is
+   full size and not in CI, and a first frame that starts before the link has
+   trained, or with another width, is not sent by the specification but is
+   not tested.
 8. The nine-row reach of the next release is parameterized and the check path
    builds and passes its tests at reach 9, but no run of the whole design was
    made at reach 9.

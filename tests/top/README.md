@@ -121,14 +121,16 @@ launch, which run one good frame and then six frames with one placement each.
 | top_tx_reset_near_launch | tx soft reset, placed as above | as above |
 | top_reset_pin_near_launch | RESET_N 30 and 2 core cycles before and after the launch of row 9, four frames, each followed by a new configuration | as above |
 | top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
+| top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
 
 Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
 
-top_full and top_full_frames are full size: they are left out of the default
-list and run with a time limit of 4 hours instead of 15 minutes. The soak
-scenarios are also left out, and `run_soak.sh` gives each seed two hours.
+top_full, top_full_frames and top_reset_pin_early_frame are full size: they
+are left out of the default list and run with a time limit of 4 hours instead
+of 15 minutes. The soak scenarios are also left out, and `run_soak.sh` gives
+each seed two hours.
 
 ### Link rates
 
@@ -226,6 +228,7 @@ tests/top/run_scenarios.sh                   # the short scenarios, two at a tim
 tests/top/run_scenarios.sh top_smoke         # named scenarios
 tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time (make full-frame)
 tests/top/run_scenarios.sh top_full_frames   # three full frames, offsets and rates (make full-frames)
+tests/top/run_scenarios.sh top_reset_pin_early_frame   # a default frame right after RESET_N, full size
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
