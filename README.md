@@ -64,6 +64,7 @@ Other targets:
 | `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
 | `make netlist-smoke` | top_smoke on the synth_ecp5 netlist with the yosys cell models (about 25 minutes) |
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
+| `make soak-spi SEEDS="1 2 3"` | the commit soak with every table entry written over SPI, 400 short frames a seed |
 | `make fourstate-traffic` | the four-state run with one frame |
 | `make ooc` | out-of-context timing of the weighted medians at 120 MHz |
 | `make model` | the model library and its tools |
@@ -197,13 +198,15 @@ Every missed target, failing test and unbuilt part, with its reason.
    covers that case.
 10. Once, while a receive fault that has since been fixed was present, the
     frames after a commit differed from the model in median values only. Its
-    cause was not established. The commit soak ran 600 frames with 426 commits
-    of random thresholds, position weights and range tables over six seeds, with
-    commits placed at the last moment a commit reaches the next frame and just
-    after it, and every word matched the model, on the release RTL and on the
-    RTL before it (`runs/commit_soak.md`). The soak writes the bulk of each
-    table through a testbench backdoor into the staging memory, with the
-    scalars, a few table entries and the commit over SPI.
+    cause was not established, and the commit soak has not reproduced it
+    (`runs/commit_soak.md`). With commits placed at the last moment a commit
+    reaches the next frame and just after it, every word matched the model in
+    600 frames with 426 commits over six seeds at reach 8, on the release RTL
+    and on the RTL before it, and in 300 frames with 208 commits over three
+    seeds at reach 9. That soak writes the bulk of each table through a
+    testbench backdoor into the staging memory. Its all-SPI mode, which writes
+    every entry of every setting over SPI at 5 MHz, made 12 whole commits in
+    1,600 frames over four seeds at reach 9, with the same result.
 11. A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch is not
     tested. The unlock resets its domain as the soft reset does, and good
     frame starts and the core, tx, rx and register resets are placed on both

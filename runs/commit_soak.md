@@ -137,3 +137,93 @@ that matched no setting whole, for example:
 
     error at 646.323 us: frame 257 statistics: frame 257 occluded 240 invalid 0 rows 24 dropped 0, model frame 257 occluded 364 invalid 0 rows 24 dropped 0
     error at 646.323 us: frame 257 matches no setting whole; 528 words differ from setting 1, flags too
+
+## Reach 9
+
+On commit 300491e, the first build at reach 9 (DL = 14), top_commit_soak_short
+stopped at its first frame:
+
+    error at 494.858 us: frame 256: core frame end (missing), idle start (missing) or next header (seen) not seen, now h+169.1 us
+    FAIL top_commit_soak_short (simulated 494.9 us, wall 10.8 s)
+
+The cause was the bench, not the RTL. The soak looked for the core frame end
+51.15 us after the start of row H-1 on the wire and for the idle start at
+57.94 us, both measured at reach 8, and it drew a blanking of 12 to 20 lines,
+whose 12 lies below the minimum of 13 at reach 9. At reach 9 the tail has one
+more step and the launch one more line, so both events come one line period
+(4.44 us) later. The soak now derives both aims from the configuration, as
+(R+3) P and DL P core cycles plus the W = 64 pipeline (203.7 and 14.5 cycles,
+measured at reach 8 and unchanged at 9), and draws the blanking as the
+minimum of the configuration plus 0 to 8 lines. The windows that fail the run
+when E or L leave the aim stay at 25 ns.
+
+| figure | reach 8 (runs above) | reach 9 |
+|---|---|---|
+| E - h | 51,148.4 to 51,159.4 ns | 55,593.0 to 55,604.0 ns |
+| L - h | 57,935.4 to 57,946.4 ns | 62,380.0 to 62,391.0 ns |
+| blanking drawn | 12 to 20 lines | 13 to 21 lines |
+| apply handshake after E, after L | 3 cycles, 1024 j + 2 cycles | the same |
+| grant after handshake | 42.2 to 60.0 ns | 42.2 to 60.0 ns |
+| COMMIT effect after its SCK edge | 60.0 to 79.9 ns | 60.0 to 80.0 ns |
+
+The rule itself did not change: an apply carries a commit whose SCK edge comes
+at or before Q - 2T, never one after Q - T. Only the core frame end and the
+idle start moved. At the nominal timing (P = 2,000, 30 blank lines) the launch
+of row H-1 is at S(H-1) + 14 P + 1 cycle and the next row 0 reaches the core at
+S(H-1) + 31 P, 33,999 cycles later, so the core asks for 33 idle applies (not
+35), the last one 205 cycles (2.28 us) before that row 0. A commit whose SCK
+edge comes 2.318 us or more before the next row 0 reaches the core is used by
+that frame, one 2.298 us or less before it by the frame after, and one in
+between by either, as COMMIT_PENDING shows.
+
+`top_commit_soak_short` (seeds 1, 2 and 3, 40 frames each) then passed with 27,
+31 and 30 commits in 160 s each. `make soak SEEDS="1 2 3"` on commit 8fa4589:
+
+    PASS top_commit_soak seed 1: (simulated 18347.5 us, wall 380.8 s)
+    PASS top_commit_soak seed 2: (simulated 18418.6 us, wall 384.7 s)
+    PASS top_commit_soak seed 3: (simulated 18369.7 us, wall 394.6 s)
+    wall time 394 s for 3 seeds, 3 side by side
+    3 passed, 0 failed
+
+| figure | value |
+|---|---|
+| frames | 300, 24 of them with a bad CRC |
+| commits | 208, of which 197 change the next frame's words |
+| rule: next frame, frame after, either | 100, 80, 28 (17 of these reached the next frame) |
+| closest to the boundaries | 0.1 ns before X, 0.2 ns after Y |
+| table entries over SPI | 627, the rest (116,061) through the backdoor |
+| result | 3 passed, 0 failed |
+
+## All-SPI mode at reach 9
+
+The soak above stages most of each table through the backdoor.
+`top_commit_soak_spi` writes every entry of every setting over SPI instead (512
+range weights, 49 position weights, then the threshold and the aimed COMMIT),
+at 5 MHz with CS_N high for 100 ns between accesses. `make soak-spi SEEDS="1 2
+3"` on commit c206efc, three seeds side by side, and seed 4 alone on commit
+34e25a8 (which changes only the summary line for a side with no commit):
+
+    PASS top_commit_soak_spi seed 1: (simulated 72664.2 us, wall 1442.4 s)
+    PASS top_commit_soak_spi seed 2: (simulated 72708.7 us, wall 1454.7 s)
+    PASS top_commit_soak_spi seed 3: (simulated 72628.7 us, wall 1434.8 s)
+    PASS top_commit_soak_spi seed 4: (simulated 72566.5 us, wall 1410.0 s)
+
+| figure | value |
+|---|---|
+| seeds | 1 to 4 |
+| frames | 1,600, 189 of them with a bad CRC |
+| whole settings written over SPI and committed | 12 (3 a seed), each changing the next frame's words |
+| table entries and thresholds over SPI | 8,407, none through the backdoor |
+| rule: next frame, frame after, either | 5, 6, 1 (reached the next frame) |
+| closest to the boundaries | 4.4 ns before X, 7.8 ns after Y |
+| result | 4 passed, 0 failed |
+| wall time | 24 min 15 s for seeds 1 to 3 side by side, 23 min 30 s for seed 4 |
+
+A setting takes about 95 frames to write, because only about six writes fit
+between the statistics reads of a frame, so a seed of 400 frames makes three
+commits and starts a fourth. With so few commits a seed covers only some of
+the aims (after Y 4, before X 4, between X and Y 2, between applies 1, late
+1); the backdoor soak covers the rest. Every word, every frame's statistics,
+every COMMIT_PENDING read and every apply handshake agreed with the model and
+the rule, so the SPI write path of the tables, which the backdoor soak leaves
+out, showed no fault either.
