@@ -508,6 +508,47 @@ void top_reset_pin_early_frame(const Settings& settings, Options& options, Bench
   drain(b);
 }
 
+// TX RESET BETWEEN TWO LAUNCHES
+// At P = 4000 a line is 44 us, and a soft tx reset written and released at
+// once lasts about 27 us, so it falls wholly between the launches of rows 8
+// and 9. The transmitter restarts at the next row 0 and drops rows 9 to 23,
+// while no launch met it in reset. The frame is cut by a tx reset and must
+// publish no statistics, so the next frame's snapshot must be the next one.
+void top_tx_reset_between_launches(const Settings& settings, Options& options, Bench*& bench_out) {
+  options.time_limit = 8000 * kUs;
+  Bench* bench = bench_out = new Bench(options);
+  Bench& b = *bench;
+  const int line_period = 4000;
+  const mansard::Scene scene = load(settings, "occluded_region_short.scene");
+  const mansard::Config config = frame_config(scene);
+  bring_up(b, config, line_period);
+  for (int index = 0; index < 3; ++index)
+    b.queue_frame(uint16_t(1 + index), config, mansard::render_frame(scene, index), kShortBlankLines);
+  truncate_frame(b, 1, kResetSlot);
+  finish_frame(b, 0);
+
+  const ResetPlan reset{kControlTxReset, uint16_t(kCounters + kOutputFrames), "tx"};
+  const int64_t release = soft_reset(b, reset, kResetSlot, -1);
+  const int64_t next_launch = b.line_time(b.frame(1).first_line + kResetSlot + 1);
+  b.note(say("tx reset ended ", (next_launch - release) / 1e3, " ns before the next launch"));
+  if (release >= next_launch) b.fail("the tx reset did not end before the next launch");
+  finish_frame(b, 1);
+
+  // A snapshot of the cut frame would be published at the next packet end,
+  // that of row 0 of the next frame.
+  const FramePlan& next = b.frame(2);
+  b.run_until([&] { return b.find_packet(next.number, 0) != nullptr; },
+              b.line_time(next.first_line + next.config.launch_lines + 3), "row 0 of the next frame");
+  b.run_for(2 * kUs);
+  const uint32_t sequence = b.read_ok(kCounters + kSnapshotCount);
+  if (sequence != 1)
+    b.fail(say("snapshot ", sequence, " published for the cut frame: frame ", b.read_ok(kCounters + kStatFrame),
+               ", rows ", b.read_ok(kCounters + kStatRows), ", invalid words ",
+               b.read_ok(kCounters + kStatInvalid)));
+  finish_frame(b, 2);
+  drain(b);
+}
+
 }  // namespace
 
 void add_edge_scenarios(std::vector<Scenario>& list) {
@@ -517,6 +558,7 @@ void add_edge_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_rx_reset_near_launch", true, top_rx_reset_near_launch});
   list.push_back({"top_reset_pin_near_launch", true, top_reset_pin_near_launch});
   list.push_back({"top_reset_pin_early_frame", false, top_reset_pin_early_frame});
+  list.push_back({"top_tx_reset_between_launches", false, top_tx_reset_between_launches});
 }
 
 }  // namespace top_bench
