@@ -562,9 +562,54 @@ before a missing row, early, and row k - DL late, or either way for a clock
 loss. Row k - DL is then launched off the slot start by its own shift, which is
 why the rule above is stated at the launch and not at the slot start.
 
-Frame starts and resets closer than 0.1 line time to a slot start are not
-tested, except frame starts half a guard (about 30 core cycles) before and
-after a launch, where the outcome is fixed.
+Frame starts and resets near a launch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A good frame start or a domain reset that lies within 0.1 line time of the
+launch of row m, at L(m), also leaves only row m in doubt. Rows launched
+before L(m) leave as they would without the event, and rows launched after it
+follow the rule of the event (not sent after a frame start or a core, tx or
+register reset, invalid after an rx reset). Row m leaves in one of these ways
+and no other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event near L(m)
+     - row m
+   * - good frame start, taken by the core at cycle t
+     - Sent whole, as its frame has it (as computed, or invalid after an input
+       error), when L(m) is due at most g = 64 core cycles after t, and not
+       sent at all when it is due later. It is never cut. The statistics of
+       the frame count it as it left.
+   * - core reset (soft reset, PLL_CORE unlock), tx reset (soft reset,
+       PLL_TX unlock) or RESET_N
+     - Not sent when the reset is asserted at or before the core_clk edge of
+       the launch. Otherwise not sent, or cut (short and without a valid CRC),
+       or sent whole if the reset comes only after its packet has ended. The
+       frame publishes no statistics.
+   * - rx reset (soft reset, receive clock loss)
+     - Invalid when the core has detected the input error before the edge of
+       the launch, and valid as computed otherwise (see above).
+
+The frame-start outcome is decided in core cycles. The launch of row m is due
+DL P cycles after the cycle that took its header, and the new frame's header
+reaches the core with one cycle of synchronizer uncertainty, so a frame start
+within a cycle of the guard on the wire may go either way. When 0.1 P is less
+than g (P below 640) the whole window lies inside the guard and row m is
+always sent.
+
+A reset is asserted asynchronously. At or before the launch edge it holds the
+sequencer or the transmitter in reset, so row m is either not requested or
+its request reaches a transmitter in reset, which acknowledges it and drops
+it. After the edge the transmitter may have started the packet, and the reset
+then cuts it.
+
+For the model, a reset near the start of slot r is taken as a reset in slot
+r, and an rx reset as an input error with first slot r and row m in doubt.
+Every row other than row m then follows exactly. The frame-start rule above
+needs no such allowance, because the guard makes it exact in core cycles.
 
 Resets and clocks
 -----------------
@@ -706,17 +751,40 @@ arrival. The row steps that use T, ws and wr wait for the whole apply as
 usual. After a core reset alone the wait is at most about 32 core cycles (12
 of quiet after the reset, at most 13 for the request and grant, and a few to
 load the scalars and form the launch delay). After
-RESET_N the first apply waits for the default tables, until about 22.4 us
-after RESET_N, while the receive link trains in about 18 us in the testbench.
-A frame start in between waits up to about 5 us, and its pixels queue in the
-FIFO (at most about 450 entries). At P = 2,000 this backlog has drained before
-row 1 arrives. Near the smallest line period for the width it may not have, and
-row 1 then reaches the core late and fails the framing check, so the SoC should
-start its first frame at least 25 us after RESET_N.
+RESET_N the first apply waits for the default tables (see `First frame after
+RESET_N`_).
 
 After RESET_N the control logic writes the default range table into both banks
 (about 1,030 reg_clk cycles, 20.6 us) with the busy status set, and then the
 core applies the defaults.
+
+First frame after RESET_N
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+COMMIT_PENDING stays set after RESET_N until the default tables are written,
+so the host cannot commit anything before the core's first apply, which loads
+the scalars about 22.6 us after RESET_N rises. A frame that starts before then
+is judged against the defaults (1280 x 720 at P = 2,000, DL = R + 5). The
+receive link trains again in about 15.8 us in the testbench. Without any host
+action the unit then does the following:
+
+* A frame start before the link has trained is not accepted, and the pixel
+  FIFO writer drops the rest of that frame up to the next frame-start packet.
+  Nothing is sent for the frame.
+* A frame start whose pixel count is not 1280 opens no frame, and nothing is
+  sent for it.
+* A default frame start after training waits at the head of the pixel FIFO
+  until the scalars are loaded, up to about 7 us, and keeps its arrival time,
+  so the frame opens on the slot grid of its arrival. Its pixels queue behind
+  it (at most about 520 entries) and drain at 15 M entries/s, at least about
+  1 us before row 1 arrives at P = 2,000. The frame leaves whole, as the model
+  computes it, at the usual output offset.
+
+In every case the next good frame start is taken as usual. A row 1 that
+reaches the core late and fails the framing check would need a committed line
+period near the smallest one for the width, and none can be committed before
+the first apply. A first frame that starts less than 25 us after RESET_N but
+after the link has trained is therefore processed like any other.
 
 Sizes and margins
 -----------------

@@ -30,6 +30,7 @@ const std::vector<Scenario>& scenarios();
 void add_apply_scenarios(std::vector<Scenario>& list);
 void add_event_scenarios(std::vector<Scenario>& list);
 void add_soak_scenarios(std::vector<Scenario>& list);
+void add_edge_scenarios(std::vector<Scenario>& list);
 void add_full_size_scenarios(std::vector<Scenario>& list);
 void add_limits_scenarios(std::vector<Scenario>& list);
 void add_settings_scenarios(std::vector<Scenario>& list);

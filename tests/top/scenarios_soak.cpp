@@ -34,21 +34,24 @@ std::string text(const char* pattern, ...) {
 }
 
 // TIMING OF THE SOAK FRAMES
-// Frames of 64 x 24 at P = 400. The blanking after each frame is drawn from
-// these values, so that the core asks for 0 to 3 idle applies between the
-// frame-end apply and the next frame (see the rule). At P = 400 the next row 0
+// Frames of 64 x 24 at P = 400. The blanking after each frame is the minimum
+// plus one of these, so that the core asks for 0 to 3 idle applies between
+// the frame-end apply and the next frame (see the rule). The next row 0 then
 // comes at least 49 core cycles away from any idle request.
-constexpr int kBlankChoices[] = {12, 13, 14, 15, 16, 17, 18, 20};
+constexpr int kExtraBlankChoices[] = {0, 1, 2, 3, 4, 5, 6, 8};
 
-// Host-side aim. The bench sees the start of row H-1 on the wire (h). It aims
-// at the core frame end E and at the launch of the last row L by these
-// offsets, measured on this bench at W = 64, P = 400 (E - h 51,151 to 51,159
-// ns, L - h 57,937 to 57,944 ns). They only steer the aim. The expectation
-// uses the E and L that the probes saw, and the run fails if they leave the
-// windows below, because the aim would no longer cover the boundaries.
-constexpr double kAimFrameEnd = 51155.0;  // ns after h
-constexpr double kAimIdleStart = 57940.5;
-constexpr double kFrameEndWindow = 25.0;   // allowed distance of the seen E from the aim, ns
+// Host-side aim. The bench sees the start of row H-1 on the wire (h). The core
+// frame end E is the end of tail step H+R+2, which starts (R+3) P core cycles
+// after step H-1, and the idle start L is the launch of row H-1, DL P cycles
+// after its header reached the core. The rest of each offset is fixed by the
+// W = 64 pipeline and was measured on this bench: E - h is (R+3) P + 203.7
+// cycles and L - h is DL P + 14.5 cycles, each to within half a cycle (the
+// header crossing). They only steer the aim. The expectation uses the E and L
+// that the probes saw, and the run fails if they leave the windows below,
+// because the aim would no longer cover the boundaries.
+constexpr double kFrameEndAfterSteps = 203.7;  // core cycles
+constexpr double kIdleStartAfterDelay = 14.5;
+constexpr double kFrameEndWindow = 25.0;        // allowed distance of the seen E from the aim, ns
 constexpr double kIdleStartWindow = 25.0;
 
 constexpr int kEntries = 512 + 49;          // range table, then position weights
@@ -166,10 +169,12 @@ struct Soak {
   Options& options;
   std::mt19937_64 random;
   int frames;
+  bool all_spi;              // every table entry over SPI, no backdoor
   bool plant;
   bool planted = false;
 
   double core_ps = 0, reg_ps = 0, half_ps = 0, transaction_ps = 0;
+  double aim_frame_end = 0, aim_idle_start = 0;  // ns after h
   std::vector<mansard::Scene> scenes;
   std::vector<std::string> scene_names;
   std::vector<mansard::Config> configs;        // every setting, [0] the one at bring-up
@@ -180,12 +185,15 @@ struct Soak {
   ApplyRecorder recorder;
   mansard::Config staged;
   int skipped_cycles = 0;
+  int staging_setting = -1;  // all-SPI mode: setting being written, and its next entry
+  int staging_next = 0;
+  int staging_cycles = 0;
   int spi_entries = 0, backdoor_entries = 0;
   std::vector<double> frame_end_offsets, idle_offsets, grant_lags, delayed_grant_lags, effect_lags;
 
-  Soak(Bench& b, const Settings& s, Options& o, int frame_count)
+  Soak(Bench& b, const Settings& s, Options& o, int frame_count, bool spi_only)
       : bench(b), settings(s), options(o), random(o.seed * 0x9E3779B97F4A7C15ull + 0x50A4),
-        frames(frame_count), plant(o.plant == "commit") {}
+        frames(frame_count), all_spi(spi_only), plant(o.plant == "commit") {}
 
   uint64_t uniform(uint64_t low, uint64_t high) { return low + random() % (high - low + 1); }
   double uniform_real(double low, double high) {
@@ -345,22 +353,24 @@ struct Soak {
     const size_t k = commit.frame;
     const double h = double(last_row(k));
     const bool error = error_row[k] >= 0;
-    const int64_t e = ApplyRecorder::first_in(recorder.frame_ends, ps(h + 50e6), ps(h + 53e6));
-    const int64_t l = ApplyRecorder::first_in(recorder.idle_starts, ps(h + 56e6), ps(h + 60e6));
+    const int64_t e = ApplyRecorder::first_in(recorder.frame_ends, ps(h + aim_frame_end * 1e3 - 1.5e6),
+                                              ps(h + aim_frame_end * 1e3 + 1.5e6));
+    const int64_t l = ApplyRecorder::first_in(recorder.idle_starts, ps(h + aim_idle_start * 1e3 - 1.5e6),
+                                              ps(h + aim_idle_start * 1e3 + 2.5e6));
     const int64_t start0 = row_start(k + 1, 0);
     const int64_t n0 = ApplyRecorder::first_in(recorder.headers, start0, start0 + 400 * kNs);
     // At the minimum blanking the next frame opens as the last row leaves, so
     // the core never goes idle and there is no idle start. A frame with an
     // input error runs no step after the error, so it has no core frame end.
-    if ((e < 0 && !error) || (l < 0 && n0 > ps(h + kAimIdleStart * 1e3 + 1e6)) || n0 < 0)
+    if ((e < 0 && !error) || (l < 0 && n0 > ps(h + aim_idle_start * 1e3 + 1e6)) || n0 < 0)
       throw Abort{text("frame %u: core frame end (%s), idle start (%s) or next header (%s) not seen, now h%+.1f us",
                        bench.frame(k).number, e < 0 ? "missing" : "seen", l < 0 ? "missing" : "seen",
                        n0 < 0 ? "missing" : "seen", (double(bench.now()) - h) / 1e6)};
     if (error && e >= 0) bench.fail(text("frame %u has an input error but reached its core frame end", bench.frame(k).number));
     if (l >= 0) idle_offsets.push_back((l - h) / 1e3);
     if (!error) frame_end_offsets.push_back((e - h) / 1e3);
-    if ((!error && std::fabs((e - h) / 1e3 - kAimFrameEnd) > kFrameEndWindow) ||
-        (l >= 0 && std::fabs((l - h) / 1e3 - kAimIdleStart) > kIdleStartWindow))
+    if ((!error && std::fabs((e - h) / 1e3 - aim_frame_end) > kFrameEndWindow) ||
+        (l >= 0 && std::fabs((l - h) / 1e3 - aim_idle_start) > kIdleStartWindow))
       bench.fail(text("frame %u: core frame end at h%+.1f ns, last launch at h%+.1f ns, outside the soak's aim",
                       bench.frame(k).number, (e - h) / 1e3, (l - h) / 1e3));
 
@@ -481,11 +491,41 @@ struct Soak {
     }
   }
 
+  // ALL-SPI STAGING
+  // Each write leaves CS_N high for 100 ns before the next, the shortest gap
+  // of the host port's timing, at the 5 MHz SCK of the bench.
+  void write_spaced(uint16_t address, uint32_t value) {
+    SpiTransfer transfer;
+    transfer.command = 0x02;
+    transfer.address = address;
+    transfer.data = value;
+    expect_status(bench, bench.spi(transfer, bench.now() + 100 * kNs), kSpiOk, "soak staging write");
+    ++spi_entries;
+  }
+
+  // Writes entries of the next setting until the launch of frame k's last
+  // row, so that its statistics are read before the next frame publishes.
+  // Returns true once every entry is written.
+  bool stage_over_spi(size_t k) {
+    if (staging_setting < 0) {
+      configs.push_back(random_setting());
+      staging_setting = int(configs.size()) - 1;
+      staging_next = 0;
+    }
+    const mansard::Config& config = configs[size_t(staging_setting)];
+    const double deadline = double(last_row(k)) + aim_idle_start * 1e3;
+    while (staging_next < kEntries && double(bench.now()) + transaction_ps + 100e3 < deadline) {
+      write_spaced(entry_register(staging_next), entry_value(config, staging_next));
+      if (++staging_next == kEntries) bench.note(text("setting %d written whole over SPI", staging_setting));
+    }
+    return staging_next == kEntries;
+  }
+
   // One commit in the blanking after frame k, or none if there is no time.
   void commit_after(size_t k) {
     const double h = double(last_row(k));
-    const double frame_end = h + kAimFrameEnd * 1e3;
-    const double idle_start = h + kAimIdleStart * 1e3;
+    const double frame_end = h + aim_frame_end * 1e3;
+    const double idle_start = h + aim_idle_start * 1e3;
     const int64_t next_start = row_start(k + 1, 0);
     const double next_header = double(next_start) + 150e3;
     const int idle = idle_applies(ps(idle_start), ps(next_header));
@@ -581,17 +621,21 @@ struct Soak {
     // staging: the threshold and a few entries over SPI, the rest by the backdoor
     Commit commit;
     commit.previous = expect[k + 1];
-    configs.push_back(random_setting());
-    commit.setting = int(configs.size()) - 1;
+    if (all_spi) {
+      commit.setting = staging_setting;
+    } else {
+      configs.push_back(random_setting());
+      commit.setting = int(configs.size()) - 1;
+    }
     commit.frame = k;
     commit.zone = chosen.zone;
     commit.aimed_apply = chosen.apply;
     commit.error_frame = error_row[k] >= 0;
     commit.sck = sck;
-    mansard::Config& config = configs.back();
+    mansard::Config& config = configs[size_t(commit.setting)];
     const int64_t room = spi_start(sck) - bench.now() - 200 * kNs;
     const int fit = int(room / ps(transaction_ps)) - 1;
-    const int count = std::min(kMaxSpiEntries, std::max(0, fit));
+    const int count = all_spi ? 0 : std::min(kMaxSpiEntries, std::max(0, fit));
     std::vector<int> spi_set;
     while (int(spi_set.size()) < count) {
       const int entry = int(uniform(0, kEntries - 1));
@@ -607,18 +651,22 @@ struct Soak {
       else
         config.ws[(entry - 512) / 7][(entry - 512) % 7] = value;
     }
-    if (recorder.commit_pending()) throw Abort{"staging backdoor write while a commit is pending"};
-    for (int entry = 0; entry < kEntries; ++entry) {
+    if (!all_spi && recorder.commit_pending()) throw Abort{"staging backdoor write while a commit is pending"};
+    for (int entry = 0; entry < kEntries && !all_spi; ++entry) {
       if (std::find(spi_set.begin(), spi_set.end(), entry) != spi_set.end()) continue;
       bench.stage_backdoor(entry_memory(entry), entry_value(config, entry));
       ++backdoor_entries;
     }
-    bench.write_ok(kThreshold, config.threshold);
+    if (all_spi)
+      write_spaced(kThreshold, config.threshold);
+    else
+      bench.write_ok(kThreshold, config.threshold);
     for (int entry : spi_set) {
       bench.write_ok(entry_register(entry), entry_value(config, entry));
       ++spi_entries;
     }
-    commit.spi_entries = int(spi_set.size());
+    commit.spi_entries = all_spi ? kEntries : int(spi_set.size());
+    staging_setting = -1;
     expect_status(bench, bench.spi_write_at(kControl, kControlCommit, sck), kSpiOk, "soak commit");
     staged = config;
 
@@ -663,6 +711,12 @@ struct Soak {
     mansard::Config initial = frame_config(scenes[0]);
     configs.push_back(initial);
     staged = initial;
+    const double period = kShortLinePeriod;
+    aim_frame_end = ((initial.reach + 3) * period + kFrameEndAfterSteps) * core_ps / 1e3;
+    aim_idle_start = (initial.launch_lines * period + kIdleStartAfterDelay) * core_ps / 1e3;
+    const int step_and_apply = initial.width + 84 + 600;
+    const int minimum_blank = std::max(initial.launch_lines - 1,
+                                       initial.reach + 2 + (step_and_apply + kShortLinePeriod - 1) / kShortLinePeriod);
     bring_up(bench, initial, kShortLinePeriod);
     recorder.attach(bench, initial.height);
     bench.watch([this] {
@@ -677,7 +731,8 @@ struct Soak {
     for (int index = 0; index < frames; ++index) {
       std::string what;
       std::vector<mansard::Pixel> pixels = scene_frame(&what);
-      const int blank = kBlankChoices[uniform(0, sizeof kBlankChoices / sizeof kBlankChoices[0] - 1)];
+      const int blank = minimum_blank +
+                        kExtraBlankChoices[uniform(0, sizeof kExtraBlankChoices / sizeof kExtraBlankChoices[0] - 1)];
       // About one frame in eight has a row with a bad CRC, so that its error
       // apply takes the place of the frame-end apply.
       std::map<int, RowFault> faults;
@@ -701,7 +756,7 @@ struct Soak {
                                 "the commit copy to end");
       const bool pending = (bench.read_ok(kStatus) & kStatusCommitPending) != 0;
       if (open) {
-        const double e_next = double(last_row(k)) + (kAimFrameEnd - kFrameEndWindow) * 1e3;
+        const double e_next = double(last_row(k)) + (aim_frame_end - kFrameEndWindow) * 1e3;
         if (double(bench.now()) > e_next - 1e6)
           throw Abort{text("status read after frame %u's frame end, too late to tell the commit", bench.frame(k).number)};
         resolve(*open, pending);
@@ -711,6 +766,10 @@ struct Soak {
       if (k + 1 >= size_t(frames)) break;
       if (open && pending) {
         ++skipped_cycles;  // the commit waits for frame k's end, so none can be aimed at it
+        continue;
+      }
+      if (all_spi && !stage_over_spi(k)) {
+        ++staging_cycles;
         continue;
       }
       commit_after(k);
@@ -762,9 +821,10 @@ struct Soak {
     std::printf("  soak: %d frames, %zu commits (%d cycles without one), %d frames changed setting\n", frames,
                 commits.size(), skipped_cycles, changed);
     std::printf("  soak: aimed%s\n", zone_list.c_str());
-    std::printf("  soak: rule next frame %d (closest %.1f ns before X), frame after %d (closest %.1f ns after Y), "
-                "either %d (%d reached the next frame)\n", rule_next, closest_before, rule_after, closest_after,
-                rule_either, either_next);
+    auto closest = [](double value) { return value > 1e17 ? std::string("none") : text("%.1f ns", value); };
+    std::printf("  soak: rule next frame %d (closest %s before X), frame after %d (closest %s after Y), "
+                "either %d (%d reached the next frame)\n", rule_next, closest(closest_before).c_str(), rule_after,
+                closest(closest_after).c_str(), rule_either, either_next);
     int visible = 0;
     for (const Commit& commit : commits) visible += commit.resolved && commit.visible;
     int errors = 0;
@@ -778,15 +838,18 @@ struct Soak {
                 range(grant_lags).c_str(), grant_lags.size(), range(delayed_grant_lags).c_str(),
                 delayed_grant_lags.size());
     std::printf("  soak: table entries written over SPI %d, by the backdoor %d\n", spi_entries, backdoor_entries);
+    if (all_spi)
+      std::printf("  soak: %zu whole settings written over SPI and committed, %d frames spent writing them\n",
+                  commits.size(), staging_cycles);
     if (plant && !planted) bench.fail("the planted expectation found no frame to plant on");
   }
 };
 
-void run_soak(const Settings& settings, Options& options, Bench*& bench_out, int frames) {
+void run_soak(const Settings& settings, Options& options, Bench*& bench_out, int frames, bool all_spi = false) {
   if (options.plant == "commit") frames = std::min(frames, 8);
   options.time_limit = (1200 + int64_t(frames) * 250) * kUs;
   Bench* bench = bench_out = new Bench(options);
-  Soak soak(*bench, settings, options, frames);
+  Soak soak(*bench, settings, options, frames, all_spi);
   soak.run();
 }
 
@@ -798,11 +861,18 @@ void top_commit_soak_short(const Settings& settings, Options& options, Bench*& b
   run_soak(settings, options, bench, 40);
 }
 
+// About 95 frames a commit, because each frame leaves time for about six
+// writes beside the reads of its statistics.
+void top_commit_soak_spi(const Settings& settings, Options& options, Bench*& bench) {
+  run_soak(settings, options, bench, 400, true);
+}
+
 }  // namespace
 
 void add_soak_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_commit_soak_short", true, top_commit_soak_short});
   list.push_back({"top_commit_soak", false, top_commit_soak});
+  list.push_back({"top_commit_soak_spi", false, top_commit_soak_spi});
 }
 
 }  // namespace top_bench

@@ -45,8 +45,9 @@ reported as such. The checks are:
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the 33 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak and a 16 x 720 frame, and its planted expectations |
+| top_scenarios | the 38 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, and frame starts and resets near a launch, and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
+| top_tx_reset_between_launches | a tx reset that falls between two launches, a known miss (known issue 11) |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
@@ -71,6 +72,7 @@ Other targets:
 | `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
 | `make netlist-smoke` | top_smoke on the synth_ecp5 netlist with the yosys cell models (about 25 minutes) |
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
+| `make soak-spi SEEDS="1 2 3"` | the commit soak with every table entry written over SPI, 400 short frames a seed |
 | `make fourstate-traffic` | the four-state run with one frame |
 | `make ooc` | out-of-context timing of the weighted medians at 120 MHz |
 | `make model` | the model library and its tools |
@@ -186,11 +188,16 @@ Every missed target, failing test and unbuilt part, with its reason.
    compared with the RTL on synthesized test blocks only
    (`scripts/netlist_check_models.sh`, not in CI).
 7. After RESET_N the first configuration apply waits for the default tables
-   (22.4 us), so a frame start in the first 25 us after RESET_N waits with its
-   pixels in the FIFO. Near the smallest line period for the width, row 1 may
-   then arrive late and fail the framing check. The specification asks the SoC
-   to start its first frame at least 25 us after RESET_N. No scenario sends a
-   frame that early.
+   (about 22.6 us), and nothing else can be committed before it, so a frame
+   that starts earlier is judged against the defaults (1280 x 720 at
+   P = 2,000). top_reset_pin_early_frame starts such a frame 0.5 us after the
+   link has trained (16.3 us after RESET_N): its header waits 6.3 us for the
+   apply, and both it and the next frame equal the model at the usual output
+   offset, with no host write. A late row 1 at the smallest line period cannot
+   occur, because that line period cannot be committed yet. The scenario is
+   full size and not in CI, and a first frame that starts before the link has
+   trained, or with another width, is not sent by the specification but is
+   not tested.
 8. The nine-row reach of the next release is parameterized and the check path
    builds and passes its tests at reach 9, but no run of the whole design was
    made at reach 9.
@@ -199,18 +206,27 @@ Every missed target, failing test and unbuilt part, with its reason.
    covers that case.
 10. Once, while a receive fault that has since been fixed was present, the
     frames after a commit differed from the model in median values only. Its
-    cause was not established. The commit soak ran 600 frames with 426 commits
-    of random thresholds, position weights and range tables over six seeds, with
-    commits placed at the last moment a commit reaches the next frame and just
-    after it, and every word matched the model, on the release RTL and on the
-    RTL before it (`runs/commit_soak.md`). The soak writes the bulk of each
-    table through a testbench backdoor into the staging memory, with the
-    scalars, a few table entries and the commit over SPI.
-11. Frame starts and resets within 0.1 line time of a slot start are not
-    tested: the row launched there may or may not be sent or cut, and the bench
-    has no expectation with that freedom. Errors near a slot start are tested,
-    and so are frame starts 30 core cycles before and after a launch, where
-    the cut guard fixes the outcome (top_frame_cut).
+    cause was not established, and the commit soak has not reproduced it
+    (`runs/commit_soak.md`). With commits placed at the last moment a commit
+    reaches the next frame and just after it, every word matched the model in
+    600 frames with 426 commits over six seeds at reach 8, on the release RTL
+    and on the RTL before it, and in 300 frames with 208 commits over three
+    seeds at reach 9. That soak writes the bulk of each table through a
+    testbench backdoor into the staging memory. Its all-SPI mode, which writes
+    every entry of every setting over SPI at 5 MHz, made 12 whole commits in
+    1,600 frames over four seeds at reach 9, with the same result.
+11. A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch is not
+    tested. The unlock resets its domain as the soft reset does, and good
+    frame starts and the core, tx, rx and register resets are placed on both
+    sides of a launch by the scenarios of `tests/top/scenarios_edges.cpp`,
+    with the outcomes of the specification (Frame starts and resets near a
+    launch). The frame start is placed only against the last launch of a
+    frame, at the minimum blanking. A tx reset that falls wholly between two
+    launches (a soft reset at P = 4,000, where a line is longer than the
+    reset) cuts the frame, yet its statistics are published, against the
+    specification: the core withholds them only when a launch meets the
+    transmitter in reset. top_tx_reset_between_launches shows it and is
+    listed as a known miss.
 12. A register access in the first core cycle after a core reset cannot be made
     from the pins (the release is itself an SPI write, and a PLL_CORE relock
     clears the SPI transaction). The unit testbench of the register block makes

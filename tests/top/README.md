@@ -125,6 +125,14 @@ launch, which run one good frame and then six frames with one placement each.
 | top_flow_limits_full | two 1280 x 720 frames of the same scene at P = 2000 (`make flow-limits-full`, not in the default list) | as above |
 | top_crc_row13_whole_frame | bad CRC in row 13, injected as in top_crc_error | at reach 9 the whole frame invalid, because row 0 is launched in slot 14 after the detection |
 | top_crc_row719_tall_frame | a 16 x 720 frame at P = 101 with a bad CRC in row 719, then a good frame | rows 706 to 719 invalid, rows 705 and before as computed, counters |
+| top_commit_soak_spi | 400 frames, each setting written whole over SPI (`make soak-spi`), not in the default list | as above |
+| top_frame_start_near_launch | frames at P = 800 and the minimum blanking, each next frame moved so that its row 0 reaches the core 75 cycles before to 75 after the launch of row 23 | row 23 whole as computed when due at most 64 cycles after the frame start, otherwise not sent; every other row as the model |
+| top_core_reset_near_launch | core soft reset 36, 12 and 2 core cycles before and after the launch of row 9, in six frames | row 9 not sent when the reset comes first, otherwise not sent or cut; rows 10 and later not sent, no statistics |
+| top_tx_reset_near_launch | tx soft reset, placed as above | as above |
+| top_reset_pin_near_launch | RESET_N 30 and 2 core cycles before and after the launch of row 9, four frames, each followed by a new configuration | as above |
+| top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
+| top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame; a known miss, the RTL publishes them |
+| top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
@@ -138,8 +146,11 @@ Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
 
-top_full and top_full_frames are full size: they are left out of the default
-list and run with a time limit of 4 hours instead of 15 minutes.
+top_full, top_full_frames and top_reset_pin_early_frame are full size: they
+are left out of the default list and run with a time limit of 4 hours instead
+of 15 minutes. top_tx_reset_between_launches is left out of the default list
+too, because it fails (a known miss in `tests/checks.list`). The soak scenarios are also left out, and `run_soak.sh` gives
+each seed two hours.
 
 ### Link rates
 
@@ -161,13 +172,20 @@ nominal figure of its geometry by more than 0.1%.
 commit, such as frames after a commit that differ from the model (README,
 known issues, item 10). Every frame is 64 x 24 at P = 400, drawn from the six
 short scene files of `tests/cases` cut to that size, with a random frame
-index and texture seed, and a blanking of 12 to 20 lines drawn for each frame,
-so that the core asks for no idle apply or for up to three of them before the
+index and texture seed, and a blanking drawn for each frame (see below), so
+that the core asks for no idle apply or for up to three of them before the
 next frame. About one frame in eight has a row with a bad CRC, whose error
 apply then takes the place of the frame-end apply, and before half of these a
 commit may still be pending when the error comes. In nearly every blanking the
 host commits a new random setting: the threshold T, all 49 position weights and
 all 512 range weights. The seed is the bench's `--seed`.
+
+The blanking is the minimum of the configuration (13 lines at reach 9 for
+64 x 24 at P = 400) plus 0 to 8 lines. The host aims from the start of row
+H-1 on the wire (h). The core frame end lies (R+3) P + 203.7 core cycles after
+h, and the idle start DL P + 14.5 cycles, the constants being the W = 64 row
+step and the header crossing. At reach 9 the soak saw E - h from 55,593.0 to
+55,604.0 ns and L - h from 62,380.0 to 62,391.0 ns.
 
 Each commit is aimed, from the start of row H-1 on the wire, at one of the
 boundaries of the rule in `doc/interface.rst` (Configuration commit, Which
@@ -206,6 +224,18 @@ range-table broadcast and the load of the active setting are all the real RTL.
 What the backdoor leaves untested is only the SPI write path of the table
 entries it writes, which every other scenario and the ctrl unit test use.
 
+### All-SPI mode
+
+`top_commit_soak_spi` (`make soak-spi SEEDS="1 2 3"`) leaves the backdoor out.
+Before each commit the host writes every one of the 512 range entries and 49
+position weights over SPI, then the threshold, then the aimed COMMIT, at
+5 MHz with CS_N high for 100 ns between accesses, the shortest timing that the
+host port allows. The writes go between the statistics reads, as many as fit
+before the launch of each frame's last row (about six a frame), so a setting
+takes about 95 frames. A new setting is started only once the last commit has
+been applied. Everything else is as in the backdoor mode, and the summary adds
+the whole settings written and the frames spent writing them.
+
 `--planted` also runs the first eight frames of `top_commit_soak_short` with
 `--plant commit`, which expects the previous setting in the first frame that
 must use a new one. The bench must report that frame's rows or statistics, and
@@ -235,9 +265,11 @@ tests/top/run_scenarios.sh top_smoke         # named scenarios
 REACH=8 tests/top/run_scenarios.sh top_smoke # the design and the bench at reach 8
 tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time (make full-frame)
 tests/top/run_scenarios.sh top_full_frames   # three full frames, offsets and rates (make full-frames)
+tests/top/run_scenarios.sh top_reset_pin_early_frame   # a default frame right after RESET_N, full size
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
+make soak-spi SEEDS="1 2 3"                   # the same with every table entry over SPI
 tests/top/run_soak.sh --jobs 3 5 6 7          # the same for seeds 5, 6 and 7
 make netlist-smoke                           # top_smoke on the synth_ecp5 netlist, see below
 NETLIST=netlist.v tests/top/run_scenarios.sh top_smoke        # a netlist of your own
@@ -272,6 +304,32 @@ misses by one cycle where a header crossing into core_clk lands on the other
 side of an edge, so the two placements next to the launch are planned at 2
 cycles before and 1 after it.
 
+The frame starts and resets near a launch (`scenarios_edges.cpp`) use the
+same trace and place each event within 0.1 line time of the launch of one
+row, on both sides of it. They measure the distance in core cycles (frame
+starts and the rx detection) or from the bench time of the reset probe and of
+the launch edge (resets), check it against the plan and the window, and then
+check the outcome against that distance, as the specification states it:
+
+- A frame start is placed by moving every row of the next frame by whole SoC
+  words. The distance is the cycle at which the launch of row H-1 is due
+  (its header plus DL P) less the cycle at which the core takes the new
+  header. Row H-1 must leave whole as computed at 64 cycles or less, and not
+  at all above. P is 800 here, so that the tenth of a line (80 cycles)
+  contains that guard. The frame's statistics are read once the next row 0
+  has left and must count row H-1 as it left.
+- A soft reset takes effect on the third (core) or fourth (tx, rx) reg_clk
+  edge after the first edge that meets bit 55 of its CONTROL write. The bench
+  measures that number once before the frames and times each write 1 ns
+  before its edge, so the reset rises on the reg_clk edge nearest its plan.
+  RESET_N is set to the picosecond. A core, tx or RESET_N reset at or before
+  the launch edge must leave row 9 unsent, and one after it unsent or cut. An
+  rx reset is detected by the core about one cycle after it rises. Row 9 must
+  leave invalid if the detection came before the launch cycle and valid
+  otherwise.
+- After each RESET_N the host configures the frame size and line period
+  again and the next frame starts 60 lines after the reset slot.
+
 A register access reaches a domain where the first flop of the register
 block's status synchronizer samples that domain's reset, one reg_clk edge
 before the slave raises `address_event`. top_pll_tx_unlock holds SCK low
@@ -289,11 +347,9 @@ after the release.
 
 ## Not covered
 
-- Frame starts and resets closer than 0.1 line time to a slot start. The row
-  launched there may or may not be sent or cut, and the bench has no
-  expectation with that freedom. top_frame_cut places two frame starts 30
-  core cycles before and after a launch, halfway between the guard edge and
-  the launch, where the outcome is fixed, and checks the distance it reached.
+- A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch. Each resets
+  its domain as the soft reset does, which is placed there, but the unlocks
+  themselves are not.
 - A register access in the first core cycle after a core reset, from the
   pins. A soft reset is released by an SPI write and a PLL_CORE relock clears
   the SPI transaction, so the earliest following access reaches its address
