@@ -247,6 +247,7 @@ module line_sequencer #(
     reg [15:0] count_rows;
     reg [15:0] count_dropped;
     reg        count_blocked;             // a launch of this frame met a transmitter reset
+    reg        blocked_seen;
     wire        head_row_launch = launch_now && !head_end;
     wire [31:0] occluded_sum = count_occluded +
                                (head_row_launch && head_sent && head_good ? {21'd0, head_occluded} : 32'd0);
@@ -323,6 +324,7 @@ module line_sequencer #(
             count_rows      <= 16'd0;
             count_dropped   <= 16'd0;
             count_blocked   <= 1'b0;
+            blocked_seen    <= 1'b1;
             apply_busy_seen <= 1'b0;
             idle_timer      <= 10'd0;
             apply_wanted    <= 1'b1;      // re-apply the committed setting after every reset
@@ -516,6 +518,13 @@ module line_sequencer #(
                 if (head_row_launch && launch_blocked && head_row != 11'd0)
                     count_blocked <= 1'b1;
             end
+
+            // A transmitter reset that begins after a row of the frame has
+            // been launched cuts the frame even when no launch meets it,
+            // because the transmitter then waits for the next row 0.
+            blocked_seen <= launch_blocked;
+            if (launch_blocked && !blocked_seen && count_rows != 16'd0)
+                count_blocked <= 1'b1;
 
             // The statistics leave ahead of the marker, which only carries the
             // last-row flag to the transmitter.
