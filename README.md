@@ -47,7 +47,7 @@ reported as such. The checks are:
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
 | top_scenarios | the 38 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, and frame starts and resets near a launch, and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
-| top_tx_reset_between_launches | a tx reset that falls between two launches, a known miss (known issue 11) |
+| top_tx_reset_between_launches | a tx reset that falls wholly between two launches at P = 4,000: the cut frame publishes no statistics |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 
@@ -221,12 +221,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     sides of a launch by the scenarios of `tests/top/scenarios_edges.cpp`,
     with the outcomes of the specification (Frame starts and resets near a
     launch). The frame start is placed only against the last launch of a
-    frame, at the minimum blanking. A tx reset that falls wholly between two
-    launches (a soft reset at P = 4,000, where a line is longer than the
-    reset) cuts the frame, yet its statistics are published, against the
-    specification: the core withholds them only when a launch meets the
-    transmitter in reset. top_tx_reset_between_launches shows it and is
-    listed as a known miss.
+    frame, at the minimum blanking.
 12. A register access in the first core cycle after a core reset cannot be made
     from the pins (the release is itself an SPI write, and a PLL_CORE relock
     clears the SPI transaction). The unit testbench of the register block makes
