@@ -12,8 +12,8 @@ add rows here. DR-14 came from the sequencer's unit tests. DR-15 came from a
 top-level case of a frame start soon after a core reset, DR-16 and DR-17
 from register accesses made in the first cycle after a reset, DR-18 from a
 mismatch seen once after a commit, and DR-19 from errors placed close to a
-slot start. The rows from DR-20 on came from the review of the change to a
-reach of 9 rows.
+slot start. Rows DR-20 to DR-22 came from the review of the change to a
+reach of 9 rows, and DR-23 from a tx reset placed between two launches.
 
 .. list-table::
    :header-rows: 1
@@ -266,4 +266,16 @@ reach of 9 rows.
        point at which invalidity may start. A CRC error on row 13 invalidates
        the whole frame, and one on row 719 invalidates rows 706 to 719.
      - unit_sequencer ``reach9_crc_row_13`` and ``reach9_crc_row_23`` on
-       24-row frames (pass). Top-level CRC errors on rows 13 and 719.
+       24-row frames, top_crc_row13_whole_frame, top_crc_row719_tall_frame
+       (pass)
+   * - DR-23
+     - Frames at P = 4,000 and a tx soft reset that begins and ends between
+       the launches of rows 8 and 9. The transmitter drops rows 9 to 23 while
+       it waits for the next row 0, but no launch met it in reset, so the core
+       sent the frame's statistics and they were published for a cut frame.
+     - low
+     - The sequencer also marks the frame as cut on the rising edge of the
+       synchronized transmitter reset once a row of the frame has been
+       launched, and the frame then publishes nothing.
+     - top_tx_reset_between_launches (pass; fails on the earlier RTL),
+       top_reset_tx, top_tx_reset_near_launch (pass)
