@@ -1,18 +1,16 @@
-// Behavioural DP16KD for the netlist simulation of tests/top.
+// Behavioural DP16KD for the netlist run of tests/top and the line buffer of the link unit test.
 //
-// The yosys installation declares DP16KD only as an empty blackbox, so the
-// netlist run needs this model. It covers what synth_ecp5 writes: x9 and x18
-// ports in either mix, the three write modes, NOREG and OUTREG, SYNC and ASYNC
-// reset, the chip-select decode and INITVAL. Any other width stops the
-// simulation at time zero.
+// yosys declares DP16KD only as an empty blackbox. The model covers what
+// synth_ecp5 writes: x9 and x18 ports in either mix, the three write modes,
+// NOREG and OUTREG, SYNC and ASYNC reset, the chip-select decode and INITVAL.
+// Any other width stops the simulation at time zero.
 //
 // The array is 1024 rows of 18 bits. A x9 port addresses half rows with
 // AD[13:3], the even half on DO[8:0]; a x18 port addresses rows with AD[13:4]
-// and uses AD[1:0] as byte enables for DI[17:9] and DI[8:0]. This is the
-// layout that the yosys mapping (brams_16kd.txt, brams_map_16kd.v) assumes.
-// Write modes as in the ECP5 memory guide and the yosys mapping: NORMAL keeps
-// the port output during a write, WRITETHROUGH shows the written data,
-// READBEFOREWRITE the old data.
+// and uses AD[1:0] as byte enables for DI[17:9] and DI[8:0], the layout of the
+// yosys mapping (brams_16kd.txt, brams_map_16kd.v). As in the ECP5 memory
+// guide, NORMAL keeps the port output during a write, WRITETHROUGH shows the
+// written data and READBEFOREWRITE the old data.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -144,16 +142,6 @@ module DP16KD #(
         end
     endfunction
 
-    reg [17:0] latch_a, latch_b;
-    reg [17:0] register_a, register_b;
-
-    initial begin
-        latch_a    = 18'd0;
-        latch_b    = 18'd0;
-        register_a = 18'd0;
-        register_b = 18'd0;
-    end
-
     wire        access_a = CEA && selected_a;
     wire        access_b = CEB && selected_b;
     wire        write_a  = access_a && WEA;
@@ -165,7 +153,7 @@ module DP16KD #(
     wire [17:0] new_b    = view(DATA_WIDTH_B, half_b, write_low_b ? low_in_b : low[row_b],
                                 write_high_b ? high_in_b : high[row_b]);
 
-    // PORT A
+    // ARRAY WRITES
     // Both ports may write the array, each on its own clock.
     always @(posedge clock_a)
         if (write_a) begin
@@ -173,87 +161,45 @@ module DP16KD #(
             if (write_high_a) high[row_a] <= high_in_a;
         end
 
-    generate
-        if (RESETMODE == "ASYNC") begin : reset_async_a
-            always @(posedge clock_a or posedge RSTA)
-                if (RSTA)
-                    latch_a <= 18'd0;
-                else if (access_a && !WEA)
-                    latch_a <= old_a;
-                else if (write_a && WRITEMODE_A == "WRITETHROUGH")
-                    latch_a <= new_a;
-                else if (write_a && WRITEMODE_A == "READBEFOREWRITE")
-                    latch_a <= old_a;
-
-            always @(posedge clock_a or posedge RSTA)
-                if (RSTA)
-                    register_a <= 18'd0;
-                else if (OCEA)
-                    register_a <= latch_a;
-        end else begin : reset_sync_a
-            always @(posedge clock_a)
-                if (RSTA)
-                    latch_a <= 18'd0;
-                else if (access_a && !WEA)
-                    latch_a <= old_a;
-                else if (write_a && WRITEMODE_A == "WRITETHROUGH")
-                    latch_a <= new_a;
-                else if (write_a && WRITEMODE_A == "READBEFOREWRITE")
-                    latch_a <= old_a;
-
-            always @(posedge clock_a)
-                if (RSTA)
-                    register_a <= 18'd0;
-                else if (OCEA)
-                    register_a <= latch_a;
-        end
-    endgenerate
-
-    // PORT B
     always @(posedge clock_b)
         if (write_b) begin
             if (write_low_b)  low[row_b]  <= low_in_b;
             if (write_high_b) high[row_b] <= high_in_b;
         end
 
-    generate
-        if (RESETMODE == "ASYNC") begin : reset_async_b
-            always @(posedge clock_b or posedge RSTB)
-                if (RSTB)
-                    latch_b <= 18'd0;
-                else if (access_b && !WEB)
-                    latch_b <= old_b;
-                else if (write_b && WRITEMODE_B == "WRITETHROUGH")
-                    latch_b <= new_b;
-                else if (write_b && WRITEMODE_B == "READBEFOREWRITE")
-                    latch_b <= old_b;
+    // OUTPUTS
+    wire [17:0] out_a;
+    wire [17:0] out_b;
 
-            always @(posedge clock_b or posedge RSTB)
-                if (RSTB)
-                    register_b <= 18'd0;
-                else if (OCEB)
-                    register_b <= latch_b;
-        end else begin : reset_sync_b
-            always @(posedge clock_b)
-                if (RSTB)
-                    latch_b <= 18'd0;
-                else if (access_b && !WEB)
-                    latch_b <= old_b;
-                else if (write_b && WRITEMODE_B == "WRITETHROUGH")
-                    latch_b <= new_b;
-                else if (write_b && WRITEMODE_B == "READBEFOREWRITE")
-                    latch_b <= old_b;
+    DP16KD_output #(
+        .RESETMODE (RESETMODE),
+        .WRITEMODE (WRITEMODE_A),
+        .REGMODE   (REGMODE_A)
+    ) port_a (
+        .clock         (clock_a),
+        .reset         (RSTA),
+        .access        (access_a),
+        .write         (WEA),
+        .output_enable (OCEA),
+        .old_word      (old_a),
+        .new_word      (new_a),
+        .data_out      (out_a)
+    );
 
-            always @(posedge clock_b)
-                if (RSTB)
-                    register_b <= 18'd0;
-                else if (OCEB)
-                    register_b <= latch_b;
-        end
-    endgenerate
-
-    wire [17:0] out_a = REGMODE_A == "OUTREG" ? register_a : latch_a;
-    wire [17:0] out_b = REGMODE_B == "OUTREG" ? register_b : latch_b;
+    DP16KD_output #(
+        .RESETMODE (RESETMODE),
+        .WRITEMODE (WRITEMODE_B),
+        .REGMODE   (REGMODE_B)
+    ) port_b (
+        .clock         (clock_b),
+        .reset         (RSTB),
+        .access        (access_b),
+        .write         (WEB),
+        .output_enable (OCEB),
+        .old_word      (old_b),
+        .new_word      (new_b),
+        .data_out      (out_b)
+    );
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
             DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
@@ -261,6 +207,56 @@ module DP16KD #(
             DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
 endmodule
+
+// Output latch and output register of one port.
+/* verilator lint_off DECLFILENAME */
+module DP16KD_output #(
+    parameter RESETMODE = "SYNC",
+    parameter WRITEMODE = "NORMAL",
+    parameter REGMODE   = "NOREG"
+) (
+    input  wire        clock,
+    input  wire        reset,
+    input  wire        access,
+    input  wire        write,
+    input  wire        output_enable,
+    input  wire [17:0] old_word,
+    input  wire [17:0] new_word,
+    output wire [17:0] data_out
+);
+
+    reg [17:0] latch;
+    reg [17:0] register;
+
+    initial begin
+        latch    = 18'd0;
+        register = 18'd0;
+    end
+
+    // A NORMAL write leaves the latch as it was.
+    wire        load       = access && (!write || WRITEMODE != "NORMAL");
+    wire [17:0] loaded     = write && WRITEMODE == "WRITETHROUGH" ? new_word : old_word;
+    wire [17:0] latch_next = reset ? 18'd0 : load ? loaded : latch;
+    wire [17:0] held_next  = reset ? 18'd0 : output_enable ? latch : register;
+
+    generate
+        if (RESETMODE == "ASYNC") begin : asynchronous
+            always @(posedge clock or posedge reset) begin
+                latch    <= latch_next;
+                register <= held_next;
+            end
+        end else begin : synchronous
+            always @(posedge clock) begin
+                latch    <= latch_next;
+                register <= held_next;
+            end
+        end
+    endgenerate
+
+    assign data_out = REGMODE == "OUTREG" ? register : latch;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
 /* verilator lint_on MULTIDRIVEN */
 /* verilator lint_on WIDTHEXPAND */
 /* verilator lint_on UNUSEDSIGNAL */

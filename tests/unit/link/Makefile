@@ -6,6 +6,7 @@ YOSYS     ?= yosys
 IVERILOG  ?= iverilog
 VVP       ?= vvp
 TIMEOUT   ?= timeout 900
+DP16KD    := $(ROOT)/scripts/netlist/DP16KD.v
 
 RX_SOURCES := $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/rx_lane_train.v $(RTL)/rx_deframe.v $(RTL)/link_rx.v
 TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v
@@ -18,7 +19,7 @@ all: lint rx tx txram planted fourstate synth
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module link_rx $(RX_SOURCES)
 	$(VERILATOR) --lint-only -Wall --top-module link_tx $(TX_SOURCES)
-	$(VERILATOR) --lint-only -Wall -DSYNTHESIS --top-module link_tx $(TX_SOURCES) DP16KD.v
+	$(VERILATOR) --lint-only -Wall --timescale 1ns/1ps -DSYNTHESIS --top-module link_tx $(TX_SOURCES) $(DP16KD)
 
 $(BUILD)/rx/Vlink_rx: $(RX_SOURCES) tb_link_rx.cpp link_test_common.h
 	mkdir -p $(BUILD)
@@ -28,11 +29,11 @@ $(BUILD)/tx/Vlink_tx: $(TX_SOURCES) tb_link_tx.cpp link_test_common.h
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/tx --top-module link_tx $(TX_SOURCES) $(CURDIR)/tb_link_tx.cpp
 
-# The synthesis branch of the line buffer, with its blocks modelled.
-$(BUILD)/txram/Vlink_tx: $(TX_SOURCES) DP16KD.v tb_link_tx.cpp link_test_common.h
+# The synthesis branch of the line buffer, with the netlist model of its blocks.
+$(BUILD)/txram/Vlink_tx: $(TX_SOURCES) $(DP16KD) tb_link_tx.cpp link_test_common.h
 	mkdir -p $(BUILD)
-	$(VERILATOR) $(VFLAGS) -DSYNTHESIS --Mdir $(BUILD)/txram --top-module link_tx $(TX_SOURCES) \
-	    $(CURDIR)/DP16KD.v $(CURDIR)/tb_link_tx.cpp
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps -DSYNTHESIS --Mdir $(BUILD)/txram --top-module link_tx $(TX_SOURCES) \
+	    $(DP16KD) $(CURDIR)/tb_link_tx.cpp
 
 rx: $(BUILD)/rx/Vlink_rx
 	$(TIMEOUT) $(BUILD)/rx/Vlink_rx
