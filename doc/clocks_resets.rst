@@ -97,38 +97,59 @@ Every domain reset is active high, asserted asynchronously and released by a
 three-flop synchronizer (``reset_sync``) clocked in its own domain. The
 receiving logic may use it as a synchronous or an asynchronous reset.
 
-============  ========  =============================================================
-reset         clock     asserted by
-============  ========  =============================================================
-reg_reset     reg_clk   RESET_N
-core_reset    core_clk  RESET_N, PLL_CORE unlock, soft core reset
-rx_reset      rx_sclk   RESET_N, receive supervisor (clock absent, loss, soft rx reset,
-                        start-up sequence not finished)
-tx_reset      tx_sclk   RESET_N, PLL_TX unlock, soft tx reset, transmit start-up
-                        sequence not finished
-============  ========  =============================================================
+RESET_N sets the reg_clk synchronizer directly. The core, rx and tx
+synchronizers are set by a request flop instead, a reg_clk flop of their own
+that the RESET_N pin and the PLL locks set asynchronously and that copies the
+reg_clk conditions of the reset on every edge. Each request flop is fixed
+beside its synchronizer (``doc/floorplan.rst``), so the crossing into the
+domain clock is one short route. The routes from the pin and the PLLs, which
+may cross the die, end at the request flops and are held to the reg_clk
+period. Without the request flops RESET_N set the rx synchronizer through
+6.72 ns of route and LUT against the 6.67 ns of one rx_sclk period
+(``runs/pnr5_reset_requests.md``).
 
-The soft resets are reg_clk levels from the register block, each straight from
-a flop because they assert resets asynchronously. A domain is held while its
-level is high and released through its own synchronizer after the level falls.
-A soft rx or tx reset also reruns that link's start-up sequence.
+============  ========  ========================  ===========================================================
+reset         clock     set asynchronously by     held through its request flop by (reg_clk)
+============  ========  ========================  ===========================================================
+reg_reset     reg_clk   RESET_N                   (no request flop)
+core_reset    core_clk  RESET_N, PLL_CORE unlock  reg_reset, soft core reset
+rx_reset      rx_sclk   RESET_N                   reg_reset, receive supervisor (clock absent, loss, soft rx
+                                                  reset, start-up sequence not finished)
+tx_reset      tx_sclk   RESET_N, PLL_TX unlock    reg_reset, PLL_TX LOCK not yet seen in reg_clk, soft tx
+                                                  reset, transmit start-up sequence not finished
+============  ========  ========================  ===========================================================
+
+A request flop must never see its set released at a reg_clk edge while its
+input is low, or it could go metastable and pass a runt pulse to the
+synchronizer. RESET_N rises while reg_reset still holds the input high for two
+more edges, PLL_TX LOCK rises while its two-flop copy in reg_clk is still low,
+and PLL_CORE LOCK rises while the reg_clk gate is still closed. The soft
+resets are reg_clk levels from the register block. A domain is held while its
+level is high and released through its request flop and its own synchronizer
+after the level falls. A soft rx or tx reset also reruns that link's start-up
+sequence.
 
 At power-up the resets are released in this order:
 
 #. Both PLLs lock. The reg_clk and core_clk gates open on the third falling
    edge of their ungated clocks after PLL_CORE LOCK rises.
-#. reg_reset and core_reset are released on the third edge of their clocks
-   after RESET_N rises, or after the clock starts if RESET_N rose first.
+#. reg_reset is released on the third reg_clk edge after RESET_N rises, or
+   after the clock starts if RESET_N rose first. The core request flop falls
+   on the next reg_clk edge and core_reset is released on the third core_clk
+   edge after that.
 #. Once reg_reset is released and PLL_TX LOCK is seen in reg_clk, the transmit
-   start-up sequence runs (32 reg_clk cycles) and tx_reset is released three
-   tx_sclk edges after it ends.
+   start-up sequence runs (32 reg_clk cycles). The tx request flop falls one
+   reg_clk cycle after it ends and tx_reset is released three tx_sclk edges
+   later.
 #. The receive supervisor waits for a full acceptance window with the receive
-   clock in tolerance, runs the receive start-up sequence (88 reg_clk cycles)
-   and releases rx_reset three rx_sclk edges after it ends.
+   clock in tolerance and runs the receive start-up sequence (88 reg_clk
+   cycles). The rx request flop falls one reg_clk cycle after it ends and
+   rx_reset is released three rx_sclk edges later.
 
 In the testbench run of ``runs/io_proof.md`` every domain was out of reset
 13.7 us after RESET_N rose, with the PLL model locking after 64 reference
-cycles.
+cycles. That run predates the request flops, which add one reg_clk
+cycle (20 ns) to the release of the core, rx and tx resets.
 
 Resets of one domain
 --------------------
@@ -152,7 +173,7 @@ PLL_CORE unlock     core_reset asserts at once. core_clk and reg_clk stop. The s
                     their values.
 PLL_TX unlock       tx_reset asserts at once. After relock the transmit start-up
                     sequence runs again.
-receive clock loss  rx_reset asserts within 0.72 us. The rest is below.
+receive clock loss  rx_reset asserts within 0.74 us. The rest is below.
 ==================  =====================================================================
 
 Gearing start-up sequence
@@ -208,12 +229,13 @@ is held, so the sequence that stops rx_sclk on purpose cannot report a loss.
 
 A loss is detected when no divider edge arrives for 32 reg_clk cycles. The last
 divider edge is at most 1 to 2 reg_clk cycles older in reg_clk than in rx_sclk,
-and the loss flag and the end of the ready state each take one more cycle, so
-rx_reset asserts at most 2 + 32 + 2 cycles (0.72 us) after the last divider
-edge, which cannot come after the last rx_sclk edge. The specification allows
-2 us. The testbench stopped the clock at eight phases across the divider
-period and measured at most 0.686 us to the loss report and 0.706 us to
-rx_reset (``runs/io_proof.md``).
+and the loss flag, the end of the ready state and the rx request flop each
+take one more cycle, so rx_reset asserts at most 2 + 32 + 3 cycles (0.74 us)
+after the last divider edge, which cannot come after the last rx_sclk edge.
+The specification allows 2 us. The clocking check (the clock and reset unit
+with both PHYs looped back) stops the clock at eight phases across the divider
+period and measured at most 0.652 us to the loss report and 0.692 us to
+rx_reset.
 
 A returning clock is released after one to two windows plus the sequence,
 12.0 to 22.2 us. The testbench measured 19.96 us.

@@ -33,3 +33,26 @@ fix_sites({
     "u_link_tx.blocks[4].ram": "X116/Y82/EBR1",
     "u_link_tx.blocks[5].ram": "X118/Y82/EBR2",
 })
+
+# DOMAIN RESETS BESIDE THEIR REQUEST FLOPS
+# The RESET_N pin and the PLL locks set a reg_clk request flop, and the
+# request flop sets the three stages of the domain's synchronizer. Both are
+# fixed side by side, so that the crossing to the domain clock is one short
+# route and the long route from the pin or the PLL lies in reg_clk. Left
+# free, the receive synchronizer was pulled towards RESET_N at the top. Its
+# crossing to rx_sclk once took 6.72 ns against 6.67 ns, and at reach 9 its
+# own fanout to the lane trainers failed rx_sclk in two seeds of four. Each
+# synchronizer sits near the middle of its own loads.
+def fix_reset(domain, x, y):
+    fix_sites({
+        "u_clock_reset.%s_reset_sync.stages_TRELLIS_FF_Q" % domain: "X%d/Y%d/SLICEA.FF0" % (x, y),
+        "u_clock_reset.%s_reset_sync.stages_TRELLIS_FF_Q_1" % domain: "X%d/Y%d/SLICEA.FF1" % (x, y),
+        "%s_reset_TRELLIS_FF_Q" % domain: "X%d/Y%d/SLICEB.FF0" % (x, y),
+        "u_clock_reset.%s_reset_request_TRELLIS_FF_Q" % domain: "X%d/Y%d/SLICEA.FF0" % (x + 1, y),
+    })
+
+
+fix_reset("core", 84, 50)   # between the datapath and the transmit side
+fix_reset("rx", 12, 60)     # receive link beside bank 6
+fix_reset("tx", 120, 74)    # transmit link beside bank 3
+

@@ -9,7 +9,7 @@ module clock_reset (
     output wire rx_eclk_stop,
     output reg  rx_gear_reset,
 
-    input  wire soft_reset_core,        // reg_clk levels, each straight from a flop
+    input  wire soft_reset_core,        // reg_clk levels
     input  wire soft_reset_rx,
     input  wire soft_reset_tx,
     input  wire pll_core_unlock_clear,
@@ -291,22 +291,61 @@ module clock_reset (
         tx_gear_reset <= tx_gear_startup_reset;
     end
 
+    // DOMAIN RESET REQUESTS
+    // The RESET_N pin and the PLL locks assert the core, rx and tx resets by
+    // setting a reg_clk flop fixed beside each synchronizer (pnr_pre_place.py).
+    // The long route from the pin or the PLL then ends in reg_clk, whose 20 ns
+    // bound it meets anywhere on the die, and each synchronizer sees one short
+    // route. A set is never released at a reg_clk edge with D low: RESET_N
+    // rises while reg_reset is still high, PLL_TX LOCK while pll_tx_locked is
+    // still low, and PLL_CORE LOCK while the reg_clk gate is still closed.
+    wire core_reset_now = !reset_n || !core_pll_lock;
+    wire tx_reset_now   = !reset_n || !tx_pll_lock;
+
+    reg core_reset_request;
+    reg rx_reset_request;
+    reg tx_reset_request;
+
+    initial begin
+        core_reset_request = 1'b1;
+        rx_reset_request   = 1'b1;
+        tx_reset_request   = 1'b1;
+    end
+
+    always @(posedge reg_clk or posedge core_reset_now)
+        if (core_reset_now)
+            core_reset_request <= 1'b1;
+        else
+            core_reset_request <= reg_reset || soft_reset_core;
+
+    always @(posedge reg_clk or negedge reset_n)
+        if (!reset_n)
+            rx_reset_request <= 1'b1;
+        else
+            rx_reset_request <= reg_reset || rx_hold;
+
+    always @(posedge reg_clk or posedge tx_reset_now)
+        if (tx_reset_now)
+            tx_reset_request <= 1'b1;
+        else
+            tx_reset_request <= reg_reset || !pll_tx_locked || !tx_gear_done;
+
     // DOMAIN RESETS
     reset_sync core_reset_sync (
         .clk       (core_clk),
-        .reset_in  (!reset_n || !core_pll_lock || soft_reset_core),
+        .reset_in  (core_reset_request),
         .reset_out (core_reset)
     );
 
     reset_sync rx_reset_sync (
         .clk       (rx_sclk),
-        .reset_in  (!reset_n || rx_hold),
+        .reset_in  (rx_reset_request),
         .reset_out (rx_reset)
     );
 
     reset_sync tx_reset_sync (
         .clk       (tx_sclk),
-        .reset_in  (!reset_n || !tx_pll_lock || !tx_gear_done),
+        .reset_in  (tx_reset_request),
         .reset_out (tx_reset)
     );
 

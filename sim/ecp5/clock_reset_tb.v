@@ -290,6 +290,20 @@ module clock_reset_tb;
         wait (!tx_reset);
         $display("%0t: tx domain back after PLL_TX unlock", $realtime);
 
+        // RESET_N while reg_clk is stopped
+        // Every domain reset must assert without a clock edge, also those
+        // whose request flop runs on reg_clk.
+        dut.pll_core.force_unlock = 1'b1;
+        #200;
+        reset_n = 1'b0;
+        #10;
+        if (!reg_reset || !core_reset || !rx_reset || !tx_reset)
+            fail("RESET_N did not assert every reset with reg_clk stopped");
+        #500 dut.pll_core.force_unlock = 1'b0;
+        #1000 reset_n = 1'b1;
+        wait (!core_reset && !tx_reset && !rx_reset);
+        $display("%0t: all domains back after RESET_N with reg_clk stopped", $realtime);
+
         if (errors != 0)
             $fatal(1, "FAILED with %0d errors", errors);
         $display("PASS");
