@@ -71,7 +71,7 @@ synth: $(BUILD)/synth/$(TOP).json
 
 # PACK AND CONSTRAINT AUDIT
 $(BUILD)/pnr/inputs.stamp: FORCE
-	@scripts/content_stamp.py $@ $(LPF) scripts/pnr.sh scripts/pnr_pre_place.py
+	@scripts/content_stamp.py $@ $(LPF) scripts/pnr.sh scripts/pnr_pre_place.py scripts/pnr_async_paths.py
 
 $(BUILD)/pack/pack.log: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp
 	mkdir -p $(BUILD)/pack

@@ -257,25 +257,35 @@ from      to        what                                               method   
 rx_sclk   core_clk  pixel FIFO write pointer, reader-ready handshake   Gray pointer, two-flop synchronizers          11.11
 core_clk  rx_sclk   pixel FIFO read pointer, reader ready              Gray pointer, two-flop synchronizers          6.67
 rx_sclk   reg_clk   activity divider, rx_reset seen, lane status       two-flop level synchronizers                  20.00
-reg_clk   rx_sclk   rx_reset release, gearing controls, soft reset     reset synchronizer, STOP and RST change       6.67
+reg_clk   rx_sclk   rx reset request, gearing controls                 reset synchronizer, STOP and RST change       6.67
                                                                        only while the edge clock is stopped
 core_clk  tx_sclk   line buffer, launch request with held row data     dual-clock RAM read after the handshake,      6.67
                                                                        four-phase req/ack
 tx_sclk   core_clk  launch acknowledge                                 two-flop synchronizer                         11.11
-reg_clk   core_clk  configuration apply request, soft core reset       req/ack with frozen data, reset synchronizer  11.11
+reg_clk   core_clk  configuration apply request, core reset request    req/ack with frozen data, reset synchronizer  11.11
 core_clk  reg_clk   apply acknowledge, counter snapshots, core status  req/ack with held data, level synchronizer    20.00
 tx_sclk   reg_clk   transmit counters, tx_reset seen                   req/ack with held data, level synchronizer    20.00
-reg_clk   tx_sclk   tx_reset release, gearing controls, soft reset     reset synchronizer, as for rx                 6.67
-async     reg_clk   SPI SCK, CS_N, MOSI pins, PLL locks                two-flop synchronizers                        20.00
-async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
-async     rx_sclk   RESET_N to the reset synchronizer                  asynchronous assertion only                   6.67
-async     tx_sclk   RESET_N, PLL_TX LOCK to the reset synchronizer     asynchronous assertion only                   6.67
+reg_clk   tx_sclk   tx reset request, gearing controls                 reset synchronizer, as for rx                 6.67
+async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL locks, RESET_N    two-flop synchronizers, asynchronous          20.00
+                    and PLL locks to the reg reset synchronizer and    assertion of the resets
+                    the core, rx and tx request flops
+async     core_pll  PLL_CORE LOCK to the core_clk gate enable          asynchronous clear only                       11.11
+async     reg_pll   PLL_CORE LOCK to the reg_clk gate enable           asynchronous clear only                       20.00
 reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timing, see the timing budgets            10.00
 async     async     CS_N to the SPI_MISO output enable                 pin timing, see the timing budgets            10.00
 ========  ========  =================================================  ============================================  ========
 
 The gate enables of core_clk and reg_clk are synchronized inside the ungated
 PLL clock domains (``core_pll``, ``reg_pll``), which carry nothing else.
+
+nextpnr does not time a path that starts at a PLL LOCK output, so no
+``Max delay`` line covers them. After routing, ``scripts/pnr_async_paths.py``
+writes every path from the RESET_N pin and from each LOCK output through LUTs
+to a flop into ``async_paths.tsv`` in the seed's folder. It adds nextpnr's
+route delays, 0.31 ns for each LUT and 0.29 ns of LSR setup, the largest LUT
+and setup figures in nextpnr's own path reports, so its figure for a RESET_N
+path is at or above nextpnr's. The audit checks each path of that table
+against the bound of async to the flop's clock.
 
 Primitive models
 ----------------

@@ -352,6 +352,29 @@ def check_nextpnr_log(audit, clocks, crossings, path, require_routed):
                         f"{path}: crossing {start} -> {end} routed {delay} ns, bound {bound:g} ns")
 
 
+def check_async_paths(audit, clocks, crossings, path):
+    text = read_text(path, "asynchronous path table")
+    lines = [line for line in text.split("\n") if line.strip()]
+    if not lines or lines[0].split("\t") != ["source", "sink", "port", "clock", "luts", "route_ns", "total_ns"]:
+        raise AuditError(f"{path}: no header line")
+    if len(lines) == 1:
+        raise AuditError(f"{path}: no paths")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if fields[0] == "ERROR":
+            raise AuditError(f"{path}: the post-route script failed: {' '.join(fields[1:])}")
+        if len(fields) != 7 or not re.fullmatch(r"[0-9]+\.[0-9]+", fields[6]):
+            raise AuditError(f"{path}:{number}: cannot parse '{line}'")
+        source, sink, _, clock, _, _, total = fields
+        end = clock_name(clock, clocks)
+        if not audit.check(end is not None, f"{path}:{number}: {sink} is clocked by '{clock}', not in the clock table"):
+            continue
+        bound = crossings.get(("async", end))
+        if audit.check(bound is not None, f"{path}:{number}: crossing async -> {end} is not listed in the crossing table"):
+            audit.check(float(total) < bound,
+                        f"{path}:{number}: {source} -> {sink} routed {total} ns, bound of async -> {end} {bound:g} ns")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Audit the LPF and nextpnr clocks against the frozen pin and clock plan.")
     parser.add_argument("--lpf", default=os.path.join(REPO, "constraints", "mansard.lpf"))
@@ -360,6 +383,7 @@ def main():
     parser.add_argument("--iodb", default=IODB)
     parser.add_argument("--nextpnr-log", help="nextpnr log to check (pack clocks, and crossings if routed)")
     parser.add_argument("--require-routed", action="store_true", help="the log must hold the cross-domain report")
+    parser.add_argument("--async-paths", help="table of paths from RESET_N and the PLL locks (scripts/pnr_async_paths.py)")
     arguments = parser.parse_args()
 
     audit = Audit()
@@ -373,6 +397,8 @@ def main():
             check_nextpnr_log(audit, clocks, crossings, arguments.nextpnr_log, arguments.require_routed)
         elif arguments.require_routed:
             raise AuditError("--require-routed needs --nextpnr-log")
+        if arguments.async_paths:
+            check_async_paths(audit, clocks, crossings, arguments.async_paths)
     except AuditError as error:
         print(f"FAIL: {error}")
         print("audit: could not run to the end")

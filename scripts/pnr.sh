@@ -13,9 +13,9 @@ echo "$*" > "$out/extra_options"
 echo "${PLACER:-static}" > "$out/placer"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+ASYNC_PATHS="$out/async_paths.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "${PLACER:-static}" \
-    --pre-place "$(dirname "$0")/pnr_pre_place.py" \
+    --pre-place "$(dirname "$0")/pnr_pre_place.py" --post-route "$(dirname "$0")/pnr_async_paths.py" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/mansard_top.config.partial" \
     -l "$out/nextpnr.log" -q "$@" || status=$?

@@ -71,7 +71,8 @@ folders=$(for seed in $seeds; do echo "$build/pnr/seed$seed"; done)
 stage timing python3 scripts/timing_report.py $folders
 for seed in $seeds; do
     stage "routed_audit_seed$seed" python3 scripts/audit_constraints.py \
-        --nextpnr-log "$build/pnr/seed$seed/nextpnr.log" --require-routed
+        --nextpnr-log "$build/pnr/seed$seed/nextpnr.log" --require-routed \
+        --async-paths "$build/pnr/seed$seed/async_paths.tsv"
 done
 stage bitstream make -s BUILD="$build" bitstream SEED=1
 if [ -f "$build/pnr/seed1/mansard_top.bit" ]; then

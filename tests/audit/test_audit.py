@@ -28,9 +28,6 @@ Info: Max delay <async>                 -> posedge $glbnet$rx_sclk: 8.47 ns
 ROUTED_LOG = """\
 Info: Routing complete.
 Info: Max delay <async>                 -> <async>                : 2.15 ns
-Info: Max delay <async>                 -> posedge $glbnet$rx_sclk: 5.55 ns
-Info: Max delay <async>                 -> posedge $glbnet$tx_sclk: 5.74 ns
-Info: Max delay <async>                 -> posedge core_clk       : 7.36 ns
 Info: Max delay <async>                 -> posedge reg_clk        : 3.95 ns
 Info: Max delay posedge $glbnet$rx_sclk -> posedge core_clk       : 1.35 ns
 Info: Max delay posedge $glbnet$rx_sclk -> posedge reg_clk        : 0.92 ns
@@ -41,6 +38,14 @@ Info: Max delay posedge reg_clk         -> <async>                : 4.32 ns
 Info: Max delay posedge reg_clk         -> posedge $glbnet$rx_sclk: 3.14 ns
 Info: Max delay posedge reg_clk         -> posedge $glbnet$tx_sclk: 3.35 ns
 Info: Max delay posedge reg_clk         -> posedge core_clk       : 3.93 ns
+"""
+
+# Table of scripts/pnr_async_paths.py, one path to each kind of sink.
+ASYNC_PATHS = """\
+source\tsink\tport\tclock\tluts\troute_ns\ttotal_ns
+reset_n$TRELLIS_IO_IN\tu_clock_reset.rx_reset_request_TRELLIS_FF_Q\tLSR\treg_clk\t1\t5.80\t6.40
+u_clock_reset.tx_pll_lock\tu_clock_reset.tx_lock_sync.stages_TRELLIS_FF_Q\tM\treg_clk\t0\t5.82\t5.82
+u_clock_reset.core_pll_lock\tu_clock_reset.core_lock_stages_TRELLIS_FF_Q\tLSR\tu_clock_reset.core_pll_out\t1\t3.96\t4.56
 """
 
 
@@ -115,10 +120,21 @@ CASES = [
     ("crossing over its bound", no_change,
      PACK_LOG + ROUTED_LOG.replace("posedge $glbnet$tx_sclk: 1.71 ns", "posedge $glbnet$tx_sclk: 7.10 ns"), [], {1}),
     ("routed log required but not routed", no_change, PACK_LOG, ["--require-routed"], {2}),
+    ("asynchronous paths within their bounds", no_change, None, [], {0}, ASYNC_PATHS),
+    ("asynchronous path over its bound", no_change, None, [], {1},
+     ASYNC_PATHS.replace("\t5.80\t6.40", "\t19.90\t20.50")),
+    ("asynchronous path into a domain the table does not list", no_change, None, [], {1},
+     ASYNC_PATHS.replace("LSR\treg_clk\t1\t5.80", "LSR\t$glbnet$rx_sclk\t1\t5.80")),
+    ("asynchronous path table with an unparsed line", no_change, None, [], {2},
+     ASYNC_PATHS.replace("\t5.82\t5.82", "\t5.82\tlate")),
+    ("asynchronous path table from a failed script", no_change, None, [], {2},
+     ASYNC_PATHS + "ERROR\tfound 2 of the 3 sources\n"),
+    ("asynchronous path table without paths", no_change, None, [], {2}, ASYNC_PATHS.split("\n")[0] + "\n"),
+    ("asynchronous path table missing", no_change, None, ["--async-paths", "/nonexistent/async_paths.tsv"], {2}),
 ]
 
 
-def run_case(name, change, log, extra, expected):
+def run_case(name, change, log, extra, expected, async_paths=None):
     with tempfile.TemporaryDirectory(prefix="audit_") as work:
         for relative in FILES.values():
             os.makedirs(os.path.dirname(os.path.join(work, relative)), exist_ok=True)
@@ -133,6 +149,11 @@ def run_case(name, change, log, extra, expected):
             with open(log_path, "w", encoding="utf-8") as handle:
                 handle.write(log)
             command += ["--nextpnr-log", log_path]
+        if async_paths is not None:
+            table_path = os.path.join(work, "async_paths.tsv")
+            with open(table_path, "w", encoding="utf-8") as handle:
+                handle.write(async_paths)
+            command += ["--async-paths", table_path]
         result = subprocess.run(command, capture_output=True, text=True, timeout=60)
     good = result.returncode in expected
     print(f"{'ok  ' if good else 'BAD '} {name}: exit {result.returncode}, expected {sorted(expected)}")
