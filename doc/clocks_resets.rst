@@ -97,35 +97,49 @@ Every domain reset is active high, asserted asynchronously and released by a
 three-flop synchronizer (``reset_sync``) clocked in its own domain. The
 receiving logic may use it as a synchronous or an asynchronous reset.
 
-RESET_N sets the reg_clk synchronizer directly. The core, rx and tx
-synchronizers are set by a request flop instead, a reg_clk flop of their own
-that the RESET_N pin and the PLL locks set asynchronously and that copies the
-reg_clk conditions of the reset on every edge. Each request flop is fixed
-beside its synchronizer (``doc/floorplan.rst``), so the crossing into the
-domain clock is one short route. The routes from the pin and the PLLs, which
-may cross the die, end at the request flops and are held to the reg_clk
-period. Without the request flops RESET_N set the rx synchronizer through
-6.72 ns of route and LUT against the 6.67 ns of one rx_sclk period
+The reg_clk and core_clk synchronizers are set directly by their asynchronous
+sources. The rx and tx synchronizers are set by a request flop instead, a
+reg_clk flop of their own that RESET_N (and for tx PLL_TX LOCK) sets
+asynchronously and that otherwise copies the start-up sequencer's done flag
+one cycle ahead. The request flop asserts and releases the reset in the same
+cycles as the done flag did when it drove the synchronizer directly. Each
+request flop is fixed beside its synchronizer (``doc/floorplan.rst``), so the
+crossing into the link clock is one short route, and the route from the pin
+or the PLL, which may cross the die, ends in reg_clk and is held to its period.
+Without the request flops RESET_N set the rx synchronizer through 6.72 ns of
+route and LUT against the 6.67 ns of one rx_sclk period
 (``runs/pnr5_reset_requests.md``).
 
-============  ========  ========================  ===========================================================
-reset         clock     set asynchronously by     held through its request flop by (reg_clk)
-============  ========  ========================  ===========================================================
-reg_reset     reg_clk   RESET_N                   (no request flop)
-core_reset    core_clk  RESET_N, PLL_CORE unlock  reg_reset, soft core reset
-rx_reset      rx_sclk   RESET_N                   reg_reset, receive supervisor (clock absent, loss, soft rx
-                                                  reset, start-up sequence not finished)
-tx_reset      tx_sclk   RESET_N, PLL_TX unlock    reg_reset, PLL_TX LOCK not yet seen in reg_clk, soft tx
-                                                  reset, transmit start-up sequence not finished
-============  ========  ========================  ===========================================================
+============  ========  =================================  =============================================
+reset         clock     set asynchronously by              held by (reg_clk)
+============  ========  =================================  =============================================
+reg_reset     reg_clk   RESET_N
+core_reset    core_clk  RESET_N, PLL_CORE unlock, soft
+                        core reset
+rx_reset      rx_sclk   RESET_N, through its request flop  receive supervisor (clock absent, loss, soft rx
+                                                           reset, start-up sequence not finished)
+tx_reset      tx_sclk   RESET_N and PLL_TX unlock,         transmit start-up sequence not finished (held
+                        through its request flop           by reg_reset, PLL_TX LOCK not yet seen in
+                                                           reg_clk or a soft tx reset)
+============  ========  =================================  =============================================
 
-A request flop must never see its set released at a reg_clk edge while its
+A request flop must not see its set released at a reg_clk edge while its
 input is low, or it could go metastable and pass a runt pulse to the
-synchronizer. RESET_N rises while reg_reset still holds the input high for two
-more edges, PLL_TX LOCK rises while its two-flop copy in reg_clk is still low,
-and PLL_CORE LOCK rises while the reg_clk gate is still closed. The soft
-resets are reg_clk levels from the register block. A domain is held while its
-level is high and released through its request flop and its own synchronizer
+synchronizer. RESET_N rises while reg_reset still holds both sequencers idle,
+and PLL_TX LOCK rises while its two-flop copy in reg_clk still holds the
+transmit sequencer idle.
+
+The core keeps its direct assertion. Its bound is one core_clk period
+(11.11 ns), and the longest routed path to its synchronizer in the runs at
+reach 9 was 7.54 ns, from PLL_CORE LOCK, which the routed audit now checks
+on every seed. A reg_clk request flop would not
+help it, because reg_clk is stopped while PLL_CORE is unlocked, so after a
+relock the request flop would fall only on the first reg_clk edge and the
+core would leave reset later than it does now.
+
+The soft resets are reg_clk levels from the register block, each straight from
+a flop because the soft core reset asserts core_reset asynchronously. A domain
+is held while its level is high and released through its own synchronizer
 after the level falls. A soft rx or tx reset also reruns that link's start-up
 sequence.
 
@@ -133,23 +147,18 @@ At power-up the resets are released in this order:
 
 #. Both PLLs lock. The reg_clk and core_clk gates open on the third falling
    edge of their ungated clocks after PLL_CORE LOCK rises.
-#. reg_reset is released on the third reg_clk edge after RESET_N rises, or
-   after the clock starts if RESET_N rose first. The core request flop falls
-   on the next reg_clk edge and core_reset is released on the third core_clk
-   edge after that.
+#. reg_reset and core_reset are released on the third edge of their clocks
+   after RESET_N rises, or after the clock starts if RESET_N rose first.
 #. Once reg_reset is released and PLL_TX LOCK is seen in reg_clk, the transmit
-   start-up sequence runs (32 reg_clk cycles). The tx request flop falls one
-   reg_clk cycle after it ends and tx_reset is released three tx_sclk edges
-   later.
+   start-up sequence runs (32 reg_clk cycles) and tx_reset is released three
+   tx_sclk edges after it ends.
 #. The receive supervisor waits for a full acceptance window with the receive
-   clock in tolerance and runs the receive start-up sequence (88 reg_clk
-   cycles). The rx request flop falls one reg_clk cycle after it ends and
-   rx_reset is released three rx_sclk edges later.
+   clock in tolerance, runs the receive start-up sequence (88 reg_clk cycles)
+   and releases rx_reset three rx_sclk edges after it ends.
 
 In the testbench run of ``runs/io_proof.md`` every domain was out of reset
 13.7 us after RESET_N rose, with the PLL model locking after 64 reference
-cycles. That run predates the request flops, which add one reg_clk
-cycle (20 ns) to the release of the core, rx and tx resets.
+cycles.
 
 Resets of one domain
 --------------------
@@ -173,7 +182,7 @@ PLL_CORE unlock     core_reset asserts at once. core_clk and reg_clk stop. The s
                     their values.
 PLL_TX unlock       tx_reset asserts at once. After relock the transmit start-up
                     sequence runs again.
-receive clock loss  rx_reset asserts within 0.74 us. The rest is below.
+receive clock loss  rx_reset asserts within 0.72 us. The rest is below.
 ==================  =====================================================================
 
 Gearing start-up sequence
@@ -229,13 +238,13 @@ is held, so the sequence that stops rx_sclk on purpose cannot report a loss.
 
 A loss is detected when no divider edge arrives for 32 reg_clk cycles. The last
 divider edge is at most 1 to 2 reg_clk cycles older in reg_clk than in rx_sclk,
-and the loss flag, the end of the ready state and the rx request flop each
-take one more cycle, so rx_reset asserts at most 2 + 32 + 3 cycles (0.74 us)
-after the last divider edge, which cannot come after the last rx_sclk edge.
-The specification allows 2 us. The clocking check (the clock and reset unit
-with both PHYs looped back) stops the clock at eight phases across the divider
-period and measured at most 0.652 us to the loss report and 0.692 us to
-rx_reset.
+and the loss flag and the end of the ready state each take one more cycle, so
+rx_reset asserts at most 2 + 32 + 2 cycles (0.72 us) after the last divider
+edge, which cannot come after the last rx_sclk edge. The specification allows
+2 us. The testbench stopped the clock at eight phases across the divider
+period and measured at most 0.686 us to the loss report and 0.706 us to
+rx_reset (``runs/io_proof.md``). The clocking check, with the request flops,
+measures 0.672 us and 0.692 us, as it does without them.
 
 A returning clock is released after one to two windows plus the sequence,
 12.0 to 22.2 us. The testbench measured 19.96 us.
@@ -262,13 +271,14 @@ reg_clk   rx_sclk   rx reset request, gearing controls                 reset syn
 core_clk  tx_sclk   line buffer, launch request with held row data     dual-clock RAM read after the handshake,      6.67
                                                                        four-phase req/ack
 tx_sclk   core_clk  launch acknowledge                                 two-flop synchronizer                         11.11
-reg_clk   core_clk  configuration apply request, core reset request    req/ack with frozen data, reset synchronizer  11.11
+reg_clk   core_clk  configuration apply request, soft core reset       req/ack with frozen data, reset synchronizer  11.11
 core_clk  reg_clk   apply acknowledge, counter snapshots, core status  req/ack with held data, level synchronizer    20.00
 tx_sclk   reg_clk   transmit counters, tx_reset seen                   req/ack with held data, level synchronizer    20.00
 reg_clk   tx_sclk   tx reset request, gearing controls                 reset synchronizer, as for rx                 6.67
 async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL locks, RESET_N    two-flop synchronizers, asynchronous          20.00
-                    and PLL locks to the reg reset synchronizer and    assertion of the resets
-                    the core, rx and tx request flops
+                    to the reg reset synchronizer, RESET_N and         assertion of the resets
+                    PLL_TX LOCK to the rx and tx request flops
+async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
 async     core_pll  PLL_CORE LOCK to the core_clk gate enable          asynchronous clear only                       11.11
 async     reg_pll   PLL_CORE LOCK to the reg_clk gate enable           asynchronous clear only                       20.00
 reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timing, see the timing budgets            10.00

@@ -7,6 +7,22 @@ def fix_sites(sites):
             raise RuntimeError("pre-place: %s is not a %s site" % (bel, cell.type))
         cell.setAttr("BEL", bel)
         print("pre-place: %s fixed at %s" % (name, bel))
+        if cell.type == "TRELLIS_FF":
+            fix_paired_lut(cell, bel)
+
+
+# The packer pairs a flop whose data input is a LUT output with that LUT in
+# one slice, and nextpnr aborts during placement if only the flop is fixed.
+# The LUT goes into the same slice, LUT 0 for flop 0 and LUT 1 for flop 1.
+def fix_paired_lut(flop, bel):
+    for port_name, port in flop.ports:
+        if port_name == "DI" and port.net is not None:
+            lut = port.net.driver.cell
+            if lut is None or lut.type != "TRELLIS_COMB":
+                raise RuntimeError("pre-place: %s takes its data from no LUT" % flop.name)
+            lut_bel = bel.replace(".FF0", ".K0").replace(".FF1", ".K1")
+            lut.setAttr("BEL", lut_bel)
+            print("pre-place: %s fixed at %s with its flop" % (lut.name, lut_bel))
 
 
 # GEARING RESETS BESIDE THEIR I/O CELLS
@@ -34,15 +50,15 @@ fix_sites({
     "u_link_tx.blocks[5].ram": "X118/Y82/EBR2",
 })
 
-# DOMAIN RESETS BESIDE THEIR REQUEST FLOPS
-# The RESET_N pin and the PLL locks set a reg_clk request flop, and the
-# request flop sets the three stages of the domain's synchronizer. Both are
-# fixed side by side, so that the crossing to the domain clock is one short
-# route and the long route from the pin or the PLL lies in reg_clk. Left
-# free, the receive synchronizer was pulled towards RESET_N at the top. Its
-# crossing to rx_sclk once took 6.72 ns against 6.67 ns, and at reach 9 its
-# own fanout to the lane trainers failed rx_sclk in two seeds of four. Each
-# synchronizer sits near the middle of its own loads.
+# RX AND TX RESETS BESIDE THEIR REQUEST FLOPS
+# RESET_N and PLL_TX LOCK set a reg_clk request flop, and the request flop
+# sets the three stages of the domain's synchronizer. Both are fixed side by
+# side, so that the crossing to the link clock is one short route and the
+# long route from the pin or the PLL lies in reg_clk. Left free, the receive
+# synchronizer was pulled towards RESET_N at the top. Its crossing to rx_sclk
+# once took 6.72 ns against 6.67 ns, and at reach 9 its own fanout to the lane
+# trainers failed rx_sclk in two seeds of four. Each synchronizer sits near the
+# middle of its own loads.
 def fix_reset(domain, x, y):
     fix_sites({
         "u_clock_reset.%s_reset_sync.stages_TRELLIS_FF_Q" % domain: "X%d/Y%d/SLICEA.FF0" % (x, y),
@@ -52,7 +68,5 @@ def fix_reset(domain, x, y):
     })
 
 
-fix_reset("core", 84, 50)   # between the datapath and the transmit side
 fix_reset("rx", 12, 60)     # receive link beside bank 6
 fix_reset("tx", 120, 74)    # transmit link beside bank 3
-

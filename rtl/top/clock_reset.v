@@ -9,7 +9,7 @@ module clock_reset (
     output wire rx_eclk_stop,
     output reg  rx_gear_reset,
 
-    input  wire soft_reset_core,        // reg_clk levels
+    input  wire soft_reset_core,        // reg_clk levels, each straight from a flop
     input  wire soft_reset_rx,
     input  wire soft_reset_tx,
     input  wire pll_core_unlock_clear,
@@ -244,7 +244,7 @@ module clock_reset (
             pll_core_unlock_sticky <= 1'b0;
 
     // RECEIVE SUPERVISION
-    wire rx_hold;
+    wire rx_hold_next;
     wire rx_gear_startup_reset;
 
     rx_clock_monitor rx_monitor (
@@ -254,7 +254,7 @@ module clock_reset (
         .soft_reset_rx (soft_reset_rx),
         .eclk_stop     (rx_eclk_stop),
         .gear_reset    (rx_gear_startup_reset),
-        .rx_hold       (rx_hold),
+        .rx_hold_next  (rx_hold_next),
         .gear_done     (rx_gear_done),
         .clock_present (rx_clock_present),
         .clock_lost    (rx_clock_lost)
@@ -262,6 +262,7 @@ module clock_reset (
 
     // TRANSMIT START-UP
     wire tx_gear_startup_reset;
+    wire tx_gear_done_next;
 
     gear_startup #(
         .STEP_CYCLES   (8),
@@ -272,7 +273,8 @@ module clock_reset (
         .hold       (!pll_tx_locked || soft_reset_tx),
         .eclk_stop  (tx_eclk_stop),
         .gear_reset (tx_gear_startup_reset),
-        .done       (tx_gear_done)
+        .done       (tx_gear_done),
+        .done_next  (tx_gear_done_next)
     );
 
     // GEARING RESETS AT THE PINS
@@ -291,49 +293,42 @@ module clock_reset (
         tx_gear_reset <= tx_gear_startup_reset;
     end
 
-    // DOMAIN RESET REQUESTS
-    // The RESET_N pin and the PLL locks assert the core, rx and tx resets by
-    // setting a reg_clk flop fixed beside each synchronizer (pnr_pre_place.py).
-    // The long route from the pin or the PLL then ends in reg_clk, whose 20 ns
-    // bound it meets anywhere on the die, and each synchronizer sees one short
-    // route. A set is never released at a reg_clk edge with D low: RESET_N
-    // rises while reg_reset is still high, PLL_TX LOCK while pll_tx_locked is
-    // still low, and PLL_CORE LOCK while the reg_clk gate is still closed.
-    wire core_reset_now = !reset_n || !core_pll_lock;
-    wire tx_reset_now   = !reset_n || !tx_pll_lock;
+    // RX AND TX RESET REQUESTS
+    // RESET_N and PLL_TX LOCK assert the rx and tx resets by setting a reg_clk
+    // request flop that pnr_pre_place.py fixes beside each synchronizer. The
+    // long route from the pin or the PLL then ends in reg_clk, whose 20 ns
+    // bound it meets anywhere on the die, and the synchronizer sees one short
+    // route. Each request flop takes the start-up sequencer's done flag one
+    // cycle ahead, so the resets assert and release in the same cycles as when
+    // the flag drove the synchronizers directly. The set is released only
+    // while that input is high: RESET_N rises while reg_reset still holds the
+    // sequencer idle, and PLL_TX LOCK while pll_tx_locked is still low.
+    wire tx_reset_now = !reset_n || !tx_pll_lock;
 
-    reg core_reset_request;
     reg rx_reset_request;
     reg tx_reset_request;
 
     initial begin
-        core_reset_request = 1'b1;
-        rx_reset_request   = 1'b1;
-        tx_reset_request   = 1'b1;
+        rx_reset_request = 1'b1;
+        tx_reset_request = 1'b1;
     end
-
-    always @(posedge reg_clk or posedge core_reset_now)
-        if (core_reset_now)
-            core_reset_request <= 1'b1;
-        else
-            core_reset_request <= reg_reset || soft_reset_core;
 
     always @(posedge reg_clk or negedge reset_n)
         if (!reset_n)
             rx_reset_request <= 1'b1;
         else
-            rx_reset_request <= reg_reset || rx_hold;
+            rx_reset_request <= rx_hold_next;
 
     always @(posedge reg_clk or posedge tx_reset_now)
         if (tx_reset_now)
             tx_reset_request <= 1'b1;
         else
-            tx_reset_request <= reg_reset || !pll_tx_locked || !tx_gear_done;
+            tx_reset_request <= !tx_gear_done_next;
 
     // DOMAIN RESETS
     reset_sync core_reset_sync (
         .clk       (core_clk),
-        .reset_in  (core_reset_request),
+        .reset_in  (!reset_n || !core_pll_lock || soft_reset_core),
         .reset_out (core_reset)
     );
 

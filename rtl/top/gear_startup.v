@@ -10,7 +10,8 @@ module gear_startup #(
     input  wire hold,           // stay idle with the edge clock running
     output reg  eclk_stop,
     output reg  gear_reset,
-    output reg  done
+    output reg  done,
+    output wire done_next       // done one cycle ahead
 );
 
     localparam IDLE    = 3'd0;
@@ -52,13 +53,15 @@ module gear_startup #(
         count <= (next_state == state) ? count + 1'b1 : 16'd0;
     end
 
+    assign done_next = next_state == READY;
+
     // OUTPUTS
     // The divider and the DDR cells leave reset while the edge clock is stopped,
     // so that all of them start on the same edge when it runs again.
     always @(posedge clk) begin
         eclk_stop  <= next_state == STOP || next_state == RELEASE;
         gear_reset <= next_state == RESET || next_state == STOP;
-        done       <= next_state == READY;
+        done       <= done_next;
     end
 
 endmodule

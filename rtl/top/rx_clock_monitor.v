@@ -16,7 +16,7 @@ module rx_clock_monitor #(
     input  wire soft_reset_rx,
     output wire eclk_stop,
     output wire gear_reset,
-    output wire rx_hold,                // keep the rx domain in reset
+    output wire rx_hold_next,           // keep the rx domain in reset, one cycle ahead
     output wire gear_done,
     output wire clock_present,
     output reg  clock_lost              // one reg_clk pulse per loss
@@ -48,7 +48,8 @@ module rx_clock_monitor #(
     wire divider_edge = divider_sync ^ divider_last;
 
     // START-UP SEQUENCE
-    reg present;
+    reg  present;
+    wire gear_done_next;
 
     gear_startup #(
         .STEP_CYCLES   (STEP_CYCLES),
@@ -59,7 +60,8 @@ module rx_clock_monitor #(
         .hold       (!present || soft_reset_rx),
         .eclk_stop  (eclk_stop),
         .gear_reset (gear_reset),
-        .done       (gear_done)
+        .done       (gear_done),
+        .done_next  (gear_done_next)
     );
 
     // ACCEPTANCE WINDOW
@@ -107,7 +109,7 @@ module rx_clock_monitor #(
                 present <= 1'b1;
         end
 
-    assign rx_hold       = !gear_done;
+    assign rx_hold_next  = !gear_done_next;
     assign clock_present = present && gear_done;
 
 endmodule

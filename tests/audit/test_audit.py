@@ -28,6 +28,7 @@ Info: Max delay <async>                 -> posedge $glbnet$rx_sclk: 8.47 ns
 ROUTED_LOG = """\
 Info: Routing complete.
 Info: Max delay <async>                 -> <async>                : 2.15 ns
+Info: Max delay <async>                 -> posedge core_clk       : 7.36 ns
 Info: Max delay <async>                 -> posedge reg_clk        : 3.95 ns
 Info: Max delay posedge $glbnet$rx_sclk -> posedge core_clk       : 1.35 ns
 Info: Max delay posedge $glbnet$rx_sclk -> posedge reg_clk        : 0.92 ns
