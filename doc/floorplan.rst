@@ -3,7 +3,7 @@ Floorplan
 
 The design is placed by the static placer of nextpnr-ecp5. The pins fix the
 I/O logic and the edge clocks, the PLLs and clock buffers come out on the same
-sites in every seed, and a pre-place script fixes eight cells beside the link
+sites in every seed, and a pre-place script fixes 34 cells beside the link
 banks. Every other cell goes where the placer puts it, so each seed gives its
 own arrangement. This note records where the units land, which block RAM and
 multiplier sites they take, the fixed sites, and the paths that limit the
@@ -39,22 +39,30 @@ Placement constraints
 ``constraints/mansard.lpf`` holds LOCATE and IOBUF lines for the 21 ports and
 the FREQUENCY lines. nextpnr-ecp5 takes LOCATE only for ports, so
 ``scripts/pnr.sh`` passes ``scripts/pnr_pre_place.py`` to nextpnr with
-``--pre-place``, and the script fixes two groups of cells by their BEL
+``--pre-place``, and the script fixes four groups of cells by their BEL
 attribute before placement. It stops nextpnr when a cell is missing from the
 netlist or a site is of the wrong type. No RTL cell carries a BEL attribute.
 
-=============================================  ===================  =========================
-cell                                           site                 beside
-=============================================  ===================  =========================
-``u_clock_reset.rx_gear_reset``                X2/Y65/SLICEA.FF0    bank 6, lanes at Y 50-83
-``u_clock_reset.tx_gear_reset``                X124/Y84/SLICEA.FF0  bank 3, lanes at Y 77-89
-``u_link_tx.blocks[0].ram``                    X107/Y82/EBR1        bank 3
-``u_link_tx.blocks[1].ram``                    X109/Y82/EBR2        bank 3
-``u_link_tx.blocks[2].ram``                    X111/Y82/EBR3        bank 3
-``u_link_tx.blocks[3].ram``                    X114/Y82/EBR0        bank 3
-``u_link_tx.blocks[4].ram``                    X116/Y82/EBR1        bank 3
-``u_link_tx.blocks[5].ram``                    X118/Y82/EBR2        bank 3
-=============================================  ===================  =========================
+==============================================  ====================================  ==========================
+cell                                            site                                  beside
+==============================================  ====================================  ==========================
+``u_clock_reset.rx_gear_reset``                 X2/Y65/SLICEA.FF0                     bank 6, lanes at Y 50-83
+``u_clock_reset.tx_gear_reset``                 X124/Y84/SLICEA.FF0                   bank 3, lanes at Y 77-89
+``u_link_tx.blocks[0].ram``                     X107/Y82/EBR1                         bank 3
+``u_link_tx.blocks[1].ram``                     X109/Y82/EBR2                         bank 3
+``u_link_tx.blocks[2].ram``                     X111/Y82/EBR3                         bank 3
+``u_link_tx.blocks[3].ram``                     X114/Y82/EBR0                         bank 3
+``u_link_tx.blocks[4].ram``                     X116/Y82/EBR1                         bank 3
+``u_link_tx.blocks[5].ram``                     X118/Y82/EBR2                         bank 3
+``u_clock_reset.rx_reset_sync``, three stages   X12/Y60/SLICEA.FF0, FF1, SLICEB.FF0   receive link
+``u_clock_reset.rx_reset_request`` and its LUT  X13/Y60/SLICEA.FF0, K0                rx synchronizer
+``u_clock_reset.tx_reset_sync``, three stages   X120/Y74/SLICEA.FF0, FF1, SLICEB.FF0  transmit link
+``u_clock_reset.tx_reset_request`` and its LUT  X121/Y74/SLICEA.FF0, K0               tx synchronizer
+``u_link_tx.framer.tx_half[3:0]``               X123/Y77/SLICEA.FF0 to SLICEB.FF1     lane 0, tx_data[0] at Y 77
+``u_link_tx.framer.tx_half[7:4]``               X123/Y80/SLICEA.FF0 to SLICEB.FF1     lane 1, tx_data[1] at Y 80
+``u_link_tx.framer.tx_half[11:8]``              X123/Y86/SLICEA.FF0 to SLICEB.FF1     lane 2, tx_data[2] at Y 86
+``u_link_tx.framer.tx_half[15:12]``             X123/Y89/SLICEA.FF0 to SLICEB.FF1     lane 3, tx_data[3] at Y 89
+==============================================  ====================================  ==========================
 
 Each gearing reset leaves reg_clk for the IOLOGIC cells and the clock divider
 of its bank, and the clock plan bounds that crossing to one sclk period
@@ -63,6 +71,21 @@ it put the transmit flop at X43/Y5, more than 80 tiles from its I/O cells, and
 the routed reg_clk to tx_sclk crossing was 7.62 ns
 (``runs/pnr4_sequencer_launch.md``). With both flops fixed, the crossings of
 this run are 1.86 to 2.84 ns to rx_sclk and 1.47 to 1.66 ns to tx_sclk.
+
+The rx and tx reset synchronizers are fixed with their request flops
+(``doc/clocks_resets.rst``). RESET_N (X80/Y0) and, for tx, PLL_TX LOCK
+(X124/Y94) set the request flop, which sets the three synchronizer stages in
+the next tile. Left free, the receive synchronizer was pulled towards RESET_N.
+In seed 1 of this run it was placed at X33/Y68 and the asynchronous crossing
+to rx_sclk was 6.72 ns against 6.67 ns. At reach 9 it went to X95/Y20 and
+X105/Y24 in two seeds of four, where its own fanout to the lane trainers at the
+left edge took 7.17 and 7.43 ns and rx_sclk failed at 139.4 and 134.6 MHz.
+X12/Y60 lies near the middle of rx_reset's loads (median X 7 to 12, Y 47 to 67
+in this run), and X120/Y74 between the transmit link and bank 3. With both
+fixed, the reg_clk to rx_sclk crossing is 1.76 ns and the reg_clk to tx_sclk
+crossing 1.30 ns in every seed of ``runs/pnr5_reset_requests.md``, no
+asynchronous path reaches a link clock, and rx_sclk passes on every seed. The
+core synchronizer is left free, for the reason given in the clock plan.
 
 The framer reads the six line-buffer blocks in tx_sclk and drives the output
 registers, and the core writes the blocks across a crossing that the placer
@@ -75,15 +98,44 @@ lanes. tx_sclk passes on every seed of this run (168.35 to 211.15 MHz). In
 seeds 2 to 4 the framer follows the blocks to bank 3, but in seed 1 most of
 the transmit link stays near the top (centroid X109/Y27). The worst tx_sclk
 path of seed 1 is the read enable from X106/Y25 to the block at X116/Y82 (3.26
-ns of a 5.94 ns path), which leaves 0.73 ns of slack. Fixing the blocks does
-not hold the framer beside the bank.
+ns of a 5.94 ns path), which leaves 0.73 ns of slack.
 
-No other region or site is constrained. The sites that the links depend on
-follow from the pins: every IDDRX2F, DELAYF and ODDRX2F must sit in the
-IOLOGIC of its own pin, an edge clock must use the ECLKSYNCB and CLKDIVF of
-its bank, and each primary clock enters the global network through a DCCA
-that nextpnr picks. The core needs no constraint, because every seed meets
-core_clk with margin:
+Fixing the blocks did not hold the framer beside the bank. Its other
+connections are untimed crossings: 39 nets from the sequencer (the launch row,
+frame and valid flag), 11 from the live width in the configuration and 14 to
+the transmit counters of the register block. Against them stand 57 nets to
+the line-buffer blocks and 17 to the transmit PHY, whose output register was
+free as well. An untimed net still pulls in the placer's wirelength term, with
+the weight of a net that has slack to spare, so the two sides were nearly
+balanced and the seed decided. In seed 1 the sequencer and the register block
+sat at the top of the array and took the framer with them. A register stage at
+the crossing would not have changed this, because in the static placer's
+wirelength model a net pulls its ends with the same force whatever its length.
+The framer's output register (``tx_half``) is therefore fixed in the column
+next to the IOLOGIC of its lane, four flops to a lane, so that the framer's
+timed paths end at fixed cells on both sides. At reach 9 the framer's median
+cell is 6 to 14 tiles from the nearest transmit lane on all four seeds of
+``runs/pnr5_reset_requests.md``, and tx_sclk reaches 192.1 to 211.1 MHz. In
+the reach-9 run without this constraint the framer was beside bank 3 on all
+four seeds as well, so these seeds show that the constraint keeps it there,
+not that reach 9 needed it. The transmit counters now make the longest tx_sclk
+path of seeds 1 and 4, from their event logic to a counter flop next to the
+register block (5.07 and 4.74 ns).
+
+At reach 9 the design takes 185 of the 208 DP16KD. The six line-buffer blocks
+keep their sites on every seed and no other block lies between them. Row Y 82
+holds 33 to 41 blocks in those runs, and beyond X 100 only a window-store
+block at X100 or X105 belongs to another unit. In two seeds of the reach-9 run
+without the new constraints a check-path block took X120, the site next to the
+line buffer. The whole row cannot be kept for the transmit side, because its
+52 sites would leave 156 for the 179 other blocks.
+
+No region is constrained and no other site is fixed. The sites that the links
+depend on follow from the pins: every IDDRX2F, DELAYF and ODDRX2F must sit in
+the IOLOGIC of its own pin, an edge clock must use the ECLKSYNCB and CLKDIVF of
+its bank, and each primary clock enters the global network through a DCCA that
+nextpnr picks. The core needs no constraint, because every seed meets core_clk
+with margin:
 
 =====  =======  ========
 seed   MHz      slack ns
@@ -93,12 +145,6 @@ seed2  99.83    1.09
 seed3  103.11   1.41
 seed4  109.08   1.94
 =====  =======  ========
-
-Note that the receive reset synchronizer is not fixed either. In seed 1 it is
-placed at X33/Y68, and the route from the RESET_N pin (X80/Y0) makes the
-asynchronous crossing to rx_sclk 6.72 ns against its bound of 6.67 ns, so
-``scripts/audit_constraints.py --require-routed`` fails that seed on this one
-crossing. The other seeds have 4.16 to 5.49 ns.
 
 Unit placement
 --------------
@@ -277,8 +323,8 @@ nextpnr adds one DCCA for each divided link clock (``$gbuf$rx_sclk`` on the
 left, ``$gbuf$tx_sclk`` on the right) when it promotes them to primary clocks.
 Each receive lane has IDDRX2F and DELAYF in the IOLOGIC of its own pin, and
 each transmit lane and the transmit clock an ODDRX2F. The host port and the
-oscillator input use plain I/O buffers. The eight pre-placed cells are on
-their sites in every seed (see Placement constraints).
+oscillator input use plain I/O buffers. The cells that the pre-place script
+fixes are on their sites in every seed (see Placement constraints).
 
 **fb06772: Clocking sites**
 

@@ -1,3 +1,6 @@
+import re
+
+
 def fix_sites(sites):
     for name, bel in sites.items():
         if name not in ctx.cells:
@@ -23,6 +26,27 @@ def fix_paired_lut(flop, bel):
             lut_bel = bel.replace(".FF0", ".K0").replace(".FF1", ".K1")
             lut.setAttr("BEL", lut_bel)
             print("pre-place: %s fixed at %s with its flop" % (lut.name, lut_bel))
+
+
+def cells_matching(pattern, count):
+    # nextpnr's cell map can be walked only by a plain loop, not a comprehension
+    names = []
+    for name, _ in ctx.cells:
+        if re.fullmatch(pattern, name):
+            names.append(name)
+    names.sort()
+    if len(names) != count:
+        raise RuntimeError("pre-place: %d cells match %s, expected %d" % (len(names), pattern, count))
+    return names
+
+
+def q_bit(name):
+    for port_name, port in ctx.cells[name].ports:
+        if port_name == "Q" and port.net is not None:
+            match = re.fullmatch(r".*\[(\d+)\]", port.net.name)
+            if match:
+                return int(match.group(1))
+    raise RuntimeError("pre-place: cannot tell the output bit of %s" % name)
 
 
 # GEARING RESETS BESIDE THEIR I/O CELLS
@@ -70,3 +94,18 @@ def fix_reset(domain, x, y):
 
 fix_reset("rx", 12, 60)     # receive link beside bank 6
 fix_reset("tx", 120, 74)    # transmit link beside bank 3
+
+# FRAMER OUTPUT REGISTER BESIDE THE TRANSMIT LANES
+# The framer's other fixed neighbours are the line-buffer blocks. Its launch
+# data, width and packet events are untimed crossings to the sequencer, the
+# configuration and the register block, and in one seed they held the framer
+# 60 rows above its pins. The 16 output flops are fixed next to the IOLOGIC
+# of their own lane, four to a lane, so that the framer's output side ends
+# at fixed cells too.
+LANE_ROWS = (77, 80, 86, 89)
+tx_half_sites = {}
+for name in cells_matching(r"u_link_tx\.framer\.tx_half_TRELLIS_FF_Q(_\d+)?", 16):
+    bit = q_bit(name)
+    slot = ("SLICEA.FF0", "SLICEA.FF1", "SLICEB.FF0", "SLICEB.FF1")[bit % 4]
+    tx_half_sites[name] = "X123/Y%d/%s" % (LANE_ROWS[bit // 4], slot)
+fix_sites(tx_half_sites)
