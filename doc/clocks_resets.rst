@@ -97,21 +97,51 @@ Every domain reset is active high, asserted asynchronously and released by a
 three-flop synchronizer (``reset_sync``) clocked in its own domain. The
 receiving logic may use it as a synchronous or an asynchronous reset.
 
-============  ========  =============================================================
-reset         clock     asserted by
-============  ========  =============================================================
+The reg_clk and core_clk synchronizers are set directly by their asynchronous
+sources. The rx and tx synchronizers are set by a request flop instead, a
+reg_clk flop of their own that RESET_N (and for tx PLL_TX LOCK) sets
+asynchronously and that otherwise copies the start-up sequencer's done flag
+one cycle ahead. The request flop asserts and releases the reset in the same
+cycles as the done flag did when it drove the synchronizer directly. Each
+request flop is fixed beside its synchronizer (``doc/floorplan.rst``), so the
+crossing into the link clock is one short route, and the route from the pin
+or the PLL, which may cross the die, ends in reg_clk and is held to its period.
+Without the request flops RESET_N set the rx synchronizer through 6.72 ns of
+route and LUT against the 6.67 ns of one rx_sclk period
+(``runs/pnr5_reset_requests.md``).
+
+============  ========  =================================  =============================================
+reset         clock     set asynchronously by              held by (reg_clk)
+============  ========  =================================  =============================================
 reg_reset     reg_clk   RESET_N
-core_reset    core_clk  RESET_N, PLL_CORE unlock, soft core reset
-rx_reset      rx_sclk   RESET_N, receive supervisor (clock absent, loss, soft rx reset,
-                        start-up sequence not finished)
-tx_reset      tx_sclk   RESET_N, PLL_TX unlock, soft tx reset, transmit start-up
-                        sequence not finished
-============  ========  =============================================================
+core_reset    core_clk  RESET_N, PLL_CORE unlock, soft
+                        core reset
+rx_reset      rx_sclk   RESET_N, through its request flop  receive supervisor (clock absent, loss, soft rx
+                                                           reset, start-up sequence not finished)
+tx_reset      tx_sclk   RESET_N and PLL_TX unlock,         transmit start-up sequence not finished (held
+                        through its request flop           by reg_reset, PLL_TX LOCK not yet seen in
+                                                           reg_clk or a soft tx reset)
+============  ========  =================================  =============================================
+
+A request flop must not see its set released at a reg_clk edge while its
+input is low, or it could go metastable and pass a runt pulse to the
+synchronizer. RESET_N rises while reg_reset still holds both sequencers idle,
+and PLL_TX LOCK rises while its two-flop copy in reg_clk still holds the
+transmit sequencer idle.
+
+The core keeps its direct assertion. Its bound is one core_clk period
+(11.11 ns), and the longest routed path to its synchronizer in the runs at
+reach 9 was 7.54 ns, from PLL_CORE LOCK, which the routed audit now checks
+on every seed. A reg_clk request flop would not
+help it, because reg_clk is stopped while PLL_CORE is unlocked, so after a
+relock the request flop would fall only on the first reg_clk edge and the
+core would leave reset later than it does now.
 
 The soft resets are reg_clk levels from the register block, each straight from
-a flop because they assert resets asynchronously. A domain is held while its
-level is high and released through its own synchronizer after the level falls.
-A soft rx or tx reset also reruns that link's start-up sequence.
+a flop because the soft core reset asserts core_reset asynchronously. A domain
+is held while its level is high and released through its own synchronizer
+after the level falls. A soft rx or tx reset also reruns that link's start-up
+sequence.
 
 At power-up the resets are released in this order:
 
@@ -213,7 +243,8 @@ rx_reset asserts at most 2 + 32 + 2 cycles (0.72 us) after the last divider
 edge, which cannot come after the last rx_sclk edge. The specification allows
 2 us. The testbench stopped the clock at eight phases across the divider
 period and measured at most 0.686 us to the loss report and 0.706 us to
-rx_reset (``runs/io_proof.md``).
+rx_reset (``runs/io_proof.md``). The clocking check, with the request flops,
+measures 0.672 us and 0.692 us, as it does without them.
 
 A returning clock is released after one to two windows plus the sequence,
 12.0 to 22.2 us. The testbench measured 19.96 us.
@@ -235,7 +266,7 @@ from      to        what                                               method   
 rx_sclk   core_clk  pixel FIFO write pointer, reader-ready handshake   Gray pointer, two-flop synchronizers          11.11
 core_clk  rx_sclk   pixel FIFO read pointer, reader ready              Gray pointer, two-flop synchronizers          6.67
 rx_sclk   reg_clk   activity divider, rx_reset seen, lane status       two-flop level synchronizers                  20.00
-reg_clk   rx_sclk   rx_reset release, gearing controls, soft reset     reset synchronizer, STOP and RST change       6.67
+reg_clk   rx_sclk   rx reset request, gearing controls                 reset synchronizer, STOP and RST change       6.67
                                                                        only while the edge clock is stopped
 core_clk  tx_sclk   line buffer, launch request with held row, frame,  dual-clock RAM read after the handshake,      6.67
                     valid flag, width and last-row flag                four-phase req/ack
@@ -243,11 +274,13 @@ tx_sclk   core_clk  launch acknowledge                                 two-flop 
 reg_clk   core_clk  configuration apply request, soft core reset       req/ack with frozen data, reset synchronizer  11.11
 core_clk  reg_clk   apply acknowledge, frame statistics, core status   req/ack with held data, level synchronizer    20.00
 tx_sclk   reg_clk   transmit counters, frame-end event, tx_reset seen  req/ack with held data, level synchronizer    20.00
-reg_clk   tx_sclk   tx_reset release, gearing controls, soft reset     reset synchronizer, as for rx                 6.67
-async     reg_clk   SPI SCK, CS_N, MOSI pins, PLL locks                two-flop synchronizers                        20.00
+reg_clk   tx_sclk   tx reset request, gearing controls                 reset synchronizer, as for rx                 6.67
+async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL locks, RESET_N    two-flop synchronizers, asynchronous          20.00
+                    to the reg reset synchronizer, RESET_N and         assertion of the resets
+                    PLL_TX LOCK to the rx and tx request flops
 async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
-async     rx_sclk   RESET_N to the reset synchronizer                  asynchronous assertion only                   6.67
-async     tx_sclk   RESET_N, PLL_TX LOCK to the reset synchronizer     asynchronous assertion only                   6.67
+async     core_pll  PLL_CORE LOCK to the core_clk gate enable          asynchronous clear only                       11.11
+async     reg_pll   PLL_CORE LOCK to the reg_clk gate enable           asynchronous clear only                       20.00
 reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timing, see the timing budgets            10.00
 async     async     CS_N to the SPI_MISO output enable                 pin timing, see the timing budgets            10.00
 ========  ========  =================================================  ============================================  ========
@@ -267,6 +300,15 @@ an end marker, and a whole packet later for a row.
 
 The gate enables of core_clk and reg_clk are synchronized inside the ungated
 PLL clock domains (``core_pll``, ``reg_pll``), which carry nothing else.
+
+nextpnr does not time a path that starts at a PLL LOCK output, so no
+``Max delay`` line covers them. After routing, ``scripts/pnr_async_paths.py``
+writes every path from the RESET_N pin and from each LOCK output through LUTs
+to a flop into ``async_paths.tsv`` in the seed's folder. It adds nextpnr's
+route delays, 0.31 ns for each LUT and 0.29 ns of LSR setup, the largest LUT
+and setup figures in nextpnr's own path reports, so its figure for a RESET_N
+path is at or above nextpnr's. The audit checks each path of that table
+against the bound of async to the flop's clock.
 
 Primitive models
 ----------------

@@ -244,7 +244,7 @@ module clock_reset (
             pll_core_unlock_sticky <= 1'b0;
 
     // RECEIVE SUPERVISION
-    wire rx_hold;
+    wire rx_hold_next;
     wire rx_gear_startup_reset;
 
     rx_clock_monitor rx_monitor (
@@ -254,7 +254,7 @@ module clock_reset (
         .soft_reset_rx (soft_reset_rx),
         .eclk_stop     (rx_eclk_stop),
         .gear_reset    (rx_gear_startup_reset),
-        .rx_hold       (rx_hold),
+        .rx_hold_next  (rx_hold_next),
         .gear_done     (rx_gear_done),
         .clock_present (rx_clock_present),
         .clock_lost    (rx_clock_lost)
@@ -262,6 +262,7 @@ module clock_reset (
 
     // TRANSMIT START-UP
     wire tx_gear_startup_reset;
+    wire tx_gear_done_next;
 
     gear_startup #(
         .STEP_CYCLES   (8),
@@ -272,7 +273,8 @@ module clock_reset (
         .hold       (!pll_tx_locked || soft_reset_tx),
         .eclk_stop  (tx_eclk_stop),
         .gear_reset (tx_gear_startup_reset),
-        .done       (tx_gear_done)
+        .done       (tx_gear_done),
+        .done_next  (tx_gear_done_next)
     );
 
     // GEARING RESETS AT THE PINS
@@ -291,6 +293,38 @@ module clock_reset (
         tx_gear_reset <= tx_gear_startup_reset;
     end
 
+    // RX AND TX RESET REQUESTS
+    // RESET_N and PLL_TX LOCK assert the rx and tx resets by setting a reg_clk
+    // request flop that pnr_pre_place.py fixes beside each synchronizer. The
+    // long route from the pin or the PLL then ends in reg_clk, whose 20 ns
+    // bound it meets anywhere on the die, and the synchronizer sees one short
+    // route. Each request flop takes the start-up sequencer's done flag one
+    // cycle ahead, so the resets assert and release in the same cycles as when
+    // the flag drove the synchronizers directly. The set is released only
+    // while that input is high: RESET_N rises while reg_reset still holds the
+    // sequencer idle, and PLL_TX LOCK while pll_tx_locked is still low.
+    wire tx_reset_now = !reset_n || !tx_pll_lock;
+
+    reg rx_reset_request;
+    reg tx_reset_request;
+
+    initial begin
+        rx_reset_request = 1'b1;
+        tx_reset_request = 1'b1;
+    end
+
+    always @(posedge reg_clk or negedge reset_n)
+        if (!reset_n)
+            rx_reset_request <= 1'b1;
+        else
+            rx_reset_request <= rx_hold_next;
+
+    always @(posedge reg_clk or posedge tx_reset_now)
+        if (tx_reset_now)
+            tx_reset_request <= 1'b1;
+        else
+            tx_reset_request <= !tx_gear_done_next;
+
     // DOMAIN RESETS
     reset_sync core_reset_sync (
         .clk       (core_clk),
@@ -300,13 +334,13 @@ module clock_reset (
 
     reset_sync rx_reset_sync (
         .clk       (rx_sclk),
-        .reset_in  (!reset_n || rx_hold),
+        .reset_in  (rx_reset_request),
         .reset_out (rx_reset)
     );
 
     reset_sync tx_reset_sync (
         .clk       (tx_sclk),
-        .reset_in  (!reset_n || !tx_pll_lock || !tx_gear_done),
+        .reset_in  (tx_reset_request),
         .reset_out (tx_reset)
     );
 
