@@ -108,7 +108,7 @@ crossing into the link clock is one short route, and the route from the pin
 or the PLL, which may cross the die, ends in reg_clk and is held to its period.
 Without the request flops RESET_N set the rx synchronizer through 6.72 ns of
 route and LUT against the 6.67 ns of one rx_sclk period
-(``runs/pnr5_reset_requests.md``).
+(``runs/pnr6_reset_requests.md``).
 
 ============  ========  =================================  =============================================
 reset         clock     set asynchronously by              held by (reg_clk)

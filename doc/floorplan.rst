@@ -83,7 +83,7 @@ left edge took 7.17 and 7.43 ns and rx_sclk failed at 139.4 and 134.6 MHz.
 X12/Y60 lies near the middle of rx_reset's loads (median X 7 to 12, Y 47 to 67
 in this run), and X120/Y74 between the transmit link and bank 3. With both
 fixed, the reg_clk to rx_sclk crossing is 1.76 ns and the reg_clk to tx_sclk
-crossing 1.30 ns in every seed of ``runs/pnr5_reset_requests.md``, no
+crossing 1.30 ns in every seed of ``runs/pnr6_reset_requests.md``, no
 asynchronous path reaches a link clock, and rx_sclk passes on every seed. The
 core synchronizer is left free, for the reason given in the clock plan.
 
@@ -115,7 +115,7 @@ The framer's output register (``tx_half``) is therefore fixed in the column
 next to the IOLOGIC of its lane, four flops to a lane, so that the framer's
 timed paths end at fixed cells on both sides. At reach 9 the framer's median
 cell is 6 to 14 tiles from the nearest transmit lane on all four seeds of
-``runs/pnr5_reset_requests.md``, and tx_sclk reaches 192.1 to 211.1 MHz. In
+``runs/pnr6_reset_requests.md``, and tx_sclk reaches 192.1 to 211.1 MHz. In
 the reach-9 run without this constraint the framer was beside bank 3 on all
 four seeds as well, so these seeds show that the constraint keeps it there,
 not that reach 9 needed it. The transmit counters now make the longest tx_sclk

@@ -1,4 +1,4 @@
-# Fifth place and route: reset requests and the framer's output register
+# Sixth place and route: reset requests and the framer's output register
 
 Three runs of `scripts/pnr.sh` at reach 9 (185 of 208 DP16KD), each with
 `--placer static`, seeds 1 to 4 side by side and no extra nextpnr option.
