@@ -52,18 +52,20 @@ stage audit make -s BUILD="$build" audit
 # PLACE AND ROUTE BESIDE THE SIMULATIONS
 # nextpnr uses one core a seed, so the seeds and the long simulations share
 # the machine.
+# The model library is built once here, so that the parallel stages find it
+# made. The full-size scenarios share one bench build and run side by side.
+stage model make -s BUILD="$build" model
 stage pnr make -s -j4 BUILD="$build" $(for seed in $seeds; do echo "$build/pnr/seed$seed/mansard_top.config"; done) &
 pnr_job=$!
-stage full_frames make -s BUILD="$build" full-frames &
-frames_job=$!
+stage full_size env BUILD="$build" tests/top/run_scenarios.sh --jobs 3 \
+    top_full_frames top_flow_limits_full top_reset_pin_early_frame &
+full_job=$!
 stage netlist_smoke make -s BUILD="$build" netlist-smoke &
 netlist_job=$!
-stage flow_limits_full make -s BUILD="$build" flow-limits-full &
-limits_job=$!
 stage fourstate make -s BUILD="$build" fourstate
 stage fourstate_traffic make -s BUILD="$build" fourstate-traffic
 stage coverage make -s BUILD="$build" coverage
-wait $netlist_job $frames_job $limits_job $pnr_job
+wait $netlist_job $full_job $pnr_job
 
 # Statuses of the background stages come from the stage table.
 awk -F'\t' 'NR > 1 && $2 != 0 { bad = 1 } END { exit bad }' "$stages" || failed=1
