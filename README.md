@@ -67,9 +67,10 @@ Other targets:
 |---|---|
 | `make synth` | yosys synth_ecp5 of `mansard_top`, with the utilisation |
 | `make pnr SEED=n` | nextpnr-ecp5 on the real pins, seed n, with no relaxing option |
-| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side with the timing table, the routed crossing audit of every seed, the bitstream, the three-frame full-size run, the netlist smoke test, both four-state runs, coverage and the floorplan tables (`scripts/release.sh`, stage table in `$BUILD/release`) |
+| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side with the timing table, the routed crossing audit of every seed, the bitstream, the full-size scenarios (three frames with a commit, two flow-limits frames, a frame right after RESET_N), the netlist smoke test, both four-state runs, coverage and the floorplan tables (`scripts/release.sh`, stage table in `$BUILD/release`) |
 | `make full-frame` | one 1280x720 frame through the top-level testbench |
 | `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
+| `make flow-limits-full` | two 1280x720 frames of the flow-limits scene, flows at and past the reach near both frame edges |
 | `make netlist-smoke` | top_smoke on the synth_ecp5 netlist with the yosys cell models (about 25 minutes) |
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
 | `make soak-spi SEEDS="1 2 3"` | the commit soak with every table entry written over SPI, 400 short frames a seed |
