@@ -98,10 +98,14 @@ three-flop synchronizer (``reset_sync``) clocked in its own domain. The
 receiving logic may use it as a synchronous or an asynchronous reset.
 
 The reg_clk and core_clk synchronizers are set directly by their asynchronous
-sources. The rx and tx synchronizers are set by a request flop instead, a
-reg_clk flop of their own that RESET_N (and for tx PLL_TX LOCK) sets
-asynchronously and that otherwise copies the start-up sequencer's done flag
-one cycle ahead. The request flop asserts and releases the reset in the same
+sources. A PLL_TX unlock is caught by a two-flop reset synchronizer in reg_clk
+(``tx_unlock_sync``), set asynchronously by the low LOCK and released two
+reg_clk edges after LOCK returns, so an unlock of any length, even one that
+begins and ends while reg_clk is stopped, holds the transmit sequencer idle
+for at least one edge and shows in the status. The rx and tx synchronizers
+are set by a request flop, a reg_clk flop of their own that reg_reset (and
+for tx the held unlock) sets asynchronously and that otherwise copies the
+start-up sequencer's done flag one cycle ahead. The request flop asserts and releases the reset in the same
 cycles as the done flag did when it drove the synchronizer directly. Each
 request flop is fixed beside its synchronizer (``doc/floorplan.rst``), so the
 crossing into the link clock is one short route, and the route from the pin
@@ -116,18 +120,22 @@ reset         clock     set asynchronously by              held by (reg_clk)
 reg_reset     reg_clk   RESET_N
 core_reset    core_clk  RESET_N, PLL_CORE unlock, soft
                         core reset
-rx_reset      rx_sclk   RESET_N, through its request flop  receive supervisor (clock absent, loss, soft rx
-                                                           reset, start-up sequence not finished)
-tx_reset      tx_sclk   RESET_N and PLL_TX unlock,         transmit start-up sequence not finished (held
-                        through its request flop           by reg_reset, PLL_TX LOCK not yet seen in
-                                                           reg_clk or a soft tx reset)
+rx_reset      rx_sclk   reg_reset, through its request     receive supervisor (clock absent, loss, soft rx
+                        flop                               reset, start-up sequence not finished)
+tx_reset      tx_sclk   reg_reset and the held PLL_TX      transmit start-up sequence not finished (held
+                        unlock, through its request flop   by reg_reset, the held unlock or a soft tx
+                                                           reset)
 ============  ========  =================================  =============================================
 
 A request flop must not see its set released at a reg_clk edge while its
 input is low, or it could go metastable and pass a runt pulse to the
-synchronizer. RESET_N rises while reg_reset still holds both sequencers idle,
-and PLL_TX LOCK rises while its two-flop copy in reg_clk still holds the
-transmit sequencer idle.
+synchronizer. Both sets come from reg_clk flops, so they fall just after a
+reg_clk edge, a timed path, and at the next edge the sequencer that they held
+idle still gives a high input. Taking the set from the pin or the LOCK output
+directly would release it at any moment: a PLL_TX unlock of 12 ns between two
+reg_clk edges, or a relock while reg_clk is stopped, then released the tx
+reset without a start-up sequence and without a status change (the clocking
+check makes both cases).
 
 The core keeps its direct assertion. Its bound is one core_clk period
 (11.11 ns), and the longest routed path to its synchronizer in the runs at
@@ -276,8 +284,8 @@ core_clk  reg_clk   apply acknowledge, frame statistics, core status   req/ack w
 tx_sclk   reg_clk   transmit counters, frame-end event, tx_reset seen  req/ack with held data, level synchronizer    20.00
 reg_clk   tx_sclk   tx reset request, gearing controls                 reset synchronizer, as for rx                 6.67
 async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL locks, RESET_N    two-flop synchronizers, asynchronous          20.00
-                    to the reg reset synchronizer, RESET_N and         assertion of the resets
-                    PLL_TX LOCK to the rx and tx request flops
+                    to the reg reset synchronizer, PLL_TX LOCK to      assertion of the resets
+                    the unlock synchronizer
 async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
 async     core_pll  PLL_CORE LOCK to the core_clk gate enable          asynchronous clear only                       11.11
 async     reg_pll   PLL_CORE LOCK to the reg_clk gate enable           asynchronous clear only                       20.00

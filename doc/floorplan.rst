@@ -73,9 +73,11 @@ the routed reg_clk to tx_sclk crossing was 7.62 ns
 this run are 1.86 to 2.84 ns to rx_sclk and 1.47 to 1.66 ns to tx_sclk.
 
 The rx and tx reset synchronizers are fixed with their request flops
-(``doc/clocks_resets.rst``). RESET_N (X80/Y0) and, for tx, PLL_TX LOCK
-(X124/Y94) set the request flop, which sets the three synchronizer stages in
-the next tile. Left free, the receive synchronizer was pulled towards RESET_N.
+(``doc/clocks_resets.rst``). The register reset and, for tx, the held PLL_TX
+unlock (reg_clk flops, placed freely) set the request flop, which sets the
+three synchronizer stages in the next tile. In the runs of
+``runs/pnr6_reset_requests.md`` RESET_N (X80/Y0) and PLL_TX LOCK (X124/Y94)
+set the request flops directly. Left free, the receive synchronizer was pulled towards RESET_N.
 In seed 1 of this run it was placed at X33/Y68 and the asynchronous crossing
 to rx_sclk was 6.72 ns against 6.67 ns. At reach 9 it went to X95/Y20 and
 X105/Y24 in two seeds of four, where its own fanout to the lane trainers at the

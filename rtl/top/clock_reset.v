@@ -229,11 +229,18 @@ module clock_reset (
         .level_out (pll_core_locked)
     );
 
-    level_sync tx_lock_sync (
+    // A PLL_TX unlock is held in reg_clk for at least two edges, however short
+    // it is and even while reg_clk is stopped, so that the transmit start-up
+    // always runs again after it and the status always shows it.
+    wire tx_unlock_held;
+
+    reset_sync #(.STAGES(2)) tx_unlock_sync (
         .clk       (reg_clk),
-        .level_in  (tx_pll_lock),
-        .level_out (pll_tx_locked)
+        .reset_in  (!tx_pll_lock),
+        .reset_out (tx_unlock_held)
     );
+
+    assign pll_tx_locked = !tx_unlock_held;
 
     // Set at once by the raw unlock, because reg_clk itself stops while
     // PLL_CORE is unlocked. Cleared only by the host or a board reset.
@@ -294,16 +301,16 @@ module clock_reset (
     end
 
     // RX AND TX RESET REQUESTS
-    // RESET_N and PLL_TX LOCK assert the rx and tx resets by setting a reg_clk
-    // request flop that pnr_pre_place.py fixes beside each synchronizer. The
-    // long route from the pin or the PLL then ends in reg_clk, whose 20 ns
-    // bound it meets anywhere on the die, and the synchronizer sees one short
-    // route. Each request flop takes the start-up sequencer's done flag one
-    // cycle ahead, so the resets assert and release in the same cycles as when
-    // the flag drove the synchronizers directly. The set is released only
-    // while that input is high: RESET_N rises while reg_reset still holds the
-    // sequencer idle, and PLL_TX LOCK while pll_tx_locked is still low.
-    wire tx_reset_now = !reset_n || !tx_pll_lock;
+    // The register reset and the held PLL_TX unlock assert the rx and tx
+    // resets by setting a reg_clk request flop that pnr_pre_place.py fixes
+    // beside each synchronizer. The long route then lies in reg_clk, whose
+    // 20 ns bound it meets anywhere on the die, and the synchronizer sees one
+    // short route. Each request flop takes the start-up sequencer's done flag
+    // one cycle ahead, so the resets assert and release in the same cycles as
+    // when the flag drove the synchronizers directly. The set comes from
+    // reg_clk flops and so is released just after a reg_clk edge, while the
+    // sequencer is still idle and its input is high.
+    wire tx_reset_now = reg_reset || tx_unlock_held;
 
     reg rx_reset_request;
     reg tx_reset_request;
@@ -313,8 +320,8 @@ module clock_reset (
         tx_reset_request = 1'b1;
     end
 
-    always @(posedge reg_clk or negedge reset_n)
-        if (!reset_n)
+    always @(posedge reg_clk or posedge reg_reset)
+        if (reg_reset)
             rx_reset_request <= 1'b1;
         else
             rx_reset_request <= rx_hold_next;

@@ -103,6 +103,11 @@ module clock_reset_tb;
     // CHECKS
     integer errors = 0;
 
+    reg tx_done_fell;
+    reg tx_unlock_seen;
+    always @(negedge tx_gear_done) tx_done_fell = 1'b1;
+    always @(negedge pll_tx_locked) tx_unlock_seen = 1'b1;
+
     task fail;
         input [8*64-1:0] message;
         begin
@@ -289,6 +294,32 @@ module clock_reset_tb;
         dut.pll_tx.force_unlock = 1'b0;
         wait (!tx_reset);
         $display("%0t: tx domain back after PLL_TX unlock", $realtime);
+
+        // PLL_TX LOCK low for less than a reg_clk period, between two edges
+        tx_done_fell = 1'b0;
+        tx_unlock_seen = 1'b0;
+        @(posedge reg_clk);
+        #2 force dut.tx_pll_lock = 1'b0;
+        #12 release dut.tx_pll_lock;
+        wait (!tx_reset && tx_gear_done);
+        #1000;
+        if (!tx_done_fell || !tx_unlock_seen)
+            fail("12 ns PLL_TX unlock: no tx start-up or no status");
+        $display("%0t: tx domain back after a 12 ns PLL_TX unlock", $realtime);
+
+        // PLL_TX unlocked and locked again while reg_clk is stopped
+        tx_done_fell = 1'b0;
+        tx_unlock_seen = 1'b0;
+        dut.pll_core.force_unlock = 1'b1;
+        dut.pll_tx.force_unlock = 1'b1;
+        #200 dut.pll_tx.force_unlock = 1'b0;
+        wait (dut.tx_pll_lock);
+        #500 dut.pll_core.force_unlock = 1'b0;
+        wait (!core_reset && !tx_reset && tx_gear_done);
+        #1000;
+        if (!tx_done_fell || !tx_unlock_seen)
+            fail("PLL_TX relock, reg_clk stopped: no start-up or status");
+        $display("%0t: tx domain back after a PLL_TX relock with reg_clk stopped", $realtime);
 
         // RESET_N while reg_clk is stopped
         // Every domain reset must assert without a clock edge, also those
