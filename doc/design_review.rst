@@ -13,7 +13,9 @@ top-level case of a frame start soon after a core reset, DR-16 and DR-17
 from register accesses made in the first cycle after a reset, DR-18 from a
 mismatch seen once after a commit, and DR-19 from errors placed close to a
 slot start. Rows DR-20 to DR-22 came from the review of the change to a
-reach of 9 rows, and DR-23 from a tx reset placed between two launches.
+reach of 9 rows, DR-23 from a tx reset placed between two launches, and
+DR-24 to DR-28 from a second review of the launch command, the outcomes near
+a launch and the reset requests.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +281,52 @@ reach of 9 rows, and DR-23 from a tx reset placed between two launches.
        launched, and the frame then publishes nothing.
      - top_tx_reset_between_launches (pass; fails on the earlier RTL),
        top_reset_tx, top_tx_reset_near_launch (pass)
+   * - DR-24
+     - PLL_TX LOCK low for 12 ns between two reg_clk edges, or PLL_TX unlocked
+       and locked again while a PLL_CORE unlock stops reg_clk. The rx and tx
+       request flops were set straight from the pin and the LOCK output, and
+       the unlock reached the sequencer only through a two-flop copy, so the
+       set was released with the flop's input low and the tx reset ended with
+       no start-up sequence and no status change. A RESET_N pulse of a few ns
+       did the same to both request flops.
+     - medium
+     - The unlock is held by a two-flop reset synchronizer in reg_clk, which
+       also gives the status, and the request flops are set by it and by
+       reg_reset, so the set falls just after a reg_clk edge while the
+       sequencer still holds the flop's input high.
+     - clocking (both PLL_TX cases fail on the earlier RTL, pass now)
+   * - DR-25
+     - A tx reset asserted about 1 us before the launch of row 0. The row is
+       held and leaves whole when the reset ends, some 12 us late, and rows 1
+       and 2 leave late behind it, while the table of outcomes near a launch
+       said that the row is not sent and nothing after it either.
+     - medium
+     - The behaviour is kept, because the held row 0 restarts the output at
+       once, and the specification states it as its own case with its
+       statistics outcome. Rows leave late only around such a reset.
+     - top_reset_tx (pass, the held row 0 leaves after the reset)
+   * - DR-26
+     - A core or tx reset 1.5 us after the launch of the last row of a
+       64-wide frame, inside the 0.1 line window. The frame's statistics were
+       already published, while the table said that the frame publishes none.
+     - low
+     - The table now excepts a last row whose end was reported before the
+       reset.
+     - specification only (no test places a reset there)
+   * - DR-27
+     - Two good frame starts within 64 core cycles of a launch, on frames of
+       about 50 pixels or less. The second cut overwrites the kept row's error
+       flag and width with those of the frame in between, so an invalid row
+       can leave valid, or at another width.
+     - low
+     - Not fixed. The SoC never sends a frame of one row, and the case needs
+       two frame starts within 0.7 us. Listed in the known issues.
+     - none
+   * - DR-28
+     - The host writes SNAPSHOT in the cycle in which a frame's statistics
+       arrive from the core. They are published later, at the transmit
+       frame-end event, so two snapshots are taken, while the interface said
+       one.
+     - low
+     - The interface row is stated for the publish, not the arrival.
+     - interface only

@@ -668,8 +668,10 @@ Requests that meet
        snapshot.
    * - counter event and snapshot in the same cycle
      - The event is in the next snapshot.
-   * - SNAPSHOT write and frame statistics arriving in the same cycle
-     - One snapshot. SNAPSHOT_SEQUENCE rises by one.
+   * - SNAPSHOT write and a frame's statistics publish in the same cycle
+     - One snapshot. SNAPSHOT_SEQUENCE rises by one. The statistics publish
+       at the transmit frame-end event, not when they arrive from the core,
+       so a SNAPSHOT write between the two gives two snapshots.
    * - event and clearing write of the same sticky bit in the same cycle
      - The bit stays set.
    * - counter read while its domain enters or leaves reset

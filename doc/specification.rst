@@ -588,7 +588,15 @@ and no other:
      - Not sent when the reset is asserted at or before the core_clk edge of
        the launch. Otherwise not sent, or cut (short and without a valid CRC),
        or sent whole if the reset comes only after its packet has ended. The
-       frame publishes no statistics.
+       frame publishes no statistics, unless row m is its last row and the
+       transmitter reported that row's end before the reset.
+   * - tx reset near the launch of row 0
+     - A row 0 launched into a transmitter already in reset is held and
+       leaves whole when the reset ends, up to a line period late, and the
+       rows after it may leave late until the transmitter has caught up. The
+       frame publishes its statistics. When the reset begins after the launch
+       edge but before the transmitter has taken row 0, the frame is sent the
+       same way but publishes no statistics.
    * - rx reset (soft reset, receive clock loss)
      - Invalid when the core has detected the input error before the edge of
        the launch, and valid as computed otherwise (see above).
