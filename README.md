@@ -44,10 +44,10 @@ reported as such. The checks are:
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
+| netlist_models | the DP16KD and MULT18X18D simulation models that the netlist run uses, against the RTL's inferred memories and multipliers on synthesized test blocks |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the 38 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, and frame starts and resets near a launch, and its planted expectations |
+| top_scenarios | the 39 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts and resets near a launch and a tx reset between two launches, and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
-| top_tx_reset_between_launches | a tx reset that falls wholly between two launches at P = 4,000: the cut frame publishes no statistics |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
 

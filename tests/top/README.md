@@ -131,7 +131,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_tx_reset_near_launch | tx soft reset, placed as above | as above |
 | top_reset_pin_near_launch | RESET_N 30 and 2 core cycles before and after the launch of row 9, four frames, each followed by a new configuration | as above |
 | top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
-| top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame (CI check of its own, about 2 minutes) |
+| top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame |
 | top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
