@@ -66,6 +66,7 @@ module core_top #(
     wire        header_frame_start;
     wire [10:0] header_count;
     wire        header_width_ok;
+    wire        header_opens;
     wire        row_end_event;
     wire        row_end_good;
     wire        link_error_event;
@@ -90,6 +91,7 @@ module core_top #(
         .header_frame_start (header_frame_start),
         .header_count       (header_count),
         .header_width_ok    (header_width_ok),
+        .header_opens       (header_opens),
         .row_end_event      (row_end_event),
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event)
@@ -124,6 +126,7 @@ module core_top #(
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
         .header_width_ok    (header_width_ok),
+        .header_opens       (header_opens),
         .row_end_event      (row_end_event),
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event),

@@ -28,6 +28,7 @@ module frame_ingest (
     output reg         header_frame_start,
     output reg  [10:0] header_count,
     output reg         header_width_ok,   // pixel count equal to the frame width
+    output reg         header_opens,      // frame start, row 0 and width good
     output reg         row_end_event,
     output reg         row_end_good,      // CRC good and pixel count as announced
     output reg         link_error_event
@@ -115,6 +116,7 @@ module frame_ingest (
                     header_frame_start <= entry[27];
                     header_count       <= entry[38:28];
                     header_width_ok    <= entry[38:28] == cfg_width;
+                    header_opens       <= entry[27] && entry[26:16] == 11'd0 && entry[38:28] == cfg_width;
                     in_row    <= 1'b1;
                     row       <= entry[26:16];
                     announced <= entry[38:28];

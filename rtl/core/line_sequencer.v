@@ -20,6 +20,7 @@ module line_sequencer #(
     input  wire [10:0] header_row,
     input  wire        header_frame_start,
     input  wire        header_width_ok,
+    input  wire        header_opens,      // frame start, row 0 and width good
     input  wire        row_end_event,
     input  wire        row_end_good,
     input  wire        link_error_event,
@@ -141,8 +142,9 @@ module line_sequencer #(
     always @(posedge clk)
         overdue_limit <= {1'b0, frame_period} + {1'b0, margin} - 17'd1;
 
-    wire new_frame    = header_event && header_frame_start && header_row == 11'd0 &&
-                        header_width_ok;
+    // The opening test is made in the ingest and registered with the header,
+    // because new_frame fans out to the whole queue.
+    wire new_frame    = header_event && header_opens;
     wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
                          !row_overdue && header_row == expected_row &&
                          header_frame == frame_number && header_width_ok;
@@ -267,6 +269,17 @@ module line_sequencer #(
     wire [4:0]  cut_first   = queue_head + {4'd0, launch_now};
     wire [4:0]  row0_entry  = cut_first + {4'd0, cut_keeps || cut_marks};
 
+    // The entries that a frame start writes are selected from a one-hot copy
+    // of the head and its two successors, so that the write enables of the
+    // queue do not wait for the sums above.
+    reg  [15:0] head_select;
+    integer     entry;
+    wire [15:0] next_select  = {head_select[14:0], head_select[15]};
+    wire [15:0] after_select = {head_select[13:0], head_select[15:14]};
+    wire [15:0] cut_select   = launch_now ? next_select : head_select;
+    wire [15:0] row0_select  = !launch_now && !(cut_keeps || cut_marks) ? head_select :
+                               launch_now && (cut_keeps || cut_marks)   ? after_select : next_select;
+
     // A frame closes with the launch of its last row, or at a cut that ends it
     // with a marker, where the counts are final.
     wire        cut_closes   = new_frame && cut_marks;
@@ -295,6 +308,7 @@ module line_sequencer #(
             row_in_frame    <= 1'b0;
             current_row     <= 11'd0;
             queue_head      <= 5'd0;
+            head_select     <= 16'd1;
             queue_tail      <= 5'd0;
             step_next       <= 12'd0;
             steps_owed      <= 4'd0;
@@ -386,20 +400,24 @@ module line_sequencer #(
                 // Rows still owed by the previous frame are cut here. The
                 // marker leaves no packet, and the transmitter reports it
                 // after the packet on the wire, so the statistics follow it.
-                if (cut_keeps || cut_marks) begin
-                    queue_old[cut_first[3:0]] <= 1'b1;
-                    queue_bad[cut_first[3:0]] <= frame_error;
+                for (entry = 0; entry < 16; entry = entry + 1) begin
+                    if (cut_select[entry] && (cut_keeps || cut_marks)) begin
+                        queue_old[entry] <= 1'b1;
+                        queue_bad[entry] <= frame_error;
+                    end
+                    if (cut_select[entry] && cut_marks) begin
+                        queue_end[entry]   <= 1'b1;
+                        queue_due[entry]   <= now;
+                        queue_frame[entry] <= frame_number;
+                    end
+                    if (row0_select[entry]) begin
+                        queue_row[entry]   <= 11'd0;
+                        queue_due[entry]   <= header_time + {12'd0, launch_delay};
+                        queue_frame[entry] <= header_frame;
+                        queue_old[entry]   <= 1'b0;
+                        queue_end[entry]   <= 1'b0;
+                    end
                 end
-                if (cut_marks) begin
-                    queue_end[cut_first[3:0]]   <= 1'b1;
-                    queue_due[cut_first[3:0]]   <= now;
-                    queue_frame[cut_first[3:0]] <= frame_number;
-                end
-                queue_row[row0_entry[3:0]]   <= 11'd0;
-                queue_due[row0_entry[3:0]]   <= header_time + {12'd0, launch_delay};
-                queue_frame[row0_entry[3:0]] <= header_frame;
-                queue_old[row0_entry[3:0]]   <= 1'b0;
-                queue_end[row0_entry[3:0]]   <= 1'b0;
                 queue_tail <= row0_entry + 5'd1;
             end else if (header_inline) begin
                 queue_row[queue_tail[3:0]]   <= header_row;
@@ -499,7 +517,8 @@ module line_sequencer #(
             // A due launch implies keep_head, so a frame start never moves
             // the entry that is launched in the same cycle.
             if (launch_now) begin
-                queue_head <= queue_head + 5'd1;
+                queue_head  <= queue_head + 5'd1;
+                head_select <= next_select;
                 // A transmitter in reset takes nothing, so the held request is
                 // replaced by the newest one and the row 0 after the reset is
                 // never stuck behind an older row.
@@ -549,6 +568,16 @@ module line_sequencer #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // HEAD COPY CHECK
+    always @(posedge clk) begin
+        if (!reset && head_select != (16'd1 << queue_head[3:0])) begin
+            $display("line_sequencer: head select %h differs from head %0d", head_select, queue_head[3:0]);
+            $stop;
+        end
+    end
+`endif
 
 endmodule
 

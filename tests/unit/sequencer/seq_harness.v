@@ -101,6 +101,7 @@ module seq_harness #(
     wire        fifo_frame_start;
     wire [10:0] fifo_count;
     wire        fifo_width_ok;
+    wire        fifo_opens;
     wire        fifo_row_end;
     wire        fifo_row_good;
     wire        fifo_link_error;
@@ -125,6 +126,7 @@ module seq_harness #(
         .header_frame_start (fifo_frame_start),
         .header_count       (fifo_count),
         .header_width_ok    (fifo_width_ok),
+        .header_opens       (fifo_opens),
         .row_end_event      (fifo_row_end),
         .row_end_good       (fifo_row_good),
         .link_error_event   (fifo_link_error)
@@ -156,6 +158,8 @@ module seq_harness #(
         .header_row         (seen_row),
         .header_frame_start (seen_frame_start),
         .header_width_ok    (direct ? event_count == cfg_width : fifo_width_ok),
+        .header_opens       (direct ? event_frame_start && event_row == 11'd0 && event_count == cfg_width
+                                    : fifo_opens),
         .row_end_event      (seen_row_end),
         .row_end_good       (seen_row_good),
         .link_error_event   (seen_link_error),
