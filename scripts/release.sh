@@ -78,7 +78,13 @@ for seed in $seeds; do
         --nextpnr-log "$build/pnr/seed$seed/nextpnr.log" --require-routed \
         --async-paths "$build/pnr/seed$seed/async_paths.tsv"
 done
-stage bitstream make -s BUILD="$build" bitstream SEED=1
+# A seed that failed leaves no configuration, and make would then place and
+# route it again, so the stage is run only on a finished configuration.
+if [ -f "$build/pnr/seed1/mansard_top.config" ]; then
+    stage bitstream make -s BUILD="$build" bitstream SEED=1
+else
+    stage bitstream false
+fi
 if [ -f "$build/pnr/seed1/mansard_top.bit" ]; then
     echo "bitstream $(stat -c %s "$build/pnr/seed1/mansard_top.bit") bytes" >> "$out/bitstream.log"
 fi
