@@ -6,7 +6,10 @@ sends the image, the forward flow and the backward flow of every pixel
 occluded pixels by a round-trip check, replaces each forward flow by the
 weighted median of the unoccluded flows in its 7x7 window, and returns a 32-bit
 word per pixel over four lanes. The device is the LFE5U-85F-8BG554 (grade 8,
-CABGA554), with a 90 MHz datapath.
+CABGA554), with a 90 MHz datapath. The image is built with a vertical reach of
+9 rows (a pixel is also occluded when it lands more than 9 rows away), and
+each row leaves about 311.4 us after its input. Release 1.0 was built at a
+reach of 8, which stays a build option (`make ... REACH=8`).
 
 | document | contents |
 |---|---|
@@ -80,14 +83,13 @@ Other targets:
 
 ## Release 1.0
 
-Release 1.0 is commit fb06772. One `make release` from a clean checkout of
-that commit, with an empty build folder, made the figures of Status below;
-`runs/release_1_0.md` is its record (stages, tool versions, the four-seed
-table, report lines, utilisation per unit, bitstream size, wall times). Every
-stage passed except the routed crossing audit of the committed seed, which
-missed one bound by 50 ps (known issue 3), so the run ended `FAILED`. Commits
-after it change documents, run records, the placement picture and one
-testbench helper shared between scenarios, with every check kept.
+Release 1.0 is commit fb06772, built at a reach of 8. One `make release` from
+a clean checkout of that commit, with an empty build folder, is recorded in
+`runs/release_1_0.md` (stages, tool versions, the four-seed table, report
+lines, utilisation per unit, bitstream size, wall times). Every stage passed
+except the routed crossing audit of the committed seed, which missed one
+bound by 50 ps (RESET_N to the receive reset synchronizer, since fixed), so
+that run ended `FAILED`. It stays the released image.
 
 The hand-off documents are the pin and bank plan (`doc/pin_plan.rst` with
 `constraints/mansard.lpf`), the clock and reset plan (`doc/clocks_resets.rst`),
@@ -95,142 +97,147 @@ the floorplan (`doc/floorplan.rst`), the interface (`doc/interface.rst`), the
 timing budgets (`doc/timing_budgets.rst`) and the specification
 (`doc/specification.rst`).
 
+## Release 2.0, not made
+
+Release 2.0 is the reach-9 image. Two `make release` runs from clean clones,
+of commits 2817c4a and c4c6fdf, passed every simulation stage, the netlist
+smoke test, coverage and the routed crossing audit of all four seeds, but no
+seed met every clock, so no reach-9 bitstream was packed and release 2.0 is
+not made (known issue 1). `runs/release_2_0.md` records both runs. Commits
+after c4c6fdf change documents, run records, the placement picture and the
+release script's bitstream stage.
+
 ## Status
 
-Met in the release run:
+At reach 9, from the release run of commit c4c6fdf unless another run is named:
 
 * The whole function is built at full size: receive PHY and link with eye
-  training, deskew, deframing and CRC, the 20-row backward store with bilinear
-  fetch, the delay and round-trip check, the window store with 4:2:2 window
-  registers, seven weight generators, two weighted medians, the three-row line
-  buffer and transmit link, and the SPI register block with commit and apply.
-* Every clock is met on the committed seed (1) and on all three other seeds,
-  with no relaxing option: core_clk 111.6, 99.8, 103.1 and 109.1 MHz against
-  90 MHz, rx_sclk 166.3 to 188.9 MHz and tx_sclk 168.4 to 211.1 MHz against
-  150 MHz, reg_clk 102.2 to 139.3 MHz against 50 MHz. nextpnr printed no hold
-  violation on any seed. The flow fixes eight cells before placement (two
-  gearing reset flops and the six transmit line-buffer blocks,
-  `doc/floorplan.rst`).
-* The routed crossing audit (every pin, I/O standard, frequency and crossing
-  bound, 461 checks) passes on seeds 2, 3 and 4. On seed 1 one crossing misses
-  its bound (known issue 3).
+  training, deskew, deframing and CRC, the 22-row backward store with bilinear
+  fetch, the 10-row delay and round-trip check, the window store with 4:2:2
+  window registers, seven weight generators, two weighted medians, the
+  three-row line buffer and transmit link with each row's width carried in its
+  launch command, and the SPI register block with commit and apply.
+* Clocks (MHz, seeds 1 to 4, no relaxing option): core_clk 89.2, 88.7, 84.4
+  and 102.0 against 90; rx_sclk 161.2, 141.5, 146.2 and 130.5 against 150;
+  tx_sclk 174.6 to 197.2 against 150; reg_clk 117.6 to 124.0 against 50. No
+  seed meets every clock (known issue 1). nextpnr printed no hold violation.
+* The routed crossing audit (pins, I/O standards, frequencies, every crossing
+  bound and every routed path from RESET_N and the PLL locks, 518 checks)
+  passes on all four seeds. The rx and tx reset synchronizers are asserted
+  from reg_clk request flops fixed beside them, and no asynchronous path
+  reaches a link clock.
 * Three consecutive 1280x720 frames at 60 frame/s, with a commit of a new
-  threshold, position weights and range table in the first, run through the
-  real top level in Verilator, and every word and every frame's statistics
-  equal the model. The output offset of all 2,160 rows is 289.140 to 289.162 us
-  (13.01 line times, spread 22.1 ns) against the specification's 355.6 us.
-  Measured over the run: 3.5392 Gb/s in, 1.7696 Gb/s out and 55.2993 Mpix/s,
-  against the stated 3.54 Gb/s, 1.77 Gb/s and 55.3 Mpix/s (`runs/full_frames.md`
-  describes the scenario).
+  threshold, position weights and range table in the first: every word and
+  every frame's statistics equal the model. The output offset of all 2,160
+  rows is 311.363 to 311.385 us (14.01 line times, spread 22.2 ns) against the
+  specification's 355.6 us. Measured over the run: 3.5392 Gb/s in, 1.7696 Gb/s
+  out and 55.2993 Mpix/s, against the stated 3.54 Gb/s, 1.77 Gb/s and
+  55.3 Mpix/s. Two full-size frames of the flow-limits scene (flows at and
+  just past the reach, landings exactly 9 rows away near both edges) and a
+  default frame sent 16.3 us after RESET_N also equal the model.
 * The smoke test passes on the synth_ecp5 netlist, every word equal to the
-  model (two checks that need the RTL hierarchy left out, known issue 6).
+  model (two checks that need the RTL hierarchy left out, known issue 5).
 * The four-state runs (Icarus) show no unknown control output, handshake,
-  valid flag or lane output after reset, with the link idle and with one frame
-  through both links, and IRQ_N released high with its pull-up.
-* The 25 short-frame scenarios of the top-level testbench pass, among them
-  each domain's reset in mid-traffic (RESET_N, core, rx, tx, PLL_CORE and
-  PLL_TX unlocks), register accesses in the first cycle after the resets, a
-  frame start in the first core cycle after a core reset, CRC errors, missing
-  rows and clock loss within a few core cycles of a launch, a 40-frame commit
-  soak and drifting clocks. They cover 95.2% of the RTL's lines (1,914 of
-  2,010).
-* The bitstream packs (1,373,244 bytes, compressed).
-* Utilisation (seed 1): 39,743 LUTs and 34,274 FFs of 83,640, 174 of 208
-  DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs. `runs/release_1_0.md` and
-  `doc/floorplan.rst` give every unit beside the requirement's estimate.
+  valid flag or lane output after reset, idle and with one frame.
+* The 38 short scenarios cover 95.9% of the RTL's lines (1,967 of 2,051).
+* Utilisation (seed 2): 41,826 LUTs and 35,327 FFs of 83,640, 185 of 208
+  DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs (`runs/release_2_0.md` gives each
+  unit beside the estimate and beside release 1.0).
 
 Outside the release run, each naming its own run:
 
-* The commit soak ran 600 frames with 426 commits over six seeds, every word as
-  the model, on the release RTL (`make soak` on commit ddd796a) and before on
-  the RTL of c527f14 (`runs/commit_soak.md`).
-* The model tests (45), the model's own checks, every unit testbench and the
-  constraint audit pass in CI, and each was seen to fail on planted faults. The
-  four planted faults of `tests/faults/faults.tsv` are caught.
-* Out of context the medians reach 127.9 and 132.9 MHz against 120 MHz
-  (`runs/ooc_wmedian.md`), the check path 140.9 MHz, the window path 157 and
-  160 MHz, the receive fabric 228.7 and 238.8 MHz and the transmit fabric
-  269.9 and 241.7 MHz against 200 MHz (runs of earlier commits whose RTL of
-  these units is unchanged).
-
-CI (`.ci/run` in a fresh clone of commit ddd796a, with an empty HOME) took
-8 min 8 s on this machine: 18 passed, 0 failed, and the one known miss below.
+* CI runs 39 top-level scenarios at reach 9 (among them per-frame width,
+  height and line period commits at the last moment, frames cut by a frame
+  start, CRC errors on rows 13 and 719, frame starts and every domain reset
+  within 0.1 line time of a launch, and a tx reset between two launches) and
+  top_smoke at reach 8.
+* The commit soak at reach 9 ran 300 frames with 208 commits over three seeds,
+  and its all-SPI mode 1,600 frames with 12 whole commits over four seeds,
+  every word as the model (`runs/commit_soak.md`).
+* The check path at reach 9 reaches 136.3 and 133.4 MHz out of context against
+  120 MHz (`runs/ooc_check_reach9.md`). The medians reach 127.9 and 132.9 MHz
+  (`runs/ooc_wmedian.md`, unchanged RTL).
+* The model tests, the model's own checks, every unit testbench, the
+  simulation models of the netlist run and the constraint audit pass in CI, and
+  each was seen to fail on planted faults. The four planted faults of
+  `tests/faults/faults.tsv` are caught.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The transmit margin depends on the seed. The line-buffer blocks are fixed
-   beside bank 3, but on seed 1 the framer still lies 60 rows from its pins,
-   and tx_sclk reaches 168.4 MHz there against 150 MHz. In the first release
-   attempt the same placement failed at 145.7 MHz (`runs/release_1_0.md`).
-   core_clk has 11 to 24 percent to spare on the release seeds.
+1. Timing is not closed at reach 9, so release 2.0 is not made. In the two
+   release runs no seed met every clock. Best figures (second run): core_clk
+   84.4 to 102.0 MHz against 90, met on seed 4 only; rx_sclk 130.5 to
+   161.2 MHz against 150, met on seed 1 only. The core paths run from the
+   ingest's header fields through the sequencer's in-line header compares into
+   the write enables of its launch queue (8 LUT levels, 11.2 to 11.9 ns), and
+   the receive paths through the deframer's early-end and framing decisions
+   (9 to 10 LUT levels). A first fix moved the frame-start test and the cut
+   entry select off the worst paths; the next steps are named in
+   `runs/release_2_0.md`. Two of the three attempts that the rule allows have
+   been made.
 2. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
-3. The routed audit of the committed seed misses one crossing bound: RESET_N
-   to the receive reset synchronizer (asynchronous assertion) routes in
-   6.72 ns against one rx_sclk period, 6.67 ns. The RESET_N pin is in bank 1 at
-   the top of the array and the receive logic on the left, and this path has
-   measured 3.6 to 6.7 ns over all runs. The reset is released through the
-   synchronizer, so the function is not affected, but the bound is not met.
-   The planned fix is to assert the receive synchronizer from a reg_clk flop
-   fixed beside it. The routed crossings are checked only at a release, not
-   in CI.
-4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
-5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
+3. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
+4. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-6. The gate-level smoke test takes 25 to 40 minutes and runs only at a
+5. The gate-level smoke test takes about 30 minutes and runs only at a
    release, not in CI. Only top_smoke runs on the netlist, without the register
    reset edge checks (no reset probes) and the simulation-only order checks of
-   the window store and the check path. The project's DP16KD and MULT18X18D
-   models stand in for the cells that yosys installs as blackboxes, and were
-   compared with the RTL on synthesized test blocks only
-   (`scripts/netlist_check_models.sh`, not in CI).
-7. After RESET_N the first configuration apply waits for the default tables
-   (about 22.6 us), and nothing else can be committed before it, so a frame
-   that starts earlier is judged against the defaults (1280 x 720 at
-   P = 2,000). top_reset_pin_early_frame starts such a frame 0.5 us after the
-   link has trained (16.3 us after RESET_N): its header waits 6.3 us for the
-   apply, and both it and the next frame equal the model at the usual output
-   offset, with no host write. A late row 1 at the smallest line period cannot
-   occur, because that line period cannot be committed yet. The scenario is
-   full size and not in CI, and a first frame that starts before the link has
-   trained, or with another width, is not sent by the specification but is
-   not tested.
-8. The nine-row reach of the next release is parameterized and the check path
-   builds and passes its tests at reach 9, but no run of the whole design was
-   made at reach 9.
-9. The link unit testbench does not write a same-parity row while a launch is
+   the window store, the check path and the sequencer's head copy. Its DP16KD
+   and MULT18X18D models are checked against the RTL on synthesized test blocks
+   in CI (`netlist_models`), and the DP16KD model is also the one under the
+   link unit test.
+6. Reach 8 remains a build option. CI lints it and runs top_smoke on it, and
+   the model tests cover both reaches, but it has not been placed and routed
+   since release 1.0, and the other scenarios run at reach 9 only.
+7. A first frame that starts before the link has trained, or with another
+   width than the default, before the first apply after RESET_N, is not sent
+   by the specification but is not tested. A default frame 16.3 us after
+   RESET_N is (top_reset_pin_early_frame, full size, release only).
+8. The link unit testbench does not write a same-parity row while a launch is
    held across a transmitter reset. Only the top-level scenario top_reset_tx
    covers that case.
-10. Once, while a receive fault that has since been fixed was present, the
-    frames after a commit differed from the model in median values only. Its
-    cause was not established, and the commit soak has not reproduced it
-    (`runs/commit_soak.md`). With commits placed at the last moment a commit
-    reaches the next frame and just after it, every word matched the model in
-    600 frames with 426 commits over six seeds at reach 8, on the release RTL
-    and on the RTL before it, and in 300 frames with 208 commits over three
-    seeds at reach 9. That soak writes the bulk of each table through a
-    testbench backdoor into the staging memory. Its all-SPI mode, which writes
-    every entry of every setting over SPI at 5 MHz, made 12 whole commits in
-    1,600 frames over four seeds at reach 9, with the same result.
-11. A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch is not
-    tested. The unlock resets its domain as the soft reset does, and good
-    frame starts and the core, tx, rx and register resets are placed on both
-    sides of a launch by the scenarios of `tests/top/scenarios_edges.cpp`,
-    with the outcomes of the specification (Frame starts and resets near a
-    launch). The frame start is placed only against the last launch of a
-    frame, at the minimum blanking.
-12. A register access in the first core cycle after a core reset cannot be made
+9. Once, while a receive fault that has since been fixed was present, the
+   frames after a commit differed from the model in median values only. Its
+   cause was not established, and the commit soak has not reproduced it
+   (`runs/commit_soak.md`, reach 8 and reach 9, with and without the testbench
+   backdoor for the table bulk). The all-SPI soak makes only about three
+   commits a seed, so it covers few commit times.
+10. A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch is not
+    placed by any scenario. The unlock resets its domain as the soft reset
+    does, which is placed there. The frame start near a launch is placed only
+    against the last launch of a frame, at the minimum blanking.
+11. After a tx reset around the launch of row 0, the held row 0 leaves when the
+    reset ends, up to a line period late, and the next rows may leave late
+    until the transmitter catches up (DR-25); rows then leave off the fixed
+    offset. When that reset begins between the launch and the transmitter's
+    acceptance, the frame is sent but publishes no statistics.
+12. Two good frame starts within 64 core cycles of a launch, possible only on
+    frames of about 50 pixels or less, can send the kept row of the first frame
+    with the error flag and width of the frame in between (DR-27). Not fixed.
+13. A register access in the first core cycle after a core reset cannot be made
     from the pins (the release is itself an SPI write, and a PLL_CORE relock
     clears the SPI transaction). The unit testbench of the register block makes
     it for the core, rx and tx domains. From the pins it is made for the tx
     domain and the register reset.
-13. A row whose last word reaches the line buffer in the cycle before its launch
+14. A row whose last word reaches the line buffer in the cycle before its launch
     leaves invalid, because the launch reads the head entry one cycle ahead.
     Rows are complete about 0.55 line time before their launch.
-14. The logic is 39,743 LUTs against the requirement's estimate of
-    50,300. The estimate is not a target, and nothing was added or removed to
-    meet it. `doc/floorplan.rst` compares every unit with its estimate.
+15. The order of a frame's statistics (core_clk to reg_clk) ahead of its
+    frame-end event (core to tx to reg) is derived in the specification, at
+    least two reg_clk cycles, and not measured at the worst clock phases. A
+    late arrival would publish the statistics one frame late.
+16. The testbench leaves CS_N high for 80 ns between SPI accesses, below the
+    100 ns of the SPI timing budget; only the all-SPI soak keeps 100 ns.
+    top_settings_line_period commits P = 380 while the bench's SoC keeps a
+    line of 400 core cycles, inside the framing margin but outside the input
+    tolerance of the specification.
+17. `line_sequencer.v` lints clean at a sized reach only because lint passes
+    the reach as an unsized literal (`-GREACH='sdN`); sized, five width
+    warnings appear.
+18. The logic is 41,826 LUTs against the requirement's estimate of 50,300. The
+    estimate is not a target, and nothing was added or removed to meet it.
