@@ -67,6 +67,9 @@ module core_top #(
     wire [10:0] header_count;
     wire        header_width_ok;
     wire        header_opens;
+    wire        header_expected;
+    wire [10:0] expect_row;
+    wire [15:0] expect_frame;
     wire        row_end_event;
     wire        row_end_good;
     wire        link_error_event;
@@ -80,6 +83,8 @@ module core_top #(
         .hold               (ingest_hold),
         .config_ready       (cfg_ready),
         .cfg_width          (cfg_width),
+        .expect_row         (expect_row),
+        .expect_frame       (expect_frame),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
@@ -92,6 +97,7 @@ module core_top #(
         .header_count       (header_count),
         .header_width_ok    (header_width_ok),
         .header_opens       (header_opens),
+        .header_expected    (header_expected),
         .row_end_event      (row_end_event),
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event)
@@ -127,6 +133,9 @@ module core_top #(
         .header_frame_start (header_frame_start),
         .header_width_ok    (header_width_ok),
         .header_opens       (header_opens),
+        .header_expected    (header_expected),
+        .expect_row         (expect_row),
+        .expect_frame       (expect_frame),
         .row_end_event      (row_end_event),
         .row_end_good       (row_end_good),
         .link_error_event   (link_error_event),

@@ -13,6 +13,8 @@ module frame_ingest (
     input  wire        hold,              // previous row's step not started yet
     input  wire        config_ready,      // configuration loaded since reset
     input  wire [10:0] cfg_width,
+    input  wire [10:0] expect_row,        // the sequencer's next row and frame
+    input  wire [15:0] expect_frame,
 
     // STORE WRITES
     output reg         ingest_valid,
@@ -29,6 +31,7 @@ module frame_ingest (
     output reg  [10:0] header_count,
     output reg         header_width_ok,   // pixel count equal to the frame width
     output reg         header_opens,      // frame start, row 0 and width good
+    output reg         header_expected,   // row and frame equal to the expected ones
     output reg         row_end_event,
     output reg         row_end_good,      // CRC good and pixel count as announced
     output reg         link_error_event
@@ -117,6 +120,7 @@ module frame_ingest (
                     header_count       <= entry[38:28];
                     header_width_ok    <= entry[38:28] == cfg_width;
                     header_opens       <= entry[27] && entry[26:16] == 11'd0 && entry[38:28] == cfg_width;
+                    header_expected    <= entry[26:16] == expect_row && entry[15:0] == expect_frame;
                     in_row    <= 1'b1;
                     row       <= entry[26:16];
                     announced <= entry[38:28];

@@ -21,6 +21,9 @@ module line_sequencer #(
     input  wire        header_frame_start,
     input  wire        header_width_ok,
     input  wire        header_opens,      // frame start, row 0 and width good
+    input  wire        header_expected,   // row and frame as expected one cycle before
+    output wire [10:0] expect_row,
+    output wire [15:0] expect_frame,
     input  wire        row_end_event,
     input  wire        row_end_good,
     input  wire        link_error_event,
@@ -145,9 +148,16 @@ module line_sequencer #(
     // The opening test is made in the ingest and registered with the header,
     // because new_frame fans out to the whole queue.
     wire new_frame    = header_event && header_opens;
+    // The ingest compares the header's row and frame with the expected ones
+    // as it takes the header, a cycle before this test. A header right after
+    // a cycle that moved them is not taken in line, because its compare saw
+    // the old values.
+    reg  expect_moved;
+    assign expect_row   = expected_row;
+    assign expect_frame = frame_number;
+
     wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
-                         !row_overdue && header_row == expected_row &&
-                         header_frame == frame_number && header_width_ok;
+                         !row_overdue && !expect_moved && header_expected && header_width_ok;
 
     reg link_fault_seen;
     wire fault_rise = link_fault && !link_fault_seen;
@@ -247,6 +257,7 @@ module line_sequencer #(
     reg [31:0] count_occluded;
     reg [31:0] count_invalid;
     reg [15:0] count_rows;
+    reg        rows_counted;              // count_rows is not zero
     reg [15:0] count_dropped;
     reg        count_blocked;             // a launch of this frame met a transmitter reset
     reg        blocked_seen;
@@ -264,7 +275,7 @@ module line_sequencer #(
     // frame with rows sent and not closed ends with an end marker, queued
     // behind a row that leaves in the cycle of the frame start.
     wire        cut_keeps   = keep_head && !launch_now;
-    wire        cut_open    = launch_now ? head_row_launch && !head_last : count_rows != 16'd0;
+    wire        cut_open    = launch_now ? head_row_launch && !head_last : rows_counted;
     wire        cut_marks   = !cut_keeps && cut_open;
     wire [4:0]  cut_first   = queue_head + {4'd0, launch_now};
     wire [4:0]  row0_entry  = cut_first + {4'd0, cut_keeps || cut_marks};
@@ -336,6 +347,8 @@ module line_sequencer #(
             count_occluded  <= 32'd0;
             count_invalid   <= 32'd0;
             count_rows      <= 16'd0;
+            rows_counted    <= 1'b0;
+            expect_moved    <= 1'b0;
             count_dropped   <= 16'd0;
             count_blocked   <= 1'b0;
             blocked_seen    <= 1'b1;
@@ -352,6 +365,7 @@ module line_sequencer #(
             stat_dropped    <= 16'd0;
         end else begin
             link_fault_seen <= link_fault;
+            expect_moved    <= new_frame || header_inline || row_overdue;
             row_overdue     <= overdue_ahead && !new_frame && !header_inline && !row_overdue;
             // The range-table copies take their last write a few cycles
             // after the apply ends, so a step waits before reading them.
@@ -542,7 +556,7 @@ module line_sequencer #(
             // been launched cuts the frame even when no launch meets it,
             // because the transmitter then waits for the next row 0.
             blocked_seen <= launch_blocked;
-            if (launch_blocked && !blocked_seen && count_rows != 16'd0)
+            if (launch_blocked && !blocked_seen && rows_counted)
                 count_blocked <= 1'b1;
 
             // The statistics leave ahead of the marker, which only carries the
@@ -559,11 +573,13 @@ module line_sequencer #(
                 count_occluded <= 32'd0;
                 count_invalid  <= 32'd0;
                 count_rows     <= 16'd0;
+                rows_counted   <= 1'b0;
                 count_dropped  <= 16'd0;
             end else if (head_row_launch) begin
                 count_occluded <= occluded_sum;
                 count_invalid  <= invalid_sum;
                 count_rows     <= rows_sum;
+                rows_counted   <= rows_counted || head_sent;
                 count_dropped  <= dropped_sum;
             end
         end

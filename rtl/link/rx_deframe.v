@@ -108,18 +108,12 @@ module rx_deframe #(
     // WORD
     // The word the states work on, one register after the lane mux, so new
     // lane delays need a cycle in DELAY before the header. Its tests are
-    // taken from the mux register in parts of at most 16 bits.
+    // taken whole from the mux register, so that each is one flop for the
+    // decisions below, which are the deepest logic of rx_sclk.
     reg  [31:0] word;
-    reg         word_training_low;
-    reg         word_training_high;
+    reg         word_is_training;
     reg         word_top_zero;       // [31:28] clear, as header 0 needs
-    reg         word_high_zero;      // [31:16] clear
-    reg         word_middle_zero;    // [15:11] clear
-    reg         word_count_nonzero;
-    reg         word_count_small;    // [10:0] at most MAX_PIXELS
-
-    wire word_is_training = word_training_low && word_training_high;
-    wire word_count_ok    = word_high_zero && word_middle_zero && word_count_nonzero && word_count_small;
+    reg         word_count_ok;       // [31:11] clear, count 1 to MAX_PIXELS
 
     always @(posedge clk) begin
         history1           <= nibbles;
@@ -129,13 +123,10 @@ module rx_deframe #(
         history5           <= history4;
         aligned            <= aligned_next;
         word               <= aligned;
-        word_training_low  <= aligned[15:0] == TRAINING_WORD[15:0];
-        word_training_high <= aligned[31:16] == TRAINING_WORD[31:16];
+        word_is_training   <= aligned == TRAINING_WORD;
         word_top_zero      <= aligned[31:28] == 4'd0;
-        word_high_zero     <= aligned[31:16] == 16'd0;
-        word_middle_zero   <= aligned[15:11] == 5'd0;
-        word_count_nonzero <= aligned[10:0] != 11'd0;
-        word_count_small   <= aligned[10:0] <= MAX_PIXELS;
+        word_count_ok      <= aligned[31:11] == 21'd0 && aligned[10:0] != 11'd0 &&
+                              aligned[10:0] <= MAX_PIXELS;
     end
 
     // CRC
@@ -157,6 +148,7 @@ module rx_deframe #(
     reg         low_half;
     reg  [31:0] pixel_low;
     reg  [6:0]  training_words;
+    reg         training_run_long;   // training_words has every EARLY_END bit set
     reg  [31:0] received_crc;
     reg         crc_match;
     reg         crc_was_training;
@@ -169,7 +161,7 @@ module rx_deframe #(
     wire all_found  = found_now == {LANES{1'b1}};
     wire hunt_hit   = in_hunt && link_ready && any_seen;
     wire header_ok  = header0_reserved_zero && word_count_ok;
-    wire early_end  = in_pixels && word_is_training && (training_words & EARLY_END) == EARLY_END;
+    wire early_end  = in_pixels && word_is_training && training_run_long;
     wire end_ok     = trail_is_training && !crc_was_training;
 
     // A long run of training words inside the pixels means the sender has
@@ -257,6 +249,7 @@ module rx_deframe #(
             low_half              <= 1'b1;
             pixel_low             <= 32'd0;
             training_words        <= 7'd0;
+            training_run_long     <= 1'b0;
             received_crc          <= 32'd0;
             crc_match             <= 1'b0;
             crc_was_training      <= 1'b0;
@@ -273,10 +266,12 @@ module rx_deframe #(
                 words_left     <= {word[10:0], 1'b0};
                 low_half       <= 1'b1;
                 training_words <= 7'd0;
+                training_run_long <= 1'b0;
             end else if (in_pixels) begin
                 words_left     <= words_left - 1'b1;
                 low_half       <= !low_half;
                 training_words <= word_is_training ? training_words + 1'b1 : 7'd0;
+                training_run_long <= word_is_training && ((training_words + 1'b1) & EARLY_END) == EARLY_END;
             end
 
             if (in_pixels && low_half)

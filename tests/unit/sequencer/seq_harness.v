@@ -102,6 +102,9 @@ module seq_harness #(
     wire [10:0] fifo_count;
     wire        fifo_width_ok;
     wire        fifo_opens;
+    wire        fifo_expected;
+    wire [10:0] expect_row;
+    wire [15:0] expect_frame;
     wire        fifo_row_end;
     wire        fifo_row_good;
     wire        fifo_link_error;
@@ -115,6 +118,8 @@ module seq_harness #(
         .hold               (ingest_hold),
         .config_ready       (1'b1),
         .cfg_width          (cfg_width),
+        .expect_row         (expect_row),
+        .expect_frame       (expect_frame),
         .ingest_valid       (ingest_valid),
         .ingest_x           (ingest_x),
         .ingest_row         (ingest_row),
@@ -127,6 +132,7 @@ module seq_harness #(
         .header_count       (fifo_count),
         .header_width_ok    (fifo_width_ok),
         .header_opens       (fifo_opens),
+        .header_expected    (fifo_expected),
         .row_end_event      (fifo_row_end),
         .row_end_good       (fifo_row_good),
         .link_error_event   (fifo_link_error)
@@ -160,6 +166,9 @@ module seq_harness #(
         .header_width_ok    (direct ? event_count == cfg_width : fifo_width_ok),
         .header_opens       (direct ? event_frame_start && event_row == 11'd0 && event_count == cfg_width
                                     : fifo_opens),
+        .header_expected    (direct ? event_row == expect_row && event_frame == expect_frame : fifo_expected),
+        .expect_row         (expect_row),
+        .expect_frame       (expect_frame),
         .row_end_event      (seen_row_end),
         .row_end_good       (seen_row_good),
         .link_error_event   (seen_link_error),
