@@ -299,6 +299,13 @@ is P/8 (250 core cycles). A missing row is a framing error. The frame period is
 not predicted, and a frame opens only on a header that carries the frame-start
 flag, row 0, and a pixel count equal to W.
 
+The ingest compares each header's row and frame with the expected ones when it
+takes the header, a core cycle before the sequencer acts on it. A header that
+reaches the sequencer in the cycle right after a frame start, an in-line
+header or a missing-row decision is therefore not taken in line, and its row
+goes missing in turn. Such a header arrives within one core cycle of the
+row's deadline, so its frame is already in error.
+
 The input is expected to keep its line period within 0.1% of P, with row
 starts jittering by at most 2 core cycles. Over the 14 line periods from a row's
 start to its launch this moves the launch by at most about 30 core cycles (0.015
