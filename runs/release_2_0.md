@@ -114,10 +114,11 @@ Seed 1, from `scripts/floorplan_report.py`:
 | device | | 83,640 | | 83,640 | | 208 | 156 |
 
 Against release 1.0 the register, frame timing and supervision row grew by
-1,364 LUTs (the launch queue with widths, end markers, its one-hot entry
-select and the registered header tests), the delay and check row by 583 (the
-ingest's header compares and the larger delay store addressing) and the
-backward store by 126 (22 row slots). 2 of 4 PLLs.
+1,364 LUTs (the launch queue with widths, end markers and its one-hot entry
+select), the delay and check row, which holds the ingest, by 583, and the
+backward store by 126 (22 row slots). Of the 583, the reach-9 build of the
+release-1.0 RTL (`runs/pnr5_reach9_probe.md`) accounts for 154; the rest came
+with the ingest's registered header tests. 2 of 4 PLLs.
 
 ## Earlier runs
 
