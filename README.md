@@ -97,19 +97,25 @@ the floorplan (`doc/floorplan.rst`), the interface (`doc/interface.rst`), the
 timing budgets (`doc/timing_budgets.rst`) and the specification
 (`doc/specification.rst`).
 
-## Release 2.0, not made
+## Release 2.0
 
-Release 2.0 is the reach-9 image. Two `make release` runs from clean clones,
-of commits 2817c4a and c4c6fdf, passed every simulation stage, the netlist
-smoke test, coverage and the routed crossing audit of all four seeds, but no
-seed met every clock, so no reach-9 bitstream was packed and release 2.0 is
-not made (known issue 1). `runs/release_2_0.md` records both runs. Commits
-after c4c6fdf change documents, run records, the placement picture and the
-release script's bitstream stage.
+Release 2.0 is commit e18e716, the reach-9 image. One `make release` from a
+clean checkout of that commit, with an empty build folder, made the figures of
+Status below; `runs/release_2_0.md` is its record (stages, tool versions, the
+four-seed table beside release 1.0, routed crossings, utilisation per unit
+beside the estimates and beside release 1.0, bitstream size, wall times, the
+two earlier runs and their fixes). Every clock is met on the committed seed
+and on two of the three others, and every other stage passed. The script's
+last line is `release: FAILED` only because its pnr stage reports seed 3,
+which misses core_clk (known issue 1). Commits after e18e716 change documents,
+run records and the placement picture.
+
+The hand-off documents are those listed under Release 1.0, updated for reach
+9, with the floorplan taken from this run.
 
 ## Status
 
-At reach 9, from the release run of commit c4c6fdf unless another run is named:
+At reach 9, from the release run of commit e18e716 unless another run is named:
 
 * The whole function is built at full size: receive PHY and link with eye
   training, deskew, deframing and CRC, the 22-row backward store with bilinear
@@ -117,15 +123,17 @@ At reach 9, from the release run of commit c4c6fdf unless another run is named:
   window registers, seven weight generators, two weighted medians, the
   three-row line buffer and transmit link with each row's width carried in its
   launch command, and the SPI register block with commit and apply.
-* Clocks (MHz, seeds 1 to 4, no relaxing option): core_clk 89.2, 88.7, 84.4
-  and 102.0 against 90; rx_sclk 161.2, 141.5, 146.2 and 130.5 against 150;
-  tx_sclk 174.6 to 197.2 against 150; reg_clk 117.6 to 124.0 against 50. No
-  seed meets every clock (known issue 1). nextpnr printed no hold violation.
+* Every clock is met on the committed seed (1) and on seeds 2 and 4, with no
+  relaxing option: core_clk 91.2, 94.6 and 95.9 MHz against 90, rx_sclk 165.6,
+  159.6 and 166.9 MHz and tx_sclk 199.3, 205.6 and 213.1 MHz against 150,
+  reg_clk 115.1 to 121.4 MHz against 50. Seed 3 misses core_clk at 77.6 MHz
+  (rx_sclk 158.9, tx_sclk 222.8). nextpnr printed no hold violation.
 * The routed crossing audit (pins, I/O standards, frequencies, every crossing
   bound and every routed path from RESET_N and the PLL locks, 518 checks)
   passes on all four seeds. The rx and tx reset synchronizers are asserted
   from reg_clk request flops fixed beside them, and no asynchronous path
-  reaches a link clock.
+  reaches a link clock. The framer's output register is fixed beside the
+  transmit lanes, and the transmit link lies beside bank 3.
 * Three consecutive 1280x720 frames at 60 frame/s, with a commit of a new
   threshold, position weights and range table in the first: every word and
   every frame's statistics equal the model. The output offset of all 2,160
@@ -139,10 +147,10 @@ At reach 9, from the release run of commit c4c6fdf unless another run is named:
   model (two checks that need the RTL hierarchy left out, known issue 5).
 * The four-state runs (Icarus) show no unknown control output, handshake,
   valid flag or lane output after reset, idle and with one frame.
-* The 38 short scenarios cover 95.9% of the RTL's lines (1,967 of 2,051).
-* Utilisation (seed 2): 41,826 LUTs and 35,327 FFs of 83,640, 185 of 208
-  DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs (`runs/release_2_0.md` gives each
-  unit beside the estimate and beside release 1.0).
+* The 38 short scenarios cover 95.9% of the RTL's lines (1,972 of 2,056).
+* The bitstream packs (1,429,945 bytes, compressed).
+* Utilisation (seed 1): 41,852 LUTs and 35,327 FFs of 83,640, 185 of 208
+  DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs.
 
 Outside the release run, each naming its own run:
 
@@ -153,7 +161,8 @@ Outside the release run, each naming its own run:
   top_smoke at reach 8.
 * The commit soak at reach 9 ran 300 frames with 208 commits over three seeds,
   and its all-SPI mode 1,600 frames with 12 whole commits over four seeds,
-  every word as the model (`runs/commit_soak.md`).
+  every word as the model (`runs/commit_soak.md`, RTL before the launch
+  command change).
 * The check path at reach 9 reaches 136.3 and 133.4 MHz out of context against
   120 MHz (`runs/ooc_check_reach9.md`). The medians reach 127.9 and 132.9 MHz
   (`runs/ooc_wmedian.md`, unchanged RTL).
@@ -166,17 +175,16 @@ Outside the release run, each naming its own run:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Timing is not closed at reach 9, so release 2.0 is not made. In the two
-   release runs no seed met every clock. Best figures (second run): core_clk
-   84.4 to 102.0 MHz against 90, met on seed 4 only; rx_sclk 130.5 to
-   161.2 MHz against 150, met on seed 1 only. The core paths run from the
-   ingest's header fields through the sequencer's in-line header compares into
-   the write enables of its launch queue (8 LUT levels, 11.2 to 11.9 ns), and
-   the receive paths through the deframer's early-end and framing decisions
-   (9 to 10 LUT levels). A first fix moved the frame-start test and the cut
-   entry select off the worst paths; the next steps are named in
-   `runs/release_2_0.md`. Two of the three attempts that the rule allows have
-   been made.
+1. Seed 3 of the release run misses core_clk (77.6 MHz against 90), and the
+   committed seed meets it with 1.3% to spare (91.2 MHz). The release rule
+   (committed seed and at least one of three others) is met, with seeds 2 and
+   4 at 94.6 and 95.9 MHz. The worst core_clk paths are mostly routing between
+   the sequencer and the ingest, which exchange packet events, the hold and the
+   frame state every cycle; on seed 3 the placer pulled them across the array
+   (nets of 3.39 and 3.08 ns). Two earlier release runs missed core_clk on
+   every seed, and their fixes are in `runs/release_2_0.md`. The release
+   script's pnr stage fails whenever any seed misses a clock, so its last line
+   reads `FAILED` although its timing stage, which applies the rule, passes.
 2. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
@@ -239,5 +247,5 @@ Every missed target, failing test and unbuilt part, with its reason.
 17. `line_sequencer.v` lints clean at a sized reach only because lint passes
     the reach as an unsized literal (`-GREACH='sdN`); sized, five width
     warnings appear.
-18. The logic is 41,826 LUTs against the requirement's estimate of 50,300. The
+18. The logic is 41,852 LUTs against the requirement's estimate of 50,300. The
     estimate is not a target, and nothing was added or removed to meet it.
