@@ -15,8 +15,8 @@ namespace top_bench {
 // A 96-pixel row needs P >= 1.2 (W + 4) + 64 = 184 and P > W + 84 = 180. We
 // use 400 core cycles so that a clock loss, whose detection may take 2 us,
 // fits inside one slot with 0.1 line time to spare on either side. The
-// minimum blanking is then max(12, 10 + ceil((W + 84 + 600) / 400)) = 12
-// lines, and we send 16.
+// minimum blanking is then max(R + 4, R + 2 + ceil((W + 84 + 600) / 400)),
+// 13 lines at reach 9, and we send 16.
 constexpr int kShortLinePeriod = 400;
 constexpr int kShortBlankLines = 16;
 constexpr int kFullLinePeriod = 2000;

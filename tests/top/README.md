@@ -251,11 +251,9 @@ and stops when its low byte is another reach. A run at reach 8 writes
 `build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
 the default list at reach 9.
 
-Apart from the two scenarios of `scenarios_reach.cpp`, which are given at
-reach 9, the expected rows in the scenario table are those of reach 8. At
-reach 9 an error or reset in slot k reaches from row k - 13 on instead of
-k - 12, except in top_reset_rx and top_reset_pin, whose slot DL + 7 follows
-the reach.
+The expected rows in the scenario table are those of reach 9. At reach 8 an
+error or reset in slot k reaches from row k - 12 on instead of k - 13, except
+in top_reset_rx and top_reset_pin, whose slot DL + 7 follows the reach.
 
 ## Running
 
