@@ -159,10 +159,12 @@ Outside the release run, each naming its own run:
   start, CRC errors on rows 13 and 719, frame starts and every domain reset
   within 0.1 line time of a launch, and a tx reset between two launches) and
   top_smoke at reach 8.
-* The commit soak at reach 9 ran 300 frames with 208 commits over three seeds,
-  and its all-SPI mode 1,600 frames with 12 whole commits over four seeds,
-  every word as the model (`runs/commit_soak.md`, RTL before the launch
-  command change).
+* The commit soak on the release RTL (commit 2dac285) ran 300 frames with 208
+  commits over three seeds, and its all-SPI mode 400 frames with 3 whole
+  commits on one seed, every word as the model; before the launch command
+  change the all-SPI mode ran 1,600 frames with 12 whole commits over four
+  seeds (`runs/commit_soak.md`). top_full (one 1280x720 frame) passed on the
+  same commit, offsets 311.363 to 311.385 us.
 * The check path at reach 9 reaches 136.3 and 133.4 MHz out of context against
   120 MHz (`runs/ooc_check_reach9.md`). The medians reach 127.9 and 132.9 MHz
   (`runs/ooc_wmedian.md`, unchanged RTL).

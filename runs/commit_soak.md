@@ -227,3 +227,30 @@ the aims (after Y 4, before X 4, between X and Y 2, between applies 1, late
 every COMMIT_PENDING read and every apply handshake agreed with the model and
 the rule, so the SPI write path of the tables, which the backdoor soak leaves
 out, showed no fault either.
+
+## On the release-2.0 RTL
+
+The soaks above ran before the launch command carried each row's width and
+the header tests moved to the ingest. `make soak SEEDS="1 2 3"` was run again
+on commit 2dac285, whose RTL is that of release 2.0 (e18e716), three seeds
+side by side:
+
+    PASS top_commit_soak seed 1: (simulated 18347.5 us, wall 359.2 s)
+    PASS top_commit_soak seed 2: (simulated 18418.6 us, wall 343.1 s)
+    PASS top_commit_soak seed 3: (simulated 18369.7 us, wall 376.9 s)
+
+| figure | value |
+|---|---|
+| frames | 300, 24 of them with a bad CRC |
+| commits | 208, of which 197 change the next frame's words |
+| rule: next frame, frame after, either | 100, 80, 28 (17 of these reached the next frame) |
+| closest to the boundaries | 0.1 ns before X, 0.2 ns after Y |
+| result | 3 passed, 0 failed, 6 min 17 s |
+
+`make soak-spi SEEDS="5"` on the same commit, one seed:
+
+    PASS top_commit_soak_spi seed 5: (simulated 72633.1 us, wall 1383.1 s)
+
+400 frames, 59 of them with a bad CRC, 3 whole settings (2,101 table entries
+and thresholds) written over SPI and committed, each changing the next frame's
+words; every word and every frame's statistics as the model.
