@@ -6,6 +6,13 @@ CXX = g++
 CXXFLAGS = -O2 -std=c++17 -Wall -Wextra -Werror
 CPPFLAGS = -I$(ROOT)/model
 
+# The random and directed frames take the model's default reach unless REACH
+# is given, which the reach-8 check of CI does.
+REACH ?=
+ifneq ($(REACH),)
+CPPFLAGS += -DTEST_REACH=$(REACH)
+endif
+
 SOURCES = harness.cpp reference.cpp frames.cpp test_median.cpp test_round_trip.cpp test_window.cpp \
           test_frame.cpp test_link.cpp test_error_rule.cpp test_reach_edges.cpp
 HEADERS = harness.h reference.h frames.h $(ROOT)/model/mansard_model.h

@@ -9,6 +9,10 @@ Config small_config(int width, int height) {
   Config config;
   config.width = width;
   config.height = height;
+#ifdef TEST_REACH
+  config.reach = TEST_REACH;
+  config.launch_lines = TEST_REACH + 5;
+#endif
   return config;
 }
 

@@ -42,7 +42,7 @@ reported as such. The checks are:
 |---|---|
 | lint, lint_reach8 | `verilator --lint-only -Wall` of the whole top level with the primitive models, at reach 9 and at reach 8 |
 | docs | every reStructuredText document renders without warnings |
-| model_self, model_tests | the model's own checks on every scene case, and the independent model tests (they take no reach, and one run covers their reach 8 and reach 9 cases) |
+| model_self, model_tests, model_tests_reach8 | the model's own checks on every scene case, and the independent model tests with their random and directed frames at reach 9 and at reach 8 (the tests written for one reach set it themselves) |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
@@ -205,9 +205,9 @@ Every missed target, failing test and unbuilt part, with its reason.
    and MULT18X18D models are checked against the RTL on synthesized test blocks
    in CI (`netlist_models`), and the DP16KD model is also the one under the
    link unit test.
-6. Reach 8 remains a build option. CI lints it and runs top_smoke on it, and
-   the model tests cover both reaches, but it has not been placed and routed
-   since release 1.0, and the other scenarios run at reach 9 only.
+6. Reach 8 remains a build option. CI lints it, runs the model tests and
+   top_smoke on it, but it has not been placed and routed since release 1.0,
+   and the other scenarios run at reach 9 only.
 7. A first frame that starts before the link has trained, or with another
    width than the default, before the first apply after RESET_N, is not sent
    by the specification but is not tested. A default frame 16.3 us after
