@@ -173,9 +173,10 @@ Outside the release run, each naming its own run:
   each was seen to fail on planted faults. The four planted faults of
   `tests/faults/faults.tsv` are caught.
 
-CI (`.ci/run` in a fresh clone of commit 8298e41, the release RTL with one
-specification paragraph added, with an empty HOME) took 10 min 28 s on this
-machine: 21 passed, 0 failed, and the one known miss below.
+CI (`.ci/run` in a fresh clone of commit eed3a3d, the release RTL with
+documents, records and the reach-8 model-test check added, with an empty HOME)
+took 11 min 4 s on this machine: 22 passed, 0 failed, and the one known miss
+below.
 
 ## Known issues
 
