@@ -108,7 +108,8 @@ two earlier runs and their fixes). Every clock is met on the committed seed
 and on two of the three others, and every other stage passed. The script's
 last line is `release: FAILED` only because its pnr stage reports seed 3,
 which misses core_clk (known issue 1). Commits after e18e716 change documents,
-run records and the placement picture.
+run records, the placement picture, a comment of the testbench, and the model
+tests, which CI now also runs at reach 8.
 
 The hand-off documents are those listed under Release 1.0, updated for reach
 9, with the floorplan taken from this run.
