@@ -3,7 +3,9 @@
 
 #include <cstdint>
 #include <map>
+#include <memory>
 #include <string>
+#include <vector>
 
 #include "bench.h"
 #include "scenarios.h"
@@ -44,6 +46,44 @@ void drain(Bench& bench);
 void expect_status(Bench& bench, const SpiResult& result, uint8_t status, const char* what);
 void check_scene_coverage(Bench& bench, const mansard::Scene& scene, const FramePlan& plan);
 void require_difference(Bench& bench, const FramePlan& plan, const mansard::Config& other);
+
+// CORE EVENT TRACE
+// Packet events, launches and the first input error of each frame, stamped
+// with the sequencer's free-running cycle count (u_sequencer.now) and the
+// bench time of the core_clk edge that set them.
+struct CoreEvent {
+  int64_t time = 0;
+  int64_t cycle = 0;
+  uint16_t frame = 0;
+  int row = 0;
+  bool valid = false;       // launches only
+};
+
+struct CoreTrace {
+  std::vector<CoreEvent> headers;
+  std::vector<CoreEvent> row_ends;   // frame and row of the header before
+  std::vector<CoreEvent> launches;
+  std::vector<CoreEvent> errors;     // frame_error rising
+  // last change of the receive activity divider, on rx_clk edge divider_edge
+  int64_t divider_edge = -1;
+  uint32_t divider_value = 0;
+
+  static const CoreEvent* find(const std::vector<CoreEvent>& list, uint16_t frame, int row) {
+    for (auto event = list.rbegin(); event != list.rend(); ++event)
+      if (event->frame == frame && event->row == row) return &*event;
+    return nullptr;
+  }
+  const CoreEvent* header(uint16_t frame, int row) const { return find(headers, frame, row); }
+  const CoreEvent* row_end(uint16_t frame, int row) const { return find(row_ends, frame, row); }
+  const CoreEvent* launch(uint16_t frame, int row) const { return find(launches, frame, row); }
+  const CoreEvent* error_between(int64_t from, int64_t to) const {
+    for (const CoreEvent& event : errors)
+      if (event.time >= from && event.time < to) return &event;
+    return nullptr;
+  }
+};
+
+std::shared_ptr<CoreTrace> trace_core(Bench& bench);
 
 // ERRORS AND RESETS IN THE MIDDLE FRAME OF THREE
 Bench* faulted_frames(const Settings& settings, Options& options, Bench*& bench_out, std::map<int, RowFault> faults,

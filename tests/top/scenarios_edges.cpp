@@ -27,71 +27,6 @@ std::string say(const Parts&... parts) {
   return stream.str();
 }
 
-// LAUNCH LOG
-// Headers taken by the core, launch requests and the first input error of
-// each frame, with the sequencer's cycle count and the bench time of the edge.
-struct Mark {
-  int64_t time = 0;
-  int64_t cycle = 0;
-  uint16_t frame = 0;
-  int row = 0;
-  bool valid = false;
-};
-
-struct LaunchLog {
-  std::vector<Mark> headers, launches, errors;
-
-  static const Mark* find(const std::vector<Mark>& marks, uint16_t frame, int row) {
-    for (auto mark = marks.rbegin(); mark != marks.rend(); ++mark)
-      if (mark->frame == frame && mark->row == row) return &*mark;
-    return nullptr;
-  }
-  const Mark* header(uint16_t frame, int row) const { return find(headers, frame, row); }
-  const Mark* launch(uint16_t frame, int row) const { return find(launches, frame, row); }
-  const Mark* error_between(int64_t from, int64_t to) const {
-    for (const Mark& mark : errors)
-      if (mark.time >= from && mark.time < to) return &mark;
-    return nullptr;
-  }
-};
-
-std::shared_ptr<LaunchLog> log_launches(Bench& b) {
-  auto log = std::make_shared<LaunchLog>();
-  const Signal cycle = b.signal("u_sequencer.now");
-  const std::array<Signal, 5> watched{b.signal("u_ingest.header_event"), b.signal("u_sequencer.launch_req"),
-                                      b.signal("u_sequencer.launch_row"), b.signal("u_sequencer.launch_frame"),
-                                      b.signal("u_sequencer.frame_error")};
-  const Signal header_row = b.signal("u_ingest.header_row");
-  const Signal header_frame = b.signal("u_ingest.header_frame");
-  const Signal launch_valid = b.signal("u_sequencer.launch_valid");
-  auto was = std::make_shared<std::array<uint64_t, 5>>();
-  Bench* bench = &b;
-  b.watch([=] {
-    std::array<uint64_t, 5> is;
-    for (size_t index = 0; index < is.size(); ++index) is[index] = watched[index].value();
-    const std::array<uint64_t, 5>& before = *was;
-    auto stamp = [&](uint64_t frame, uint64_t row) {
-      Mark mark;
-      mark.time = bench->now();
-      mark.cycle = int64_t(cycle.value());
-      mark.frame = uint16_t(frame);
-      mark.row = int(row);
-      return mark;
-    };
-    if (is[0] && !before[0]) log->headers.push_back(stamp(header_frame.value(), header_row.value()));
-    // A request replaced while the transmitter is in reset is a launch too.
-    if (is[1] && (!before[1] || is[2] != before[2] || is[3] != before[3])) {
-      Mark mark = stamp(is[3], is[2]);
-      mark.valid = launch_valid.value() != 0;
-      log->launches.push_back(mark);
-    }
-    if (is[4] && !before[4]) log->errors.push_back(stamp(0, 0));
-    *was = is;
-    return false;
-  });
-  return log;
-}
-
 // Rising edges of one domain reset.
 std::shared_ptr<std::vector<int64_t>> log_reset_rises(Bench& b, const char* domain) {
   auto rises = std::make_shared<std::vector<int64_t>>();
@@ -115,10 +50,10 @@ int64_t first_at_or_after(const std::vector<int64_t>& times, int64_t from) {
 // Cycles from the header of a row to its launch request, measured on the
 // first frame of a scenario: DL P and one more, because the launch flag is
 // registered a cycle ahead of the request.
-int64_t measured_launch_delay(Bench& b, const LaunchLog& log, int line_period) {
+int64_t measured_launch_delay(Bench& b, const CoreTrace& log, int line_period) {
   const FramePlan& plan = b.frame(0);
-  const Mark* header = log.header(plan.number, 5);
-  const Mark* launch = log.launch(plan.number, 5);
+  const CoreEvent* header = log.header(plan.number, 5);
+  const CoreEvent* launch = log.launch(plan.number, 5);
   if (!header || !launch) throw Abort{"no launch of the first frame to measure the launch delay on"};
   const int64_t delay = launch->cycle - header->cycle;
   if (delay != int64_t(plan.config.launch_lines) * line_period + 1)
@@ -177,7 +112,7 @@ void top_frame_start_near_launch(const Settings& settings, Options& options, Ben
     plans[index].target = kStartTargets[index];
   }
 
-  const auto log = log_launches(b);
+  const auto log = trace_core(b);
   const int64_t core = b.clock_period("core");
   for (StartPlacement& placement : plans) {
     StartPlacement* planned = &placement;
@@ -185,7 +120,7 @@ void top_frame_start_near_launch(const Settings& settings, Options& options, Ben
     b.watch([=] {
       Bench& bb = *bench_pointer;
       const FramePlan& plan = bb.frame(planned->frame);
-      const Mark* header = log->header(plan.number, last);
+      const CoreEvent* header = log->header(plan.number, last);
       if (!header) return false;
       const FramePlan& next = bb.frame(planned->frame + 1);
       const int64_t sent = bb.row_send_time(plan, last);
@@ -221,8 +156,8 @@ void top_frame_start_near_launch(const Settings& settings, Options& options, Ben
                 b.line_time(next.first_line + next.config.launch_lines + 3), "row 0 of the next frame");
     b.run_for(2 * kUs);
 
-    const Mark* header = log->header(plan.number, last);
-    const Mark* start = log->header(next.number, 0);
+    const CoreEvent* header = log->header(plan.number, last);
+    const CoreEvent* start = log->header(next.number, 0);
     if (!placement.planned || !header || !start) throw Abort{say("frame ", plan.number, ": placement not traced")};
     const int64_t distance = header->cycle + due_after_header - start->cycle;
     const OutputPacket* packet = b.find_packet(plan.number, last);
@@ -338,7 +273,7 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
     plans[index].target = targets[index];
   }
 
-  const auto log = log_launches(b);
+  const auto log = trace_core(b);
   const int64_t core = b.clock_period("core");
   int64_t delay = 0;
   // The FIFO reset reaches the core side asynchronously, so the core detects
@@ -350,7 +285,7 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
     const FramePlan& plan = b.frame(placement.frame);
     b.run_until([&] { return log->header(plan.number, kRacingRow) != nullptr; },
                 b.line_time(plan.first_line + kRacingRow + 2), "the header of the racing row");
-    const Mark* header = log->header(plan.number, kRacingRow);
+    const CoreEvent* header = log->header(plan.number, kRacingRow);
     placement.launch = header->time + delay * core;
     const double lead = kind == ResetKind::kRx ? detection_lag : 0.0;
     const int64_t when = placement.launch + std::llround((placement.target - lead) * double(core));
@@ -377,7 +312,7 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
     b.write_ok(kControl, 0);
     if (kind == ResetKind::kRx) {
       const int64_t rise = first_at_or_after(*rises, edge - 1 * kNs);
-      const Mark* detection = log->error_between(edge, edge + 2 * kUs);
+      const CoreEvent* detection = log->error_between(edge, edge + 2 * kUs);
       if (rise >= 0 && detection) detection_lag = double(detection->time - rise) / double(core);
     }
   }
@@ -387,14 +322,14 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
   int before = 0, after = 0;
   for (ResetPlacement& placement : plans) {
     const FramePlan& plan = b.frame(placement.frame);
-    const Mark* launch = log->launch(plan.number, kRacingRow);
+    const CoreEvent* launch = log->launch(plan.number, kRacingRow);
     if (launch) placement.launch = launch->time;
     const OutputPacket* packet = b.find_packet(plan.number, kRacingRow);
     const char* outcome = !packet ? "not sent" : !packet->complete || !packet->crc_ok ? "cut" : "whole";
     double distance = 0;
     if (kind == ResetKind::kRx) {
-      const Mark* start = log->header(plan.number, 0);
-      const Mark* detection = start ? log->error_between(start->time, b.line_time(plan.first_line + 40)) : nullptr;
+      const CoreEvent* start = log->header(plan.number, 0);
+      const CoreEvent* detection = start ? log->error_between(start->time, b.line_time(plan.first_line + 40)) : nullptr;
       if (!detection || !launch) {
         b.fail(say("frame ", plan.number, ": detection or launch of row ", kRacingRow, " not traced"));
         continue;
@@ -482,7 +417,7 @@ void top_reset_pin_early_frame(const Settings& settings, Options& options, Bench
 
   b.queue_frame(1, config, mansard::render_frame(scene, 0), kFullBlankLines);
   b.queue_frame(2, config, mansard::render_frame(scene, 1), kFullBlankLines);
-  const auto log = log_launches(b);
+  const auto log = trace_core(b);
   const int64_t row0 = b.row_send_time(b.frame(0), 0);
   release = row0 - training - 500 * kNs;
   reset_pulse(release);
@@ -494,8 +429,8 @@ void top_reset_pin_early_frame(const Settings& settings, Options& options, Bench
   // Row 0 must have waited for the first apply, or the case is not reached.
   // Row 1 shows whether the queued pixels had drained before it came.
   b.run_until([&] { return log->header(1, 1) != nullptr; }, row0 + 60 * kUs, "row 1 of the first frame");
-  const Mark* first = log->header(1, 0);
-  const Mark* second = log->header(1, 1);
+  const CoreEvent* first = log->header(1, 0);
+  const CoreEvent* second = log->header(1, 1);
   if (!first) throw Abort{"row 0 of the first frame not taken"};
   const int64_t held = first->time - row0;
   b.note(say("row 0 taken by the core ", held / 1e6, " us after it started on the wire, ",

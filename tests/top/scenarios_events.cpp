@@ -15,54 +15,7 @@
 
 namespace top_bench {
 
-namespace {
-
-std::string text(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
-std::string text(const char* pattern, ...) {
-  char buffer[400];
-  va_list arguments;
-  va_start(arguments, pattern);
-  vsnprintf(buffer, sizeof buffer, pattern, arguments);
-  va_end(arguments);
-  return buffer;
-}
-
 // CORE EVENT TRACE
-// Packet events, launches and the first input error of each frame, stamped
-// with the sequencer's free-running cycle count (u_sequencer.now) and the
-// bench time of the core_clk edge that set them.
-struct CoreEvent {
-  int64_t time = 0;
-  uint32_t cycle = 0;
-  uint16_t frame = 0;
-  int row = 0;
-  bool valid = false;       // launches only
-};
-
-struct CoreTrace {
-  std::vector<CoreEvent> headers;
-  std::vector<CoreEvent> row_ends;   // frame and row of the header before
-  std::vector<CoreEvent> launches;
-  std::vector<CoreEvent> errors;     // frame_error rising
-  // last change of the receive activity divider, on rx_clk edge divider_edge
-  int64_t divider_edge = -1;
-  uint32_t divider_value = 0;
-
-  static const CoreEvent* find(const std::vector<CoreEvent>& list, uint16_t frame, int row) {
-    for (auto event = list.rbegin(); event != list.rend(); ++event)
-      if (event->frame == frame && event->row == row) return &*event;
-    return nullptr;
-  }
-  const CoreEvent* header(uint16_t frame, int row) const { return find(headers, frame, row); }
-  const CoreEvent* row_end(uint16_t frame, int row) const { return find(row_ends, frame, row); }
-  const CoreEvent* launch(uint16_t frame, int row) const { return find(launches, frame, row); }
-  const CoreEvent* error_between(int64_t from, int64_t to) const {
-    for (const CoreEvent& event : errors)
-      if (event.time >= from && event.time < to) return &event;
-    return nullptr;
-  }
-};
-
 std::shared_ptr<CoreTrace> trace_core(Bench& b) {
   auto trace = std::make_shared<CoreTrace>();
   const Signal now = b.signal("u_sequencer.now");
@@ -88,7 +41,7 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
     if (header && !previous.header) {
       CoreEvent event;
       event.time = bench->now();
-      event.cycle = uint32_t(now.value());
+      event.cycle = int64_t(now.value());
       event.frame = uint16_t(header_frame.value());
       event.row = int(header_row.value());
       t.headers.push_back(event);
@@ -97,7 +50,7 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
     if (end && !previous.row_end && !t.headers.empty()) {
       CoreEvent event = t.headers.back();
       event.time = bench->now();
-      event.cycle = uint32_t(now.value());
+      event.cycle = int64_t(now.value());
       t.row_ends.push_back(event);
     }
     // A held request is replaced by a newer launch while the transmitter is
@@ -106,7 +59,7 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
     if (request && (!previous.request || row != previous.row || frame != previous.frame)) {
       CoreEvent event;
       event.time = bench->now();
-      event.cycle = uint32_t(now.value());
+      event.cycle = int64_t(now.value());
       event.frame = uint16_t(frame);
       event.row = int(row);
       event.valid = launch_valid.value() != 0;
@@ -116,7 +69,7 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
     if (error && !previous.error) {
       CoreEvent event;
       event.time = bench->now();
-      event.cycle = uint32_t(now.value());
+      event.cycle = int64_t(now.value());
       t.errors.push_back(event);
     }
     const uint64_t count = divider.value();
@@ -129,6 +82,19 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
   });
   return trace;
 }
+
+namespace {
+
+std::string text(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+std::string text(const char* pattern, ...) {
+  char buffer[400];
+  va_list arguments;
+  va_start(arguments, pattern);
+  vsnprintf(buffer, sizeof buffer, pattern, arguments);
+  va_end(arguments);
+  return buffer;
+}
+
 
 // Time of the register port's address decode for the last access: the slave
 // raises address_event on one reg_clk edge and the decode takes the domain
