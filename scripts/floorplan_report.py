@@ -6,10 +6,10 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from timing_report import CLOCK_ALIASES, NoResult, routed_clocks, routed_lines
+
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 CORE_CLOCK = "core_clk"
-CLOCK_ALIASES = {"$glbnet$rx_sclk": "rx_sclk", "$glbnet$tx_sclk": "tx_sclk",
-                 "u_clock_reset.core_pll_out": "core_pll_out", "u_clock_reset.reg_pll_out": "reg_pll_out"}
 FIXED_TYPES = ("EHXPLLL", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF", "DCCA")
 LUT_RULE = ("LUTs are placed TRELLIS_COMB cells, as nextpnr counts them against the 83,640 of the device: "
             "a LUT4 is one, a CCU2C two (one per half), a TRELLIS_DPR16X4 six (four DPRAM LUTs and "
@@ -231,8 +231,6 @@ def read_placement(path):
 
 
 # LOG
-MAX_FREQUENCY = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz "
-                           r"\((PASS|FAIL) at ([\d.]+) MHz\)")
 PATH_ROW = re.compile(r"^Info:\s+(clk-to-q|clk-skew|source|logic|routing|setup)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+"
                       r"(Source|Net)\s+(\S+)")
 SINK_ROW = re.compile(r"^Info:\s+Sink\s+(\S+)")
@@ -244,22 +242,11 @@ def cell_of_pin(pin):
 
 
 def read_log(path):
-    lines = read_text(path, "nextpnr log").splitlines()
-    done = [index for index, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
-    if not done:
-        fail("no 'Routing complete' in %s, the run did not finish routing" % path)
-    routed = lines[done[-1]:]
-
-    clocks = {}
-    for line in routed:
-        match = MAX_FREQUENCY.match(line)
-        if match:
-            clocks[CLOCK_ALIASES.get(match.group(1), match.group(1))] = (
-                float(match.group(2)), float(match.group(4)), match.group(3))
-        elif "Max frequency for clock" in line:
-            fail("cannot parse line of %s: %s" % (path, line))
-    if not clocks:
-        fail("no routed 'Max frequency for clock' lines in %s" % path)
+    try:
+        lines, routed = routed_lines(path)
+        clocks = routed_clocks(path, routed)
+    except NoResult as error:
+        fail(str(error))
     if CORE_CLOCK not in clocks:
         fail("no routed maximum frequency for %s in %s" % (CORE_CLOCK, path))
 
