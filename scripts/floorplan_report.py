@@ -3,19 +3,25 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict
 from pathlib import Path
 
+import timing_report
 from timing_report import CLOCK_ALIASES, NoResult, routed_clocks, routed_lines
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+TEMPLATE = Path(__file__).resolve().parent / "floorplan_template.rst"
 CORE_CLOCK = "core_clk"
 FIXED_TYPES = ("EHXPLLL", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF", "DCCA")
 LUT_RULE = ("LUTs are placed TRELLIS_COMB cells, as nextpnr counts them against the 83,640 of the device: "
             "a LUT4 is one, a CCU2C two (one per half), a TRELLIS_DPR16X4 six (four DPRAM LUTs and "
             "two write-port LUTs). PFUMX and L6MUX21 take no LUT.")
-OWNER_RULE = ("Cells belong to the instance their name starts with. nextpnr's own carry cells "
-              "($nextpnr_CCU2C) go to the unit of the chain they extend, I/O logic to its PHY.")
+OWNER_RULE = ("A cell belongs to the instance its name starts with when yosys named it after a net that the "
+              "cell drives. A cell named after a net it reads (the name runs through an input port, as in "
+              "``u_core.u_ingest.row_end_good_LUT4_A_Z``, a LUT of the sequencer) belongs to the unit of the "
+              "cells it drives, so logic goes with the registers it feeds. nextpnr's own carry cells "
+              "(``$nextpnr_CCU2C``) go to the unit of the chain they extend, I/O logic to its PHY.")
 
 
 class ReportError(Exception):
@@ -184,6 +190,52 @@ def attribute_inserted(cells, owner, inserted):
     return pending
 
 
+# yosys names a mapped cell after a neighbouring net and the ports it took
+# to get there. A step through an input port leaves the net's unit.
+NAME_STEP = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_([A-Z]+\d*)")
+OUTPUT_PORT = re.compile(r"^(Z|Q|F|S0|S1|COUT|DO\d*|DOA\d*|DOB\d*|P\d+)$")
+
+
+def named_by_input(name):
+    return any(not OUTPUT_PORT.match(step.group(2)) for step in NAME_STEP.finditer(name))
+
+
+def attribute_by_loads(cells, owner, pending):
+    # A cell waits until every load it has is settled, unless nothing settles
+    # in a round. Loads at the top level (ports and top-level wires) do not vote.
+    outputs, loads = {}, defaultdict(list)
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        outputs[name] = []
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, int):
+                    if directions.get(port) == "output":
+                        outputs[name].append(bit)
+                    else:
+                        loads[bit].append(name)
+    pending = set(pending)
+    strict = True
+    while pending:
+        settled = {}
+        for name in pending:
+            sinks = [other for bit in outputs[name] for other in loads[bit] if other != name]
+            known = [owner[other] for other in sinks if other in owner and owner[other] != "top level"]
+            if not known or (strict and any(other in pending for other in sinks)):
+                continue
+            votes = Counter(known)
+            settled[name] = max(sorted(votes), key=votes.get)
+        if not settled and strict:
+            strict = False
+            continue
+        if not settled:
+            break
+        strict = True
+        owner.update(settled)
+        pending -= set(settled)
+    return pending
+
+
 def read_placement(path):
     design = read_json(path, "routed netlist")
     modules = design.get("modules", {})
@@ -195,6 +247,7 @@ def read_placement(path):
 
     owner = {}
     inserted = []
+    by_loads = {}
     io_units = {}
     for name, cell in cells.items():
         if cell["type"] == "TRELLIS_IO":
@@ -209,8 +262,13 @@ def read_placement(path):
             owner[name] = io_units[name]
         elif name.endswith("$IOL") and name[:-4] in io_units:
             owner[name] = io_units[name[:-4]]
+        elif named_by_input(name) and "hdlname" not in cell.get("attributes", {}):
+            by_loads[name] = leaf_of(name)
         else:
             owner[name] = leaf_of(name)
+    # Cells that drive nothing settled keep the unit of their name.
+    for name in attribute_by_loads(cells, owner, by_loads):
+        owner[name] = by_loads[name]
     left = attribute_inserted(cells, owner, inserted)
     for name in left:
         owner[name] = "top level"
@@ -287,6 +345,7 @@ def read_log(path):
         "routing": summary[1],
         "steps": sum(1 for row in rows if row[0] == "logic"),
         "longest": max([row[1] for row in rows if row[0] == "routing"] or [0.0]),
+        "cells": list(dict.fromkeys(cell_of_pin(row[4]) for row in sources)),
     }
     return {"clocks": clocks, "path": path_data, "finished": any("Program finished normally" in line
                                                                   for line in lines)}
@@ -542,21 +601,28 @@ def clock_table(seeds, rst):
     return table(["clock", "target MHz"] + [seed["name"] + " MHz" for seed in seeds], rows, rst)
 
 
+def path_units(seed):
+    owners = {cell["name"]: cell["unit"] for cell in seed["placement"]["cells"]}
+    units = []
+    for name in seed["log"]["path"]["cells"]:
+        if name not in owners:
+            fail("%s: cell %s of the %s path is not in routed.json" % (seed["name"], name, CORE_CLOCK))
+        if not units or units[-1] != owners[name]:
+            units.append(owners[name])
+    return units
+
+
 def path_table(seeds, rst):
     rows = []
     for seed in seeds:
         path = seed["log"]["path"]
         target = seed["log"]["clocks"][CORE_CLOCK][1]
-        owners = {cell["name"]: cell["unit"] for cell in seed["placement"]["cells"]}
-        for end in ("start", "end"):
-            if path[end] not in owners:
-                fail("%s: %s cell %s of the %s path is not in routed.json" % (seed["name"], end, path[end],
-                                                                             CORE_CLOCK))
+        units = path_units(seed)
         rows.append([seed["name"], "%.2f" % path["total"], "%.2f" % (1000.0 / target - path["total"]),
                      "%.2f" % path["logic"], "%.2f" % path["routing"], "%.2f" % path["longest"], path["steps"],
-                     owners[path["start"]], owners[path["end"]]])
+                     " > ".join(units)])
     first = table(["run", "total ns", "slack ns", "logic ns", "routing ns", "longest net ns", "cells",
-                   "start unit", "end unit"], rows, rst)
+                   "units from start to end"], rows, rst)
     cells = [[seed["name"], "``%s``" % seed["log"]["path"]["start"] if rst else seed["log"]["path"]["start"],
               "``%s``" % seed["log"]["path"]["end"] if rst else seed["log"]["path"]["end"]] for seed in seeds]
     second = table(["run", "start cell", "end cell"], cells, rst)
@@ -611,6 +677,224 @@ def utilisation_table(seed, rst):
     return first, second, mapping
 
 
+# DOCUMENT
+# Every sentence with a figure of the run is written here. The template holds
+# only what does not change from run to run, or names the run it comes from.
+NUMBER_WORDS = ("no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten")
+
+
+def words(number):
+    return NUMBER_WORDS[number] if 0 <= number < len(NUMBER_WORDS) else str(number)
+
+
+def prose(text):
+    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return "%s" % low if low == high else "%s to %s" % (low, high)
+
+
+def listing(words):
+    words = list(words)
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
+def box(cells):
+    xs = [cell["x"] for cell in cells]
+    ys = [cell["y"] for cell in cells]
+    return "X %d to %d, Y %d to %d" % (percentile(xs, 0.05), percentile(xs, 0.95), percentile(ys, 0.05),
+                                        percentile(ys, 0.95))
+
+
+def run_intro(seeds, chosen, run):
+    placers, options = set(), set()
+    for seed in seeds:
+        placers.add(read_text(seed["folder"] / "placer", "placer record").strip())
+        options.add(read_text(seed["folder"] / "extra_options", "nextpnr option record").strip())
+    how = "with ``--placer %s``" % listing(sorted(placers))
+    how += " and no extra nextpnr option" if options == {""} else " and extra options %s" % listing(sorted(options))
+    return ("The figures and tables of this document come from the release run of commit %s, %s side by "
+            "side, each through ``scripts/pnr.sh`` %s. They are printed by ``scripts/floorplan_report.py`` "
+            "from each seed's ``routed.json``, ``report.json`` and ``nextpnr.log`` (see Regenerating). "
+            "Per-unit tables are from %s, the committed seed. Figures of earlier runs name their "
+            "release or run record." % (run, listing(seed["name"] for seed in seeds), how, chosen))
+
+
+def transmit_summary(seeds, main_seed):
+    cells = selected(main_seed["placement"]["cells"], ["u_link_tx"])
+    rates = ["%.1f" % seed["log"]["clocks"]["tx_sclk"][0] for seed in seeds if "tx_sclk" in seed["log"]["clocks"]]
+    if len(rates) != len(seeds):
+        fail("a seed has no routed tx_sclk figure")
+    return ("In this run the transmit link of %s lies at %s (central 90%%), and tx_sclk reaches %s MHz on %s."
+            % (main_seed["name"], box(cells), listing(rates), listing(seed["name"] for seed in seeds)))
+
+
+def block_ram_summary(seeds):
+    used = {len([cell for cell in seed["placement"]["cells"] if cell["kind"] == "DP16KD"]) for seed in seeds}
+    if len(used) != 1:
+        fail("the seeds place different numbers of DP16KD: %s" % sorted(used))
+    used = used.pop()
+    buffers = []
+    row_counts = []
+    between = 0
+    for seed in seeds:
+        blocks = [cell for cell in seed["placement"]["cells"] if cell["kind"] == "DP16KD"]
+        line = sorted((cell["x"], cell["y"]) for cell in blocks if cell["unit"] == "u_link_tx")
+        if not line:
+            fail("%s places no line-buffer block" % seed["name"])
+        buffers.append(tuple(line))
+        row = line[0][1]
+        row_counts.append(sum(1 for cell in blocks if cell["y"] == row))
+        between += sum(1 for cell in blocks if cell["unit"] != "u_link_tx" and cell["y"] == row
+                       and line[0][0] <= cell["x"] <= line[-1][0])
+    sites = buffers[0]
+    same = all(line == sites for line in buffers)
+    text = "The design takes %d of the %d DP16KD. " % (used, DEVICE["DP16KD"])
+    if same:
+        text += ("The %s line-buffer blocks take the same sites on every seed (row Y %d, X %d to %d), and %s. "
+                 % (words(len(sites)), sites[0][1], sites[0][0], sites[-1][0],
+                    "no other block lies between them" if not between else
+                    "%d blocks of other units lie between them over the seeds" % between))
+    else:
+        text += "The line-buffer blocks do not take the same sites on every seed. "
+    per_row = DEVICE["DP16KD"] // 4
+    text += ("Row Y %d holds %s blocks over the seeds. The whole row cannot be kept for the transmit side, "
+             "because its %d sites would leave %d for the %d other blocks."
+             % (sites[0][1], span(row_counts), per_row, DEVICE["DP16KD"] - per_row, used - len(sites)))
+    return text
+
+
+def fixed_summary(seeds, banks):
+    per_seed = [fixed_rows(seed, banks) for seed in seeds]
+    same = all(rows[0] == per_seed[0][0] for rows in per_seed)
+    if same:
+        return "Every clocking site and every I/O site is the same in all %s seeds of this run." % words(len(seeds))
+    return ("The I/O sites are the same in all %s seeds of this run, and the clocking sites that differ are "
+            "named in the first table." % words(len(seeds)))
+
+
+def utilisation_summary(main_seed):
+    cells = main_seed["placement"]["cells"]
+    luts, counts = lut_count(cells)
+    estimate, ram_estimate, multiplier_estimate = ESTIMATE_TOTALS
+    return ("The whole design is %s LUTs against the estimate of %s, that is %.0f%% of the estimate and "
+            "%.0f%% of the device. Block RAM is %d against %d, and multipliers %d against %d."
+            % (thousands(luts), thousands(estimate), 100.0 * luts / estimate, 100.0 * luts / DEVICE["LUT"],
+               counts["DP16KD"], ram_estimate, counts["MULT18X18D"], multiplier_estimate))
+
+
+def clock_summary(seeds, committed):
+    results = [timing_report.read_seed(seed["folder"]) for seed in seeds]
+    lines, passed = timing_report.verdict(results, committed)
+    met = [result["name"] for result in results if not result["failure"] and not result["missed"]]
+    short = [result for result in results if result["failure"] or result["missed"]]
+    others = [name for name in met if name != committed]
+    text = "By this rule the run %s. " % ("passes" if passed else "FAILS")
+    text += "The committed seed (%s) %s, and %s of the %s other seeds met every clock%s. " % (
+        committed, "met every clock" if committed in met else "did not meet every clock", words(len(others)),
+        words(len(results) - 1), " (%s)" % listing(others) if others else "")
+    if short:
+        text += "Not all four seeds met every clock: %s. " % "; ".join(
+            "%s %s" % (result["name"], timing_report.outcome(result)) for result in short)
+    else:
+        text += "All four seeds met every clock. "
+    holds = [result["hold"] for result in results if result["hold"] is not None]
+    text += ("nextpnr printed no hold violation." if not any(holds) else
+             "nextpnr printed %d hold violations over the seeds." % sum(holds))
+    return text, results
+
+
+def margin_table(results, rst):
+    rows = []
+    names = sorted({name for result in results for name in result["clocks"]}, key=timing_report.clock_order)
+    for name in names:
+        figures = [(result["clocks"][name], result["name"]) for result in results if name in result["clocks"]]
+        (achieved, target), seed = min(figures)
+        rows.append([name, "%.2f" % target, "%.2f" % achieved, seed, "%+.2f" % (achieved - target),
+                     "%+.1f" % (100.0 * (achieved - target) / target)])
+    return table(["clock", "target MHz", "lowest MHz", "on", "margin MHz", "margin %"], rows, rst)
+
+
+def path_summary(seeds):
+    inside, across, shares, longest = [], [], [], []
+    for seed in seeds:
+        path = seed["log"]["path"]
+        units = path_units(seed)
+        if len(units) == 1:
+            inside.append("%s (%s)" % (seed["name"], units[0]))
+        else:
+            across.append("from %s on %s" % (" through ".join(units), seed["name"]))
+        shares.append(100.0 * path["routing"] / path["total"])
+        longest.append(path["longest"])
+    parts = []
+    if inside:
+        parts.append("stays within one unit on " + listing(inside))
+    if across:
+        parts.append("runs " + listing(across))
+    return ("The worst core_clk path %s. Routing is %.0f to %.0f%% of these paths, and their longest nets "
+            "are %.2f to %.2f ns." % (" and ".join(parts), min(shares), max(shares), min(longest), max(longest)))
+
+
+def document(seeds, main_seed, banks, run, committed):
+    rst = True
+    clock_text, results = clock_summary(seeds, committed)
+    utilisation, instances, mapping = utilisation_table(main_seed, rst)
+    clocking, pins = fixed_tables(seeds, banks, rst)
+    paths, path_cells = path_table(seeds, rst)
+    chosen = main_seed["name"]
+    blocks = {
+        "run_intro": prose(run_intro(seeds, chosen, run)),
+        "owner_rule": prose(OWNER_RULE),
+        "lut_rule": prose(LUT_RULE),
+        "transmit_summary": prose(transmit_summary(seeds, main_seed)),
+        "block_ram_summary": prose(block_ram_summary(seeds)),
+        "regions": "\n".join([caption("Bounding box, central 90% and centroid in tiles, " + chosen), "",
+                              region_table(main_seed, rst)]),
+        "centroids": "\n".join([caption("Centroid X, Y and central 90% box in tiles per seed"), "",
+                                centroid_table(seeds, rst)]),
+        "blocks": "\n".join([caption("Block RAM and multiplier sites, " + chosen), "", blocks_table(main_seed, rst)]),
+        "fixed_summary": prose(fixed_summary(seeds, banks)),
+        "clocking": "\n".join([caption("Clocking sites"), "", clocking]),
+        "pins": "\n".join([caption("I/O sites by bank (same in every seed)"), "", pins]),
+        "utilisation": "\n".join([caption("Utilisation against the estimates, " + chosen), "", utilisation]),
+        "instances": "\n".join([caption("Replicated units per instance, " + chosen), "", instances]),
+        "mapping": "\n".join([caption("Instances in each requirement row"), "", mapping]),
+        "utilisation_summary": prose(utilisation_summary(main_seed)),
+        "kinds": "\n".join([caption("Placed cells by kind, " + chosen), "", kinds_table(main_seed, rst)]),
+        "clock_summary": prose(clock_text),
+        "margins": "\n".join([caption("Lowest margin of each clock over the seeds"), "", margin_table(results, rst)]),
+        "runs": "\n".join([caption("Runs"), "", runs_table(seeds, rst)]),
+        "clocks": "\n".join([caption("Maximum frequency after routing"), "", clock_table(seeds, rst)]),
+        "paths": "\n".join([caption("Worst %s path per seed" % CORE_CLOCK), "", paths]),
+        "path_cells": path_cells,
+        "path_summary": prose(path_summary(seeds)),
+    }
+    out, used = [], set()
+    for line in read_text(TEMPLATE, "document template").splitlines():
+        match = re.match(r"^@@(\w+)@@$", line)
+        if not match and "@@" in line:
+            fail("template line is not a block on its own: " + line)
+        if not match:
+            out.append(line)
+            continue
+        if match.group(1) not in blocks:
+            fail("template names no known block: " + line)
+        used.add(match.group(1))
+        out.append(blocks[match.group(1)])
+    if used != set(blocks):
+        fail("template leaves out " + ", ".join(sorted(set(blocks) - used)))
+    return "\n".join(out).rstrip() + "\n"
+
+
+def runs_table(seeds, rst):
+    rows = [[seed["name"], seed["status"] or "?", seed["seconds"] or "?",
+             "yes" if seed["log"]["finished"] else "no", seed["placement"]["unattributed"]]
+            for seed in seeds]
+    return table(["run", "nextpnr exit", "seconds", "log complete", "unattributed cells"], rows, rst)
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Floorplan, utilisation and core_clk paths of routed seeds.")
@@ -619,6 +903,9 @@ def main():
     parser.add_argument("--placement", help="seed folder name for the per-unit tables (default: the first)")
     parser.add_argument("--run", help="run name put in front of every table title, e.g. a commit")
     parser.add_argument("--iodb", default=IODB)
+    parser.add_argument("--committed", default=timing_report.COMMITTED, help="folder name of the committed seed")
+    parser.add_argument("--document", metavar="FILE",
+                        help="write the whole floorplan document in reStructuredText to FILE")
     parser.add_argument("--table", action="append",
                         choices=["rule", "utilisation", "kinds", "regions", "blocks", "centroids", "fixed",
                                  "clocks", "paths", "runs"],
@@ -637,6 +924,16 @@ def main():
         if chosen not in names:
             fail("placement seed %s is not among %s" % (chosen, ", ".join(names)))
         main_seed = seeds[names.index(chosen)]
+        if arguments.document:
+            if not arguments.run:
+                fail("--document needs --run, the commit of the run")
+            if chosen != arguments.committed:
+                fail("the document's per-unit tables are of the committed seed %s, not %s" % (
+                    arguments.committed, chosen))
+            text = document(seeds, main_seed, banks, arguments.run, arguments.committed)
+            Path(arguments.document).write_text(text)
+            print("floorplan_report: wrote %s" % arguments.document)
+            return
         wanted = set(arguments.table or ["rule", "runs", "utilisation", "kinds", "regions", "blocks", "centroids",
                                          "fixed", "clocks", "paths"])
         rst = arguments.rst
@@ -645,11 +942,7 @@ def main():
         if "rule" in wanted:
             out += [LUT_RULE, "", OWNER_RULE, ""]
         if "runs" in wanted:
-            rows = [[seed["name"], seed["status"] or "?", seed["seconds"] or "?",
-                     "yes" if seed["log"]["finished"] else "no", seed["placement"]["unattributed"]]
-                    for seed in seeds]
-            out += [caption("Runs"), "",
-                    table(["run", "nextpnr exit", "seconds", "log complete", "unattributed cells"], rows, rst), ""]
+            out += [caption("Runs"), "", runs_table(seeds, rst), ""]
         if "utilisation" in wanted:
             first, second, mapping = utilisation_table(main_seed, rst)
             out += [caption("Utilisation against the estimates, %s" % chosen), "", first, "",

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-import json
 import re
 import struct
 import sys
 import zlib
+from pathlib import Path
 
-# Colour by the first level of hierarchy below the top.
+from floorplan_report import ReportError, read_placement
+
+# Colour by the unit that floorplan_report.py gives each cell.
 COLOURS = {
     "u_median": (220, 60, 50),
     "u_window": (240, 170, 30),
@@ -22,8 +24,8 @@ OTHER = (180, 120, 200)
 SCALE = 4
 
 
-def unit_of(name):
-    for part in name.split("."):
+def unit_of(leaf):
+    for part in re.split(r"[. ]", leaf):
         if part in COLOURS:
             return part
     return None
@@ -45,18 +47,14 @@ def write_png(path, width, height, pixels):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: placement_png.py ROUTED_JSON OUT_PNG")
-    design = json.load(open(sys.argv[1]))
-    top = next(iter(design["modules"].values()))
+    try:
+        placement = read_placement(Path(sys.argv[1]))
+    except ReportError as error:
+        sys.exit("placement_png: " + str(error))
     tiles = {}
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if not bel:
-            continue
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if not match:
-            continue
-        where = (int(match.group(1)), int(match.group(2)))
-        unit = unit_of(name)
+    for cell in placement["cells"]:
+        where = (cell["x"], cell["y"])
+        unit = unit_of(cell["unit"])
         tiles.setdefault(where, {}).setdefault(unit, 0)
         tiles[where][unit] += 1
     if not tiles:
