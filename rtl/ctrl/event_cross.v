@@ -15,15 +15,17 @@ module event_cross #(
 );
 
     reg  [8*COUNT-1:0] pending;
+    reg                any_pending;         // pending is not zero
     wire               idle;
-    wire               any_pending = |pending;
     wire               load = idle && any_pending;
 
     integer index;
     always @(posedge source_clk or posedge source_reset) begin
         if (source_reset) begin
-            pending <= {8*COUNT{1'b0}};
+            pending     <= {8*COUNT{1'b0}};
+            any_pending <= 1'b0;
         end else begin
+            any_pending <= |source_event || (any_pending && !load);
             for (index = 0; index < COUNT; index = index + 1) begin
                 if (load)
                     pending[8*index +: 8] <= {7'd0, source_event[index]};

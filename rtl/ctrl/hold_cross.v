@@ -26,6 +26,7 @@ module hold_cross #(
     // SOURCE SIDE
     reg [WIDTH-1:0] hold;               // no reset, see below
     reg [5:0]       quiet;
+    reg             quiet_done;         // quiet has reached zero
 
     sync_bit acknowledge_sync_bit (
         .clk   (source_clk),
@@ -35,16 +36,19 @@ module hold_cross #(
     );
 
     // A load while the crossing is busy is dropped.
-    assign source_idle = quiet == 6'd0 && !request && !acknowledge_sync;
+    assign source_idle = quiet_done && !request && !acknowledge_sync;
     wire   send        = source_idle && source_load;
 
     always @(posedge source_clk or posedge source_reset) begin
         if (source_reset) begin
-            request <= 1'b0;
-            quiet   <= HOLDOFF[5:0];
+            request    <= 1'b0;
+            quiet      <= HOLDOFF[5:0];
+            quiet_done <= HOLDOFF[5:0] == 6'd0;
         end else begin
             if (quiet != 6'd0)
                 quiet <= quiet - 6'd1;
+            if (quiet == 6'd1)
+                quiet_done <= 1'b1;
 
             if (send)
                 request <= 1'b1;

@@ -31,6 +31,18 @@ if [ "$status" -ne 0 ] || ! grep -q '^PASS ctrl smoke test$' "$out/smoke.log"; t
     exit 1
 fi
 
+# EVENT CROSSING FLAGS
+iverilog -g2012 -Wall -Wno-timescale \
+    -o "$out/event_cross.vvp" "$root/tests/unit/ctrl/event_cross_tb.v" \
+    "$rtl_dir/event_cross.v" "$rtl_dir/hold_cross.v" "$rtl_dir/sync_bit.v"
+status=0
+timeout 300 vvp -n "$out/event_cross.vvp" > "$out/event_cross.log" 2>&1 || status=$?
+cat "$out/event_cross.log"
+if [ "$status" -ne 0 ] || ! grep -q '^PASS event_cross flags' "$out/event_cross.log"; then
+    echo "ctrl unit: event crossing flags failed (exit $status)" >&2
+    exit 1
+fi
+
 # BLOCK RAM MAPPING
 # The staging tables must land in exactly one DP16KD and nothing else may.
 yosys -q -l "$out/synth.log" \
@@ -40,4 +52,4 @@ if [ "${blocks:-0}" != "1" ]; then
     echo "ctrl unit: expected one DP16KD in ctrl_top, found '${blocks:-none}'" >&2
     exit 1
 fi
-echo "ctrl unit: lint, smoke test and block RAM mapping passed"
+echo "ctrl unit: lint, smoke test, event crossing flags and block RAM mapping passed"
