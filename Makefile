@@ -104,6 +104,7 @@ faults:
 # OUT-OF-CONTEXT TIMING
 ooc:
 	scripts/ooc.sh -o $(BUILD)/ooc/wmedian -s "1 2" wmedian_pair clk 120 $(wildcard rtl/median/*.v)
+	scripts/ooc.sh -o $(BUILD)/ooc/rx_link -s "1 2" -c "core_clk 90" rx_link_ooc rx_sclk 200 scripts/ooc/rx_link_ooc.v $(addprefix rtl/link/,crc32.v async_fifo.v rx_lane_train.v rx_deframe.v link_rx.v)
 
 # PLACE AND ROUTE
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] top clock mhz source..." >&2
+    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] [-c \"clock mhz\"]... [-e endpoint_regex] top clock mhz source..." >&2
     exit 2
 }
 
@@ -10,12 +10,18 @@ out=
 seeds=1
 synth_options=
 placer=heap
-while getopts "o:s:y:p:" opt; do
+more_clocks=()
+endpoints=.
+while getopts "o:s:y:p:c:e:" opt; do
     case $opt in
         o) out=$OPTARG ;;
         s) seeds=$OPTARG ;;
         y) synth_options=$OPTARG ;;
         p) placer=$OPTARG ;;
+        c) read -r -a pair <<< "$OPTARG"
+           [ ${#pair[@]} -eq 2 ] || usage
+           more_clocks+=("${pair[0]}" "${pair[1]}") ;;
+        e) endpoints=$OPTARG ;;
         *) usage ;;
     esac
 done
@@ -47,8 +53,12 @@ yosys -q -l "$out/yosys.log" \
 echo "ooc: synthesis of $top with synth_ecp5 $synth_options took $(( $(date +%s) - start )) s"
 
 # PLACE AND ROUTE
-# One nextpnr per seed, all side by side.
+# One nextpnr per seed, all side by side. Clocks other than the first are
+# constrained too, and paths between clocks are left untimed by nextpnr.
 echo "ctx.addClock(\"$clock\", $mhz)" > "$out/clock.py"
+for ((index = 0; index < ${#more_clocks[@]}; index += 2)); do
+    echo "ctx.addClock(\"${more_clocks[index]}\", ${more_clocks[index+1]})" >> "$out/clock.py"
+done
 for seed in $seeds; do
     run=$out/seed$seed
     mkdir -p "$run"
@@ -67,14 +77,15 @@ done
 wait
 
 # RESULTS
-python3 - "$out" "$top" "$clock" "$mhz" "$placer" $seeds <<'EOF'
+python3 - "$out" "$top" "$placer" "$clock $mhz ${more_clocks[*]}" "$endpoints" $seeds <<'EOF'
 import json
 import re
 import sys
 
-out, top, clock, target, placer = sys.argv[1:6]
-target = float(target)
+out, top, placer, clock_list, endpoints = sys.argv[1:6]
 seeds = sys.argv[6:]
+pairs = clock_list.split()
+clocks = [(pairs[i], float(pairs[i + 1])) for i in range(0, len(pairs), 2)]
 verdict = 0
 
 
@@ -92,7 +103,70 @@ try:
 except (OSError, ValueError, KeyError) as error:
     fail(2, "no cell counts from synthesis (%s)" % error)
 
-print("%-6s %9s %9s %12s %12s %8s  %s" % ("seed", "LUT+CARRY", "FF", "fmax MHz", "target MHz", "seconds", "placer"))
+# LOGIC DEPTH
+# LUT levels from any register, RAM or port to each register input of the
+# netlist. A LUT counts one, a carry cell one unless entered at CIN, and the
+# wide-function muxes none, as they sit in the slice of their LUTs.
+try:
+    module = json.load(open(out + "/netlist.json"))["modules"][top]
+    # a name from the source beats one that synthesis made up
+    names = {}
+    for name, net in module["netnames"].items():
+        rank = (0 if "hdlname" in net["attributes"] else 1, len(name))
+        for bit in net["bits"]:
+            if not net.get("hide_name") and (bit not in names or rank < names[bit][0]):
+                names[bit] = (rank, name)
+    names = {bit: name for bit, (rank, name) in names.items()}
+    drivers = {}
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = cell
+    weights = {"LUT4": 1, "CCU2C": 1, "PFUMX": 0, "L6MUX21": 0}
+    levels = {}
+
+    def depth(bit):
+        stack = [bit]
+        while stack:
+            top_bit = stack[-1]
+            cell = drivers.get(top_bit)
+            if top_bit in levels or cell is None or cell["type"] not in weights:
+                levels.setdefault(top_bit, 0)
+                stack.pop()
+                continue
+            inputs = [(port, b) for port, bits in cell["connections"].items()
+                      if cell["port_directions"][port] == "input" for b in bits if isinstance(b, int)]
+            pending = [b for _, b in inputs if b not in levels]
+            if pending:
+                if len(stack) > len(drivers):
+                    raise ValueError("combinational loop through %s" % names.get(top_bit, top_bit))
+                stack.extend(pending)
+                continue
+            levels[top_bit] = max([levels[b] + (0 if port == "CIN" else weights[cell["type"]])
+                                   for port, b in inputs] or [0])
+            stack.pop()
+        return levels[bit]
+
+    deepest = []
+    for cell in module["cells"].values():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        name = names.get(cell["connections"]["Q"][0], "?")
+        if not re.search(endpoints, name):
+            continue
+        for port, bits in cell["connections"].items():
+            if port not in ("CLK", "Q") and isinstance(bits[0], int):
+                deepest.append((depth(bits[0]), name, port))
+    deepest.sort(key=lambda item: (-item[0], item[1]))
+    print("deepest register inputs matching '%s', LUT levels:" % endpoints)
+    for level, name, port in deepest[:8]:
+        print("  %2d  %s.%s" % (level, name, port))
+except (OSError, ValueError, KeyError, IndexError) as error:
+    fail(2, "no logic depth from the netlist (%s)" % error)
+
+print("%-6s %-10s %9s %9s %12s %12s %8s  %s" % (
+    "seed", "clock", "LUT+CARRY", "FF", "fmax MHz", "target MHz", "seconds", "placer"))
 for seed in seeds:
     run = "%s/seed%s" % (out, seed)
     try:
@@ -113,28 +187,32 @@ for seed in seeds:
         fail(2, "seed %s: nextpnr failed: %s" % (seed, errors[:1] or "status %d" % status))
         continue
 
-    if clock not in report.get("fmax", {}):
-        fail(2, "seed %s: clock %s missing from the report" % (seed, clock))
-        continue
-    fmax = report["fmax"][clock]["achieved"]
-    print("%-6s %9d %9d %12.2f %12.2f %8d  %s" % (
-        seed, comb, ffs, fmax, target, seconds, placer))
+    excerpts = []
+    for clock, target in clocks:
+        if clock not in report.get("fmax", {}):
+            fail(2, "seed %s: clock %s missing from the report" % (seed, clock))
+            continue
+        fmax = report["fmax"][clock]["achieved"]
+        print("%-6s %-10s %9d %9d %12.2f %12.2f %8d  %s" % (
+            seed, clock, comb, ffs, fmax, target, seconds, placer))
 
-    blocks = re.findall(r"Info: Critical path report for clock '%s'.*?\n(.*? ns logic, .*? ns routing)\n"
-                        % re.escape(clock), log, re.S)
-    if not blocks:
-        fail(2, "seed %s: no critical path report for %s" % (seed, clock))
-        continue
+        blocks = re.findall(r"Info: Critical path report for clock '%s'.*?\n(.*? ns logic, .*? ns routing)\n"
+                            % re.escape(clock), log, re.S)
+        if not blocks:
+            fail(2, "seed %s: no critical path report for %s" % (seed, clock))
+            continue
+        excerpts.append(blocks[-1])
+        hops = [line for line in blocks[-1].splitlines()
+                if re.match(r"Info:\s+(clk-to-q|routing|logic|setup)\s", line)]
+        logic = sum(1 for line in hops if " logic " in line)
+        print("  critical path: %d logic steps, %s" % (logic, blocks[-1].splitlines()[-1][len("Info: "):]))
+        for line in hops[:2] + ["  ..."] + hops[-3:]:
+            print("  " + line[len("Info: "):] if line.startswith("Info:") else line)
+        if fmax < target:
+            fail(1, "seed %s: %s at %.2f MHz is below the %.2f MHz target" % (seed, clock, fmax, target))
+
     with open(run + "/critical_path.txt", "w") as excerpt:
-        excerpt.write(blocks[-1] + "\n")
-    hops = [line for line in blocks[-1].splitlines()
-            if re.match(r"Info:\s+(clk-to-q|routing|logic|setup)\s", line)]
-    logic = sum(1 for line in hops if " logic " in line)
-    print("  critical path: %d logic steps, %s" % (logic, blocks[-1].splitlines()[-1][len("Info: "):]))
-    for line in hops[:2] + ["  ..."] + hops[-3:]:
-        print("  " + line[len("Info: "):] if line.startswith("Info:") else line)
-    if fmax < target:
-        fail(1, "seed %s: %.2f MHz is below the %.2f MHz target" % (seed, fmax, target))
+        excerpt.write("\n".join(excerpts) + "\n")
 
 sys.exit(verdict)
 EOF
