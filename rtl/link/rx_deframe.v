@@ -24,14 +24,17 @@ module rx_deframe #(
 );
 
     localparam integer LANES = 8;
-    localparam [6:0]   EARLY_END = EARLY_END_RUN - 7'd1;
+    localparam [6:0]   EARLY_RUN_NEAR = EARLY_END_RUN - 7'd2;
 
-    localparam [31:0] TRAINING_WORD = 32'hCCCCCCCC;
+    localparam [3:0] TRAINING_NIBBLE = 4'b1100;
 
     localparam [1:0] KIND_PIXEL  = 2'b00;
     localparam [1:0] KIND_HEADER = 2'b01;
     localparam [1:0] KIND_END    = 2'b10;
     localparam [1:0] KIND_ERROR  = 2'b11;
+
+    integer lane;
+    integer i;
 
     // LANE FLAGS
     // The sync flags come from lanes spread over the fabric, so they are
@@ -40,14 +43,17 @@ module rx_deframe #(
     reg  [LANES-1:0] sync_seen;
     reg              any_seen;
     reg              all_seen;
+    reg              all_found;   // found_now is all ones, valid in DESKEW only
     reg              link_ready;
     reg              restart;
+    reg  [LANES-1:0] found;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             sync_seen  <= {LANES{1'b0}};
             any_seen   <= 1'b0;
             all_seen   <= 1'b0;
+            all_found  <= 1'b0;
             link_ready <= 1'b0;
             restart    <= 1'b0;
         end else begin
@@ -55,6 +61,10 @@ module rx_deframe #(
             any_seen   <= sync_found != {LANES{1'b0}};
             all_seen   <= sync_found == {LANES{1'b1}};
             link_ready <= link_trained;
+
+            // found is zero in HUNT and takes in sync_seen on every cycle
+            // that stays in DESKEW, so found_now of the next cycle is known
+            all_found  <= (found | sync_seen | sync_found) == {LANES{1'b1}};
             restart    <= link_ready && !link_trained;
         end
 
@@ -82,51 +92,75 @@ module rx_deframe #(
     reg  [31:0]        history3;
     reg  [31:0]        history4;
     reg  [31:0]        history5;
-    reg  [LANES-1:0]   found;
+    reg  [LANES-1:0]   training2;    // lane nibble of history2 is training
+    reg  [LANES-1:0]   training3;
+    reg  [LANES-1:0]   training4;
+    reg  [LANES-1:0]   training5;
     reg  [2*LANES-1:0] age;
     reg  [2*LANES-1:0] delay;
     reg                too_old;      // a found lane has waited two cycles
     reg  [31:0]        aligned;
     reg  [31:0]        aligned_next;
+    reg  [LANES-1:0]   aligned_training;
+    reg  [LANES-1:0]   aligned_training_next;
+    reg  [LANES-1:0]   history1_training;
     reg  [LANES-1:0]   ageing;
 
     wire [LANES-1:0] found_now = found | sync_seen;
 
-    integer lane;
-    integer i;
     always @(*)
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             ageing[lane] = found[lane] && age[2*lane +: 2] == 2'd1;
+            history1_training[lane] = history1[4*lane +: 4] == TRAINING_NIBBLE;
             case (delay[2*lane +: 2])
-                2'd0:    aligned_next[4*lane +: 4] = history2[4*lane +: 4];
-                2'd1:    aligned_next[4*lane +: 4] = history3[4*lane +: 4];
-                2'd2:    aligned_next[4*lane +: 4] = history4[4*lane +: 4];
-                default: aligned_next[4*lane +: 4] = history5[4*lane +: 4];
+                2'd0: begin
+                    aligned_next[4*lane +: 4]   = history2[4*lane +: 4];
+                    aligned_training_next[lane] = training2[lane];
+                end
+                2'd1: begin
+                    aligned_next[4*lane +: 4]   = history3[4*lane +: 4];
+                    aligned_training_next[lane] = training3[lane];
+                end
+                2'd2: begin
+                    aligned_next[4*lane +: 4]   = history4[4*lane +: 4];
+                    aligned_training_next[lane] = training4[lane];
+                end
+                default: begin
+                    aligned_next[4*lane +: 4]   = history5[4*lane +: 4];
+                    aligned_training_next[lane] = training5[lane];
+                end
             endcase
         end
 
     // WORD
     // The word the states work on, one register after the lane mux, so new
-    // lane delays need a cycle in DELAY before the header. Its tests are
-    // taken whole from the mux register, so that each is one flop for the
-    // decisions below, which are the deepest logic of rx_sclk.
+    // lane delays need a cycle in DELAY before the header. The training test
+    // goes through the lane mux with the nibbles, one flag a lane, so the
+    // test of the next word is ready in aligned_training. The decisions
+    // below take their word tests a cycle ahead from aligned.
     reg  [31:0] word;
     reg         word_is_training;
     reg         word_top_zero;       // [31:28] clear, as header 0 needs
-    reg         word_count_ok;       // [31:11] clear, count 1 to MAX_PIXELS
+
+    wire aligned_is_training = aligned_training == {LANES{1'b1}};
+    wire aligned_count_ok    = aligned[31:11] == 21'd0 && aligned[10:0] != 11'd0 &&
+                               aligned[10:0] <= MAX_PIXELS;
 
     always @(posedge clk) begin
-        history1           <= nibbles;
-        history2           <= history1;
-        history3           <= history2;
-        history4           <= history3;
-        history5           <= history4;
-        aligned            <= aligned_next;
-        word               <= aligned;
-        word_is_training   <= aligned == TRAINING_WORD;
-        word_top_zero      <= aligned[31:28] == 4'd0;
-        word_count_ok      <= aligned[31:11] == 21'd0 && aligned[10:0] != 11'd0 &&
-                              aligned[10:0] <= MAX_PIXELS;
+        history1         <= nibbles;
+        history2         <= history1;
+        history3         <= history2;
+        history4         <= history3;
+        history5         <= history4;
+        training2        <= history1_training;
+        training3        <= training2;
+        training4        <= training3;
+        training5        <= training4;
+        aligned          <= aligned_next;
+        aligned_training <= aligned_training_next;
+        word             <= aligned;
+        word_is_training <= aligned_is_training;
+        word_top_zero    <= aligned[31:28] == 4'd0;
     end
 
     // CRC
@@ -142,27 +176,25 @@ module rx_deframe #(
 
     // PACKET
     reg  [27:0] header0;
-    reg         header0_reserved_zero;
+    reg         header_ok;           // both header words as the format requires
     reg  [11:0] words_left;
     reg         last_word;           // words_left == 1
     reg         low_half;
     reg  [31:0] pixel_low;
-    reg  [6:0]  training_words;
-    reg         training_run_long;   // training_words has every EARLY_END bit set
+    reg  [6:0]  training_words;      // training words in a row among the pixels before word
+    reg         training_run_near;   // training_words == EARLY_END_RUN - 2
+    reg         early_end;           // word is the EARLY_END_RUN-th of such a run
     reg  [31:0] received_crc;
     reg         crc_match;
     reg         crc_was_training;
-    reg         trail_is_training;
+    reg         end_ok;              // training after the CRC word, and not in its place
 
     // DECISIONS
-    // Each cycle decides the state, and which entry is due. The entry itself
-    // is built one cycle later from registered parts, which keeps the
-    // decision logic off the 66 entry bits.
-    wire all_found  = found_now == {LANES{1'b1}};
-    wire hunt_hit   = in_hunt && link_ready && any_seen;
-    wire header_ok  = header0_reserved_zero && word_count_ok;
-    wire early_end  = in_pixels && word_is_training && training_run_long;
-    wire end_ok     = trail_is_training && !crc_was_training;
+    // Each cycle decides the state, and which entry is due. Every test they
+    // read is a flop, registered a cycle ahead where it depends on the word,
+    // and the entry itself is built one cycle later from registered parts,
+    // which keeps the decision logic off the 66 entry bits.
+    wire hunt_hit = in_hunt && link_ready && any_seen;
 
     // A long run of training words inside the pixels means the sender has
     // already ended the packet. The word after the CRC must be training, and
@@ -242,37 +274,46 @@ module rx_deframe #(
     // PACKET FIELDS
     always @(posedge clk or posedge reset)
         if (reset) begin
-            header0               <= 28'd0;
-            header0_reserved_zero <= 1'b0;
-            words_left            <= 12'd0;
-            last_word             <= 1'b0;
-            low_half              <= 1'b1;
-            pixel_low             <= 32'd0;
-            training_words        <= 7'd0;
-            training_run_long     <= 1'b0;
-            received_crc          <= 32'd0;
-            crc_match             <= 1'b0;
-            crc_was_training      <= 1'b0;
-            trail_is_training     <= 1'b0;
+            header0           <= 28'd0;
+            header_ok         <= 1'b0;
+            words_left        <= 12'd0;
+            last_word         <= 1'b0;
+            low_half          <= 1'b1;
+            pixel_low         <= 32'd0;
+            training_words    <= 7'd0;
+            training_run_near <= 1'b0;
+            early_end         <= 1'b0;
+            received_crc      <= 32'd0;
+            crc_match         <= 1'b0;
+            crc_was_training  <= 1'b0;
+            end_ok            <= 1'b0;
         end else begin
             last_word <= in_pixels && words_left == 12'd2;
 
+            // header 1 is in aligned while header 0 is in word
             if (in_head0) begin
-                header0               <= word[27:0];
-                header0_reserved_zero <= word_top_zero;
+                header0   <= word[27:0];
+                header_ok <= word_top_zero && aligned_count_ok;
             end
 
             if (in_head1) begin
-                words_left     <= {word[10:0], 1'b0};
-                low_half       <= 1'b1;
-                training_words <= 7'd0;
-                training_run_long <= 1'b0;
+                words_left        <= {word[10:0], 1'b0};
+                low_half          <= 1'b1;
+                training_words    <= 7'd0;
+                training_run_near <= EARLY_RUN_NEAR == 7'd0;
             end else if (in_pixels) begin
-                words_left     <= words_left - 1'b1;
-                low_half       <= !low_half;
-                training_words <= word_is_training ? training_words + 1'b1 : 7'd0;
-                training_run_long <= word_is_training && ((training_words + 1'b1) & EARLY_END) == EARLY_END;
+                words_left        <= words_left - 1'b1;
+                low_half          <= !low_half;
+                training_words    <= word_is_training ? training_words + 1'b1 : 7'd0;
+                training_run_near <= word_is_training && training_words == EARLY_RUN_NEAR - 7'd1;
             end
+
+            // The next word ends the packet early when it and this word are
+            // training, this word ends a run one short of the limit, and the
+            // pixels go on. This is in_pixels of the next cycle without the
+            // header branch, whose run starts at zero.
+            early_end <= !restart && in_pixels && !early_end && !last_word &&
+                         word_is_training && training_run_near && aligned_is_training;
 
             if (in_pixels && low_half)
                 pixel_low <= word;
@@ -283,7 +324,7 @@ module rx_deframe #(
             end
 
             if (in_trail)
-                trail_is_training <= word_is_training;
+                end_ok <= word_is_training && !crc_was_training;
 
             // the last pixel word reaches the CRC three cycles after it was seen
             if (in_check)
