@@ -176,7 +176,8 @@ module rx_deframe #(
 
     // PACKET
     reg  [27:0] header0;
-    reg         header_ok;           // both header words as the format requires
+    reg         header_good;         // in HEAD1, both header words as the format requires
+    reg         header_bad;          // in HEAD1, either not
     reg  [11:0] words_left;
     reg         last_word;           // words_left == 1
     reg         low_half;
@@ -188,22 +189,24 @@ module rx_deframe #(
     reg         crc_match;
     reg         crc_was_training;
     reg         end_ok;              // training after the CRC word, and not in its place
+    reg         end_good;            // in END with end_ok
+    reg         end_bad;             // in END without it
+    reg         word_due;            // in HEAD1, in END, or on the high word of a pixel
 
     // DECISIONS
     // Each cycle decides the state, and which entry is due. Every test they
-    // read is a flop, registered a cycle ahead where it depends on the word,
-    // and the entry itself is built one cycle later from registered parts,
-    // which keeps the decision logic off the 66 entry bits.
+    // read is a flop, registered a cycle ahead together with the state it
+    // belongs to, and the entry itself is built one cycle later from
+    // registered parts, which keeps the decision logic off the 66 entry bits.
+    // Synthesis of the whole design chains wide decisions into long LUT
+    // strings, so each one is kept to a few flops.
     wire hunt_hit = in_hunt && link_ready && any_seen;
 
     // A long run of training words inside the pixels means the sender has
     // already ended the packet. The word after the CRC must be training, and
     // a training word in the CRC position means the packet was short.
     wire deskew_error = in_deskew && !all_found && too_old;
-    wire framing      = deskew_error || (in_head1 && !header_ok) || early_end || (in_end && !end_ok);
-    wire emit_header  = in_head1 && header_ok;
-    wire emit_pixel   = in_pixels && !low_half && !early_end;
-    wire emit_end     = in_end && end_ok;
+    wire framing      = deskew_error || header_bad || early_end || end_bad;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -237,7 +240,7 @@ module rx_deframe #(
             in_delay  <= in_start;
             in_head0  <= in_delay;
             in_head1  <= in_head0;
-            in_pixels <= emit_header || (in_pixels && !early_end && !last_word);
+            in_pixels <= header_good || (in_pixels && !early_end && !last_word);
             in_crc    <= in_pixels && !early_end && last_word;
             in_trail  <= in_crc;
             in_check  <= in_trail;
@@ -275,7 +278,8 @@ module rx_deframe #(
     always @(posedge clk or posedge reset)
         if (reset) begin
             header0           <= 28'd0;
-            header_ok         <= 1'b0;
+            header_good       <= 1'b0;
+            header_bad        <= 1'b0;
             words_left        <= 12'd0;
             last_word         <= 1'b0;
             low_half          <= 1'b1;
@@ -287,14 +291,17 @@ module rx_deframe #(
             crc_match         <= 1'b0;
             crc_was_training  <= 1'b0;
             end_ok            <= 1'b0;
+            end_good          <= 1'b0;
+            end_bad           <= 1'b0;
+            word_due          <= 1'b0;
         end else begin
             last_word <= in_pixels && words_left == 12'd2;
 
             // header 1 is in aligned while header 0 is in word
-            if (in_head0) begin
-                header0   <= word[27:0];
-                header_ok <= word_top_zero && aligned_count_ok;
-            end
+            if (in_head0)
+                header0 <= word[27:0];
+            header_good <= !restart && in_head0 && word_top_zero && aligned_count_ok;
+            header_bad  <= !restart && in_head0 && !(word_top_zero && aligned_count_ok);
 
             if (in_head1) begin
                 words_left        <= {word[10:0], 1'b0};
@@ -325,6 +332,11 @@ module rx_deframe #(
 
             if (in_trail)
                 end_ok <= word_is_training && !crc_was_training;
+            end_good <= !restart && in_check && end_ok;
+            end_bad  <= !restart && in_check && !end_ok;
+
+            // HEAD1 and END always give an entry, PIXELS on every high word
+            word_due <= !restart && (in_head0 || in_check || (in_pixels && low_half && !early_end && !last_word));
 
             // the last pixel word reaches the CRC three cycles after it was seen
             if (in_check)
@@ -361,16 +373,16 @@ module rx_deframe #(
             stat_framing_error <= 1'b0;
             stat_restart       <= 1'b0;
         end else begin
-            due_valid         <= restart || framing || emit_header || emit_pixel || emit_end;
+            due_valid         <= restart || deskew_error || early_end || word_due;
             due_restart       <= restart;
-            due_row_good      <= !restart && emit_end && crc_match;
-            due_crc_error     <= !restart && emit_end && !crc_match;
+            due_row_good      <= !restart && end_good && crc_match;
+            due_crc_error     <= !restart && end_good && !crc_match;
             due_framing_error <= !restart && framing;
             if (restart || framing)
                 due_kind <= KIND_ERROR;
-            else if (emit_header)
+            else if (header_good)
                 due_kind <= KIND_HEADER;
-            else if (emit_end)
+            else if (end_good)
                 due_kind <= KIND_END;
             else
                 due_kind <= KIND_PIXEL;
