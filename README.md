@@ -78,7 +78,7 @@ Other targets:
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
 | `make soak-spi SEEDS="1 2 3"` | the commit soak with every table entry written over SPI, 400 short frames a seed |
 | `make fourstate-traffic` | the four-state run with one frame |
-| `make ooc` | out-of-context timing of the weighted medians at 120 MHz |
+| `make ooc` | out-of-context timing of the weighted medians at 120 MHz and of the receive link at 200 MHz |
 | `make model` | the model library and its tools |
 
 ## Release 1.0
