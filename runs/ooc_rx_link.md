@@ -96,7 +96,8 @@ The seed 2 path is the compare of the received CRC with the accumulator into
 - The 39 scenarios of `top_scenarios` passed, and so did its planted
   expectations. top_smoke gives the output offset of the release RTL, 62.467
   to 62.485 us over 96 rows.
-- The `fourstate` check passed.
+- The `fourstate` and `fourstate_traffic` checks passed, the latter with 16
+  packets as the model.
 
 ## Not checked
 
