@@ -253,7 +253,10 @@ The delay store holds rows c to n (10). Row n+1 is written into the slot of
 row c, which step n is reading, so the ingest of row n+1 must not write column
 x before the check has read column x of row c. Holding the pixels of row n+1
 until step n has issued its first read is enough, because the check reads one
-column every cycle and the ingest writes at most one. The window store holds
+column every cycle and the ingest writes at most one. The sequencer's hold is a
+register. It rises at the latest in the third cycle after the ingest has taken
+the row-end entry of row n, and the ingest holds pixels for those three cycles
+itself. The window store holds
 rows m-3 to m+2, and row c is written into the slot of row m-3 behind the
 window's read of that row.
 
@@ -840,8 +843,23 @@ Pixel FIFO
 An entry is 66 bits (2 kind bits and 64 data bits), and 4 blocks at 1024x18
 give 1,024 entries of 72 bits. The link delivers at most one entry every 2
 rx_sclk cycles (75 M entries/s, one every 1.2 core cycles), and the core reads
-one a cycle (90 M/s), so any backlog drains at 15 M entries/s. The fill comes
-from the stalls of the read side:
+one a cycle (90 M/s), so any backlog drains at 15 M entries/s.
+
+The read side runs on credits, so that its pop never waits for the ingest:
+
+* The ingest has four slots in front of its entry register, and the FIFO
+  holds one credit for each.
+* A pop spends a credit. The entry passes the block RAM's read register and
+  the FIFO's output register and is pushed to the ingest two cycles later.
+* The ingest writes every pushed entry into a slot and returns the credit from
+  a register in the cycle after the entry has moved on into the entry
+  register.
+
+A credit comes back four cycles after it was spent, so four credits keep one
+pop every cycle while the ingest takes one entry a cycle. While the ingest
+waits, the slots take the entries already popped and the FIFO stops popping.
+Those entries are held by the ingest, not by the block RAM. The fill of the
+block RAM comes from the stalls of the read side:
 
 .. list-table::
    :header-rows: 1
@@ -849,9 +867,10 @@ from the stalls of the read side:
    * - stall
      - core cycles
      - entries
-   * - pixels held until the step of the row before has issued its first read
-     - about 16
-     - 14
+   * - pixels held from the row end until the step of that row has issued
+       its first read
+     - about 20
+     - 17
    * - apply step at a frame start (after an error or a core reset)
      - 600
      - 500

@@ -11,7 +11,7 @@ module core_top #(
     // PIXEL FIFO
     input  wire         fifo_valid,
     input  wire [65:0]  fifo_data,
-    output wire         fifo_read,
+    output wire         fifo_credit,
     input  wire         link_fault,
 
     // ACTIVE CONFIGURATION
@@ -79,7 +79,8 @@ module core_top #(
         .reset              (reset),
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
-        .fifo_read          (fifo_read),
+        .fifo_credit        (fifo_credit),
+        .fifo_in_reset      (link_fault),
         .hold               (ingest_hold),
         .config_ready       (cfg_ready),
         .cfg_width          (cfg_width),

@@ -6,11 +6,12 @@ module frame_ingest (
     input  wire        reset,
 
     // PIXEL FIFO READ SIDE
-    input  wire        fifo_valid,
+    input  wire        fifo_valid,        // pushed entry, one credit spent
     input  wire [65:0] fifo_data,
-    output wire        fifo_read,
+    output reg         fifo_credit,       // one slot freed
+    input  wire        fifo_in_reset,
 
-    input  wire        hold,              // previous row's step not started yet
+    input  wire        hold,              // previous row's step not started yet, a flop
     input  wire        config_ready,      // configuration loaded since reset
     input  wire [10:0] cfg_width,
     input  wire [10:0] expect_row,        // the sequencer's next row and frame
@@ -36,7 +37,6 @@ module frame_ingest (
     output reg         row_end_good,      // CRC good and pixel count as announced
     output reg         link_error_event
 );
-
     localparam [1:0] KIND_PIXEL  = 2'b00;
     localparam [1:0] KIND_HEADER = 2'b01;
     localparam [1:0] KIND_END    = 2'b10;
@@ -53,9 +53,28 @@ module frame_ingest (
             now <= now + 32'd1;
     end
 
+    // SLOTS
+    // The FIFO pushes an entry only against a credit, so the four slots can
+    // never overflow. Every push is written into a slot, even one that goes
+    // straight on into the entry register, because then the slot enables
+    // depend on the push alone and not on take. A credit returns when an
+    // entry leaves the slots. The pointers and the credit are cleared with
+    // the FIFO's read side, asynchronously like it, and the entry register
+    // keeps its entry through an rx reset.
+    reg [263:0] slots;
+    reg [2:0]   slot_write;
+    reg [2:0]   slot_read;
+
+    wire        slots_empty = slot_write == slot_read;
+    wire [65:0] slot_head   = slots[66*slot_read[1:0] +: 66];
+
+    integer slot;
+    always @(posedge clk)
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (fifo_valid && slot_write[1:0] == slot[1:0])
+                slots[66*slot +: 66] <= fifo_data;
+
     // ENTRY REGISTER
-    // The FIFO block RAM has no output register, so its data goes straight
-    // into this one before any decoding.
     reg        entry_valid;
     reg [65:0] entry;
     reg [31:0] entry_time;
@@ -68,12 +87,14 @@ module frame_ingest (
     reg [11:0] received;
 
     // Pixels wait while the step of the row before has not started, because
-    // their delay slot is the one that step reads. A header waits only after
-    // a reset, until the committed configuration is loaded, and keeps its
-    // arrival time so that the frame's slot grid does not move. The ready
-    // level is registered here because it comes from the register side of the
-    // array and feeds the FIFO read enable; the header then waits one cycle
-    // more, once after each reset.
+    // their delay slot is the one that step reads. The sequencer raises its
+    // hold flop at the latest in the third cycle after the row-end entry is
+    // taken here, so the ingest holds pixels for those three cycles itself.
+    // A header waits only after a reset, until the committed configuration
+    // is loaded, and keeps its arrival time so that the frame's slot grid
+    // does not move. The ready level is registered here because it comes
+    // from the register side of the array and feeds the entry enable; the
+    // header then waits one cycle more, once after each reset.
     reg config_loaded;
     always @(posedge clk) begin
         if (reset)
@@ -82,20 +103,58 @@ module frame_ingest (
             config_loaded <= config_ready;
     end
 
-    wire take = entry_valid && !(hold && kind == KIND_PIXEL) && !(!config_loaded && kind == KIND_HEADER);
-    assign fifo_read = fifo_valid && (!entry_valid || take);
+    reg [1:0] end_guard;              // cycles left of the local pixel hold
 
+    wire pixels_held = hold || end_guard != 2'd0;
+    wire take = entry_valid && !(pixels_held && kind == KIND_PIXEL) && !(!config_loaded && kind == KIND_HEADER);
+    wire load = (fifo_valid || !slots_empty) && (!entry_valid || take);
+
+    always @(posedge clk or posedge fifo_in_reset)
+        if (fifo_in_reset) begin
+            slot_write  <= 3'd0;
+            slot_read   <= 3'd0;
+            fifo_credit <= 1'b0;
+        end else begin
+            if (fifo_valid)
+                slot_write <= slot_write + 3'd1;
+            if (load)
+                slot_read <= slot_read + 3'd1;
+            fifo_credit <= load;
+        end
+
+    // The time is the one at which the header event reaches the sequencer
+    // when the header does not wait.
     always @(posedge clk) begin
         if (reset)
             entry_valid <= 1'b0;
-        else if (fifo_read)
+        else if (load)
             entry_valid <= 1'b1;
         else if (take)
             entry_valid <= 1'b0;
-        if (fifo_read) begin
-            entry      <= fifo_data;
+        if (load) begin
+            entry      <= slots_empty ? fifo_data : slot_head;
             entry_time <= now + 32'd2;
         end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            end_guard <= 2'd0;
+        else if (take && kind == KIND_END)
+            end_guard <= 2'd3;
+        else if (end_guard != 2'd0)
+            end_guard <= end_guard - 2'd1;
+    end
+
+    // ROW OUTPUTS
+    wire width_match = entry[38:28] == cfg_width;
+
+    // The store fields are qualified by ingest_valid alone, so they load
+    // every cycle and take does not reach their enables.
+    always @(posedge clk) begin
+        ingest_x     <= received[10:0];
+        ingest_row   <= row;
+        ingest_pixel <= entry[63:0];
     end
 
     always @(posedge clk) begin
@@ -118,8 +177,8 @@ module frame_ingest (
                     header_row         <= entry[26:16];
                     header_frame_start <= entry[27];
                     header_count       <= entry[38:28];
-                    header_width_ok    <= entry[38:28] == cfg_width;
-                    header_opens       <= entry[27] && entry[26:16] == 11'd0 && entry[38:28] == cfg_width;
+                    header_width_ok    <= width_match;
+                    header_opens       <= entry[27] && entry[26:16] == 11'd0 && width_match;
                     header_expected    <= entry[26:16] == expect_row && entry[15:0] == expect_frame;
                     in_row    <= 1'b1;
                     row       <= entry[26:16];
@@ -127,12 +186,7 @@ module frame_ingest (
                     received  <= 12'd0;
                 end
                 KIND_PIXEL: begin
-                    if (in_row && received < {1'b0, announced}) begin
-                        ingest_valid <= 1'b1;
-                        ingest_x     <= received[10:0];
-                        ingest_row   <= row;
-                        ingest_pixel <= entry[63:0];
-                    end
+                    ingest_valid <= in_row && received < {1'b0, announced};
                     received <= received + 12'd1;
                 end
                 KIND_END: begin

@@ -1,9 +1,10 @@
-// Dual-clock FIFO in block RAM with Gray pointers and first-word-fall-through reads.
+// Dual-clock FIFO in block RAM with Gray pointers and a credit-paced read side.
 `default_nettype none
 
 module async_fifo #(
     parameter integer WIDTH     = 66,
-    parameter integer ADDR_BITS = 10
+    parameter integer ADDR_BITS = 10,
+    parameter [2:0]   CREDITS   = 3'd4    // entries the reader can hold
 ) (
     input  wire             wr_clk,
     input  wire             wr_reset,
@@ -14,9 +15,9 @@ module async_fifo #(
 
     input  wire             rd_clk,
     input  wire             rd_reset,
-    output reg              rd_valid,
-    output wire [WIDTH-1:0] rd_data,
-    input  wire             rd_en,
+    output reg              rd_valid,      // rd_data is pushed to the reader
+    output reg  [WIDTH-1:0] rd_data,
+    input  wire             rd_credit,     // registered, one reader entry freed
     output wire             rd_in_reset
 );
 
@@ -30,7 +31,9 @@ module async_fifo #(
     // inputs are low. The reader then raises a ready level, and the writer
     // accepts no entry until that level has crossed into wr_clk. A short reset
     // on one side can therefore never leave one pointer cleared and the other
-    // one stale.
+    // one stale. The reader clears its credited entries and any credit in
+    // flight while rd_in_reset is high, so the count restarts full at both
+    // ends.
     wire reset_any = wr_reset | rd_reset;
 
     reg [1:0] wr_reset_sync;
@@ -154,33 +157,46 @@ module async_fifo #(
             wr_gray_sync <= wr_gray_meta;
         end
 
-    wire not_empty = rd_gray != wr_gray_sync;
-    wire ram_read  = not_empty && (!rd_valid || rd_en);
+    // The pop never waits for the reader. The reader holds CREDITS entries
+    // of its own, every pop spends a credit, and the reader returns it from a
+    // flop once the entry has moved on, so the pointers and the RAM read see
+    // only flops of this side.
+    reg [2:0] credits;
+    reg       credit_left;
+    reg       ram_read_q;
+
+    wire       not_empty = rd_gray != wr_gray_sync;
+    wire       ram_read  = not_empty && credit_left;
+    wire [2:0] credits_next = credits - {2'd0, ram_read} + {2'd0, rd_credit};
     wire [ADDR_BITS:0] rd_binary_next = rd_binary + 1'b1;
 
     always @(posedge rd_clk or posedge rd_side_reset)
         if (rd_side_reset) begin
-            rd_binary <= {(ADDR_BITS+1){1'b0}};
-            rd_gray   <= {(ADDR_BITS+1){1'b0}};
-            rd_valid  <= 1'b0;
+            rd_binary   <= {(ADDR_BITS+1){1'b0}};
+            rd_gray     <= {(ADDR_BITS+1){1'b0}};
+            credits     <= CREDITS;
+            credit_left <= 1'b1;
+            ram_read_q  <= 1'b0;
+            rd_valid    <= 1'b0;
         end else begin
             if (ram_read) begin
                 rd_binary <= rd_binary_next;
                 rd_gray   <= to_gray(rd_binary_next);
             end
-            if (ram_read)
-                rd_valid <= 1'b1;
-            else if (rd_en)
-                rd_valid <= 1'b0;
+            credits     <= credits_next;
+            credit_left <= credits_next != 3'd0;
+            ram_read_q  <= ram_read;
+            rd_valid    <= ram_read_q;
         end
 
-    // The RAM output register doubles as the fall-through stage, so it is
-    // enabled only when the entry it holds has been taken.
+    // RAM read register, then an output register so that the route to the
+    // reader starts at a flop and not at the block RAM output.
     always @(posedge rd_clk)
         if (ram_read)
             memory_q <= memory[rd_binary[ADDR_BITS-1:0]];
 
-    assign rd_data = memory_q;
+    always @(posedge rd_clk)
+        rd_data <= memory_q;
 
 endmodule
 

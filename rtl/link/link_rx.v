@@ -23,9 +23,9 @@ module link_rx (
     // CORE_CLK DOMAIN
     input  wire        core_clk,
     input  wire        core_reset,
-    output wire        fifo_valid,
+    output wire        fifo_valid,         // one entry pushed, against a credit
     output wire [65:0] fifo_data,
-    input  wire        fifo_read,
+    input  wire        fifo_credit,
     output wire        fifo_in_reset
 );
 
@@ -157,7 +157,8 @@ module link_rx (
     // PIXEL FIFO
     async_fifo #(
         .WIDTH     (66),
-        .ADDR_BITS (10)
+        .ADDR_BITS (10),
+        .CREDITS   (3'd4)
     ) pixel_fifo (
         .wr_clk      (rx_clk),
         .wr_reset    (rx_reset),
@@ -169,7 +170,7 @@ module link_rx (
         .rd_reset    (core_reset),
         .rd_valid    (fifo_valid),
         .rd_data     (fifo_data),
-        .rd_en       (fifo_read),
+        .rd_credit   (fifo_credit),
         .rd_in_reset (fifo_in_reset)
     );
 

@@ -77,7 +77,7 @@ module mansard_top #(
         .rx_nibble     (rx_nibble)
     );
 
-    wire        fifo_valid, fifo_read, fifo_in_reset;
+    wire        fifo_valid, fifo_credit, fifo_in_reset;
     wire [65:0] fifo_data;
     wire        link_trained;
     wire        rx_frame_good, rx_crc_error, rx_framing_error;
@@ -103,7 +103,7 @@ module mansard_top #(
         .core_reset         (core_reset),
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
-        .fifo_read          (fifo_read),
+        .fifo_credit        (fifo_credit),
         .fifo_in_reset      (fifo_in_reset)
     );
 
@@ -175,7 +175,7 @@ module mansard_top #(
         .reset                (core_reset),
         .fifo_valid           (fifo_valid),
         .fifo_data            (fifo_data),
-        .fifo_read            (fifo_read),
+        .fifo_credit          (fifo_credit),
         .link_fault           (fifo_in_reset),
         .cfg_width            (cfg_width),
         .cfg_height           (cfg_height),

@@ -68,7 +68,7 @@ module tb_fourstate;
             check_known("launch_req", dut.launch_req);
             check_known("lb_we", dut.lb_we);
             check_known("apply_request", dut.apply_request);
-            check_known("fifo_read", dut.fifo_read);
+            check_known("fifo_credit", dut.fifo_credit);
             check_known("tx_clk", tx_clk);
             check_known("tx_data[0]", tx_data[0]);
             check_known("tx_data[3]", tx_data[3]);

@@ -332,7 +332,7 @@ module tb_fourstate_traffic;
         dut.link_trained, dut.rx_frame_good, dut.rx_crc_error, dut.rx_framing_error,
         dut.u_link_rx.packet_active, dut.u_link_rx.packet_done, dut.u_link_rx.entry_valid,
         dut.u_link_rx.write_entry, dut.u_link_rx.write_error, dut.u_link_rx.fifo_ready, dut.u_link_rx.fifo_full,
-        dut.fifo_valid, dut.fifo_read, dut.fifo_in_reset
+        dut.fifo_valid, dut.fifo_credit, dut.fifo_in_reset
     };
 
     wire [127:0] watched_core = {
@@ -441,7 +441,7 @@ module tb_fourstate_traffic;
             check_known("u_link_rx.fifo_ready", dut.u_link_rx.fifo_ready);
             check_known("u_link_rx.fifo_full", dut.u_link_rx.fifo_full);
             check_known("fifo_valid", dut.fifo_valid);
-            check_known("fifo_read", dut.fifo_read);
+            check_known("fifo_credit", dut.fifo_credit);
             check_known("fifo_in_reset", dut.fifo_in_reset);
 
             check_known("apply_request", dut.apply_request);

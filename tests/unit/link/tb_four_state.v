@@ -30,6 +30,13 @@ module tb_four_state;
     wire        fifo_valid;
     wire [65:0] fifo_data;
     wire        fifo_in_reset;
+    reg         fifo_credit = 1'b0;   // every push taken at once
+
+    always @(posedge core_clk or posedge fifo_in_reset)
+        if (fifo_in_reset)
+            fifo_credit <= 1'b0;
+        else
+            fifo_credit <= fifo_valid;
 
     link_rx receiver (
         .rx_clk             (rx_clk),
@@ -51,7 +58,7 @@ module tb_four_state;
         .core_reset         (core_reset),
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
-        .fifo_read          (fifo_valid),
+        .fifo_credit        (fifo_credit),
         .fifo_in_reset      (fifo_in_reset)
     );
 

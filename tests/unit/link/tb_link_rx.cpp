@@ -18,6 +18,8 @@ namespace {
 constexpr int kLanes = 8;
 constexpr double kTapsPerBit = 1666.7 / 25.0;  // 600 Mb/s bit time over the assumed 25 ps DELAYF step
 constexpr int kPhyLag = 2;                      // IDDRX2F pipeline in rx_sclk cycles
+constexpr size_t kReaderSlots = 4;              // the ingest's slots, the FIFO's credits
+constexpr long kDrainCycles = 2000;             // rx_sclk cycles without reader stalls after the stall
 constexpr long kLine = 3333;                    // rx_sclk cycles per line time
 constexpr long kFirstSlot = 1500;
 
@@ -165,7 +167,7 @@ public:
         top_->core_clk = 0;
         top_->rx_reset = 1;
         top_->core_reset = 1;
-        top_->fifo_read = 0;
+        top_->fifo_credit = 0;
         top_->rx_nibble = 0xCCCCCCCCu;
         top_->eval();
 
@@ -246,22 +248,44 @@ public:
         rx_cycle_ = cycle;
     }
 
+    // The reader stands for the ingest: it holds the pushed entries in its
+    // four credited slots, moves at most one on each edge and returns the
+    // credit one cycle later, from a register. Its slots are cleared with
+    // the FIFO's read side.
     void core_rise(long rx_cycle) {
-        bool stall = (rx_cycle >= stall_from_ && rx_cycle < stall_to_) || rng_() % 4 == 0;
+        bool draining = rx_cycle >= stall_to_ && rx_cycle < stall_to_ + kDrainCycles;
+        bool stall = !draining && ((rx_cycle >= stall_from_ && rx_cycle < stall_to_) || rng_() % 4 == 0);
         bool reset = rx_cycle >= core_reset_at_ && rx_cycle < core_reset_at_ + 10;
         if (reset && !core_reset_logged_) {
             log_.push_back({Item::core_reset, 0, 0});
             core_reset_logged_ = true;
         }
-        if (top_->fifo_in_reset)
-            saw_fifo_in_reset_ = true;
-        bool read = top_->fifo_valid && !stall && !reset;
-        if (read) {
-            Item item{Item::entry, top_->fifo_data[2] & 3u,
-                      (static_cast<uint64_t>(top_->fifo_data[1]) << 32) | top_->fifo_data[0]};
-            log_.push_back(item);
+        if (draining) {
+            ++drain_cycles_;
+            if (top_->fifo_valid && !drain_gap_) {
+                if (drain_pushes_ == 0)
+                    drain_start_ = drain_cycles_;
+                ++drain_pushes_;
+            } else if (drain_pushes_ > 0) {
+                drain_gap_ = true;
+            }
         }
-        top_->fifo_read = read;
+        top_->fifo_credit = credit_ && !top_->fifo_in_reset;
+        credit_ = false;
+        if (top_->fifo_in_reset) {
+            saw_fifo_in_reset_ = true;
+            held_.clear();
+        } else {
+            if (top_->fifo_valid)
+                held_.push_back({Item::entry, top_->fifo_data[2] & 3u,
+                                 (static_cast<uint64_t>(top_->fifo_data[1]) << 32) | top_->fifo_data[0]});
+            held_most_ = std::max(held_most_, held_.size());
+            if (!held_.empty() && !stall && !reset) {
+                log_.push_back(held_.front());
+                held_.pop_front();
+                credit_ = true;
+            }
+        }
         top_->core_reset = reset || rx_cycle < 2;
         top_->core_clk = 1;
         top_->eval();
@@ -481,6 +505,15 @@ public:
             failures.fail("reader stall gave no overflow");
         if (core_reset_at_ < (1L << 40) && !saw_fifo_in_reset_)
             failures.fail("fifo_in_reset never seen");
+        if (held_most_ > kReaderSlots) {
+            std::snprintf(text, sizeof text, "reader held %zu entries, more than its %zu credits", held_most_,
+                          kReaderSlots);
+            failures.fail(text);
+        }
+        std::printf("after the stall: first push in core cycle %ld, then %ld in consecutive cycles\n",
+                    drain_start_, drain_pushes_);
+        if (expect_overflow_ && (drain_start_ > 5 || drain_pushes_ < 1000))
+            failures.fail("backlog not drained at one entry a core cycle");
         std::printf("%zu packets sent, %d good, %d restart entries, %d overflow pulses, %zu log items\n",
                     packets_.size(), good, restarts_, overflows_, log_.size());
         return failures.count;
@@ -514,6 +547,11 @@ private:
     int overflows_ = 0;
     bool core_reset_logged_ = false;
     bool saw_fifo_in_reset_ = false;
+    std::deque<Item> held_;
+    size_t held_most_ = 0;
+    bool credit_ = false;
+    long drain_cycles_ = 0, drain_pushes_ = 0, drain_start_ = -1;
+    bool drain_gap_ = false;
 };
 
 }  // namespace

@@ -109,12 +109,27 @@ module seq_harness #(
     wire        fifo_row_good;
     wire        fifo_link_error;
 
+    // The bench's FIFO shows its head entry, and the harness pushes it to
+    // the ingest against four credits, as the FIFO's read side does.
+    wire       fifo_credit;
+    reg  [2:0] credits;
+
+    assign fifo_read = fifo_valid && !direct && credits != 3'd0;
+
+    always @(posedge clk) begin
+        if (reset)
+            credits <= 3'd4;
+        else
+            credits <= credits - {2'd0, fifo_read} + {2'd0, fifo_credit};
+    end
+
     frame_ingest u_ingest (
         .clk                (clk),
         .reset              (reset),
-        .fifo_valid         (fifo_valid && !direct),
+        .fifo_valid         (fifo_read),
         .fifo_data          (fifo_data),
-        .fifo_read          (fifo_read),
+        .fifo_credit        (fifo_credit),
+        .fifo_in_reset      (reset),
         .hold               (ingest_hold),
         .config_ready       (1'b1),
         .cfg_width          (cfg_width),
