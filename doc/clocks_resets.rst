@@ -293,6 +293,15 @@ reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timin
 async     async     CS_N to the SPI_MISO output enable                 pin timing, see the timing budgets            10.00
 ========  ========  =================================================  ============================================  ========
 
+The pixel FIFO's read side is paced by credits, all in core_clk. The FIFO pops
+its block RAM only against one of four credits and pushes the entry from an
+output register, and the ingest returns a credit from a register when an entry
+leaves its four slots. No path from the ingest reaches the read pointer or the
+RAM read enable. Either FIFO reset clears both pointers and the credit count.
+While rd_in_reset is high the ingest clears its slots and any credit in flight,
+so the count restarts full at both ends. The ingest's entry register keeps its
+entry through an rx reset.
+
 The transmitter takes no configuration value from the core. The width and the
 last-row flag of each row travel with the launch request, are held while it
 is high and are sampled in tx_sclk only after the request has passed its two

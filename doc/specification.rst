@@ -296,7 +296,10 @@ The sequencer keeps one slot grid per frame. Slot k of a frame is the interval
 
 S(k) must follow the header on the wire by a fixed delay, the same for every
 row to within one core cycle of synchronizer uncertainty. It therefore must not
-wait behind a stalled read of the pixel FIFO. Row k (1 <= k < H) is missing
+wait behind a stalled read of the pixel FIFO. The ingest stamps a header with
+the core time when the header moves from its slots into its entry register.
+The stamp is the cycle in which the header's event reaches the sequencer, for a
+header that does not wait, and S(k) is that stamp. Row k (1 <= k < H) is missing
 when no header has been seen by ``S(k-1) + P + M``, where the framing margin M
 is P/8 (250 core cycles). A missing row is a framing error. The frame period is
 not predicted, and a frame opens only on a header that carries the frame-start
@@ -338,9 +341,10 @@ The requirement gives the latency limit as 16 line times and as 0.36 ms.
 line times. Input pixel x is words 4+2x and 5+2x of its packet, and output
 word x is sent in tx_sclk cycles 2(3+x) and 2(3+x)+1 of its packet. Both links
 advance one pixel every 13.33 ns, so every pixel of a row has the same latency.
-That latency is ``DL P`` plus a constant c of about 0.25 us (deframing, FIFO
-and handshake synchronizers, framer and output gearing), the same for every
-frame. The top-level testbench measures c between 0.24 and 0.27 us.
+That latency is ``DL P`` plus a constant c of about 0.26 us (deframing, the
+pixel FIFO with its output register, handshake synchronizers, framer and output
+gearing), the same for every frame. The top-level testbench measures c between
+0.25 and 0.29 us.
 
 ==============  ================  =====================
 DL              latency           against 355.6 us

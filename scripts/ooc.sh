@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] top clock mhz source..." >&2
+    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] [-c pre-pack.py] top clock mhz source..." >&2
     exit 2
 }
 
@@ -10,12 +10,14 @@ out=
 seeds=1
 synth_options=
 placer=heap
-while getopts "o:s:y:p:" opt; do
+constraints=
+while getopts "o:s:y:p:c:" opt; do
     case $opt in
         o) out=$OPTARG ;;
         s) seeds=$OPTARG ;;
         y) synth_options=$OPTARG ;;
         p) placer=$OPTARG ;;
+        c) constraints=$OPTARG ;;
         *) usage ;;
     esac
 done
@@ -29,7 +31,7 @@ shift 3
 for tool in yosys nextpnr-ecp5 python3; do
     command -v "$tool" >/dev/null || { echo "ooc: $tool not found" >&2; exit 2; }
 done
-for source in "$@"; do
+for source in "$@" $constraints; do
     [ -f "$source" ] || { echo "ooc: no source file $source" >&2; exit 2; }
 done
 
@@ -49,6 +51,8 @@ echo "ooc: synthesis of $top with synth_ecp5 $synth_options took $(( $(date +%s)
 # PLACE AND ROUTE
 # One nextpnr per seed, all side by side.
 echo "ctx.addClock(\"$clock\", $mhz)" > "$out/clock.py"
+pre_pack=("--pre-pack" "$out/clock.py")
+[ -z "$constraints" ] || pre_pack+=("--pre-pack" "$constraints")
 for seed in $seeds; do
     run=$out/seed$seed
     mkdir -p "$run"
@@ -57,7 +61,7 @@ for seed in $seeds; do
         start=$(date +%s)
         status=0
         nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-            --json "$out/netlist.json" --pre-pack "$out/clock.py" --freq "$mhz" \
+            --json "$out/netlist.json" "${pre_pack[@]}" --freq "$mhz" \
             --placer "$placer" --seed "$seed" \
             --report "$run/report.json" -q -l "$run/nextpnr.log" 2> "$run/stderr" || status=$?
         echo "$status" > "$run/status"

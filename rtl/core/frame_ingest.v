@@ -37,6 +37,7 @@ module frame_ingest (
     output reg         row_end_good,      // CRC good and pixel count as announced
     output reg         link_error_event
 );
+
     localparam [1:0] KIND_PIXEL  = 2'b00;
     localparam [1:0] KIND_HEADER = 2'b01;
     localparam [1:0] KIND_END    = 2'b10;
@@ -107,7 +108,8 @@ module frame_ingest (
 
     wire pixels_held = hold || end_guard != 2'd0;
     wire take = entry_valid && !(pixels_held && kind == KIND_PIXEL) && !(!config_loaded && kind == KIND_HEADER);
-    wire load = (fifo_valid || !slots_empty) && (!entry_valid || take);
+    wire advance = !entry_valid || take;
+    wire load    = advance && (fifo_valid || !slots_empty);
 
     always @(posedge clk or posedge fifo_in_reset)
         if (fifo_in_reset) begin
@@ -122,16 +124,16 @@ module frame_ingest (
             fifo_credit <= load;
         end
 
-    // The time is the one at which the header event reaches the sequencer
-    // when the header does not wait.
+    // The entry register loads whenever it may, and entry_valid says whether
+    // the load was an entry, so the push from the FIFO side does not reach
+    // the enables. The time is the one at which the header event reaches the
+    // sequencer when the header does not wait.
     always @(posedge clk) begin
         if (reset)
             entry_valid <= 1'b0;
-        else if (load)
-            entry_valid <= 1'b1;
-        else if (take)
-            entry_valid <= 1'b0;
-        if (load) begin
+        else if (advance)
+            entry_valid <= fifo_valid || !slots_empty;
+        if (advance) begin
             entry      <= slots_empty ? fifo_data : slot_head;
             entry_time <= now + 32'd2;
         end
