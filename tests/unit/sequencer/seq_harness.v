@@ -110,14 +110,19 @@ module seq_harness #(
     wire        fifo_link_error;
 
     // The bench's FIFO shows its head entry, and the harness pushes it to
-    // the ingest against four credits, as the FIFO's read side does.
+    // the ingest against four credits, as the FIFO's read side does. The
+    // read side's reset is a flop that follows the core reset.
     wire       fifo_credit;
     reg  [2:0] credits;
+    reg        fifo_in_reset;
 
-    assign fifo_read = fifo_valid && !direct && credits != 3'd0;
+    always @(posedge clk)
+        fifo_in_reset <= reset;
 
-    always @(posedge clk) begin
-        if (reset)
+    assign fifo_read = fifo_valid && !direct && !fifo_in_reset && credits != 3'd0;
+
+    always @(posedge clk or posedge fifo_in_reset) begin
+        if (fifo_in_reset)
             credits <= 3'd4;
         else
             credits <= credits - {2'd0, fifo_read} + {2'd0, fifo_credit};
@@ -129,7 +134,7 @@ module seq_harness #(
         .fifo_valid         (fifo_read),
         .fifo_data          (fifo_data),
         .fifo_credit        (fifo_credit),
-        .fifo_in_reset      (reset),
+        .fifo_in_reset      (fifo_in_reset),
         .hold               (ingest_hold),
         .config_ready       (1'b1),
         .cfg_width          (cfg_width),
