@@ -253,7 +253,10 @@ The delay store holds rows c to n (10). Row n+1 is written into the slot of
 row c, which step n is reading, so the ingest of row n+1 must not write column
 x before the check has read column x of row c. Holding the pixels of row n+1
 until step n has issued its first read is enough, because the check reads one
-column every cycle and the ingest writes at most one. The window store holds
+column every cycle and the ingest writes at most one. The sequencer's hold is a
+register. It rises at the latest in the third cycle after the ingest has taken
+the row-end entry of row n, and the ingest holds pixels for those three cycles
+itself. The window store holds
 rows m-3 to m+2, and row c is written into the slot of row m-3 behind the
 window's read of that row.
 
@@ -293,7 +296,10 @@ The sequencer keeps one slot grid per frame. Slot k of a frame is the interval
 
 S(k) must follow the header on the wire by a fixed delay, the same for every
 row to within one core cycle of synchronizer uncertainty. It therefore must not
-wait behind a stalled read of the pixel FIFO. Row k (1 <= k < H) is missing
+wait behind a stalled read of the pixel FIFO. The ingest stamps a header with
+the core time when the header moves from its slots into its entry register.
+The stamp is the cycle in which the header's event reaches the sequencer, for a
+header that does not wait, and S(k) is that stamp. Row k (1 <= k < H) is missing
 when no header has been seen by ``S(k-1) + P + M``, where the framing margin M
 is P/8 (250 core cycles). A missing row is a framing error. The frame period is
 not predicted, and a frame opens only on a header that carries the frame-start
@@ -335,9 +341,10 @@ The requirement gives the latency limit as 16 line times and as 0.36 ms.
 line times. Input pixel x is words 4+2x and 5+2x of its packet, and output
 word x is sent in tx_sclk cycles 2(3+x) and 2(3+x)+1 of its packet. Both links
 advance one pixel every 13.33 ns, so every pixel of a row has the same latency.
-That latency is ``DL P`` plus a constant c of about 0.25 us (deframing, FIFO
-and handshake synchronizers, framer and output gearing), the same for every
-frame. The top-level testbench measures c between 0.24 and 0.27 us.
+That latency is ``DL P`` plus a constant c of about 0.26 us (deframing, the
+pixel FIFO with its output register, handshake synchronizers, framer and output
+gearing), the same for every frame. The top-level testbench measures c between
+0.25 and 0.29 us.
 
 ==============  ================  =====================
 DL              latency           against 355.6 us
@@ -840,8 +847,23 @@ Pixel FIFO
 An entry is 66 bits (2 kind bits and 64 data bits), and 4 blocks at 1024x18
 give 1,024 entries of 72 bits. The link delivers at most one entry every 2
 rx_sclk cycles (75 M entries/s, one every 1.2 core cycles), and the core reads
-one a cycle (90 M/s), so any backlog drains at 15 M entries/s. The fill comes
-from the stalls of the read side:
+one a cycle (90 M/s), so any backlog drains at 15 M entries/s.
+
+The read side runs on credits, so that its pop never waits for the ingest:
+
+* The ingest has four slots in front of its entry register, and the FIFO
+  holds one credit for each.
+* A pop spends a credit. The entry passes the block RAM's read register and
+  the FIFO's output register and is pushed to the ingest two cycles later.
+* The ingest writes every pushed entry into a slot and returns the credit from
+  a register in the cycle after the entry has moved on into the entry
+  register.
+
+A credit comes back four cycles after it was spent, so four credits keep one
+pop every cycle while the ingest takes one entry a cycle. While the ingest
+waits, the slots take the entries already popped and the FIFO stops popping.
+Those entries are held by the ingest, not by the block RAM. The fill of the
+block RAM comes from the stalls of the read side:
 
 .. list-table::
    :header-rows: 1
@@ -849,9 +871,10 @@ from the stalls of the read side:
    * - stall
      - core cycles
      - entries
-   * - pixels held until the step of the row before has issued its first read
-     - about 16
-     - 14
+   * - pixels held from the row end until the step of that row has issued
+       its first read
+     - about 20
+     - 17
    * - apply step at a frame start (after an error or a core reset)
      - 600
      - 500

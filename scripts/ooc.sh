@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] [-c \"clock mhz\"]... [-e endpoint_regex] top clock mhz source..." >&2
+    echo "usage: $0 [-o dir] [-s \"seed...\"] [-y \"synth_ecp5 options\"] [-p placer] [-c \"clock mhz\"]... [-e endpoint_regex] [-r pre-pack.py] top clock mhz source..." >&2
     exit 2
 }
 
@@ -12,7 +12,8 @@ synth_options=
 placer=heap
 more_clocks=()
 endpoints=.
-while getopts "o:s:y:p:c:e:" opt; do
+constraints=
+while getopts "o:s:y:p:c:e:r:" opt; do
     case $opt in
         o) out=$OPTARG ;;
         s) seeds=$OPTARG ;;
@@ -22,6 +23,7 @@ while getopts "o:s:y:p:c:e:" opt; do
            [ ${#pair[@]} -eq 2 ] || usage
            more_clocks+=("${pair[0]}" "${pair[1]}") ;;
         e) endpoints=$OPTARG ;;
+        r) constraints=$OPTARG ;;
         *) usage ;;
     esac
 done
@@ -35,7 +37,7 @@ shift 3
 for tool in yosys nextpnr-ecp5 python3; do
     command -v "$tool" >/dev/null || { echo "ooc: $tool not found" >&2; exit 2; }
 done
-for source in "$@"; do
+for source in "$@" $constraints; do
     [ -f "$source" ] || { echo "ooc: no source file $source" >&2; exit 2; }
 done
 
@@ -59,6 +61,8 @@ echo "ctx.addClock(\"$clock\", $mhz)" > "$out/clock.py"
 for ((index = 0; index < ${#more_clocks[@]}; index += 2)); do
     echo "ctx.addClock(\"${more_clocks[index]}\", ${more_clocks[index+1]})" >> "$out/clock.py"
 done
+pre_pack=("--pre-pack" "$out/clock.py")
+[ -z "$constraints" ] || pre_pack+=("--pre-pack" "$constraints")
 for seed in $seeds; do
     run=$out/seed$seed
     mkdir -p "$run"
@@ -67,7 +71,7 @@ for seed in $seeds; do
         start=$(date +%s)
         status=0
         nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-            --json "$out/netlist.json" --pre-pack "$out/clock.py" --freq "$mhz" \
+            --json "$out/netlist.json" "${pre_pack[@]}" --freq "$mhz" \
             --placer "$placer" --seed "$seed" \
             --report "$run/report.json" -q -l "$run/nextpnr.log" 2> "$run/stderr" || status=$?
         echo "$status" > "$run/status"
