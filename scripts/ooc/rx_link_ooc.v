@@ -23,7 +23,7 @@ module rx_link_ooc (
     input  wire        core_reset,
     output wire        fifo_valid,
     output wire [65:0] fifo_data,
-    input  wire        fifo_read,
+    input  wire        fifo_credit,
     output wire        fifo_in_reset
 );
 
@@ -55,7 +55,7 @@ module rx_link_ooc (
         .core_reset         (core_reset),
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
-        .fifo_read          (fifo_read),
+        .fifo_credit        (fifo_credit),
         .fifo_in_reset      (fifo_in_reset)
     );
 
