@@ -1382,6 +1382,61 @@ void frame_end_commit(Bench& bench, const Settings& next, int number, bool next_
     bench.check_all();
 }
 
+// Two good frame starts within the guard of the launch of a frame's last row.
+// The row keeps its own frame's error state and width, and the frame in
+// between, which sends only its row 0, launches nothing. The frame before
+// leaves its row H-1 in the odd line-buffer bank, so a frame whose steps stop
+// early still finds a finished row of that number there.
+void two_starts_in_guard(Bench& bench, int number, Defect kept_defect, Defect between_defect, int between_width)
+{
+    bench.fixed_apply(40);
+    const Settings s = bench.settings();
+    FramePlan good;
+    good.begin = 1000;
+    good.number = number;
+    good.jitter = 0;
+    bench.frame(good);
+
+    FramePlan kept;
+    kept.begin = good.begin + frame_length(s, 16);
+    kept.number = number + 1;
+    kept.jitter = 0;
+    if (kept_defect != Defect::None)
+        kept.defects[3] = kept_defect;
+    const std::vector<int64_t> starts = bench.frame(kept);
+    const int64_t due = starts.back() + s.launch_delay();
+    if (between_width != s.width) {
+        bench.run(kept.begin + 2 * int64_t(s.period));
+        Settings next = s;
+        next.width = between_width;
+        bench.commit(next);
+    }
+    bench.run(due - 200);
+
+    // Both headers come before the launch, and the second one after the row
+    // end of the first packet.
+    const Settings now = bench.settings();
+    if (now.width != between_width)
+        bench.fail("bench: width %d in force before the frame in between, expected %d", now.width, between_width);
+    FramePlan between;
+    between.begin = due - 62;
+    between.number = number + 2;
+    between.rows = 1;
+    between.jitter = 0;
+    if (between_defect != Defect::None)
+        between.defects[0] = between_defect;
+    bench.frame(between);
+    FramePlan after;
+    after.begin = between.begin + now.row_time() + 6;
+    after.number = number + 3;
+    after.jitter = 0;
+    if (after.begin > due - 4)
+        bench.fail("bench: second frame start %lld cycles before the launch", (long long)(due - after.begin));
+    bench.frame(after);
+    bench.run(settle(bench, after.begin));
+    bench.check_all();
+}
+
 struct Test {
     std::string name;
     std::function<void(Bench&)> body;
@@ -1758,6 +1813,25 @@ std::vector<Test> tests()
             bench.frame(next);
             bench.run(settle(bench, next.begin));
             bench.check_all();
+        }, s, true);
+    }
+
+    // TWO FRAME STARTS IN THE GUARD
+    {
+        Settings s = base;
+        s.width = 16;
+        s.height = 16;
+        add("two_starts_in_guard_invalid_row", [](Bench& bench) {
+            two_starts_in_guard(bench, 1100, Defect::BadCrc, Defect::None, 16);
+        }, s);
+        add("two_starts_in_guard_valid_row", [](Bench& bench) {
+            two_starts_in_guard(bench, 1110, Defect::None, Defect::BadCrc, 16);
+        }, s);
+        add("two_starts_in_guard_width", [](Bench& bench) {
+            two_starts_in_guard(bench, 1120, Defect::BadCrc, Defect::None, 32);
+        }, s);
+        add("fifo_two_starts_in_guard_invalid_row", [](Bench& bench) {
+            two_starts_in_guard(bench, 1130, Defect::BadCrc, Defect::None, 16);
         }, s, true);
     }
 
