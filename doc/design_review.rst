@@ -321,7 +321,9 @@ a launch and the reset requests.
      - low
      - Not fixed. The SoC never sends a frame of one row, and the case needs
        two frame starts within 0.7 us. Listed in the known issues.
-     - none
+     - unit_sequencer ``two_starts_in_guard_*`` (four cases at each reach),
+       top_frame_starts_in_guard (both fail, the kept row leaves with the
+       error state and width of the frame in between)
    * - DR-28
      - The host writes SNAPSHOT in the cycle in which a frame's statistics
        arrive from the core. They are published later, at the transmit

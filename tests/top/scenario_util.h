@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <map>
 #include <memory>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -32,6 +33,16 @@ constexpr double kInPacket = 0.15;
 // Core, tx and PLL_CORE resets come in this slot of the middle frame, after the
 // statistics of the first frame have been read.
 constexpr int kResetSlot = 22;
+
+// Log and failure text from its parts, numbers with one decimal.
+template <typename... Parts>
+std::string say(const Parts&... parts) {
+  std::ostringstream stream;
+  stream.setf(std::ios::fixed);
+  stream.precision(1);
+  (stream << ... << parts);
+  return stream.str();
+}
 
 // SCENES AND BRING-UP
 mansard::Scene load(const Settings& settings, const char* name);
@@ -84,6 +95,13 @@ struct CoreTrace {
 };
 
 std::shared_ptr<CoreTrace> trace_core(Bench& bench);
+
+// Whole SoC words by which to move every row of `next` so that the core takes
+// its row 0 `target` cycles before core cycle `due`, predicted from the
+// header of `row` of `plan`. The search covers +-range words and writes the
+// distance it reaches to *predicted.
+int frame_start_shift(Bench& bench, const FramePlan& plan, int row, const CoreEvent& header, const FramePlan& next,
+                      int64_t due, int target, int range, int* predicted);
 
 // ERRORS AND RESETS IN THE MIDDLE FRAME OF THREE
 Bench* faulted_frames(const Settings& settings, Options& options, Bench*& bench_out, std::map<int, RowFault> faults,

@@ -16,16 +16,26 @@
 
 namespace top_bench {
 
-namespace {
-
-template <typename... Parts>
-std::string say(const Parts&... parts) {
-  std::ostringstream stream;
-  stream.setf(std::ios::fixed);
-  stream.precision(1);
-  (stream << ... << parts);
-  return stream.str();
+int frame_start_shift(Bench& b, const FramePlan& plan, int row, const CoreEvent& header, const FramePlan& next,
+                      int64_t due, int target, int range, int* predicted) {
+  const int64_t core = b.clock_period("core");
+  const int64_t sent = b.row_send_time(plan, row);
+  int best = 0;
+  int64_t best_miss = INT64_MAX;
+  for (int words = -range; words <= range; ++words) {
+    const int64_t start = b.line_time(next.first_line) + words * b.word_time();
+    const int64_t taken = header.cycle + std::llround(double(start - sent) / double(core));
+    const int64_t miss = std::llabs(due - taken - target) * 1000 + std::abs(words);
+    if (miss < best_miss) {
+      best_miss = miss;
+      best = words;
+      *predicted = int(due - taken);
+    }
+  }
+  return best;
 }
+
+namespace {
 
 // Rising edges of one domain reset.
 std::shared_ptr<std::vector<int64_t>> log_reset_rises(Bench& b, const char* domain) {
@@ -113,7 +123,6 @@ void top_frame_start_near_launch(const Settings& settings, Options& options, Ben
   }
 
   const auto log = trace_core(b);
-  const int64_t core = b.clock_period("core");
   for (StartPlacement& placement : plans) {
     StartPlacement* planned = &placement;
     Bench* bench_pointer = &b;
@@ -123,20 +132,8 @@ void top_frame_start_near_launch(const Settings& settings, Options& options, Ben
       const CoreEvent* header = log->header(plan.number, last);
       if (!header) return false;
       const FramePlan& next = bb.frame(planned->frame + 1);
-      const int64_t sent = bb.row_send_time(plan, last);
-      const int64_t due = header->cycle + due_after_header;
-      int best = 0;
-      int64_t best_miss = INT64_MAX;
-      for (int words = -330; words <= 330; ++words) {
-        const int64_t start = bb.line_time(next.first_line) + words * bb.word_time();
-        const int64_t taken = header->cycle + std::llround(double(start - sent) / double(core));
-        const int64_t miss = std::llabs(due - taken - planned->target) * 1000 + std::abs(words);
-        if (miss < best_miss) {
-          best_miss = miss;
-          best = words;
-          planned->predicted = int(due - taken);
-        }
-      }
+      const int best = frame_start_shift(bb, plan, last, *header, next, header->cycle + due_after_header,
+                                         planned->target, 330, &planned->predicted);
       // every row of the next frame, which keeps its own line grid
       for (int row = 0; row < next.config.height; ++row) bb.set_row_shift(planned->frame + 1, row, best);
       planned->shift = best;

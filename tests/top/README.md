@@ -133,6 +133,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
 | top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame |
 | top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
+| top_frame_starts_in_guard | 16 x 16 frames at the minimum blanking, a lone row-0 packet of another frame and then the next frame's row 0 both taken 6 to 61 core cycles before the launch of row 15 is due, three frames: row 15's frame in error, good with a bad CRC in the lone packet, in error | row 15 whole at width 16, invalid in a frame in error and as computed otherwise, the frame between sends nothing, statistics of each frame |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
