@@ -312,7 +312,8 @@ a launch and the reset requests.
      - low
      - The table now excepts a last row whose end was reported before the
        reset.
-     - specification only (no test places a reset there)
+     - top_reset_after_last_launch (pass, a core and a tx reset 1.5 us after
+       the launch, each frame's statistics published once)
    * - DR-27
      - Two good frame starts within 64 core cycles of a launch, on frames of
        about 50 pixels or less. The second cut overwrites the kept row's error
@@ -331,4 +332,5 @@ a launch and the reset requests.
        one.
      - low
      - The interface row is stated for the publish, not the arrival.
-     - interface only
+     - top_snapshot_at_stat_arrival (pass, two snapshots with the write one
+       cycle before, in and one cycle after the arrival cycle)

@@ -32,6 +32,13 @@ public_flat_rd -module "spi_slave" -var "address_event"
 // Every receive lane trained, to time the retraining after RESET_N.
 public_flat_rd -module "link_rx" -var "link_trained"
 
+// SNAPSHOTS (scenarios_integrity.cpp)
+// The cycle in which a frame's statistics arrive from the core (the target
+// side of the statistics crossing, core_stats), and the host snapshot request
+// that a CONTROL write sets.
+public_flat_rd -module "hold_cross" -var "target_valid"
+public_flat_rd -module "ctrl_top" -var "snapshot_request"
+
 // CONFIGURATION APPLY (commit soak)
 // The core frame end, the idle start, the apply handshakes and grants and the
 // moment a commit takes effect. The soak sets each frame's expected setting by

@@ -2,6 +2,7 @@
 #define TOP_SCENARIO_UTIL_H
 
 #include <cstdint>
+#include <functional>
 #include <map>
 #include <memory>
 #include <sstream>
@@ -49,6 +50,8 @@ mansard::Scene load(const Settings& settings, const char* name);
 mansard::Config frame_config(const mansard::Scene& scene);
 int64_t at_fraction(Bench& bench, double fraction);
 void bring_up(Bench& bench, const mansard::Config& config, int line_period);
+// bring_up after power_up: configure, wait for the link and start the line grid
+void start_frames(Bench& bench, const mansard::Config& config, int line_period);
 
 // FRAME ENDS AND CHECKS
 void report_cut(Bench& bench, size_t index);
@@ -95,6 +98,27 @@ struct CoreTrace {
 };
 
 std::shared_ptr<CoreTrace> trace_core(Bench& bench);
+
+// NEAR-LAUNCH PLACEMENT
+// Times at which a level rises, from now on.
+std::shared_ptr<std::vector<int64_t>> log_rises(Bench& bench, std::function<bool()> level);
+std::shared_ptr<std::vector<int64_t>> log_reset_rises(Bench& bench, const char* domain);
+int64_t first_at_or_after(const std::vector<int64_t>& times, int64_t from);
+// Cycles from the header of a row to its launch request (DL P + 1), measured
+// on row 5 of the first frame.
+int64_t measured_launch_delay(Bench& bench, const CoreTrace& log, int line_period);
+// A good first frame, one frame for each placement and a good last frame.
+void queue_placement_frames(Bench& bench, const mansard::Scene& scene, const mansard::Config& config, size_t count,
+                            int blank);
+// Reg_clk edges from the first edge after bit 55 of a CONTROL write to the
+// rise of `level`, measured with the line grid idle. A write of 0 follows.
+int control_edges(Bench& bench, uint32_t control, const std::string& what, std::function<bool()> level);
+
+// Checks row `row` against a core or tx reset that rose at `rise`, near its
+// launch at `launch`: not sent when the reset came at or before the launch
+// edge, otherwise not sent or cut. Returns the distance in core cycles.
+double reset_outcome(Bench& bench, const FramePlan& plan, int row, const std::string& what, int64_t rise,
+                     int64_t launch, int target);
 
 // Whole SoC words by which to move every row of `next` so that the core takes
 // its row 0 `target` cycles before core cycle `due`, predicted from the

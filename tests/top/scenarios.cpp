@@ -30,6 +30,10 @@ int64_t at_fraction(Bench& bench, double fraction) { return int64_t(fraction * d
 
 void bring_up(Bench& bench, const mansard::Config& config, int line_period) {
   bench.power_up();
+  start_frames(bench, config, line_period);
+}
+
+void start_frames(Bench& bench, const mansard::Config& config, int line_period) {
   bench.configure(config, line_period);
   bench.wait_status(kStatusRxClock | kStatusTrained, kStatusRxClock | kStatusTrained, 600 * kUs,
                     "the receive link to train");

@@ -7,6 +7,7 @@
 #include <cmath>
 #include <cstdint>
 #include <cstdlib>
+#include <functional>
 #include <memory>
 #include <sstream>
 #include <string>
@@ -16,39 +17,22 @@
 
 namespace top_bench {
 
-int frame_start_shift(Bench& b, const FramePlan& plan, int row, const CoreEvent& header, const FramePlan& next,
-                      int64_t due, int target, int range, int* predicted) {
-  const int64_t core = b.clock_period("core");
-  const int64_t sent = b.row_send_time(plan, row);
-  int best = 0;
-  int64_t best_miss = INT64_MAX;
-  for (int words = -range; words <= range; ++words) {
-    const int64_t start = b.line_time(next.first_line) + words * b.word_time();
-    const int64_t taken = header.cycle + std::llround(double(start - sent) / double(core));
-    const int64_t miss = std::llabs(due - taken - target) * 1000 + std::abs(words);
-    if (miss < best_miss) {
-      best_miss = miss;
-      best = words;
-      *predicted = int(due - taken);
-    }
-  }
-  return best;
-}
-
-namespace {
-
-// Rising edges of one domain reset.
-std::shared_ptr<std::vector<int64_t>> log_reset_rises(Bench& b, const char* domain) {
+std::shared_ptr<std::vector<int64_t>> log_rises(Bench& b, std::function<bool()> level) {
   auto rises = std::make_shared<std::vector<int64_t>>();
-  auto level = std::make_shared<bool>(b.reset_probe(domain));
+  auto last = std::make_shared<bool>(level());
   Bench* bench = &b;
   b.watch([=] {
-    const bool now = bench->reset_probe(domain);
-    if (now && !*level) rises->push_back(bench->now());
-    *level = now;
+    const bool now = level();
+    if (now && !*last) rises->push_back(bench->now());
+    *last = now;
     return false;
   });
   return rises;
+}
+
+std::shared_ptr<std::vector<int64_t>> log_reset_rises(Bench& b, const char* domain) {
+  Bench* bench = &b;
+  return log_rises(b, [bench, domain] { return bench->reset_probe(domain); });
 }
 
 int64_t first_at_or_after(const std::vector<int64_t>& times, int64_t from) {
@@ -80,6 +64,56 @@ void queue_placement_frames(Bench& b, const mansard::Scene& scene, const mansard
     b.queue_frame(uint16_t(2 + index), config, mansard::render_frame(scene, int(index + 1)), blank);
   b.queue_frame(uint16_t(2 + count), config, mansard::render_frame(scene, int(count + 1)), kShortBlankLines);
 }
+
+int control_edges(Bench& b, uint32_t control, const std::string& what, std::function<bool()> level) {
+  const auto rises = log_rises(b, std::move(level));
+  const int64_t period = b.clock_period("reg");
+  const int64_t edge = b.rising_edge_after("reg", b.now() + 15 * kUs);
+  expect_status(b, b.spi_write_at(kControl, control, edge - 1 * kNs), kSpiOk, "calibrating CONTROL write");
+  b.run_until([&] { return !rises->empty(); }, edge + 2 * kUs, "the effect of the calibrating write");
+  b.write_ok(kControl, 0);
+  const int64_t lag = rises->front() - edge;
+  const int edges = int(std::llround(double(lag) / double(period)));
+  b.note(say(what, " rises ", lag / 1e3, " ns after the first reg_clk edge of its write (", edges, " edges)"));
+  if (std::llabs(lag - edges * period) > 10) b.fail(say(what, " does not rise on a reg_clk edge"));
+  return edges;
+}
+
+double reset_outcome(Bench& b, const FramePlan& plan, int row, const std::string& what, int64_t rise, int64_t launch,
+                     int target) {
+  const OutputPacket* packet = b.find_packet(plan.number, row);
+  const char* outcome = !packet ? "not sent" : !packet->complete || !packet->crc_ok ? "cut" : "whole";
+  // A reset in the time step of the launch edge wins, as an asynchronous reset does.
+  const double distance = double(rise - launch) / double(b.clock_period("core"));
+  b.note(say("frame ", plan.number, ": ", what, " ", distance, " core cycles from the launch of row ", row,
+             " (planned ", target, "), row ", row, " ", outcome));
+  if (distance <= 0 && packet)
+    b.fail(say("frame ", plan.number, ": row ", row, " sent after a reset that came before its launch"));
+  if (packet && packet->complete && packet->crc_ok)
+    b.fail(say("frame ", plan.number, ": row ", row, " sent whole across the reset"));
+  return distance;
+}
+
+int frame_start_shift(Bench& b, const FramePlan& plan, int row, const CoreEvent& header, const FramePlan& next,
+                      int64_t due, int target, int range, int* predicted) {
+  const int64_t core = b.clock_period("core");
+  const int64_t sent = b.row_send_time(plan, row);
+  int best = 0;
+  int64_t best_miss = INT64_MAX;
+  for (int words = -range; words <= range; ++words) {
+    const int64_t start = b.line_time(next.first_line) + words * b.word_time();
+    const int64_t taken = header.cycle + std::llround(double(start - sent) / double(core));
+    const int64_t miss = std::llabs(due - taken - target) * 1000 + std::abs(words);
+    if (miss < best_miss) {
+      best_miss = miss;
+      best = words;
+      *predicted = int(due - taken);
+    }
+  }
+  return best;
+}
+
+namespace {
 
 // FRAME START NEAR THE LAST LAUNCH
 // At P = 800 a tenth of a line is 80 core cycles and contains the guard of
@@ -213,23 +247,6 @@ struct ResetPlacement {
   int64_t rise = -1;       // reset asserted
 };
 
-// Reg_clk edges from the first edge after bit 55 of a CONTROL write to the
-// rise of the domain reset, measured with the line grid idle.
-int control_edges(Bench& b, uint32_t control, const char* domain) {
-  const auto rises = log_reset_rises(b, domain);
-  const int64_t period = b.clock_period("reg");
-  const int64_t edge = b.rising_edge_after("reg", b.now() + 15 * kUs);
-  expect_status(b, b.spi_write_at(kControl, control, edge - 1 * kNs), kSpiOk, "calibrating reset write");
-  b.run_until([&] { return !rises->empty(); }, edge + 2 * kUs, "the calibrating reset");
-  b.write_ok(kControl, 0);
-  const int64_t lag = rises->front() - edge;
-  const int edges = int(std::llround(double(lag) / double(period)));
-  b.note(say(domain, " reset rises ", lag / 1e3, " ns after the first reg_clk edge of its write (", edges,
-             " edges)"));
-  if (std::llabs(lag - edges * period) > 10) b.fail(say(domain, " reset does not rise on a reg_clk edge"));
-  return edges;
-}
-
 void near_reset(const Settings& settings, Options& options, Bench*& bench_out, ResetKind kind) {
   const int* targets = kind == ResetKind::kPin ? kPinTargets : kResetTargets;
   const size_t placements = kind == ResetKind::kPin ? sizeof kPinTargets / sizeof kPinTargets[0]
@@ -248,7 +265,7 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
                                                                                                  : kControlRxReset;
   int edges = 0;
   if (kind != ResetKind::kPin) {
-    edges = control_edges(b, control, domain);
+    edges = control_edges(b, control, say(domain, " reset"), [&b, domain] { return b.reset_probe(domain); });
     b.wait_status(kStatusRxClock | kStatusTrained | kStatusCoreInReset | kStatusRxInReset | kStatusTxInReset,
                   kStatusRxClock | kStatusTrained, 200 * kUs, "every domain out of reset and the link trained");
   }
@@ -321,8 +338,6 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
     const FramePlan& plan = b.frame(placement.frame);
     const CoreEvent* launch = log->launch(plan.number, kRacingRow);
     if (launch) placement.launch = launch->time;
-    const OutputPacket* packet = b.find_packet(plan.number, kRacingRow);
-    const char* outcome = !packet ? "not sent" : !packet->complete || !packet->crc_ok ? "cut" : "whole";
     double distance = 0;
     if (kind == ResetKind::kRx) {
       const CoreEvent* start = log->header(plan.number, 0);
@@ -347,15 +362,8 @@ void near_reset(const Settings& settings, Options& options, Bench*& bench_out, R
         b.fail(say("frame ", plan.number, ": ", domain, " reset not seen where planned"));
         continue;
       }
-      // A reset in the time step of the launch edge wins, as an asynchronous reset does.
-      distance = double(placement.rise - placement.launch) / double(core);
-      b.note(say("frame ", plan.number, ": ", kind == ResetKind::kPin ? "RESET_N" : domain, " reset ", distance,
-                 " core cycles from the launch of row ", kRacingRow, " (planned ", placement.target, "), row ",
-                 kRacingRow, " ", outcome));
-      if (distance <= 0 && packet) b.fail(say("frame ", plan.number, ": row ", kRacingRow, " sent after a reset "
-                                              "that came before its launch"));
-      if (packet && packet->complete && packet->crc_ok)
-        b.fail(say("frame ", plan.number, ": row ", kRacingRow, " sent whole across the reset"));
+      distance = reset_outcome(b, plan, kRacingRow, kind == ResetKind::kPin ? "RESET_N" : say(domain, " reset"),
+                               placement.rise, placement.launch, placement.target);
     }
     if (std::fabs(distance) > kShortLinePeriod / 10)
       b.fail(say("frame ", plan.number, ": placed ", distance, " cycles from the launch, outside the window"));

@@ -134,6 +134,10 @@ launch, which run one good frame and then six frames with one placement each.
 | top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame |
 | top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
 | top_frame_starts_in_guard | 16 x 16 frames at the minimum blanking, a lone row-0 packet of another frame and then the next frame's row 0 both taken 6 to 61 core cycles before the launch of row 15 is due, three frames: row 15's frame in error, good with a bad CRC in the lone packet, in error | row 15 whole at width 16, invalid in a frame in error and as computed otherwise, the frame between sends nothing, statistics of each frame |
+| top_reset_after_last_launch | 64 x 16 frames at P = 2000, a core soft reset and in the next frame a tx soft reset rising 1.5 us after the launch of row 15 (within 0.1 line time, after the row's packet has ended) | every row as the model, the frame's statistics published once before the reset (SNAPSHOT_SEQUENCE read during the reset, the domain's counter refused), OUTPUT_ROWS and OUTPUT_FRAMES of that snapshot count every row sent |
+| top_snapshot_at_stat_arrival | CONTROL.SNAPSHOT taking effect one reg_clk cycle before, in and one cycle after the cycle in which a frame's statistics arrive from the core, three frames | SNAPSHOT_SEQUENCE rises by two over each frame end, the last-frame registers then hold the frame's statistics |
+| top_pll_core_unlock_near_launch | PLL_CORE unlocked for 1.5 us, the core reset 30 and 6 core cycles before and after the launch of row 9, four frames; a write to IRQ_ENABLE cut by each unlock | as top_core_reset_near_launch; the cut write answers 0x00 and has no effect, the next access answers ABORTED, both sticky bits and interrupts set, a core counter read served after the relock |
+| top_pll_tx_unlock_near_launch | PLL_TX unlock placed as above, held through four register accesses | as top_tx_reset_near_launch; during the unlock a status read shows the tx domain in reset, a tx counter read is refused, a core counter read and a write are served; after the relock a tx counter read is served and the unlock interrupt is set |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
@@ -329,6 +333,17 @@ check the outcome against that distance, as the specification states it:
 - After each RESET_N the host configures the frame size and line period
   again and the next frame starts 60 lines after the reset slot.
 
+A PLL unlock is placed by the time at which the bench drops the PLL's lock.
+The PLL model drops LOCK on the next clk25 edge and the domain reset rises
+with it, so the bench sets the unlock half a clk25 period (20 ns) before the
+planned time, and measures the reset against the launch as for a soft reset.
+
+top_frame_starts_in_guard moves the next frame as top_frame_start_near_launch
+does and puts a lone row-0 packet of another frame (a number that no plan
+has) 50 to 55 words before its row 0, so that both frame starts reach the core
+within the guard before the launch of row 15. Each frame before such a pair
+is 16 x 16, so a packet is 37 words and the two fit in 0.7 us.
+
 A register access reaches a domain where the first flop of the register
 block's status synchronizer samples that domain's reset, one reg_clk edge
 before the slave raises `address_event`. top_pll_tx_unlock holds SCK low
@@ -346,9 +361,6 @@ after the release.
 
 ## Not covered
 
-- A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch. Each resets
-  its domain as the soft reset does, which is placed there, but the unlocks
-  themselves are not.
 - A register access in the first core cycle after a core reset, from the
   pins. A soft reset is released by an SPI write and a PLL_CORE relock clears
   the SPI transaction, so the earliest following access reaches its address
