@@ -186,7 +186,7 @@ void top_frame_starts_in_guard(const Settings& settings, Options& options, Bench
 // reset SNAPSHOT_SEQUENCE reads the published count and a counter of the
 // domain is refused. After it the snapshot counts every row sent.
 constexpr int kLastLaunchPeriod = 2000;
-constexpr int kLastLaunchBlank = 18;
+constexpr int kLastLaunchBlank = 18;           // the next row 0 waits for the accesses in reset
 constexpr int64_t kAfterLastLaunch = 1500 * kNs;
 
 struct DomainReset {
