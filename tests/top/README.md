@@ -133,7 +133,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
 | top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame |
 | top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
-| top_frame_starts_in_guard | 16 x 16 frames at the minimum blanking, a lone row-0 packet of another frame and then the next frame's row 0 both taken 6 to 61 core cycles before the launch of row 15 is due, three frames: row 15's frame in error, good with a bad CRC in the lone packet, in error | row 15 whole at width 16, invalid in a frame in error and as computed otherwise, the frame between sends nothing, statistics of each frame |
+| top_frame_starts_in_guard | 16 x 16 frames at the minimum blanking, a lone row-0 packet of another frame and then the next frame's row 0 both taken 6 to 60 core cycles before the launch of row 15 is due, three frames: row 15's frame in error, good with a bad CRC in the lone packet, in error | row 15 whole at width 16, invalid in a frame in error and as computed otherwise, the frame between sends nothing, statistics of each frame |
 | top_reset_after_last_launch | 64 x 16 frames at P = 2000, a core soft reset and in the next frame a tx soft reset rising 1.5 us after the launch of row 15 (within 0.1 line time, after the row's packet has ended) | every row as the model, the frame's statistics published once before the reset (SNAPSHOT_SEQUENCE read during the reset, the domain's counter refused), OUTPUT_ROWS and OUTPUT_FRAMES of that snapshot count every row sent |
 | top_snapshot_at_stat_arrival | CONTROL.SNAPSHOT taking effect one reg_clk cycle before, in and one cycle after the cycle in which a frame's statistics arrive from the core, three frames | SNAPSHOT_SEQUENCE rises by two over each frame end, the last-frame registers then hold the frame's statistics |
 | top_pll_core_unlock_near_launch | PLL_CORE unlocked for 1.5 us, the core reset 30 and 6 core cycles before and after the launch of row 9, four frames; a write to IRQ_ENABLE cut by each unlock | as top_core_reset_near_launch; the cut write answers 0x00 and has no effect, the next access answers ABORTED, both sticky bits and interrupts set, a core counter read served after the relock |
