@@ -312,7 +312,8 @@ a launch and the reset requests.
      - low
      - The table now excepts a last row whose end was reported before the
        reset.
-     - specification only (no test places a reset there)
+     - top_reset_after_last_launch (pass, a core and a tx reset 1.5 us after
+       the launch, each frame's statistics published once)
    * - DR-27
      - Two good frame starts within 64 core cycles of a launch, on frames of
        about 50 pixels or less. The second cut overwrites the kept row's error
@@ -321,7 +322,9 @@ a launch and the reset requests.
      - low
      - Not fixed. The SoC never sends a frame of one row, and the case needs
        two frame starts within 0.7 us. Listed in the known issues.
-     - none
+     - unit_sequencer ``two_starts_in_guard_*`` (four cases at each reach),
+       top_frame_starts_in_guard (both fail, the kept row leaves with the
+       error state and width of the frame in between)
    * - DR-28
      - The host writes SNAPSHOT in the cycle in which a frame's statistics
        arrive from the core. They are published later, at the transmit
@@ -329,4 +332,5 @@ a launch and the reset requests.
        one.
      - low
      - The interface row is stated for the publish, not the arrival.
-     - interface only
+     - top_snapshot_at_stat_arrival (pass, two snapshots with the write one
+       cycle before, in and one cycle after the arrival cycle)
