@@ -261,41 +261,29 @@ edges after that. It therefore acts 2T to 3T (40 to 60 ns) after each SCK edge.
 MOSI passes the same synchronizer, so it is captured at the reg_clk edge that
 first sees SCK high, within T of the rising edge.
 
-Two paths set the SCK rate:
+The host timing below is derived in the host port budget (Timing budgets,
+section Host port), which carries the MISO path from the falling SCK edge at
+the pin, through the synchronizer, to the host's setup. Half an SCK period must
+cover that path, which sets the rate and the duty cycle, and the CS_N figures
+let the synchronizer see every CS_N level.
 
-* Read path. The slave acts on the rising edge of bit 23 and has the read data
-  ready two reg_clk cycles later (one cycle for the address decode or the table
-  read, one for the data register). It loads the first data bit when it acts on
-  the next falling edge, which must come at least three cycles after it acted on
-  the rising edge. The two acting edges lie more than tHIGH - T apart, so
-  tHIGH > 3T = 60 ns is enough.
-* MISO launch. MISO changes at most 3T after a falling edge and must meet the
-  host's setup before the next rising edge:
-
-  ===========================================  ==========
-  part                                         time
-  ===========================================  ==========
-  falling edge to the slave acting, at most    60 ns
-  reg_clk to spi_miso pad (assumed figure)     10 ns
-  board flight (assumed figure)                1 ns
-  host setup (assumed figure)                  5 ns
-  tLOW at least                                76 ns
-  ===========================================  ==========
-
-With a 50% duty cycle the MISO path sets the limit, a half period of 76 ns or
-6.5 MHz. We specify 5 MHz, which leaves 24 ns on tLOW and 40 ns on tHIGH for
-duty-cycle error and the assumed figures.
-
-================================================  ============================
+================================================  ==================================
 host timing                                       value
-================================================  ============================
+================================================  ==================================
 SCK frequency                                     at most 5 MHz
 SCK high time tHIGH                               at least 90 ns
 SCK low time tLOW                                 at least 90 ns
-CS_N falling to the first SCK rising edge         at least 40 ns
-CS_N high between transactions                    at least 60 ns
-MOSI valid                                        falling edge to falling edge
-================================================  ============================
+MOSI stable                                       5 ns before to 30 ns after SCK rises
+CS_N falling to the first SCK rising edge         at least 50 ns
+CS_N high between transactions                    at least 100 ns
+================================================  ==================================
+
+The read path needs less. The slave acts on the rising edge of bit 23 and has
+the read data ready two reg_clk cycles later (one cycle for the address decode
+or the table read, one for the data register). It loads the first data bit when
+it acts on the next falling edge, which must come at least three cycles after it
+acted on the rising edge. The two acting edges lie more than tHIGH - T apart, so
+tHIGH > 3T = 60 ns is enough.
 
 The host samples MISO on its rising edges, and MISO keeps its value until at
 least 40 ns after the following falling edge. MISO is driven whenever CS_N is
@@ -330,7 +318,7 @@ Register map
 =================  ==================  ======  =================================
 address            register            access  reset value
 =================  ==================  ======  =================================
-0x0000             IDENTIFICATION      R       0x4D460109
+0x0000             IDENTIFICATION      R       0x4D462109
 0x0001             CONTROL             R/W     0x00000000
 0x0002             STATUS              R/W1C   see below
 0x0003             IRQ_STATUS          R/W1C   0x00000000
@@ -358,11 +346,20 @@ IDENTIFICATION
 bits       content
 =========  ====================================
 [31:16]    0x4D46
-[15:8]     release, 0x01
+[15:8]     release, major in [15:12] and minor in [11:8]
 [7:0]      vertical reach R of this image
 =========  ====================================
 
-The image reads 0x4D460109. A build at reach 8 reads 0x4D460108.
+The image is release 2.1 and reads 0x4D462109, and a build of it at reach 8
+reads 0x4D462108. The two earlier images carry 0x01 in the release byte:
+
+=============  =====  ============
+image          reach  reads
+=============  =====  ============
+release 1.0    8      0x4D460108
+release 2.0    9      0x4D460109
+release 2.1    9      0x4D462109
+=============  =====  ============
 
 CONTROL
 ~~~~~~~

@@ -113,3 +113,7 @@ The other host requirements follow from the same synchronizers:
   synchronizer.
 * SPI_MISO is enabled straight from the CS_N pin. The fabric part of that path
   is bounded at 10 ns in the crossing table (2.15 ns routed in the proof run).
+
+These are the figures of the host timing table in the interface document
+(Interface, section Host port), and the top-level testbench checks every SPI
+access of every scenario against them.

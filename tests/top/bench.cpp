@@ -196,6 +196,7 @@ void Bench::step() {
     actions_.erase(actions_.begin());
     action();
   }
+  spi_pin_check();
 
   context_->time(uint64_t(now_));
   top_->eval();
@@ -348,17 +349,24 @@ void Bench::power_up() {
     fail(format("IRQ enable reads 0x%x after the ignored write", irq_enable.data));
 }
 
-// A design of another reach than the bench's would be checked against the
-// wrong model rows, so the run stops at once.
+// A design of another reach or release than the bench's would be checked
+// against the wrong model rows or rules, so the run stops at once.
 void Bench::check_identification(const SpiResult& identification, const char* when) {
   if (identification.status != kSpiOk || (identification.data >> 16) != 0x4D46) {
     fail(format("identification read %s: 0x%08x status 0x%02x", when, identification.data, identification.status));
     return;
   }
-  if (identification.data != kIdentificationValue)
+  const uint32_t release = (identification.data >> 8) & 0xFF;
+  const uint32_t reach = identification.data & 0xFF;
+  if (reach != uint32_t(kReach))
     throw Abort{format("identification reads 0x%08x, reach %u, but the bench is built for reach %d",
-                       identification.data, identification.data & 0xFF, kReach)};
-  note(format("identification 0x%08x, reach %d", identification.data, kReach));
+                       identification.data, reach, kReach)};
+  if (release != kRelease)
+    throw Abort{format("identification reads 0x%08x, release byte 0x%02x, but the bench is built for 0x%02x "
+                       "(release %u.%u)",
+                       identification.data, release, kRelease, kRelease >> 4, kRelease & 0xF)};
+  note(format("identification 0x%08x, release %u.%u, reach %d", identification.data, release >> 4, release & 0xF,
+              kReach));
 }
 
 mansard::Config design_config() {
@@ -794,9 +802,68 @@ void Bench::spi_event() {
       spi_result_.data = uint32_t(spi_in_ >> 8);
       spi_result_.status = uint8_t(spi_in_ & 0xFF);
       spi_busy_ = false;
-      spi_idle_from_ = now_ + 80 * kNs;
+      spi_idle_from_ = now_ + kSpiSelectHighMin;
       spi_next_ = kNever;
       break;
+  }
+}
+
+// Every edge on the SPI pins is checked against the host port budget,
+// whoever drives it, so a timed access cannot shorten a figure unnoticed.
+void Bench::spi_pin_check() {
+  SpiPins& pins = spi_pins_;
+  const uint8_t select_n = top_->spi_cs_n & 1;
+  const uint8_t sck = top_->spi_sck & 1;
+  const uint8_t mosi = top_->spi_mosi & 1;
+  auto check = [this](bool met, const char* what, int64_t time, int64_t limit) {
+    if (!met) fail(format("SPI timing: %s %.1f ns, the budget allows %.1f ns", what, time / 1e3, limit / 1e3));
+  };
+
+  if (select_n != pins.select_n) {
+    if (sck) fail("SPI timing: CS_N changes while SCK is high");
+    if (!select_n) {
+      ++spi_accesses_;
+      if (pins.select_rise >= 0)
+        check(now_ - pins.select_rise >= kSpiSelectHighMin, "CS_N high for", now_ - pins.select_rise,
+              kSpiSelectHighMin);
+      pins.select_fall = now_;
+      pins.first_rise = true;
+    } else {
+      if (!pins.first_rise)
+        check(now_ - pins.sck_fall >= kSpiHalfMin, "last SCK fall to CS_N rise", now_ - pins.sck_fall, kSpiHalfMin);
+      pins.select_rise = now_;
+    }
+    pins.select_n = select_n;
+  }
+
+  if (sck != pins.sck) {
+    if (pins.select_n) fail("SPI timing: SCK toggles while CS_N is high");
+    if (sck) {
+      if (pins.first_rise) {
+        check(now_ - pins.select_fall >= kSpiSelectSetupMin, "CS_N fall to the first SCK rise",
+              now_ - pins.select_fall, kSpiSelectSetupMin);
+      } else {
+        check(now_ - pins.sck_fall >= kSpiHalfMin, "SCK low for", now_ - pins.sck_fall, kSpiHalfMin);
+        check(now_ - pins.sck_rise >= kSpiPeriodMin, "SCK period", now_ - pins.sck_rise, kSpiPeriodMin);
+      }
+      if (pins.mosi_change >= 0)
+        check(now_ - pins.mosi_change >= kSpiMosiSetupMin, "MOSI setup", now_ - pins.mosi_change, kSpiMosiSetupMin);
+      pins.sck_rise = now_;
+      pins.first_rise = false;
+    } else {
+      check(now_ - pins.sck_rise >= kSpiHalfMin, "SCK high for", now_ - pins.sck_rise, kSpiHalfMin);
+      if (pins.sck_fall > pins.select_fall)
+        check(now_ - pins.sck_fall >= kSpiPeriodMin, "SCK period", now_ - pins.sck_fall, kSpiPeriodMin);
+      pins.sck_fall = now_;
+    }
+    pins.sck = sck;
+  }
+
+  if (mosi != pins.mosi) {
+    if (pins.sck)
+      check(now_ - pins.sck_rise >= kSpiMosiHoldMin, "MOSI hold", now_ - pins.sck_rise, kSpiMosiHoldMin);
+    pins.mosi_change = now_;
+    pins.mosi = mosi;
   }
 }
 
@@ -1109,6 +1176,7 @@ void Bench::check_outputs() {
 
 bool Bench::finish() {
   check_outputs();
+  note(format("SPI timing checked on %" PRId64 " accesses", spi_accesses_));
   return failures_ == 0;
 }
 

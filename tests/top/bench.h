@@ -20,14 +20,16 @@ class VerilatedContext;
 
 namespace top_bench {
 
-// REACH
+// RELEASE AND REACH
 // The bench is built for one reach of the design (-GREACH on mansard_top,
-// -DREACH here), and checks it against IDENTIFICATION at power-up.
+// -DREACH here) and one release of the RTL, and checks both against
+// IDENTIFICATION at power-up.
 #ifndef REACH
 #error "REACH must be defined to the reach that mansard_top is built with"
 #endif
 constexpr int kReach = REACH;
-constexpr uint32_t kIdentificationValue = 0x4D460100u | uint32_t(kReach);
+constexpr uint32_t kRelease = 0x21;  // major and minor nibbles, release 2.1
+constexpr uint32_t kIdentificationValue = 0x4D460000u | (kRelease << 8) | uint32_t(kReach);
 
 // Default configuration of the design at this reach
 mansard::Config design_config();
@@ -98,6 +100,16 @@ constexpr uint8_t kSpiInReset = 0xA2;
 constexpr uint8_t kSpiAborted = 0xA4;
 
 constexpr uint32_t kTrainingWord = 0xCCCCCCCCu;
+
+// SPI HOST TIMING
+// The host port budget: 5 MHz at a duty cycle of 45 to 55 %, MOSI held around
+// the rising SCK edge, CS_N setup and high time for the pin synchronizers.
+constexpr int64_t kSpiPeriodMin = 200 * kNs;
+constexpr int64_t kSpiHalfMin = 90 * kNs;
+constexpr int64_t kSpiSelectSetupMin = 50 * kNs;
+constexpr int64_t kSpiSelectHighMin = 100 * kNs;
+constexpr int64_t kSpiMosiSetupMin = 5 * kNs;
+constexpr int64_t kSpiMosiHoldMin = 30 * kNs;
 
 // OPTIONS
 struct Options {
@@ -319,6 +331,7 @@ class Bench {
   bool matches_model(const FramePlan& plan, const std::vector<mansard::SentRow>& rows,
                      const std::map<std::pair<uint16_t, int>, const OutputPacket*>& received) const;
   void spi_event();
+  void spi_pin_check();
   uint32_t soc_word(int64_t index);
   void soc_generate(int64_t until_word);
   double rx_half_ps(int64_t time) const;
@@ -397,6 +410,15 @@ class Bench {
   uint64_t spi_out_ = 0;
   uint64_t spi_in_ = 0;
   int64_t spi_idle_from_ = 0;
+
+  // SPI pins as last seen, with the time of each one's last edge
+  struct SpiPins {
+    uint8_t select_n = 1, sck = 0, mosi = 0;
+    int64_t select_fall = -1, select_rise = -1;
+    int64_t sck_rise = -1, sck_fall = -1, mosi_change = -1;
+    bool first_rise = true;   // no SCK edge yet since CS_N fell
+  } spi_pins_;
+  int64_t spi_accesses_ = 0;
   mansard::Config staged_;
   uint32_t snapshots_seen_ = 0;
 

@@ -407,7 +407,7 @@ module ctrl_smoke_tb;
         // first cycle after the register reset
         read_register(16'h1000, 32'd0, BUSY);              // table initialisation runs
         read_register(16'h0002, 32'h0000_001F, OK);        // locks, link and commit pending
-        read_register(16'h0000, 32'h4D46_0108, OK);
+        read_register(16'h0000, 32'h4D46_2108, OK);
 
         // FIRST APPLY AFTER RESET
         pulse_apply;
