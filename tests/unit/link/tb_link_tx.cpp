@@ -1,4 +1,5 @@
 #include <cstdlib>
+#include <deque>
 #include <memory>
 #include <string>
 
@@ -23,13 +24,14 @@ struct Expected {
 };
 
 struct Step {
-    enum Op { write_row, launch, end_marker, wait, core_reset, tx_reset, width } op;
+    enum Op { write_row, write_behind, launch, end_marker, wait, core_reset, tx_reset, width } op;
     int row = 0;
     int frame = 0;
     bool valid = true;
     Fate fate = Fate::sent;
     int count = 0;
     bool last = false;
+    bool held = false;              // the request must be raised while the transmitter is in reset
 };
 
 class TxBench {
@@ -37,13 +39,20 @@ public:
     explicit TxBench(bool plant_crc) : plant_crc_(plant_crc), rng_(777) {}
 
     void write_row(int row) { steps_.push_back({Step::write_row, row, 0, true, Fate::sent, 0}); }
+    // Written by the core while the following steps run, one word a cycle.
+    void write_behind(int row) { steps_.push_back({Step::write_behind, row, 0, true, Fate::sent, 0}); }
     void launch(int row, int frame, bool valid, Fate fate, bool last = false) {
         steps_.push_back({Step::launch, row, frame, valid, fate, 0, last});
+    }
+    // A launch raised into a transmitter in reset. It must wait for the reset
+    // to end and for the rows written behind it.
+    void launch_held(int row, int frame) {
+        steps_.push_back({Step::launch, row, frame, true, Fate::sent, 0, false, true});
     }
     void end_marker(int frame, Fate fate) { steps_.push_back({Step::end_marker, 0, frame, false, fate, 0, true}); }
     void wait(int cycles) { steps_.push_back({Step::wait, 0, 0, true, Fate::sent, cycles}); }
     void core_reset(int cycles) { steps_.push_back({Step::core_reset, 0, 0, true, Fate::sent, cycles}); }
-    void tx_reset() { steps_.push_back({Step::tx_reset, 0, 0, true, Fate::sent, 0}); }
+    void tx_reset(int cycles = 4) { steps_.push_back({Step::tx_reset, 0, 0, true, Fate::sent, cycles}); }
     void width(int count) { steps_.push_back({Step::width, 0, 0, true, Fate::sent, count}); }
 
     // RUN
@@ -113,6 +122,13 @@ public:
         } else if (cycle >= 3 && step_ < steps_.size()) {
             advance();
         }
+        if (!top_->lb_we && !behind_.empty()) {
+            write_word(behind_.front(), behind_x_);
+            if (++behind_x_ == width_) {
+                behind_.pop_front();
+                behind_x_ = 0;
+            }
+        }
         top_->core_clk = 1;
         top_->eval();
     }
@@ -120,20 +136,15 @@ public:
     void advance() {
         Step& step = steps_[step_];
         switch (step.op) {
-        case Step::write_row: {
-            int bank = step.row & 1;
-            if (phase_ == 0)
-                mirror_[bank].assign(1280, 0);
-            uint32_t word = rng_() & 0x3FFFFFFu;
-            mirror_[bank][phase_] = word;
-            top_->lb_we = 1;
-            top_->lb_bank = bank;
-            top_->lb_x = phase_;
-            top_->lb_word = word;
+        case Step::write_row:
+            write_word(step.row, phase_);
             if (++phase_ == width_)
                 next();
             break;
-        }
+        case Step::write_behind:
+            behind_.push_back(step.row);
+            next();
+            break;
         case Step::launch:
         case Step::end_marker:
             if (++timer_ > 20000) {
@@ -142,6 +153,8 @@ public:
                 next();
             } else if (phase_ == 0 && !top_->launch_ack) {
                 const bool marker = step.op == Step::end_marker;
+                if (step.held && tx_reset_left_ == 0)
+                    failures_.fail(("launch of row " + std::to_string(step.row) + " raised after the tx reset").c_str());
                 top_->launch_req = 1;
                 top_->launch_row = step.row;
                 top_->launch_frame = step.frame;
@@ -160,6 +173,9 @@ public:
                 expected_.push_back(expected);
                 phase_ = 1;
             } else if (phase_ == 1 && top_->launch_ack) {
+                if (step.held && (tx_reset_left_ > 0 || !behind_.empty()))
+                    failures_.fail(("launch of row " + std::to_string(step.row) +
+                                    " taken before the reset ended and the rows behind it were written").c_str());
                 // Width and last-row flag are held only while the request is
                 // high, so they change here to catch a late sample.
                 top_->launch_req = 0;
@@ -181,7 +197,7 @@ public:
             next();
             break;
         case Step::tx_reset:
-            tx_reset_left_ = 4;
+            tx_reset_left_ = step.count;
             next();
             break;
         case Step::width:
@@ -189,6 +205,20 @@ public:
             next();
             break;
         }
+    }
+
+    // The bench keeps one copy of the newest row of each parity, as the core
+    // addresses the line buffer.
+    void write_word(int row, int x) {
+        const int bank = row & 1;
+        if (x == 0)
+            mirror_[bank].assign(1280, 0);
+        const uint32_t word = rng_() & 0x3FFFFFFu;
+        mirror_[bank][x] = word;
+        top_->lb_we = 1;
+        top_->lb_bank = bank;
+        top_->lb_x = x;
+        top_->lb_word = word;
     }
 
     void next() {
@@ -304,6 +334,8 @@ private:
     int width_ = 32;
     int core_reset_left_ = 0;
     int tx_reset_left_ = 0;
+    std::deque<int> behind_;        // rows written behind the running steps
+    int behind_x_ = 0;
     std::vector<uint32_t> mirror_[2];
     std::vector<Expected> expected_;
     std::vector<uint16_t> halves_;
@@ -386,6 +418,22 @@ int main(int argc, char** argv) {
     bench.launch(0, 9, true, Fate::sent);
     bench.wait(200);
     bench.end_marker(9, Fate::sent);
+
+    // LAUNCH HELD ACROSS A TX RESET, A ROW OF THE SAME PARITY WRITTEN MEANWHILE
+    // The held row 0 must come from its own slot, not from row 2, which the
+    // core writes into the newest even slot while the launch waits.
+    bench.width(40);
+    bench.wait(200);
+    bench.tx_reset(600);
+    bench.wait(20);
+    bench.write_row(0);
+    bench.write_behind(1);
+    bench.write_behind(2);
+    bench.launch_held(0, 10);
+    bench.launch(1, 10, true, Fate::sent);
+    bench.launch(2, 10, true, Fate::sent);
+    bench.write_row(3);
+    bench.launch(3, 10, true, Fate::sent, true);
 
     bench.run();
     int count = bench.check();
