@@ -453,7 +453,6 @@ void Bench::delay_lines_from(int64_t line, int64_t words) {
   delay_words_ = words;
 }
 
-int64_t Bench::rx_word_ps() const { return picoseconds(8 * rx_half_ps(now_)); }
 
 uint32_t Bench::soc_word(int64_t index) {
   if (index < soc_base_) return kTrainingWord;

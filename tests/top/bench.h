@@ -270,10 +270,9 @@ class Bench {
   int64_t row_send_time(const FramePlan& plan, int row) const;
   size_t frame_count() const { return frames_.size(); }
   void inject_packet_now(const std::vector<uint32_t>& words);
-  // Moves line `line` and every later line `words` rx words later, as a SoC
+  // Moves line `line` and every later line `words` SoC words later, as a SoC
   // that starts its frame a little late. The line must not be generated yet.
   void delay_lines_from(int64_t line, int64_t words);
-  int64_t rx_word_ps() const;
   // Every bench clock derived from the oscillator repeats its phase after
   // this period (5 oscillator cycles, 200 ns at the nominal rate).
   double clock_phase_period_ps() const { return 10 * clk25_.half_ps; }

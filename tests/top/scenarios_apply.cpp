@@ -70,7 +70,7 @@ void relock_before_frame_start(Bench& b, int cut_slot, int64_t lead) {
 
   int64_t words = 0;
   if (lead == 0) {
-    words = (release_expected - frame_start + b.rx_word_ps() - 1) / b.rx_word_ps();
+    words = (release_expected - frame_start + b.word_time() - 1) / b.word_time();
     if (words < 0) words = 0;
     b.run_until([&] { return b.now() >= relock - 30 * kUs; }, relock, "the second unlock");
     b.delay_lines_from(next.first_line, words);
