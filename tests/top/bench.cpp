@@ -442,7 +442,24 @@ void Bench::rx_edge() {
 // Line starts fall on whole words, so a line period of a fractional word count
 // alternates between its two neighbours.
 int64_t Bench::line_offset(int64_t line) const {
-  return int64_t(std::llround(double(line) * words_per_line_)) + (line >= delay_line_ ? delay_words_ : 0);
+  const LinePeriod& period = period_of_line(line);
+  return period.first_offset + int64_t(std::llround(double(line - period.first_line) * period.words)) +
+         (line >= delay_line_ ? delay_words_ : 0);
+}
+
+const Bench::LinePeriod& Bench::period_of_line(int64_t line) const {
+  auto period = line_periods_.end() - 1;
+  while (period != line_periods_.begin() && period->first_line > line) --period;
+  return *period;
+}
+
+void Bench::set_line_period_from(int64_t line, int line_period) {
+  const LinePeriod& before = period_of_line(line);
+  const int64_t offset = before.first_offset + int64_t(std::llround(double(line - before.first_line) * before.words));
+  if (grid_word_ < 0 || line < next_line_ || line <= line_periods_.back().first_line ||
+      grid_word_ + offset <= soc_base_ + int64_t(soc_words_.size()))
+    throw Abort{format("the line period cannot change at line %lld any more", (long long)line)};
+  line_periods_.push_back({line, offset, line_period * 150.0 / 90.0});
 }
 
 void Bench::delay_lines_from(int64_t line, int64_t words) {
@@ -496,14 +513,15 @@ void Bench::soc_generate(int64_t until_word) {
     std::vector<uint32_t> packet =
         mansard::encode_rx_packet(plan.config, plan.number, y, &plan.pixels[size_t(y) * plan.config.width]);
     if (kind == RowFault::kCrc) packet[4 + 2 * (plan.config.width / 3)] ^= 0x00010000u;
-    if (double(packet.size()) + 16 > words_per_line_) throw Abort{"packet does not fit in the line period"};
+    if (double(packet.size()) + 16 > period_of_line(next_line_ - 1).words)
+      throw Abort{"packet does not fit in the line period"};
     rx_launches_.push_back({word, int(packet.size()), plan.config.width, &rx_tally_[plan.number]});
     soc_words_.insert(soc_words_.end(), packet.begin(), packet.end());
   }
 }
 
 void Bench::start_line_grid(int line_period, int64_t delay) {
-  words_per_line_ = line_period * 150.0 / 90.0;
+  line_periods_.assign(1, {0, 0, line_period * 150.0 / 90.0});
   const int64_t generated_end = soc_base_ + int64_t(soc_words_.size());
   const int64_t delay_words = delay / picoseconds(8 * kRxHalf) + 1;
   grid_word_ = std::max(generated_end, rx_edges_ / 4 + 4) + delay_words;
@@ -512,7 +530,9 @@ void Bench::start_line_grid(int line_period, int64_t delay) {
   line_times_.clear();
 }
 
-int64_t Bench::line_time_ps() const { return picoseconds(words_per_line_ * 4 * rx_half_ps(now_)); }
+int64_t Bench::line_time_ps() const {
+  return picoseconds(period_of_line(std::max<int64_t>(current_line(), 0)).words * 4 * rx_half_ps(now_));
+}
 
 int64_t Bench::current_line() const {
   if (grid_word_ < 0) return -1;
@@ -540,7 +560,7 @@ void Bench::set_row_shift(size_t index, int row, int words) {
   const int64_t start = grid_word_ + line_offset(line) + std::min(words, shift_of_line(line));
   if (grid_word_ < 0 || line < next_line_ || start < soc_base_ + int64_t(soc_words_.size()) + 8)
     throw Abort{format("row %d of frame %u is sent already, too late to move it", row, plan.number)};
-  if (std::abs(words) > int(words_per_line_ / 4)) throw Abort{"row shift larger than a quarter line"};
+  if (std::abs(words) > int(period_of_line(line).words / 4)) throw Abort{"row shift larger than a quarter line"};
   plan.row_shift[row] = words;
 }
 

@@ -258,6 +258,9 @@ class Bench {
 
   // SOC SOURCE
   void start_line_grid(int line_period, int64_t delay);
+  // Lines from `line` on follow another line period, as a SoC whose frames
+  // change their period. The line must not be generated yet.
+  void set_line_period_from(int64_t line, int line_period);
   int64_t line_time_ps() const;
   int64_t current_line() const;
   int64_t line_time(int64_t line) const;
@@ -319,6 +322,12 @@ class Bench {
     bool level = false;
   };
 
+  struct LinePeriod {
+    int64_t first_line;   // from this line on
+    int64_t first_offset; // word offset of that line from line 0
+    double words;         // SoC words a line
+  };
+
   void build_probes();
   int64_t next_event() const;
   void step();
@@ -338,6 +347,7 @@ class Bench {
   void tally_rx_word(int64_t word);
   void tally_tx_packet(const OutputPacket& packet);
   int shift_of_line(int64_t line) const;
+  const LinePeriod& period_of_line(int64_t line) const;
 
   Options options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -370,7 +380,7 @@ class Bench {
   std::deque<uint32_t> soc_words_;
   int64_t soc_base_ = 0;              // word index of soc_words_.front()
   int64_t grid_word_ = -1;            // word index of line 0, -1 before the grid starts
-  double words_per_line_ = 0;
+  std::vector<LinePeriod> line_periods_{{0, 0, 0.0}};
   int64_t next_line_ = 0;             // next line to generate
   int64_t stamp_line_ = 0;            // next line whose start time is recorded
   std::vector<int64_t> line_times_;

@@ -203,7 +203,7 @@ void commit_before_frame_end(Bench& b, size_t index, int line_period) {
 struct Changes {
   const char* scene;
   mansard::Config configs[3];
-  int periods[3];          // line period of each frame in the core
+  int periods[3];          // line period of each frame, in the core and on the SoC's line
   int blank_lines;
   uint16_t address;
   uint32_t values[2];
@@ -220,6 +220,8 @@ Bench& run_changes(const Settings& settings, Options& options, Bench*& bench_out
     // a frame at another line period leaves at its own offset, checked apart
     if (changes.periods[index] != changes.periods[0])
       for (int row = 0; row < config.height; ++row) plan.offset_exempt.insert(row);
+    if (index > 0 && changes.periods[index] != changes.periods[index - 1])
+      b.set_line_period_from(plan.first_line, changes.periods[index]);
   }
   for (size_t index = 0; index < 2; ++index) {
     b.write_ok(changes.address, changes.values[index]);
@@ -260,10 +262,9 @@ void top_settings_height(const Settings& settings, Options& options, Bench*& ben
   run_changes(settings, options, bench_out, changes);
 }
 
-// The middle frame runs its slot grid at P = 380 while the SoC keeps its line
-// at 400 core cycles, inside the framing margin. Its rows then leave 14 x 20
-// core cycles earlier than the others, still 0.7 line after they are
-// complete and before row m+2 takes the parity mark of row m.
+// The middle frame and its blanking run at P = 380 on the SoC's line as in the
+// core. Its rows then leave DL P after their start, 14 x 20 core cycles sooner
+// than the rows of the other frames.
 void top_settings_line_period(const Settings& settings, Options& options, Bench*& bench_out) {
   options.time_limit = 1500 * kUs;
   const int shorter = 380;

@@ -116,7 +116,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
 | top_settings_width | 1280 x 16 frames at P = 2000 and the minimum blanking, W committed to 640 and back to 1280, each commit's bit 55 a few ns before X of the frame-end apply | rows H-2 and H-1 of each frame at their own width and as the model, the statistics published at the end of row H-1's packet, every word of the next frame |
 | top_settings_height | 64-pixel frames of 16, 24 and 16 rows, H committed as above | as above |
-| top_settings_line_period | 64 x 24 frames, P committed to 380 and back to 400 as above, the SoC line staying at 400 core cycles inside the framing margin | as above, and the middle frame's rows leave 14 x 20 core cycles earlier than the others |
+| top_settings_line_period | 64 x 24 frames, P committed to 380 and back to 400 as above, the SoC's line following the committed period | as above, and the middle frame's rows leave DL P after their start, 14 x 20 core cycles sooner than the others |
 | top_settings_error_tail | bad CRC in row 18, W committed to 48 after that row has been sent and before its error is found | the error apply takes the commit, rows 5 to 23 leave invalid at W = 64, the next frame at 48 |
 | top_frame_cut | three frames cut by a frame start 8 blank lines after row 23: 30 core cycles before the launch of row 18, 30 cycles after it with that row on the wire, and half a line after it | rows 0 to 18 sent whole, the statistics published at the end of row 18's packet, or within 0.5 us of the frame start in the core when no packet is in flight, every word of the next frame |
 | top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
