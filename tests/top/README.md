@@ -18,7 +18,7 @@ together are applied before one evaluation.
 | PLL_TX CLKOP | 300 MHz | toggled by the bench, gated by the model's lock |
 | PLL_CORE CLKOP, CLKOS | 90 MHz, 50 MHz | as above, same origin, so their edges coincide every 100 ns |
 | rx_clk | 300 MHz | SoC clock, its own offset plus an optional sine swing |
-| SPI SCK | 5 MHz | mode 0, the highest rate of the interface document |
+| SPI SCK | 5 MHz | mode 0, 50 % duty, CS_N high for 100 ns between accesses and 100 ns ahead of the first SCK edge |
 
 The SoC launches one bit on every rx_clk edge, edge-aligned. Before each edge
 the bench sets every lane to the bit that the wire shows at the sampling
@@ -69,6 +69,14 @@ time of the first sync bit.
   one and the frame number, occluded, invalid and row counts equal the model's.
   A frame cut by a reset must not publish. The scenarios of
   `scenarios_settings.cpp` also time the publish by the snapshot interrupt.
+- Every edge on the SPI pins, whoever drives it, is checked against the host
+  port budget of the timing budgets document: SCK period at least 200 ns, high
+  and low times at least 90 ns, MOSI stable from 5 ns before to 30 ns after
+  each rising edge, CS_N falling at least 50 ns before the first rising edge
+  and high for at least 100 ns between accesses, CS_N and SCK changing only
+  while SCK is low. The budget gives no hold after the last SCK edge, and the
+  bench keeps a whole SCK low time (90 ns) there too. A timed access that
+  would break a figure fails the scenario rather than move.
 - Every wait has a deadline, and each scenario has a limit on simulated time.
   A time-out, a `$stop` in the design, a missing model signal or a scene file
   that does not load ends the scenario as a failure.
@@ -230,7 +238,7 @@ entries it writes, which every other scenario and the ctrl unit test use.
 Before each commit the host writes every one of the 512 range entries and 49
 position weights over SPI, then the threshold, then the aimed COMMIT, at
 5 MHz with CS_N high for 100 ns between accesses, the shortest timing that the
-host port allows. The writes go between the statistics reads, as many as fit
+host port allows and the timing of every access of the bench. The writes go between the statistics reads, as many as fit
 before the launch of each frame's last row (about six a frame), so a setting
 takes about 95 frames. A new setting is started only once the last commit has
 been applied. Everything else is as in the backdoor mode, and the summary adds
@@ -247,7 +255,8 @@ The bench is built for one reach, `REACH` (9 unless set). mansard_top gets
 `-GREACH` and the C++ `-DREACH`, and each reach builds into a folder of its own
 (`$BUILD/top/rtl-reach9`, `rtl-reach8`). Every frame's model configuration
 takes that reach with DL = R + 5. At power-up the bench reads IDENTIFICATION
-and stops when its low byte is another reach. A run at reach 8 writes
+and stops when its low byte is another reach or its release byte is not the
+bench's own (`kRelease`, 0x21 for release 2.1). A run at reach 8 writes
 `build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
 the default list at reach 9.
 
