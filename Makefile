@@ -42,12 +42,13 @@ top-sim: model
 # The long configuration-commit soak, 100 short frames for each seed of SEEDS,
 # SOAK_JOBS seeds side by side. It fails if any seed fails.
 soak: model
-	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_soak.sh --jobs $(SOAK_JOBS) $(SEEDS)
+	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_scenarios.sh --jobs $(SOAK_JOBS) --seeds "$(SEEDS)" top_commit_soak
 
 # The same with every table entry of every setting written over SPI at 5 MHz,
 # 400 frames a seed, about four whole settings each.
 soak-spi: model
-	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_soak.sh --jobs $(SOAK_JOBS) --scenario top_commit_soak_spi $(SEEDS)
+	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_scenarios.sh --jobs $(SOAK_JOBS) --seeds "$(SEEDS)" \
+	    top_commit_soak_spi
 
 # NETLIST SIMULATION
 # top_smoke on the synth_ecp5 netlist, with the yosys cell models and the

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Usage: [REACH=8] run_scenarios.sh [--full] [--planted] [--coverage] [--jobs N] [--seed N] [scenario ...]
+# Usage: [REACH=8] run_scenarios.sh [--full] [--planted] [--coverage] [--jobs N] [--seed N] [--seeds "N ..."]
+#                                   [scenario ...]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,6 +16,8 @@ planted=0
 coverage=0
 jobs=2
 seed=1
+seeded=0
+seeds=()
 names=()
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -23,11 +26,18 @@ while [ $# -gt 0 ]; do
         --coverage) coverage=1 ;;
         --jobs) jobs=$2; shift ;;
         --seed) seed=$2; shift ;;
+        --seeds) seeded=1; read -r -a seeds <<<"${2//,/ }"; shift ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) names+=("$1") ;;
     esac
     shift
 done
+
+if [ $seeded -eq 1 ] && [ ${#seeds[@]} -eq 0 ]; then
+    echo "no seeds given"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
 
 # BUILD
 # A bench that does not build counts as one failed run.
@@ -137,27 +147,46 @@ if [ $planted -eq 1 ]; then
 fi
 
 # RUNS
-# Each scenario runs in its own process. A crash, a time-out or a missing
-# PASS line is a failure. A full-size scenario (marked so by the bench's
-# --list) may run for hours, a short one for 15 minutes.
+# Each scenario runs in its own process, once, or once for every seed of
+# --seeds with the seed in its log name. A crash, a time-out or a missing PASS
+# line is a failure. A full-size scenario (marked so by the bench's --list) may
+# run for hours, a short one for 15 minutes.
 logs=$build/logs$suffix
 mkdir -p "$logs"
 mapfile -t full_size < <("$bench" --list | sed -n 's/ (full size)$//p')
+[ $seeded -eq 0 ] && seeds=("$seed")
+runs=()
+for name in "${names[@]}"; do
+    for run_seed in "${seeds[@]}"; do
+        runs+=("$name $run_seed")
+    done
+done
+start=$(date +%s)
+
+log_of() {
+    if [ $seeded -eq 1 ]; then
+        echo "$logs/$1.seed$2.log"
+    else
+        echo "$logs/$1.log"
+    fi
+}
 
 run_one() {
-    local name=$1
-    local limit=900 long
+    local name=$1 run_seed=$2
+    local limit=900 long log
     for long in "${full_size[@]}"; do
         [ "$name" = "$long" ] && limit=14400
     done
+    log=$(log_of "$name" "$run_seed")
     { netlist_head
-      timeout "$limit" "$bench" --cases "$root/tests/cases" --seed "$seed" "${extra[@]}" "$name"; } >"$logs/$name.log" 2>&1
-    echo "exit $?" >>"$logs/$name.log"
+      timeout "$limit" stdbuf -oL "$bench" --cases "$root/tests/cases" --seed "$run_seed" "${extra[@]}" "$name"; } \
+        >"$log" 2>&1
+    echo "exit $?" >>"$log"
 }
 
 running=0
-for name in "${names[@]}"; do
-    run_one "$name" &
+for run in "${runs[@]}"; do
+    run_one $run &
     running=$((running + 1))
     if [ $running -ge "$jobs" ]; then
         wait -n
@@ -166,18 +195,33 @@ for name in "${names[@]}"; do
 done
 wait
 
+# A seeded run shows the soak summary of its log, any other run the whole log.
 passed=0
 failed=0
-for name in "${names[@]}"; do
-    log=$logs/$name.log
-    grep -v "^exit " "$log"
+for run in "${runs[@]}"; do
+    read -r name run_seed <<<"$run"
+    log=$(log_of "$name" "$run_seed")
+    if [ $seeded -eq 1 ]; then
+        grep "^  soak:" "$log" | sed "s/^/  seed $run_seed /"
+        label="$name seed $run_seed"
+    else
+        grep -v "^exit " "$log"
+        label=$name
+    fi
     if grep -q "^PASS $name " "$log" && grep -q "^exit 0$" "$log"; then
+        [ $seeded -eq 1 ] && echo "PASS $label: $(grep "^PASS $name " "$log" | sed 's/^PASS [^ ]* //')"
         passed=$((passed + 1))
     else
-        grep -q "^\(PASS\|FAIL\) $name " "$log" || echo "FAIL $name: no result line ($(tail -n 1 "$log"))"
+        if [ $seeded -eq 1 ]; then
+            result=$(grep -E "^FAIL $name[ :]" "$log" || echo "no result line ($(tail -n 1 "$log"))")
+            echo "FAIL $label: $result, see $log"
+        else
+            grep -q "^\(PASS\|FAIL\) $name " "$log" || echo "FAIL $name: no result line ($(tail -n 1 "$log"))"
+        fi
         failed=$((failed + 1))
     fi
 done
+[ $seeded -eq 1 ] && echo "wall time $(( $(date +%s) - start )) s for ${#seeds[@]} seeds, $jobs side by side"
 
 # Line coverage of the RTL, merged over the scenarios that ran.
 if [ $coverage -eq 1 ]; then

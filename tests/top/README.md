@@ -277,7 +277,7 @@ tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL f
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
 make soak-spi SEEDS="1 2 3"                   # the same with every table entry over SPI
-tests/top/run_soak.sh --jobs 3 5 6 7          # the same for seeds 5, 6 and 7
+tests/top/run_scenarios.sh --jobs 3 --seeds "5 6 7" top_commit_soak   # the soak for seeds 5, 6 and 7
 make netlist-smoke                           # top_smoke on the synth_ecp5 netlist, see below
 NETLIST=netlist.v tests/top/run_scenarios.sh top_smoke        # a netlist of your own
 NETLIST=netlist.v tests/top/run_scenarios.sh --planted        # the plants on a netlist
@@ -287,8 +287,10 @@ NETLIST=netlist.v tests/top/run_scenarios.sh --planted        # the plants on a 
 wrong offset, and top_frames_short with expected rates 10% too high (bench
 option `--plant rate`).
 
-The last line of the script is `N passed, N failed`, and it exits nonzero if
-any run failed. The bench builds into `$BUILD/top` (default `build/top`).
+With `--seeds` every named scenario runs once for each seed, logs to
+`logs/NAME.seedS.log` and is summed up by its soak lines, with the wall time of
+the whole run. The last line of the script is `N passed, N failed`, and it
+exits nonzero if any run failed. The bench builds into `$BUILD/top` (default `build/top`).
 A netlist run adds `--no-probes`, writes `build-netlist.log` and its scenario
 logs into `logs-netlist/`, and fails when the netlist file is missing.
 `make netlist-smoke` puts everything under `$BUILD/netlist/`, apart from the
