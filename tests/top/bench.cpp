@@ -470,7 +470,6 @@ void Bench::delay_lines_from(int64_t line, int64_t words) {
   delay_words_ = words;
 }
 
-
 uint32_t Bench::soc_word(int64_t index) {
   if (index < soc_base_) return kTrainingWord;
   if (index >= soc_base_ + int64_t(soc_words_.size())) soc_generate(index);
@@ -973,6 +972,10 @@ void Bench::registers_reset() {
 // CHECKS
 
 std::vector<mansard::SentRow> expected_rows(const FramePlan& plan, mansard::FrameStats* stats) {
+  if (!plan.opens) {
+    if (stats) *stats = mansard::FrameStats();
+    return {};
+  }
   std::vector<uint32_t> refined(plan.pixels.size());
   mansard::refine_frame(plan.config, plan.pixels.data(), refined.data());
   return mansard::output_rows(plan.config, plan.number, refined.data(), plan.errors, stats);

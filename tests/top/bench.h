@@ -161,6 +161,7 @@ struct FramePlan {
   std::map<int, RowFault> faults;
 
   mansard::FrameErrors errors;
+  bool opens = true;           // false: the unit opens no frame and sends nothing for it
   bool publishes = true;       // the frame statistics are published
   std::set<int> may_be_cut;    // rows that may arrive cut by a reset
   std::set<int> offset_exempt; // rows that may leave off the fixed offset

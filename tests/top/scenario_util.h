@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <map>
 #include <memory>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -32,6 +33,16 @@ constexpr double kInPacket = 0.15;
 // Core, tx and PLL_CORE resets come in this slot of the middle frame, after the
 // statistics of the first frame have been read.
 constexpr int kResetSlot = 22;
+
+// Log text from numbers and strings, numbers with one decimal.
+template <typename... Parts>
+std::string say(const Parts&... parts) {
+  std::ostringstream stream;
+  stream.setf(std::ios::fixed);
+  stream.precision(1);
+  (stream << ... << parts);
+  return stream.str();
+}
 
 // SCENES AND BRING-UP
 mansard::Scene load(const Settings& settings, const char* name);

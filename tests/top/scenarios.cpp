@@ -641,6 +641,7 @@ const std::vector<Scenario>& scenarios() {
     add_limits_scenarios(all);
     add_settings_scenarios(all);
     add_reach_scenarios(all);
+    add_startup_scenarios(all);
     return all;
   }();
   return list;

@@ -1,5 +1,5 @@
-// Frame starts and domain resets within 0.1 line time of a launch, and a first
-// frame that arrives before the first apply after RESET_N.
+// Frame starts and domain resets within 0.1 line time of a launch, and a tx
+// reset between two launches.
 #include "scenario_util.h"
 
 #include <algorithm>
@@ -17,15 +17,6 @@
 namespace top_bench {
 
 namespace {
-
-template <typename... Parts>
-std::string say(const Parts&... parts) {
-  std::ostringstream stream;
-  stream.setf(std::ios::fixed);
-  stream.precision(1);
-  (stream << ... << parts);
-  return stream.str();
-}
 
 // Rising edges of one domain reset.
 std::shared_ptr<std::vector<int64_t>> log_reset_rises(Bench& b, const char* domain) {
@@ -386,63 +377,6 @@ void top_reset_pin_near_launch(const Settings& settings, Options& options, Bench
   near_reset(settings, options, bench, ResetKind::kPin);
 }
 
-// FIRST FRAME BEFORE THE FIRST APPLY AFTER RESET_N
-// RESET_N puts every register back to its default (1280 x 720 at P = 2000,
-// DL = R + 5), and the first apply waits for the default tables, so the host
-// can commit nothing before it. The SoC starts a default frame 0.5 us after
-// the link has trained again, well within 25 us of RESET_N, and a second one
-// after the nominal blanking. The host makes no access after RESET_N apart
-// from the statistics reads. The bench first measures, with one RESET_N and
-// no frame, how long the link takes to train.
-void top_reset_pin_early_frame(const Settings& settings, Options& options, Bench*& bench_out) {
-  options.time_limit = 40000 * kUs;
-  Bench* bench = bench_out = new Bench(options);
-  Bench& b = *bench;
-  const mansard::Scene scene = load(settings, "moving_objects_full.scene");
-  const mansard::Config config = frame_config(scene);
-  bring_up(b, config, kFullLinePeriod);
-
-  const Signal trained = b.signal("u_link_rx.link_trained");
-  auto reset_pulse = [&b](int64_t release) {
-    b.at(release - 3 * kUs, [&b] { b.set_reset_pin(true); });
-    b.at(release, [&b] { b.set_reset_pin(false); });
-  };
-  int64_t release = b.now() + 5 * kUs;
-  reset_pulse(release);
-  b.run_until([&] { return b.now() > release + 1 * kUs && trained.value() != 0; }, release + 60 * kUs,
-              "the link to train after RESET_N");
-  const int64_t training = b.now() - release;
-  b.registers_reset();
-  b.note(say("after RESET_N the link trains in ", training / 1e6, " us"));
-
-  b.queue_frame(1, config, mansard::render_frame(scene, 0), kFullBlankLines);
-  b.queue_frame(2, config, mansard::render_frame(scene, 1), kFullBlankLines);
-  const auto log = trace_core(b);
-  const int64_t row0 = b.row_send_time(b.frame(0), 0);
-  release = row0 - training - 500 * kNs;
-  reset_pulse(release);
-  b.run_until([&] { return b.now() > release + 1 * kUs; }, release + 2 * kUs, "RESET_N");
-  b.registers_reset();
-  b.note(say("RESET_N released ", (row0 - release) / 1e6, " us before the first frame starts"));
-  if (row0 - release >= 25 * kUs) b.fail("the first frame does not start within 25 us of RESET_N");
-
-  // Row 0 must have waited for the first apply, or the case is not reached.
-  // Row 1 shows whether the queued pixels had drained before it came.
-  b.run_until([&] { return log->header(1, 1) != nullptr; }, row0 + 60 * kUs, "row 1 of the first frame");
-  const CoreEvent* first = log->header(1, 0);
-  const CoreEvent* second = log->header(1, 1);
-  if (!first) throw Abort{"row 0 of the first frame not taken"};
-  const int64_t held = first->time - row0;
-  b.note(say("row 0 taken by the core ", held / 1e6, " us after it started on the wire, ",
-             (first->time - release) / 1e6, " us after RESET_N; row 1 taken ",
-             (second->time - b.row_send_time(b.frame(0), 1)) / 1e6, " us after it started"));
-  if (held < 1 * kUs) b.fail("row 0 did not wait for the first apply after RESET_N");
-
-  finish_frame(b, 0);
-  finish_frame(b, 1);
-  drain(b);
-}
-
 // TX RESET BETWEEN TWO LAUNCHES
 // At P = 4000 a line is 44 us, and a soft tx reset written and released at
 // once lasts about 27 us, so it falls wholly between the launches of rows 8
@@ -492,7 +426,6 @@ void add_edge_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_tx_reset_near_launch", true, top_tx_reset_near_launch});
   list.push_back({"top_rx_reset_near_launch", true, top_rx_reset_near_launch});
   list.push_back({"top_reset_pin_near_launch", true, top_reset_pin_near_launch});
-  list.push_back({"top_reset_pin_early_frame", false, top_reset_pin_early_frame});
   list.push_back({"top_tx_reset_between_launches", false, top_tx_reset_between_launches});
 }
 

@@ -141,6 +141,8 @@ launch, which run one good frame and then six frames with one placement each.
 | top_rx_reset_near_launch | rx soft reset, its detection in the core placed as above | row 9 invalid when the detection comes first, valid otherwise; rows 10 and later invalid |
 | top_tx_reset_between_launches | frames at P = 4000, a tx soft reset in slot 22 that ends 11 us before the next launch | no statistics for the cut frame |
 | top_reset_pin_early_frame | RESET_N, then a default 1280 x 720 frame at P = 2000 starting 0.5 us after the link has trained (16.3 us after RESET_N), before the first apply, and a second frame; no host write after RESET_N | row 0 held for the apply (at least 1 us), both frames as the model at the usual output offset |
+| top_startup_untrained_frame | 64 x 24 frames committed at P = 2000 and one sent, then RESET_N and a 1280-wide frame of 24 rows whose row 0 starts 4 us after RESET_N, while the lanes train, then a default 1280 x 720 frame; no host write after RESET_N | the link untrained at the end of the early frame's header, no header of that frame reaching the core, nothing sent for it, the default frame as the model with the defaults |
+| top_startup_narrow_frame | as above, the early frame 64 x 24 and starting 0.5 us after the link has trained, before the first apply | its row 0 held for the apply (at least 1 us), nothing sent for it, the default frame as the model with the defaults |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
@@ -154,11 +156,15 @@ Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
 
-top_full, top_full_frames and top_reset_pin_early_frame are full size: they
-are left out of the default list and run with a time limit of 4 hours instead
-of 15 minutes. top_tx_reset_between_launches is left out of the default list
-too, because it fails (a known miss in `tests/checks.list`). The soak scenarios are also left out, and `run_soak.sh` gives
-each seed two hours.
+top_full, top_full_frames, top_reset_pin_early_frame and the two
+top_startup scenarios are full size: they are left out of the default list and
+run with a time limit of 4 hours instead of 15 minutes. The two top_startup
+scenarios take about 19 ms of simulated time and 7 minutes of wall time each,
+and CI runs them in the list of `tests/checks.list`. The first frames they
+send are short, but after RESET_N only a default frame can open without a host
+write. top_tx_reset_between_launches is left out of the default list too (it
+runs in CI by name). The soak scenarios are also left out, and run as full
+size.
 
 ### Link rates
 
