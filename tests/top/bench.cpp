@@ -196,6 +196,7 @@ void Bench::step() {
     actions_.erase(actions_.begin());
     action();
   }
+  spi_pin_check();
 
   context_->time(uint64_t(now_));
   top_->eval();
@@ -348,17 +349,24 @@ void Bench::power_up() {
     fail(format("IRQ enable reads 0x%x after the ignored write", irq_enable.data));
 }
 
-// A design of another reach than the bench's would be checked against the
-// wrong model rows, so the run stops at once.
+// A design of another reach or release than the bench's would be checked
+// against the wrong model rows or rules, so the run stops at once.
 void Bench::check_identification(const SpiResult& identification, const char* when) {
   if (identification.status != kSpiOk || (identification.data >> 16) != 0x4D46) {
     fail(format("identification read %s: 0x%08x status 0x%02x", when, identification.data, identification.status));
     return;
   }
-  if (identification.data != kIdentificationValue)
+  const uint32_t release = (identification.data >> 8) & 0xFF;
+  const uint32_t reach = identification.data & 0xFF;
+  if (reach != uint32_t(kReach))
     throw Abort{format("identification reads 0x%08x, reach %u, but the bench is built for reach %d",
-                       identification.data, identification.data & 0xFF, kReach)};
-  note(format("identification 0x%08x, reach %d", identification.data, kReach));
+                       identification.data, reach, kReach)};
+  if (release != kRelease)
+    throw Abort{format("identification reads 0x%08x, release byte 0x%02x, but the bench is built for 0x%02x "
+                       "(release %u.%u)",
+                       identification.data, release, kRelease, kRelease >> 4, kRelease & 0xF)};
+  note(format("identification 0x%08x, release %u.%u, reach %d", identification.data, release >> 4, release & 0xF,
+              kReach));
 }
 
 mansard::Config design_config() {
@@ -434,7 +442,24 @@ void Bench::rx_edge() {
 // Line starts fall on whole words, so a line period of a fractional word count
 // alternates between its two neighbours.
 int64_t Bench::line_offset(int64_t line) const {
-  return int64_t(std::llround(double(line) * words_per_line_)) + (line >= delay_line_ ? delay_words_ : 0);
+  const LinePeriod& period = period_of_line(line);
+  return period.first_offset + int64_t(std::llround(double(line - period.first_line) * period.words)) +
+         (line >= delay_line_ ? delay_words_ : 0);
+}
+
+const Bench::LinePeriod& Bench::period_of_line(int64_t line) const {
+  auto period = line_periods_.end() - 1;
+  while (period != line_periods_.begin() && period->first_line > line) --period;
+  return *period;
+}
+
+void Bench::set_line_period_from(int64_t line, int line_period) {
+  const LinePeriod& before = period_of_line(line);
+  const int64_t offset = before.first_offset + int64_t(std::llround(double(line - before.first_line) * before.words));
+  if (grid_word_ < 0 || line < next_line_ || line <= line_periods_.back().first_line ||
+      grid_word_ + offset <= soc_base_ + int64_t(soc_words_.size()))
+    throw Abort{format("the line period cannot change at line %lld any more", (long long)line)};
+  line_periods_.push_back({line, offset, line_period * 150.0 / 90.0});
 }
 
 void Bench::delay_lines_from(int64_t line, int64_t words) {
@@ -444,8 +469,6 @@ void Bench::delay_lines_from(int64_t line, int64_t words) {
   delay_line_ = line;
   delay_words_ = words;
 }
-
-int64_t Bench::rx_word_ps() const { return picoseconds(8 * rx_half_ps(now_)); }
 
 uint32_t Bench::soc_word(int64_t index) {
   if (index < soc_base_) return kTrainingWord;
@@ -489,14 +512,15 @@ void Bench::soc_generate(int64_t until_word) {
     std::vector<uint32_t> packet =
         mansard::encode_rx_packet(plan.config, plan.number, y, &plan.pixels[size_t(y) * plan.config.width]);
     if (kind == RowFault::kCrc) packet[4 + 2 * (plan.config.width / 3)] ^= 0x00010000u;
-    if (double(packet.size()) + 16 > words_per_line_) throw Abort{"packet does not fit in the line period"};
+    if (double(packet.size()) + 16 > period_of_line(next_line_ - 1).words)
+      throw Abort{"packet does not fit in the line period"};
     rx_launches_.push_back({word, int(packet.size()), plan.config.width, &rx_tally_[plan.number]});
     soc_words_.insert(soc_words_.end(), packet.begin(), packet.end());
   }
 }
 
 void Bench::start_line_grid(int line_period, int64_t delay) {
-  words_per_line_ = line_period * 150.0 / 90.0;
+  line_periods_.assign(1, {0, 0, line_period * 150.0 / 90.0});
   const int64_t generated_end = soc_base_ + int64_t(soc_words_.size());
   const int64_t delay_words = delay / picoseconds(8 * kRxHalf) + 1;
   grid_word_ = std::max(generated_end, rx_edges_ / 4 + 4) + delay_words;
@@ -505,7 +529,9 @@ void Bench::start_line_grid(int line_period, int64_t delay) {
   line_times_.clear();
 }
 
-int64_t Bench::line_time_ps() const { return picoseconds(words_per_line_ * 4 * rx_half_ps(now_)); }
+int64_t Bench::line_time_ps() const {
+  return picoseconds(period_of_line(std::max<int64_t>(current_line(), 0)).words * 4 * rx_half_ps(now_));
+}
 
 int64_t Bench::current_line() const {
   if (grid_word_ < 0) return -1;
@@ -533,7 +559,7 @@ void Bench::set_row_shift(size_t index, int row, int words) {
   const int64_t start = grid_word_ + line_offset(line) + std::min(words, shift_of_line(line));
   if (grid_word_ < 0 || line < next_line_ || start < soc_base_ + int64_t(soc_words_.size()) + 8)
     throw Abort{format("row %d of frame %u is sent already, too late to move it", row, plan.number)};
-  if (std::abs(words) > int(words_per_line_ / 4)) throw Abort{"row shift larger than a quarter line"};
+  if (std::abs(words) > int(period_of_line(line).words / 4)) throw Abort{"row shift larger than a quarter line"};
   plan.row_shift[row] = words;
 }
 
@@ -794,9 +820,68 @@ void Bench::spi_event() {
       spi_result_.data = uint32_t(spi_in_ >> 8);
       spi_result_.status = uint8_t(spi_in_ & 0xFF);
       spi_busy_ = false;
-      spi_idle_from_ = now_ + 80 * kNs;
+      spi_idle_from_ = now_ + kSpiSelectHighMin;
       spi_next_ = kNever;
       break;
+  }
+}
+
+// Every edge on the SPI pins is checked against the host port budget,
+// whoever drives it, so a timed access cannot shorten a figure unnoticed.
+void Bench::spi_pin_check() {
+  SpiPins& pins = spi_pins_;
+  const uint8_t select_n = top_->spi_cs_n & 1;
+  const uint8_t sck = top_->spi_sck & 1;
+  const uint8_t mosi = top_->spi_mosi & 1;
+  auto check = [this](bool met, const char* what, int64_t time, int64_t limit) {
+    if (!met) fail(format("SPI timing: %s %.1f ns, the budget allows %.1f ns", what, time / 1e3, limit / 1e3));
+  };
+
+  if (select_n != pins.select_n) {
+    if (sck) fail("SPI timing: CS_N changes while SCK is high");
+    if (!select_n) {
+      ++spi_accesses_;
+      if (pins.select_rise >= 0)
+        check(now_ - pins.select_rise >= kSpiSelectHighMin, "CS_N high for", now_ - pins.select_rise,
+              kSpiSelectHighMin);
+      pins.select_fall = now_;
+      pins.first_rise = true;
+    } else {
+      if (!pins.first_rise)
+        check(now_ - pins.sck_fall >= kSpiHalfMin, "last SCK fall to CS_N rise", now_ - pins.sck_fall, kSpiHalfMin);
+      pins.select_rise = now_;
+    }
+    pins.select_n = select_n;
+  }
+
+  if (sck != pins.sck) {
+    if (pins.select_n) fail("SPI timing: SCK toggles while CS_N is high");
+    if (sck) {
+      if (pins.first_rise) {
+        check(now_ - pins.select_fall >= kSpiSelectSetupMin, "CS_N fall to the first SCK rise",
+              now_ - pins.select_fall, kSpiSelectSetupMin);
+      } else {
+        check(now_ - pins.sck_fall >= kSpiHalfMin, "SCK low for", now_ - pins.sck_fall, kSpiHalfMin);
+        check(now_ - pins.sck_rise >= kSpiPeriodMin, "SCK period", now_ - pins.sck_rise, kSpiPeriodMin);
+      }
+      if (pins.mosi_change >= 0)
+        check(now_ - pins.mosi_change >= kSpiMosiSetupMin, "MOSI setup", now_ - pins.mosi_change, kSpiMosiSetupMin);
+      pins.sck_rise = now_;
+      pins.first_rise = false;
+    } else {
+      check(now_ - pins.sck_rise >= kSpiHalfMin, "SCK high for", now_ - pins.sck_rise, kSpiHalfMin);
+      if (pins.sck_fall > pins.select_fall)
+        check(now_ - pins.sck_fall >= kSpiPeriodMin, "SCK period", now_ - pins.sck_fall, kSpiPeriodMin);
+      pins.sck_fall = now_;
+    }
+    pins.sck = sck;
+  }
+
+  if (mosi != pins.mosi) {
+    if (pins.sck)
+      check(now_ - pins.sck_rise >= kSpiMosiHoldMin, "MOSI hold", now_ - pins.sck_rise, kSpiMosiHoldMin);
+    pins.mosi_change = now_;
+    pins.mosi = mosi;
   }
 }
 
@@ -887,6 +972,10 @@ void Bench::registers_reset() {
 // CHECKS
 
 std::vector<mansard::SentRow> expected_rows(const FramePlan& plan, mansard::FrameStats* stats) {
+  if (!plan.opens) {
+    if (stats) *stats = mansard::FrameStats();
+    return {};
+  }
   std::vector<uint32_t> refined(plan.pixels.size());
   mansard::refine_frame(plan.config, plan.pixels.data(), refined.data());
   return mansard::output_rows(plan.config, plan.number, refined.data(), plan.errors, stats);
@@ -1109,6 +1198,7 @@ void Bench::check_outputs() {
 
 bool Bench::finish() {
   check_outputs();
+  note(format("SPI timing checked on %" PRId64 " accesses", spi_accesses_));
   return failures_ == 0;
 }
 

@@ -20,14 +20,16 @@ class VerilatedContext;
 
 namespace top_bench {
 
-// REACH
+// RELEASE AND REACH
 // The bench is built for one reach of the design (-GREACH on mansard_top,
-// -DREACH here), and checks it against IDENTIFICATION at power-up.
+// -DREACH here) and one release of the RTL, and checks both against
+// IDENTIFICATION at power-up.
 #ifndef REACH
 #error "REACH must be defined to the reach that mansard_top is built with"
 #endif
 constexpr int kReach = REACH;
-constexpr uint32_t kIdentificationValue = 0x4D460100u | uint32_t(kReach);
+constexpr uint32_t kRelease = 0x21;  // major and minor nibbles, release 2.1
+constexpr uint32_t kIdentificationValue = 0x4D460000u | (kRelease << 8) | uint32_t(kReach);
 
 // Default configuration of the design at this reach
 mansard::Config design_config();
@@ -99,6 +101,16 @@ constexpr uint8_t kSpiAborted = 0xA4;
 
 constexpr uint32_t kTrainingWord = 0xCCCCCCCCu;
 
+// SPI HOST TIMING
+// The host port budget: 5 MHz at a duty cycle of 45 to 55 %, MOSI held around
+// the rising SCK edge, CS_N setup and high time for the pin synchronizers.
+constexpr int64_t kSpiPeriodMin = 200 * kNs;
+constexpr int64_t kSpiHalfMin = 90 * kNs;
+constexpr int64_t kSpiSelectSetupMin = 50 * kNs;
+constexpr int64_t kSpiSelectHighMin = 100 * kNs;
+constexpr int64_t kSpiMosiSetupMin = 5 * kNs;
+constexpr int64_t kSpiMosiHoldMin = 30 * kNs;
+
 // OPTIONS
 struct Options {
   uint64_t seed = 1;
@@ -149,6 +161,7 @@ struct FramePlan {
   std::map<int, RowFault> faults;
 
   mansard::FrameErrors errors;
+  bool opens = true;           // false: the unit opens no frame and sends nothing for it
   bool publishes = true;       // the frame statistics are published
   std::set<int> may_be_cut;    // rows that may arrive cut by a reset
   std::set<int> offset_exempt; // rows that may leave off the fixed offset
@@ -246,6 +259,9 @@ class Bench {
 
   // SOC SOURCE
   void start_line_grid(int line_period, int64_t delay);
+  // Lines from `line` on follow another line period, as a SoC whose frames
+  // change their period. The line must not be generated yet.
+  void set_line_period_from(int64_t line, int line_period);
   int64_t line_time_ps() const;
   int64_t current_line() const;
   int64_t line_time(int64_t line) const;
@@ -258,10 +274,9 @@ class Bench {
   int64_t row_send_time(const FramePlan& plan, int row) const;
   size_t frame_count() const { return frames_.size(); }
   void inject_packet_now(const std::vector<uint32_t>& words);
-  // Moves line `line` and every later line `words` rx words later, as a SoC
+  // Moves line `line` and every later line `words` SoC words later, as a SoC
   // that starts its frame a little late. The line must not be generated yet.
   void delay_lines_from(int64_t line, int64_t words);
-  int64_t rx_word_ps() const;
   // Every bench clock derived from the oscillator repeats its phase after
   // this period (5 oscillator cycles, 200 ns at the nominal rate).
   double clock_phase_period_ps() const { return 10 * clk25_.half_ps; }
@@ -308,6 +323,12 @@ class Bench {
     bool level = false;
   };
 
+  struct LinePeriod {
+    int64_t first_line;   // from this line on
+    int64_t first_offset; // word offset of that line from line 0
+    double words;         // SoC words a line
+  };
+
   void build_probes();
   int64_t next_event() const;
   void step();
@@ -319,6 +340,7 @@ class Bench {
   bool matches_model(const FramePlan& plan, const std::vector<mansard::SentRow>& rows,
                      const std::map<std::pair<uint16_t, int>, const OutputPacket*>& received) const;
   void spi_event();
+  void spi_pin_check();
   uint32_t soc_word(int64_t index);
   void soc_generate(int64_t until_word);
   double rx_half_ps(int64_t time) const;
@@ -326,6 +348,7 @@ class Bench {
   void tally_rx_word(int64_t word);
   void tally_tx_packet(const OutputPacket& packet);
   int shift_of_line(int64_t line) const;
+  const LinePeriod& period_of_line(int64_t line) const;
 
   Options options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -358,7 +381,7 @@ class Bench {
   std::deque<uint32_t> soc_words_;
   int64_t soc_base_ = 0;              // word index of soc_words_.front()
   int64_t grid_word_ = -1;            // word index of line 0, -1 before the grid starts
-  double words_per_line_ = 0;
+  std::vector<LinePeriod> line_periods_{{0, 0, 0.0}};
   int64_t next_line_ = 0;             // next line to generate
   int64_t stamp_line_ = 0;            // next line whose start time is recorded
   std::vector<int64_t> line_times_;
@@ -397,6 +420,15 @@ class Bench {
   uint64_t spi_out_ = 0;
   uint64_t spi_in_ = 0;
   int64_t spi_idle_from_ = 0;
+
+  // SPI pins as last seen, with the time of each one's last edge
+  struct SpiPins {
+    uint8_t select_n = 1, sck = 0, mosi = 0;
+    int64_t select_fall = -1, select_rise = -1;
+    int64_t sck_rise = -1, sck_fall = -1, mosi_change = -1;
+    bool first_rise = true;   // no SCK edge yet since CS_N fell
+  } spi_pins_;
+  int64_t spi_accesses_ = 0;
   mansard::Config staged_;
   uint32_t snapshots_seen_ = 0;
 

@@ -646,6 +646,7 @@ const std::vector<Scenario>& scenarios() {
     add_settings_scenarios(all);
     add_reach_scenarios(all);
     add_integrity_scenarios(all);
+    add_startup_scenarios(all);
     return all;
   }();
   return list;

@@ -18,7 +18,7 @@ together are applied before one evaluation.
 | PLL_TX CLKOP | 300 MHz | toggled by the bench, gated by the model's lock |
 | PLL_CORE CLKOP, CLKOS | 90 MHz, 50 MHz | as above, same origin, so their edges coincide every 100 ns |
 | rx_clk | 300 MHz | SoC clock, its own offset plus an optional sine swing |
-| SPI SCK | 5 MHz | mode 0, the highest rate of the interface document |
+| SPI SCK | 5 MHz | mode 0, 50 % duty, CS_N high for 100 ns between accesses and 100 ns ahead of the first SCK edge |
 
 The SoC launches one bit on every rx_clk edge, edge-aligned. Before each edge
 the bench sets every lane to the bit that the wire shows at the sampling
@@ -69,6 +69,14 @@ time of the first sync bit.
   one and the frame number, occluded, invalid and row counts equal the model's.
   A frame cut by a reset must not publish. The scenarios of
   `scenarios_settings.cpp` also time the publish by the snapshot interrupt.
+- Every edge on the SPI pins, whoever drives it, is checked against the host
+  port budget of the timing budgets document: SCK period at least 200 ns, high
+  and low times at least 90 ns, MOSI stable from 5 ns before to 30 ns after
+  each rising edge, CS_N falling at least 50 ns before the first rising edge
+  and high for at least 100 ns between accesses, CS_N and SCK changing only
+  while SCK is low. The budget gives no hold after the last SCK edge, and the
+  bench keeps a whole SCK low time (90 ns) there too. A timed access that
+  would break a figure fails the scenario rather than move.
 - Every wait has a deadline, and each scenario has a limit on simulated time.
   A time-out, a `$stop` in the design, a missing model signal or a scene file
   that does not load ends the scenario as a failure.
@@ -116,7 +124,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_full_frames | three 1280 x 720 frames at a line period of 2000 (60 frame/s, 30 blank lines), threshold and all 49 position weights and 512 range entries rewritten and committed in the first | as top_frames_short, every word and the statistics of all 2,160 rows, rates against the stated 3.54 Gb/s in, 1.77 Gb/s out and 55.3 Mpix/s |
 | top_settings_width | 1280 x 16 frames at P = 2000 and the minimum blanking, W committed to 640 and back to 1280, each commit's bit 55 a few ns before X of the frame-end apply | rows H-2 and H-1 of each frame at their own width and as the model, the statistics published at the end of row H-1's packet, every word of the next frame |
 | top_settings_height | 64-pixel frames of 16, 24 and 16 rows, H committed as above | as above |
-| top_settings_line_period | 64 x 24 frames, P committed to 380 and back to 400 as above, the SoC line staying at 400 core cycles inside the framing margin | as above, and the middle frame's rows leave 14 x 20 core cycles earlier than the others |
+| top_settings_line_period | 64 x 24 frames, P committed to 380 and back to 400 as above, the SoC's line following the committed period | as above, and the middle frame's rows leave DL P after their start, 14 x 20 core cycles sooner than the others |
 | top_settings_error_tail | bad CRC in row 18, W committed to 48 after that row has been sent and before its error is found | the error apply takes the commit, rows 5 to 23 leave invalid at W = 64, the next frame at 48 |
 | top_frame_cut | three frames cut by a frame start 8 blank lines after row 23: 30 core cycles before the launch of row 18, 30 cycles after it with that row on the wire, and half a line after it | rows 0 to 18 sent whole, the statistics published at the end of row 18's packet, or within 0.5 us of the frame start in the core when no packet is in flight, every word of the next frame |
 | top_commit_soak_short | 40 frames, a commit of a random setting in nearly every blanking, aimed at the apply boundaries (see below) | every frame uses the setting that the commit rule gives, every row and every frame's statistics as the model |
@@ -138,6 +146,8 @@ launch, which run one good frame and then six frames with one placement each.
 | top_snapshot_at_stat_arrival | CONTROL.SNAPSHOT taking effect one reg_clk cycle before, in and one cycle after the cycle in which a frame's statistics arrive from the core, three frames | SNAPSHOT_SEQUENCE rises by two over each frame end, the last-frame registers then hold the frame's statistics |
 | top_pll_core_unlock_near_launch | PLL_CORE unlocked for 1.5 us, the core reset 30 and 6 core cycles before and after the launch of row 9, four frames; a write to IRQ_ENABLE cut by each unlock | as top_core_reset_near_launch; the cut write answers 0x00 and has no effect, the next access answers ABORTED, both sticky bits and interrupts set, a core counter read served after the relock |
 | top_pll_tx_unlock_near_launch | PLL_TX unlock placed as above, held through four register accesses | as top_tx_reset_near_launch; during the unlock a status read shows the tx domain in reset, a tx counter read is refused, a core counter read and a write are served; after the relock a tx counter read is served and the unlock interrupt is set |
+| top_startup_untrained_frame | 64 x 24 frames committed at P = 2000 and one sent, then RESET_N and a 1280-wide frame of 24 rows whose row 0 starts 4 us after RESET_N, while the lanes train, then a default 1280 x 720 frame; no host write after RESET_N | the link untrained at the end of the early frame's header, no header of that frame reaching the core, nothing sent for it, the default frame as the model with the defaults |
+| top_startup_narrow_frame | as above, the early frame 64 x 24 and starting 0.5 us after the link has trained, before the first apply | its row 0 held for the apply (at least 1 us), nothing sent for it, the default frame as the model with the defaults |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
@@ -151,11 +161,15 @@ Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
 
-top_full, top_full_frames and top_reset_pin_early_frame are full size: they
-are left out of the default list and run with a time limit of 4 hours instead
-of 15 minutes. top_tx_reset_between_launches is left out of the default list
-too, because it fails (a known miss in `tests/checks.list`). The soak scenarios are also left out, and `run_soak.sh` gives
-each seed two hours.
+top_full, top_full_frames, top_reset_pin_early_frame and the two
+top_startup scenarios are full size: they are left out of the default list and
+run with a time limit of 4 hours instead of 15 minutes. The two top_startup
+scenarios take about 19 ms of simulated time and 7 minutes of wall time each,
+and CI runs them in the list of `tests/checks.list`. The first frames they
+send are short, but after RESET_N only a default frame can open without a host
+write. top_tx_reset_between_launches is left out of the default list too (it
+runs in CI by name). The soak scenarios are also left out, and run as full
+size.
 
 ### Link rates
 
@@ -235,7 +249,7 @@ entries it writes, which every other scenario and the ctrl unit test use.
 Before each commit the host writes every one of the 512 range entries and 49
 position weights over SPI, then the threshold, then the aimed COMMIT, at
 5 MHz with CS_N high for 100 ns between accesses, the shortest timing that the
-host port allows. The writes go between the statistics reads, as many as fit
+host port allows and the timing of every access of the bench. The writes go between the statistics reads, as many as fit
 before the launch of each frame's last row (about six a frame), so a setting
 takes about 95 frames. A new setting is started only once the last commit has
 been applied. Everything else is as in the backdoor mode, and the summary adds
@@ -252,7 +266,8 @@ The bench is built for one reach, `REACH` (9 unless set). mansard_top gets
 `-GREACH` and the C++ `-DREACH`, and each reach builds into a folder of its own
 (`$BUILD/top/rtl-reach9`, `rtl-reach8`). Every frame's model configuration
 takes that reach with DL = R + 5. At power-up the bench reads IDENTIFICATION
-and stops when its low byte is another reach. A run at reach 8 writes
+and stops when its low byte is another reach or its release byte is not the
+bench's own (`kRelease`, 0x21 for release 2.1). A run at reach 8 writes
 `build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
 the default list at reach 9.
 
@@ -273,7 +288,7 @@ tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL f
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
 make soak-spi SEEDS="1 2 3"                   # the same with every table entry over SPI
-tests/top/run_soak.sh --jobs 3 5 6 7          # the same for seeds 5, 6 and 7
+tests/top/run_scenarios.sh --jobs 3 --seeds "5 6 7" top_commit_soak   # the soak for seeds 5, 6 and 7
 make netlist-smoke                           # top_smoke on the synth_ecp5 netlist, see below
 NETLIST=netlist.v tests/top/run_scenarios.sh top_smoke        # a netlist of your own
 NETLIST=netlist.v tests/top/run_scenarios.sh --planted        # the plants on a netlist
@@ -283,8 +298,10 @@ NETLIST=netlist.v tests/top/run_scenarios.sh --planted        # the plants on a 
 wrong offset, and top_frames_short with expected rates 10% too high (bench
 option `--plant rate`).
 
-The last line of the script is `N passed, N failed`, and it exits nonzero if
-any run failed. The bench builds into `$BUILD/top` (default `build/top`).
+With `--seeds` every named scenario runs once for each seed, logs to
+`logs/NAME.seedS.log` and is summed up by its soak lines, with the wall time of
+the whole run. The last line of the script is `N passed, N failed`, and it
+exits nonzero if any run failed. The bench builds into `$BUILD/top` (default `build/top`).
 A netlist run adds `--no-probes`, writes `build-netlist.log` and its scenario
 logs into `logs-netlist/`, and fails when the netlist file is missing.
 `make netlist-smoke` puts everything under `$BUILD/netlist/`, apart from the
