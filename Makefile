@@ -104,6 +104,7 @@ faults:
 # OUT-OF-CONTEXT TIMING
 ooc:
 	scripts/ooc.sh -o $(BUILD)/ooc/wmedian -s "1 2" wmedian_pair clk 120 $(wildcard rtl/median/*.v)
+	scripts/ooc.sh -o $(BUILD)/ooc/core_control -s "1 2" core_control clk 120 scripts/ooc/core_control.v rtl/core/frame_ingest.v rtl/core/line_sequencer.v
 
 # PLACE AND ROUTE
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp
