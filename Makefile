@@ -21,10 +21,12 @@ test:
 	BUILD=$(abspath $(BUILD)) scripts/run_checks.sh
 
 # LINT
-# The reach goes in as an unsized signed literal, as the RTL default is
-# written. A plain -GREACH=9 is a sized 32-bit value, and -Wall then flags the
-# 12-bit row arithmetic of line_sequencer that takes it.
+# The reach goes in once as a plain value and once as an unsized signed
+# literal, as the RTL default is written, because the two reach the RTL with
+# different widths.
 lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) "-GREACH=$(REACH)" \
+	    scripts/lint.vlt $(RTL) $(SIM_MODELS)
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) "-GREACH='sd$(REACH)" \
 	    scripts/lint.vlt $(RTL) $(SIM_MODELS)
 

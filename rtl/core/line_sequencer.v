@@ -28,8 +28,8 @@ module line_sequencer #(
     input  wire        row_end_good,
     input  wire        link_error_event,
     input  wire        link_fault,        // rx clock lost or pixel FIFO in reset
-    output wire        ingest_hold,
-    output wire        ingest_enable,     // pixels of an accepted row in a good frame
+    output reg         ingest_hold,
+    output reg         ingest_enable,     // pixels of an accepted row in a good frame
 
     // ROW STEPS
     output reg         step_start,
@@ -70,7 +70,10 @@ module line_sequencer #(
     output reg         frame_error
 );
 
-    localparam TAIL_STEPS = REACH + 3;
+    localparam [31:0] REACH_ROWS = REACH;
+    localparam [3:0]  TAIL_STEPS = REACH_ROWS[3:0] + 4'd3;
+    localparam [11:0] CHECK_LAG  = REACH_ROWS[11:0];
+    localparam [11:0] MEDIAN_LAG = REACH_ROWS[11:0] + 12'd3;
 
     // FREE-RUNNING TIME
     reg [31:0] now;
@@ -187,8 +190,8 @@ module line_sequencer #(
     wire row_step_added  = row_end_event && row_end_good && row_in_frame;
     wire tail_step_added = tail_remaining != 4'd0 && tail_timer == 16'd1;
 
-    wire [11:0] check_row_signed  = step_next - REACH;
-    wire [11:0] median_row_signed = step_next - (REACH + 3);
+    wire [11:0] check_row_signed  = step_next - CHECK_LAG;
+    wire [11:0] median_row_signed = step_next - MEDIAN_LAG;
 
     // Steps before row 8 neither check nor filter, so they may run during an
     // apply. Holding them would hold the pixels behind them and with those the
