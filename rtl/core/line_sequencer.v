@@ -29,7 +29,7 @@ module line_sequencer #(
     input  wire        link_error_event,
     input  wire        link_fault,        // rx clock lost or pixel FIFO in reset
     output reg         ingest_hold,
-    output reg         ingest_enable,     // pixels of an accepted row in a good frame
+    output wire        ingest_enable,     // pixels of an accepted row in a good frame
 
     // ROW STEPS
     output reg         step_start,
@@ -89,6 +89,46 @@ module line_sequencer #(
     always @(posedge clk)
         launch_delay <= cfg_launch_lines * cfg_line_period;
 
+    // PACKET EVENTS
+    // Every event from the ingest is registered here before any decision is
+    // made on it, so that no path runs from the ingest's flops into the
+    // queue or the step counters. The sequencer acts one cycle after the
+    // ingest reports.
+    reg        packet_header;
+    reg [31:0] packet_time;
+    reg [15:0] packet_frame;
+    reg [10:0] packet_row;
+    reg        packet_frame_start;
+    reg        packet_width_ok;
+    reg        packet_opens;
+    reg        packet_expected;
+    reg        packet_row_end;
+    reg        packet_row_good;
+    reg        packet_link_error;
+    reg        packet_fault;
+
+    always @(posedge clk) begin
+        packet_time        <= header_time;
+        packet_frame       <= header_frame;
+        packet_row         <= header_row;
+        packet_frame_start <= header_frame_start;
+        packet_width_ok    <= header_width_ok;
+        packet_opens       <= header_opens;
+        packet_expected    <= header_expected;
+        packet_row_good    <= row_end_good;
+        if (reset) begin
+            packet_header     <= 1'b0;
+            packet_row_end    <= 1'b0;
+            packet_link_error <= 1'b0;
+            packet_fault      <= 1'b0;
+        end else begin
+            packet_header     <= header_event;
+            packet_row_end    <= row_end_event;
+            packet_link_error <= link_error_event;
+            packet_fault      <= link_fault;
+        end
+    end
+
     // FRAME SETTINGS
     // A frame keeps the setting it opened with until its last row has left,
     // because an apply at its core frame end or after an error comes while
@@ -97,7 +137,7 @@ module line_sequencer #(
     reg [10:0] frame_height;
     reg [15:0] frame_period;
     reg [19:0] frame_delay;
-    reg [10:0] cut_width;                 // width of the frame before the last frame start
+    reg [10:0] frame_last_row;            // H - 1
 
     wire [15:0] margin = {3'd0, frame_period[15:3]};
 
@@ -105,27 +145,35 @@ module line_sequencer #(
     reg [10:0] queue_row   [0:15];
     reg [31:0] queue_due   [0:15];
     reg [15:0] queue_frame [0:15];
+    reg [10:0] queue_width [0:15];
     reg        queue_old   [0:15];    // kept from the frame before a cut
-    reg        queue_bad   [0:15];    // error state of that frame at the cut
+    reg        queue_bad   [0:15];    // error state of that frame when first kept
     reg        queue_end   [0:15];    // end marker of a cut frame, no row
     reg [4:0]  queue_head;
     reg [4:0]  queue_tail;
-    wire       queue_empty = queue_head == queue_tail;
-    wire [3:0]  head_index = queue_head[3:0];
-    wire [31:0] head_wait = queue_due[head_index] - now;
+    reg        queue_filled;          // queue_head differs from queue_tail
+    wire [3:0] head_index = queue_head[3:0];
 
     // A launch due within CUT_GUARD cycles of a new frame start still goes out,
     // so that at the minimum blanking the last row never races the cut.
     localparam [31:0] CUT_GUARD = 32'd64;
 
-    // The head entry is read and compared one cycle ahead, so that a launch
-    // starts from registers. Both flags are cleared by a launch, because the
-    // next head is read only after the head has moved, and queued launches
-    // are at least a line period apart.
+    // HEAD DUE TEST
+    // The head's due time is read into head_due, its distance from the time
+    // into head_wait in the next cycle, and the two flags are set from that
+    // in the cycle after. A move of the head or a write of its due time
+    // empties this pipeline, and both flags stay low until it has refilled.
+    // Only an end marker is due that soon after such a change, and it leaves
+    // two cycles later for it. Every other entry is due at least a line
+    // period after it is written or reaches the head.
+    reg [31:0] head_due;
+    reg        head_due_valid;
+    reg [31:0] head_wait;                 // due time minus the time of this cycle
+    reg        head_wait_valid;
     reg        launch_due;                // the head is due in this cycle
-    reg        keep_head;                 // the head is due within CUT_GUARD cycles
-    wire       due_ahead  = !queue_empty && (head_wait[31] || head_wait <= 32'd1);
-    wire       keep_ahead = !queue_empty && (head_wait[31] || head_wait <= CUT_GUARD + 32'd1);
+    reg        keep_head;                 // due within CUT_GUARD cycles of the ingest's report
+    wire       due_ahead  = head_wait_valid && (head_wait[31] || head_wait <= 32'd1);
+    wire       keep_ahead = head_wait_valid && (head_wait[31] || head_wait <= CUT_GUARD);
 
     // FRAME STATE
     reg        frame_open;
@@ -134,42 +182,55 @@ module line_sequencer #(
     reg [31:0] last_start;
     reg        row_in_frame;          // the last accepted header belongs to this frame
     reg [10:0] current_row;
-    wire       frame_active = frame_open || !queue_empty;
+    wire       frame_active = frame_open || queue_filled;
 
-    // A row is overdue at S(k-1) + P + M. The test is made one cycle ahead
-    // and registered, and a cycle that moves the row start clears it, because
-    // the next deadline is then at least a line period away.
-    reg  [16:0] overdue_limit;            // P + M - 1
+    // A row is overdue when the ingest has reported no header by
+    // S(k-1) + P + M. The test is made one cycle ahead and registered, and it
+    // lands a cycle after the deadline, where a header reported at the
+    // deadline would land. A cycle that moves the row start clears it,
+    // because the next deadline is then at least a line period away.
+    reg  [16:0] overdue_limit;            // P + M
     reg         row_overdue;
     wire [31:0] since_start = now - last_start;
     wire        overdue_ahead = frame_open && expected_row < frame_height &&
                                 since_start >= {15'd0, overdue_limit};
 
     always @(posedge clk)
-        overdue_limit <= {1'b0, frame_period} + {1'b0, margin} - 17'd1;
+        overdue_limit <= {1'b0, frame_period} + {1'b0, margin};
 
     // The opening test is made in the ingest and registered with the header,
     // because new_frame fans out to the whole queue.
-    wire new_frame    = header_event && header_opens;
+    wire new_frame    = packet_header && packet_opens;
     // The ingest compares the header's row and frame with the expected ones
-    // as it takes the header, a cycle before this test. A header right after
-    // a cycle that moved them is not taken in line, because its compare saw
-    // the old values.
-    reg  expect_moved;
+    // as it takes the header, two cycles before this test. A header within
+    // two cycles after a cycle that moved them is not taken in line, because
+    // its compare saw the old values.
+    reg  expect_moved;                    // moved in the last cycle
+    reg  expect_moved_before;             // moved in the cycle before
     assign expect_row   = expected_row;
     assign expect_frame = frame_number;
 
-    wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
-                         !row_overdue && !expect_moved && header_expected && header_width_ok;
+    wire header_inline = packet_header && !new_frame && !packet_frame_start && frame_open && !row_overdue &&
+                         !expect_moved && !expect_moved_before && packet_expected && packet_width_ok;
+    wire queue_push    = header_inline || (row_overdue && !new_frame);
+    wire [31:0] push_start = header_inline ? packet_time : last_start + {16'd0, frame_period};
 
     reg link_fault_seen;
-    wire fault_rise = link_fault && !link_fault_seen;
+    wire fault_rise = packet_fault && !link_fault_seen;
 
     // A wrong header is not taken as a row start, so the row goes overdue and
     // fails at its predicted start plus the margin. Acting at the header itself
     // would race the launch that falls on the same slot boundary.
-    wire input_error = (row_end_event && !row_end_good && row_in_frame) ||
-                       link_error_event || fault_rise || row_overdue;
+    wire input_error = (packet_row_end && !packet_row_good && row_in_frame) ||
+                       packet_link_error || fault_rise || row_overdue;
+    wire frame_error_next  = !new_frame && (frame_error || (input_error && frame_active));
+    wire row_in_frame_next = new_frame || header_inline || (row_in_frame && !packet_header);
+
+    // Rows of a frame in error are dropped at the stores, because their steps
+    // no longer run and an unchecked row must never stay behind in a slot.
+    // The level follows the registered events without a further cycle,
+    // because the first pixel of a row can follow its header at once.
+    assign ingest_enable = row_in_frame_next && !frame_error_next;
 
     // ROW STEP BOOKKEEPING
     reg        apply_busy_seen;
@@ -181,13 +242,7 @@ module line_sequencer #(
     reg [3:0]  hold_timer;
     reg [3:0]  row_steps_owed;
 
-    // Rows of a frame in error are dropped at the stores, because their steps
-    // no longer run and an unchecked row must never stay behind in a slot.
-    assign ingest_enable = row_in_frame && !frame_error;
-
-    assign ingest_hold = row_end_event || row_steps_owed != 4'd0 || hold_timer != 4'd0;
-
-    wire row_step_added  = row_end_event && row_end_good && row_in_frame;
+    wire row_step_added  = packet_row_end && packet_row_good && row_in_frame;
     wire tail_step_added = tail_remaining != 4'd0 && tail_timer == 16'd1;
 
     wire [11:0] check_row_signed  = step_next - CHECK_LAG;
@@ -236,14 +291,13 @@ module line_sequencer #(
                           bank_generation[head_bank] == frame_generation);
         head_old      <= queue_old[head_index] || head_marked;
         head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
-        head_last     <= queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index] || head_marked;
+        head_last     <= queue_row[head_index] == frame_last_row || queue_old[head_index] || head_marked;
         head_end      <= queue_end[head_index];
         head_row      <= queue_row[head_index];
         head_frame    <= queue_frame[head_index];
         head_occluded <= bank_occluded[head_bank];
         head_empty    <= bank_empty[head_bank];
-        head_width    <= queue_end[head_index] ? 11'd0 :
-                         queue_old[head_index] ? cut_width : frame_width;
+        head_width    <= queue_end[head_index] ? 11'd0 : queue_width[head_index];
     end
 
     reg        handshake_busy;
@@ -274,14 +328,16 @@ module line_sequencer #(
     wire [15:0] dropped_sum  = count_dropped + {15'd0, head_row_launch && !head_sent};
 
     // CUT BY A FRAME START
-    // A row due within the guard is kept as the frame's last row. Otherwise a
-    // frame with rows sent and not closed ends with an end marker, queued
-    // behind a row that leaves in the cycle of the frame start.
+    // A row due within the guard is kept as the frame's last row. A row that
+    // leaves in the cycle of the frame start is its last row as well, because
+    // the ingest reported the frame start a cycle earlier. Otherwise a frame
+    // with rows sent and not closed ends with an end marker.
     wire        cut_keeps   = keep_head && !launch_now;
-    wire        cut_open    = launch_now ? head_row_launch && !head_last : rows_counted;
+    wire        cut_open    = !launch_now && rows_counted;
     wire        cut_marks   = !cut_keeps && cut_open;
+    wire        cut_old     = cut_keeps || cut_marks;     // an entry of the old frame stays
     wire [4:0]  cut_first   = queue_head + {4'd0, launch_now};
-    wire [4:0]  row0_entry  = cut_first + {4'd0, cut_keeps || cut_marks};
+    wire [4:0]  row0_entry  = cut_first + {4'd0, cut_old};
 
     // The entries that a frame start writes are selected from a one-hot copy
     // of the head and its two successors, so that the write enables of the
@@ -291,13 +347,19 @@ module line_sequencer #(
     wire [15:0] next_select  = {head_select[14:0], head_select[15]};
     wire [15:0] after_select = {head_select[13:0], head_select[15:14]};
     wire [15:0] cut_select   = launch_now ? next_select : head_select;
-    wire [15:0] row0_select  = !launch_now && !(cut_keeps || cut_marks) ? head_select :
-                               launch_now && (cut_keeps || cut_marks)   ? after_select : next_select;
+    wire [15:0] row0_select  = !launch_now && !cut_old ? head_select :
+                               launch_now && cut_old   ? after_select : next_select;
+
+    // The head entry's due time changes when the head moves, when a frame
+    // start writes a marker or row 0 into it, and when an entry is pushed
+    // into an empty queue.
+    wire        head_changes  = launch_now || (new_frame && !cut_keeps) || (queue_push && !queue_filled);
+    wire        queue_drained = launch_now && queue_head + 5'd1 == queue_tail;
 
     // A frame closes with the launch of its last row, or at a cut that ends it
     // with a marker, where the counts are final.
     wire        cut_closes   = new_frame && cut_marks;
-    wire        frame_closes = (head_row_launch && head_last) || cut_closes;
+    wire        frame_closes = (head_row_launch && (head_last || new_frame)) || cut_closes;
 
     reg        apply_wanted;
     reg [9:0]  idle_timer;
@@ -315,15 +377,19 @@ module line_sequencer #(
             frame_height    <= cfg_height;
             frame_period    <= cfg_line_period;
             frame_delay     <= 20'd0;
-            cut_width       <= 11'd0;
+            frame_last_row  <= cfg_height - 11'd1;
             frame_number    <= 16'd0;
             expected_row    <= 11'd0;
             last_start      <= 32'd0;
             row_in_frame    <= 1'b0;
+            ingest_hold     <= 1'b0;
             current_row     <= 11'd0;
             queue_head      <= 5'd0;
             head_select     <= 16'd1;
             queue_tail      <= 5'd0;
+            queue_filled    <= 1'b0;
+            head_due_valid  <= 1'b0;
+            head_wait_valid <= 1'b0;
             step_next       <= 12'd0;
             steps_owed      <= 4'd0;
             row_steps_owed  <= 4'd0;
@@ -352,6 +418,7 @@ module line_sequencer #(
             count_rows      <= 16'd0;
             rows_counted    <= 1'b0;
             expect_moved    <= 1'b0;
+            expect_moved_before <= 1'b0;
             count_dropped   <= 16'd0;
             count_blocked   <= 1'b0;
             blocked_seen    <= 1'b1;
@@ -367,8 +434,9 @@ module line_sequencer #(
             stat_rows       <= 16'd0;
             stat_dropped    <= 16'd0;
         end else begin
-            link_fault_seen <= link_fault;
+            link_fault_seen <= packet_fault;
             expect_moved    <= new_frame || header_inline || row_overdue;
+            expect_moved_before <= expect_moved;
             row_overdue     <= overdue_ahead && !new_frame && !header_inline && !row_overdue;
             // The range-table copies take their last write a few cycles
             // after the apply ends, so a step waits before reading them.
@@ -381,8 +449,8 @@ module line_sequencer #(
                 hold_timer <= hold_timer - 4'd1;
 
             // ERRORS
-            if (input_error && frame_active)
-                frame_error <= 1'b1;
+            frame_error  <= frame_error_next;
+            row_in_frame <= row_in_frame_next;
 
             if (frame_error || (input_error && frame_active)) begin
                 steps_owed     <= 4'd0;
@@ -396,18 +464,16 @@ module line_sequencer #(
 
             // HEADERS AND TIMEBASE
             if (new_frame) begin
-                cut_width    <= frame_width;
                 frame_width  <= cfg_width;
                 frame_height <= cfg_height;
+                frame_last_row <= cfg_height - 11'd1;
                 frame_period <= cfg_line_period;
                 frame_delay  <= launch_delay;
                 frame_open   <= 1'b1;
-                frame_error  <= 1'b0;
                 error_apply_done <= 1'b0;
-                frame_number <= header_frame;
+                frame_number <= packet_frame;
                 expected_row <= 11'd1;
-                last_start   <= header_time;
-                row_in_frame <= 1'b1;
+                last_start   <= packet_time;
                 current_row  <= 11'd0;
                 step_next    <= 12'd0;
                 steps_owed   <= 4'd0;
@@ -418,7 +484,7 @@ module line_sequencer #(
                 // marker leaves no packet, and the transmitter reports it
                 // after the packet on the wire, so the statistics follow it.
                 for (entry = 0; entry < 16; entry = entry + 1) begin
-                    if (cut_select[entry] && (cut_keeps || cut_marks)) begin
+                    if (cut_select[entry] && cut_old) begin
                         queue_old[entry] <= 1'b1;
                         queue_bad[entry] <= frame_error;
                     end
@@ -429,43 +495,31 @@ module line_sequencer #(
                     end
                     if (row0_select[entry]) begin
                         queue_row[entry]   <= 11'd0;
-                        queue_due[entry]   <= header_time + {12'd0, launch_delay};
-                        queue_frame[entry] <= header_frame;
+                        queue_due[entry]   <= packet_time + {12'd0, launch_delay};
+                        queue_frame[entry] <= packet_frame;
+                        queue_width[entry] <= cfg_width;
                         queue_old[entry]   <= 1'b0;
                         queue_end[entry]   <= 1'b0;
                     end
                 end
                 queue_tail <= row0_entry + 5'd1;
-            end else if (header_inline) begin
-                queue_row[queue_tail[3:0]]   <= header_row;
-                queue_due[queue_tail[3:0]]   <= header_time + {12'd0, frame_delay};
+            end else if (queue_push) begin
+                // a missing row is launched on its predicted start, invalid
+                queue_row[queue_tail[3:0]]   <= header_inline ? packet_row : expected_row;
+                queue_due[queue_tail[3:0]]   <= push_start + {12'd0, frame_delay};
                 queue_frame[queue_tail[3:0]] <= frame_number;
+                queue_width[queue_tail[3:0]] <= frame_width;
                 queue_old[queue_tail[3:0]]   <= 1'b0;
                 queue_end[queue_tail[3:0]]   <= 1'b0;
                 queue_tail   <= queue_tail + 5'd1;
-                last_start   <= header_time;
+                last_start   <= push_start;
                 expected_row <= expected_row + 11'd1;
-                row_in_frame <= 1'b1;
-                current_row  <= header_row;
-                if (expected_row + 11'd1 == frame_height)
+                if (header_inline)
+                    current_row <= packet_row;
+                if (expected_row == frame_last_row)
                     frame_open <= 1'b0;
-            end else begin
-                if (header_event)
-                    row_in_frame <= 1'b0;
-                if (row_overdue) begin
-                    // missing row: launch on the predicted start, invalid
-                    queue_row[queue_tail[3:0]]   <= expected_row;
-                    queue_due[queue_tail[3:0]]   <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
-                    queue_frame[queue_tail[3:0]] <= frame_number;
-                    queue_old[queue_tail[3:0]]   <= 1'b0;
-                    queue_end[queue_tail[3:0]]   <= 1'b0;
-                    queue_tail   <= queue_tail + 5'd1;
-                    last_start   <= last_start + {16'd0, frame_period};
-                    expected_row <= expected_row + 11'd1;
-                    if (expected_row + 11'd1 == frame_height)
-                        frame_open <= 1'b0;
-                end
             end
+            queue_filled <= new_frame || queue_push || (queue_filled && !queue_drained);
 
             // ROW STEPS
             if (steps_enabled) begin
@@ -473,7 +527,7 @@ module line_sequencer #(
                                   - {3'd0, step_go};
                 row_steps_owed <= row_steps_owed + {3'd0, row_step_added}
                                   - {3'd0, step_go && row_steps_owed != 4'd0};
-                if (row_step_added && current_row + 11'd1 == frame_height) begin
+                if (row_step_added && current_row == frame_last_row) begin
                     tail_remaining <= TAIL_STEPS;
                     tail_timer     <= frame_period;
                 end else if (tail_step_added) begin
@@ -483,6 +537,11 @@ module line_sequencer #(
                     tail_timer <= tail_timer - 16'd1;
                 end
             end
+
+            // The hold is up in the cycle after the ingest reports a row end
+            // and stays up until the row's step has started and hold_timer
+            // has run out.
+            ingest_hold <= row_end_event || packet_row_end || row_steps_owed != 4'd0 || hold_timer != 4'd0;
 
             if (step_go && steps_enabled) begin
                 step_start         <= 1'b1;
@@ -502,7 +561,7 @@ module line_sequencer #(
                 bank_generation[row_done_row[0]] <= frame_generation;
                 bank_occluded[row_done_row[0]] <= row_done_occluded;
                 bank_empty[row_done_row[0]]    <= row_done_empty;
-                if (row_done_row + 11'd1 == frame_height && !frame_error)
+                if (row_done_row == frame_last_row && !frame_error)
                     apply_wanted <= 1'b1;
             end
 
@@ -528,8 +587,12 @@ module line_sequencer #(
             if (!launch_req && !launch_ack && handshake_busy)
                 handshake_busy <= 1'b0;
 
-            launch_due <= due_ahead && !launch_now;
-            keep_head  <= keep_ahead && !launch_now;
+            head_due        <= queue_due[head_index];
+            head_due_valid  <= queue_filled && !head_changes;
+            head_wait       <= head_due + ~now;       // head_due - now - 1
+            head_wait_valid <= head_due_valid && !head_changes;
+            launch_due      <= due_ahead && !head_changes;
+            keep_head       <= keep_ahead && !head_changes;
 
             // A due launch implies keep_head, so a frame start never moves
             // the entry that is launched in the same cycle.
@@ -546,7 +609,7 @@ module line_sequencer #(
                     launch_frame   <= head_frame;
                     launch_valid   <= head_good;
                     launch_width   <= head_width;
-                    launch_last    <= head_last;
+                    launch_last    <= head_last || new_frame;
                 end
                 // A row other than row 0 launched into a transmitter in reset is
                 // lost, because the transmitter restarts at the next row 0. A held
@@ -593,6 +656,11 @@ module line_sequencer #(
     always @(posedge clk) begin
         if (!reset && head_select != (16'd1 << queue_head[3:0])) begin
             $display("line_sequencer: head select %h differs from head %0d", head_select, queue_head[3:0]);
+            $stop;
+        end
+        if (!reset && queue_filled != (queue_head != queue_tail)) begin
+            $display("line_sequencer: queue filled flag %0d with head %0d and tail %0d", queue_filled,
+                     queue_head, queue_tail);
             $stop;
         end
     end
