@@ -93,36 +93,35 @@ module line_sequencer #(
     // Every event from the ingest is registered here before any decision is
     // made on it, so that no path runs from the ingest's flops into the
     // queue or the step counters. The sequencer acts one cycle after the
-    // ingest reports.
+    // ingest reports. The header's own tests are combined on the way in.
     reg        packet_header;
+    reg        packet_opens;              // the header opens a frame
+    reg        packet_in_line;            // the header is the expected next row
     reg [31:0] packet_time;
     reg [15:0] packet_frame;
     reg [10:0] packet_row;
-    reg        packet_frame_start;
-    reg        packet_width_ok;
-    reg        packet_opens;
-    reg        packet_expected;
     reg        packet_row_end;
     reg        packet_row_good;
     reg        packet_link_error;
     reg        packet_fault;
 
     always @(posedge clk) begin
-        packet_time        <= header_time;
-        packet_frame       <= header_frame;
-        packet_row         <= header_row;
-        packet_frame_start <= header_frame_start;
-        packet_width_ok    <= header_width_ok;
-        packet_opens       <= header_opens;
-        packet_expected    <= header_expected;
-        packet_row_good    <= row_end_good;
+        packet_time     <= header_time;
+        packet_frame    <= header_frame;
+        packet_row      <= header_row;
+        packet_row_good <= row_end_good;
         if (reset) begin
             packet_header     <= 1'b0;
+            packet_opens      <= 1'b0;
+            packet_in_line    <= 1'b0;
             packet_row_end    <= 1'b0;
             packet_link_error <= 1'b0;
             packet_fault      <= 1'b0;
         end else begin
             packet_header     <= header_event;
+            packet_opens      <= header_event && header_opens;
+            packet_in_line    <= header_event && !header_opens && !header_frame_start && header_expected &&
+                                 header_width_ok;
             packet_row_end    <= row_end_event;
             packet_link_error <= link_error_event;
             packet_fault      <= link_fault;
@@ -200,20 +199,25 @@ module line_sequencer #(
 
     // The opening test is made in the ingest and registered with the header,
     // because new_frame fans out to the whole queue.
-    wire new_frame    = packet_header && packet_opens;
+    wire new_frame    = packet_opens;
     // The ingest compares the header's row and frame with the expected ones
     // as it takes the header, two cycles before this test. A header within
     // two cycles after a cycle that moved them is not taken in line, because
     // its compare saw the old values.
     reg  expect_moved;                    // moved in the last cycle
-    reg  expect_moved_before;             // moved in the cycle before
+    reg  expect_stale;                    // moved in one of the last two cycles
     assign expect_row   = expected_row;
     assign expect_frame = frame_number;
 
-    wire header_inline = packet_header && !new_frame && !packet_frame_start && frame_open && !row_overdue &&
-                         !expect_moved && !expect_moved_before && packet_expected && packet_width_ok;
+    wire header_inline = packet_in_line && frame_open && !row_overdue && !expect_stale;
     wire queue_push    = header_inline || (row_overdue && !new_frame);
-    wire [31:0] push_start = header_inline ? packet_time : last_start + {16'd0, frame_period};
+
+    // A missing row is launched on its predicted start. Its due time is
+    // summed every cycle, because the row start has not moved for a line
+    // period when a row goes overdue.
+    reg  [31:0] missing_due;
+    always @(posedge clk)
+        missing_due <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
 
     reg link_fault_seen;
     wire fault_rise = packet_fault && !link_fault_seen;
@@ -251,8 +255,15 @@ module line_sequencer #(
     // Steps before row 8 neither check nor filter, so they may run during an
     // apply. Holding them would hold the pixels behind them and with those the
     // next row headers, which must be taken when they arrive.
-    wire step_idle = (check_row_signed[11] || check_row_signed[10:0] >= frame_height) &&
-                     (median_row_signed[11] || median_row_signed[10:0] >= frame_height);
+    // The row tests of the next step are registered. step_next and the
+    // frame height never change in the cycle before a step can start.
+    reg  step_check_next;                 // the next step checks a row
+    reg  step_median_next;                // the next step filters a row
+    always @(posedge clk) begin
+        step_check_next  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
+        step_median_next <= !median_row_signed[11] && median_row_signed[10:0] < frame_height;
+    end
+    wire step_idle = !step_check_next && !step_median_next;
     wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
                    (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
 
@@ -267,7 +278,8 @@ module line_sequencer #(
 
     reg        frame_generation;
     reg        bank_generation [0:1];
-    wire       head_bank = queue_row[head_index][0];
+    wire [10:0] entry_row = queue_row[head_index];
+    wire        head_bank = entry_row[0];
 
     // HEAD ENTRY, ONE CYCLE AHEAD
     // A frame start in the cycle before the launch marks the head as kept, so
@@ -285,15 +297,23 @@ module line_sequencer #(
     reg [10:0] head_empty;
     reg [10:0] head_width;
 
+    // Both banks are compared with the head's row, and its parity then picks
+    // one, so that the compare does not wait for the bank select.
+    reg  [1:0] bank_holds;
+    integer    bank;
+    always @* begin
+        for (bank = 0; bank < 2; bank = bank + 1)
+            bank_holds[bank] = bank_valid[bank] && bank_row[bank] == entry_row &&
+                               (queue_old[head_index] || head_marked || bank_generation[bank] == frame_generation);
+    end
+
     always @(posedge clk) begin
-        head_ready    <= bank_valid[head_bank] && bank_row[head_bank] == queue_row[head_index] &&
-                         (queue_old[head_index] || head_marked ||
-                          bank_generation[head_bank] == frame_generation);
+        head_ready    <= bank_holds[head_bank];
         head_old      <= queue_old[head_index] || head_marked;
         head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
-        head_last     <= queue_row[head_index] == frame_last_row || queue_old[head_index] || head_marked;
+        head_last     <= entry_row == frame_last_row || queue_old[head_index] || head_marked;
         head_end      <= queue_end[head_index];
-        head_row      <= queue_row[head_index];
+        head_row      <= entry_row;
         head_frame    <= queue_frame[head_index];
         head_occluded <= bank_occluded[head_bank];
         head_empty    <= bank_empty[head_bank];
@@ -304,11 +324,13 @@ module line_sequencer #(
     wire       head_sent = !handshake_busy || launch_blocked;
     wire       head_good = head_ready && (head_old ? !head_bad : !frame_error);
 
-    // An end marker is never dropped. It waits for a busy handshake, which
-    // frees within a packet time, because the register block publishes the
-    // statistics of its frame only when the transmitter reports it.
-    wire       head_waits = head_end && !head_sent;
-    wire       launch_now = launch_due && !head_waits;
+    // An end marker is never dropped. It stays at the head while the
+    // handshake is busy, which frees within a packet time, because the
+    // register block publishes the statistics of its frame only when the
+    // transmitter reports it. The cut below takes a due marker like a
+    // launched entry in either case, so it does not wait for the handshake.
+    wire       launch_now = launch_due;
+    wire       head_moves = launch_now && !(head_end && !head_sent);
 
     // FRAME COUNTERS
     reg [31:0] count_occluded;
@@ -328,33 +350,48 @@ module line_sequencer #(
     wire [15:0] dropped_sum  = count_dropped + {15'd0, head_row_launch && !head_sent};
 
     // CUT BY A FRAME START
-    // A row due within the guard is kept as the frame's last row. A row that
-    // leaves in the cycle of the frame start is its last row as well, because
-    // the ingest reported the frame start a cycle earlier. Otherwise a frame
-    // with rows sent and not closed ends with an end marker.
+    // A row due within the guard is kept as the frame's last row, and so is a
+    // row that leaves in the cycle of the frame start, because the ingest
+    // reported the frame start a cycle earlier. Otherwise a frame with rows
+    // sent and not closed ends with an end marker. The kept row and the
+    // marker take the head entry, and row 0 goes behind them or behind a
+    // launched head.
     wire        cut_keeps   = keep_head && !launch_now;
-    wire        cut_open    = !launch_now && rows_counted;
-    wire        cut_marks   = !cut_keeps && cut_open;
-    wire        cut_old     = cut_keeps || cut_marks;     // an entry of the old frame stays
-    wire [4:0]  cut_first   = queue_head + {4'd0, launch_now};
-    wire [4:0]  row0_entry  = cut_first + {4'd0, cut_old};
+    wire        cut_marks   = !keep_head && !launch_now && rows_counted;
+    wire        cut_old     = cut_keeps || cut_marks;     // the head stays as an entry of the old frame
+    wire        row0_after  = launch_now || cut_old;      // row 0 goes behind the head
 
-    // The entries that a frame start writes are selected from a one-hot copy
-    // of the head and its two successors, so that the write enables of the
-    // queue do not wait for the sums above.
+    // The entries written are selected from one-hot copies of the head and
+    // the tail, so that the write enables of the queue do not wait for the
+    // sums above or for a decode.
     reg  [15:0] head_select;
+    reg  [15:0] tail_select;
     integer     entry;
     wire [15:0] next_select  = {head_select[14:0], head_select[15]};
-    wire [15:0] after_select = {head_select[13:0], head_select[15:14]};
-    wire [15:0] cut_select   = launch_now ? next_select : head_select;
-    wire [15:0] row0_select  = !launch_now && !cut_old ? head_select :
-                               launch_now && cut_old   ? after_select : next_select;
+    wire [15:0] row0_select  = row0_after ? next_select : head_select;
+    wire [31:0] row0_due     = packet_time + {12'd0, launch_delay};
+    wire [31:0] inline_due   = packet_time + {12'd0, frame_delay};
+    reg         push_pending;
+    reg  [15:0] push_select;
+    reg  [10:0] push_row;
+    reg  [31:0] push_due;
+    reg         push_to_head;             // the pending entry is the head
+
+    // One entry is filled in a cycle: row 0 at a frame start, else an entry
+    // pushed in the cycle before. A frame start drops a pending push, because
+    // it rewrites the queue behind the head.
+    wire [15:0] fill_select = new_frame ? row0_select : push_pending ? push_select : 16'd0;
+    wire [10:0] fill_row    = new_frame ? 11'd0 : push_row;
+    wire [31:0] fill_due    = new_frame ? row0_due : push_due;
+    wire [15:0] fill_frame  = new_frame ? packet_frame : frame_number;
+    wire [10:0] fill_width  = new_frame ? cfg_width : frame_width;
 
     // The head entry's due time changes when the head moves, when a frame
-    // start writes a marker or row 0 into it, and when an entry is pushed
+    // start writes a marker or row 0 into it, and in the two cycles of a push
     // into an empty queue.
-    wire        head_changes  = launch_now || (new_frame && !cut_keeps) || (queue_push && !queue_filled);
-    wire        queue_drained = launch_now && queue_head + 5'd1 == queue_tail;
+    wire        head_changes  = head_moves || (new_frame && !launch_now && !keep_head) ||
+                                (queue_push && !queue_filled) || push_to_head;
+    wire        queue_drained = head_moves && queue_head + 5'd1 == queue_tail;
 
     // A frame closes with the launch of its last row, or at a cut that ends it
     // with a marker, where the counts are final.
@@ -387,7 +424,10 @@ module line_sequencer #(
             queue_head      <= 5'd0;
             head_select     <= 16'd1;
             queue_tail      <= 5'd0;
+            tail_select     <= 16'd1;
             queue_filled    <= 1'b0;
+            push_pending    <= 1'b0;
+            push_to_head    <= 1'b0;
             head_due_valid  <= 1'b0;
             head_wait_valid <= 1'b0;
             step_next       <= 12'd0;
@@ -418,7 +458,7 @@ module line_sequencer #(
             count_rows      <= 16'd0;
             rows_counted    <= 1'b0;
             expect_moved    <= 1'b0;
-            expect_moved_before <= 1'b0;
+            expect_stale    <= 1'b0;
             count_dropped   <= 16'd0;
             count_blocked   <= 1'b0;
             blocked_seen    <= 1'b1;
@@ -436,7 +476,7 @@ module line_sequencer #(
         end else begin
             link_fault_seen <= packet_fault;
             expect_moved    <= new_frame || header_inline || row_overdue;
-            expect_moved_before <= expect_moved;
+            expect_stale    <= new_frame || header_inline || row_overdue || expect_moved;
             row_overdue     <= overdue_ahead && !new_frame && !header_inline && !row_overdue;
             // The range-table copies take their last write a few cycles
             // after the apply ends, so a step waits before reading them.
@@ -484,42 +524,47 @@ module line_sequencer #(
                 // marker leaves no packet, and the transmitter reports it
                 // after the packet on the wire, so the statistics follow it.
                 for (entry = 0; entry < 16; entry = entry + 1) begin
-                    if (cut_select[entry] && cut_old) begin
+                    if (head_select[entry] && cut_old) begin
                         queue_old[entry] <= 1'b1;
                         queue_bad[entry] <= frame_error;
                     end
-                    if (cut_select[entry] && cut_marks) begin
+                    if (head_select[entry] && cut_marks) begin
                         queue_end[entry]   <= 1'b1;
                         queue_due[entry]   <= now;
                         queue_frame[entry] <= frame_number;
                     end
-                    if (row0_select[entry]) begin
-                        queue_row[entry]   <= 11'd0;
-                        queue_due[entry]   <= packet_time + {12'd0, launch_delay};
-                        queue_frame[entry] <= packet_frame;
-                        queue_width[entry] <= cfg_width;
-                        queue_old[entry]   <= 1'b0;
-                        queue_end[entry]   <= 1'b0;
-                    end
                 end
-                queue_tail <= row0_entry + 5'd1;
+                queue_tail  <= queue_head + (row0_after ? 5'd2 : 5'd1);
+                tail_select <= row0_after ? {next_select[14:0], next_select[15]} : next_select;
             end else if (queue_push) begin
-                // a missing row is launched on its predicted start, invalid
-                queue_row[queue_tail[3:0]]   <= header_inline ? packet_row : expected_row;
-                queue_due[queue_tail[3:0]]   <= push_start + {12'd0, frame_delay};
-                queue_frame[queue_tail[3:0]] <= frame_number;
-                queue_width[queue_tail[3:0]] <= frame_width;
-                queue_old[queue_tail[3:0]]   <= 1'b0;
-                queue_end[queue_tail[3:0]]   <= 1'b0;
                 queue_tail   <= queue_tail + 5'd1;
-                last_start   <= push_start;
+                tail_select  <= {tail_select[14:0], tail_select[15]};
+                last_start   <= header_inline ? packet_time : last_start + {16'd0, frame_period};
                 expected_row <= expected_row + 11'd1;
                 if (header_inline)
                     current_row <= packet_row;
                 if (expected_row == frame_last_row)
                     frame_open <= 1'b0;
             end
+
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (fill_select[entry]) begin
+                    queue_row[entry]   <= fill_row;
+                    queue_due[entry]   <= fill_due;
+                    queue_frame[entry] <= fill_frame;
+                    queue_width[entry] <= fill_width;
+                    queue_old[entry]   <= 1'b0;
+                    queue_end[entry]   <= 1'b0;
+                end
+            end
             queue_filled <= new_frame || queue_push || (queue_filled && !queue_drained);
+
+            // A missing row leaves invalid.
+            push_pending <= queue_push;
+            push_select  <= tail_select;
+            push_row     <= header_inline ? packet_row : expected_row;
+            push_due     <= header_inline ? inline_due : missing_due;
+            push_to_head <= queue_push && !queue_filled;
 
             // ROW STEPS
             if (steps_enabled) begin
@@ -546,9 +591,9 @@ module line_sequencer #(
             if (step_go && steps_enabled) begin
                 step_start         <= 1'b1;
                 step_check_row     <= check_row_signed[10:0];
-                step_check_active  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
+                step_check_active  <= step_check_next;
                 step_median_row    <= median_row_signed[10:0];
-                step_median_active <= !median_row_signed[11] && median_row_signed[10:0] < frame_height;
+                step_median_active <= step_median_next;
                 step_next  <= step_next + 12'd1;
                 step_guard <= 4'd4;
                 hold_timer <= 4'd8;
@@ -596,13 +641,13 @@ module line_sequencer #(
 
             // A due launch implies keep_head, so a frame start never moves
             // the entry that is launched in the same cycle.
-            if (launch_now) begin
+            if (head_moves) begin
                 queue_head  <= queue_head + 5'd1;
                 head_select <= next_select;
                 // A transmitter in reset takes nothing, so the held request is
                 // replaced by the newest one and the row 0 after the reset is
                 // never stuck behind an older row.
-                if (!handshake_busy || launch_blocked) begin
+                if (head_sent) begin
                     launch_req     <= 1'b1;
                     handshake_busy <= 1'b1;
                     launch_row     <= head_row;
@@ -652,10 +697,42 @@ module line_sequencer #(
     end
 
 `ifndef SYNTHESIS
+    // PIPELINED TESTS AGAINST THE DIRECT ONES
+    wire [31:0] head_distance = queue_due[head_index] - now;
+    always @(posedge clk) begin
+        if (!reset && launch_due && !head_distance[31] && head_distance != 32'd0) begin
+            $display("line_sequencer: launch_due with the head due in %0d cycles", head_distance);
+            $stop;
+        end
+        if (!reset && keep_head && !head_distance[31] && head_distance >= CUT_GUARD) begin
+            $display("line_sequencer: keep_head with the head due in %0d cycles", head_distance);
+            $stop;
+        end
+        if (!reset && queue_filled && !launch_due && $signed(head_distance) < -32'sd4) begin
+            $display("line_sequencer: head overdue by %0d cycles without launch_due", -$signed(head_distance));
+            $stop;
+        end
+        if (!reset && row_overdue && !new_frame &&
+            missing_due != last_start + {16'd0, frame_period} + {12'd0, frame_delay}) begin
+            $display("line_sequencer: missing row due at %0d, registered %0d",
+                     last_start + {16'd0, frame_period} + {12'd0, frame_delay}, missing_due);
+            $stop;
+        end
+        if (!reset && step_go && (step_check_next != (!check_row_signed[11] && check_row_signed[10:0] < frame_height) ||
+                                  step_median_next != (!median_row_signed[11] && median_row_signed[10:0] < frame_height))) begin
+            $display("line_sequencer: registered row tests differ from step %0d", step_next);
+            $stop;
+        end
+    end
+
     // HEAD COPY CHECK
     always @(posedge clk) begin
         if (!reset && head_select != (16'd1 << queue_head[3:0])) begin
             $display("line_sequencer: head select %h differs from head %0d", head_select, queue_head[3:0]);
+            $stop;
+        end
+        if (!reset && tail_select != (16'd1 << queue_tail[3:0])) begin
+            $display("line_sequencer: tail select %h differs from tail %0d", tail_select, queue_tail[3:0]);
             $stop;
         end
         if (!reset && queue_filled != (queue_head != queue_tail)) begin
