@@ -227,7 +227,8 @@ module line_sequencer #(
     // would race the launch that falls on the same slot boundary.
     wire input_error = (packet_row_end && !packet_row_good && row_in_frame) ||
                        packet_link_error || fault_rise || row_overdue;
-    wire frame_error_next  = !new_frame && (frame_error || (input_error && frame_active));
+    wire frame_failing     = frame_error || (input_error && frame_active);    // with this cycle's error
+    wire frame_error_next  = !new_frame && frame_failing;
     wire row_in_frame_next = new_frame || header_inline || (row_in_frame && !packet_header);
 
     // Rows of a frame in error are dropped at the stores, because their steps
@@ -310,7 +311,7 @@ module line_sequencer #(
     always @(posedge clk) begin
         head_ready    <= bank_holds[head_bank];
         head_old      <= queue_old[head_index] || head_marked;
-        head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
+        head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_failing;
         head_last     <= entry_row == frame_last_row || queue_old[head_index] || head_marked;
         head_end      <= queue_end[head_index];
         head_row      <= entry_row;
@@ -524,9 +525,11 @@ module line_sequencer #(
                 // marker leaves no packet, and the transmitter reports it
                 // after the packet on the wire, so the statistics follow it.
                 for (entry = 0; entry < 16; entry = entry + 1) begin
-                    if (head_select[entry] && cut_old) begin
+                    // An entry keeps the error state of its own frame when a
+                    // later frame start within the guard cuts again.
+                    if (head_select[entry] && cut_old && !queue_old[entry]) begin
                         queue_old[entry] <= 1'b1;
-                        queue_bad[entry] <= frame_error;
+                        queue_bad[entry] <= frame_failing;
                     end
                     if (head_select[entry] && cut_marks) begin
                         queue_end[entry]   <= 1'b1;

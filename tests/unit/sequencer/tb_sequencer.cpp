@@ -1521,6 +1521,62 @@ std::vector<Test> tests()
         add("frame_start_cut_at_launch_" + std::to_string(offset + 1),
             [offset](Bench& bench) { frame_start_cut(bench, offset - bench.settings().period, -1); });
 
+    // Two frame starts inside the guard of the launch of row 8 of a frame
+    // whose missing row 8 + DL - 1 invalidates row 8. The setting applied
+    // after that error narrows the frames that follow, so the kept row must
+    // leave invalid and at the width of its own frame.
+    add("frame_start_twice_in_guard", [](Bench& bench) {
+        const Settings s = bench.settings();
+        const int row = 8;
+        bench.fixed_apply(40);
+        FramePlan first;
+        first.begin = 1000;
+        first.number = 520;
+        first.jitter = 0;
+        first.rows = row + s.launch_lines - 1;
+        bench.frame(first);
+        bench.run(first.begin + 2000);
+        Settings narrow = s;
+        narrow.width = 48;
+        bench.commit(narrow);
+        const int64_t due = first.begin + int64_t(row) * s.period + s.launch_delay();
+        bench.run(due - 40);
+        if (bench.settings().width != narrow.width)
+            bench.fail("the narrower setting was not applied before edge %lld", (long long)(due - 40));
+        bench.header(due - 30, 521, 0, true, narrow.width);
+        FramePlan third;
+        third.begin = due - 10;
+        third.number = 522;
+        bench.frame(third);
+        bench.run(settle(bench, third.begin));
+        bench.check_all();
+        bool kept = false;
+        for (const LaunchRecord& launch : bench.launches())
+            kept = kept || (launch.frame == first.number && launch.row == row);
+        if (!kept)
+            bench.fail("row %d of frame %d was not launched", row, first.number);
+    });
+
+    // The same two frame starts in the middle of a frame, which then ends
+    // with a marker, and a frame in between that sends and publishes nothing.
+    add("frame_start_twice_mid_frame", [](Bench& bench) {
+        const Settings s = bench.settings();
+        FramePlan first;
+        first.begin = 1000;
+        first.number = 530;
+        first.jitter = 0;
+        first.rows = 18;
+        bench.frame(first);
+        const int64_t cut = first.begin + 17 * int64_t(s.period) + s.period / 2;
+        bench.header(cut, 531, 0, true, s.width);
+        FramePlan third;
+        third.begin = cut + 20;
+        third.number = 532;
+        bench.frame(third);
+        bench.run(settle(bench, third.begin));
+        bench.check_all();
+    });
+
     add("lost_row0_header", [](Bench& bench) {
         FramePlan lost;
         lost.begin = 1000;
