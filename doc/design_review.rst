@@ -321,10 +321,9 @@ a launch and the reset requests.
      - low
      - Every queue entry carries the width of its frame from the time it is
        queued. A frame start marks the head entry as kept, with its frame's
-       error state including an error detected in the same cycle, only when
-       the entry is not kept already. A later frame start within the guard
-       then only replaces row 0 of the frame in between, which has sent
-       nothing and publishes nothing.
+       error state, only when the entry is not kept already. A later frame
+       start within the guard then only replaces row 0 of the frame in
+       between, which has sent nothing and publishes nothing.
      - tests: see unit_sequencer and top-level DR-27 scenarios
    * - DR-28
      - The host writes SNAPSHOT in the cycle in which a frame's statistics

@@ -299,14 +299,15 @@ is P/8 (250 core cycles). A missing row is a framing error. The frame period is
 not predicted, and a frame opens only on a header that carries the frame-start
 flag, row 0, and a pixel count equal to W.
 
-The sequencer registers every packet event of the ingest and acts on it one
-core cycle after the ingest reports it. Every time in this section is the
-cycle of the report, so the registers move no decision against the input. The
-ingest compares each header's row and frame with the expected ones when it
-takes the header, two core cycles before the sequencer acts on it. A header
-that reaches the sequencer in either of the two cycles after a frame start,
-an in-line header or a missing-row decision is therefore not taken in line,
-and its row goes missing in turn. Such a header arrives within two core cycles
+The sequencer registers the header and row-end events of the ingest and acts
+on them one core cycle after the ingest reports them, while it decides input
+errors in the cycle of the report. Every time in this section is the cycle of
+the report, so the register moves no decision against the input. The ingest
+compares each header's row and frame with the expected ones when it takes the
+header, two core cycles before the sequencer acts on it. A header that
+reaches the sequencer in either of the two cycles after a frame start, an
+in-line header or a missing-row decision is therefore not taken in line, and
+its row goes missing in turn. Such a header arrives within two core cycles
 after the row's deadline, so its frame is already in error.
 
 The input is expected to keep its line period within 0.1% of P, with row
@@ -560,10 +561,8 @@ earlier. The detection follows the bad packet or the missing header through the
 pixel FIFO, or a lost clock through the receive supervisor in reg_clk. Each
 crossing adds up to one core cycle of synchronizer uncertainty, so events that
 lie within a cycle or two of each other on the wire may reach the core in
-either order. The core sends row m invalid when it has detected the error at
-least one core cycle before the edge of the launch, and valid otherwise. The
-extra cycle is the register in which the sequencer takes every detection
-before it acts on it.
+either order. The core sends row m invalid when it has detected the error
+before the edge of the launch, and valid otherwise.
 
 The testbench places a CRC error, a missing row and a receive clock loss 2 to
 6 core cycles before and 1 to 6 core cycles after the launch of row k - DL, six
@@ -612,9 +611,8 @@ and no other:
        edge but before the transmitter has taken row 0, the frame is sent the
        same way but publishes no statistics.
    * - rx reset (soft reset, receive clock loss)
-     - Invalid when the core has detected the input error at least one core
-       cycle before the edge of the launch, and valid as computed otherwise
-       (see above).
+     - Invalid when the core has detected the input error before the edge of
+       the launch, and valid as computed otherwise (see above).
 
 The frame-start outcome is decided in core cycles. The launch of row m is due
 DL P cycles after the cycle that took its header, and the new frame's header

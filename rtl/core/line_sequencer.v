@@ -90,10 +90,11 @@ module line_sequencer #(
         launch_delay <= cfg_launch_lines * cfg_line_period;
 
     // PACKET EVENTS
-    // Every event from the ingest is registered here before any decision is
-    // made on it, so that no path runs from the ingest's flops into the
-    // queue or the step counters. The sequencer acts one cycle after the
-    // ingest reports. The header's own tests are combined on the way in.
+    // The header and row-end events of the ingest are registered here before
+    // the queue and the step counters act on them, one cycle after the ingest
+    // reports them. The header's own tests are combined on the way in. Only
+    // the error decision is made straight from the ingest's flops, into
+    // frame_error, so that an error meets the launches as it is reported.
     reg        packet_header;
     reg        packet_opens;              // the header opens a frame
     reg        packet_in_line;            // the header is the expected next row
@@ -102,8 +103,6 @@ module line_sequencer #(
     reg [10:0] packet_row;
     reg        packet_row_end;
     reg        packet_row_good;
-    reg        packet_link_error;
-    reg        packet_fault;
 
     always @(posedge clk) begin
         packet_time     <= header_time;
@@ -115,16 +114,12 @@ module line_sequencer #(
             packet_opens      <= 1'b0;
             packet_in_line    <= 1'b0;
             packet_row_end    <= 1'b0;
-            packet_link_error <= 1'b0;
-            packet_fault      <= 1'b0;
         end else begin
             packet_header     <= header_event;
             packet_opens      <= header_event && header_opens;
             packet_in_line    <= header_event && !header_opens && !header_frame_start && header_expected &&
                                  header_width_ok;
             packet_row_end    <= row_end_event;
-            packet_link_error <= link_error_event;
-            packet_fault      <= link_fault;
         end
     end
 
@@ -184,18 +179,20 @@ module line_sequencer #(
     wire       frame_active = frame_open || queue_filled;
 
     // A row is overdue when the ingest has reported no header by
-    // S(k-1) + P + M. The test is made one cycle ahead and registered, and it
-    // lands a cycle after the deadline, where a header reported at the
-    // deadline would land. A cycle that moves the row start clears it,
-    // because the next deadline is then at least a line period away.
-    reg  [16:0] overdue_limit;            // P + M
+    // S(k-1) + P + M. The distance is compared one cycle early and the result
+    // is held low in the cycle after a move of the row start, which was
+    // compared with the old start. The decision is registered and acted on
+    // a cycle after the deadline, where a header reported at the deadline
+    // would be, and the error takes it straight from the decision.
+    reg  [16:0] overdue_limit;            // P + M - 1
+    reg         overdue_soon;             // the row is overdue in this cycle
     reg         row_overdue;
     wire [31:0] since_start = now - last_start;
-    wire        overdue_ahead = frame_open && expected_row < frame_height &&
-                                since_start >= {15'd0, overdue_limit};
 
-    always @(posedge clk)
-        overdue_limit <= {1'b0, frame_period} + {1'b0, margin};
+    always @(posedge clk) begin
+        overdue_limit <= {1'b0, frame_period} + {1'b0, margin} - 17'd1;
+        overdue_soon  <= frame_open && expected_row < frame_height && since_start >= {15'd0, overdue_limit};
+    end
 
     // The opening test is made in the ingest and registered with the header,
     // because new_frame fans out to the whole queue.
@@ -219,23 +216,25 @@ module line_sequencer #(
     always @(posedge clk)
         missing_due <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
 
-    reg link_fault_seen;
-    wire fault_rise = packet_fault && !link_fault_seen;
+    wire row_overdue_next  = overdue_soon && !expect_moved && !new_frame && !header_inline && !row_overdue;
+    wire row_in_frame_next = new_frame || header_inline || (row_in_frame && !packet_header);
 
+    // ERROR DECISION
     // A wrong header is not taken as a row start, so the row goes overdue and
     // fails at its predicted start plus the margin. Acting at the header itself
-    // would race the launch that falls on the same slot boundary.
-    wire input_error = (packet_row_end && !packet_row_good && row_in_frame) ||
-                       packet_link_error || fault_rise || row_overdue;
-    wire frame_failing     = frame_error || (input_error && frame_active);    // with this cycle's error
-    wire frame_error_next  = !new_frame && frame_failing;
-    wire row_in_frame_next = new_frame || header_inline || (row_in_frame && !packet_header);
+    // would race the launch that falls on the same slot boundary. A row end
+    // belongs to the header that the registers hold or to the one before.
+    reg  link_fault_seen;
+    wire fault_rise  = link_fault && !link_fault_seen;
+    wire input_error = ((row_end_event && !row_end_good && row_in_frame_next) || link_error_event ||
+                        fault_rise || row_overdue_next) && (frame_active || new_frame);
+    wire frame_error_next = input_error || (frame_error && !new_frame);
 
     // Rows of a frame in error are dropped at the stores, because their steps
     // no longer run and an unchecked row must never stay behind in a slot.
-    // The level follows the registered events without a further cycle,
+    // The level follows the registered header without a further cycle,
     // because the first pixel of a row can follow its header at once.
-    assign ingest_enable = row_in_frame_next && !frame_error_next;
+    assign ingest_enable = row_in_frame_next && (new_frame || !frame_error);
 
     // ROW STEP BOOKKEEPING
     reg        apply_busy_seen;
@@ -269,7 +268,7 @@ module line_sequencer #(
                    (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
 
     // steps are counted and started only in a running, error-free frame
-    wire steps_enabled = !new_frame && !frame_error && !(input_error && frame_active);
+    wire steps_enabled = !new_frame && !frame_error;
 
     // FINISHED ROWS PER LINE-BUFFER BANK
     reg        bank_valid [0:1];
@@ -311,7 +310,7 @@ module line_sequencer #(
     always @(posedge clk) begin
         head_ready    <= bank_holds[head_bank];
         head_old      <= queue_old[head_index] || head_marked;
-        head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_failing;
+        head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
         head_last     <= entry_row == frame_last_row || queue_old[head_index] || head_marked;
         head_end      <= queue_end[head_index];
         head_row      <= entry_row;
@@ -475,10 +474,10 @@ module line_sequencer #(
             stat_rows       <= 16'd0;
             stat_dropped    <= 16'd0;
         end else begin
-            link_fault_seen <= packet_fault;
+            link_fault_seen <= link_fault;
             expect_moved    <= new_frame || header_inline || row_overdue;
             expect_stale    <= new_frame || header_inline || row_overdue || expect_moved;
-            row_overdue     <= overdue_ahead && !new_frame && !header_inline && !row_overdue;
+            row_overdue     <= row_overdue_next;
             // The range-table copies take their last write a few cycles
             // after the apply ends, so a step waits before reading them.
             apply_busy_seen <= apply_busy;
@@ -493,7 +492,7 @@ module line_sequencer #(
             frame_error  <= frame_error_next;
             row_in_frame <= row_in_frame_next;
 
-            if (frame_error || (input_error && frame_active)) begin
+            if (frame_error) begin
                 steps_owed     <= 4'd0;
                 row_steps_owed <= 4'd0;
                 tail_remaining <= 4'd0;
@@ -529,7 +528,7 @@ module line_sequencer #(
                     // later frame start within the guard cuts again.
                     if (head_select[entry] && cut_old && !queue_old[entry]) begin
                         queue_old[entry] <= 1'b1;
-                        queue_bad[entry] <= frame_failing;
+                        queue_bad[entry] <= frame_error;
                     end
                     if (head_select[entry] && cut_marks) begin
                         queue_end[entry]   <= 1'b1;
