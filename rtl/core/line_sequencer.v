@@ -110,16 +110,16 @@ module line_sequencer #(
         packet_row      <= header_row;
         packet_row_good <= row_end_good;
         if (reset) begin
-            packet_header     <= 1'b0;
-            packet_opens      <= 1'b0;
-            packet_in_line    <= 1'b0;
-            packet_row_end    <= 1'b0;
+            packet_header  <= 1'b0;
+            packet_opens   <= 1'b0;
+            packet_in_line <= 1'b0;
+            packet_row_end <= 1'b0;
         end else begin
-            packet_header     <= header_event;
-            packet_opens      <= header_event && header_opens;
-            packet_in_line    <= header_event && !header_opens && !header_frame_start && header_expected &&
-                                 header_width_ok;
-            packet_row_end    <= row_end_event;
+            packet_header  <= header_event;
+            packet_opens   <= header_event && header_opens;
+            packet_in_line <= header_event && !header_opens && !header_frame_start && header_expected &&
+                              header_width_ok;
+            packet_row_end <= row_end_event;
         end
     end
 
