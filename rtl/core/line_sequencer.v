@@ -252,9 +252,6 @@ module line_sequencer #(
     wire [11:0] check_row_signed  = step_next - CHECK_LAG;
     wire [11:0] median_row_signed = step_next - MEDIAN_LAG;
 
-    // Steps before row 8 neither check nor filter, so they may run during an
-    // apply. Holding them would hold the pixels behind them and with those the
-    // next row headers, which must be taken when they arrive.
     // The row tests of the next step are registered. step_next and the
     // frame height never change in the cycle before a step can start.
     reg  step_check_next;                 // the next step checks a row
@@ -263,6 +260,10 @@ module line_sequencer #(
         step_check_next  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
         step_median_next <= !median_row_signed[11] && median_row_signed[10:0] < frame_height;
     end
+
+    // Steps before row 8 neither check nor filter, so they may run during an
+    // apply. Holding them would hold the pixels behind them and with those the
+    // next row headers, which must be taken when they arrive.
     wire step_idle = !step_check_next && !step_median_next;
     wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
                    (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
