@@ -21,10 +21,12 @@ test:
 	BUILD=$(abspath $(BUILD)) scripts/run_checks.sh
 
 # LINT
-# The reach goes in as an unsized signed literal, as the RTL default is
-# written. A plain -GREACH=9 is a sized 32-bit value, and -Wall then flags the
-# 12-bit row arithmetic of line_sequencer that takes it.
+# The reach goes in once as a plain value and once as an unsized signed
+# literal, as the RTL default is written, because the two reach the RTL with
+# different widths.
 lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) "-GREACH=$(REACH)" \
+	    scripts/lint.vlt $(RTL) $(SIM_MODELS)
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) "-GREACH='sd$(REACH)" \
 	    scripts/lint.vlt $(RTL) $(SIM_MODELS)
 
@@ -106,6 +108,7 @@ faults:
 ooc:
 	scripts/ooc.sh -o $(BUILD)/ooc/wmedian -s "1 2" wmedian_pair clk 120 $(wildcard rtl/median/*.v)
 	scripts/ooc.sh -o $(BUILD)/ooc/rx_link -s "1 2" -c "core_clk 90" rx_link_ooc rx_sclk 200 scripts/ooc/rx_link_ooc.v $(addprefix rtl/link/,crc32.v async_fifo.v rx_lane_train.v rx_deframe.v link_rx.v)
+	scripts/ooc.sh -o $(BUILD)/ooc/core_control -s "1 2" core_control clk 120 scripts/ooc/core_control.v rtl/core/frame_ingest.v rtl/core/line_sequencer.v
 
 # PLACE AND ROUTE
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp

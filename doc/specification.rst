@@ -305,12 +305,16 @@ is P/8 (250 core cycles). A missing row is a framing error. The frame period is
 not predicted, and a frame opens only on a header that carries the frame-start
 flag, row 0, and a pixel count equal to W.
 
-The ingest compares each header's row and frame with the expected ones when it
-takes the header, a core cycle before the sequencer acts on it. A header that
-reaches the sequencer in the cycle right after a frame start, an in-line
-header or a missing-row decision is therefore not taken in line, and its row
-goes missing in turn. Such a header arrives within one core cycle of the
-row's deadline, so its frame is already in error.
+The sequencer registers the header and row-end events of the ingest and acts
+on them one core cycle after the ingest reports them, while it decides input
+errors in the cycle of the report. Every time in this section is the cycle of
+the report, so the register moves no decision against the input. The ingest
+compares each header's row and frame with the expected ones when it takes the
+header, two core cycles before the sequencer acts on it. A header that
+reaches the sequencer in either of the two cycles after a frame start, an
+in-line header or a missing-row decision is therefore not taken in line, and
+its row goes missing in turn. Such a header arrives within two core cycles
+after the row's deadline, so its frame is already in error.
 
 The input is expected to keep its line period within 0.1% of P, with row
 starts jittering by at most 2 core cycles. Over the 14 line periods from a row's
@@ -526,7 +530,9 @@ opened and nothing is sent for it. The unit resumes at the next frame start
 with a good header and CRC, with no host action.
 
 A frame start seen at time t ends the previous frame f. Rows of frame f whose
-launch is due more than g = 64 core cycles after t are not sent. The guard g
+launch is due more than g = 64 core cycles after t are not sent. A row due in
+the cycle after t, where the sequencer acts on the frame start, is sent as the
+last row of frame f, like every other row due within the guard. The guard g
 makes the outcome fixed when the frame start and the last launch fall together,
 at exactly the minimum blanking. In slot terms, let s be one more than the slot
 of frame f that contains t + g. Rows of frame f with ``m + DL >= s`` are not

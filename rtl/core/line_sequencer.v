@@ -28,7 +28,7 @@ module line_sequencer #(
     input  wire        row_end_good,
     input  wire        link_error_event,
     input  wire        link_fault,        // rx clock lost or pixel FIFO in reset
-    output wire        ingest_hold,
+    output reg         ingest_hold,
     output wire        ingest_enable,     // pixels of an accepted row in a good frame
 
     // ROW STEPS
@@ -70,7 +70,10 @@ module line_sequencer #(
     output reg         frame_error
 );
 
-    localparam TAIL_STEPS = REACH + 3;
+    localparam [31:0] REACH_ROWS = REACH;
+    localparam [3:0]  TAIL_STEPS = REACH_ROWS[3:0] + 4'd3;
+    localparam [11:0] CHECK_LAG  = REACH_ROWS[11:0];
+    localparam [11:0] MEDIAN_LAG = REACH_ROWS[11:0] + 12'd3;
 
     // FREE-RUNNING TIME
     reg [31:0] now;
@@ -86,6 +89,40 @@ module line_sequencer #(
     always @(posedge clk)
         launch_delay <= cfg_launch_lines * cfg_line_period;
 
+    // PACKET EVENTS
+    // The header and row-end events of the ingest are registered here before
+    // the queue and the step counters act on them, one cycle after the ingest
+    // reports them. The header's own tests are combined on the way in. Only
+    // the error decision is made straight from the ingest's flops, into
+    // frame_error, so that an error meets the launches as it is reported.
+    reg        packet_header;
+    reg        packet_opens;              // the header opens a frame
+    reg        packet_in_line;            // the header is the expected next row
+    reg [31:0] packet_time;
+    reg [15:0] packet_frame;
+    reg [10:0] packet_row;
+    reg        packet_row_end;
+    reg        packet_row_good;
+
+    always @(posedge clk) begin
+        packet_time     <= header_time;
+        packet_frame    <= header_frame;
+        packet_row      <= header_row;
+        packet_row_good <= row_end_good;
+        if (reset) begin
+            packet_header  <= 1'b0;
+            packet_opens   <= 1'b0;
+            packet_in_line <= 1'b0;
+            packet_row_end <= 1'b0;
+        end else begin
+            packet_header  <= header_event;
+            packet_opens   <= header_event && header_opens;
+            packet_in_line <= header_event && !header_opens && !header_frame_start && header_expected &&
+                              header_width_ok;
+            packet_row_end <= row_end_event;
+        end
+    end
+
     // FRAME SETTINGS
     // A frame keeps the setting it opened with until its last row has left,
     // because an apply at its core frame end or after an error comes while
@@ -94,7 +131,7 @@ module line_sequencer #(
     reg [10:0] frame_height;
     reg [15:0] frame_period;
     reg [19:0] frame_delay;
-    reg [10:0] cut_width;                 // width of the frame before the last frame start
+    reg [10:0] frame_last_row;            // H - 1
 
     wire [15:0] margin = {3'd0, frame_period[15:3]};
 
@@ -102,27 +139,35 @@ module line_sequencer #(
     reg [10:0] queue_row   [0:15];
     reg [31:0] queue_due   [0:15];
     reg [15:0] queue_frame [0:15];
+    reg [10:0] queue_width [0:15];
     reg        queue_old   [0:15];    // kept from the frame before a cut
-    reg        queue_bad   [0:15];    // error state of that frame at the cut
+    reg        queue_bad   [0:15];    // error state of that frame when first kept
     reg        queue_end   [0:15];    // end marker of a cut frame, no row
     reg [4:0]  queue_head;
     reg [4:0]  queue_tail;
-    wire       queue_empty = queue_head == queue_tail;
-    wire [3:0]  head_index = queue_head[3:0];
-    wire [31:0] head_wait = queue_due[head_index] - now;
+    reg        queue_filled;          // queue_head differs from queue_tail
+    wire [3:0] head_index = queue_head[3:0];
 
     // A launch due within CUT_GUARD cycles of a new frame start still goes out,
     // so that at the minimum blanking the last row never races the cut.
     localparam [31:0] CUT_GUARD = 32'd64;
 
-    // The head entry is read and compared one cycle ahead, so that a launch
-    // starts from registers. Both flags are cleared by a launch, because the
-    // next head is read only after the head has moved, and queued launches
-    // are at least a line period apart.
+    // HEAD DUE TEST
+    // The head's due time is read into head_due, its distance from the time
+    // into head_wait in the next cycle, and the two flags are set from that
+    // in the cycle after. A move of the head or a write of its due time
+    // empties this pipeline, and both flags stay low until it has refilled.
+    // Only an end marker is due that soon after such a change, and it leaves
+    // two cycles later for it. Every other entry is due at least a line
+    // period after it is written or reaches the head.
+    reg [31:0] head_due;
+    reg        head_due_valid;
+    reg [31:0] head_wait;                 // due time minus the time of this cycle
+    reg        head_wait_valid;
     reg        launch_due;                // the head is due in this cycle
-    reg        keep_head;                 // the head is due within CUT_GUARD cycles
-    wire       due_ahead  = !queue_empty && (head_wait[31] || head_wait <= 32'd1);
-    wire       keep_ahead = !queue_empty && (head_wait[31] || head_wait <= CUT_GUARD + 32'd1);
+    reg        keep_head;                 // due within CUT_GUARD cycles of the ingest's report
+    wire       due_ahead  = head_wait_valid && (head_wait[31] || head_wait <= 32'd1);
+    wire       keep_ahead = head_wait_valid && (head_wait[31] || head_wait <= CUT_GUARD);
 
     // FRAME STATE
     reg        frame_open;
@@ -131,42 +176,65 @@ module line_sequencer #(
     reg [31:0] last_start;
     reg        row_in_frame;          // the last accepted header belongs to this frame
     reg [10:0] current_row;
-    wire       frame_active = frame_open || !queue_empty;
+    wire       frame_active = frame_open || queue_filled;
 
-    // A row is overdue at S(k-1) + P + M. The test is made one cycle ahead
-    // and registered, and a cycle that moves the row start clears it, because
-    // the next deadline is then at least a line period away.
+    // A row is overdue when the ingest has reported no header by
+    // S(k-1) + P + M. The distance is compared one cycle early and the result
+    // is held low in the cycle after a move of the row start, which was
+    // compared with the old start. The decision is registered and acted on
+    // a cycle after the deadline, where a header reported at the deadline
+    // would be, and the error takes it straight from the decision.
     reg  [16:0] overdue_limit;            // P + M - 1
+    reg         overdue_soon;             // the row is overdue in this cycle
     reg         row_overdue;
     wire [31:0] since_start = now - last_start;
-    wire        overdue_ahead = frame_open && expected_row < frame_height &&
-                                since_start >= {15'd0, overdue_limit};
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         overdue_limit <= {1'b0, frame_period} + {1'b0, margin} - 17'd1;
+        overdue_soon  <= frame_open && expected_row < frame_height && since_start >= {15'd0, overdue_limit};
+    end
 
     // The opening test is made in the ingest and registered with the header,
     // because new_frame fans out to the whole queue.
-    wire new_frame    = header_event && header_opens;
+    wire new_frame    = packet_opens;
     // The ingest compares the header's row and frame with the expected ones
-    // as it takes the header, a cycle before this test. A header right after
-    // a cycle that moved them is not taken in line, because its compare saw
-    // the old values.
-    reg  expect_moved;
+    // as it takes the header, two cycles before this test. A header within
+    // two cycles after a cycle that moved them is not taken in line, because
+    // its compare saw the old values.
+    reg  expect_moved;                    // moved in the last cycle
+    reg  expect_stale;                    // moved in one of the last two cycles
     assign expect_row   = expected_row;
     assign expect_frame = frame_number;
 
-    wire header_inline = header_event && !new_frame && !header_frame_start && frame_open &&
-                         !row_overdue && !expect_moved && header_expected && header_width_ok;
+    wire header_inline = packet_in_line && frame_open && !row_overdue && !expect_stale;
+    wire queue_push    = header_inline || (row_overdue && !new_frame);
 
-    reg link_fault_seen;
-    wire fault_rise = link_fault && !link_fault_seen;
+    // A missing row is launched on its predicted start. Its due time is
+    // summed every cycle, because the row start has not moved for a line
+    // period when a row goes overdue.
+    reg  [31:0] missing_due;
+    always @(posedge clk)
+        missing_due <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
 
+    wire row_overdue_next  = overdue_soon && !expect_moved && !new_frame && !header_inline && !row_overdue;
+    wire row_in_frame_next = new_frame || header_inline || (row_in_frame && !packet_header);
+
+    // ERROR DECISION
     // A wrong header is not taken as a row start, so the row goes overdue and
     // fails at its predicted start plus the margin. Acting at the header itself
-    // would race the launch that falls on the same slot boundary.
-    wire input_error = (row_end_event && !row_end_good && row_in_frame) ||
-                       link_error_event || fault_rise || row_overdue;
+    // would race the launch that falls on the same slot boundary. A row end
+    // belongs to the header that the registers hold or to the one before.
+    reg  link_fault_seen;
+    wire fault_rise  = link_fault && !link_fault_seen;
+    wire input_error = ((row_end_event && !row_end_good && row_in_frame_next) || link_error_event ||
+                        fault_rise || row_overdue_next) && (frame_active || new_frame);
+    wire frame_error_next = input_error || (frame_error && !new_frame);
+
+    // Rows of a frame in error are dropped at the stores, because their steps
+    // no longer run and an unchecked row must never stay behind in a slot.
+    // The level follows the registered header without a further cycle,
+    // because the first pixel of a row can follow its header at once.
+    assign ingest_enable = row_in_frame_next && (new_frame || !frame_error);
 
     // ROW STEP BOOKKEEPING
     reg        apply_busy_seen;
@@ -178,28 +246,30 @@ module line_sequencer #(
     reg [3:0]  hold_timer;
     reg [3:0]  row_steps_owed;
 
-    // Rows of a frame in error are dropped at the stores, because their steps
-    // no longer run and an unchecked row must never stay behind in a slot.
-    assign ingest_enable = row_in_frame && !frame_error;
-
-    assign ingest_hold = row_end_event || row_steps_owed != 4'd0 || hold_timer != 4'd0;
-
-    wire row_step_added  = row_end_event && row_end_good && row_in_frame;
+    wire row_step_added  = packet_row_end && packet_row_good && row_in_frame;
     wire tail_step_added = tail_remaining != 4'd0 && tail_timer == 16'd1;
 
-    wire [11:0] check_row_signed  = step_next - REACH;
-    wire [11:0] median_row_signed = step_next - (REACH + 3);
+    wire [11:0] check_row_signed  = step_next - CHECK_LAG;
+    wire [11:0] median_row_signed = step_next - MEDIAN_LAG;
+
+    // The row tests of the next step are registered. step_next and the
+    // frame height never change in the cycle before a step can start.
+    reg  step_check_next;                 // the next step checks a row
+    reg  step_median_next;                // the next step filters a row
+    always @(posedge clk) begin
+        step_check_next  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
+        step_median_next <= !median_row_signed[11] && median_row_signed[10:0] < frame_height;
+    end
 
     // Steps before row 8 neither check nor filter, so they may run during an
     // apply. Holding them would hold the pixels behind them and with those the
     // next row headers, which must be taken when they arrive.
-    wire step_idle = (check_row_signed[11] || check_row_signed[10:0] >= frame_height) &&
-                     (median_row_signed[11] || median_row_signed[10:0] >= frame_height);
+    wire step_idle = !step_check_next && !step_median_next;
     wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
                    (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
 
     // steps are counted and started only in a running, error-free frame
-    wire steps_enabled = !new_frame && !frame_error && !(input_error && frame_active);
+    wire steps_enabled = !new_frame && !frame_error;
 
     // FINISHED ROWS PER LINE-BUFFER BANK
     reg        bank_valid [0:1];
@@ -209,7 +279,8 @@ module line_sequencer #(
 
     reg        frame_generation;
     reg        bank_generation [0:1];
-    wire       head_bank = queue_row[head_index][0];
+    wire [10:0] entry_row = queue_row[head_index];
+    wire        head_bank = entry_row[0];
 
     // HEAD ENTRY, ONE CYCLE AHEAD
     // A frame start in the cycle before the launch marks the head as kept, so
@@ -227,31 +298,40 @@ module line_sequencer #(
     reg [10:0] head_empty;
     reg [10:0] head_width;
 
+    // Both banks are compared with the head's row, and its parity then picks
+    // one, so that the compare does not wait for the bank select.
+    reg  [1:0] bank_holds;
+    integer    bank;
+    always @* begin
+        for (bank = 0; bank < 2; bank = bank + 1)
+            bank_holds[bank] = bank_valid[bank] && bank_row[bank] == entry_row &&
+                               (queue_old[head_index] || head_marked || bank_generation[bank] == frame_generation);
+    end
+
     always @(posedge clk) begin
-        head_ready    <= bank_valid[head_bank] && bank_row[head_bank] == queue_row[head_index] &&
-                         (queue_old[head_index] || head_marked ||
-                          bank_generation[head_bank] == frame_generation);
+        head_ready    <= bank_holds[head_bank];
         head_old      <= queue_old[head_index] || head_marked;
         head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
-        head_last     <= queue_row[head_index] + 11'd1 == frame_height || queue_old[head_index] || head_marked;
+        head_last     <= entry_row == frame_last_row || queue_old[head_index] || head_marked;
         head_end      <= queue_end[head_index];
-        head_row      <= queue_row[head_index];
+        head_row      <= entry_row;
         head_frame    <= queue_frame[head_index];
         head_occluded <= bank_occluded[head_bank];
         head_empty    <= bank_empty[head_bank];
-        head_width    <= queue_end[head_index] ? 11'd0 :
-                         queue_old[head_index] ? cut_width : frame_width;
+        head_width    <= queue_end[head_index] ? 11'd0 : queue_width[head_index];
     end
 
     reg        handshake_busy;
     wire       head_sent = !handshake_busy || launch_blocked;
     wire       head_good = head_ready && (head_old ? !head_bad : !frame_error);
 
-    // An end marker is never dropped. It waits for a busy handshake, which
-    // frees within a packet time, because the register block publishes the
-    // statistics of its frame only when the transmitter reports it.
-    wire       head_waits = head_end && !head_sent;
-    wire       launch_now = launch_due && !head_waits;
+    // An end marker is never dropped. It stays at the head while the
+    // handshake is busy, which frees within a packet time, because the
+    // register block publishes the statistics of its frame only when the
+    // transmitter reports it. The cut below takes a due marker like a
+    // launched entry in either case, so it does not wait for the handshake.
+    wire       launch_now = launch_due;
+    wire       head_moves = launch_now && !(head_end && !head_sent);
 
     // FRAME COUNTERS
     reg [31:0] count_occluded;
@@ -271,30 +351,53 @@ module line_sequencer #(
     wire [15:0] dropped_sum  = count_dropped + {15'd0, head_row_launch && !head_sent};
 
     // CUT BY A FRAME START
-    // A row due within the guard is kept as the frame's last row. Otherwise a
-    // frame with rows sent and not closed ends with an end marker, queued
-    // behind a row that leaves in the cycle of the frame start.
+    // A row due within the guard is kept as the frame's last row, and so is a
+    // row that leaves in the cycle of the frame start, because the ingest
+    // reported the frame start a cycle earlier. Otherwise a frame with rows
+    // sent and not closed ends with an end marker. The kept row and the
+    // marker take the head entry, and row 0 goes behind them or behind a
+    // launched head.
     wire        cut_keeps   = keep_head && !launch_now;
-    wire        cut_open    = launch_now ? head_row_launch && !head_last : rows_counted;
-    wire        cut_marks   = !cut_keeps && cut_open;
-    wire [4:0]  cut_first   = queue_head + {4'd0, launch_now};
-    wire [4:0]  row0_entry  = cut_first + {4'd0, cut_keeps || cut_marks};
+    wire        cut_marks   = !keep_head && !launch_now && rows_counted;
+    wire        cut_old     = cut_keeps || cut_marks;     // the head stays as an entry of the old frame
+    wire        row0_after  = launch_now || cut_old;      // row 0 goes behind the head
 
-    // The entries that a frame start writes are selected from a one-hot copy
-    // of the head and its two successors, so that the write enables of the
-    // queue do not wait for the sums above.
+    // The entries written are selected from one-hot copies of the head and
+    // the tail, so that the write enables of the queue do not wait for the
+    // sums above or for a decode.
     reg  [15:0] head_select;
+    reg  [15:0] tail_select;
     integer     entry;
     wire [15:0] next_select  = {head_select[14:0], head_select[15]};
-    wire [15:0] after_select = {head_select[13:0], head_select[15:14]};
-    wire [15:0] cut_select   = launch_now ? next_select : head_select;
-    wire [15:0] row0_select  = !launch_now && !(cut_keeps || cut_marks) ? head_select :
-                               launch_now && (cut_keeps || cut_marks)   ? after_select : next_select;
+    wire [15:0] row0_select  = row0_after ? next_select : head_select;
+    wire [31:0] row0_due     = packet_time + {12'd0, launch_delay};
+    wire [31:0] inline_due   = packet_time + {12'd0, frame_delay};
+    reg         push_pending;
+    reg  [15:0] push_select;
+    reg  [10:0] push_row;
+    reg  [31:0] push_due;
+    reg         push_to_head;             // the pending entry is the head
+
+    // One entry is filled in a cycle: row 0 at a frame start, else an entry
+    // pushed in the cycle before. A frame start drops a pending push, because
+    // it rewrites the queue behind the head.
+    wire [15:0] fill_select = new_frame ? row0_select : push_pending ? push_select : 16'd0;
+    wire [10:0] fill_row    = new_frame ? 11'd0 : push_row;
+    wire [31:0] fill_due    = new_frame ? row0_due : push_due;
+    wire [15:0] fill_frame  = new_frame ? packet_frame : frame_number;
+    wire [10:0] fill_width  = new_frame ? cfg_width : frame_width;
+
+    // The head entry's due time changes when the head moves, when a frame
+    // start writes a marker or row 0 into it, and in the two cycles of a push
+    // into an empty queue.
+    wire        head_changes  = head_moves || (new_frame && !launch_now && !keep_head) ||
+                                (queue_push && !queue_filled) || push_to_head;
+    wire        queue_drained = head_moves && queue_head + 5'd1 == queue_tail;
 
     // A frame closes with the launch of its last row, or at a cut that ends it
     // with a marker, where the counts are final.
     wire        cut_closes   = new_frame && cut_marks;
-    wire        frame_closes = (head_row_launch && head_last) || cut_closes;
+    wire        frame_closes = (head_row_launch && (head_last || new_frame)) || cut_closes;
 
     reg        apply_wanted;
     reg [9:0]  idle_timer;
@@ -312,15 +415,22 @@ module line_sequencer #(
             frame_height    <= cfg_height;
             frame_period    <= cfg_line_period;
             frame_delay     <= 20'd0;
-            cut_width       <= 11'd0;
+            frame_last_row  <= cfg_height - 11'd1;
             frame_number    <= 16'd0;
             expected_row    <= 11'd0;
             last_start      <= 32'd0;
             row_in_frame    <= 1'b0;
+            ingest_hold     <= 1'b0;
             current_row     <= 11'd0;
             queue_head      <= 5'd0;
             head_select     <= 16'd1;
             queue_tail      <= 5'd0;
+            tail_select     <= 16'd1;
+            queue_filled    <= 1'b0;
+            push_pending    <= 1'b0;
+            push_to_head    <= 1'b0;
+            head_due_valid  <= 1'b0;
+            head_wait_valid <= 1'b0;
             step_next       <= 12'd0;
             steps_owed      <= 4'd0;
             row_steps_owed  <= 4'd0;
@@ -349,6 +459,7 @@ module line_sequencer #(
             count_rows      <= 16'd0;
             rows_counted    <= 1'b0;
             expect_moved    <= 1'b0;
+            expect_stale    <= 1'b0;
             count_dropped   <= 16'd0;
             count_blocked   <= 1'b0;
             blocked_seen    <= 1'b1;
@@ -366,7 +477,8 @@ module line_sequencer #(
         end else begin
             link_fault_seen <= link_fault;
             expect_moved    <= new_frame || header_inline || row_overdue;
-            row_overdue     <= overdue_ahead && !new_frame && !header_inline && !row_overdue;
+            expect_stale    <= new_frame || header_inline || row_overdue || expect_moved;
+            row_overdue     <= row_overdue_next;
             // The range-table copies take their last write a few cycles
             // after the apply ends, so a step waits before reading them.
             apply_busy_seen <= apply_busy;
@@ -378,10 +490,10 @@ module line_sequencer #(
                 hold_timer <= hold_timer - 4'd1;
 
             // ERRORS
-            if (input_error && frame_active)
-                frame_error <= 1'b1;
+            frame_error  <= frame_error_next;
+            row_in_frame <= row_in_frame_next;
 
-            if (frame_error || (input_error && frame_active)) begin
+            if (frame_error) begin
                 steps_owed     <= 4'd0;
                 row_steps_owed <= 4'd0;
                 tail_remaining <= 4'd0;
@@ -393,18 +505,16 @@ module line_sequencer #(
 
             // HEADERS AND TIMEBASE
             if (new_frame) begin
-                cut_width    <= frame_width;
                 frame_width  <= cfg_width;
                 frame_height <= cfg_height;
+                frame_last_row <= cfg_height - 11'd1;
                 frame_period <= cfg_line_period;
                 frame_delay  <= launch_delay;
                 frame_open   <= 1'b1;
-                frame_error  <= 1'b0;
                 error_apply_done <= 1'b0;
-                frame_number <= header_frame;
+                frame_number <= packet_frame;
                 expected_row <= 11'd1;
-                last_start   <= header_time;
-                row_in_frame <= 1'b1;
+                last_start   <= packet_time;
                 current_row  <= 11'd0;
                 step_next    <= 12'd0;
                 steps_owed   <= 4'd0;
@@ -415,54 +525,49 @@ module line_sequencer #(
                 // marker leaves no packet, and the transmitter reports it
                 // after the packet on the wire, so the statistics follow it.
                 for (entry = 0; entry < 16; entry = entry + 1) begin
-                    if (cut_select[entry] && (cut_keeps || cut_marks)) begin
+                    // An entry keeps the error state of its own frame when a
+                    // later frame start within the guard cuts again.
+                    if (head_select[entry] && cut_old && !queue_old[entry]) begin
                         queue_old[entry] <= 1'b1;
                         queue_bad[entry] <= frame_error;
                     end
-                    if (cut_select[entry] && cut_marks) begin
+                    if (head_select[entry] && cut_marks) begin
                         queue_end[entry]   <= 1'b1;
                         queue_due[entry]   <= now;
                         queue_frame[entry] <= frame_number;
                     end
-                    if (row0_select[entry]) begin
-                        queue_row[entry]   <= 11'd0;
-                        queue_due[entry]   <= header_time + {12'd0, launch_delay};
-                        queue_frame[entry] <= header_frame;
-                        queue_old[entry]   <= 1'b0;
-                        queue_end[entry]   <= 1'b0;
-                    end
                 end
-                queue_tail <= row0_entry + 5'd1;
-            end else if (header_inline) begin
-                queue_row[queue_tail[3:0]]   <= header_row;
-                queue_due[queue_tail[3:0]]   <= header_time + {12'd0, frame_delay};
-                queue_frame[queue_tail[3:0]] <= frame_number;
-                queue_old[queue_tail[3:0]]   <= 1'b0;
-                queue_end[queue_tail[3:0]]   <= 1'b0;
+                queue_tail  <= queue_head + (row0_after ? 5'd2 : 5'd1);
+                tail_select <= row0_after ? {next_select[14:0], next_select[15]} : next_select;
+            end else if (queue_push) begin
                 queue_tail   <= queue_tail + 5'd1;
-                last_start   <= header_time;
+                tail_select  <= {tail_select[14:0], tail_select[15]};
+                last_start   <= header_inline ? packet_time : last_start + {16'd0, frame_period};
                 expected_row <= expected_row + 11'd1;
-                row_in_frame <= 1'b1;
-                current_row  <= header_row;
-                if (expected_row + 11'd1 == frame_height)
+                if (header_inline)
+                    current_row <= packet_row;
+                if (expected_row == frame_last_row)
                     frame_open <= 1'b0;
-            end else begin
-                if (header_event)
-                    row_in_frame <= 1'b0;
-                if (row_overdue) begin
-                    // missing row: launch on the predicted start, invalid
-                    queue_row[queue_tail[3:0]]   <= expected_row;
-                    queue_due[queue_tail[3:0]]   <= last_start + {16'd0, frame_period} + {12'd0, frame_delay};
-                    queue_frame[queue_tail[3:0]] <= frame_number;
-                    queue_old[queue_tail[3:0]]   <= 1'b0;
-                    queue_end[queue_tail[3:0]]   <= 1'b0;
-                    queue_tail   <= queue_tail + 5'd1;
-                    last_start   <= last_start + {16'd0, frame_period};
-                    expected_row <= expected_row + 11'd1;
-                    if (expected_row + 11'd1 == frame_height)
-                        frame_open <= 1'b0;
+            end
+
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (fill_select[entry]) begin
+                    queue_row[entry]   <= fill_row;
+                    queue_due[entry]   <= fill_due;
+                    queue_frame[entry] <= fill_frame;
+                    queue_width[entry] <= fill_width;
+                    queue_old[entry]   <= 1'b0;
+                    queue_end[entry]   <= 1'b0;
                 end
             end
+            queue_filled <= new_frame || queue_push || (queue_filled && !queue_drained);
+
+            // A missing row leaves invalid.
+            push_pending <= queue_push;
+            push_select  <= tail_select;
+            push_row     <= header_inline ? packet_row : expected_row;
+            push_due     <= header_inline ? inline_due : missing_due;
+            push_to_head <= queue_push && !queue_filled;
 
             // ROW STEPS
             if (steps_enabled) begin
@@ -470,7 +575,7 @@ module line_sequencer #(
                                   - {3'd0, step_go};
                 row_steps_owed <= row_steps_owed + {3'd0, row_step_added}
                                   - {3'd0, step_go && row_steps_owed != 4'd0};
-                if (row_step_added && current_row + 11'd1 == frame_height) begin
+                if (row_step_added && current_row == frame_last_row) begin
                     tail_remaining <= TAIL_STEPS;
                     tail_timer     <= frame_period;
                 end else if (tail_step_added) begin
@@ -481,12 +586,17 @@ module line_sequencer #(
                 end
             end
 
+            // The hold is up in the cycle after the ingest reports a row end
+            // and stays up until the row's step has started and hold_timer
+            // has run out.
+            ingest_hold <= row_end_event || packet_row_end || row_steps_owed != 4'd0 || hold_timer != 4'd0;
+
             if (step_go && steps_enabled) begin
                 step_start         <= 1'b1;
                 step_check_row     <= check_row_signed[10:0];
-                step_check_active  <= !check_row_signed[11] && check_row_signed[10:0] < frame_height;
+                step_check_active  <= step_check_next;
                 step_median_row    <= median_row_signed[10:0];
-                step_median_active <= !median_row_signed[11] && median_row_signed[10:0] < frame_height;
+                step_median_active <= step_median_next;
                 step_next  <= step_next + 12'd1;
                 step_guard <= 4'd4;
                 hold_timer <= 4'd8;
@@ -499,7 +609,7 @@ module line_sequencer #(
                 bank_generation[row_done_row[0]] <= frame_generation;
                 bank_occluded[row_done_row[0]] <= row_done_occluded;
                 bank_empty[row_done_row[0]]    <= row_done_empty;
-                if (row_done_row + 11'd1 == frame_height && !frame_error)
+                if (row_done_row == frame_last_row && !frame_error)
                     apply_wanted <= 1'b1;
             end
 
@@ -525,25 +635,29 @@ module line_sequencer #(
             if (!launch_req && !launch_ack && handshake_busy)
                 handshake_busy <= 1'b0;
 
-            launch_due <= due_ahead && !launch_now;
-            keep_head  <= keep_ahead && !launch_now;
+            head_due        <= queue_due[head_index];
+            head_due_valid  <= queue_filled && !head_changes;
+            head_wait       <= head_due + ~now;       // head_due - now - 1
+            head_wait_valid <= head_due_valid && !head_changes;
+            launch_due      <= due_ahead && !head_changes;
+            keep_head       <= keep_ahead && !head_changes;
 
             // A due launch implies keep_head, so a frame start never moves
             // the entry that is launched in the same cycle.
-            if (launch_now) begin
+            if (head_moves) begin
                 queue_head  <= queue_head + 5'd1;
                 head_select <= next_select;
                 // A transmitter in reset takes nothing, so the held request is
                 // replaced by the newest one and the row 0 after the reset is
                 // never stuck behind an older row.
-                if (!handshake_busy || launch_blocked) begin
+                if (head_sent) begin
                     launch_req     <= 1'b1;
                     handshake_busy <= 1'b1;
                     launch_row     <= head_row;
                     launch_frame   <= head_frame;
                     launch_valid   <= head_good;
                     launch_width   <= head_width;
-                    launch_last    <= head_last;
+                    launch_last    <= head_last || new_frame;
                 end
                 // A row other than row 0 launched into a transmitter in reset is
                 // lost, because the transmitter restarts at the next row 0. A held
@@ -586,10 +700,47 @@ module line_sequencer #(
     end
 
 `ifndef SYNTHESIS
+    // PIPELINED TESTS AGAINST THE DIRECT ONES
+    wire [31:0] head_distance = queue_due[head_index] - now;
+    always @(posedge clk) begin
+        if (!reset && launch_due && !head_distance[31] && head_distance != 32'd0) begin
+            $display("line_sequencer: launch_due with the head due in %0d cycles", head_distance);
+            $stop;
+        end
+        if (!reset && keep_head && !head_distance[31] && head_distance >= CUT_GUARD) begin
+            $display("line_sequencer: keep_head with the head due in %0d cycles", head_distance);
+            $stop;
+        end
+        if (!reset && queue_filled && !launch_due && $signed(head_distance) < -32'sd4) begin
+            $display("line_sequencer: head overdue by %0d cycles without launch_due", -$signed(head_distance));
+            $stop;
+        end
+        if (!reset && row_overdue && !new_frame &&
+            missing_due != last_start + {16'd0, frame_period} + {12'd0, frame_delay}) begin
+            $display("line_sequencer: missing row due at %0d, registered %0d",
+                     last_start + {16'd0, frame_period} + {12'd0, frame_delay}, missing_due);
+            $stop;
+        end
+        if (!reset && step_go && (step_check_next != (!check_row_signed[11] && check_row_signed[10:0] < frame_height) ||
+                                  step_median_next != (!median_row_signed[11] && median_row_signed[10:0] < frame_height))) begin
+            $display("line_sequencer: registered row tests differ from step %0d", step_next);
+            $stop;
+        end
+    end
+
     // HEAD COPY CHECK
     always @(posedge clk) begin
         if (!reset && head_select != (16'd1 << queue_head[3:0])) begin
             $display("line_sequencer: head select %h differs from head %0d", head_select, queue_head[3:0]);
+            $stop;
+        end
+        if (!reset && tail_select != (16'd1 << queue_tail[3:0])) begin
+            $display("line_sequencer: tail select %h differs from tail %0d", tail_select, queue_tail[3:0]);
+            $stop;
+        end
+        if (!reset && queue_filled != (queue_head != queue_tail)) begin
+            $display("line_sequencer: queue filled flag %0d with head %0d and tail %0d", queue_filled,
+                     queue_head, queue_tail);
             $stop;
         end
     end
