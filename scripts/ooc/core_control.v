@@ -12,8 +12,9 @@ module core_control (
 
     input  wire         fifo_valid,
     input  wire [65:0]  fifo_data,
-    output reg          fifo_read,
+    output reg          fifo_credit,
     input  wire         link_fault,
+    input  wire         fifo_in_reset,
 
     input  wire [10:0]  cfg_width,
     input  wire [10:0]  cfg_height,
@@ -62,6 +63,7 @@ module core_control (
     reg         fifo_valid_q;
     reg  [65:0] fifo_data_q;
     reg         link_fault_q;
+    reg         fifo_in_reset_q;
     reg  [10:0] cfg_width_q;
     reg  [10:0] cfg_height_q;
     reg  [15:0] cfg_line_period_q;
@@ -81,6 +83,7 @@ module core_control (
         fifo_valid_q        <= fifo_valid;
         fifo_data_q         <= fifo_data;
         link_fault_q        <= link_fault;
+        fifo_in_reset_q     <= fifo_in_reset;
         cfg_width_q         <= cfg_width;
         cfg_height_q        <= cfg_height;
         cfg_line_period_q   <= cfg_line_period;
@@ -99,7 +102,7 @@ module core_control (
     // INGEST
     wire        ingest_hold;
     wire        ingest_enable;
-    wire        fifo_read_d;
+    wire        fifo_credit_d;
     wire        ingest_valid_d;
     wire [10:0] ingest_x_d;
     wire [10:0] ingest_row_d;
@@ -124,7 +127,8 @@ module core_control (
         .reset              (reset_q),
         .fifo_valid         (fifo_valid_q),
         .fifo_data          (fifo_data_q),
-        .fifo_read          (fifo_read_d),
+        .fifo_credit        (fifo_credit_d),
+        .fifo_in_reset      (fifo_in_reset_q),
         .hold               (ingest_hold),
         .config_ready       (cfg_ready_q),
         .cfg_width          (cfg_width_q),
@@ -225,7 +229,7 @@ module core_control (
 
     // OUTPUT FLOPS
     always @(posedge clk) begin
-        fifo_read          <= fifo_read_d;
+        fifo_credit        <= fifo_credit_d;
         ingest_valid       <= ingest_valid_d && ingest_enable;
         ingest_x           <= ingest_x_d;
         ingest_row         <= ingest_row_d;
