@@ -110,12 +110,14 @@ place_and_route() {
 # nextpnr uses one core a seed, so the seeds and the long simulations share
 # the machine.
 # The model library is built once here, so that the parallel stages find it
-# made. The full-size scenarios share one bench build and run side by side.
+# made. The full-size scenarios share one bench build and run side by side,
+# with the two start-up scenarios that wait for a default full frame.
 tool_stage model make -s BUILD="$build" model
 place_and_route &
 pnr_job=$!
 tool_stage full_size env BUILD="$build" tests/top/run_scenarios.sh --jobs 3 \
-    top_full_frames top_flow_limits_full top_reset_pin_early_frame &
+    top_full_frames top_flow_limits_full top_reset_pin_early_frame \
+    top_startup_untrained_frame top_startup_narrow_frame &
 full_job=$!
 tool_stage netlist_smoke make -s BUILD="$build" netlist-smoke &
 netlist_job=$!

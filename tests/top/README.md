@@ -165,7 +165,8 @@ top_full, top_full_frames, top_reset_pin_early_frame and the two
 top_startup scenarios are full size: they are left out of the default list and
 run with a time limit of 4 hours instead of 15 minutes. The two top_startup
 scenarios take about 19 ms of simulated time and 7 minutes of wall time each,
-and CI runs them in the list of `tests/checks.list`. The first frames they
+so they run in the full_size stage of `make release` beside top_full_frames,
+not in CI. The first frames they
 send are short, but after RESET_N only a default frame can open without a host
 write. top_tx_reset_between_launches is left out of the default list too (it
 runs in CI by name). The soak scenarios are also left out, and run as full
