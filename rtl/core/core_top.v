@@ -27,6 +27,7 @@ module core_top #(
     input  wire [7:0]   table_data,
     output wire         apply_request,
     input  wire         apply_busy,
+    input  wire         apply_loaded,
 
     // LINE BUFFER AND LAUNCH
     output reg          lb_we,
@@ -68,6 +69,7 @@ module core_top #(
     wire        header_width_ok;
     wire        header_opens;
     wire        header_expected;
+    wire        apply_guard;
     wire [10:0] expect_row;
     wire [15:0] expect_frame;
     wire        row_end_event;
@@ -83,6 +85,7 @@ module core_top #(
         .fifo_in_reset      (link_fault),
         .hold               (ingest_hold),
         .config_ready       (cfg_ready),
+        .apply_guard        (apply_guard),
         .cfg_width          (cfg_width),
         .expect_row         (expect_row),
         .expect_frame       (expect_frame),
@@ -163,6 +166,8 @@ module core_top #(
         .launch_last        (launch_last),
         .apply_request      (apply_request),
         .apply_busy         (apply_busy),
+        .apply_loaded       (apply_loaded),
+        .apply_guard        (apply_guard),
         .stat_event         (stat_event),
         .stat_frame         (stat_frame),
         .stat_occluded      (stat_occluded),

@@ -13,6 +13,7 @@ module frame_ingest (
 
     input  wire        hold,              // previous row's step not started yet, a flop
     input  wire        config_ready,      // configuration loaded since reset
+    input  wire        apply_guard,       // an apply is asked for, a sequencer flop
     input  wire [10:0] cfg_width,
     input  wire [10:0] expect_row,        // the sequencer's next row and frame
     input  wire [15:0] expect_frame,
@@ -106,8 +107,12 @@ module frame_ingest (
 
     reg [1:0] end_guard;              // cycles left of the local pixel hold
 
-    wire pixels_held = hold || end_guard != 2'd0;
-    wire take = entry_valid && !(pixels_held && kind == KIND_PIXEL) && !(!config_loaded && kind == KIND_HEADER);
+    // A frame-start header also waits while the sequencer's apply guard is
+    // up, in the same way, so that the frame opens with the setting of that
+    // apply.
+    wire pixels_held  = hold || end_guard != 2'd0;
+    wire header_held  = !config_loaded || (apply_guard && entry[27]);
+    wire take = entry_valid && !(pixels_held && kind == KIND_PIXEL) && !(header_held && kind == KIND_HEADER);
     wire advance = !entry_valid || take;
     wire load    = advance && (fifo_valid || !slots_empty);
 

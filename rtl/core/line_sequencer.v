@@ -58,6 +58,8 @@ module line_sequencer #(
     // CONFIGURATION APPLY
     output reg         apply_request,
     input  wire        apply_busy,
+    input  wire        apply_loaded,      // scalars of the apply loaded, a flop
+    output reg         apply_guard,       // frame-start headers wait in the ingest
 
     // FRAME STATISTICS
     output reg         stat_event,
@@ -96,6 +98,7 @@ module line_sequencer #(
     // the error decision is made straight from the ingest's flops, into
     // frame_error, so that an error meets the launches as it is reported.
     reg        packet_header;
+    wire       start_event = header_event && header_frame_start;
     reg        packet_opens;              // the header opens a frame
     reg        packet_in_line;            // the header is the expected next row
     reg [31:0] packet_time;
@@ -103,6 +106,7 @@ module line_sequencer #(
     reg [10:0] packet_row;
     reg        packet_row_end;
     reg        packet_row_good;
+    reg        packet_start;              // the header carries the frame-start flag
 
     always @(posedge clk) begin
         packet_time     <= header_time;
@@ -114,8 +118,10 @@ module line_sequencer #(
             packet_opens   <= 1'b0;
             packet_in_line <= 1'b0;
             packet_row_end <= 1'b0;
+            packet_start   <= 1'b0;
         end else begin
             packet_header  <= header_event;
+            packet_start   <= start_event;
             packet_opens   <= header_event && header_opens;
             packet_in_line <= header_event && !header_opens && !header_frame_start && header_expected &&
                               header_width_ok;
@@ -266,7 +272,7 @@ module line_sequencer #(
     // next row headers, which must be taken when they arrive.
     wire step_idle = !step_check_next && !step_median_next;
     wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
-                   (step_idle || (step_guard == 4'd0 && !apply_busy && !apply_busy_seen && !apply_request));
+                   (step_idle || (step_guard == 4'd0 && !apply_guard && !apply_busy && !apply_busy_seen));
 
     // steps are counted and started only in a running, error-free frame
     wire steps_enabled = !new_frame && !frame_error;
@@ -399,9 +405,33 @@ module line_sequencer #(
     wire        cut_closes   = new_frame && cut_marks;
     wire        frame_closes = (head_row_launch && (head_last || new_frame)) || cut_closes;
 
+    // APPLY GUARD
+    // An apply is asked for in two stages. The guard goes up first and stops
+    // the ingest from taking a frame-start header, and the request follows a
+    // cycle after the guard only if no frame-start header was taken before
+    // the guard reached the ingest. Otherwise the apply is dropped, because
+    // that frame has opened, or is about to open, with the setting in force.
+    // The guard stays up until the apply has loaded the scalars, so a frame
+    // start that arrives meanwhile opens with the new setting. Its row steps
+    // that read T, ws and wr wait for the whole apply as usual.
     reg        apply_wanted;
+    reg        apply_armed;               // guard up, request due
+    reg        start_seen;                // frame-start header since the apply was wanted
+    reg        reset_apply;               // the apply after a reset is not yet asked for
     reg [9:0]  idle_timer;
     reg        error_apply_done;
+
+    // A frame-end or error apply wanted while the frame start that the
+    // trigger did not yet see is in the packet register is dropped as well.
+    wire frame_end_apply = row_done_event && !new_frame && !frame_open && row_done_row == frame_last_row &&
+                           !frame_error;
+    wire error_apply     = frame_error && !error_apply_done;
+    wire apply_trigger   = frame_end_apply || error_apply || idle_timer == 10'd1023;
+    // The apply after a reset is never dropped. The ingest takes no header
+    // until it has loaded the scalars, so no frame can open before it.
+    wire apply_cancel    = (start_seen || start_event) && !reset_apply;
+    wire apply_ready     = apply_wanted && !apply_cancel && !apply_guard && !apply_busy && !steps_busy &&
+                           !step_start && !step_go && step_guard == 4'd0;
 
     always @(posedge clk) begin
         step_start    <= 1'b0;
@@ -464,6 +494,10 @@ module line_sequencer #(
             count_blocked   <= 1'b0;
             blocked_seen    <= 1'b1;
             apply_busy_seen <= 1'b0;
+            apply_guard     <= 1'b0;
+            apply_armed     <= 1'b0;
+            start_seen      <= 1'b0;
+            reset_apply     <= 1'b1;
             idle_timer      <= 10'd0;
             apply_wanted    <= 1'b1;      // re-apply the committed setting after every reset
             error_apply_done <= 1'b0;
@@ -497,10 +531,7 @@ module line_sequencer #(
                 steps_owed     <= 4'd0;
                 row_steps_owed <= 4'd0;
                 tail_remaining <= 4'd0;
-                if (!error_apply_done && frame_error) begin
-                    apply_wanted     <= 1'b1;
-                    error_apply_done <= 1'b1;
-                end
+                error_apply_done <= 1'b1;
             end
 
             // HEADERS AND TIMEBASE
@@ -609,25 +640,44 @@ module line_sequencer #(
                 bank_generation[row_done_row[0]] <= frame_generation;
                 bank_occluded[row_done_row[0]] <= row_done_occluded;
                 bank_empty[row_done_row[0]]    <= row_done_empty;
-                if (row_done_row == frame_last_row && !frame_error)
-                    apply_wanted <= 1'b1;
             end
 
             // CONFIGURATION APPLY
             // While no frame is in progress a pending commit is picked up
             // about every 1024 cycles, so the first frame after a commit in
             // idle time already runs with it.
-            if (frame_active || steps_owed != 4'd0 || steps_busy)
+            if (frame_active || start_event || steps_owed != 4'd0 || steps_busy)
                 idle_timer <= 10'd0;
             else
                 idle_timer <= idle_timer + 10'd1;
-            if (idle_timer == 10'd1023)
-                apply_wanted <= 1'b1;
 
-            if (apply_wanted && !steps_busy && !step_start && step_guard == 4'd0 && !apply_busy) begin
-                apply_request <= 1'b1;
-                apply_wanted  <= 1'b0;
+            if (apply_trigger) begin
+                apply_wanted <= 1'b1;
+                start_seen   <= start_event || packet_start;
+            end else begin
+                if (apply_cancel)
+                    apply_wanted <= 1'b0;
+                start_seen <= apply_cancel;
             end
+
+            if (apply_ready) begin
+                apply_guard  <= 1'b1;
+                apply_armed  <= 1'b1;
+                apply_wanted <= 1'b0;
+            end
+
+            // The ingest may have taken a frame-start header in the cycle
+            // before the guard reached it.
+            if (apply_armed) begin
+                apply_armed <= 1'b0;
+                if (apply_cancel)
+                    apply_guard <= 1'b0;
+                else
+                    apply_request <= 1'b1;
+                reset_apply <= 1'b0;
+            end
+            if (apply_loaded || (apply_busy_seen && !apply_busy))
+                apply_guard <= 1'b0;
 
             // LAUNCHES
             if (launch_req && launch_ack)

@@ -11,6 +11,7 @@ module cfg_apply #(
     input  wire         apply_request,
     output reg          apply_busy,
     output reg          apply_done,
+    output wire         apply_loaded,         // scalars of this apply loaded
 
     // HANDSHAKE WITH THE REGISTER DOMAIN
     output reg          apply_handshake_request,
@@ -81,6 +82,11 @@ module cfg_apply #(
 
     assign cfg_ready = ready_delay[2];
 
+    // The sequencer lets a waiting frame start go when the launch delay has
+    // been formed from the new scalars.
+    reg [1:0] load_delay;
+    assign apply_loaded = load_delay[1];
+
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             state                    <= STATE_IDLE;
@@ -88,6 +94,7 @@ module cfg_apply #(
             complete_wait            <= 3'd0;
             loaded                   <= 1'b0;
             ready_delay              <= 3'd0;
+            load_delay               <= 2'd0;
             from_staging             <= 1'b0;
             read_index               <= 10'd0;
             read_valid               <= 1'b0;
@@ -131,6 +138,7 @@ module cfg_apply #(
             // The sequencer's launch delay is a registered product of two
             // scalars, so ready follows the load by two more cycles.
             ready_delay[2:1] <= ready_delay[1:0];
+            load_delay       <= {load_delay[0], state == STATE_DECIDE};
 
             case (state)
                 STATE_IDLE: begin

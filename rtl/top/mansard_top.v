@@ -108,7 +108,7 @@ module mansard_top #(
     );
 
     // CONFIGURATION
-    wire         apply_request, apply_busy;
+    wire         apply_request, apply_busy, apply_loaded;
     wire         apply_handshake_request, apply_handshake_complete, apply_grant, apply_new;
     wire [10:0]  committed_width, committed_height;
     wire [15:0]  committed_line_period;
@@ -133,6 +133,7 @@ module mansard_top #(
         .reset                    (core_reset),
         .apply_request            (apply_request),
         .apply_busy               (apply_busy),
+        .apply_loaded             (apply_loaded),
         .apply_done               (),
         .apply_handshake_request  (apply_handshake_request),
         .apply_handshake_complete (apply_handshake_complete),
@@ -189,6 +190,7 @@ module mansard_top #(
         .table_data           (table_data),
         .apply_request        (apply_request),
         .apply_busy           (apply_busy),
+        .apply_loaded         (apply_loaded),
         .lb_we                (lb_we),
         .lb_bank              (lb_bank),
         .lb_x                 (lb_x),

@@ -23,6 +23,7 @@ module core_control (
     input  wire         cfg_ready,
     output reg          apply_request,
     input  wire         apply_busy,
+    input  wire         apply_loaded,
 
     output reg          ingest_valid,
     output reg  [10:0]  ingest_x,
@@ -70,6 +71,7 @@ module core_control (
     reg  [3:0]  cfg_launch_lines_q;
     reg         cfg_ready_q;
     reg         apply_busy_q;
+    reg         apply_loaded_q;
     reg         steps_busy_q;
     reg         row_done_event_q;
     reg  [10:0] row_done_row_q;
@@ -90,6 +92,7 @@ module core_control (
         cfg_launch_lines_q  <= cfg_launch_lines;
         cfg_ready_q         <= cfg_ready;
         apply_busy_q        <= apply_busy;
+        apply_loaded_q      <= apply_loaded;
         steps_busy_q        <= steps_busy;
         row_done_event_q    <= row_done_event;
         row_done_row_q      <= row_done_row;
@@ -101,6 +104,7 @@ module core_control (
 
     // INGEST
     wire        ingest_hold;
+    wire        apply_guard;
     wire        ingest_enable;
     wire        fifo_credit_d;
     wire        ingest_valid_d;
@@ -131,6 +135,7 @@ module core_control (
         .fifo_in_reset      (fifo_in_reset_q),
         .hold               (ingest_hold),
         .config_ready       (cfg_ready_q),
+        .apply_guard        (apply_guard),
         .cfg_width          (cfg_width_q),
         .expect_row         (expect_row),
         .expect_frame       (expect_frame),
@@ -218,6 +223,8 @@ module core_control (
         .launch_last        (launch_last_d),
         .apply_request      (apply_request_d),
         .apply_busy         (apply_busy_q),
+        .apply_loaded       (apply_loaded_q),
+        .apply_guard        (apply_guard),
         .stat_event         (stat_event_d),
         .stat_frame         (stat_frame_d),
         .stat_occluded      (stat_occluded_d),

@@ -15,6 +15,7 @@ module fifo_read_ingest (
     input  wire        reset,
     input  wire        hold_in,
     input  wire        config_ready_in,
+    input  wire        apply_guard_in,
     input  wire [10:0] cfg_width_in,
     input  wire [10:0] expect_row_in,
     input  wire [15:0] expect_frame_in,
@@ -40,6 +41,7 @@ module fifo_read_ingest (
     // SEQUENCER AND REGISTER SIDE
     reg        hold;
     reg        config_ready;
+    reg        apply_guard;
     reg [10:0] cfg_width;
     reg [10:0] expect_row;
     reg [15:0] expect_frame;
@@ -47,6 +49,7 @@ module fifo_read_ingest (
     always @(posedge clk) begin
         hold         <= hold_in;
         config_ready <= config_ready_in;
+        apply_guard  <= apply_guard_in;
         cfg_width    <= cfg_width_in;
         expect_row   <= expect_row_in;
         expect_frame <= expect_frame_in;
@@ -87,6 +90,7 @@ module fifo_read_ingest (
         .fifo_in_reset      (fifo_in_reset),
         .hold               (hold),
         .config_ready       (config_ready),
+        .apply_guard        (apply_guard),
         .cfg_width          (cfg_width),
         .expect_row         (expect_row),
         .expect_frame       (expect_frame),

@@ -74,6 +74,8 @@ module seq_harness #(
     output wire        launch_last,
     output wire        apply_request,
     input  wire        apply_busy,
+    input  wire        apply_loaded,
+    output wire        apply_guard,
 
     // FRAME STATISTICS
     output wire        stat_event,
@@ -137,6 +139,7 @@ module seq_harness #(
         .fifo_in_reset      (fifo_in_reset),
         .hold               (ingest_hold),
         .config_ready       (1'b1),
+        .apply_guard        (apply_guard),
         .cfg_width          (cfg_width),
         .expect_row         (expect_row),
         .expect_frame       (expect_frame),
@@ -215,6 +218,8 @@ module seq_harness #(
         .launch_last        (launch_last),
         .apply_request      (apply_request),
         .apply_busy         (apply_busy),
+        .apply_loaded       (apply_loaded),
+        .apply_guard        (apply_guard),
         .stat_event         (stat_event),
         .stat_frame         (stat_frame),
         .stat_occluded      (stat_occluded),

@@ -148,6 +148,7 @@ struct PixelWrite {
 struct ApplyWindow {
     int64_t request;
     int64_t last;                       // last edge with apply_busy high
+    int64_t load = NEVER;               // edge at which the scalars load
 };
 
 // REFERENCE
@@ -233,6 +234,9 @@ public:
     void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
     const std::vector<std::string>& failures() const { return failures_; }
     const std::vector<LaunchRecord>& launches() const { return launches_; }
+    const std::vector<int64_t>& apply_requests() const { return apply_requests_; }
+    const std::vector<ApplyWindow>& apply_windows() const { return apply_windows_; }
+    const std::vector<Event>& seen() const { return seen_; }
 
 private:
     void edge();
@@ -278,6 +282,7 @@ private:
     int64_t apply_from_ = 0;
     int64_t apply_to_ = -1;
     int64_t config_edge_ = NEVER;
+    int64_t load_edge_ = NEVER;                 // scalars of the running apply loaded
     bool last_request_ = false;
     LaunchRecord held_{};
 
@@ -443,7 +448,7 @@ std::vector<int64_t> Bench::frame(const FramePlan& plan)
 
         const int64_t end = start + s.row_time() + (plan.jitter ? int(random_() % 2) : 0);
         if (fifo_mode_) {
-            for (int x = 0; x < s.width; ++x) {
+            for (int x = 0; x < count; ++x) {
                 const uint64_t data = uint64_t(x) | uint64_t(k) << 16 | uint64_t(plan.number) << 32;
                 fifo_plan_.push_back({start + 1 + (12 * x + 11) / 10, 0, data});
             }
@@ -529,6 +534,7 @@ void Bench::edge()
             apply_windows_.back().last = std::min(apply_windows_.back().last, t - 1);
             apply_active_ = false;
             config_edge_ = NEVER;
+            load_edge_ = NEVER;
         }
     }
     top.steps_busy = t <= busy_until_;
@@ -554,6 +560,7 @@ void Bench::edge()
     if (apply_active_ && t > apply_to_)
         apply_active_ = false;
     top.apply_busy = apply_active_ && t >= apply_from_ && t <= apply_to_;
+    top.apply_loaded = t == load_edge_ + 1;
     if (t == config_edge_) {
         active_ = pending_;
         history_.push_back({t, active_});
@@ -657,8 +664,12 @@ void Bench::observe(int64_t t)
             apply_from_ = t + 2;
             apply_to_ = t + 1 + length;
             apply_windows_.push_back({t, apply_to_});
+            // The scalars load early in the apply, as cfg_apply loads them
+            // ahead of the tables, and a waiting frame start goes then.
+            load_edge_ = std::max(apply_from_, std::min(apply_from_ + 14, apply_to_ - 4));
+            apply_windows_.back().load = load_edge_;
             if (commit_waiting_) {
-                config_edge_ = std::max(apply_from_, apply_to_ - 4);
+                config_edge_ = load_edge_;
                 commit_waiting_ = false;
             }
         }
@@ -713,7 +724,13 @@ std::vector<ExpectedFrame> Bench::expect() const
         } else if (event.kind == Kind::ResetOff) {
             in_reset = false;
         } else if (event.kind == Kind::Header && event.start && event.row == 0 && !in_reset) {
-            const Settings s = settings_at(event.time);
+            // A frame start taken from the guard onwards, the request's own
+            // edge, waits for the scalars of that apply.
+            int64_t taken = event.time;
+            for (const ApplyWindow& window : apply_windows_)
+                if (fifo_mode_ && taken >= window.request && taken <= window.load + 1)
+                    taken = window.load + 2;
+            const Settings s = settings_at(taken);
             if (event.count != s.width)
                 continue;
             if (!frames.empty() && frames.back().end == NEVER) {
@@ -1437,6 +1454,71 @@ void two_starts_in_guard(Bench& bench, int number, Defect kept_defect, Defect be
     bench.check_all();
 }
 
+// A frame start reported by the ingest `offset` cycles before the cycle in
+// which the first idle trigger after the reset falls (after it when negative),
+// with a commit of a new width pending. A frame start reported up to two
+// cycles after the trigger has been seen before the request and gets no
+// apply. A later one waits in the ingest until the apply has loaded the new
+// width and keeps its arrival time.
+constexpr int64_t IDLE_TRIGGER = 1033;  // idle_timer reaches 1023 after the reset of edges 0 to 9
+constexpr int HEADER_LATENCY = 2;       // FIFO entry readable to header event
+
+void idle_apply_frame_start(Bench& bench, int offset, int number)
+{
+    bench.fixed_apply(40);
+    bench.run(400);
+    const Settings old = bench.settings();
+    Settings next = old;
+    next.width = 48;
+    bench.commit(next);
+
+    const int64_t report = IDLE_TRIGGER - offset;
+    const bool waits = offset < -2;
+    FramePlan plan;
+    plan.begin = report - HEADER_LATENCY;
+    plan.number = number;
+    plan.jitter = 0;
+    plan.count = waits ? next.width : old.width;
+    bench.frame(plan);
+    bench.run(settle(bench, plan.begin));
+    bench.check_all();
+
+    int64_t seen = NEVER;
+    for (const Event& event : bench.seen())
+        if (event.kind == Kind::Header && event.start && event.frame == number)
+            seen = std::min(seen, event.time);
+    if (!waits && seen != report)
+        bench.fail("frame start seen at edge %lld, placed at %lld", (long long)seen, (long long)report);
+
+    const int64_t last_row = plan.begin + int64_t(old.height - 1) * old.period;
+    for (int64_t t : bench.apply_requests())
+        if (!waits && t + 1 > report && t < last_row)
+            bench.fail("apply asked at edge %lld after the frame start seen at edge %lld", (long long)t,
+                       (long long)seen);
+
+    if (waits) {
+        bool held = false;
+        for (const ApplyWindow& window : bench.apply_windows())
+            held = held || (window.request < report && seen > window.request + 2 && seen <= window.last);
+        if (!held)
+            bench.fail("frame start placed at edge %lld and seen at %lld did not wait for the apply",
+                       (long long)report, (long long)seen);
+    }
+
+    const int width = waits ? next.width : old.width;
+    int rows = 0;
+    for (const LaunchRecord& launch : bench.launches()) {
+        if (launch.frame != number)
+            continue;
+        ++rows;
+        if (launch.width != width || !launch.valid)
+            bench.fail("frame %d row %d launched with width %d valid %d, expected width %d valid", number, launch.row,
+                       launch.width, launch.valid, width);
+    }
+    if (rows != old.height)
+        bench.fail("frame %d launched %d rows, expected %d", number, rows, old.height);
+}
+
 struct Test {
     std::string name;
     std::function<void(Bench&)> body;
@@ -1870,6 +1952,15 @@ std::vector<Test> tests()
             bench.run(settle(bench, next.begin));
             bench.check_all();
         }, s, true);
+    }
+
+    // FRAME START AGAINST THE IDLE APPLY
+    for (int offset = 4; offset >= -4; --offset) {
+        const std::string name = offset >= 0 ? "idle_apply_frame_start_before_" + std::to_string(offset)
+                                             : "idle_apply_frame_start_after_" + std::to_string(-offset);
+        add(name, [offset](Bench& bench) {
+            idle_apply_frame_start(bench, offset, 1200 + 2 * (offset + 4));
+        }, base, true);
     }
 
     // TWO FRAME STARTS IN THE GUARD
