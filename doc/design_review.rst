@@ -338,3 +338,30 @@ a launch and the reset requests.
      - The interface row is stated for the publish, not the arrival.
      - top_snapshot_at_stat_arrival (pass, two snapshots with the write one
        cycle before, in and one cycle after the arrival cycle)
+   * - DR-29
+     - W = 64, H = 16, P = 400, DL = 14, R = 9. The last row of frame 7
+       launches in cycle 11576, and idle_timer reaches 1023 in cycle 12600.
+       The ingest reports frame 8's start in cycle 12598 and frame_active
+       rises in 12600, three cycles later, while the interface gave the idle
+       applies for L + 1024 j up to two cycles after S'(0).
+     - low
+     - The idle timer restarts at a frame-start header, and an idle apply
+       is asked for only when L + 1024 j lies at least three cycles before
+       S'(0). The interface states this bound and Q = L + (1024 j + 3) c.
+     - unit_sequencer ``idle_apply_frame_start_before_4`` to ``_before_0``
+       and ``_after_1`` to ``_after_4``, top_commit_soak_short
+   * - DR-30
+     - The same case with a width commit pending and the frame start
+       reported in cycles 12598 to 12600. The frame opens with the old W, H
+       and P, and the idle apply that follows loads T, ws and wr and the new
+       width before row step 9. Row 1 is compared with the new width and the
+       frame leaves all invalid.
+     - medium
+     - The sequencer raises an apply guard a cycle before each request and
+       drops the request if the ingest took a frame-start header before the
+       guard reached it. While the guard is up a frame-start header waits in
+       the ingest with its arrival time, until cfg_apply reports the scalars
+       loaded. A frame-end or error apply is dropped in the same way.
+     - unit_sequencer ``idle_apply_frame_start_*`` (nine placements at each
+       reach; seven failed before the fix, the frame leaving invalid or not
+       opening), top_apply_frame_start_race

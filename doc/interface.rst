@@ -560,14 +560,25 @@ Q:
 
 * At the core frame end E, the core_clk edge at which the last output word of
   row H-1 is written (specification, Frame ends and statistics):
-  ``Q = E + 3c``.
+  ``Q = E + 4c``.
 * While no frame is in progress, counted from L, the edge at which the launch of
   row H-1 empties the launch queue (``L = S(H-1) + DL P + 1`` cycle): idle apply
-  j (j = 1, 2, ...) at ``Q = L + (1024 j + 2) c``, for every j with
-  ``L + 1024 j`` no later than two cycles after S'(0), the arrival of the next
+  j (j = 1, 2, ...) at ``Q = L + (1024 j + 3) c``, for every j with
+  ``L + 1024 j`` at least three cycles before S'(0), the arrival of the next
   frame's row 0 in the core. With ``S'(0) = S(H-1) + (B+1) P`` there is no idle
-  apply when ``(B+1-DL) P`` is below about 1,024 cycles.
+  apply when ``(B+1-DL) P`` is below about 1,028 cycles.
 * After a core reset and after an input error (not used to aim a commit).
+
+The core raises an apply guard one cycle before each request. While the guard
+is up the ingest takes no header with the frame-start flag. Such a header
+waits with its arrival time, as it does after a reset, so the frame keeps the
+slot grid and output offset of its arrival. The guard falls when the apply has
+loaded the scalars (W, H, P, DL and T), at most about 20 core cycles after the
+request, and the frame's row steps that read T, ws and wr wait for the whole
+apply. If the ingest took a frame-start header in the cycles before the guard
+reached it, the core drops the request, and a commit then waits for that
+frame's core frame end. A frame-end or error apply that a frame start
+overtakes is dropped the same way.
 
 The grant comes at the third reg_clk edge after Q, and a COMMIT write takes
 effect at the fourth reg_clk edge from the first edge at or after s, so 3T to
@@ -580,8 +591,10 @@ earlier edge than the grant. Therefore:
   the commit whole or not at all.
 
 A frame uses the setting of the last apply that the core asks for before the
-frame opens, and keeps its W, H and P until its last row has been launched,
-even when the apply at its own core frame end changes them. With Qlast the Q
+ingest takes the frame's row-0 header, and keeps its W, H and P until its last
+row has been launched, even when the apply at its own core frame end changes
+them. Once a frame-start header has been taken, the core asks for no further
+apply before that frame's core frame end or input error. With Qlast the Q
 of that apply, X = Qlast - 2T and Y = Qlast - T:
 
 * A commit with s at or before X is used by the next frame.
@@ -595,13 +608,15 @@ of that apply, X = Qlast - 2T and Y = Qlast - T:
 
 A commit that misses the frame-end apply therefore still reaches the next frame
 when an idle apply follows before that frame opens. When there is none (which
-includes the minimum blanking) Qlast is ``E + 3c``, and X and Y lie 6.7 ns
-before and 13.3 ns after the core frame end. At W = 64 and P = 400 the
-top-level testbench sees E at S(H-1) + 12 P + 190 to 191 core cycles, and
-``L = S(H-1) + 14 P + 1``. The count of idle applies is the largest j with
-``1024 j <= (B+1-DL) P + 1``. At the nominal timing (P = 2,000, B = 30) the core
-asks for 33, the last at S'(0) - 205 cycles, so a commit with s up to about
-2.3 us before the next frame's row 0 reaches the core is used by that frame.
+includes the minimum blanking) Qlast is ``E + 4c``, and X and Y lie 4.4 ns
+and 24.4 ns after the core frame end. At W = 64 and P = 400 the
+top-level testbench sees E at 12 P + 205.4 to 206.3 core cycles and L at
+14 P + 15.2 to 16.2 core cycles after the start of row H-1 on the receive
+link. The count of idle applies is the largest j with
+``1024 j <= (B+1-DL) P - 4``. At the nominal timing (P = 2,000, B = 30) the
+core asks for 33, the last at S'(0) - 204 cycles, so a commit with s up to
+about 2.3 us before the next frame's row 0 reaches the core is used by that
+frame.
 A synchronizer flop that samples inside its aperture may resolve either way,
 which moves X and Y by at most that aperture, well under 1 ns. The soak
 ``top_commit_soak`` of ``tests/top`` tests commits just before X, just after Y

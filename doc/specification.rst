@@ -749,11 +749,17 @@ The host writes staging copies of every configuration value and of the range
 table. A commit freezes the staging copies, and from then on writes to them and
 a second commit are refused with a busy status. The core takes the frozen
 values in one apply step between its core frame end and the first row step of
-the next frame. The step loads every shadow register the core uses and copies
+the next frame. A frame uses the setting of the last apply that the core asks
+for before it takes the frame's row-0 header. While an apply is asked for, a
+frame-start header waits until the apply has loaded the scalars, and once a
+frame-start header has been taken no apply is asked for until that frame ends
+or fails. The step loads every shadow register the core uses and copies
 the 512 entries of wr into the 28 range-table blocks of the weight generators.
 When the apply is done the busy status clears. The apply takes at most 600 core
 cycles (6.7 us). If no frame is in progress the apply runs within 1,024 core cycles, because
-the core asks for one at that interval while it is idle.
+the core asks for one at that interval while it is idle. An idle apply that a
+frame start overtakes by up to three cycles is dropped, and the commit waits
+for that frame's end.
 
 An apply may come while rows of the frame before it are still owed. The core
 frame end comes 0.55 line before the launch of row H-1 at W = 1280, and before

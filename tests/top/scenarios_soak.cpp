@@ -44,13 +44,13 @@ constexpr int kExtraBlankChoices[] = {0, 1, 2, 3, 4, 5, 6, 8};
 // frame end E is the end of tail step H+R+2, which starts (R+3) P core cycles
 // after step H-1, and the idle start L is the launch of row H-1, DL P cycles
 // after its header reached the core. The rest of each offset is fixed by the
-// W = 64 pipeline and was measured on this bench: E - h is (R+3) P + 203.7
-// cycles and L - h is DL P + 14.5 cycles, each to within half a cycle (the
+// W = 64 pipeline and was measured on this bench: E - h is (R+3) P + 205.9
+// cycles and L - h is DL P + 15.7 cycles, each to within half a cycle (the
 // header crossing). They only steer the aim. The expectation uses the E and L
 // that the probes saw, and the run fails if they leave the windows below,
 // because the aim would no longer cover the boundaries.
-constexpr double kFrameEndAfterSteps = 203.7;  // core cycles
-constexpr double kIdleStartAfterDelay = 14.5;
+constexpr double kFrameEndAfterSteps = 205.9;  // core cycles
+constexpr double kIdleStartAfterDelay = 15.7;
 constexpr double kFrameEndWindow = 25.0;        // allowed distance of the seen E from the aim, ns
 constexpr double kIdleStartWindow = 25.0;
 
@@ -274,16 +274,18 @@ struct Soak {
   int64_t ps(double value) { return int64_t(std::llround(value)); }
 
   // Idle applies that the rule gives between L and the next frame's row 0
-  // header N0, both in the core: idle apply j is asked for at L + 1024 j + 1.
+  // header N0, both in the core: idle apply j is asked for at L + 1024 j + 2
+  // if N0 is reported no earlier than two cycles after L + 1024 j. A header
+  // that would come later waits for the apply, so N0 is then later still.
   int idle_applies(int64_t idle_start, int64_t next_header) {
     int count = 0;
-    while (double(idle_start) + (1024.0 * (count + 1)) * core_ps <= double(next_header) + 2 * core_ps) ++count;
+    while (double(idle_start) + (1024.0 * (count + 1)) * core_ps <= double(next_header) - 2 * core_ps) ++count;
     return count;
   }
 
   // Handshake of apply a (0 the frame-end apply) from E and L.
   double handshake(int apply, double frame_end, double idle_start) {
-    return apply == 0 ? frame_end + 3 * core_ps : idle_start + (1024.0 * apply + 2) * core_ps;
+    return apply == 0 ? frame_end + 4 * core_ps : idle_start + (1024.0 * apply + 3) * core_ps;
   }
 
   // HOST STEPS
