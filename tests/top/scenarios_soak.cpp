@@ -151,7 +151,7 @@ struct Commit {
   int spi_entries = 0;
 
   // after the fact
-  int64_t reference = -1;    // E of its frame, or 3 cycles before its error apply
+  int64_t reference = -1;    // E of its frame, or 4 cycles before its error apply
   int64_t last_q = -1;       // handshake of the last apply before the next frame
   int applies = 0;           // applies in that blanking, the frame-end one included
   int rule = 0;              // +1 next frame, -1 the frame after, 0 either
@@ -384,7 +384,7 @@ struct Soak {
     std::vector<int64_t> seen;
     for (int64_t time : recorder.handshakes)
       if (time > from && time < n0 + 3 * ps(core_ps)) seen.push_back(time);
-    const double first_q = error ? (seen.empty() ? -1.0 : double(seen[0])) : double(e) + 3 * core_ps;
+    const double first_q = error ? (seen.empty() ? -1.0 : double(seen[0])) : handshake(0, double(e), 0);
     auto q_of = [&](int apply) { return apply == 0 ? first_q : handshake(apply, 0, double(l)); };
     bool agree = int(seen.size()) == commit.applies;
     if (agree && error) agree = l < 0 || seen[0] < l;
@@ -398,7 +398,7 @@ struct Soak {
                       (n0 - h) / 1e3));
       if (seen.empty()) throw Abort{"no apply seen in the blanking"};
     }
-    commit.reference = ps(first_q - 3 * core_ps);
+    commit.reference = ps(first_q - 4 * core_ps);
     commit.last_q = ps(q_of(commit.applies - 1));
 
     // grants and the commit's own effect, for the report and the rule's parts
@@ -537,7 +537,7 @@ struct Soak {
     // frame-end apply (a frame with an input error has its error apply there
     // instead, which has come already), j the j-th idle apply.
     std::vector<std::pair<int, double>> applies;
-    if (error_row[k] < 0) applies.push_back({0, frame_end + 3 * core_ps});
+    if (error_row[k] < 0) applies.push_back({0, handshake(0, frame_end, idle_start)});
     for (int j = 1; j <= idle; ++j) applies.push_back({j, handshake(j, frame_end, idle_start)});
     // Before half of the error frames only commits that the rule gives to the
     // next frame are made. Before the others a commit may still be pending
