@@ -44,13 +44,13 @@ constexpr int kExtraBlankChoices[] = {0, 1, 2, 3, 4, 5, 6, 8};
 // frame end E is the end of tail step H+R+2, which starts (R+3) P core cycles
 // after step H-1, and the idle start L is the launch of row H-1, DL P cycles
 // after its header reached the core. The rest of each offset is fixed by the
-// W = 64 pipeline and was measured on this bench: E - h is (R+3) P + 203.7
-// cycles and L - h is DL P + 14.5 cycles, each to within half a cycle (the
+// W = 64 pipeline and was measured on this bench: E - h is (R+3) P + 205.9
+// cycles and L - h is DL P + 15.7 cycles, each to within half a cycle (the
 // header crossing). They only steer the aim. The expectation uses the E and L
 // that the probes saw, and the run fails if they leave the windows below,
 // because the aim would no longer cover the boundaries.
-constexpr double kFrameEndAfterSteps = 203.7;  // core cycles
-constexpr double kIdleStartAfterDelay = 14.5;
+constexpr double kFrameEndAfterSteps = 205.9;  // core cycles
+constexpr double kIdleStartAfterDelay = 15.7;
 constexpr double kFrameEndWindow = 25.0;        // allowed distance of the seen E from the aim, ns
 constexpr double kIdleStartWindow = 25.0;
 
@@ -151,7 +151,7 @@ struct Commit {
   int spi_entries = 0;
 
   // after the fact
-  int64_t reference = -1;    // E of its frame, or 3 cycles before its error apply
+  int64_t reference = -1;    // E of its frame, or 4 cycles before its error apply
   int64_t last_q = -1;       // handshake of the last apply before the next frame
   int applies = 0;           // applies in that blanking, the frame-end one included
   int rule = 0;              // +1 next frame, -1 the frame after, 0 either
@@ -274,16 +274,18 @@ struct Soak {
   int64_t ps(double value) { return int64_t(std::llround(value)); }
 
   // Idle applies that the rule gives between L and the next frame's row 0
-  // header N0, both in the core: idle apply j is asked for at L + 1024 j + 1.
+  // header N0, both in the core: idle apply j is asked for at L + 1024 j + 2
+  // if N0 is reported no earlier than two cycles after L + 1024 j. A header
+  // that would come later waits for the apply, so N0 is then later still.
   int idle_applies(int64_t idle_start, int64_t next_header) {
     int count = 0;
-    while (double(idle_start) + (1024.0 * (count + 1)) * core_ps <= double(next_header) + 2 * core_ps) ++count;
+    while (double(idle_start) + (1024.0 * (count + 1)) * core_ps <= double(next_header) - 2 * core_ps) ++count;
     return count;
   }
 
   // Handshake of apply a (0 the frame-end apply) from E and L.
   double handshake(int apply, double frame_end, double idle_start) {
-    return apply == 0 ? frame_end + 3 * core_ps : idle_start + (1024.0 * apply + 2) * core_ps;
+    return apply == 0 ? frame_end + 4 * core_ps : idle_start + (1024.0 * apply + 3) * core_ps;
   }
 
   // HOST STEPS
@@ -382,7 +384,7 @@ struct Soak {
     std::vector<int64_t> seen;
     for (int64_t time : recorder.handshakes)
       if (time > from && time < n0 + 3 * ps(core_ps)) seen.push_back(time);
-    const double first_q = error ? (seen.empty() ? -1.0 : double(seen[0])) : double(e) + 3 * core_ps;
+    const double first_q = error ? (seen.empty() ? -1.0 : double(seen[0])) : handshake(0, double(e), 0);
     auto q_of = [&](int apply) { return apply == 0 ? first_q : handshake(apply, 0, double(l)); };
     bool agree = int(seen.size()) == commit.applies;
     if (agree && error) agree = l < 0 || seen[0] < l;
@@ -396,7 +398,7 @@ struct Soak {
                       (n0 - h) / 1e3));
       if (seen.empty()) throw Abort{"no apply seen in the blanking"};
     }
-    commit.reference = ps(first_q - 3 * core_ps);
+    commit.reference = ps(first_q - 4 * core_ps);
     commit.last_q = ps(q_of(commit.applies - 1));
 
     // grants and the commit's own effect, for the report and the rule's parts
@@ -535,7 +537,7 @@ struct Soak {
     // frame-end apply (a frame with an input error has its error apply there
     // instead, which has come already), j the j-th idle apply.
     std::vector<std::pair<int, double>> applies;
-    if (error_row[k] < 0) applies.push_back({0, frame_end + 3 * core_ps});
+    if (error_row[k] < 0) applies.push_back({0, handshake(0, frame_end, idle_start)});
     for (int j = 1; j <= idle; ++j) applies.push_back({j, handshake(j, frame_end, idle_start)});
     // Before half of the error frames only commits that the rule gives to the
     // next frame are made. Before the others a commit may still be pending
