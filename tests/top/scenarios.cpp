@@ -638,6 +638,7 @@ const std::vector<Scenario>& scenarios() {
       {"top_full", false, top_full},
     };
     add_apply_scenarios(all);
+    add_apply_race_scenarios(all);
     add_event_scenarios(all);
     add_soak_scenarios(all);
     add_edge_scenarios(all);

@@ -28,6 +28,7 @@ const std::vector<Scenario>& scenarios();
 
 // Scenario groups kept in files of their own.
 void add_apply_scenarios(std::vector<Scenario>& list);
+void add_apply_race_scenarios(std::vector<Scenario>& list);
 void add_event_scenarios(std::vector<Scenario>& list);
 void add_soak_scenarios(std::vector<Scenario>& list);
 void add_edge_scenarios(std::vector<Scenario>& list);

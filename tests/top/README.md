@@ -148,6 +148,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_pll_tx_unlock_near_launch | PLL_TX unlock placed as above, held through four register accesses | as top_tx_reset_near_launch; during the unlock a status read shows the tx domain in reset, a tx counter read is refused, a core counter read and a write are served; after the relock a tx counter read is served and the unlock interrupt is set |
 | top_startup_untrained_frame | 64 x 24 frames committed at P = 2000 and one sent, then RESET_N and a 1280-wide frame of 24 rows whose row 0 starts 4 us after RESET_N, while the lanes train, then a default 1280 x 720 frame; no host write after RESET_N | the link untrained at the end of the early frame's header, no header of that frame reaching the core, nothing sent for it, the default frame as the model with the defaults |
 | top_startup_narrow_frame | as above, the early frame 64 x 24 and starting 0.5 us after the link has trained, before the first apply | its row 0 held for the apply (at least 1 us), nothing sent for it, the default frame as the model with the defaults |
+| top_apply_frame_start_race | 64 x 16 frames at P = 400 and 18 blank lines, a commit of the other width (64 or 48), T and a weight of each table made between idle requests 1 and 2, the next row-0 header placed 4 core cycles before to 3 after idle request 2 in eight frames sent at the old width | each such frame on exactly one setting whole: the old one, every row and the statistics as the model, or the new one, which opens no frame and sends nothing; the old setting when the header comes 4 or more cycles before the request, the new one from 1 cycle after it; the frame after on the new setting |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
