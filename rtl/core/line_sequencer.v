@@ -279,7 +279,8 @@ module line_sequencer #(
 
     reg        frame_generation;
     reg        bank_generation [0:1];
-    wire [10:0] entry_row = queue_row[head_index];
+    reg  [10:0] entry_row;                // row of the head entry
+    reg         entry_old;                // kept flag of the head entry
     wire        head_bank = entry_row[0];
 
     // HEAD ENTRY, ONE CYCLE AHEAD
@@ -305,14 +306,14 @@ module line_sequencer #(
     always @* begin
         for (bank = 0; bank < 2; bank = bank + 1)
             bank_holds[bank] = bank_valid[bank] && bank_row[bank] == entry_row &&
-                               (queue_old[head_index] || head_marked || bank_generation[bank] == frame_generation);
+                               (entry_old || head_marked || bank_generation[bank] == frame_generation);
     end
 
     always @(posedge clk) begin
         head_ready    <= bank_holds[head_bank];
-        head_old      <= queue_old[head_index] || head_marked;
-        head_bad      <= queue_old[head_index] ? queue_bad[head_index] : frame_error;
-        head_last     <= entry_row == frame_last_row || queue_old[head_index] || head_marked;
+        head_old      <= entry_old || head_marked;
+        head_bad      <= entry_old ? queue_bad[head_index] : frame_error;
+        head_last     <= entry_row == frame_last_row || entry_old || head_marked;
         head_end      <= queue_end[head_index];
         head_row      <= entry_row;
         head_frame    <= queue_frame[head_index];
@@ -369,7 +370,9 @@ module line_sequencer #(
     reg  [15:0] tail_select;
     integer     entry;
     wire [15:0] next_select  = {head_select[14:0], head_select[15]};
-    wire [15:0] row0_select  = row0_after ? next_select : head_select;
+    reg  [15:0] row0_select;              // row 0 of a frame start goes here
+    reg  [15:0] old_select;               // the head, if a frame start keeps it
+    reg  [15:0] mark_select;              // the head, if a frame start writes a marker into it
     wire [31:0] row0_due     = packet_time + {12'd0, launch_delay};
     wire [31:0] inline_due   = packet_time + {12'd0, frame_delay};
     reg         push_pending;
@@ -398,6 +401,59 @@ module line_sequencer #(
     // with a marker, where the counts are final.
     wire        cut_closes   = new_frame && cut_marks;
     wire        frame_closes = (head_row_launch && (head_last || new_frame)) || cut_closes;
+
+    // ENTRY SELECTS, ONE CYCLE AHEAD
+    // The entries that a frame start writes are selected in the cycle before
+    // from the next values of the head select and of the flags that decide the
+    // cut, so that a write enable of the queue is new_frame and a select flop.
+    // A due launch implies keep_head in the next values as well.
+    wire [15:0] head_select_next = head_moves ? next_select : head_select;
+    wire        keep_next    = keep_ahead && !head_changes;
+    wire        due_next     = due_ahead && !head_changes;
+    wire        counted_next = !frame_closes && (rows_counted || (head_row_launch && head_sent));
+    wire        marks_next   = !keep_next && counted_next;
+    wire        old_next     = (keep_next && !due_next) || marks_next;
+    wire        after_next   = keep_next || counted_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            row0_select <= 16'd1;
+            old_select  <= 16'd0;
+            mark_select <= 16'd0;
+        end else begin
+            row0_select <= after_next ? {head_select_next[14:0], head_select_next[15]} : head_select_next;
+            old_select  <= old_next ? head_select_next : 16'd0;
+            mark_select <= marks_next ? head_select_next : 16'd0;
+        end
+    end
+
+    // The row and kept flag of the next head entry are copied a cycle ahead,
+    // together with what the fill or a cut writes into it, so that the head
+    // read compares flops with the line-buffer banks.
+    reg  [10:0] ahead_row;
+    reg         ahead_old;
+    integer     ahead_entry;
+    always @* begin
+        ahead_row = 11'd0;
+        ahead_old = 1'b0;
+        for (ahead_entry = 0; ahead_entry < 16; ahead_entry = ahead_entry + 1)
+            if (head_select_next[ahead_entry]) begin
+                ahead_row = ahead_row | queue_row[ahead_entry];
+                ahead_old = ahead_old | queue_old[ahead_entry];
+            end
+    end
+
+    wire        fill_ahead = |(fill_select & head_select_next);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_row <= queue_row[0];
+            entry_old <= queue_old[0];
+        end else begin
+            entry_row <= fill_ahead ? fill_row : ahead_row;
+            entry_old <= !fill_ahead && (ahead_old || (new_frame && cut_old));
+        end
+    end
 
     reg        apply_wanted;
     reg [9:0]  idle_timer;
@@ -527,11 +583,11 @@ module line_sequencer #(
                 for (entry = 0; entry < 16; entry = entry + 1) begin
                     // An entry keeps the error state of its own frame when a
                     // later frame start within the guard cuts again.
-                    if (head_select[entry] && cut_old && !queue_old[entry]) begin
+                    if (old_select[entry] && !queue_old[entry]) begin
                         queue_old[entry] <= 1'b1;
                         queue_bad[entry] <= frame_error;
                     end
-                    if (head_select[entry] && cut_marks) begin
+                    if (mark_select[entry]) begin
                         queue_end[entry]   <= 1'b1;
                         queue_due[entry]   <= now;
                         queue_frame[entry] <= frame_number;
@@ -730,6 +786,18 @@ module line_sequencer #(
 
     // HEAD COPY CHECK
     always @(posedge clk) begin
+        if (!reset && (row0_select != (row0_after ? next_select : head_select) ||
+                       old_select != (cut_old ? head_select : 16'd0) ||
+                       mark_select != (cut_marks ? head_select : 16'd0))) begin
+            $display("line_sequencer: entry selects %h %h %h differ from head select %h", row0_select,
+                     old_select, mark_select, head_select);
+            $stop;
+        end
+        if (!reset && (entry_row != queue_row[head_index] || entry_old != queue_old[head_index])) begin
+            $display("line_sequencer: head entry copy %0d %0d differs from entry %0d", entry_row, entry_old,
+                     head_index);
+            $stop;
+        end
         if (!reset && head_select != (16'd1 << queue_head[3:0])) begin
             $display("line_sequencer: head select %h differs from head %0d", head_select, queue_head[3:0]);
             $stop;
