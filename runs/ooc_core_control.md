@@ -84,6 +84,7 @@ are among the FF. Fmax in MHz.
 | r6 | bank compares in parallel | 2,998 | 2,829 | 132.98 | 132.63 |
 | r7 | one fill port for row 0 and the pushed entry | 2,616 | 2,829 | 140.15 | 135.56 |
 | r8 | error decision from the ingest's flops, DR-27 fix | 2,624 | 2,828 | 129.74 | 142.39 |
+| r9 | frame-start selects and head entry copy a cycle ahead | 3,188 | 3,162 | 155.84 | 153.66 |
 
 r1 moved the worst path into the step start (`step_next` through the row
 tests into `step_guard`) and into the queue write enables behind the
@@ -109,6 +110,16 @@ of each line-buffer bank, into `head_ready` or `head_last`. Seed 1:
 
 The ingest's own take logic (entry kind and hold into the clock enables of
 `ingest_pixel`) came second in r4 and r6 at 7.3 to 7.5 ns.
+
+## Selects a cycle ahead
+
+In r9 the one-hot entry selects of a frame start and the row and kept flag of
+the next head entry are registered a cycle ahead, so a queue write enable is
+`new_frame` and one select flop, and `head_ready` compares flops. The RTL
+before it gives 2,930 LUT4, 3,102 FF, 135.83 and 137.89 MHz with the current
+wrapper, and r9 ends on seed 1 in the due-time compare into the new select
+flops (`head_wait` to `old_select`, 6.42 ns) and on seed 2 in the head entry
+copy (`new_frame` to `entry_row`, 6.51 ns).
 
 ## Cycle relations
 
