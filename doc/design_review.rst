@@ -15,7 +15,12 @@ mismatch seen once after a commit, and DR-19 from errors placed close to a
 slot start. Rows DR-20 to DR-22 came from the review of the change to a
 reach of 9 rows, DR-23 from a tx reset placed between two launches, and
 DR-24 to DR-28 from a second review of the launch command, the outcomes near
-a launch and the reset requests.
+a launch and the reset requests. DR-29 and DR-30 came from a review of the
+change that registered the crossings between the pixel FIFO, the ingest and
+the sequencer for core_clk margin. That review also checked the due-time
+pipeline, the end markers at the head, the input-error decision, the hold and
+the ingest's pixel block, the FIFO credits across one-sided resets, the
+deframer flags and the counter-crossing flags, and found them correct.
 
 .. list-table::
    :header-rows: 1
@@ -364,4 +369,5 @@ a launch and the reset requests.
        loaded. A frame-end or error apply is dropped in the same way.
      - unit_sequencer ``idle_apply_frame_start_*`` (nine placements at each
        reach; seven failed before the fix, the frame leaving invalid or not
-       opening), top_apply_frame_start_race
+       opening), top_apply_frame_start_race (failed before the fix on all
+       eight placements, every racing frame leaving all invalid)

@@ -408,6 +408,59 @@ module line_sequencer #(
     wire        cut_closes   = new_frame && cut_marks;
     wire        frame_closes = (head_row_launch && (head_last || new_frame)) || cut_closes;
 
+    // ENTRY SELECTS, ONE CYCLE AHEAD
+    // The entries that a frame start writes are selected in the cycle before
+    // from the next values of the head select and of the flags that decide the
+    // cut, so that a write enable of the queue is new_frame and a select flop.
+    // A due launch implies keep_head in the next values as well.
+    wire [15:0] head_select_next = head_moves ? next_select : head_select;
+    wire        keep_next    = keep_ahead && !head_changes;
+    wire        due_next     = due_ahead && !head_changes;
+    wire        counted_next = !frame_closes && (rows_counted || (head_row_launch && head_sent));
+    wire        marks_next   = !keep_next && counted_next;
+    wire        old_next     = (keep_next && !due_next) || marks_next;
+    wire        after_next   = keep_next || counted_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            row0_select <= 16'd1;
+            old_select  <= 16'd0;
+            mark_select <= 16'd0;
+        end else begin
+            row0_select <= after_next ? {head_select_next[14:0], head_select_next[15]} : head_select_next;
+            old_select  <= old_next ? head_select_next : 16'd0;
+            mark_select <= marks_next ? head_select_next : 16'd0;
+        end
+    end
+
+    // The row and kept flag of the next head entry are copied a cycle ahead,
+    // together with what the fill or a cut writes into it, so that the head
+    // read compares flops with the line-buffer banks.
+    reg  [10:0] ahead_row;
+    reg         ahead_old;
+    integer     ahead_entry;
+    always @* begin
+        ahead_row = 11'd0;
+        ahead_old = 1'b0;
+        for (ahead_entry = 0; ahead_entry < 16; ahead_entry = ahead_entry + 1)
+            if (head_select_next[ahead_entry]) begin
+                ahead_row = ahead_row | queue_row[ahead_entry];
+                ahead_old = ahead_old | queue_old[ahead_entry];
+            end
+    end
+
+    wire        fill_ahead = |(fill_select & head_select_next);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_row <= queue_row[0];
+            entry_old <= queue_old[0];
+        end else begin
+            entry_row <= fill_ahead ? fill_row : ahead_row;
+            entry_old <= !fill_ahead && (ahead_old || (new_frame && cut_old));
+        end
+    end
+
     // APPLY GUARD
     // An apply is asked for in two stages. The guard goes up first and stops
     // the ingest from taking a frame-start header, and the request follows a
@@ -749,59 +802,6 @@ module line_sequencer #(
                 rows_counted   <= rows_counted || head_sent;
                 count_dropped  <= dropped_sum;
             end
-        end
-    end
-
-    // ENTRY SELECTS, ONE CYCLE AHEAD
-    // The entries that a frame start writes are selected in the cycle before
-    // from the next values of the head select and of the flags that decide the
-    // cut, so that a write enable of the queue is new_frame and a select flop.
-    // A due launch implies keep_head in the next values as well.
-    wire [15:0] head_select_next = head_moves ? next_select : head_select;
-    wire        keep_next    = keep_ahead && !head_changes;
-    wire        due_next     = due_ahead && !head_changes;
-    wire        counted_next = !frame_closes && (rows_counted || (head_row_launch && head_sent));
-    wire        marks_next   = !keep_next && counted_next;
-    wire        old_next     = (keep_next && !due_next) || marks_next;
-    wire        after_next   = keep_next || counted_next;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            row0_select <= 16'd1;
-            old_select  <= 16'd0;
-            mark_select <= 16'd0;
-        end else begin
-            row0_select <= after_next ? {head_select_next[14:0], head_select_next[15]} : head_select_next;
-            old_select  <= old_next ? head_select_next : 16'd0;
-            mark_select <= marks_next ? head_select_next : 16'd0;
-        end
-    end
-
-    // The row and kept flag of the next head entry are copied a cycle ahead,
-    // together with what the fill or a cut writes into it, so that the head
-    // read compares flops with the line-buffer banks.
-    reg  [10:0] ahead_row;
-    reg         ahead_old;
-    integer     ahead_entry;
-    always @* begin
-        ahead_row = 11'd0;
-        ahead_old = 1'b0;
-        for (ahead_entry = 0; ahead_entry < 16; ahead_entry = ahead_entry + 1)
-            if (head_select_next[ahead_entry]) begin
-                ahead_row = ahead_row | queue_row[ahead_entry];
-                ahead_old = ahead_old | queue_old[ahead_entry];
-            end
-    end
-
-    wire        fill_ahead = |(fill_select & head_select_next);
-
-    always @(posedge clk) begin
-        if (reset) begin
-            entry_row <= queue_row[0];
-            entry_old <= queue_old[0];
-        end else begin
-            entry_row <= fill_ahead ? fill_row : ahead_row;
-            entry_old <= !fill_ahead && (ahead_old || (new_frame && cut_old));
         end
     end
 

@@ -21,6 +21,8 @@ public_flat_rd -module "line_sequencer" -var "launch_valid"
 public_flat_rd -module "frame_ingest" -var "header_event"
 public_flat_rd -module "frame_ingest" -var "header_row"
 public_flat_rd -module "frame_ingest" -var "header_frame"
+// A header keeps its arrival time when it waits in the ingest for an apply.
+public_flat_rd -module "frame_ingest" -var "header_time"
 public_flat_rd -module "frame_ingest" -var "row_end_event"
 // The receive activity divider, whose edges the loss watchdog counts.
 public_flat_rd -module "rx_clock_monitor" -var "divider"

@@ -71,6 +71,7 @@ struct CoreEvent {
   uint16_t frame = 0;
   int row = 0;
   bool valid = false;       // launches only
+  int64_t arrival = 0;      // headers only, the ingest's arrival stamp in the same count
 };
 
 struct CoreTrace {

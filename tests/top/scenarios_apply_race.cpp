@@ -41,7 +41,7 @@ constexpr int kBlankAfterRace = 26;    // room for the statistics and staging ac
 constexpr int kIdlePeriod = 1024;
 constexpr int kLastOld = -4;
 constexpr int kFirstNew = 1;
-constexpr int kRaceTargets[] = {-2, 1, -4, 3, -1, 0, -3, 2};
+constexpr int kRaceTargets[] = {-2, 1, -6, 3, -1, 0, -5, 2};
 
 struct ApplyTrace {
   std::vector<int64_t> requests;        // core cycles at which apply_request rose
@@ -236,7 +236,10 @@ void top_apply_frame_start_race(const Settings& settings, Options& options, Benc
     if (!race.planned || !log->header(plan.number, 0))
       throw Abort{say("frame ", plan.number, ": placement not traced")};
     const CoreEvent start = *log->header(plan.number, 0);
-    const int64_t distance = start.cycle - race.due;
+    // A frame-start header that meets the apply guard waits in the ingest, so
+    // its placement is read from the arrival stamp it keeps, which equals the
+    // report cycle of a header that does not wait.
+    const int64_t distance = start.arrival - race.due;
     int64_t second_request = -1;
     for (int64_t request : applies->requests)
       if (request > race.first_request && request <= race.due + 16) second_request = request;

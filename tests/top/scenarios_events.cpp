@@ -27,6 +27,7 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
   const Signal header_event = b.signal("u_ingest.header_event");
   const Signal header_row = b.signal("u_ingest.header_row");
   const Signal header_frame = b.signal("u_ingest.header_frame");
+  const Signal header_time = b.signal("u_ingest.header_time");
   const Signal row_end_event = b.signal("u_ingest.row_end_event");
   const Signal divider = b.signal("rx_monitor.divider");
   struct Last {
@@ -44,6 +45,7 @@ std::shared_ptr<CoreTrace> trace_core(Bench& b) {
       event.cycle = int64_t(now.value());
       event.frame = uint16_t(header_frame.value());
       event.row = int(header_row.value());
+      event.arrival = int64_t(header_time.value());
       t.headers.push_back(event);
     }
     const uint64_t end = row_end_event.value();

@@ -151,8 +151,12 @@ void top_frame_starts_in_guard(const Settings& settings, Options& options, Bench
     if (second_distance <= 0 || first_distance <= second_distance || first_distance > kCutGuard)
       b.fail(say("frame ", plan.number, ": frame starts ", first_distance, " and ", second_distance,
                  " cycles before the launch, not both within the guard"));
-    if (std::llabs(second_distance - guard.placement.second_target) > 2)
-      b.fail(say("frame ", plan.number, ": second frame start placed ", second_distance, " cycles, planned ",
+    // The bench places the arrival. A frame start that meets an error apply
+    // waits in the ingest for its scalar load and is taken later, which the
+    // guard test above sees.
+    const int64_t second_arrival = due - second->arrival;
+    if (std::llabs(second_arrival - guard.placement.second_target) > 2)
+      b.fail(say("frame ", plan.number, ": second frame start arrives ", second_arrival, " cycles before the launch, planned ",
                  guard.placement.second_target));
     if (guard.placement.between_bad_crc && !log->error_between(first->time, second->time))
       b.fail(say("frame ", plan.number, ": the bad row 0 of frame ", guard.between,
