@@ -43,6 +43,11 @@ transmit counter crossing and the framer (4.84 to 5.97 ns).
 
 ## What followed
 
-The cut decision and the head-entry read are the next change: the entry
-selects that the cut gates come from flops formed a cycle ahead, so that each
-write enable is one LUT level and one route from flops.
+The entry selects that the cut gates, and the head entry's row and kept flag,
+are now flops formed a cycle ahead from the next values of the head select
+and the cut flags, so each queue write enable is the frame start and one
+select flop, and head_ready compares flops. An equivalence bench ran the old
+and the new sequencer side by side (about 200 M cycles, outputs compared every
+cycle); the out-of-context run rose from 135.8 and 137.9 MHz to 155.8 and
+153.7 MHz (`runs/ooc_core_control.md`). Run 9 met every clock on all four
+seeds (`runs/pnr9_ahead_selects.md`).
