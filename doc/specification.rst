@@ -897,6 +897,10 @@ block RAM comes from the stalls of the read side:
      -
      - about 520
 
+A frame-start header that meets the apply guard of any other apply (frame
+end, error or idle) waits only until that apply has loaded the scalars, about
+20 cycles after its request, so its backlog of about 20 entries stays far
+below that of the 600-cycle stall above.
 The largest fill is about half the depth. A backlog of 500 entries drains in
 33 us (1.5 line times), well before row step 9, which runs the frame's first
 check. The apply stall delays only the ingest, because S(k) does not wait for

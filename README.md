@@ -40,16 +40,17 @@ reported as such. The checks are:
 
 | check | what it runs |
 |---|---|
-| lint, lint_reach8 | `verilator --lint-only -Wall` of the whole top level with the primitive models, at reach 9 and at reach 8 |
+| lint, lint_reach8 | `verilator --lint-only -Wall` of the whole top level with the primitive models, at reach 9 and at reach 8, each with the reach given as a sized and as an unsized literal |
 | docs | every reStructuredText document renders without warnings |
 | model_self, model_tests, model_tests_reach8 | the model's own checks on every scene case, and the independent model tests with their random and directed frames at reach 9 and at reach 8 (the tests written for one reach set it themselves) |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
+| timing_rule | the release rule of the timing stage on constructed seed results, among them a committed seed that misses |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | netlist_models | the DP16KD and MULT18X18D simulation models that the netlist run uses, against the RTL's inferred memories and multipliers on synthesized test blocks |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | the 39 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts and resets near a launch and a tx reset between two launches, and its planted expectations |
+| top_scenarios | 46 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts, resets and PLL unlocks near a launch, two frame starts within the cut guard, a frame start racing an idle apply, resets after a frame's last launch, a snapshot in the cycle its statistics arrive, and a tx reset between two launches, and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
@@ -70,7 +71,7 @@ Other targets:
 |---|---|
 | `make synth` | yosys synth_ecp5 of `mansard_top`, with the utilisation |
 | `make pnr SEED=n` | nextpnr-ecp5 on the real pins, seed n, with no relaxing option |
-| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side (a stage per seed that records met, missed clock or no result, and fails only on no result), the timing stage that applies the release rule (committed seed and at least one of the three others meet every clock, hold too, all four with a result) and also says whether all four met and each clock's lowest margin, the routed crossing audit of every seed, the bitstream, the full-size scenarios (three frames with a commit, two flow-limits frames, a frame right after RESET_N), the netlist smoke test, both four-state runs, coverage with its 90% line target, the floorplan tables and the floorplan document. The last line is `release: every stage passed` or `release: FAILED` with the failed stages (`scripts/release.sh`, stage table and logs in `$BUILD/release`). `scripts/release.sh --recheck BUILD` keeps the tool stages' recorded results in that folder and runs every decision again. |
+| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side (a stage per seed that records met, missed clock or no result, and fails only on no result), the timing stage that applies the release rule (committed seed and at least one of the three others meet every clock, hold too, all four with a result) and also says whether all four met and each clock's lowest margin, the routed crossing audit of every seed, the bitstream, the full-size scenarios (three frames with a commit, two flow-limits frames, a frame right after RESET_N, and a first frame before training and one of another width before the first apply, each followed by a default frame), the netlist smoke test, both four-state runs, coverage with its 90% line target, the floorplan tables and the floorplan document. The last line is `release: every stage passed` or `release: FAILED` with the failed stages (`scripts/release.sh`, stage table and logs in `$BUILD/release`). `scripts/release.sh --recheck BUILD` keeps the tool stages' recorded results in that folder and runs every decision again. |
 | `make full-frame` | one 1280x720 frame through the top-level testbench |
 | `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
 | `make flow-limits-full` | two 1280x720 frames of the flow-limits scene, flows at and past the reach near both frame edges |
@@ -78,7 +79,7 @@ Other targets:
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
 | `make soak-spi SEEDS="1 2 3"` | the commit soak with every table entry written over SPI, 400 short frames a seed |
 | `make fourstate-traffic` | the four-state run with one frame |
-| `make ooc` | out-of-context timing of the weighted medians at 120 MHz and of the receive link at 200 MHz |
+| `make ooc` | out-of-context timing of the weighted medians and of the ingest with the sequencer at 120 MHz, and of the receive link at 200 MHz |
 | `make model` | the model library and its tools |
 
 ## Release 1.0
