@@ -109,16 +109,3 @@ for name in cells_matching(r"u_link_tx\.framer\.tx_half_TRELLIS_FF_Q(_\d+)?", 16
     slot = ("SLICEA.FF0", "SLICEA.FF1", "SLICEB.FF0", "SLICEB.FF1")[bit % 4]
     tx_half_sites[name] = "X123/Y%d/%s" % (LANE_ROWS[bit // 4], slot)
 fix_sites(tx_half_sites)
-
-# CORE_CLK GATE-ENABLE SYNCHRONIZER BETWEEN PLL_CORE AND ITS GATE
-# PLL_CORE sits in the upper-left corner and the core_clk gate at the top
-# middle. The placer puts the two LOCK synchronizer stages beside the gate,
-# and nextpnr routes the LOCK net untimed, so in one seed of 20f8698 the route
-# took a detour of 10.71 ns (11.31 ns with the LUT and setup against the
-# 11.11 ns bound). The stages are fixed halfway, so the LOCK route is half as
-# long, and the timed half-period path from the second stage to the gate
-# enable beside the gate takes the other half.
-fix_sites({
-    "u_clock_reset.core_lock_stages_TRELLIS_FF_Q": "X34/Y4/SLICEA.FF0",
-    "u_clock_reset.core_lock_stages_TRELLIS_FF_Q_1": "X34/Y4/SLICEA.FF1",
-})
