@@ -100,161 +100,203 @@ timing budgets (`doc/timing_budgets.rst`) and the specification
 
 ## Release 2.0
 
-Release 2.0 is commit e18e716, the reach-9 image. One `make release` from a
-clean checkout of that commit, with an empty build folder, made the figures of
-Status below; `runs/release_2_0.md` is its record (stages, tool versions, the
-four-seed table beside release 1.0, routed crossings, utilisation per unit
-beside the estimates and beside release 1.0, bitstream size, wall times, the
-two earlier runs and their fixes). Every clock is met on the committed seed
-and on two of the three others, and every other stage passed. The script's
-last line is `release: FAILED` only because its pnr stage reports seed 3,
-which misses core_clk (known issue 1). Commits after e18e716 change documents,
-run records, the placement picture, a comment of the testbench, and the model
-tests, which CI now also runs at reach 8.
+Release 2.0 is commit e18e716, the first reach-9 image. Its `make release`
+from a clean checkout is recorded in `runs/release_2_0.md`. Every clock was met
+on the committed seed (core_clk with 1.3% to spare) and on two of the three
+others; seed 3 missed core_clk at 77.6 MHz. That run's script ended `FAILED`
+because its pnr stage then took the exit status of all four seeds.
 
-The hand-off documents are those listed under Release 1.0, updated for reach
-9, with the floorplan taken from this run.
+## Release 2.1
+
+Release 2.1 is commit 20f8698, at reach 9. Against release 2.0 it registers the
+crossings between the pixel FIFO, the ingest and the sequencer and the
+deframer's decisions for clock margin, keeps a frame whole with one setting when
+its start races an apply (DR-30), keeps a kept row's error state and width when
+two frame starts fall within the cut guard (DR-27), and reads 0x4D462109 in
+IDENTIFICATION. One `make release` from a clean checkout of 20f8698, with an
+empty build folder, made the figures of Status below; `runs/release_2_1.md` is
+its record (stages, tool versions, the four-seed table beside releases 2.0 and
+1.0, the lowest margin of each clock, worst paths, routed crossings,
+utilisation per unit, bitstream size, wall times, and a later run that was
+reverted). Every clock is met on all four seeds, hold too. Every stage passed
+except the routed crossing audit of seed 3, which misses one bound by 0.20 ns
+(known issue 1), so the script's last line is `release: FAILED
+(routed_audit_seed3)`. The committed seed passes the audit. Commits after
+20f8698 change documents, run records and the placement picture, and add and
+revert one pre-place constraint.
+
+Releases 1.0 (fb06772, reach 8) and 2.0 (e18e716) stay named with their
+records. The hand-off documents are the pin and bank plan
+(`doc/pin_plan.rst` with `constraints/mansard.lpf`), the clock and reset plan
+(`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`, from the
+release-2.1 run), the interface (`doc/interface.rst`), the timing budgets
+(`doc/timing_budgets.rst`) and the specification (`doc/specification.rst`).
 
 ## Status
 
-At reach 9, from the release run of commit e18e716 unless another run is named:
+At reach 9, from the release run of commit 20f8698 unless another run is named:
 
 * The whole function is built at full size: receive PHY and link with eye
-  training, deskew, deframing and CRC, the 22-row backward store with bilinear
-  fetch, the 10-row delay and round-trip check, the window store with 4:2:2
-  window registers, seven weight generators, two weighted medians, the
-  three-row line buffer and transmit link with each row's width carried in its
-  launch command, and the SPI register block with commit and apply.
-* Every clock is met on the committed seed (1) and on seeds 2 and 4, with no
-  relaxing option: core_clk 91.2, 94.6 and 95.9 MHz against 90, rx_sclk 165.6,
-  159.6 and 166.9 MHz and tx_sclk 199.3, 205.6 and 213.1 MHz against 150,
-  reg_clk 115.1 to 121.4 MHz against 50. Seed 3 misses core_clk at 77.6 MHz
-  (rx_sclk 158.9, tx_sclk 222.8). nextpnr printed no hold violation.
+  training, deskew, deframing and CRC, the pixel FIFO read on credits into the
+  ingest, the 22-row backward store with bilinear fetch, the 10-row delay and
+  round-trip check, the window store with 4:2:2 window registers, seven weight
+  generators, two weighted medians, the three-row line buffer and transmit
+  link with each row's width carried in its launch command, and the SPI
+  register block with commit, apply and the apply guard.
+* Every clock is met on all four seeds, with no relaxing option: core_clk
+  108.1, 107.5, 92.2 and 108.8 MHz against 90 (lowest margin 2.4%, seed 3; the
+  committed seed 20%), rx_sclk 164.6, 163.2, 193.9 and 176.2 MHz (lowest 8.8%)
+  and tx_sclk 197.3, 203.4, 216.7 and 204.1 MHz (lowest 31.5%) against 150,
+  reg_clk 108.6 to 129.6 MHz against 50. nextpnr printed no hold violation.
+  Release 2.0 had 77.6 to 95.9 MHz on core_clk.
 * The routed crossing audit (pins, I/O standards, frequencies, every crossing
   bound and every routed path from RESET_N and the PLL locks, 518 checks)
-  passes on all four seeds. The rx and tx reset synchronizers are asserted
-  from reg_clk request flops fixed beside them, and no asynchronous path
-  reaches a link clock. The framer's output register is fixed beside the
-  transmit lanes, and the transmit link lies beside bank 3.
+  passes on seeds 1, 2 and 4; seed 3 misses one bound (known issue 1).
 * Three consecutive 1280x720 frames at 60 frame/s, with a commit of a new
   threshold, position weights and range table in the first: every word and
   every frame's statistics equal the model. The output offset of all 2,160
-  rows is 311.363 to 311.385 us (14.01 line times, spread 22.2 ns) against the
+  rows is 311.374 to 311.396 us (14.01 line times, spread 22.2 ns) against the
   specification's 355.6 us. Measured over the run: 3.5392 Gb/s in, 1.7696 Gb/s
   out and 55.2993 Mpix/s, against the stated 3.54 Gb/s, 1.77 Gb/s and
-  55.3 Mpix/s. Two full-size frames of the flow-limits scene (flows at and
-  just past the reach, landings exactly 9 rows away near both edges) and a
-  default frame sent 16.3 us after RESET_N also equal the model.
+  55.3 Mpix/s. Two full-size frames of the flow-limits scene, a default frame
+  sent 16.3 us after RESET_N, and a first frame sent before the link has
+  trained or at another width before the first apply (nothing is sent for
+  either, as the specification says) followed by a default frame also equal
+  the model.
 * The smoke test passes on the synth_ecp5 netlist, every word equal to the
-  model (two checks that need the RTL hierarchy left out, known issue 5).
+  model (two checks that need the RTL hierarchy left out, known issue 6).
 * The four-state runs (Icarus) show no unknown control output, handshake,
   valid flag or lane output after reset, idle and with one frame.
-* The 38 short scenarios cover 95.9% of the RTL's lines (1,972 of 2,056).
-* The bitstream packs (1,429,945 bytes, compressed).
-* Utilisation (seed 1): 41,852 LUTs and 35,327 FFs of 83,640, 185 of 208
+* The 44 short scenarios cover 96.0% of the RTL's lines (2,104 of 2,191).
+* The bitstream packs (1,428,153 bytes, compressed).
+* Utilisation (seed 1): 41,731 LUTs and 36,228 FFs of 83,640, 185 of 208
   DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs.
 
 Outside the release run, each naming its own run:
 
-* CI runs 39 top-level scenarios at reach 9 (among them per-frame width,
-  height and line period commits at the last moment, frames cut by a frame
-  start, CRC errors on rows 13 and 719, frame starts and every domain reset
-  within 0.1 line time of a launch, and a tx reset between two launches) and
-  top_smoke at reach 8.
-* The commit soak on the release RTL (commit 2dac285) ran 300 frames with 208
-  commits over three seeds, and its all-SPI mode 400 frames with 3 whole
-  commits on one seed, every word as the model; before the launch command
-  change the all-SPI mode ran 1,600 frames with 12 whole commits over four
-  seeds (`runs/commit_soak.md`). top_full (one 1280x720 frame) passed on the
-  same commit, offsets 311.363 to 311.385 us.
-* The check path at reach 9 reaches 136.3 and 133.4 MHz out of context against
-  120 MHz (`runs/ooc_check_reach9.md`). The medians reach 127.9 and 132.9 MHz
-  (`runs/ooc_wmedian.md`, unchanged RTL).
+* CI runs 46 top-level scenarios at reach 9, among them two frame starts
+  within the cut guard, a frame start racing an idle apply, PLL_CORE and
+  PLL_TX unlocks near a launch, core and tx resets 1.5 us after a frame's last
+  launch and a snapshot in the cycle a frame's statistics arrive, and
+  top_smoke at reach 8. Every SPI access of every scenario keeps the budget's
+  timing, which the bench checks.
+* Out of context, the ingest with the sequencer reaches 155.8 and 153.7 MHz
+  against 120 MHz (`runs/ooc_core_control.md`), the pixel FIFO read side with
+  the ingest 195.9 and 194.4 MHz (`runs/ooc_fifo_read.md`), the receive link
+  228.9 and 225.9 MHz against 200 MHz (`runs/ooc_rx_link.md`), the check path
+  136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians 127.9 and
+  132.9 MHz (`runs/ooc_wmedian.md`).
+* The commit soak (`make soak`, 300 frames of commits at every boundary over
+  seeds 1 to 3) passed on the apply-guard change, before the sequencer's cut
+  selects were merged (which leave its ports unchanged cycle for cycle); it
+  was not run on 20f8698 itself. Earlier soaks are in `runs/commit_soak.md`.
+* A fresh review of the registered crossings found one fault (DR-30, an apply
+  asked for just after a frame opened) and one wrong cycle bound in the
+  interface (DR-29), both fixed with their tests.
 * The model tests, the model's own checks, every unit testbench, the
-  simulation models of the netlist run and the constraint audit pass in CI, and
-  each was seen to fail on planted faults. The four planted faults of
-  `tests/faults/faults.tsv` are caught.
+  simulation models of the netlist run, the constraint audit and the release
+  rule pass in CI, and each was seen to fail on planted faults. The four
+  planted faults of `tests/faults/faults.tsv` are caught.
 
-CI (`.ci/run` in a fresh clone of commit eed3a3d, the release RTL with
-documents, records and the reach-8 model-test check added, with an empty HOME)
-took 11 min 4 s on this machine: 22 passed, 0 failed, and the one known miss
+CI (`.ci/run` in a fresh clone of commit 20f8698 with an empty HOME) took
+10 min 28 s on this machine: 23 passed, 0 failed, and the one known miss
 below.
 
 ## Known issues
 
-Every missed target, failing test and unbuilt part, with its reason.
+Every missed target, failing test and unbuilt part, with its reason, and the
+weaknesses found by tests, reviews and reasoning.
 
-1. Seed 3 of the release run misses core_clk (77.6 MHz against 90), and the
-   committed seed meets it with 1.3% to spare (91.2 MHz). The release rule
-   (committed seed and at least one of three others) is met, with seeds 2 and
-   4 at 94.6 and 95.9 MHz. The worst core_clk paths are mostly routing between
-   the sequencer and the ingest, which exchange packet events, the hold and the
-   frame state every cycle; on seed 3 the placer pulled them across the array
-   (nets of 3.39 and 3.08 ns). Two earlier release runs missed core_clk on
-   every seed, and their fixes are in `runs/release_2_0.md`. The release
-   script's pnr stage fails whenever any seed misses a clock, so its last line
-   reads `FAILED` although its timing stage, which applies the rule, passes.
-2. The tests of a launch offset above R+5 line periods fail and are listed as a
+1. The routed crossing audit of seed 3 of the release run misses the 11.11 ns
+   bound of PLL_CORE LOCK to the core_clk gate-enable synchronizer: 11.31 ns,
+   0.20 ns over, so `make release` ends `FAILED (routed_audit_seed3)`. The
+   committed seed takes 5.16 ns and seeds 2 and 4 7.79 and 5.53 ns. nextpnr
+   does not time a path from a LOCK output, so it routes that net by length
+   alone, and the route on seed 3 took a detour. Fixing the two synchronizer
+   stages halfway to the PLL made the routes longer on every seed (7.41 to
+   12.35 ns) and was reverted (`runs/release_2_1.md`). Other fixes (placing the
+   gate near the PLL, or a LOCK net with fewer sinks) change the clocking and
+   were not tried.
+2. core_clk keeps 2.4% to spare on seed 3 of the release run (92.2 MHz); the
+   other seeds have 19 to 21%. The path runs from the registered frame start
+   through three LUT levels to a launch-queue entry's write enable, and the 16
+   entries lie along one row across most of the array (9.91 ns of routing).
+3. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
-3. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
-4. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
+4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
+5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-5. The gate-level smoke test takes about 30 minutes and runs only at a
+6. The gate-level smoke test takes about 30 minutes and runs only at a
    release, not in CI. Only top_smoke runs on the netlist, without the register
    reset edge checks (no reset probes) and the simulation-only order checks of
-   the window store, the check path and the sequencer's head copy. Its DP16KD
-   and MULT18X18D models are checked against the RTL on synthesized test blocks
-   in CI (`netlist_models`), and the DP16KD model is also the one under the
-   link unit test.
-6. Reach 8 remains a build option. CI lints it, runs the model tests and
+   the window store, the check path and the sequencer. Its DP16KD and
+   MULT18X18D models are checked against the RTL on synthesized test blocks in
+   CI (`netlist_models`), and the DP16KD model is also the one under the link
+   unit test.
+7. Reach 8 remains a build option. CI lints it, runs the model tests and
    top_smoke on it, but it has not been placed and routed since release 1.0,
    and the other scenarios run at reach 9 only.
-7. A first frame that starts before the link has trained, or with another
-   width than the default, before the first apply after RESET_N, is not sent
-   by the specification but is not tested. A default frame 16.3 us after
-   RESET_N is (top_reset_pin_early_frame, full size, release only).
-8. The link unit testbench does not write a same-parity row while a launch is
-   held across a transmitter reset. Only the top-level scenario top_reset_tx
-   covers that case.
-9. Once, while a receive fault that has since been fixed was present, the
-   frames after a commit differed from the model in median values only. Its
-   cause was not established, and the commit soak has not reproduced it
-   (`runs/commit_soak.md`, reach 8 and reach 9, with and without the testbench
-   backdoor for the table bulk). The all-SPI soak makes only about three
-   commits a seed, so it covers few commit times.
-10. A PLL_CORE or PLL_TX unlock within 0.1 line time of a launch is not
-    placed by any scenario. The unlock resets its domain as the soft reset
-    does, which is placed there. The frame start near a launch is placed only
-    against the last launch of a frame, at the minimum blanking.
-11. After a tx reset around the launch of row 0, the held row 0 leaves when the
-    reset ends, up to a line period late, and the next rows may leave late
-    until the transmitter catches up (DR-25); rows then leave off the fixed
-    offset. When that reset begins between the launch and the transmitter's
-    acceptance, the frame is sent but publishes no statistics.
-12. Two good frame starts within 64 core cycles of a launch, possible only on
-    frames of about 50 pixels or less, can send the kept row of the first frame
-    with the error flag and width of the frame in between (DR-27). Not fixed.
-13. A register access in the first core cycle after a core reset cannot be made
+8. Once, while a receive fault that has since been fixed was present, the
+   frames after a commit differed from the model in median values only. DR-30
+   (an idle apply asked for just after a frame opened loaded T and the weights
+   into that frame, now fixed) gives that symptom for a commit of weights
+   only, but it was not shown to be the cause. The commit soak has not
+   reproduced the mismatch before or after the fix (`runs/commit_soak.md`).
+9. After a tx reset around the launch of row 0, the held row 0 leaves when the
+   reset ends, up to a line period late, and the next rows may leave late
+   until the transmitter catches up (DR-25); rows then leave off the fixed
+   offset. When that reset begins between the launch and the transmitter's
+   acceptance, the frame is sent but publishes no statistics.
+10. A register access in the first core cycle after a core reset cannot be made
     from the pins (the release is itself an SPI write, and a PLL_CORE relock
     clears the SPI transaction). The unit testbench of the register block makes
     it for the core, rx and tx domains. From the pins it is made for the tx
     domain and the register reset.
-14. A row whose last word reaches the line buffer in the cycle before its launch
-    leaves invalid, because the launch reads the head entry one cycle ahead.
-    Rows are complete about 0.55 line time before their launch.
-15. The order of a frame's statistics (core_clk to reg_clk) ahead of its
+11. A row whose last word reaches the line buffer in the cycle before its
+    launch leaves invalid, because the launch reads the head entry one cycle
+    ahead. Rows are complete about 0.55 line time before their launch.
+12. The order of a frame's statistics (core_clk to reg_clk) ahead of its
     frame-end event (core to tx to reg) is derived in the specification, at
     least two reg_clk cycles, and not measured at the worst clock phases. A
     late arrival would publish the statistics one frame late.
-16. The testbench leaves CS_N high for 80 ns between SPI accesses, below the
-    100 ns of the SPI timing budget; only the all-SPI soak keeps 100 ns.
-    top_settings_line_period commits P = 380 while the bench's SoC keeps a
-    line of 400 core cycles, inside the framing margin but outside the input
-    tolerance of the specification.
-17. `line_sequencer.v` lints clean at a sized reach only because lint passes
-    the reach as an unsized literal (`-GREACH='sdN`); sized, five width
-    warnings appear.
-18. The logic is 41,852 LUTs against the requirement's estimate of 50,300. The
+13. The logic is 41,731 LUTs against the requirement's estimate of 50,300. The
     estimate is not a target, and nothing was added or removed to meet it.
+14. The output offset spread over a run is one core cycle plus the transmit
+    crossing, and the bench bounds it at 25.4 ns. Since the pixel FIFO read
+    side runs on credits, the largest spread in the CI run of 20f8698 is 24.1 ns
+    (top_rx_reset_near_launch), and 25.3 ns was seen once on the read-side
+    change alone (top_clock_loss_near_launch), against 23.4 ns before, close
+    to that bound.
+15. After the head of the launch queue changes, the sequencer's due-time
+    pipeline keeps keep_head and launch_due low for three cycles. This is safe
+    because two frame starts are at least a row packet apart and only an end
+    marker falls due that soon, but no assertion checks that keep_head is
+    never missed.
+16. A push into the launch queue in the cycle in which its last entry leaves
+    reads a stale due time and launches about three cycles late. An
+    equivalence bench saw it only with a launch offset below R+5 line periods,
+    which the register refuses; it is not fixed.
+17. The side-by-side equivalence benches of the sequencer's ahead selects
+    (`runs/ooc_core_control.md`) and of the deframer's flags
+    (`runs/ooc_rx_link.md`) need the old RTL as their reference, so they are
+    described in the run records and not committed.
+18. The receive link meets 200 MHz out of context before and after the
+    deframer change; the deep `due_valid` logic appeared only in the full
+    design's synthesis (9 LUT levels, now 2), so the out-of-context run does
+    not show the cause it was added for.
+19. A frame start near a launch is placed only against the last launch of a
+    frame, at the minimum blanking. Two frame starts within the cut guard are
+    placed at the top level on 16-wide frames only; the width case of DR-27
+    is placed at the sequencer's unit level.
+20. The commit-timing figures of the interface (E and L, from the start of row
+    H-1 on the wire) were measured on short frames at P = 400. The number of
+    idle applies at the nominal timing (33) and the last one's time are
+    derived from them, not measured.
+21. The status byte of an SPI write cut by a PLL_CORE unlock (0x00) is read
+    from the interface's rule for an ignored access, which does not name that
+    case outright. The SPI timing budget gives no hold time after the last SCK
+    edge; the bench keeps a full SCK low time there.
+22. `scripts/release.sh --recheck` takes the recorded results of the tool
+    stages on trust and runs only the decisions again.
