@@ -186,10 +186,10 @@ Outside the release run, each naming its own run:
   228.9 and 225.9 MHz against 200 MHz (`runs/ooc_rx_link.md`), the check path
   136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians 127.9 and
   132.9 MHz (`runs/ooc_wmedian.md`).
-* The commit soak (`make soak`, 300 frames of commits at every boundary over
-  seeds 1 to 3) passed on the apply-guard change, before the sequencer's cut
-  selects were merged (which leave its ports unchanged cycle for cycle); it
-  was not run on 20f8698 itself. Earlier soaks are in `runs/commit_soak.md`.
+* The commit soak (`make soak SEEDS="1 2 3"`) on 20f8698: 300 frames with 207
+  commits aimed at every apply boundary, 24 frames with a bad CRC, every word
+  and statistic as the model (`runs/commit_soak.md`). The all-SPI soak was not
+  run on this RTL.
 * A fresh review of the registered crossings found one fault (DR-30, an apply
   asked for just after a frame opened) and one wrong cycle bound in the
   interface (DR-29), both fixed with their tests.
@@ -198,9 +198,10 @@ Outside the release run, each naming its own run:
   rule pass in CI, and each was seen to fail on planted faults. The four
   planted faults of `tests/faults/faults.tsv` are caught.
 
-CI (`.ci/run` in a fresh clone of commit 20f8698 with an empty HOME) took
-10 min 28 s on this machine: 23 passed, 0 failed, and the one known miss
-below.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on the release
+commit 20f8698 in 10 min 28 s and on commit df8b1a7, which adds this README and
+the release record, in 10 min 57 s: 23 passed, 0 failed, and the one known
+miss below. Later commits change only run records and this README.
 
 ## Known issues
 

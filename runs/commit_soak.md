@@ -254,3 +254,26 @@ side by side:
 400 frames, 59 of them with a bad CRC, 3 whole settings (2,101 table entries
 and thresholds) written over SPI and committed, each changing the next frame's
 words; every word and every frame's statistics as the model.
+
+## On the release-2.1 RTL
+
+Release 2.1 (commit 20f8698) adds the apply guard: a frame-start header waits
+in the ingest while an apply is asked for, and an apply is dropped once a
+frame start has been taken. The soak's aim constants were measured again for
+it (E - h and L - h grew by 2.2 and 1.2 core cycles with the registered
+crossings). `make soak SEEDS="1 2 3"` on 20f8698, three seeds side by side:
+
+    PASS top_commit_soak (simulated 18347.9 us, wall 325.4 s)
+    PASS top_commit_soak (simulated 18419.0 us, wall 321.2 s)
+    PASS top_commit_soak (simulated 18370.1 us, wall 315.4 s)
+
+| figure | value |
+|---|---|
+| frames | 300, 24 of them with a bad CRC |
+| commits | 207, of which 194 change the next frame's words |
+| rule: next frame, frame after, either | 94, 91, 22 (17 of these reached the next frame) |
+| closest to the boundaries | 1.1 ns before X, 0.0 ns after Y |
+| taken by | the frame-end apply 63, an idle apply 49, a later apply 95 |
+| result | 3 passed, 0 failed, 5 min 26 s |
+
+The all-SPI soak was not run on this RTL.
