@@ -58,6 +58,15 @@ centre its DELAYF settings and to find the word boundary. The SoC sends training
 from power-up, between packets and after the link clock returns. A packet is
 accepted only while the link is trained (STATUS.LINK_TRAINED).
 
+Test pattern
+~~~~~~~~~~~~
+
+While LINK_TEST.RX_PRBS is set the SoC sends PRBS-7 (x^7 + x^6 + 1) on every
+data lane, four bits per word in the usual bit order, and the clock lane runs
+as usual. Each lane may start at any point of the sequence and the lanes need
+not be in phase. The checker and the rest of the mode are in the
+specification (Link test and diagnostics).
+
 Receive packet
 ~~~~~~~~~~~~~~
 
@@ -143,7 +152,9 @@ sampling point. The clock lane runs whenever tx_sclk runs, also between
 packets. It stops for about 0.5 us during a transmit start-up sequence (after
 RESET_N, a PLL_TX relock or a soft tx reset).
 
-Between packets every data lane sends the training nibble 4'b1100.
+Between packets every data lane sends the training nibble 4'b1100. While
+LINK_TEST.TX_PRBS is set the data lanes send PRBS-7 instead, in the same bit
+order, and no packet is sent (specification, Transmit test mode).
 
 Transmit packet
 ~~~~~~~~~~~~~~~
@@ -231,10 +242,13 @@ code     name              meaning
 =======  ================  ========================================================
 0xA0     OK                the access was done
 0xA1     BUSY              a write to the configuration or a commit while
-                           COMMIT_PENDING is set, or a read of a weight table
+                           COMMIT_PENDING is set, a read of a weight table
                            (0x0040 to 0x0070, 0x0140 to 0x0170, 0x1000 to 0x13FF)
-                           during the table initialisation after reset
-0xA2     DOMAIN_IN_RESET   the counter read belongs to a clock domain in reset
+                           during the table initialisation after reset, or a
+                           LANE_TAP write outside the receive test mode or
+                           while the tap command crossing is busy
+0xA2     DOMAIN_IN_RESET   the counter read, lane figure read or LANE_TAP
+                           write belongs to a clock domain in reset
 0xA3     BAD_ADDRESS       no register at this address, or a write to a read-only
                            register
 0xA4     ABORTED           the previous access was cut by a PLL_CORE unlock and
@@ -318,11 +332,13 @@ Register map
 =================  ==================  ======  =================================
 address            register            access  reset value
 =================  ==================  ======  =================================
-0x0000             IDENTIFICATION      R       0x4D462109
+0x0000             IDENTIFICATION      R       0x4D463009
 0x0001             CONTROL             R/W     0x00000000
 0x0002             STATUS              R/W1C   see below
 0x0003             IRQ_STATUS          R/W1C   0x00000000
 0x0004             IRQ_ENABLE          R/W     0x00000004
+0x0005             LINK_TEST           R/W     0x00000000
+0x0006             FRAME_TIMEOUT       R/W     0x00000000
 0x0010             FRAME_WIDTH         R/W     1280
 0x0011             FRAME_HEIGHT        R/W     720
 0x0012             LINE_PERIOD         R/W     2000
@@ -331,7 +347,8 @@ address            register            access  reset value
 0x0040 to 0x0070   POSITION_WEIGHT     R/W     255
 0x0110 to 0x0114   committed scalars   R       as 0x0010 to 0x0014
 0x0140 to 0x0170   committed weights   R       255
-0x0200 to 0x020B   counters            R       0
+0x0200 to 0x020C   counters            R       0
+0x0300 to 0x037F   lane registers      R, R/W  0
 0x1000 to 0x11FF   RANGE_WEIGHT        R/W     255 - (d >> 1)
 0x1200 to 0x13FF   committed range     R       255 - (d >> 1)
 =================  ==================  ======  =================================
@@ -350,8 +367,8 @@ bits       content
 [7:0]      vertical reach R of this image
 =========  ====================================
 
-The image is release 2.1 and reads 0x4D462109, and a build of it at reach 8
-reads 0x4D462108. The two earlier images carry 0x01 in the release byte:
+The image is release 3.0 and reads 0x4D463009, and a build of it at reach 8
+reads 0x4D463008. Releases 1.0 and 2.0 carry 0x01 in the release byte:
 
 =============  =====  ============
 image          reach  reads
@@ -359,6 +376,7 @@ image          reach  reads
 release 1.0    8      0x4D460108
 release 2.0    9      0x4D460109
 release 2.1    9      0x4D462109
+release 3.0    9      0x4D463009
 =============  =====  ============
 
 CONTROL
@@ -419,7 +437,81 @@ bit     event             set when
 4       LINK_ERROR        a CRC or framing error has been counted
 5       CLOCK_LOSS        a receive clock loss has been counted
 6       PLL_TX_UNLOCK     PLL_TX lost lock
+7       FRAME_TIMEOUT     the frame watchdog has fired
 ======  ================  ========================================================
+
+LINK_TEST
+~~~~~~~~~
+
+======  ========  ======  ==========================================================
+bit     field     access  meaning
+======  ========  ======  ==========================================================
+0       RX_PRBS   R/W     the receive link is in its test mode while 1
+1       TX_PRBS   R/W     the transmit link is in its test mode while 1
+======  ========  ======  ==========================================================
+
+A write with a bit above 1 set is refused with BAD_VALUE. Otherwise LINK_TEST
+is written at any time, also while COMMIT_PENDING is set or a link domain is
+in reset, and takes effect in each link domain through a level synchronizer.
+A write that changes RX_PRBS from 0 to 1 clears the live lane error and bit
+counts. The modes are in the specification (Link test and diagnostics).
+
+FRAME_TIMEOUT
+~~~~~~~~~~~~~
+
+========  ============================================================
+bits      content
+========  ============================================================
+[19:0]    watchdog time in microseconds, 0 turns the watchdog off
+========  ============================================================
+
+A write with a bit above 19 set is refused with BAD_VALUE. Every accepted
+write restarts the watchdog. The watchdog is in the specification (Frame
+watchdog).
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Each receive lane L (0 to 7) has a block of seven registers at 0x0300 + 0x10 L.
+Every other address of 0x0300 to 0x037F answers BAD_ADDRESS.
+
+======  ===============  ======================  =============================================
+offset  register         access                  content
+======  ===============  ======================  =============================================
+0       LANE_TAP         R/W, live               write: [6:0] tap. Read: [6:0] the last tap
+                                                 written, [8] WRITTEN, a tap has been written
+                                                 since the receive test mode was last entered
+1       LANE_STATUS      R, snapshot, rx         [6:0] current tap, [8] LOCKED, the checker is
+                                                 locked, [9] TRAINED, the lane is trained
+2       LANE_EYE         R, snapshot, rx         [6:0] first tap of the eye chosen by the last
+                                                 sweep, [15:8] its width in taps (0 when no eye
+                                                 was found), [22:16] chosen tap
+3       LANE_TRAININGS   R, snapshot, rx         trainings of the lane completed since RESET_N
+4       LANE_ERRORS      R, snapshot, rx         bit errors counted while locked
+5       LANE_BITS_LOW    R, snapshot, rx         checked bits [31:0]
+6       LANE_BITS_HIGH   R, snapshot, rx         [15:0] checked bits [47:32]
+======  ===============  ======================  =============================================
+
+Every lane register reads 0 after RESET_N. LANE_TRAININGS and LANE_ERRORS
+are 32 bits and the checked bits 48 bits, and all three wrap. LANE_ERRORS and
+the checked bits count only while the lane's checker is locked in the receive
+test mode, and they clear when a LINK_TEST write changes RX_PRBS from 0 to 1.
+They keep their values after exit until the next entry.
+
+A LANE_TAP write is refused, the first that applies in the usual order, with:
+
+* DOMAIN_IN_RESET while the rx domain is in reset,
+* BUSY while LINK_TEST.RX_PRBS is 0, or while the tap command crossing has
+  not finished its last command,
+* BAD_VALUE when the data is above 127.
+
+A read of LANE_STATUS, LANE_EYE, LANE_TRAININGS, LANE_ERRORS or LANE_BITS_*
+while the rx domain is in reset is refused with DOMAIN_IN_RESET, as for the
+rx counters. LANE_TAP can always be read.
+
+The snapshot registers are published with the counter snapshot (`Counters`_),
+so a read of the lane figures is consistent with the counters of the same
+snapshot. LANE_TAP is not part of the snapshot.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,12 +562,14 @@ address  counter               domain  counts
 0x0209   LAST_FRAME_INVALID    core    words of that frame sent with bit 25 clear
 0x020A   LAST_FRAME_ROWS       core    [15:0] row packets of that frame
 0x020B   LAST_FRAME_DROPPED    core    [15:0] rows of that frame due for launch but not sent
+0x020C   FRAME_TIMEOUTS        reg     expiries of the frame watchdog
 =======  ====================  ======  ==========================================================
 
 The cumulative counters are 32 bits and wrap. The last-frame statistics are
 those of the specification (Frame ends and statistics), and a frame cut by a
-reset publishes none. Events are counted in their own domain and handed to the
-register domain in increments, so an event counted less than about 0.5 us
+reset or with a row not sent in the transmit test mode publishes none. Events
+are counted in their own domain and handed to the register domain in
+increments, so an event counted less than about 0.5 us
 before a reset of its domain may be lost.
 
 The register domain keeps the live counts and publishes all of them at once,
@@ -488,12 +582,18 @@ and statistics). OUTPUT_ROWS in that snapshot includes every row the frame
 sent. SNAPSHOT_SEQUENCE counts the snapshots. Each read returns one
 value of one snapshot. To read a consistent set the host reads
 SNAPSHOT_SEQUENCE, then the counters, then SNAPSHOT_SEQUENCE again, and the set
-is whole if both sequence values are equal. At 5 MHz the 13 reads take about
-170 us, far less than a frame time.
+is whole if both sequence values are equal. At 5 MHz the 14 reads take about
+180 us, and with the 48 lane figures about 0.8 ms, far less than a frame time.
+
+LAST_FRAME_* in every snapshot come from the last published statistics, those
+published at a transmit frame end. Statistics that have arrived from the core
+but are not yet published never reach a snapshot, so a SNAPSHOT write between
+their arrival and the transmit frame end shows the frame before. Release 2.1
+took them from the arrived statistics.
 
 A read of a counter of the rx, tx or core domain is refused with
-DOMAIN_IN_RESET while that domain is in reset. SNAPSHOT_SEQUENCE and
-CLOCK_LOSSES can always be read.
+DOMAIN_IN_RESET while that domain is in reset. SNAPSHOT_SEQUENCE,
+CLOCK_LOSSES and FRAME_TIMEOUTS can always be read.
 
 Configuration commit
 --------------------
@@ -647,6 +747,93 @@ and the first apply of the core waits. A frame that starts then is judged
 against the defaults, and a default frame waits for that apply and is then
 processed as usual (``doc/specification.rst``, First frame after RESET_N).
 
+Link test
+---------
+
+A production test station measures the receive lanes through the register
+port while the SoC sends PRBS-7, and the transmit lanes with a checker in the
+SoC while the FPGA sends PRBS-7. The modes are in the specification (Link
+test and diagnostics). The station needs no frame source, and the unit
+returns to normal operation at the next good frame start after the test.
+
+For the transmit lanes the host sets LINK_TEST.TX_PRBS, lets the SoC check its
+four lanes and clears the bit again. The FPGA reports nothing for that
+direction.
+
+Bit error rate of the receive lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane is measured at once:
+
+#. Check that STATUS.LINK_TRAINED is set, so that every lane has the tap of
+   a completed training to keep.
+#. Have the SoC send PRBS-7 on all eight lanes.
+#. Write LINK_TEST with RX_PRBS set.
+#. Wait for lock. Write CONTROL.SNAPSHOT and read LANE_STATUS of every lane,
+   and repeat until every LOCKED bit is set. A good lane locks within a few
+   microseconds, so a lane that is not locked after 1 ms has failed.
+#. Write CONTROL.SNAPSHOT and read SNAPSHOT_SEQUENCE, CLOCK_LOSSES, then
+   LANE_STATUS, LANE_ERRORS, LANE_BITS_LOW and LANE_BITS_HIGH of every lane,
+   then SNAPSHOT_SEQUENCE again. Repeat the step if the two sequence values
+   differ.
+#. Wait for the length of the run.
+#. Repeat step 5.
+#. Clear RX_PRBS and let the SoC return to training.
+
+For each lane the host takes the differences of the two snapshots, the errors
+e modulo 2^32 and the checked bits n modulo 2^48, and the error rate is e / n.
+Bits received while a lane is not locked are not counted, and no register
+counts lock losses, so a loss during the run shows only as missing bits. The
+eight lanes share rx_sclk and their reports follow them by a fraction of a
+microsecond, so the lanes that stayed locked differ in n by a few hundred
+bits at most. A run is good when CLOCK_LOSSES has not moved, and a lane
+passes only if LOCKED is set in both snapshots and its n is within 1,000 bits
+of the largest n of the eight lanes and near 600 million bits a second of the
+run. A loss by the error limit also counts at least 16 errors.
+
+A run with e errors in n bits shows an error rate below x / n with the
+confidence below (Poisson):
+
+=======  ==============  ==============
+errors   x at 95%        x at 99%
+=======  ==============  ==============
+0        3.00            4.61
+1        4.74            6.64
+2        6.30            8.41
+3        7.75            10.05
+=======  ==============  ==============
+
+Zero errors in 3e9 bits (5 s of one lane) show an error rate below 1e-9 at
+95%, and zero errors in 3e12 bits (83 min, all lanes at once) below 1e-12.
+
+Eye scan of a receive lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the mode the host sets each lane's tap itself. For every tap t of lane L
+to be scanned, from 0 to 127:
+
+#. Write t to LANE_TAP of lane L. Repeat the write if it is refused with
+   BUSY.
+#. Write CONTROL.SNAPSHOT and read LANE_STATUS, LANE_ERRORS and the two
+   LANE_BITS registers of the lane. The tap field must read t. The move and
+   the lock take at most about 2 us, which is less than one access, so a tap
+   at which the lane is not locked now is closed.
+#. Wait for the measurement time, for example 10 ms (6e6 bits).
+#. Write CONTROL.SNAPSHOT and read the same four registers again.
+
+A tap is open when LOCKED is set in both snapshots, e is 0 and n fits the
+measurement time, as for a bit error rate run. The open taps form the eye,
+and its centre is the best tap. The eye of the last training (LANE_EYE) can
+be compared with it, keeping in mind that training judges groups of four taps
+against the training nibble. A lane that loses lock at a tap also stops
+counting, so at the edges of the eye e / n understates the error rate and
+only the pass or fail of a tap is used.
+
+Every lane can be scanned at the same time, each with its own tap. A scan of
+128 taps at 10 ms a tap takes about 1.3 s with the accesses. At the end the
+host either writes the chosen taps and goes on in the mode, or clears
+RX_PRBS, upon which every lane trains again.
+
 Requests that meet
 ------------------
 
@@ -683,7 +870,32 @@ Requests that meet
    * - SNAPSHOT write and a frame's statistics publish in the same cycle
      - One snapshot. SNAPSHOT_SEQUENCE rises by one. The statistics publish
        at the transmit frame-end event, not when they arrive from the core,
-       so a SNAPSHOT write between the two gives two snapshots.
+       so a SNAPSHOT write between the two gives two snapshots. The first
+       holds the LAST_FRAME_* of the frame before.
+   * - LINK_TEST write that sets RX_PRBS in the cycle in which a receive
+       packet starts or ends
+     - The packet is either taken whole or lost. In both cases the input
+       error is detected in the packet's slot, and the rows that the error
+       rule gives are invalid.
+   * - LINK_TEST write that sets or clears TX_PRBS in the cycle in which a
+       transmit packet starts or ends, or a launch arrives
+     - The mode changes after the packet in flight, or before a packet that
+       is about to start. No packet is cut.
+   * - LANE_TAP write while the lane moves
+     - The lane finishes its move and then moves to the newest tap. A write
+       while the tap command crossing is still busy with the last command is
+       refused with BUSY.
+   * - SNAPSHOT write while a lane gains or loses lock
+     - The snapshot holds the lane report that arrived last, from before or
+       after the change. LANE_ERRORS and the checked bits hold the
+       increments of every report up to that one.
+   * - watchdog expiry in the cycle of a good frame start or of a
+       FRAME_TIMEOUT write
+     - The restart wins, and no expiry is signalled.
+   * - exit from the receive test mode and entry again within 2 us
+     - Not allowed. Increments of the old run may land in the new counts.
+       Two LINK_TEST writes lie at least one transaction apart, so a host
+       within the SCK limits always meets it.
    * - event and clearing write of the same sticky bit in the same cycle
      - The bit stays set.
    * - counter read while its domain enters or leaves reset

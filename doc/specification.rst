@@ -820,6 +820,295 @@ period near the smallest one for the width, and none can be committed before
 the first apply. A first frame that starts less than 25 us after RESET_N but
 after the link has trained is therefore processed like any other.
 
+Link test and diagnostics
+-------------------------
+
+Two test modes let a production test station measure the bit error rate and
+the eye of every lane of both links without a frame source. In the receive
+test mode the SoC sends PRBS-7 on the receive lanes and every lane is checked
+on its own. In the transmit test mode the FPGA sends PRBS-7 on the transmit
+lanes for a checker in the SoC. In normal operation a training report per lane
+and a frame watchdog help to diagnose a board in the field. The modes are the
+two bits of LINK_TEST, and the registers are in ``doc/interface.rst``. A host
+that never writes the new registers sees the behaviour of release 2.1.
+
+PRBS-7
+~~~~~~
+
+Both modes use PRBS-7 with the polynomial x^7 + x^6 + 1, so each bit is::
+
+    b[n] = b[n-6] xor b[n-7]
+
+This is the 127-bit maximal-length sequence. It holds every non-zero 7-bit
+pattern once in its period, its longest run of zeros is 6 bits and that of
+ones 7 bits. A lane carries four bits of its sequence in each rx_sclk or
+tx_sclk cycle with nibble bit 3 first in time, which is the links' usual bit order. Each lane is
+one continuous bit stream with a phase of its own, so the check needs no word
+alignment and no deskew between lanes.
+
+Receive test mode
+~~~~~~~~~~~~~~~~~
+
+LINK_TEST.RX_PRBS reaches rx_sclk through a two-flop synchronizer. While it is
+in effect:
+
+* every data lane is checked against PRBS-7 by a checker of its own,
+* the pixel FIFO write side and the deframer are held in reset, so no packet
+  is accepted,
+* the lanes keep their taps, the gap check and retraining are off, and
+  STATUS.LINK_TRAINED reads 0,
+* the clock supervisor works as before, and a receive clock loss is counted
+  and resets the rx domain as in normal operation.
+
+Checker
+^^^^^^^
+
+The checker of a lane takes the lane's nibble in every rx_sclk cycle in which
+it is enabled. It is enabled while the mode is in effect and the lane is not
+moving its delay (see `Taps in the receive test mode`_). A disabled checker
+forgets its seed and is not locked. It has three states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - state
+     - in each enabled cycle
+   * - SEED
+     - The checker keeps the last seven bits received. Once seven or more
+       bits have been received since the seed began and those seven are not
+       all zero, the generator is loaded from them and TRIAL begins. Seven
+       zero bits never seed, and the checker goes on seeding.
+   * - TRIAL
+     - The nibble is compared with the next four bits of the generator. Any
+       mismatch ends the trial and a new seed begins with the next nibble.
+       After 16 matching nibbles in a row (64 bits) the checker is locked from
+       the next nibble on.
+   * - LOCKED
+     - The generator runs on its own. Every nibble adds 4 to the lane's
+       checked bits and its mismatching bits to the lane's bit errors. Lock
+       is lost, and a new seed begins with the next nibble, when the errors of
+       the current window reach 16 or when the last seven bits received are
+       all zero.
+
+The windows are 64 locked cycles (256 bits) long and follow each other from
+the first locked cycle. The nibble in which the window's errors reach 16 is
+counted, with all its errors. The nibble at whose end the last seven bits
+received are zero is not counted, and this rule goes before the error limit.
+Bits received in SEED and TRIAL are never counted.
+
+With a clean stream the seed is loaded from the second nibble (eight bits), so
+the first counted nibble is the nineteenth after the seed began, 127 ns at
+150 MHz. The module (``prbs_check``) registers the nibble and then the
+comparison, so its lock flag and error count describe the nibble that it took
+two rx_sclk edges earlier. Its error count is 0 whenever the lock flag is low.
+
+The three figures (seven seed bits, a lock run of 64 bits and 16 errors in a
+window of 256) come from these cases:
+
+* Training. The repeated nibble 1100 has a period of 4 bits, so for it the
+  recurrence becomes ``b[n] = b[n-2] xor b[n-3]``. That holds for two of every
+  four bits and fails for the other two, so after any seed at most 2 bits in a
+  row are predicted right, and no stretch of training longer than 9 bits is a
+  part of PRBS-7. The sync nibbles 0101 and 1010 after training do not lengthen
+  the run, and with training after them (which no packet has) it is 3 bits.
+  A lane that carries training therefore never comes near the 64 bits of the
+  lock run and is never locked.
+* Random or misaligned data. A wrong seed matches 64 bits with a chance of
+  2^-64. Once locked, such data gives about 128 errors a window, and lock is
+  lost after about 32 bits.
+* A bit error rate of 1e-3. A window then holds 0.26 errors on average. The
+  chance of 16 errors in one window is 8e-24 (binomial), and at 2.3 million
+  windows a second a lane would lose lock less than once in 1e9 years. Every
+  error is therefore counted. A seed and its lock run are clean with a chance of
+  0.999^71 = 0.93, so the lane locks within a few trials. At 1e-2 the chance
+  per window is 1e-8, about one lock loss in 40 s.
+* The all-zero state. x^7 + x^6 + 1 predicts zero forever from seven zeros,
+  so a lane stuck low, or a packet of zero pixels sent during the mode, would
+  lock and count clean bits. The checker neither seeds from seven zeros nor
+  stays locked on them. A correct sequence never holds seven zeros in a row,
+  so the rule costs nothing on a good lane. A stuck lane reads as not locked,
+  and a test station must treat a lane that is not locked as failed.
+
+Entry
+^^^^^
+
+Entry cuts the input at any point of a packet or of a frame. The core sees it
+as it sees a receive clock loss: the pixel FIFO is reset, which is the input
+error of the kind "rx reset, pixel FIFO reset or overflow" in `Input errors`_,
+detected in the slot in which the FIFO reset reaches the core. The error rule
+then gives the output with first slot k, the slot of detection:
+
+* Entry while input row j of a frame arrives gives k = j, and rows j-13 to H-1
+  leave invalid on their normal launches. Entry while row 300 arrives
+  invalidates rows 287 to 719. The packet in flight is lost.
+* Entry in the tail or the vertical blanking gives k of H or more, as for the
+  clock loss after the last row in `Error rule`_. Entry in slot 725 of a
+  720-row frame invalidates rows 712 to 719. From slot H + DL - 1 (733) on the
+  frame's last row has been launched and entry changes no output row.
+* Entry within 0.1 line time of a launch leaves one row in doubt, as an rx
+  reset does (`Frame starts and resets near a launch`_).
+
+No frame opens while the mode lasts, so nothing is sent for frames that the
+SoC starts in that time. No error counter moves at entry or during the mode,
+because the host asked for the loss: CRC_ERRORS, FRAMING_ERRORS and
+INPUT_FRAMES stay, and IRQ_STATUS.LINK_ERROR is not set. The lane error and
+bit counts clear when a LINK_TEST write changes RX_PRBS from 0 to 1.
+
+Taps in the receive test mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At entry each lane stops where it is and keeps its tap. The register domain
+keeps a tap for every lane:
+
+#. the tap that the host has written to LANE_TAP since the mode was entered,
+#. else the chosen tap of the lane's last completed training,
+#. else none. Such a lane has never trained and stays where it is.
+
+At entry, and again when the rx domain leaves reset while the mode is in
+effect, the register block sends the kept tap of every lane that has one
+across to rx_sclk. A LANE_TAP write sends that lane's new tap. A lane that is
+idle at the commanded tap does not move. Otherwise it moves as the training's
+GOTO does: a LOADN pulse returns the delay to tap 0 (2 cycles), and then one
+MOVE pulse every second cycle steps it up to the tap. A move to tap t ends
+2t + 3 rx_sclk cycles after the command arrives, 257 cycles (1.71 us) for tap
+127. The lane's checker is disabled from the command to the end of the move,
+so nothing is counted during it, and it seeds again once the lane is still. A
+command that arrives during a move is kept, and the lane moves to it when the
+move ends. Only the last such command is kept.
+
+The tap command crossing takes a few cycles of each clock (about 0.1 us), and
+the move and the lock together take at most about 1.9 us. Both end well before
+the host's next access can take effect, because one SPI transaction takes
+12.8 us at 5 MHz.
+
+An rx reset inside the mode (clock loss, soft rx reset) does not end it. The
+checkers seed again, and each lane returns to its kept tap. The chosen tap of
+the last training is kept through the rx reset, because the skews that set it
+are shared by the forwarded clock and the data. A lane with no kept tap goes
+to the start tap (32) of its reset sequence and stays there.
+
+Exit
+^^^^
+
+When RX_PRBS is cleared, every lane restarts training from its reset state,
+with a full sweep, and the FIFO write side and the deframer leave reset. The
+pixel FIFO writer then drops input up to the next frame-start packet, as after
+a clock loss, so the unit resumes at the next good frame start after the
+lanes have trained, with no host reset. The SoC must send training again for
+the lanes to train.
+
+The lane counts reach the register domain in increments, so those of the last
+microsecond of a run may still be in flight at exit. An entry clears the
+counts, and the host must leave at least 2 us between an exit and the next
+entry so that no increment of the old run lands in the new one. Two LINK_TEST
+writes lie at least one SPI transaction apart (12.8 us at 5 MHz), so any host
+meets this.
+
+Transmit test mode
+~~~~~~~~~~~~~~~~~~
+
+LINK_TEST.TX_PRBS reaches tx_sclk through a two-flop synchronizer. The mode in
+effect changes only while the framer is idle and no launch is being started in
+that cycle, so entry takes effect after the packet in flight and exit before
+the next one, and no packet is ever cut.
+
+In the mode the four data lanes send PRBS-7, and the clock lane sends its
+usual 1010. The generator of lane L is loaded at entry with 7'h7F rotated
+right by L. This is 7'h7F for every lane, so the four lanes send the same
+sequence in phase. A checker in the SoC seeds itself, so it needs neither the
+start state nor the phase.
+
+The transmitter answers every launch at once and starts nothing, so the
+sequencer never stalls and the line buffer slot of each row is released. The
+answer marks the launch as not sent:
+
+* The row is not sent and not counted in OUTPUT_ROWS or OUTPUT_FRAMES.
+* The core marks a frame with a row not sent, and closes it with no
+  statistics, as after a tx reset but without waiting for row 0.
+* The launch that carries the frame's last-row flag is answered after the
+  frame has closed, and the transmitter reports it as not sent, so the
+  register block drops any statistics of that frame that are waiting.
+
+A frame that is partly sent before entry therefore publishes nothing. A
+CONTROL.SNAPSHOT write in the mode publishes only statistics that were
+published before, because LAST_FRAME_* in every snapshot come from the last
+published statistics (``doc/interface.rst``, Counters).
+
+After exit the data lanes send the training nibble, and the transmitter waits
+for the next row-0 launch, as after a tx reset. Launches of other rows are
+answered at once and marked not sent, so the rest of the frame in progress is
+not sent and publishes nothing, and the SoC never sees a partial frame. The
+next frame leaves whole.
+
+Both modes, and a SoC in the other state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two modes are independent, and both may be set at once. Nothing is then
+received or sent, and each link is tested as above.
+
+When the SoC sends PRBS-7 while the receiver is not in the test mode, a
+trained lane leaves training at the first nibble that is neither training nor
+its own sync, by the gap check of normal operation. The frame in progress ends
+by the framing rule, and no lane trains again until the SoC sends training
+again, because a lane's search for a gap needs 16 equal training nibbles in a
+row. The register port stays up and every counter and status stays readable.
+
+When the SoC sends training while the receiver is in the test mode, no lane
+locks (see `Checker`_), nothing is counted, and the taps do not move.
+
+Lane reports
+~~~~~~~~~~~~
+
+Each lane sends a report to the register domain whenever its crossing is
+idle, and the handshake's round trip is about 30 rx_sclk cycles (0.2 us). The
+report carries the lane's checked nibbles and errors since the last report,
+whether a training has completed since then, the current tap, the lock and
+trained flags, and the result of the last sweep. The register domain adds the
+increments into 32-bit error and 48-bit bit counts per lane and counts the
+trainings completed since RESET_N. Every lane figure is published with the
+counter snapshot, in the same reg_clk cycle as the other counters.
+
+The sweep result is the eye that the last sweep chose: its first tap, its
+width in taps (0 when the sweep found no eye) and the tap chosen in it. The
+sweep judges groups of four taps, so the first tap and the width are
+multiples of 4. The chosen tap is the one that GOTO aims for after the
+choice, the centre of the eye. An rx reset clears the sweep figures, and they
+read 0 until the lane's next sweep, which in the receive test mode comes only
+after exit. The register domain takes a lane's kept tap only from a report
+that carries a completed training, so an rx reset does not change it.
+
+A count of 1e12 bits takes 1,667 s of one lane at 600 Mb/s, and the 48-bit
+count wraps only after about 130 hours. An increment carries about 30 nibbles
+and at most four times as many errors, well inside its two 8-bit fields.
+
+Frame watchdog
+~~~~~~~~~~~~~~
+
+FRAME_TIMEOUT gives a time in microseconds. When no good frame start has
+arrived for that time, the watchdog sets IRQ_STATUS.FRAME_TIMEOUT and adds one
+to FRAME_TIMEOUTS. A value of 0 turns it off, and that is the reset value.
+
+The timer counts reg_clk cycles, 50 to a microsecond, so it fires within one
+microsecond of the set time. It restarts at each of these:
+
+* a good frame start, that is an INPUT_FRAMES increment reaching the register
+  domain (a row-0 packet with a good CRC, whether or not the core opens a
+  frame for it),
+* every accepted write of FRAME_TIMEOUT,
+* the exit from the receive test mode.
+
+After it has fired the watchdog stays quiet until the next restart, so a
+stoppage of any length gives one interrupt and one count. A restart in the
+cycle of the expiry wins, and no expiry is signalled. While RX_PRBS is set
+the timer is held at its restart value, so the watchdog never fires in the
+receive test mode. A receive clock loss or an rx reset does not hold it, so a
+timeout can follow a loss that lasts longer than the timeout.
+
+The largest value, 2^20 - 1 us (1.05 s), covers 62 frame times at 60 frames
+per second. A value of a few frame times (50,000 us for three frames) reports
+a stoppage without a false alarm on a frame that arrives a little late.
+
 Sizes and margins
 -----------------
 
