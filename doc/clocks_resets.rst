@@ -273,16 +273,21 @@ from      to        what                                               method   
 ========  ========  =================================================  ============================================  ========
 rx_sclk   core_clk  pixel FIFO write pointer, reader-ready handshake   Gray pointer, two-flop synchronizers          11.11
 core_clk  rx_sclk   pixel FIFO read pointer, reader ready              Gray pointer, two-flop synchronizers          6.67
-rx_sclk   reg_clk   activity divider, rx_reset seen, lane status       two-flop level synchronizers                  20.00
-reg_clk   rx_sclk   rx reset request, gearing controls                 reset synchronizer, STOP and RST change       6.67
-                                                                       only while the edge clock is stopped
+rx_sclk   reg_clk   activity divider, rx_reset seen, lane status,      two-flop level synchronizers, req/ack with    20.00
+                    lane reports                                       held data
+reg_clk   rx_sclk   rx reset request, gearing controls, LINK_TEST      reset synchronizer, STOP and RST change       6.67
+                    RX_PRBS, tap commands                              only while the edge clock is stopped,
+                                                                       two-flop synchronizer, req/ack with held
+                                                                       data
 core_clk  tx_sclk   line buffer, launch request with held row, frame,  dual-clock RAM read after the handshake,      6.67
                     valid flag, width and last-row flag                four-phase req/ack
-tx_sclk   core_clk  launch acknowledge                                 two-flop synchronizer                         11.11
+tx_sclk   core_clk  launch acknowledge and its sent flag               two-flop synchronizer, flag held under it     11.11
 reg_clk   core_clk  configuration apply request, soft core reset       req/ack with frozen data, reset synchronizer  11.11
 core_clk  reg_clk   apply acknowledge, frame statistics, core status   req/ack with held data, level synchronizer    20.00
-tx_sclk   reg_clk   transmit counters, frame-end event, tx_reset seen  req/ack with held data, level synchronizer    20.00
-reg_clk   tx_sclk   tx reset request, gearing controls                 reset synchronizer, as for rx                 6.67
+tx_sclk   reg_clk   transmit counters, frame-end and unsent-frame      req/ack with held data, level synchronizer    20.00
+                    events, tx_reset seen
+reg_clk   tx_sclk   tx reset request, gearing controls, LINK_TEST      reset synchronizer, as for rx, two-flop       6.67
+                    TX_PRBS                                            synchronizer
 async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL locks, RESET_N    two-flop synchronizers, asynchronous          20.00
                     to the reg reset synchronizer, PLL_TX LOCK to      assertion of the resets
                     the unlock synchronizer
@@ -326,6 +331,100 @@ route delays, 0.31 ns for each LUT and 0.29 ns of LSR setup, the largest LUT
 and setup figures in nextpnr's own path reports, so its figure for a RESET_N
 path is at or above nextpnr's. The audit checks each path of that table
 against the bound of async to the flop's clock.
+
+Link test crossings
+~~~~~~~~~~~~~~~~~~~
+
+The link test and the lane reports add no pair of domains. Their crossings
+join the rows above and are listed here by signal, each with the bound of its
+pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 34 36 10
+
+   * - from
+     - to
+     - signal
+     - synchronizer
+     - bound ns
+   * - reg_clk
+     - rx_sclk
+     - LINK_TEST.RX_PRBS
+     - two-flop synchronizer (``sync_bit``) in ``link_rx``, reset to 0 by
+       rx_reset
+     - 6.67
+   * - reg_clk
+     - tx_sclk
+     - LINK_TEST.TX_PRBS
+     - two-flop synchronizer in ``link_tx``, reset to 0 by tx_reset, acted
+       on only between packets
+     - 6.67
+   * - reg_clk
+     - rx_sclk
+     - tap command, a lane mask and eight taps (64 bits)
+     - ``hold_cross``, held data under a four-phase req/ack whose ends reset
+       to idle (reg_reset, rx_reset). Its acknowledge returns to reg_clk
+       under the rx_sclk to reg_clk bound.
+     - 6.67
+   * - rx_sclk
+     - reg_clk
+     - lane report, 48 bits for each of the eight lanes
+     - one ``hold_cross`` per lane, its hold register beside the lane, so
+       the long route to the register block is the bounded crossing and not
+       an rx_sclk path. Its acknowledge returns under the reg_clk to rx_sclk
+       bound.
+     - 20.00
+   * - tx_sclk
+     - core_clk
+     - launch sent flag
+     - held data, stable while the launch acknowledge is high, sampled in
+       core_clk only after the acknowledge has passed its two flops
+     - 11.11
+   * - tx_sclk
+     - reg_clk
+     - unsent last-row launch
+     - fourth event of the transmit counter crossing (``event_cross``)
+     - 20.00
+
+The lane reports do not join the receive counter crossing. Its pending flops
+in the register block are fed from the rx reset flop across the array and set
+the worst rx_sclk path of the whole design, so the lane counts are
+accumulated beside their lanes and only the bounded crossing spans the die.
+
+Resets of the link test logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - logic
+     - clock
+     - reset
+   * - LINK_TEST, FRAME_TIMEOUT, the watchdog and FRAME_TIMEOUTS, LANE_TAP
+       and the kept taps, the live and published lane figures, the source of
+       the tap command crossing and the target of the lane report crossings
+     - reg_clk
+     - reg_reset
+   * - RX_PRBS synchronizer, lane checkers, the trainers' hold, the target
+       of the tap command crossing
+     - rx_sclk
+     - rx_reset
+   * - reset of the pixel FIFO write side and the deframer
+     - rx_sclk
+     - a flop set by rx_reset and by the synchronized RX_PRBS
+   * - lane count increments and the source of the lane report crossings
+     - rx_sclk
+     - a flop beside the lanes, set asynchronously by rx_reset and cleared
+       at the next rx_sclk edge after it
+   * - TX_PRBS synchronizer, the mode in effect, the PRBS generators and the
+       sent flag
+     - tx_sclk
+     - tx_reset
+
+The kept taps are reset only by reg_reset, so the tap of a lane's last
+training survives an rx reset in the receive test mode.
 
 Primitive models
 ----------------
