@@ -22,6 +22,13 @@ pipeline, the end markers at the head, the input-error decision, the hold and
 the ingest's pixel block, the FIFO credits across one-sided resets, the
 deframer flags and the counter-crossing flags, and found them correct.
 
+Rows DR-31 to DR-34 came from the review of the plan for the link test and
+diagnostics. Where the specification departs from that plan, rows DP-1 to
+DP-5, of severity departure, give the change and its reason. Rows DR-35 to
+DR-41 came from checking the specification of that change against the
+requirements, the plan and the departures. The tests named there are planned with the change, and
+each row says which of them have run.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 18
@@ -371,3 +378,171 @@ deframer flags and the counter-crossing flags, and found them correct.
        reach; seven failed before the fix, the frame leaving invalid or not
        opening), top_apply_frame_start_race (failed before the fix on all
        eight placements, every racing frame leaving all invalid)
+   * - DR-31
+     - A lane stuck low, or a generator left in the all-zero state, seeds the
+       checker with seven zeros. x^7 + x^6 + 1 then predicts zero for ever, so
+       the lane locks and reports clean bits. Lanes 4 to 7 of a zero-flow
+       frame sent during the mode carry about 10,000 zero bits a packet and
+       lock the same way. Neither the lock run nor the error limit prevents
+       it.
+     - high
+     - The checker never seeds from seven zeros, and a locked checker whose
+       last seven bits are zero drops lock without counting that nibble. A
+       stuck lane reads as not locked, and the test station fails it.
+     - unit_prbs_check, top_rx_test_stuck_lane, top_rx_test_zero_frame
+       (planned)
+   * - DR-32
+     - A clock loss or a soft rx reset during a bit error rate run sends
+       every lane whose tap the host has not written to the start tap (32
+       taps, about 800 ps). With lane skews of 120 to 700 ps half of the lanes
+       then sample within 583 ps of a bit edge and count errors on a good
+       board or lose lock. The testbench's 100 ps edge model hides it.
+     - medium
+     - After an rx reset in the mode each lane returns to its kept tap, the
+       written one or else the chosen tap of its last training, which is kept
+       in the register domain through the rx reset. The start tap serves only
+       a lane that has never trained.
+     - top_rx_test_clock_loss, top_rx_test_soft_reset, each with the taps
+       read back before and after (planned)
+   * - DR-33
+     - Handing the lane counts over as the existing counters are adds 16
+       accumulators to the receive counter crossing in the register block,
+       far from the receive link. That crossing's pending flops already set
+       the worst rx_sclk path of three seeds of release 2.1 (5.68 to 6.13 ns
+       of 6.67 ns), and the 200 MHz out-of-context run contains neither the
+       register block nor that route.
+     - medium
+     - The counts accumulate beside their lanes from a locally registered rx
+       reset and cross from hold registers there, so the long route is the
+       bounded crossing. rx_sclk is judged on the four whole-design seeds.
+     - rx_sclk timing of the four whole-design seeds of the release run
+       (planned)
+   * - DR-34
+     - In the transmit test mode the transmitter answers every launch at
+       once, so the sequencer counts every row as sent and hands the frame's
+       statistics over at its last launch. A SNAPSHOT write then publishes
+       LAST_FRAME_ROWS = 720 for a frame of which no row left, while
+       OUTPUT_ROWS does not move.
+     - medium
+     - The answer in the mode marks the launch as not sent. The core closes
+       such a frame with no statistics, the register block drops waiting
+       statistics when the last-row launch is not sent, and a snapshot takes
+       LAST_FRAME_* only from published statistics.
+     - top_tx_test_snapshot, top_tx_test_entry_exit (planned)
+   * - DP-1
+     - LAST_FRAME_* in every snapshot come from the last published
+       statistics. Release 2.1 took them from statistics that had arrived
+       from the core, so a SNAPSHOT write between the arrival and the
+       transmit frame end showed the new frame. It now shows the frame before.
+     - departure
+     - The plan's rule that a snapshot in the mode publishes only statistics
+       published before cannot hold while a snapshot reads the arrived
+       statistics, because they arrive at the frame's last launch whether or
+       not its rows were sent. The frame-end snapshot still shows the new
+       frame.
+     - top_tx_test_snapshot (planned), top_snapshot_at_stat_arrival (pass on
+       release 2.1, to be run on the change)
+   * - DP-2
+     - The lane error and bit counts clear at entry to the receive test mode
+       (a LINK_TEST write that changes RX_PRBS from 0 to 1). The plan does
+       not clear them.
+     - departure
+     - A count read after entry then belongs to that run alone. The host
+       still works by differences of two snapshots. The host must leave 2 us
+       between an exit and the next entry, which the SPI rate always gives.
+     - top_rx_test_error_counts (planned)
+   * - DP-3
+     - The watchdog fires once per stoppage and then waits for a restart. The
+       plan can be read as an expiry in every timeout period while frames
+       stay away.
+     - departure
+     - One interrupt and one count per stoppage. Repeated expiries would set
+       the interrupt again while the host handles the first, and
+       FRAME_TIMEOUTS would count the length of a stoppage instead of the
+       stoppages.
+     - top_watchdog (planned)
+   * - DP-4
+     - The kept taps are held in the register domain, reset only by RESET_N,
+       and sent back to the lanes after every rx reset in the mode. The plan
+       keeps the tap through the rx reset without saying where.
+     - departure
+     - Everything in rx_sclk is cleared by the rx reset, and a register-domain
+       copy needs no exception to that reset. The cost is a tap command
+       after every rx reset in the mode, and the lane moves back from the
+       start tap.
+     - top_rx_test_clock_loss, top_rx_test_soft_reset (planned)
+   * - DP-5
+     - A LANE_TAP write outside the receive test mode is refused with BUSY.
+       The plan lets the host write a tap in the mode and says nothing of a
+       write outside it.
+     - departure
+     - Outside the mode the trainer owns the delay, and a written tap would
+       fight the training or be lost at the next sweep. A refused write
+       tells the host at once.
+     - top_rx_test_eye_scan (planned)
+   * - DR-35
+     - The plan gives at most 8 correct PRBS-7 bits in a row for training
+       and sync nibbles. Repeated training matches PRBS-7 over 9 bits (a
+       seed of 7 and 2 predicted bits), and sync followed by training over
+       10.
+     - low
+     - The specification gives the figures with their derivation. The lock
+       run of 64 bits leaves a wide margin either way.
+     - unit_prbs_check (planned), a long run of training and sync nibbles
+   * - DR-36
+     - The transmit generators start from 7'h7F rotated by the lane number,
+       which is 7'h7F for every lane, so the four lanes send one sequence in
+       phase. A swap of two transmit lanes on the board, or a short between
+       them, passes the SoC's check of each lane.
+     - low
+     - None. The start states are fixed with the transmitter, and any
+       non-zero state serves a checker that seeds itself. A swapped lane
+       fails every packet's CRC in normal operation, which the station tests
+       as well.
+     - top_tx_test_entry_exit (planned)
+   * - DR-37
+     - The RX_PRBS synchronizer resets to 0 with the rx domain, so after an
+       rx reset inside the mode the rx side sees the mode off for its first
+       two rx_sclk cycles, and the FIFO write side and the deframer may leave
+       reset for those cycles.
+     - low
+     - None. No lane is trained in those cycles, so no packet can be
+       accepted, and the trainers are in their reset sequence. The register
+       block sends the kept taps only after STATUS.RX_IN_RESET has fallen.
+     - top_rx_test_clock_loss, top_rx_test_soft_reset (planned)
+   * - DR-38
+     - Entry while a lane has never completed a training, for example soon
+       after RESET_N, leaves that lane at whatever tap its sweep had reached,
+       while after an rx reset in the mode it would sit at the start tap.
+     - low
+     - The specification states both cases, and the bit error rate procedure
+       first checks STATUS.LINK_TRAINED so that every lane has a kept tap.
+     - not covered, no planned test enters before the first training
+   * - DR-39
+     - A lane that loses lock and locks again during a run leaves no count
+       of the loss. A dropout of a few microseconds by rule (ii) may count no
+       error at all, and the bits then fall short by less than the tolerance
+       of the forwarded clock's rate.
+     - medium
+     - The procedure compares each lane's bit count with the largest of the
+       eight lanes, which share rx_sclk, to within 1,000 bits, and checks
+       CLOCK_LOSSES. A loss by the error limit counts at least 16 errors.
+     - top_rx_test_error_counts (planned)
+   * - DR-40
+     - The sweep figures of a lane report are cleared by an rx reset. A
+       register block that took the kept tap from every report would replace
+       the tap of the last training with 0 after a clock loss in the mode.
+     - medium
+     - The kept tap is taken only from a report that carries a completed
+       training. LANE_EYE reads 0 after an rx reset until the next sweep, as
+       the specification states.
+     - top_rx_test_clock_loss with the taps read back (planned)
+   * - DR-41
+     - A row-0 packet with a good CRC restarts the watchdog even when the
+       core opens no frame for it (a width other than the committed one), so
+       the watchdog stays quiet while no output frame leaves.
+     - low
+     - None. The watchdog reports a link that has stopped delivering frames.
+       A width mismatch shows as OUTPUT_FRAMES standing still, and the
+       specification states the restart exactly.
+     - top_watchdog (planned)
