@@ -25,7 +25,7 @@ deframer flags and the counter-crossing flags, and found them correct.
 Rows DR-31 to DR-34 came from the review of the plan for the link test and
 diagnostics. Where the specification departs from that plan, rows DP-1 to
 DP-5, of severity departure, give the change and its reason. Rows DR-35 to
-DR-41 came from checking the specification of that change against the
+DR-42 came from checking the specification of that change against the
 requirements, the plan and the departures. The tests named there are planned with the change, and
 each row says which of them have run.
 
@@ -546,3 +546,17 @@ each row says which of them have run.
        A width mismatch shows as OUTPUT_FRAMES standing still, and the
        specification states the restart exactly.
      - top_watchdog (planned)
+   * - DR-42
+     - A single bit error on the one beside the sequence's run of six zeros
+       makes seven zeros in a row. When the seventh ends a nibble, the zero
+       rule drops lock and the nibble is not counted, with the error in it.
+       About one error in 100 does this, so a lane at 1e-3 loses lock about
+       6,000 times a second, its error rate reads about 1% low, and an
+       isolated error at a low rate is missed with a chance of 0.8%.
+     - medium
+     - Open. The rule is fixed with the checker. Counting the nibble that
+       completes the zeros would count every such error, and dropping lock
+       only after 13 or more zeros, which no single error makes from the
+       sequence (the longest is 12), would keep the lock as well. Either keeps
+       DR-31. The specification and the host procedure state the effect.
+     - unit_prbs_check ``ber_1e-3`` measures it on the checker as specified

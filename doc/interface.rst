@@ -805,6 +805,8 @@ errors   x at 95%        x at 99%
 
 Zero errors in 3e9 bits (5 s of one lane) show an error rate below 1e-9 at
 95%, and zero errors in 3e12 bits (83 min, all lanes at once) below 1e-12.
+The checker leaves about one error in 100 uncounted (specification,
+Checker), so these limits are about 1% higher in truth.
 
 Eye scan of a receive lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

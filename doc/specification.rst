@@ -919,16 +919,34 @@ window of 256) come from these cases:
   lost after about 32 bits.
 * A bit error rate of 1e-3. A window then holds 0.26 errors on average. The
   chance of 16 errors in one window is 8e-24 (binomial), and at 2.3 million
-  windows a second a lane would lose lock less than once in 1e9 years. Every
-  error is therefore counted. A seed and its lock run are clean with a chance of
-  0.999^71 = 0.93, so the lane locks within a few trials. At 1e-2 the chance
-  per window is 1e-8, about one lock loss in 40 s.
+  windows a second the error limit would end a lock less than once in 1e9
+  years. A seed and its lock run are clean with a chance of 0.999^71 = 0.93,
+  so the lane locks within a few trials. At 1e-2 the chance per window is
+  1e-8, one loss by the error limit in about 40 s.
 * The all-zero state. x^7 + x^6 + 1 predicts zero forever from seven zeros,
   so a lane stuck low, or a packet of zero pixels sent during the mode, would
   lock and count clean bits. The checker neither seeds from seven zeros nor
   stays locked on them. A correct sequence never holds seven zeros in a row,
-  so the rule costs nothing on a good lane. A stuck lane reads as not locked,
-  and a test station must treat a lane that is not locked as failed.
+  so the rule costs nothing on an error-free lane. A stuck lane reads as not
+  locked, and a test station must treat a lane that is not locked as failed.
+
+The zero rule also acts on single bit errors. An error on the one beside the
+sequence's run of six zeros makes seven zeros, and an error on the one between
+the runs of six and five makes twelve. When such a run covers the last seven
+bits of a nibble, lock is lost, that nibble is not counted with the error in
+it, and the checker seeds again for 19 nibbles. This happens for about one
+error in 100. The counts stay exact for the nibbles they cover, and the error
+rate that they give is about 1% low. The checker's unit test
+(``tests/unit/link/tb_prbs_check.cpp``) measures it:
+
+=================================================  ==========  ===========  ==========
+case                                               errors      lock losses  uncounted
+=================================================  ==========  ===========  ==========
+one error at each of 127 bits and 4 nibble phases  508         5            4
+random errors at 1e-3 over 2e6 bits                1,931       16           14
+=================================================  ==========  ===========  ==========
+
+At 1e-3 the losses also left 1,216 bits unchecked.
 
 Entry
 ^^^^^
