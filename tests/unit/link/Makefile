@@ -10,11 +10,12 @@ DP16KD    := $(ROOT)/scripts/netlist/DP16KD.v
 
 RX_SOURCES := $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/rx_lane_train.v $(RTL)/rx_deframe.v $(RTL)/link_rx.v
 TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v
+PRBS_SOURCE ?= $(RTL)/prbs_check.v
 VFLAGS     := --cc --exe --build -Wall -CFLAGS "-O2 -std=c++17" -I$(CURDIR)
 
-.PHONY: all lint rx tx txram planted fourstate synth clean
+.PHONY: all lint rx tx txram prbs planted fourstate synth clean
 
-all: lint rx tx txram planted fourstate synth
+all: lint rx tx txram prbs planted fourstate synth
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module link_rx $(RX_SOURCES)
@@ -35,6 +36,11 @@ $(BUILD)/txram/Vlink_tx: $(TX_SOURCES) $(DP16KD) tb_link_tx.cpp link_test_common
 	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps -DSYNTHESIS --Mdir $(BUILD)/txram --top-module link_tx $(TX_SOURCES) \
 	    $(DP16KD) $(CURDIR)/tb_link_tx.cpp
 
+# PRBS_SOURCE may name a copy of the checker with a planted fault.
+$(BUILD)/prbs/Vprbs_check: $(PRBS_SOURCE) tb_prbs_check.cpp link_test_common.h
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/prbs --top-module prbs_check $(PRBS_SOURCE) $(CURDIR)/tb_prbs_check.cpp
+
 rx: $(BUILD)/rx/Vlink_rx
 	$(TIMEOUT) $(BUILD)/rx/Vlink_rx
 
@@ -43,6 +49,9 @@ tx: $(BUILD)/tx/Vlink_tx
 
 txram: $(BUILD)/txram/Vlink_tx
 	$(TIMEOUT) $(BUILD)/txram/Vlink_tx
+
+prbs: $(BUILD)/prbs/Vprbs_check
+	$(TIMEOUT) $(BUILD)/prbs/Vprbs_check
 
 # Each bench must fail when its reference CRC is planted wrong.
 planted: $(BUILD)/rx/Vlink_rx $(BUILD)/tx/Vlink_tx
@@ -68,4 +77,4 @@ synth:
 	python3 check_blocks.py $(BUILD)/link_rx_stat.txt 4 $(BUILD)/link_tx_stat.txt 6
 
 clean:
-	rm -rf $(BUILD)/rx $(BUILD)/tx $(BUILD)/txram
+	rm -rf $(BUILD)/rx $(BUILD)/tx $(BUILD)/txram $(BUILD)/prbs
