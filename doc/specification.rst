@@ -856,7 +856,7 @@ in effect:
 * the pixel FIFO write side and the deframer are held in reset, so no packet
   is accepted,
 * the lanes keep their taps, the gap check and retraining are off, and
-  STATUS.LINK_TRAINED reads 0,
+  STATUS.LINK_TRAINED and every lane's TRAINED bit read 0,
 * the clock supervisor works as before, and a receive clock loss is counted
   and resets the rx domain as in normal operation.
 
@@ -989,8 +989,8 @@ across to rx_sclk. A LANE_TAP write sends that lane's new tap. A lane that is
 idle at the commanded tap does not move. Otherwise it moves as the training's
 GOTO does: a LOADN pulse returns the delay to tap 0 (2 cycles), and then one
 MOVE pulse every second cycle steps it up to the tap. A move to tap t ends
-2t + 3 rx_sclk cycles after the command arrives, 257 cycles (1.71 us) for tap
-127. The lane's checker is disabled from the command to the end of the move,
+about 2t + 3 rx_sclk cycles after the command arrives, 257 cycles (1.71 us)
+for tap 127. The lane's checker is disabled from the command to the end of the move,
 so nothing is counted during it, and it seeds again once the lane is still. A
 command that arrives during a move is kept, and the lane moves to it when the
 move ends. Only the last such command is kept.
