@@ -45,6 +45,7 @@ module ctrl_top #(
     input  wire         tx_frame_event,        // tx_sclk
     input  wire         tx_row_event,          // tx_sclk
     input  wire         tx_frame_end_event,    // tx_sclk, last launch of a frame left
+    input  wire         tx_frame_unsent_event, // tx_sclk, last launch of a frame not sent
 
     // CORE FRAME STATISTICS (core_clk)
     input  wire         stat_event,
@@ -69,7 +70,15 @@ module ctrl_top #(
 
     // TABLE MEMORY PORT B (core_clk)
     input  wire [10:0]  table_read_address,
-    output wire [7:0]   table_read_data
+    output wire [7:0]   table_read_data,
+
+    // LINK TEST
+    output reg          link_test_rx,          // LINK_TEST.RX_PRBS
+    output reg          link_test_tx,          // LINK_TEST.TX_PRBS
+    output wire         tap_command_valid,     // rx_sclk
+    output wire [63:0]  tap_command,           // rx_sclk, [63:56] lane mask, 7 bits a lane below
+    input  wire [7:0]   lane_report_valid,
+    input  wire [383:0] lane_report            // 48 bits a lane
 );
 
     localparam [7:0] COMMAND_WRITE = 8'h02;
@@ -83,7 +92,7 @@ module ctrl_top #(
     localparam [7:0] STATUS_BAD_VALUE       = 8'hA5;
     localparam [7:0] STATUS_BAD_COMMAND     = 8'hA6;
 
-    localparam [7:0]  RELEASE        = 8'h21;   // major and minor nibbles, release 2.1
+    localparam [7:0]  RELEASE        = 8'h30;   // major and minor nibbles, release 3.0
     localparam [31:0] IDENTIFICATION = {16'h4D46, RELEASE, REACH[7:0]};
     localparam [31:0] LAUNCH_MIN     = REACH + 5;
     localparam [3:0]  LAUNCH_DEFAULT = LAUNCH_MIN[3:0];
@@ -93,6 +102,8 @@ module ctrl_top #(
     localparam [1:0] APPLY_GRANTED = 2'd2;
 
     localparam [31:0] IRQ_ENABLE_DEFAULT = 32'h0000_0004;
+
+    localparam [5:0]  CYCLES_PER_US = 6'd50;    // reg_clk
 
     // SPI RESET
     // A PLL_CORE unlock clears the transaction state at once and never the
@@ -201,7 +212,7 @@ module ctrl_top #(
     wire        rx_increment_valid;
     wire [23:0] rx_increment;
     wire        tx_increment_valid;
-    wire [23:0] tx_increment;
+    wire [31:0] tx_increment;
     wire        stat_arrived;
     wire [111:0] stat_word;
 
@@ -215,10 +226,10 @@ module ctrl_top #(
         .target_increment (rx_increment)
     );
 
-    event_cross #(.COUNT(3)) tx_counts (
+    event_cross #(.COUNT(4)) tx_counts (
         .source_clk       (tx_sclk),
         .source_reset     (tx_reset),
-        .source_event     ({tx_frame_end_event, tx_row_event, tx_frame_event}),
+        .source_event     ({tx_frame_unsent_event, tx_frame_end_event, tx_row_event, tx_frame_event}),
         .target_clk       (reg_clk),
         .target_reset     (reg_reset),
         .target_valid     (tx_increment_valid),
@@ -238,6 +249,23 @@ module ctrl_top #(
         .target_data  (stat_word)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // TAP COMMAND CROSSING
+    wire        tap_idle;
+    reg         tap_load;
+    reg  [63:0] tap_word;
+
+    hold_cross #(.WIDTH(64)) tap_cross (
+        .source_clk   (reg_clk),
+        .source_reset (reg_reset),
+        .source_load  (tap_load),
+        .source_data  (tap_word),
+        .source_idle  (tap_idle),
+        .target_clk   (rx_sclk),
+        .target_reset (rx_reset),
+        .target_valid (tap_command_valid),
+        .target_data  (tap_command)
+    );
 
     // TABLE MEMORY
     // Banks: 0 staging range table, 1 committed range table, 2 staging
@@ -296,10 +324,34 @@ module ctrl_top #(
     reg [31:0] live_clock_losses;
     reg [31:0] live_output_frames;
     reg [31:0] live_output_rows;
-    reg [31:0] snapshot [0:11];
+    reg [31:0] snapshot [0:12];
     reg        stat_publish;
     reg        stat_waiting;              // statistics held until the frame's last launch has left
     reg        snapshot_request;
+    reg [31:0] live_frame_timeouts;
+    reg [111:0] stat_published;           // statistics of the last transmit frame end
+
+    // LINK TEST AND LANE FIGURES
+    reg [19:0] frame_timeout;
+    reg [6:0]  written_tap [0:7];
+    reg [7:0]  tap_written;               // a tap was written since the mode was entered
+    reg [6:0]  trained_tap [0:7];         // chosen tap of the last completed training
+    reg [7:0]  lane_trained_once;
+    reg        tap_send_due;              // kept taps wait for an idle crossing
+    reg        rx_in_reset_last;
+    reg [30:0] live_lane_state     [0:7]; // lane report [47:17]
+    reg [31:0] live_lane_trainings [0:7];
+    reg [31:0] live_lane_errors    [0:7];
+    reg [47:0] live_lane_bits      [0:7];
+    reg [30:0] snapshot_lane_state     [0:7];
+    reg [31:0] snapshot_lane_trainings [0:7];
+    reg [31:0] snapshot_lane_errors    [0:7];
+    reg [47:0] snapshot_lane_bits      [0:7];
+
+    // FRAME WATCHDOG
+    reg [5:0]  watchdog_prescale;
+    reg [19:0] watchdog_remaining;        // whole microseconds to the expiry
+    reg        watchdog_running;
 
     // ADDRESS DECODE
     wire        is_identification   = address == 16'h0000;
@@ -307,11 +359,16 @@ module ctrl_top #(
     wire        is_status           = address == 16'h0002;
     wire        is_irq_status       = address == 16'h0003;
     wire        is_irq_enable       = address == 16'h0004;
+    wire        is_link_test        = address == 16'h0005;
+    wire        is_frame_timeout    = address == 16'h0006;
     wire        is_staging_scalar   = address >= 16'h0010 && address <= 16'h0014;
     wire        is_weight           = address >= 16'h0040 && address <= 16'h0070;
     wire        is_committed_scalar = address >= 16'h0110 && address <= 16'h0114;
     wire        is_committed_weight = address >= 16'h0140 && address <= 16'h0170;
-    wire        is_counter          = address >= 16'h0200 && address <= 16'h020B;
+    wire        is_counter          = address >= 16'h0200 && address <= 16'h020C;
+    wire        is_lane             = address[15:7] == 9'h006 && address[3:0] <= 4'd6;
+    wire        is_lane_tap         = is_lane && address[3:0] == 4'd0;
+    wire [2:0]  lane_index          = address[6:4];
     wire        is_table            = address[15:10] == 6'b000100;
     wire        is_memory           = is_table || is_weight || is_committed_weight;
     wire        is_staging_memory   = (is_table && !address[9]) || is_weight;
@@ -320,19 +377,22 @@ module ctrl_top #(
     wire [3:0]  counter_index       = address[3:0];
 
     wire readable = is_identification || is_control || is_status || is_irq_status ||
-                    is_irq_enable || is_staging_scalar || is_committed_scalar ||
-                    is_counter || is_memory;
+                    is_irq_enable || is_link_test || is_frame_timeout || is_staging_scalar ||
+                    is_committed_scalar || is_counter || is_lane || is_memory;
     wire writable = is_control || is_status || is_irq_status || is_irq_enable ||
-                    is_staging_scalar || is_staging_memory;
+                    is_link_test || is_frame_timeout || is_staging_scalar ||
+                    is_staging_memory || is_lane_tap;
     wire staging_target = is_staging_scalar || is_staging_memory;
 
     wire counter_in_reset =
-        is_counter && ((counter_index >= 4'd1 && counter_index <= 4'd3 && rx_in_reset) ||
-                       (counter_index >= 4'd5 && counter_index <= 4'd6 && tx_in_reset) ||
-                       (counter_index >= 4'd7 && core_in_reset));
+        (is_counter && ((counter_index >= 4'd1 && counter_index <= 4'd3 && rx_in_reset) ||
+                        (counter_index >= 4'd5 && counter_index <= 4'd6 && tx_in_reset) ||
+                        (counter_index >= 4'd7 && counter_index <= 4'd11 && core_in_reset))) ||
+        (is_lane && !is_lane_tap && rx_in_reset);
 
     // READ MULTIPLEXER
-    reg [31:0] register_value;
+    wire [30:0] lane_state = snapshot_lane_state[lane_index];
+    reg  [31:0] register_value;
     always @(*) begin
         register_value = 32'd0;
         if (is_identification)
@@ -347,6 +407,10 @@ module ctrl_top #(
             register_value = irq_status;
         if (is_irq_enable)
             register_value = irq_enable;
+        if (is_link_test)
+            register_value = {30'd0, link_test_tx, link_test_rx};
+        if (is_frame_timeout)
+            register_value = {12'd0, frame_timeout};
         if (is_staging_scalar) begin
             case (address[2:0])
                 3'd0:    register_value = {21'd0, staging_width};
@@ -367,6 +431,17 @@ module ctrl_top #(
         end
         if (is_counter)
             register_value = snapshot[counter_index];
+        if (is_lane) begin
+            case (address[2:0])
+                3'd0:    register_value = {23'd0, tap_written[lane_index], 1'b0, written_tap[lane_index]};
+                3'd1:    register_value = {22'd0, lane_state[8:7], 1'b0, lane_state[6:0]};
+                3'd2:    register_value = {9'd0, lane_state[30:16], 1'b0, lane_state[15:9]};
+                3'd3:    register_value = snapshot_lane_trainings[lane_index];
+                3'd4:    register_value = snapshot_lane_errors[lane_index];
+                3'd5:    register_value = snapshot_lane_bits[lane_index][31:0];
+                default: register_value = {16'd0, snapshot_lane_bits[lane_index][47:32]};
+            endcase
+        end
     end
 
     // ACCESS DECISIONS
@@ -403,6 +478,12 @@ module ctrl_top #(
         end
         if (is_staging_memory)
             value_bad = write_data > 32'd255;
+        if (is_link_test)
+            value_bad = write_data > 32'd3;
+        if (is_frame_timeout)
+            value_bad = write_data > 32'h000F_FFFF;
+        if (is_lane_tap)
+            value_bad = write_data > 32'd127;
     end
 
     reg [7:0] write_status;
@@ -411,7 +492,10 @@ module ctrl_top #(
             write_status = STATUS_ABORTED;
         else if (!writable)
             write_status = STATUS_BAD_ADDRESS;
-        else if (commit_pending && (staging_target || (is_control && write_data[0])))
+        else if (is_lane_tap && rx_in_reset)
+            write_status = STATUS_DOMAIN_IN_RESET;
+        else if ((commit_pending && (staging_target || (is_control && write_data[0]))) ||
+                 (is_lane_tap && (!link_test_rx || !tap_idle)))
             write_status = STATUS_BUSY;
         else if (value_bad)
             write_status = STATUS_BAD_VALUE;
@@ -420,6 +504,37 @@ module ctrl_top #(
     end
 
     wire write_now = data_event && command_write && write_status == STATUS_OK;
+
+    // TAP COMMANDS
+    // A LANE_TAP write sends its own lane. Entry to the receive test mode and
+    // the end of an rx reset inside it send every lane with a kept tap.
+    wire       tap_write  = write_now && is_lane_tap;
+    wire       test_entry = write_now && is_link_test && write_data[0] && !link_test_rx;
+    wire       test_exit  = write_now && is_link_test && !write_data[0] && link_test_rx;
+    wire [7:0] kept_mask  = tap_written | lane_trained_once;
+
+    integer tap_lane;
+    always @(*) begin
+        tap_load        = tap_write || (tap_send_due && tap_idle && kept_mask != 8'd0);
+        tap_word[63:56] = tap_write ? 8'd1 << lane_index : kept_mask;
+        for (tap_lane = 0; tap_lane < 8; tap_lane = tap_lane + 1) begin
+            if (tap_write && lane_index == tap_lane[2:0])
+                tap_word[7*tap_lane +: 7] = write_data[6:0];
+            else if (tap_written[tap_lane])
+                tap_word[7*tap_lane +: 7] = written_tap[tap_lane];
+            else
+                tap_word[7*tap_lane +: 7] = trained_tap[tap_lane];
+        end
+    end
+
+    // WATCHDOG DECISIONS
+    // The receive test mode holds the timer at its restart value, so the exit
+    // from the mode restarts it as well.
+    wire watchdog_restart = (rx_increment_valid && rx_increment[7:0] != 8'd0) ||
+                            (write_now && is_frame_timeout);
+    wire watchdog_tick    = watchdog_prescale == CYCLES_PER_US - 6'd1;
+    wire watchdog_expiry  = watchdog_running && watchdog_tick && watchdog_remaining == 20'd1 &&
+                            !watchdog_restart && !link_test_rx;
 
     // TABLE PORT A ARBITRATION
     // A host access takes the port in its own cycle and the engines wait.
@@ -459,9 +574,12 @@ module ctrl_top #(
     wire commit_in_progress = apply_outstanding || commit_start_due || copy_running;
     wire publish            = stat_publish || snapshot_request;
     wire tx_frame_ended     = tx_increment_valid && tx_increment[23:16] != 8'd0;
+    wire tx_frame_unsent    = tx_increment_valid && tx_increment[31:24] != 8'd0;
+    wire [111:0] last_frame = stat_publish ? stat_word : stat_published;
     wire abort_now          = spi_reset && access_marker && register_running;
 
-    wire [31:0] irq_events = {25'd0,
+    wire [31:0] irq_events = {24'd0,
+                              watchdog_expiry,
                               pll_tx_locked_last && !pll_tx_locked_sync,
                               rx_clock_loss_event,
                               rx_increment_valid && (rx_increment[23:8] != 16'd0),
@@ -471,6 +589,7 @@ module ctrl_top #(
                               publish};
 
     integer slot;
+    integer lane;
     always @(posedge reg_clk or posedge reg_reset) begin
         if (reg_reset) begin
             register_running     <= 1'b0;
@@ -511,11 +630,35 @@ module ctrl_top #(
             live_clock_losses    <= 32'd0;
             live_output_frames   <= 32'd0;
             live_output_rows     <= 32'd0;
-            for (slot = 0; slot < 12; slot = slot + 1)
+            for (slot = 0; slot < 13; slot = slot + 1)
                 snapshot[slot] <= 32'd0;
             stat_publish         <= 1'b0;
             stat_waiting         <= 1'b0;
             snapshot_request     <= 1'b0;
+            live_frame_timeouts  <= 32'd0;
+            stat_published       <= 112'd0;
+            link_test_rx         <= 1'b0;
+            link_test_tx         <= 1'b0;
+            frame_timeout        <= 20'd0;
+            tap_written          <= 8'd0;
+            lane_trained_once    <= 8'd0;
+            tap_send_due         <= 1'b0;
+            rx_in_reset_last     <= 1'b0;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                written_tap[lane]             <= 7'd0;
+                trained_tap[lane]             <= 7'd0;
+                live_lane_state[lane]         <= 31'd0;
+                live_lane_trainings[lane]     <= 32'd0;
+                live_lane_errors[lane]        <= 32'd0;
+                live_lane_bits[lane]          <= 48'd0;
+                snapshot_lane_state[lane]     <= 31'd0;
+                snapshot_lane_trainings[lane] <= 32'd0;
+                snapshot_lane_errors[lane]    <= 32'd0;
+                snapshot_lane_bits[lane]      <= 48'd0;
+            end
+            watchdog_prescale    <= 6'd0;
+            watchdog_remaining   <= 20'd0;
+            watchdog_running     <= 1'b0;
             read_stage           <= 1'b0;
             read_from_memory     <= 1'b0;
             read_status_hold     <= 8'd0;
@@ -526,6 +669,7 @@ module ctrl_top #(
             register_running    <= 1'b1;
             pll_tx_locked_last  <= pll_tx_locked_sync;
             progress_last <= commit_in_progress;
+            rx_in_reset_last    <= rx_in_reset;
             irq_active          <= |(irq_status & irq_enable);
 
             // ACCESS MARKER AND ABORT
@@ -584,7 +728,17 @@ module ctrl_top #(
                         aborted_sticky <= 1'b0;
                 end
                 if (is_irq_enable)
-                    irq_enable <= {25'd0, write_data[6:0]};
+                    irq_enable <= {24'd0, write_data[7:0]};
+                if (is_link_test) begin
+                    link_test_rx <= write_data[0];
+                    link_test_tx <= write_data[1];
+                end
+                if (is_frame_timeout)
+                    frame_timeout <= write_data[19:0];
+                if (is_lane_tap) begin
+                    written_tap[lane_index] <= write_data[6:0];
+                    tap_written[lane_index] <= 1'b1;
+                end
                 if (is_staging_scalar) begin
                     case (address[2:0])
                         3'd0:    staging_width        <= write_data[10:0];
@@ -659,6 +813,56 @@ module ctrl_top #(
                 end
             end
 
+            // KEPT TAPS
+            if (test_entry)
+                tap_written <= 8'd0;
+            if (test_entry || (rx_in_reset_last && !rx_in_reset && link_test_rx && !test_exit))
+                tap_send_due <= 1'b1;
+            else if (test_exit || (tap_idle && !tap_write))
+                tap_send_due <= 1'b0;
+
+            // LANE REPORTS
+            // The entry clears the bit and error counts ahead of a report in
+            // the same cycle. The host leaves 2 us between an exit and the
+            // next entry, so the previous run has reported in full by then,
+            // and the new run has not locked yet.
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (lane_report_valid[lane]) begin
+                    live_lane_state[lane]     <= lane_report[48*lane+17 +: 31];
+                    live_lane_trainings[lane] <= live_lane_trainings[lane] + {31'd0, lane_report[48*lane+16]};
+                    live_lane_errors[lane]    <= live_lane_errors[lane] + {24'd0, lane_report[48*lane+8 +: 8]};
+                    live_lane_bits[lane]      <= live_lane_bits[lane] + {38'd0, lane_report[48*lane +: 8], 2'b00};
+                    if (lane_report[48*lane+16]) begin
+                        trained_tap[lane]       <= lane_report[48*lane+41 +: 7];
+                        lane_trained_once[lane] <= 1'b1;
+                    end
+                end
+                if (test_entry) begin
+                    live_lane_errors[lane] <= 32'd0;
+                    live_lane_bits[lane]   <= 48'd0;
+                end
+            end
+
+            // FRAME WATCHDOG
+            if (watchdog_restart || link_test_rx) begin
+                watchdog_prescale  <= 6'd0;
+                watchdog_remaining <= frame_timeout;
+                watchdog_running   <= frame_timeout != 20'd0;
+                if (write_now && is_frame_timeout) begin
+                    watchdog_remaining <= write_data[19:0];
+                    watchdog_running   <= write_data[19:0] != 20'd0;
+                end
+            end else if (watchdog_running) begin
+                watchdog_prescale <= watchdog_tick ? 6'd0 : watchdog_prescale + 6'd1;
+                if (watchdog_tick) begin
+                    watchdog_remaining <= watchdog_remaining - 20'd1;
+                    if (watchdog_remaining == 20'd1)
+                        watchdog_running <= 1'b0;
+                end
+            end
+            if (watchdog_expiry)
+                live_frame_timeouts <= live_frame_timeouts + 32'd1;
+
             // COUNTERS AND SNAPSHOT
             if (rx_increment_valid) begin
                 live_input_frames   <= live_input_frames   + {24'd0, rx_increment[7:0]};
@@ -675,13 +879,16 @@ module ctrl_top #(
             // they are published when the transmitter reports the launch with
             // the last-row flag done. They arrive here at least two reg_clk
             // cycles ahead of that report, which crosses two more handshakes.
-            // A core or tx reset cuts the packet, so the frame publishes
-            // nothing.
+            // A core or tx reset cuts the packet, and a last launch that the
+            // transmit test mode answers unsent leaves no packet, so the frame
+            // publishes nothing.
             stat_publish <= (stat_waiting || stat_arrived) && tx_frame_ended;
-            if (stat_arrived && !tx_frame_ended)
+            if (stat_arrived && !tx_frame_ended && !tx_frame_unsent)
                 stat_waiting <= 1'b1;
-            else if (tx_frame_ended || tx_in_reset || core_in_reset)
+            else if (tx_frame_ended || tx_frame_unsent || tx_in_reset || core_in_reset)
                 stat_waiting <= 1'b0;
+            if (stat_publish)
+                stat_published <= stat_word;
 
             // Every counter of a snapshot is taken in the same cycle.
             if (publish) begin
@@ -693,11 +900,18 @@ module ctrl_top #(
                 snapshot[4]  <= live_clock_losses;
                 snapshot[5]  <= live_output_frames;
                 snapshot[6]  <= live_output_rows;
-                snapshot[7]  <= {16'd0, stat_word[111:96]};
-                snapshot[8]  <= stat_word[95:64];
-                snapshot[9]  <= stat_word[63:32];
-                snapshot[10] <= {16'd0, stat_word[31:16]};
-                snapshot[11] <= {16'd0, stat_word[15:0]};
+                snapshot[7]  <= {16'd0, last_frame[111:96]};
+                snapshot[8]  <= last_frame[95:64];
+                snapshot[9]  <= last_frame[63:32];
+                snapshot[10] <= {16'd0, last_frame[31:16]};
+                snapshot[11] <= {16'd0, last_frame[15:0]};
+                snapshot[12] <= live_frame_timeouts;
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    snapshot_lane_state[lane]     <= live_lane_state[lane];
+                    snapshot_lane_trainings[lane] <= live_lane_trainings[lane];
+                    snapshot_lane_errors[lane]    <= live_lane_errors[lane];
+                    snapshot_lane_bits[lane]      <= live_lane_bits[lane];
+                end
             end
         end
     end

@@ -81,6 +81,11 @@ module mansard_top #(
     wire [65:0] fifo_data;
     wire        link_trained;
     wire        rx_frame_good, rx_crc_error, rx_framing_error;
+    wire        link_test_rx, link_test_tx;
+    wire        tap_command_valid;
+    wire [63:0] tap_command;
+    wire [7:0]  lane_report_valid;
+    wire [383:0] lane_report;
 
     link_rx u_link_rx (
         .rx_clk             (rx_sclk),
@@ -104,7 +109,14 @@ module mansard_top #(
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
         .fifo_credit        (fifo_credit),
-        .fifo_in_reset      (fifo_in_reset)
+        .fifo_in_reset      (fifo_in_reset),
+        .rx_test_request    (link_test_rx),
+        .tap_command_valid  (tap_command_valid),
+        .tap_command        (tap_command),
+        .reg_clk            (reg_clk),
+        .reg_reset          (reg_reset),
+        .lane_report_valid  (lane_report_valid),
+        .lane_report        (lane_report)
     );
 
     // CONFIGURATION
@@ -163,6 +175,7 @@ module mansard_top #(
     wire [10:0] lb_x;
     wire [25:0] lb_word;
     wire        launch_req, launch_ack, launch_blocked, launch_valid, launch_last;
+    wire        launch_sent;
     wire [10:0] launch_row, launch_width;
     wire [15:0] launch_frame;
     wire        stat_event;
@@ -197,6 +210,7 @@ module mansard_top #(
         .lb_word              (lb_word),
         .launch_req           (launch_req),
         .launch_ack           (launch_ack),
+        .launch_sent          (launch_sent),
         .launch_blocked       (launch_blocked),
         .launch_row           (launch_row),
         .launch_frame         (launch_frame),
@@ -214,7 +228,7 @@ module mansard_top #(
 
     // TRANSMIT
     wire [15:0] tx_half;
-    wire        tx_packet_end, tx_frame_end;
+    wire        tx_packet_end, tx_frame_end, tx_frame_unsent;
     wire [10:0] tx_packet_row;
 
     link_tx u_link_tx (
@@ -232,12 +246,15 @@ module mansard_top #(
         .launch_valid  (launch_valid),
         .launch_width  (launch_width),
         .launch_last   (launch_last),
+        .launch_sent   (launch_sent),
+        .tx_test_request (link_test_tx),
         .tx_clk        (tx_sclk),
         .tx_reset      (tx_reset),
         .tx_half       (tx_half),
         .tx_packet_end (tx_packet_end),
         .tx_packet_row (tx_packet_row),
-        .tx_frame_end  (tx_frame_end)
+        .tx_frame_end  (tx_frame_end),
+        .tx_frame_unsent (tx_frame_unsent)
     );
 
     tx_phy u_tx_phy (
@@ -283,6 +300,7 @@ module mansard_top #(
         .tx_frame_event           (tx_packet_end && tx_packet_row == 11'd0),
         .tx_row_event             (tx_packet_end),
         .tx_frame_end_event       (tx_frame_end),
+        .tx_frame_unsent_event    (tx_frame_unsent),
         .stat_event               (stat_event),
         .stat_frame               (stat_frame),
         .stat_occluded            (stat_occluded),
@@ -299,7 +317,13 @@ module mansard_top #(
         .committed_launch_lines   (committed_launch_lines),
         .committed_threshold      (committed_threshold),
         .table_read_address       (table_read_address),
-        .table_read_data          (table_read_data)
+        .table_read_data          (table_read_data),
+        .link_test_rx             (link_test_rx),
+        .link_test_tx             (link_test_tx),
+        .tap_command_valid        (tap_command_valid),
+        .tap_command              (tap_command),
+        .lane_report_valid        (lane_report_valid),
+        .lane_report              (lane_report)
     );
 
     assign spi_miso = spi_miso_enable ? spi_miso_out : 1'bz;

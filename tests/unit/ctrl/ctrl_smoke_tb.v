@@ -76,6 +76,15 @@ module ctrl_smoke_tb;
     reg [31:0] stat_invalid = 32'd0;
     reg [15:0] stat_rows = 16'd0;
     reg [15:0] stat_dropped = 16'd0;
+    reg        tx_frame_unsent_event = 1'b0;
+
+    // LINK TEST
+    reg  [7:0]   lane_report_valid = 8'd0;
+    reg  [383:0] lane_report = 384'd0;
+    wire         link_test_rx;
+    wire         link_test_tx;
+    wire         tap_command_valid;
+    wire [63:0]  tap_command;
 
     // DUT
     wire         core_soft_reset;
@@ -122,6 +131,7 @@ module ctrl_smoke_tb;
         .tx_frame_event           (tx_frame_event),
         .tx_row_event             (tx_row_event),
         .tx_frame_end_event       (tx_frame_end_event),
+        .tx_frame_unsent_event    (tx_frame_unsent_event),
         .stat_event               (stat_event),
         .stat_frame               (stat_frame),
         .stat_occluded            (stat_occluded),
@@ -138,7 +148,13 @@ module ctrl_smoke_tb;
         .committed_launch_lines   (committed_launch_lines),
         .committed_threshold      (committed_threshold),
         .table_read_address       (table_read_address),
-        .table_read_data          (table_read_data)
+        .table_read_data          (table_read_data),
+        .link_test_rx             (link_test_rx),
+        .link_test_tx             (link_test_tx),
+        .tap_command_valid        (tap_command_valid),
+        .tap_command              (tap_command),
+        .lane_report_valid        (lane_report_valid),
+        .lane_report              (lane_report)
     );
 
     reg          apply_request = 1'b0;
@@ -407,7 +423,7 @@ module ctrl_smoke_tb;
         // first cycle after the register reset
         read_register(16'h1000, 32'd0, BUSY);              // table initialisation runs
         read_register(16'h0002, 32'h0000_001F, OK);        // locks, link and commit pending
-        read_register(16'h0000, 32'h4D46_2108, OK);
+        read_register(16'h0000, 32'h4D46_3008, OK);
 
         // FIRST APPLY AFTER RESET
         pulse_apply;
@@ -432,7 +448,7 @@ module ctrl_smoke_tb;
         write_register(16'h1005, 8'h12, OK);
         read_register(16'h1005, 8'h12, OK);
         read_register(16'h1205, 253, OK);
-        read_register(16'h0005, 0, BAD_ADDRESS);
+        read_register(16'h0007, 0, BAD_ADDRESS);
         write_register(16'h0000, 1, BAD_ADDRESS);
         spi_access(8'h07, 16'h0000, 32'd0, 64, read_data, status);
         expect_value("bad command", {24'd0, status}, {24'd0, BAD_COMMAND});
