@@ -1,4 +1,4 @@
-// Smoke test of the register port, commit and apply, and an access cut by a PLL_CORE unlock.
+// Smoke test of the register port: commit and apply, an access cut by a PLL_CORE unlock, the link test registers and the frame watchdog.
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -22,7 +22,7 @@ module ctrl_smoke_tb;
     // DCCA gates of the real clock tree.
     reg reg_oscillator  = 1'b0;
     reg core_oscillator = 1'b0;
-    reg rx_sclk         = 1'b0;
+    reg rx_oscillator   = 1'b0;
     reg tx_sclk         = 1'b0;
     reg pll_core_unlocked = 1'b1;
     reg reg_gate  = 1'b0;
@@ -30,7 +30,7 @@ module ctrl_smoke_tb;
 
     always #10.0    reg_oscillator  = !reg_oscillator;
     always #5.5556  core_oscillator = !core_oscillator;
-    always #3.3333  rx_sclk         = !rx_sclk;
+    always #3.3333  rx_oscillator   = !rx_oscillator;
     always #3.3334  tx_sclk         = !tx_sclk;
 
     reg [2:0] lock_count_reg  = 3'd0;
@@ -46,6 +46,14 @@ module ctrl_smoke_tb;
 
     wire reg_clk  = reg_oscillator & reg_gate;
     wire core_clk = core_oscillator & core_gate;
+
+    // rx_sclk stops while rx_run is low, as during a receive clock loss
+    // before the supervisor resets the rx domain.
+    reg rx_run  = 1'b1;
+    reg rx_gate = 1'b1;
+    always @(negedge rx_oscillator)
+        rx_gate <= rx_run;
+    wire rx_sclk = rx_oscillator & rx_gate;
 
     // RESETS
     reg reg_reset  = 1'b1;
@@ -211,7 +219,7 @@ module ctrl_smoke_tb;
     // CHECKING
     integer failures = 0;
 
-    task expect_value(input [255:0] what, input [31:0] got, input [31:0] wanted);
+    task expect_value(input [511:0] what, input [31:0] got, input [31:0] wanted);
         begin
             if (got !== wanted) begin
                 $display("FAIL %0s: got 0x%08h, expected 0x%08h at %0t ns", what, got, wanted, $realtime);
@@ -388,15 +396,182 @@ module ctrl_smoke_tb;
         end
     endtask
 
-    // WATCHDOG
+    // TAP COMMANDS SEEN IN RX_SCLK
+    integer    tap_commands = 0;
+    reg [63:0] tap_history [0:31];
+
+    always @(posedge rx_sclk) begin
+        if (tap_command_valid) begin
+            if (tap_commands < 32)
+                tap_history[tap_commands] = tap_command;
+            tap_commands = tap_commands + 1;
+        end
+    end
+
+    function [55:0] lane_tap(input integer lane, input [6:0] tap);
+        lane_tap = {49'd0, tap} << (7 * lane);
+    endfunction
+
+    // Only the taps of the lanes in the mask are compared.
+    task expect_tap_command(input integer index, input [7:0] mask, input [55:0] taps);
+        integer lane;
+        begin
+            if (tap_commands <= index) begin
+                $display("FAIL tap command %0d not sent at %0t ns", index, $realtime);
+                failures = failures + 1;
+            end else begin
+                expect_value("tap command mask", {24'd0, tap_history[index][63:56]}, {24'd0, mask});
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    if (mask[lane])
+                        expect_value("tap command tap", {25'd0, tap_history[index][7*lane +: 7]},
+                                     {25'd0, taps[7*lane +: 7]});
+            end
+        end
+    endtask
+
+    // LANE REPORTS
+    function [47:0] report(input [7:0] nibbles, input [7:0] errors, input training_done,
+                           input [6:0] tap, input locked, input trained,
+                           input [6:0] eye_first, input [7:0] eye_width, input [6:0] chosen);
+        report = {chosen, eye_width, eye_first, trained, locked, tap, training_done, errors, nibbles};
+    endfunction
+
+    task send_reports(input [7:0] lanes, input [383:0] words);
+        begin
+            @(posedge reg_clk);
+            lane_report_valid <= lanes;
+            lane_report       <= words;
+            @(posedge reg_clk);
+            lane_report_valid <= 8'd0;
+        end
+    endtask
+
+    task send_report(input integer lane, input [47:0] word);
+        begin
+            send_reports(8'd1 << lane, {336'd0, word} << (48 * lane));
+        end
+    endtask
+
+    // LANE SNAPSHOT CHECK
+    // Every lane figure and FRAME_TIMEOUTS must take their live values in the
+    // cycle in which SNAPSHOT_SEQUENCE moves, and hold them in every other.
+    reg [142:0] live_before [0:7];
+    reg [142:0] shot_before [0:7];
+    reg [31:0]  timeouts_before;
+    reg [31:0]  timeouts_shot_before;
+    reg [31:0]  sequence_before;
+    reg         snapshot_check_armed = 1'b0;
+    integer     snapshot_mismatches = 0;
+    integer     check_lane;
+
+    function [142:0] live_figures(input integer lane);
+        live_figures = {dut.live_lane_state[lane], dut.live_lane_trainings[lane],
+                        dut.live_lane_errors[lane], dut.live_lane_bits[lane]};
+    endfunction
+
+    function [142:0] shot_figures(input integer lane);
+        shot_figures = {dut.snapshot_lane_state[lane], dut.snapshot_lane_trainings[lane],
+                        dut.snapshot_lane_errors[lane], dut.snapshot_lane_bits[lane]};
+    endfunction
+
+    always @(posedge reg_clk) begin
+        if (snapshot_check_armed && !reg_reset) begin
+            for (check_lane = 0; check_lane < 8; check_lane = check_lane + 1) begin
+                if (shot_figures(check_lane) !== (dut.snapshot[0] != sequence_before ?
+                                                  live_before[check_lane] : shot_before[check_lane]))
+                    snapshot_mismatches = snapshot_mismatches + 1;
+            end
+            if (dut.snapshot[12] !== (dut.snapshot[0] != sequence_before ? timeouts_before
+                                                                         : timeouts_shot_before))
+                snapshot_mismatches = snapshot_mismatches + 1;
+        end
+        for (check_lane = 0; check_lane < 8; check_lane = check_lane + 1) begin
+            live_before[check_lane] = live_figures(check_lane);
+            shot_before[check_lane] = shot_figures(check_lane);
+        end
+        timeouts_before      = dut.live_frame_timeouts;
+        timeouts_shot_before = dut.snapshot[12];
+        sequence_before      = dut.snapshot[0];
+        snapshot_check_armed = !reg_reset;
+    end
+
+    // WATCHDOG EVENTS IN REG_CLK CYCLES
+    // An event of cycle k is seen at the edge that ends it. A FRAME_TIMEOUTS
+    // step seen at an edge was made by the expiry in the cycle before.
+    integer    reg_cycle = 0;
+    integer    expiries = 0;
+    integer    expiry_cycle = -1;
+    integer    restart_cycle = -1;
+    integer    arrival_cycle = -1;
+    real       restart_time = 0.0;
+    real       arrival_time = 0.0;
+    real       event_time = 0.0;
+    reg [31:0] timeouts_seen = 32'd0;
+
+    always @(posedge reg_clk) begin
+        reg_cycle = reg_cycle + 1;
+        if (!reg_reset && dut.live_frame_timeouts != timeouts_seen) begin
+            expiries     = expiries + 1;
+            expiry_cycle = reg_cycle - 1;
+        end
+        timeouts_seen = dut.live_frame_timeouts;
+        if (dut.write_now && (dut.is_frame_timeout || (dut.is_link_test && !dut.write_data[0]))) begin
+            restart_cycle = reg_cycle;
+            restart_time  = $realtime;
+        end
+        if (dut.rx_increment_valid && dut.rx_increment[7:0] != 8'd0) begin
+            arrival_cycle = reg_cycle;
+            arrival_time  = $realtime;
+        end
+    end
+
+    task frame_start_event;
+        begin
+            @(posedge rx_sclk) rx_frame_event <= 1'b1;
+            event_time = $realtime;
+            @(posedge rx_sclk) rx_frame_event <= 1'b0;
+        end
+    endtask
+
+    task expect_expiry(input [511:0] what, input integer wanted_count, input integer wanted_cycle);
+        begin
+            expect_value(what, expiries, wanted_count);
+            expect_value({what, " cycle"}, expiry_cycle, wanted_cycle);
+        end
+    endtask
+
+    // ACCESS IN THE FIRST CYCLE AFTER A REGISTER RESET
+    task access_after_register_reset(input [7:0] command, input [15:0] address, input [31:0] data,
+                                     input [31:0] wanted, input [7:0] wanted_status);
+        begin
+            @(posedge reg_clk) reg_reset <= 1'b1;
+            repeat (3) @(posedge reg_clk);
+            reg_reset <= 1'b0;
+            #1;
+            spi_access(command, address, data, 64, read_data, status);
+            expect_value("status after register reset", {24'd0, status}, {24'd0, wanted_status});
+            if (command == READ)
+                expect_value("data after register reset", read_data, wanted);
+        end
+    endtask
+
+    // SIMULATION TIME LIMIT
     initial begin
-        #3_000_000;
+        #10_000_000;
         $display("FAIL watchdog expired");
         $fatal(1);
     end
 
     integer entry;
     integer writes_before;
+    reg [383:0] report_words;
+    reg [31:0]  sequence_value;
+    real        arrival_latency;
+    real        target_time;
+    integer     planned_cycle;
+    integer     expiries_before;
+    integer     attempt;
+    integer     placed;
 
     initial begin
         // START-UP
@@ -575,6 +750,335 @@ module ctrl_smoke_tb;
         first_cycle_read(0, 16'h0207, 9);
         first_cycle_read(1, 16'h0202, 2);
         first_cycle_read(2, 16'h0206, 2);
+
+        // LINK TEST REGISTERS
+        read_register(16'h0005, 0, OK);
+        read_register(16'h0006, 0, OK);
+        read_register(16'h020C, 0, OK);
+        write_register(16'h0005, 4, BAD_VALUE);
+        write_register(16'h0005, 32'h8000_0001, BAD_VALUE);
+        write_register(16'h0005, 2, OK);
+        read_register(16'h0005, 2, OK);
+        expect_value("TX_PRBS level", {31'd0, link_test_tx}, 1);
+        expect_value("RX_PRBS level", {31'd0, link_test_rx}, 0);
+        write_register(16'h0005, 0, OK);
+        expect_value("TX_PRBS level after clearing", {31'd0, link_test_tx}, 0);
+        write_register(16'h0006, 32'h0010_0000, BAD_VALUE);
+        write_register(16'h0006, 32'h000F_FFFF, OK);
+        read_register(16'h0006, 32'h000F_FFFF, OK);
+        write_register(16'h0006, 0, OK);
+        read_register(16'h0006, 0, OK);
+        write_register(16'h020C, 0, BAD_ADDRESS);
+        write_register(16'h0301, 0, BAD_ADDRESS);
+        write_register(16'h0376, 0, BAD_ADDRESS);
+        read_register(16'h0307, 0, BAD_ADDRESS);
+        read_register(16'h037F, 0, BAD_ADDRESS);
+        read_register(16'h0380, 0, BAD_ADDRESS);
+        read_register(16'h0376, 0, OK);
+        write_register(16'h0004, 32'h0000_0084, OK);
+        read_register(16'h0004, 32'h0000_0084, OK);
+        write_register(16'h0300, 5, BUSY);
+        write_register(16'h0300, 200, BUSY);
+
+        // ENTRY WITH NO KEPT TAP
+        write_register(16'h0005, 1, OK);
+        expect_value("RX_PRBS level in the mode", {31'd0, link_test_rx}, 1);
+        write_register(16'h0005, 0, OK);
+        #500;
+        expect_value("tap commands with no kept tap", tap_commands, 0);
+
+        // TRAINING REPORTS
+        // report(nibbles, errors, training done, tap, locked, trained, eye first, eye width, chosen)
+        send_report(0, report(8'd0, 8'd0, 1'b1, 7'd40, 1'b0, 1'b1, 7'd28, 8'd24, 7'd40));
+        send_report(5, report(8'd0, 8'd0, 1'b1, 7'd21, 1'b0, 1'b1, 7'd12, 8'd20, 7'd21));
+        send_report(5, report(8'd0, 8'd0, 1'b1, 7'd23, 1'b0, 1'b1, 7'd12, 8'd24, 7'd23));
+        send_report(6, report(8'd0, 8'd0, 1'b0, 7'd90, 1'b0, 1'b0, 7'd0, 8'd0, 7'd90));
+
+        // ENTRY SENDS THE TRAINED TAPS
+        write_register(16'h0005, 1, OK);
+        #500;
+        expect_value("tap commands after entry", tap_commands, 1);
+        expect_tap_command(0, 8'h21, lane_tap(0, 40) | lane_tap(5, 23));
+
+        // LANE_TAP WRITES
+        write_register(16'h0320, 128, BAD_VALUE);
+        write_register(16'h0320, 32'h0001_0005, BAD_VALUE);
+        write_register(16'h0320, 77, OK);
+        #500;
+        expect_value("tap commands after a LANE_TAP write", tap_commands, 2);
+        expect_tap_command(1, 8'h04, lane_tap(2, 77));
+        read_register(16'h0320, 32'h0000_014D, OK);
+        read_register(16'h0300, 0, OK);
+
+        // a write cut by an unlock is not done, and the next one is refused
+        spi_access(WRITE, 16'h0320, 10, 40, read_data, status);
+        write_register(16'h0320, 10, ABORTED);
+        #500;
+        expect_value("tap commands after an aborted write", tap_commands, 2);
+        read_register(16'h0320, 32'h0000_014D, OK);
+        write_register(16'h0002, 32'h0000_0300, OK);
+        write_register(16'h0003, 32'h0000_000C, OK);
+
+        // RX RESET IN THE MODE
+        @(posedge rx_sclk) rx_reset <= 1'b1;
+        #500;
+        write_register(16'h0330, 5, DOMAIN_IN_RESET);
+        write_register(16'h0330, 200, DOMAIN_IN_RESET);
+        write_register(16'h0331, 0, BAD_ADDRESS);
+        for (entry = 1; entry <= 6; entry = entry + 1)
+            read_register(16'h0330 + entry, 0, DOMAIN_IN_RESET);
+        read_register(16'h0320, 32'h0000_014D, OK);
+        read_register(16'h020C, 0, OK);
+        read_register(16'h0005, 1, OK);
+        write_register(16'h0005, 1, OK);
+        write_register(16'h0006, 0, OK);
+        expect_value("tap commands during the rx reset", tap_commands, 2);
+        @(posedge rx_sclk) rx_reset <= 1'b0;
+        #1000;
+        expect_value("tap commands after the rx reset", tap_commands, 3);
+        expect_tap_command(2, 8'h25, lane_tap(0, 40) | lane_tap(2, 77) | lane_tap(5, 23));
+
+        // CROSSING BUSY
+        // With rx_sclk stopped the crossing keeps its request, so the next
+        // LANE_TAP write is refused and the command of an entry waits.
+        rx_run = 1'b0;
+        #100;
+        write_register(16'h0330, 60, OK);
+        write_register(16'h0330, 61, BUSY);
+        write_register(16'h0005, 0, OK);
+        write_register(16'h0330, 61, BUSY);
+        write_register(16'h0330, 200, BUSY);
+        write_register(16'h0005, 1, OK);
+        expect_value("tap commands while rx_sclk is stopped", tap_commands, 3);
+        rx_run = 1'b1;
+        #2000;
+        expect_value("tap commands once rx_sclk runs", tap_commands, 5);
+        expect_tap_command(3, 8'h08, lane_tap(3, 60));
+        expect_tap_command(4, 8'h21, lane_tap(0, 40) | lane_tap(5, 23));
+        read_register(16'h0320, 32'h0000_004D, OK);
+        read_register(16'h0330, 32'h0000_003C, OK);
+
+        // RX RESET WITH THE MODE OFF
+        write_register(16'h0005, 0, OK);
+        @(posedge rx_sclk) rx_reset <= 1'b1;
+        #500;
+        write_register(16'h0330, 5, DOMAIN_IN_RESET);
+        @(posedge rx_sclk) rx_reset <= 1'b0;
+        #1000;
+        expect_value("tap commands after an rx reset with the mode off", tap_commands, 5);
+
+        // LANE COUNTS
+        send_report(1, report(8'd255, 8'd3, 1'b0, 7'd33, 1'b1, 1'b0, 7'd0, 8'd0, 7'd0));
+        send_report(1, report(8'd255, 8'd3, 1'b0, 7'd33, 1'b1, 1'b0, 7'd0, 8'd0, 7'd0));
+        send_report(1, report(8'd255, 8'd2, 1'b0, 7'd33, 1'b1, 1'b0, 7'd0, 8'd0, 7'd0));
+        send_report(4, report(8'd255, 8'd255, 1'b0, 7'd50, 1'b1, 1'b1, 7'd0, 8'd0, 7'd0));
+        // Lane 6 starts 16 bits short of the 32-bit carry (backdoor).
+        @(posedge reg_clk) #1;
+        dut.live_lane_bits[6] = 48'h0000_FFFF_FFF0;
+        send_report(6, report(8'd8, 8'd0, 1'b0, 7'd90, 1'b1, 1'b0, 7'd0, 8'd0, 7'd0));
+        for (entry = 0; entry < 8; entry = entry + 1)
+            report_words[48*entry +: 48] = report(8'd10 + entry, 8'd1 + entry, 1'b1, 7'd1 + entry, entry % 2,
+                                                  entry / 2 % 2, 7'd2 * entry, 8'd3 * entry + 8'd1, 7'd4 * entry + 7'd3);
+        send_reports(8'hFF, report_words);
+
+        read_register(16'h0314, 0, OK);
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0311, 32'h0000_0102, OK);
+        read_register(16'h0312, 32'h0007_0402, OK);
+        read_register(16'h0313, 1, OK);
+        read_register(16'h0314, 10, OK);
+        read_register(16'h0315, 3104, OK);
+        read_register(16'h0316, 0, OK);
+        read_register(16'h0344, 260, OK);
+        read_register(16'h0345, 1020 + 56, OK);
+        read_register(16'h0361, 32'h0000_0207, OK);
+        read_register(16'h0362, 32'h001B_130C, OK);
+        read_register(16'h0365, 32'h0000_0050, OK);
+        read_register(16'h0366, 32'h0000_0001, OK);
+        read_register(16'h0371, 32'h0000_0308, OK);
+        read_register(16'h0372, 32'h001F_160E, OK);
+        read_register(16'h0373, 1, OK);
+        read_register(16'h0374, 8, OK);
+        read_register(16'h0375, 68, OK);
+        read_register(16'h0303, 2, OK);
+        read_register(16'h0353, 3, OK);
+        for (entry = 0; entry < 8; entry = entry + 1)
+            if (entry != 1 && entry != 4 && entry != 6)
+                read_register(16'h0305 + 16 * entry, 4 * (10 + entry), OK);
+
+        // ENTRY CLEARS THE BIT AND ERROR COUNTS
+        write_register(16'h0005, 1, OK);
+        #500;
+        expect_value("tap commands after entry with every lane trained", tap_commands, 6);
+        expect_tap_command(5, 8'hFF, lane_tap(0, 3) | lane_tap(1, 7) | lane_tap(2, 11) | lane_tap(3, 15) |
+                                      lane_tap(4, 19) | lane_tap(5, 23) | lane_tap(6, 27) | lane_tap(7, 31));
+        read_register(16'h0314, 10, OK);
+        send_report(1, report(8'd100, 8'd5, 1'b0, 7'd7, 1'b1, 1'b0, 7'd0, 8'd0, 7'd0));
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0313, 1, OK);
+        read_register(16'h0314, 5, OK);
+        read_register(16'h0315, 400, OK);
+        read_register(16'h0344, 0, OK);
+        read_register(16'h0365, 0, OK);
+        read_register(16'h0366, 0, OK);
+        read_register(16'h0373, 1, OK);
+        read_register(16'h0372, 32'h001F_160E, OK);
+        write_register(16'h0005, 0, OK);
+        expect_value("lane figures out of step with SNAPSHOT_SEQUENCE", snapshot_mismatches, 0);
+
+        // LAST FRAME FIGURES FROM THE PUBLISHED STATISTICS
+        @(posedge core_clk) begin
+            stat_event    <= 1'b1;
+            stat_frame    <= 16'd10;
+            stat_occluded <= 32'd1111;
+            stat_invalid  <= 32'd22;
+            stat_rows     <= 16'd24;
+            stat_dropped  <= 16'd1;
+        end
+        @(posedge core_clk) stat_event <= 1'b0;
+        #2000;
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0207, 9, OK);
+        read_register(16'h0208, 1234, OK);
+        read_register(16'h020A, 16, OK);
+        read_register(16'h020B, 0, OK);
+        send_report(2, report(8'd1, 8'd1, 1'b0, 7'd11, 1'b1, 1'b1, 7'd4, 8'd8, 7'd11));
+        @(posedge tx_sclk) tx_frame_end_event <= 1'b1;
+        @(posedge tx_sclk) tx_frame_end_event <= 1'b0;
+        #2000;
+        read_register(16'h0324, 1, OK);
+        read_register(16'h0207, 10, OK);
+        read_register(16'h0208, 1111, OK);
+        read_register(16'h0209, 22, OK);
+        read_register(16'h020A, 24, OK);
+        read_register(16'h020B, 1, OK);
+
+        // a frame whose last launch is not sent publishes nothing
+        @(posedge core_clk) begin
+            stat_event    <= 1'b1;
+            stat_frame    <= 16'd11;
+            stat_occluded <= 32'd99;
+        end
+        @(posedge core_clk) stat_event <= 1'b0;
+        #2000;
+        @(posedge tx_sclk) tx_frame_unsent_event <= 1'b1;
+        @(posedge tx_sclk) tx_frame_unsent_event <= 1'b0;
+        #2000;
+        spi_access(READ, 16'h0200, 32'd0, 64, read_data, status);
+        sequence_value = read_data;
+        @(posedge tx_sclk) tx_frame_end_event <= 1'b1;
+        @(posedge tx_sclk) tx_frame_end_event <= 1'b0;
+        #2000;
+        read_register(16'h0200, sequence_value, OK);
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0200, sequence_value + 1, OK);
+        read_register(16'h0207, 10, OK);
+        read_register(16'h0208, 1111, OK);
+
+        // FRAME WATCHDOG
+        // fires once
+        write_register(16'h0003, 32'hFFFF_FFFF, OK);
+        write_register(16'h0006, 3, OK);
+        #20_000;
+        expect_expiry("watchdog expiry", 1, restart_cycle + 3 * 50);
+        read_register(16'h0003, 32'h0000_0080, OK);
+        expect_value("IRQ on a frame timeout", {31'd0, irq_active}, 1);
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h020C, 1, OK);
+        #20_000;
+        expect_value("expiries of one stoppage", expiries, 1);
+        write_register(16'h0003, 32'hFFFF_FFFF, OK);
+
+        // restart on each FRAME_TIMEOUT write
+        write_register(16'h0006, 20, OK);
+        write_register(16'h0006, 20, OK);
+        write_register(16'h0006, 20, OK);
+        expect_value("expiries while FRAME_TIMEOUT is written", expiries, 1);
+        #30_000;
+        expect_expiry("expiry after the last FRAME_TIMEOUT write", 2, restart_cycle + 20 * 50);
+
+        // restart on each good frame start
+        write_register(16'h0006, 5, OK);
+        repeat (6) begin
+            #2000;
+            frame_start_event;
+        end
+        #1000;
+        expect_value("expiries while frames start", expiries, 2);
+        #10_000;
+        expect_expiry("expiry after the last frame start", 3, arrival_cycle + 5 * 50);
+
+        // quiet in the receive test mode, restart at its exit
+        write_register(16'h0005, 1, OK);
+        write_register(16'h0006, 5, OK);
+        #30_000;
+        expect_value("expiries in the receive test mode", expiries, 3);
+        write_register(16'h0005, 0, OK);
+        #10_000;
+        expect_expiry("expiry after the exit from the mode", 4, restart_cycle + 5 * 50);
+
+        // off at 0
+        write_register(16'h0006, 0, OK);
+        #20_000;
+        frame_start_event;
+        #20_000;
+        expect_value("expiries with FRAME_TIMEOUT at 0", expiries, 4);
+
+        // A frame start that arrives in the expiry cycle restarts the timer
+        // and no expiry is signalled. The first frame start measures the time
+        // from the rx_sclk edge of the event to the reg_clk edge of its
+        // arrival.
+        frame_start_event;
+        #1000;
+        arrival_latency = arrival_time - event_time;
+        placed = 0;
+        for (attempt = 0; attempt < 4 && !placed; attempt = attempt + 1) begin
+            write_register(16'h0006, 4, OK);
+            planned_cycle = restart_cycle + 4 * 50;
+            target_time   = restart_time + 4 * 50 * 20.0 - arrival_latency;
+            expiries_before = expiries;
+            while ($realtime < target_time - 3.0)
+                @(posedge rx_sclk);
+            rx_frame_event <= 1'b1;
+            event_time = $realtime;
+            @(posedge rx_sclk) rx_frame_event <= 1'b0;
+            #1000;
+            if (arrival_cycle == planned_cycle) begin
+                placed = 1;
+                $display("frame start placed in the expiry cycle (reg_clk cycle %0d) at attempt %0d",
+                         planned_cycle, attempt + 1);
+                expect_value("expiries after a restart in the expiry cycle", expiries, expiries_before);
+                #5000;
+                expect_expiry("expiry after a restart in the expiry cycle", expiries_before + 1,
+                              planned_cycle + 4 * 50);
+            end else begin
+                $display("frame start arrived in reg_clk cycle %0d, expiry cycle %0d", arrival_cycle, planned_cycle);
+                arrival_latency = arrival_latency + 20.0 * (arrival_cycle - planned_cycle);
+                #5000;
+            end
+        end
+        if (!placed) begin
+            $display("FAIL no frame start placed in the expiry cycle");
+            failures = failures + 1;
+        end
+        write_register(16'h0006, 0, OK);
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h020C, expiries, OK);
+        expect_value("lane figures out of step with SNAPSHOT_SEQUENCE", snapshot_mismatches, 0);
+
+        // FIRST CYCLE AFTER A REGISTER RESET
+        access_after_register_reset(READ, 16'h0000, 32'd0, 32'h4D46_3008, OK);
+        access_after_register_reset(READ, 16'h0005, 32'd0, 32'd0, OK);
+        access_after_register_reset(WRITE, 16'h0005, 32'd3, 32'd0, OK);
+        expect_value("LINK_TEST after a first-cycle write", {30'd0, link_test_tx, link_test_rx}, 3);
+        access_after_register_reset(READ, 16'h0006, 32'd0, 32'd0, OK);
+        access_after_register_reset(WRITE, 16'h0006, 32'd7, 32'd0, OK);
+        read_register(16'h0006, 7, OK);
+        access_after_register_reset(READ, 16'h020C, 32'd0, 32'd0, OK);
+        access_after_register_reset(READ, 16'h0370, 32'd0, 32'd0, OK);
+        access_after_register_reset(WRITE, 16'h0370, 32'd5, 32'd0, BUSY);
+        for (entry = 1; entry <= 6; entry = entry + 1)
+            access_after_register_reset(READ, 16'h0370 + entry, 32'd0, 32'd0, OK);
 
         if (failures == 0) begin
             $display("PASS ctrl smoke test");
