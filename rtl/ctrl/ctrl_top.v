@@ -575,8 +575,11 @@ module ctrl_top #(
     wire publish            = stat_publish || snapshot_request;
     wire tx_frame_ended     = tx_increment_valid && tx_increment[23:16] != 8'd0;
     wire tx_frame_unsent    = tx_increment_valid && tx_increment[31:24] != 8'd0;
-    wire [111:0] last_frame = stat_publish ? stat_word : stat_published;
     wire abort_now          = spi_reset && access_marker && register_running;
+
+    // A host snapshot shows the statistics published at the last transmit
+    // frame end, never those of a frame whose last launch has not left.
+    wire [111:0] last_frame = stat_publish ? stat_word : stat_published;
 
     wire [31:0] irq_events = {24'd0,
                               watchdog_expiry,
