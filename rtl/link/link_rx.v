@@ -19,6 +19,8 @@ module link_rx (
     output reg         stat_framing_error,
     output reg         stat_restart,
     output reg         stat_overflow,
+    input  wire        tap_command_valid,  // from the tap command crossing
+    input  wire [63:0] tap_command,        // [63:56] lane mask, [7L+6:7L] tap of lane L
 
     // CORE_CLK DOMAIN
     input  wire        core_clk,
@@ -26,7 +28,14 @@ module link_rx (
     output wire        fifo_valid,         // one entry pushed, against a credit
     output wire [65:0] fifo_data,
     input  wire        fifo_credit,
-    output wire        fifo_in_reset
+    output wire        fifo_in_reset,
+
+    // REG_CLK DOMAIN
+    input  wire        rx_test_request,    // LINK_TEST.RX_PRBS
+    input  wire        reg_clk,
+    input  wire        reg_reset,
+    output wire [7:0]  lane_report_valid,
+    output wire [383:0] lane_report        // 48 bits a lane
 );
 
     localparam [65:0] FRAMING_ERROR = {2'b11, 62'd0, 2'd0};
@@ -36,16 +45,41 @@ module link_rx (
     always @(posedge rx_clk)
         nibbles <= rx_nibble;
 
+    // TEST MODE
+    // In the mode the deframer and the FIFO write side stay in reset, which
+    // the core sees as after a clock loss, and no statistics event fires.
+    wire rx_test;
+    reg  frame_reset;
+
+    sync_bit test_sync (
+        .clk   (rx_clk),
+        .reset (rx_reset),
+        .in    (rx_test_request),
+        .out   (rx_test)
+    );
+
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            frame_reset <= 1'b1;
+        else
+            frame_reset <= rx_test;
+
     // LANES
     // Each lane takes its nibble straight from the PHY register and keeps
     // its own copy, so nibbles only feeds the deframer.
     wire [7:0] sync_found;
     wire       packet_active;
     wire       packet_done;
+    wire [7:0] lane_moving;
 
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
+            wire [6:0] eye_first;
+            wire [7:0] eye_width;
+            wire [6:0] chosen_tap;
+            wire       training_done;
+
             rx_lane_train train (
                 .clk           (rx_clk),
                 .reset         (rx_reset),
@@ -58,7 +92,32 @@ module link_rx (
                 .align_word    (align_word[lane]),
                 .trained       (lane_trained[lane]),
                 .sync_found    (sync_found[lane]),
-                .tap           (lane_tap[7*lane +: 7])
+                .tap           (lane_tap[7*lane +: 7]),
+                .test          (rx_test),
+                .command_valid (tap_command_valid && tap_command[56+lane]),
+                .command_tap   (tap_command[7*lane +: 7]),
+                .moving        (lane_moving[lane]),
+                .eye_first     (eye_first),
+                .eye_width     (eye_width),
+                .chosen_tap    (chosen_tap),
+                .training_done (training_done)
+            );
+
+            lane_monitor monitor (
+                .clk           (rx_clk),
+                .rx_reset      (rx_reset),
+                .enable        (rx_test && !lane_moving[lane]),
+                .nibble        (rx_nibble[4*lane +: 4]),
+                .tap           (lane_tap[7*lane +: 7]),
+                .trained       (lane_trained[lane]),
+                .eye_first     (eye_first),
+                .eye_width     (eye_width),
+                .chosen_tap    (chosen_tap),
+                .training_done (training_done),
+                .reg_clk       (reg_clk),
+                .reg_reset     (reg_reset),
+                .report_valid  (lane_report_valid[lane]),
+                .report        (lane_report[48*lane +: 48])
             );
         end
     endgenerate
@@ -79,7 +138,7 @@ module link_rx (
 
     rx_deframe deframe (
         .clk                (rx_clk),
-        .reset              (rx_reset),
+        .reset              (frame_reset),
         .nibbles            (nibbles),
         .sync_found         (sync_found),
         .link_trained       (link_trained),
@@ -114,8 +173,8 @@ module link_rx (
     wire write_entry     = !overflow_pending && entry_allowed && !fifo_full;
     wire entry_lost      = !overflow_pending && entry_allowed && fifo_full;
 
-    always @(posedge rx_clk or posedge rx_reset)
-        if (rx_reset) begin
+    always @(posedge rx_clk or posedge frame_reset)
+        if (frame_reset) begin
             wait_frame_start   <= 1'b1;
             drop_packet        <= 1'b0;
             overflow_pending   <= 1'b0;
@@ -161,7 +220,7 @@ module link_rx (
         .CREDITS   (3'd4)
     ) pixel_fifo (
         .wr_clk      (rx_clk),
-        .wr_reset    (rx_reset),
+        .wr_reset    (frame_reset),
         .wr_en       (write_entry || write_error),
         .wr_data     (write_error ? FRAMING_ERROR : entry),
         .wr_ready    (fifo_ready),

@@ -17,6 +17,9 @@ module rx_lane_train #(
     input  wire [3:0] nibble_in,       // this lane's bits of rx_nibble, a PHY register
     input  wire       packet_active,   // deframer is between a sync and the end of a packet
     input  wire       packet_done,     // the packet ended with training after its CRC word
+    input  wire       test,            // receive test mode
+    input  wire       command_valid,   // tap command for this lane
+    input  wire [6:0] command_tap,
 
     output reg        dly_loadn,
     output reg        dly_move,
@@ -25,7 +28,13 @@ module rx_lane_train #(
 
     output reg        trained,
     output reg        sync_found,
-    output reg  [6:0] tap
+    output reg  [6:0] tap,
+    output wire       moving,          // LOAD or GOTO in progress
+
+    output reg  [6:0] eye_first,       // of the eye picked by the last sweep
+    output reg  [7:0] eye_width,       // in taps, 0 when no eye was found
+    output reg  [6:0] chosen_tap,
+    output reg        training_done
 );
 
     localparam [3:0] TRAINING   = 4'b1100;
@@ -75,6 +84,8 @@ module rx_lane_train #(
     reg in_align;
     reg in_confirm;
     reg in_trained;
+    reg in_hold;       // test mode, the tap held
+    reg in_aim;        // test mode, a command's target checked against the tap
 
     reg after_load_sweep;    // LOAD goes on to SWEEP, else to GOTO
     reg after_goto_settle;   // GOTO goes on to SETTLE, else to QUIET
@@ -124,7 +135,7 @@ module rx_lane_train #(
     reg         repeat_full;   // repeat_run == REPEAT_LAST
 
     // sweep
-    reg         moving;
+    reg         sweep_moving;
     reg         sampling;
     reg  [7:0]  sample_count;
     reg  [3:0]  group_value;
@@ -148,6 +159,52 @@ module rx_lane_train #(
     reg         long_training;   // at least GAP_OPEN_RUN
     reg         sync_half;
     reg         gap_open;
+
+    // TEST MODE
+    // The mode level reaches every lane from one synchronizer, so each lane
+    // takes it into a flop of its own before any logic. In the mode the lane
+    // holds its tap and moves only on a command, by LOAD and GOTO. A command
+    // is kept until the lane is back in HOLD, and a newer one replaces it.
+    reg        test_on;
+    reg        test_before;
+    reg        command_pending;
+    reg  [6:0] command_target;
+    reg        aim_count;
+
+    wire training_on = !test_on && !test_before;
+    wire restart     = test_before && !test_on;
+    wire aim_start   = in_hold && command_pending;
+    wire aim_done    = in_aim && aim_count;
+    wire hold_enter  = test_on && (in_quiet || in_sweep || in_pick || in_settle || in_align || in_confirm ||
+                                   in_trained || (in_load && after_load_sweep));
+
+    assign moving = in_load || in_goto;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            test_on         <= 1'b0;
+            test_before     <= 1'b0;
+            command_pending <= 1'b0;
+            command_target  <= 7'd0;
+            aim_count       <= 1'b0;
+        end else begin
+            test_on     <= test;
+            test_before <= test_on;
+            aim_count   <= in_aim && !aim_count;
+
+            // A command can arrive in the cycle the mode reaches this lane,
+            // as both cross from reg_clk side by side, so the input level
+            // counts as well.
+            if (!test && !test_on)
+                command_pending <= 1'b0;
+            else if (command_valid)
+                command_pending <= 1'b1;
+            else if (aim_start)
+                command_pending <= 1'b0;
+
+            if (command_valid)
+                command_target <= command_tap;
+        end
 
     // EVENTS
     wire load_done     = in_load && load_count;
@@ -183,26 +240,36 @@ module rx_lane_train #(
             in_align          <= 1'b0;
             in_confirm        <= 1'b0;
             in_trained        <= 1'b0;
+            in_hold           <= 1'b0;
+            in_aim            <= 1'b0;
             after_load_sweep  <= 1'b0;
             after_goto_settle <= 1'b0;
         end else begin
-            in_load    <= (in_load && !load_done) || quiet_found || quiet_timeout || in_pick;
-            in_goto    <= (in_goto && !goto_done) || (load_done && !after_load_sweep);
-            in_sweep   <= (in_sweep && !sweep_end) || (load_done && after_load_sweep);
-            in_quiet   <= (in_quiet && !quiet_found && !quiet_timeout) || (goto_done && !after_goto_settle) ||
-                          align_fail || confirm_fail || gap_error;
-            in_pick    <= sweep_end;
-            in_settle  <= (in_settle && !settle_done) || (goto_done && after_goto_settle) || align_step;
-            in_align   <= settle_done;
-            in_confirm <= (in_confirm && !confirm_fail && !confirm_done) || align_ok;
-            in_trained <= (in_trained && !gap_error) || confirm_done;
+            // The training states run only with the mode off in this cycle
+            // and the one before, so the cycle of the exit restarts at LOAD.
+            in_load    <= restart || (in_load && !load_done && !(test_on && after_load_sweep)) ||
+                          (training_on && (quiet_found || quiet_timeout || in_pick)) || (aim_done && !at_target);
+            in_goto    <= !restart && ((in_goto && !goto_done) || (load_done && !after_load_sweep));
+            in_sweep   <= training_on && ((in_sweep && !sweep_end) || (load_done && after_load_sweep));
+            in_quiet   <= training_on && ((in_quiet && !quiet_found && !quiet_timeout) ||
+                                          (goto_done && !after_goto_settle) || align_fail || confirm_fail || gap_error);
+            in_pick    <= training_on && sweep_end;
+            in_settle  <= training_on && ((in_settle && !settle_done) || (goto_done && after_goto_settle) || align_step);
+            in_align   <= training_on && settle_done;
+            in_confirm <= training_on && ((in_confirm && !confirm_fail && !confirm_done) || align_ok);
+            in_trained <= training_on && ((in_trained && !gap_error) || confirm_done);
+            in_hold    <= test_on && ((in_hold && !command_pending) || hold_enter || goto_done ||
+                                      (aim_done && at_target));
+            in_aim     <= test_on && (aim_start || (in_aim && !aim_done));
 
-            if (quiet_found)
+            if (test_on)
+                after_load_sweep <= 1'b0;
+            else if (quiet_found)
                 after_load_sweep <= 1'b1;
             else if (quiet_timeout || in_pick)
                 after_load_sweep <= 1'b0;
 
-            if (quiet_timeout)
+            if (quiet_timeout || test_on)
                 after_goto_settle <= 1'b0;
             else if (in_pick)
                 after_goto_settle <= eye_found;
@@ -243,7 +310,7 @@ module rx_lane_train #(
             at_target  <= 1'b0;
         end else begin
             dly_loadn  <= !(in_load && !load_count);
-            dly_move   <= goto_step || (in_sweep && moving && !sweep_count[0]);
+            dly_move   <= goto_step || (in_sweep && sweep_moving && !sweep_count[0] && !test_on);
             align_word <= align_step;
             at_target  <= dly_move ? tap_ahead == target : tap == target;
 
@@ -255,7 +322,11 @@ module rx_lane_train #(
                 tap_ahead <= tap_ahead + 1'b1;
             end
 
-            if (quiet_timeout)
+            if (restart)
+                target <= START_TAP;
+            else if (aim_start)
+                target <= command_target;
+            else if (quiet_timeout)
                 target <= tap + 7'd32;
             else if (in_pick)
                 target <= eye_found ? centre : START_TAP;
@@ -274,7 +345,7 @@ module rx_lane_train #(
 
             // The run is cleared all through TRAINED, which leaves it as a
             // gap error would, without the error in this logic.
-            if (in_trained || quiet_found) begin
+            if (in_trained || quiet_found || test_on) begin
                 repeat_run  <= 5'd0;
                 repeat_full <= REPEAT_LAST == 5'd0;
             end else if (in_quiet) begin
@@ -290,7 +361,7 @@ module rx_lane_train #(
     // repeating the one before. The sweep is set up during the LOAD before it.
     always @(posedge clk or posedge reset)
         if (reset) begin
-            moving       <= 1'b0;
+            sweep_moving <= 1'b0;
             sampling     <= 1'b0;
             sample_count <= 8'd0;
             group_value  <= 4'd0;
@@ -312,13 +383,13 @@ module rx_lane_train #(
             sample_count <= sampling ? sample_count + 1'b1 : 8'd0;
 
             if (sweep_setup)
-                moving <= 1'b1;
-            else if (in_sweep && sweep_count == MOVES_END)
-                moving <= 1'b0;
+                sweep_moving <= 1'b1;
+            else if (hold_enter || (in_sweep && sweep_count == MOVES_END))
+                sweep_moving <= 1'b0;
 
             if (in_sweep && sweep_count == SAMPLE_FIRST)
                 sampling <= 1'b1;
-            else if (in_sweep && sweep_count == SAMPLE_LAST)
+            else if (hold_enter || (in_sweep && sweep_count == SAMPLE_LAST))
                 sampling <= 1'b0;
 
             if (sampling) begin
@@ -385,7 +456,10 @@ module rx_lane_train #(
             else if (align_step)
                 align_count <= align_count + 1'b1;
 
-            if (confirm_done) begin
+            if (test_on) begin
+                trained  <= 1'b0;
+                gap_open <= 1'b0;
+            end else if (confirm_done) begin
                 trained       <= 1'b1;
                 training_run  <= 7'd0;
                 armed         <= 1'b0;
@@ -415,6 +489,22 @@ module rx_lane_train #(
                 end else if (packet_done || (!packet_active && long_training)) begin
                     gap_open <= 1'b1;
                 end
+            end
+        end
+
+    // TRAINING REPORT
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            eye_first     <= 7'd0;
+            eye_width     <= 8'd0;
+            chosen_tap    <= 7'd0;
+            training_done <= 1'b0;
+        end else begin
+            training_done <= confirm_done && !test_on;
+            if (in_pick) begin
+                eye_first  <= {best_start, 2'b00};
+                eye_width  <= eye_found ? {best_length, 2'b00} : 8'd0;
+                chosen_tap <= eye_found ? centre : START_TAP;
             end
         end
 

@@ -8,13 +8,14 @@ VVP       ?= vvp
 TIMEOUT   ?= timeout 900
 DP16KD    := $(ROOT)/scripts/netlist/DP16KD.v
 
-RX_SOURCES := $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/rx_lane_train.v $(RTL)/rx_deframe.v $(RTL)/link_rx.v
+RX_SOURCES := $(ROOT)/rtl/ctrl/sync_bit.v $(ROOT)/rtl/ctrl/hold_cross.v $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/prbs_check.v \
+              $(RTL)/lane_monitor.v $(RTL)/rx_lane_train.v $(RTL)/rx_deframe.v $(RTL)/link_rx.v
 TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v
 VFLAGS     := --cc --exe --build -Wall -CFLAGS "-O2 -std=c++17" -I$(CURDIR)
 
-.PHONY: all lint rx tx txram planted fourstate synth clean
+.PHONY: all lint rx tx txram planted fourstate rxtest synth clean
 
-all: lint rx tx txram planted fourstate synth
+all: lint rx tx txram planted fourstate rxtest synth
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module link_rx $(RX_SOURCES)
@@ -58,6 +59,16 @@ fourstate:
 	$(TIMEOUT) $(VVP) -n $(BUILD)/four_state.vvp > $(BUILD)/four_state.txt
 	cat $(BUILD)/four_state.txt
 	grep -q "^PASSED" $(BUILD)/four_state.txt
+
+# Receive test mode through link_rx: PRBS-7 on every lane, bit errors at set
+# nibbles, a stuck lane, tap commands and the exit. The counts in the lane
+# reports must equal those at the checkers.
+rxtest:
+	mkdir -p $(BUILD)
+	$(IVERILOG) -g2005 -Wall -Wno-timescale -o $(BUILD)/link_test.vvp -s tb_link_test tb_link_test.v $(RX_SOURCES)
+	$(TIMEOUT) $(VVP) -n $(BUILD)/link_test.vvp > $(BUILD)/link_test.txt
+	cat $(BUILD)/link_test.txt
+	grep -q "^PASSED" $(BUILD)/link_test.txt
 
 # The line buffer blocks are instantiated, so the cell library is read
 # before the hierarchy check, and their output registers are checked.

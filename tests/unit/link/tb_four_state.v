@@ -9,10 +9,13 @@ module tb_four_state;
     reg rx_reset = 1'b1;
     reg core_reset = 1'b1;
     reg tx_reset = 1'b1;
+    reg reg_clk = 1'b0;
+    reg reg_reset = 1'b1;
 
     always #3.333 rx_clk = !rx_clk;
     always #5.556 core_clk = !core_clk;
     always #3.333 tx_clk = !tx_clk;
+    always #10 reg_clk = !reg_clk;
 
     // RECEIVE
     wire [7:0]  dly_loadn;
@@ -30,6 +33,7 @@ module tb_four_state;
     wire        fifo_valid;
     wire [65:0] fifo_data;
     wire        fifo_in_reset;
+    wire [7:0]  lane_report_valid;
     reg         fifo_credit = 1'b0;   // every push taken at once
 
     always @(posedge core_clk or posedge fifo_in_reset)
@@ -59,7 +63,14 @@ module tb_four_state;
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
         .fifo_credit        (fifo_credit),
-        .fifo_in_reset      (fifo_in_reset)
+        .fifo_in_reset      (fifo_in_reset),
+        .tap_command_valid  (1'b0),
+        .tap_command        (64'd0),
+        .rx_test_request    (1'b0),
+        .reg_clk            (reg_clk),
+        .reg_reset          (reg_reset),
+        .lane_report_valid  (lane_report_valid),
+        .lane_report        ()
     );
 
     // TRANSMIT
@@ -92,9 +103,10 @@ module tb_four_state;
         .tx_frame_end  (tx_frame_end)
     );
 
-    wire [66:0] controls = {dly_loadn, dly_move, dly_direction, align_word, lane_trained, link_trained,
+    wire [74:0] controls = {dly_loadn, dly_move, dly_direction, align_word, lane_trained, link_trained,
                             stat_row_good, stat_crc_error, stat_framing_error, stat_restart, stat_overflow,
-                            fifo_valid, fifo_in_reset, launch_ack, tx_packet_end, tx_frame_end, tx_half};
+                            fifo_valid, fifo_in_reset, lane_report_valid, launch_ack, tx_packet_end,
+                            tx_frame_end, tx_half};
 
     integer cycle;
     integer unknown = 0;
@@ -104,6 +116,7 @@ module tb_four_state;
         #50;
         @(posedge rx_clk) rx_reset <= 1'b0;
         @(posedge core_clk) core_reset <= 1'b0;
+        @(posedge reg_clk) reg_reset <= 1'b0;
         @(posedge tx_clk) tx_reset <= 1'b0;
 
         for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
