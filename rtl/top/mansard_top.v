@@ -104,7 +104,14 @@ module mansard_top #(
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_data),
         .fifo_credit        (fifo_credit),
-        .fifo_in_reset      (fifo_in_reset)
+        .fifo_in_reset      (fifo_in_reset),
+        .tap_command_valid  (1'b0),
+        .tap_command        (64'd0),
+        .rx_test_request    (1'b0),
+        .reg_clk            (1'b0),
+        .reg_reset          (1'b1),
+        .lane_report_valid  (),
+        .lane_report        ()
     );
 
     // CONFIGURATION
