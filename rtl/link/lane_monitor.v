@@ -23,9 +23,11 @@ module lane_monitor (
 
     // LOCAL RESET
     // rx_reset fans out over the whole link, so this lane takes it into a
-    // flop placed beside it and the counts start from that flop.
+    // flop placed beside it and the counts start from that flop. keep stops
+    // synthesis from merging the flops of the eight lanes into one.
     reg local_reset;
 
+    (* keep *)
     always @(posedge clk or posedge rx_reset)
         if (rx_reset)
             local_reset <= 1'b1;
@@ -47,21 +49,34 @@ module lane_monitor (
 
     // INCREMENTS
     // The crossing takes a new word in every cycle it is idle, and each word
-    // carries what was counted since the word before.
-    reg  [7:0] nibble_count;
-    reg  [7:0] error_count;
+    // carries what was counted since the word before. The totals run free
+    // and the word carries their distance from the totals last sent, so the
+    // adders never wait for the idle flag of the crossing.
+    reg  [7:0] nibble_total;
+    reg  [7:0] error_total;
+    reg  [7:0] nibble_sent;
+    reg  [7:0] error_sent;
     reg        training_seen;
     wire       send;
 
+    wire [7:0] nibble_count = nibble_total - nibble_sent;
+    wire [7:0] error_count  = error_total - error_sent;
+
     always @(posedge clk or posedge local_reset)
         if (local_reset) begin
-            nibble_count  <= 8'd0;
-            error_count   <= 8'd0;
+            nibble_total  <= 8'd0;
+            error_total   <= 8'd0;
+            nibble_sent   <= 8'd0;
+            error_sent    <= 8'd0;
             training_seen <= 1'b0;
         end else begin
-            nibble_count  <= (send ? 8'd0 : nibble_count) + {7'd0, locked};
-            error_count   <= (send ? 8'd0 : error_count) + {5'd0, errors};
+            nibble_total  <= nibble_total + {7'd0, locked};
+            error_total   <= error_total + {5'd0, errors};
             training_seen <= (!send && training_seen) || training_done;
+            if (send) begin
+                nibble_sent <= nibble_total;
+                error_sent  <= error_total;
+            end
         end
 
     // CROSSING

@@ -162,7 +162,8 @@ module rx_lane_train #(
 
     // TEST MODE
     // The mode level reaches every lane from one synchronizer, so each lane
-    // takes it into a flop of its own before any logic. In the mode the lane
+    // takes it into flops of its own before any logic, kept apart from those
+    // of the other lanes, which synthesis would merge. In the mode the lane
     // holds its tap and moves only on a command, by LOAD and GOTO. A command
     // is kept until the lane is back in HOLD, and a newer one replaces it.
     reg        test_on;
@@ -180,17 +181,23 @@ module rx_lane_train #(
 
     assign moving = in_load || in_goto;
 
+    (* keep *)
     always @(posedge clk or posedge reset)
         if (reset) begin
-            test_on         <= 1'b0;
-            test_before     <= 1'b0;
+            test_on     <= 1'b0;
+            test_before <= 1'b0;
+        end else begin
+            test_on     <= test;
+            test_before <= test_on;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
             command_pending <= 1'b0;
             command_target  <= 7'd0;
             aim_count       <= 1'b0;
         end else begin
-            test_on     <= test;
-            test_before <= test_on;
-            aim_count   <= in_aim && !aim_count;
+            aim_count <= in_aim && !aim_count;
 
             // A command can arrive in the cycle the mode reaches this lane,
             // as both cross from reg_clk side by side, so the input level
