@@ -68,13 +68,14 @@ module prbs_check (
     reg  [3:0] trial_count;
     reg  [5:0] window_count;
     reg  [4:0] window_errors;
+    reg        limit_reached;   // the nibble before brought the window to 16 errors
 
     wire [2:0] miss_count  = count_ones(mismatch);
     wire [4:0] window_sum  = window_errors + {2'd0, miss_count};
     wire       trial_fail  = in_trial && mismatch != 4'd0;
     wire       trial_done  = in_trial && mismatch == 4'd0 && trial_count == TRIAL_LAST;
-    wire       counted     = enabled && in_lock && !all_zero;
-    wire       lock_lost   = in_lock && (all_zero || window_sum >= WINDOW_ERRORS);
+    wire       counted     = enabled && in_lock && !limit_reached && !all_zero;
+    wire       lock_lost   = in_lock && (limit_reached || all_zero);
 
     // A nibble with enable low resets the states, and so the counts.
     always @(posedge clk or posedge reset)
@@ -86,17 +87,22 @@ module prbs_check (
             trial_count   <= 4'd0;
             window_count  <= 6'd0;
             window_errors <= 5'd0;
+            limit_reached <= 1'b0;
             locked        <= 1'b0;
             errors        <= 3'd0;
         end else begin
             in_seed    <= !enabled || (in_seed && !seed_load) || trial_fail || lock_lost;
             in_trial   <= enabled && ((in_trial && !trial_fail && !trial_done) || seed_load);
             in_lock    <= enabled && ((in_lock && !lock_lost) || trial_done);
-            seed_ready <= enabled && in_seed && !seed_load;
+            seed_ready <= enabled && ((in_seed && !seed_load) || (in_lock && limit_reached));
 
             trial_count <= in_trial ? trial_count + 4'd1 : 4'd0;
 
-            // windows of 64 counted nibbles, back to back from the first
+            // Windows of 64 counted nibbles, back to back from the first. The
+            // nibble that reaches the limit is counted, and the limit is acted
+            // on with the next one, which takes the place of the first seed
+            // nibble, so the compare with 16 stays out of the state logic.
+            limit_reached <= counted && window_sum >= WINDOW_ERRORS;
             if (counted) begin
                 window_count  <= window_count + 6'd1;
                 window_errors <= window_count == 6'h3F ? 5'd0 : window_sum;
