@@ -17,6 +17,10 @@ module link_tx (
     input  wire        launch_valid,
     input  wire [10:0] launch_width,       // 0 for an end marker, which sends no packet
     input  wire        launch_last,
+    output wire        launch_sent,        // held with the acknowledge: the answered launch started a packet or end marker
+
+    // REG_CLK DOMAIN
+    input  wire        tx_test_request,    // LINK_TEST.TX_PRBS
 
     // TX_SCLK DOMAIN
     input  wire        tx_clk,
@@ -24,7 +28,8 @@ module link_tx (
     output wire [15:0] tx_half,
     output wire        tx_packet_end,
     output wire [10:0] tx_packet_row,
-    output wire        tx_frame_end        // the last launch of a frame has left
+    output wire        tx_frame_end,       // the last launch of a frame has left
+    output reg         tx_frame_unsent     // a last-row launch was answered without a packet
 );
 
     // RESETS
@@ -254,7 +259,8 @@ module link_tx (
     // after the reset.
     reg  [3:0] settle;
     wire accept       = request && !acknowledge && framer_ready && settle == 4'd8;
-    wire start        = accept && request_fresh &&
+    wire test_mode;
+    wire start        = accept && request_fresh && !test_mode &&
                         (!wait_row0 || (launch_row == 11'd0 && launch_width != 11'd0));
 
     always @(posedge tx_clk or posedge tx_side_reset)
@@ -274,9 +280,29 @@ module link_tx (
                 acknowledge <= 1'b1;
             else if (!request)
                 acknowledge <= 1'b0;
-            if (start)
+            if (test_mode)
+                wait_row0 <= 1'b1;
+            else if (start)
                 wait_row0 <= 1'b0;
         end
+
+    // LAUNCH ANSWER
+    // The sent flag is read in core_clk as data held under the acknowledge. It
+    // has no reset, because a tx reset clears the acknowledge at once while
+    // the core may still see it high for two cycles and sample the flag.
+    reg sent;
+
+    always @(posedge tx_clk)
+        if (accept)
+            sent <= start;
+
+    assign launch_sent = sent;
+
+    always @(posedge tx_clk or posedge tx_side_reset)
+        if (tx_side_reset)
+            tx_frame_unsent <= 1'b0;
+        else
+            tx_frame_unsent <= accept && launch_last && !start;
 
     reg [1:0] acknowledge_sync;
     always @(posedge core_clk or posedge core_reset)
@@ -296,6 +322,16 @@ module link_tx (
 
     assign launch_blocked = blocked_sync[1];
 
+    // TEST MODE REQUEST
+    wire test_requested;
+
+    sync_bit test_sync (
+        .clk   (tx_clk),
+        .reset (tx_side_reset),
+        .in    (tx_test_request),
+        .out   (test_requested)
+    );
+
     // FRAMER
     tx_framer framer (
         .clk         (tx_clk),
@@ -314,7 +350,9 @@ module link_tx (
         .tx_half     (tx_half),
         .packet_end  (tx_packet_end),
         .packet_row  (tx_packet_row),
-        .frame_end   (tx_frame_end)
+        .frame_end   (tx_frame_end),
+        .test_request (test_requested),
+        .test_mode   (test_mode)
     );
 
 endmodule

@@ -21,7 +21,10 @@ module tx_framer (
     output reg  [15:0] tx_half,
     output reg         packet_end,
     output reg  [10:0] packet_row,
-    output reg         frame_end          // end of a last-row packet, or an end marker
+    output reg         frame_end,         // end of a last-row packet, or an end marker
+
+    input  wire        test_request,      // send PRBS-7 on the data lanes
+    output reg         test_mode
 );
 
     localparam [31:0] TRAINING_WORD = 32'hCCCCCCCC;
@@ -90,6 +93,38 @@ module tx_framer (
 
     wire [31:0] output_word = delayed_kind == K_CRC ? ~crc : delayed;
 
+    // TEST PATTERN
+    // PRBS-7 (x^7 + x^6 + 1), four bits a cycle on each data lane. A lane's
+    // state holds the next seven bits to leave, the first in bit 6, and is
+    // loaded with its seed whenever the mode is off.
+    localparam [6:0]  PRBS_SEED    = 7'h7F;
+    localparam [13:0] PRBS_DOUBLED = {PRBS_SEED, PRBS_SEED};
+
+    wire [15:0] prbs_half;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+            localparam [6:0] SEED = PRBS_DOUBLED[lane +: 7];  // rotated right by the lane
+
+            reg [6:0] prbs;
+
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    prbs <= SEED;
+                else if (!test_mode)
+                    prbs <= SEED;
+                else
+                    prbs <= {prbs[2:0], prbs[6] ^ prbs[5], prbs[5] ^ prbs[4], prbs[4] ^ prbs[3], prbs[3] ^ prbs[2]};
+
+            assign prbs_half[4*lane +: 4] = prbs[6:3];
+        end
+    endgenerate
+
+    // The mode changes only with nothing in the framer and no launch arriving,
+    // so no packet is cut.
+    wire idle = ready && framer_idle && !start;
+
     assign ready      = !pending && !end_marker && next_kind == K_TRAIN;
     assign lb_read    = first_half && (next_kind == K_HEAD1 || (next_kind == K_PIXEL && !at_width));
     assign lb_address = {buffer_slot, next_x};
@@ -126,6 +161,7 @@ module tx_framer (
             packet_end    <= 1'b0;
             packet_row    <= 11'd0;
             frame_end     <= 1'b0;
+            test_mode     <= 1'b0;
         end else begin
             first_half <= !first_half;
             packet_end <= 1'b0;
@@ -209,6 +245,11 @@ module tx_framer (
                     output_last <= last;
                 end
             end
+
+            if (test_mode)
+                tx_half <= prbs_half;
+            if (idle)
+                test_mode <= test_request;
         end
 
 endmodule

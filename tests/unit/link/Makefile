@@ -9,7 +9,7 @@ TIMEOUT   ?= timeout 900
 DP16KD    := $(ROOT)/scripts/netlist/DP16KD.v
 
 RX_SOURCES := $(RTL)/crc32.v $(RTL)/async_fifo.v $(RTL)/rx_lane_train.v $(RTL)/rx_deframe.v $(RTL)/link_rx.v
-TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v
+TX_SOURCES := $(RTL)/crc32.v $(RTL)/tx_framer.v $(RTL)/link_tx.v $(ROOT)/rtl/ctrl/sync_bit.v
 VFLAGS     := --cc --exe --build -Wall -CFLAGS "-O2 -std=c++17" -I$(CURDIR)
 
 .PHONY: all lint rx tx txram planted fourstate synth clean
@@ -54,7 +54,7 @@ planted: $(BUILD)/rx/Vlink_rx $(BUILD)/tx/Vlink_tx
 # Icarus prints PASSED only when no control output is unknown after reset.
 fourstate:
 	mkdir -p $(BUILD)
-	$(IVERILOG) -g2005 -Wall -Wno-timescale -o $(BUILD)/four_state.vvp -s tb_four_state tb_four_state.v $(RX_SOURCES) $(TX_SOURCES:$(RTL)/crc32.v=)
+	$(IVERILOG) -g2005 -Wall -Wno-timescale -o $(BUILD)/four_state.vvp -s tb_four_state tb_four_state.v $(sort $(RX_SOURCES) $(TX_SOURCES))
 	$(TIMEOUT) $(VVP) -n $(BUILD)/four_state.vvp > $(BUILD)/four_state.txt
 	cat $(BUILD)/four_state.txt
 	grep -q "^PASSED" $(BUILD)/four_state.txt

@@ -68,6 +68,7 @@ module tb_four_state;
     wire [15:0] tx_half;
     wire        tx_packet_end;
     wire        tx_frame_end;
+    wire        tx_frame_unsent;
     wire [10:0] tx_packet_row;
 
     link_tx transmitter (
@@ -84,17 +85,21 @@ module tb_four_state;
         .launch_valid  (1'b0),
         .launch_width  (11'd16),
         .launch_last   (1'b1),
+        .launch_sent   (),
+        .tx_test_request (1'b0),
         .tx_clk        (tx_clk),
         .tx_reset      (tx_reset),
         .tx_half       (tx_half),
         .tx_packet_end (tx_packet_end),
         .tx_packet_row (tx_packet_row),
-        .tx_frame_end  (tx_frame_end)
+        .tx_frame_end  (tx_frame_end),
+        .tx_frame_unsent (tx_frame_unsent)
     );
 
-    wire [66:0] controls = {dly_loadn, dly_move, dly_direction, align_word, lane_trained, link_trained,
+    wire [67:0] controls = {dly_loadn, dly_move, dly_direction, align_word, lane_trained, link_trained,
                             stat_row_good, stat_crc_error, stat_framing_error, stat_restart, stat_overflow,
-                            fifo_valid, fifo_in_reset, launch_ack, tx_packet_end, tx_frame_end, tx_half};
+                            fifo_valid, fifo_in_reset, launch_ack, tx_packet_end, tx_frame_end, tx_frame_unsent,
+                            tx_half};
 
     integer cycle;
     integer unknown = 0;
