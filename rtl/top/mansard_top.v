@@ -232,12 +232,15 @@ module mansard_top #(
         .launch_valid  (launch_valid),
         .launch_width  (launch_width),
         .launch_last   (launch_last),
+        .launch_sent   (),
+        .tx_test_request (1'b0),
         .tx_clk        (tx_sclk),
         .tx_reset      (tx_reset),
         .tx_half       (tx_half),
         .tx_packet_end (tx_packet_end),
         .tx_packet_row (tx_packet_row),
-        .tx_frame_end  (tx_frame_end)
+        .tx_frame_end  (tx_frame_end),
+        .tx_frame_unsent ()
     );
 
     tx_phy u_tx_phy (
