@@ -44,12 +44,15 @@ tx: $(BUILD)/tx/Vlink_tx
 txram: $(BUILD)/txram/Vlink_tx
 	$(TIMEOUT) $(BUILD)/txram/Vlink_tx
 
-# Each bench must fail when its reference CRC is planted wrong.
+# Each bench must fail when its reference CRC is planted wrong, and the tx
+# bench when a bit of the test pattern is flipped.
 planted: $(BUILD)/rx/Vlink_rx $(BUILD)/tx/Vlink_tx
 	! $(TIMEOUT) $(BUILD)/rx/Vlink_rx --plant-crc > $(BUILD)/planted_rx.txt
 	grep -q "^FAILED" $(BUILD)/planted_rx.txt
 	! $(TIMEOUT) $(BUILD)/tx/Vlink_tx --plant-crc > $(BUILD)/planted_tx.txt
 	grep -q "^FAILED" $(BUILD)/planted_tx.txt
+	! $(TIMEOUT) $(BUILD)/tx/Vlink_tx --plant-prbs > $(BUILD)/planted_prbs.txt
+	grep -q "^FAIL: PRBS run" $(BUILD)/planted_prbs.txt
 
 # Icarus prints PASSED only when no control output is unknown after reset.
 fourstate:

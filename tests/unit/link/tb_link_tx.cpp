@@ -2,6 +2,7 @@
 #include <deque>
 #include <memory>
 #include <string>
+#include <utility>
 
 #include "Vlink_tx.h"
 #include "link_test_common.h"
@@ -11,7 +12,8 @@ using linktest::Failures;
 
 namespace {
 
-enum class Fate { sent, cut, dropped };
+// A launch that races a mode request takes the fate its answer gives.
+enum class Fate { sent, cut, dropped, either };
 
 struct Expected {
     int frame = 0;
@@ -19,12 +21,15 @@ struct Expected {
     bool valid = true;
     bool last = false;
     bool marker = false;            // end marker, width 0, no packet
+    bool mode = false;              // the test mode starts here, a PRBS run follows
+    bool inside = false;            // the mode is requested while the packet before it is on the wire
+    size_t requested_at = 0;        // half at which the mode was requested
     Fate fate = Fate::sent;
     std::vector<uint32_t> words;   // output words as they should leave
 };
 
 struct Step {
-    enum Op { write_row, write_behind, launch, end_marker, wait, core_reset, tx_reset, width } op;
+    enum Op { write_row, write_behind, launch, end_marker, wait, core_reset, tx_reset, width, test } op;
     int row = 0;
     int frame = 0;
     bool valid = true;
@@ -36,7 +41,7 @@ struct Step {
 
 class TxBench {
 public:
-    explicit TxBench(bool plant_crc) : plant_crc_(plant_crc), rng_(777) {}
+    TxBench(bool plant_crc, bool plant_prbs) : plant_crc_(plant_crc), plant_prbs_(plant_prbs), rng_(777) {}
 
     void write_row(int row) { steps_.push_back({Step::write_row, row, 0, true, Fate::sent, 0}); }
     // Written by the core while the following steps run, one word a cycle.
@@ -54,6 +59,11 @@ public:
     void core_reset(int cycles) { steps_.push_back({Step::core_reset, 0, 0, true, Fate::sent, cycles}); }
     void tx_reset(int cycles = 4) { steps_.push_back({Step::tx_reset, 0, 0, true, Fate::sent, cycles}); }
     void width(int count) { steps_.push_back({Step::width, 0, 0, true, Fate::sent, count}); }
+    // Raise or drop the test mode request after a delay of core cycles, while
+    // the following steps go on. inside: a packet is expected on the wire then.
+    void test(bool on, int delay = 0, bool inside = false) {
+        steps_.push_back({Step::test, 0, 0, on, Fate::sent, delay, inside});
+    }
 
     // RUN
     void run() {
@@ -111,6 +121,8 @@ public:
         }
         if (top_->tx_frame_end)
             ends_ += "E";
+        if (top_->tx_frame_unsent)
+            ++unsent_;
     }
 
     void core_rise(long cycle) {
@@ -122,6 +134,8 @@ public:
         } else if (cycle >= 3 && step_ < steps_.size()) {
             advance();
         }
+        if (test_delay_ >= 0 && test_delay_-- == 0)
+            request_test();
         if (!top_->lb_we && !behind_.empty()) {
             write_word(behind_.front(), behind_x_);
             if (++behind_x_ == width_) {
@@ -170,12 +184,15 @@ public:
                 expected.fate = step.fate;
                 for (int x = 0; x < width_ && !marker; ++x)
                     expected.words.push_back(step.valid ? mirror_[step.row & 1][x] : 0u);
+                launch_index_ = expected_.size();
+                mode_requested_ = top_->tx_test_request;
                 expected_.push_back(expected);
                 phase_ = 1;
             } else if (phase_ == 1 && top_->launch_ack) {
                 if (step.held && (tx_reset_left_ > 0 || !behind_.empty()))
                     failures_.fail(("launch of row " + std::to_string(step.row) +
                                     " taken before the reset ended and the rows behind it were written").c_str());
+                answer(step);
                 // Width and last-row flag are held only while the request is
                 // high, so they change here to catch a late sample.
                 top_->launch_req = 0;
@@ -204,7 +221,42 @@ public:
             width_ = step.count;
             next();
             break;
+        case Step::test:
+            test_on_ = step.valid;
+            test_inside_ = step.last;
+            test_delay_ = step.count;
+            next();
+            break;
         }
+    }
+
+    // A launch is answered sent exactly when it starts a packet or an end
+    // marker. One not sent is answered as soon as the request crosses.
+    void answer(const Step& step) {
+        char text[160];
+        Expected& expected = expected_[launch_index_];
+        const bool sent = top_->launch_sent;
+        if (step.fate == Fate::either) {
+            expected.fate = sent ? Fate::sent : Fate::dropped;
+            ++raced_[sent];
+            // Started before the mode requested ahead of it took effect, so
+            // its packet leaves first.
+            if (sent && mode_requested_ && expected_[launch_index_ - 1].mode) {
+                std::swap(expected_[launch_index_ - 1], expected_[launch_index_]);
+                --launch_index_;
+            }
+        } else if (sent != (step.fate != Fate::dropped)) {
+            std::snprintf(text, sizeof text, "frame %d row %d answered %s", step.frame, step.row,
+                          sent ? "sent" : "not sent");
+            failures_.fail(text);
+        }
+        if (!sent && timer_ > 12) {
+            std::snprintf(text, sizeof text, "frame %d row %d not sent but answered after %d cycles", step.frame,
+                          step.row, timer_);
+            failures_.fail(text);
+        }
+        if (!sent && step.last)
+            ++unsent_expected_;
     }
 
     // The bench keeps one copy of the newest row of each parity, as the core
@@ -219,6 +271,17 @@ public:
         top_->lb_bank = bank;
         top_->lb_x = x;
         top_->lb_word = word;
+    }
+
+    void request_test() {
+        top_->tx_test_request = test_on_;
+        if (!test_on_)
+            return;
+        Expected expected;
+        expected.mode = true;
+        expected.inside = test_inside_;
+        expected.requested_at = halves_.size();
+        expected_.push_back(expected);
     }
 
     void next() {
@@ -244,13 +307,83 @@ public:
         return halves;
     }
 
+    // A PRBS run starts from the lane seeds (7'h7F rotated right by the lane,
+    // bit 6 first) and goes on while every lane bit is the xor of the lane
+    // bits six and seven before it. Returns the run length in halves, 0 after
+    // a failure.
+    size_t prbs_run(size_t position) {
+        char text[200];
+        if (plant_prbs_ && !planted_ && position + 40 < halves_.size()) {
+            halves_[position + 40] ^= 1u << 4;
+            planted_ = true;
+        }
+        if (position + 2 > halves_.size()) {
+            failures_.fail("no PRBS run after a mode request");
+            return 0;
+        }
+        for (int lane = 0; lane < 4; ++lane) {
+            const uint32_t seed = ((0x7Fu >> lane) | (0x7Fu << (7 - lane))) & 0x7Fu;
+            const uint32_t first = (((halves_[position] >> (4 * lane)) & 0xFu) << 3) |
+                                   ((halves_[position + 1] >> (4 * lane + 1)) & 0x7u);
+            if (first != seed) {
+                std::snprintf(text, sizeof text, "PRBS run at half %zu lane %d starts with %02x, seed %02x", position,
+                              lane, first, seed);
+                failures_.fail(text);
+                return 0;
+            }
+        }
+        uint32_t history[4] = {};
+        size_t length = 0;
+        for (; position + length < halves_.size(); ++length) {
+            uint32_t next[4];
+            bool good = true;
+            for (int lane = 0; lane < 4; ++lane) {
+                next[lane] = history[lane];
+                for (int bit = 3; bit >= 0; --bit) {
+                    const uint32_t value = (halves_[position + length] >> (4 * lane + bit)) & 1u;
+                    if (4 * length + 3 - bit >= 7 && value != (((next[lane] >> 5) ^ (next[lane] >> 6)) & 1u))
+                        good = false;
+                    next[lane] = ((next[lane] << 1) | value) & 0x7Fu;
+                }
+            }
+            if (!good)
+                break;
+            std::copy(next, next + 4, history);
+        }
+        if (length < 64) {
+            std::snprintf(text, sizeof text, "PRBS run at half %zu ends after %zu halves", position, length);
+            failures_.fail(text);
+            return 0;
+        }
+        return length;
+    }
+
     int check() {
         char text[200];
         size_t position = 0;
         int sent = 0;
         std::vector<int> sent_rows;
         std::string ends;
+        size_t packet_end = 0;
+        int runs = 0;
         for (const Expected& expected : expected_) {
+            if (expected.mode) {
+                while (position < halves_.size() && halves_[position] == 0xCCCC)
+                    ++position;
+                if (expected.inside && expected.requested_at >= packet_end) {
+                    std::snprintf(text, sizeof text, "mode requested at half %zu, not inside the packet ending at %zu",
+                                  expected.requested_at, packet_end);
+                    failures_.fail(text);
+                }
+                const size_t length = prbs_run(position);
+                if (length == 0)
+                    return failures_.count;
+                std::printf("PRBS run of %zu halves from half %zu, requested at half %zu\n", length, position,
+                            expected.requested_at);
+                position += length;
+                ++runs;
+                continue;
+            }
             if (expected.fate == Fate::sent && expected.marker)
                 ends += "E";
             if (expected.fate == Fate::dropped || expected.marker)
@@ -284,6 +417,7 @@ public:
                     return failures_.count;
                 }
                 ++sent;
+                packet_end = position + want.size();
                 sent_rows.push_back(expected.row);
                 ends += "P" + std::to_string(expected.row) + (expected.last ? "E" : "");
                 std::printf("frame %d row %d sent, %zu words, %s\n", expected.frame, expected.row,
@@ -315,8 +449,19 @@ public:
             std::snprintf(text, sizeof text, "packet and frame ends %s, expected %s", ends_.c_str(), ends.c_str());
             failures_.fail(text);
         }
-        std::printf("%d packets sent, %zu launches, %zu halves captured, ends %s\n", sent, expected_.size(),
-                    halves_.size(), ends_.c_str());
+        if (unsent_ != unsent_expected_) {
+            std::snprintf(text, sizeof text, "%d unsent frame pulses, expected %d", unsent_, unsent_expected_);
+            failures_.fail(text);
+        }
+        if (raced_[0] == 0 || raced_[1] == 0) {
+            std::snprintf(text, sizeof text, "racing launches: %d sent and %d not sent, both must occur", raced_[1],
+                          raced_[0]);
+            failures_.fail(text);
+        }
+        std::printf("%d packets sent, %zu launches and mode entries, %zu halves captured, ends %s\n", sent,
+                    expected_.size(), halves_.size(), ends_.c_str());
+        std::printf("%d PRBS runs, %d unsent frame pulses, racing launches %d sent and %d not\n", runs, unsent_,
+                    raced_[1], raced_[0]);
         return failures_.count;
     }
 
@@ -324,6 +469,8 @@ public:
 
 private:
     bool plant_crc_;
+    bool plant_prbs_;
+    bool planted_ = false;
     std::mt19937 rng_;
     std::unique_ptr<Vlink_tx> top_;
     std::vector<Step> steps_;
@@ -341,6 +488,14 @@ private:
     std::vector<uint16_t> halves_;
     std::vector<int> ended_rows_;
     std::string ends_;              // P<row> at each packet end, E at each frame end
+    size_t launch_index_ = 0;       // expected entry of the launch in its handshake
+    bool mode_requested_ = false;   // the mode was requested when the launch was raised
+    bool test_on_ = false;
+    bool test_inside_ = false;
+    int test_delay_ = -1;           // core cycles until the mode request changes
+    int unsent_ = 0;                // tx_frame_unsent pulses
+    int unsent_expected_ = 0;
+    int raced_[2] = {};             // racing launches not sent and sent
 };
 
 }  // namespace
@@ -348,11 +503,15 @@ private:
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     bool plant_crc = false;
-    for (int i = 1; i < argc; ++i)
+    bool plant_prbs = false;
+    for (int i = 1; i < argc; ++i) {
         if (std::string(argv[i]) == "--plant-crc")
             plant_crc = true;
+        if (std::string(argv[i]) == "--plant-prbs")
+            plant_prbs = true;
+    }
 
-    TxBench bench(plant_crc);
+    TxBench bench(plant_crc, plant_prbs);
     if (!linktest::crc32_self_check())
         bench.failures_.fail("reference CRC-32 check value");
 
@@ -434,6 +593,54 @@ int main(int argc, char** argv) {
     bench.launch(2, 10, true, Fate::sent);
     bench.write_row(3);
     bench.launch(3, 10, true, Fate::sent, true);
+
+    // TEST MODE REQUESTED WHILE A PACKET LEAVES
+    // The packet leaves whole, then the PRBS run. Every launch in the mode is
+    // answered not sent, and the last row and the end marker give an unsent
+    // frame pulse each.
+    bench.width(1280);
+    bench.write_row(0);
+    bench.launch(0, 11, true, Fate::sent);
+    bench.test(true, 0, true);
+    bench.wait(1800);
+    bench.width(24);
+    bench.write_row(1);
+    bench.launch(1, 11, true, Fate::dropped);
+    bench.launch(2, 11, true, Fate::dropped);
+    bench.launch(3, 11, true, Fate::dropped, true);
+    bench.end_marker(11, Fate::dropped);
+    bench.write_row(0);
+    bench.launch(0, 12, true, Fate::dropped);
+    bench.wait(100);
+
+    // AFTER THE EXIT ONLY ROW 0 STARTS A FRAME
+    bench.test(false);
+    bench.wait(40);
+    bench.launch(1, 12, true, Fate::dropped);
+    bench.write_row(0);
+    bench.launch(0, 13, true, Fate::sent);
+    bench.write_row(1);
+    bench.launch(1, 13, true, Fate::sent, true);
+
+    // MODE REQUEST AGAINST A ROW-0 LAUNCH
+    // The request goes from four core cycles ahead of the launch to four
+    // behind it. Whichever the transmitter takes first, the answer must agree
+    // with the wire, and a PRBS run must follow any packet it started.
+    bench.width(16);
+    bench.wait(100);
+    for (int delay = -3; delay < 6; ++delay) {
+        bench.write_row(0);
+        if (delay < 0) {
+            bench.test(true);
+            bench.wait(-delay);
+        } else {
+            bench.test(true, delay);
+        }
+        bench.launch(0, 20 + delay, true, Fate::either);
+        bench.wait(200);
+        bench.test(false);
+        bench.wait(40);
+    }
 
     bench.run();
     int count = bench.check();
