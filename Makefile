@@ -109,6 +109,7 @@ ooc:
 	scripts/ooc.sh -o $(BUILD)/ooc/wmedian -s "1 2" wmedian_pair clk 120 $(wildcard rtl/median/*.v)
 	scripts/ooc.sh -o $(BUILD)/ooc/rx_link -s "1 2" -c "core_clk 90" rx_link_ooc rx_sclk 200 scripts/ooc/rx_link_ooc.v $(addprefix rtl/link/,crc32.v async_fifo.v rx_lane_train.v rx_deframe.v link_rx.v)
 	scripts/ooc.sh -o $(BUILD)/ooc/core_control -s "1 2" core_control clk 120 scripts/ooc/core_control.v rtl/core/frame_ingest.v rtl/core/line_sequencer.v
+	scripts/ooc.sh -o $(BUILD)/ooc/tx_link -s "1 2" -c "core_clk 90" tx_link_ooc tx_sclk 200 scripts/ooc/tx_link_ooc.v $(addprefix rtl/link/,crc32.v tx_framer.v link_tx.v) rtl/ctrl/sync_bit.v
 
 # PLACE AND ROUTE
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.stamp
