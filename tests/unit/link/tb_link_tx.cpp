@@ -215,6 +215,11 @@ public:
             break;
         case Step::tx_reset:
             tx_reset_left_ = step.count;
+            // The reset ends the PRBS run and a new one starts from the seeds.
+            if (test_on_) {
+                test_inside_ = false;
+                request_test();
+            }
             next();
             break;
         case Step::width:
@@ -611,6 +616,13 @@ int main(int argc, char** argv) {
     bench.end_marker(11, Fate::dropped);
     bench.write_row(0);
     bench.launch(0, 12, true, Fate::dropped);
+    bench.wait(100);
+
+    // TX RESET IN THE MODE
+    bench.tx_reset(10);
+    bench.wait(50);
+    bench.launch(0, 12, true, Fate::dropped);
+    bench.launch(1, 12, true, Fate::dropped, true);
     bench.wait(100);
 
     // AFTER THE EXIT ONLY ROW 0 STARTS A FRAME
