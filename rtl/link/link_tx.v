@@ -17,7 +17,7 @@ module link_tx (
     input  wire        launch_valid,
     input  wire [10:0] launch_width,       // 0 for an end marker, which sends no packet
     input  wire        launch_last,
-    output wire        launch_sent,        // held with the acknowledge: the answered launch started a packet or end marker
+    output wire        launch_sent,        // the answered launch started a packet or end marker, held under launch_ack
 
     // REG_CLK DOMAIN
     input  wire        tx_test_request,    // LINK_TEST.TX_PRBS
