@@ -49,6 +49,7 @@ module line_sequencer #(
     output reg         launch_req,
     input  wire        launch_ack,        // already synchronized into clk
     input  wire        launch_blocked,    // transmitter in reset, synchronized
+    input  wire        launch_sent,       // held with launch_ack, the answered launch left
     output reg  [10:0] launch_row,
     output reg  [15:0] launch_frame,
     output reg         launch_valid,
@@ -346,7 +347,7 @@ module line_sequencer #(
     reg [15:0] count_rows;
     reg        rows_counted;              // count_rows is not zero
     reg [15:0] count_dropped;
-    reg        count_blocked;             // a launch of this frame met a transmitter reset
+    reg        count_blocked;             // a launch of this frame met a transmitter reset or left no packet
     reg        blocked_seen;
     wire        head_row_launch = launch_now && !head_end;
     wire [31:0] occluded_sum = count_occluded +
@@ -356,6 +357,14 @@ module line_sequencer #(
                                 head_good ? {21'd0, head_empty} : {21'd0, head_width});
     wire [15:0] rows_sum     = count_rows + {15'd0, head_row_launch && head_sent};
     wire [15:0] dropped_sum  = count_dropped + {15'd0, head_row_launch && !head_sent};
+
+    // A row answered as not sent blocks the statistics of its frame. The
+    // answer of a frame's last launch comes after the frame has closed, and
+    // so can that of a row launched just before a frame start closes the
+    // frame with a marker. rows_counted is low by then, so such an answer
+    // marks no frame, and the register block drops the statistics when the
+    // transmitter reports the last launch or the marker as not sent.
+    wire        answer_unsent = launch_req && launch_ack && !launch_sent && !launch_last && rows_counted;
 
     // CUT BY A FRAME START
     // A row due within the guard is kept as the frame's last row, and so is a
@@ -776,14 +785,14 @@ module line_sequencer #(
             // been launched cuts the frame even when no launch meets it,
             // because the transmitter then waits for the next row 0.
             blocked_seen <= launch_blocked;
-            if (launch_blocked && !blocked_seen && rows_counted)
+            if ((launch_blocked && !blocked_seen && rows_counted) || answer_unsent)
                 count_blocked <= 1'b1;
 
             // The statistics leave ahead of the marker, which only carries the
             // last-row flag to the transmitter.
             if (frame_closes) begin
-                // a frame cut by a transmitter reset publishes nothing
-                stat_event    <= !(count_blocked || launch_blocked);
+                // a frame cut by a transmitter reset or with a row not sent publishes nothing
+                stat_event    <= !(count_blocked || launch_blocked || answer_unsent);
                 count_blocked <= 1'b0;
                 stat_frame    <= cut_closes ? frame_number : head_frame;
                 stat_occluded <= occluded_sum;

@@ -44,6 +44,7 @@ module core_control (
     output reg          launch_req,
     input  wire         launch_ack,
     input  wire         launch_blocked,
+    input  wire         launch_sent,
     output reg  [10:0]  launch_row,
     output reg  [15:0]  launch_frame,
     output reg          launch_valid,
@@ -79,6 +80,7 @@ module core_control (
     reg  [10:0] row_done_empty_q;
     reg         launch_ack_q;
     reg         launch_blocked_q;
+    reg         launch_sent_q;
 
     always @(posedge clk) begin
         reset_q             <= reset;
@@ -100,6 +102,7 @@ module core_control (
         row_done_empty_q    <= row_done_empty;
         launch_ack_q        <= launch_ack;
         launch_blocked_q    <= launch_blocked;
+        launch_sent_q       <= launch_sent;
     end
 
     // INGEST
@@ -216,6 +219,7 @@ module core_control (
         .launch_req         (launch_req_d),
         .launch_ack         (launch_ack_q),
         .launch_blocked     (launch_blocked_q),
+        .launch_sent        (launch_sent_q),
         .launch_row         (launch_row_d),
         .launch_frame       (launch_frame_d),
         .launch_valid       (launch_valid_d),

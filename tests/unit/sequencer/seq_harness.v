@@ -67,6 +67,7 @@ module seq_harness #(
     // LAUNCH AND APPLY
     output wire        launch_req,
     input  wire        launch_ack,
+    input  wire        launch_sent,
     output wire [10:0] launch_row,
     output wire [15:0] launch_frame,
     output wire        launch_valid,
@@ -211,6 +212,7 @@ module seq_harness #(
         .launch_req         (launch_req),
         .launch_ack         (launch_ack),
         .launch_blocked     (1'b0),
+        .launch_sent        (launch_sent),
         .launch_row         (launch_row),
         .launch_frame       (launch_frame),
         .launch_valid       (launch_valid),

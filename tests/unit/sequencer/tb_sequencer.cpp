@@ -121,6 +121,8 @@ struct LaunchRecord {
     bool valid;
     int width;                          // 0 for the end marker of a cut frame
     bool last;
+    int64_t answer = NEVER;             // edge of the acknowledge
+    bool sent = true;                   // launch_sent with the acknowledge
 
     bool same_fields(const LaunchRecord& other) const
     {
@@ -203,6 +205,14 @@ public:
     void fixed_apply(int cycles) { fixed_apply_ = cycles; }
     void row_done_latency(int cycles) { row_done_latency_ = cycles; }
     void drop_row_done(int frame, int row) { dropped_.insert({frame, row}); }
+    void ack_delay(int cycles) { ack_delay_ = cycles; }
+    // Launches for which `unsent` holds are answered not sent. With `noise`
+    // launch_sent is random while the acknowledge is low.
+    void answer_unsent(std::function<bool(const LaunchRecord&)> unsent, bool noise)
+    {
+        unsent_ = std::move(unsent);
+        sent_noise_ = noise;
+    }
     void commit(const Settings& next)
     {
         pending_ = next;
@@ -234,6 +244,8 @@ public:
     void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
     const std::vector<std::string>& failures() const { return failures_; }
     const std::vector<LaunchRecord>& launches() const { return launches_; }
+    const std::vector<LaunchRecord>& markers() const { return markers_; }
+    const std::vector<StatRecord>& stats() const { return stats_; }
     const std::vector<int64_t>& apply_requests() const { return apply_requests_; }
     const std::vector<ApplyWindow>& apply_windows() const { return apply_windows_; }
     const std::vector<Event>& seen() const { return seen_; }
@@ -285,6 +297,11 @@ private:
     int64_t load_edge_ = NEVER;                 // scalars of the running apply loaded
     bool last_request_ = false;
     LaunchRecord held_{};
+    int ack_delay_ = 0;
+    std::function<bool(const LaunchRecord&)> unsent_;
+    bool sent_noise_ = false;
+    bool held_sent_ = true;
+    std::vector<LaunchRecord>* held_list_ = nullptr;
 
     // MONITORS
     std::vector<uint8_t> levels_;
@@ -556,6 +573,7 @@ void Bench::edge()
         ack_change_ = NEVER;
     }
     top.launch_ack = ack_;
+    top.launch_sent = ack_ ? held_sent_ : !sent_noise_ || (random_() & 1);
 
     if (apply_active_ && t > apply_to_)
         apply_active_ = false;
@@ -678,18 +696,24 @@ void Bench::observe(int64_t t)
     // LAUNCH HANDSHAKE
     const LaunchRecord fields{t,           top.launch_row,        top.launch_frame, bool(top.launch_valid),
                               top.launch_width, bool(top.launch_last)};
+    if (last_request_ && ack_ && held_list_ && !held_list_->empty()) {
+        held_list_->back().answer = t;
+        held_list_->back().sent = held_sent_;
+    }
     if (top.launch_req && !last_request_) {
         held_ = fields;
         if (ack_)
             fail("launch request raised at edge %lld while the acknowledge is still high", (long long)t);
-        (fields.width == 0 ? markers_ : launches_).push_back(held_);
+        held_list_ = fields.width == 0 ? &markers_ : &launches_;
+        held_list_->push_back(held_);
+        held_sent_ = !(unsent_ && unsent_(held_));
     } else if (top.launch_req && !fields.same_fields(held_)) {
         fail("launch fields changed at edge %lld while the request is high", (long long)t);
         held_ = {held_.time, fields.row, fields.frame, fields.valid, fields.width, fields.last};
     }
     last_request_ = top.launch_req;
     if (ack_change_ == NEVER) {
-        const int delay = 2 + int(random_() % 4);
+        const int delay = ack_delay_ > 0 ? ack_delay_ : 2 + int(random_() % 4);
         if (top.launch_req && !ack_)
             ack_change_ = t + delay;
         else if (!top.launch_req && ack_)
@@ -1165,6 +1189,27 @@ void Bench::check_stats(const std::vector<ExpectedFrame>& frames)
                 fail("frame %d was cut by a reset but published statistics", frame.number);
             continue;
         }
+
+        // A row answered not sent before the frame closes blocks its
+        // statistics. The frame closes with the launch of its last row, or a
+        // cycle after the frame start that cut it when it ends with a marker.
+        int64_t close = NEVER;
+        for (const LaunchRecord& launch : launches_)
+            if (launch.frame == frame.number && launch.last)
+                close = std::min(close, launch.time);
+        for (const LaunchRecord& marker : markers_)
+            if (marker.frame == frame.number)
+                close = std::min(close, frame.cut + 1);
+        const LaunchRecord* unsent = nullptr;
+        for (const LaunchRecord& launch : launches_)
+            if (launch.frame == frame.number && !launch.last && !launch.sent && launch.answer <= close && !unsent)
+                unsent = &launch;
+        if (unsent) {
+            if (!mine.empty())
+                fail("frame %d published statistics at edge %lld after row %d was answered not sent at %lld",
+                     frame.number, (long long)mine.front()->time, unsent->row, (long long)unsent->answer);
+            continue;
+        }
         if (rows == 0) {
             for (const StatRecord* stat : mine)
                 if (stat->rows || stat->occluded || stat->invalid)
@@ -1263,8 +1308,9 @@ void Bench::trace() const
         std::printf("  %8lld step check %d/%d median %d/%d\n", (long long)step.time, step.check_row, step.check_active,
                     step.median_row, step.median_active);
     for (const LaunchRecord& launch : launches_)
-        std::printf("  %8lld launch frame %d row %d valid %d width %d last %d\n", (long long)launch.time, launch.frame,
-                    launch.row, launch.valid, launch.width, launch.last);
+        std::printf("  %8lld launch frame %d row %d valid %d width %d last %d answer %lld sent %d\n",
+                    (long long)launch.time, launch.frame, launch.row, launch.valid, launch.width, launch.last,
+                    (long long)launch.answer, launch.sent);
     for (const LaunchRecord& marker : markers_)
         std::printf("  %8lld end marker frame %d\n", (long long)marker.time, marker.frame);
     for (const ApplyWindow& window : apply_windows_)
@@ -1517,6 +1563,89 @@ void idle_apply_frame_start(Bench& bench, int offset, int number)
     }
     if (rows != old.height)
         bench.fail("frame %d launched %d rows, expected %d", number, rows, old.height);
+}
+
+// Fourteen frames with random defects, link errors, faults and blanking.
+// With `unsent_one_in` above zero, about one launch in that many is answered
+// not sent, launch_sent is random between answers, and the blanking may be
+// short enough for the next frame start to cut the tail of a frame.
+void random_mix(Bench& bench, int unsent_one_in)
+{
+    const Settings s = bench.settings();
+    std::mt19937& random = bench.random();
+    auto pick = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); };
+    if (unsent_one_in > 0) {
+        auto answers = std::make_shared<std::mt19937>(random());
+        bench.answer_unsent([answers, unsent_one_in](const LaunchRecord&) { return (*answers)() % unsent_one_in == 0; },
+                            true);
+    }
+    int64_t t = 1000;
+    int64_t last_begin = t;
+    for (int i = 0; i < 14; ++i) {
+        FramePlan plan;
+        plan.begin = t;
+        plan.number = 900 + i;
+        plan.period = s.period * (1.0 + pick(-10, 10) * 0.0001);
+        const int kind = pick(0, 9);
+        int blanking = pick(unsent_one_in > 0 ? 4 : s.launch_lines - 1, 20);
+        if (kind == 1)
+            plan.defects[pick(0, s.height - 1)] = Defect::BadCrc;
+        else if (kind == 2)
+            plan.defects[pick(1, s.height - 1)] = Defect::Missing;
+        else if (kind == 3)
+            plan.defects[pick(1, s.height - 1)] = Defect(pick(int(Defect::BadFrame), int(Defect::BadRow)));
+        else if (kind == 4 || kind == 5) {
+            const int slot = pick(0, s.height + s.launch_lines + 1);
+            const int64_t time = t + int64_t(slot) * s.period + pick(s.period / 5, 4 * s.period / 5);
+            if (kind == 4) {
+                bench.link_error(time);
+            } else {
+                const int64_t length = pick(100, 3 * s.period);
+                bench.fault(time, time + length);
+                plan.rows = std::min(s.height, slot + 1);
+                blanking = std::max<int>(blanking, slot + 5 - s.height);
+            }
+        }
+        bench.frame(plan);
+        last_begin = t;
+        t += frame_length(s, blanking) + pick(-2, 2);
+    }
+    bench.run(settle(bench, last_begin));
+    bench.check_all();
+}
+
+// LAUNCHES NOT SENT
+void expect_published(Bench& bench, int frame, bool wanted)
+{
+    int events = 0;
+    for (const StatRecord& stat : bench.stats())
+        events += stat.frame == frame;
+    if (events != (wanted ? 1 : 0))
+        bench.fail("frame %d published %d statistics events, expected %d", frame, events, wanted ? 1 : 0);
+}
+
+const LaunchRecord* find_launch(Bench& bench, int frame, int row)
+{
+    for (const LaunchRecord& launch : bench.launches())
+        if (launch.frame == frame && launch.row == row)
+            return &launch;
+    bench.fail("bench: frame %d row %d was not launched", frame, row);
+    return nullptr;
+}
+
+// Frame `number` with its row `row` answered not sent, then a frame with
+// every row sent. launch_sent is random between answers.
+void unsent_row(Bench& bench, int number, int row, bool blocks)
+{
+    bench.answer_unsent([number, row](const LaunchRecord& launch) { return launch.frame == number && launch.row == row; },
+                        true);
+    good_frames(bench, 1000, number, 2, 16);
+    bench.check_all();
+    const LaunchRecord* launch = find_launch(bench, number, row);
+    if (launch && (launch->sent || launch->answer == NEVER))
+        bench.fail("bench: frame %d row %d was not answered as not sent", number, row);
+    expect_published(bench, number, !blocks);
+    expect_published(bench, number + 1, true);
 }
 
 struct Test {
@@ -1871,47 +2000,70 @@ std::vector<Test> tests()
         bench.check_all();
     });
 
+    // LAUNCHES NOT SENT
+    add("launch_unsent_row", [](Bench& bench) { unsent_row(bench, 1600, 5, true); });
+    add("launch_unsent_row_0", [](Bench& bench) { unsent_row(bench, 1605, 0, true); });
+    // The sequencer cannot see this answer, so the frame publishes here.
+    add("launch_unsent_last_row", [height](Bench& bench) { unsent_row(bench, 1610, height - 1, false); });
+
+    // A row launched just before a frame start that cuts its frame with an
+    // end marker, answered not sent after the cut has closed the frame. The
+    // marker is answered not sent as well.
+    add("launch_unsent_before_cut", [](Bench& bench) {
+        const Settings s = bench.settings();
+        const int row = 5;
+        bench.ack_delay(5);
+        bench.answer_unsent([row](const LaunchRecord& launch) {
+            return launch.frame == 1620 && (launch.row == row || launch.width == 0);
+        }, true);
+        FramePlan first;
+        first.begin = 1000;
+        first.number = 1620;
+        first.jitter = 0;
+        first.rows = row + s.launch_lines;
+        bench.frame(first);
+        FramePlan next;
+        next.begin = first.begin + int64_t(row) * s.period + s.launch_delay() + LAUNCH_OFFSET;
+        next.number = 1621;
+        bench.frame(next);
+        bench.run(settle(bench, next.begin));
+        bench.check_all();
+        const LaunchRecord* launch = find_launch(bench, 1620, row);
+        int64_t closed = NEVER;
+        for (const StatRecord& stat : bench.stats())
+            if (stat.frame == 1620)
+                closed = stat.time;
+        if (launch && (launch->sent || launch->answer <= closed))
+            bench.fail("bench: row %d answered at edge %lld, sent %d, the frame closed at %lld", row,
+                       (long long)launch->answer, launch->sent, (long long)closed);
+        if (bench.markers().size() != 1)
+            bench.fail("bench: %zu end markers, expected 1", bench.markers().size());
+        expect_published(bench, 1620, true);
+        expect_published(bench, 1621, true);
+    });
+
+    // The same for a row kept by a frame start in the guard, which leaves as
+    // the frame's last launch.
+    add("launch_unsent_kept_row", [height](Bench& bench) {
+        bench.answer_unsent([height](const LaunchRecord& launch) {
+            return launch.frame == 500 && launch.row == height - 1;
+        }, true);
+        frame_start_cut(bench, -30, -1);
+        const LaunchRecord* launch = find_launch(bench, 500, height - 1);
+        if (launch && (!launch->last || launch->sent))
+            bench.fail("bench: row %d launched with last %d and answered sent %d", height - 1, launch->last,
+                       launch->sent);
+        expect_published(bench, 500, true);
+        expect_published(bench, 501, true);
+    });
+
+    for (uint32_t seed : {21u, 22u})
+        add("random_mix_unsent_" + std::to_string(seed), [](Bench& bench) { random_mix(bench, 40); }, base, false,
+            seed);
+
     // RANDOM MIX
-    for (uint32_t seed : {11u, 12u, 13u, 14u}) {
-        add("random_mix_" + std::to_string(seed), [](Bench& bench) {
-            const Settings s = bench.settings();
-            std::mt19937& random = bench.random();
-            auto pick = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); };
-            int64_t t = 1000;
-            int64_t last_begin = t;
-            for (int i = 0; i < 14; ++i) {
-                FramePlan plan;
-                plan.begin = t;
-                plan.number = 900 + i;
-                plan.period = s.period * (1.0 + pick(-10, 10) * 0.0001);
-                const int kind = pick(0, 9);
-                int blanking = pick(s.launch_lines - 1, 20);
-                if (kind == 1)
-                    plan.defects[pick(0, s.height - 1)] = Defect::BadCrc;
-                else if (kind == 2)
-                    plan.defects[pick(1, s.height - 1)] = Defect::Missing;
-                else if (kind == 3)
-                    plan.defects[pick(1, s.height - 1)] = Defect(pick(int(Defect::BadFrame), int(Defect::BadRow)));
-                else if (kind == 4 || kind == 5) {
-                    const int slot = pick(0, s.height + s.launch_lines + 1);
-                    const int64_t time = t + int64_t(slot) * s.period + pick(s.period / 5, 4 * s.period / 5);
-                    if (kind == 4) {
-                        bench.link_error(time);
-                    } else {
-                        const int64_t length = pick(100, 3 * s.period);
-                        bench.fault(time, time + length);
-                        plan.rows = std::min(s.height, slot + 1);
-                        blanking = std::max<int>(blanking, slot + 5 - s.height);
-                    }
-                }
-                bench.frame(plan);
-                last_begin = t;
-                t += frame_length(s, blanking) + pick(-2, 2);
-            }
-            bench.run(settle(bench, last_begin));
-            bench.check_all();
-        }, base, false, seed);
-    }
+    for (uint32_t seed : {11u, 12u, 13u, 14u})
+        add("random_mix_" + std::to_string(seed), [](Bench& bench) { random_mix(bench, 0); }, base, false, seed);
 
     // INGEST AND PIXEL FIFO
     add("fifo_nominal", [](Bench& bench) {
