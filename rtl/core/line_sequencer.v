@@ -843,6 +843,38 @@ module line_sequencer #(
         end
     end
 
+    // HEAD DUE WINDOW
+    // In the three cycles after a head change launch_due and keep_head are
+    // held low. The head must then not be a row due within the guard, and a
+    // frame start must not meet an end marker there. In every other cycle
+    // the two flags must equal the tests made straight on the head entry.
+    // An entry pushed into the head is written at the end of its cycle, so
+    // the push is read in its place.
+    reg  [2:0]  recent_changes;           // head_changes one, two and three cycles ago
+    wire        head_filling  = push_pending && push_select == head_select;
+    wire [31:0] head_due_now  = head_filling ? push_due : queue_due[head_index];
+    wire        head_marker   = !head_filling && queue_end[head_index];
+    wire [31:0] head_left     = head_due_now - now;
+    wire        head_keep_now = queue_filled && (head_left[31] || head_left < CUT_GUARD);
+    wire        head_due_here = queue_filled && (head_left[31] || head_left == 32'd0);
+
+    always @(posedge clk) begin
+        if (reset)
+            recent_changes <= 3'b111;
+        else
+            recent_changes <= {recent_changes[1:0], head_changes};
+    end
+
+    always @(posedge clk) begin
+        if (!reset && recent_changes != 3'b000 && head_keep_now && (!head_marker || new_frame))
+            $fatal(1, "line_sequencer: %0s due in %0d cycles in cycle %0d after a head change, keep_head held low%0s",
+                   head_marker ? "end marker" : "row", $signed(head_left),
+                   recent_changes[0] ? 1 : recent_changes[1] ? 2 : 3, new_frame ? " at a frame start" : "");
+        if (!reset && recent_changes == 3'b000 && (launch_due != head_due_here || keep_head != head_keep_now))
+            $fatal(1, "line_sequencer: launch_due %0d keep_head %0d with the head due in %0d cycles", launch_due,
+                   keep_head, $signed(head_left));
+    end
+
     // HEAD COPY CHECK
     always @(posedge clk) begin
         if (!reset && (row0_select != (row0_after ? next_select : head_select) ||
