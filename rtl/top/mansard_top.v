@@ -212,7 +212,6 @@ module mansard_top #(
         .launch_ack           (launch_ack),
         .launch_sent          (launch_sent),
         .launch_blocked       (launch_blocked),
-        .launch_sent          (1'b1),           // this transmitter sends every launch it answers
         .launch_row           (launch_row),
         .launch_frame         (launch_frame),
         .launch_valid         (launch_valid),
