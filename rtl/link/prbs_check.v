@@ -63,8 +63,9 @@ module prbs_check (
     // SEED, TRIAL AND LOCK
     // A seed is taken once two nibbles have arrived since seeding began and
     // their last seven bits hold a one. Seven zero bits are a fixed point of
-    // the recurrence and would lock on a stuck lane, so they never seed, and
-    // they drop lock without being counted.
+    // the recurrence and would lock on a stuck lane, so they never seed. A
+    // generator seeded with a one never reaches that state, so a locked lane
+    // that goes quiet counts errors until the window limit drops lock.
     reg  [3:0] trial_count;
     reg  [5:0] window_count;
     reg  [4:0] window_errors;
@@ -74,8 +75,8 @@ module prbs_check (
     wire [4:0] window_sum  = window_errors + {2'd0, miss_count};
     wire       trial_fail  = in_trial && mismatch != 4'd0;
     wire       trial_done  = in_trial && mismatch == 4'd0 && trial_count == TRIAL_LAST;
-    wire       counted     = enabled && in_lock && !limit_reached && !all_zero;
-    wire       lock_lost   = in_lock && (limit_reached || all_zero);
+    wire       counted     = enabled && in_lock && !limit_reached;
+    wire       lock_lost   = in_lock && limit_reached;
 
     // A nibble with enable low resets the states, and so the counts.
     always @(posedge clk or posedge reset)

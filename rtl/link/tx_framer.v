@@ -98,14 +98,15 @@ module tx_framer (
     // state holds the next seven bits to leave, the first in bit 6, and is
     // loaded with its seed whenever the mode is off.
     localparam [6:0]  PRBS_SEED    = 7'h7F;
-    localparam [13:0] PRBS_DOUBLED = {PRBS_SEED, PRBS_SEED};
 
     wire [15:0] prbs_half;
 
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
-            localparam [6:0] SEED = PRBS_DOUBLED[lane +: 7];  // rotated right by the lane
+            // Each lane starts at its own phase, so a short between two lanes
+            // shows as errors on both.
+            localparam [6:0] SEED = PRBS_SEED >> lane;
 
             reg [6:0] prbs;
 

@@ -210,9 +210,9 @@ module tb_link_test;
         expect_equal(dut.lanes[6].monitor.prbs.locked, 0, "lane 6 locked after an error burst");
         expect_equal(locked_errors[6], 16, "lane 6 errors counted in the burst");
 
-        // a run of zero bits on lane 1 drops lock
+        // a long run of zero bits on lane 1 counts errors until the window limit drops lock
         @(negedge rx_clk) stuck[1] = 1'b1;
-        wait_rx(3);
+        wait_rx(19);
         @(negedge rx_clk) stuck[1] = 1'b0;
         wait_rx(2);
         expect_equal(dut.lanes[1].monitor.prbs.locked, 0, "lane 1 locked after a zero run");

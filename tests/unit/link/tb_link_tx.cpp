@@ -312,7 +312,7 @@ public:
         return halves;
     }
 
-    // A PRBS run starts from the lane seeds (7'h7F rotated right by the lane,
+    // A PRBS run starts from the lane seeds (7'h7F shifted right by the lane,
     // bit 6 first) and goes on while every lane bit is the xor of the lane
     // bits six and seven before it. Returns the run length in halves, 0 after
     // a failure.
@@ -327,7 +327,7 @@ public:
             return 0;
         }
         for (int lane = 0; lane < 4; ++lane) {
-            const uint32_t seed = ((0x7Fu >> lane) | (0x7Fu << (7 - lane))) & 0x7Fu;
+            const uint32_t seed = 0x7Fu >> lane;
             const uint32_t first = (((halves_[position] >> (4 * lane)) & 0xFu) << 3) |
                                    ((halves_[position + 1] >> (4 * lane + 1)) & 0x7u);
             if (first != seed) {
