@@ -24,7 +24,7 @@ deframer flags and the counter-crossing flags, and found them correct.
 
 Rows DR-31 to DR-34 came from the review of the plan for the link test and
 diagnostics. Where the specification departs from that plan, rows DP-1 to
-DP-5, of severity departure, give the change and its reason. Rows DR-35 to
+DP-6, of severity departure, give the change and its reason. Rows DR-35 to
 DR-42 came from checking the specification of that change against the
 requirements, the plan and the departures. The tests named there are planned with the change, and
 each row says which of them have run.
@@ -386,11 +386,14 @@ each row says which of them have run.
        lock the same way. Neither the lock run nor the error limit prevents
        it.
      - high
-     - The checker never seeds from seven zeros, and a locked checker whose
-       last seven bits are zero drops lock without counting that nibble. A
-       stuck lane reads as not locked, and the test station fails it.
-     - unit_prbs_check, top_rx_test_stuck_lane, top_rx_test_zero_frame
-       (planned)
+     - The checker never seeds from seven zeros. A generator seeded with a
+       one never reaches the all-zero state, so a locked lane that goes low
+       counts errors until the error limit ends the lock, and it never locks
+       again on the zeros. A stuck lane reads as not locked, and the test
+       station fails it.
+     - unit_prbs_check (pass: a stuck lane, zeros in a trial, a zero-flow
+       packet and zero runs while locked), top_rx_test_stuck_lane,
+       top_rx_test_zero_frame (planned)
    * - DR-32
      - A clock loss or a soft rx reset during a bit error rate run sends
        every lane whose tap the host has not written to the start tap (32
@@ -480,6 +483,15 @@ each row says which of them have run.
        fight the training or be lost at the next sweep. A refused write
        tells the host at once.
      - top_rx_test_eye_scan (planned)
+   * - DP-6
+     - A locked lane that goes low counts the ones it misses as errors until
+       the error limit ends the lock. The plan has the checker never count in
+       the all-zero state.
+     - departure
+     - Dropping lock on seven zeros loses about one error in 100 (DR-42).
+       The zeros are counted for at most about 32 bits, with at least 16
+       errors, so a stuck lane still reads as failed.
+     - unit_prbs_check ``zeros_while_locked_*`` (pass)
    * - DR-35
      - The plan gives at most 8 correct PRBS-7 bits in a row for training
        and sync nibbles. Repeated training matches PRBS-7 over 9 bits (a
@@ -490,16 +502,14 @@ each row says which of them have run.
        run of 64 bits leaves a wide margin either way.
      - unit_prbs_check (planned), a long run of training and sync nibbles
    * - DR-36
-     - The transmit generators start from 7'h7F rotated by the lane number,
-       which is 7'h7F for every lane, so the four lanes send one sequence in
-       phase. A swap of two transmit lanes on the board, or a short between
-       them, passes the SoC's check of each lane.
+     - The transmit generators were to start from 7'h7F rotated by the lane
+       number, which is 7'h7F for every lane, so the four lanes would send
+       one sequence in phase. A swap of two transmit lanes on the board, or a
+       short between them, would pass the SoC's check of each lane.
      - low
-     - None. The start states are fixed with the transmitter, and any
-       non-zero state serves a checker that seeds itself. A swapped lane
-       fails every packet's CRC in normal operation, which the station tests
-       as well.
-     - top_tx_test_entry_exit (planned)
+     - Lane L starts from 7'h7F shifted right by L, so the four lanes run at
+       four phases of the sequence.
+     - unit_link tx bench, PRBS run (pass), top_tx_test_entry_exit (planned)
    * - DR-37
      - The RX_PRBS synchronizer resets to 0 with the rx domain, so after an
        rx reset inside the mode the rx side sees the mode off for its first
@@ -520,13 +530,13 @@ each row says which of them have run.
      - not covered, no planned test enters before the first training
    * - DR-39
      - A lane that loses lock and locks again during a run leaves no count
-       of the loss. A dropout of a few microseconds by rule (ii) may count no
-       error at all, and the bits then fall short by less than the tolerance
-       of the forwarded clock's rate.
-     - medium
-     - The procedure compares each lane's bit count with the largest of the
-       eight lanes, which share rx_sclk, to within 1,000 bits, and checks
-       CLOCK_LOSSES. A loss by the error limit counts at least 16 errors.
+       of the loss, and the bits it missed fall short by less than the
+       tolerance of the forwarded clock's rate.
+     - low
+     - In the mode lock is lost only by the error limit, which counts at
+       least 16 errors, by a tap move or by an rx reset. The procedure checks
+       CLOCK_LOSSES and compares each lane's bit count with the largest of
+       the eight lanes, which share rx_sclk, to within 1,000 bits.
      - top_rx_test_error_counts (planned)
    * - DR-40
      - The sweep figures of a lane report are cleared by an rx reset. A
@@ -547,16 +557,16 @@ each row says which of them have run.
        specification states the restart exactly.
      - top_watchdog (planned)
    * - DR-42
-     - A single bit error on the one beside the sequence's run of six zeros
-       makes seven zeros in a row. When the seventh ends a nibble, the zero
-       rule drops lock and the nibble is not counted, with the error in it.
-       About one error in 100 does this, so a lane at 1e-3 loses lock about
-       6,000 times a second, its error rate reads about 1% low, and an
-       isolated error at a low rate is missed with a chance of 0.8%.
+     - A checker that also dropped lock when its last seven bits were zero
+       lost the error on the one beside the sequence's run of six zeros: the
+       error makes seven zeros, and when the seventh ends a nibble that
+       nibble was not counted. About one error in 100 did this, so a lane at
+       1e-3 lost lock about 6,000 times a second, its error rate read about 1%
+       low, and an isolated error at a low rate was missed with a chance of
+       0.8% (5 losses and 4 missed errors over 508 single-error placements).
      - medium
-     - Open. The rule is fixed with the checker. Counting the nibble that
-       completes the zeros would count every such error, and dropping lock
-       only after 13 or more zeros, which no single error makes from the
-       sequence (the longest is 12), would keep the lock as well. Either keeps
-       DR-31. The specification and the host procedure state the effect.
-     - unit_prbs_check ``ber_1e-3`` measures it on the checker as specified
+     - A locked checker has no zero rule and acts only on the error limit.
+       The seed rule alone keeps a stuck lane from locking (DR-31, DP-6).
+     - unit_prbs_check (pass: 508 single errors all counted with no loss,
+       1,931 of 1,931 errors counted at 1e-3); with the zero rule planted
+       back the same cases fail

@@ -789,7 +789,9 @@ microsecond, so the lanes that stayed locked differ in n by a few hundred
 bits at most. A run is good when CLOCK_LOSSES has not moved, and a lane
 passes only if LOCKED is set in both snapshots and its n is within 1,000 bits
 of the largest n of the eight lanes and near 600 million bits a second of the
-run. A loss by the error limit also counts at least 16 errors.
+run. In the mode a lane loses lock only by the error limit, which counts at
+least 16 errors, by a tap move or by an rx reset, so a run with e = 0 and
+CLOCK_LOSSES unchanged has kept its lock.
 
 A run with e errors in n bits shows an error rate below x / n with the
 confidence below (Poisson):
@@ -805,8 +807,6 @@ errors   x at 95%        x at 99%
 
 Zero errors in 3e9 bits (5 s of one lane) show an error rate below 1e-9 at
 95%, and zero errors in 3e12 bits (83 min, all lanes at once) below 1e-12.
-The checker leaves about one error in 100 uncounted (specification,
-Checker), so these limits are about 1% higher in truth.
 
 Eye scan of a receive lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -888,14 +888,12 @@ forgets its seed and is not locked. It has three states:
      - The generator runs on its own. Every nibble adds 4 to the lane's
        checked bits and its mismatching bits to the lane's bit errors. Lock
        is lost, and a new seed begins with the next nibble, when the errors of
-       the current window reach 16 or when the last seven bits received are
-       all zero.
+       the current window reach 16.
 
 The windows are 64 locked cycles (256 bits) long and follow each other from
 the first locked cycle. The nibble in which the window's errors reach 16 is
-counted, with all its errors. The nibble at whose end the last seven bits
-received are zero is not counted, and this rule goes before the error limit.
-Bits received in SEED and TRIAL are never counted.
+counted, with all its errors. Bits received in SEED and TRIAL are never
+counted.
 
 With a clean stream the seed is loaded from the second nibble (eight bits), so
 the first counted nibble is the nineteenth after the seed began, 127 ns at
@@ -920,33 +918,31 @@ window of 256) come from these cases:
 * A bit error rate of 1e-3. A window then holds 0.26 errors on average. The
   chance of 16 errors in one window is 8e-24 (binomial), and at 2.3 million
   windows a second the error limit would end a lock less than once in 1e9
-  years. A seed and its lock run are clean with a chance of 0.999^71 = 0.93,
+  years, so every error is counted. A seed and its lock run are clean with a chance of 0.999^71 = 0.93,
   so the lane locks within a few trials. At 1e-2 the chance per window is
   1e-8, one loss by the error limit in about 40 s.
 * The all-zero state. x^7 + x^6 + 1 predicts zero forever from seven zeros,
   so a lane stuck low, or a packet of zero pixels sent during the mode, would
-  lock and count clean bits. The checker neither seeds from seven zeros nor
-  stays locked on them. A correct sequence never holds seven zeros in a row,
-  so the rule costs nothing on an error-free lane. A stuck lane reads as not
-  locked, and a test station must treat a lane that is not locked as failed.
+  lock on them and count clean bits. The checker never seeds from seven
+  zeros. A generator seeded with a one never reaches the all-zero state, so a
+  locked lane that goes low counts the ones it misses as errors, about one
+  bit in two, and the error limit ends the lock within about 32 bits. The
+  lane then stays unlocked while the zeros last. A stuck lane therefore reads
+  as not locked, and a test station must treat a lane that is not locked as
+  failed.
 
-The zero rule also acts on single bit errors. An error on the one beside the
-sequence's run of six zeros makes seven zeros, and an error on the one between
-the runs of six and five makes twelve. When such a run covers the last seven
-bits of a nibble, lock is lost, that nibble is not counted with the error in
-it, and the checker seeds again for 19 nibbles. This happens for about one
-error in 100. The counts stay exact for the nibbles they cover, and the error
-rate that they give is about 1% low. The checker's unit test
-(``tests/unit/link/tb_prbs_check.cpp``) measures it:
+A locked checker acts only on the error limit, so every error in a locked
+nibble is counted, also one that lengthens a run of zeros. The checker's unit
+test (``tests/unit/link/tb_prbs_check.cpp``) measures it:
 
-=================================================  ==========  ===========  ==========
-case                                               errors      lock losses  uncounted
-=================================================  ==========  ===========  ==========
-one error at each of 127 bits and 4 nibble phases  508         5            4
-random errors at 1e-3 over 2e6 bits                1,931       16           14
-=================================================  ==========  ===========  ==========
+=================================================  ======  =======  ===========  ============
+case                                               errors  counted  lock losses  bits checked
+=================================================  ======  =======  ===========  ============
+one error at each of 127 bits and 4 nibble phases  508     508      0
+random errors at 1e-3 over 2e6 bits                1,931   1,931    0            1,999,928
+=================================================  ======  =======  ===========  ============
 
-At 1e-3 the losses also left 1,216 bits unchecked.
+At 1e-3 every nibble from the first lock (nibble 18) on was checked.
 
 Entry
 ^^^^^
@@ -976,8 +972,9 @@ bit counts clear when a LINK_TEST write changes RX_PRBS from 0 to 1.
 Taps in the receive test mode
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-At entry each lane stops where it is and keeps its tap. The register domain
-keeps a tap for every lane:
+At entry each lane holds its tap. A lane in the middle of a move of its
+training finishes the move first. The register domain keeps a tap for every
+lane:
 
 #. the tap that the host has written to LANE_TAP since the mode was entered,
 #. else the chosen tap of the lane's last completed training,
@@ -989,8 +986,9 @@ across to rx_sclk. A LANE_TAP write sends that lane's new tap. A lane that is
 idle at the commanded tap does not move. Otherwise it moves as the training's
 GOTO does: a LOADN pulse returns the delay to tap 0 (2 cycles), and then one
 MOVE pulse every second cycle steps it up to the tap. A move to tap t ends
-about 2t + 3 rx_sclk cycles after the command arrives, 257 cycles (1.71 us)
-for tap 127. The lane's checker is disabled from the command to the end of the move,
+about 2t + 7 rx_sclk cycles after the command reaches the lane (a few cycles
+to take the command, 2 for LOADN and 2 a tap), 261 cycles (1.74 us) for tap
+127. The lane's checker is disabled from the command to the end of the move,
 so nothing is counted during it, and it seeds again once the lane is still. A
 command that arrives during a move is kept, and the lane moves to it when the
 move ends. Only the last such command is kept.
@@ -1032,10 +1030,12 @@ that cycle, so entry takes effect after the packet in flight and exit before
 the next one, and no packet is ever cut.
 
 In the mode the four data lanes send PRBS-7, and the clock lane sends its
-usual 1010. The generator of lane L is loaded at entry with 7'h7F rotated
-right by L. This is 7'h7F for every lane, so the four lanes send the same
-sequence in phase. A checker in the SoC seeds itself, so it needs neither the
-start state nor the phase.
+usual 1010. The generator of lane L holds the next seven bits to leave, the
+first in bit 6, and starts from 7'h7F shifted right by L whenever the mode is
+off. Lane 0 therefore begins with seven ones and lane 3 with 0001111, and the
+four lanes run at four phases of the sequence, so a short or a swap between
+two lanes shows as errors in the SoC's checker. That checker seeds itself
+and needs neither the start states nor the phases.
 
 The transmitter answers every launch at once and starts nothing, so the
 sequencer never stalls and the line buffer slot of each row is released. The
@@ -1107,8 +1107,9 @@ FRAME_TIMEOUT gives a time in microseconds. When no good frame start has
 arrived for that time, the watchdog sets IRQ_STATUS.FRAME_TIMEOUT and adds one
 to FRAME_TIMEOUTS. A value of 0 turns it off, and that is the reset value.
 
-The timer counts reg_clk cycles, 50 to a microsecond, so it fires within one
-microsecond of the set time. It restarts at each of these:
+The timer counts reg_clk cycles, 50 to a microsecond, from its restart, so it
+fires 50 x FRAME_TIMEOUT cycles after the last restart. It restarts at each
+of these:
 
 * a good frame start, that is an INPUT_FRAMES increment reaching the register
   domain (a row-0 packet with a good CRC, whether or not the core opens a
