@@ -84,10 +84,6 @@ public:
             return {};
         }
 
-        if (history_ == 0) {
-            reseed();
-            return {};
-        }
         window_errors_ += mismatches;
         if (window_errors_ >= kErrorLimit) {
             reseed();
@@ -138,7 +134,8 @@ struct Stimulus {
     }
 
     // PRBS nibbles from sequence position first, with the bits of flips inverted
-    void add_prbs(long first, long count, const std::vector<long>& flips = {}) {
+    void add_prbs(long first, long count, std::vector<long> flips = {}) {
+        std::sort(flips.begin(), flips.end());
         size_t next_flip = 0;
         for (long index = 0; index < count; ++index) {
             unsigned value = 0;
@@ -266,31 +263,6 @@ bool never_locked(const std::vector<Result>& observed, size_t from, size_t to) {
 
 std::string text(long value) { return std::to_string(value); }
 
-// First nibble from index from whose last seven bits in the stream are zero.
-long first_zero_end(const Stimulus& stimulus, size_t from) {
-    unsigned history = 0x7F;
-    for (size_t index = 0; index < stimulus.size(); ++index) {
-        history = ((history << 4) | stimulus.nibble[index]) & 0x7Fu;
-        if (index >= from && history == 0)
-            return long(index);
-    }
-    return -1;
-}
-
-// Bits of the nibble at sequence position first to flip for count errors.
-// Zero bits go first, and a one is flipped only inside a run of ones, so the
-// errors never add to a run of zeros.
-std::vector<long> error_bits(long first, int count) {
-    std::vector<long> bits;
-    for (int bit = 0; bit < 4 && int(bits.size()) < count; ++bit)
-        if (!prbs_bit(first + bit))
-            bits.push_back(bit);
-    for (int bit = 1; bit < 3 && int(bits.size()) < count; ++bit)
-        if (prbs_bit(first + bit - 1) && prbs_bit(first + bit) && prbs_bit(first + bit + 1))
-            bits.push_back(bit);
-    return bits;
-}
-
 // LOCK AND THE LOCK RUN
 void lock_positions(Bench& bench) {
     // Every start position of the period, so every phase against the nibble boundary.
@@ -386,28 +358,16 @@ void lock_loss(Bench& bench) {
     cases.push_back(several);
 
     const long start = 23;
-    for (LossCase item : cases) {
+    for (const LossCase& item : cases) {
         const std::string name = std::string("lock_loss_") + item.name;
-
-        // The nibble with several errors moves on to one that has room for them.
-        bool last_is_loss = item.loss == item.offsets.back();
-        while (int(error_bits(start + 4 * (kFirstLock + item.offsets.back()), 1 + item.extra_bits).size()) <
-               1 + item.extra_bits)
-            ++item.offsets.back();
-        if (last_is_loss)
-            item.loss = item.offsets.back();
 
         std::vector<long> flips;
         for (size_t index = 0; index < item.offsets.size(); ++index) {
             long base = 4 * (kFirstLock + item.offsets[index]);
             int count = index + 1 == item.offsets.size() ? 1 + item.extra_bits : 1;
-            std::vector<long> bits = error_bits(start + base, count);
-            if (int(bits.size()) != count)
-                bench.fail(name, "no " + text(count) + " safe error bits at nibble " + text(base / 4));
-            for (long bit : bits)
-                flips.push_back(base + bit);
+            for (int bit = 0; bit < count; ++bit)
+                flips.push_back(base + 1 + bit);
         }
-        std::sort(flips.begin(), flips.end());
         Stimulus stimulus;
         stimulus.add_prbs(start, kFirstLock + 6 * kWindowNibbles, flips);
         auto observed = bench.run_checked(name, stimulus);
@@ -454,63 +414,46 @@ void bit_error_rate(Bench& bench) {
     long lock = first_locked(observed);
     bench.expect(lock >= kFirstLock && lock < 200, name, "first lock at nibble " + text(lock));
 
-    // Errors in the nibbles shown locked, and the cause of every lock loss.
-    std::vector<int> injected_in(size_t(nibbles), 0);
-    for (long bit : flips)
-        ++injected_in[size_t(bit / 4)];
+    bench.expect(lock < 0 || first_unlocked(observed, size_t(lock)) < 0, name,
+                 "lock lost at nibble " + text(lock < 0 ? -1 : first_unlocked(observed, size_t(lock))));
+
     long injected = 0;
+    for (long bit : flips)
+        injected += bit / 4 >= lock;
     long counted = 0;
     long locked_nibbles = 0;
-    long losses = 0;
-    long window_losses = 0;
-    for (size_t index = 0; index < observed.size(); ++index) {
-        counted += observed[index].errors;
-        locked_nibbles += observed[index].locked;
-        if (observed[index].locked)
-            injected += injected_in[index];
-        if (index > 0 && observed[index - 1].locked && !observed[index].locked) {
-            ++losses;
-            window_losses += first_zero_end(stimulus, index) != long(index);
-        }
+    for (const Result& result : observed) {
+        counted += result.errors;
+        locked_nibbles += result.locked;
     }
     long bits = 4 * locked_nibbles;
     bench.expect(counted == injected, name,
-                 "counted " + text(counted) + " errors, injected " + text(injected) + " in locked nibbles");
-    bench.expect(window_losses == 0, name, text(window_losses) + " lock losses by the error limit");
-    long unlocked_after_lock = nibbles - lock - locked_nibbles;
-    bench.expect(unlocked_after_lock <= losses * (kFirstLock + 4), name,
-                 text(unlocked_after_lock) + " nibbles unlocked after " + text(losses) + " losses");
-    long after_lock = 0;
-    for (long bit : flips)
-        after_lock += bit / 4 >= lock;
-    std::printf("%s: %ld errors in %ld checked bits; %ld injected after the first lock, %ld of them in locked "
-                "nibbles; %ld lock losses on seven zeros\n",
-                name.c_str(), counted, bits, after_lock, injected, losses);
+                 "counted " + text(counted) + " errors, injected " + text(injected) + " while locked");
+    bench.expect(bits == 4 * (nibbles - lock), name,
+                 "checked bits " + text(bits) + ", expected " + text(4 * (nibbles - lock)));
+    std::printf("%s: %ld errors in %ld checked bits, %ld injected in %ld bits, %ld of them after the first lock\n",
+                name.c_str(), counted, bits, long(flips.size()), 4 * nibbles, injected);
 }
 
-// One error at every bit of the period and every nibble phase. The zero
-// rule drops lock where the error makes seven zeros at a nibble end.
+// One error at every bit of the period and every nibble phase, each counted
+// with no loss of lock.
 void single_errors(Bench& bench) {
     const std::string name = "single_error";
     const long error_nibble = kFirstLock + 100;
-    long losses = 0;
-    long missed = 0;
+    long counted = 0;
     for (long phase = 0; phase < 4; ++phase) {
         for (long bit = 0; bit < 127; ++bit) {
+            const std::string run = name + "_" + text(phase) + "_" + text(bit);
             long start = bit - 4 * error_nibble - phase + 127 * 8;
             Stimulus stimulus;
             stimulus.add_prbs(start, error_nibble + 60, {4 * error_nibble + phase});
-            auto observed = bench.run_checked(name + "_" + text(phase) + "_" + text(bit), stimulus);
-            bool lost = first_unlocked(observed, kFirstLock) >= 0;
-            losses += lost;
-            missed += observed[size_t(error_nibble)].errors != 1;
-            if (lost)
-                bench.expect(first_zero_end(stimulus, kFirstLock) == first_unlocked(observed, kFirstLock), name,
-                             "lock lost without seven zeros, bit " + text(bit) + " phase " + text(phase));
+            auto observed = bench.run_checked(run, stimulus);
+            counted += observed[size_t(error_nibble)].errors;
+            bench.expect(first_unlocked(observed, kFirstLock) < 0, run, "lock lost after one error");
+            bench.expect(observed[size_t(error_nibble)].errors == 1, run, "the error is not counted");
         }
     }
-    std::printf("%s: 508 placements, %ld lock losses on seven zeros, %ld errors not counted\n", name.c_str(),
-                losses, missed);
+    std::printf("%s: 508 placements, %ld errors counted\n", name.c_str(), counted);
 }
 
 // TRAINING AND SYNC
@@ -570,41 +513,59 @@ void all_zero(Bench& bench) {
     observed = bench.run_checked("zero_flow_packet", packet);
     bench.expect(never_locked(observed, 0, observed.size()), "zero_flow_packet", "locked or counted");
 
-    // Zero runs while locked, starting at each bit of a nibble.
+    // Zero runs while locked, starting at each bit of a nibble. The zeros
+    // count as errors where the sequence has ones, until the error limit
+    // ends the lock, and the lane does not lock again inside the run.
     const long lengths[] = {10, 11, 12, 13, 17, 40, 3000};
+    const long run_nibble = kFirstLock + 100;
     for (int shift = 0; shift < 4; ++shift) {
         for (long length : lengths) {
             const std::string name = "zeros_while_locked_" + text(shift) + "_" + text(length);
-            const long first_bit = 4 * (kFirstLock + 100) + shift;
-            const long nibbles = kFirstLock + 100 + length / 4 + 200;
+            const long first_bit = 4 * run_nibble + shift;
+            const long last_bit = first_bit + length - 1;
+            const long nibbles = run_nibble + length / 4 + 200;
             Stimulus stimulus;
             stimulus.add_prbs(17, nibbles);
-            std::vector<int> bits;
-            for (long index = 0; index < nibbles; ++index)
-                for (int bit = 3; bit >= 0; --bit)
-                    bits.push_back((stimulus.nibble[size_t(index)] >> bit) & 1);
-            for (long bit = first_bit; bit < first_bit + length; ++bit)
-                bits[size_t(bit)] = 0;
+            std::vector<int> injected(size_t(nibbles), 0);
             for (long index = 0; index < nibbles; ++index) {
-                unsigned value = 0;
-                for (int bit = 0; bit < 4; ++bit)
-                    value = (value << 1) | unsigned(bits[size_t(4 * index + bit)]);
-                stimulus.nibble[size_t(index)] = value;
+                for (int bit = 0; bit < 4; ++bit) {
+                    long position = 4 * index + bit;
+                    unsigned mask = 8u >> bit;
+                    if (position >= first_bit && position <= last_bit && (stimulus.nibble[size_t(index)] & mask)) {
+                        stimulus.nibble[size_t(index)] &= ~mask;
+                        ++injected[size_t(index)];
+                    }
+                }
             }
             observed = bench.run_checked(name, stimulus);
 
-            long completing = first_zero_end(stimulus, kFirstLock);
-            long run_end = (first_bit + length - 1) / 4;
-            bench.expect(completing > kFirstLock && completing <= run_end, name,
-                         "seven zeros end at nibble " + text(completing));
-            if (completing <= kFirstLock || completing > run_end)
-                continue;
-            bench.expect(observed[size_t(completing - 1)].locked, name, "lock lost before the seventh zero");
-            bench.expect(!observed[size_t(completing)].locked && observed[size_t(completing)].errors == 0, name,
-                         "the nibble that completes seven zeros is counted");
-            bench.expect(never_locked(observed, size_t(completing), size_t(run_end + 1)), name,
-                         "locked or counted inside the zero run");
-            bench.expect(first_locked(observed, size_t(completing)) > 0, name, "no lock after the zero run");
+            long run_end = last_bit / 4;
+            long lost = first_unlocked(observed, kFirstLock);
+            long counted = 0;
+            long total = 0;
+            bool exact = true;
+            for (long index = run_nibble; index <= run_end; ++index) {
+                total += injected[size_t(index)];
+                if (observed[size_t(index)].locked) {
+                    counted += observed[size_t(index)].errors;
+                    exact = exact && observed[size_t(index)].errors == injected[size_t(index)];
+                }
+            }
+            bench.expect(exact, name, "a locked nibble of the run counted other than its errors");
+            if (total < kErrorLimit) {
+                bench.expect(lost < 0, name, "lock lost after " + text(total) + " errors");
+            } else {
+                bench.expect(lost > run_nibble && lost <= run_end + 1, name,
+                             "lock lost at nibble " + text(lost) + ", run " + text(run_nibble) + " to " +
+                                 text(run_end));
+                bench.expect(counted >= kErrorLimit && counted - observed[size_t(lost - 1)].errors < kErrorLimit,
+                             name, "lock lost after " + text(counted) + " counted errors");
+                if (lost > 0)
+                    bench.expect(never_locked(observed, size_t(lost), size_t(run_end + 1)), name,
+                                 "locked or counted inside the zero run after the loss");
+                bench.expect(first_locked(observed, size_t(run_end + 1)) > run_end, name,
+                             "no lock after the zero run");
+            }
         }
     }
 }
