@@ -1637,8 +1637,8 @@ const LaunchRecord* find_launch(Bench& bench, int frame, int row)
 // every row sent. launch_sent is random between answers.
 void unsent_row(Bench& bench, int number, int row, bool blocks)
 {
-    bench.answer_unsent([number, row](const LaunchRecord& launch) { return launch.frame == number && launch.row == row; },
-                        true);
+    bench.answer_unsent(
+        [number, row](const LaunchRecord& launch) { return launch.frame == number && launch.row == row; }, true);
     good_frames(bench, 1000, number, 2, 16);
     bench.check_all();
     const LaunchRecord* launch = find_launch(bench, number, row);
@@ -1646,6 +1646,71 @@ void unsent_row(Bench& bench, int number, int row, bool blocks)
         bench.fail("bench: frame %d row %d was not answered as not sent", number, row);
     expect_published(bench, number, !blocks);
     expect_published(bench, number + 1, true);
+}
+
+// PUSHES AGAINST LAUNCHES
+// Rows DL and later of each frame start -4 to +4 cycles off the line grid, so
+// that their pushes into the launch queue fall around the launch of the row
+// DL before them. Each frame after the first starts -4 to +3 cycles from the
+// launch of the last row of the frame before, when the queue drains to that
+// row. Every launch must leave at one and the same offset from S(m) + DL P.
+// At DL = R + 5 the queue still holds the row pushed a line earlier, so a
+// push never meets the last entry leaving.
+void push_at_launch(Bench& bench, int number)
+{
+    const Settings s = bench.settings();
+    const int frames = 8;
+    int64_t begin = 1000;
+    int64_t last_begin = begin;
+    for (int f = 0; f < frames; ++f) {
+        FramePlan plan;
+        plan.begin = begin;
+        plan.number = number + f;
+        plan.jitter = 0;
+        for (int k = s.launch_lines; k < s.height; ++k)
+            plan.shifts[k] = (k + f) % 9 - 4;
+        const std::vector<int64_t> starts = bench.frame(plan);
+        last_begin = begin;
+        begin = starts.back() + s.launch_delay() + f - 4;
+    }
+    bench.run(settle(bench, last_begin));
+    bench.check_all();
+
+    const std::vector<ExpectedFrame> expected = bench.expect();
+    std::map<int64_t, std::pair<int, int>> offsets;
+    for (const LaunchRecord& launch : bench.launches())
+        for (const ExpectedFrame& frame : expected)
+            if (frame.number == launch.frame && launch.row < int(frame.rows.size()))
+                offsets.emplace(launch.time - frame.rows[launch.row].due, std::make_pair(launch.frame, launch.row));
+    if (offsets.size() != 1)
+        for (const auto& offset : offsets)
+            bench.fail("frame %d row %d leaves %lld cycles after S(m) + DL P, and the launches take %zu offsets",
+                       offset.second.first, offset.second.second, (long long)offset.first, offsets.size());
+
+    // A header seen at edge t is pushed, or opens its frame, in the cycle
+    // that ends at edge t + 1, and a launch seen at edge t moved the head in
+    // the cycle that ends at edge t.
+    std::set<int64_t> push_distances;
+    std::set<int64_t> start_distances;
+    for (const Event& event : bench.seen()) {
+        if (event.kind != Kind::Header)
+            continue;
+        for (const LaunchRecord& launch : bench.launches()) {
+            const int64_t distance = event.time + 1 - launch.time;
+            if (std::llabs(distance) > 4)
+                continue;
+            if (!event.start)
+                push_distances.insert(distance);
+            else if (launch.last)
+                start_distances.insert(distance);
+        }
+    }
+    for (int64_t distance = -2; distance <= 2; ++distance) {
+        if (!push_distances.count(distance))
+            bench.fail("bench: no row pushed %+lld cycles from a head move", (long long)distance);
+        if (!start_distances.count(distance))
+            bench.fail("bench: no frame start %+lld cycles from the launch of a last row", (long long)distance);
+    }
 }
 
 struct Test {
@@ -1695,6 +1760,9 @@ std::vector<Test> tests()
         bench.run(settle(bench, fast.begin));
         bench.check_all();
     });
+
+    add("queue_push_at_launch", [](Bench& bench) { push_at_launch(bench, 170); });
+    add("fifo_queue_push_at_launch", [](Bench& bench) { push_at_launch(bench, 180); }, Settings(), true);
 
     add("minimum_blanking", [](Bench& bench) {
         const Settings s = bench.settings();
