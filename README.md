@@ -273,12 +273,22 @@ weaknesses found by tests, reviews and reasoning.
 15. After the head of the launch queue changes, the sequencer's due-time
     pipeline keeps keep_head and launch_due low for three cycles. This is safe
     because two frame starts are at least a row packet apart and only an end
-    marker falls due that soon, but no assertion checks that keep_head is
-    never missed.
+    marker falls due that soon. A simulation-only check in line_sequencer
+    stops a run when a row due within the cut guard, or a frame start that
+    meets an end marker, falls in those cycles, and when the two flags differ
+    from the same tests made on the head entry at any other time. It did not
+    fire in unit_sequencer, top_scenarios or top_smoke_reach8 of daecc87, but
+    it is not proven.
 16. A push into the launch queue in the cycle in which its last entry leaves
-    reads a stale due time and launches about three cycles late. An
-    equivalence bench saw it only with a launch offset below R+5 line periods,
-    which the register refuses; it is not fixed.
+    reads a stale due time and launches off its slot. This needs the row
+    pushed a line earlier to have left already, so DL P must be below about
+    1.125 P (the line period and the framing margin), which the register
+    refuses. An equivalence bench saw it only with a launch offset below R+5
+    line periods. At DL = R+5 the unit cases `queue_push_at_launch` and the
+    scenario `top_queue_push_at_launch` push rows within two cycles either
+    side of a launch, and every launch keeps one offset from S(m) + DL P. The
+    unit case run at DL = 1 stopped on the head overdue check, and at DL = 2
+    to 12 no sequencer check fired. It is not fixed.
 17. The side-by-side equivalence benches of the sequencer's ahead selects
     (`runs/ooc_core_control.md`) and of the deframer's flags
     (`runs/ooc_rx_link.md`) need the old RTL as their reference, so they are
