@@ -48,8 +48,12 @@ module link_rx (
     // TEST MODE
     // In the mode the deframer and the FIFO write side stay in reset, which
     // the core sees as after a clock loss, and no statistics event fires.
-    wire rx_test;
-    reg  frame_reset;
+    // After an rx reset the synchronizer shows its reset value for two edges,
+    // so the reset flop waits for it. Else the FIFO would leave reset for two
+    // cycles after an rx reset in the mode.
+    wire       rx_test;
+    reg  [1:0] test_settle;
+    reg        frame_reset;
 
     sync_bit test_sync (
         .clk   (rx_clk),
@@ -59,10 +63,13 @@ module link_rx (
     );
 
     always @(posedge rx_clk or posedge rx_reset)
-        if (rx_reset)
+        if (rx_reset) begin
+            test_settle <= 2'b11;
             frame_reset <= 1'b1;
-        else
-            frame_reset <= rx_test;
+        end else begin
+            test_settle <= {test_settle[0], 1'b0};
+            frame_reset <= rx_test || test_settle[1];
+        end
 
     // LANES
     // Each lane takes its nibble straight from the PHY register and keeps

@@ -20,18 +20,27 @@ module tb_link_test;
 
     // PRBS-7 SOURCE
     // One generator a lane, stepped a bit at a time, first bit in time at
-    // nibble bit 3. flip inverts bits of the next nibble, stuck holds a lane low.
+    // nibble bit 3. flip inverts bits of the next nibble, stuck holds a lane
+    // low. A flip never leaves a nibble all zero, as seven zero bits in a row
+    // would drop lock instead of counting errors, and every flipped bit is
+    // counted in injected. On lane 6 burst_limit takes the injected count
+    // that first reaches 16.
     reg  [6:0]  generator [0:7];
     reg  [31:0] rx_nibble = 32'd0;
     reg  [31:0] flip = 32'd0;
     reg  [7:0]  stuck = 8'd0;
     reg  [3:0]  bits;
+    reg  [3:0]  mask;
     reg  [6:0]  step;
     integer     bit_index;
+    integer     injected [0:7];
+    integer     burst_limit = 0;
 
     initial
-        for (lane = 0; lane < 8; lane = lane + 1)
+        for (lane = 0; lane < 8; lane = lane + 1) begin
             generator[lane] = 7'h7F >> lane;
+            injected[lane] = 0;
+        end
 
     always @(posedge rx_clk) begin : source
         integer source_lane;
@@ -42,7 +51,13 @@ module tb_link_test;
                 step = {step[5:0], bits[bit_index]};
             end
             generator[source_lane] = step;
-            rx_nibble[4*source_lane +: 4] <= stuck[source_lane] ? 4'd0 : bits ^ flip[4*source_lane +: 4];
+            mask = flip[4*source_lane +: 4];
+            if ((bits ^ mask) == 4'd0)
+                mask = mask & (mask - 4'd1);
+            injected[source_lane] = injected[source_lane] + mask[0] + mask[1] + mask[2] + mask[3];
+            if (source_lane == 6 && burst_limit == 0 && injected[6] >= 16)
+                burst_limit = injected[6];
+            rx_nibble[4*source_lane +: 4] <= stuck[source_lane] ? 4'd0 : bits ^ mask;
         end
         flip = 32'd0;
     end
@@ -151,6 +166,14 @@ module tb_link_test;
             failures = failures + 1;
         end
 
+    // The core must see the FIFO in reset all through the mode, even for a
+    // moment between its clock edges.
+    always @(fifo_in_reset or rx_test_request or core_reset)
+        if (!core_reset && rx_test_request && fifo_in_reset === 1'b0) begin
+            $display("FAIL: FIFO out of reset in the mode at %0t", $time);
+            failures = failures + 1;
+        end
+
     task expect_equal(input integer actual, input integer expected, input [8*48-1:0] what);
         if (actual !== expected) begin
             $display("FAIL: %0s is %0d, expected %0d", what, actual, expected);
@@ -173,15 +196,16 @@ module tb_link_test;
     endtask
 
     integer loads_before;
-    integer injected;
 
     initial begin
-        // The mode is set through the rx reset, as after a clock loss in it.
+        // The mode is set through an rx reset with the core running, as
+        // after a clock loss in the mode.
         rx_test_request = 1'b1;
         #50;
         @(posedge reg_clk) reg_reset <= 1'b0;
-        @(posedge rx_clk) rx_reset <= 1'b0;
         @(posedge core_clk) core_reset <= 1'b0;
+        #121;
+        @(posedge rx_clk) rx_reset <= 1'b0;
         stuck[7] = 1'b1;
 
         // reset LOAD and GOTO START_TAP, then hold
@@ -194,21 +218,19 @@ module tb_link_test;
         expect_equal(fifo_in_reset, 1, "fifo_in_reset in the mode");
 
         // errors on lane 3, one at a time, and two in one nibble of lane 5
-        injected = 0;
         for (cycle = 0; cycle < 10; cycle = cycle + 1) begin
             wait_rx(97);
             @(negedge rx_clk) flip[13] = 1'b1;
-            injected = injected + 1;
         end
         @(negedge rx_clk) flip[22:21] = 2'b11;
         wait_rx(100);
 
-        // 20 errors in a row on lane 6: the 16th drops lock and is the last counted
-        for (cycle = 0; cycle < 5; cycle = cycle + 1)
+        // a burst on lane 6: the nibble that reaches 16 errors drops lock and is the last counted
+        for (cycle = 0; cycle < 6; cycle = cycle + 1)
             @(negedge rx_clk) flip[27:24] = 4'hF;
         wait_rx(4);
         expect_equal(dut.lanes[6].monitor.prbs.locked, 0, "lane 6 locked after an error burst");
-        expect_equal(locked_errors[6], 16, "lane 6 errors counted in the burst");
+        expect_equal(locked_errors[6], burst_limit, "lane 6 errors counted in the burst");
 
         // a run of zero bits on lane 1 drops lock
         @(negedge rx_clk) stuck[1] = 1'b1;
@@ -263,8 +285,12 @@ module tb_link_test;
             $display("lane %0d: %0d nibbles, %0d errors reported, tap %0d", lane, reported_nibbles[lane],
                      reported_errors[lane], last_report[lane][23:17]);
         end
-        expect_equal(locked_errors[3], injected, "lane 3 errors");
-        expect_equal(locked_errors[5], 2, "lane 5 errors");
+        expect_equal(locked_errors[3], injected[3], "lane 3 errors");
+        expect_equal(locked_errors[5], injected[5], "lane 5 errors");
+        if (injected[3] < 5 || injected[5] < 1 || burst_limit < 16) begin
+            $display("FAIL: too few errors injected");
+            failures = failures + 1;
+        end
         expect_equal(locked_nibbles[7], 0, "nibbles counted on the stuck lane");
 
         if (failures == 0)
