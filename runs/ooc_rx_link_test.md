@@ -63,29 +63,34 @@ which went through the carry chain into the state flops, six steps deep.
 | 47b2bad, first build | 205.09 | 196.93 | crossing idle flag into the count adders (4.88, 5.08 ns) |
 | c8a54da with free-running counts | 207.90 | 173.85 | window sum into the checker state (4.81 ns), merged `test_on` (5.75 ns) |
 | 1291884, with the fixes | 234.14 | 229.20 | trainer sync test into a clock enable (4.27 ns), trainer LOAD next state (4.36 ns) |
+| 935b03b, frame reset held while the mode synchronizer settles | 234.14 | 229.10 | trainer sync test into a clock enable (4.27, 4.36 ns) |
 
 fmax is in MHz against 200 MHz. core_clk reached at least 163 MHz against
 90 MHz and reg_clk at least 260 MHz against 100 MHz in every run. The final
 run, seed 2:
 
-    2      rx_sclk         5068      4020       229.20       200.00       70  heap
-      critical path: 5 logic steps, 1.42 ns logic, 2.94 ns routing
-        clk-to-q  0.40  0.40 Source link.lanes[7].train.align_step_..._TRELLIS_FF_Q_1.Q
-           setup  0.00  4.36 Source link.lanes[7].train.dly_loadn_..._TRELLIS_FF_DI.DI
+    2      rx_sclk         5074      4021       229.10       200.00       43  heap
+      critical path: 5 logic steps, 1.29 ns logic, 3.07 ns routing
+        clk-to-q  0.40  0.40 Source link.lanes[5].train.is_sync_first_LUT4_C_Z_TRELLIS_FF_DI.Q
+           logic  0.18  2.72 Source link.lanes[5].train.sync_now_LUT4_C.F
+           ...
+           setup  0.00  4.36 Source link.lanes[5].train.is_sync_first_..._TRELLIS_FF_Q.CE
 
-Both seeds of the final run end in existing trainer logic, five LUTs deep,
-and no path of the checkers, the counts or the crossings is the worst. The
-reg_clk paths are the target-side load enables of the report words, one LUT
-and a route.
+Both seeds of the final run end in a clock enable of the trainer's gap
+check, five LUTs deep, where no lane input was deeper than four before the
+change. The clear of `trained` and `gap_open` in the mode now comes ahead of
+the gap check there. No path of the checkers, the counts or the
+crossings is the worst. The reg_clk paths are the target-side load enables
+of the report words, one LUT and a route.
 
 ## Utilisation
 
-| cells | before (000b3b4) | after (1291884) | added |
+| cells | before (000b3b4) | after (935b03b) | added |
 |---|---|---|---|
-| LUT4 (synthesis) | 2,514 | 3,374 | 860 |
+| LUT4 (synthesis) | 2,514 | 3,380 | 866 |
 | CCU2C (synthesis) | 350 | 550 | 200 |
-| TRELLIS_FF | 2,256 | 4,020 | 1,764 |
-| LUT and carry (placed) | 3,584 | 5,068 | 1,484 |
+| TRELLIS_FF | 2,256 | 4,021 | 1,765 |
+| LUT and carry (placed) | 3,584 | 5,074 | 1,490 |
 
 Of the added flip-flops, 65 are the wrapper's tap command register. Each
 module alone with `synth_ecp5`:
