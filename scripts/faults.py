@@ -10,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults" / "faults.tsv"
+EQUIVALENT = ROOT / "tests" / "faults" / "equivalent.tsv"   # id, then the reason no check can see it
 COLUMNS = ["id", "file", "occurrence", "operator", "original", "replacement", "check"]
 
 # Files a fault may be drawn from, with the check that must catch it.
@@ -23,6 +24,10 @@ TARGETS = {
     "rtl/link/crc32.v": "unit_link",
     "rtl/link/rx_deframe.v": "unit_link",
     "rtl/ctrl/spi_slave.v": "unit_ctrl",
+    "rtl/ctrl/ctrl_top.v": "unit_ctrl",
+    "rtl/link/prbs_check.v": "unit_prbs_check",
+    "rtl/link/lane_monitor.v": "unit_link_test",
+    "rtl/link/tx_framer.v": "unit_link",
     "constraints/mansard.lpf": "audit_committed",
 }
 
@@ -36,10 +41,18 @@ SWAPS = {
 }
 
 
+# A nonblocking assignment's arrow is not a comparison, so a swap never
+# starts before it.
+ASSIGNMENT = re.compile(r"^\s*[A-Za-z_][\w\[\]:+\-' {},.]*<=")
+
+
 def swap(line, pairs):
+    match = ASSIGNMENT.match(line)
+    start = match.end() if match else 0
     for old, new in pairs:
-        if old in line:
-            return line.replace(old, new, 1)
+        position = line.find(old, start)
+        if position >= 0:
+            return line[:position] + new + line[position + len(old):]
     return None
 
 
@@ -114,7 +127,10 @@ def write_table(rows):
             table.write("\t".join(row[column] for column in COLUMNS) + "\n")
 
 
-def draw(count, seed):
+def draw(count, seed, files):
+    unknown = [path for path in files if path not in TARGETS]
+    if unknown:
+        sys.exit("faults: not a fault target: " + " ".join(unknown))
     rows = read_table()
     generator = random.Random(seed)
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
@@ -128,7 +144,7 @@ def draw(count, seed):
         if need_lpf:
             path = "constraints/mansard.lpf"
         else:
-            path = generator.choice(sorted(TARGETS))
+            path = generator.choice(sorted(files or TARGETS))
         is_lpf = path.endswith(".lpf")
         lines = (ROOT / path).read_text().splitlines()
         picks = [i for i, line in enumerate(lines) if candidate(line, is_lpf)]
@@ -175,14 +191,33 @@ def check_command(name):
     raise RuntimeError("faults: no check named %s in tests/checks.list" % name)
 
 
+def read_equivalent():
+    reasons = {}
+    for number, line in enumerate(EQUIVALENT.read_text().splitlines()):
+        if number == 0 or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[1].strip():
+            sys.exit("faults: %s line %d needs an id and a reason" % (EQUIVALENT, number + 1))
+        reasons[fields[0]] = fields[1]
+    return reasons
+
+
 def run(build, only):
     rows = read_table()
     if not rows:
         sys.exit("faults: the table %s is empty" % TABLE)
+    equivalent = read_equivalent()
+    unknown = sorted(set(equivalent) - {row["id"] for row in rows})
+    if unknown:
+        sys.exit("faults: %s names rows not in the table: %s" % (EQUIVALENT, " ".join(unknown)))
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
     missed = []
     for row in rows:
         if only and row["id"] not in only:
+            continue
+        if row["id"] in equivalent:
+            print("FAULT %s equivalent, not run: %s" % (row["id"], equivalent[row["id"]]))
             continue
         tree = Path(build) / "faults" / row["id"]
         shutil.rmtree(tree, ignore_errors=True)
@@ -216,12 +251,13 @@ def main():
     draw_parser = commands.add_parser("draw")
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--files", nargs="*", default=[], help="draw only from these targets")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")))
     run_parser.add_argument("ids", nargs="*")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count, arguments.seed)
+        draw(arguments.count, arguments.seed, arguments.files)
     else:
         run(arguments.build, arguments.ids)
 
