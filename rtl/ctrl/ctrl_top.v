@@ -226,10 +226,21 @@ module ctrl_top #(
         .target_increment (rx_increment)
     );
 
+    // The transmit events take one register on their way, so the framer
+    // flops that make them are not pulled over to the count logic and the
+    // long route has a cycle of its own.
+    reg [3:0] tx_events;
+
+    always @(posedge tx_sclk or posedge tx_reset)
+        if (tx_reset)
+            tx_events <= 4'd0;
+        else
+            tx_events <= {tx_frame_unsent_event, tx_frame_end_event, tx_row_event, tx_frame_event};
+
     event_cross #(.COUNT(4)) tx_counts (
         .source_clk       (tx_sclk),
         .source_reset     (tx_reset),
-        .source_event     ({tx_frame_unsent_event, tx_frame_end_event, tx_row_event, tx_frame_event}),
+        .source_event     (tx_events),
         .target_clk       (reg_clk),
         .target_reset     (reg_reset),
         .target_valid     (tx_increment_valid),

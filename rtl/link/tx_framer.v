@@ -24,7 +24,8 @@ module tx_framer (
     output reg         frame_end,         // end of a last-row packet, or an end marker
 
     input  wire        test_request,      // send PRBS-7 on the data lanes
-    output reg         test_mode
+    output reg         test_mode,
+    output reg         mode_change        // test_request differs from test_mode, no start
 );
 
     localparam [31:0] TRAINING_WORD = 32'hCCCCCCCC;
@@ -122,9 +123,10 @@ module tx_framer (
         end
     endgenerate
 
-    // The mode changes only with nothing in the framer and no launch arriving,
-    // so no packet is cut.
-    wire idle = ready && framer_idle && !start;
+    // The mode changes only with nothing in the framer, so no packet is cut.
+    // A change first holds off new starts from a flop, which keeps the launch
+    // handshake out of the switch's own timing path.
+    wire mode_switch = mode_change && ready && framer_idle;
 
     assign ready      = !pending && !end_marker && next_kind == K_TRAIN;
     assign lb_read    = first_half && (next_kind == K_HEAD1 || (next_kind == K_PIXEL && !at_width));
@@ -163,6 +165,7 @@ module tx_framer (
             packet_row    <= 11'd0;
             frame_end     <= 1'b0;
             test_mode     <= 1'b0;
+            mode_change   <= 1'b0;
         end else begin
             first_half <= !first_half;
             packet_end <= 1'b0;
@@ -249,7 +252,8 @@ module tx_framer (
 
             if (test_mode)
                 tx_half <= prbs_half;
-            if (idle)
+            mode_change <= test_request != test_mode;
+            if (mode_switch)
                 test_mode <= test_request;
         end
 
