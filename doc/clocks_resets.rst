@@ -52,11 +52,14 @@ Clock gates
 -----------
 
 core_clk and reg_clk reach the fabric through DCCA gates (``core_gate`` and
-``reg_gate``) that are open only while PLL_CORE is locked. Each gate enable
-is synchronized to its own ungated PLL output by two flops and then taken by a
-flop on the falling edge, so the gate opens while the clock is low. A falling
-LOCK clears the enable asynchronously, because the PLL output is then no longer
-trusted. We assume that the DCCA closes without a runt pulse when CE falls
+``reg_gate``) that are open only while PLL_CORE is locked. PLL_CORE LOCK has a
+single load, the lock flop ``core_locked``. It is cleared asynchronously by a
+low LOCK and set on the first rising edge of core_pll after LOCK rises, and
+every other use of the lock takes its output. Each gate enable is synchronized
+to its own ungated PLL output by two flops and then taken by a flop on the
+falling edge, so the gate opens while the clock is low. A falling LOCK clears
+the lock flop and through it the enables asynchronously, because the PLL
+output is then no longer trusted. We assume that the DCCA closes without a runt pulse when CE falls
 during a high phase. We could not check this in the ECP5 sysCLOCK
 documentation. While the gates are closed reg_clk
 and core_clk stop, the core is held in reset and the register logic keeps its
@@ -118,8 +121,8 @@ route and LUT against the 6.67 ns of one rx_sclk period
 reset         clock     set asynchronously by              held by (reg_clk)
 ============  ========  =================================  =============================================
 reg_reset     reg_clk   RESET_N
-core_reset    core_clk  RESET_N, PLL_CORE unlock, soft
-                        core reset
+core_reset    core_clk  RESET_N, the lock flop (PLL_CORE
+                        unlock), soft core reset
 rx_reset      rx_sclk   reg_reset, through its request     receive supervisor (clock absent, loss, soft rx
                         flop                               reset, start-up sequence not finished)
 tx_reset      tx_sclk   reg_reset and the held PLL_TX      transmit start-up sequence not finished (held
@@ -137,13 +140,20 @@ reg_clk edges, or a relock while reg_clk is stopped, then released the tx
 reset without a start-up sequence and without a status change (the clocking
 check makes both cases).
 
-The core keeps its direct assertion. Its bound is one core_clk period
-(11.11 ns), and the longest routed path to its synchronizer in the runs at
-reach 9 was 7.54 ns, from PLL_CORE LOCK, which the routed audit now checks
-on every seed. A reg_clk request flop would not
-help it, because reg_clk is stopped while PLL_CORE is unlocked, so after a
-relock the request flop would fall only on the first reg_clk edge and the
-core would leave reset later than it does now.
+The core keeps its direct assertion. RESET_N and the lock flop set its
+synchronizer without a clock, each within one core_clk period (11.11 ns). A
+reg_clk request flop would not help it, because reg_clk is stopped while
+PLL_CORE is unlocked, so after a relock the request flop would fall only on
+the first reg_clk edge and the core would leave reset later than it does now.
+
+The lock flop is fixed in the slice column beside PLL_CORE
+(``scripts/pnr_pre_place.py``), so the untimed route from LOCK is short, and
+the routes from the flop to its loads are timed paths of core_pll or
+crossings from it. Before it, LOCK itself drove thirteen flops across the die:
+the gate synchronizers of both clocks, the core reset synchronizer and the
+unlock flops and lock status of the register block. The router's tree over
+these loads reached 11.31 ns at the core_clk gate synchronizer in one seed
+of release 2.1, over the 11.11 ns bound (``runs/pnr10_lock_and_queue.md``).
 
 The soft resets are reg_clk levels from the register block, each straight from
 a flop because the soft core reset asserts core_reset asynchronously. A domain
@@ -153,8 +163,11 @@ sequence.
 
 At power-up the resets are released in this order:
 
-#. Both PLLs lock. The reg_clk and core_clk gates open on the third falling
-   edge of their ungated clocks after PLL_CORE LOCK rises.
+#. Both PLLs lock. The lock flop is set on the first rising edge of core_pll
+   after PLL_CORE LOCK rises. The core_clk gate opens on the fourth falling
+   edge of core_pll after LOCK rises, and the reg_clk gate on the third
+   falling edge of reg_pll after the lock flop is set, the third or fourth
+   after LOCK.
 #. reg_reset and core_reset are released on the third edge of their clocks
    after RESET_N rises, or after the clock starts if RESET_N rose first.
 #. Once reg_reset is released and PLL_TX LOCK is seen in reg_clk, the transmit
@@ -184,10 +197,10 @@ soft rx reset       rx_reset, then a full receive start-up sequence after the le
                     The loss detector is blanked throughout, so no loss is reported.
 soft tx reset       tx_reset, then a full transmit start-up sequence. tx_clk and the
                     data pairs stop for about 0.5 us while the edge clock is stopped.
-PLL_CORE unlock     core_reset asserts at once. core_clk and reg_clk stop. The sticky
-                    unlock flag is set asynchronously, and ``pll_core_unlocked`` (not
-                    synchronized) resets the SPI transaction state. Registers keep
-                    their values.
+PLL_CORE unlock     The lock flop clears at once, and through it core_reset asserts and
+                    core_clk and reg_clk stop. The sticky unlock flag is set
+                    asynchronously, and ``pll_core_unlocked`` (the inverted lock flop)
+                    resets the SPI transaction state. Registers keep their values.
 PLL_TX unlock       tx_reset asserts at once. After relock the transmit start-up
                     sequence runs again.
 receive clock loss  rx_reset asserts within 0.72 us. The rest is below.
@@ -283,12 +296,14 @@ reg_clk   core_clk  configuration apply request, soft core reset       req/ack w
 core_clk  reg_clk   apply acknowledge, frame statistics, core status   req/ack with held data, level synchronizer    20.00
 tx_sclk   reg_clk   transmit counters, frame-end event, tx_reset seen  req/ack with held data, level synchronizer    20.00
 reg_clk   tx_sclk   tx reset request, gearing controls                 reset synchronizer, as for rx                 6.67
-async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL locks, RESET_N    two-flop synchronizers, asynchronous          20.00
+async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL_TX LOCK, RESET_N  two-flop synchronizers, asynchronous          20.00
                     to the reg reset synchronizer, PLL_TX LOCK to      assertion of the resets
                     the unlock synchronizer
-async     core_clk  RESET_N, PLL_CORE LOCK to the reset synchronizer   asynchronous assertion only                   11.11
-async     core_pll  PLL_CORE LOCK to the core_clk gate enable          asynchronous clear only                       11.11
-async     reg_pll   PLL_CORE LOCK to the reg_clk gate enable           asynchronous clear only                       20.00
+async     core_clk  RESET_N to the reset synchronizer                  asynchronous assertion only                   11.11
+async     core_pll  PLL_CORE LOCK to the lock flop                     asynchronous clear only                       11.11
+core_pll  core_clk  lock flop to the reset synchronizer                asynchronous assertion only                   11.11
+core_pll  reg_pll   lock flop to the reg_clk gate enable               asynchronous clear, two-flop synchronizer     20.00
+core_pll  reg_clk   lock flop to the lock status and the unlock flops  two-flop synchronizer, asynchronous set        20.00
 reg_clk   async     SPI_MISO and IRQ_N output paths                    pin timing, see the timing budgets            10.00
 async     async     CS_N to the SPI_MISO output enable                 pin timing, see the timing budgets            10.00
 ========  ========  =================================================  ============================================  ========
@@ -316,12 +331,14 @@ crossing, at least 40 ns (two reg_clk cycles) later than the statistics for
 an end marker, and a whole packet later for a row.
 
 The gate enables of core_clk and reg_clk are synchronized inside the ungated
-PLL clock domains (``core_pll``, ``reg_pll``), which carry nothing else.
+PLL clock domains (``core_pll``, ``reg_pll``), which carry nothing else but
+the lock flop in core_pll.
 
 nextpnr does not time a path that starts at a PLL LOCK output, so no
 ``Max delay`` line covers them. After routing, ``scripts/pnr_async_paths.py``
 writes every path from the RESET_N pin and from each LOCK output through LUTs
-to a flop into ``async_paths.tsv`` in the seed's folder. It adds nextpnr's
+to a flop into ``async_paths.tsv`` in the seed's folder. PLL_CORE LOCK has one
+such path, to the lock flop. It adds nextpnr's
 route delays, 0.31 ns for each LUT and 0.29 ns of LSR setup, the largest LUT
 and setup figures in nextpnr's own path reports, so its figure for a RESET_N
 path is at or above nextpnr's. The audit checks each path of that table

@@ -109,3 +109,12 @@ for name in cells_matching(r"u_link_tx\.framer\.tx_half_TRELLIS_FF_Q(_\d+)?", 16
     slot = ("SLICEA.FF0", "SLICEA.FF1", "SLICEB.FF0", "SLICEB.FF1")[bit % 4]
     tx_half_sites[name] = "X123/Y%d/%s" % (LANE_ROWS[bit // 4], slot)
 fix_sites(tx_half_sites)
+
+# PLL_CORE LOCK FLOP BESIDE THE PLL
+# nextpnr does not time a route from LOCK, so the placer pulls an untimed flop
+# towards its many loads and away from the PLL at the upper-left corner. The
+# flop that LOCK drives alone is fixed in the first slice column beside the
+# PLL, and its own loads are timed paths and crossings.
+fix_sites({
+    "u_clock_reset.core_locked_TRELLIS_FF_Q": "X2/Y5/SLICEA.FF0",
+})

@@ -151,7 +151,24 @@ module clock_reset (
 
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign pll_core_unlocked = !core_pll_lock;
+    // LOCK CAPTURE
+    // LOCK drives this flop alone, and every use of the lock takes its output,
+    // because nextpnr does not time a route from LOCK but does time the fanout
+    // of a flop. pnr_pre_place.py fixes it beside PLL_CORE. A falling LOCK
+    // still clears it, and through it every load, without a clock edge. Its
+    // level is also synchronized for the status, so lint sees it used both
+    // ways.
+    /* verilator lint_off SYNCASYNCNET */
+    reg core_locked;
+    /* verilator lint_on SYNCASYNCNET */
+
+    always @(posedge core_pll_out or negedge core_pll_lock)
+        if (!core_pll_lock)
+            core_locked <= 1'b0;
+        else
+            core_locked <= 1'b1;
+
+    assign pll_core_unlocked = !core_locked;
 
     // CLOCK GATES
     // The enable is synchronized to the ungated clock and rises on its falling
@@ -162,26 +179,26 @@ module clock_reset (
     reg [1:0] reg_lock_stages;
     reg       reg_clock_enable;
 
-    always @(posedge core_pll_out or negedge core_pll_lock)
-        if (!core_pll_lock)
+    always @(posedge core_pll_out or negedge core_locked)
+        if (!core_locked)
             core_lock_stages <= 2'b00;
         else
             core_lock_stages <= {core_lock_stages[0], 1'b1};
 
-    always @(negedge core_pll_out or negedge core_pll_lock)
-        if (!core_pll_lock)
+    always @(negedge core_pll_out or negedge core_locked)
+        if (!core_locked)
             core_clock_enable <= 1'b0;
         else
             core_clock_enable <= core_lock_stages[1];
 
-    always @(posedge reg_pll_out or negedge core_pll_lock)
-        if (!core_pll_lock)
+    always @(posedge reg_pll_out or negedge core_locked)
+        if (!core_locked)
             reg_lock_stages <= 2'b00;
         else
             reg_lock_stages <= {reg_lock_stages[0], 1'b1};
 
-    always @(negedge reg_pll_out or negedge core_pll_lock)
-        if (!core_pll_lock)
+    always @(negedge reg_pll_out or negedge core_locked)
+        if (!core_locked)
             reg_clock_enable <= 1'b0;
         else
             reg_clock_enable <= reg_lock_stages[1];
@@ -225,7 +242,7 @@ module clock_reset (
 
     level_sync core_lock_sync (
         .clk       (reg_clk),
-        .level_in  (core_pll_lock),
+        .level_in  (core_locked),
         .level_out (pll_core_locked)
     );
 
@@ -335,7 +352,7 @@ module clock_reset (
     // DOMAIN RESETS
     reset_sync core_reset_sync (
         .clk       (core_clk),
-        .reset_in  (!reset_n || !core_pll_lock || soft_reset_core),
+        .reset_in  (!reset_n || !core_locked || soft_reset_core),
         .reset_out (core_reset)
     );
 
