@@ -53,13 +53,19 @@ Clock gates
 
 core_clk and reg_clk reach the fabric through DCCA gates (``core_gate`` and
 ``reg_gate``) that are open only while PLL_CORE is locked. PLL_CORE LOCK has a
-single load, the lock flop ``core_locked``. It is cleared asynchronously by a
-low LOCK and set on the first rising edge of core_pll after LOCK rises, and
-every other use of the lock takes its output. Each gate enable is synchronized
-to its own ungated PLL output by two flops and then taken by a flop on the
-falling edge, so the gate opens while the clock is low. A falling LOCK clears
-the lock flop and through it the enables asynchronously, because the PLL
-output is then no longer trusted. We assume that the DCCA closes without a runt pulse when CE falls
+single load, the lock flop ``core_unlocked``. It is set asynchronously by a
+low LOCK and cleared on the first rising edge of core_pll after LOCK rises,
+and every other use of the lock takes its output. Each gate enable is
+synchronized to its own ungated PLL output by two flops and then taken by a
+flop on the falling edge, so the gate opens while the clock is low. A falling
+LOCK sets the lock flop, which clears both synchronizers and the reg_clk
+enable asynchronously, because the PLL output is then no longer trusted. The
+core_clk enable is cleared by the last stage of its synchronizer, so that the
+only core_pll paths from the lock flop are full-cycle paths. core_pll reaches
+the fabric on general routing, not on a primary clock, and with the lock flop
+clearing the enable directly the skew between the corner and the gate failed
+the half-cycle path to the enable in one seed (core_pll at 70.5 MHz against
+90 MHz, ``runs/pnr10_lock_and_queue.md``). We assume that the DCCA closes without a runt pulse when CE falls
 during a high phase. We could not check this in the ECP5 sysCLOCK
 documentation. While the gates are closed reg_clk
 and core_clk stop, the core is held in reset and the register logic keeps its
@@ -163,11 +169,11 @@ sequence.
 
 At power-up the resets are released in this order:
 
-#. Both PLLs lock. The lock flop is set on the first rising edge of core_pll
-   after PLL_CORE LOCK rises. The core_clk gate opens on the fourth falling
+#. Both PLLs lock. The lock flop is cleared on the first rising edge of
+   core_pll after PLL_CORE LOCK rises. The core_clk gate opens on the fourth falling
    edge of core_pll after LOCK rises, and the reg_clk gate on the third
-   falling edge of reg_pll after the lock flop is set, the third or fourth
-   after LOCK.
+   falling edge of reg_pll after the lock flop is cleared, the third or
+   fourth after LOCK.
 #. reg_reset and core_reset are released on the third edge of their clocks
    after RESET_N rises, or after the clock starts if RESET_N rose first.
 #. Once reg_reset is released and PLL_TX LOCK is seen in reg_clk, the transmit
@@ -197,10 +203,10 @@ soft rx reset       rx_reset, then a full receive start-up sequence after the le
                     The loss detector is blanked throughout, so no loss is reported.
 soft tx reset       tx_reset, then a full transmit start-up sequence. tx_clk and the
                     data pairs stop for about 0.5 us while the edge clock is stopped.
-PLL_CORE unlock     The lock flop clears at once, and through it core_reset asserts and
+PLL_CORE unlock     The lock flop is set at once, and through it core_reset asserts and
                     core_clk and reg_clk stop. The sticky unlock flag is set
-                    asynchronously, and ``pll_core_unlocked`` (the inverted lock flop)
-                    resets the SPI transaction state. Registers keep their values.
+                    asynchronously, and ``pll_core_unlocked`` (the lock flop) resets
+                    the SPI transaction state. Registers keep their values.
 PLL_TX unlock       tx_reset asserts at once. After relock the transmit start-up
                     sequence runs again.
 receive clock loss  rx_reset asserts within 0.72 us. The rest is below.
@@ -300,7 +306,7 @@ async     reg_clk   SPI SCK, CS_N, MOSI pins and PLL_TX LOCK, RESET_N  two-flop 
                     to the reg reset synchronizer, PLL_TX LOCK to      assertion of the resets
                     the unlock synchronizer
 async     core_clk  RESET_N to the reset synchronizer                  asynchronous assertion only                   11.11
-async     core_pll  PLL_CORE LOCK to the lock flop                     asynchronous clear only                       11.11
+async     core_pll  PLL_CORE LOCK to the lock flop                     asynchronous set only                         11.11
 core_pll  core_clk  lock flop to the reset synchronizer                asynchronous assertion only                   11.11
 core_pll  reg_pll   lock flop to the reg_clk gate enable               asynchronous clear, two-flop synchronizer     20.00
 core_pll  reg_clk   lock flop to the lock status and the unlock flops  two-flop synchronizer, asynchronous set        20.00

@@ -111,10 +111,11 @@ for name in cells_matching(r"u_link_tx\.framer\.tx_half_TRELLIS_FF_Q(_\d+)?", 16
 fix_sites(tx_half_sites)
 
 # PLL_CORE LOCK FLOP BESIDE THE PLL
-# nextpnr does not time a route from LOCK, so the placer pulls an untimed flop
+# nextpnr does not time a route from LOCK, so the placer would pull the flop
 # towards its many loads and away from the PLL at the upper-left corner. The
 # flop that LOCK drives alone is fixed in the first slice column beside the
-# PLL, and its own loads are timed paths and crossings.
+# PLL, and the routes to its loads are timed in core_pll or reported as
+# crossings from it.
 fix_sites({
-    "u_clock_reset.core_locked_TRELLIS_FF_Q": "X2/Y5/SLICEA.FF0",
+    "u_clock_reset.core_unlocked_TRELLIS_FF_Q": "X2/Y5/SLICEA.FF0",
 })

@@ -153,52 +153,58 @@ module clock_reset (
 
     // LOCK CAPTURE
     // LOCK drives this flop alone, and every use of the lock takes its output,
-    // because nextpnr does not time a route from LOCK but does time the fanout
-    // of a flop. pnr_pre_place.py fixes it beside PLL_CORE. A falling LOCK
-    // still clears it, and through it every load, without a clock edge. Its
+    // because nextpnr does not time a route from LOCK but does time the routes
+    // from a flop. pnr_pre_place.py fixes it beside PLL_CORE. A falling LOCK
+    // sets it at once, and through it every load, without a clock edge. Its
     // level is also synchronized for the status, so lint sees it used both
     // ways.
     /* verilator lint_off SYNCASYNCNET */
-    reg core_locked;
+    reg core_unlocked;
     /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge core_pll_out or negedge core_pll_lock)
         if (!core_pll_lock)
-            core_locked <= 1'b0;
+            core_unlocked <= 1'b1;
         else
-            core_locked <= 1'b1;
+            core_unlocked <= 1'b0;
 
-    assign pll_core_unlocked = !core_locked;
+    assign pll_core_unlocked = core_unlocked;
 
     // CLOCK GATES
     // The enable is synchronized to the ungated clock and rises on its falling
-    // edge, so the gate opens while the clock is low. A falling LOCK closes the
+    // edge, so the gate opens while the clock is low. An unlock closes the
     // gate at once, because the PLL output is no longer trusted.
-    reg [1:0] core_lock_stages;
+    /* verilator lint_off SYNCASYNCNET */
+    reg [1:0] core_lock_stages;         // the last stage also clears the enable
+    /* verilator lint_on SYNCASYNCNET */
     reg       core_clock_enable;
     reg [1:0] reg_lock_stages;
     reg       reg_clock_enable;
 
-    always @(posedge core_pll_out or negedge core_locked)
-        if (!core_locked)
+    always @(posedge core_pll_out or posedge core_unlocked)
+        if (core_unlocked)
             core_lock_stages <= 2'b00;
         else
             core_lock_stages <= {core_lock_stages[0], 1'b1};
 
-    always @(negedge core_pll_out or negedge core_locked)
-        if (!core_locked)
+    // The core_clk enable is cleared by the last stage rather than by the lock
+    // flop. core_pll reaches the fabric on general routing, and the half-cycle
+    // path from the corner to the gate failed core_pll in one seed on clock
+    // skew.
+    always @(negedge core_pll_out or negedge core_lock_stages[1])
+        if (!core_lock_stages[1])
             core_clock_enable <= 1'b0;
         else
             core_clock_enable <= core_lock_stages[1];
 
-    always @(posedge reg_pll_out or negedge core_locked)
-        if (!core_locked)
+    always @(posedge reg_pll_out or posedge core_unlocked)
+        if (core_unlocked)
             reg_lock_stages <= 2'b00;
         else
             reg_lock_stages <= {reg_lock_stages[0], 1'b1};
 
-    always @(negedge reg_pll_out or negedge core_locked)
-        if (!core_locked)
+    always @(negedge reg_pll_out or posedge core_unlocked)
+        if (core_unlocked)
             reg_clock_enable <= 1'b0;
         else
             reg_clock_enable <= reg_lock_stages[1];
@@ -242,7 +248,7 @@ module clock_reset (
 
     level_sync core_lock_sync (
         .clk       (reg_clk),
-        .level_in  (core_locked),
+        .level_in  (!core_unlocked),
         .level_out (pll_core_locked)
     );
 
@@ -352,7 +358,7 @@ module clock_reset (
     // DOMAIN RESETS
     reset_sync core_reset_sync (
         .clk       (core_clk),
-        .reset_in  (!reset_n || !core_locked || soft_reset_core),
+        .reset_in  (!reset_n || core_unlocked || soft_reset_core),
         .reset_out (core_reset)
     );
 

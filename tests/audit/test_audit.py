@@ -46,7 +46,7 @@ ASYNC_PATHS = """\
 source\tsink\tport\tclock\tluts\troute_ns\ttotal_ns
 reset_n$TRELLIS_IO_IN\tu_clock_reset.rx_reset_request_TRELLIS_FF_Q\tLSR\treg_clk\t1\t5.80\t6.40
 u_clock_reset.tx_pll_lock\tu_clock_reset.tx_lock_sync.stages_TRELLIS_FF_Q\tM\treg_clk\t0\t5.82\t5.82
-u_clock_reset.core_pll_lock\tu_clock_reset.core_lock_stages_TRELLIS_FF_Q\tLSR\tu_clock_reset.core_pll_out\t1\t3.96\t4.56
+u_clock_reset.core_pll_lock\tu_clock_reset.core_unlocked_TRELLIS_FF_Q\tLSR\tu_clock_reset.core_pll_out\t1\t0.92\t1.52
 """
 
 
