@@ -27,7 +27,9 @@ diagnostics. Where the specification departs from that plan, rows DP-1 to
 DP-6, of severity departure, give the change and its reason. Rows DR-35 to
 DR-42 came from checking the specification of that change against the
 requirements, the plan and the departures. The tests named there are planned with the change, and
-each row says which of them have run.
+each row says which of them have run. Rows DR-43 to DR-46 came from working
+cases through the departures DP-1, DP-3, DP-5 and DP-6. DP-2 and DP-4 were
+worked the same way and no fault was found in them.
 
 .. list-table::
    :header-rows: 1
@@ -570,3 +572,60 @@ each row says which of them have run.
      - unit_prbs_check (pass: 508 single errors all counted with no loss,
        1,931 of 1,931 errors counted at 1e-3); with the zero rule planted
        back the same cases fail
+   * - DR-43
+     - A host that never writes LINK_TEST writes CONTROL.SNAPSHOT 5 us after
+       the launch of row 719 of frame 7, while that row's packet is still
+       leaving. Release 2.1 returns LAST_FRAME_NUMBER = 7 and this release
+       returns 6, so the rule that such a host sees release 2.1's behaviour
+       fails in a 17 us window of every frame. The reason given for DP-1
+       covers only a frame whose last row alone is not sent, because every
+       other row not sent already closes the frame with no statistics.
+     - medium
+     - The core hands a frame's statistics over after the answer to its
+       last-row launch, and not at all when that answer says not sent. A
+       host snapshot then takes the arrived statistics as in release 2.1,
+       and DP-1 is withdrawn.
+     - top_snapshot_at_stat_arrival (passes on release 2.1, not run on
+       this change), top_tx_test_snapshot (planned)
+   * - DR-44
+     - FRAME_TIMEOUT is 50,000. The receive clock is lost 10 ms after a
+       good frame start and the watchdog fires at 50 ms, while the clock is
+       still absent. The host clears CLOCK_LOSS and FRAME_TIMEOUT. The clock
+       returns at 200 ms and the lanes train, but the SoC sends no frame.
+       No restart has come, so the watchdog never fires again and
+       FRAME_TIMEOUTS stays at 1. The stoppage with a running clock, which
+       the watchdog is for, gives no interrupt.
+     - medium
+     - The timer is held at its restart value while STATUS.RX_CLOCK_PRESENT
+       is 0, as in the receive test mode, so a loss is reported only as a
+       clock loss and the time with a running clock is timed afresh.
+     - not covered
+   * - DR-45
+     - A station runs the bit error rate procedure, whose last step clears
+       RX_PRBS, and then the eye scan, whose steps hold no entry. Every
+       LANE_TAP write is refused with BUSY because the mode is off, and the
+       procedure repeats the write for ever. BUSY from a busy tap crossing
+       lasts about 0.1 us, and BUSY from the mode being off never ends, so
+       the station cannot tell them apart.
+     - low
+     - The eye scan begins with steps 1 to 4 of the bit error rate
+       procedure. A refused LANE_TAP write is repeated once, because the
+       crossing is idle again long before the next access, and a second
+       BUSY stops the scan.
+     - not covered
+   * - DR-46
+     - DP-6 gives at most about 32 counted bits, and the checker section
+       about 32 bits, before a locked lane that goes low loses lock. The
+       window count restarts at 0 every 64 nibbles. On prbs_check, zeros
+       from the last bit of locked nibble 53 of a window are counted for 19
+       nibbles (76 bits, 31 errors). Over every phase of the sequence and
+       every start bit the worst run is 52 to 76 bits. The unit test places
+       its zero runs only at nibble 36 of a window, and its rule that lock
+       ends at the first nibble reaching 16 run errors fails further on.
+       Misaligned data loses lock in up to about 60 bits for the same
+       reason.
+     - low
+     - The specification gives at most 76 bits and 16 to 31 errors. A
+       stuck lane still reads as failed. The unit test places zero runs at
+       every nibble of a window and checks these bounds.
+     - not covered
