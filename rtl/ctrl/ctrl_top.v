@@ -340,7 +340,7 @@ module ctrl_top #(
     reg        stat_waiting;              // statistics held until the frame's last launch has left
     reg        snapshot_request;
     reg [31:0] live_frame_timeouts;
-    reg [111:0] stat_published;           // statistics of the last transmit frame end
+    reg [111:0] stat_published;           // statistics a snapshot shows
 
     // LINK TEST AND LANE FIGURES
     reg [19:0] frame_timeout;
@@ -545,7 +545,7 @@ module ctrl_top #(
                             (write_now && is_frame_timeout);
     wire watchdog_tick    = watchdog_prescale == CYCLES_PER_US - 6'd1;
     wire watchdog_expiry  = watchdog_running && watchdog_tick && watchdog_remaining == 20'd1 &&
-                            !watchdog_restart && !link_test_rx;
+                            !watchdog_restart && !link_test_rx && rx_clock_present_sync;
 
     // TABLE PORT A ARBITRATION
     // A host access takes the port in its own cycle and the engines wait.
@@ -588,9 +588,12 @@ module ctrl_top #(
     wire tx_frame_unsent    = tx_increment_valid && tx_increment[31:24] != 8'd0;
     wire abort_now          = spi_reset && access_marker && register_running;
 
-    // A host snapshot shows the statistics published at the last transmit
-    // frame end, never those of a frame whose last launch has not left.
-    wire [111:0] last_frame = stat_publish ? stat_word : stat_published;
+    // A host snapshot shows a frame's statistics from their arrival, as
+    // release 2.1 did. While LINK_TEST.TX_PRBS is set, a frame's last launch
+    // may be answered unsent, so the statistics are shown only once the
+    // transmitter has reported the frame's end.
+    wire         stat_shown = stat_arrived && !link_test_tx;
+    wire [111:0] last_frame = stat_shown || stat_publish ? stat_word : stat_published;
 
     wire [31:0] irq_events = {24'd0,
                               watchdog_expiry,
@@ -858,7 +861,9 @@ module ctrl_top #(
             end
 
             // FRAME WATCHDOG
-            if (watchdog_restart || link_test_rx) begin
+            // Held while the receive clock is absent, which has an interrupt
+            // of its own, so the timer runs again from the clock's return.
+            if (watchdog_restart || link_test_rx || !rx_clock_present_sync) begin
                 watchdog_prescale  <= 6'd0;
                 watchdog_remaining <= frame_timeout;
                 watchdog_running   <= frame_timeout != 20'd0;
@@ -901,7 +906,7 @@ module ctrl_top #(
                 stat_waiting <= 1'b1;
             else if (tx_frame_ended || tx_frame_unsent || tx_in_reset || core_in_reset)
                 stat_waiting <= 1'b0;
-            if (stat_publish)
+            if (stat_shown || stat_publish)
                 stat_published <= stat_word;
 
             // Every counter of a snapshot is taken in the same cycle.

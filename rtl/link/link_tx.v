@@ -260,8 +260,7 @@ module link_tx (
     reg  [3:0] settle;
     wire accept       = request && !acknowledge && framer_ready && settle == 4'd8;
     wire test_mode;
-    wire mode_change;
-    wire start        = accept && request_fresh && !test_mode && !mode_change &&
+    wire start        = accept && request_fresh && !test_mode &&
                         (!wait_row0 || (launch_row == 11'd0 && launch_width != 11'd0));
 
     always @(posedge tx_clk or posedge tx_side_reset)
@@ -353,8 +352,8 @@ module link_tx (
         .packet_row  (tx_packet_row),
         .frame_end   (tx_frame_end),
         .test_request (test_requested),
-        .test_mode   (test_mode),
-        .mode_change (mode_change)
+        .launch_waiting (request && !acknowledge),
+        .test_mode   (test_mode)
     );
 
 endmodule

@@ -24,8 +24,8 @@ module tx_framer (
     output reg         frame_end,         // end of a last-row packet, or an end marker
 
     input  wire        test_request,      // send PRBS-7 on the data lanes
-    output reg         test_mode,
-    output reg         mode_change        // test_request differs from test_mode, no start
+    input  wire        launch_waiting,    // a launch request not yet accepted
+    output reg         test_mode
 );
 
     localparam [31:0] TRAINING_WORD = 32'hCCCCCCCC;
@@ -123,10 +123,11 @@ module tx_framer (
         end
     endgenerate
 
-    // The mode changes only with nothing in the framer, so no packet is cut.
-    // A change first holds off new starts from a flop, which keeps the launch
-    // handshake out of the switch's own timing path.
-    wire mode_switch = mode_change && ready && framer_idle;
+    // The mode changes only with nothing in the framer and no launch waiting,
+    // so no packet is cut and a launch raised before the switch still leaves.
+    // Every term is a flop, which keeps start out of the switch's timing path.
+    reg  mode_change;      // test_request differs from test_mode
+    wire mode_switch = mode_change && ready && framer_idle && !launch_waiting;
 
     assign ready      = !pending && !end_marker && next_kind == K_TRAIN;
     assign lb_read    = first_half && (next_kind == K_HEAD1 || (next_kind == K_PIXEL && !at_width));

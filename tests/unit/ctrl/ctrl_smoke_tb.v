@@ -110,6 +110,10 @@ module ctrl_smoke_tb;
     wire [10:0]  table_read_address;
     wire [7:0]   table_read_data;
 
+    reg        rx_clock_present = 1'b1;
+    reg        clock_present_last = 1'b0;
+    integer    clock_return_cycle = -1;
+
     ctrl_top dut (
         .reg_clk                  (reg_clk),
         .reg_reset                (reg_reset),
@@ -130,7 +134,7 @@ module ctrl_smoke_tb;
         .rx_soft_reset            (rx_soft_reset),
         .tx_soft_reset            (tx_soft_reset),
         .pll_tx_locked            (1'b1),
-        .rx_clock_present         (1'b1),
+        .rx_clock_present         (rx_clock_present),
         .link_trained             (1'b1),
         .rx_clock_loss_event      (rx_clock_loss_event),
         .rx_frame_event           (rx_frame_event),
@@ -519,6 +523,10 @@ module ctrl_smoke_tb;
             restart_cycle = reg_cycle;
             restart_time  = $realtime;
         end
+        // the last cycle that holds the timer counts as its restart
+        if (dut.rx_clock_present_sync && !clock_present_last)
+            clock_return_cycle = reg_cycle - 1;
+        clock_present_last = dut.rx_clock_present_sync;
         if (dut.rx_increment_valid && dut.rx_increment[7:0] != 8'd0) begin
             arrival_cycle = reg_cycle;
             arrival_time  = $realtime;
@@ -926,7 +934,8 @@ module ctrl_smoke_tb;
         write_register(16'h0005, 0, OK);
         expect_value("lane figures out of step with SNAPSHOT_SEQUENCE", snapshot_mismatches, 0);
 
-        // LAST FRAME FIGURES FROM THE PUBLISHED STATISTICS
+        // LAST FRAME FIGURES
+        // With TX_PRBS clear a snapshot shows the statistics from their arrival
         @(posedge core_clk) begin
             stat_event    <= 1'b1;
             stat_frame    <= 16'd10;
@@ -938,10 +947,11 @@ module ctrl_smoke_tb;
         @(posedge core_clk) stat_event <= 1'b0;
         #2000;
         write_register(16'h0001, 32'h2, OK);
-        read_register(16'h0207, 9, OK);
-        read_register(16'h0208, 1234, OK);
-        read_register(16'h020A, 16, OK);
-        read_register(16'h020B, 0, OK);
+        read_register(16'h0207, 10, OK);
+        read_register(16'h0208, 1111, OK);
+        read_register(16'h0209, 22, OK);
+        read_register(16'h020A, 24, OK);
+        read_register(16'h020B, 1, OK);
         send_report(2, report(8'd1, 8'd1, 1'b0, 7'd11, 1'b1, 1'b1, 7'd4, 8'd8, 7'd11));
         @(posedge tx_sclk) tx_frame_end_event <= 1'b1;
         @(posedge tx_sclk) tx_frame_end_event <= 1'b0;
@@ -949,11 +959,9 @@ module ctrl_smoke_tb;
         read_register(16'h0324, 1, OK);
         read_register(16'h0207, 10, OK);
         read_register(16'h0208, 1111, OK);
-        read_register(16'h0209, 22, OK);
-        read_register(16'h020A, 24, OK);
-        read_register(16'h020B, 1, OK);
 
-        // a frame whose last launch is not sent publishes nothing
+        // with TX_PRBS set, a frame whose last launch is not sent shows nothing
+        write_register(16'h0005, 32'h2, OK);
         @(posedge core_clk) begin
             stat_event    <= 1'b1;
             stat_frame    <= 16'd11;
@@ -961,6 +969,9 @@ module ctrl_smoke_tb;
         end
         @(posedge core_clk) stat_event <= 1'b0;
         #2000;
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0207, 10, OK);
+        read_register(16'h0208, 1111, OK);
         @(posedge tx_sclk) tx_frame_unsent_event <= 1'b1;
         @(posedge tx_sclk) tx_frame_unsent_event <= 1'b0;
         #2000;
@@ -974,6 +985,23 @@ module ctrl_smoke_tb;
         read_register(16'h0200, sequence_value + 1, OK);
         read_register(16'h0207, 10, OK);
         read_register(16'h0208, 1111, OK);
+
+        // and a frame sent whole shows at its transmit frame end
+        @(posedge core_clk) begin
+            stat_event    <= 1'b1;
+            stat_frame    <= 16'd12;
+            stat_occluded <= 32'd77;
+        end
+        @(posedge core_clk) stat_event <= 1'b0;
+        #2000;
+        write_register(16'h0001, 32'h2, OK);
+        read_register(16'h0207, 10, OK);
+        @(posedge tx_sclk) tx_frame_end_event <= 1'b1;
+        @(posedge tx_sclk) tx_frame_end_event <= 1'b0;
+        #2000;
+        read_register(16'h0207, 12, OK);
+        read_register(16'h0208, 77, OK);
+        write_register(16'h0005, 32'h0, OK);
 
         // FRAME WATCHDOG
         // fires once
@@ -1017,12 +1045,21 @@ module ctrl_smoke_tb;
         #10_000;
         expect_expiry("expiry after the exit from the mode", 4, restart_cycle + 5 * 50);
 
+        // held while the receive clock is absent, from its return on
+        write_register(16'h0006, 5, OK);
+        rx_clock_present = 1'b0;
+        #20_000;
+        expect_value("expiries without the receive clock", expiries, 4);
+        rx_clock_present = 1'b1;
+        #10_000;
+        expect_expiry("expiry after the receive clock returned", 5, clock_return_cycle + 5 * 50);
+
         // off at 0
         write_register(16'h0006, 0, OK);
         #20_000;
         frame_start_event;
         #20_000;
-        expect_value("expiries with FRAME_TIMEOUT at 0", expiries, 4);
+        expect_value("expiries with FRAME_TIMEOUT at 0", expiries, 5);
 
         // A frame start that arrives in the expiry cycle restarts the timer
         // and no expiry is signalled. The first frame start measures the time
