@@ -108,9 +108,6 @@ module line_sequencer #(
     reg        packet_row_good;
     reg        packet_start;              // the header carries the frame-start flag
 
-    // Kept, because synthesis would merge packet_opens into one of the copies
-    // that the queue writes take.
-    (* keep *)
     always @(posedge clk) begin
         packet_time     <= header_time;
         packet_frame    <= header_frame;
@@ -381,11 +378,11 @@ module line_sequencer #(
     wire [15:0] next_select  = {head_select[14:0], head_select[15]};
     reg  [15:0] row0_select;              // row 0 of a frame start goes here
     reg  [15:0] old_select;               // the head, if a frame start keeps it
-    reg  [15:0] start_write;              // row 0 or a marker, either written at a frame start
     reg  [15:0] mark_select;              // the head, if a frame start writes a marker into it
     wire [31:0] row0_due     = packet_time + {12'd0, launch_delay};
     wire [31:0] inline_due   = packet_time + {12'd0, frame_delay};
-    reg  [15:0] push_write;               // the entry pushed in the cycle before
+    reg         push_pending;
+    reg  [15:0] push_select;
     reg  [10:0] push_row;
     reg  [31:0] push_due;
     reg         push_to_head;             // the pending entry is the head
@@ -393,7 +390,7 @@ module line_sequencer #(
     // One entry is filled in a cycle: row 0 at a frame start, else an entry
     // pushed in the cycle before. A frame start drops a pending push, because
     // it rewrites the queue behind the head.
-    wire [15:0] fill_select = new_frame ? row0_select : push_write;
+    wire [15:0] fill_select = new_frame ? row0_select : push_pending ? push_select : 16'd0;
     wire [10:0] fill_row    = new_frame ? 11'd0 : push_row;
     wire [31:0] fill_due    = new_frame ? row0_due : push_due;
     wire [15:0] fill_frame  = new_frame ? packet_frame : frame_number;
@@ -414,7 +411,8 @@ module line_sequencer #(
     // ENTRY SELECTS, ONE CYCLE AHEAD
     // The entries that a frame start writes are selected in the cycle before
     // from the next values of the head select and of the flags that decide the
-    // cut. A due launch implies keep_head in the next values as well.
+    // cut, so that a write enable of the queue is new_frame and a select flop.
+    // A due launch implies keep_head in the next values as well.
     wire [15:0] head_select_next = head_moves ? next_select : head_select;
     wire        keep_next    = keep_ahead && !head_changes;
     wire        due_next     = due_ahead && !head_changes;
@@ -428,13 +426,10 @@ module line_sequencer #(
             row0_select <= 16'd1;
             old_select  <= 16'd0;
             mark_select <= 16'd0;
-            start_write <= 16'd1;
         end else begin
             row0_select <= after_next ? {head_select_next[14:0], head_select_next[15]} : head_select_next;
             old_select  <= old_next ? head_select_next : 16'd0;
             mark_select <= marks_next ? head_select_next : 16'd0;
-            start_write <= (after_next ? {head_select_next[14:0], head_select_next[15]} : head_select_next) |
-                           (marks_next ? head_select_next : 16'd0);
         end
     end
 
@@ -465,74 +460,6 @@ module line_sequencer #(
             entry_old <= !fill_ahead && (ahead_old || (new_frame && cut_old));
         end
     end
-
-    // QUEUE WRITES
-    // Each group of four entries has its own copy of the frame-start flag, and
-    // a write enable is formed from the copy, select flops of its own entry
-    // and reset. The entries lie along a row of the array, and with a single
-    // flag the enable of one entry took 10.85 ns through three LUTs in one
-    // seed. The copies are kept because synthesis would merge them.
-    wire [3:0] opens_copy;
-
-    genvar group;
-    generate
-        for (group = 0; group < 4; group = group + 1) begin : queue_group
-            reg opens;
-
-            (* keep *)
-            always @(posedge clk)
-                if (reset)
-                    opens <= 1'b0;
-                else
-                    opens <= header_event && header_opens;
-
-            assign opens_copy[group] = opens;
-        end
-    endgenerate
-
-    // A frame start writes row 0 or a marker into the entries of start_write
-    // and flags a kept entry. Otherwise the entry of the push in the cycle
-    // before is filled. Row 0 and a marker never share an entry.
-    wire [15:0] opens_entry = {{4{opens_copy[3]}}, {4{opens_copy[2]}}, {4{opens_copy[1]}}, {4{opens_copy[0]}}};
-    wire [15:0] fill_write  = (opens_entry & row0_select) | (~opens_entry & push_write);
-    wire [15:0] entry_write = (opens_entry & start_write) | (~opens_entry & push_write);
-    wire [15:0] kept_write  = opens_entry & old_select;
-
-    always @(posedge clk)
-        if (!reset)
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                // The marker leaves no packet, and the transmitter reports it
-                // after the packet on the wire, so the statistics follow it.
-                if (entry_write[entry]) begin
-                    queue_due[entry]   <= fill_write[entry] ? fill_due : now;
-                    queue_frame[entry] <= fill_write[entry] ? fill_frame : frame_number;
-                    queue_end[entry]   <= !fill_write[entry];
-                end
-                if (fill_write[entry]) begin
-                    queue_row[entry]   <= fill_row;
-                    queue_width[entry] <= fill_width;
-                end
-
-                // An entry keeps the error state of its own frame when a
-                // later frame start within the guard cuts again.
-                if (kept_write[entry] && !queue_old[entry])
-                    queue_bad[entry] <= frame_error;
-                if (fill_write[entry])
-                    queue_old[entry] <= 1'b0;
-                else if (kept_write[entry] && !queue_old[entry])
-                    queue_old[entry] <= 1'b1;
-            end
-
-`ifndef SYNTHESIS
-    // COPY CHECK
-    always @(posedge clk)
-        if (!reset && (opens_copy != {4{new_frame}} || start_write != (row0_select | mark_select) ||
-                       (row0_select & mark_select) != 16'd0)) begin
-            $display("line_sequencer: write copies %h %h differ from frame start %0d and selects %h %h",
-                     opens_copy, start_write, new_frame, row0_select, mark_select);
-            $stop;
-        end
-`endif
 
     // APPLY GUARD
     // An apply is asked for in two stages. The guard goes up first and stops
@@ -586,7 +513,7 @@ module line_sequencer #(
             queue_tail      <= 5'd0;
             tail_select     <= 16'd1;
             queue_filled    <= 1'b0;
-            push_write      <= 16'd0;
+            push_pending    <= 1'b0;
             push_to_head    <= 1'b0;
             head_due_valid  <= 1'b0;
             head_wait_valid <= 1'b0;
@@ -681,6 +608,22 @@ module line_sequencer #(
                 row_steps_owed <= 4'd0;
                 tail_remaining <= 4'd0;
                 frame_generation <= !frame_generation;
+                // Rows still owed by the previous frame are cut here. The
+                // marker leaves no packet, and the transmitter reports it
+                // after the packet on the wire, so the statistics follow it.
+                for (entry = 0; entry < 16; entry = entry + 1) begin
+                    // An entry keeps the error state of its own frame when a
+                    // later frame start within the guard cuts again.
+                    if (old_select[entry] && !queue_old[entry]) begin
+                        queue_old[entry] <= 1'b1;
+                        queue_bad[entry] <= frame_error;
+                    end
+                    if (mark_select[entry]) begin
+                        queue_end[entry]   <= 1'b1;
+                        queue_due[entry]   <= now;
+                        queue_frame[entry] <= frame_number;
+                    end
+                end
                 queue_tail  <= queue_head + (row0_after ? 5'd2 : 5'd1);
                 tail_select <= row0_after ? {next_select[14:0], next_select[15]} : next_select;
             end else if (queue_push) begin
@@ -694,10 +637,21 @@ module line_sequencer #(
                     frame_open <= 1'b0;
             end
 
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (fill_select[entry]) begin
+                    queue_row[entry]   <= fill_row;
+                    queue_due[entry]   <= fill_due;
+                    queue_frame[entry] <= fill_frame;
+                    queue_width[entry] <= fill_width;
+                    queue_old[entry]   <= 1'b0;
+                    queue_end[entry]   <= 1'b0;
+                end
+            end
             queue_filled <= new_frame || queue_push || (queue_filled && !queue_drained);
 
             // A missing row leaves invalid.
-            push_write   <= queue_push ? tail_select : 16'd0;
+            push_pending <= queue_push;
+            push_select  <= tail_select;
             push_row     <= header_inline ? packet_row : expected_row;
             push_due     <= header_inline ? inline_due : missing_due;
             push_to_head <= queue_push && !queue_filled;
