@@ -53,23 +53,22 @@ Clock gates
 
 core_clk and reg_clk reach the fabric through DCCA gates (``core_gate`` and
 ``reg_gate``) that are open only while PLL_CORE is locked. PLL_CORE LOCK has a
-single load, the lock flop ``core_unlocked``. It is set asynchronously by a
-low LOCK and cleared on the first rising edge of core_pll after LOCK rises,
-and every other use of the lock takes its output. Each gate enable is
-synchronized to its own ungated PLL output by two flops and then taken by a
-flop on the falling edge, so the gate opens while the clock is low. A falling
-LOCK sets the lock flop, which clears both synchronizers and the reg_clk
-enable asynchronously, because the PLL output is then no longer trusted. The
-core_clk enable is cleared by the last stage of its synchronizer, so that the
-only core_pll paths from the lock flop are full-cycle paths. core_pll reaches
-the fabric on general routing, not on a primary clock, and with the lock flop
+single load, the lock flop ``core_unlocked``. It is set asynchronously by a low
+LOCK and cleared on the first rising edge of core_pll after LOCK rises, and
+every other use of the lock takes its output. Each gate enable is synchronized
+to its own ungated PLL output by two flops and then taken by a flop on the
+falling edge, so the gate opens while the clock is low. A falling LOCK sets the
+lock flop, which clears both synchronizers and the reg_clk enable
+asynchronously, because the PLL output is then no longer trusted. The core_clk
+enable is cleared by the last stage of its synchronizer, so that the only
+core_pll paths from the lock flop are full-cycle paths. core_pll reaches the
+fabric on general routing, not on a primary clock, and with the lock flop
 clearing the enable directly the skew between the corner and the gate failed
 the half-cycle path to the enable in one seed (core_pll at 70.5 MHz against
-90 MHz, ``runs/pnr10_lock_and_queue.md``). We assume that the DCCA closes without a runt pulse when CE falls
-during a high phase. We could not check this in the ECP5 sysCLOCK
-documentation. While the gates are closed reg_clk
-and core_clk stop, the core is held in reset and the register logic keeps its
-state.
+90 MHz, ``runs/pnr10_lock_and_queue.md``). We assume that the DCCA closes without
+a runt pulse when CE falls during a high phase. We could not check this in the
+ECP5 sysCLOCK documentation. While the gates are closed reg_clk and core_clk
+stop, the core is held in reset and the register logic keeps its state.
 
 Clock table
 -----------
@@ -170,10 +169,10 @@ sequence.
 At power-up the resets are released in this order:
 
 #. Both PLLs lock. The lock flop is cleared on the first rising edge of
-   core_pll after PLL_CORE LOCK rises. The core_clk gate opens on the fourth falling
-   edge of core_pll after LOCK rises, and the reg_clk gate on the third
-   falling edge of reg_pll after the lock flop is cleared, the third or
-   fourth after LOCK.
+   core_pll after PLL_CORE LOCK rises. The core_clk gate opens on the fourth
+   falling edge of core_pll after LOCK rises, and the reg_clk gate on the
+   third falling edge of reg_pll after the lock flop is cleared, the third
+   or fourth after LOCK.
 #. reg_reset and core_reset are released on the third edge of their clocks
    after RESET_N rises, or after the clock starts if RESET_N rose first.
 #. Once reg_reset is released and PLL_TX LOCK is seen in reg_clk, the transmit
