@@ -851,7 +851,7 @@ module line_sequencer #(
     // An entry pushed into the head is written at the end of its cycle, so
     // the push is read in its place.
     reg  [2:0]  recent_changes;           // head_changes one, two and three cycles ago
-    wire        head_filling  = push_write == head_select;
+    wire        head_filling  = push_pending && push_select == head_select;
     wire [31:0] head_due_now  = head_filling ? push_due : queue_due[head_index];
     wire        head_marker   = !head_filling && queue_end[head_index];
     wire [31:0] head_left     = head_due_now - now;
