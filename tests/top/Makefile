@@ -56,8 +56,9 @@ MODEL_BUILD := $(BUILD)/model-$(VARIANT)
 MODEL_LIB   := $(MODEL_BUILD)/libmansard_model.a
 BENCH       := $(OBJ_DIR)/Vmansard_top
 
-BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(CURDIR)/bench.cpp $(sort $(wildcard $(CURDIR)/scenarios*.cpp))
-BENCH_HEADERS := bench.h scenarios.h scenario_util.h
+BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(sort $(wildcard $(CURDIR)/bench*.cpp $(CURDIR)/scenarios*.cpp))
+BENCH_HEADERS := $(wildcard *.h)
+PROBE_FILES   := $(sort $(wildcard $(CURDIR)/probes*.vlt))
 
 # Verilator is two-state. A register without an initial value starts at zero,
 # as the ECP5 configuration leaves it, or at random under the bench option
@@ -80,8 +81,8 @@ $(MODEL_LIB): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h $(ROOT)/model/Mak
 
 bench: $(BENCH)
 
-$(BENCH): $(DESIGN_SOURCES) $(BENCH_SOURCES) $(BENCH_HEADERS) probes.vlt $(MODEL_LIB)
-	$(VERILATOR) $(VFLAGS) --Mdir $(OBJ_DIR) $(CURDIR)/probes.vlt $(DESIGN_SOURCES) $(BENCH_SOURCES) $(MODEL_LIB)
+$(BENCH): $(DESIGN_SOURCES) $(BENCH_SOURCES) $(BENCH_HEADERS) $(PROBE_FILES) $(MODEL_LIB)
+	$(VERILATOR) $(VFLAGS) --Mdir $(OBJ_DIR) $(PROBE_FILES) $(DESIGN_SOURCES) $(BENCH_SOURCES) $(MODEL_LIB)
 
 bench-path:
 	@echo $(BENCH)

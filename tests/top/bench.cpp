@@ -426,7 +426,8 @@ void Bench::rx_edge() {
       if (instant - start < window && (random_() & 1)) chosen = bit - 1;
       if (end - instant < window && (random_() & 1)) chosen = bit + 1;
       int value = 0;
-      if (chosen >= 0) value = (soc_word(chosen >> 2) >> (4 * lane + 3 - (chosen & 3))) & 1;
+      if (chosen >= 0 && lane_sources_[size_t(lane)] != LaneSource::kSoc) value = lane_bit(lane, chosen);
+      else if (chosen >= 0) value = (soc_word(chosen >> 2) >> (4 * lane + 3 - (chosen & 3))) & 1;
       data |= uint8_t(value << lane);
     }
     top_->rx_data = data;

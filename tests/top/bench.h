@@ -28,7 +28,7 @@ namespace top_bench {
 #error "REACH must be defined to the reach that mansard_top is built with"
 #endif
 constexpr int kReach = REACH;
-constexpr uint32_t kRelease = 0x21;  // major and minor nibbles, release 2.1
+constexpr uint32_t kRelease = 0x30;  // major and minor nibbles, release 3.0
 constexpr uint32_t kIdentificationValue = 0x4D460000u | (kRelease << 8) | uint32_t(kReach);
 
 // Default configuration of the design at this reach
@@ -47,6 +47,8 @@ enum Register : uint16_t {
   kStatus = 0x0002,
   kIrqStatus = 0x0003,
   kIrqEnable = 0x0004,
+  kLinkTest = 0x0005,
+  kFrameTimeout = 0x0006,
   kWidth = 0x0010,
   kHeight = 0x0011,
   kLinePeriod = 0x0012,
@@ -442,6 +444,31 @@ class Bench {
   std::deque<RxLaunch> rx_launches_;
   std::map<uint16_t, LinkTally> rx_tally_;
   std::map<uint16_t, LinkTally> tx_tally_;
+
+  // RECEIVE LANE SOURCES (bench_prbs_rx.cpp)
+  // Each receive lane carries the SoC stream (packets and training), PRBS-7,
+  // a level stuck low or training alone. Bit e of every lane is launched on
+  // rx_clk edge e.
+ public:
+  enum class LaneSource { kSoc, kPrbs, kStuckLow, kTraining };
+  void set_lane_source(int lane, LaneSource source);
+  LaneSource lane_source(int lane) const { return lane_sources_[size_t(lane)]; }
+  // Lane bit e is PRBS-7 bit e + phase of one fixed sequence.
+  void set_prbs_phase(int lane, int phase);
+  // Inverts the PRBS bit that the lane launches on rx_clk edge `bit`.
+  void add_prbs_error(int lane, int64_t bit);
+  int prbs_errors_between(int lane, int64_t first_bit, int64_t end_bit) const;
+  int prbs_bit(int lane, int64_t bit) const;
+  // Writes CONTROL.SNAPSHOT and takes the sequence it published as seen.
+  uint32_t lane_snapshot();
+  // Public signals whose name matches a regular expression, in name order.
+  std::vector<std::pair<std::string, Signal>> signals_matching(const std::string& pattern) const;
+
+ private:
+  int lane_bit(int lane, int64_t bit);
+  std::array<LaneSource, 8> lane_sources_{};
+  std::array<int, 8> prbs_phases_{{0, 18, 37, 55, 74, 92, 111, 9}};
+  std::array<std::set<int64_t>, 8> prbs_errors_;
 };
 
 // Model rows for one frame plan, as the transmitter must send them.
