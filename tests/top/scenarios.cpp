@@ -648,6 +648,7 @@ const std::vector<Scenario>& scenarios() {
     add_reach_scenarios(all);
     add_integrity_scenarios(all);
     add_startup_scenarios(all);
+    add_link_test_rx_scenarios(all);
     return all;
   }();
   return list;

@@ -38,6 +38,7 @@ void add_settings_scenarios(std::vector<Scenario>& list);
 void add_reach_scenarios(std::vector<Scenario>& list);
 void add_integrity_scenarios(std::vector<Scenario>& list);
 void add_startup_scenarios(std::vector<Scenario>& list);
+void add_link_test_rx_scenarios(std::vector<Scenario>& list);
 
 // Runs one scenario and prints its PASS or FAIL line.
 bool run_scenario(const Scenario& scenario, const Settings& settings);
