@@ -1173,6 +1173,7 @@ void Bench::check_outputs() {
   // core cycle at the crossing into the core and two tx_sclk cycles at the
   // launch crossing and the word phase of the framer, and 1 ns for rounding.
   if (offsets.empty()) {
+    if (no_frames_expected_ && frames_.empty() && packets_.empty()) return;
     fail("no output rows to measure the offset on");
     return;
   }

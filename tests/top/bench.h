@@ -463,12 +463,16 @@ class Bench {
   uint32_t lane_snapshot();
   // Public signals whose name matches a regular expression, in name order.
   std::vector<std::pair<std::string, Signal>> signals_matching(const std::string& pattern) const;
+  // The scenario plans no frame, so no packet may leave and there is no
+  // output offset to measure.
+  void expect_no_frames() { no_frames_expected_ = true; }
 
  private:
   int lane_bit(int lane, int64_t bit);
   std::array<LaneSource, 8> lane_sources_{};
   std::array<int, 8> prbs_phases_{{0, 18, 37, 55, 74, 92, 111, 9}};
   std::array<std::set<int64_t>, 8> prbs_errors_;
+  bool no_frames_expected_ = false;
 };
 
 // Model rows for one frame plan, as the transmitter must send them.

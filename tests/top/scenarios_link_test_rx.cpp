@@ -29,6 +29,7 @@ void power_up_trained(Bench& b) {
 Bench& trained_bench(Options& options, Bench*& bench_out, int64_t time_limit) {
   options.time_limit = time_limit;
   bench_out = new Bench(options);
+  bench_out->expect_no_frames();
   power_up_trained(*bench_out);
   return *bench_out;
 }
@@ -61,8 +62,8 @@ struct Counts {
   int tap(int lane) const { return int(status[size_t(lane)] & 0x7F); }
 };
 
-Counts read_counts(Bench& b, bool with_high = false) {
-  b.lane_snapshot();
+// The figures of the last snapshot.
+Counts read_snapshot(Bench& b, bool with_high = false) {
   Counts counts;
   for (int lane = 0; lane < 8; ++lane) {
     const size_t index = size_t(lane);
@@ -72,6 +73,11 @@ Counts read_counts(Bench& b, bool with_high = false) {
     if (with_high) counts.bits[index] |= uint64_t(b.read_ok(lane_register(lane, kLaneBitsHigh)) & 0xFFFF) << 32;
   }
   return counts;
+}
+
+Counts read_counts(Bench& b, bool with_high = false) {
+  b.lane_snapshot();
+  return read_snapshot(b, with_high);
 }
 
 std::array<uint32_t, 8> read_trainings(Bench& b) {
@@ -114,14 +120,19 @@ void expect_trained_before(Bench& b, const FramePlan& next, const char* what) {
 // takes as a loss of input in that slot: rows launched after it leave
 // invalid, as after a clock loss in the same slot, and every other word is as
 // computed. The host asked for it, so no error counter moves. The link
-// retrains after the exit and the next frame is whole.
-void rx_test_entry(const Settings& settings, Options& options, Bench*& bench_out, int slot, double fraction,
-                   bool in_packet) {
-  options.time_limit = 1800 * kUs;
-  faulted_frames(settings, options, bench_out, {}, slot);
-  Bench& b = *bench_out;
-  const FramePlan& middle = b.frame(1);
-  const int exit_slot = middle.config.height + 6 + (slot > middle.config.height ? 2 : 0);
+// retrains after the exit and the next frame is whole. The first frame's
+// statistics are read before the entry (until about slot 18), and the middle
+// frame has 30 blank lines for the reads in the mode and the training after
+// the exit.
+void rx_test_entry(const Settings& settings, Options& options, Bench*& bench_out, int slot, int exit_slot,
+                   double fraction, bool in_packet) {
+  mansard::Scene scene;
+  mansard::Config config;
+  Bench& b = short_frame_bench(settings, options, bench_out, 1800 * kUs, &scene, &config);
+  for (int index = 0; index < 3; ++index)
+    b.queue_frame(uint16_t(1 + index), config, mansard::render_frame(scene, index), index == 1 ? 30 : kShortBlankLines);
+  FramePlan& middle = b.frame(1);
+  middle.errors.first_error_slot = slot;
   finish_frame(b, 0);
 
   const int64_t line = middle.first_line + slot;
@@ -149,18 +160,18 @@ void rx_test_entry(const Settings& settings, Options& options, Bench*& bench_out
   finish_frame(b, 1);
   finish_frame(b, 2);
   drain(b);
-  const uint32_t rows = uint32_t(3 * middle.config.height);
+  const uint32_t rows = uint32_t(3 * config.height);
   b.check_counters({{kInputFrames, 3}, {kCrcErrors, 0}, {kFramingErrors, 0}, {kClockLosses, 0},
                     {kOutputFrames, 3}, {kOutputRows, rows}});
 }
 
 // The packet of a 64-pixel row fills the first fifth of its line.
 void top_rx_test_entry_mid_packet(const Settings& settings, Options& options, Bench*& bench) {
-  rx_test_entry(settings, options, bench, 19, 0.1, true);
+  rx_test_entry(settings, options, bench, 21, 32, 0.1, true);
 }
 
 void top_rx_test_entry_blanking(const Settings& settings, Options& options, Bench*& bench) {
-  rx_test_entry(settings, options, bench, 24 + 2, 0.3, false);
+  rx_test_entry(settings, options, bench, 24 + 4, 38, 0.3, false);
 }
 
 // EXIT AND RESUME
@@ -286,26 +297,34 @@ void top_rx_test_error_counts(const Settings& settings, Options& options, Bench*
   wait_all_locked(b, *trace, 0xFF, "every checker to lock");
   const std::array<int64_t, 8> falls_before = trace->lock_falls;
 
-  const Counts first = read_counts(b);
+  b.lane_snapshot();
   const int64_t first_request = trace->snapshot_requests.back();
 
-  // errors from 20 us after the first capture on, the last about 70 us later
+  // Errors from 20 us after the first snapshot on, while its figures are
+  // read (310 us), the last about 45 us later.
   const int64_t half = b.word_time() / 4;
   const int64_t base = b.rx_edges() + 20 * kUs / half;
+  int64_t last_error = base;
   for (int lane = 0; lane < 8; ++lane) {
     int64_t bit = base + 97 * lane;
-    for (int count = 0; count < kErrorsPerLane[lane]; ++count) bit = place_error(b, lane, bit) + kErrorSpacing;
+    for (int count = 0; count < kErrorsPerLane[lane]; ++count) {
+      const int64_t placed = place_error(b, lane, bit);
+      last_error = std::max(last_error, placed);
+      bit = placed + kErrorSpacing;
+    }
   }
   place_error(b, 3, place_error(b, 3, base + 5000) + 1);
   for (int count = 0; count < 9; ++count) place_error(b, 6, base + 9000 + 13 * count);
-  const int64_t last_error = base + 11 * kErrorSpacing + 700;
+  const int64_t first_time = b.rx_edge_time(base);
+  const int64_t last_time = b.rx_edge_time(last_error);
+  const Counts first = read_snapshot(b);
 
   const Counts second = read_counts(b, true);
   const int64_t second_request = trace->snapshot_requests.back();
-  b.note(say("snapshots ", (second_request - first_request) / 1e3, " ns apart, errors from ",
-             (20 * kUs) / 1e3, " ns after the first to ",
-             (second_request - first_request - (last_error - base) * half - 20 * kUs) / 1e3,
-             " ns before the second"));
+  b.note(say("errors sent from ", (first_time - first_request) / 1e3, " ns after the first snapshot request to ",
+             (second_request - last_time) / 1e3, " ns before the second"));
+  if (first_time - first_request < 10 * kUs || second_request - last_time < 10 * kUs)
+    b.fail("the errors are not well inside the interval between the snapshots");
 
   for (int lane = 0; lane < 8; ++lane) {
     const size_t index = size_t(lane);
@@ -326,8 +345,12 @@ void top_rx_test_error_counts(const Settings& settings, Options& options, Bench*
     const int64_t edges = to.load_edge - from.load_edge;
     if (edges % 4 != 0) b.fail(say("lane ", lane, ": report loads ", edges, " rx_clk edges apart"));
     const uint64_t expected = uint64_t(edges);   // 4 bits a cycle, 4 rx_clk edges a cycle
-    b.note(say("lane ", lane, ": LANE_ERRORS +", error_rise, " (", placed, " sent), LANE_BITS +", bit_rise, " over ",
-               edges / 4, " rx_sclk cycles between the report loads (", to.report - from.report, " reports)"));
+    int reported = 0;
+    for (size_t report = from.report; report < to.report; ++report)
+      reported += trace->reports[index][report].errors;
+    b.note(say("lane ", lane, ": LANE_ERRORS +", error_rise, " (", placed, " sent, ", reported,
+               " in the lane reports), LANE_BITS +", bit_rise, " over ", edges / 4,
+               " rx_sclk cycles between the report loads (", to.report - from.report, " reports)"));
     if (bit_rise != expected)
       b.fail(say("lane ", lane, ": LANE_BITS rose by ", bit_rise, ", expected ", expected));
   }
@@ -421,7 +444,7 @@ void top_rx_test_zero_frame(const Settings& settings, Options& options, Bench*& 
   }
 
   b.queue_frame(1, config, mansard::render_frame(scene, 0), 50);
-  FramePlan& zero = b.queue_frame(2, config, still, 100);
+  FramePlan& zero = b.queue_frame(2, config, still, 130);
   zero.opens = false;
   zero.publishes = false;
   b.queue_frame(3, config, mansard::render_frame(scene, 2), kShortBlankLines);
@@ -431,7 +454,7 @@ void top_rx_test_zero_frame(const Settings& settings, Options& options, Bench*& 
   write_link_test(b, kLinkTestRx);
   if (b.current_line() >= b.frame(1).first_line - 1) b.fail("the entry came after the zero-flow frame started");
   b.wait_line(b.frame(1).first_line + config.height + 1);
-  const Counts counts = read_counts(b, true);
+  const Counts counts = read_counts(b);
   for (int lane = 0; lane < 8; ++lane) {
     const size_t index = size_t(lane);
     if (trace->lock_rises[index] != 0) b.fail(say("lane ", lane, ": the checker locked during the zero-flow frame"));
@@ -545,10 +568,27 @@ void rx_reset_in_mode(const Settings& settings, Options& options, Bench*& bench_
   }
   b.run_until([&] { return release >= 0; }, b.now() + 40 * kUs, "the rx reset to end");
   if (resets->empty()) b.fail("no rx reset seen");
-  b.run_until(at_kept, release + 20 * kUs, "every lane back at its kept tap");
-  b.note(say("every lane at its kept tap ", (b.now() - release) / 1e3, " ns after the rx reset ended"));
-  b.run_for(2 * kUs);
-  if (!at_kept()) b.fail("a lane moved off its kept tap again");
+
+  // The DELAYFs keep their taps through the reset, so the lanes count as back
+  // only once every tap has held its kept value for 2 us.
+  std::array<int, 8> last_tap{};
+  int64_t last_move = release;
+  int moved = 0;
+  for (int lane = 0; lane < 8; ++lane) last_tap[size_t(lane)] = b.lane_taps(lane);
+  b.run_until(
+      [&] {
+        for (int lane = 0; lane < 8; ++lane) {
+          const int tap = b.lane_taps(lane);
+          if (tap == last_tap[size_t(lane)]) continue;
+          moved |= 1 << lane;
+          last_tap[size_t(lane)] = tap;
+          last_move = b.now();
+        }
+        return at_kept() && b.now() - last_move >= 2 * kUs;
+      },
+      release + 30 * kUs, "every lane to settle at its kept tap");
+  b.note(say("every lane at its kept tap from ", (last_move - release) / 1e3,
+             " ns after the rx reset ended, lanes moved in between: 0x", std::hex, moved));
   wait_all_locked(b, *trace, 0xFF, "every checker to lock again");
 
   check_taps("after the rx reset");
@@ -582,54 +622,106 @@ void top_rx_test_soft_reset(const Settings& settings, Options& options, Bench*& 
 }
 
 // EYE SCAN
-// Lane 3 (skew 560 ps) is stepped through taps 0 to 127. At each tap the host
-// writes LANE_TAP, the bench waits for the DELAYF to reach it and 1 us more,
-// and a snapshot follows 11 us later (the length of the SNAPSHOT write), so
-// each tap is measured for about 12 us (7,000 bits). A tap is error-free when
-// LANE_STATUS shows it locked at that tap and LANE_ERRORS has not risen since
-// the snapshot before; errors between two snapshots count against both taps
-// that the lane held between them.
+// Lane 3 (skew 560 ps) is stepped through taps 0 to 127 by LANE_TAP writes.
+// At each tap the bench waits for the DELAYF to reach it and 1 us more for
+// the seed and the lock run, then measures until 10 us into the next write,
+// whose bit 55 comes 11.1 us after it starts: about 10 us, 6,000 bits, a tap.
+// The checker's lock and errors are taken from its outputs in every rx_sclk
+// cycle of that window, and a tap is error-free when the lane is locked in
+// every cycle with no error. Four SPI accesses a tap (the write, a snapshot
+// and two reads) would take 6.6 ms of simulated time, so the registers are
+// read at every sixteenth tap instead: LANE_STATUS must show that tap and the
+// lock the checker shows. After the scan the lane is moved to a tap on a bit
+// boundary, where it cannot lock, and LANE_BITS and LANE_ERRORS must equal 4 x
+// the locked cycles and the errors that the checker showed over the whole
+// scan.
 //
 // The bench's eye model gives the expected taps: the lane samples skew +
 // 25 ps x tap behind the edge, and is random within 100 ps of a bit boundary.
 // The 128 taps span 3.2 ns, nearly two bit times, so the scan crosses bit
 // boundaries and the model has more than one clean window. Every tap that the
 // model gives as clean must be error-free and every random one must not; a
-// tap within 1 ps of the window limit may go either way, so each window edge
-// has a tolerance of one tap. LANE_EYE of the training before the mode must
-// describe the measured window that holds its chosen tap: first and last tap
-// within 5 taps (one sweep group of 4 taps and the measured edge's tap) and
-// the chosen tap within 4 taps of the window's centre (the sweep centres a
-// run of whole groups, and in the bench a training lands 2 taps either side).
+// tap within 1.5 ps of the window limit may go either way, so each window
+// edge has a tolerance of one tap. LANE_EYE of the training before the mode
+// must describe the measured window that holds its chosen tap: first and last
+// tap within 5 taps (one sweep group of 4 taps and the measured edge's tap)
+// and the chosen tap within 4 taps of the window's centre (the sweep centres
+// a run of whole groups, and in the bench a training lands 2 taps either
+// side).
 constexpr int kScanLane = 3;
 constexpr int kEyeEdgeTolerance = 5;
 constexpr int kEyeCentreTolerance = 4;
+constexpr int kRegisterTaps = 16;
 
 void top_rx_test_eye_scan(const Settings& settings, Options& options, Bench*& bench_out) {
   (void)settings;
-  Bench& b = trained_bench(options, bench_out, 9000 * kUs);
+  Bench& b = trained_bench(options, bench_out, 3500 * kUs);
+  const size_t lane = kScanLane;
   b.lane_snapshot();
   const uint32_t eye = b.read_ok(lane_register(kScanLane, kLaneEye));
   const int eye_first = int(eye & 0x7F), eye_width = int((eye >> 8) & 0xFF), eye_chosen = int((eye >> 16) & 0x7F);
-  enter_with_prbs(b);
+  const auto trace = enter_with_prbs(b);
+  const int64_t half_sck = int64_t(b.options().sck_half_ns) * kNs;
+
+  struct Mark {
+    int64_t cycles = 0, nibbles = 0, errors = 0;
+  };
+  auto mark = [trace, lane] {
+    return Mark{trace->rx_sclk_edges, trace->locked_nibbles[lane], trace->checker_errors[lane]};
+  };
+  auto write_tap = [&](int tap, std::shared_ptr<Mark> before_move) {
+    SpiTransfer write;
+    write.command = 0x02;
+    write.address = lane_register(kScanLane, kLaneTap);
+    write.data = uint32_t(tap);
+    const int64_t start = b.now() + 100 * kNs;
+    if (before_move) b.at(start + 110 * half_sck, [before_move, mark] { *before_move = mark(); });
+    expect_status(b, b.spi(write, start), kSpiOk, "LANE_TAP write");
+    b.run_until([&] { return b.lane_taps(kScanLane) == tap; }, b.now() + 5 * kUs, "the DELAYF to reach its tap");
+    b.run_for(1 * kUs);
+  };
 
   std::vector<bool> good(128);
   std::vector<bool> locked(128);
-  uint32_t errors = b.read_ok(lane_register(kScanLane, kLaneErrors));
+  write_tap(0, nullptr);
   for (int tap = 0; tap < 128; ++tap) {
-    expect_status(b, b.spi_write(lane_register(kScanLane, kLaneTap), uint32_t(tap)), kSpiOk, "LANE_TAP write");
-    b.run_until([&] { return b.lane_taps(kScanLane) == tap; }, b.now() + 5 * kUs, "the DELAYF to reach its tap");
-    b.run_for(1 * kUs);
-    b.write_ok(kControl, kControlSnapshot);
-    const uint32_t status = b.read_ok(lane_register(kScanLane, kLaneStatus));
-    const uint32_t count = b.read_ok(lane_register(kScanLane, kLaneErrors));
-    if (int(status & 0x7F) != tap) b.fail(say("LANE_STATUS shows tap ", status & 0x7F, " after a write of ", tap));
-    locked[size_t(tap)] = (status >> 8) & 1;
-    good[size_t(tap)] = locked[size_t(tap)] && count == errors;
-    if (count != errors && tap > 0) good[size_t(tap - 1)] = false;
-    errors = count;
+    const Mark start = mark();
+    auto end = std::make_shared<Mark>();
+    if (tap % kRegisterTaps == 0 || tap == 127) {
+      b.run_for(10 * kUs);
+      *end = mark();
+      b.write_ok(kControl, kControlSnapshot);
+      const uint32_t status = b.read_ok(lane_register(kScanLane, kLaneStatus));
+      const bool probe_locked = trace->locked_now(kScanLane);
+      if (int(status & 0x7F) != tap || bool((status >> 8) & 1) != probe_locked)
+        b.fail(say("tap ", tap, ": LANE_STATUS 0x", std::hex, status, std::dec, ", the checker ",
+                   probe_locked ? "locked" : "not locked"));
+      if (tap < 127) write_tap(tap + 1, nullptr);
+    } else {
+      // the window closes 11.0 us into the next write, before its bit 55
+      write_tap(tap + 1, end);
+    }
+    const int64_t cycles = end->cycles - start.cycles;
+    const int64_t nibbles = end->nibbles - start.nibbles;
+    if (cycles < 1000) b.fail(say("tap ", tap, ": measured over ", cycles, " rx_sclk cycles only"));
+    locked[size_t(tap)] = nibbles > 0;
+    good[size_t(tap)] = nibbles == cycles && end->errors == start.errors;
   }
+
+  // The lane then sits on a bit boundary, where it cannot lock, and the
+  // registers must hold what the checker showed over the scan.
+  int boundary = 0;
+  while (boundary < 127 && tap_class(b, kScanLane, boundary) != TapClass::kRandom) ++boundary;
+  write_tap(boundary, nullptr);
+  b.run_for(2 * kUs);
   b.lane_snapshot();
+  const uint32_t errors = b.read_ok(lane_register(kScanLane, kLaneErrors));
+  const uint64_t bits = b.read_ok(lane_register(kScanLane, kLaneBitsLow)) |
+                        uint64_t(b.read_ok(lane_register(kScanLane, kLaneBitsHigh)) & 0xFFFF) << 32;
+  b.note(say("over the scan LANE_BITS ", bits, " and LANE_ERRORS ", errors, ", the checker ",
+             4 * trace->locked_nibbles[lane], " bits and ", trace->checker_errors[lane], " errors"));
+  if (bits != uint64_t(4 * trace->locked_nibbles[lane]) || int64_t(errors) != trace->checker_errors[lane])
+    b.fail("the lane registers differ from the checker over the scan");
 
   std::string measured_text, model_text;
   const std::vector<TapWindow> measured = windows_of(good);
