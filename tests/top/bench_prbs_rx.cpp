@@ -216,7 +216,6 @@ std::shared_ptr<LaneTrace> trace_lanes(Bench& b) {
         }
         if (is_locked != t.locked_now(int(lane))) {
           (is_locked ? t.lock_rises : t.lock_falls)[lane] += 1;
-          if (is_locked && t.first_lock[lane] < 0) t.first_lock[lane] = bench->now();
         }
       }
       const uint64_t load = request[lane].value();

@@ -30,7 +30,6 @@ constexpr uint16_t lane_register(int lane, LaneRegister offset) {
 }
 
 constexpr uint32_t kLinkTestRx = 1u << 0;
-constexpr uint32_t kLinkTestTx = 1u << 1;
 constexpr uint32_t kLaneTapWritten = 1u << 8;
 constexpr uint32_t kIrqFrameTimeout = 1u << 7;
 constexpr uint8_t kSpiBadAddress = 0xA3;
@@ -80,14 +79,9 @@ struct LaneTrace {
   std::array<int64_t, 8> checker_errors{};
   std::array<int64_t, 8> lock_rises{};
   std::array<int64_t, 8> lock_falls{};
-  std::array<int64_t, 8> first_lock{};       // bench time, -1 before
   std::array<std::vector<Report>, 8> reports;
   std::vector<int64_t> snapshot_requests;    // bench times of the request's rise
   int64_t rx_sclk_edges = 0;
-
-  LaneTrace() {
-    first_lock.fill(-1);
-  }
   bool locked_now(int lane) const { return lock_rises[size_t(lane)] > lock_falls[size_t(lane)]; }
 };
 

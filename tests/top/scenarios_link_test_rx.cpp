@@ -59,7 +59,6 @@ struct Counts {
   std::array<uint32_t, 8> errors{};
   std::array<uint64_t, 8> bits{};
   bool locked(int lane) const { return (status[size_t(lane)] >> 8) & 1; }
-  int tap(int lane) const { return int(status[size_t(lane)] & 0x7F); }
 };
 
 // The figures of the last snapshot.

@@ -262,6 +262,54 @@ the whole settings written and the frames spent writing them.
 must use a new one. The bench must report that frame's rows or statistics, and
 nothing else.
 
+## Receive test mode
+
+Each receive lane can take its own source instead of the SoC stream
+(`Bench::set_lane_source`, `bench_prbs_rx.cpp`): PRBS-7, a level stuck low,
+or training alone. The PRBS source launches bit e + phase of the x^7 + x^6 + 1
+sequence on rx_clk edge e, so a link word carries four bits of it on each
+lane, most significant first, as the link's bit order gives. Each lane has its
+own phase, and `add_prbs_error` inverts the bit launched on one edge. The
+wire's eye model applies to every source, so a PRBS lane is clean only at a
+tap that samples more than 100 ps from a bit boundary.
+
+The scenarios read the lane block after a CONTROL.SNAPSHOT and follow each
+lane's checker (`locked`, `errors` at every rx_sclk edge) and its report
+crossing (the load on the rx side, the arrival and the report word in the
+register domain) through the public signals of `probes_prbs_rx.vlt`. A
+scenario that sends no frame calls `expect_no_frames`, so that no packet may
+leave and no output offset is measured.
+
+| scenario | event | expected |
+|---|---|---|
+| top_rx_test_entry_mid_packet | LINK_TEST.RX_PRBS written with bit 55 inside the packet of row 21 of the middle frame, cleared in slot 32 | rows 8 and later invalid as after a clock loss in slot 21, INPUT_FRAMES 3, CRC_ERRORS, FRAMING_ERRORS and CLOCK_LOSSES 0, STATUS.LINK_TRAINED 0 in the mode, the next frame whole |
+| top_rx_test_entry_blanking | as above in slot 28, cleared in slot 38 | rows 15 and later invalid, the rest as above |
+| top_rx_test_exit_resume | entry after the last launch of a frame, exit after row 10 of the next | nothing sent for the frame that started in the mode, LANE_TRAININGS up by one on every lane, the next frame as the model |
+| top_rx_test_error_counts | PRBS on every lane, 3 to 18 errors a lane at set bit positions, two of them in adjacent bits and 9 of them in 120 bits, all 20 to 45 us after the first of two snapshots | LANE_ERRORS up by exactly the errors sent, LANE_BITS up by exactly 4 x the rx_sclk cycles between the report loads that end the two snapshots, no lock lost; a new entry clears both |
+| top_rx_test_stuck_lane | lane 5 stuck low from the entry, lane 2 stuck low while locked | lane 5 never locks and counts nothing, lane 2 drops its lock and counts nothing more, the other lanes count on |
+| top_rx_test_zero_frame | a 64 x 24 frame with zero flow sent in the mode (about 520 zero bits a packet on lanes 4 to 7) | no checker locks, nothing counted, the frame not taken, the frame after the exit whole |
+| top_rx_test_clock_loss | lane skews that put the start tap within 100 ps of a bit boundary on lanes 1 and 5, lanes 3 and 6 written to a tap in their other eye, rx_clk stopped for 4 us in the mode | every lane back at its kept tap in LANE_STATUS and on its DELAYF, LANE_TAP keeps the written taps, the mode on, no training, every checker locked and counting, one clock loss counted |
+| top_rx_test_soft_reset | as above with CONTROL.RX_RESET | as above, LANE_STATUS read and LANE_TAP write refused with DOMAIN_IN_RESET during the reset |
+| top_rx_test_eye_scan | lane 3 written to every tap from 0 to 127, about 10 us measured at each | error-free taps as the eye model gives them (0-40, 49-106, 115-127), LANE_STATUS at every sixteenth tap, LANE_BITS and LANE_ERRORS equal to the checker over the scan, LANE_EYE within 5 taps at both edges and 4 at the centre |
+| top_rx_prbs_outside_mode | PRBS on every lane in normal operation, then training again, then training in the mode | the link leaves training, IDENTIFICATION and STATUS answer throughout, nothing counted, the link trains again and a frame passes; in the mode no checker locks |
+| top_watchdog | FRAME_TIMEOUT of 60 us with training only, rewritten after 30 us, 0, 190 us with four frames 177.8 us apart, 60 us across the mode | one expiry within 1 us of the timeout after each restart with nothing after it (IRQ_STATUS bit 7, FRAME_TIMEOUTS), none while frames arrive, at 0 or in the mode |
+| top_link_test_registers | LINK_TEST, FRAME_TIMEOUT, LANE_TAP, FRAME_TIMEOUTS and LANE_STATUS accessed with CS_N in the first reg_clk cycle after RESET_N, then the value and address rules, then a soft rx reset | writes accepted and read back, reads at their reset values, LANE_STATUS refused exactly while rx is in reset; BAD_VALUE, BUSY and BAD_ADDRESS as the register map gives them; every lane figure refused during the rx reset |
+
+The exact count rule of top_rx_test_error_counts needs the capture point of
+each snapshot in rx_sclk cycles. The register domain adds a lane's reports as
+they arrive, so a snapshot ends on the last report that arrived before its
+request. The bench finds that report as the one whose running sum of checked
+nibbles equals the snapshot, checks that it is the last to arrive before the
+request, and counts the rx_sclk cycles between the loads of the two reports
+from the rx_clk edges. A locked lane checks one nibble every cycle, so
+LANE_BITS must rise by four bits a cycle.
+
+The eye scan writes LANE_TAP over SPI and measures from the checker outputs,
+because four accesses a tap (the write, a snapshot and two reads) would take
+6.6 ms of simulated time, 190 s of wall time. The 128 taps span 3.2 ns, nearly
+two bit times, so the scan crosses two bit boundaries and the eye model has
+three windows.
+
 ## Reach
 
 The bench is built for one reach, `REACH` (9 unless set). mansard_top gets
@@ -269,7 +317,7 @@ The bench is built for one reach, `REACH` (9 unless set). mansard_top gets
 (`$BUILD/top/rtl-reach9`, `rtl-reach8`). Every frame's model configuration
 takes that reach with DL = R + 5. At power-up the bench reads IDENTIFICATION
 and stops when its low byte is another reach or its release byte is not the
-bench's own (`kRelease`, 0x21 for release 2.1). A run at reach 8 writes
+bench's own (`kRelease`, 0x30 for release 3.0). A run at reach 8 writes
 `build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
 the default list at reach 9.
 
