@@ -426,7 +426,8 @@ void Bench::rx_edge() {
       if (instant - start < window && (random_() & 1)) chosen = bit - 1;
       if (end - instant < window && (random_() & 1)) chosen = bit + 1;
       int value = 0;
-      if (chosen >= 0) value = (soc_word(chosen >> 2) >> (4 * lane + 3 - (chosen & 3))) & 1;
+      if (chosen >= 0 && lane_sources_[size_t(lane)] != LaneSource::kSoc) value = lane_bit(lane, chosen);
+      else if (chosen >= 0) value = (soc_word(chosen >> 2) >> (4 * lane + 3 - (chosen & 3))) & 1;
       data |= uint8_t(value << lane);
     }
     top_->rx_data = data;
@@ -1172,6 +1173,7 @@ void Bench::check_outputs() {
   // core cycle at the crossing into the core and two tx_sclk cycles at the
   // launch crossing and the word phase of the framer, and 1 ns for rounding.
   if (offsets.empty()) {
+    if (no_frames_expected_ && frames_.empty() && packets_.empty()) return;
     fail("no output rows to measure the offset on");
     return;
   }

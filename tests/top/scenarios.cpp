@@ -649,6 +649,7 @@ const std::vector<Scenario>& scenarios() {
     add_integrity_scenarios(all);
     add_startup_scenarios(all);
     add_queue_scenarios(all);
+    add_link_test_rx_scenarios(all);
     return all;
   }();
   return list;
