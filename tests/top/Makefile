@@ -56,7 +56,7 @@ MODEL_BUILD := $(BUILD)/model-$(VARIANT)
 MODEL_LIB   := $(MODEL_BUILD)/libmansard_model.a
 BENCH       := $(OBJ_DIR)/Vmansard_top
 
-BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(CURDIR)/bench.cpp $(sort $(wildcard $(CURDIR)/scenarios*.cpp))
+BENCH_SOURCES := $(CURDIR)/tb_main.cpp $(CURDIR)/bench.cpp $(CURDIR)/bench_prbs_tx.cpp $(sort $(wildcard $(CURDIR)/scenarios*.cpp))
 BENCH_HEADERS := bench.h scenarios.h scenario_util.h
 
 # Verilator is two-state. A register without an initial value starts at zero,

@@ -624,6 +624,7 @@ void Bench::tx_observe() {
 }
 
 void Bench::tx_column(unsigned column, int64_t start) {
+  if (tx_prbs_.recording()) tx_prbs_.take(column, start);
   tx_bit_times_[tx_bits_ & 15] = start;
   ++tx_bits_;
   for (int lane = 0; lane < 4; ++lane)

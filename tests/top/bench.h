@@ -148,6 +148,60 @@ struct OutputPacket {
   int count = 0;
 };
 
+// TRANSMIT LANE PRBS CHECK (bench_prbs_tx.cpp)
+// Once started, the checker keeps every bit that the transmit receiver samples
+// on the four data lanes. An analysis then splits each lane into packets,
+// training and runs of PRBS-7 (x^7 + x^6 + 1, first bit in time first) and
+// counts bit errors inside the runs. A run is found from 64 bits in a row that
+// follow the recurrence from a non-zero state, so training (at most 8) never
+// makes one. The generator then runs on its own in both directions, and the
+// run ends where 8 of the last 64 bits disagree with it.
+struct PrbsRun {
+  int64_t first = 0, last = 0;   // bit indices on the lane, both in the run
+  int64_t start = 0, end = 0;    // time of the first bit and of the end of the last bit
+  int64_t errors = 0;            // bits that disagree with the sequence
+  int64_t bits() const { return last - first + 1; }
+};
+
+struct TxLaneGap {
+  int lane = 0;
+  int64_t start = 0;
+  int64_t bits = 0;              // neither packet, training nor PRBS-7
+};
+
+struct TxLaneReport {
+  std::array<std::vector<PrbsRun>, 4> runs;
+  std::vector<TxLaneGap> gaps;   // longer than kTxGapSlack bits
+  int64_t short_gaps = 0;        // bits in gaps of kTxGapSlack bits or less
+  std::vector<std::string> overlaps;  // runs that reach into a packet
+};
+
+// Bits left unexplained at a transition: a nibble, where the sequence or the
+// training may have matched by chance for a few bits.
+constexpr int kTxGapSlack = 4;
+
+class TxPrbsChecker {
+ public:
+  void start() { recording_ = true; }
+  bool recording() const { return recording_; }
+  void take(unsigned column, int64_t time);
+  // Flips the first bit of `lane` at or after `time` in what the checker sees.
+  void plant_error(int lane, int64_t time) {
+    planted_lane_ = lane;
+    planted_time_ = time;
+  }
+  int64_t planted_at() const { return planted_done_; }
+  TxLaneReport analyse(const std::vector<OutputPacket>& packets, int64_t from, int64_t to) const;
+
+ private:
+  bool recording_ = false;
+  std::vector<uint8_t> columns_;   // bit L is lane L
+  std::vector<int64_t> times_;
+  int planted_lane_ = -1;
+  int64_t planted_time_ = -1;
+  int64_t planted_done_ = -1;
+};
+
 // FRAMES SENT AND THEIR EXPECTED OUTPUT
 enum class RowFault { kNone, kCrc, kMissing };
 
@@ -284,6 +338,8 @@ class Bench {
 
   // TRANSMIT RECEIVER
   const OutputPacket* find_packet(uint16_t frame, int row) const;
+  const std::vector<OutputPacket>& packets() const { return packets_; }
+  TxPrbsChecker& tx_prbs() { return tx_prbs_; }
 
   // LINK TALLIES
   // Words of the packets that the SoC source put on the receive link and of
@@ -408,6 +464,7 @@ class Bench {
   OutputPacket tx_packet_;
   std::vector<OutputPacket> packets_;
   int tx_expected_words_ = 0;
+  TxPrbsChecker tx_prbs_;
 
   // host port
   int64_t spi_next_ = kNever;
