@@ -174,6 +174,7 @@ struct TxLaneReport {
   std::vector<TxLaneGap> gaps;   // longer than kTxGapSlack bits
   int64_t short_gaps = 0;        // bits in gaps of kTxGapSlack bits or less
   std::vector<std::string> overlaps;  // runs that reach into a packet
+  std::vector<int64_t> clock_gaps;    // forwarded clock edges more than 1.5 bits apart, time of the late one
 };
 
 // Bits left unexplained at a transition: a nibble, where the sequence or the

@@ -41,6 +41,14 @@ TxLaneReport TxPrbsChecker::analyse(const std::vector<OutputPacket>& packets, in
     return times_[size_t(at)] + (times_[size_t(at)] - times_[size_t(at - 1)]);
   };
 
+  // FORWARDED CLOCK
+  // Every sample is taken at a tx_clk edge, so a clock lane that stops or
+  // slows shows as a wide spacing.
+  const double spacing = double(times_[size_t(limit - 1)] - times_[size_t(first)]) / double(count - 1);
+  for (int64_t index = first + 1; index < limit; ++index)
+    if (double(times_[size_t(index)] - times_[size_t(index - 1)]) > 1.5 * spacing)
+      report.clock_gaps.push_back(times_[size_t(index)]);
+
   // PACKETS
   // The sync word and every collected word, eight bits a lane each.
   std::vector<uint8_t> shared(size_t(count), kUnexplained);
