@@ -41,6 +41,10 @@ public_flat_rd -module "link_rx" -var "link_trained"
 public_flat_rd -module "hold_cross" -var "target_valid"
 public_flat_rd -module "ctrl_top" -var "snapshot_request"
 
+// TRANSMIT TEST MODE (scenarios_link_test_tx.cpp)
+// LINK_TEST.TX_PRBS in the register block, where a timed write changes it.
+public_flat_rd -module "ctrl_top" -var "link_test_tx"
+
 // CONFIGURATION APPLY (commit soak)
 // The core frame end, the idle start, the apply handshakes and grants and the
 // moment a commit takes effect. The soak sets each frame's expected setting by

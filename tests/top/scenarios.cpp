@@ -637,6 +637,7 @@ const std::vector<Scenario>& scenarios() {
       {"top_drift", true, top_drift},
       {"top_full", false, top_full},
     };
+    add_link_test_tx_scenarios(all);
     add_apply_scenarios(all);
     add_apply_race_scenarios(all);
     add_event_scenarios(all);

@@ -27,6 +27,7 @@ struct Scenario {
 const std::vector<Scenario>& scenarios();
 
 // Scenario groups kept in files of their own.
+void add_link_test_tx_scenarios(std::vector<Scenario>& list);
 void add_apply_scenarios(std::vector<Scenario>& list);
 void add_apply_race_scenarios(std::vector<Scenario>& list);
 void add_event_scenarios(std::vector<Scenario>& list);

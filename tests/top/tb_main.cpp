@@ -12,7 +12,7 @@ namespace {
 void usage() {
   std::printf(
       "usage: Vmansard_top --cases DIR [--seed N] [--coverage-dir DIR] [--random-init] [--no-probes]\n"
-      "                    [--verbose] [--plant word|stats|offset|rate|commit] [--list] [--short] [--full] [scenario ...]\n");
+      "                    [--verbose] [--plant word|stats|offset|rate|prbs|commit] [--list] [--short] [--full] [scenario ...]\n");
 }
 
 }  // namespace
@@ -34,7 +34,7 @@ int main(int argc, char** argv) {
     } else if (argument == "--plant" && index + 1 < argc) {
       settings.plant = argv[++index];
       if (settings.plant != "word" && settings.plant != "stats" && settings.plant != "offset" &&
-          settings.plant != "rate" &&
+          settings.plant != "rate" && settings.plant != "prbs" &&
           settings.plant != "commit") {
         usage();
         return 2;
