@@ -598,7 +598,7 @@ void top_tx_test_snapshot(const Settings& settings, Options& options, Bench*& be
 // SoC returns to training one write clears both. The link then trains again
 // and the next frames are as the model. The prbs plant also flips one bit of
 // receive lane 3 between the two snapshots.
-constexpr int kBothWords = 60000;     // 800 us of SoC words
+constexpr int kBothWords = 60000;     // 400 us of SoC words
 
 std::vector<uint32_t> receive_prbs_words(int count) {
   std::array<uint8_t, 8> state{};
@@ -613,6 +613,31 @@ std::vector<uint32_t> receive_prbs_words(int count) {
         word |= next << (4 * lane + position);
       }
   return words;
+}
+
+// Puts `words` on the receive wire back to back from two words after now and
+// returns the time at which the last one has left. The SoC keeps about 256
+// words ahead of the wire, so the words go in as short pieces, each placed
+// while the wire is two words before its start, as inject_packet_now places
+// a packet.
+int64_t inject_source(Bench& b, const std::vector<uint32_t>& words) {
+  constexpr size_t kPiece = 128;
+  Bench* bench = &b;
+  const int64_t first = b.rx_edges() / 4 + 2;
+  for (size_t offset = 0; offset < words.size(); offset += kPiece) {
+    const std::vector<uint32_t> piece(words.begin() + ptrdiff_t(offset),
+                                      words.begin() + ptrdiff_t(std::min(words.size(), offset + kPiece)));
+    if (offset == 0) {
+      b.inject_packet_now(piece);
+      continue;
+    }
+    const int64_t start = first + int64_t(offset);
+    b.at(b.rx_edge_time(4 * (start - 2)) + b.word_time() / 2, [bench, piece, start] {
+      if (bench->rx_edges() / 4 + 2 != start) bench->fail("PRBS-7 source piece off its word");
+      bench->inject_packet_now(piece);
+    });
+  }
+  return b.rx_edge_time(4 * (first + int64_t(words.size())));
 }
 
 void top_link_test_both(const Settings& settings, Options& options, Bench*& bench_out) {
@@ -630,8 +655,7 @@ void top_link_test_both(const Settings& settings, Options& options, Bench*& benc
   if (b.read_ok(kLinkTest) != (kRxPrbs | kTxPrbs)) b.fail("LINK_TEST does not read back both bits");
   std::vector<uint32_t> source = receive_prbs_words(kBothWords);
   if (b.options().plant == "prbs") source[kBothWords / 5] ^= 1u << (4 * 3 + 2);
-  b.inject_packet_now(source);
-  const int64_t source_end = b.now() + (kBothWords + 4) * b.word_time();
+  const int64_t source_end = inject_source(b, source);
   b.run_for(10 * kUs);
   if (b.read_ok(kStatus) & kStatusTrained) b.fail("STATUS.LINK_TRAINED reads 1 in the receive test mode");
 
@@ -663,7 +687,7 @@ void top_link_test_both(const Settings& settings, Options& options, Bench*& benc
     first_time = taken;
     if (round == 0) b.run_for(std::max<int64_t>(0, first_time + 300 * kUs - b.now()));
   }
-  if (b.now() >= source_end) b.fail("the lane reads outlasted the PRBS-7 source");
+  if (first_time >= source_end) b.fail("the second snapshot came after the end of the PRBS-7 source");
 
   // back to training, then both modes off
   b.run_for(std::max<int64_t>(0, source_end - b.now()) + 2 * kUs);
