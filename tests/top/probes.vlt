@@ -42,8 +42,11 @@ public_flat_rd -module "hold_cross" -var "target_valid"
 public_flat_rd -module "ctrl_top" -var "snapshot_request"
 
 // TRANSMIT TEST MODE (scenarios_link_test_tx.cpp)
-// LINK_TEST.TX_PRBS in the register block, where a timed write changes it.
+// LINK_TEST.TX_PRBS in the register block, where a timed write changes it,
+// and where it and a launch request reach the transmitter's tx_sclk logic.
 public_flat_rd -module "ctrl_top" -var "link_test_tx"
+public_flat_rd -module "tx_framer" -var "test_request"
+public_flat_rd -module "link_tx" -var "request"
 
 // CONFIGURATION APPLY (commit soak)
 // The core frame end, the idle start, the apply handshakes and grants and the

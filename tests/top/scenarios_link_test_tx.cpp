@@ -8,6 +8,7 @@
 #include <cstdint>
 #include <cstdlib>
 #include <memory>
+#include <set>
 #include <string>
 #include <utility>
 #include <vector>
@@ -310,6 +311,13 @@ int64_t predicted_launch(Bench& b, const CoreEvent& header, int64_t delay) {
   return b.rising_edge_after("core", header.time + delay * core - core / 2);
 }
 
+// Runs to 5 us after the launch of the last row of a frame.
+void pass_last_launch(Bench& b, const CoreTrace& log, size_t index, int64_t delay) {
+  const int last = b.frame(index).config.height - 1;
+  const int64_t launch = predicted_launch(b, wait_header(b, log, index, last), delay);
+  b.run_for(std::max<int64_t>(0, launch + 5 * kUs - b.now()));
+}
+
 void check_no_cut(Bench& b) {
   for (const OutputPacket& packet : b.packets())
     if (!packet.complete || !packet.crc_ok)
@@ -453,6 +461,97 @@ void top_tx_test_entry_exit(const Settings& settings, Options& options, Bench*& 
   check_tx_lanes(b, test.mode, test.recorded_from, b.now() - 2 * kUs);
 }
 
+// ENTRY IN THE LAUNCH CYCLE OF TX_SCLK
+// The mode may change only in a tx_sclk cycle in which no launch starts. Eight
+// frames each enter the mode near the launch of a row in mid-frame, with the
+// register change between 0 and 15.6 ns after the launch request. A launch is
+// on a core_clk edge and the change on a reg_clk edge, so the distance is a
+// multiple of 20/9 ns, and the header arrivals set it row by row. Each frame
+// takes, among rows 1 to 10, one whose distance has not been placed yet where
+// there is one. The probes give the tx_sclk cycles from the synchronized mode
+// request reaching the framer to the launch request reaching the
+// transmitter. In the same cycle the launch starts and its row leaves whole;
+// a mode request one cycle or more ahead keeps the row off the wire, one
+// behind lets it leave whole. The placements must cover all three. The mode
+// ends in the blanking, so the next frame leaves from row 0.
+constexpr int kRaceFrames = 8;
+constexpr int kFirstStep = 0;    // of 20/9 ns
+constexpr int kLastStep = 7;     // 15.6 ns
+constexpr int kLastCandidate = 10;
+
+void top_tx_test_launch_race(const Settings& settings, Options& options, Bench*& bench_out) {
+  const size_t placements = kRaceFrames;
+  options.time_limit = 2400 * kUs;
+  TestBench test = start_test_bench(settings, options, bench_out);
+  Bench& b = *test.bench;
+  queue_frames(test, 0, int(placements + 2), kShortBlankLines);
+  const auto log = trace_core(b);
+  const Signal launch_request = b.signal("u_sequencer.launch_req");
+  const auto request_falls = log_rises(b, [launch_request] { return launch_request.value() == 0; });
+  const Signal mode_request = b.signal("framer.test_request");
+  const Signal arrived = b.signal("u_link_tx.request");
+  const auto mode_arrivals = log_rises(b, [mode_request] { return mode_request.value() != 0; });
+  const auto launch_arrivals = log_rises(b, [arrived] { return arrived.value() != 0; });
+  const int64_t core = b.clock_period("core");
+  const int64_t reg = b.clock_period("reg");
+  const int64_t tx_sclk = 2 * b.clock_period("tx_pll");
+  std::set<int> placed;
+  int ahead = 0, same = 0, behind = 0;
+
+  finish_frame(b, 0);
+  const int64_t delay = measured_launch_delay(b, *log, kShortLinePeriod);
+  for (size_t index = 1; index <= placements; ++index) {
+    const FramePlan& plan = b.frame(index);
+    // The launches of rows 1 to 10 are all still ahead when row 10 arrives.
+    wait_header(b, *log, index, kLastCandidate);
+    int row = -1, chosen_step = -1;
+    int64_t edge = 0;
+    for (int candidate = 1; candidate <= kLastCandidate; ++candidate) {
+      const CoreEvent& header = *log->header(plan.number, candidate);
+      if (header.time + delay * core < b.now() + 20 * kUs) continue;
+      const int64_t launch = predicted_launch(b, header, delay);
+      const int64_t first = b.rising_edge_after("reg", launch - reg / 18) - launch;
+      const int step = int(std::llround(double(first) * 9 / double(reg)));
+      if (step < kFirstStep || step > kLastStep) continue;
+      if (row < 0 || (placed.count(chosen_step) && !placed.count(step))) {
+        row = candidate;
+        chosen_step = step;
+        edge = launch + first;
+      }
+    }
+    if (row < 0) throw Abort{say("frame ", plan.number, ": no row with a reg_clk edge in the range")};
+    placed.insert(chosen_step);
+    write_link_test_at(b, kTxPrbs, edge, test.edges);
+    if (index == 1) plant_if_asked(b, edge);
+    pass_last_launch(b, *log, index, delay);
+    const int64_t distance = placed_distance(b, *test.mode.on, edge, log->launch(plan.number, row), "entry");
+    const int64_t mode_at = first_at_or_after(*mode_arrivals, edge);
+    const int64_t launch_at = first_at_or_after(*launch_arrivals, log->launch(plan.number, row)->time);
+    if (mode_at < 0 || launch_at < 0) throw Abort{say("frame ", plan.number, ": arrivals in tx_sclk not traced")};
+    const int64_t cycles = (launch_at - mode_at + tx_sclk / 2 + 64 * tx_sclk) / tx_sclk - 64;
+    const OutputPacket* packet = b.find_packet(plan.number, row);
+    b.note(say("frame ", plan.number, ": TX_PRBS rose ", distance / 1e3, " ns after the launch of row ", row,
+               ", the mode request reached the framer ", cycles, " tx_sclk cycles before the launch request, row ",
+               row, packet ? " sent" : " not sent"));
+    if ((cycles >= 1) == (packet != nullptr))
+      b.fail(say("frame ", plan.number, ": row ", row, packet ? " sent" : " not sent", " with the mode request ",
+                 cycles, " tx_sclk cycles ahead of the launch request"));
+    (cycles >= 1 ? ahead : cycles == 0 ? same : behind) += 1;
+    settle_entry(b, index, row, distance);
+    b.write_ok(kLinkTest, 0);
+  }
+  b.note(say("mode request ahead of the launch request in ", ahead, " placements, in the same tx_sclk cycle in ",
+             same, ", behind in ", behind));
+  if (ahead == 0 || same == 0 || behind == 0) b.fail("the placements do not cover the launch cycle and both sides");
+
+  finish_frame(b, placements + 1);
+  drain(b);
+  b.check_counters(wire_counters(b));
+  check_no_cut(b);
+  check_launches(b, *log, *request_falls, delay);
+  check_tx_lanes(b, test.mode, test.recorded_from, b.now() - 2 * kUs);
+}
+
 // SNAPSHOTS IN THE MODE (DR-34)
 // The transmitter answers every launch in the mode at once and marks it not
 // sent, so a frame with a row not sent publishes nothing, and a SNAPSHOT
@@ -521,13 +620,6 @@ void expect_frame_end_publish(Bench& b, PublishLog& publish, const CoreTrace& lo
   else
     b.note(say("frame ", plan.number, ": published ", (seen - end) / 1e3, " ns after the end of row ", last));
   publish.clear();
-}
-
-// Runs to 5 us after the launch of the last row of a frame.
-void pass_last_launch(Bench& b, const CoreTrace& log, size_t index, int64_t delay) {
-  const int last = b.frame(index).config.height - 1;
-  const int64_t launch = predicted_launch(b, wait_header(b, log, index, last), delay);
-  b.run_for(std::max<int64_t>(0, launch + 5 * kUs - b.now()));
 }
 
 void top_tx_test_snapshot(const Settings& settings, Options& options, Bench*& bench_out) {
@@ -715,6 +807,7 @@ void add_link_test_tx_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_tx_test_entry_exit", true, link_test_tx::top_tx_test_entry_exit});
   list.push_back({"top_tx_test_snapshot", true, link_test_tx::top_tx_test_snapshot});
   list.push_back({"top_link_test_both", true, link_test_tx::top_link_test_both});
+  list.push_back({"top_tx_test_launch_race", true, link_test_tx::top_tx_test_launch_race});
 }
 
 }  // namespace top_bench
