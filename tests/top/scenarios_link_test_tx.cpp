@@ -470,10 +470,12 @@ void top_tx_test_entry_exit(const Settings& settings, Options& options, Bench*& 
 // takes, among rows 1 to 10, one whose distance has not been placed yet where
 // there is one. The probes give the tx_sclk cycles from the synchronized mode
 // request reaching the framer to the launch request reaching the
-// transmitter. In the same cycle the launch starts and its row leaves whole;
-// a mode request one cycle or more ahead keeps the row off the wire, one
-// behind lets it leave whole. The placements must cover all three. The mode
-// ends in the blanking, so the next frame leaves from row 0.
+// transmitter. The mode switches only after a registered change flag and
+// with no launch waiting, so a mode request two cycles or more ahead keeps
+// the row off the wire, and one cycle ahead, in the same cycle or behind
+// lets it leave whole. The placements must cover the two outcomes, the
+// launch cycle and both sides of it. The mode ends in the blanking, so the
+// next frame leaves from row 0.
 constexpr int kRaceFrames = 8;
 constexpr int kFirstStep = 0;    // of 20/9 ns
 constexpr int kLastStep = 7;     // 15.6 ns
@@ -496,7 +498,7 @@ void top_tx_test_launch_race(const Settings& settings, Options& options, Bench*&
   const int64_t reg = b.clock_period("reg");
   const int64_t tx_sclk = 2 * b.clock_period("tx_pll");
   std::set<int> placed;
-  int ahead = 0, same = 0, behind = 0;
+  int ahead = 0, same = 0, behind = 0, kept_off = 0;
 
   finish_frame(b, 0);
   const int64_t delay = measured_launch_delay(b, *log, kShortLinePeriod);
@@ -533,16 +535,18 @@ void top_tx_test_launch_race(const Settings& settings, Options& options, Bench*&
     b.note(say("frame ", plan.number, ": TX_PRBS rose ", distance / 1e3, " ns after the launch of row ", row,
                ", the mode request reached the framer ", cycles, " tx_sclk cycles before the launch request, row ",
                row, packet ? " sent" : " not sent"));
-    if ((cycles >= 1) == (packet != nullptr))
+    if ((cycles >= 2) == (packet != nullptr))
       b.fail(say("frame ", plan.number, ": row ", row, packet ? " sent" : " not sent", " with the mode request ",
                  cycles, " tx_sclk cycles ahead of the launch request"));
     (cycles >= 1 ? ahead : cycles == 0 ? same : behind) += 1;
+    if (cycles >= 2) kept_off += 1;
     settle_entry(b, index, row, distance);
     b.write_ok(kLinkTest, 0);
   }
   b.note(say("mode request ahead of the launch request in ", ahead, " placements, in the same tx_sclk cycle in ",
              same, ", behind in ", behind));
   if (ahead == 0 || same == 0 || behind == 0) b.fail("the placements do not cover the launch cycle and both sides");
+  if (kept_off == 0 || kept_off == ahead + same + behind) b.fail("the placements do not give both outcomes");
 
   finish_frame(b, placements + 1);
   drain(b);
