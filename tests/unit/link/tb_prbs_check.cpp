@@ -570,6 +570,67 @@ void all_zero(Bench& bench) {
     }
 }
 
+// Zero runs from every nibble of a window, every start bit and every phase of
+// the sequence. Windows restart every 64 nibbles whatever the errors, so a run
+// that crosses a window start needs up to 16 more errors before lock is lost.
+// The worst case is 15 errors in the old window and 15 in the new one before
+// a nibble of four errors.
+constexpr long kQuietNibbles = 19;   // 76 bits
+constexpr int kQuietErrors = 2 * (kErrorLimit - 1) + 4;
+
+void zeros_at_window_positions(Bench& bench) {
+    const long window_start = kFirstLock + 2 * kWindowNibbles;
+    const long zero_nibbles = 200;
+    long longest = 0;
+    long most_errors = 0;
+    long fewest_errors = 4 * zero_nibbles;
+    for (long position = 0; position < kWindowNibbles; ++position) {
+        const std::string name = "zeros_at_window_position_" + text(position);
+        const long run_nibble = window_start + position;
+        for (int shift = 0; shift < 4; ++shift) {
+            for (long phase = 0; phase < 127; ++phase) {
+                const long nibbles = run_nibble + zero_nibbles + 20;
+                Stimulus stimulus;
+                stimulus.add_prbs(phase, nibbles);
+                const long first_bit = 4 * run_nibble + shift;
+                const long last_bit = 4 * (run_nibble + zero_nibbles) - 1;
+                for (long bit = first_bit; bit <= last_bit; ++bit)
+                    stimulus.nibble[size_t(bit / 4)] &= ~(8u >> (bit % 4));
+                auto observed = bench.run_checked(name, stimulus);
+
+                const std::string where = "shift " + text(shift) + " phase " + text(phase) + ": ";
+                long lost = first_unlocked(observed, kFirstLock);
+                if (lost < run_nibble) {
+                    bench.expect(false, name, where + "lock lost at nibble " + text(lost) + " before the run");
+                    continue;
+                }
+                long counted = 0;
+                for (long index = run_nibble; index < lost; ++index)
+                    counted += observed[size_t(index)].errors;
+                longest = std::max(longest, lost - run_nibble);
+                most_errors = std::max(most_errors, counted);
+                fewest_errors = std::min(fewest_errors, counted);
+
+                bench.expect(lost - run_nibble <= kQuietNibbles, name,
+                             where + "locked for " + text(lost - run_nibble) + " nibbles of the run");
+                bench.expect(counted >= kErrorLimit && counted <= kQuietErrors, name,
+                             where + text(counted) + " errors counted before the loss");
+                bench.expect(never_locked(observed, size_t(lost), size_t(run_nibble + zero_nibbles)), name,
+                             where + "locked or counted on the zeros after the loss");
+            }
+        }
+    }
+
+    // The bounds above are the worst case, and some run reaches them.
+    bench.expect(longest == kQuietNibbles, "zeros_at_window_position",
+                 "longest locked part of a run " + text(longest) + " nibbles, expected " + text(kQuietNibbles));
+    bench.expect(most_errors == kQuietErrors, "zeros_at_window_position",
+                 "most errors counted " + text(most_errors) + ", expected " + text(kQuietErrors));
+    std::printf("zeros_at_window_position: 32,512 runs, locked for at most %ld nibbles of a run, "
+                "%ld to %ld errors counted\n",
+                longest, fewest_errors, most_errors);
+}
+
 // ENABLE AND RESET
 void enable_low(Bench& bench) {
     const long lengths[] = {1, 2, 50};
@@ -612,6 +673,7 @@ int main(int argc, char** argv) {
     bit_error_rate(bench);
     training_and_sync(bench);
     all_zero(bench);
+    zeros_at_window_positions(bench);
     enable_low(bench);
 
     bench.summary();
