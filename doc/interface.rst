@@ -585,11 +585,14 @@ SNAPSHOT_SEQUENCE, then the counters, then SNAPSHOT_SEQUENCE again, and the set
 is whole if both sequence values are equal. At 5 MHz the 14 reads take about
 180 us, and with the 48 lane figures about 0.8 ms, far less than a frame time.
 
-LAST_FRAME_* in every snapshot come from the last published statistics, those
-published at a transmit frame end. Statistics that have arrived from the core
-but are not yet published never reach a snapshot, so a SNAPSHOT write between
-their arrival and the transmit frame end shows the frame before. Release 2.1
-took them from the arrived statistics.
+While LINK_TEST.TX_PRBS is 0, a snapshot shows a frame's LAST_FRAME_* from
+the arrival of its statistics from the core, as in release 2.1, so a
+SNAPSHOT write between their arrival and the transmit frame end already shows
+the new frame. While TX_PRBS is 1, arrived statistics are held and become the
+shown set only at the publish, once the transmitter has reported the frame's
+end. A SNAPSHOT write in between shows the frame before, and a frame whose
+last launch is answered not sent never shows. A host that never writes
+LINK_TEST sees the behaviour of release 2.1.
 
 A read of a counter of the rx, tx or core domain is refused with
 DOMAIN_IN_RESET while that domain is in reset. SNAPSHOT_SEQUENCE,
@@ -870,10 +873,13 @@ Requests that meet
    * - counter event and snapshot in the same cycle
      - The event is in the next snapshot.
    * - SNAPSHOT write and a frame's statistics publish in the same cycle
-     - One snapshot. SNAPSHOT_SEQUENCE rises by one. The statistics publish
-       at the transmit frame-end event, not when they arrive from the core,
-       so a SNAPSHOT write between the two gives two snapshots. The first
-       holds the LAST_FRAME_* of the frame before.
+     - One snapshot. SNAPSHOT_SEQUENCE rises by one, and the snapshot holds
+       the new frame's LAST_FRAME_*.
+   * - SNAPSHOT write in the cycle in which a frame's statistics arrive from
+       the core
+     - With TX_PRBS at 0 the snapshot holds the new frame's LAST_FRAME_*, as
+       in release 2.1. With TX_PRBS at 1 it holds those of the frame before,
+       and the new frame shows from the transmit frame-end snapshot on.
    * - LINK_TEST write that sets RX_PRBS in the cycle in which a receive
        packet starts or ends
      - The packet is either taken whole or lost. In both cases the input
@@ -881,8 +887,10 @@ Requests that meet
        rule gives are invalid.
    * - LINK_TEST write that sets or clears TX_PRBS in the cycle in which a
        transmit packet starts or ends, or a launch arrives
-     - The mode changes after the packet in flight, or before a packet that
-       is about to start. No packet is cut.
+     - The mode changes at least one tx_sclk cycle after the synchronized
+       bit, and only with the framer empty and no launch waiting. A packet
+       in flight, or one whose launch was raised before the switch, is sent
+       whole first. No packet is cut.
    * - LANE_TAP write while the lane moves
      - The lane finishes its move and then moves to the newest tap. A write
        while the tap command crossing is still busy with the last command is

@@ -400,7 +400,9 @@ rows of that frame still to be launched. The core counts the statistics as it
 launches each row and hands them to the register domain when the frame closes.
 The register domain publishes them when the transmitter reports the launch
 with the last-row flag done, and drops them if a core or tx reset comes first.
-A frame closes in one of three ways:
+A CONTROL.SNAPSHOT write between their arrival and that report already shows
+them, as in release 2.1, unless LINK_TEST.TX_PRBS is set (see `Transmit test
+mode`_). A frame closes in one of three ways:
 
 * Normally, row H-1 carries the flag, and the statistics are published at the
   end of its packet.
@@ -1024,10 +1026,18 @@ meets this.
 Transmit test mode
 ~~~~~~~~~~~~~~~~~~
 
-LINK_TEST.TX_PRBS reaches tx_sclk through a two-flop synchronizer. The mode in
-effect changes only while the framer is idle and no launch is being started in
-that cycle, so entry takes effect after the packet in flight and exit before
-the next one, and no packet is ever cut.
+LINK_TEST.TX_PRBS reaches tx_sclk through a two-flop synchronizer, and a flag
+registered in tx_sclk shows that the synchronized request differs from the
+mode in effect. The mode changes only in a tx_sclk cycle in which:
+
+* that flag is set,
+* the framer holds nothing (it is ready and idle),
+* no launch request is waiting to be accepted.
+
+The switch therefore comes at least one cycle after the synchronized request
+changes. Entry takes effect after the packet in flight and exit before the
+next one, so no packet is ever cut. A launch raised before the switch is
+accepted first and its packet is sent whole, and the mode changes after it.
 
 In the mode the four data lanes send PRBS-7, and the clock lane sends its
 usual 1010. The generator of lane L holds the next seven bits to leave, the
@@ -1042,16 +1052,24 @@ sequencer never stalls and the line buffer slot of each row is released. The
 answer marks the launch as not sent:
 
 * The row is not sent and not counted in OUTPUT_ROWS or OUTPUT_FRAMES.
-* The core marks a frame with a row not sent, and closes it with no
-  statistics, as after a tx reset but without waiting for row 0.
+* An answer marked not sent blocks the statistics of its frame only while
+  that frame has counted rows and the launch is not its last. The core then
+  closes the frame with no statistics, as after a tx reset but without
+  waiting for row 0. An answer that arrives after its frame has closed,
+  such as that of a row launched just before a frame start closes the frame
+  with an end marker, finds no counted rows and marks no frame.
 * The launch that carries the frame's last-row flag is answered after the
   frame has closed, and the transmitter reports it as not sent, so the
   register block drops any statistics of that frame that are waiting.
 
-A frame that is partly sent before entry therefore publishes nothing. A
-CONTROL.SNAPSHOT write in the mode publishes only statistics that were
-published before, because LAST_FRAME_* in every snapshot come from the last
-published statistics (``doc/interface.rst``, Counters).
+A frame that is partly sent before entry therefore publishes nothing. While
+TX_PRBS is set, statistics that arrive from the core are not shown at once.
+They become the set that a snapshot shows only at the publish, when the
+transmitter has reported the frame's end, so a frame whose last launch is
+answered not sent never shows in LAST_FRAME_*. While TX_PRBS is 0 a snapshot
+shows a frame's statistics from their arrival, as in release 2.1
+(``doc/interface.rst``, Counters), and a host that never writes LINK_TEST
+sees release 2.1's behaviour.
 
 After exit the data lanes send the training nibble, and the transmitter waits
 for the next row-0 launch, as after a tx reset. Launches of other rows are
