@@ -466,8 +466,9 @@ bits      content
 ========  ============================================================
 
 A write with a bit above 19 set is refused with BAD_VALUE. Every accepted
-write restarts the watchdog. The watchdog is in the specification (Frame
-watchdog).
+write restarts the watchdog. The timer is held while LINK_TEST.RX_PRBS is 1
+or STATUS.RX_CLOCK_PRESENT is 0, and runs again from the exit or from the
+clock's return. The watchdog is in the specification (Frame watchdog).
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -902,6 +903,10 @@ Requests that meet
    * - watchdog expiry in the cycle of a good frame start or of a
        FRAME_TIMEOUT write
      - The restart wins, and no expiry is signalled.
+   * - watchdog expiry due in a cycle in which the synchronized
+       RX_CLOCK_PRESENT has fallen to 0
+     - No expiry is signalled. The timer is held and runs again from the
+       clock's return.
    * - exit from the receive test mode and entry again within 2 us
      - Not allowed. Increments of the old run may land in the new counts.
        Two LINK_TEST writes lie at least one transaction apart, so a host

@@ -1133,14 +1133,21 @@ of these:
   domain (a row-0 packet with a good CRC, whether or not the core opens a
   frame for it),
 * every accepted write of FRAME_TIMEOUT,
-* the exit from the receive test mode.
+* the exit from the receive test mode,
+* the return of the receive clock.
 
 After it has fired the watchdog stays quiet until the next restart, so a
 stoppage of any length gives one interrupt and one count. A restart in the
-cycle of the expiry wins, and no expiry is signalled. While RX_PRBS is set
-the timer is held at its restart value, so the watchdog never fires in the
-receive test mode. A receive clock loss or an rx reset does not hold it, so a
-timeout can follow a loss that lasts longer than the timeout.
+cycle of the expiry wins, and no expiry is signalled.
+
+The timer is held at its restart value, as at a restart, while RX_PRBS is set
+and while the synchronized level of STATUS.RX_CLOCK_PRESENT is 0. The last
+held reg_clk cycle counts as the restart, so the timer runs from the exit or
+from the clock's return. The watchdog therefore never fires in the receive
+test mode or while the receive clock is absent, which has the CLOCK_LOSS
+interrupt of its own. A stoppage after the clock returns is timed afresh and
+reported, also when the watchdog had fired before the loss. An rx reset with
+the clock present does not hold the timer.
 
 The largest value, 2^20 - 1 us (1.05 s), covers 62 frame times at 60 frames
 per second. A value of a few frame times (50,000 us for three frames) reports
