@@ -770,7 +770,7 @@ Bit error rate of the receive lanes
 Every lane is measured at once:
 
 #. Check that STATUS.LINK_TRAINED is set, so that every lane has the tap of
-   a completed training to keep.
+   a completed training to keep, and clear STATUS.PLL_CORE_UNLOCK.
 #. Have the SoC send PRBS-7 on all eight lanes.
 #. Write LINK_TEST with RX_PRBS set.
 #. Wait for lock. Write CONTROL.SNAPSHOT and read LANE_STATUS of every lane,
@@ -782,6 +782,8 @@ Every lane is measured at once:
    differ.
 #. Wait for the length of the run.
 #. Repeat step 5.
+#. Read STATUS. If PLL_CORE_UNLOCK is set, the run is void and is
+   restarted from step 1.
 #. Clear RX_PRBS and let the SoC return to training.
 
 For each lane the host takes the differences of the two snapshots, the errors
@@ -790,7 +792,9 @@ Bits received while a lane is not locked are not counted, and no register
 counts lock losses, so a loss during the run shows only as missing bits. The
 eight lanes share rx_sclk and their reports follow them by a fraction of a
 microsecond, so the lanes that stayed locked differ in n by a few hundred
-bits at most. A run is good when CLOCK_LOSSES has not moved, and a lane
+bits at most. A PLL_CORE unlock stops reg_clk while the lanes go on counting,
+and the counts of that time are lost (specification, Lane reports). A run is
+good when CLOCK_LOSSES has not moved and PLL_CORE_UNLOCK is clear, and a lane
 passes only if LOCKED is set in both snapshots and its n is within 1,000 bits
 of the largest n of the eight lanes and near 600 million bits a second of the
 run. In the mode a lane loses lock only by the error limit, which counts at
@@ -815,11 +819,15 @@ Zero errors in 3e9 bits (5 s of one lane) show an error rate below 1e-9 at
 Eye scan of a receive lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the mode the host sets each lane's tap itself. For every tap t of lane L
-to be scanned, from 0 to 127:
+In the mode the host sets each lane's tap itself. The scan begins with steps
+1 to 4 of the bit error rate procedure, so that the mode is on and every lane
+is locked at its kept tap. Then, for every tap t of lane L to be scanned, from
+0 to 127:
 
-#. Write t to LANE_TAP of lane L. Repeat the write if it is refused with
-   BUSY.
+#. Write t to LANE_TAP of lane L. If the write is refused with BUSY, repeat
+   it once. The tap command crossing is idle again about 0.1 us after a
+   command, long before the next access, so a second BUSY means that the
+   receive test mode is off, and the scan stops.
 #. Write CONTROL.SNAPSHOT and read LANE_STATUS, LANE_ERRORS and the two
    LANE_BITS registers of the lane. The tap field must read t. The move and
    the lock take at most about 2 us, which is less than one access, so a tap

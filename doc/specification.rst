@@ -1118,6 +1118,14 @@ A count of 1e12 bits takes 1,667 s of one lane at 600 Mb/s, and the 48-bit
 count wraps only after about 130 hours. An increment carries about 30 nibbles
 and at most four times as many errors, well inside its two 8-bit fields.
 
+A PLL_CORE unlock stops reg_clk, for up to about 1 ms, while the lanes go on
+checking in the receive test mode. No report crosses in that time, and the
+8-bit counts since the last report wrap, so the counts of that time are lost
+modulo 256. In simulation the lane monitor stops with an error on such an
+overflow. A bit error rate run that spans a PLL_CORE unlock is void and must
+be restarted. The host sees the unlock in STATUS.PLL_CORE_UNLOCK and
+IRQ_STATUS bit 2.
+
 Frame watchdog
 ~~~~~~~~~~~~~~
 
