@@ -916,7 +916,8 @@ window of 256) come from these cases:
   lock run and is never locked.
 * Random or misaligned data. A wrong seed matches 64 bits with a chance of
   2^-64. Once locked, such data gives about 128 errors a window, and lock is
-  lost after about 32 bits.
+  lost after about 32 bits. When a window starts inside that stretch its
+  count begins again at zero, and the loss comes later.
 * A bit error rate of 1e-3. A window then holds 0.26 errors on average. The
   chance of 16 errors in one window is 8e-24 (binomial), and at 2.3 million
   windows a second the error limit would end a lock less than once in 1e9
@@ -928,10 +929,16 @@ window of 256) come from these cases:
   lock on them and count clean bits. The checker never seeds from seven
   zeros. A generator seeded with a one never reaches the all-zero state, so a
   locked lane that goes low counts the ones it misses as errors, about one
-  bit in two, and the error limit ends the lock within about 32 bits. The
-  lane then stays unlocked while the zeros last. A stuck lane therefore reads
-  as not locked, and a test station must treat a lane that is not locked as
-  failed.
+  bit in two, until the error limit ends the lock. The lane then stays
+  unlocked while the zeros last. A stuck lane therefore reads as not locked,
+  and a test station must treat a lane that is not locked as failed.
+
+The windows restart every 64 locked nibbles whatever their errors, so a zero
+run that begins near the end of a window can count up to 15 errors there and
+then needs 16 more in the next window. Counting from the nibble that holds
+the first zero, lock is lost after at most 19 nibbles (76 bits), with 16 to
+34 errors counted. The largest count is 15 errors in the old window and 15 in
+the new one, followed by a nibble of four errors.
 
 A locked checker acts only on the error limit, so every error in a locked
 nibble is counted, also one that lengthens a run of zeros. The checker's unit
@@ -944,7 +951,11 @@ one error at each of 127 bits and 4 nibble phases  508     508      0
 random errors at 1e-3 over 2e6 bits                1,931   1,931    0            1,999,928
 =================================================  ======  =======  ===========  ============
 
-At 1e-3 every nibble from the first lock (nibble 18) on was checked.
+At 1e-3 every nibble from the first lock (nibble 18) on was checked. The test
+also starts zero runs of 200 nibbles at every nibble of a window (0 to 63),
+at every bit of that nibble and from every phase of the sequence, 32,512 runs
+in all. Every run loses lock within 19 nibbles with 16 to 34 errors counted,
+both bounds are reached, and no lane locks or counts again on the zeros.
 
 Entry
 ^^^^^
