@@ -29,7 +29,8 @@ DR-42 came from checking the specification of that change against the
 requirements, the plan and the departures. The tests named there are planned with the change, and
 each row says which of them have run. Rows DR-43 to DR-46 came from working
 cases through the departures DP-1, DP-3, DP-5 and DP-6. DP-2 and DP-4 were
-worked the same way and no fault was found in them.
+worked the same way and no fault was found in them. DR-47 came from the lane
+counts of the receive test mode across a PLL_CORE unlock.
 
 .. list-table::
    :header-rows: 1
@@ -431,22 +432,22 @@ worked the same way and no fault was found in them.
      - medium
      - The answer in the mode marks the launch as not sent. The core closes
        such a frame with no statistics, the register block drops waiting
-       statistics when the last-row launch is not sent, and a snapshot takes
-       LAST_FRAME_* only from published statistics.
+       statistics when the last-row launch is not sent, and while
+       LINK_TEST.TX_PRBS is set a snapshot takes LAST_FRAME_* only from
+       published statistics (DR-43).
      - top_tx_test_snapshot, top_tx_test_entry_exit (planned)
    * - DP-1
      - LAST_FRAME_* in every snapshot come from the last published
        statistics. Release 2.1 took them from statistics that had arrived
        from the core, so a SNAPSHOT write between the arrival and the
        transmit frame end showed the new frame. It now shows the frame before.
-     - departure
-     - The plan's rule that a snapshot in the mode publishes only statistics
-       published before cannot hold while a snapshot reads the arrived
-       statistics, because they arrive at the frame's last launch whether or
-       not its rows were sent. The frame-end snapshot still shows the new
-       frame.
-     - top_tx_test_snapshot (planned), top_snapshot_at_stat_arrival (pass on
-       release 2.1, to be run on the change)
+     - departure, withdrawn
+     - Withdrawn after DR-43. It changed what a host that never writes
+       LINK_TEST reads before every frame end, and the mode needs the rule
+       only for a frame whose last launch alone is not sent. A snapshot again
+       shows the arrived statistics while LINK_TEST.TX_PRBS is 0. While it is
+       1 they are shown only from the publish at the transmit frame end.
+     - see DR-43
    * - DP-2
      - The lane error and bit counts clear at entry to the receive test mode
        (a LINK_TEST write that changes RX_PRBS from 0 to 1). The plan does
@@ -464,7 +465,9 @@ worked the same way and no fault was found in them.
      - One interrupt and one count per stoppage. Repeated expiries would set
        the interrupt again while the host handles the first, and
        FRAME_TIMEOUTS would count the length of a stoppage instead of the
-       stoppages.
+       stoppages. The timer is held while the receive clock is absent and
+       runs from its return, so a stoppage after a clock loss is a new one
+       (DR-44).
      - top_watchdog (planned)
    * - DP-4
      - The kept taps are held in the register domain, reset only by RESET_N,
@@ -491,9 +494,11 @@ worked the same way and no fault was found in them.
        the all-zero state.
      - departure
      - Dropping lock on seven zeros loses about one error in 100 (DR-42).
-       The zeros are counted for at most about 32 bits, with at least 16
-       errors, so a stuck lane still reads as failed.
-     - unit_prbs_check ``zeros_while_locked_*`` (pass)
+       The windows restart every 64 nibbles, so the zeros are counted for at
+       most 19 nibbles (76 bits), with 16 to 34 errors (DR-46). A stuck lane
+       still reads as failed.
+     - unit_prbs_check ``zeros_while_locked_*``,
+       ``zeros_at_window_position_*`` (pass)
    * - DR-35
      - The plan gives at most 8 correct PRBS-7 bits in a row for training
        and sync nibbles. Repeated training matches PRBS-7 over 9 bits (a
@@ -581,12 +586,14 @@ worked the same way and no fault was found in them.
        covers only a frame whose last row alone is not sent, because every
        other row not sent already closes the frame with no statistics.
      - medium
-     - The core hands a frame's statistics over after the answer to its
-       last-row launch, and not at all when that answer says not sent. A
-       host snapshot then takes the arrived statistics as in release 2.1,
-       and DP-1 is withdrawn.
-     - top_snapshot_at_stat_arrival (passes on release 2.1, not run on
-       this change), top_tx_test_snapshot (planned)
+     - A snapshot shows a frame's LAST_FRAME_* from the arrival of its
+       statistics, as in release 2.1, while LINK_TEST.TX_PRBS is 0. While it
+       is 1 the arrived statistics become the shown set only at the publish,
+       once the transmitter has reported the frame's end, so a frame whose
+       last launch is answered not sent never shows. DP-1 is withdrawn.
+     - unit_ctrl (pass, fails with the TX_PRBS term removed),
+       top_snapshot_at_stat_arrival (pass), top_tx_test_snapshot
+       (planned)
    * - DR-44
      - FRAME_TIMEOUT is 50,000. The receive clock is lost 10 ms after a
        good frame start and the watchdog fires at 50 ms, while the clock is
@@ -596,10 +603,12 @@ worked the same way and no fault was found in them.
        FRAME_TIMEOUTS stays at 1. The stoppage with a running clock, which
        the watchdog is for, gives no interrupt.
      - medium
-     - The timer is held at its restart value while STATUS.RX_CLOCK_PRESENT
-       is 0, as in the receive test mode, so a loss is reported only as a
-       clock loss and the time with a running clock is timed afresh.
-     - not covered
+     - The timer is held at its restart value, as at a restart, while the
+       synchronized level of STATUS.RX_CLOCK_PRESENT is 0. The last held
+       reg_clk cycle counts as the restart, so the timer runs from the
+       clock's return and a loss is reported only as a clock loss.
+     - unit_ctrl, case "held while the receive clock is absent" (pass,
+       fails without the hold)
    * - DR-45
      - A station runs the bit error rate procedure, whose last step clears
        RX_PRBS, and then the eye scan, whose steps hold no entry. Every
@@ -611,7 +620,8 @@ worked the same way and no fault was found in them.
      - The eye scan begins with steps 1 to 4 of the bit error rate
        procedure. A refused LANE_TAP write is repeated once, because the
        crossing is idle again long before the next access, and a second
-       BUSY stops the scan.
+       BUSY stops the scan because the mode is off. Fixed in
+       ``doc/interface.rst`` (Eye scan of a receive lane).
      - not covered
    * - DR-46
      - DP-6 gives at most about 32 counted bits, and the checker section
@@ -625,7 +635,24 @@ worked the same way and no fault was found in them.
        Misaligned data loses lock in up to about 60 bits for the same
        reason.
      - low
-     - The specification gives at most 76 bits and 16 to 31 errors. A
-       stuck lane still reads as failed. The unit test places zero runs at
-       every nibble of a window and checks these bounds.
+     - The specification gives at most 76 bits (19 nibbles) and 16 to 34
+       errors. The 31 errors above are those of one case. Over every nibble
+       of a window, start bit and phase the count reaches 34, which is 15
+       errors in the old window and 15 in the new one before a nibble of
+       four errors. A stuck lane still reads as failed. The unit test places
+       zero runs at every nibble of a window and checks these bounds.
+     - unit_prbs_check ``zeros_at_window_position_*`` (pass, 32,512 runs,
+       at most 19 nibbles, 16 to 34 errors, no relock). With a window of 128
+       nibbles planted in the checker the case fails.
+   * - DR-47
+     - A PLL_CORE unlock stops reg_clk, for up to about 1 ms, while the rx
+       lanes go on counting in the receive test mode. Each lane report
+       carries 8-bit counts since the last report, so the counts of that
+       time are lost modulo 256, and the lane monitor's simulation assertion
+       on an increment overflow stops a simulation.
+     - medium
+     - None in this release. The specification states that a bit error rate
+       run that spans a PLL_CORE unlock (STATUS.PLL_CORE_UNLOCK, IRQ bit 2)
+       must be restarted, and the host procedure checks
+       STATUS.PLL_CORE_UNLOCK at its end.
      - not covered
