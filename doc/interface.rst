@@ -466,8 +466,9 @@ bits      content
 ========  ============================================================
 
 A write with a bit above 19 set is refused with BAD_VALUE. Every accepted
-write restarts the watchdog. The watchdog is in the specification (Frame
-watchdog).
+write restarts the watchdog. The timer is held while LINK_TEST.RX_PRBS is 1
+or STATUS.RX_CLOCK_PRESENT is 0, and runs again from the exit or from the
+clock's return. The watchdog is in the specification (Frame watchdog).
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -585,11 +586,14 @@ SNAPSHOT_SEQUENCE, then the counters, then SNAPSHOT_SEQUENCE again, and the set
 is whole if both sequence values are equal. At 5 MHz the 14 reads take about
 180 us, and with the 48 lane figures about 0.8 ms, far less than a frame time.
 
-LAST_FRAME_* in every snapshot come from the last published statistics, those
-published at a transmit frame end. Statistics that have arrived from the core
-but are not yet published never reach a snapshot, so a SNAPSHOT write between
-their arrival and the transmit frame end shows the frame before. Release 2.1
-took them from the arrived statistics.
+While LINK_TEST.TX_PRBS is 0, a snapshot shows a frame's LAST_FRAME_* from
+the arrival of its statistics from the core, as in release 2.1, so a
+SNAPSHOT write between their arrival and the transmit frame end already shows
+the new frame. While TX_PRBS is 1, arrived statistics are held and become the
+shown set only at the publish, once the transmitter has reported the frame's
+end. A SNAPSHOT write in between shows the frame before, and a frame whose
+last launch is answered not sent never shows. A host that never writes
+LINK_TEST sees the behaviour of release 2.1.
 
 A read of a counter of the rx, tx or core domain is refused with
 DOMAIN_IN_RESET while that domain is in reset. SNAPSHOT_SEQUENCE,
@@ -766,7 +770,7 @@ Bit error rate of the receive lanes
 Every lane is measured at once:
 
 #. Check that STATUS.LINK_TRAINED is set, so that every lane has the tap of
-   a completed training to keep.
+   a completed training to keep, and clear STATUS.PLL_CORE_UNLOCK.
 #. Have the SoC send PRBS-7 on all eight lanes.
 #. Write LINK_TEST with RX_PRBS set.
 #. Wait for lock. Write CONTROL.SNAPSHOT and read LANE_STATUS of every lane,
@@ -778,6 +782,8 @@ Every lane is measured at once:
    differ.
 #. Wait for the length of the run.
 #. Repeat step 5.
+#. Read STATUS. If PLL_CORE_UNLOCK is set, the run is void and is
+   restarted from step 1.
 #. Clear RX_PRBS and let the SoC return to training.
 
 For each lane the host takes the differences of the two snapshots, the errors
@@ -786,7 +792,9 @@ Bits received while a lane is not locked are not counted, and no register
 counts lock losses, so a loss during the run shows only as missing bits. The
 eight lanes share rx_sclk and their reports follow them by a fraction of a
 microsecond, so the lanes that stayed locked differ in n by a few hundred
-bits at most. A run is good when CLOCK_LOSSES has not moved, and a lane
+bits at most. A PLL_CORE unlock stops reg_clk while the lanes go on counting,
+and the counts of that time are lost (specification, Lane reports). A run is
+good when CLOCK_LOSSES has not moved and PLL_CORE_UNLOCK is clear, and a lane
 passes only if LOCKED is set in both snapshots and its n is within 1,000 bits
 of the largest n of the eight lanes and near 600 million bits a second of the
 run. In the mode a lane loses lock only by the error limit, which counts at
@@ -811,11 +819,15 @@ Zero errors in 3e9 bits (5 s of one lane) show an error rate below 1e-9 at
 Eye scan of a receive lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the mode the host sets each lane's tap itself. For every tap t of lane L
-to be scanned, from 0 to 127:
+In the mode the host sets each lane's tap itself. The scan begins with steps
+1 to 4 of the bit error rate procedure, so that the mode is on and every lane
+is locked at its kept tap. Then, for every tap t of lane L to be scanned, from
+0 to 127:
 
-#. Write t to LANE_TAP of lane L. Repeat the write if it is refused with
-   BUSY.
+#. Write t to LANE_TAP of lane L. If the write is refused with BUSY, repeat
+   it once. The tap command crossing is idle again about 0.1 us after a
+   command, long before the next access, so a second BUSY means that the
+   receive test mode is off, and the scan stops.
 #. Write CONTROL.SNAPSHOT and read LANE_STATUS, LANE_ERRORS and the two
    LANE_BITS registers of the lane. The tap field must read t. The move and
    the lock take at most about 2 us, which is less than one access, so a tap
@@ -870,10 +882,13 @@ Requests that meet
    * - counter event and snapshot in the same cycle
      - The event is in the next snapshot.
    * - SNAPSHOT write and a frame's statistics publish in the same cycle
-     - One snapshot. SNAPSHOT_SEQUENCE rises by one. The statistics publish
-       at the transmit frame-end event, not when they arrive from the core,
-       so a SNAPSHOT write between the two gives two snapshots. The first
-       holds the LAST_FRAME_* of the frame before.
+     - One snapshot. SNAPSHOT_SEQUENCE rises by one, and the snapshot holds
+       the new frame's LAST_FRAME_*.
+   * - SNAPSHOT write in the cycle in which a frame's statistics arrive from
+       the core
+     - With TX_PRBS at 0 the snapshot holds the new frame's LAST_FRAME_*, as
+       in release 2.1. With TX_PRBS at 1 it holds those of the frame before,
+       and the new frame shows from the transmit frame-end snapshot on.
    * - LINK_TEST write that sets RX_PRBS in the cycle in which a receive
        packet starts or ends
      - The packet is either taken whole or lost. In both cases the input
@@ -881,8 +896,10 @@ Requests that meet
        rule gives are invalid.
    * - LINK_TEST write that sets or clears TX_PRBS in the cycle in which a
        transmit packet starts or ends, or a launch arrives
-     - The mode changes after the packet in flight, or before a packet that
-       is about to start. No packet is cut.
+     - The mode changes at least one tx_sclk cycle after the synchronized
+       bit, and only with the framer empty and no launch waiting. A packet
+       in flight, or one whose launch was raised before the switch, is sent
+       whole first. No packet is cut.
    * - LANE_TAP write while the lane moves
      - The lane finishes its move and then moves to the newest tap. A write
        while the tap command crossing is still busy with the last command is
@@ -894,6 +911,10 @@ Requests that meet
    * - watchdog expiry in the cycle of a good frame start or of a
        FRAME_TIMEOUT write
      - The restart wins, and no expiry is signalled.
+   * - watchdog expiry due in a cycle in which the synchronized
+       RX_CLOCK_PRESENT has fallen to 0
+     - No expiry is signalled. The timer is held and runs again from the
+       clock's return.
    * - exit from the receive test mode and entry again within 2 us
      - Not allowed. Increments of the old run may land in the new counts.
        Two LINK_TEST writes lie at least one transaction apart, so a host

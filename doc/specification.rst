@@ -400,7 +400,9 @@ rows of that frame still to be launched. The core counts the statistics as it
 launches each row and hands them to the register domain when the frame closes.
 The register domain publishes them when the transmitter reports the launch
 with the last-row flag done, and drops them if a core or tx reset comes first.
-A frame closes in one of three ways:
+A CONTROL.SNAPSHOT write between their arrival and that report already shows
+them, as in release 2.1, unless LINK_TEST.TX_PRBS is set (see `Transmit test
+mode`_). A frame closes in one of three ways:
 
 * Normally, row H-1 carries the flag, and the statistics are published at the
   end of its packet.
@@ -914,7 +916,8 @@ window of 256) come from these cases:
   lock run and is never locked.
 * Random or misaligned data. A wrong seed matches 64 bits with a chance of
   2^-64. Once locked, such data gives about 128 errors a window, and lock is
-  lost after about 32 bits.
+  lost after about 32 bits. When a window starts inside that stretch its
+  count begins again at zero, and the loss comes later.
 * A bit error rate of 1e-3. A window then holds 0.26 errors on average. The
   chance of 16 errors in one window is 8e-24 (binomial), and at 2.3 million
   windows a second the error limit would end a lock less than once in 1e9
@@ -926,10 +929,16 @@ window of 256) come from these cases:
   lock on them and count clean bits. The checker never seeds from seven
   zeros. A generator seeded with a one never reaches the all-zero state, so a
   locked lane that goes low counts the ones it misses as errors, about one
-  bit in two, and the error limit ends the lock within about 32 bits. The
-  lane then stays unlocked while the zeros last. A stuck lane therefore reads
-  as not locked, and a test station must treat a lane that is not locked as
-  failed.
+  bit in two, until the error limit ends the lock. The lane then stays
+  unlocked while the zeros last. A stuck lane therefore reads as not locked,
+  and a test station must treat a lane that is not locked as failed.
+
+The windows restart every 64 locked nibbles whatever their errors, so a zero
+run that begins near the end of a window can count up to 15 errors there and
+then needs 16 more in the next window. Counting from the nibble that holds
+the first zero, lock is lost after at most 19 nibbles (76 bits), with 16 to
+34 errors counted. The largest count is 15 errors in the old window and 15 in
+the new one, followed by a nibble of four errors.
 
 A locked checker acts only on the error limit, so every error in a locked
 nibble is counted, also one that lengthens a run of zeros. The checker's unit
@@ -942,7 +951,11 @@ one error at each of 127 bits and 4 nibble phases  508     508      0
 random errors at 1e-3 over 2e6 bits                1,931   1,931    0            1,999,928
 =================================================  ======  =======  ===========  ============
 
-At 1e-3 every nibble from the first lock (nibble 18) on was checked.
+At 1e-3 every nibble from the first lock (nibble 18) on was checked. The test
+also starts zero runs of 200 nibbles at every nibble of a window (0 to 63),
+at every bit of that nibble and from every phase of the sequence, 32,512 runs
+in all. Every run loses lock within 19 nibbles with 16 to 34 errors counted,
+both bounds are reached, and no lane locks or counts again on the zeros.
 
 Entry
 ^^^^^
@@ -1024,10 +1037,18 @@ meets this.
 Transmit test mode
 ~~~~~~~~~~~~~~~~~~
 
-LINK_TEST.TX_PRBS reaches tx_sclk through a two-flop synchronizer. The mode in
-effect changes only while the framer is idle and no launch is being started in
-that cycle, so entry takes effect after the packet in flight and exit before
-the next one, and no packet is ever cut.
+LINK_TEST.TX_PRBS reaches tx_sclk through a two-flop synchronizer, and a flag
+registered in tx_sclk shows that the synchronized request differs from the
+mode in effect. The mode changes only in a tx_sclk cycle in which:
+
+* that flag is set,
+* the framer holds nothing (it is ready and idle),
+* no launch request is waiting to be accepted.
+
+The switch therefore comes at least one cycle after the synchronized request
+changes. Entry takes effect after the packet in flight and exit before the
+next one, so no packet is ever cut. A launch raised before the switch is
+accepted first and its packet is sent whole, and the mode changes after it.
 
 In the mode the four data lanes send PRBS-7, and the clock lane sends its
 usual 1010. The generator of lane L holds the next seven bits to leave, the
@@ -1042,16 +1063,24 @@ sequencer never stalls and the line buffer slot of each row is released. The
 answer marks the launch as not sent:
 
 * The row is not sent and not counted in OUTPUT_ROWS or OUTPUT_FRAMES.
-* The core marks a frame with a row not sent, and closes it with no
-  statistics, as after a tx reset but without waiting for row 0.
+* An answer marked not sent blocks the statistics of its frame only while
+  that frame has counted rows and the launch is not its last. The core then
+  closes the frame with no statistics, as after a tx reset but without
+  waiting for row 0. An answer that arrives after its frame has closed,
+  such as that of a row launched just before a frame start closes the frame
+  with an end marker, finds no counted rows and marks no frame.
 * The launch that carries the frame's last-row flag is answered after the
   frame has closed, and the transmitter reports it as not sent, so the
   register block drops any statistics of that frame that are waiting.
 
-A frame that is partly sent before entry therefore publishes nothing. A
-CONTROL.SNAPSHOT write in the mode publishes only statistics that were
-published before, because LAST_FRAME_* in every snapshot come from the last
-published statistics (``doc/interface.rst``, Counters).
+A frame that is partly sent before entry therefore publishes nothing. While
+TX_PRBS is set, statistics that arrive from the core are not shown at once.
+They become the set that a snapshot shows only at the publish, when the
+transmitter has reported the frame's end, so a frame whose last launch is
+answered not sent never shows in LAST_FRAME_*. While TX_PRBS is 0 a snapshot
+shows a frame's statistics from their arrival, as in release 2.1
+(``doc/interface.rst``, Counters), and a host that never writes LINK_TEST
+sees release 2.1's behaviour.
 
 After exit the data lanes send the training nibble, and the transmitter waits
 for the next row-0 launch, as after a tx reset. Launches of other rows are
@@ -1100,6 +1129,14 @@ A count of 1e12 bits takes 1,667 s of one lane at 600 Mb/s, and the 48-bit
 count wraps only after about 130 hours. An increment carries about 30 nibbles
 and at most four times as many errors, well inside its two 8-bit fields.
 
+A PLL_CORE unlock stops reg_clk, for up to about 1 ms, while the lanes go on
+checking in the receive test mode. No report crosses in that time, and the
+8-bit counts since the last report wrap, so the counts of that time are lost
+modulo 256. In simulation the lane monitor stops with an error on such an
+overflow. A bit error rate run that spans a PLL_CORE unlock is void and must
+be restarted. The host sees the unlock in STATUS.PLL_CORE_UNLOCK and
+IRQ_STATUS bit 2.
+
 Frame watchdog
 ~~~~~~~~~~~~~~
 
@@ -1115,14 +1152,21 @@ of these:
   domain (a row-0 packet with a good CRC, whether or not the core opens a
   frame for it),
 * every accepted write of FRAME_TIMEOUT,
-* the exit from the receive test mode.
+* the exit from the receive test mode,
+* the return of the receive clock.
 
 After it has fired the watchdog stays quiet until the next restart, so a
 stoppage of any length gives one interrupt and one count. A restart in the
-cycle of the expiry wins, and no expiry is signalled. While RX_PRBS is set
-the timer is held at its restart value, so the watchdog never fires in the
-receive test mode. A receive clock loss or an rx reset does not hold it, so a
-timeout can follow a loss that lasts longer than the timeout.
+cycle of the expiry wins, and no expiry is signalled.
+
+The timer is held at its restart value, as at a restart, while RX_PRBS is set
+and while the synchronized level of STATUS.RX_CLOCK_PRESENT is 0. The last
+held reg_clk cycle counts as the restart, so the timer runs from the exit or
+from the clock's return. The watchdog therefore never fires in the receive
+test mode or while the receive clock is absent, which has the CLOCK_LOSS
+interrupt of its own. A stoppage after the clock returns is timed afresh and
+reported, also when the watchdog had fired before the loss. An rx reset with
+the clock present does not hold the timer.
 
 The largest value, 2^20 - 1 us (1.05 s), covers 62 frame times at 60 frames
 per second. A value of a few frame times (50,000 us for three frames) reports
