@@ -26,8 +26,8 @@ Rows DR-31 to DR-34 came from the review of the plan for the link test and
 diagnostics. Where the specification departs from that plan, rows DP-1 to
 DP-6, of severity departure, give the change and its reason. Rows DR-35 to
 DR-42 came from checking the specification of that change against the
-requirements, the plan and the departures. The tests named there are planned with the change, and
-each row says which of them have run. Rows DR-43 to DR-46 came from working
+requirements, the plan and the departures. Each row names its tests and
+whether they have run. Rows DR-43 to DR-46 came from working
 cases through the departures DP-1, DP-3, DP-5 and DP-6. DP-2 and DP-4 were
 worked the same way and no fault was found in them. DR-47 came from the lane
 counts of the receive test mode across a PLL_CORE unlock.
@@ -396,7 +396,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        station fails it.
      - unit_prbs_check (pass: a stuck lane, zeros in a trial, a zero-flow
        packet and zero runs while locked), top_rx_test_stuck_lane,
-       top_rx_test_zero_frame (planned)
+       top_rx_test_zero_frame (pass)
    * - DR-32
      - A clock loss or a soft rx reset during a bit error rate run sends
        every lane whose tap the host has not written to the start tap (32
@@ -409,7 +409,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        in the register domain through the rx reset. The start tap serves only
        a lane that has never trained.
      - top_rx_test_clock_loss, top_rx_test_soft_reset, each with the taps
-       read back before and after (planned)
+       read back before and after (pass)
    * - DR-33
      - Handing the lane counts over as the existing counters are adds 16
        accumulators to the receive counter crossing in the register block,
@@ -435,7 +435,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        statistics when the last-row launch is not sent, and while
        LINK_TEST.TX_PRBS is set a snapshot takes LAST_FRAME_* only from
        published statistics (DR-43).
-     - top_tx_test_snapshot, top_tx_test_entry_exit (planned)
+     - top_tx_test_snapshot, top_tx_test_entry_exit (pass)
    * - DP-1
      - LAST_FRAME_* in every snapshot come from the last published
        statistics. Release 2.1 took them from statistics that had arrived
@@ -456,7 +456,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - A count read after entry then belongs to that run alone. The host
        still works by differences of two snapshots. The host must leave 2 us
        between an exit and the next entry, which the SPI rate always gives.
-     - top_rx_test_error_counts (planned)
+     - top_rx_test_error_counts (pass)
    * - DP-3
      - The watchdog fires once per stoppage and then waits for a restart. The
        plan can be read as an expiry in every timeout period while frames
@@ -468,7 +468,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        stoppages. The timer is held while the receive clock is absent and
        runs from its return, so a stoppage after a clock loss is a new one
        (DR-44).
-     - top_watchdog (planned)
+     - top_watchdog (pass)
    * - DP-4
      - The kept taps are held in the register domain, reset only by RESET_N,
        and sent back to the lanes after every rx reset in the mode. The plan
@@ -478,7 +478,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        copy needs no exception to that reset. The cost is a tap command
        after every rx reset in the mode, and the lane moves back from the
        start tap.
-     - top_rx_test_clock_loss, top_rx_test_soft_reset (planned)
+     - top_rx_test_clock_loss, top_rx_test_soft_reset (pass)
    * - DP-5
      - A LANE_TAP write outside the receive test mode is refused with BUSY.
        The plan lets the host write a tap in the mode and says nothing of a
@@ -487,7 +487,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - Outside the mode the trainer owns the delay, and a written tap would
        fight the training or be lost at the next sweep. A refused write
        tells the host at once.
-     - top_rx_test_eye_scan (planned)
+     - top_rx_test_eye_scan (pass)
    * - DP-6
      - A locked lane that goes low counts the ones it misses as errors until
        the error limit ends the lock. The plan has the checker never count in
@@ -507,7 +507,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - low
      - The specification gives the figures with their derivation. The lock
        run of 64 bits leaves a wide margin either way.
-     - unit_prbs_check (planned), a long run of training and sync nibbles
+     - unit_prbs_check (pass), a long run of training and sync nibbles
    * - DR-36
      - The transmit generators were to start from 7'h7F rotated by the lane
        number, which is 7'h7F for every lane, so the four lanes would send
@@ -516,7 +516,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - low
      - Lane L starts from 7'h7F shifted right by L, so the four lanes run at
        four phases of the sequence.
-     - unit_link tx bench, PRBS run (pass), top_tx_test_entry_exit (planned)
+     - unit_link tx bench, PRBS run (pass), top_tx_test_entry_exit (pass)
    * - DR-37
      - The RX_PRBS synchronizer resets to 0 with the rx domain, so after an
        rx reset inside the mode the rx side sees the mode off for its first
@@ -526,7 +526,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - None. No lane is trained in those cycles, so no packet can be
        accepted, and the trainers are in their reset sequence. The register
        block sends the kept taps only after STATUS.RX_IN_RESET has fallen.
-     - top_rx_test_clock_loss, top_rx_test_soft_reset (planned)
+     - top_rx_test_clock_loss, top_rx_test_soft_reset (pass)
    * - DR-38
      - Entry while a lane has never completed a training, for example soon
        after RESET_N, leaves that lane at whatever tap its sweep had reached,
@@ -544,7 +544,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        least 16 errors, by a tap move or by an rx reset. The procedure checks
        CLOCK_LOSSES and compares each lane's bit count with the largest of
        the eight lanes, which share rx_sclk, to within 1,000 bits.
-     - top_rx_test_error_counts (planned)
+     - top_rx_test_error_counts (pass)
    * - DR-40
      - The sweep figures of a lane report are cleared by an rx reset. A
        register block that took the kept tap from every report would replace
@@ -553,7 +553,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - The kept tap is taken only from a report that carries a completed
        training. LANE_EYE reads 0 after an rx reset until the next sweep, as
        the specification states.
-     - top_rx_test_clock_loss with the taps read back (planned)
+     - top_rx_test_clock_loss with the taps read back (pass)
    * - DR-41
      - A row-0 packet with a good CRC restarts the watchdog even when the
        core opens no frame for it (a width other than the committed one), so
@@ -562,7 +562,7 @@ counts of the receive test mode across a PLL_CORE unlock.
      - None. The watchdog reports a link that has stopped delivering frames.
        A width mismatch shows as OUTPUT_FRAMES standing still, and the
        specification states the restart exactly.
-     - top_watchdog (planned)
+     - top_watchdog (pass)
    * - DR-42
      - A checker that also dropped lock when its last seven bits were zero
        lost the error on the one beside the sequence's run of six zeros: the
@@ -593,7 +593,7 @@ counts of the receive test mode across a PLL_CORE unlock.
        last launch is answered not sent never shows. DP-1 is withdrawn.
      - unit_ctrl (pass, fails with the TX_PRBS term removed),
        top_snapshot_at_stat_arrival (pass), top_tx_test_snapshot
-       (planned)
+       (pass)
    * - DR-44
      - FRAME_TIMEOUT is 50,000. The receive clock is lost 10 ms after a
        good frame start and the watchdog fires at 50 ms, while the clock is
