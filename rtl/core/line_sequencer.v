@@ -272,7 +272,24 @@ module line_sequencer #(
     // apply. Holding them would hold the pixels behind them and with those the
     // next row headers, which must be taken when they arrive.
     wire step_idle = !step_check_next && !step_median_next;
-    wire step_go = steps_owed != 4'd0 && !steps_busy && !step_start &&
+
+    // The busy flags of the check and window units are registered here, so
+    // the route from those units has a cycle of its own. A step start then
+    // holds off the next one for two cycles, until the registered flag shows
+    // the unit that took it busy.
+    reg  units_busy;       // steps_busy, one cycle late
+    reg  step_started;     // step_start, one cycle late
+
+    always @(posedge clk)
+        if (reset) begin
+            units_busy   <= 1'b0;
+            step_started <= 1'b0;
+        end else begin
+            units_busy   <= steps_busy;
+            step_started <= step_start;
+        end
+
+    wire step_go = steps_owed != 4'd0 && !units_busy && !step_start && !step_started &&
                    (step_idle || (step_guard == 4'd0 && !apply_guard && !apply_busy && !apply_busy_seen));
 
     // steps are counted and started only in a running, error-free frame
@@ -495,7 +512,7 @@ module line_sequencer #(
     // The apply after a reset is never dropped. The ingest takes no header
     // until it has loaded the scalars, so no frame can open before it.
     wire apply_cancel    = (start_seen || start_event) && !reset_apply;
-    wire apply_ready     = apply_wanted && !apply_cancel && !apply_guard && !apply_busy && !steps_busy &&
+    wire apply_ready     = apply_wanted && !apply_cancel && !apply_guard && !apply_busy && !units_busy &&
                            !step_start && !step_go && step_guard == 4'd0;
 
     always @(posedge clk) begin
@@ -711,7 +728,7 @@ module line_sequencer #(
             // While no frame is in progress a pending commit is picked up
             // about every 1024 cycles, so the first frame after a commit in
             // idle time already runs with it.
-            if (frame_active || start_event || steps_owed != 4'd0 || steps_busy)
+            if (frame_active || start_event || steps_owed != 4'd0 || units_busy)
                 idle_timer <= 10'd0;
             else
                 idle_timer <= idle_timer + 10'd1;

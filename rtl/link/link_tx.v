@@ -245,13 +245,15 @@ module link_tx (
     // LAUNCH HANDSHAKE
     // Row, frame, valid, width, last-row flag and slot are held while the
     // request is high and are sampled here only after the request has passed
-    // two flops.
-    reg  [1:0] request_sync;
+    // two flops. A third flop gives the row-0 test of the held row a register
+    // of its own, so the launch decision starts from tx_clk flops only.
+    reg  [2:0] request_sync;
     reg        acknowledge;
     reg        request_fresh;   // request seen low since reset
     reg        wait_row0;
+    reg        row0_held;       // the held launch is row 0 with a packet
 
-    wire request      = request_sync[1];
+    wire request      = request_sync[2];
     wire framer_ready;
     // The core may replace a held request while this side is in reset. It
     // sees the reset end two or three core cycles late and the slot follows a
@@ -260,18 +262,19 @@ module link_tx (
     reg  [3:0] settle;
     wire accept       = request && !acknowledge && framer_ready && settle == 4'd8;
     wire test_mode;
-    wire start        = accept && request_fresh && !test_mode &&
-                        (!wait_row0 || (launch_row == 11'd0 && launch_width != 11'd0));
+    wire start        = accept && request_fresh && !test_mode && (!wait_row0 || row0_held);
 
     always @(posedge tx_clk or posedge tx_side_reset)
         if (tx_side_reset) begin
-            request_sync  <= 2'b00;
+            request_sync  <= 3'b000;
+            row0_held     <= 1'b0;
             settle        <= 4'd0;
             acknowledge   <= 1'b0;
             request_fresh <= 1'b0;
             wait_row0     <= 1'b1;
         end else begin
-            request_sync <= {request_sync[0], launch_delayed};
+            request_sync <= {request_sync[1:0], launch_delayed};
+            row0_held    <= launch_row == 11'd0 && launch_width != 11'd0;
             if (settle != 4'd8)
                 settle <= settle + 4'd1;
             if (!request)
@@ -289,14 +292,27 @@ module link_tx (
     // LAUNCH ANSWER
     // The sent flag is read in core_clk as data held under the acknowledge. It
     // has no reset, because a tx reset clears the acknowledge at once while
-    // the core may still see it high for two cycles and sample the flag.
+    // the core may still see it high for two cycles and sample the flag. Both
+    // leave through a register of their own, so the flops that the launch
+    // decision drives stay beside it and the long route to the core is a
+    // flop-to-flop path.
     reg sent;
+    reg sent_out;
+    reg acknowledge_out;
 
-    always @(posedge tx_clk)
+    always @(posedge tx_clk) begin
         if (accept)
             sent <= start;
+        sent_out <= sent;
+    end
 
-    assign launch_sent = sent;
+    always @(posedge tx_clk or posedge tx_side_reset)
+        if (tx_side_reset)
+            acknowledge_out <= 1'b0;
+        else
+            acknowledge_out <= acknowledge;
+
+    assign launch_sent = sent_out;
 
     always @(posedge tx_clk or posedge tx_side_reset)
         if (tx_side_reset)
@@ -309,7 +325,7 @@ module link_tx (
         if (core_reset)
             acknowledge_sync <= 2'b00;
         else
-            acknowledge_sync <= {acknowledge_sync[0], acknowledge};
+            acknowledge_sync <= {acknowledge_sync[0], acknowledge_out};
 
     assign launch_ack = acknowledge_sync[1];
 

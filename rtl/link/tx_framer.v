@@ -172,8 +172,11 @@ module tx_framer (
             packet_end <= 1'b0;
             frame_end  <= 1'b0;
 
-            if (start) begin
-                pending       <= 1'b1;
+            // The launch fields follow the held launch while nothing is
+            // pending, so start only sets the flag and drives no wide enable.
+            if (start)
+                pending <= 1'b1;
+            if (!pending) begin
                 pending_row   <= start_row;
                 pending_frame <= start_frame;
                 pending_valid <= start_valid;
