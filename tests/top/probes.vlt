@@ -31,6 +31,11 @@ public_flat_rd -module "gear_startup" -var "state"
 public_flat_rd -module "gear_startup" -var "count"
 // The register port decodes an address in the cycle after this pulse.
 public_flat_rd -module "spi_slave" -var "address_event"
+// The rx reset and the receive clock as the register block sees them, and the
+// write decision of the register port.
+public_flat_rd -module "ctrl_top" -var "rx_in_reset"
+public_flat_rd -module "ctrl_top" -var "rx_clock_present_sync"
+public_flat_rd -module "spi_slave" -var "data_event"
 // Every receive lane trained, to time the retraining after RESET_N.
 public_flat_rd -module "link_rx" -var "link_trained"
 

@@ -3,6 +3,7 @@
 #include "scenario_util.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <cstdlib>
 #include <memory>
@@ -1031,6 +1032,220 @@ void top_link_test_registers(const Settings& settings, Options& options, Bench*&
   expect_status(b, b.spi_read(lane_register(7, kLaneStatus)), kSpiOk, "LANE_STATUS read after the rx reset");
 }
 
+// RX RESET EDGES
+// A lane figure read takes the rx reset state that the register block holds
+// in the cycle in which the slave raises address_event (bit 23), a LANE_TAP
+// write the state in the cycle of data_event (bit 55). The bench reads that
+// synchronized state and the access events from probes, and places an access
+// by holding SCK low before its bit until the rx start-up sequence is a set
+// number of reg_clk cycles from READY. The raw release crosses from rx_sclk,
+// whose phase to reg_clk drifts, so a placement that misses by a cycle is
+// moved and tried again on the next clock loss. Every access must answer as
+// the synchronized state gives it: DOMAIN_IN_RESET while it shows rx in
+// reset, otherwise OK.
+constexpr int kStartupSettle = 4;    // gear_startup SETTLE
+constexpr int kRxSettleCycles = 64;  // rx_clock_monitor SETTLE_CYCLES
+constexpr int kEdgeTries = 4;
+constexpr int kFigureLane = 2;
+constexpr int kTapLane = 3;
+
+struct Landing {
+  SpiResult result;
+  bool in_reset = false;     // the synchronized state in the decision cycle
+  int cycle = 0;             // decision cycle less the first cycle out of reset
+  int64_t after_raw = 0;     // decision edge less the raw release of the rx reset
+};
+
+struct EdgeProbes {
+  Signal in_reset;
+  Signal address_event;
+  Signal data_event;
+  Signal startup_state;
+  Signal startup_count;
+};
+
+struct Releases {
+  std::shared_ptr<std::vector<int64_t>> raw;
+  std::shared_ptr<std::vector<int64_t>> seen;   // the synchronized state in the register block
+};
+
+// Releases of the rx reset, from now on.
+Releases log_releases(Bench& b, const EdgeProbes& probes) {
+  const Signal in_reset = probes.in_reset;
+  return {log_rises(b, [&b] { return !b.reset_probe("rx"); }),
+          log_rises(b, [in_reset] { return in_reset.value() == 0; })};
+}
+
+// Runs one access and finds its decision cycle against the first release in
+// `releases`.
+Landing watch_access(Bench& b, const EdgeProbes& probes, const SpiTransfer& transfer, int64_t start,
+                     const Releases& releases) {
+  struct Watch {
+    int64_t time = -1;
+    bool in_reset = false;
+    uint64_t last = 0;
+  };
+  auto watch = std::make_shared<Watch>();
+  const Signal event = transfer.command == 0x02 ? probes.data_event : probes.address_event;
+  const Signal in_reset = probes.in_reset;
+  watch->last = event.value();
+  Bench* bench = &b;
+  b.watch([=] {
+    const uint64_t level = event.value();
+    if (level && !watch->last) {
+      watch->time = bench->now();
+      watch->in_reset = in_reset.value() != 0;
+    }
+    watch->last = level;
+    return watch->time >= 0;
+  });
+
+  Landing landing;
+  landing.result = b.spi(transfer, start);
+  b.run_until([&] { return !releases.seen->empty(); }, b.now() + 40 * kUs,
+              "the rx reset to end in the register block");
+  if (watch->time < 0 || releases.raw->empty()) throw Abort{"no access event or rx release seen"};
+  // the decision edge closes the event cycle
+  const int64_t period = b.clock_period("reg");
+  landing.in_reset = watch->in_reset;
+  landing.cycle = int(std::llround(double(watch->time - releases.seen->front()) / double(period)));
+  landing.after_raw = watch->time + period - releases.raw->front();
+  return landing;
+}
+
+void expect_landing(Bench& b, const Landing& landing, bool read, uint32_t value, const std::string& what) {
+  b.note(say(what, ": decision in cycle ", landing.cycle, " from the first cycle out of reset, ",
+             landing.after_raw / 1e3, " ns after the rx reset ended, rx ",
+             landing.in_reset ? "in reset" : "out of reset"));
+  expect_status(b, landing.result, landing.in_reset ? kSpiInReset : kSpiOk, what.c_str());
+  if (read && landing.result.status == kSpiOk && landing.result.data != value)
+    b.fail(say(what, ": reads 0x", std::hex, landing.result.data, ", expected 0x", value));
+}
+
+// Clock losses until the access decides in cycle `target`. `lead` is the
+// first guess of reg_clk cycles before READY at which SCK may go on.
+Landing place_on_release(Bench& b, const EdgeProbes& probes, SpiTransfer transfer, int lead, int target,
+                         uint32_t value, const std::string& what) {
+  const int bit = transfer.command == 0x02 ? 55 : 23;
+  for (int attempt = 0; attempt < kEdgeTries; ++attempt) {
+    transfer.gate_bit = bit;
+    const int count = kRxSettleCycles - 1 - lead;
+    transfer.gate = [probes, count] {
+      return probes.startup_state.value() == kStartupSettle && int(probes.startup_count.value()) == count;
+    };
+
+    // The acceptance window keeps the rx reset on for at least 10 us after
+    // the return, so SCK waits at its bit well before the gate.
+    const auto releases = log_releases(b, probes);
+    b.stop_rx_clock();
+    b.at(b.now() + 6 * kUs, [&b] { b.start_rx_clock(); });
+    const Landing landing = watch_access(b, probes, transfer, -1, releases);
+    expect_landing(b, landing, transfer.command == 0x03, value, what);
+    if (landing.cycle == target) return landing;
+    lead += landing.cycle - target;
+  }
+  b.fail(say(what, ": not placed in cycle ", target, " in ", kEdgeTries, " clock losses"));
+  return Landing();
+}
+
+void top_link_test_rx_reset_edge(const Settings& settings, Options& options, Bench*& bench_out) {
+  (void)settings;
+  Bench& b = trained_bench(options, bench_out, 2500 * kUs);
+  const EdgeProbes probes{b.signal("u_ctrl.rx_in_reset"), b.signal("slave.address_event"),
+                          b.signal("slave.data_event"), b.signal("rx_monitor.startup.state"),
+                          b.signal("rx_monitor.startup.count")};
+
+  // the mode with every checker locked
+  const auto trace = enter_with_prbs(b);
+  wait_all_locked(b, *trace, 0xFF, "every checker to lock");
+  b.lane_snapshot();
+  const uint16_t figure = lane_register(kFigureLane, kLaneTrainings);
+  const uint32_t trainings = b.read_ok(figure);
+  if (trainings == 0) b.fail("LANE_TRAININGS reads 0 after training");
+  const int start_tap = b.lane_taps(kTapLane);
+  const int far_tap = centred_clean_tap(b, kTapLane, start_tap >= 64 ? start_tap - 60 : start_tap + 60);
+  const int near_tap = start_tap == far_tap + 4 ? far_tap - 4 : far_tap + 4;
+  b.note(say("LANE_TRAININGS of lane ", kFigureLane, " reads ", trainings, ", lane ", kTapLane, " at tap ", start_tap));
+
+  // soft reset
+  // The release comes 1.8 us after bit 55 of the clearing write, and the
+  // next access reaches bit 23 at least 6.4 us after that bit, so the pins
+  // reach the inside of the reset and the earliest access after it only.
+  SpiTransfer read;
+  read.command = 0x03;
+  read.address = figure;
+  b.write_ok(kControl, kControlRxReset);
+  if (!b.reset_probe("rx")) b.fail("rx reset not asserted by the write");
+  SpiResult held = b.spi_read(figure);
+  expect_status(b, held, kSpiInReset, "LANE_TRAININGS read during the soft rx reset");
+  const auto releases = log_releases(b, probes);
+  b.write_ok(kControl, 0);
+  Landing early = watch_access(b, probes, read, b.now() + 100 * kNs, releases);
+  expect_landing(b, early, true, trainings, "LANE_TRAININGS read right after the soft rx reset");
+  if (early.in_reset) b.fail("the soft rx reset outlasted the next access");
+
+  // receive clock loss
+  Landing inside = place_on_release(b, probes, read, 1, -1, trainings, "LANE_TRAININGS read, last cycle in reset");
+  if (!inside.in_reset) b.fail("the last cycle in reset shows rx out of reset");
+  Landing first = place_on_release(b, probes, read, 0, 0, trainings, "LANE_TRAININGS read, first cycle out of reset");
+  if (first.in_reset) b.fail("the first cycle out of reset shows rx in reset");
+
+  // LANE_TAP in the first cycle
+  for (int tap : {far_tap, near_tap}) {
+    SpiTransfer write;
+    write.command = 0x02;
+    write.address = lane_register(kTapLane, kLaneTap);
+    write.data = uint32_t(tap);
+    const Landing landing = place_on_release(b, probes, write, 0, 0, 0,
+                                             say("LANE_TAP write of ", tap, ", first cycle out of reset"));
+    if (landing.result.status != kSpiOk) continue;
+    b.run_until([&] { return b.lane_taps(kTapLane) == tap; }, b.now() + 10 * kUs, "the lane to move to the written tap");
+    const uint32_t readback = b.read_ok(lane_register(kTapLane, kLaneTap));
+    if (readback != (uint32_t(tap) | kLaneTapWritten)) b.fail(say("LANE_TAP reads 0x", std::hex, readback));
+  }
+
+  // the mode still on, figures served
+  if (b.read_ok(kLinkTest) != kLinkTestRx) b.fail("LINK_TEST lost RX_PRBS across the rx resets");
+  if (b.read_ok(figure) != trainings) b.fail("LANE_TRAININGS changed without a snapshot");
+  b.lane_snapshot();
+  if (b.read_ok(figure) != trainings) b.fail(say("lane ", kFigureLane, " trained in the mode"));
+}
+
+// FRAME WATCHDOG ACROSS A CLOCK LOSS
+// The receive clock stops 20 us after a restart and stays away for 150 us.
+// The timer is held while the register block shows RX_CLOCK_PRESENT at 0, so
+// exactly one expiry must follow, FRAME_TIMEOUT after the clock's return as
+// the register block sees it.
+void top_watchdog_clock_return(const Settings& settings, Options& options, Bench*& bench_out) {
+  (void)settings;
+  Bench& b = trained_bench(options, bench_out, 1500 * kUs);
+  const Signal present = b.signal("u_ctrl.rx_clock_present_sync");
+  b.write_ok(kIrqEnable, kIrqFrameTimeout);
+  Expiries expiries{log_rises(b, [&b] { return b.irq_asserted(); })};
+  const auto returns = log_rises(b, [present] { return present.value() != 0; });
+
+  const int64_t timeout = 60 * kUs;
+  const int64_t restart = timed_timeout_write(b, 60);
+  b.run_for(restart + 20 * kUs - b.now());
+  b.note("receive clock stopped");
+  b.stop_rx_clock();
+  const int64_t stop = b.now();
+  b.run_until([present] { return present.value() == 0; }, stop + 5 * kUs, "the clock loss in the register block");
+  b.note(say("RX_CLOCK_PRESENT at 0 from ", (b.now() - stop) / 1e3, " ns after the stop"));
+  expect_quiet(b, expiries, stop + 150 * kUs, "receive clock absent");
+
+  b.note("receive clock restarted");
+  b.start_rx_clock();
+  b.run_until([&] { return !returns->empty(); }, b.now() + 40 * kUs, "the clock's return in the register block");
+  const int64_t back = returns->back();
+  b.note(say("RX_CLOCK_PRESENT at 1 ", (back - stop - 150 * kUs) / 1e3, " ns after the restart"));
+  expect_expiry(b, expiries, back + timeout - kWatchdogSlack, back + timeout + kWatchdogSlack, "after the return");
+  expect_quiet(b, expiries, back + 2 * timeout + 10 * kUs, "after the expiry");
+  const uint32_t count = frame_timeouts(b);
+  if (count != 1) b.fail(say("FRAME_TIMEOUTS reads ", count, ", expected 1"));
+  b.write_ok(kFrameTimeout, 0);
+}
+
 }  // namespace
 
 void add_link_test_rx_scenarios(std::vector<Scenario>& list) {
@@ -1046,6 +1261,8 @@ void add_link_test_rx_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_rx_prbs_outside_mode", true, top_rx_prbs_outside_mode});
   list.push_back({"top_watchdog", true, top_watchdog});
   list.push_back({"top_link_test_registers", true, top_link_test_registers});
+  list.push_back({"top_link_test_rx_reset_edge", true, top_link_test_rx_reset_edge});
+  list.push_back({"top_watchdog_clock_return", true, top_watchdog_clock_return});
 }
 
 }  // namespace top_bench

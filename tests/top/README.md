@@ -294,6 +294,8 @@ leave and no output offset is measured.
 | top_rx_prbs_outside_mode | PRBS on every lane in normal operation, then training again, then training in the mode | the link leaves training, IDENTIFICATION and STATUS answer throughout, nothing counted, the link trains again and a frame passes; in the mode no checker locks |
 | top_watchdog | FRAME_TIMEOUT of 60 us with training only, rewritten after 30 us, 0, 190 us with four frames 177.8 us apart, 60 us across the mode | one expiry within 1 us of the timeout after each restart with nothing after it (IRQ_STATUS bit 7, FRAME_TIMEOUTS), none while frames arrive, at 0 or in the mode |
 | top_link_test_registers | LINK_TEST, FRAME_TIMEOUT, LANE_TAP, FRAME_TIMEOUTS and LANE_STATUS accessed with CS_N in the first reg_clk cycle after RESET_N, then the value and address rules, then a soft rx reset | writes accepted and read back, reads at their reset values, LANE_STATUS refused exactly while rx is in reset; BAD_VALUE, BUSY and BAD_ADDRESS as the register map gives them; every lane figure refused during the rx reset |
+| top_link_test_rx_reset_edge | in the mode with every lane locked, a soft rx reset, then clock losses of 6 us with a LANE_TRAININGS read decided in the last cycle in reset and in the first cycle out of reset, and two LANE_TAP writes decided in the first cycle out of reset | the read refused during the soft reset and served with the snapshot value right after it; each placed access answers as the register block's synchronized rx reset state gives it, DOMAIN_IN_RESET in the last cycle, OK with the snapshot value in the first; both writes accepted and the lane moves to each tap |
+| top_watchdog_clock_return | FRAME_TIMEOUT of 60 us with training only, the receive clock stopped 20 us after the write for 150 us | no expiry while the clock is absent, exactly one within 1 us of 60 us after RX_CLOCK_PRESENT returns in the register block, IRQ_STATUS bit 7, FRAME_TIMEOUTS 1 |
 
 The exact count rule of top_rx_test_error_counts needs the capture point of
 each snapshot in rx_sclk cycles. The register domain adds a lane's reports as
@@ -434,6 +436,19 @@ before the last address bit until the transmit start-up sequence is one
 reg_clk cycle from its end, so that sample falls in the first tx_sclk cycle
 after the tx reset, and logs how far into it.
 
+top_link_test_rx_reset_edge places accesses on the end of an rx reset as the
+register block sees it, that is when its own synchronizer of the rx reset
+falls. A read takes the state that this synchronizer shows in the cycle in
+which the slave raises `address_event` (bit 23), and a write the state in the
+cycle of `data_event` (bit 55). The next reg_clk edge decides the access. The
+bench holds SCK low before that bit until the rx start-up sequence is one or
+two reg_clk cycles from READY. The raw release crosses from rx_sclk, whose
+phase to reg_clk drifts, so a placement that misses its cycle is moved by the
+miss and tried on the next clock loss, four times at most. The logged
+decision edges fell 25 to 45 ns after the raw release, inside the 3 reg_clk
+cycles in which the interface allows either answer, so each answer is checked
+against the synchronized state (probes in `probes.vlt`).
+
 The relock scenarios first unlock PLL_CORE briefly and measure when the core
 reset ends. Every bench clock derived from the oscillator repeats its phase
 every 5 oscillator cycles, so a second relock a whole number of those periods
@@ -453,8 +468,15 @@ after the release.
   its first cycle after the reset. At the top level the first cycle is reached
   for the tx reset after a PLL_TX relock (top_pll_tx_unlock) and for the
   register reset (top_reset_pin), and on the data ports (the held launch after
-  a tx reset, a packet right after an rx reset). An rx counter read follows the
-  rx reset after a clock loss by four reg_clk cycles.
+  a tx reset, a packet right after an rx reset). After a clock loss an rx
+  counter read follows the rx reset by four reg_clk cycles, and lane figure
+  reads and LANE_TAP writes reach the first cycle
+  (top_link_test_rx_reset_edge).
+- The first cycle after a soft rx reset. The rx start-up sequence releases
+  the domain 88 reg_clk cycles (1.8 us) after bit 55 of the clearing write,
+  and the next access reaches bit 23 at least 32 SCK periods (6.4 us) after
+  that bit. top_link_test_rx_reset_edge reads a lane figure 4.8 us after the
+  release instead.
 - The released level of IRQ_N. A high-impedance output reads 0 in a two-state
   model, so the bench reads the interrupt request inside the register block.
 - A netlist has no reset probes, so only top_smoke runs on it, with the reset
