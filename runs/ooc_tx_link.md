@@ -92,3 +92,24 @@ flag is a new tx_sclk source sampled in core_clk under the acknowledge.
 - The out-of-context run has no route to the register block or to tx_phy's
   pins, and the pre-placement of the tx_half flops beside the lanes is not
   applied here.
+
+## After the whole-design runs
+
+The first whole-design runs with the test mode (`runs/pnr11_link_test.md`)
+missed tx_sclk where the launch accept and start were placed beside the flops
+that cross to the core, far from the framer. Commits aa202d3, 82c4b77 and
+1bf713e changed the transmitter: the mode switches on a registered change
+flag with no launch waiting, the acknowledge and the sent flag leave through
+a register of their own, the row-0 test of the held launch is a register
+behind a third request flop, and the framer's launch fields follow the held
+launch while nothing is pending. The same `make ooc` line on 1bf713e:
+
+| RTL | tx_sclk seed 1 | tx_sclk seed 2 | core_clk seed 1 | core_clk seed 2 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| test mode (8af472c) | 228.57 | 240.67 | 269.61 | 249.19 | 607 | 583 |
+| registered answer (1bf713e) | 235.46 | 238.55 | 251.38 | 255.95 | 617 | 588 |
+
+The tx_sclk limit is still the framer's staging decision from `next_kind`.
+The held launch data now ends at flops with no logic in front of them except
+the row-0 test, so the core_clk to tx_sclk crossing is no longer through
+`start`.
