@@ -464,11 +464,11 @@ void top_tx_test_entry_exit(const Settings& settings, Options& options, Bench*& 
 // ENTRY IN THE LAUNCH CYCLE OF TX_SCLK
 // The mode may change only in a tx_sclk cycle in which no launch starts. Eight
 // frames each enter the mode near the launch of a row in mid-frame, with the
-// register change between 0 and 15.6 ns after the launch request. A launch is
+// register change between 0 and 28.9 ns after the launch request. A launch is
 // on a core_clk edge and the change on a reg_clk edge, so the distance is a
 // multiple of 20/9 ns, and the header arrivals set it row by row. Each frame
-// takes, among rows 1 to 10, one whose distance has not been placed yet where
-// there is one. The probes give the tx_sclk cycles from the synchronized mode
+// aims at its own distance, spread evenly over the range, and takes the row
+// among rows 1 to 10 that comes nearest. The probes give the tx_sclk cycles from the synchronized mode
 // request reaching the framer to the launch request reaching the
 // transmitter. The mode switches only after a registered change flag and
 // with no launch waiting, so a mode request two cycles or more ahead keeps
@@ -478,7 +478,7 @@ void top_tx_test_entry_exit(const Settings& settings, Options& options, Bench*& 
 // next frame leaves from row 0.
 constexpr int kRaceFrames = 8;
 constexpr int kFirstStep = 0;    // of 20/9 ns
-constexpr int kLastStep = 7;     // 15.6 ns
+constexpr int kLastStep = 13;    // 28.9 ns
 constexpr int kLastCandidate = 10;
 
 void top_tx_test_launch_race(const Settings& settings, Options& options, Bench*& bench_out) {
@@ -497,7 +497,6 @@ void top_tx_test_launch_race(const Settings& settings, Options& options, Bench*&
   const int64_t core = b.clock_period("core");
   const int64_t reg = b.clock_period("reg");
   const int64_t tx_sclk = 2 * b.clock_period("tx_pll");
-  std::set<int> placed;
   int ahead = 0, same = 0, behind = 0, kept_off = 0;
 
   finish_frame(b, 0);
@@ -506,23 +505,28 @@ void top_tx_test_launch_race(const Settings& settings, Options& options, Bench*&
     const FramePlan& plan = b.frame(index);
     // The launches of rows 1 to 10 are all still ahead when row 10 arrives.
     wait_header(b, *log, index, kLastCandidate);
+    // Each frame aims at its own step, spread evenly over the range, and
+    // takes the row and reg_clk edge (the first or the second after the
+    // launch) nearest to it.
+    const int target = kFirstStep + int((index - 1) * (kLastStep - kFirstStep) / (placements - 1));
     int row = -1, chosen_step = -1;
     int64_t edge = 0;
     for (int candidate = 1; candidate <= kLastCandidate; ++candidate) {
       const CoreEvent& header = *log->header(plan.number, candidate);
       if (header.time + delay * core < b.now() + 20 * kUs) continue;
       const int64_t launch = predicted_launch(b, header, delay);
-      const int64_t first = b.rising_edge_after("reg", launch - reg / 18) - launch;
-      const int step = int(std::llround(double(first) * 9 / double(reg)));
-      if (step < kFirstStep || step > kLastStep) continue;
-      if (row < 0 || (placed.count(chosen_step) && !placed.count(step))) {
-        row = candidate;
-        chosen_step = step;
-        edge = launch + first;
+      for (int64_t later = 0; later <= reg; later += reg) {
+        const int64_t first = b.rising_edge_after("reg", launch - reg / 18) - launch + later;
+        const int step = int(std::llround(double(first) * 9 / double(reg)));
+        if (step < kFirstStep || step > kLastStep) continue;
+        if (row < 0 || std::abs(step - target) < std::abs(chosen_step - target)) {
+          row = candidate;
+          chosen_step = step;
+          edge = launch + first;
+        }
       }
     }
     if (row < 0) throw Abort{say("frame ", plan.number, ": no row with a reg_clk edge in the range")};
-    placed.insert(chosen_step);
     write_link_test_at(b, kTxPrbs, edge, test.edges);
     if (index == 1) plant_if_asked(b, edge);
     pass_last_launch(b, *log, index, delay);

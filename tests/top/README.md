@@ -326,7 +326,7 @@ scenario below must fail on it.
 | top_tx_test_entry_exit | LINK_TEST.TX_PRBS set 60 ns before a launch, in the launch cycle and in mid-packet, and cleared near a row-0 launch | no packet cut, every launch at its slot time and acknowledged within 32 core cycles, rows in the mode not sent and not in OUTPUT_ROWS, PRBS-7 clean on all four lanes, training after the exit, the first packet after it a row 0 and that frame as the model |
 | top_tx_test_snapshot | CONTROL.SNAPSHOT in the mode and after the exit, the mode also set just before the last row of a frame | a snapshot in the mode shows the last frame sent whole, never a frame with a row not sent, and the next whole frame is published at its end |
 | top_link_test_both | RX_PRBS and TX_PRBS set together with PRBS-7 on the receive lanes | receive lanes locked and counting, PRBS-7 on the transmit lanes, both cleared, the link trains and the next frame is as the model |
-| top_tx_test_launch_race | eight entries 0 to 15.6 ns after a launch request, measured in tx_sclk cycles at the transmitter | a mode request two cycles or more ahead of the launch request keeps the row off the wire, one cycle ahead, the same cycle or behind lets it leave whole, both outcomes seen |
+| top_tx_test_launch_race | eight entries 0 to 28.9 ns after a launch request, measured in tx_sclk cycles at the transmitter | a mode request two cycles or more ahead of the launch request keeps the row off the wire, one cycle ahead, the same cycle or behind lets it leave whole, both outcomes seen |
 
 ## Reach
 
