@@ -14,7 +14,7 @@ JOBS       ?= 4
 SOAK_JOBS  ?= 3
 
 .PHONY: test lint model model-test top-sim soak soak-spi netlist-smoke synth pack audit faults \
-        ooc pnr release full-frame full-frames flow-limits-full coverage fourstate fourstate-traffic bitstream clean FORCE
+        ooc pnr release full-frame full-frames full-link-test flow-limits-full coverage fourstate fourstate-traffic bitstream clean FORCE
 
 # CI ENTRY
 test:
@@ -134,6 +134,11 @@ full-frame: model
 # Three 1280x720 frames with a commit in the first, offsets and link rates.
 full-frames: model
 	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_scenarios.sh top_full_frames
+
+# A 1280x720 frame, PRBS-7 on every receive lane for a frame period, the exit
+# and two frames resumed with no host action, their offsets against release 2.1.
+full-link-test: model
+	BUILD=$(abspath $(BUILD)) REACH=$(REACH) tests/top/run_scenarios.sh top_full_link_test
 
 # Two 1280x720 frames of the flow-limits scene, flows at and past the reach
 # near both frame edges.

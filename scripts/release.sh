@@ -115,9 +115,9 @@ place_and_route() {
 tool_stage model make -s BUILD="$build" model
 place_and_route &
 pnr_job=$!
-tool_stage full_size env BUILD="$build" tests/top/run_scenarios.sh --jobs 3 \
+tool_stage full_size env BUILD="$build" tests/top/run_scenarios.sh --jobs 4 \
     top_full_frames top_flow_limits_full top_reset_pin_early_frame \
-    top_startup_untrained_frame top_startup_narrow_frame &
+    top_startup_untrained_frame top_startup_narrow_frame top_full_link_test &
 full_job=$!
 tool_stage netlist_smoke make -s BUILD="$build" netlist-smoke &
 netlist_job=$!

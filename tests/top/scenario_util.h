@@ -58,6 +58,13 @@ void report_cut(Bench& bench, size_t index);
 void finish_frame(Bench& bench, size_t index);
 void drain(Bench& bench);
 void expect_status(Bench& bench, const SpiResult& result, uint8_t status, const char* what);
+// Prints the output offset of every row of the frames from `first_frame` on,
+// per frame and over all of them, and returns the range in picoseconds.
+struct OffsetRange {
+  double low;
+  double high;
+};
+OffsetRange report_offsets(Bench& bench, int line_period, size_t first_frame = 0);
 void check_scene_coverage(Bench& bench, const mansard::Scene& scene, const FramePlan& plan);
 void require_difference(Bench& bench, const FramePlan& plan, const mansard::Config& other);
 

@@ -84,17 +84,20 @@ void require_each_part_seen(Bench& bench, const FramePlan& plan, const mansard::
   require_difference(bench, plan, without);
 }
 
+}  // namespace
+
 // OUTPUT OFFSET
 // From the first sync bit of an input row on the receive wire to the first
 // sync bit of the output row of the same row and frame on the transmit wire,
-// for every row of every frame. The limit is the specification's 16 line
-// times at P = 2000 (355.6 us); at other periods it is 16 nominal line times.
-void report_offsets(Bench& b, int line_period) {
+// for every row of every frame from `first_frame` on. The limit is the
+// specification's 16 line times at P = 2000 (355.6 us); at other periods it is
+// 16 nominal line times.
+OffsetRange report_offsets(Bench& b, int line_period, size_t first_frame) {
   const double line = double(b.line_time_ps());
   const double limit = 16.0 * line_period / kCoreHz * 1e12;
   double low = 1e300, high = -1e300;
   size_t rows = 0, expected = 0;
-  for (size_t index = 0; index < b.frame_count(); ++index) {
+  for (size_t index = first_frame; index < b.frame_count(); ++index) {
     const FramePlan& plan = b.frame(index);
     double frame_low = 1e300, frame_high = -1e300;
     size_t frame_rows = 0;
@@ -116,16 +119,19 @@ void report_offsets(Bench& b, int line_period) {
   }
   if (rows == 0) {
     b.fail("no output rows to report the offset on");
-    return;
+    return {0, 0};
   }
   std::printf("  output offset over %zu rows of %zu frames: min %.3f us (%.3f line times), max %.3f us (%.3f line "
               "times), spread %.1f ns, limit %.1f us (16 line times)\n",
-              rows, b.frame_count(), low / 1e6, low / line, high / 1e6, high / line, (high - low) / 1e3,
-              limit / 1e6);
+              rows, b.frame_count() - first_frame, low / 1e6, low / line, high / 1e6, high / line,
+              (high - low) / 1e3, limit / 1e6);
   if (rows != expected) b.fail("output offset measured on " + std::to_string(rows) + " of " +
                                std::to_string(expected) + " rows");
   if (high >= limit) b.fail("output offset reaches the 16-line limit");
+  return {low, high};
 }
+
+namespace {
 
 // LINK AND PIXEL RATES
 // Per frame, from the bench's tallies of the words on both wires:

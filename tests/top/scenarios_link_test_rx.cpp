@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <cstdint>
+#include <cstdio>
 #include <cstdlib>
 #include <memory>
 #include <string>
@@ -1031,6 +1032,124 @@ void top_link_test_registers(const Settings& settings, Options& options, Bench*&
   expect_status(b, b.spi_read(lane_register(7, kLaneStatus)), kSpiOk, "LANE_STATUS read after the rx reset");
 }
 
+// LINK TEST BETWEEN FRAMES
+// One frame, then the receive test mode with PRBS-7 on every lane for at
+// least one frame period, the exit, and two frames that must resume on their
+// own. The first frame's blanking is one frame period and kTestAllowance
+// longer than usual, for the drain of that frame, the reads and the training
+// after the exit. The other gaps are the usual ones.
+constexpr int64_t kTestAllowance = 2000 * kUs;
+
+struct LinkTestSetup {
+  const char* scene;
+  int line_period;
+  int blank_lines;
+  int64_t time_limit;
+  double offset_low_us;    // window for every row after the exit
+  double offset_high_us;
+};
+
+// LANE_BITS must cover the time from the last lane's lock to the snapshot,
+// less the last microsecond of increments that may still be in flight, and no
+// more than the time since PRBS began.
+void check_prbs_figures(Bench& b, const Counts& counts, const LaneTrace& trace, int64_t prbs_start, int64_t locked,
+                        const std::array<int64_t, 8>& falls) {
+  const double bit = double(b.word_time()) / 4.0;
+  const int64_t request = trace.snapshot_requests.back();
+  const uint64_t low = uint64_t(double(request - locked - 1 * kUs) / bit);
+  const uint64_t high = uint64_t(double(request - prbs_start) / bit) + 1;
+  std::string bits;
+  for (int lane = 0; lane < 8; ++lane) {
+    const size_t index = size_t(lane);
+    bits += say(" ", counts.bits[index]);
+    if (!counts.locked(lane)) b.fail(say("lane ", lane, ": LANE_STATUS 0x", std::hex, counts.status[index],
+                                         " after one frame period of PRBS"));
+    if (counts.errors[index]) b.fail(say("lane ", lane, ": LANE_ERRORS reads ", counts.errors[index]));
+    if (counts.bits[index] < low || counts.bits[index] > high)
+      b.fail(say("lane ", lane, ": LANE_BITS reads ", counts.bits[index], ", expected ", low, " to ", high));
+    if (trace.lock_falls[index] != falls[index]) b.fail(say("lane ", lane, " lost its lock during PRBS"));
+  }
+  char time[40];
+  std::snprintf(time, sizeof time, "%.3f ms", (request - locked) / 1e9);
+  b.note(say("LANE_BITS after ", time, " locked:", bits, " (expected ", low, " to ", high, ")"));
+}
+
+void link_test_between_frames(const Settings& settings, Options& options, Bench*& bench_out,
+                              const LinkTestSetup& setup) {
+  options.time_limit = setup.time_limit;
+  bench_out = new Bench(options);
+  Bench& b = *bench_out;
+  const mansard::Scene scene = load(settings, setup.scene);
+  const mansard::Config config = frame_config(scene);
+  bring_up(b, config, setup.line_period);
+
+  const int frame_lines = config.height + setup.blank_lines;
+  const int64_t line = b.line_time_ps();
+  const int64_t frame_period = frame_lines * line;
+  const int test_lines = frame_lines + int((kTestAllowance + line - 1) / line);
+  b.queue_frame(1, config, mansard::render_frame(scene, 0), setup.blank_lines + test_lines);
+  for (int index = 1; index < 3; ++index)
+    b.queue_frame(uint16_t(1 + index), config, mansard::render_frame(scene, index), setup.blank_lines);
+  finish_frame(b, 0);
+  const std::array<uint32_t, 8> before = read_trainings(b);
+
+  // PRBS for one frame period
+  const auto trace = enter_with_prbs(b);
+  const int64_t prbs_start = b.now();
+  wait_all_locked(b, *trace, 0xFF, "every checker to lock");
+  const int64_t locked = b.now();
+  const std::array<int64_t, 8> falls = trace->lock_falls;
+  b.note(say("PRBS on every lane from line ", b.current_line() - b.frame(0).first_line, " of frame 1, all locked ",
+             (locked - prbs_start) / 1e3, " ns later"));
+  b.run_for(frame_period);
+  check_prbs_figures(b, read_counts(b, true), *trace, prbs_start, locked, falls);
+  b.check_counters({{kInputFrames, 1}, {kCrcErrors, 0}, {kFramingErrors, 0}, {kClockLosses, 0}, {kOutputFrames, 1}});
+
+  // exit, then no host access until both frames are out
+  set_all_lanes(b, Source::kSoc);
+  write_link_test(b, 0);
+  expect_trained_before(b, b.frame(1), "the link to train after the exit");
+  b.note(say("link trained ", (b.line_time(b.frame(1).first_line) - b.now()) / 1e6, " us before frame 2"));
+  finish_frame(b, 1);
+  finish_frame(b, 2);
+  drain(b);
+
+  const std::array<uint32_t, 8> after = read_trainings(b);
+  std::array<int, 8> earlier{}, added{};
+  for (int lane = 0; lane < 8; ++lane) {
+    earlier[size_t(lane)] = int(before[size_t(lane)]);
+    added[size_t(lane)] = int(after[size_t(lane)] - before[size_t(lane)]);
+  }
+  b.note("LANE_TRAININGS before the entry:" + lane_list(earlier) + ", added by the exit:" + lane_list(added));
+  for (int lane = 0; lane < 8; ++lane)
+    if (added[size_t(lane)] != 1) b.fail(say("lane ", lane, ": ", added[size_t(lane)], " trainings, expected 1"));
+  b.check_counters({{kInputFrames, 3}, {kCrcErrors, 0}, {kFramingErrors, 0}, {kClockLosses, 0},
+                    {kOutputFrames, 3}, {kOutputRows, uint32_t(3 * config.height)}});
+
+  // offsets of the two frames after the exit
+  const OffsetRange range = report_offsets(b, setup.line_period, 1);
+  char text[160];
+  std::snprintf(text, sizeof text, "output offset of frames 2 and 3: min %.3f us, max %.3f us, window %.2f to %.2f us",
+                range.low / 1e6, range.high / 1e6, setup.offset_low_us, setup.offset_high_us);
+  b.note(text);
+  if (range.low < setup.offset_low_us * 1e6 || range.high > setup.offset_high_us * 1e6)
+    b.fail("output offset after the exit lies outside its window");
+}
+
+// 1280x720 at P = 2000, 60 frame/s. The window is the release-2.1 offset
+// (311.37 to 311.40 us) with 0.07 to 0.1 us to spare.
+void top_full_link_test(const Settings& settings, Options& options, Bench*& bench) {
+  link_test_between_frames(settings, options, bench,
+                           {"moving_objects_full.scene", kFullLinePeriod, kFullBlankLines, 90000 * kUs, 311.30,
+                            311.50});
+}
+
+void top_link_test_short(const Settings& settings, Options& options, Bench*& bench) {
+  link_test_between_frames(settings, options, bench,
+                           {"moving_objects_short.scene", kShortLinePeriod, kShortBlankLines, 4000 * kUs, 62.40,
+                            62.60});
+}
+
 }  // namespace
 
 void add_link_test_rx_scenarios(std::vector<Scenario>& list) {
@@ -1046,6 +1165,8 @@ void add_link_test_rx_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_rx_prbs_outside_mode", true, top_rx_prbs_outside_mode});
   list.push_back({"top_watchdog", true, top_watchdog});
   list.push_back({"top_link_test_registers", true, top_link_test_registers});
+  list.push_back({"top_link_test_short", true, top_link_test_short});
+  list.push_back({"top_full_link_test", false, top_full_link_test});
 }
 
 }  // namespace top_bench

@@ -71,9 +71,10 @@ Other targets:
 |---|---|
 | `make synth` | yosys synth_ecp5 of `mansard_top`, with the utilisation |
 | `make pnr SEED=n` | nextpnr-ecp5 on the real pins, seed n, with no relaxing option |
-| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side (a stage per seed that records met, missed clock or no result, and fails only on no result), the timing stage that applies the release rule (committed seed and at least one of the three others meet every clock, hold too, all four with a result) and also says whether all four met and each clock's lowest margin, the routed crossing audit of every seed, the bitstream, the full-size scenarios (three frames with a commit, two flow-limits frames, a frame right after RESET_N, and a first frame before training and one of another width before the first apply, each followed by a default frame), the netlist smoke test, both four-state runs, coverage with its 90% line target, the floorplan tables and the floorplan document. The last line is `release: every stage passed` or `release: FAILED` with the failed stages (`scripts/release.sh`, stage table and logs in `$BUILD/release`). `scripts/release.sh --recheck BUILD` keeps the tool stages' recorded results in that folder and runs every decision again. |
+| `make release` | everything a release needs, from an empty build folder: lint, synthesis, pack and audit, four seeds side by side (a stage per seed that records met, missed clock or no result, and fails only on no result), the timing stage that applies the release rule (committed seed and at least one of the three others meet every clock, hold too, all four with a result) and also says whether all four met and each clock's lowest margin, the routed crossing audit of every seed, the bitstream, the full-size scenarios (three frames with a commit, two flow-limits frames, a frame right after RESET_N, a first frame before training and one of another width before the first apply, each followed by a default frame, and a frame time of PRBS-7 on every receive lane between one frame and two resumed frames), the netlist smoke test, both four-state runs, coverage with its 90% line target, the floorplan tables and the floorplan document. The last line is `release: every stage passed` or `release: FAILED` with the failed stages (`scripts/release.sh`, stage table and logs in `$BUILD/release`). `scripts/release.sh --recheck BUILD` keeps the tool stages' recorded results in that folder and runs every decision again. |
 | `make full-frame` | one 1280x720 frame through the top-level testbench |
 | `make full-frames` | three 1280x720 frames at 60 frame/s with a commit in the first, output offsets and link rates |
+| `make full-link-test` | a 1280x720 frame, the receive test mode with PRBS-7 on every lane for one frame period, the exit and two frames resumed with no host action, with their output offsets |
 | `make flow-limits-full` | two 1280x720 frames of the flow-limits scene, flows at and past the reach near both frame edges |
 | `make netlist-smoke` | top_smoke on the synth_ecp5 netlist with the yosys cell models (about 25 minutes) |
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |

@@ -65,6 +65,9 @@ time of the first sync bit.
   output offset of each frame and over all rows, in us and in line times,
   beside the 16-line limit, and the rates of both links per frame period
   (see Link rates below).
+- top_full_link_test and top_link_test_short print the same offsets for the
+  two frames after the receive test mode and fail when a row of them lies
+  outside the window of the scenario table.
 - After every frame that publishes statistics, the snapshot sequence rises by
   one and the frame number, occluded, invalid and row counts equal the model's.
   A frame cut by a reset must not publish. The scenarios of
@@ -162,8 +165,8 @@ Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
 reg_clk period later is served.
 
-top_full, top_full_frames, top_reset_pin_early_frame and the two
-top_startup scenarios are full size: they are left out of the default list and
+top_full, top_full_frames, top_full_link_test, top_reset_pin_early_frame and
+the two top_startup scenarios are full size: they are left out of the default list and
 run with a time limit of 4 hours instead of 15 minutes. The two top_startup
 scenarios take about 19 ms of simulated time and 7 minutes of wall time each,
 so they run in the full_size stage of `make release` beside top_full_frames,
@@ -294,6 +297,8 @@ leave and no output offset is measured.
 | top_rx_prbs_outside_mode | PRBS on every lane in normal operation, then training again, then training in the mode | the link leaves training, IDENTIFICATION and STATUS answer throughout, nothing counted, the link trains again and a frame passes; in the mode no checker locks |
 | top_watchdog | FRAME_TIMEOUT of 60 us with training only, rewritten after 30 us, 0, 190 us with four frames 177.8 us apart, 60 us across the mode | one expiry within 1 us of the timeout after each restart with nothing after it (IRQ_STATUS bit 7, FRAME_TIMEOUTS), none while frames arrive, at 0 or in the mode |
 | top_link_test_registers | LINK_TEST, FRAME_TIMEOUT, LANE_TAP, FRAME_TIMEOUTS and LANE_STATUS accessed with CS_N in the first reg_clk cycle after RESET_N, then the value and address rules, then a soft rx reset | writes accepted and read back, reads at their reset values, LANE_STATUS refused exactly while rx is in reset; BAD_VALUE, BUSY and BAD_ADDRESS as the register map gives them; every lane figure refused during the rx reset |
+| top_link_test_short | a 96 x 32 frame at P = 400, then PRBS-7 on every lane for one frame period (48 line times), the exit with the SoC's training back on the lanes, and two more frames with no host write from the exit to their end | every lane locked, LANE_ERRORS 0 and LANE_BITS within the time locked (see below), CRC_ERRORS, FRAMING_ERRORS and CLOCK_LOSSES 0 in the mode and after, the link trained before the next frame, LANE_TRAININGS up by one on every lane, both frames as the model with every output offset within 62.40 to 62.60 us |
+| top_full_link_test | as above at 1280 x 720 and P = 2000, 16.67 ms of PRBS (`make full-link-test`, not in the default list) | as above, every output offset of the two frames within 311.30 to 311.50 us, the release-2.1 figure of 311.37 to 311.40 us with some margin |
 
 The exact count rule of top_rx_test_error_counts needs the capture point of
 each snapshot in rx_sclk cycles. The register domain adds a lane's reports as
@@ -303,6 +308,14 @@ nibbles equals the snapshot, checks that it is the last to arrive before the
 request, and counts the rx_sclk cycles between the loads of the two reports
 from the rx_clk edges. A locked lane checks one nibble every cycle, so
 LANE_BITS must rise by four bits a cycle.
+
+The two link test scenarios between frames take one snapshot after a frame
+period of PRBS. Each lane's LANE_BITS must lie between the bits sent from the
+lock of the last lane to the snapshot request, less 1 us of reports that may
+still be in flight, and the bits sent since PRBS began. The first frame's
+blanking is one frame period and 2 ms longer than usual, for the drain of that
+frame, the reads and the training after the exit. The frames after the exit
+keep the usual blanking of 30 lines (16 on short frames).
 
 The eye scan writes LANE_TAP over SPI and measures from the checker outputs,
 because four accesses a tap (the write, a snapshot and two reads) would take
@@ -334,6 +347,7 @@ REACH=8 tests/top/run_scenarios.sh top_smoke # the design and the bench at reach
 tests/top/run_scenarios.sh --full            # top_full, prints wall and simulated time (make full-frame)
 tests/top/run_scenarios.sh top_full_frames   # three full frames, offsets and rates (make full-frames)
 tests/top/run_scenarios.sh top_reset_pin_early_frame   # a default frame right after RESET_N, full size
+tests/top/run_scenarios.sh top_full_link_test   # PRBS between full frames, offsets (make full-link-test)
 tests/top/run_scenarios.sh --coverage        # line coverage build, merged RTL figure
 tests/top/run_scenarios.sh --planted         # wrong expectations that the bench must report
 make soak SEEDS="1 2 3 4"                     # the long commit soak, 3 seeds side by side (SOAK_JOBS)
