@@ -164,6 +164,21 @@ module frame_ingest (
         ingest_pixel <= entry[63:0];
     end
 
+    // The header fields load whenever the entry is a header, so take does not
+    // reach their enables. They hold the header of header_event in its cycle,
+    // which is the only cycle in which the sequencer reads them.
+    always @(posedge clk)
+        if (entry_valid && kind == KIND_HEADER) begin
+            header_time        <= entry_time;
+            header_frame       <= entry[15:0];
+            header_row         <= entry[26:16];
+            header_frame_start <= entry[27];
+            header_count       <= entry[38:28];
+            header_width_ok    <= width_match;
+            header_opens       <= entry[27] && entry[26:16] == 11'd0 && width_match;
+            header_expected    <= entry[26:16] == expect_row && entry[15:0] == expect_frame;
+        end
+
     always @(posedge clk) begin
         ingest_valid     <= 1'b0;
         header_event     <= 1'b0;
@@ -178,15 +193,7 @@ module frame_ingest (
         end else if (take) begin
             case (kind)
                 KIND_HEADER: begin
-                    header_event       <= 1'b1;
-                    header_time        <= entry_time;
-                    header_frame       <= entry[15:0];
-                    header_row         <= entry[26:16];
-                    header_frame_start <= entry[27];
-                    header_count       <= entry[38:28];
-                    header_width_ok    <= width_match;
-                    header_opens       <= entry[27] && entry[26:16] == 11'd0 && width_match;
-                    header_expected    <= entry[26:16] == expect_row && entry[15:0] == expect_frame;
+                    header_event <= 1'b1;
                     in_row    <= 1'b1;
                     row       <= entry[26:16];
                     announced <= entry[38:28];
