@@ -16,6 +16,10 @@ on all four seeds (runs/pnr9_ahead_selects.md).
 | | | 2 | 106.79 | 203.29 | **130.07** | 88.72 |
 | | | 3 | 112.91 | 191.90 | 178.79 | 94.99 |
 | | | 4 | 100.99 | 209.95 | 181.06 | 99.98 |
+| 4 | 1bf713e | 1 | **88.39** | 205.09 | 175.16 | 101.39 |
+| | | 2 | 105.76 | 205.00 | 159.08 | 104.72 |
+| | | 3 | 112.47 | 198.85 | 174.37 | 96.64 |
+| | | 4 | 108.39 | 190.73 | 176.87 | 97.53 |
 
 Targets are 90, 150, 150 and 50 MHz. No seed had a hold violation. rx_sclk,
 the clock with the least margin after core_clk in release 2.1, kept 28% or
@@ -79,3 +83,24 @@ Fixes (1bf713e):
   of their own, the row-0 test of the held launch is a register behind a third
   request flop, and the framer's launch fields follow the held launch while
   nothing is pending, so start drives one flag instead of 45 clock enables.
+
+## Run 4
+
+tx_sclk met on every seed (159.1 to 176.9 MHz), and the routed audit passed
+on all four (494 checks each), the core_clk to tx_sclk crossing included.
+Seeds 2 to 4 met every clock. Seed 1 missed core_clk at 88.39 MHz on the
+ingest path that run 1 showed on seed 2: the take decision was placed
+beside the header field registers that feed the sequencer, 80 columns from
+the entry register whose enables it drives through advance:
+
+    Info:   clk-to-q  0.40  0.40 Source u_core.u_ingest.entry_TRELLIS_FF_Q_65.Q
+    Info:    routing  3.35  3.74 Net u_core.u_ingest.entry[65] (22,63) -> (102,63)
+    Info:    routing  1.93  7.91 Net u_core.u_sequencer.ingest_hold_LUT4_B_Z_PFUMX_BLUT_Z[1] (101,57) -> (69,65)
+    Info:    routing  3.22 11.31 Net u_core.u_ingest.advance (69,65) -> (14,76)
+    Info:      setup  0.00 11.31 Source u_core.u_ingest.entry_TRELLIS_FF_Q_54.CE
+    Info: 1.32 ns logic, 9.99 ns routing
+
+Fix (4d0aa74): the header fields load from the entry whenever it holds a
+header, the same values in the cycle of header_event, which is the only cycle
+in which the sequencer copies them, so take no longer reaches their enables.
+The release run is the next place and route of this RTL.
