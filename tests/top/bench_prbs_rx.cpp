@@ -197,6 +197,7 @@ std::shared_ptr<LaneTrace> trace_lanes(Bench& b) {
   struct Last {
     uint64_t clock = 0, snapshot = 0;
     std::array<uint64_t, 8> request{}, arrived{};
+    std::array<size_t, 8> waiting{};   // first report of each lane not yet arrived
   };
   auto last = std::make_shared<Last>();
   Bench* bench = &b;
@@ -222,15 +223,16 @@ std::shared_ptr<LaneTrace> trace_lanes(Bench& b) {
       if (load && !previous.request[lane]) t.reports[lane].push_back({bench->rx_edges(), -1});
       previous.request[lane] = load;
       const uint64_t valid = arrived[lane].value();
-      if (valid && !previous.arrived[lane]) {
-        for (LaneTrace::Report& report : t.reports[lane])
-          if (report.arrival < 0) {
-            const uint64_t word = data[lane].value();
-            report.arrival = bench->now();
-            report.nibbles = int(word & 0xFF);
-            report.errors = int((word >> 8) & 0xFF);
-            break;
-          }
+      // Reports arrive in the order they were loaded, so the first one still
+      // waiting is kept by index rather than searched for.
+      std::vector<LaneTrace::Report>& reports = t.reports[lane];
+      size_t& waiting = previous.waiting[lane];
+      if (valid && !previous.arrived[lane] && waiting < reports.size()) {
+        LaneTrace::Report& report = reports[waiting++];
+        const uint64_t word = data[lane].value();
+        report.arrival = bench->now();
+        report.nibbles = int(word & 0xFF);
+        report.errors = int((word >> 8) & 0xFF);
       }
       previous.arrived[lane] = valid;
     }
