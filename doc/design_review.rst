@@ -421,8 +421,8 @@ counts of the receive test mode across a PLL_CORE unlock.
      - The counts accumulate beside their lanes from a locally registered rx
        reset and cross from hold registers there, so the long route is the
        bounded crossing. rx_sclk is judged on the four whole-design seeds.
-     - rx_sclk timing of the four whole-design seeds of the release run
-       (planned)
+     - rx_sclk timing of the four whole-design seeds of the release-3.0 run
+       (pass, 192.0 to 217.5 MHz, no rx_sclk path ending in the new logic)
    * - DR-34
      - In the transmit test mode the transmitter answers every launch at
        once, so the sequencer counts every row as sent and hands the frame's

@@ -11,6 +11,13 @@ CABGA554), with a 90 MHz datapath. The image is built with a vertical reach of
 each row leaves about 311.4 us after its input. Release 1.0 was built at a
 reach of 8, which stays a build option (`make ... REACH=8`).
 
+For the production line and the field, the image also has a receive and a
+transmit link test mode (PRBS-7 on every lane, with per-lane lock, error and
+bit counts, host-set delay taps for an eye scan and a training report), and a
+frame watchdog that raises an interrupt when good frames stop while the link
+clock runs. The host procedures for a bit error rate run and an eye scan are
+in the interface, section Link test.
+
 | document | contents |
 |---|---|
 | doc/specification.rst | function and arithmetic, row schedule, launch offset, error rule, resets, sizes |
@@ -44,13 +51,15 @@ reported as such. The checks are:
 | docs | every reStructuredText document renders without warnings |
 | model_self, model_tests, model_tests_reach8 | the model's own checks on every scene case, and the independent model tests with their random and directed frames at reach 9 and at reach 8 (the tests written for one reach set it themselves) |
 | unit_median, unit_check, unit_window, unit_link, unit_ctrl, unit_sequencer | unit testbenches |
+| unit_link_test | the receive link in the test mode: checkers, lane reports, tap moves, the stuck lane |
+| unit_prbs_check | the PRBS-7 lane checker against its specification: lock run, lock loss, a 1e-3 error rate counted exactly, training never locking, zero runs at every window position |
 | timing_rule | the release rule of the timing stage on constructed seed results, among them a committed seed that misses |
 | clocking | the clock and reset unit with both PHYs looped back through the primitive models, with clock loss and return and each PLL unlock (Icarus) |
 | fourstate | the whole top level under Icarus from power-up: no control output or handshake stays unknown after the resets end |
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | netlist_models | the DP16KD and MULT18X18D simulation models that the netlist run uses, against the RTL's inferred memories and multipliers on synthesized test blocks |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | 46 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts, resets and PLL unlocks near a launch, two frame starts within the cut guard, a frame start racing an idle apply, resets after a frame's last launch, a snapshot in the cycle its statistics arrive, and a tx reset between two launches, and its planted expectations |
+| top_scenarios | 65 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts, resets and PLL unlocks near a launch, two frame starts within the cut guard, a frame start racing an idle apply, resets after a frame's last launch, a snapshot in the cycle its statistics arrive, a tx reset between two launches, pushes into the launch queue around a launch, and 19 of the link test and the watchdog (entry and exit of both modes, exact error and bit counts, a stuck lane, a zero-flow frame, clock loss and soft reset in the mode, an eye scan, the mode racing a launch, snapshots in the mode, the first cycle after an rx reset), and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
@@ -80,7 +89,7 @@ Other targets:
 | `make soak SEEDS="1 2 3 4"` | the commit soak, 100 short frames a seed |
 | `make soak-spi SEEDS="1 2 3"` | the commit soak with every table entry written over SPI, 400 short frames a seed |
 | `make fourstate-traffic` | the four-state run with one frame |
-| `make ooc` | out-of-context timing of the weighted medians and of the ingest with the sequencer at 120 MHz, and of the receive link at 200 MHz |
+| `make ooc` | out-of-context timing of the weighted medians and of the ingest with the sequencer at 120 MHz, and of the receive and transmit links at 200 MHz |
 | `make model` | the model library and its tools |
 
 ## Release 1.0
@@ -115,200 +124,262 @@ deframer's decisions for clock margin, keeps a frame whole with one setting when
 its start races an apply (DR-30), keeps a kept row's error state and width when
 two frame starts fall within the cut guard (DR-27), and reads 0x4D462109 in
 IDENTIFICATION. One `make release` from a clean checkout of 20f8698, with an
-empty build folder, made the figures of Status below; `runs/release_2_1.md` is
-its record (stages, tool versions, the four-seed table beside releases 2.0 and
-1.0, the lowest margin of each clock, worst paths, routed crossings,
-utilisation per unit, bitstream size, wall times, and a later run that was
-reverted). Every clock is met on all four seeds, hold too. Every stage passed
-except the routed crossing audit of seed 3, which misses one bound by 0.20 ns
-(known issue 1), so the script's last line is `release: FAILED
-(routed_audit_seed3)`. The committed seed passes the audit. Commits after
-20f8698 change documents, run records and the placement picture, and add and
-revert one pre-place constraint.
+empty build folder, is recorded in `runs/release_2_1.md` (stages, tool
+versions, the four-seed table beside releases 2.0 and 1.0, the lowest margin
+of each clock, worst paths, routed crossings, utilisation per unit, bitstream
+size, wall times, and a later run that was reverted). Every clock was met on
+all four seeds, hold too. Every stage passed except the routed crossing audit
+of seed 3, which missed the PLL_CORE LOCK bound by 0.20 ns, so that run ended
+`release: FAILED (routed_audit_seed3)`. Release 3.0 removes that cause.
 
-Releases 1.0 (fb06772, reach 8) and 2.0 (e18e716) stay named with their
-records. The hand-off documents are the pin and bank plan
+## Release 3.0
+
+Release 3.0 is commit c9b5eaf, at reach 9. Against release 2.1 it adds the
+receive and transmit link test modes (LINK_TEST), the per-lane checkers, lock
+state, error and bit counts, host-set taps (LANE_TAP) and training reports of
+the lane block, and the frame watchdog (FRAME_TIMEOUT, IRQ bit 7,
+FRAME_TIMEOUTS), and reads 0x4D463009 in IDENTIFICATION. A host that never
+writes the new registers sees release 2.1's behaviour. It also gives the
+PLL_CORE LOCK net a single sink beside the PLL, and registers the units' busy
+flag into the sequencer, the transmitter's launch answer and the ingest's
+header fields for clock margin. For a production test station, the interface
+(`doc/interface.rst`, section Link test) gives the sequence of a bit error
+rate run of every receive lane and of an eye scan of one lane.
+
+One `make release` from a clean checkout of c9b5eaf, with an empty build
+folder, made the figures of Status below and ended `release: every stage
+passed`; `runs/release_3_0.md` is its record (stages, tool versions, the
+four-seed table beside releases 2.1, 2.0 and 1.0, the lowest margin of each
+clock, worst paths, routed crossings and the LOCK route, utilisation per unit
+beside release 2.1 with the new logic, bitstream size, wall times and the
+earlier attempts). Commits after c9b5eaf change documents, run records and
+the placement picture.
+
+Releases 2.1 (20f8698), 2.0 (e18e716) and 1.0 (fb06772, reach 8) stay named
+with their records. The hand-off documents are the pin and bank plan
 (`doc/pin_plan.rst` with `constraints/mansard.lpf`), the clock and reset plan
 (`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`, from the
-release-2.1 run), the interface (`doc/interface.rst`), the timing budgets
+release-3.0 run), the interface (`doc/interface.rst`), the timing budgets
 (`doc/timing_budgets.rst`) and the specification (`doc/specification.rst`).
 
 ## Status
 
-At reach 9, from the release run of commit 20f8698 unless another run is named:
+At reach 9, from the release run of commit c9b5eaf unless another run is named:
 
 * The whole function is built at full size: receive PHY and link with eye
   training, deskew, deframing and CRC, the pixel FIFO read on credits into the
   ingest, the 22-row backward store with bilinear fetch, the 10-row delay and
   round-trip check, the window store with 4:2:2 window registers, seven weight
   generators, two weighted medians, the three-row line buffer and transmit
-  link with each row's width carried in its launch command, and the SPI
-  register block with commit, apply and the apply guard.
+  link, the SPI register block with commit, apply and the apply guard, the
+  receive and transmit link test modes with the lane block, and the frame
+  watchdog.
 * Every clock is met on all four seeds, with no relaxing option: core_clk
-  108.1, 107.5, 92.2 and 108.8 MHz against 90 (lowest margin 2.4%, seed 3; the
-  committed seed 20%), rx_sclk 164.6, 163.2, 193.9 and 176.2 MHz (lowest 8.8%)
-  and tx_sclk 197.3, 203.4, 216.7 and 204.1 MHz (lowest 31.5%) against 150,
-  reg_clk 108.6 to 129.6 MHz against 50. nextpnr printed no hold violation.
-  Release 2.0 had 77.6 to 95.9 MHz on core_clk.
+  104.6, 108.9, 107.5 and 108.0 MHz against 90 (lowest margin 16.2%, the
+  committed seed), rx_sclk 192.0, 202.7, 206.6 and 217.5 MHz (lowest 28.0%)
+  and tx_sclk 200.3, 163.4, 175.4 and 166.4 MHz (lowest 8.9%) against 150,
+  reg_clk 83.8 to 95.1 MHz against 50. nextpnr printed no hold violation.
+  Release 2.1 had 92.2 to 108.8 MHz on core_clk and 163.2 to 193.9 MHz on
+  rx_sclk.
 * The routed crossing audit (pins, I/O standards, frequencies, every crossing
-  bound and every routed path from RESET_N and the PLL locks, 518 checks)
-  passes on seeds 1, 2 and 4; seed 3 misses one bound (known issue 1).
+  bound and every routed path from RESET_N and the PLL locks, 494 checks)
+  passes on all four seeds. PLL_CORE LOCK reaches its one flop in 1.51 to
+  1.52 ns against the 11.11 ns bound (11.31 ns on seed 3 of release 2.1).
 * Three consecutive 1280x720 frames at 60 frame/s, with a commit of a new
   threshold, position weights and range table in the first: every word and
   every frame's statistics equal the model. The output offset of all 2,160
-  rows is 311.374 to 311.396 us (14.01 line times, spread 22.2 ns) against the
+  rows is 311.381 to 311.403 us (14.01 line times, spread 22.2 ns) against the
   specification's 355.6 us. Measured over the run: 3.5392 Gb/s in, 1.7696 Gb/s
   out and 55.2993 Mpix/s, against the stated 3.54 Gb/s, 1.77 Gb/s and
-  55.3 Mpix/s. Two full-size frames of the flow-limits scene, a default frame
-  sent 16.3 us after RESET_N, and a first frame sent before the link has
-  trained or at another width before the first apply (nothing is sent for
-  either, as the specification says) followed by a default frame also equal
-  the model.
+  55.3 Mpix/s.
+* The full-size link test: a 1280x720 frame, 16.7 ms of PRBS-7 on all eight
+  receive lanes in the receive test mode (every lane locked, 10,006,604 bits
+  and no error counted on each, no error counter moved), the exit, and two
+  frames with no host action, equal to the model at 311.381 to 311.403 us,
+  each lane's training count up by one. Two full-size frames of the
+  flow-limits scene, a default frame sent 16.3 us after RESET_N, and a first
+  frame sent before the link has trained or at another width before the first
+  apply, each followed by a default frame, also equal the model.
 * The smoke test passes on the synth_ecp5 netlist, every word equal to the
-  model (two checks that need the RTL hierarchy left out, known issue 6).
+  model (two checks that need the RTL hierarchy left out, known issue 5).
 * The four-state runs (Icarus) show no unknown control output, handshake,
   valid flag or lane output after reset, idle and with one frame.
-* The 44 short scenarios cover 96.0% of the RTL's lines (2,104 of 2,191).
-* The bitstream packs (1,428,153 bytes, compressed).
-* Utilisation (seed 1): 41,731 LUTs and 36,228 FFs of 83,640, 185 of 208
+* The short scenarios cover 97.2% of the RTL's lines (2,401 of 2,469).
+* The bitstream packs (1,510,527 bytes, compressed).
+* Utilisation (seed 1): 46,401 LUTs and 40,703 FFs of 83,640, 185 of 208
   DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs.
 
 Outside the release run, each naming its own run:
 
-* CI runs 46 top-level scenarios at reach 9, among them two frame starts
-  within the cut guard, a frame start racing an idle apply, PLL_CORE and
-  PLL_TX unlocks near a launch, core and tx resets 1.5 us after a frame's last
-  launch and a snapshot in the cycle a frame's statistics arrive, and
-  top_smoke at reach 8. Every SPI access of every scenario keeps the budget's
-  timing, which the bench checks.
-* Out of context, the ingest with the sequencer reaches 155.8 and 153.7 MHz
-  against 120 MHz (`runs/ooc_core_control.md`), the pixel FIFO read side with
-  the ingest 195.9 and 194.4 MHz (`runs/ooc_fifo_read.md`), the receive link
-  228.9 and 225.9 MHz against 200 MHz (`runs/ooc_rx_link.md`), the check path
-  136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians 127.9 and
-  132.9 MHz (`runs/ooc_wmedian.md`).
-* The commit soak (`make soak SEEDS="1 2 3"`) on 20f8698: 300 frames with 207
-  commits aimed at every apply boundary, 24 frames with a bad CRC, every word
-  and statistic as the model (`runs/commit_soak.md`). The all-SPI soak was not
-  run on this RTL.
-* A fresh review of the registered crossings found one fault (DR-30, an apply
-  asked for just after a frame opened) and one wrong cycle bound in the
-  interface (DR-29), both fixed with their tests.
+* CI runs 65 top-level scenarios at reach 9, 19 of them on the link test and
+  the watchdog (entry in mid-packet and in the blanking against the model with
+  no error counter moving, exit and resume, exact error and bit counts at set
+  error positions, a stuck-low lane and a zero-flow frame, a clock loss and a
+  soft rx reset in the mode with the taps read back, an eye scan across 128
+  taps against the bench's lane skew, PRBS outside the mode and training in
+  it, transmit entry and exit around a launch and racing it in tx_sclk,
+  snapshots in the transmit mode, both modes at once, the watchdog firing,
+  held and quiet, and lane figures accessed at the edges of an rx reset), and
+  top_smoke at reach 8. The unit testbenches of the PRBS checker (from its
+  specification), the receive link in the test mode, the transmitter, the
+  register block and the sequencer run with them.
+* Out of context, the receive link with the checkers and lane monitors
+  reaches 234.1 and 229.1 MHz against 200 MHz (`runs/ooc_rx_link_test.md`),
+  the transmit link 235.5 and 238.6 MHz against 200 MHz
+  (`runs/ooc_tx_link.md`), the ingest with the sequencer 155.8 and 153.7 MHz
+  against 120 MHz on the release-2.1 RTL (`runs/ooc_core_control.md`), the
+  check path 136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians
+  127.9 and 132.9 MHz (`runs/ooc_wmedian.md`).
+* The design review of the link test (DR-31 to DR-47 and the departures DP-1
+  to DP-6 in `doc/design_review.rst`): one reader who had not written the
+  specification worked cases through its departures from the plan and found
+  four faults (DR-43 to DR-46). DR-43 (a snapshot before a frame end changed
+  for a host that never writes the new registers) and DR-44 (the watchdog
+  silent after a clock loss) are fixed with tests, DR-45 and DR-46 are fixed
+  in the documents and the checker's unit test.
 * The model tests, the model's own checks, every unit testbench, the
   simulation models of the netlist run, the constraint audit and the release
-  rule pass in CI, and each was seen to fail on planted faults. The four
-  planted faults of `tests/faults/faults.tsv` are caught.
+  rule pass in CI, and each was seen to fail on planted faults. The planted
+  faults of `tests/faults/faults.tsv` (eleven, one of them listed as
+  equivalent with its reason in `tests/faults/equivalent.tsv`) are caught.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on the release
-commit 20f8698 in 10 min 28 s and on commit df8b1a7, which adds this README and
-the release record, in 10 min 57 s: 23 passed, 0 failed, and the one known
-miss below. Later commits change only run records and this README.
+commit c9b5eaf in 11 min 47 s: 25 passed, 0 failed, and the one known miss
+below.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason, and the
 weaknesses found by tests, reviews and reasoning.
 
-1. The routed crossing audit of seed 3 of the release run misses the 11.11 ns
-   bound of PLL_CORE LOCK to the core_clk gate-enable synchronizer: 11.31 ns,
-   0.20 ns over, so `make release` ends `FAILED (routed_audit_seed3)`. The
-   committed seed takes 5.16 ns and seeds 2 and 4 7.79 and 5.53 ns. nextpnr
-   does not time a path from a LOCK output, so it routes that net by length
-   alone, and the route on seed 3 took a detour. Fixing the two synchronizer
-   stages halfway to the PLL made the routes longer on every seed (7.41 to
-   12.35 ns) and was reverted (`runs/release_2_1.md`). Other fixes (placing the
-   gate near the PLL, or a LOCK net with fewer sinks) change the clocking and
-   were not tried.
-2. core_clk keeps 2.4% to spare on seed 3 of the release run (92.2 MHz); the
-   other seeds have 19 to 21%. The path runs from the registered frame start
-   through three LUT levels to a launch-queue entry's write enable, and the 16
-   entries lie along one row across most of the array (9.91 ns of routing).
-3. The tests of a launch offset above R+5 line periods fail and are listed as a
+1. The tests of a launch offset above R+5 line periods fail and are listed as a
    known miss (`unit_sequencer_long_launch`). The core marks ready rows by
    parity, so LAUNCH_LINES accepts only R+5.
-4. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
-5. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
+2. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
+3. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
    sheet. The DCCA is assumed to stop without a runt pulse.
-6. The gate-level smoke test takes about 30 minutes and runs only at a
+4. tx_sclk keeps 8.9% to spare on seed 2 of the release run (163.4 MHz), less
+   than the 31.5% of release 2.1. Its path is the framer's staging decision
+   (4.83 ns of routing). The link test added the mode switch, the sent flag and
+   the unsent-frame event beside the framer, and two whole-design runs missed
+   tx_sclk before the launch answer and the count events were registered
+   (`runs/pnr11_link_test.md`).
+5. The gate-level smoke test takes about 26 minutes and runs only at a
    release, not in CI. Only top_smoke runs on the netlist, without the register
    reset edge checks (no reset probes) and the simulation-only order checks of
    the window store, the check path and the sequencer. Its DP16KD and
    MULT18X18D models are checked against the RTL on synthesized test blocks in
    CI (`netlist_models`), and the DP16KD model is also the one under the link
    unit test.
-7. Reach 8 remains a build option. CI lints it, runs the model tests and
+6. Reach 8 remains a build option. CI lints it, runs the model tests and
    top_smoke on it, but it has not been placed and routed since release 1.0,
    and the other scenarios run at reach 9 only.
-8. Once, while a receive fault that has since been fixed was present, the
+7. Once, while a receive fault that has since been fixed was present, the
    frames after a commit differed from the model in median values only. DR-30
    (an idle apply asked for just after a frame opened loaded T and the weights
    into that frame, now fixed) gives that symptom for a commit of weights
    only, but it was not shown to be the cause. The commit soak has not
    reproduced the mismatch before or after the fix (`runs/commit_soak.md`).
-9. After a tx reset around the launch of row 0, the held row 0 leaves when the
+   The soaks were not run on the release-3.0 RTL.
+8. After a tx reset around the launch of row 0, the held row 0 leaves when the
    reset ends, up to a line period late, and the next rows may leave late
    until the transmitter catches up (DR-25); rows then leave off the fixed
    offset. When that reset begins between the launch and the transmitter's
    acceptance, the frame is sent but publishes no statistics.
-10. A register access in the first core cycle after a core reset cannot be made
-    from the pins (the release is itself an SPI write, and a PLL_CORE relock
-    clears the SPI transaction). The unit testbench of the register block makes
-    it for the core, rx and tx domains. From the pins it is made for the tx
-    domain and the register reset.
-11. A row whose last word reaches the line buffer in the cycle before its
+9. A register access in the first core cycle after a core reset cannot be made
+   from the pins (the release is itself an SPI write, and a PLL_CORE relock
+   clears the SPI transaction). The unit testbench of the register block makes
+   it for the core, rx and tx domains. From the pins it is made for the tx
+   domain, the register reset, and for the lane figures after an rx reset by a
+   clock loss; after a soft rx reset the first access reaches bit 23 about
+   6.4 us after the release, so the first and last cycles are not placed.
+10. A row whose last word reaches the line buffer in the cycle before its
     launch leaves invalid, because the launch reads the head entry one cycle
     ahead. Rows are complete about 0.55 line time before their launch.
-12. The order of a frame's statistics (core_clk to reg_clk) ahead of its
-    frame-end event (core to tx to reg) is derived in the specification, at
-    least two reg_clk cycles, and not measured at the worst clock phases. A
-    late arrival would publish the statistics one frame late.
-13. The logic is 41,731 LUTs against the requirement's estimate of 50,300. The
-    estimate is not a target, and nothing was added or removed to meet it.
-14. The output offset spread over a run is one core cycle plus the transmit
-    crossing, and the bench bounds it at 25.4 ns. Since the pixel FIFO read
-    side runs on credits, the largest spread in the CI run of 20f8698 is 24.1 ns
-    (top_rx_reset_near_launch), and 25.3 ns was seen once on the read-side
-    change alone (top_clock_loss_near_launch), against 23.4 ns before, close
-    to that bound.
-15. After the head of the launch queue changes, the sequencer's due-time
+11. The order of a frame's statistics (core_clk to reg_clk) ahead of its
+    frame-end event (core to tx to reg, now through one more tx register) is
+    derived in the specification, at least two reg_clk cycles, and not
+    measured at the worst clock phases. A late arrival would publish the
+    statistics one frame late.
+12. The logic is 46,401 LUTs against the requirement's estimate of 50,300, and
+    the link test's register block figures (about 2,900 FFs, two copies of
+    every lane figure) exceed the plan's estimate of about 2,500 FFs for the
+    receive and register domains together. The estimates are not targets, and
+    nothing was added or removed to meet them.
+13. The output offset spread over a run is one core cycle plus the transmit
+    crossing, and the bench bounds it at 25.4 ns. The largest spread seen in
+    the CI scenarios of release 2.1 was 24.1 ns (top_rx_reset_near_launch), and
+    25.3 ns once on the read-side change alone, close to that bound. The
+    offset itself is 7 ns later than in release 2.1 (the third request flop at
+    the transmitter).
+14. After the head of the launch queue changes, the sequencer's due-time
     pipeline keeps keep_head and launch_due low for three cycles. This is safe
     because two frame starts are at least a row packet apart and only an end
     marker falls due that soon. A simulation-only check in line_sequencer
     stops a run when a row due within the cut guard, or a frame start that
     meets an end marker, falls in those cycles, and when the two flags differ
     from the same tests made on the head entry at any other time. It did not
-    fire in unit_sequencer, top_scenarios or top_smoke_reach8 of daecc87, but
-    it is not proven.
-16. A push into the launch queue in the cycle in which its last entry leaves
+    fire in unit_sequencer, top_scenarios or top_smoke_reach8, but it is not
+    proven.
+15. A push into the launch queue in the cycle in which its last entry leaves
     reads a stale due time and launches off its slot. This needs the row
     pushed a line earlier to have left already, so DL P must be below about
     1.125 P (the line period and the framing margin), which the register
-    refuses. An equivalence bench saw it only with a launch offset below R+5
-    line periods. At DL = R+5 the unit cases `queue_push_at_launch` and the
+    refuses. At DL = R+5 the unit cases `queue_push_at_launch` and the
     scenario `top_queue_push_at_launch` push rows within two cycles either
     side of a launch, and every launch keeps one offset from S(m) + DL P. The
     unit case run at DL = 1 stopped on the head overdue check, and at DL = 2
     to 12 no sequencer check fired. It is not fixed.
-17. The side-by-side equivalence benches of the sequencer's ahead selects
+16. The side-by-side equivalence benches of the sequencer's ahead selects
     (`runs/ooc_core_control.md`) and of the deframer's flags
     (`runs/ooc_rx_link.md`) need the old RTL as their reference, so they are
-    described in the run records and not committed.
-18. The receive link meets 200 MHz out of context before and after the
-    deframer change; the deep `due_valid` logic appeared only in the full
-    design's synthesis (9 LUT levels, now 2), so the out-of-context run does
-    not show the cause it was added for.
-19. A frame start near a launch is placed only against the last launch of a
+    described in the run records and not committed. The out-of-context runs of
+    the ingest with the sequencer and of the receive link were not repeated
+    after the closure changes of 1bf713e and 4d0aa74.
+17. A frame start near a launch is placed only against the last launch of a
     frame, at the minimum blanking. Two frame starts within the cut guard are
     placed at the top level on 16-wide frames only; the width case of DR-27
     is placed at the sequencer's unit level.
-20. The commit-timing figures of the interface (E and L, from the start of row
+18. The commit-timing figures of the interface (E and L, from the start of row
     H-1 on the wire) were measured on short frames at P = 400. The number of
     idle applies at the nominal timing (33) and the last one's time are
     derived from them, not measured.
-21. The status byte of an SPI write cut by a PLL_CORE unlock (0x00) is read
+19. The status byte of an SPI write cut by a PLL_CORE unlock (0x00) is read
     from the interface's rule for an ignored access, which does not name that
     case outright. The SPI timing budget gives no hold time after the last SCK
     edge; the bench keeps a full SCK low time there.
-22. `scripts/release.sh --recheck` takes the recorded results of the tool
+20. `scripts/release.sh --recheck` takes the recorded results of the tool
     stages on trust and runs only the decisions again.
+21. A PLL_CORE unlock stops reg_clk while the receive lanes go on counting in
+    the test mode, so the counts of that time are lost (DR-47). The host
+    procedure restarts such a run; the lane monitor's simulation check on an
+    increment overflow would stop a simulation that unlocks PLL_CORE in the
+    mode, and no scenario does.
+22. Entry into the receive test mode before a lane has completed a training
+    leaves that lane at the tap its sweep had reached (DR-38). The host
+    procedure checks STATUS.LINK_TRAINED first; no test enters that early. The
+    eye-scan procedure's handling of a second BUSY (DR-45) is in the interface
+    only and no test plays a test station.
+23. The receive entry scenarios check the specified outcome (the rows that the
+    launch-slot rule makes invalid), but cannot tell whether the FIFO reset of
+    the mode or the deframer's restart on the training drop produced it. The
+    exact-count rule, the lock traces and the eye scan read the checkers and
+    the report crossings through probes, so they cannot run on the netlist;
+    the eye scan reads LANE_STATUS over SPI at every sixteenth tap and follows
+    the checker at the others.
+24. The bench's transmit PRBS check cannot tell a bit error in the first or
+    last nibble of a PRBS run from the run boundary, and tolerates up to four
+    such bits at each transition.
+25. The transmitter's sent flag has no reset, because a tx reset clears the
+    acknowledge at once while the core may still sample the flag under it. It
+    reads as unknown in four-state simulation until the first accepted launch;
+    the core reads it only under launch_ack.
+26. If the transmit test mode ends between a row's not-sent answer that
+    arrives after a marker cut and the marker itself, the marker is sent and
+    that frame publishes statistics that count the row not sent. This was
+    found by reasoning and is not tested.
+27. The sequencer takes the units' busy flag through a register, so a step
+    that waits for a unit starts one cycle later than before. Steps are spaced
+    by the line period, and every CI scenario and the full-size runs pass, but
+    the shift is not measured.
