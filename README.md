@@ -244,8 +244,9 @@ Outside the release run, each naming its own run:
   equivalent with its reason in `tests/faults/equivalent.tsv`) are caught.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on the release
-commit c9b5eaf in 11 min 47 s: 25 passed, 0 failed, and the one known miss
-below.
+commit c9b5eaf in 11 min 47 s and on commit 8626231, which adds the release
+record and this README, in 11 min 54 s: 25 passed, 0 failed, and the one
+known miss below. Later commits change only this README.
 
 ## Known issues
 
