@@ -231,9 +231,9 @@ Outside the release run, each naming its own run:
   check path 136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians
   127.9 and 132.9 MHz (`runs/ooc_wmedian.md`).
 * The design review of the link test (DR-31 to DR-47 and the departures DP-1
-  to DP-6 in `doc/design_review.rst`): one reader who had not written the
-  specification worked cases through its departures from the plan and found
-  four faults (DR-43 to DR-46). DR-43 (a snapshot before a frame end changed
+  to DP-6 in `doc/design_review.rst`): a separate review that worked cases
+  through the specification's departures from the plan found four faults
+  (DR-43 to DR-46). DR-43 (a snapshot before a frame end changed
   for a host that never writes the new registers) and DR-44 (the watchdog
   silent after a clock loss) are fixed with tests, DR-45 and DR-46 are fixed
   in the documents and the checker's unit test.
