@@ -552,7 +552,7 @@ Counters
 address  counter               domain  counts
 =======  ====================  ======  ==========================================================
 0x0200   SNAPSHOT_SEQUENCE     reg     snapshots published since reset
-0x0201   INPUT_FRAMES          rx      row-0 packets received with a good CRC
+0x0201   INPUT_FRAMES          rx      row-0 packets with the frame-start flag and a good CRC
 0x0202   CRC_ERRORS            rx      packets received with a bad CRC
 0x0203   FRAMING_ERRORS        rx      framing errors (sync, deskew, length)
 0x0204   CLOCK_LOSSES          reg     receive clock losses seen by the supervisor

@@ -1149,8 +1149,8 @@ fires 50 x FRAME_TIMEOUT cycles after the last restart. It restarts at each
 of these:
 
 * a good frame start, that is an INPUT_FRAMES increment reaching the register
-  domain (a row-0 packet with a good CRC, whether or not the core opens a
-  frame for it),
+  domain (a row-0 packet with the frame-start flag and a good CRC, whether
+  or not the core opens a frame for it),
 * every accepted write of FRAME_TIMEOUT,
 * the exit from the receive test mode,
 * the return of the receive clock.

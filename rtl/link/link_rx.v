@@ -173,7 +173,7 @@ module link_rx (
     reg  overflow_pending;
 
     wire is_header       = entry[65:64] == 2'b01;
-    wire is_frame_start  = is_header && entry[27];
+    wire is_frame_start  = is_header && entry[27] && entry[26:16] == 11'd0;
     wire is_error        = entry[65:64] == 2'b11;
     wire entry_allowed   = entry_valid && (wait_frame_start ? is_frame_start : (!drop_packet || is_header || is_error));
     wire write_error     = overflow_pending && !fifo_full;
