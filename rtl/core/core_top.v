@@ -66,6 +66,7 @@ module core_top #(
     wire [15:0] header_frame;
     wire [10:0] header_row;
     wire        header_frame_start;
+    wire        header_row_zero;
     wire [10:0] header_count;
     wire        header_width_ok;
     wire        header_opens;
@@ -99,6 +100,7 @@ module core_top #(
         .header_frame       (header_frame),
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
+        .header_row_zero    (header_row_zero),
         .header_count       (header_count),
         .header_width_ok    (header_width_ok),
         .header_opens       (header_opens),
@@ -136,6 +138,7 @@ module core_top #(
         .header_frame       (header_frame),
         .header_row         (header_row),
         .header_frame_start (header_frame_start),
+        .header_row_zero    (header_row_zero),
         .header_width_ok    (header_width_ok),
         .header_opens       (header_opens),
         .header_expected    (header_expected),

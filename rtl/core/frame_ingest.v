@@ -30,6 +30,7 @@ module frame_ingest (
     output reg  [15:0] header_frame,
     output reg  [10:0] header_row,
     output reg         header_frame_start,
+    output reg         header_row_zero,
     output reg  [10:0] header_count,
     output reg         header_width_ok,   // pixel count equal to the frame width
     output reg         header_opens,      // frame start, row 0 and width good
@@ -173,6 +174,7 @@ module frame_ingest (
             header_frame       <= entry[15:0];
             header_row         <= entry[26:16];
             header_frame_start <= entry[27];
+            header_row_zero    <= entry[26:16] == 11'd0;
             header_count       <= entry[38:28];
             header_width_ok    <= width_match;
             header_opens       <= entry[27] && entry[26:16] == 11'd0 && width_match;

@@ -19,6 +19,7 @@ module line_sequencer #(
     input  wire [15:0] header_frame,
     input  wire [10:0] header_row,
     input  wire        header_frame_start,
+    input  wire        header_row_zero,
     input  wire        header_width_ok,
     input  wire        header_opens,      // frame start, row 0 and width good
     input  wire        header_expected,   // row and frame as expected one cycle before
@@ -99,7 +100,7 @@ module line_sequencer #(
     // the error decision is made straight from the ingest's flops, into
     // frame_error, so that an error meets the launches as it is reported.
     reg        packet_header;
-    wire       start_event = header_event && header_frame_start;
+    wire       start_event = header_event && header_frame_start && header_row_zero;
     reg        packet_opens;              // the header opens a frame
     reg        packet_in_line;            // the header is the expected next row
     reg [31:0] packet_time;
@@ -107,7 +108,7 @@ module line_sequencer #(
     reg [10:0] packet_row;
     reg        packet_row_end;
     reg        packet_row_good;
-    reg        packet_start;              // the header carries the frame-start flag
+    reg        packet_start;              // the header is row 0 with the frame-start flag
 
     always @(posedge clk) begin
         packet_time     <= header_time;

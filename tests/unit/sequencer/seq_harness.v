@@ -102,6 +102,7 @@ module seq_harness #(
     wire [15:0] fifo_frame;
     wire [10:0] fifo_row;
     wire        fifo_frame_start;
+    wire        fifo_row_zero;
     wire [10:0] fifo_count;
     wire        fifo_width_ok;
     wire        fifo_opens;
@@ -153,6 +154,7 @@ module seq_harness #(
         .header_frame       (fifo_frame),
         .header_row         (fifo_row),
         .header_frame_start (fifo_frame_start),
+        .header_row_zero    (fifo_row_zero),
         .header_count       (fifo_count),
         .header_width_ok    (fifo_width_ok),
         .header_opens       (fifo_opens),
@@ -187,6 +189,7 @@ module seq_harness #(
         .header_frame       (seen_frame),
         .header_row         (seen_row),
         .header_frame_start (seen_frame_start),
+        .header_row_zero    (direct ? event_row == 11'd0 : fifo_row_zero),
         .header_width_ok    (direct ? event_count == cfg_width : fifo_width_ok),
         .header_opens       (direct ? event_frame_start && event_row == 11'd0 && event_count == cfg_width
                                     : fifo_opens),
