@@ -261,6 +261,10 @@ range marks the clock present and starts the receive start-up sequence.
 rx_reset is held from the start of the absence until the sequence has settled.
 The loss detector runs only once the sequence has settled and no soft rx reset
 is held, so the sequence that stops rx_sclk on purpose cannot report a loss.
+STATUS.RX_CLOCK_PRESENT shows the supervisor's decision, which a soft rx reset
+and the sequence after it leave unchanged. A clock that stops during a soft rx
+reset is therefore reported only once the reset has ended and the sequence has
+settled.
 
 A loss is detected when no divider edge arrives for 32 reg_clk cycles. The last
 divider edge is at most 1 to 2 reg_clk cycles older in reg_clk than in rx_sclk,

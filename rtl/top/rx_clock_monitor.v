@@ -110,7 +110,7 @@ module rx_clock_monitor #(
         end
 
     assign rx_hold_next  = !gear_done_next;
-    assign clock_present = present && gear_done;
+    assign clock_present = present;
 
 endmodule
 
