@@ -285,15 +285,16 @@ Clock-domain crossings
 nextpnr cannot take false paths, so every crossing is timed as a normal path
 and reported in its cross-domain summary (``Max delay <from> -> <to>``). The
 routed delay of each crossing must be under the bound below, which is the
-receiving clock's period. A synchronizer then resolves within its own cycle
-and a Gray-coded pointer cannot be seen with two bits from different source
-cycles. The audit script checks every such line of a routed log against this
+receiving clock's period. A Gray-coded pointer can step on consecutive edges
+of its own clock, so its crossing is bounded by the shorter of the two
+periods. A synchronizer then resolves within its own cycle and a Gray-coded
+pointer cannot be seen with two bits from different source cycles. The audit script checks every such line of a routed log against this
 table. A pair of domains that the table does not list is a failure.
 
 ========  ========  =================================================  ============================================  ========
 from      to        what                                               method                                        bound ns
 ========  ========  =================================================  ============================================  ========
-rx_sclk   core_clk  pixel FIFO write pointer, reader-ready handshake   Gray pointer, two-flop synchronizers          11.11
+rx_sclk   core_clk  pixel FIFO write pointer, reader-ready handshake   Gray pointer, two-flop synchronizers          6.67
 core_clk  rx_sclk   pixel FIFO read pointer, reader ready              Gray pointer, two-flop synchronizers          6.67
 rx_sclk   reg_clk   activity divider, rx_reset seen, lane status,      two-flop level synchronizers, req/ack with    20.00
                     lane reports                                       held data

@@ -85,7 +85,8 @@ reach the host before the next rising SCK edge, half an SCK period later.
 ================================================  =====  ============================================
 item, from the falling SCK edge at the pin        ns     source
 ================================================  =====  ============================================
-SCK input buffer and routing to the first flop    5      routed 3.95 ns in the proof run
+SCK input buffer                                  1      assumed, not in nextpnr's delays
+SCK routing to the first flop                     4      bound, see SPI input routes
 wait for the first sampling reg_clk edge          20     one reg_clk period, worst case
 second synchronizer flop                          20
 MISO register update after the edge is seen       20
@@ -113,6 +114,29 @@ The other host requirements follow from the same synchronizers:
   synchronizer.
 * SPI_MISO is enabled straight from the CS_N pin. The fabric part of that path
   is bounded at 10 ns in the crossing table (2.15 ns routed in the proof run).
+
+SPI input routes
+~~~~~~~~~~~~~~~~
+
+The first flop of each pin synchronizer is fixed in the slice row under its
+pad. After routing, ``scripts/pnr_async_paths.py`` writes the route from each
+pad cell to its first flop, and the audit checks it against the bound below.
+The edge that first sees SCK high falls up to one reg_clk period after SCK
+reaches its flop, and takes MOSI in the same edge. The MOSI route may then be
+longer than the SCK route by less than the 5 ns of the MOSI window before the
+SCK edge, and shorter by less than its 30 ns after the edge less the 20 ns
+period. The skew bound of
+2 ns leaves 2.7 ns and 7.7 ns of that window after 0.3 ns of flop setup and
+hold. Both pins use the same standard in the same bank, so their input
+buffers are taken as equal.
+
+=========  ==============  ========  ===================
+pin        first flop      bound ns  skew to spi_sck ns
+=========  ==============  ========  ===================
+spi_sck    sck_pipe[0]     4.00      -
+spi_cs_n   cs_n_pipe[0]    4.00      -
+spi_mosi   mosi_pipe[0]    4.00      2.00
+=========  ==============  ========  ===================
 
 These are the figures of the host timing table in the interface document
 (Interface, section Host port), and the top-level testbench checks every SPI

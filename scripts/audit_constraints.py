@@ -92,6 +92,12 @@ def require_columns(header, wanted, title, path):
         raise AuditError(f"{path}: table '{title}' lacks column(s) {', '.join(missing)}")
 
 
+def section_table(text, title, path, columns):
+    header, rows = rst_table(rst_section(text, title, path), title, path)
+    require_columns(header, columns, title, path)
+    return rows
+
+
 def parse_megahertz(text, where):
     match = re.fullmatch(r"([0-9]+(?:\.[0-9]+)?) MHz", text)
     if not match:
@@ -104,9 +110,8 @@ def parse_megahertz(text, where):
 def load_pin_plan(path):
     text = read_text(path, "pin plan")
     title = "Port table"
-    header, rows = rst_table(rst_section(text, title, path), title, path)
-    require_columns(header, ["port", "dir", "ball", "complement", "bank", "vccio",
-                             "standard", "attributes"], title, path)
+    rows = section_table(text, title, path, ["port", "dir", "ball", "complement", "bank", "vccio",
+                                             "standard", "attributes"])
     ports = {}
     for row in rows:
         where = f"{path}: port '{row['port']}'"
@@ -141,8 +146,7 @@ def load_pin_plan(path):
 def load_clock_plan(path):
     text = read_text(path, "clock plan")
     title = "Clock table"
-    header, rows = rst_table(rst_section(text, title, path), title, path)
-    require_columns(header, ["clock", "net", "frequency", "constraint"], title, path)
+    rows = section_table(text, title, path, ["clock", "net", "frequency", "constraint"])
     clocks = {}
     for row in rows:
         where = f"{path}: clock '{row['clock']}'"
@@ -156,8 +160,7 @@ def load_clock_plan(path):
         raise AuditError(f"{path}: clock table is empty")
 
     title = "Clock-domain crossings"
-    header, rows = rst_table(rst_section(text, title, path), title, path)
-    require_columns(header, ["from", "to", "bound ns"], title, path)
+    rows = section_table(text, title, path, ["from", "to", "bound ns"])
     crossings = {}
     for row in rows:
         where = f"{path}: crossing {row['from']} -> {row['to']}"
@@ -171,6 +174,28 @@ def load_clock_plan(path):
             raise AuditError(f"{where}: listed twice")
         crossings[key] = float(row["bound ns"])
     return clocks, crossings
+
+
+def load_pin_routes(path):
+    text = read_text(path, "timing budgets")
+    title = "SPI input routes"
+    rows = section_table(text, title, path, ["pin", "first flop", "bound ns", "skew to spi_sck ns"])
+    routes = {}
+    for row in rows:
+        where = f"{path}: SPI route of '{row['pin']}'"
+        match = re.fullmatch(r"([a-z_]+)\[0\]", row["first flop"])
+        if not match:
+            raise AuditError(f"{where}: cannot parse first flop '{row['first flop']}'")
+        if not re.fullmatch(r"[0-9]+\.[0-9]+", row["bound ns"]):
+            raise AuditError(f"{where}: cannot parse bound '{row['bound ns']}'")
+        skew = row["skew to spi_sck ns"]
+        if skew != "-" and not re.fullmatch(r"[0-9]+\.[0-9]+", skew):
+            raise AuditError(f"{where}: cannot parse skew '{skew}'")
+        routes[row["pin"]] = {"flop": match.group(1), "bound": float(row["bound ns"]),
+                              "skew": None if skew == "-" else float(skew)}
+    if "spi_sck" not in routes or len(routes) != 3:
+        raise AuditError(f"{path}: table '{title}' must list spi_sck, spi_cs_n and spi_mosi")
+    return routes
 
 
 # LPF
@@ -348,24 +373,33 @@ def check_nextpnr_log(audit, clocks, crossings, path, require_routed):
             continue
         bound = crossings.get((start, end))
         if audit.check(bound is not None, f"{path}: crossing {start} -> {end} is not listed in the crossing table"):
+            print(f"audit: crossing {start} -> {end} routed {delay} ns, bound {bound:g} ns")
             audit.check(float(delay) < bound,
                         f"{path}: crossing {start} -> {end} routed {delay} ns, bound {bound:g} ns")
 
 
-def check_async_paths(audit, clocks, crossings, path):
+def check_async_paths(audit, clocks, crossings, path, routes=None):
     text = read_text(path, "asynchronous path table")
     lines = [line for line in text.split("\n") if line.strip()]
     if not lines or lines[0].split("\t") != ["source", "sink", "port", "clock", "luts", "route_ns", "total_ns"]:
         raise AuditError(f"{path}: no header line")
     if len(lines) == 1:
         raise AuditError(f"{path}: no paths")
+    first_flops = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if fields[0] == "ERROR":
             raise AuditError(f"{path}: the post-route script failed: {' '.join(fields[1:])}")
         if len(fields) != 7 or not re.fullmatch(r"[0-9]+\.[0-9]+", fields[6]):
             raise AuditError(f"{path}:{number}: cannot parse '{line}'")
-        source, sink, _, clock, _, _, total = fields
+        source, sink, _, clock, luts, _, total = fields
+        pin = source.split("$", 1)[0]
+        if routes is not None and pin in routes and luts == "0":
+            if not audit.check(re.fullmatch(r".*\.%s_TRELLIS_FF_Q(_[0-9]+)?" % routes[pin]["flop"], sink),
+                               f"{path}:{number}: {pin} reaches {sink} without a LUT, not a {routes[pin]['flop']} flop"):
+                continue
+            audit.check(pin not in first_flops, f"{path}:{number}: {pin} reaches a second flop without a LUT")
+            first_flops[pin] = float(total)
         end = clock_name(clock, clocks)
         if not audit.check(end is not None, f"{path}:{number}: {sink} is clocked by '{clock}', not in the clock table"):
             continue
@@ -373,6 +407,19 @@ def check_async_paths(audit, clocks, crossings, path):
         if audit.check(bound is not None, f"{path}:{number}: crossing async -> {end} is not listed in the crossing table"):
             audit.check(float(total) < bound,
                         f"{path}:{number}: {source} -> {sink} routed {total} ns, bound of async -> {end} {bound:g} ns")
+    if routes is None:
+        return
+    for pin, route in sorted(routes.items()):
+        if not audit.check(pin in first_flops, f"{path}: no route from {pin} to its first flop"):
+            continue
+        print(f"audit: {pin} to its first flop {first_flops[pin]:.2f} ns, bound {route['bound']:.2f} ns")
+        audit.check(first_flops[pin] < route["bound"],
+                    f"{path}: {pin} to its first flop routed {first_flops[pin]:.2f} ns, bound {route['bound']:.2f} ns")
+        if route["skew"] is not None and "spi_sck" in first_flops:
+            skew = first_flops[pin] - first_flops["spi_sck"]
+            print(f"audit: {pin} less spi_sck {skew:+.2f} ns, bound {route['skew']:.2f} ns either way")
+            audit.check(abs(skew) < route["skew"],
+                        f"{path}: {pin} route differs from spi_sck by {skew:+.2f} ns, bound {route['skew']:.2f} ns")
 
 
 def main():
@@ -380,6 +427,7 @@ def main():
     parser.add_argument("--lpf", default=os.path.join(REPO, "constraints", "mansard.lpf"))
     parser.add_argument("--pins", default=os.path.join(REPO, "doc", "pin_plan.rst"))
     parser.add_argument("--clocks", default=os.path.join(REPO, "doc", "clocks_resets.rst"))
+    parser.add_argument("--budgets", default=os.path.join(REPO, "doc", "timing_budgets.rst"))
     parser.add_argument("--iodb", default=IODB)
     parser.add_argument("--nextpnr-log", help="nextpnr log to check (pack clocks, and crossings if routed)")
     parser.add_argument("--require-routed", action="store_true", help="the log must hold the cross-domain report")
@@ -398,7 +446,8 @@ def main():
         elif arguments.require_routed:
             raise AuditError("--require-routed needs --nextpnr-log")
         if arguments.async_paths:
-            check_async_paths(audit, clocks, crossings, arguments.async_paths)
+            routes = load_pin_routes(arguments.budgets)
+            check_async_paths(audit, clocks, crossings, arguments.async_paths, routes)
     except AuditError as error:
         print(f"FAIL: {error}")
         print("audit: could not run to the end")

@@ -1,13 +1,13 @@
 import os
 
-# Routed delay of every path from the RESET_N pin or a PLL LOCK output to a
-# flop, through LUTs only. nextpnr does not time a path from LOCK, so these
-# paths appear in no cross-domain report line. The route delays are nextpnr's
-# own. A LUT counts 0.31 ns and an LSR setup 0.29 ns, the largest LUT input
+# Routed delay of every path from the RESET_N and SPI input pins or a PLL LOCK
+# output to a flop, through LUTs only. nextpnr does not time a path from LOCK,
+# and reports only the largest path from any input pin, so these paths appear
+# in no cross-domain report line. The route delays are nextpnr's own. A LUT counts 0.31 ns and an LSR setup 0.29 ns, the largest LUT input
 # and LSR setup figures in nextpnr's path reports for this device and grade.
 LUT_NS = 0.31
 LSR_SETUP_NS = 0.29
-SOURCES = ("reset_n$TRELLIS_IO_IN",)
+SOURCES = ("reset_n$TRELLIS_IO_IN", "spi_sck$TRELLIS_IO_IN", "spi_cs_n$TRELLIS_IO_IN", "spi_mosi$TRELLIS_IO_IN")
 LUT_INPUTS = ("A", "B", "C", "D", "M", "FXA", "FXB")
 LUT_OUTPUTS = ("F", "OFX")
 
@@ -46,8 +46,8 @@ def collect():
         driver = net.driver.cell
         if name in SOURCES or (driver is not None and driver.type == "EHXPLLL" and net.driver.port == "LOCK"):
             starts.append((name, net))
-    if len(starts) != 3:
-        raise RuntimeError("found %d of the 3 sources (RESET_N, two PLL LOCKs)" % len(starts))
+    if len(starts) != 6:
+        raise RuntimeError("found %d of the 6 sources (RESET_N, three SPI pins, two PLL LOCKs)" % len(starts))
     for name, net in sorted(starts, key=lambda start: start[0]):
         walk(name, net, 0, 0.0, paths, 0)
     return paths

@@ -1,7 +1,7 @@
 import re
 
 
-def fix_sites(sites):
+def fix_sites(sites, paired=True):
     for name, bel in sites.items():
         if name not in ctx.cells:
             raise RuntimeError("pre-place: no cell %s in the netlist" % name)
@@ -10,7 +10,7 @@ def fix_sites(sites):
             raise RuntimeError("pre-place: %s is not a %s site" % (bel, cell.type))
         cell.setAttr("BEL", bel)
         print("pre-place: %s fixed at %s" % (name, bel))
-        if cell.type == "TRELLIS_FF":
+        if cell.type == "TRELLIS_FF" and paired:
             fix_paired_lut(cell, bel)
 
 
@@ -119,3 +119,25 @@ fix_sites(tx_half_sites)
 fix_sites({
     "u_clock_reset.core_unlocked_TRELLIS_FF_Q": "X2/Y5/SLICEA.FF0",
 })
+
+# SPI PIN SYNCHRONIZERS BESIDE BANK 1
+# The host port budget takes at most 4 ns of routing from each SPI pin to the
+# first flop of its synchronizer, and MOSI within 2 ns of SCK, but the placer
+# does not time a path from an input pin. The three first flops are fixed in
+# the slice row under their pads (B13 and B14 at column 76, A14 at column 78),
+# with their data straight from the pad.
+def fix_pin_flop(name, pin, bel):
+    if name not in ctx.cells:
+        raise RuntimeError("pre-place: no cell %s in the netlist" % name)
+    inputs = []
+    for port_name, port in ctx.cells[name].ports:
+        if port_name in ("DI", "M") and port.net is not None:
+            inputs.append(port.net.name)
+    if inputs != [pin]:
+        raise RuntimeError("pre-place: %s takes its data from %s, not %s" % (name, inputs, pin))
+    fix_sites({name: bel}, paired=False)
+
+
+fix_pin_flop("u_ctrl.slave.sck_pipe_TRELLIS_FF_Q", "spi_sck$TRELLIS_IO_IN", "X76/Y2/SLICEA.FF0")
+fix_pin_flop("u_ctrl.slave.cs_n_pipe_TRELLIS_FF_Q", "spi_cs_n$TRELLIS_IO_IN", "X76/Y2/SLICEA.FF1")
+fix_pin_flop("u_ctrl.slave.mosi_pipe_TRELLIS_FF_Q", "spi_mosi$TRELLIS_IO_IN", "X78/Y2/SLICEA.FF0")

@@ -11,6 +11,7 @@ FILES = {
     "lpf": os.path.join("constraints", "mansard.lpf"),
     "pins": os.path.join("doc", "pin_plan.rst"),
     "clocks": os.path.join("doc", "clocks_resets.rst"),
+    "budgets": os.path.join("doc", "timing_budgets.rst"),
 }
 
 # Lines as nextpnr 0.11 prints them at pack and after routing.
@@ -47,6 +48,10 @@ source\tsink\tport\tclock\tluts\troute_ns\ttotal_ns
 reset_n$TRELLIS_IO_IN\tu_clock_reset.rx_reset_request_TRELLIS_FF_Q\tLSR\treg_clk\t1\t5.80\t6.40
 u_clock_reset.tx_pll_lock\tu_clock_reset.tx_lock_sync.stages_TRELLIS_FF_Q\tM\treg_clk\t0\t5.82\t5.82
 u_clock_reset.core_pll_lock\tu_clock_reset.core_unlocked_TRELLIS_FF_Q\tLSR\tu_clock_reset.core_pll_out\t1\t0.92\t1.52
+spi_sck$TRELLIS_IO_IN\tu_ctrl.slave.sck_pipe_TRELLIS_FF_Q\tM\treg_clk\t0\t1.40\t1.40
+spi_cs_n$TRELLIS_IO_IN\tu_ctrl.slave.cs_n_pipe_TRELLIS_FF_Q_1\tM\treg_clk\t0\t1.55\t1.55
+spi_cs_n$TRELLIS_IO_IN\tu_ctrl.slave.open_TRELLIS_FF_Q\tLSR\treg_clk\t2\t3.10\t4.01
+spi_mosi$TRELLIS_IO_IN\tu_ctrl.slave.mosi_pipe_TRELLIS_FF_Q\tM\treg_clk\t0\t1.90\t1.90
 """
 
 
@@ -120,6 +125,8 @@ CASES = [
      [], {1}),
     ("crossing over its bound", no_change,
      PACK_LOG + ROUTED_LOG.replace("posedge $glbnet$tx_sclk: 1.71 ns", "posedge $glbnet$tx_sclk: 7.10 ns"), [], {1}),
+    ("Gray pointer crossing over the source period", no_change,
+     PACK_LOG + ROUTED_LOG.replace("-> posedge core_clk       : 1.35 ns", "-> posedge core_clk       : 7.00 ns"), [], {1}),
     ("routed log required but not routed", no_change, PACK_LOG, ["--require-routed"], {2}),
     ("asynchronous paths within their bounds", no_change, None, [], {0}, ASYNC_PATHS),
     ("asynchronous path over its bound", no_change, None, [], {1},
@@ -132,6 +139,20 @@ CASES = [
      ASYNC_PATHS + "ERROR\tfound 2 of the 3 sources\n"),
     ("asynchronous path table without paths", no_change, None, [], {2}, ASYNC_PATHS.split("\n")[0] + "\n"),
     ("asynchronous path table missing", no_change, None, ["--async-paths", "/nonexistent/async_paths.tsv"], {2}),
+    ("SPI pin route over its bound", no_change, None, [], {1},
+     ASYNC_PATHS.replace("\t1.90\t1.90", "\t4.20\t4.20")),
+    ("MOSI route beyond its skew to SCK", no_change, None, [], {1},
+     ASYNC_PATHS.replace("\t1.90\t1.90", "\t3.50\t3.50")),
+    ("SCK route beyond its skew to MOSI", no_change, None, [], {1},
+     ASYNC_PATHS.replace("\t1.40\t1.40", "\t3.95\t3.95")),
+    ("SPI pin without its first flop", no_change, None, [], {1},
+     "\n".join(line for line in ASYNC_PATHS.split("\n") if not line.startswith("spi_cs_n$TRELLIS_IO_IN\tu_ctrl.slave.cs_n"))),
+    ("SPI pin reaching another flop without a LUT", no_change, None, [], {1},
+     ASYNC_PATHS.replace("slave.mosi_pipe_TRELLIS_FF_Q", "slave.shift_in_TRELLIS_FF_Q")),
+    ("SPI route table missing from the budgets",
+     edit("budgets", "SPI input routes\n~~~~~~~~~~~~~~~~\n", "Input routes\n~~~~~~~~~~~~\n"), None, [], {2}, ASYNC_PATHS),
+    ("SPI route table with an unparsed bound",
+     edit("budgets", "spi_mosi   mosi_pipe[0]    4.00 ", "spi_mosi   mosi_pipe[0]    four "), None, [], {2}, ASYNC_PATHS),
 ]
 
 
@@ -144,7 +165,8 @@ def run_case(name, change, log, extra, expected, async_paths=None):
         command = [sys.executable, AUDIT,
                    "--lpf", os.path.join(work, FILES["lpf"]),
                    "--pins", os.path.join(work, FILES["pins"]),
-                   "--clocks", os.path.join(work, FILES["clocks"])] + extra
+                   "--clocks", os.path.join(work, FILES["clocks"]),
+                   "--budgets", os.path.join(work, FILES["budgets"])] + extra
         if log is not None:
             log_path = os.path.join(work, "nextpnr.log")
             with open(log_path, "w", encoding="utf-8") as handle:
