@@ -332,7 +332,7 @@ Register map
 =================  ==================  ======  =================================
 address            register            access  reset value
 =================  ==================  ======  =================================
-0x0000             IDENTIFICATION      R       0x4D463009
+0x0000             IDENTIFICATION      R       0x4D463109
 0x0001             CONTROL             R/W     0x00000000
 0x0002             STATUS              R/W1C   see below
 0x0003             IRQ_STATUS          R/W1C   0x00000000
@@ -367,8 +367,8 @@ bits       content
 [7:0]      vertical reach R of this image
 =========  ====================================
 
-The image is release 3.0 and reads 0x4D463009, and a build of it at reach 8
-reads 0x4D463008. Releases 1.0 and 2.0 carry 0x01 in the release byte:
+The image is release 3.1 and reads 0x4D463109, and a build of it at reach 8
+reads 0x4D463108. Releases 1.0 and 2.0 carry 0x01 in the release byte:
 
 =============  =====  ============
 image          reach  reads
@@ -377,6 +377,7 @@ release 1.0    8      0x4D460108
 release 2.0    9      0x4D460109
 release 2.1    9      0x4D462109
 release 3.0    9      0x4D463009
+release 3.1    9      0x4D463109
 =============  =====  ============
 
 CONTROL

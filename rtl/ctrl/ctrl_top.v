@@ -92,7 +92,7 @@ module ctrl_top #(
     localparam [7:0] STATUS_BAD_VALUE       = 8'hA5;
     localparam [7:0] STATUS_BAD_COMMAND     = 8'hA6;
 
-    localparam [7:0]  RELEASE        = 8'h30;   // major and minor nibbles, release 3.0
+    localparam [7:0]  RELEASE        = 8'h31;   // major and minor nibbles, release 3.1
     localparam [31:0] IDENTIFICATION = {16'h4D46, RELEASE, REACH[7:0]};
     localparam [31:0] LAUNCH_MIN     = REACH + 5;
     localparam [3:0]  LAUNCH_DEFAULT = LAUNCH_MIN[3:0];

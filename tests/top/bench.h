@@ -28,7 +28,7 @@ namespace top_bench {
 #error "REACH must be defined to the reach that mansard_top is built with"
 #endif
 constexpr int kReach = REACH;
-constexpr uint32_t kRelease = 0x30;  // major and minor nibbles, release 3.0
+constexpr uint32_t kRelease = 0x31;  // major and minor nibbles, release 3.1
 constexpr uint32_t kIdentificationValue = 0x4D460000u | (kRelease << 8) | uint32_t(kReach);
 
 // Default configuration of the design at this reach

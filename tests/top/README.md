@@ -348,7 +348,7 @@ The bench is built for one reach, `REACH` (9 unless set). mansard_top gets
 (`$BUILD/top/rtl-reach9`, `rtl-reach8`). Every frame's model configuration
 takes that reach with DL = R + 5. At power-up the bench reads IDENTIFICATION
 and stops when its low byte is another reach or its release byte is not the
-bench's own (`kRelease`, 0x30 for release 3.0). A run at reach 8 writes
+bench's own (`kRelease`, 0x31 for release 3.1). A run at reach 8 writes
 `build-reach8.log` and `logs-reach8/`. CI runs top_smoke at reach 8 besides
 the default list at reach 9.
 
