@@ -206,7 +206,9 @@ class TxPrbsChecker {
 };
 
 // FRAMES SENT AND THEIR EXPECTED OUTPUT
-enum class RowFault { kNone, kCrc, kMissing };
+// kStartFlag sends the row with the frame-start flag set and a CRC that
+// covers it, so that only the header is wrong.
+enum class RowFault { kNone, kCrc, kMissing, kStartFlag };
 
 struct FramePlan {
   uint16_t number = 0;

@@ -38,6 +38,8 @@ public_flat_rd -module "ctrl_top" -var "rx_clock_present_sync"
 public_flat_rd -module "spi_slave" -var "data_event"
 // Every receive lane trained, to time the retraining after RESET_N.
 public_flat_rd -module "link_rx" -var "link_trained"
+// The live INPUT_FRAMES count, whose increments restart the frame watchdog.
+public_flat_rd -module "ctrl_top" -var "live_input_frames"
 
 // SNAPSHOTS (scenarios_integrity.cpp)
 // The cycle in which a frame's statistics arrive from the core (the target

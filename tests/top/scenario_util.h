@@ -67,6 +67,12 @@ struct OffsetRange {
 OffsetRange report_offsets(Bench& bench, int line_period, size_t first_frame = 0);
 void check_scene_coverage(Bench& bench, const mansard::Scene& scene, const FramePlan& plan);
 void require_difference(Bench& bench, const FramePlan& plan, const mansard::Config& other);
+// The first row that an error detected in slot `error_slot` invalidates.
+int first_invalid_row(const mansard::Config& config, int error_slot);
+// Rows from `first_invalid` on must leave with no valid word, the row before with some.
+void check_invalid_from(Bench& bench, size_t index, int first_invalid);
+// The minimum vertical blanking of the specification, in line times.
+int minimum_blanking(const mansard::Config& config, int line_period);
 
 // CORE EVENT TRACE
 // Packet events, launches and the first input error of each frame, stamped

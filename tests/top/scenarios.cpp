@@ -1,6 +1,7 @@
 #include "scenarios.h"
 #include "scenario_util.h"
 
+#include <algorithm>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -113,6 +114,51 @@ void require_difference(Bench& bench, const FramePlan& plan, const mansard::Conf
   for (size_t index = 0; index < rows.size(); ++index)
     if (rows[index].words != other_rows[index].words) return;
   bench.fail("the scenario frame does not tell the two configurations apart");
+}
+
+// SLOT RULE
+// After an error detected in slot k, rows m with m + DL >= k + 1 leave invalid.
+int first_invalid_row(const mansard::Config& config, int error_slot) {
+  return std::max(0, error_slot + 1 - config.launch_lines);
+}
+
+// Apart from the model comparison, every row from the first invalid one on
+// must leave as all-zero words and the row before it with valid words, so
+// that the row where invalidity starts is seen in the output itself.
+void check_invalid_from(Bench& b, size_t index, int first_invalid) {
+  const FramePlan& plan = b.frame(index);
+  for (int row = std::max(0, first_invalid - 1); row < plan.config.height; ++row) {
+    const OutputPacket* packet = b.find_packet(plan.number, row);
+    char text[160];
+    if (!packet || !packet->complete) {
+      std::snprintf(text, sizeof text, "frame %u row %d did not arrive whole", plan.number, row);
+      b.fail(text);
+      continue;
+    }
+    int valid = 0;
+    for (size_t word = 2; word + 1 < packet->words.size(); ++word) valid += (packet->words[word] >> 25) & 1;
+    if (row >= first_invalid && valid > 0) {
+      std::snprintf(text, sizeof text, "frame %u row %d left with %d valid words, rows %d and later must be invalid",
+                    plan.number, row, valid, first_invalid);
+      b.fail(text);
+    }
+    if (row < first_invalid && valid == 0) {
+      std::snprintf(text, sizeof text, "frame %u row %d left with no valid word, it is launched before the error",
+                    plan.number, row);
+      b.fail(text);
+    }
+  }
+  char text[120];
+  std::snprintf(text, sizeof text, "frame %u: rows %d to %d left invalid (DL %d)", plan.number, first_invalid,
+                plan.config.height - 1, plan.config.launch_lines);
+  b.note(text);
+}
+
+// max(DL - 1, R + 2 + ceil((Ls + A) / P)) line times, with A = 600 core
+// cycles for the apply.
+int minimum_blanking(const mansard::Config& config, int line_period) {
+  const int apply_lines = (config.width + 84 + 600 + line_period - 1) / line_period;
+  return std::max(config.launch_lines - 1, config.reach + 2 + apply_lines);
 }
 
 // SCENARIOS

@@ -1247,6 +1247,167 @@ void top_watchdog_clock_return(const Settings& settings, Options& options, Bench
   b.write_ok(kFrameTimeout, 0);
 }
 
+// FRAME WATCHDOG TO THE CYCLE
+// The timer fires 50 x FRAME_TIMEOUT reg_clk cycles after the edge that
+// restarted it, and IRQ_N follows within two cycles.
+void expect_expiry_after(Bench& b, Expiries& expiries, int64_t restart, uint32_t microseconds, const char* what) {
+  const int64_t period = b.clock_period("reg");
+  const int64_t due = restart + 50 * int64_t(microseconds) * period;
+  const std::vector<int64_t>& rises = *expiries.rises;
+  if (b.now() < due + 3 * period) b.run_for(due + 3 * period - b.now());
+  if (rises.size() > expiries.seen)
+    b.note(say(what, ": expiry ", double(rises[expiries.seen] - restart) / double(period),
+               " reg_clk cycles after the restart, due at ", 50.0 * microseconds));
+  expect_expiry(b, expiries, due - period / 2, due + 2 * period + period / 2, what);
+}
+
+// A read whose last address bit (bit 23) rises at `time`.
+SpiResult read_with_address_at(Bench& b, uint16_t address, int64_t time) {
+  SpiTransfer transfer;
+  transfer.command = 0x03;
+  transfer.address = address;
+  return b.spi(transfer, time - 47 * int64_t(b.options().sck_half_ns) * kNs);
+}
+
+void expect_timeout_flag(Bench& b, const SpiResult& read, int64_t restart, const char* when) {
+  expect_status(b, read, kSpiOk, "IRQ_STATUS read");
+  if (!(read.data & kIrqFrameTimeout))
+    b.fail(say("IRQ_STATUS reads 0x", std::hex, read.data, std::dec, " ", (read.address_time - restart) / 1e6,
+               " us after ", when, ", FRAME_TIMEOUT not set"));
+}
+
+// FRAME-START FLAG ON A LATER ROW
+// One 16 x 16 frame whose row 14 carries the frame-start flag under a good
+// CRC. That header error in slot 14 leaves rows 1 to 15 invalid, and the
+// packet is no frame start: INPUT_FRAMES counts row 0 alone and the watchdog
+// runs on from row 0. Its timeout ends after row 14 has arrived, and
+// IRQ_STATUS is read halfway to the expiry that a restart at row 14 would
+// give.
+constexpr int kFlagRow = 14;
+constexpr int kFlagLinePeriod = 110;
+constexpr uint32_t kFlagTimeoutUs = 25;
+
+void top_frame_start_flag_row(const Settings& settings, Options& options, Bench*& bench_out) {
+  options.time_limit = 1000 * kUs;
+  bench_out = new Bench(options);
+  Bench& b = *bench_out;
+  mansard::Scene scene = load(settings, "occluded_region_short.scene");
+  scene.width = 16;
+  scene.height = 16;
+  const mansard::Config config = frame_config(scene);
+  bring_up(b, config, kFlagLinePeriod);
+  b.write_ok(kIrqEnable, kIrqFrameTimeout | kIrqPllCoreUnlock);
+  const auto trace = trace_core(b);
+  Expiries expiries{log_rises(b, [&b] { return b.irq_asserted(); })};
+  const Signal input_frames = b.signal("u_ctrl.live_input_frames");
+  const auto counted = log_rises(b, [input_frames, last = input_frames.value()]() mutable {
+    const uint64_t value = input_frames.value();
+    const bool changed = value != last;
+    last = value;
+    return changed;
+  });
+
+  timed_timeout_write(b, kFlagTimeoutUs);
+  b.queue_frame(1, config, mansard::render_frame(scene, 0), minimum_blanking(config, kFlagLinePeriod),
+                {{kFlagRow, RowFault::kStartFlag}});
+  b.frame(0).errors.first_error_slot = kFlagRow;
+  const FramePlan& plan = b.frame(0);
+  const int64_t flag_lead = b.row_send_time(plan, kFlagRow) - b.row_send_time(plan, 0);
+
+  // restart by row 0
+  b.run_until([&] { return !counted->empty(); }, b.row_send_time(plan, 0) + kFrameStartSlack,
+              "row 0 to reach INPUT_FRAMES");
+  const int64_t restart = counted->front();
+  const int64_t timeout = int64_t(kFlagTimeoutUs) * kUs;
+  b.note(say("row 0 counted ", (restart - b.row_send_time(plan, 0)) / 1e3, " ns after its packet started, row ",
+             kFlagRow, " sent ", flag_lead / 1e6, " us after row 0"));
+  if (restart + timeout <= b.row_send_time(plan, kFlagRow + 1))
+    b.fail("the timeout ends before the flagged row has arrived");
+
+  const int64_t due = restart + timeout;
+  expect_timeout_flag(b, read_with_address_at(b, kIrqStatus, due + flag_lead / 2), restart, "row 0 was counted");
+  expect_expiry_after(b, expiries, restart, kFlagTimeoutUs, "timed from row 0");
+  expect_quiet(b, expiries, due + flag_lead + 10 * kUs, "past a restart at the flagged row");
+  for (size_t index = 1; index < counted->size(); ++index)
+    b.note(say("INPUT_FRAMES also counted ", ((*counted)[index] - restart) / 1e3, " ns after row 0"));
+
+  // The slot rule is exact only for a detection 0.1 line time or more from
+  // the launch in its slot, so a nearer one fails rather than pass by chance.
+  finish_frame(b, 0);
+  const int first_invalid = first_invalid_row(config, kFlagRow);
+  const CoreEvent* launch = trace->launch(plan.number, first_invalid - 1);
+  const CoreEvent* flagged = trace->header(plan.number, kFlagRow);
+  if (!launch || !flagged || trace->errors.empty()) throw Abort{"no launch, flagged header or input error traced"};
+  const int64_t after_launch = trace->errors.front().cycle - launch->cycle;
+  b.note(say("header error detected ", after_launch, " core cycles after the launch of row ", first_invalid - 1,
+             " and ", trace->errors.front().cycle - flagged->cycle, " after the flagged header"));
+  if (after_launch < kFlagLinePeriod / 10) b.fail("the header error is detected too close to a launch");
+  check_invalid_from(b, 0, first_invalid);
+  b.check_counters({{kInputFrames, 1}, {kCrcErrors, 0}, {kFramingErrors, 0}, {kClockLosses, 0},
+                    {kOutputFrames, 1}, {kOutputRows, uint32_t(config.height)}});
+  const uint32_t count = b.read_ok(kFrameTimeouts);
+  if (count != 1) b.fail(say("FRAME_TIMEOUTS reads ", count, ", expected 1"));
+  b.write_ok(kFrameTimeout, 0);
+  drain(b);
+}
+
+// RX RESET WITH THE CLOCK PRESENT
+// A soft rx reset leaves the receive clock running, so RX_CLOCK_PRESENT
+// stays 1 and the watchdog is not held. A timeout of 40 us ends while
+// CONTROL.RX_RESET is still set, and after the release the link retrains
+// with no second expiry.
+constexpr uint32_t kResetTimeoutUs = 40;
+
+void top_rx_reset_clock_present(const Settings& settings, Options& options, Bench*& bench_out) {
+  (void)settings;
+  Bench& b = trained_bench(options, bench_out, 1200 * kUs);
+  const Signal data_event = b.signal("slave.data_event");
+  b.write_ok(kIrqEnable, kIrqFrameTimeout | kIrqPllCoreUnlock);
+  Expiries expiries{log_rises(b, [&b] { return b.irq_asserted(); })};
+  const auto writes = log_rises(b, [data_event] { return data_event.value() != 0; });
+  const auto resets = log_reset_rises(b, "rx");
+  const auto releases = log_rises(b, [&b] { return !b.reset_probe("rx"); });
+  const std::array<uint32_t, 8> trainings = read_trainings(b);
+
+  // The write takes effect at the reg_clk edge that ends its data event.
+  const int64_t data_edge = first_at_or_after(*writes, timed_timeout_write(b, kResetTimeoutUs));
+  if (data_edge < 0) throw Abort{"no data event of the FRAME_TIMEOUT write"};
+  const int64_t restart = data_edge + b.clock_period("reg");
+
+  b.write_ok(kControl, kControlRxReset);
+  const uint32_t in_reset = kStatusCoreLocked | kStatusTxLocked | kStatusRxClock | kStatusRxInReset;
+  const SpiResult status = b.spi_read(kStatus);
+  expect_status(b, status, kSpiOk, "STATUS read");
+  if (status.data != in_reset)
+    b.fail(say("STATUS reads 0x", std::hex, status.data, " during the rx reset, expected 0x", in_reset));
+
+  expect_timeout_flag(b, read_with_address_at(b, kIrqStatus, restart + 43 * kUs), restart,
+                      "the FRAME_TIMEOUT write");
+  expect_expiry_after(b, expiries, restart, kResetTimeoutUs, "with the rx reset held");
+  if (!expiries.rises->empty()) {
+    const int64_t expiry = expiries.rises->front();
+    if (resets->empty() || resets->front() > expiry || first_at_or_after(*releases, resets->front()) >= 0)
+      b.fail("the expiry did not fall inside the rx reset");
+  }
+
+  // release and retraining
+  b.write_ok(kControl, 0);
+  const uint32_t trained = kStatusCoreLocked | kStatusTxLocked | kStatusRxClock | kStatusTrained;
+  b.wait_status(0xFF, trained, 300 * kUs, "the link to train after the rx reset");
+  if (releases->empty()) throw Abort{"no end of the rx reset seen"};
+  const int64_t release = releases->back();
+  b.note(say("link trained within ", (b.now() - release) / 1e6, " us of the rx reset's end"));
+  const std::array<uint32_t, 8> after = read_trainings(b);
+  for (int lane = 0; lane < 8; ++lane)
+    if (after[size_t(lane)] != trainings[size_t(lane)] + 1)
+      b.fail(say("lane ", lane, ": LANE_TRAININGS went from ", trainings[size_t(lane)], " to ", after[size_t(lane)],
+                 ", expected one training more"));
+  expect_quiet(b, expiries, release + 2 * int64_t(kResetTimeoutUs) * kUs + 10 * kUs, "after the rx reset");
+  const uint32_t count = frame_timeouts(b);
+  if (count != 1) b.fail(say("FRAME_TIMEOUTS reads ", count, ", expected 1"));
+  b.write_ok(kFrameTimeout, 0);
+}
+
 // LINK TEST BETWEEN FRAMES
 // One frame, then the receive test mode with PRBS-7 on every lane for at
 // least one frame period, the exit, and two frames that must resume on their
@@ -1383,6 +1544,8 @@ void add_link_test_rx_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_link_test_rx_reset_edge", true, top_link_test_rx_reset_edge});
   list.push_back({"top_watchdog_clock_return", true, top_watchdog_clock_return});
   list.push_back({"top_link_test_short", true, top_link_test_short});
+  list.push_back({"top_frame_start_flag_row", true, top_frame_start_flag_row});
+  list.push_back({"top_rx_reset_clock_present", true, top_rx_reset_clock_present});
   list.push_back({"top_full_link_test", false, top_full_link_test});
 }
 

@@ -153,13 +153,14 @@ launch, which run one good frame and then six frames with one placement each.
 | top_startup_narrow_frame | as above, the early frame 64 x 24 and starting 0.5 us after the link has trained, before the first apply | its row 0 held for the apply (at least 1 us), nothing sent for it, the default frame as the model with the defaults |
 | top_apply_frame_start_race | 64 x 16 frames at P = 400 and 18 blank lines, a commit of the other width (64 or 48), T and a weight of each table made between idle requests 1 and 2, the next row-0 header placed 4 core cycles before to 3 after idle request 2 in eight frames sent at the old width | each such frame on exactly one setting whole: the old one, every row and the statistics as the model, or the new one, which opens no frame and sends nothing; the old setting when the header comes 4 or more cycles before the request, the new one from 1 cycle after it; the frame after on the new setting |
 
-The two scenarios of `scenarios_reach.cpp` also check the output itself:
-every row from the first row that the slot rule invalidates must arrive with
-no valid word, and the row before it with some. The tall frame runs at the
-smallest line period that the short-frame conditions of the specification
-allow for its width, P = 101 core cycles (a step must fit, P > W + 84), with
-the minimum blanking of 18 lines at reach 9. Its two frames take about 2 ms
-of simulated time and 40 s of wall time, so it runs in CI with the others.
+The two scenarios of `scenarios_reach.cpp` and top_frame_start_flag_row also
+check the output itself: every row from the first row that the slot rule
+invalidates must arrive with no valid word, and the row before it with some.
+The tall frame runs at the smallest line period that the short-frame conditions
+of the specification allow for its width, P = 101 core cycles (a step must fit,
+P > W + 84), with the minimum blanking of 18 lines at reach 9. Its two frames
+take about 2 ms of simulated time and 40 s of wall time, so it runs in CI with
+the others.
 
 Every scenario also checks the register port around the register reset: a
 transfer open when the reset ends is ignored, and one whose CS_N falls a
@@ -301,6 +302,14 @@ leave and no output offset is measured.
 | top_watchdog_clock_return | FRAME_TIMEOUT of 60 us with training only, the receive clock stopped 20 us after the write for 150 us | no expiry while the clock is absent, exactly one within 1 us of 60 us after RX_CLOCK_PRESENT returns in the register block, IRQ_STATUS bit 7, FRAME_TIMEOUTS 1 |
 | top_link_test_short | a 96 x 32 frame at P = 400, then PRBS-7 on every lane for one frame period (48 line times), the exit with the SoC's training back on the lanes, and two more frames with no host write from the exit to their end | every lane locked, LANE_ERRORS 0 and LANE_BITS within the time locked (see below), CRC_ERRORS, FRAMING_ERRORS and CLOCK_LOSSES 0 in the mode and after, the link trained before the next frame, LANE_TRAININGS up by one on every lane, both frames as the model with every output offset within 62.40 to 62.60 us |
 | top_full_link_test | as above at 1280 x 720 and P = 2000, 16.67 ms of PRBS (`make full-link-test`, not in the default list) | as above, every output offset of the two frames within 311.30 to 311.50 us, the release-2.1 figure of 311.37 to 311.40 us with some margin |
+| top_frame_start_flag_row | a 16 x 16 frame at P = 110 whose row 14 carries the frame-start flag under a good CRC, FRAME_TIMEOUT of 25 us written just before it | rows 1 to 15 invalid (a header error in slot 14, detected at least 0.1 line time after the launch of row 0), INPUT_FRAMES 1, CRC_ERRORS and FRAMING_ERRORS 0, one expiry, IRQ_N 1,250 to 1,252 reg_clk cycles after row 0 reaches INPUT_FRAMES, IRQ_STATUS bit 7 set halfway to the expiry that a restart at row 14 would give, none after it, FRAME_TIMEOUTS 1 |
+| top_rx_reset_clock_present | FRAME_TIMEOUT of 40 us with training only, then CONTROL.RX_RESET written 1, held past the timeout and written 0 | STATUS 0x047 in the reset, one expiry, IRQ_N 2,000 to 2,002 reg_clk cycles after the write takes effect, with the rx reset still held, IRQ_STATUS bit 7 set 43 us after the write, the link trained again with LANE_TRAININGS up by one on every lane, no expiry after the release, FRAME_TIMEOUTS 1 |
+
+The last two scenarios time the watchdog to the reg_clk cycle. The timer
+restarts at the edge where the register block's INPUT_FRAMES count changes,
+or at the edge after the data event of a FRAME_TIMEOUT write (probes in
+`probes.vlt`), fires 50 x FRAME_TIMEOUT cycles after that edge, and IRQ_N
+follows within two cycles.
 
 The exact count rule of top_rx_test_error_counts needs the capture point of
 each snapshot in rx_sclk cycles. The register domain adds a lane's reports as
