@@ -513,6 +513,10 @@ void Bench::soc_generate(int64_t until_word) {
     std::vector<uint32_t> packet =
         mansard::encode_rx_packet(plan.config, plan.number, y, &plan.pixels[size_t(y) * plan.config.width]);
     if (kind == RowFault::kCrc) packet[4 + 2 * (plan.config.width / 3)] ^= 0x00010000u;
+    if (kind == RowFault::kStartFlag) {
+      packet[2] |= 1u << 27;
+      packet.back() = mansard::crc32_words(packet.data() + 2, packet.size() - 3);
+    }
     if (double(packet.size()) + 16 > period_of_line(next_line_ - 1).words)
       throw Abort{"packet does not fit in the line period"};
     rx_launches_.push_back({word, int(packet.size()), plan.config.width, &rx_tally_[plan.number]});

@@ -206,7 +206,9 @@ class TxPrbsChecker {
 };
 
 // FRAMES SENT AND THEIR EXPECTED OUTPUT
-enum class RowFault { kNone, kCrc, kMissing };
+// kStartFlag sets the frame-start flag in the header of a row other than 0 and
+// sends the CRC of the changed header, so only the flag is wrong.
+enum class RowFault { kNone, kCrc, kMissing, kStartFlag };
 
 struct FramePlan {
   uint16_t number = 0;

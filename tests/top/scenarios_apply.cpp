@@ -1,5 +1,6 @@
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 
 #include "scenario_util.h"
 
@@ -153,12 +154,178 @@ void top_relock_default_width(const Settings& settings, Options& options, Bench*
   drain(b);
 }
 
+// FRAME-START FLAG ON A LATER ROW
+// 16 x 16 frames at P = 400. Row 14 of a frame carries the frame-start flag
+// with a CRC that matches its header. That is a header error in slot 14 and no
+// frame start, so INPUT_FRAMES does not count it and rows 1 to 15 leave
+// invalid. A commit made after the frame's row 0 has been taken finds no apply
+// before the error apply, which must carry it, so COMMIT_PENDING falls within
+// one apply time (600 core cycles) of the detection.
+//
+// The first flagged frame sends row 14 on its line start. The second sends it
+// late, so that the core takes the header one cycle after the row's deadline
+// S(13) + P + M, in the cycles in which the core asks for the error apply and
+// drops it for a real frame start. That frame is followed after 14 blank
+// lines, too few for an idle apply, by a good frame that must use the commit.
+//
+// The header error of the first frame is documented as detected at
+// S(14) + Tr, 23 cycles after the launch of row 0 at this width, so its row 0
+// may leave valid or invalid. The late row's error is detected at its
+// deadline, 50 cycles after that launch.
+constexpr int kFlaggedRow = 14;
+constexpr int kFlagBlankLines = 14;
+constexpr int kReadBlankLines = 48;   // statistics, interrupt clear and the next staging
+constexpr int kApplyCycles = 600;
+constexpr int kLateTarget = 1;        // core cycles from the deadline of the flagged row to its header
+constexpr uint32_t kIrqCommitApplied = 1u << 1;
+
+void stage_changes(Bench& b, const mansard::Config& from, const mansard::Config& to) {
+  if (to.threshold != from.threshold) b.write_ok(kThreshold, to.threshold);
+  for (int index = 0; index < 49; ++index)
+    if (to.ws[index / 7][index % 7] != from.ws[index / 7][index % 7])
+      b.write_ok(uint16_t(kPositionWeights + index), to.ws[index / 7][index % 7]);
+  for (int distance = 0; distance < 512; ++distance)
+    if (to.wr[distance] != from.wr[distance]) b.write_ok(uint16_t(kRangeTable + distance), to.wr[distance]);
+}
+
+// S(13) + P + M, from the header of row 13
+int64_t flagged_row_deadline(const CoreEvent& before) { return before.cycle + kShortLinePeriod + kShortLinePeriod / 8; }
+
+void place_late_header(Bench& b, size_t index, const CoreEvent& before) {
+  const FramePlan& plan = b.frame(index);
+  const int64_t core = b.clock_period("core");
+  const int64_t deadline = flagged_row_deadline(before);
+  const int64_t sent = b.row_send_time(plan, kFlaggedRow - 1);
+  const int64_t line = b.line_time(plan.first_line + kFlaggedRow);
+  int best = 0;
+  int64_t best_miss = INT64_MAX;
+  for (int words = 0; words <= 160; ++words) {
+    const int64_t taken = before.cycle + std::llround(double(line + words * b.word_time() - sent) / double(core));
+    const int64_t miss = std::llabs(taken - deadline - kLateTarget);
+    if (miss < best_miss) {
+      best_miss = miss;
+      best = words;
+    }
+  }
+  b.set_row_shift(index, kFlaggedRow, best);
+}
+
+void commit_to_error_apply(Bench& b, const CoreTrace& log, size_t index, bool late) {
+  const FramePlan& plan = b.frame(index);
+  const int64_t core = b.clock_period("core");
+  const int64_t reg = b.clock_period("reg");
+  const int64_t half = int64_t(b.options().sck_half_ns) * kNs;
+
+  // COMMIT INSIDE THE FRAME
+  b.write_ok(kIrqStatus, kIrqCommitApplied);
+  b.run_until([&] { return log.header(plan.number, 0) != nullptr; }, b.line_time(plan.first_line + 2),
+              "row 0 of a flagged frame in the core");
+  b.write_ok(kControl, kControlCommit);
+  auto applied = std::make_shared<int64_t>(-1);
+  b.watch([&b, applied] {
+    if (!b.irq_asserted()) return false;
+    *applied = b.now();
+    return true;
+  });
+
+  // FLAGGED ROW
+  b.run_until([&] { return log.header(plan.number, kFlaggedRow - 1) != nullptr; },
+              b.line_time(plan.first_line + kFlaggedRow), "the row before the flagged one in the core");
+  const CoreEvent before = *log.header(plan.number, kFlaggedRow - 1);
+  // The late row goes missing, so it is launched on its predicted start and
+  // not DL P after it was sent.
+  if (late) {
+    place_late_header(b, index, before);
+    b.frame(index).offset_exempt.insert(kFlaggedRow);
+  }
+  const int64_t slot_start = before.time + kShortLinePeriod * core;
+  const int64_t slot_end = slot_start + kShortLinePeriod * core;
+  b.run_until([&] {
+    return (log.error_between(slot_start, slot_end) && log.header(plan.number, kFlaggedRow)) || b.now() >= slot_end;
+  }, slot_end + kUs, "the flagged row and its input error");
+  if (!log.error_between(slot_start, slot_end) || !log.header(plan.number, kFlaggedRow))
+    throw Abort{say("frame ", plan.number, ": no input error detected in the slot of the flagged row")};
+  const int64_t detection = log.error_between(slot_start, slot_end)->time;
+  const int64_t taken = log.header(plan.number, kFlaggedRow)->cycle - flagged_row_deadline(before);
+  b.note(say("frame ", plan.number, ": flagged header taken ", taken, " core cycles from the deadline of its row",
+             late ? say(" (planned ", kLateTarget, ", moved ", plan.row_shift.at(kFlaggedRow), " words)") : "",
+             ", input error ", (detection - slot_start) / double(core), " core cycles into its slot"));
+  if (late && std::llabs(taken - kLateTarget) > 1)
+    b.fail(say("frame ", plan.number, ": flagged header taken ", taken, " cycles from the deadline, planned ",
+               kLateTarget));
+
+  // COMMIT APPLIED BY THE ERROR APPLY
+  // The read takes STATUS 3T to 4T after the SCK edge of bit 23, and the bit
+  // lags COMMIT_PENDING by up to 3T, so the edge goes 3T after the bound.
+  const int64_t bound = detection + kApplyCycles * core;
+  SpiTransfer status_read;
+  status_read.command = 0x03;
+  status_read.address = kStatus;
+  const SpiResult status = b.spi(status_read, bound + 3 * reg - 47 * half);
+  expect_status(b, status, kSpiOk, "STATUS read after the error apply");
+  if (status.data & kStatusCommitPending)
+    b.fail(say("frame ", plan.number, ": COMMIT_PENDING still set ", (status.address_time - detection) / double(core),
+               " core cycles after the input error"));
+  if (*applied < 0)
+    b.fail(say("frame ", plan.number, ": no commit interrupt by the end of the STATUS read"));
+  else {
+    const double cycles = (*applied - detection) / double(core);
+    b.note(say("frame ", plan.number, ": commit interrupt ", cycles, " core cycles after the input error"));
+    if (*applied <= detection || *applied > bound + 2 * reg)
+      b.fail(say("frame ", plan.number, ": commit interrupt ", cycles, " core cycles after the input error, expected ",
+                 "within ", kApplyCycles, " and 2 reg_clk cycles"));
+  }
+  if (!(b.read_ok(kIrqStatus) & kIrqCommitApplied))
+    b.fail(say("frame ", plan.number, ": IRQ_STATUS.COMMIT_APPLIED not set after the error apply"));
+}
+
+void top_frame_start_flag_apply(const Settings& settings, Options& options, Bench*& bench_out) {
+  // SETTINGS
+  mansard::Scene scene = load(settings, "occluded_region_short.scene");
+  scene.width = 16;
+  scene.height = 16;
+  const mansard::Config config = frame_config(scene);
+  const mansard::Config first = committed_setting(config);
+  mansard::Config second = first;
+  second.threshold = 90;
+  second.ws[3][3] = 160;
+
+  options.time_limit = 1500 * kUs;
+  Bench* bench = bench_out = new Bench(options);
+  Bench& b = *bench;
+  bring_up(b, config, kShortLinePeriod);
+  stage_changes(b, config, first);
+  b.write_ok(kIrqEnable, kIrqCommitApplied);
+
+  // FRAMES
+  const std::map<int, RowFault> flag{{kFlaggedRow, RowFault::kStartFlag}};
+  b.queue_frame(0x71, config, mansard::render_frame(scene, 0), kReadBlankLines, flag);
+  b.queue_frame(0x72, first, mansard::render_frame(scene, 1), kFlagBlankLines, flag);
+  b.queue_frame(0x73, second, mansard::render_frame(scene, 2), kShortBlankLines);
+  for (size_t index = 0; index < 2; ++index) b.frame(index).errors.first_error_slot = kFlaggedRow;
+  b.frame(0).either_valid.insert(0);
+  require_difference(b, b.frame(2), first);
+
+  // COMMITS TAKEN BY THE ERROR APPLIES
+  const auto log = trace_core(b);
+  commit_to_error_apply(b, *log, 0, false);
+  finish_frame(b, 0);
+  stage_changes(b, first, second);
+  commit_to_error_apply(b, *log, 1, true);
+  finish_frame(b, 1);
+  finish_frame(b, 2);
+  drain(b);
+  const uint32_t rows = uint32_t(3 * config.height);
+  b.check_counters({{kInputFrames, 3}, {kCrcErrors, 0}, {kFramingErrors, 0}, {kOutputFrames, 3}, {kOutputRows, rows}});
+}
+
 }  // namespace
 
 void add_apply_scenarios(std::vector<Scenario>& list) {
   list.push_back({"top_relock_before_frame_start", true, top_relock_before_frame_start});
   list.push_back({"top_relock_frame_start_first_cycle", true, top_relock_frame_start_first_cycle});
   list.push_back({"top_relock_default_width", true, top_relock_default_width});
+  list.push_back({"top_frame_start_flag_apply", true, top_frame_start_flag_apply});
 }
 
 }  // namespace top_bench

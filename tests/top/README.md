@@ -152,6 +152,7 @@ launch, which run one good frame and then six frames with one placement each.
 | top_startup_untrained_frame | 64 x 24 frames committed at P = 2000 and one sent, then RESET_N and a 1280-wide frame of 24 rows whose row 0 starts 4 us after RESET_N, while the lanes train, then a default 1280 x 720 frame; no host write after RESET_N | the link untrained at the end of the early frame's header, no header of that frame reaching the core, nothing sent for it, the default frame as the model with the defaults |
 | top_startup_narrow_frame | as above, the early frame 64 x 24 and starting 0.5 us after the link has trained, before the first apply | its row 0 held for the apply (at least 1 us), nothing sent for it, the default frame as the model with the defaults |
 | top_apply_frame_start_race | 64 x 16 frames at P = 400 and 18 blank lines, a commit of the other width (64 or 48), T and a weight of each table made between idle requests 1 and 2, the next row-0 header placed 4 core cycles before to 3 after idle request 2 in eight frames sent at the old width | each such frame on exactly one setting whole: the old one, every row and the statistics as the model, or the new one, which opens no frame and sends nothing; the old setting when the header comes 4 or more cycles before the request, the new one from 1 cycle after it; the frame after on the new setting |
+| top_frame_start_flag_apply | 16 x 16 frames at P = 400, two of them with the frame-start flag and a matching CRC in row 14 and a commit made after their row 0. The first sends row 14 on its line start, the second so that the core takes its header one cycle after the row's deadline S(13) + P + M, as the error apply is asked for. The next frame follows 14 blank lines later | rows 1 to 15 of both flagged frames invalid (row 0 of the first either way), COMMIT_PENDING clear and IRQ_STATUS.COMMIT_APPLIED set within 600 core cycles of the input error in slot 14, the frame after on the new setting, INPUT_FRAMES counting row-0 packets only |
 
 The two scenarios of `scenarios_reach.cpp` also check the output itself:
 every row from the first row that the slot rule invalidates must arrive with
@@ -442,6 +443,14 @@ does and puts a lone row-0 packet of another frame (a number that no plan
 has) 50 to 55 words before its row 0, so that both frame starts reach the core
 within the guard before the launch of row 15. Each frame before such a pair
 is 16 x 16, so a packet is 37 words and the two fit in 0.7 us.
+
+top_frame_start_flag_apply predicts the core cycle of the late row-14 header
+from the header of row 13 and moves row 14 by whole SoC words (85 words in the
+logged run) so that the header is taken one cycle after the row's deadline,
+and fails when it lands more than a cycle off. That row goes missing and is
+launched on its predicted start, so its output offset is not checked. The apply's STATUS read is timed
+so that its SCK edge of bit 23 falls 600 core cycles and 3 reg_clk cycles after
+the detection.
 
 A register access reaches a domain where the first flop of the register
 block's status synchronizer samples that domain's reset, one reg_clk edge
