@@ -424,6 +424,8 @@ Interrupt
 ~~~~~~~~~
 
 IRQ_STATUS holds one sticky bit per event and IRQ_ENABLE one enable per bit.
+A write of IRQ_ENABLE is accepted whatever its upper bits, and only bits 7 to 0
+are kept.
 IRQ_N is low while any bit is set in both, from at most two reg_clk cycles
 after the event or the enabling write. An event in the same cycle as a clearing write
 leaves its bit set.
@@ -435,7 +437,7 @@ bit     event             set when
 1       COMMIT_APPLIED    COMMIT_PENDING has fallen after a commit
 2       PLL_CORE_UNLOCK   PLL_CORE lost lock (enabled after reset)
 3       ACCESS_ABORTED    an SPI access was cut by a PLL_CORE unlock
-4       LINK_ERROR        a CRC or framing error has been counted
+4       LINK_ERROR        CRC_ERRORS or FRAMING_ERRORS has counted an error
 5       CLOCK_LOSS        a receive clock loss has been counted
 6       PLL_TX_UNLOCK     PLL_TX lost lock
 7       FRAME_TIMEOUT     the frame watchdog has fired
@@ -555,7 +557,10 @@ address  counter               domain  counts
 0x0200   SNAPSHOT_SEQUENCE     reg     snapshots published since reset
 0x0201   INPUT_FRAMES          rx      row-0 packets with the frame-start flag and a good CRC
 0x0202   CRC_ERRORS            rx      packets received with a bad CRC
-0x0203   FRAMING_ERRORS        rx      framing errors (sync, deskew, length)
+0x0203   FRAMING_ERRORS        rx      packets that the deframer rejects after their sync: a
+                                        lane more than 3 words late (counted twice), reserved
+                                        header bits set, a pixel count of 0 or above 1,280, a
+                                        packet that ends early or without training after its CRC
 0x0204   CLOCK_LOSSES          reg     receive clock losses seen by the supervisor
 0x0205   OUTPUT_FRAMES         tx      row-0 packets sent
 0x0206   OUTPUT_ROWS           tx      row packets sent
@@ -563,9 +568,17 @@ address  counter               domain  counts
 0x0208   LAST_FRAME_OCCLUDED   core    words of that frame sent with bit 24 set
 0x0209   LAST_FRAME_INVALID    core    words of that frame sent with bit 25 clear
 0x020A   LAST_FRAME_ROWS       core    [15:0] row packets of that frame
-0x020B   LAST_FRAME_DROPPED    core    [15:0] rows of that frame due for launch but not sent
+0x020B   LAST_FRAME_DROPPED    core    [15:0] launches of that frame that fell due while the
+                                        transmitter still held the launch before (rows cut by a
+                                        frame start are not counted)
 0x020C   FRAME_TIMEOUTS        reg     expiries of the frame watchdog
 =======  ====================  ======  ==========================================================
+
+A missing row, a header field other than the expected one (row, frame
+number, frame-start flag, a pixel count other than W) and a lane leaving
+training count in no counter and do not set LINK_ERROR. They show only as
+invalid rows. Three packets with a lane 4 words late read 6 in FRAMING_ERRORS
+(``runs/probe_figures.md``).
 
 The cumulative counters are 32 bits and wrap. The last-frame statistics are
 those of the specification (Frame ends and statistics), and a frame cut by a

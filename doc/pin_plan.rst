@@ -129,8 +129,9 @@ Host port
 SPI, IRQ_N and RESET_N take six adjacent balls of bank 1 (PIC columns 76 to
 80), and bank 1 holds nothing else. The inputs have weak pulls so that an
 unconnected host reads as idle (SCK low, CS_N high) and RESET_N as released.
-IRQ_N is open drain with the weak pull-up enabled, so the fabric drives it as a
-plain active-low output and a board pull-up sets the high level. SPI_MISO is
+IRQ_N is open drain with the weak pull-up enabled. The top level drives it low
+while an interrupt is active and otherwise releases it to high impedance, and
+the board pull-up sets the high level. SPI_MISO is
 tri-stated by the fabric while CS_N is high.
 
 Changes

@@ -301,9 +301,29 @@ the core time when the header moves from its slots into its entry register.
 The stamp is the cycle in which the header's event reaches the sequencer, for a
 header that does not wait, and S(k) is that stamp. Row k (1 <= k < H) is missing
 when no header has been seen by ``S(k-1) + P + M``, where the framing margin M
-is P/8 (250 core cycles). A missing row is a framing error. The frame period is
-not predicted, and a frame opens only on a header that carries the frame-start
-flag, row 0, and a pixel count equal to W.
+is P/8 (250 core cycles). A missing row is an input error of its own (see
+`Input errors`_), which no counter counts. The frame period is not predicted,
+and a frame opens only on a header that carries the frame-start flag, row 0,
+and a pixel count equal to W.
+
+The receive pipeline runs on the forwarded clock, so the delay from the wire
+to S(k) is fixed in rx_sclk cycles and holds only while that clock runs. A
+stop of the forwarded clock and its data that begins at or before word 14 of
+a packet (the first sync word is word 0) holds the header in the pipeline and
+delays S(k), and the launch of row k, by the length of the stop. A stop from
+word 15 on does not move S(k). A stop longer than the framing margin makes
+row k missing. At W = 16, H = 24 and P = 110 (M = 13 cycles, 144 ns), a
+200 ns stop at word 9 of row 20 brought row 20's header 128 cycles after
+row 19's, against P + M = 123, so row 20 went missing and rows 7 to 23 left
+all-zero, with no clock loss counted. A 98 ns stop at word 4 of row 10 moved
+row 10's header 100 ns and its output 94.5 ns later than the other rows
+(``runs/probe_figures.md``).
+
+During a stop the data lanes hold their last bit. A lane trained to sample
+more than one bit time (1.67 ns) after its clock edge then takes the held bit
+in place of the bit before it. In the testbench such lanes gave the packet a
+bad CRC at most stop positions inside a packet, and left training after a stop
+in the two sync words, which made the row missing.
 
 The sequencer registers the header and row-end events of the ingest and acts
 on them one core cycle after the ingest reports them, while it decides input
@@ -345,10 +365,22 @@ The requirement gives the latency limit as 16 line times and as 0.36 ms.
 line times. Input pixel x is words 4+2x and 5+2x of its packet, and output
 word x is sent in tx_sclk cycles 2(3+x) and 2(3+x)+1 of its packet. Both links
 advance one pixel every 13.33 ns, so every pixel of a row has the same latency.
-That latency is ``DL P`` plus a constant c of about 0.26 us (deframing, the
-pixel FIFO with its output register, handshake synchronizers, framer and output
-gearing), the same for every frame. The top-level testbench measures c between
-0.25 and 0.29 us.
+That latency is ``DL P`` plus a constant c (deframing, the pixel FIFO with its
+output register, handshake synchronizers, framer and output gearing). We
+measure c from the first bit of the input packet's first sync word at the
+receive pins to the first bit of the output packet's first sync word at the
+transmit pins, less DL P core cycles.
+
+Between two restarts of the links c varies by at most one core cycle at the
+crossing into the core and two tx_sclk cycles at the launch crossing and the
+framer's word phase, 24.4 ns, which the top-level testbench checks with 1 ns
+for rounding. A restart of the transmit gearing (a tx reset or RESET_N) starts
+it at another phase and can move that range by one tx_sclk cycle (6.67 ns). A
+restart of the receive link (clock loss, rx reset, exit from the receive test
+mode) moved it by no more than the variation between frames. Over runs with 20
+restarts of seven kinds, on frames of 16 pixels at P = 110 and 64 pixels at
+P = 400 and at five pairs of clock offsets, c lay between 252.6 and 280.9 ns,
+and its spread over one run reached 25.5 ns (``runs/probe_figures.md``).
 
 ==============  ================  =====================
 DL              latency           against 355.6 us
@@ -469,12 +501,21 @@ testbench can place it:
    * - CRC error in row k
      - the row-end entry, about S(k) + Tr
      - k
-   * - header or length error in row k
-     - held until S(k) + Tr
+   * - length error in row k
+     - the row-end entry, about S(k) + Tr
      - k
-   * - missing row k (framing)
+   * - header error in row k
+     - S(k-1) + P + M, as a missing row
+     - k
+   * - missing row k
      - S(k-1) + P + M
      - k
+   * - a lane leaving training (a nibble that is neither training nor the
+       lane's sync where the gap check expects one, such as a corrupt sync
+       word)
+     - when the deframer's restart reaches the core, about when the
+       packet's header would
+     - the slot of detection
    * - receive clock loss
      - at most 2 us after the last rx_sclk edge
      - the slot of detection
@@ -484,9 +525,22 @@ testbench can place it:
 
 A header error is a row number other than the next row, a frame number other
 than row 0's, a frame-start flag on any row but 0, or a pixel count other than
-W. A header or length error is held until the row would have ended because it is
-found within a few cycles of its slot start, where the launch of row k-DL may
-fall on either side of it. A stalled FIFO read (see `Pixel FIFO`_) can delay a
+W. Such a header is not taken as the start of row k, so row k goes missing and
+the error is detected at its deadline, clear of the launch of row k-DL at the
+slot start. A length error is found at the row end, like a CRC error.
+
+A lane that leaves training drops the link out of training, and the
+deframer's restart reaches the core as the packet's header would. At P = 110
+a corrupt second sync word in row 20 was detected 2 core cycles before the
+launch of row 20-DL, which left invalid (``runs/probe_figures.md``). The
+lanes that left training then train again, and LANE_TRAININGS of each rises
+by one. Rows that arrive before they have trained go missing.
+
+Only CRC errors and the framing errors of the interface (Counters) are counted
+and set IRQ_STATUS.LINK_ERROR. A missing row, a header error and a lane
+leaving training count in no counter and show only as invalid rows.
+
+A stalled FIFO read (see `Pixel FIFO`_) can delay a
 row-end entry only in the first rows of a frame, where any k below DL
 invalidates the whole frame anyway. Errors detected while no frame is open, or
 after the frame's last launch, have no effect on the output.
@@ -618,7 +672,13 @@ and no other:
        rows after it may leave late until the transmitter has caught up. The
        frame publishes its statistics. When the reset begins after the launch
        edge but before the transmitter has taken row 0, the frame is sent the
-       same way but publishes no statistics.
+       same way but publishes no statistics. A reset that lasts past the
+       launch of row 1 sends nothing of that frame and publishes no
+       statistics. A soft tx reset lasts at least one SPI write (13 us),
+       longer than a line below P = 1,170, and at P = 400 and P = 800 a soft
+       tx reset that ended 11.4 us after row 0's launch sent no packet of the
+       frame, published nothing and left the next frame whole
+       (``runs/probe_figures.md``).
    * - rx reset (soft reset, receive clock loss)
      - Invalid when the core has detected the input error before the edge of
        the launch, and valid as computed otherwise (see above).
@@ -790,9 +850,10 @@ load the scalars and form the launch delay). After
 RESET_N the first apply waits for the default tables (see `First frame after
 RESET_N`_).
 
-After RESET_N the control logic writes the default range table into both banks
-(about 1,030 reg_clk cycles, 20.6 us) with the busy status set, and then the
-core applies the defaults.
+After RESET_N the control logic writes the default range and weight tables
+into the staging and committed banks with the busy status set, for the time
+given in the interface (Register reset), and then the core applies the
+defaults.
 
 First frame after RESET_N
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1120,7 +1181,8 @@ The sweep result is the eye that the last sweep chose: its first tap, its
 width in taps (0 when the sweep found no eye) and the tap chosen in it. The
 sweep judges groups of four taps, so the first tap and the width are
 multiples of 4. The chosen tap is the one that GOTO aims for after the
-choice, the centre of the eye. An rx reset clears the sweep figures, and they
+choice, the first tap plus half the width less one (tap 63 for an eye from
+tap 0 of width 128). An rx reset clears the sweep figures, and they
 read 0 until the lane's next sweep, which in the receive test mode comes only
 after exit. The register domain takes a lane's kept tap only from a report
 that carries a completed training, so an rx reset does not change it.

@@ -12,14 +12,21 @@ Receive link
 
 Each of the eight lanes runs at 600 Mb/s, so the bit time is 1.667 ns. The
 forwarded clock is 300 MHz and arrives edge-aligned with the data. IDDRX2F
-samples on both edges of rx_eclk. Each lane has its own DELAYF, and the
-receiver trains every lane between packets on the 1100 nibble: it moves the
-lane's delay through the eye, finds both edges and sets the tap to the middle.
+samples on both edges of rx_eclk. Each lane has its own DELAYF. The receiver
+trains a lane on the 1100 nibble after power-up, and after that only when the
+lane has left training (its gap check between packets found a nibble that is
+neither training nor its sync), after an rx reset or a receive clock loss, and
+at the exit from the receive test mode. Training moves the lane's delay
+through the eye, finds both edges and sets the tap to the middle. With an
+undisturbed link LANE_TRAININGS stays at 1 over any number of frames (six in
+``runs/probe_figures.md``).
+
 Training removes every static offset between a lane and the clock, which
 covers the SoC's lane-to-lane skew, the board's trace mismatch and the
 difference between the clock insertion delay and the data input path. The
-budget therefore carries only what moves between two trainings or varies from
-bit to bit.
+budget therefore carries what varies from bit to bit and what moves after the
+last training, which may span the whole operating time and temperature range.
+A host can have every lane trained again by a soft rx reset between frames.
 
 ================================================  =====  ==========================================
 item                                              ps     source
@@ -31,9 +38,9 @@ forwarded clock duty-cycle distortion             100    assumed (SoC), 3 % of 3
 ECP5 input setup, x2 gearing                      321    assumed (data sheet)
 ECP5 input hold, x2 gearing                       321    assumed (data sheet)
 DELAYF quantization, one tap                      25     assumed (data sheet tap step)
-drift of the centre between two trainings         50     assumed, trainings 22.2 us apart
-total consumed                                    1167
-margin                                            500    30 % of the bit time
+drift of the sample point since the training      320    assumed, +-5 % of the 3.2 ns DELAYF range
+total consumed                                    1437
+margin                                            230    14 % of the bit time
 ================================================  =====  ==========================================
 
 The ECP5 figures are the setup and hold for generic x2 input gearing with a
