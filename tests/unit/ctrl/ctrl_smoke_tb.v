@@ -606,7 +606,7 @@ module ctrl_smoke_tb;
         // first cycle after the register reset
         read_register(16'h1000, 32'd0, BUSY);              // table initialisation runs
         read_register(16'h0002, 32'h0000_001F, OK);        // locks, link and commit pending
-        read_register(16'h0000, 32'h4D46_3008, OK);
+        read_register(16'h0000, 32'h4D46_3108, OK);
 
         // FIRST APPLY AFTER RESET
         pulse_apply;
@@ -1104,7 +1104,7 @@ module ctrl_smoke_tb;
         expect_value("lane figures out of step with SNAPSHOT_SEQUENCE", snapshot_mismatches, 0);
 
         // FIRST CYCLE AFTER A REGISTER RESET
-        access_after_register_reset(READ, 16'h0000, 32'd0, 32'h4D46_3008, OK);
+        access_after_register_reset(READ, 16'h0000, 32'd0, 32'h4D46_3108, OK);
         access_after_register_reset(READ, 16'h0005, 32'd0, 32'd0, OK);
         access_after_register_reset(WRITE, 16'h0005, 32'd3, 32'd0, OK);
         expect_value("LINK_TEST after a first-cycle write", {30'd0, link_test_tx, link_test_rx}, 3);
