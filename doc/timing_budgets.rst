@@ -93,11 +93,11 @@ reach the host before the next rising SCK edge, half an SCK period later.
 item, from the falling SCK edge at the pin        ns     source
 ================================================  =====  ============================================
 SCK input buffer                                  1      assumed, not in nextpnr's delays
-SCK routing to the first flop                     4      bound, see SPI input routes
+SCK routing to the first flop                     4      bound, routed 0.75 ns (release 3.1)
 wait for the first sampling reg_clk edge          20     one reg_clk period, worst case
 second synchronizer flop                          20
 MISO register update after the edge is seen       20
-reg_clk to the MISO pad, fabric part              10     bound in the crossing table, reg_clk to pins
+reg_clk to the MISO pad, fabric part              10     bound, routed 4.34 to 6.34 ns (release 3.1)
 LVCMOS33 output buffer, 8 mA, slow slew           5      assumed (data sheet)
 board flight, SCK in and MISO out                 2      assumed (board)
 host MISO setup                                   5      assumed (host)
@@ -120,7 +120,8 @@ The other host requirements follow from the same synchronizers:
   at least 100 ns between accesses, so that the slave sees it through its
   synchronizer.
 * SPI_MISO is enabled straight from the CS_N pin. The fabric part of that path
-  is bounded at 10 ns in the crossing table (2.15 ns routed in the proof run).
+  is bounded at 10 ns in the crossing table (2.32 to 2.44 ns routed on the
+  four seeds of the release-3.1 run).
 
 SPI input routes
 ~~~~~~~~~~~~~~~~
@@ -128,6 +129,8 @@ SPI input routes
 The first flop of each pin synchronizer is fixed in the slice row under its
 pad. After routing, ``scripts/pnr_async_paths.py`` writes the route from each
 pad cell to its first flop, and the audit checks it against the bound below.
+On the four seeds of the release-3.1 run the routes were 0.75 ns for SCK and
+MOSI and 0.77 to 0.79 ns for CS_N (``runs/release_3_1.md``).
 The edge that first sees SCK high falls up to one reg_clk period after SCK
 reaches its flop, and takes MOSI in the same edge. The MOSI route may then be
 longer than the SCK route by less than the 5 ns of the MOSI window before the

@@ -59,7 +59,7 @@ reported as such. The checks are:
 | fourstate_traffic | the same with one 64 x 16 frame through both links: no control, handshake, valid or lane signal unknown, every packet as the model, IRQ_N with its pull-up |
 | netlist_models | the DP16KD and MULT18X18D simulation models that the netlist run uses, against the RTL's inferred memories and multipliers on synthesized test blocks |
 | audit_selftest, audit_committed | the constraint audit on changed copies of the LPF, and on the committed LPF |
-| top_scenarios | 65 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts, resets and PLL unlocks near a launch, two frame starts within the cut guard, a frame start racing an idle apply, resets after a frame's last launch, a snapshot in the cycle its statistics arrive, a tx reset between two launches, pushes into the launch queue around a launch, and 19 of the link test and the watchdog (entry and exit of both modes, exact error and bit counts, a stuck lane, a zero-flow frame, clock loss and soft reset in the mode, an eye scan, the mode racing a launch, snapshots in the mode, the first cycle after an rx reset), and its planted expectations |
+| top_scenarios | 68 scenarios of the top-level testbench on short or narrow frames, among them a 40-frame commit soak, a 16 x 720 frame, frame starts, resets and PLL unlocks near a launch, two frame starts within the cut guard, a frame start racing an idle apply, resets after a frame's last launch, a snapshot in the cycle its statistics arrive, a tx reset between two launches, pushes into the launch queue around a launch, and 19 of the link test and the watchdog (entry and exit of both modes, exact error and bit counts, a stuck lane, a zero-flow frame, clock loss and soft reset in the mode, an eye scan, the mode racing a launch, snapshots in the mode, the first cycle after an rx reset), a frame-start flag on row 14 (INPUT_FRAMES, the watchdog and the error apply), a soft rx reset with the clock present, and its planted expectations |
 | top_smoke_reach8 | top_smoke with the design and the testbench built at reach 8 |
 | synth_pack_audit | yosys synth_ecp5 of the whole design, nextpnr pack on the real pins, and the audit of the packed clocks |
 | faults | the planted faults of `tests/faults/faults.tsv`, each of which its check must catch |
@@ -147,24 +147,46 @@ header fields for clock margin. For a production test station, the interface
 rate run of every receive lane and of an eye scan of one lane.
 
 One `make release` from a clean checkout of c9b5eaf, with an empty build
-folder, made the figures of Status below and ended `release: every stage
-passed`; `runs/release_3_0.md` is its record (stages, tool versions, the
+folder, ended `release: every stage passed`; `runs/release_3_0.md` is its
+record (stages, tool versions, the
 four-seed table beside releases 2.1, 2.0 and 1.0, the lowest margin of each
 clock, worst paths, routed crossings and the LOCK route, utilisation per unit
 beside release 2.1 with the new logic, bitstream size, wall times and the
-earlier attempts). Commits after c9b5eaf change documents, run records and
-the placement picture.
+earlier attempts).
 
-Releases 2.1 (20f8698), 2.0 (e18e716) and 1.0 (fb06772, reach 8) stay named
-with their records. The hand-off documents are the pin and bank plan
-(`doc/pin_plan.rst` with `constraints/mansard.lpf`), the clock and reset plan
-(`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`, from the
-release-3.0 run), the interface (`doc/interface.rst`), the timing budgets
+## Release 3.1
+
+Release 3.1 is commit 9dc992e, at reach 9, and reads 0x4D463109 in
+IDENTIFICATION. Against release 3.0 it takes a frame start only from a header
+of row 0 with the frame-start flag, so a good packet of another row with the
+flag no longer counts in INPUT_FRAMES, restarts the frame watchdog or cancels
+the core's apply after the input error. STATUS.RX_CLOCK_PRESENT shows the
+supervisor's acceptance alone, so a soft rx reset with the clock running no
+longer reads 0 there or holds the watchdog. The pixel FIFO's Gray write
+pointer is bounded at the rx_sclk period (6.67 ns) in the routed audit, and
+the first flop of each SPI pin synchronizer is fixed under its pad, with its
+route checked against the host port budget on every seed.
+
+One `make release` from a clean checkout of 9dc992e, with an empty build
+folder, made the figures of Status below and ended `release: every stage
+passed`; `runs/release_3_1.md` is its record (stages, tool versions, the
+four-seed table beside release 3.0, the routed crossing and pin-route
+figures, worst paths, utilisation, bitstream size and wall times). A first
+release run on c0ad1d2, with the same RTL, also passed every stage, but the
+register block's unit test at that commit still expected release 3.0's
+IDENTIFICATION, so CI failed there. Commits after 9dc992e change documents,
+run records and the placement picture.
+
+Releases 3.0 (c9b5eaf), 2.1 (20f8698), 2.0 (e18e716) and 1.0 (fb06772, reach 8)
+stay named with their records. The hand-off documents are the pin and bank
+plan (`doc/pin_plan.rst` with `constraints/mansard.lpf`), the clock and reset
+plan (`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`, from the
+release-3.1 run), the interface (`doc/interface.rst`), the timing budgets
 (`doc/timing_budgets.rst`) and the specification (`doc/specification.rst`).
 
 ## Status
 
-At reach 9, from the release run of commit c9b5eaf unless another run is named:
+At reach 9, from the release run of commit 9dc992e unless another run is named:
 
 * The whole function is built at full size: receive PHY and link with eye
   training, deskew, deframing and CRC, the pixel FIFO read on credits into the
@@ -175,16 +197,19 @@ At reach 9, from the release run of commit c9b5eaf unless another run is named:
   receive and transmit link test modes with the lane block, and the frame
   watchdog.
 * Every clock is met on all four seeds, with no relaxing option: core_clk
-  104.6, 108.9, 107.5 and 108.0 MHz against 90 (lowest margin 16.2%, the
-  committed seed), rx_sclk 192.0, 202.7, 206.6 and 217.5 MHz (lowest 28.0%)
-  and tx_sclk 200.3, 163.4, 175.4 and 166.4 MHz (lowest 8.9%) against 150,
-  reg_clk 83.8 to 95.1 MHz against 50. nextpnr printed no hold violation.
-  Release 2.1 had 92.2 to 108.8 MHz on core_clk and 163.2 to 193.9 MHz on
-  rx_sclk.
+  100.3, 106.5, 112.7 and 103.0 MHz against 90 (lowest margin 11.4%, the
+  committed seed), rx_sclk 176.0, 188.7, 174.6 and 168.9 MHz (lowest 12.6%)
+  and tx_sclk 193.8, 159.5, 167.6 and 200.3 MHz (lowest 6.3%) against 150,
+  reg_clk 92.9 to 96.9 MHz against 50. nextpnr printed no hold violation.
+  Release 3.0 had 104.6 to 108.9 MHz on core_clk, 192.0 to 217.5 MHz on
+  rx_sclk and 163.4 to 200.3 MHz on tx_sclk.
 * The routed crossing audit (pins, I/O standards, frequencies, every crossing
-  bound and every routed path from RESET_N and the PLL locks, 494 checks)
-  passes on all four seeds. PLL_CORE LOCK reaches its one flop in 1.51 to
-  1.52 ns against the 11.11 ns bound (11.31 ns on seed 3 of release 2.1).
+  bound, every routed path from RESET_N, the SPI pins and the PLL locks, and
+  the SPI pin routes, 516 checks) passes on all four seeds. The pixel FIFO's
+  write pointer crosses into core_clk in 2.40 to 3.57 ns against 6.67 ns. SCK,
+  CS_N and MOSI reach their first flops in 0.75 to 0.79 ns against 4 ns, MOSI
+  within 0.01 ns of SCK against 2 ns. PLL_CORE LOCK reaches its one flop in
+  1.47 to 1.74 ns against 11.11 ns.
 * Three consecutive 1280x720 frames at 60 frame/s, with a commit of a new
   threshold, position weights and range table in the first: every word and
   every frame's statistics equal the model. The output offset of all 2,160
@@ -204,14 +229,19 @@ At reach 9, from the release run of commit c9b5eaf unless another run is named:
   model (two checks that need the RTL hierarchy left out, known issue 5).
 * The four-state runs (Icarus) show no unknown control output, handshake,
   valid flag or lane output after reset, idle and with one frame.
-* The short scenarios cover 97.2% of the RTL's lines (2,401 of 2,469).
-* The bitstream packs (1,510,527 bytes, compressed).
-* Utilisation (seed 1): 46,401 LUTs and 40,703 FFs of 83,640, 185 of 208
+* The short scenarios cover 97.2% of the RTL's lines (2,402 of 2,470).
+* The bitstream packs (1,517,196 bytes, compressed).
+* Utilisation (seed 1): 46,294 LUTs and 40,704 FFs of 83,640, 185 of 208
   DP16KD, 60 of 156 MULT18X18D, 2 of 4 PLLs.
 
 Outside the release run, each naming its own run:
 
-* CI runs 65 top-level scenarios at reach 9, 19 of them on the link test and
+* CI runs 68 top-level scenarios at reach 9. Three of them fail on release
+  3.0's RTL: a good packet of row 14 with the frame-start flag (INPUT_FRAMES 1,
+  no watchdog restart, and the commit carried by the error apply when the
+  header comes at its row's deadline) and a soft rx reset with the receive
+  clock present (STATUS 0x047, the watchdog firing in the reset). 19 are on
+  the link test and
   the watchdog (entry in mid-packet and in the blanking against the model with
   no error counter moving, exit and resume, exact error and bit counts at set
   error positions, a stuck-low lane and a zero-flow frame, a clock loss and a
@@ -230,6 +260,14 @@ Outside the release run, each naming its own run:
   against 120 MHz on the release-2.1 RTL (`runs/ooc_core_control.md`), the
   check path 136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians
   127.9 and 132.9 MHz (`runs/ooc_wmedian.md`).
+* Probe runs of the top-level testbench, kept as a patch to the bench and not
+  part of CI (`runs/probe_figures.md`), give the figures that the documents
+  quote for a stop of the forwarded clock inside a packet (word 14 is the last
+  that delays the header), the errors that are counted (three packets with a
+  lane 4 words late read 6 in FRAMING_ERRORS), a corrupt sync word, the
+  output offset c over 20 link restarts (252.6 to 280.9 ns on short frames,
+  a spread of up to 25.5 ns over a run), LANE_TRAININGS over six frames, and a
+  tx reset past the launch of row 1.
 * The design review of the link test (DR-31 to DR-47 and the departures DP-1
   to DP-6 in `doc/design_review.rst`): a separate review that worked cases
   through the specification's departures from the plan found four faults
@@ -244,9 +282,9 @@ Outside the release run, each naming its own run:
   equivalent with its reason in `tests/faults/equivalent.tsv`) are caught.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on the release
-commit c9b5eaf in 11 min 47 s and on commit 8626231, which adds the release
-record and this README, in 11 min 54 s: 25 passed, 0 failed, and the one
-known miss below. Later commits change only this README.
+commit 9dc992e in 8 min 57 s: 25 passed, 0 failed, and the one known miss
+below. Later commits change documents, run records and the placement
+picture.
 
 ## Known issues
 
@@ -259,13 +297,22 @@ weaknesses found by tests, reviews and reasoning.
 2. nextpnr 0.11 reports hold only as violations, so no hold slack figure exists.
 3. The ECP5 input setup and hold, DELAYF tap step and ODDRX2F skew in the timing
    budgets are typed in as assumed figures and not confirmed against the data
-   sheet. The DCCA is assumed to stop without a runt pulse.
-4. tx_sclk keeps 8.9% to spare on seed 2 of the release run (163.4 MHz), less
-   than the 31.5% of release 2.1. Its path is the framer's staging decision
-   (4.83 ns of routing). The link test added the mode switch, the sent flag and
-   the unsent-frame event beside the framer, and two whole-design runs missed
-   tx_sclk before the launch answer and the count events were registered
-   (`runs/pnr11_link_test.md`).
+   sheet, and so are the 1 ns of the SPI input buffer and the 320 ps drift of
+   a lane's sample point since its last training. The receive budget's margin
+   of 230 ps (14% of the bit time) rests on that drift figure. The receiver
+   trains a lane again only when it has left training or after a reset, so a
+   host that expects a large temperature change can retrain every lane with a
+   soft rx reset between frames. The DCCA is assumed to stop without a runt
+   pulse.
+4. tx_sclk keeps 6.3% to spare on seed 2 of the release run (159.5 MHz), less
+   than the 8.9% of release 3.0 and the 31.5% of release 2.1. Its path runs
+   from the framer's next_kind through the launch accept, which the placer put
+   beside the crossing from the core 50 columns away (4.97 ns of routing). The
+   link test added the mode switch, the sent flag and the unsent-frame event
+   beside the framer, and two whole-design runs missed tx_sclk before the
+   launch answer and the count events were registered
+   (`runs/pnr11_link_test.md`). core_clk keeps 11.4% on the committed seed,
+   in the median adder tree.
 5. The gate-level smoke test takes about 26 minutes and runs only at a
    release, not in CI. Only top_smoke runs on the netlist, without the register
    reset edge checks (no reset probes) and the simulation-only order checks of
@@ -282,7 +329,7 @@ weaknesses found by tests, reviews and reasoning.
    into that frame, now fixed) gives that symptom for a commit of weights
    only, but it was not shown to be the cause. The commit soak has not
    reproduced the mismatch before or after the fix (`runs/commit_soak.md`).
-   The soaks were not run on the release-3.0 RTL.
+   The soaks were not run on the release-3.0 or 3.1 RTL.
 8. After a tx reset around the launch of row 0, the held row 0 leaves when the
    reset ends, up to a line period late, and the next rows may leave late
    until the transmitter catches up (DR-25); rows then leave off the fixed
@@ -308,12 +355,16 @@ weaknesses found by tests, reviews and reasoning.
     every lane figure) exceed the plan's estimate of about 2,500 FFs for the
     receive and register domains together. The estimates are not targets, and
     nothing was added or removed to meet them.
-13. The output offset spread over a run is one core cycle plus the transmit
-    crossing, and the bench bounds it at 25.4 ns. The largest spread seen in
-    the CI scenarios of release 2.1 was 24.1 ns (top_rx_reset_near_launch), and
-    25.3 ns once on the read-side change alone, close to that bound. The
-    offset itself is 7 ns later than in release 2.1 (the third request flop at
-    the transmitter).
+13. The output offset spread between link restarts is one core cycle plus the
+    transmit crossing, and the bench bounds it at 25.4 ns over a run. A
+    restart of the transmit gearing can move the whole range by one tx_sclk
+    cycle, so a run with restarts can exceed that bound: a probe run with 20
+    restarts spread 25.5 ns (`runs/probe_figures.md`). No CI scenario has
+    exceeded it; the largest spread seen in the CI scenarios of release 2.1 was
+    24.1 ns. The move of c at a receive restart was measured (no larger than
+    the variation between frames) and not derived. c on the full-size frames
+    (280.8 to 302.8 ns) lies above the short-frame probe range (252.6 to
+    280.9 ns), and the cause of that difference has not been found.
 14. After the head of the launch queue changes, the sequencer's due-time
     pipeline keeps keep_head and launch_due low for three cycles. This is safe
     because two frame starts are at least a row packet apart and only an end
@@ -337,7 +388,8 @@ weaknesses found by tests, reviews and reasoning.
     (`runs/ooc_rx_link.md`) need the old RTL as their reference, so they are
     described in the run records and not committed. The out-of-context runs of
     the ingest with the sequencer and of the receive link were not repeated
-    after the closure changes of 1bf713e and 4d0aa74.
+    after the closure changes of 1bf713e and 4d0aa74, nor after the row-zero
+    flag of release 3.1.
 17. A frame start near a launch is placed only against the last launch of a
     frame, at the minimum blanking. Two frame starts within the cut guard are
     placed at the top level on 16-wide frames only; the width case of DR-27
@@ -384,3 +436,19 @@ weaknesses found by tests, reviews and reasoning.
     that waits for a unit starts one cycle later than before. Steps are spaced
     by the line period, and every CI scenario and the full-size runs pass, but
     the shift is not measured.
+28. A stop of the forwarded clock inside a packet, with the data held, loses
+    one bit on every lane trained to sample more than one bit time after its
+    clock edge, so the packet fails its CRC, and a stop in the sync words makes
+    those lanes leave training. This was seen in probe runs of the bench's
+    lane model (`runs/probe_figures.md`), in which five of eight lanes trained
+    2.4 ns late, and the design does nothing about it. The specification
+    states it under Frame timebase.
+29. The figures that the documents take from probe runs (clock stops, counted
+    errors, c over restarts, LANE_TRAININGS over frames, a tx reset past row 1)
+    are measured by scenarios kept in `runs/probe_figures.patch` and not run in
+    CI, so a later change of the RTL does not recheck them.
+30. A header of row k > 0 with the frame-start flag still waits while the
+    apply guard is up, as the interface states for any header with the flag.
+    It keeps its arrival time and is then a header error, so the output does
+    not change. This was seen once while placing the header of
+    top_frame_start_flag_apply and is not checked by a test.
