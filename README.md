@@ -241,8 +241,7 @@ Outside the release run, each naming its own run:
   no watchdog restart, and the commit carried by the error apply when the
   header comes at its row's deadline) and a soft rx reset with the receive
   clock present (STATUS 0x047, the watchdog firing in the reset). 19 are on
-  the link test and
-  the watchdog (entry in mid-packet and in the blanking against the model with
+  the link test and the watchdog (entry in mid-packet and in the blanking against the model with
   no error counter moving, exit and resume, exact error and bit counts at set
   error positions, a stuck-low lane and a zero-flow frame, a clock loss and a
   soft rx reset in the mode with the taps read back, an eye scan across 128
@@ -278,8 +277,9 @@ Outside the release run, each naming its own run:
 * The model tests, the model's own checks, every unit testbench, the
   simulation models of the netlist run, the constraint audit and the release
   rule pass in CI, and each was seen to fail on planted faults. The planted
-  faults of `tests/faults/faults.tsv` (eleven, one of them listed as
-  equivalent with its reason in `tests/faults/equivalent.tsv`) are caught.
+  faults of `tests/faults/faults.tsv` are caught, eleven of twelve, and the
+  twelfth (F05) is listed as equivalent with its reason in
+  `tests/faults/equivalent.tsv`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on the release
 commit 9dc992e in 8 min 57 s: 25 passed, 0 failed, and the one known miss
