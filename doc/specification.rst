@@ -379,10 +379,10 @@ it at another phase and can move that range by one tx_sclk cycle (6.67 ns). A
 restart of the receive link (clock loss, rx reset, exit from the receive test
 mode) moved it by no more than the variation between frames. Over runs with 20
 restarts of seven kinds, on frames of 16 pixels at P = 110 and 64 pixels at
-P = 400 and at five pairs of clock offsets, c lay between 252.6 and 280.9 ns,
+P = 400 and at five pairs of clock offsets, c lay between 255.3 and 280.8 ns,
 and its spread over one run reached 25.5 ns (``runs/probe_figures.md``). On
-the full-size frames of the release-3.1 run (P = 2,000, the oscillator 35 ppm
-fast) it lay between 280.8 and 302.8 ns (``runs/release_3_1.md``).
+the full-size frames of the release-3.1 run (P = 2,000) it lay between 259.1
+and 281.1 ns (``runs/release_3_1.md``).
 
 ==============  ================  =====================
 DL              latency           against 355.6 us

@@ -264,7 +264,7 @@ Outside the release run, each naming its own run:
   quote for a stop of the forwarded clock inside a packet (word 14 is the last
   that delays the header), the errors that are counted (three packets with a
   lane 4 words late read 6 in FRAMING_ERRORS), a corrupt sync word, the
-  output offset c over 20 link restarts (252.6 to 280.9 ns on short frames,
+  output offset c over 20 link restarts (255.3 to 280.8 ns on short frames,
   a spread of up to 25.5 ns over a run), LANE_TRAININGS over six frames, and a
   tx reset past the launch of row 1.
 * The design review of the link test (DR-31 to DR-47 and the departures DP-1
@@ -362,9 +362,7 @@ weaknesses found by tests, reviews and reasoning.
     restarts spread 25.5 ns (`runs/probe_figures.md`). No CI scenario has
     exceeded it; the largest spread seen in the CI scenarios of release 2.1 was
     24.1 ns. The move of c at a receive restart was measured (no larger than
-    the variation between frames) and not derived. c on the full-size frames
-    (280.8 to 302.8 ns) lies above the short-frame probe range (252.6 to
-    280.9 ns), and the cause of that difference has not been found.
+    the variation between frames) and not derived.
 14. After the head of the launch queue changes, the sequencer's due-time
     pipeline keeps keep_head and launch_due low for three cycles. This is safe
     because two frame starts are at least a row packet apart and only an end

@@ -79,17 +79,20 @@ W = 64, P = 400: LANE_TRAININGS read 1 on every lane after each frame.
 clock loss (4 us), a soft rx reset, a soft tx reset, 5 us in the receive test
 mode, 5 us in the transmit test mode, RESET_N with the configuration written
 again, and none; three rounds. c is the offset of each row less DL P core
-cycles.
+cycles. The scenario printed c with the bench's core period rounded to a
+picosecond; the table gives it with the exact period (0.8 ns more at P = 110
+and 2.8 ns more at P = 400 for the oscillator 35 ppm slow, at most 0.7 ns
+either way for the other offsets). The spread and the moves are unchanged.
 
-| frames | clock offsets (oscillator, SoC) ppm | c, ns | spread, ns | largest move of a frame's range |
+| frames | clock offsets (oscillator, SoC) ppm, positive slow | c, ns | spread, ns | largest move of a frame's range |
 |---|---|---|---|---|
-| 16 x 24, P = 110 | +35, -60 | 254.7 to 280.0 | 25.3 | 10.5 ns (rx reset), 10.2 ns (none) |
-| 16 x 24, P = 110 | -50, +80 | 254.6 to 280.1 | 25.5 | 7.8 ns (RESET_N), 5.3 ns (none) |
-| 16 x 24, P = 110 | 0, 0 | 258.5 to 271.8 | 13.3 | 6.7 ns (tx reset, RESET_N), 0 otherwise |
-| 16 x 24, P = 110 | +100, -100 | 256.1 to 280.9 | 24.8 | 8.3 ns (rx reset), 7.1 ns (none) |
+| 16 x 24, P = 110 | +35, -60 | 255.5 to 280.8 | 25.3 | 10.5 ns (rx reset), 10.2 ns (none) |
+| 16 x 24, P = 110 | -50, +80 | 255.3 to 280.8 | 25.5 | 7.8 ns (RESET_N), 5.3 ns (none) |
+| 16 x 24, P = 110 | 0, 0 | 258.3 to 271.6 | 13.3 | 6.7 ns (tx reset, RESET_N), 0 otherwise |
+| 16 x 24, P = 110 | +100, -100 | 255.8 to 280.6 | 24.8 | 8.3 ns (rx reset), 7.1 ns (none) |
 | 16 x 24, P = 110 | -100, +100 | 255.5 to 280.4 | 24.9 | 5.4 ns (rx reset), 2.2 ns (none) |
-| 64 x 24, P = 400 | +35, -60 | 252.6 to 277.6 | 25.0 | (18 frames in the time limit) |
-| 64 x 24, P = 400 | 0, 0 | 261.1 to 274.5 | 13.4 | 6.7 ns (tx reset), 0 otherwise |
+| 64 x 24, P = 400 | +35, -60 | 255.4 to 280.4 | 25.0 | (18 frames in the time limit) |
+| 64 x 24, P = 400 | 0, 0 | 260.5 to 273.9 | 13.4 | 6.7 ns (tx reset), 0 otherwise |
 
 With both clocks exact the range moved only at a tx reset or RESET_N, by one
 tx_sclk cycle. With offsets the frame-to-frame variation is as large as the
@@ -104,3 +107,7 @@ row 0 of the second frame and CONTROL = 0 written to take effect 11.4 us after
 it (rows 1 and 2 launched 4.4 and 8.9 us, or 8.9 and 17.8 us, after row 0). No
 packet of the second frame was sent, LAST_FRAME_NUMBER still read 1 after it,
 and the third frame left whole.
+
+The release-3.1 full-size frames give c = 311.381 to 311.403 us less
+28,000 core cycles of 11.1115 ns (the oscillator 35 ppm slow), 259.1 to
+281.1 ns, the same range as the short frames.
