@@ -913,6 +913,13 @@ SpiResult Bench::spi_write(uint16_t address, uint32_t value) {
   return spi(transfer);
 }
 
+SpiResult Bench::spi_read_at(uint16_t address, int64_t address_time) {
+  SpiTransfer transfer;
+  transfer.command = 0x03;
+  transfer.address = address;
+  return spi(transfer, address_time - 47 * int64_t(options_.sck_half_ns) * kNs);
+}
+
 SpiResult Bench::spi_write_at(uint16_t address, uint32_t value, int64_t data_time) {
   const int64_t half = int64_t(options_.sck_half_ns) * kNs;
   const int64_t start = data_time - 111 * half;
@@ -947,6 +954,21 @@ void Bench::wait_status(uint32_t mask, uint32_t value, int64_t timeout, const ch
   }
 }
 
+void Bench::stage_tables(const mansard::Config& config) {
+  for (int index = 0; index < 49; ++index)
+    if (config.ws[index / 7][index % 7] != staged_.ws[index / 7][index % 7])
+      write_ok(uint16_t(kPositionWeights + index), config.ws[index / 7][index % 7]);
+  for (int distance = 0; distance < 512; ++distance)
+    if (config.wr[distance] != staged_.wr[distance])
+      write_ok(uint16_t(kRangeTable + distance), config.wr[distance]);
+  staged_ = config;
+}
+
+void Bench::stage(const mansard::Config& config) {
+  if (config.threshold != staged_.threshold) write_ok(kThreshold, config.threshold);
+  stage_tables(config);
+}
+
 void Bench::configure(const mansard::Config& config, int line_period) {
   wait_status(kStatusCommitPending, 0, 200 * kUs, "the configuration port to be free");
   write_ok(kWidth, uint32_t(config.width));
@@ -954,14 +976,8 @@ void Bench::configure(const mansard::Config& config, int line_period) {
   write_ok(kLinePeriod, uint32_t(line_period));
   write_ok(kLaunchLines, uint32_t(config.launch_lines));
   write_ok(kThreshold, config.threshold);
-  for (int index = 0; index < 49; ++index)
-    if (config.ws[index / 7][index % 7] != staged_.ws[index / 7][index % 7])
-      write_ok(uint16_t(kPositionWeights + index), config.ws[index / 7][index % 7]);
-  for (int distance = 0; distance < 512; ++distance)
-    if (config.wr[distance] != staged_.wr[distance])
-      write_ok(uint16_t(kRangeTable + distance), config.wr[distance]);
+  stage_tables(config);
   write_ok(kControl, kControlCommit);
-  staged_ = config;
 
   // With the link idle no core frame end comes, so a core reset applies the commit.
   write_ok(kControl, kControlCoreReset);

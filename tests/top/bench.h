@@ -309,10 +309,15 @@ class Bench {
   SpiResult spi_read_after(uint16_t address, int64_t delay);
   SpiResult spi_write(uint16_t address, uint32_t value);
   SpiResult spi_write_at(uint16_t address, uint32_t value, int64_t data_time);
+  // A read whose last address bit (bit 23) rises at `address_time`.
+  SpiResult spi_read_at(uint16_t address, int64_t address_time);
   uint32_t read_ok(uint16_t address);
   void write_ok(uint16_t address, uint32_t value);
   void wait_status(uint32_t mask, uint32_t value, int64_t timeout, const char* what);
   void configure(const mansard::Config& config, int line_period);
+  // Stages the threshold and the weight and range entries that differ from
+  // the last staged configuration, without a commit.
+  void stage(const mansard::Config& config);
   // After RESET_N: the staged copy and the snapshot sequence are back at their defaults.
   void registers_reset();
 
@@ -391,6 +396,7 @@ class Bench {
   };
 
   void build_probes();
+  void stage_tables(const mansard::Config& config);
   int64_t next_event() const;
   void step();
   void rx_edge();

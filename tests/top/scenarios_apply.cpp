@@ -168,25 +168,15 @@ void top_relock_default_width(const Settings& settings, Options& options, Bench*
 // drops it for a real frame start. That frame is followed after 14 blank
 // lines, too few for an idle apply, by a good frame that must use the commit.
 //
-// The header error of the first frame is documented as detected at
-// S(14) + Tr, 23 cycles after the launch of row 0 at this width, so its row 0
-// may leave valid or invalid. The late row's error is detected at its
-// deadline, 50 cycles after that launch.
+// Both header errors are detected at their row's deadline, 50 cycles after
+// the launch of row 0, outside the 0.1 line time in which row 0 could go
+// either way, so row 0 leaves valid.
 constexpr int kFlaggedRow = 14;
 constexpr int kFlagBlankLines = 14;
 constexpr int kReadBlankLines = 48;   // statistics, interrupt clear and the next staging
 constexpr int kApplyCycles = 600;
 constexpr int kLateTarget = 1;        // core cycles from the deadline of the flagged row to its header
 constexpr uint32_t kIrqCommitApplied = 1u << 1;
-
-void stage_changes(Bench& b, const mansard::Config& from, const mansard::Config& to) {
-  if (to.threshold != from.threshold) b.write_ok(kThreshold, to.threshold);
-  for (int index = 0; index < 49; ++index)
-    if (to.ws[index / 7][index % 7] != from.ws[index / 7][index % 7])
-      b.write_ok(uint16_t(kPositionWeights + index), to.ws[index / 7][index % 7]);
-  for (int distance = 0; distance < 512; ++distance)
-    if (to.wr[distance] != from.wr[distance]) b.write_ok(uint16_t(kRangeTable + distance), to.wr[distance]);
-}
 
 // S(13) + P + M, from the header of row 13
 int64_t flagged_row_deadline(const CoreEvent& before) { return before.cycle + kShortLinePeriod + kShortLinePeriod / 8; }
@@ -214,7 +204,6 @@ void commit_to_error_apply(Bench& b, const CoreTrace& log, size_t index, bool la
   const FramePlan& plan = b.frame(index);
   const int64_t core = b.clock_period("core");
   const int64_t reg = b.clock_period("reg");
-  const int64_t half = int64_t(b.options().sck_half_ns) * kNs;
 
   // COMMIT INSIDE THE FRAME
   b.write_ok(kIrqStatus, kIrqCommitApplied);
@@ -258,10 +247,7 @@ void commit_to_error_apply(Bench& b, const CoreTrace& log, size_t index, bool la
   // The read takes STATUS 3T to 4T after the SCK edge of bit 23, and the bit
   // lags COMMIT_PENDING by up to 3T, so the edge goes 3T after the bound.
   const int64_t bound = detection + kApplyCycles * core;
-  SpiTransfer status_read;
-  status_read.command = 0x03;
-  status_read.address = kStatus;
-  const SpiResult status = b.spi(status_read, bound + 3 * reg - 47 * half);
+  const SpiResult status = b.spi_read_at(kStatus, bound + 3 * reg);
   expect_status(b, status, kSpiOk, "STATUS read after the error apply");
   if (status.data & kStatusCommitPending)
     b.fail(say("frame ", plan.number, ": COMMIT_PENDING still set ", (status.address_time - detection) / double(core),
@@ -294,7 +280,7 @@ void top_frame_start_flag_apply(const Settings& settings, Options& options, Benc
   Bench* bench = bench_out = new Bench(options);
   Bench& b = *bench;
   bring_up(b, config, kShortLinePeriod);
-  stage_changes(b, config, first);
+  b.stage(first);
   b.write_ok(kIrqEnable, kIrqCommitApplied);
 
   // FRAMES
@@ -303,14 +289,13 @@ void top_frame_start_flag_apply(const Settings& settings, Options& options, Benc
   b.queue_frame(0x72, first, mansard::render_frame(scene, 1), kFlagBlankLines, flag);
   b.queue_frame(0x73, second, mansard::render_frame(scene, 2), kShortBlankLines);
   for (size_t index = 0; index < 2; ++index) b.frame(index).errors.first_error_slot = kFlaggedRow;
-  b.frame(0).either_valid.insert(0);
   require_difference(b, b.frame(2), first);
 
   // COMMITS TAKEN BY THE ERROR APPLIES
   const auto log = trace_core(b);
   commit_to_error_apply(b, *log, 0, false);
   finish_frame(b, 0);
-  stage_changes(b, first, second);
+  b.stage(second);
   commit_to_error_apply(b, *log, 1, true);
   finish_frame(b, 1);
   finish_frame(b, 2);

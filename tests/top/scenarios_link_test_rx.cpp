@@ -1261,14 +1261,6 @@ void expect_expiry_after(Bench& b, Expiries& expiries, int64_t restart, uint32_t
   expect_expiry(b, expiries, due - period / 2, due + 2 * period + period / 2, what);
 }
 
-// A read whose last address bit (bit 23) rises at `time`.
-SpiResult read_with_address_at(Bench& b, uint16_t address, int64_t time) {
-  SpiTransfer transfer;
-  transfer.command = 0x03;
-  transfer.address = address;
-  return b.spi(transfer, time - 47 * int64_t(b.options().sck_half_ns) * kNs);
-}
-
 void expect_timeout_flag(Bench& b, const SpiResult& read, int64_t restart, const char* when) {
   expect_status(b, read, kSpiOk, "IRQ_STATUS read");
   if (!(read.data & kIrqFrameTimeout))
@@ -1325,7 +1317,7 @@ void top_frame_start_flag_row(const Settings& settings, Options& options, Bench*
     b.fail("the timeout ends before the flagged row has arrived");
 
   const int64_t due = restart + timeout;
-  expect_timeout_flag(b, read_with_address_at(b, kIrqStatus, due + flag_lead / 2), restart, "row 0 was counted");
+  expect_timeout_flag(b, b.spi_read_at(kIrqStatus, due + flag_lead / 2), restart, "row 0 was counted");
   expect_expiry_after(b, expiries, restart, kFlagTimeoutUs, "timed from row 0");
   expect_quiet(b, expiries, due + flag_lead + 10 * kUs, "past a restart at the flagged row");
   for (size_t index = 1; index < counted->size(); ++index)
@@ -1381,7 +1373,7 @@ void top_rx_reset_clock_present(const Settings& settings, Options& options, Benc
   if (status.data != in_reset)
     b.fail(say("STATUS reads 0x", std::hex, status.data, " during the rx reset, expected 0x", in_reset));
 
-  expect_timeout_flag(b, read_with_address_at(b, kIrqStatus, restart + 43 * kUs), restart,
+  expect_timeout_flag(b, b.spi_read_at(kIrqStatus, restart + 43 * kUs), restart,
                       "the FRAME_TIMEOUT write");
   expect_expiry_after(b, expiries, restart, kResetTimeoutUs, "with the rx reset held");
   if (!expiries.rises->empty()) {
