@@ -3,8 +3,9 @@ import os
 # Routed delay of every path from the RESET_N and SPI input pins or a PLL LOCK
 # output to a flop, through LUTs only. nextpnr does not time a path from LOCK,
 # and reports only the largest path from any input pin, so these paths appear
-# in no cross-domain report line. The route delays are nextpnr's own. A LUT counts 0.31 ns and an LSR setup 0.29 ns, the largest LUT input
-# and LSR setup figures in nextpnr's path reports for this device and grade.
+# in no cross-domain report line. The route delays are nextpnr's own. A LUT
+# counts 0.31 ns and an LSR setup 0.29 ns, the largest LUT input and LSR setup
+# figures in nextpnr's path reports for this device and grade.
 LUT_NS = 0.31
 LSR_SETUP_NS = 0.29
 SOURCES = ("reset_n$TRELLIS_IO_IN", "spi_sck$TRELLIS_IO_IN", "spi_cs_n$TRELLIS_IO_IN", "spi_mosi$TRELLIS_IO_IN")
