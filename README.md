@@ -175,7 +175,8 @@ figures, worst paths, utilisation, bitstream size and wall times). A first
 release run on c0ad1d2, with the same RTL, also passed every stage, but the
 register block's unit test at that commit still expected release 3.0's
 IDENTIFICATION, so CI failed there. Commits after 9dc992e change documents,
-run records and the placement picture.
+run records, the placement picture, the testbench and a script comment, and
+no RTL.
 
 Releases 3.0 (c9b5eaf), 2.1 (20f8698), 2.0 (e18e716) and 1.0 (fb06772, reach 8)
 stay named with their records. The hand-off documents are the pin and bank
@@ -283,8 +284,9 @@ Outside the release run, each naming its own run:
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on the release
 commit 9dc992e in 8 min 57 s: 25 passed, 0 failed, and the one known miss
-below. Later commits change documents, run records and the placement
-picture.
+below. Later commits change documents, run records, the placement picture,
+the testbench (a shared staging routine and timed read, and row 0 of
+top_frame_start_flag_apply held to the exact rule) and a script comment.
 
 ## Known issues
 
