@@ -306,17 +306,24 @@ is P/8 (250 core cycles). A missing row is an input error of its own (see
 and a frame opens only on a header that carries the frame-start flag, row 0,
 and a pixel count equal to W.
 
-The receive pipeline runs on the forwarded clock, so the delay from the wire
-to S(k) is fixed in rx_sclk cycles and holds only while that clock runs. A
-stop of the forwarded clock and its data that begins at or before word 14 of
-a packet (the first sync word is word 0) holds the header in the pipeline and
-delays S(k), and the launch of row k, by the length of the stop. A stop from
-word 15 on does not move S(k). A stop longer than the framing margin makes
-row k missing. At W = 16, H = 24 and P = 110 (M = 13 cycles, 144 ns), a
-200 ns stop at word 9 of row 20 brought row 20's header 128 cycles after
-row 19's, against P + M = 123, so row 20 went missing and rows 7 to 23 left
-all-zero, with no clock loss counted. A 98 ns stop at word 4 of row 10 moved
-row 10's header 100 ns and its output 94.5 ns later than the other rows
+The receive pipeline runs on the forwarded clock, so the delay from the wire to
+S(k) is fixed in rx_sclk cycles and holds only while that clock runs. The
+deskew passes the header on only when the latest lane has delivered it, so a
+stop counts from the first bit of the packet's first sync word on the latest
+lane. A stop of the forwarded clock and its data that begins less than
+13.75 words (55 bit times) after that bit holds the header in the pipeline and
+delays S(k), and the launch of row k, by the length of the stop. A stop that
+begins 15 words or more after it does not move S(k). Between the two, the phase
+of the latest lane against rx_sclk and its trained delay decide. In the
+testbench the point lay between 14.0 and 15.0 words after that bit, for lanes
+up to 3 words apart and lane-to-clock skews of 0 to 1.6 ns
+(``runs/probe_lane_delays.md``). Counted on the earliest lane, both bounds move
+later by the delay of the latest lane behind it. A stop longer than the framing
+margin makes row k missing. At W = 16, H = 24 and P = 110 (M = 13 cycles,
+144 ns), a 200 ns stop at word 9 of row 20 brought row 20's header 128 cycles
+after row 19's, against P + M = 123, so row 20 went missing and rows 7 to 23
+left all-zero, with no clock loss counted. A 98 ns stop at word 4 of row 10
+moved row 10's header 100 ns and its output 94.5 ns later than the other rows
 (``runs/probe_figures.md``).
 
 During a stop the data lanes hold their last bit. A lane trained to sample
@@ -367,22 +374,37 @@ word x is sent in tx_sclk cycles 2(3+x) and 2(3+x)+1 of its packet. Both links
 advance one pixel every 13.33 ns, so every pixel of a row has the same latency.
 That latency is ``DL P`` plus a constant c (deframing, the pixel FIFO with its
 output register, handshake synchronizers, framer and output gearing). We
-measure c from the first bit of the input packet's first sync word at the
-receive pins to the first bit of the output packet's first sync word at the
-transmit pins, less DL P core cycles.
+measure c from the first bit of the input packet's first sync word on its
+latest lane at the receive pins to the first bit of the output packet's first
+sync word at the transmit pins, less DL P core cycles. The receiver waits for
+the latest lane, so c measured from an earlier lane is larger by that lane's
+lead, up to 3 words (20 ns).
 
 Between two restarts of the links c varies by at most one core cycle at the
 crossing into the core and two tx_sclk cycles at the launch crossing and the
 framer's word phase, 24.4 ns, which the top-level testbench checks with 1 ns
-for rounding. A restart of the transmit gearing (a tx reset or RESET_N) starts
-it at another phase and can move that range by one tx_sclk cycle (6.67 ns). A
-restart of the receive link (clock loss, rx reset, exit from the receive test
-mode) moved it by no more than the variation between frames. Over runs with 20
-restarts of seven kinds, on frames of 16 pixels at P = 110 and 64 pixels at
-P = 400 and at five pairs of clock offsets, c lay between 255.3 and 280.8 ns,
-and its spread over one run reached 25.5 ns (``runs/probe_figures.md``). On
-the full-size frames of the release-3.1 run (P = 2,000) it lay between 259.1
-and 281.1 ns (``runs/release_3_1.md``).
+for rounding. This holds while the latest lane keeps its phase against rx_sclk.
+Where the latest lane changes from packet to packet between lanes of different
+phase, c varies by up to one word (6.67 ns) more, and one such run in the
+testbench spread 25.5 ns. A restart of the transmit gearing (a tx reset or
+RESET_N) starts it at another phase and can move that range by one tx_sclk
+cycle (6.67 ns). A restart of the receive link (clock loss, rx reset, exit from
+the receive test mode) trains the lanes again and restarts rx_sclk, so it can
+move the range too (by up to 12.8 ns in the runs below, against up to 10.2 ns
+from one frame to the next with no restart).
+
+The phase of the latest lane against rx_sclk and its trained delay together
+move c by up to one word. The testbench covered them with lanes up to 3 words
+apart, static and changing from packet to packet, lane-to-clock skews of 0 to
+1.6 ns and all four bit phases against rx_sclk, at four pairs of clock offsets,
+and in 29 runs at P = 110 and P = 400 of 18 to 21 frames, each frame after a
+restart of one of six kinds or none. Over these 991 runs c lay between 251.9
+and 280.6 ns, and its spread over one run with restarts reached 28.0 ns
+(``runs/probe_lane_delays.md``). The parts above allow a spread of up to
+37.8 ns (24.4 ns, one word and one tx_sclk cycle), so the measured range is not
+a bound. On the full-size frames of the release-3.1 run (P = 2,000), whose
+latest lane follows the clock edge by 0.7 ns, c lay between 258.4 and 280.4 ns
+(``runs/release_3_1.md``).
 
 ==============  ================  =====================
 DL              latency           against 355.6 us

@@ -261,13 +261,16 @@ Outside the release run, each naming its own run:
   check path 136.3 and 133.4 MHz (`runs/ooc_check_reach9.md`) and the medians
   127.9 and 132.9 MHz (`runs/ooc_wmedian.md`).
 * Probe runs of the top-level testbench, kept as a patch to the bench and not
-  part of CI (`runs/probe_figures.md`), give the figures that the documents
-  quote for a stop of the forwarded clock inside a packet (word 14 is the last
-  that delays the header), the errors that are counted (three packets with a
-  lane 4 words late read 6 in FRAMING_ERRORS), a corrupt sync word, the
-  output offset c over 20 link restarts (255.3 to 280.8 ns on short frames,
-  a spread of up to 25.5 ns over a run), LANE_TRAININGS over six frames, and a
-  tx reset past the launch of row 1.
+  part of CI (`runs/probe_figures.md`, `runs/probe_lane_delays.md`), give the
+  figures that the documents quote for a stop of the forwarded clock inside a
+  packet (the header is delayed by a stop that begins up to 14.0 to 15.0
+  words after the latest lane's first sync bit, by the lane's phase), the
+  errors that are counted (three packets with a lane 4 words late read 6 in
+  FRAMING_ERRORS), a corrupt sync word, the output offset c from the latest
+  lane over lane delays of up to 3 words, lane skews and link restarts
+  (251.9 to 280.6 ns over 991 runs, a spread of up to 28.0 ns over a run with
+  restarts), LANE_TRAININGS over six frames, and a tx reset past the launch of
+  row 1.
 * The design review of the link test (DR-31 to DR-47 and the departures DP-1
   to DP-6 in `doc/design_review.rst`): a separate review that worked cases
   through the specification's departures from the plan found four faults
@@ -358,13 +361,18 @@ weaknesses found by tests, reviews and reasoning.
     receive and register domains together. The estimates are not targets, and
     nothing was added or removed to meet them.
 13. The output offset spread between link restarts is one core cycle plus the
-    transmit crossing, and the bench bounds it at 25.4 ns over a run. A
-    restart of the transmit gearing can move the whole range by one tx_sclk
-    cycle, so a run with restarts can exceed that bound: a probe run with 20
-    restarts spread 25.5 ns (`runs/probe_figures.md`). No CI scenario has
-    exceeded it; the largest spread seen in the CI scenarios of release 2.1 was
-    24.1 ns. The move of c at a receive restart was measured (no larger than
-    the variation between frames) and not derived.
+    transmit crossing, and the bench bounds it at 25.4 ns over a run. Three
+    things can exceed that bound. A restart of the transmit gearing can move
+    the whole range by one tx_sclk cycle, a restart of the receive link trains
+    the lanes again and restarts rx_sclk, and a latest lane that changes from
+    packet to packet between lanes of different phase adds up to one word. In
+    probe runs a run with restarts spread 28.0 ns and a run with changing lane
+    delays and no restart 25.5 ns (`runs/probe_lane_delays.md`). No CI
+    scenario has exceeded the bound; the largest spread seen in the CI
+    scenarios of release 2.1 was 24.1 ns. The range of c (251.9 to 280.6 ns
+    over 991 probe runs) and the moves at a receive restart (up to 12.8 ns)
+    are measured, not derived; the parts of c allow a spread of up to
+    37.8 ns.
 14. After the head of the launch queue changes, the sequencer's due-time
     pipeline keeps keep_head and launch_due low for three cycles. This is safe
     because two frame starts are at least a row packet apart and only an end
@@ -444,9 +452,10 @@ weaknesses found by tests, reviews and reasoning.
     2.4 ns late, and the design does nothing about it. The specification
     states it under Frame timebase.
 29. The figures that the documents take from probe runs (clock stops, counted
-    errors, c over restarts, LANE_TRAININGS over frames, a tx reset past row 1)
-    are measured by scenarios kept in `runs/probe_figures.patch` and not run in
-    CI, so a later change of the RTL does not recheck them.
+    errors, c over lane delays and restarts, LANE_TRAININGS over frames, a tx
+    reset past row 1) are measured by scenarios kept in
+    `runs/probe_figures.patch` and not run in CI, so a later change of the RTL
+    does not recheck them.
 30. A header of row k > 0 with the frame-start flag still waits while the
     apply guard is up, as the interface states for any header with the flag.
     It keeps its arrival time and is then a header error, so the output does

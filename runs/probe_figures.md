@@ -2,11 +2,13 @@
 
 Measurements made with the top-level testbench for the documents, on the RTL
 of commit b243f74 (reach 9), which differs from release 3.1 only in the
-release byte of IDENTIFICATION. The probe scenarios are not part
-of the testbench. `runs/probe_figures.patch` adds them to the bench at that
-commit: a pause of the forwarded clock with its data held, a lane delayed by
-whole words, edits of a row's packet words, and the `probe_*` scenarios of
-`tests/top/scenarios_probe.cpp`. Each was run as
+release byte of IDENTIFICATION. The probe scenarios are not part of the
+testbench. `runs/probe_figures.patch` adds them to the bench: a pause of the
+forwarded clock with its data held, a lane delayed by whole words, edits of a
+row's packet words, and the `probe_*` scenarios of
+`tests/top/scenarios_probe.cpp`. It now applies at commit 3d21fe8 (the same
+RTL) and also holds the probes of `runs/probe_lane_delays.md`; the version
+applied at b243f74 is the one in commit cbef3bf. Each was run as
 `Vmansard_top --cases tests/cases probe_NAME`, with the settings below in the
 environment (`PROBE_ROW`, `PROBE_WORD`, `PROBE_NS`, `PROBE_EIGHTHS`,
 `PROBE_WIDTH`, `PROBE_PERIOD`, `PROBE_OSC_PPM`, `PROBE_RX_PPM`). The bench's
@@ -32,7 +34,10 @@ the core 162.2 ns after its first sync bit without a stop.
 
 A stop after the last bit of word 14 still delayed the header (262.2 ns), a
 stop after the second bit of word 15 did not (162.2 ns). Word 14 is the last
-word that delays the header.
+word that delays the header with these lane delays: words are counted from
+the clock edge of the first sync bit, and the bench's default skews put the
+latest lane (lane 5) 0.42 bit times after it. How the point moves with the
+lane delays is in `runs/probe_lane_delays.md`.
 
 The CRC errors come from the lanes, not the RTL: the bench holds the data at
 the last bit during the stop, and five lanes were trained to sample 2.4 ns
@@ -75,14 +80,17 @@ W = 64, P = 400: LANE_TRAININGS read 1 on every lane after each frame.
 
 ## Output offset over link restarts
 
-`probe_offset_restarts`: before each frame one restart, in turn a receive
-clock loss (4 us), a soft rx reset, a soft tx reset, 5 us in the receive test
-mode, 5 us in the transmit test mode, RESET_N with the configuration written
-again, and none; three rounds. c is the offset of each row less DL P core
-cycles. The scenario printed c with the bench's core period rounded to a
-picosecond; the table gives it with the exact period (0.8 ns more at P = 110
-and 2.8 ns more at P = 400 for the oscillator 35 ppm slow, at most 0.7 ns
-either way for the other offsets). The spread and the moves are unchanged.
+`probe_offset_restarts`: c here is counted from the clock edge of the first
+sync bit, 0.7 ns before the first sync bit of the latest lane (lane 5), and
+`runs/probe_lane_delays.md` repeats these runs from that lane. Before each
+frame one restart, in turn a receive clock loss (4 us), a soft rx reset, a
+soft tx reset, 5 us in the receive test mode, 5 us in the transmit test mode,
+RESET_N with the configuration written again, and none; three rounds. c is the
+offset of each row less DL P core cycles. The scenario printed c with the
+bench's core period rounded to a picosecond; the table gives it with the exact
+period (0.8 ns more at P = 110 and 2.8 ns more at P = 400 for the oscillator
+35 ppm slow, at most 0.7 ns either way for the other offsets). The spread and
+the moves are unchanged.
 
 | frames | clock offsets (oscillator, SoC) ppm, positive slow | c, ns | spread, ns | largest move of a frame's range |
 |---|---|---|---|---|
