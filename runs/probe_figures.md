@@ -89,8 +89,9 @@ RESET_N with the configuration written again, and none; three rounds. c is the
 offset of each row less DL P core cycles. The scenario printed c with the
 bench's core period rounded to a picosecond; the table gives it with the exact
 period (0.8 ns more at P = 110 and 2.8 ns more at P = 400 for the oscillator
-35 ppm slow, at most 0.7 ns either way for the other offsets). The spread and
-the moves are unchanged.
+35 ppm slow, at most 0.7 ns either way for the other offsets); the patch
+at 3d21fe8 prints it with the exact period. The spread and the moves are
+unchanged.
 
 | frames | clock offsets (oscillator, SoC) ppm, positive slow | c, ns | spread, ns | largest move of a frame's range |
 |---|---|---|---|---|
